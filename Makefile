@@ -21,7 +21,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               rx_clock_loss_then_query poll_across_abort poll_across_engine_reset first_access_after_resets
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long synth pnr pack pack-check pnr-seeds mutations model clean
+.PHONY: all ci lint checks model-test unit sim sim-long synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -93,7 +93,8 @@ pack: pnr
 # Packability check for CI: place, route and pack whatever timing the design reaches,
 # then print every clock's figure. Timing is judged by the pnr target, not here.
 pack-check: synth
-	BUILD=$(BUILD) flow/pack_check $(SEED)
+	BUILD=$(BUILD) flow/pnr $(SEED) check
+	$(PYTHON) flow/placement_png $(FPGA)/check$(SEED)/groupby_fpga_top_routed.json $(FPGA)/check$(SEED)/placement.png
 
 # PLANTED FAULTS
 mutations:
@@ -102,6 +103,10 @@ mutations:
 # CONTINUOUS INTEGRATION
 ci:
 	tests/run_ci.sh
+
+# Every result from committed files: CI, the Murphi models, the long case and the
+# sign-off place and route of every seed.
+release: ci model sim-long pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

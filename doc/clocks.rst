@@ -114,9 +114,13 @@ Held data and FIFO storage are launched no later than their control and used at 
 earliest two destination edges after it, so the same bound leaves at least one
 destination cycle for the data. The asynchronous resets have no bound on assertion.
 
-nextpnr does not report paths between two clocks against a constraint, and its
-``set_false_path`` has no effect, so the routed bound will be checked from the routed
-netlist with a script of our own. It is not yet checked for any crossing below.
+nextpnr reports the worst routed path of every ordered pair of clocks but does not
+judge it, and its ``set_false_path`` has no effect. ``flow/timing_summary`` therefore
+compares each of these worst paths with the bound above, and the sign-off target
+``make pnr`` fails when one exceeds it. Because only the worst path of a pair is
+reported, a pair that meets the bound meets it for every crossing between the two
+clocks. Paths to or from a pad or an asynchronous input are left to the I/O budgets.
+The results of each run are in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ declare -A commands=(
   [unit]="make unit"
   [sim]="make sim"
   [checks]="make checks"
-  [fpga]="make synth"
+  [fpga]="make pack-check"
   [mutations]="make mutations"
 )
 

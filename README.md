@@ -35,29 +35,28 @@ It runs these stages side by side and prints one line per stage and a total:
 | checks | `make checks` | no ECP5 primitive in the core, RAM tiling, clock constraints, every port's pin and I/O standard against its bank voltage |
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
 | unit | `make unit` | every unit testbench under `tb/unit` |
-| sim | `make sim` | the 17 short top-level cases against the model |
-| fpga | `make synth` | synthesis of the whole FPGA design |
+| sim | `make sim` | the 21 short top-level cases against the model |
+| fpga | `make pack-check` | synthesis, place and route and packing of the whole FPGA design, with every clock's figure and the crossing bounds printed but not judged |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 
 `.ci/run` installs what is missing and calls `make ci`. Outputs go to `build/`, which may
 be a symbolic link to a cache folder. The FPGA stages are redone when the content of
 their inputs changes.
 
-CI does not place, route or pack yet, because the whole design does not route within
-the time of a CI run (see the known issues). `make pack-check` places, routes and packs
-whatever timing the design reaches and prints every clock's figure without judging it.
-Timing is judged by `make pnr`, which has no allow-fail option and fails when a clock
-misses.
+The fpga stage places and routes with the static placer (about 31 minutes after a
+14-minute synthesis) and packs whatever timing the design reaches. Timing is judged by
+`make pnr`, which has no allow-fail option and fails when a clock misses its frequency
+or a crossing its bound.
 
 Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pack-check` | place, route and pack without judging timing, and print the figures |
 | `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
 | `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
+| `make release` | every result from committed files: CI, the Murphi models, the long case and sign-off on four seeds |
 
 One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and
 return-phase options).
@@ -89,17 +88,18 @@ return-phase options).
 - The three planted faults of the fault table are caught.
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
   I/O standard that matches its bank; every clock has its frequency constraint.
-- `make ci` passes from a clean clone with an empty HOME in about 13 minutes.
 
 ### Open (known issues)
 
-- The whole design does not place and route to a result yet (`runs/fpga_pnr.md`). The
-  static placer leaves a multiplier overlapping, so HeAP is used. Router1 made almost no
-  progress on the HeAP placement, and router2 stalled near 38,000 overused wires after
-  eight iterations. Estimates after placement miss every fast clock: engine 43.5 to
-  48.4 MHz (50 MHz), rx word 93.3 to 94.9 MHz, tx word 106.2 MHz and SRAM 67.0 to 78.0
-  MHz (150 MHz each). So CI does not pack the design, no clock is shown to close, and
-  hold is not analysed. The placement picture is `runs/fpga_placement_seed3.png`.
+- The whole design places, routes and packs (`runs/fpga_pnr.md`, run H, netlist of
+  commit a3d7523), but two clocks miss 150 MHz: rx word at 91.4 MHz and SRAM at 115.7
+  MHz on seed 1 (131.0 and 110.6 MHz on seed 2). Engine (60.5 MHz against 50), tx
+  word, USB and oscillator are met. Both misses are the domain reset net, routed from
+  one synchronizer flop across the die to every reset pin of its unit. The rx-to-USB
+  crossing misses its 6.67 ns bound (10.54 ns) on the same net. Hold is not analysed,
+  because nextpnr 0.11.1 has no hold analysis. Seeds 3 and 4 have not been run.
+- CI takes about 45 minutes, against the 20 minutes it aims at, because the fpga stage
+  synthesizes (14 minutes) and then places and routes (31 minutes) the whole design.
 - The 3-way single-hash table refuses keys whose set is full long before the threshold,
   so a query that would fit in the tables can spill and, after about 9.6 M rows of
   4,096 equally frequent keys at threshold 1,024, fill the spill SRAM and abort. Not
@@ -123,8 +123,6 @@ return-phase options).
   not model-checked.
 - After an abort, the end-of-query frame counts records taken rather than acknowledged.
 - Table single-bit errors are corrected on use but not scrubbed.
-- The routed delays of the clock-domain crossings are not bounded yet (nextpnr does
-  not report them against a constraint), and nextpnr 0.11.1 gives no hold analysis.
 - The SRAM and link I/O budgets use assumed figures (`doc/io_timing.rst`); the ingress
   sampling point needs training that is not built.
 - Coverage, the gate-level smoke test and the Icarus four-state run are not built. The

@@ -1,119 +1,131 @@
-# Whole-design place and route, first attempts
+# Whole-design place and route
 
-The whole FPGA design was synthesized from commit f339972 plus the register-bridge
-declaration fix (`make synth BUILD=build/run1`, 880 s, Yosys `read_slang` and
-`synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 on
-`--85k --package CABGA381 --speed 8` with every clock constrained in
-`constraints/groupby_fpga_top.lpf`. No tuning for closure was done. No run has finished
-routing yet, so there is no routed figure and no bitstream from the whole design.
+The whole FPGA design routes and packs. Run H took the netlist of commit a3d7523
+(`make synth`, Yosys `read_slang` and `synth_ecp5 -nowidelut`, 831 s) through
+nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8 --placer static --seed 1
+--timing-allow-fail`, every clock constrained in `constraints/groupby_fpga_top.lpf`, and
+packed it with ecppack (`make pack-check`). The six hash multipliers are locked to DSP
+sites by `flow/place_multipliers.py` before placement. No tuning for closure was done.
 
-## Resources after synthesis and packing
+## Result of run H
+
+| Clock | Routed Fmax | Target | |
+|---|---|---|---|
+| clk_engine | 60.52 MHz | 50 MHz | met |
+| clk_rx_word | 91.37 MHz | 150 MHz | missed |
+| clk_tx_word | 185.63 MHz | 150 MHz | met |
+| clk_sram | 115.73 MHz | 150 MHz | missed |
+| usb_clock | 190.69 MHz | 100 MHz | met |
+| clk_oscillator | 334.56 MHz | 25 MHz | met |
+
+The two 300 MHz edge clocks drive only the IDDRX2F and ODDRX2F gearing and have no
+register-to-register path, so nextpnr gives no figure for them. nextpnr 0.11.1 does
+not analyse hold, so hold is not checked by this run.
+
+Placement took about 3 minutes for the static placer and 384 to 457 s of annealing
+refinement, router1 took 1,328 to 1,472 s, and the whole run 31 to 37 minutes,
+depending on the load of the machine. Two runs of the same inputs gave the same
+figures. ecppack wrote a 1.47 MB bitstream in 2 s. Seed 2 of the same netlist also routed (router1 1,665 s) with the
+same two clocks missed on the same reset paths:
+
+| Seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock |
+|---|---|---|---|---|---|
+| 1 | 60.52 | 91.37 | 185.63 | 115.73 | 190.69 |
+| 2 | 67.30 | 130.96 | 174.43 | 110.55 | 173.31 |
+
+Router2 on the seed 1 placement was still at 9,400 overused wires after 21 iterations
+and was stopped, so the flow keeps router1.
+
+Both missed clocks fail on their reset, not on logic. The rx word clock's worst path
+runs from the rx reset synchronizer in `reset_control`, across the die to the inverter
+that drives the reset pins, and back to 1,537 flops of the ingress link:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.u_domain_reset_sync.data_in_LUT4_Z_1_D_TRELLIS_FF_Q.Q
+Info:    routing  5.46  5.86 Net core.u_domain_reset_sync.data_in_LUT4_Z_1_D (85,8) -> (6,57)
+Info:      logic  0.18  6.03 Source core.u_domain_reset_sync.data_in_LUT4_Z_1.F
+Info:    routing  4.62  10.66 Net core.u_domain_reset_sync.data_in[0] (6,57) -> (75,20)
+Info:      setup  0.29  10.94 Source core.u_ingress_link.control_to_rx.stage_TRELLIS_FF_Q_2.LSR
+Info: 0.86 ns logic, 10.08 ns routing
+```
+
+The SRAM clock's worst path is the same pattern (8.64 ns, ending at an address
+register of the bus sequencer). The engine clock's worst path is the run generator's
+advance enable. It leaves a flop at (108,50), crosses to (73,21) and back to (113,42),
+and then passes seven levels of read-port logic of stage 11 (16.52 ns, 2.73 ns of it
+logic).
+
+## Crossings
+
+`flow/timing_summary` compares the worst routed path of every pair of clocks with the
+period of the faster clock (the bound rule of the clock and reset plan). One pair
+misses:
+
+| From | To | Worst path | Bound | |
+|---|---|---|---|---|
+| clk_rx_word | usb_clock | 10.54 ns | 6.67 ns | missed |
+| usb_clock | clk_engine | 9.64 ns | 10.00 ns | met |
+| clk_rx_word | clk_engine | 6.15 ns | 6.67 ns | met |
+| clk_engine | clk_rx_word | 5.97 ns | 6.67 ns | met |
+| every other pair | | 0.95 to 4.91 ns | 6.67 or 10.00 ns | met |
+
+The missed pair is the rx reset level, sampled as data by the sticky status bits of
+the register bridge, and it starts at the same far-placed synchronizer flop. On seed 2
+the same pair misses by less (6.86 ns).
+
+## Resources
 
 | Resource | Used | Of | Plan |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT-RAM halves) | 55,388 | 83,640 (66%) | 48,500 LUTs |
-| LUT4 alone | 43,622 | | |
-| CCU2C | 2,419 | | |
-| TRELLIS_DPR16X4 | 959 | | |
-| TRELLIS_FF | 23,051 | 83,640 (27%) | |
+| TRELLIS_COMB (LUT4, carry and LUT-RAM halves) | 55,610 | 83,640 (66%) | 48,500 LUTs |
+| TRELLIS_FF | 23,265 | 83,640 (28%) | |
+| TRELLIS_RAMW (LUT-RAM write ports) | 959 | 10,455 | |
 | DP16KD | 136 | 208 (65%) | 156 |
 | MULT18X18D | 6 | 156 | 8 |
 | TRELLIS_IO | 129 | 365 | about 160 pins |
-| EHXPLLL | 2 | 4 | |
+| IOLOGIC, SIOLOGIC | 64, 12 | 224, 141 | |
+| EHXPLLL, CLKDIVF, ECLKSYNCB | 2, 2, 2 | 4, 4, 10 | |
 
-The block RAMs are 80 in the partitions, 32 in the run generator, 16 in the merge, 4 in
-each link. The SRAM crossings fit in LUT RAM, so the plan's 2 for the SRAM controller
-and the 16 of trace capture (not built) are not used.
+The block RAMs are 80 in the partitions, 32 in the run generator, 16 in the merge and
+4 in each link. Trace capture (16 in the plan) is not built. The plan's 48,500 LUTs
+include 5,000 for trace capture, so the built units are about 12,000 cells over their
+estimates (see the out-of-context records).
 
-## Placement
+![Placement of run H](fpga_placement.png)
 
-| Run | Placer | Seed | Result |
+The picture (`flow/placement_png` on the routed netlist) shows partitions 0 to 3 in
+red, orange, yellow and light green, the run generator in green, the merge in cyan, the
+SRAM controller in blue, the ingress link in purple, the egress link in magenta, hash
+and dispatch in maroon, the rest of the core in light grey and the FPGA top in dark
+grey. Row 0 is at the top.
+
+## How it came to route
+
+The first attempts used the HeAP placer, because the static placer had left one
+MULT18X18D overlapping. None of them finished routing:
+
+| Run | Placer | Router | Result |
 |---|---|---|---|
-| A | static | 1 | one of six MULT18X18D still overlapping (MUL=33.3%) after 15 min, stopped |
-| B | static | 2 | one MULT18X18D still overlapping (MUL=16.7%) after 40 min, stopped |
-| C | HeAP | 1 | placed in 153 s, annealing refinement about 9 min |
-| D | HeAP | 3 | placed in 254 s, annealing refinement 586 s |
-| E | HeAP, `--parallel-refine` | 3 | placed and refined in about 9 min, placement written before routing |
+| A, B | static, seeds 1 and 2 | | one multiplier still overlapping after 15 and 40 min, stopped |
+| C | HeAP, seed 1 | router1 | 199,441 of 243,446 arcs left after 1,889 s, stopped |
+| D | HeAP, seed 3 | router2 | 39,918 overused wires after 8 iterations, no longer falling |
+| F | HeAP, `--placer-heap-beta 0.7` | router2 | 59,903 overused wires after 3 iterations, stopped |
+| G | HeAP, seed 3, `--parallel-refine` | router2 | heatmap run, 63,730 overused wires after 2 iterations |
+| H | static, multipliers locked | router1 | routed in 1,328 s |
 
-The static placer did not legalize the multipliers of the hash on either seed, so the
-flow scripts now use HeAP. The same overlap was seen earlier on a stand-in core, where
-seeds 2 and 3 converged and seed 1 did not.
+A router2 heatmap of run G put the congestion over the four partitions, mostly on the
+slice-local and length-2 wires. The HeAP placements had a wirelength of about 556,000
+after refinement, against 355,000 for the static placement of run H, so the same
+netlist asked for a third less wire. The static placer's only fault was the multiplier,
+and locking the six multipliers to sites in the DSP row at Y58, between the ingress link
+and the partitions, removed it. CI now places, routes and packs the design with these
+settings.
 
-Estimated frequencies after placement (run D, before routing):
+## Not checked
 
-| Clock | Estimate | Target |
-|---|---|---|
-| clk_engine | 43.52 MHz | 50 MHz |
-| clk_rx_word | 94.93 MHz | 150 MHz |
-| clk_tx_word | 106.18 MHz | 150 MHz |
-| clk_sram | 77.95 MHz | 150 MHz |
-| usb_clock | 150.49 MHz | 100 MHz |
-| clk_oscillator | 181.98 MHz | 25 MHz |
-
-Run E gave engine 48.42 MHz, rx word 93.28 MHz, tx word 106.18 MHz and SRAM 66.95 MHz
-as estimates after placement.
-
-![Placement of run E](fpga_placement_seed3.png)
-
-The picture (`flow/placement_png` from the cell locations that `flow/dump_placement.py`
-wrote before routing) shows partitions 0 to 3 in red, orange, yellow and light green,
-the run generator in green, the merge in cyan, the SRAM controller in blue, the ingress
-link in purple, the egress link in magenta, hash and dispatch in maroon, the rest of the
-core in light grey and the FPGA top in dark grey. Row 0 of the die is at the top. The
-core fills almost the whole die, the ingress sits at the left edge next to its pins
-and the egress at the top right next to bank 2, and partition 0 is split between the
-centre and the left, far from part of its block RAMs.
-
-Out of context the units reach 72 to 86 MHz on the engine clock and 172 to 187 MHz on
-the word clocks (runs/partition_ooc.md, sort_ooc.md, merge_ooc.md, links_ooc.md), so
-the losses come from placement across the die and paths between units. The critical
-paths are reported only after routing, so their causes are not known yet.
-
-## Routing
-
-| Run | Router | After | Remaining |
-|---|---|---|---|
-| C | router1 | 1,889 s | 199,441 of 243,446 arcs |
-| (earlier, static placement of a partly stubbed core) | router1 | 1,586 s | 53,032 arcs |
-| D | router2 | 4 iterations (about 10 min) | 40,205 overused wires (85,555 after the first) |
-| D | router2 | 8 iterations (about 35 min) | 39,918 overused wires, no longer falling (37,396 at iteration 6) |
-| F | HeAP with `--placer-heap-beta 0.7`, router2 on 8 threads | 3 iterations | 59,903 overused wires, stopped |
-
-Router1 on the HeAP placement made almost no progress, so it was stopped. Router2
-brought the overuse down quickly at first and then stalled near 38,000 wires, which
-points at local congestion hot spots rather than a shortage of wire over the die. Because a route did not finish within the time a CI run has, CI synthesizes the
-whole design but does not pack it; the pack check (`make pack-check`) runs outside CI.
-
-## Where the congestion is
-
-Run G repeated the placement of run E (HeAP, `--parallel-refine`, seed 3) with router2
-and `--router2-heatmap`. After its second iteration (63,730 overused wires) the
-congestion by tile, summed over blocks of 12 columns by 16 rows, peaks at 6,000 to
-6,500 in columns 24 to 95 and rows 16 to 47, which is where the four partitions sit in
-the picture, against under 1,000 at the edges. Of the 40 most congested nets, 33 are
-in the partitions:
-
-| Net | Congestion |
-|---|---|
-| `g_partition[3]` RAM read address logic | 345 |
-| `engine_ready` feeding a carry chain in query control | 331 |
-| `g_partition[1].freeze` | 313 |
-| `g_partition[2].freeze` | 306 |
-| `g_partition[3]` RAM read address logic, bit 1 | 295 |
-| engine reset level (`!rst_engine_n`, synchronized for the host) | 285 |
-| `g_partition[3].freeze` | 257 |
-
-`freeze` is the spill stall that enables every pipeline and forwarding register of a
-partition, and the read address drives 18 block RAMs of a partition from one place.
-Both are single nets of very high fanout spread over the partition's block RAM
-columns. The engine reset also runs on general routing. Most of the overuse is on the
-slice-local and length-2 wires (`WIRE_TYPE_SLICE`, `V02`, `H02`).
-
-## Next
-
-- Replicate `freeze` and the table read address per way and stage in the partitions,
-  and register them close to their loads, so no single net spans a partition.
-- Put the engine reset on a global or replicate it per unit.
-- Reduce congestion and LUTs in the partitions (6,487 cells each against 4,500), the
-  run generator and the ingress link before tuning timing.
-- Floorplan each partition next to its own block RAM columns, as the plan intends.
+- Hold, which nextpnr 0.11.1 does not analyse.
+- Seeds 3 and 4, and sign-off (`make pnr`) with timing judged, which fails on the
+  misses above.
+- The bitstream was packed but not loaded into a device.
+- Routed delays of paths to and from pads, which the I/O budgets cover with assumed
+  figures.

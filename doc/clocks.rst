@@ -43,6 +43,17 @@ asynchronously by any of its sources and released two flops plus 16 cycles after
 last source is released, on the domain's own clock. A domain whose clock is stopped is
 therefore held in reset until the clock runs again.
 
+Each unit takes its domain reset through a ``reset_branch`` of its own in
+``groupby_core``, a register that is cleared asynchronously by the domain reset and
+released one cycle after it. The engine reset has eleven branches (control and
+register bridge, hash, each partition, run generator, merge, and the engine sides of
+the ingress link, SRAM controller and egress link), the other domains one each. Every
+consumer is one branch deep, so all units of a domain leave reset in the same cycle,
+and the release reaches each unit over a short register-to-register path instead of
+one net across the die. The domain-reset synchronizer of the engine and the sticky
+status bits sample the branch outputs, so they see exactly the reset the units see.
+The branch registers carry ``keep`` because synthesis would otherwise merge them.
+
 ==================  =======================================================  ==================================================
 Reset               Sources (any one asserts it)                             What it clears
 ==================  =======================================================  ==================================================
@@ -158,12 +169,12 @@ The results of each run are in the run records.
      - ``query_control``, read by ``register_bridge``
    * - 6
      - engine, rx, tx, sram to usb
-     - ``rst_engine_n``, ``rst_rx_n``, ``rst_tx_n``, ``rst_sram_n`` as data
+     - the control, ingress rx, egress tx and SRAM pad reset branches as data
      - 2-flop level
      - ``register_bridge`` ``u_reset_sync``
    * - 7
      - rx, tx, sram to engine
-     - ``rst_rx_n``, ``rst_tx_n``, ``rst_sram_n`` as data
+     - the ingress rx, egress tx and SRAM pad reset branches as data
      - 2-flop level
      - ``groupby_core`` ``u_domain_reset_sync``
    * - 8

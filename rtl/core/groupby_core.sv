@@ -62,12 +62,43 @@ module groupby_core
     .rx_clock_lost, .host_reset,
     .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_sram_n, .rst_usb_n);
 
+  // RESET BRANCHES
+  // Every unit takes its domain reset through a register of its own, so the release
+  // is timed register to register and each unit's reset net stays near the unit.
+  // Every consumer is one register deep, so a domain leaves reset in one cycle.
+  logic rst_control_n;
+  logic rst_ingress_engine_n;
+  logic rst_ingress_rx_n;
+  logic rst_hash_n;
+  logic [PARTITIONS-1:0] rst_partition_n;
+  logic rst_run_generator_n;
+  logic rst_sram_engine_n;
+  logic rst_sram_pad_n;
+  logic rst_merge_n;
+  logic rst_egress_engine_n;
+  logic rst_egress_tx_n;
+
+  reset_branch u_control_reset        (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_control_n));
+  reset_branch u_ingress_engine_reset (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_ingress_engine_n));
+  reset_branch u_hash_reset           (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_hash_n));
+  reset_branch u_run_generator_reset  (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_run_generator_n));
+  reset_branch u_sram_engine_reset    (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_sram_engine_n));
+  reset_branch u_merge_reset          (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_merge_n));
+  reset_branch u_egress_engine_reset  (.clk(clk_engine),  .rst_n(rst_engine_n), .branch_rst_n(rst_egress_engine_n));
+  reset_branch u_ingress_rx_reset     (.clk(clk_rx_word), .rst_n(rst_rx_n),     .branch_rst_n(rst_ingress_rx_n));
+  reset_branch u_egress_tx_reset      (.clk(clk_tx_word), .rst_n(rst_tx_n),     .branch_rst_n(rst_egress_tx_n));
+  reset_branch u_sram_pad_reset       (.clk(clk_sram),    .rst_n(rst_sram_n),   .branch_rst_n(rst_sram_pad_n));
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
+    reset_branch u_reset (.clk(clk_engine), .rst_n(rst_engine_n), .branch_rst_n(rst_partition_n[p]));
+  end
+
   // Domain resets seen by the engine abort a running query.
   logic [2:0] other_in_reset;
 
   cdc_sync #(.WIDTH(3)) u_domain_reset_sync (
-    .clk(clk_engine), .rst_n(rst_engine_n),
-    .data_in({!rst_sram_n, !rst_tx_n, !rst_rx_n}),
+    .clk(clk_engine), .rst_n(rst_control_n),
+    .data_in({!rst_sram_pad_n, !rst_egress_tx_n, !rst_ingress_rx_n}),
     .data_out(other_in_reset));
 
   // REGISTER BUS
@@ -84,7 +115,8 @@ module groupby_core
     .clk_usb, .rst_usb_n,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_data, .response_error,
-    .host_reset, .rst_engine_n, .rst_rx_n, .rst_tx_n, .rst_sram_n,
+    .host_reset, .rst_engine_n(rst_control_n), .rst_rx_n(rst_ingress_rx_n), .rst_tx_n(rst_egress_tx_n),
+    .rst_sram_n(rst_sram_pad_n),
     .clk_engine, .engine_access, .engine_write, .engine_address, .engine_data,
     .engine_read_data, .engine_error, .query_end_toggle, .query_end_status,
     .query_active);
@@ -131,7 +163,7 @@ module groupby_core
   logic [31:0] link_counters [8];
 
   query_control u_query_control (
-    .clk(clk_engine), .rst_n(rst_engine_n),
+    .clk(clk_engine), .rst_n(rst_control_n),
     .access(engine_access), .access_write(engine_write), .access_address(engine_address),
     .access_data(engine_data), .access_read_data(engine_read_data), .access_error(engine_error),
     .query_start, .query_id, .threshold, .ingress_arm, .ingress_disarm, .hold_xoff, .flush,
@@ -158,8 +190,8 @@ module groupby_core
 
   // XOFF at 384 free entries covers the 1 us far-end reaction assumed in the specification.
   ingress_link #(.XOFF_FREE(384)) u_ingress_link (
-    .clk_rx_word, .rst_rx_n, .rst_rx_board_n, .rx_lane_word, .rx_return_bit,
-    .clk_engine, .rst_engine_n,
+    .clk_rx_word, .rst_rx_n(rst_ingress_rx_n), .rst_rx_board_n, .rx_lane_word, .rx_return_bit,
+    .clk_engine, .rst_engine_n(rst_ingress_engine_n),
     .arm(ingress_arm), .arm_query_id(query_id), .arm_done(), .disarm(ingress_disarm),
     .hold_xoff, .flush,
     .out_valid(ingress_valid), .out_entry(ingress_entry), .out_ready(ingress_ready),
@@ -174,7 +206,7 @@ module groupby_core
   logic [PARTITIONS-1:0] partition_ready;
 
   hash_dispatch u_hash_dispatch (
-    .clk(clk_engine), .rst_n(rst_engine_n), .flush, .query_start,
+    .clk(clk_engine), .rst_n(rst_hash_n), .flush, .query_start,
     .in_valid(ingress_valid), .in_entry(ingress_entry), .in_ready(ingress_ready),
     .out_valid(partition_valid), .out_entry(partition_entry), .out_ready(partition_ready),
     .rows_dispatched(rows_committed), .marker_passed, .row_limit);
@@ -199,7 +231,7 @@ module groupby_core
     assign partition_statistics[p][6] = {21'd0, occupancy[p]};
 
     partition #(.PARTITION(p)) u_partition (
-      .clk(clk_engine), .rst_n(rst_engine_n), .flush, .query_start,
+      .clk(clk_engine), .rst_n(rst_partition_n[p]), .flush, .query_start,
       .threshold(threshold[p]),
       .in_valid(partition_valid[p]), .in_entry(partition_entry[p]), .in_ready(partition_ready[p]),
       .spill_valid(spill_valid[p]), .spill_ready(spill_ready[p]), .spill_row(spill_row[p]),
@@ -233,7 +265,7 @@ module groupby_core
   logic [12:0]               table_count;
 
   run_generator u_run_generator (
-    .clk(clk_engine), .rst_n(rst_engine_n), .flush,
+    .clk(clk_engine), .rst_n(rst_run_generator_n), .flush,
     .spill_valid, .spill_ready, .spill_row, .spill_marker,
     .write_valid(sram_write_valid), .write_ready(sram_write_ready),
     .write_address(sram_write_address), .write_row(sram_write_row),
@@ -256,7 +288,7 @@ module groupby_core
   logic [31:0]               sram_corrected;
 
   sram_controller u_sram_controller (
-    .clk_engine, .rst_engine_n, .clk_sram, .rst_sram_n,
+    .clk_engine, .rst_engine_n(rst_sram_engine_n), .clk_sram, .rst_sram_n(rst_sram_pad_n),
     .write_valid(sram_write_valid), .write_ready(sram_write_ready),
     .write_address(sram_write_address), .write_row(sram_write_row),
     .write_idle(sram_write_idle),
@@ -272,7 +304,7 @@ module groupby_core
   record_t record;
 
   merge_unit u_merge_unit (
-    .clk(clk_engine), .rst_n(rst_engine_n), .flush,
+    .clk(clk_engine), .rst_n(rst_merge_n), .flush,
     .start(merge_start), .run_count, .last_run_rows,
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
     .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
@@ -287,13 +319,13 @@ module groupby_core
   logic        tx_xoff;
 
   egress_link u_egress_link (
-    .clk_engine, .rst_engine_n, .flush(egress_flush),
+    .clk_engine, .rst_engine_n(rst_egress_engine_n), .flush(egress_flush),
     .record_valid, .record_ready, .record, .records_end,
     .eoq_valid, .eoq_ready, .eoq_status,
     .all_acknowledged(egress_all_acknowledged), .link_up(egress_link_up),
     .link_lost(tx_link_lost), .protocol_error(tx_protocol_error), .xoff(tx_xoff),
     .records_sent, .batches_sent(tx_batches), .replays(tx_replays),
-    .clk_tx_word, .rst_tx_n, .tx_lane_word, .tx_return_samples);
+    .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .tx_lane_word, .tx_return_samples);
 
   // LINK COUNTERS
   assign link_counters[0] = rx_batches;

@@ -554,9 +554,11 @@ the traffic board's buffer is not known).
 Link supervision
 ~~~~~~~~~~~~~~~~
 
-A lane is in sync after four K28.5 in a row at the same bit position with no invalid
-symbol between. In sync, every code, disparity or misplaced-comma error adds 1 to an
-error score, every run of 64 good symbols takes 1 off it, and a score of 4 drops sync.
+A lane leaves hunting when its gearbox aligns on a comma, and is in sync after four
+more commas (K28.1, K28.5 or K28.7) at that alignment with no code or disparity error
+between them. Data symbols may come between the commas. In sync, every code, disparity
+or misplaced-comma error adds 1 to an error score, every run of 64 good symbols takes
+1 off it, and a score of 4 drops sync.
 The lanes are deskewed on the start column in queues of 8 symbols per lane, which
 absorb a skew of 4 symbol times. The rx link is up while every lane is in sync and the
 deskew is locked, and a queue overflow or a start or end column missing on one lane
@@ -568,8 +570,9 @@ engine cycles without a change mark the clock as lost. Clock loss holds the rx d
 in reset and aborts a query with RX_CLOCK_LOST. The flag clears after 8 more changes.
 
 The egress return pair is sampled in four phases, and each phase aligns on K28.5 by
-itself with the same rules as a lane, except that it is in sync after four commas and
-a run of 8 good symbols takes a point off its score. The core uses the phase in the
+itself with the same rules as a lane, except that it leaves hunting on its first
+decoded K28.5, is in sync after three more, and a run of 8 good symbols takes a point
+off its score. The core uses the phase in the
 middle of the bit and moves away from a drifting edge before it arrives. The egress
 link is up while the selected phase is in sync. Its loss while a batch is outstanding
 aborts a running query with TX_LINK_LOST.

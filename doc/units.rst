@@ -16,7 +16,7 @@ Directory                 Contents
 ========================  ===================================================
 ``rtl/core``              package, ``groupby_core``, query control, registers,
                           hash and dispatch, reset control
-``rtl/core/lib``          synchronizers, gray FIFOs, SECDED, 8b/10b, CRC
+``rtl/core/lib``          synchronizers, gray FIFOs, SECDED, 8b/10b, line sync, CRC
 ``rtl/core/ingress``      ingress link and batch buffer
 ``rtl/core/egress``       egress link and replay buffer
 ``rtl/core/partition``    aggregation partition
@@ -81,6 +81,47 @@ each side resets to 1, so a reset of one side alone always completes a flush on 
 A ``*_peer_lost`` input lets the live side finish its flush alone while the other
 clock is stopped, and that FIFO stays not ready until the stopped side has been reset
 and has completed the handshake.
+
+Line sync (``line_sync``)
+-------------------------
+
+Every ingress lane (``ingress_lane``) and every sampling phase of the egress return
+pair (``egress_return_phase``) runs one ``line_sync`` behind its decoder. It sees each
+decoded symbol with an error flag (code, disparity or misplaced comma), a comma flag and
+a flag that the gearbox took a new alignment on that symbol. It has three states.
+HUNT ends on a realigned symbol, or also on a comma when ``COMMA_ENDS_HUNT`` is set, and
+leads to CHECK. CHECK returns to HUNT on an error and moves to SYNC after
+``SYNC_COMMAS`` further commas. In SYNC every error adds a point to the score, every
+``GOOD_RUN`` good symbols in a row take one off, and a score of ``ERROR_LIMIT`` drops
+back to HUNT. A realigned symbol moves to CHECK from any state and its errors are not
+counted, because it was decoded with a guessed disparity.
+
+================  =======  =======  ===================================================
+Parameter         Lane     Phase    Meaning
+================  =======  =======  ===================================================
+SYNC_COMMAS       4        3        commas in CHECK after the one that ended HUNT
+ERROR_LIMIT       4        4        score that drops sync
+GOOD_RUN          64       8        good symbols that take a point off the score
+COMMA_ENDS_HUNT   0        1        a comma ends HUNT without a realignment
+================  =======  =======  ===================================================
+
+The two users keep their own comma rules. A lane counts any symbol whose first seven
+bits are a comma (K28.1, K28.5, K28.7) and ends HUNT only on the symbol on which its
+gearbox realigned, so it needs five commas in all. A phase counts decoded K28.5 only
+and ends HUNT on the first one, so it needs four.
+
+================  ====  ===========================================================
+Port              Dir   Meaning
+================  ====  ===========================================================
+symbol_valid      in    one decoded symbol
+symbol_error      in
+symbol_comma      in    comma on the symbol boundary
+symbol_realigned  in    the gearbox took a new alignment on this symbol
+hunting           out   in HUNT, so the gearbox may realign on any comma
+in_sync           out   in SYNC
+clean             out   in SYNC with ``GOOD_RUN`` - 1 good symbols since the score
+                        last changed (used by the return-pair phase selection)
+================  ====  ===========================================================
 
 Ingress link (``ingress_link``)
 -------------------------------

@@ -8,7 +8,7 @@ module egress_return_phase (
   output logic       symbol_control,
   output logic       symbol_error,
   output logic       in_sync,
-  output logic       clean            // in sync and eight good symbols since the last error
+  output logic       clean            // in sync and seven good symbols since the score last changed
 );
 
   logic [8:0] window;                 // the nine bits before this cycle's sample
@@ -16,12 +16,9 @@ module egress_return_phase (
   logic [3:0] bit_count;
   logic       comma, boundary, realign;
 
-  typedef enum logic [1:0] {HUNT, CHECK, SYNC} sync_state_t;
-  sync_state_t state;
-
   assign window_next = {sample, window};
   assign comma       = window_next == 10'b0101111100 || window_next == 10'b1010000011;
-  assign realign     = state != SYNC && comma && bit_count != 4'd9;
+  assign realign     = !in_sync && comma && bit_count != 4'd9;
   assign boundary    = bit_count == 4'd9 || realign;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -51,7 +48,7 @@ module egress_return_phase (
       if (boundary) begin
         symbol_1      <= window_next;
         stray_pending <= 1'b0;
-      end else if (comma && state == SYNC) stray_pending <= 1'b1;
+      end else if (comma && in_sync) stray_pending <= 1'b1;
       stray_late <= {stray_late[1:0], boundary && stray_pending};
     end
 
@@ -63,51 +60,19 @@ module egress_return_phase (
 
   assign symbol_error = code_error || disparity_error || stray_late[2];
 
-  logic [1:0] commas, score;
-  logic [2:0] good;
-  logic       is_comma;
+  // PHASE SYNC
+  // HUNT ends on the first decoded K28.5, which the bit counter has already taken as
+  // the boundary, so this phase needs no realignment flag.
+  logic is_comma;
 
   assign is_comma = symbol_control && symbol_data == 8'hBC;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state  <= HUNT;
-      commas <= '0;
-      score  <= '0;
-      good   <= '0;
-    end else if (symbol_valid)
-      unique case (state)
-        HUNT:
-          if (is_comma) begin
-            state  <= CHECK;
-            commas <= '0;
-          end
-        CHECK:
-          if (symbol_error) state <= HUNT;
-          else if (is_comma) begin
-            commas <= commas + 1'b1;
-            if (commas == 2'd2) begin
-              state <= SYNC;
-              score <= '0;
-              good  <= '0;
-            end
-          end
-        SYNC:
-          if (symbol_error) begin
-            good <= '0;
-            if (score == 2'd3) state <= HUNT;
-            else               score <= score + 1'b1;
-          end else begin
-            if (!(&good)) good <= good + 1'b1;
-            else if (score != 0) begin
-              score <= score - 1'b1;
-              good  <= '0;
-            end
-          end
-        default: state <= HUNT;
-      endcase
-
-  assign in_sync = state == SYNC;
-  assign clean   = state == SYNC && &good;
+  line_sync #(
+    .SYNC_COMMAS(3), .ERROR_LIMIT(4), .GOOD_RUN(8), .COMMA_ENDS_HUNT(1'b1)
+  ) sync (
+    .clk, .rst_n,
+    .symbol_valid, .symbol_error, .symbol_comma(is_comma), .symbol_realigned(1'b0),
+    .hunting(), .in_sync, .clean
+  );
 
 endmodule

@@ -49,14 +49,12 @@ module ingress_lane #(
       comma_any   <= |comma_next;
     end
 
-  typedef enum logic [1:0] {HUNT, CHECK, SYNC} sync_state_t;
-  sync_state_t state;
-
+  logic       hunting;
   logic       realign;
   logic [1:0] realign_offset;
   logic [3:0] take;
 
-  assign realign        = state == HUNT && comma_any;
+  assign realign        = hunting && comma_any;
   assign realign_offset = {comma_first[3] | comma_first[2], comma_first[3] | comma_first[1]};
 
   // The symbol is picked by a one-hot select, the first comma when realigning and
@@ -129,47 +127,13 @@ module ingress_lane #(
   assign symbol_error = code_error || disparity_error || stray_late[2];
 
   // LANE SYNC
-  // The symbol that triggered the alignment was decoded with a guessed disparity, so
-  // its errors are not counted.
-  logic [$clog2(SYNC_COMMAS+1)-1:0] commas;
-  logic [$clog2(ERROR_LIMIT+1)-1:0] score;
-  logic [$clog2(GOOD_RUN)-1:0]      good;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      state  <= HUNT;
-      commas <= '0;
-      score  <= '0;
-      good   <= '0;
-    end else if (decoded_valid && !realign_late[2]) begin
-      unique case (state)
-        HUNT: ;
-        CHECK:
-          if (symbol_error) state <= HUNT;
-          else if (aligned_late[2]) begin
-            commas <= commas + 1'b1;
-            if (commas == $bits(commas)'(SYNC_COMMAS - 1)) begin
-              state <= SYNC;
-              score <= '0;
-              good  <= '0;
-            end
-          end
-        SYNC:
-          if (symbol_error) begin
-            good <= '0;
-            if (score == $bits(score)'(ERROR_LIMIT - 1)) state <= HUNT;
-            else                          score <= score + 1'b1;
-          end else begin
-            good <= good + 1'b1;
-            if (&good && score != 0) score <= score - 1'b1;
-          end
-        default: state <= HUNT;
-      endcase
-    end else if (realign_late[2]) begin
-      state  <= CHECK;
-      commas <= '0;
-    end
-
-  assign lane_sync = state == SYNC;
+  line_sync #(
+    .SYNC_COMMAS(SYNC_COMMAS), .ERROR_LIMIT(ERROR_LIMIT), .GOOD_RUN(GOOD_RUN), .COMMA_ENDS_HUNT(1'b0)
+  ) sync (
+    .clk, .rst_n,
+    .symbol_valid(decoded_valid), .symbol_error, .symbol_comma(aligned_late[2]),
+    .symbol_realigned(realign_late[2]),
+    .hunting, .in_sync(lane_sync), .clean()
+  );
 
 endmodule

@@ -220,3 +220,92 @@ other top-level cases were not run.
   delays that nextpnr prints between the two clocks of a unit.
 - The LUT budgets of the plan are still not met (ingress 5,181 against 3,500, egress
   2,864 against 2,500).
+
+# Ingress and egress links, one line sync for both
+
+The HUNT, CHECK and SYNC state machine was written twice, in `ingress_lane` and in
+`egress_return_phase`. Both now instantiate `line_sync` from `rtl/core/lib`. The two
+copies did not behave the same, and each keeps its own behaviour through the
+parameters given in Unit interfaces, section Line sync:
+
+- A lane leaves HUNT only on the symbol on which its gearbox realigned and then counts
+  four further commas, any symbol whose first seven bits are a comma. A phase leaves
+  HUNT on its first decoded K28.5 and counts three further K28.5 (`COMMA_ENDS_HUNT`,
+  `SYNC_COMMAS`).
+- A lane takes a point off its score for every 64 good symbols, a phase for every 8.
+- The phase counted good symbols with saturation, because its `clean` output reads the
+  count, and the lane let the count wrap. The shared count saturates. No lane output
+  changes, because the count restarts whenever the score leaves zero. The lane score
+  register is one bit narrower.
+
+We checked this by simulation, not by a proof. A scratch Verilator testbench, not kept
+in the repository, ran the old and the new `ingress_lane` and `egress_return_phase`
+side by side on 8b/10b streams with bit errors, bit slips, random bits and resets, and
+compared every output in every cycle. Over 30,000,000 cycles no output differed. The
+lanes gained sync 49,242 times and lost it 49,241 times with 78,279 score decrements,
+and the phases 9,770, 9,770 and 41,726 times. The same testbench failed on each of
+four planted changes (`COMMA_ENDS_HUNT` inverted on either unit, `GOOD_RUN` 16 or
+`SYNC_COMMAS` 4 on the phase).
+
+## Timing
+
+The runs used the commands of the first round on seeds 1 to 6, for the work tree before
+the change and after it. On seeds 1 and 2, the earlier tree gave exactly the figures
+of runs 10 and 11.
+
+| Unit | Clock | Before, seeds 1 to 6 (MHz) | After, seeds 1 to 6 (MHz) | Mean before / after |
+|---|---|---|---|---|
+| ingress_link | `clk_rx_word` | 187.0 184.4 172.4 180.4 184.1 173.5 | 180.4 182.0 176.3 184.6 176.0 178.0 | 180.3 / 179.5 |
+| ingress_link | `clk_engine` | 103.4 106.0 104.8 109.2 106.4 105.2 | 103.5 106.5 110.1 109.7 100.0 109.5 | 105.8 / 106.6 |
+| egress_link | `clk_tx_word` | 179.4 172.0 181.6 183.9 191.2 178.4 | 170.8 176.2 183.4 183.2 181.5 184.0 | 181.1 / 179.8 |
+| egress_link | `clk_engine` | 113.9 108.8 110.7 119.2 114.1 112.8 | 120.2 115.4 123.3 109.6 107.1 122.1 | 113.2 / 116.3 |
+
+No critical path of the new netlists passes through a lane or a phase. On all six
+seeds the ingress paths run in the deskew and the receiver (`ingress_deskew`,
+`ingress_receiver`, six LUT levels), and the egress paths in the framer
+(`egress_transmit`, six or seven levels). The word-clock means moved by 0.4% and 0.7%,
+well inside the spread between seeds before the change, 8.5% on the ingress link and
+11% on the egress link. The worst ingress seed improved from 172.4 to 176.0 MHz, and
+the worst egress seed fell from 172.0 to 170.8 MHz. Seed 1 alone would show both links
+slower (187.0 to 180.4 MHz and 179.4 to 170.8 MHz), so we compare all six seeds and
+not only one. We read the change as no loss beyond placement noise. It is not a proven
+gain.
+
+```
+ingress seed 1 after  Max frequency for clock 'clk_rx_word': 180.41 MHz (FAIL at 200.00 MHz)
+                      Max delay posedge clk_engine  -> posedge clk_rx_word: 1.10 ns
+                      Max delay posedge clk_rx_word -> posedge clk_engine : 1.38 ns
+egress seed 1 after   Max frequency for clock 'clk_tx_word': 170.77 MHz (FAIL at 200.00 MHz)
+                      Max delay posedge clk_engine  -> posedge clk_tx_word: 2.91 ns
+                      Max delay posedge clk_tx_word -> posedge clk_engine : 2.53 ns
+```
+
+To see the changed logic itself, we also placed `ingress_lane` and
+`egress_return_phase` alone with `clk` at 200 MHz and otherwise the same commands, on
+seeds 1 to 4.
+
+| Unit | Before (MHz) | After (MHz) | LUT4 before / after | FF before / after |
+|---|---|---|---|---|
+| ingress_lane | 279.4 286.4 280.4 271.4 | 277.0 261.4 256.0 244.2 | 210 / 217 | 103 / 102 |
+| egress_return_phase | 251.8 217.2 249.9 242.4 | 269.1 257.4 254.9 252.0 | 159 / 157 | 76 / 76 |
+
+Seven of the eight critical paths of the lane run from the symbol register into the
+decoder, and the eighth (before, seed 1) from the gearbox through the realignment into
+the symbol register. Each has four LUTs and 1.12 ns of logic. The lane is slower after
+the change only in routing (2.38 to 2.57 ns before, 2.49 to 2.98 ns after). A lane built
+with the old wrapping count and wider score inside `line_sync` gave 268.1, 246.1, 253.0
+and 271.5 MHz, so the loss follows the new netlist structure and not the saturating
+count. Both units stay above 240 MHz, well clear of the 200 MHz target.
+
+Resources of the links: ingress_link 5,205 to 5,214 LUT4 and 3,153 to 3,145 FF,
+egress_link 2,864 to 2,869 LUT4 and 1,622 FF before and after.
+
+## Not done
+
+- No hold report was taken, and the crossings are bounded only by the maximum delays
+  that nextpnr prints.
+- The old and new receivers were compared by random simulation only. No equivalence
+  proof was run.
+- Specification, section Link supervision, asked a lane for four K28.5 in a row, while
+  the lane needs five commas in all (the one it realigned on and four more) and also
+  counts K28.1 and K28.7. The behaviour was kept and the specification now states it.

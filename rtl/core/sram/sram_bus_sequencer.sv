@@ -23,7 +23,7 @@ module sram_bus_sequencer
   // READ ROWS
   output logic                     return_valid,
   input  logic                     return_ready,
-  output logic [79:0]              return_data,      // {tag, codeword}
+  output logic [79:0]              return_data,      // {tag, syndrome, data}
 
   // FLUSH
   input  logic                     crossing_flush,   // some crossing has entered its flush
@@ -52,8 +52,12 @@ module sram_bus_sequencer
   typedef enum logic [1:0] {RUN, DRAIN, RELEASED} flush_state_t;
 
   flush_state_t flush_state;
-  logic         pipes_empty;
+  flush_state_t flush_state_next;
+  logic         running;                       // flush_state is RUN
+  logic         draining;                      // flush_state is DRAIN
+  logic         pipes_empty;                   // registered, a cycle behind the pipelines
   logic         flush_seen;
+  logic         run_next;                      // RUN and no flush seen in the next cycle
 
   // The crossings' flush states are registered before use, which takes their
   // handshake logic out of the start path. One more cycle of reaction is safe: a
@@ -63,22 +67,29 @@ module sram_bus_sequencer
     if (!rst_n) flush_seen <= 1'b1;
     else        flush_seen <= crossing_flush;
 
+  assign run_next = !crossing_flush && !flush_seen
+                    && (flush_state == RUN || flush_state == RELEASED);
+
   // OPERATION REGISTERS
   logic                     operation_active;
   logic                     operation_write;
   logic [SRAM_ROW_BITS-1:0] operation_row;
   logic [3:0]               rows_left;        // rows after the current one
+  logic                     final_row;        // rows_left is zero
+  logic                     closing;          // the next beat ends the operation
   logic [7:0]               operation_tag;
   logic                     beat;             // beat of the current row issued next
-  logic [71:0]              write_word;
+  logic [71:36]             write_high;       // beat 1 of the row being written
   logic                     prefer_read;
+  logic                     can_start;        // RUN, no flush seen and the bus free for a row
 
   logic [COUNT_BITS-1:0]    return_count;
   logic [COUNT_BITS-1:0]    reads_in_flight;
   logic                     read_credit;
   logic                     issue_beat;
   logic                     last_beat;
-  logic                     free_next;
+  logic                     closing_next;
+  logic                     active_next;
   logic                     start_write;
   logic                     start_read;
   logic                     row_captured;
@@ -86,18 +97,27 @@ module sram_bus_sequencer
   logic                     return_pop;
 
   // A read row is started only with a free return slot for it and for every read
-  // row already on the bus, so read data never waits.
-  assign read_credit = (return_count + reads_in_flight) < COUNT_BITS'(RETURN_DEPTH);
+  // row still on the bus or in the check stage, so read data never waits. The
+  // credit is registered and lags the buffer by a cycle. That is safe because the
+  // cycle before a read row's first beat never starts another read row, and the
+  // only other changes the lag can hide are pops, which free slots.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) read_credit <= 1'b1;
+    else        read_credit <= (return_count + reads_in_flight) < COUNT_BITS'(RETURN_DEPTH);
 
   always_comb begin
-    if (flush_state == DRAIN)
+    if (draining)
       issue_beat = operation_active && beat;
     else
       issue_beat = operation_active && (operation_write || beat || read_credit);
   end
 
-  assign last_beat = issue_beat && beat && (operation_write || rows_left == 4'd0);
-  assign free_next = !operation_active || last_beat;
+  // The last beat is known when the beat before it is issued, so it is
+  // registered then. Beat 1 always follows its beat 0 at once, and an operation
+  // ends within a cycle of DRAIN.
+  assign last_beat    = closing;
+  assign closing_next = issue_beat && !beat && (operation_write || final_row);
+  assign active_next  = start_write || start_read || (operation_active && !closing && !draining);
 
   // INPUT HOLDING REGISTERS
   // A row and a request are taken from the crossings into holding registers that
@@ -111,8 +131,8 @@ module sram_bus_sequencer
   logic [3:0]               request_held_count;
   logic [7:0]               request_held_tag;
 
-  assign write_ready   = !write_held && flush_state == RUN;
-  assign request_ready = !request_held && flush_state == RUN;
+  assign write_ready   = !write_held && running;
+  assign request_ready = !request_held && running;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -123,7 +143,7 @@ module sram_bus_sequencer
       request_held_address <= '0;
       request_held_count   <= '0;
       request_held_tag     <= '0;
-    end else if (flush_state != RUN) begin
+    end else if (!running) begin
       write_held   <= 1'b0;
       request_held <= 1'b0;
     end else begin
@@ -144,10 +164,16 @@ module sram_bus_sequencer
       end
     end
 
+  // The start condition is registered from the next state, so a start needs
+  // only the holding flags in its own cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) can_start <= 1'b0;
+    else        can_start <= run_next && (!active_next || closing_next);
+
   always_comb begin
     start_write = 1'b0;
     start_read  = 1'b0;
-    if (flush_state == RUN && !flush_seen && free_next) begin
+    if (can_start) begin
       if (request_held && (prefer_read || !write_held))
         start_read = 1'b1;
       else if (write_held)
@@ -162,41 +188,38 @@ module sram_bus_sequencer
       operation_write  <= 1'b0;
       operation_row    <= '0;
       rows_left        <= '0;
+      final_row        <= 1'b1;
       operation_tag    <= '0;
       beat             <= 1'b0;
-      write_word       <= '0;
+      closing          <= 1'b0;
+      write_high       <= '0;
       prefer_read      <= 1'b0;
     end else begin
+      operation_active <= active_next;
+      closing          <= closing_next;
+
       if (issue_beat) begin
         beat <= !beat;
-        if (last_beat) begin
-          operation_active <= 1'b0;
-        end else if (beat) begin
+        if (beat && !last_beat) begin
           operation_row <= operation_row + 1'b1;
           rows_left     <= rows_left - 1'b1;
+          final_row     <= rows_left == 4'd1;
         end
       end
 
-      if (flush_state == DRAIN && operation_active && !beat) begin
-        operation_active <= 1'b0;
-        beat             <= 1'b0;
-      end else if (flush_state == DRAIN && issue_beat) begin
-        operation_active <= 1'b0;
-      end
-
       if (start_write) begin
-        operation_active <= 1'b1;
         operation_write  <= 1'b1;
         operation_row    <= write_held_address;
         rows_left        <= '0;
+        final_row        <= 1'b1;
         beat             <= 1'b0;
-        write_word       <= write_held_codeword;
+        write_high       <= write_held_codeword[71:36];
         prefer_read      <= 1'b1;
       end else if (start_read) begin
-        operation_active <= 1'b1;
         operation_write  <= 1'b0;
         operation_row    <= request_held_address;
         rows_left        <= request_held_count - 1'b1;
+        final_row        <= request_held_count == 4'd1;
         operation_tag    <= request_held_tag;
         beat             <= 1'b0;
         prefer_read      <= 1'b0;
@@ -221,7 +244,9 @@ module sram_bus_sequencer
 
   // WRITE DATA PIPELINE
   // Stage k is loaded k edges after the beat's address edge, so the bus register
-  // takes the last stage at the WRITE_DELAY-th edge.
+  // takes the last stage at the WRITE_DELAY-th edge. Beat 0 of a write is issued in
+  // the cycle after its start, before the holding register can take the next row,
+  // so its data is read from there and only beat 1 is kept in write_high.
   logic [WRITE_DELAY-1:0]       write_stage_valid;
   logic [WRITE_DELAY-1:0]       write_stage_last;
   logic [WRITE_DELAY-1:0][35:0] write_stage_data;
@@ -239,7 +264,7 @@ module sram_bus_sequencer
     end else begin
       write_stage_valid[0] <= issue_beat && operation_write;
       write_stage_last[0]  <= beat;
-      write_stage_data[0]  <= beat ? write_word[71:36] : write_word[35:0];
+      write_stage_data[0]  <= beat ? write_high : write_held_codeword[35:0];
       for (int k = 1; k < WRITE_DELAY; k++) begin
         write_stage_valid[k] <= write_stage_valid[k-1];
         write_stage_last[k]  <= write_stage_last[k-1];
@@ -248,7 +273,7 @@ module sram_bus_sequencer
       sram_data_out    <= write_stage_data[WRITE_DELAY-1];
       sram_data_enable <= write_stage_valid[WRITE_DELAY-1];
 
-      if (flush_state == DRAIN && pipes_empty) begin
+      if (draining && pipes_empty) begin
         writes_done      <= '0;
         writes_done_gray <= '0;
       end else if (write_stage_valid[WRITE_DELAY-1] && write_stage_last[WRITE_DELAY-1]) begin
@@ -285,54 +310,127 @@ module sram_bus_sequencer
     end
 
   assign row_captured = read_stage_valid[READ_DELAY-1] && read_stage_last[READ_DELAY-1];
-  assign pipes_empty  = !operation_active && !(|write_stage_valid) && !(|read_stage_valid);
+
+  // CHECK STAGE
+  // A captured row is registered and its syndrome formed on this side. The
+  // crossing carries the syndrome in place of the check bits, and the engine side
+  // only corrects. The syndrome is linear, so the part from beat 0 is formed while
+  // beat 1 is on the bus and only the part from beat 1 follows the check register.
+  logic        check_valid;
+  logic [7:0]  check_tag;
+  logic [71:0] check_codeword;
+  logic [7:0]  low_syndrome;
+  logic [7:0]  check_low_syndrome;
+  logic [7:0]  high_syndrome;
+  logic [7:0]  check_syndrome;
+
+  secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) low_syndrome_unit (
+    .codeword ({36'd0, low_beat}),
+    .syndrome (low_syndrome)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      check_valid        <= 1'b0;
+      check_tag          <= '0;
+      check_codeword     <= '0;
+      check_low_syndrome <= '0;
+    end else begin
+      check_valid <= row_captured;
+      if (row_captured) begin
+        check_tag          <= read_stage_tag[READ_DELAY-1];
+        check_codeword     <= {sram_data_in, low_beat};
+        check_low_syndrome <= low_syndrome;
+      end
+    end
+
+  secded_syndrome #(.DATA_BITS(64), .CHECK_BITS(8)) high_syndrome_unit (
+    .codeword ({check_codeword[71:36], 36'd0}),
+    .syndrome (high_syndrome)
+  );
+
+  assign check_syndrome = check_low_syndrome ^ high_syndrome;
+
+  // No beat can enter the pipelines once DRAIN has started, so the registered
+  // value only ends DRAIN a cycle later.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pipes_empty <= 1'b1;
+    else        pipes_empty <= !operation_active && !(|write_stage_valid) && !(|read_stage_valid)
+                               && !check_valid;
 
   // RETURN BUFFER
   logic [79:0]                     return_entry [RETURN_DEPTH];
   logic [$clog2(RETURN_DEPTH)-1:0] return_head;
   logic [$clog2(RETURN_DEPTH)-1:0] return_tail;
 
-  assign return_push  = row_captured && flush_state == RUN;
-  assign return_valid = return_count != '0 && flush_state == RUN;
+  logic                            return_nonempty;
+  logic                            return_popped;
+
+  // The crossing decides its push late in the cycle from return_valid and its own
+  // full flag, so a pop only sets return_popped. The entry leaves the buffer in the
+  // next cycle, in which return_valid is held low. That still takes a row every
+  // other cycle, the rate at which rows come off the bus.
+  assign return_push  = check_valid && running;
+  assign return_valid = return_nonempty && !return_popped;
   assign return_pop   = return_valid && return_ready;
   assign return_data  = return_entry[return_head];
 
   always_ff @(posedge clk)
     if (return_push)
-      return_entry[return_tail] <= {read_stage_tag[READ_DELAY-1], sram_data_in, low_beat};
+      return_entry[return_tail] <= {check_tag, check_syndrome, check_codeword[63:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       return_head     <= '0;
       return_tail     <= '0;
       return_count    <= '0;
+      return_nonempty <= 1'b0;
+      return_popped   <= 1'b0;
       reads_in_flight <= '0;
-    end else if (flush_state != RUN) begin
+    end else if (!running) begin
       return_head     <= '0;
       return_tail     <= '0;
       return_count    <= '0;
+      return_nonempty <= 1'b0;
+      return_popped   <= 1'b0;
       reads_in_flight <= reads_in_flight + COUNT_BITS'(issue_beat && !operation_write && !beat)
-                                         - COUNT_BITS'(row_captured);
+                                         - COUNT_BITS'(check_valid);
     end else begin
-      if (return_push) return_tail <= return_tail + 1'b1;
-      if (return_pop)  return_head <= return_head + 1'b1;
-      return_count    <= return_count + COUNT_BITS'(return_push) - COUNT_BITS'(return_pop);
+      if (return_push)   return_tail <= return_tail + 1'b1;
+      if (return_popped) return_head <= return_head + 1'b1;
+      return_count    <= return_count + COUNT_BITS'(return_push) - COUNT_BITS'(return_popped);
+      return_nonempty <= !flush_seen
+                         && (return_push || return_count > COUNT_BITS'(1)
+                             || (return_count != '0 && !return_popped));
+      return_popped   <= return_pop;
       reads_in_flight <= reads_in_flight + COUNT_BITS'(issue_beat && !operation_write && !beat)
-                                         - COUNT_BITS'(row_captured);
+                                         - COUNT_BITS'(check_valid);
     end
 
   // FLUSH SEQUENCE
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      flush_state <= RELEASED;
-    else
-      unique case (flush_state)
-        RUN:      if (flush_seen) flush_state <= DRAIN;
-        DRAIN:    if (pipes_empty) flush_state <= RELEASED;
-        RELEASED: if (!flush_seen) flush_state <= RUN;
-        default:  flush_state <= RELEASED;
-      endcase
+  // running and draining are decoded from the next state into their own flops,
+  // because the crossings' ready and flush inputs use them late in the cycle.
+  always_comb begin
+    flush_state_next = flush_state;
+    unique case (flush_state)
+      RUN:      if (flush_seen) flush_state_next = DRAIN;
+      DRAIN:    if (pipes_empty) flush_state_next = RELEASED;
+      RELEASED: if (!flush_seen) flush_state_next = RUN;
+      default:  flush_state_next = RELEASED;
+    endcase
+  end
 
-  assign hold_flush = flush_state == DRAIN;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      flush_state <= RELEASED;
+      running     <= 1'b0;
+      draining    <= 1'b0;
+    end else begin
+      flush_state <= flush_state_next;
+      running     <= flush_state_next == RUN;
+      draining    <= flush_state_next == DRAIN;
+    end
+
+  assign hold_flush = draining;
 
 endmodule

@@ -73,7 +73,7 @@ module sram_controller
   logic [79:0]              sram_return_entry;
 
   logic                     return_valid;
-  logic [79:0]              return_entry;
+  logic [79:0]              return_entry;       // {tag, syndrome, data}
 
   cdc_fifo #(.WIDTH(WRITE_WIDTH), .DEPTH(8)) write_fifo (
     .write_clk(clk_engine), .write_rst_n(rst_engine_n), .write_flush(flush),
@@ -153,16 +153,18 @@ module sram_controller
 
   assign write_idle = rows_pushed == writes_done_binary && !write_fifo_flushing;
 
-  // READ DECODE
+  // READ CORRECTION
+  // The syndrome comes with the row from the SRAM side.
   logic [63:0] decoded_data;
   logic        decoded_corrected;
   logic        decoded_uncorrectable;
 
-  secded_decode #(.DATA_BITS(64), .CHECK_BITS(8)) decoder (
-    .codeword      (return_entry[71:0]),
-    .data          (decoded_data),
-    .corrected     (decoded_corrected),
-    .uncorrectable (decoded_uncorrectable)
+  secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) corrector (
+    .data           (return_entry[63:0]),
+    .syndrome       (return_entry[71:64]),
+    .corrected_data (decoded_data),
+    .corrected      (decoded_corrected),
+    .uncorrectable  (decoded_uncorrectable)
   );
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)

@@ -131,6 +131,28 @@ module sram_controller_tb;
     end
   end
 
+  // SEQUENCER INVARIANTS
+  // The sequencer registers its credit, last-beat and start decisions a cycle
+  // ahead. Each is compared here with what it stands for, on the settled values.
+  int invariant_checks = 0;
+
+  always @(negedge clk_sram) begin
+    if (rst_sram_n) begin
+      invariant_checks++;
+      if (dut.sequencer.return_count + dut.sequencer.reads_in_flight > 8)
+        fail($sformatf("return buffer over-committed: %0d held, %0d in flight",
+                       dut.sequencer.return_count, dut.sequencer.reads_in_flight));
+      if (dut.sequencer.last_beat != (dut.sequencer.issue_beat && dut.sequencer.beat
+                                      && (dut.sequencer.operation_write || dut.sequencer.final_row)))
+        fail("last-beat flag differs from the beat and row count");
+      if (dut.sequencer.can_start != (dut.sequencer.running && !dut.sequencer.flush_seen
+                                      && (!dut.sequencer.operation_active || dut.sequencer.last_beat)))
+        fail("start condition differs from the flush state and bus state");
+      if (dut.sequencer.return_valid && !dut.sequencer.running)
+        fail("return row offered outside RUN");
+    end
+  end
+
   // DRIVERS
   task automatic write_rows(input int first, input int count, input int stall_percent);
     int row = first;
@@ -380,7 +402,8 @@ module sram_controller_tb;
     wait_reads(500);
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
-    $display("PASS: %0d rows read", rows_read);
+    if (invariant_checks == 0) $fatal(1, "FAIL: sequencer invariants never checked");
+    $display("PASS: %0d rows read, %0d sequencer cycles checked", rows_read, invariant_checks);
     $finish;
   end
 

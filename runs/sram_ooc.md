@@ -1,0 +1,142 @@
+# SRAM controller, out-of-context timing
+
+We synthesized `sram_controller` alone with `read_slang` and `synth_ecp5 -nowidelut`,
+with the technology wrappers of `rtl/tech/ecp5` and the cell declarations of
+`flow/ecp5_cells.sv`, and placed and routed it out of context on the LFE5U-85F-8
+CABGA381. `clk_sram` was constrained to 200 MHz and `clk_engine` to 66.7 MHz, a third
+above their 150 MHz and 50 MHz.
+
+The first build missed 200 MHz on every seed and the 150 MHz clock itself on seed 2.
+The final RTL routes at 236 to 246 MHz on `clk_sram` on four seeds, and the engine side
+passes with more than twice its target.
+
+## Commands
+
+```
+yosys -p "read_slang rtl/core/groupby_pkg.sv rtl/core/lib/*_pkg.sv <rtl/core/lib/*.sv except *_pkg.sv> \
+    rtl/core/sram/*.sv rtl/tech/ecp5/*.sv flow/ecp5_cells.sv --top sram_controller; \
+  synth_ecp5 -nowidelut -top sram_controller -json sram_controller.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+    --json sram_controller.json --pre-pack clocks.py --placer static --seed N
+```
+
+`clocks.py` holds `ctx.addClock("clk_sram", 200)` and `ctx.addClock("clk_engine",
+66.7)`. Seeds 1 to 3 of every run were placed side by side, and the final netlist on
+seed 4 as well. A run takes about 15 seconds. Fmax is the routed figure that nextpnr
+reports last.
+
+## Result
+
+| Seed | `clk_sram` | `clk_engine` | engine to sram | sram to engine |
+|---|---|---|---|---|
+| 1 | 238.3 MHz | 166.3 MHz | 1.12 ns | 1.14 ns |
+| 2 | 236.4 MHz | 172.6 MHz | 1.11 ns | 1.12 ns |
+| 3 | 238.7 MHz | 196.2 MHz | 1.11 ns | 1.35 ns |
+| 4 | 246.4 MHz | 164.9 MHz | 1.13 ns | 1.15 ns |
+
+The last two columns are the maximum routed delays between the clocks that nextpnr
+prints. The worst path in each direction runs from a Gray pointer, handshake or
+write-count flop into the first synchronizer stage.
+
+```
+seed 3  Max frequency for clock   'clk_sram': 238.66 MHz (PASS at 200.00 MHz)
+        Max frequency for clock 'clk_engine': 196.19 MHz (PASS at 66.70 MHz)
+  clk-to-q  0.40  0.40 Source sequencer.check_codeword_TRELLIS_FF_Q_8.Q
+     logic  0.18  3.52 Source sequencer.check_syndrome_LUT4_Z_4.F
+     setup  0.00  4.19 Source sequencer.return_entry.0.17$DPRAM_COMB3.WD
+  1.12 ns logic, 3.08 ns routing
+seed 1  clk-to-q  0.40  0.40 Source sequencer.operation_row_TRELLIS_FF_Q_15.Q
+           setup  0.00  4.20 Source sequencer.operation_row_TRELLIS_FF_Q.DI
+  1.89 ns logic, 2.31 ns routing
+```
+
+On seeds 2 and 3 the critical path is the beat 1 half of the syndrome, four LUT levels
+from the check register into the return buffer. On seed 1 it is the row address
+increment and its load multiplexer, and on seed 4 the read side of the write crossing.
+The engine clock is limited by the return crossing's read through the correction, into
+the `corrected_count` enable on seeds 1, 2 and 4 and into `read_row` on seed 3 (5.1 to
+6.1 ns).
+
+| Resource | First build | Final | Plan |
+|---|---|---|---|
+| LUT4 | 567 | 573 | |
+| CCU2C | 34 | 34 | |
+| TRELLIS_DPR16X4 (crossings and return buffer) | 71 | 71 | |
+| TRELLIS_COMB, as placed | 1,079 | 1,085 | 2,500 LUTs |
+| TRELLIS_FF | 760 | 822 | |
+| DP16KD | 0 | 0 | 2 |
+
+The crossings are 4 and 8 entries deep and stay in distributed RAM, so the two block
+RAMs of the plan are not used.
+
+## What limited `clk_sram`, and the fixes
+
+| Run | Change | `clk_sram`, seeds 1 / 2 / 3 |
+|---|---|---|
+| 0 | first build | 157.6 / 144.0 / 154.9 MHz |
+| 1 | return buffer's valid from a flop | 175.2 / 170.5 / 190.2 MHz |
+| 2 | read credit, start permission and last-row flag registered | 204.6 / 190.6 / 193.1 MHz |
+| 3 | RUN and DRAIN decoded into flops, buffer count formed for both outcomes of the pop | 205.1 / 173.8 / 189.7 MHz |
+| 4 | pop only recorded, entry removed in the next cycle | 190.2 / 184.0 / 180.7 MHz |
+| 5 | syndrome formed on the SRAM side, engine side only corrects | 243.5 / 214.6 / 205.6 MHz |
+| 6 | crossing back to 80 bits (syndrome in place of the check bits) | 211.8 / 222.2 / 222.4 MHz |
+| 7 | last beat registered with beat 0, syndrome split by beat | 217.3 / 228.4 / 220.6 MHz |
+| 8 | empty-pipeline flag registered | 248.1 / 259.2 / 207.6 MHz |
+| 9, final | start condition registered from the next state, beat 0 write data from the holding register | 238.3 / 236.4 / 238.7 MHz |
+
+Run 0 was limited by a loop through the return crossing. The buffer count formed
+`return_valid`, the crossing combined it with its full flag into its push, and the pop
+came back into the count, eight LUT levels in all. Runs 1 to 4 took each decision on
+that path and on the start path out of the cycle that used it. The read credit is now
+one cycle old, which is safe because the cycle before a read row's first beat never
+starts another read row, so the lag can only hide pops. The buffer takes a pop as a
+flag and removes the entry in the next cycle, when `return_valid` is low. That still
+moves a row every other cycle, the most the bus delivers.
+
+Runs 3 and 4 got no faster, and their new critical paths were as deep as the ones they
+replaced. The cause is the LUT mapping. `abc9` maps the whole flattened netlist against
+one delay target, the deepest path of either clock, and its area recovery may deepen
+any shallower path up to that target. Here the target came from the engine side's
+SECDED decode of the crossing's output (nine levels, 4,376 ps in the mapper's model), so
+the 150 MHz logic could be mapped as deep as that decode. Two diagnostic runs on
+the run 4 sequencer confirmed it. With the decode replaced by wires, `clk_sram` routed
+at 250.4, 232.1 and 251.0 MHz. With `read_slang --keep-hierarchy` and `keep_hierarchy`
+on the sequencer and the three crossings, which maps each at its own depth, it routed
+at 201.7, 205.5 and 207.9 MHz. Neither is the project flow.
+
+Run 5 moved the decode's depth out of the engine domain. The captured row is
+registered in a check stage on the SRAM side, its syndrome is formed there, and the
+crossing carries the syndrome in place of the check bits. The engine side keeps only
+`secded_correct`. The mapper's target fell to 2,607 ps (2,473 ps in the final run), and
+runs 6 to 9 then removed the remaining start and syndrome depth.
+
+The ports, the pad timing and the order of returned rows are unchanged. Inside, a read
+row reaches the crossing one `clk_sram` cycle later through the check stage, and DRAIN
+ends a cycle later. The unit testbench reports the same rates before and after: writes
+at 50.0 M rows/s with the bus 66.6% busy, and reads at 49.8 M rows/s.
+
+## Checks
+
+- `tb/unit/sram/run` passes (3,576 rows read). The testbench now also compares the
+  sequencer's registered credit, last-beat and start flags with what they stand for on
+  every SRAM cycle (25,548 cycles), and fails if a return row is offered outside RUN.
+  Four faults planted in a copy of the sequencer were each caught: a credit of nine
+  slots (over-commit), a last beat without the row count (flag mismatch and wrong
+  tags), `return_valid` in the cycle after a pop (wrong rows) and a start without the
+  bus state (start mismatch).
+- `make lint` passes.
+- `tb/run_cases 2` with all 21 short cases passes, 21,285 checks.
+
+## Not checked
+
+- Only out of context. The whole design was synthesized once from this work tree
+  (`make synth`) but not placed. Its mapper target was 7,467 ps (14 levels), and 105 of
+  the controller's `clk_sram` flops and RAM write ports got five or six LUT levels,
+  against one at five in the final unit run. The mapping alone will make the whole
+  device slower here than the unit runs show, and likewise in the other fast-clock
+  units. Keeping the hierarchy of the fast-clock modules through `read_slang`, as in
+  the diagnostic run, is a possible remedy. The project flow was not changed.
+- No hold report was taken, and the crossings are bounded only by the maximum delays
+  above. The pad paths are unconstrained out of context. Their registers are in
+  `groupby_fpga_top`, and their budget is in the I/O timing note.
+- The long case `spill_64_runs` and the top-level rates were not run.

@@ -44,15 +44,18 @@ last source is released, on the domain's own clock. A domain whose clock is stop
 therefore held in reset until the clock runs again.
 
 Each unit takes its domain reset through a ``reset_branch`` of its own in
-``groupby_core``, a register that is cleared asynchronously by the domain reset and
+``groupby_core``, a register that is set asynchronously by the domain reset and
 released one cycle after it. The engine reset has eleven branches (control and
 register bridge, hash, each partition, run generator, merge, and the engine sides of
-the ingress link, SRAM controller and egress link), the other domains one each. Every
+the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
+their unit and one status branch each. Every
 consumer is one branch deep, so all units of a domain leave reset in the same cycle,
 and the release reaches each unit over a short register-to-register path instead of
 one net across the die. The domain-reset synchronizer of the engine and the sticky
-status bits sample the branch outputs, so they see exactly the reset the units see.
-The branch registers carry ``keep`` because synthesis would otherwise merge them.
+status bits sample status branches of the rx, tx and SRAM resets, which leave reset in
+the same cycle as the units, so they see exactly the reset the units see. A branch
+holds the reset asserted high, so it drives the flops' reset pins without an inverter,
+and the branch registers carry ``keep`` because synthesis would otherwise merge them.
 
 ==================  =======================================================  ==================================================
 Reset               Sources (any one asserts it)                             What it clears
@@ -169,12 +172,12 @@ The results of each run are in the run records.
      - ``query_control``, read by ``register_bridge``
    * - 6
      - engine, rx, tx, sram to usb
-     - the control, ingress rx, egress tx and SRAM pad reset branches as data
+     - the control branch and the rx, tx and SRAM status branches as data
      - 2-flop level
      - ``register_bridge`` ``u_reset_sync``
    * - 7
      - rx, tx, sram to engine
-     - the ingress rx, egress tx and SRAM pad reset branches as data
+     - the rx, tx and SRAM status branches as data
      - 2-flop level
      - ``groupby_core`` ``u_domain_reset_sync``
    * - 8

@@ -89,6 +89,16 @@ module groupby_core
   reset_branch u_egress_tx_reset      (.clk(clk_tx_word), .rst_n(rst_tx_n),     .branch_rst_n(rst_egress_tx_n));
   reset_branch u_sram_pad_reset       (.clk(clk_sram),    .rst_n(rst_sram_n),   .branch_rst_n(rst_sram_pad_n));
 
+  // The status copies feed only the reset-level synchronizers, so each is placed
+  // near them and not at the middle of its unit's reset net.
+  logic rst_rx_status_n;
+  logic rst_tx_status_n;
+  logic rst_sram_status_n;
+
+  reset_branch u_rx_status_reset      (.clk(clk_rx_word), .rst_n(rst_rx_n),     .branch_rst_n(rst_rx_status_n));
+  reset_branch u_tx_status_reset      (.clk(clk_tx_word), .rst_n(rst_tx_n),     .branch_rst_n(rst_tx_status_n));
+  reset_branch u_sram_status_reset    (.clk(clk_sram),    .rst_n(rst_sram_n),   .branch_rst_n(rst_sram_status_n));
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
     reset_branch u_reset (.clk(clk_engine), .rst_n(rst_engine_n), .branch_rst_n(rst_partition_n[p]));
   end
@@ -98,7 +108,7 @@ module groupby_core
 
   cdc_sync #(.WIDTH(3)) u_domain_reset_sync (
     .clk(clk_engine), .rst_n(rst_control_n),
-    .data_in({!rst_sram_pad_n, !rst_egress_tx_n, !rst_ingress_rx_n}),
+    .data_in({!rst_sram_status_n, !rst_tx_status_n, !rst_rx_status_n}),
     .data_out(other_in_reset));
 
   // REGISTER BUS
@@ -115,8 +125,8 @@ module groupby_core
     .clk_usb, .rst_usb_n,
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
     .response_valid, .response_data, .response_error,
-    .host_reset, .rst_engine_n(rst_control_n), .rst_rx_n(rst_ingress_rx_n), .rst_tx_n(rst_egress_tx_n),
-    .rst_sram_n(rst_sram_pad_n),
+    .host_reset, .rst_engine_n(rst_control_n), .rst_rx_n(rst_rx_status_n), .rst_tx_n(rst_tx_status_n),
+    .rst_sram_n(rst_sram_status_n),
     .clk_engine, .engine_access, .engine_write, .engine_address, .engine_data,
     .engine_read_data, .engine_error, .query_end_toggle, .query_end_status,
     .query_active);

@@ -5,11 +5,16 @@ module reset_branch (
   output logic branch_rst_n
 );
 
-  // Branches of one domain are identical registers, so synthesis would merge them
-  // into one and bring back the long reset net.
+  // The register holds the reset asserted high, so a flop's active-high reset pin
+  // can take it without an inverter. Branches of one domain are identical registers,
+  // and synthesis would merge them into one and bring back the long reset net.
+  logic held;
+
   (* keep *)
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) branch_rst_n <= 1'b0;
-    else        branch_rst_n <= 1'b1;
+    if (!rst_n) held <= 1'b1;
+    else        held <= 1'b0;
+
+  assign branch_rst_n = !held;
 
 endmodule

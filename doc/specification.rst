@@ -268,8 +268,12 @@ the merge phase.
 Every stage of the sorter works on whole pairs of sequences, so a short run is padded
 to 4,096 elements with pad elements that sort after every row and are dropped at the
 output. Only the last spill run and the table run can be short, and each costs up to
-4,095 extra cycles (82 us) at the end of the query. Stages 1 to 7 keep their sequences
-in register files and stages 8 to 12 in block RAM (32 EBRs).
+4,095 extra cycles (82 us) at the end of the query. A pad has the largest key and every
+merge is stable, so the pads of a run leave behind all of its rows. The stages sort the
+key with an index into a value store, which holds each element's value until it leaves
+the last stage. Stages 1 to 5 keep their sequences in LUT RAM files of 16 elements,
+and stages 6 to 12 in block RAM behind such a file. The stages take 29 EBRs and the
+value store (8,704 values) 17.
 
 SRAM controller
 ~~~~~~~~~~~~~~~

@@ -6,7 +6,10 @@ written and tested separately. Types and constants are in ``groupby_pkg``. Every
 engine-side stream is a valid/ready pair, and a transfer happens on a rising edge of
 ``clk_engine`` where both are high. Every unit has an active-low asynchronous reset,
 released synchronously, and an engine-side ``flush`` input that clears its pipelines
-and FIFOs in one cycle without touching table contents.
+and FIFOs in one cycle without touching table contents. The run generator's stage
+counters are cleared synchronously while the reset is held, which needs the clock to
+run during the reset. The engine reset stays asserted for 16 cycles of a running clock
+after its last request ends, so this holds.
 
 Directory layout
 ----------------

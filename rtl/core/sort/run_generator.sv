@@ -41,28 +41,42 @@ module run_generator
 );
 
   // SORTER SIZES
-  // Stage k merges pairs of sorted sequences of L = 2^(k-1) rows, so twelve stages
-  // give runs of 4,096. Sequence A is complete before the first row of B arrives.
-  // The merge starts the cycle after that row reaches its head register and from
-  // then on emits a row in every cycle, so a stage holds at most L + 1 rows. When
-  // every row of B sorts first, all L + 1 of them sit in sequence A's buffer, its
-  // own rows still waiting and the next pair's A arriving behind them, so each
-  // sequence needs room for L + 1 rows.
+  // Stage k merges pairs of sorted sequences of L = 2^(k-1) elements, so twelve
+  // stages give runs of 4,096. Sequence A is complete before the first element of B
+  // arrives. The merge starts the cycle after that element can be compared and from
+  // then on emits an element in every cycle, so a stage holds at most L + 1. When
+  // every element of B sorts first, all L + 1 of them belong to sequence A, its own
+  // elements still waiting and the next pair's A arriving behind them, so each
+  // sequence needs room for L + 1 elements.
   //
-  //   stages 1 to 7    L = 1 to 64       register file of L rows and a head register
-  //   stages 8 to 12   L = 128 to 2,048  region of L rows in one RAM of 2L, a head and
-  //                                      a second register
+  //   stages 1 to 4    L = 1 to 8        a LUT RAM file of 16 per sequence
+  //   stage 5          L = 16            a LUT RAM file of 16 and a head register
+  //   stages 6 to 12   L = 32 to 2,048   a LUT RAM file of 16 in front of a region of
+  //                                      L in one block RAM of 2L
   //
-  // The RAMs are 256, 512, 1,024, 2,048 and 4,096 rows of 65 bits. At 72 bits a row
-  // they take 2, 2, 4, 8 and 16 block RAMs, 32 in all. The register files hold 254
-  // rows.
+  // The stages sort 47-bit elements: the key, an index into the value store and the
+  // flag that ends a sequence. The value store holds each element's 32-bit value from
+  // injection until the element leaves the last stage. Runs leave in order, so while
+  // an element of run r is still in the sorter every later element is too. The
+  // stages, their output registers and the injection register hold at most
+  // 4,096 + 24 elements, so run r has left before 24 elements of run r + 2 have
+  // entered. Indices count injections modulo 8,704, two runs and 512, so an index is
+  // never reused while its value is still needed. The table run enters last and has
+  // 4,096 elements, so its indices are distinct too.
   //
-  // Every run is padded to 4,096 elements with pad elements that sort after every
-  // row and are dropped at the output, so every stage sees whole pairs and the
-  // SRAM address of a row is the count of elements that have left the last stage.
+  // The stage RAMs are 64 to 4,096 rows of 47 bits in 2, 2, 2, 2, 3, 6 and 12 block
+  // RAMs, and the value store is 8,192 + 512 rows of 32 bits in 16 + 1, 46 in all.
+  //
+  // Every run is padded to 4,096 elements with pad elements, so every stage sees
+  // whole pairs and the SRAM address of a row is the count of elements that have
+  // left the last stage. A pad has the largest key and every merge is stable, so the
+  // pads of a run leave behind all of its rows and are told apart by position.
   localparam int STAGES          = 12;
-  localparam int REGISTER_STAGES = 7;
-  localparam int WIDTH           = 65;              // {pad, value, key}
+  localparam int FILE_STAGES     = 4;
+  localparam int REGISTER_STAGES = 5;
+  localparam int VALUES          = 2 * RUN_ROWS + 512;
+  localparam int INDEX_BITS      = $clog2(VALUES);
+  localparam int WIDTH           = INDEX_BITS + 32;   // {index, key}, the stages add the flag
   localparam int RUN_BITS        = $clog2(RUN_ROWS);
 
   typedef enum logic [2:0] {
@@ -82,12 +96,13 @@ module run_generator
   logic [20:0]               rows_written;
   logic [RUN_BITS-1:0]       run_position;      // elements injected into the current run
   logic                      stopped;
-  logic [15:0]               in_flight;         // elements in the injection register and stages 1 to 11
+  logic [12:0]               in_flight;         // elements in the injection register and stages 1 to 11
   logic                      table_mode;
   logic                      advance_front;
   logic                      advance_back;
 
   logic                      stage_valid [STAGES + 1];
+  logic                      stage_last [STAGES + 1];
   logic [WIDTH-1:0]          stage_element [STAGES + 1];
 
   // ROUND-ROBIN ARBITERS
@@ -152,7 +167,6 @@ module run_generator
       spill_pointer <= '0;
       drain_pointer <= '0;
       rows_accepted <= '0;
-      run_position  <= '0;
       stopped       <= 1'b0;
       spill_full    <= 1'b0;
       spill_done    <= 1'b0;
@@ -164,7 +178,6 @@ module run_generator
       spill_pointer <= '0;
       drain_pointer <= '0;
       rows_accepted <= '0;
-      run_position  <= '0;
       stopped       <= 1'b0;
       spill_full    <= 1'b0;
       spill_done    <= 1'b0;
@@ -178,7 +191,6 @@ module run_generator
       if (take_table) drain_pointer <= drain_choice + 1'b1;
       if (take_row) rows_accepted <= rows_accepted + 1'b1;
       if (take_table) table_count <= table_count + 1'b1;
-      if (take_row || take_table || inject_pad) run_position <= run_position + 1'b1;
 
       case (phase)
         SPILL:
@@ -218,22 +230,64 @@ module run_generator
 
   assign rows_spilled = 32'(rows_accepted);
 
-  // INJECTION REGISTER
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)             stage_valid[0] <= 1'b0;
-    else if (flush)         stage_valid[0] <= 1'b0;
-    else if (advance_front) stage_valid[0] <= take_row || take_table || inject_pad;
+  // INJECTION AND VALUE STORE
+  logic                  inject;
+  logic [INDEX_BITS-1:0] inject_index;
+  logic [31:0]           inject_key;
+  logic [31:0]           inject_value;
+
+  assign inject = advance_front && (take_row || take_table || inject_pad);
+
+  always_comb begin
+    inject_key   = spill_row[spill_choice].key;
+    inject_value = spill_row[spill_choice].value;
+    if (take_table) begin
+      inject_key   = drain_element[drain_choice].key;
+      inject_value = 32'({drain_element[drain_choice].partition, drain_element[drain_choice].slot});
+    end else if (inject_pad)
+      inject_key   = '1;
+  end
 
   always_ff @(posedge clk)
-    if (advance_front) begin
-      if (take_table)
-        stage_element[0] <= {1'b0, 19'd0, drain_element[drain_choice].partition,
-                             drain_element[drain_choice].slot, drain_element[drain_choice].key};
-      else if (inject_pad)
-        stage_element[0] <= {1'b1, 64'hFFFF_FFFF_FFFF_FFFF};
-      else
-        stage_element[0] <= {1'b0, spill_row[spill_choice]};
-    end
+    if (advance_front) stage_element[0] <= {inject_index, inject_key};
+
+  // The value store is a bank of two runs and a bank of 512 rows above it.
+  localparam int MAIN_BITS = $clog2(2 * RUN_ROWS);
+
+  logic [INDEX_BITS-1:0] value_read_index;
+  logic                  value_read;
+  logic                  value_read_upper;
+  logic [31:0]           value_main;
+  logic [31:0]           value_upper;
+  logic [31:0]           value_data;
+
+  tech_ram_1r1w #(.WIDTH(32), .DEPTH(2 * RUN_ROWS)) value_store_main (
+    .clk          (clk),
+    .write_enable (inject && !inject_index[MAIN_BITS]),
+    .write_address(inject_index[MAIN_BITS-1:0]),
+    .write_data   (inject_value),
+    .read_enable  (value_read),
+    .read_address (value_read_index[MAIN_BITS-1:0]),
+    .read_data    (value_main)
+  );
+
+  tech_ram_1r1w #(.WIDTH(32), .DEPTH(VALUES - 2 * RUN_ROWS)) value_store_upper (
+    .clk          (clk),
+    .write_enable (inject && inject_index[MAIN_BITS]),
+    .write_address(inject_index[$clog2(VALUES - 2 * RUN_ROWS)-1:0]),
+    .write_data   (inject_value),
+    .read_enable  (value_read),
+    .read_address (value_read_index[$clog2(VALUES - 2 * RUN_ROWS)-1:0]),
+    .read_data    (value_upper)
+  );
+
+  always_ff @(posedge clk)
+    if (value_read) value_read_upper <= value_read_index[MAIN_BITS];
+
+  assign value_data = value_read_upper ? value_upper : value_main;
+
+  // Every injected element is a sequence of one for stage 1.
+  assign stage_last[0] = 1'b1;
 
   // MERGE STAGES
   // While rows spill the whole sorter advances on the write port. The table run has
@@ -243,13 +297,26 @@ module run_generator
   assign advance_front = table_mode || advance_back;
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_stage
-    if (k <= REGISTER_STAGES) begin : g_register
+    if (k <= FILE_STAGES) begin : g_file
+      sort_merge_stage_file #(.SEQUENCE(1 << (k - 1)), .WIDTH(WIDTH)) stage (
+        .clk, .rst_n, .flush,
+        .enable     (advance_front),
+        .in_valid   (stage_valid[k-1]),
+        .in_last    (stage_last[k-1]),
+        .in_element (stage_element[k-1]),
+        .out_valid  (stage_valid[k]),
+        .out_last   (stage_last[k]),
+        .out_element(stage_element[k])
+      );
+    end else if (k <= REGISTER_STAGES) begin : g_register
       sort_merge_stage #(.SEQUENCE(1 << (k - 1)), .WIDTH(WIDTH)) stage (
         .clk, .rst_n, .flush,
         .enable     (advance_front),
         .in_valid   (stage_valid[k-1]),
+        .in_last    (stage_last[k-1]),
         .in_element (stage_element[k-1]),
         .out_valid  (stage_valid[k]),
+        .out_last   (stage_last[k]),
         .out_element(stage_element[k])
       );
     end else begin : g_ram
@@ -258,79 +325,107 @@ module run_generator
         .enable_in  (advance_front),
         .enable_out (k == STAGES ? advance_back : advance_front),
         .in_valid   (stage_valid[k-1]),
+        .in_last    (stage_last[k-1]),
         .in_element (stage_element[k-1]),
         .out_valid  (stage_valid[k]),
+        .out_last   (stage_last[k]),
         .out_element(stage_element[k])
       );
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)     in_flight <= '0;
-    else if (flush) in_flight <= '0;
-    else            in_flight <= in_flight
-                                 + 16'(advance_front && (take_row || take_table || inject_pad))
-                                 - 16'(advance_front && stage_valid[STAGES-1]);
-
   // OUTPUT QUEUE
-  // Two entries let the write port's ready reach the sorter through a register.
-  typedef struct packed {
-    logic [SRAM_ROW_BITS-1:0] address;
-    row_t                     row;
-  } output_entry_t;
-
-  output_entry_t             output_queue [2];
-  logic                      queue_write_index;
-  logic                      queue_read_index;
-  logic [1:0]                queue_count;
-  logic [SRAM_ROW_BITS-1:0]  element_count;     // elements, pads included, out of the last stage
+  // A row that leaves the last stage reads its value in the next cycle and then
+  // enters the queue. The stage is let go only while the queue and that pending row
+  // leave room for one more, so the write port's ready reaches the sorter through
+  // registers alone. Pads follow every row of the query, so the SRAM address of a
+  // row is the count of rows written before it.
+  row_t                      output_queue [4];
+  logic [1:0]                queue_write_index;
+  logic [1:0]                queue_read_index;
+  logic [2:0]                queue_count;
+  logic [SRAM_ROW_BITS:0]    element_count;     // elements, pads included, out of the last stage
   logic [12:0]               table_pulled;
+  logic                      spill_element;
+  logic                      table_element_real;
+  logic                      pending_valid;
+  logic [31:0]               pending_key;
   logic                      push;
   logic                      pop;
-  output_entry_t             queue_head;
+  row_t                      queue_head;
 
-  assign advance_back = queue_count != 2'd2;
-  assign push         = advance_back && stage_valid[STAGES] && !stage_element[STAGES][WIDTH-1];
-  assign queue_head   = output_queue[queue_read_index];
+  // PAD FILTER
+  // Spill rows leave in address order, and only the last run has pads, which lie at
+  // or beyond the final rows_accepted. The table run starts at the first whole run
+  // after the spill runs, and its pads follow its table_count elements.
+  assign spill_element      = element_count < rows_accepted;
+  assign table_element_real = element_count[SRAM_ROW_BITS:RUN_BITS] == run_count
+                              && {1'b0, element_count[RUN_BITS-1:0]} < table_count;
+
+  assign advance_back     = 3'(queue_count) + 3'(pending_valid) <= 3'd2;
+  assign value_read       = advance_back && stage_valid[STAGES] && (spill_element || table_element_real);
+  assign value_read_index = stage_element[STAGES][WIDTH-1:32];
+  assign push             = pending_valid;
+  assign queue_head       = output_queue[queue_read_index];
 
   assign write_valid   = queue_count != '0 && !table_mode && !flush;
-  assign write_row     = queue_head.row;
-  assign write_address = queue_head.address;
+  assign write_row     = queue_head;
+  assign write_address = rows_written[SRAM_ROW_BITS-1:0];
 
   assign table_valid   = queue_count != '0 && table_mode && table_held && !flush;
-  assign table_element = '{partition: queue_head.row.value[SLOT_BITS+1:SLOT_BITS],
-                           slot:      queue_head.row.value[SLOT_BITS-1:0],
-                           key:       queue_head.row.key};
+  assign table_element = '{partition: queue_head.value[SLOT_BITS+1:SLOT_BITS],
+                           slot:      queue_head.value[SLOT_BITS-1:0],
+                           key:       queue_head.key};
   assign table_last    = table_pulled == table_count - 1'b1;
 
   assign pop = (write_valid && write_ready) || (table_valid && table_ready);
 
   always_ff @(posedge clk)
-    if (push) output_queue[queue_write_index] <= '{address: element_count,
-                                                   row:     stage_element[STAGES][63:0]};
+    if (value_read) pending_key <= stage_element[STAGES][31:0];
+
+  always_ff @(posedge clk)
+    if (push) output_queue[queue_write_index] <= '{value: value_data, key: pending_key};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queue_write_index <= 1'b0;
-      queue_read_index  <= 1'b0;
+      pending_valid     <= 1'b0;
+      queue_write_index <= '0;
+      queue_read_index  <= '0;
       queue_count       <= '0;
-      element_count     <= '0;
-      rows_written      <= '0;
       table_pulled      <= '0;
     end else if (flush) begin
-      queue_write_index <= 1'b0;
-      queue_read_index  <= 1'b0;
+      pending_valid     <= 1'b0;
+      queue_write_index <= '0;
+      queue_read_index  <= '0;
       queue_count       <= '0;
-      element_count     <= '0;
-      rows_written      <= '0;
       table_pulled      <= '0;
     end else begin
-      if (push) queue_write_index <= !queue_write_index;
-      if (pop)  queue_read_index  <= !queue_read_index;
-      queue_count <= queue_count + 2'(push) - 2'(pop);
+      pending_valid <= value_read;
+      if (push) queue_write_index <= queue_write_index + 1'b1;
+      if (pop)  queue_read_index  <= queue_read_index + 1'b1;
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      if (table_valid && table_ready) table_pulled <= table_pulled + 1'b1;
+    end
+
+  // INTERNAL COUNTERS
+  // Counters that reach no output are cleared synchronously, which saves a LUT on
+  // every bit. The engine reset lasts more than 16 clock cycles and the phase holds
+  // at SPILL meanwhile, so they are clear before it ends.
+  always_ff @(posedge clk)
+    if (!rst_n || flush) begin
+      run_position   <= '0;
+      stage_valid[0] <= 1'b0;
+      inject_index   <= '0;
+      in_flight      <= '0;
+      element_count  <= '0;
+      rows_written   <= '0;
+    end else begin
+      if (inject) run_position <= run_position + 1'b1;
+      if (advance_front) stage_valid[0] <= take_row || take_table || inject_pad;
+      if (inject) inject_index <= (inject_index == INDEX_BITS'(VALUES - 1)) ? '0 : inject_index + 1'b1;
+      in_flight <= in_flight + 13'(inject) - 13'(advance_front && stage_valid[STAGES-1]);
       if (advance_back && stage_valid[STAGES]) element_count <= element_count + 1'b1;
       if (write_valid && write_ready) rows_written <= rows_written + 1'b1;
-      if (table_valid && table_ready) table_pulled <= table_pulled + 1'b1;
     end
 
 endmodule

@@ -1,9 +1,10 @@
-# Run generator, out-of-context timing
+# Run generator, out-of-context size and timing
 
-The run generator (`run_generator` with `sort_merge_stage` and `sort_merge_stage_ram`)
-was synthesized alone and placed and routed out of context at the plan's unit target
-of 66.7 MHz, a third above the 50 MHz engine clock. The ECP5 wrappers of
-`tech_ram_1r1w` in `rtl/tech/ecp5` were used as they stood in the work tree.
+The run generator (`run_generator` with `sort_merge_stage_file`, `sort_merge_stage` and
+`sort_merge_stage_ram`) was synthesized alone and placed and routed out of context at
+the plan's unit target of 66.7 MHz, a third above the 50 MHz engine clock. The ECP5
+wrappers of `tech_ram_1r1w` in `rtl/tech/ecp5` were used as they stand. Sizes below
+count LUT sites as LUT4 + 2 x CCU2C + 3 x TRELLIS_DPR16X4, from Yosys `stat`.
 
 ## Commands
 
@@ -11,63 +12,142 @@ of 66.7 MHz, a third above the 50 MHz engine clock. The ECP5 wrappers of
 yosys -p "read_slang -D SYNTHESIS rtl/core/groupby_pkg.sv flow/ecp5_cells.sv \
     rtl/tech/ecp5/tech_ram_1r1w.sv rtl/tech/ecp5/ecp5_ram_array.sv rtl/tech/ecp5/ecp5_ebr_tile.sv \
     rtl/core/sort/sort_merge_stage.sv rtl/core/sort/sort_merge_stage_ram.sv \
-    rtl/core/sort/run_generator.sv --top run_generator; \
+    rtl/core/sort/sort_merge_stage_file.sv rtl/core/sort/run_generator.sv --top run_generator; \
   synth_ecp5 -nowidelut -top run_generator -json run_generator.json; stat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 \
     --json run_generator.json --placer static --seed N
 ```
 
-Seeds 1, 2 and 3 were run side by side, one core each, about two minutes each.
+Single stages were sized the same way with `--top sort_merge_stage_ram -G SEQUENCE=L
+-G WIDTH=46`, and the packed TRELLIS_COMB comes from the same nextpnr command with
+`--pack-only`. Seeds 1, 2 and 3 were run side by side, one core each, about two
+minutes each.
 
-## Results
+## Where the LUTs went
 
-| Seed | Fmax (MHz) | Critical path | Logic / routing (ns) |
+The first version took 9,217 LUT sites against the plan's 5,000. Each block RAM stage
+was 860 to 1,020 of them. Replacing the refill of its head and second registers by a
+plain shift took a synthesized stage of L = 128 from 755 to 223 LUT4, so the
+multiplexers that refill those four 65-bit registers from the register behind them,
+the RAM read data and the arriving row were most of the stage. Stages 1 to 7 spent
+another 1,083 LUT sites on LUT RAM, much of it 16-row files holding two to eight rows,
+and the stage of L = 64 alone took 582 LUT4 and 136 DPR16X4. Clearing the counters
+synchronously on flush beside an asynchronous reset cost one LUT per counter bit,
+67 LUT4 in a stage of L = 128.
+
+## What changed
+
+- Every merge compares the 32-bit keys alone and takes sequence A on ties, so it is
+  stable. Pads carry the largest key and enter behind every row of their run, so they
+  still leave last, and the output tells them apart by position. The pad bit is gone.
+- Values no longer pass through the stages. A value store of 8,192 + 512 rows keeps
+  each 32-bit value from injection until its element leaves stage 12, and the stages
+  sort a 14-bit index beside the key. The value is read in the cycle after the
+  element leaves, and the output queue has four entries in LUT RAM. Pads follow
+  every row of the query, so the SRAM address is the count of rows written and is
+  no longer queued.
+- Each element carries the flag that ends its sequence, which replaces the position
+  and take counters of every stage.
+- Stages 1 to 4 read their heads straight out of two 16-row LUT RAM files. A file of
+  16 holds the L + 1 rows a sequence needs up to L = 8, and a row written in one
+  cycle is the head in the next, as in a head register.
+- Stages 6 to 12 keep the two regions in block RAM but put a 16-row LUT RAM file in
+  front of each, read asynchronously by the comparator. The read port refills the
+  file with fewer rows once it is below 8, and an arrival is written to the file
+  instead of the region while the region is empty. The comparator now starts from a
+  file read pointer, and the RAM read decision no longer waits for it.
+- Stage counters, and the counters of the top that reach no output, are cleared
+  synchronously by reset or flush. The engine reset lasts more than 16 cycles with
+  the clock running, so they are clear before it ends.
+- The pointers, file counts and count compares of the stages are written as gates.
+  nextpnr packs every carry chain with extra cells, so the LUT sites barely change
+  but the packed TRELLIS_COMB falls by 390.
+
+| Version | LUT4 | CCU2C | DPR16X4 | LUT sites | TRELLIS_COMB packed | DP16KD | FF |
+|---|---|---|---|---|---|---|---|
+| first version | 7,006 | 564 | 361 | 9,217 | 10,658 | 32 | 4,057 |
+| refill multiplexers, synchronous clear, no pad bit, stages 6 and 7 in block RAM | 5,734 | 527 | 149 | 7,235 | 7,992 | 36 | 4,181 |
+| value store, 46-bit elements | 4,635 | 533 | 117 | 6,052 | 6,717 | 46 | 3,295 |
+| sequence-end flags | 4,569 | 431 | 117 | 5,782 | 6,359 | 46 | 3,134 |
+| synchronous clear of the internal counters of the top | 4,479 | 431 | 117 | 5,692 | 6,269 | 46 | 3,134 |
+| LUT RAM heads in stages 1 to 4 | 4,056 | 479 | 141 | 5,437 | 6,150 | 46 | 2,700 |
+| LUT RAM front files in stages 6 to 12 | 2,703 | 619 | 309 | 4,868 | 6,281 | 46 | 1,496 |
+| short arithmetic from gates | 3,365 | 287 | 309 | 4,866 | 5,891 | 46 | 1,496 |
+| SRAM address from the count of rows written (committed) | 3,367 | 287 | 304 | 4,853 | 5,863 | 46 | 1,476 |
+
+The unit now takes 4,853 LUT sites, under the plan's 5,000, and 46 block RAMs, 14 over
+the plan's 32. The stage RAMs take 2, 2, 2, 2, 3, 6 and 12 and the value store 16 + 1.
+In the whole-design synthesis (`make synth`), the cells whose names lie under
+`u_run_generator` are 3,367 LUT4, 260 CCU2C, 304 TRELLIS_DPR16X4 and 46 DP16KD, or
+4,799 LUT sites, and the design takes 150 of the 208 block RAMs.
+
+The LUT sites count a TRELLIS_DPR16X4 as three LUTs, but nextpnr places it as four
+RAM LUTs and blocks the two LUTs of its write-port slice, and it adds cells to every
+carry chain. By the packed TRELLIS_COMB the front files of stages 6 to 12 gain little
+over the head and second registers. With the same gate arithmetic, the head and
+second registers give 5,390 LUT sites and 5,911 packed TRELLIS_COMB, the front files
+4,866 and 5,891, so we keep the front files.
+
+| Part of the committed version | LUT sites |
+|---|---|
+| stages 1 to 4, LUT RAM files, each | 203 |
+| stage 5, L = 16, LUT RAM files and head registers | 306 |
+| stages 6 to 12, block RAM with LUT RAM front files | 375, 381, 395, 404, 417, 423, 456 |
+| top: arbiters, injection, value store, pad filter, output queue | about 880 |
+
+The stage figures come from each stage synthesized alone, and the top is the
+remainder.
+
+## Timing
+
+| Version | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
-| 1 | 76.69 | output queue count to stage 12 RAM read enable | 3.37 / 9.67 |
-| 2 | 73.42 | output queue count to stage 11 RAM write enable | 3.43 / 10.19 |
-| 3 | 77.82 | output queue count to stage 10 region count | 3.37 / 9.48 |
+| first version | 76.69 | 73.42 | 77.82 |
+| LUT RAM front files | 98.30 | 104.71 | 104.50 |
+| short arithmetic from gates | 99.21 | 93.52 | 97.61 |
+| committed | 90.35 | 98.57 | 99.06 |
 
-Every seed meets 66.7 MHz, the worst with 1.6 ns of slack.
+Every seed meets 66.7 MHz, the worst with 3.9 ns of slack. The worst path of seed 1
+runs from a phase flop through the drain arbiter and the injection multiplexer to the
+write data of the value store. On seeds 2 and 3 it runs from a region pointer of
+stage 12 to the read address of its block RAM. Each has 2.2 ns of logic and 7.9 to
+8.9 ns of routing.
 
-| Resource | Count | Note |
-|---|---|---|
-| LUT4, logic | 7,006 | Yosys `stat` |
-| CCU2C | 564 | 1,128 LUTs in carry mode |
-| TRELLIS_DPR16X4 | 361 | register files of stages 1 to 7, 1,444 LUTs in RAM mode |
-| TRELLIS_COMB, placed | 10,658 | nextpnr, everything above plus feed-through LUTs |
-| TRELLIS_FF | 4,057 | |
-| DP16KD | 32 | 2, 2, 4, 8 and 16 for stages 8 to 12 |
+## Checks and a failed run
 
-The block RAM count is the plan's 32. The LUT count is well above the plan's
-estimate of 5,000 for this unit. Most of it is the multiplexing in front of the four
-65-bit head and second registers of each RAM stage (about 750 to 880 LUTs per stage
-when synthesized alone), the 254 rows of register files in stages 1 to 7 with their
-read multiplexers, and one 33-bit comparator per stage.
+- The first value store held two runs, 8,192 rows. The unit testbench failed its full
+  rate cases with "run 0 is not a permutation of its rows". Runs leave in order, but
+  the last element of run r leaves after the first elements of run r + 2 enter, and
+  those took its value. The stages and their registers hold at most 4,096 + 24
+  elements, so run r has left before 24 elements of run r + 2 enter. With 8,192 + 20
+  rows the testbench still fails and with 8,192 + 24 it passes, so the bound is
+  reached. We use 8,192 + 512.
+- The capacity checks of the stages were armed on a falling edge of the reset, which
+  the unit testbench gives only in its mid-traffic reset case, so they had not run in
+  the cases before it. They now arm at the first clock edge in reset. Each check was
+  seen to fail on a copy of the design with a fault: the refill threshold lowered to 2
+  (file below 5 rows while its region holds rows), and the limit of each L + 1 check
+  lowered to L (both fire, so L + 1 is reached in stages 1 and 6).
+- `tb/unit/sort/run` passes, as do `make lint`, the 21 short top-level cases
+  (`tb/run_cases 3 ...`, 21,287 checks) and `spill_64_runs` (87,168 checks, 2 min 37 s).
 
-## What decided the structure
+## Earlier decision
 
 The first version read the heads of stages 1 to 7 straight out of their register files,
-so the comparator sat behind the distributed RAM read. Its worst paths all started at
-a register file read pointer and crossed the RAM read, a long route and the comparator
-carry chain. We put a head register in front of each file, as the RAM stages already
-had. The path now starts at a register and the file only refills the head. That cost
-about 530 LUTs and 920 flip-flops and gained 5 to 8 MHz on every seed.
-
-| Version | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
-|---|---|---|---|---|---|
-| heads read from the register files | 68.20 | 78.11 | 71.58 | 6,473 | 3,133 |
-| head register per sequence (committed) | 76.69 | 73.42 | 77.82 | 7,006 | 4,057 |
-
-The remaining critical path is the sorter's common advance. It leaves the output
-queue count, passes two LUTs and fans out to every stage, where it gates arrivals into
-the RAM stages. About 2.2 ns of it is the fan-out net. Registering the advance as
-the next-state value of the queue count would remove the two LUTs. We have not done it
-because the unit already meets its target.
+so the comparator sat behind the distributed RAM read. Its worst paths started at a
+file read pointer and reached 68.20, 78.11 and 71.58 MHz on seeds 1 to 3. A head
+register per sequence moved them to 76.69, 73.42 and 77.82 MHz for about 530 LUTs.
+Stages 1 to 4 read their files directly again, but the comparator now also starts
+from a read pointer in stages 6 to 12, and every seed still has more than 23 MHz of
+margin.
 
 ## Not checked
 
 - Hold was not analysed. nextpnr-ecp5 printed no hold figures and no warnings in these
   runs.
-- Only out-of-context placement was run. In the full device the advance net reaches all
-  32 block RAMs of the unit wherever they are placed.
-- A run with the other helpers' units around this one has not been made.
+- Only out-of-context placement was run. In the full device the advance net still
+  reaches all 46 block RAMs of the unit wherever they are placed.
+- The unit and top-level testbenches use the behavioural RAM models. The synthesized
+  netlist of the unit was not simulated.
+- The claim that no stage waits for its read port is checked by the simulation
+  assertion on the file level, not proved.

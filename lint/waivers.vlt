@@ -7,7 +7,6 @@ lint_off -rule PINCONNECTEMPTY
 lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'stage3'*"
 lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'base'*"
 lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'result_check'*"
-lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'lookup_word'*"
 // Error injection takes plain integers from the testbench.
 lint_off -rule UNUSEDSIGNAL -file "*tech_ram_1r1w.sv" -match "*function variable*"
 // Domain resets are also synchronized as levels, to abort a query and to answer the host.

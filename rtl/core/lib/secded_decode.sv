@@ -9,19 +9,27 @@ module secded_decode #(
   output logic                            uncorrectable
 );
 
+  localparam int LINES = secded_pkg::line_count(CHECK_BITS);
+
   logic [CHECK_BITS-1:0] syndrome;
+  logic [LINES-1:0]      lines;
 
   secded_syndrome #(.DATA_BITS(DATA_BITS), .CHECK_BITS(CHECK_BITS)) syndrome_unit (
     .codeword (codeword),
     .syndrome (syndrome)
   );
 
+  secded_predecode #(.DATA_BITS(DATA_BITS), .CHECK_BITS(CHECK_BITS)) predecode_unit (
+    .syndrome      (syndrome),
+    .lines         (lines),
+    .corrected     (corrected),
+    .uncorrectable (uncorrectable)
+  );
+
   secded_correct #(.DATA_BITS(DATA_BITS), .CHECK_BITS(CHECK_BITS)) correct_unit (
     .data           (codeword[DATA_BITS-1:0]),
-    .syndrome       (syndrome),
-    .corrected_data (data),
-    .corrected      (corrected),
-    .uncorrectable  (uncorrectable)
+    .lines          (lines),
+    .corrected_data (data)
   );
 
 endmodule

@@ -28,6 +28,11 @@ package secded_pkg;
     return result;
   endfunction
 
+  // one-hot lines of the syndrome, eight for each group of three bits
+  function automatic int line_count(input int check_count);
+    return 8 * ((check_count + 2) / 3);
+  endfunction
+
   // syndromes of a single-bit error, one bit per syndrome value
   function automatic logic [(1 << MAX_CHECK_BITS)-1:0] correctable(input int data_bits, input int check_count);
     logic [(1 << MAX_CHECK_BITS)-1:0] result = '0;

@@ -66,6 +66,17 @@ module partition
     row_t                row;
   } stage_t;
 
+  // count, sum, min and max of a slot, the part that a row updates
+  typedef struct packed {
+    logic signed [31:0] max;
+    logic signed [31:0] min;
+    logic signed [63:0] sum;
+    logic [31:0]        count;
+  } payload_t;
+
+  localparam int PAYLOAD_FIRST = 33;    // data bit of payload_t bit 0
+  localparam int LINES         = secded_pkg::line_count(SLOT_CHECK_BITS);
+
   // one written way of one set, kept until the RAM read of every younger row sees it
   typedef struct packed {
     logic [1:0]          way;
@@ -120,16 +131,29 @@ module partition
   logic [SLOT_DATA_BITS-1:0]       data1     [WAYS];
   logic [SLOT_CHECK_BITS-1:0]      syndrome1 [WAYS];
   logic [SLOT_CHECK_BITS-1:0]      syndrome0 [WAYS];
-  logic [SLOT_DATA_BITS-1:0]       corrected_data2 [WAYS];
+  logic [LINES-1:0]                lines2    [WAYS];
+  logic [32:0]                     head2     [WAYS];  // corrected {key, valid}
   logic [WAYS-1:0]                 corrected2;
   logic [WAYS-1:0]                 uncorrectable2;
   logic [WAYS-1:0]                 forwarded2;
-  slot_t                           view2_next [WAYS];
-  slot_t                           view3      [WAYS];
+  logic [WAYS-1:0]                 valid2;
+  logic                            hit2;
+  logic [1:0]                      hit_way2;
+  logic [1:0]                      ram_way2;
+  logic                            from_ram2;
+  logic [2:0]                      from_update2;      // result, held 0, held 1
+  logic [LINES-1:0]                ram_lines2;
+  payload_t                        ram_raw2;
+  payload_t                        ram_payload2;
+  payload_t                        update_payload2;
+  payload_t                        operand2;
+  payload_t                        operand3;          // payload of the hit way
+  logic                            hit3;
+  logic [1:0]                      hit_way3;
+  logic [WAYS-1:0]                 valid3;
+  logic [31:0]                     key3      [WAYS];
   logic                            same_set3;
   logic                            same_key3;
-  logic [WAYS-1:0]                 key_match2;
-  logic [WAYS-1:0]                 key_match3;
   logic [WAYS-1:0]                 use_previous;      // distance 1, from the result register
 
   // results
@@ -225,12 +249,20 @@ module partition
       .syndrome (syndrome0[w])
     );
 
-    secded_correct #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS)) correct_unit (
-      .data           (data1[w]),
-      .syndrome       (syndrome1[w]),
-      .corrected_data (corrected_data2[w]),
-      .corrected      (corrected2[w]),
-      .uncorrectable  (uncorrectable2[w])
+    secded_predecode #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS)) predecode_unit (
+      .syndrome      (syndrome1[w]),
+      .lines         (lines2[w]),
+      .corrected     (corrected2[w]),
+      .uncorrectable (uncorrectable2[w])
+    );
+
+    // Only the key and valid bits are corrected in every way. The payload is
+    // corrected once, after the way that the row uses has been selected.
+    secded_correct #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS), .FIRST_BIT(0),
+                     .WIDTH(33)) head_unit (
+      .data           (data1[w][32:0]),
+      .lines          (lines2[w]),
+      .corrected_data (head2[w])
     );
   end
 
@@ -269,87 +301,110 @@ module partition
     end
   end
 
-  // STAGE 2: CORRECTION AND FORWARDING
+  // STAGE 2: CORRECTION, FORWARDING AND OPERAND SELECT
   // A write leaves the result register one cycle after the decision, so a row
   // up to four rows behind an update has read the RAM too early. Distance 1 is
   // taken in the decision stage, distances 2 to 4 here. Distance 4 also covers
   // the read that met the write in the same cycle and returned garbage.
-  // Key matches are formed per source beside the data multiplexer, so the
-  // decision stage only selects them.
+  // A slot keeps its key for the whole query, so an update of this set with
+  // the row's key is the hit, and the newest such update holds the current
+  // payload. Only the RAM ways that no update covers are compared, and the
+  // payload of the first match among them is corrected once.
   always_comb begin
-    logic result_key_match;
-    logic held0_key_match;
-    logic held1_key_match;
-    result_key_match = result.word.key  == stage2.row.key;
-    held0_key_match  = held[0].word.key == stage2.row.key;
-    held1_key_match  = held[1].word.key == stage2.row.key;
+    logic            row_access;
+    logic [2:0]      update_here;       // result, held 0, held 1 wrote a way of this set
+    logic [2:0]      update_match;
+    logic [WAYS-1:0] ram_match;
+
+    row_access      = access2 == ACCESS_ROW;
+    update_here[0]  = row_access && result_write && result.set == stage2.set;
+    update_here[1]  = row_access && held_write[0] && held[0].set == stage2.set;
+    update_here[2]  = row_access && held_write[1] && held[1].set == stage2.set;
+    update_match[0] = update_here[0] && result.word.key == stage2.row.key;
+    update_match[1] = update_here[1] && held[0].word.key == stage2.row.key;
+    update_match[2] = update_here[2] && held[1].word.key == stage2.row.key;
+    from_update2    = update_match & ~(update_match << 1) & ~(update_match << 2);
+
     for (int w = 0; w < WAYS; w++) begin
-      logic from_result;
-      logic from_held0;
-      logic from_held1;
-      slot_t corrected_word;
-      corrected_word = slot_t'(corrected_data2[w]);
-      from_result = access2 == ACCESS_ROW && result_write  && result.way  == 2'(w) && result.set  == stage2.set;
-      from_held0  = access2 == ACCESS_ROW && held_write[0] && held[0].way == 2'(w) && held[0].set == stage2.set;
-      from_held1  = access2 == ACCESS_ROW && held_write[1] && held[1].way == 2'(w) && held[1].set == stage2.set;
-      forwarded2[w] = from_result || from_held0 || from_held1;
-      if (from_result) begin
-        view2_next[w] = result.word;
-        key_match2[w] = result_key_match;
-      end else if (from_held0) begin
-        view2_next[w] = held[0].word;
-        key_match2[w] = held0_key_match;
-      end else if (from_held1) begin
-        view2_next[w] = held[1].word;
-        key_match2[w] = held1_key_match;
-      end else begin
-        view2_next[w] = corrected_word;
-        key_match2[w] = corrected_word.valid && corrected_word.key == stage2.row.key;
-      end
+      forwarded2[w] = (update_here[0] && result.way == 2'(w)) || (update_here[1] && held[0].way == 2'(w)) ||
+                      (update_here[2] && held[1].way == 2'(w));
+      valid2[w]     = forwarded2[w] || head2[w][0];
+      case (access2)
+        ACCESS_ROW:    ram_match[w] = !forwarded2[w] && head2[w][0] && head2[w][32:1] == stage2.row.key;
+        ACCESS_LOOKUP: ram_match[w] = stage2.way == 2'(w);
+        default:       ram_match[w] = 1'b0;
+      endcase
     end
+
+    ram_way2  = ram_match[0] ? 2'd0 : ram_match[1] ? 2'd1 : 2'd2;
+    from_ram2 = |ram_match && !(|update_match);
+    hit2      = |update_match || |ram_match;
+    if (from_update2[0])      hit_way2 = result.way;
+    else if (from_update2[1]) hit_way2 = held[0].way;
+    else if (from_update2[2]) hit_way2 = held[1].way;
+    else                      hit_way2 = ram_way2;
   end
+
+  // OPERAND
+  always_comb begin
+    update_payload2 = '0;
+    if (from_update2[0]) update_payload2 |= payload_t'(result.word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
+    if (from_update2[1]) update_payload2 |= payload_t'(held[0].word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
+    if (from_update2[2]) update_payload2 |= payload_t'(held[1].word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
+    ram_raw2   = payload_t'(data1[ram_way2][SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
+    ram_lines2 = lines2[ram_way2];
+  end
+
+  secded_correct #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS), .FIRST_BIT(PAYLOAD_FIRST),
+                   .WIDTH($bits(payload_t))) operand_unit (
+    .data           (ram_raw2),
+    .lines          (ram_lines2),
+    .corrected_data (ram_payload2)
+  );
+
+  assign operand2 = from_ram2 ? ram_payload2 : update_payload2;
 
   always_ff @(posedge clk) begin
     if (advance && access2 != ACCESS_NONE) begin
-      for (int w = 0; w < WAYS; w++) view3[w] <= view2_next[w];
+      operand3 <= operand2;
+      hit3     <= hit2;
+      hit_way3 <= hit_way2;
+      valid3   <= valid2;
+      for (int w = 0; w < WAYS; w++) key3[w] <= head2[w][32:1];
     end
     if (advance) begin
-      same_set3  <= stage2.set == stage3.set;
-      same_key3  <= stage2.row.key == stage3.row.key;
-      key_match3 <= key_match2;
+      same_set3 <= stage2.set == stage3.set;
+      same_key3 <= stage2.row.key == stage3.row.key;
     end
   end
 
   // STAGE 3: PROBE AND UPDATE
+  // The previous row changed one way of this set after the view was taken. If
+  // it had another key, it neither held nor now holds this row's key, so only
+  // the free ways change.
   always_comb
     for (int w = 0; w < WAYS; w++)
       use_previous[w] = access3 == ACCESS_ROW && same_set3 && result_write && result.way == 2'(w);
 
-  // The hit way, or an identity slot for an insert, goes through one update,
-  // so an insert comes out as count 1, sum, min and max of the row value.
-  localparam slot_t IDENTITY = '{valid: 1'b0, key: '0, count: '0, sum: '0,
-                                 min: 32'h7FFF_FFFF, max: 32'h8000_0000};
+  // An insert goes through the same update from an identity payload, so it
+  // comes out as count 1, sum, min and max of the row value.
+  localparam payload_t IDENTITY = '{count: '0, sum: '0, min: 32'h7FFF_FFFF, max: 32'h8000_0000};
 
   always_comb begin
-    slot_t           effective [WAYS];
-    slot_t           base;
-    logic [WAYS-1:0] hit;
+    payload_t        base;
     logic [WAYS-1:0] free;
+    logic            previous_hit;
     logic            at_threshold;
     logic            miss;
     logic            row_active;
     logic [31:0]     value;
 
-    value = stage3.row.value;
-    for (int w = 0; w < WAYS; w++) begin
-      effective[w] = use_previous[w] ? result.word : view3[w];
-      hit[w]  = use_previous[w] ? same_key3 : key_match3[w];
-      free[w] = ~use_previous[w] & ~view3[w].valid;
-    end
-
+    value        = stage3.row.value;
+    previous_hit = |use_previous & same_key3;
+    free         = ~use_previous & ~valid3;
     row_active   = access3 == ACCESS_ROW && !stage3.marker;
     at_threshold = occupancy >= threshold;
-    miss         = ~|hit;
+    miss         = !previous_hit && !hit3;
 
     outcome_next.marker            = access3 == ACCESS_ROW && stage3.marker;
     outcome_next.hit               = row_active && !miss;
@@ -359,11 +414,14 @@ module partition
     outcome_next.spill             = outcome_next.refused_threshold | outcome_next.refused_set_full |
                                      outcome_next.marker;
 
-    if (hit[0])      begin base = effective[0]; result_next.way = 2'd0; end
-    else if (hit[1]) begin base = effective[1]; result_next.way = 2'd1; end
-    else if (hit[2]) begin base = effective[2]; result_next.way = 2'd2; end
-    else begin
-      base = IDENTITY;
+    if (previous_hit) begin
+      base            = payload_t'(result.word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
+      result_next.way = result.way;
+    end else if (hit3) begin
+      base            = operand3;
+      result_next.way = hit_way3;
+    end else begin
+      base            = IDENTITY;
       result_next.way = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
     end
 
@@ -398,9 +456,14 @@ module partition
     end
   end
 
+  // The sweep writes the result register's codeword, which is all zero while
+  // the register is cleared, so the write data needs no multiplexer.
+  always_ff @(posedge clk)
+    if (sweep || sweep_busy) result <= '0;
+    else if (advance)        result <= result_next;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      result        <= result_next;
       held[0]       <= result;
       held[1]       <= held[0];
       outcome_index <= stage3.index;
@@ -422,7 +485,7 @@ module partition
     for (int w = 0; w < WAYS; w++)
       ram_write_enable[w] = sweep_busy | (result_write & advance & result.way == 2'(w));
     ram_write_address = sweep_busy ? sweep_set : result.set;
-    ram_write_data    = sweep_busy ? '0 : result_codeword;
+    ram_write_data    = result_codeword;
   end
 
   // SPILL FIFO
@@ -543,27 +606,36 @@ module partition
   end
 
   // LOOKUP OUTPUT
-  slot_t lookup_word;
-
-  assign lookup_word = (stage2.way == 2'd3) ? '0 : slot_t'(corrected_data2[stage2.way]);
+  // A lookup selects its way in stage 2 like a row, so the record is the
+  // stage 3 operand and the key comes through the drain multiplexer.
+  logic [1:0]  lookup_way3;
+  logic [1:0]  shown_way;
+  logic [31:0] shown_key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_record <= '0;
-      lookup_error  <= 1'b0;
+      lookup_way3  <= '0;
+      lookup_error <= 1'b0;
     end else if (access2 == ACCESS_LOOKUP) begin
-      lookup_record <= '{key: lookup_word.key, count: lookup_word.count, sum: lookup_word.sum,
-                         min: lookup_word.min, max: lookup_word.max};
-      lookup_error  <= (stage2.way == 2'd3) | uncorrectable2[stage2.way];
+      lookup_way3  <= stage2.way;
+      lookup_error <= (stage2.way == 2'd3) | uncorrectable2[stage2.way];
     end
   end
+
+  always_comb begin
+    shown_way = (drain_state == DRAIN_EMIT) ? drain_way : lookup_way3;
+    shown_key = (shown_way == 2'd3) ? '0 : key3[shown_way];
+  end
+
+  assign lookup_record = '{key: shown_key, count: operand3.count, sum: operand3.sum,
+                           min: operand3.min, max: operand3.max};
 
   // DRAIN
   // The drain owns the RAM read port once the marker has left the spill FIFO.
   // It reads one set, waits for the corrected words in the stage 3 view and
   // offers the valid ways in order.
   always_comb begin
-    for (int w = 0; w < WAYS; w++) drain_pending[w] = view3[w].valid & ~drain_taken[w];
+    for (int w = 0; w < WAYS; w++) drain_pending[w] = valid3[w] & ~drain_taken[w];
     drain_way = drain_pending[0] ? 2'd0 : drain_pending[1] ? 2'd1 : 2'd2;
   end
 
@@ -575,7 +647,7 @@ module partition
   assign drain_valid           = drain_state == DRAIN_EMIT && |drain_pending;
   assign drain_element.partition = PARTITION;
   assign drain_element.slot    = {drain_way, drain_set};
-  assign drain_element.key     = view3[drain_way].key;
+  assign drain_element.key     = shown_key;
   assign drain_done            = drain_state == DRAIN_DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin

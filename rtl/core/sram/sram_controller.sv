@@ -155,16 +155,22 @@ module sram_controller
 
   // READ CORRECTION
   // The syndrome comes with the row from the SRAM side.
-  logic [63:0] decoded_data;
-  logic        decoded_corrected;
-  logic        decoded_uncorrectable;
+  logic [63:0]                         decoded_data;
+  logic                                decoded_corrected;
+  logic                                decoded_uncorrectable;
+  logic [secded_pkg::line_count(8)-1:0] syndrome_lines;
+
+  secded_predecode #(.DATA_BITS(64), .CHECK_BITS(8)) predecode (
+    .syndrome      (return_entry[71:64]),
+    .lines         (syndrome_lines),
+    .corrected     (decoded_corrected),
+    .uncorrectable (decoded_uncorrectable)
+  );
 
   secded_correct #(.DATA_BITS(64), .CHECK_BITS(8)) corrector (
     .data           (return_entry[63:0]),
-    .syndrome       (return_entry[71:64]),
-    .corrected_data (decoded_data),
-    .corrected      (decoded_corrected),
-    .uncorrectable  (decoded_uncorrectable)
+    .lines          (syndrome_lines),
+    .corrected_data (decoded_data)
   );
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)

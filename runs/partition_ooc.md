@@ -4,34 +4,133 @@ We synthesized `partition` alone with `read_slang` and `synth_ecp5 -nowidelut`. 
 technology wrappers came from `rtl/tech/ecp5`, with the cell declarations in
 `flow/ecp5_cells.sv`. We then placed and routed it with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 --placer static`.
-The target is 66.7 MHz, a third above the 50 MHz engine clock. The runs read an
-earlier state of `groupby_pkg`, which differs from the present one only in fields
-that the partition does not use.
+The target is 66.7 MHz, a third above the 50 MHz engine clock.
 
 ## Result
 
-The final RTL routes at 86.5 MHz on seed 1 and 86.3 MHz on seed 2. That is 11.6 ns
-against the 15.0 ns target.
+The present RTL has 3,534 LUT4 and routes at 82.6 MHz on seed 1 and 85.7 MHz on
+seed 2, which is 12.1 ns against the 15.0 ns target. These figures come from the
+size runs below (run "after").
 
 | Resource | Used |
 |---|---|
-| TRELLIS_COMB (LUT4 5,865, CCU2C 196, RAM write ports 27) | 6,487 |
-| TRELLIS_FF | 2,835 |
+| TRELLIS_COMB (LUT4 3,534, CCU2C 196, RAM write ports 27) | 4,158 |
+| TRELLIS_FF | 2,358 |
 | DP16KD | 20 (18 table, 2 spill FIFO) |
 | TRELLIS_RAMW (row FIFO) | 27 |
 
+The two seeds end on different paths. Seed 1 ends on stage 2, from a syndrome
+register through the key correction, the key compare and the operand select. Seed 2
+ends on stage 1, from the table RAM output through the syndrome tree.
+
 ```
-Info:   clk-to-q  0.40  0.40 Source same_set3_TRELLIS_FF_Q.Q
-Info:      setup  0.00  11.57 Source result_TRELLIS_FF_Q_150.DI
-Info: 3.70 ns logic, 7.86 ns routing
-Info: Max frequency for clock 'clk': 86.46 MHz (PASS at 66.70 MHz)
+seed 1
+Info:   clk-to-q  0.40  0.40 Source syndrome1[0]_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  12.11 Source operand3_TRELLIS_FF_Q_42.DI
+Info: 2.38 ns logic, 9.74 ns routing
+Info: Max frequency for clock 'clk': 82.57 MHz (PASS at 66.70 MHz)
+seed 2
+Info:   clk-to-q  4.26  4.26 Source way_bank[0].ram.array.g_row[0].g_column[0].tile.ebr.DOB5
+Info:      setup  0.00  11.67 Source syndrome1[0]_TRELLIS_FF_Q_6.DI
+Info: 5.52 ns logic, 6.15 ns routing
+Info: Max frequency for clock 'clk': 85.68 MHz (PASS at 66.70 MHz)
 ```
 
-The critical path is the decision loop. It runs from the distance-1 forwarding select
-through the hit-way multiplexer and the 64-bit sum carry chain back into the result
-register.
+## Size
 
-## Runs
+The partition had 5,865 LUT4 against the 4,500 LUTs of the unit budget. We
+attributed every LUT of the synthesized netlist to the registers, RAM ports and
+outputs that it feeds, sharing a LUT equally among them. The script that did this
+read the Yosys JSON netlist and is not part of the repository. Three fifths of the
+LUTs went to the three-way view: 579 corrected bits through a four-input forwarding
+select in stage 2, a second select of the hit way in stage 3, and a third 3-to-1
+select of 193 corrected bits for the lookup output.
+
+The stage 2 select now carries only the payload (count, sum, min and max) of the one
+way that the row uses, so stage 3 keeps a single 160-bit operand instead of three
+193-bit words.
+
+- The syndrome is still formed and classified for every way, because every word that
+  a row reads is counted and checked. Only the key and valid bits of every way are
+  corrected.
+- A slot keeps its key for the whole query, because nothing is evicted. An update in
+  the result or held registers with the row's set and key is therefore the hit, and the
+  newest one holds the current payload. These matches use registers only.
+- The RAM ways that no update covers are compared with the row key. The first match
+  selects its raw payload and its predecoded syndrome, and the payload is corrected
+  once, after the select.
+- In stage 3 the distance-1 rule is unchanged. If the previous row wrote this set with
+  the same key, its result is the operand. If it had another key, it neither held nor
+  now holds the row's key, so only the free ways change.
+- A lookup selects its way in stage 2 like a row. The record is the stage 3 operand
+  and the key comes through the drain multiplexer, so `LOOKUP_LATENCY` stays 3.
+- The sweep clears the result register, whose codeword is then all zero, so the write
+  data needs no multiplexer.
+
+The forwarding distances, the freeze and the write-back of the word the row used are
+as before.
+
+| Logic, LUT4 by the registers they feed | Before | After |
+|---|---|---|
+| Stage 2 view (before), operand select (after) | 2,038 | 1,158 |
+| Syndrome trees | 885 | 878 |
+| Stage 3 decision | 808 | 254 |
+| Lookup output | 721 | 37 |
+| Key matches and hit | 300 | 313 |
+| RAM write data (encoder, sweep multiplexer) | 481 | 290 |
+| Other (statistics, FIFOs, drain, control) | 632 | 604 |
+| Total | 5,865 | 3,534 |
+
+| Run | Operand select in stage 2 | LUT4 | COMB | FF | Fmax, routed |
+|---|---|---|---|---|---|
+| before | none, three corrected views of the set | 5,865 | 6,487 | 2,835 | 86.5 MHz (seed 1) |
+| A | one-hot of six sources, forwarding found per way | 3,827 | 4,451 | 2,358 | 79.4 MHz (seed 1), 78.3 MHz (seed 2) |
+| B | as A, select nets marked `keep` | 4,012 | not packed | 2,358 | not routed |
+| C | as A, the select in a module marked `keep_hierarchy`, which `read_slang` flattened all the same | 3,963 | not packed | 2,358 | not routed |
+| D | updates matched on set and key alone, one-hot of six sources | 3,767 | 4,391 | 2,358 | 85.7 MHz (seed 1), 84.8 MHz (seed 2) |
+| after | as D, RAM way selected by a 2-bit index | 3,534 | 4,158 | 2,358 | 82.6 MHz (seed 1), 85.7 MHz (seed 2) |
+| E | as "after", key correction in stage 1 | 3,743 | not packed | 2,409 | not routed |
+
+The "before" run repeats the final timing run below on the same RTL with the present
+`groupby_pkg` and gave the same figures. Yosys maps this select for depth, and in run
+B it rebuilt the select logic inside every payload bit despite the `keep` nets.
+Selecting the RAM way by an index instead of three one-hot lines took one LUT off each
+payload bit, so run D takes seven LUTs per payload bit and the run kept here six. The
+smallest form with four-input LUTs takes five. Run E moved the key correction and the
+predecode into stage 1 to shorten the stage 2 path, and its mapping came out larger.
+
+In the whole-design synthesis (`make synth`, 21 minutes) the partitions came out as
+below. The LUT4 cells of a partition are those whose names carry its instance name
+`g_partition[p]`. The "before" column is from an earlier whole-design synthesis with
+the same flow and the partition RTL of the timing runs.
+
+| Whole design, LUT4 | Before | After |
+|---|---|---|
+| Partitions 0, 1, 2, 3 | 5,583, 5,584, 6,084, 6,059 | 3,347, 3,389, 4,004, 3,350 |
+| Rest of the design | 20,532 | 20,930 |
+| Total | 43,842 | 35,020 |
+
+### Commands
+
+```
+yosys -p "read_slang rtl/core/groupby_pkg.sv rtl/core/lib/secded_pkg.sv \
+    rtl/core/lib/secded_encode.sv rtl/core/lib/secded_syndrome.sv \
+    rtl/core/lib/secded_predecode.sv rtl/core/lib/secded_correct.sv \
+    rtl/core/partition/partition_row_fifo.sv rtl/core/partition/partition_spill_fifo.sv \
+    rtl/core/partition/partition.sv rtl/tech/ecp5/tech_ram_1r1w.sv \
+    rtl/tech/ecp5/ecp5_ram_array.sv rtl/tech/ecp5/ecp5_ebr_tile.sv flow/ecp5_cells.sv \
+    --top partition; synth_ecp5 -nowidelut -top partition -json partition.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 \
+    --placer static --json partition.json --seed N --report report.json
+```
+
+Synthesis took about 1.5 minutes and each seed 5 to 9 minutes on one core.
+
+## Timing runs
+
+These runs were made on the earlier RTL, before the size runs, and read an earlier
+state of `groupby_pkg`, which differs from the present one only in fields that the
+partition does not use.
 
 | Run | Decision stage | LUT4 | CCU2C | COMB | FF | Fmax, routed |
 |---|---|---|---|---|---|---|
@@ -60,9 +159,14 @@ way by one stage and does not change the datapath.
 
 ## Not checked
 
-- Only seeds 1 and 2 of the final netlist were run, both out of context. The placement
-  next to the other partitions' 54 table EBRs in the full device was not run.
-- The partition uses 6,487 COMB cells against the 4,500 LUTs per partition of the
-  unit budget. Most of the excess is in the forwarding datapath. Its 579 bits of
-  three-way view pass a four-input select in stage 2 and a two-input select in stage 3,
-  beside three 202-bit syndrome trees and three correctors.
+- Only seeds 1 and 2 of the present netlist were run, both out of context. One
+  whole-design place and route (`flow/pnr 3`) packed to 46,764 COMB cells and was
+  stopped after 41 minutes of routing with 175,297 arcs still to route, so the timing
+  next to the other partitions and the congestion over them are not known.
+- Partition 2 takes about 650 LUT4 more than the others in the whole design. The cause
+  was not looked into.
+- The stage 2 select relies on a slot keeping its key for the whole query. A word with
+  an uncorrectable error can break that, but such a word is flagged and ends the query.
+- The operand select still takes about six LUTs per payload bit against five for the
+  smallest form, because the mapper trades area for depth on this path. We found no
+  form of the RTL that it maps smaller.

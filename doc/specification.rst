@@ -192,9 +192,9 @@ Stage  Work
 =====  ================================================================================
 issue  row taken from the 4-entry row FIFO, the three ways of its set read
 1      RAM words registered with their syndromes
-2      correction, and the forwarding select for distances 2 to 4
-3      decision: hit, insert or refusal, one update unit behind the hit-way select,
-       forwarding of distance 1
+2      key and valid bits of every way corrected, forwarding for distances 2 to 4,
+       hit-way select and one correction of the selected count, sum, min and max
+3      decision: hit, insert or refusal, one update unit, forwarding of distance 1
 4      result register, SECDED encode and RAM write, refused rows into the spill FIFO
 =====  ================================================================================
 
@@ -202,11 +202,15 @@ A write leaves the result register one cycle after the decision, so a row up to 
 rows behind an update of its set read the RAM too early. Distance 1 (the row right
 behind) takes the result register in stage 3. Distances 2 to 4 take, in stage 2, the
 result register or the two retired-write registers behind it, newest first. Distance 4
-also covers the read that met the write in the same cycle. Key compares against every
-forwarding source are made in stage 2, so stage 3 only selects them. The pipeline is
-frozen while the 512-entry spill FIFO is full. Lookups and drain reads use the same
-read port and stages and take priority over new rows. The unit met 86.5 MHz out of
-context against its 66.7 MHz target (seed 1, as recorded in the partition timing run).
+also covers the read that met the write in the same cycle. Because a slot keeps its
+key for the whole query, an in-flight update of the row's set with the row's key is
+the hit, and a way that such an update wrote with another key can neither hold nor
+gain the row's key, so it only stops being free. The RAM ways that no update covers
+are compared in stage 2, and only the payload of the way that the row uses is
+corrected. The pipeline is frozen while the 512-entry spill FIFO is full. Lookups and
+drain reads use the same read port and stages and take priority over new rows. The
+unit met 82.6 and 85.7 MHz out of context on two seeds against its 66.7 MHz target
+(the partition timing run).
 
 Table SECDED
 ~~~~~~~~~~~~

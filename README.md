@@ -43,8 +43,8 @@ It runs these stages side by side and prints one line per stage and a total:
 be a symbolic link to a cache folder. The FPGA stages are redone when the content of
 their inputs changes.
 
-The fpga stage places and routes with the static placer (about 31 minutes after a
-14-minute synthesis) and packs whatever timing the design reaches. Timing is judged by
+The fpga stage places and routes with the static placer (25 to 40 minutes after a
+14 to 20 minute synthesis) and packs whatever timing the design reaches. Timing is judged by
 `make pnr`, which has no allow-fail option and fails when a clock misses its frequency
 or a crossing its bound.
 
@@ -73,14 +73,14 @@ return-phase options).
   combiner; the egress link with its replay buffer and 4x oversampled return pair; query
   control and registers; the FPGA top with LVDS, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O
   and the USB FIFO bridge.
-- The top-level testbench passes all 21 short cases against the model (21,285 checks,
+- The top-level testbench passes all 21 short cases against the model (21,288 checks,
   0 failed), among them hash mode, spill in every partition, set-full refusals below the
   threshold, the last row in the first drained set, last rows that spill, a replayed
   CRC error, a host abort, an uncorrectable SRAM row, a reset of the engine, SRAM, tx
   and rx domains in mid-traffic, each followed by a clean query, a forwarded clock
   stopped for 200 us (the abort completes while it is stopped), register polls across
   aborts and an engine reset, and an access in the first cycle after each reset. The
-  long case `spill_64_runs` (85,599 records from 66 runs) also passes.
+  long case `spill_64_runs` (66 runs) also passes.
 - Every unit testbench passes and each was seen to fail on a planted bug.
 - The model tests pass (61) and catch eight planted model faults.
 - Both Murphi models pass within two minutes, and their five planted faults fail
@@ -88,18 +88,37 @@ return-phase options).
 - The three planted faults of the fault table are caught.
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
   I/O standard that matches its bank; every clock has its frequency constraint.
+- The whole design places, routes and packs, in CI too (`runs/fpga_pnr.md`). On the
+  netlist of commit 02231af, the committed seed 2 meets every clock (engine 67.5 MHz
+  against 50, rx word 159.5, tx word 172.8 and SRAM 189.4 MHz against 150, USB 187.8
+  MHz against 100), every crossing bound and hold (run L). Seed 3 meets every clock
+  too. The design takes 41,991 logic cells (50%), 18,975 flops and 150 block RAMs.
+- Every clock-domain crossing's worst routed path is compared with the faster clock's
+  period, and hold is checked from nextpnr's arrival times (`flow/timing_summary`).
+- Out of context the SRAM controller routes at 236 to 246 MHz on `clk_sram` against
+  200 MHz (`runs/sram_ooc.md`), the run generator takes 4,853 LUT sites against 5,000
+  (`runs/sort_ooc.md`), and a partition 3,534 LUT4 against 4,500
+  (`runs/partition_ooc.md`).
 
 ### Open (known issues)
 
-- The whole design places, routes and packs (`runs/fpga_pnr.md`, run H, netlist of
-  commit a3d7523), but two clocks miss 150 MHz: rx word at 91.4 MHz and SRAM at 115.7
-  MHz on seed 1 (131.0 and 110.6 MHz on seed 2). Engine (60.5 MHz against 50), tx
-  word, USB and oscillator are met. Both misses are the domain reset net, routed from
-  one synchronizer flop across the die to every reset pin of its unit. The rx-to-USB
-  crossing misses its 6.67 ns bound (10.54 ns) on the same net. Hold is not analysed,
-  because nextpnr 0.11.1 has no hold analysis. Seeds 3 and 4 have not been run.
-- CI takes about 45 minutes, against the 20 minutes it aims at, because the fpga stage
-  synthesizes (14 minutes) and then places and routes (31 minutes) the whole design.
+- Sign-off needs every clock met on the committed seed and on one of three others. On
+  run L, seed 3 misses the bound of the register bridge's held request (USB to engine
+  10.10 ns against 10 ns), and seeds 1 and 4 have not been read. Earlier runs missed on
+  two more causes (`runs/fpga_pnr.md`, runs J and K): the ingress link's rx reset net
+  spans the die from one branch register, and the SRAM output registers on the right
+  side and in bank 8 are driven by one core register. Not fixed: engine registers for
+  the held request, reset branches per lane group in the ingress link, and a pad
+  register stage near each SRAM bank with one more cycle of read latency.
+- Hold is checked without clock skew, which nextpnr does not report.
+- Routing time depends on the seed: router1 took 1,255 to 2,037 s where it converged,
+  and on seed 1 of run I and of run J it had not converged after 3,031 and 2,041 s
+  and was stopped. CI takes 45 to 80 minutes, against the 20 minutes it aims at,
+  because the fpga stage synthesizes (14 to 20 minutes) and then places and routes
+  the whole design.
+- The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
+  the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
+  as the engine's (`runs/sram_ooc.md`). Not changed in the flow.
 - The 3-way single-hash table refuses keys whose set is full long before the threshold,
   so a query that would fit in the tables can spill and, after about 9.6 M rows of
   4,096 equally frequent keys at threshold 1,024, fill the spill SRAM and abort. Not
@@ -112,10 +131,10 @@ return-phase options).
   size) have not been run.
 - Trace capture, the occupancy and hit-rate monitors and the divided monitor clock are
   specified but not built. The HAVING filter is not built.
-- Size: 55,388 logic cells (`runs/fpga_pnr.md`) against the 48,500 LUTs of the plan. Over budget: partitions
-  (6,487 cells each against 4,500), run generator (7,006 against 5,000), merge (7,138
-  against 7,000), ingress (5,181 against 3,500) and egress (2,864 against 2,500), all out of context
-  (`runs/*_ooc.md`).
+- Size: the ingress link (5,214 LUT4 against 3,500) and the egress link (2,869 against
+  2,500) are over their budgets out of context (`runs/links_ooc.md`). The run generator
+  uses 46 block RAMs against the plan's 32, so with trace capture (not built, 16) the
+  design would need 166 against the plan's 156.
 - No top-level test for a full spill memory (SPILL_FULL is tested in the run
   generator's unit testbench), or for a USB-domain reset alone, which the design cannot
   do because that domain's reset is the board reset.
@@ -127,9 +146,16 @@ return-phase options).
   sampling point needs training that is not built.
 - Coverage, the gate-level smoke test and the Icarus four-state run are not built. The
   top-level testbench does not compile in Icarus.
-- Out of context the word clocks reach 184 MHz (ingress) and 172 MHz (egress) on the
-  worse of two seeds against the 200 MHz margin target (`runs/links_ooc.md`). The SRAM
-  controller has no out-of-context record yet.
+- Out of context the word clocks reach 176 MHz (ingress) and 171 MHz (egress) on the
+  worst of six seeds against the 200 MHz margin target (`runs/links_ooc.md`).
+- The partition matches in-flight updates by set and key, which relies on a slot
+  keeping its key for the whole query. The partition Murphi model forwards by way, so
+  this equivalence is argued in the specification but not model-checked.
+- The partition's lookup output now follows its stage-3 registers, so it is valid only
+  `LOOKUP_LATENCY` cycles after a lookup and changes during the drain. The merge
+  samples it only then. Two planted partition faults that matter only when two ways of
+  a set hold the same key were not caught by its unit testbench
+  (`runs/partition_ooc.md`).
 
-The test figures above come from commit 6dd9b0f; the timing, size and model-check
+The test figures above come from commit 02231af; the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

@@ -1,13 +1,48 @@
 # Whole-design place and route
 
-The whole FPGA design routes and packs. Run H took the netlist of commit a3d7523
-(`make synth`, Yosys `read_slang` and `synth_ecp5 -nowidelut`, 831 s) through
-nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8 --placer static --seed 1
---timing-allow-fail`, every clock constrained in `constraints/groupby_fpga_top.lpf`, and
-packed it with ecppack (`make pack-check`). The six hash multipliers are locked to DSP
-sites by `flow/place_multipliers.py` before placement. No tuning for closure was done.
+The whole FPGA design routes and packs, and on the netlist of commit 02231af (run L)
+seed 2 meets every clock, every crossing bound and hold. The flow is `flow/pnr`:
+nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8 --placer static`, every
+clock constrained in `constraints/groupby_fpga_top.lpf`, the six hash multipliers
+locked to DSP sites by `flow/place_multipliers.py` before placement, router1, and
+ecppack. `make pack-check` runs it with `--timing-allow-fail` and prints the figures,
+and `make pnr` is the sign-off run without that option. The committed seed is 2. The
+runs below are in the order they were made, and each names its netlist.
+
+## Result of run L
+
+Run L adds the smaller partitions (runs/partition_ooc.md) to run K. The packed design
+is 41,991 TRELLIS_COMB (50% of 83,640), 18,975 flops (22%) and 150 of 208 block RAMs.
+Seeds 2, 3 and 4 ran side by side on a loaded machine (`flow/pnr N check`). Seed 4 had
+not finished routing when this record was written.
+
+| Seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock | Crossings | Hold margin | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| 2 | 67.50 | 159.54 | 172.80 | 189.43 | 187.79 | all met | 0.41 ns | 1,430 s |
+| 3 | 69.74 | 151.26 | 172.21 | 192.34 | 193.39 | usb to engine 10.10 / 10.00 ns, missed | 0.33 ns | 1,745 s |
+
+The targets are 50 MHz for the engine, 150 MHz for the word and SRAM clocks and 100
+MHz for USB. On seed 2 the engine's worst path is the partition's stage 2 (a retired
+write register through the forwarding match into the stage 3 operand, 14.81 ns, 3.10
+ns of it logic), the rx word clock's the deskew into the receiver's protocol state
+(6.27 ns), the tx word clock's the framer's protocol toggle (5.79 ns), and the SRAM
+clock's the sequencer's start logic (5.28 ns). The worst crossing is the register
+bridge's held request, 9.56 ns against 10 ns, and it is the one that seed 3 misses
+(see run K for its cause).
+
+![Placement of run L, seed 2](fpga_placement.png)
+
+The picture (`flow/placement_png` on the routed netlist) shows partitions 0 to 3 in
+red, orange, yellow and light green, the run generator in green, the merge in cyan, the
+SRAM controller in blue, the ingress link in purple, the egress link in magenta, hash
+and dispatch in maroon, the rest of the core in light grey and the FPGA top in dark
+grey. Row 0 is at the top.
 
 ## Result of run H
+
+Run H was the first to route. It took the netlist of commit a3d7523 (`make synth`,
+831 s) through the flow above on seed 1, with `--timing-allow-fail`, and packed it.
+No tuning for closure was done.
 
 | Clock | Routed Fmax | Target | |
 |---|---|---|---|
@@ -55,7 +90,7 @@ advance enable. It leaves a flop at (108,50), crosses to (73,21) and back to (11
 and then passes seven levels of read-port logic of stage 11 (16.52 ns, 2.73 ns of it
 logic).
 
-## Crossings
+## Crossings in run H
 
 `flow/timing_summary` compares the worst routed path of every pair of clocks with the
 period of the faster clock (the bound rule of the clock and reset plan). One pair
@@ -75,29 +110,110 @@ the same pair misses by less (6.86 ns).
 
 ## Resources
 
-| Resource | Used | Of | Plan |
-|---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT-RAM halves) | 55,610 | 83,640 (66%) | 48,500 LUTs |
-| TRELLIS_FF | 23,265 | 83,640 (28%) | |
-| TRELLIS_RAMW (LUT-RAM write ports) | 959 | 10,455 | |
-| DP16KD | 136 | 208 (65%) | 156 |
-| MULT18X18D | 6 | 156 | 8 |
-| TRELLIS_IO | 129 | 365 | about 160 pins |
-| IOLOGIC, SIOLOGIC | 64, 12 | 224, 141 | |
-| EHXPLLL, CLKDIVF, ECLKSYNCB | 2, 2, 2 | 4, 4, 10 | |
+| Resource | Run H | Run L | Of | Plan |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry and LUT-RAM halves) | 55,610 | 41,991 | 83,640 | 48,500 LUTs |
+| TRELLIS_FF | 23,265 | 18,975 | 83,640 | |
+| TRELLIS_RAMW (LUT-RAM write ports) | 959 | 902 | 10,455 | |
+| DP16KD | 136 | 150 | 208 | 156 |
+| MULT18X18D | 6 | 6 | 156 | 8 |
+| TRELLIS_IO | 129 | 129 | 365 | about 160 pins |
+| IOLOGIC, SIOLOGIC | 64, 12 | 64, 12 | 224, 141 | |
+| EHXPLLL, CLKDIVF, ECLKSYNCB | 2, 2, 2 | 2, 2, 2 | 4, 4, 10 | |
 
-The block RAMs are 80 in the partitions, 32 in the run generator, 16 in the merge and
-4 in each link. Trace capture (16 in the plan) is not built. The plan's 48,500 LUTs
-include 5,000 for trace capture, so the built units are about 12,000 cells over their
-estimates (see the out-of-context records).
+In run L the block RAMs are 80 in the partitions, 46 in the run generator, 16 in the
+merge and 4 in each link. Trace capture (16 block RAMs and 5,000 LUTs in the plan) is
+not built, so with it the design would need 166 block RAMs against the plan's 156. The
+plan's other units come to 43,500 LUTs against 41,991 logic cells placed, which count
+LUT-RAM and carry halves as well. The ingress and egress links are still over their
+own budgets (runs/links_ooc.md).
 
-![Placement of run H](fpga_placement.png)
+## Reset branches (runs I and J)
 
-The picture (`flow/placement_png` on the routed netlist) shows partitions 0 to 3 in
-red, orange, yellow and light green, the run generator in green, the merge in cyan, the
-SRAM controller in blue, the ingress link in purple, the egress link in magenta, hash
-and dispatch in maroon, the rest of the core in light grey and the FPGA top in dark
-grey. Row 0 is at the top.
+The fix for the reset paths of run H went into two steps. Run I (commit 69b3bda) gave
+every unit its own branch register for its domain reset. Run J (commit ef7a7db) made
+the branch hold the reset asserted high, so the flops' reset pins take it without an
+inverter, and added status branches for the reset levels that cross into the engine
+and USB domains. Run J also carries the shared line synchronizer and the reworked SRAM
+bus sequencer (commits 6a293d5 and 61f0741). Both used the flow of run H, with
+`--detailed-timing-report` for the hold check.
+
+| Run, seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | Worst crossing against its bound | Hold margin |
+|---|---|---|---|---|---|---|
+| H, 1 | 60.52 | 91.37 | 185.63 | 115.73 | rx to usb 10.54 / 6.67 ns, missed | not checked |
+| H, 2 | 67.30 | 130.96 | 174.43 | 110.55 | rx to usb 6.86 / 6.67 ns, missed | not checked |
+| I, 2 | 65.12 | 145.65 | 173.91 | 135.17 | rx to usb 6.69 / 6.67 ns, missed | 0.41 ns |
+| J, 2 | 59.14 | 142.03 | 178.95 | 110.78 | usb to engine 9.92 / 10.00 ns, met | 0.33 ns |
+
+Run I on seed 1 did not converge: router1 still had 97,187 arcs to route after 3,031
+s, and the run was stopped. The same netlist routed on seed 2 in 1,255 s. Run J on
+seed 1 was stopped too, with 102,633 arcs left after 2,041 s. So the design routed,
+but not on every seed within the time of a CI run, until runs K and L made it smaller.
+
+In run I the branch output still went through an inverter that the placer put away
+from both ends (1.72 ns and 4.29 ns of routing). Run J removed that hop, and every
+crossing now meets its bound. The two word-clock misses that remain have causes of
+their own:
+
+```
+Info: Critical path report for clock '$glbnet$clk_rx_word' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source core.u_ingress_rx_reset.held_TRELLIS_FF_Q.Q
+Info:    routing  6.36  6.75 Net core.u_ingress_rx_reset.held (68,12) -> (6,89)
+Info:      setup  0.29  7.04 Source core.u_ingress_link.lane[5].receive.emit_TRELLIS_FF_CE_2_Q_TRELLIS_FF_Q_1.LSR
+
+Info: Critical path report for clock '$glbnet$clk_sram' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source core.u_sram_controller.sequencer.sram_address_TRELLIS_FF_Q_8.Q
+Info:    routing  8.53  8.93 Net core_sram_address[9] (115,8) -> (4,95)
+Info:      setup  0.10  9.03 Source sram_address[9]$tr_io$IOL.TXDATA0
+```
+
+- The ingress link's rx logic spans from its lanes at the left edge to its crossings
+  near the middle of the die, so one branch for the whole unit still leaves a 6.4 ns
+  reset net. The link needs branches of its own, per lane group and for the crossings.
+- The SRAM bus is split between the right banks and bank 8 at the bottom left, and
+  one register in the core drives the output registers on both sides, 8.5 ns apart.
+  The pads need a register stage near each bank, with the extra cycle counted in the
+  controller's read latency.
+
+Hold is met on every clock with at least 0.33 ns, counted from nextpnr's earliest
+arrival at each register input against the hold time of its cell in the Trellis
+timing database (0.232 ns for a slice flop's data input). nextpnr's arrival times
+leave out clock skew, so the margin does too. The check was seen to fail on a copy of
+the run I report with one arrival set to 0.1 ns.
+
+## Smaller run generator (run K)
+
+Run K (commit a2a5aa0) adds the run generator that sorts keys with a value index
+(runs/sort_ooc.md). The packed design shrank from 55,552 to 50,732 TRELLIS_COMB and
+from 23,336 to 20,755 flops, and grew from 136 to 150 block RAMs. Seeds 1 to 4 ran side
+by side with the flow of run J.
+
+| Seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock | Crossings | Hold margin | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 62.80 | 137.97 | 154.61 | 165.10 | 178.89 | usb to engine 10.76 / 10.00 ns, missed | 0.33 ns | 1,298 s |
+| 2 | 67.74 | 156.76 | 168.46 | 155.30 | 187.34 | usb to engine 10.13 / 10.00 ns, missed | 0.41 ns | 2,037 s |
+| 3 | 65.55 | 160.57 | 170.71 | 140.53 | 184.43 | all met | 0.41 ns | 1,681 s |
+| 4 | 69.32 | 171.79 | 176.74 | 171.03 | 205.72 | all met | 0.41 ns | 1,784 s |
+
+Seed 4 meets every clock, every crossing bound and hold, with the engine clock 39%
+above its 50 MHz and the 150 MHz clocks 3 to 18% above theirs. The other seeds show
+the two causes of run J again (the rx word clock on seed 1, the SRAM clock on seed 3)
+and one more. The register bridge holds a request's address and data in the USB
+domain, and the engine decodes them as soon as the synchronized toggle arrives, so
+the held bits run through the engine's access decode into the partitions' enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.u_query_control.query_active_LUT4_A_D_..._TRELLIS_FF_Q_2.Q
+Info:    routing  1.73  3.62 Net core.u_query_control.query_active_LUT4_A_D_..._LUT4_Z_B[3] (84,5) -> (58,9)
+Info:    routing  1.27  10.76 Net core.u_query_control.access_error_LUT4_D_..._Z (68,5) -> (85,4)
+Info:      setup  0.00  10.76 Source core.g_partition[3].u_partition.result_..._TRELLIS_FF_Q.CE
+Info: 2.38 ns logic, 8.39 ns routing
+```
+
+The data is stable for two engine cycles before it is used, so the path works with
+20 ns to spare, but it breaks the bound rule of the clock and reset plan. The fix is
+to take the held request into engine registers when the toggle arrives and decode it
+from there.
 
 ## How it came to route
 
@@ -123,9 +239,9 @@ settings.
 
 ## Not checked
 
-- Hold, which nextpnr 0.11.1 does not analyse.
-- Seeds 3 and 4, and sign-off (`make pnr`) with timing judged, which fails on the
-  misses above.
-- The bitstream was packed but not loaded into a device.
+- Clock skew in the hold check, because nextpnr's arrival times leave it out.
+- Seed 1 of run L, and `make pnr` on the committed seed, which uses the same settings
+  as the check run without `--timing-allow-fail`.
 - Routed delays of paths to and from pads, which the I/O budgets cover with assumed
   figures.
+- The bitstream was packed but not loaded into a device.

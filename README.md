@@ -36,7 +36,7 @@ It runs these stages side by side and prints one line per stage and a total:
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
 | unit | `make unit` | every unit testbench under `tb/unit` |
 | sim | `make sim` | the 21 short top-level cases against the model |
-| fpga | `make pack-check` | synthesis, place and route and packing of the whole FPGA design, with every clock's figure and the crossing bounds printed but not judged |
+| fpga | `make pack-check` | synthesis, place and route and packing of the whole FPGA design, with every clock's figure, the crossing bounds and the hold margins printed but not judged |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 
 `.ci/run` installs what is missing and calls `make ci`. Outputs go to `build/`, which may
@@ -52,7 +52,7 @@ Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` |
+| `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` (2 by default) |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
 | `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
@@ -93,6 +93,8 @@ return-phase options).
   against 50, rx word 159.5, tx word 172.8 and SRAM 189.4 MHz against 150, USB 187.8
   MHz against 100), every crossing bound and hold (run L). Seed 3 meets every clock
   too. The design takes 41,991 logic cells (50%), 18,975 flops and 150 block RAMs.
+- `make ci` passes from a clean clone with an empty HOME (47 minutes at commit 6ffeefd,
+  with the fpga stage reproducing run L on seed 2).
 - Every clock-domain crossing's worst routed path is compared with the faster clock's
   period, and hold is checked from nextpnr's arrival times (`flow/timing_summary`).
 - Out of context the SRAM controller routes at 236 to 246 MHz on `clk_sram` against
@@ -104,18 +106,19 @@ return-phase options).
 
 - Sign-off needs every clock met on the committed seed and on one of three others. On
   run L, seed 3 misses the bound of the register bridge's held request (USB to engine
-  10.10 ns against 10 ns), and seeds 1 and 4 have not been read. Earlier runs missed on
-  two more causes (`runs/fpga_pnr.md`, runs J and K): the ingress link's rx reset net
-  spans the die from one branch register, and the SRAM output registers on the right
-  side and in bank 8 are driven by one core register. Not fixed: engine registers for
-  the held request, reset branches per lane group in the ingress link, and a pad
-  register stage near each SRAM bank with one more cycle of read latency.
+  10.10 ns against 10 ns), seed 4 misses rx word (146.8 MHz) and SRAM (116.7 MHz), and
+  seed 1 did not converge (`runs/fpga_pnr.md`). Seed 4's misses have two causes: the
+  ingress link's rx reset net spans the die from one branch register, and the SRAM
+  output registers on the right side and in bank 8 are driven by one core register.
+  Not fixed: engine registers for the held request, reset branches per lane group in
+  the ingress link, and a pad register stage near each SRAM bank with one more cycle
+  of read latency.
 - Hold is checked without clock skew, which nextpnr does not report.
-- Routing time depends on the seed: router1 took 1,255 to 2,037 s where it converged,
-  and on seed 1 of run I and of run J it had not converged after 3,031 and 2,041 s
-  and was stopped. CI takes 45 to 80 minutes, against the 20 minutes it aims at,
-  because the fpga stage synthesizes (14 to 20 minutes) and then places and routes
-  the whole design.
+- Routing time depends on the seed: router1 took 1,255 to 4,123 s where it converged,
+  and on seed 1 of runs I, J and L it had not converged after 3,031, 2,041 and 2,521 s
+  and was stopped. CI packs on seed 2, which routed in 1,430 s.
+- CI takes 45 to 80 minutes, against the 20 minutes it aims at, because the fpga stage
+  synthesizes (14 to 20 minutes) and then places and routes the whole design.
 - The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
   the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
   as the engine's (`runs/sram_ooc.md`). Not changed in the flow.

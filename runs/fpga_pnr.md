@@ -13,13 +13,19 @@ runs below are in the order they were made, and each names its netlist.
 
 Run L adds the smaller partitions (runs/partition_ooc.md) to run K. The packed design
 is 41,991 TRELLIS_COMB (50% of 83,640), 18,975 flops (22%) and 150 of 208 block RAMs.
-Seeds 2, 3 and 4 ran side by side on a loaded machine (`flow/pnr N check`). Seed 4 had
-not finished routing when this record was written.
+Seeds 2, 3 and 4 ran side by side on a loaded machine (`flow/pnr N check`), and seed 1
+in a CI check of the same commit.
 
 | Seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock | Crossings | Hold margin | Router1 |
 |---|---|---|---|---|---|---|---|---|
 | 2 | 67.50 | 159.54 | 172.80 | 189.43 | 187.79 | all met | 0.41 ns | 1,430 s |
 | 3 | 69.74 | 151.26 | 172.21 | 192.34 | 193.39 | usb to engine 10.10 / 10.00 ns, missed | 0.33 ns | 1,745 s |
+| 4 | 68.60 | 146.78 | 188.18 | 116.73 | 180.38 | all met | 0.41 ns | 4,123 s |
+
+Seed 1 did not converge: router1 still had 56,402 arcs to route after 2,521 s and was
+stopped. Seed 4 misses the rx word and SRAM clocks on the two causes of run J (the
+ingress link's rx reset net, 6.13 ns from (76,15) to (7,81), and an SRAM address
+register driving a bank 8 output register, 8.07 ns from (117,16) to (4,95)).
 
 The targets are 50 MHz for the engine, 150 MHz for the word and SRAM clocks and 100
 MHz for USB. On seed 2 the engine's worst path is the partition's stage 2 (a retired
@@ -240,8 +246,8 @@ settings.
 ## Not checked
 
 - Clock skew in the hold check, because nextpnr's arrival times leave it out.
-- Seed 1 of run L, and `make pnr` on the committed seed, which uses the same settings
-  as the check run without `--timing-allow-fail`.
+- `make pnr` on the committed seed, which uses the same settings as the check run
+  without `--timing-allow-fail`.
 - Routed delays of paths to and from pads, which the I/O budgets cover with assumed
   figures.
 - The bitstream was packed but not loaded into a device.

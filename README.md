@@ -91,8 +91,8 @@ return-phase options).
 - The whole design places, routes and packs, in CI too (`runs/fpga_pnr.md`). On the
   netlist of commit 02231af, the committed seed 2 meets every clock (engine 67.5 MHz
   against 50, rx word 159.5, tx word 172.8 and SRAM 189.4 MHz against 150, USB 187.8
-  MHz against 100), every crossing bound and hold (run L). Seed 3 meets every clock
-  too. The design takes 41,991 logic cells (50%), 18,975 flops and 150 block RAMs.
+  MHz against 100), every crossing bound and hold (run L), and `make pnr` passes on it
+  with no allow-fail option. Seed 3 meets every clock too. The design takes 41,991 logic cells (50%), 18,975 flops and 150 block RAMs.
 - `make ci` passes from a clean clone with an empty HOME (47 minutes at commit 6ffeefd,
   with the fpga stage reproducing run L on seed 2).
 - Every clock-domain crossing's worst routed path is compared with the faster clock's

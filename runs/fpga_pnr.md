@@ -22,8 +22,9 @@ in a CI check of the same commit.
 | 3 | 69.74 | 151.26 | 172.21 | 192.34 | 193.39 | usb to engine 10.10 / 10.00 ns, missed | 0.33 ns | 1,745 s |
 | 4 | 68.60 | 146.78 | 188.18 | 116.73 | 180.38 | all met | 0.41 ns | 4,123 s |
 
-Seed 1 did not converge: router1 still had 56,402 arcs to route after 2,521 s and was
-stopped. Seed 4 misses the rx word and SRAM clocks on the two causes of run J (the
+The sign-off run, `make pnr` on seed 2 without `--timing-allow-fail`, passed in 30
+minutes with the same figures, every crossing met and hold met. Seed 1 did not
+converge: router1 still had 56,402 arcs to route after 2,521 s and was stopped. Seed 4 misses the rx word and SRAM clocks on the two causes of run J (the
 ingress link's rx reset net, 6.13 ns from (76,15) to (7,81), and an SRAM address
 register driving a bank 8 output register, 8.07 ns from (117,16) to (4,95)).
 
@@ -246,8 +247,6 @@ settings.
 ## Not checked
 
 - Clock skew in the hold check, because nextpnr's arrival times leave it out.
-- `make pnr` on the committed seed, which uses the same settings as the check run
-  without `--timing-allow-fail`.
 - Routed delays of paths to and from pads, which the I/O budgets cover with assumed
   figures.
 - The bitstream was packed but not loaded into a device.

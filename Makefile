@@ -21,7 +21,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               rx_clock_loss_then_query poll_across_abort poll_across_engine_reset first_access_after_resets
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks model-test unit sim sim-long rate-runs synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -58,6 +58,10 @@ sim:
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)
+
+# Full-length rate runs, each against its bar, recorded in runs/rate_runs.md
+rate-runs:
+	BUILD=$(BUILD) tb/rate_runs
 
 # FPGA FLOW
 # Stages are redone when the content of their inputs changes, not their dates.
@@ -106,7 +110,7 @@ ci:
 
 # Every result from committed files: CI, the Murphi models, the long case and the
 # sign-off place and route of every seed.
-release: ci model sim-long pnr-seeds
+release: ci model sim-long rate-runs pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

@@ -21,7 +21,10 @@ declare -A commands=(
 
 start=$(date +%s)
 for stage in "${stages[@]}"; do
-  ( timeout 150m bash -c "${commands[$stage]}" >"$logs/$stage.log" 2>&1; echo $? >"$logs/$stage.rc" ) &
+  ( stage_start=$(date +%s)
+    timeout 150m bash -c "${commands[$stage]}" >"$logs/$stage.log" 2>&1
+    echo $? >"$logs/$stage.rc"
+    echo $(( $(date +%s) - stage_start )) >"$logs/$stage.seconds" ) &
 done
 wait
 
@@ -29,12 +32,13 @@ passed=0
 failed=0
 for stage in "${stages[@]}"; do
   rc=$(cat "$logs/$stage.rc" 2>/dev/null || echo 99)
+  seconds=$(cat "$logs/$stage.seconds" 2>/dev/null || echo "?")
   if [ "$rc" = 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $stage"
+    echo "PASS $stage ($seconds s)"
   else
     failed=$((failed + 1))
-    echo "FAIL $stage (exit $rc), last lines of $logs/$stage.log:"
+    echo "FAIL $stage (exit $rc, $seconds s), last lines of $logs/$stage.log:"
     tail -n 30 "$logs/$stage.log" | sed 's/^/    /'
   fi
 done

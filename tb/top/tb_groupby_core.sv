@@ -647,6 +647,28 @@ module tb_groupby_core;
     join_none
   endtask
 
+  // RATE MEASUREMENT
+  realtime last_record_time = 0.0;
+  int      records_seen = 0;
+
+  always @(posedge clk_engine)
+    if (received_records.size() != records_seen) begin
+      records_seen = received_records.size();
+      last_record_time = $realtime;
+    end
+
+  // Rate of a query from the first start column to its last record, for the full-length runs.
+  task automatic report_rate(input int query, input int record_count);
+    longint  rows;
+    realtime elapsed;
+    rows = expected_status[query].rows_committed;
+    if (!u_board.query_first_row_time.exists(query) || record_count == 0) return;
+    elapsed = last_record_time - u_board.query_first_row_time[query];
+    $display("rate query %0d: %0d rows, %0d records, first row %0.3f us, last record %0.3f us, %0.2f M rows/s, xoff %0d columns",
+             query, rows, record_count, u_board.query_first_row_time[query] / 1000.0, last_record_time / 1000.0,
+             rows * 1000.0 / elapsed, u_board.xoff_columns.exists(query) ? u_board.xoff_columns[query] : 0);
+  endtask
+
   // QUERY SEQUENCE
   task automatic run_query(input int query);
     tb_query_t   item;
@@ -706,6 +728,7 @@ module tb_groupby_core;
       record_first = received_record_first[eoq_before];
       check(received_eoq.size() == eoq_before + 1, $sformatf("query %0d: one end-of-query frame", query));
       check_query(query, eoq_before, record_first, record_count);
+      report_rate(query, record_count);
     end else begin
       // no frame after an engine reset; close the receiver's record list here
       record_count = received_records.size() - open_query_first;

@@ -57,10 +57,17 @@ module tb_traffic_board
   int          stale_batches = 0;
   realtime     stale_starts[$];
 
+  // RATE MEASUREMENT
+  // With +full_rate the board sends batches back to back, as the link allows.
+  bit          full_rate = 1'b0;
+  realtime     query_first_row_time [int];   // first start column of each query
+  longint      xoff_columns [int];            // columns held back by XOFF, per query
+
   bit trace = 1'b0;
 
   initial begin
     trace = $test$plusargs("link_trace");
+    full_rate = $test$plusargs("full_rate");
     build_decode_table(decode_table);
     for (int l = 0; l < 8; l++) begin
       lane_disparity[l] = 1'b0;
@@ -116,12 +123,16 @@ module tb_traffic_board
       batch_first_sent[sending_batch] = 1'b1;
       sending_batch = -1;
       idle_columns = 1 + $urandom_range(2);
+      if (full_rate) idle_columns = 0;
     end
+    if (epoch_valid && current_query >= 0 && xoff && next_send < queries[current_query].batch_count)
+      xoff_columns[current_query] = xoff_columns.exists(current_query) ? xoff_columns[current_query] + 1 : 1;
     if (pending_symbols.size() == 0 && idle_columns == 0 && can_send()) begin
       global_index = queries[current_query].first_batch + next_send;
       first = !first_send_started.exists(global_index);
       first_send_started[global_index] = 1'b1;
       if (!first) board_replays++;
+      if (!query_first_row_time.exists(current_query)) query_first_row_time[current_query] = $realtime;
       if (oldest == sent_limit) timer = 0;
       next_send++;
       if (next_send > sent_limit) sent_limit = next_send;

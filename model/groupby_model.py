@@ -9,8 +9,10 @@ from dataclasses import dataclass, field
 
 # SIZES
 PARTITIONS = 4
-WAYS = 3
-SETS = 512
+WAYS = 6
+HALF_SETS = 128
+TABLE_SLOTS = 2 * HALF_SETS * WAYS
+STASH_SLOTS = 4
 THRESHOLD_MAX = 1024
 BATCH_ROWS_MAX = 256
 RUN_ROWS = 4096
@@ -18,8 +20,11 @@ SPILL_ROWS_MAX = 256 * RUN_ROWS
 ROW_LIMIT = 2**32 - 1
 HASH_MULTIPLIER = 0x9E3779B1
 HASH_INVERSE = pow(HASH_MULTIPLIER, -1, 2**32)
+CRC32C_POLYNOMIAL = 0x82F63B78
 NONE_ROW = 0xFFFFFFFF
 FLAG_LAST = 1
+EGRESS_PAYLOAD_MAX = 1024
+STATUS_BLOCK_BYTES = 48
 
 # STATUS CODES
 STATUS_OK = 0
@@ -49,14 +54,62 @@ def partition_of(key):
     return hash_key(key) >> 30
 
 
-def set_of(key):
-    return (hash_key(key) >> 21) & (SETS - 1)
+def left_set_of(key):
+    return (hash_key(key) >> 23) & (HALF_SETS - 1)
 
 
-def key_for(partition, set_index, low_bits):
-    """Key whose hash has the given partition, set and low 21 bits."""
-    h = (partition << 30) | (set_index << 21) | (low_bits & 0x1FFFFF)
-    return (h * HASH_INVERSE) & 0xFFFFFFFF
+def _crc32c_table():
+    table = []
+    for byte in range(256):
+        crc = byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (CRC32C_POLYNOMIAL if crc & 1 else 0)
+        table.append(crc)
+    return table
+
+
+CRC32C_TABLE = _crc32c_table()
+
+
+def crc32c_key(key):
+    """CRC-32C of the key's four bytes, least significant first, register from 0, no final XOR."""
+    crc = 0
+    for shift in (0, 8, 16, 24):
+        crc = (crc >> 8) ^ CRC32C_TABLE[(crc ^ (key >> shift)) & 0xFF]
+    return crc
+
+
+def right_set_of(key):
+    return crc32c_key(key) & (HALF_SETS - 1)
+
+
+def key_for(partition, left_set, low_bits=0, right_set=None):
+    """Key whose h1 has the given partition and left set, and optionally the given right set.
+
+    Without a right set, the low 23 bits of h1 are low_bits. With one, h1's low bits are
+    searched upwards from low_bits until the CRC gives that right set (about 128 tries).
+    """
+    if not 0 <= partition < PARTITIONS or not 0 <= left_set < HALF_SETS:
+        raise ValueError(f"no partition {partition} or left set {left_set}")
+    if right_set is not None and not 0 <= right_set < HALF_SETS:
+        raise ValueError(f"no right set {right_set}")
+    for step in range(1 << 23):
+        h = (partition << 30) | (left_set << 23) | ((low_bits + step) & 0x7FFFFF)
+        key = (h * HASH_INVERSE) & 0xFFFFFFFF
+        if right_set is None or right_set_of(key) == right_set:
+            return key
+    raise ValueError(f"no key in partition {partition} with sets {left_set} and {right_set}")
+
+
+def slot_number(way, half, set_index):
+    return way * 2 * HALF_SETS + half * HALF_SETS + set_index
+
+
+def slot_fields(slot):
+    """(way, half, set) of a table slot, or ('stash', entry) of a stash slot."""
+    if slot >= TABLE_SLOTS:
+        return ("stash", slot - TABLE_SLOTS)
+    return (slot >> 8, (slot >> 7) & 1, slot & (HALF_SETS - 1))
 
 
 def to_signed32(value):
@@ -82,6 +135,45 @@ class PartitionStatistics:
     refused_threshold: int = 0
     refused_set_full: int = 0
     occupancy: int = 0
+    corrected: int = 0
+    stash: int = 0
+
+
+class PartitionTable:
+    """Two-choice table of one partition: left and right halves of 6-way sets and a stash."""
+
+    def __init__(self, threshold, stash_slots=STASH_SLOTS):
+        self.threshold = min(threshold, THRESHOLD_MAX)
+        self.stash_slots = stash_slots
+        self.fill = [[0] * HALF_SETS, [0] * HALF_SETS]    # valid ways per set, by half
+        self.stash = 0
+        self.occupancy = 0
+        self.slots = {}                                     # key -> slot number
+
+    def probe(self, key):
+        """Apply the probe rule to one row: 'hit', 'insert', 'threshold' or 'set_full'."""
+        if key in self.slots:
+            return "hit"
+        if self.occupancy >= self.threshold:
+            return "threshold"
+        left = left_set_of(key)
+        right = right_set_of(key)
+        a = self.fill[0][left]
+        b = self.fill[1][right]
+        if a <= b and a < WAYS:
+            slot = slot_number(a, 0, left)
+            self.fill[0][left] = a + 1
+        elif b < WAYS:
+            slot = slot_number(b, 1, right)
+            self.fill[1][right] = b + 1
+        elif self.stash < self.stash_slots:
+            slot = TABLE_SLOTS + self.stash
+            self.stash += 1
+        else:
+            return "set_full"
+        self.slots[key] = slot
+        self.occupancy += 1
+        return "insert"
 
 
 @dataclass
@@ -92,6 +184,8 @@ class Result:
     rows_committed: int
     rows_spilled: int
     runs: int
+    slot_maps: list = field(default_factory=list)
+    ingest_complete: bool = False
 
 
 def parse_event(event):
@@ -153,10 +247,9 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             boundary_abort = candidate
 
     tables = [dict() for _ in range(PARTITIONS)]         # key -> [count, sum, min, max]
-    set_fill = [dict() for _ in range(PARTITIONS)]       # set -> ways in use
+    partition_tables = [PartitionTable(t) for t in thresholds]
     spilled = {}
     statistics = [PartitionStatistics() for _ in range(PARTITIONS)]
-    occupancy = [0] * PARTITIONS
     row_index = 0
     rows_spilled = 0
     status = STATUS_OK
@@ -168,8 +261,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                 status = STATUS_ROW_LIMIT
                 break
             value = to_signed32(value)
-            h = (key * HASH_MULTIPLIER) & 0xFFFFFFFF
-            p = h >> 30
+            p = ((key * HASH_MULTIPLIER) & 0xFFFFFFFF) >> 30
             table = tables[p]
             entry = table.get(key)
             if entry is not None:
@@ -184,23 +276,18 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                 continue
 
             stats = statistics[p]
-            threshold_refusal = occupancy[p] >= thresholds[p]
-            if not threshold_refusal:
-                s = (h >> 21) & (SETS - 1)
-                fill = set_fill[p].get(s, 0)
-                if fill < WAYS:
-                    set_fill[p][s] = fill + 1
-                    table[key] = [1, value, value, value]
-                    occupancy[p] += 1
-                    stats.inserts += 1
-                    row_index += 1
-                    continue
+            outcome = partition_tables[p].probe(key)
+            if outcome == "insert":
+                table[key] = [1, value, value, value]
+                stats.inserts += 1
+                row_index += 1
+                continue
 
             # The row that finds the spill memory full is neither counted nor spilled
             if rows_spilled >= spill_capacity:
                 status = STATUS_SPILL_FULL
                 break
-            if threshold_refusal:
+            if outcome == "threshold":
                 stats.refused_threshold += 1
                 if stats.switch_row == NONE_ROW:
                     stats.switch_row = row_index
@@ -225,9 +312,11 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
         if boundary_abort is not None and batch_index == boundary_abort[0]:
             status = boundary_abort[1]
             break
+    ingest_complete = status == STATUS_OK
 
     for p in range(PARTITIONS):
-        statistics[p].occupancy = occupancy[p]
+        statistics[p].occupancy = partition_tables[p].occupancy
+        statistics[p].stash = partition_tables[p].stash
     runs = (rows_spilled + RUN_ROWS - 1) // RUN_ROWS
 
     # MERGE
@@ -243,7 +332,132 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             records.append((key, count, total, low, high))
 
     return Result(records=records, partitions=statistics, status=status,
-                  rows_committed=row_index, rows_spilled=rows_spilled, runs=runs)
+                  rows_committed=row_index, rows_spilled=rows_spilled, runs=runs,
+                  slot_maps=[dict(t.slots) for t in partition_tables], ingest_complete=ingest_complete)
+
+
+# COMPACT RECORDS
+REST_LENGTHS = (4, 5, 6, 8)
+
+
+def unsigned_length(value):
+    length = 1
+    while value >= 1 << (8 * length):
+        length += 1
+    return length
+
+
+def signed_length(value):
+    length = 1
+    while not -(1 << (8 * length - 1)) <= value < 1 << (8 * length - 1):
+        length += 1
+    return length
+
+
+def encode_record(record, previous_key=0):
+    """Header byte and fields of one group record, the key sent as a difference."""
+    key, count, total, low, high = record
+    delta = key - previous_key
+    if delta < 0 or not 1 <= count < 1 << 32:
+        raise ValueError(f"record {record!r} cannot follow key {previous_key:#x}")
+    key_length = unsigned_length(delta)
+    count_class = min(count, 4) - 1
+    header = (key_length - 1) | count_class << 2
+    fields = delta.to_bytes(key_length, "little")
+    if count_class == 3:
+        count_length = unsigned_length(count)
+        header |= (count_length - 1) << 4
+        fields += count.to_bytes(count_length, "little")
+    if count_class == 0:
+        if not total == low == high:
+            raise ValueError(f"record {record!r} of one row has unequal values")
+        fields += low.to_bytes(4, "little", signed=True)
+    else:
+        fields += low.to_bytes(4, "little", signed=True) + high.to_bytes(4, "little", signed=True)
+    if count_class == 1 and total != low + high:
+        raise ValueError(f"record {record!r} of two rows has a sum other than min + max")
+    if count_class >= 2:
+        rest = total - low - high
+        code = next(c for c, n in enumerate(REST_LENGTHS) if n >= max(4, signed_length(rest)))
+        header |= code << 6
+        fields += rest.to_bytes(REST_LENGTHS[code], "little", signed=True)
+    return bytes([header]) + fields
+
+
+def decode_records(payload):
+    """Records (key, count, sum, min, max) of the payload bytes that a batch header counts."""
+    records = []
+    position = 0
+    key = 0
+
+    def take(length, signed=False):
+        nonlocal position
+        if position + length > len(payload):
+            raise ValueError(f"record cut short at byte {position} of {len(payload)}")
+        value = int.from_bytes(payload[position:position + length], "little", signed=signed)
+        position += length
+        return value
+
+    while position < len(payload):
+        header = take(1)
+        key_length = (header & 3) + 1
+        count_class = (header >> 2) & 3
+        count_code = (header >> 4) & 3
+        rest_code = header >> 6
+        if (count_class != 3 and count_code) or (count_class < 2 and rest_code):
+            raise ValueError(f"header {header:#04x} has a field length its class does not use")
+        key += take(key_length)
+        count = take(count_code + 1) if count_class == 3 else count_class + 1
+        if count_class == 0:
+            low = high = total = take(4, signed=True)
+        else:
+            low = take(4, signed=True)
+            high = take(4, signed=True)
+            total = low + high
+            if count_class >= 2:
+                total += take(REST_LENGTHS[rest_code], signed=True)
+        records.append((key, count, total, low, high))
+    return records
+
+
+def egress_batches(records):
+    """Payload bytes and record count of each egress batch of a query, in sending order."""
+    batches = []
+    payload = b""
+    count = 0
+    previous = 0
+    for record in records:
+        encoded = encode_record(record, previous)
+        if count and len(payload) + len(encoded) > EGRESS_PAYLOAD_MAX:
+            batches.append((payload, count))
+            encoded = encode_record(record, 0)
+            payload, count = b"", 0
+        payload += encoded
+        count += 1
+        previous = record[0]
+    if count:
+        batches.append((payload, count))
+    return batches
+
+
+def records_sent(batches, acknowledged):
+    """Records sent in the end-of-query frame when the first `acknowledged` batches were acknowledged."""
+    return sum(count for _payload, count in batches[:acknowledged])
+
+
+def status_block(result, sent=None):
+    """The 48-byte status block of the end-of-query frame."""
+    if sent is None:
+        sent = len(result.records)
+    block = bytearray(STATUS_BLOCK_BYTES)
+    block[0] = result.status
+    block[4:8] = result.rows_committed.to_bytes(4, "little")
+    block[8:12] = sent.to_bytes(4, "little")
+    block[12:16] = result.rows_spilled.to_bytes(4, "little")
+    block[16:18] = result.runs.to_bytes(2, "little")
+    for p, statistics in enumerate(result.partitions):
+        block[20 + 4 * p:24 + 4 * p] = statistics.switch_row.to_bytes(4, "little")
+    return bytes(block)
 
 
 # CASE EXPANSION
@@ -252,7 +466,7 @@ def parse_int(text):
 
 
 class KeyPool:
-    """Distinct keys, optionally forced into chosen partitions and sets."""
+    """Distinct keys, optionally forced into chosen partitions, left sets and right sets."""
 
     def __init__(self, spec, rng, used):
         self.rng = rng
@@ -261,6 +475,13 @@ class KeyPool:
         if "partition" in spec:
             self.partitions = [parse_int(spec["partition"])]
         self.sets = [parse_int(s) for s in spec.get("sets", [])]
+        self.right_sets = [parse_int(s) for s in spec.get("right_sets", [])]
+        for p in self.partitions:
+            if not 0 <= p < PARTITIONS:
+                raise ValueError(f"partition {p} out of range")
+        for s in self.sets + self.right_sets:
+            if not 0 <= s < HALF_SETS:
+                raise ValueError(f"set {s} out of range 0 to {HALF_SETS - 1}")
         self.placed = 0
         if "explicit" in spec:
             self.keys = [parse_int(k) for k in spec["explicit"]]
@@ -270,12 +491,13 @@ class KeyPool:
 
     def fresh(self):
         while True:
-            if self.partitions or self.sets:
+            if self.partitions or self.sets or self.right_sets:
                 p = self.partitions[self.placed % len(self.partitions)] if self.partitions \
                     else self.rng.randrange(PARTITIONS)
-                s = self.sets[(self.placed // max(1, len(self.partitions))) % len(self.sets)] \
-                    if self.sets else self.rng.randrange(SETS)
-                key = key_for(p, s, self.rng.getrandbits(21))
+                group = self.placed // max(1, len(self.partitions))
+                s = self.sets[group % len(self.sets)] if self.sets else self.rng.randrange(HALF_SETS)
+                r = self.right_sets[group % len(self.right_sets)] if self.right_sets else None
+                key = key_for(p, s, self.rng.getrandbits(23), r)
             else:
                 key = self.rng.getrandbits(32)
             if key not in self.used:
@@ -373,6 +595,34 @@ def format_expected(queries, results):
     return records, partitions, status
 
 
+def format_egress(queries, results):
+    """Lines of expected_batches.txt and expected_slots.txt."""
+    batches, slots = [], []
+    for q, r in zip(queries, results):
+        batches.append("Q %02x" % q.query_id)
+        slots.append("Q %02x" % q.query_id)
+        if r.status == STATUS_OK:
+            total = 0
+            for sequence, (payload, count) in enumerate(egress_batches(r.records)):
+                total += count
+                batches.append("B %04x %03x %03x %08x" % (sequence, len(payload), count, total))
+                batches.extend("D " + payload[i:i + 32].hex() for i in range(0, len(payload), 32))
+            batches.append("F " + status_block(r).hex())
+        if r.ingest_complete:
+            for p, slot_map in enumerate(r.slot_maps):
+                for key, slot in sorted(slot_map.items(), key=lambda item: item[1]):
+                    slots.append("T %x %03x %08x" % (p, slot, key))
+    return batches, slots
+
+
+EXPECTED_FILES = ("expected_records.txt", "expected_partitions.txt", "expected_status.txt",
+                  "expected_batches.txt", "expected_slots.txt")
+
+
+def expected_lines(queries, results):
+    return format_expected(queries, results) + format_egress(queries, results)
+
+
 def expand(case_path, out_dir):
     with open(case_path) as f:
         case = json.load(f)
@@ -380,9 +630,7 @@ def expand(case_path, out_dir):
     results = [run_query(q) for q in queries]
     os.makedirs(out_dir, exist_ok=True)
     write_stimulus(os.path.join(out_dir, "stimulus.txt"), queries)
-    records, partitions, status = format_expected(queries, results)
-    for name, lines in (("expected_records.txt", records), ("expected_partitions.txt", partitions),
-                        ("expected_status.txt", status)):
+    for name, lines in zip(EXPECTED_FILES, expected_lines(queries, results)):
         with open(os.path.join(out_dir, name), "w") as f:
             f.write("".join(line + "\n" for line in lines))
     return queries, results
@@ -436,10 +684,8 @@ def check(out_dir):
     if not queries:
         raise ValueError("no query in the stimulus")
     results = [run_query(q) for q in queries]
-    expected = format_expected(queries, results)
     failures = 0
-    for name, lines in zip(("expected_records.txt", "expected_partitions.txt", "expected_status.txt"),
-                           expected):
+    for name, lines in zip(EXPECTED_FILES, expected_lines(queries, results)):
         with open(os.path.join(out_dir, name)) as f:
             found = [line.rstrip("\n") for line in f]
         if found != lines:

@@ -3,9 +3,10 @@ Specification
 
 The engine aggregates COUNT, SUM, MIN and MAX per key over rows of a 32-bit unsigned key
 and a 32-bit signed value. Rows arrive in batches on an 8-lane link, are hashed into
-four partitions and are aggregated in on-chip tables of 3 ways by 512 sets. A new key
-that a partition refuses, because the partition has reached its threshold or the key's
-set is full, is spilled: its rows are sorted into runs of 4,096 and written to an
+four partitions and are aggregated in on-chip tables, where each key has two candidate
+sets of 6 ways and a small stash. A new key that a partition refuses, because the
+partition has reached its threshold or both of the key's sets and the stash are full,
+is spilled: its rows are sorted into runs of 4,096 and written to an
 external 2M x 36 synchronous SRAM. When the last row has passed the partitions, the
 tables are drained and sorted, and a merge combines the table run with up to 256 SRAM
 runs into one stream of group records in ascending key order, which leaves on a 4-lane
@@ -55,55 +56,121 @@ drained, or a run after it was closed.
 Hash and partitions
 -------------------
 
-The hash of a key is h = key x 0x9E37_79B1 mod 2^32. Bits 31:30 of h give the
-partition and bits 29:21 the set. The multiplier is odd, so the hash is a bijection on
-32-bit keys, and its inverse is multiplication by 0x0E8B_2F51. A test can therefore
-pick any hash value and compute the key that gives it. Two rows are dispatched per
-engine cycle, one on each multiplier lane, and rows of one partition keep their commit
-order. Keys that are consecutive integers are spread almost perfectly by this
-multiplier (4,096 consecutive keys from 0 never fill a set), so the capacity figures
-below hold for keys that behave as random under the hash, not for dense key ranges.
+Every key has two hashes. The first is the multiplicative hash
+h1 = key x 0x9E37_79B1 mod 2^32, computed on the two multiplier lanes of dispatch. The
+second is h2 = CRC-32C of the key, computed without a multiplier:
+
+=============  ==================================================================
+Field          Source
+=============  ==================================================================
+partition      h1 bits 31:30
+left set       h1 bits 29:23
+right set      h2 bits 6:0
+=============  ==================================================================
+
+h2 is the reflected CRC with polynomial 0x82F6_3B78 (the bit-reversed form of
+0x1EDC_6F41), run over the key's four bytes with the least significant byte first,
+starting from a register of 0 and with no final XOR. It is therefore linear over
+GF(2) in the key bits, and each bit of h2 is the XOR of a fixed set of key bits,
+which dispatch builds as a constant XOR matrix. Check values:
+
+============  ============  =========
+Key           h2            Right set
+============  ============  =========
+0x0000_0000   0x0000_0000   0
+0x0000_0001   0xDD45_AAB8   56
+0x0000_0002   0xBF67_2381   1
+0x0000_0080   0x52A0_C93F   63
+0x1234_5678   0xFA74_5634   52
+0xDEAD_BEEF   0x0999_1D14   20
+0xFFFF_FFFF   0xB798_B438   56
+============  ============  =========
+
+The multiplier is odd, so h1 is a bijection on 32-bit keys, and its inverse is
+multiplication by 0x0E8B_2F51. A test can therefore pick the partition and left set of
+a key directly. It reaches a chosen right set as well by stepping the low 23 bits of
+h1 until the CRC gives that set, which takes about 128 tries. Two rows are dispatched
+per engine cycle, one on each multiplier lane, and rows of one partition keep their
+commit order.
+
+The partition and both sets are a function of the key alone, so the rows of one key
+always meet the same two sets. Keys that behave as random under h1 are spread evenly,
+and so are consecutive integers (4,096 consecutive keys put 7 to 9 keys in each
+combination of partition and left set). Some arithmetic key sequences gather in a few
+left sets, and the right hash cannot make up for that (section "Set-full refusals
+below the threshold").
 
 Aggregation partition
 ---------------------
 
-A partition has three ways of 512 slots, so 1,536 slots. The slot index is
-way x 512 + set. A slot is a 202-bit word:
+A partition has a table of two halves, each of 128 sets of 6 ways, so 1,536 slots, and
+a stash of 4 register slots. The left half is indexed by the key's left set and the
+right half by its right set. A key held by the partition sits in exactly one slot of
+its left set, of its right set or of the stash, and stays there for the rest of the
+query.
+
+The keys of a set are one word of the key RAM (256 words of 207 bits), at address
+half x 128 + set, so the left half is at addresses 0 to 127 and the right half at 128
+to 255. Way w of the word:
+
+==============  =====  ==================================================
+Bits            Width  Field
+==============  =====  ==================================================
+33w             1      valid of way w (w = 0 to 5)
+33w+32:33w+1    32     key of way w
+206:198         9      SECDED check bits over bits 197:0
+==============  =====  ==================================================
+
+The all-zero word is a valid codeword and a set with every way free.
+
+Each slot has a slot number, way x 256 + half x 128 + set (0 to 1,535), so bits 10:8
+of the number give the way, bit 7 the half and bits 6:0 the set. Stash entry s has slot
+number 1,536 + s (1,536 to 1,539). The payload of a table slot is the word of the
+payload RAM (1,536 words of 169 bits) at its slot number, and the stash keeps its
+payloads in registers:
 
 =========  =====  ===============================================
 Bits       Width  Field
 =========  =====  ===============================================
-0          1      valid
-32:1       32     key
-64:33      32     count (unsigned)
-128:65     64     sum (signed)
-160:129    32     min (signed)
-192:161    32     max (signed)
-201:193    9      SECDED check bits over bits 192:0
+31:0       32     count (unsigned)
+95:32      64     sum (signed)
+127:96     32     min (signed)
+159:128    32     max (signed)
+168:160    9      SECDED check bits over bits 159:0
 =========  =====  ===============================================
 
-The all-zero word is a valid codeword and an empty slot.
+The payload word has no valid bit, because validity is kept in the key word. The drain
+and the merge lookups name a group by its partition and slot number, and
+``model/groupby_model.py`` gives the slot of every key that a completed query leaves in
+the table.
 
 Probe rule
 ~~~~~~~~~~
 
-Each row of the partition, in commit order, reads the three ways of its set.
+Each row of the partition, in commit order, is applied to the table as follows:
 
-* A valid way whose key equals the row's key is a hit: count + 1, sum + the value
-  sign-extended to 64 bits, min and max compared as signed numbers.
-* Otherwise the row is a miss. If the partition's occupancy (valid slots) is at least
-  its threshold, the row is refused with cause THRESHOLD. This check comes first.
-* Otherwise, if no way of the set is free, the row is refused with cause SET_FULL.
-* Otherwise the key is inserted in the lowest-numbered free way with count 1,
-  sum = the sign-extended value, min = max = value, and occupancy + 1.
+* If the row's key is in a valid way of its left set, of its right set, or in the
+  stash, the row is a hit: count + 1, sum + the value sign-extended to 64 bits, min and
+  max compared as signed numbers.
+* Otherwise the row is a miss. If the partition's occupancy is at least its threshold,
+  the row is refused with cause THRESHOLD. This check comes first.
+* Otherwise let a be the number of valid ways in the left set and b the number in the
+  right set. If a <= b and a < 6, the key is inserted into the left set. Otherwise, if
+  b < 6, it is inserted into the right set. Within a set the key takes the
+  lowest-numbered free way.
+* Otherwise both sets are full. The key is inserted into the lowest free stash entry,
+  or, if all four are taken, the row is refused with cause SET_FULL.
+* An insert writes count 1, sum = the sign-extended value, min = max = value, and adds
+  one to the occupancy.
 
-A refused row is spilled. Nothing is evicted during a query, so a key is either wholly
-in its partition's table or wholly spilled, and each later row of a refused key is
-refused again (with the cause that holds at that row, THRESHOLD first). The threshold is
-0 to 1,024. The register saturates a larger write to 1,024, and the model treats a
-threshold above 1,024 the same way. Threshold 0 spills every row of the partition.
-Since every partition admits at most 1,024 keys, the table run never exceeds 4,096
-elements, the length of a sorter run.
+Occupancy counts the valid ways of both halves and the stash entries in use. A refused
+row is spilled. Nothing is evicted during a query, so a key is either wholly in its
+partition's table or wholly spilled, and each later row of a refused key is refused
+again (with the cause that holds at that row, THRESHOLD first). Ties between the two
+sets go to the left set. The threshold is 0 to 1,024. The register saturates a larger
+write to 1,024, and the model treats a threshold above 1,024 the same way. Threshold 0
+spills every row of the partition. Since every partition admits at most 1,024 keys,
+the table run never exceeds 4,096 elements, the length of a sorter run.
 
 Statistics per partition, all reported in the registers and by the model:
 
@@ -113,64 +180,93 @@ Statistic             Definition
 switch row            query row index of the first THRESHOLD refusal, 0xFFFF_FFFF if none
 first set-full row    query row index of the first SET_FULL refusal, 0xFFFF_FFFF if none
 hits                  rows that hit
-inserts               rows that inserted a key
+inserts               rows that inserted a key, into a set or the stash
 refused threshold     rows refused with cause THRESHOLD
 refused set full      rows refused with cause SET_FULL
-occupancy             valid slots at the end of the query
-corrected             slot words corrected for a single-bit error
+occupancy             valid ways and stash entries at the end of the query
+corrected             words corrected for a single-bit error
 ====================  ======================================================================
 
 For every partition, hits + inserts + refused threshold + refused set full equals the
 rows of the partition, and occupancy equals inserts.
 
-Capacity of a 3-way set
-~~~~~~~~~~~~~~~~~~~~~~~
+Set-full refusals below the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With n distinct keys hashed at random into 512 sets and a threshold that is not
-reached, a set keeps min(k, 3) of the k keys that fall into it, whatever the order of
-arrival. The number of keys that fall into a set is close to X ~ Poisson(n / 512), so
-a partition keeps
+A key is refused below the threshold only when its left set and its right set both hold
+6 keys and the stash is full. We size the stash for the case that matters, a partition
+that admits 1,024 distinct keys at threshold 1,024. Its 256 sets then hold 4 keys on
+average against 6 ways, a load of 2/3.
 
-    kept(n) = 512 E[min(X, 3)] = 512 (P(X=1) + 2 P(X=2) + 3 (1 - P(X=0) - P(X=1) - P(X=2)))
+With one hash into the same 256 sets, the keys of a set would be close to
+Poisson(4), and 256 E[min(X, 6)] = 974 of 1,024 keys would be kept, so about 50 would be
+refused. Two choices change the tail. Let x_i be the share of left sets and y_i the
+share of right sets that hold at least i keys after n keys of the partition. A key goes
+to a left set of load i - 1 when its right set holds at least as many, and to a right
+set of load i - 1 when its left set holds more, so for keys that behave as random under
+both hashes
 
-and the other n - kept(n) keys spill as set-full refusals.
+    dx_i / dn = (x_(i-1) - x_i) y_(i-1) / 128
+    dy_i / dn = (y_(i-1) - y_i) x_i / 128
 
-==========  ===========  =============  =============
-Keys n      Kept         Set-full keys  Share spilled
-==========  ===========  =============  =============
-256         255.0        1.0            0.4%
-512         500.1        11.9           2.3%
-768         722.0        46.0           6.0%
-1,024       912.4        111.6          10.9%
-1,536       1,191.9      344.1          22.4%
-==========  ===========  =============  =============
+with x_0 = y_0 = 1. At n = 1,024 this gives x_6 = 2.5% and y_6 = 0.09%, because ties go
+left and the right half takes only the keys whose left set is fuller. A key finds both
+sets full with probability x_6 y_6, and summing over the keys gives a mean of
+3.9 x 10^-4 such keys per partition. These events are rare and nearly independent, so
+their number per partition is close to Poisson with mean m, and with a stash of s
+entries a refusal needs s + 1 of them, with probability about m^(s+1) / (s + 1)!. For
+m = 3.5 x 10^-4, the measured figure below, that is 6 x 10^-8 per partition with one
+stash entry and about 4 x 10^-20 with four.
 
-These figures come from the Poisson formula, evaluated by the model test
-``tests/model/test_specification_figures.py``, which also draws 100 sets of random
-keys per row through the real hash and finds the mean within 3 keys of the table. The exact
-binomial distribution (n keys, probability 1/512) differs from the table by less than
-0.3 keys. For comparison, 2 ways would keep 747 of 1,024 keys.
+We measured the refusals with ``python3 -m model.refusal_study --trials 10000 --seed 1
+--jobs 3``, which puts 10,000 queries of 4,096 distinct keys each through the model's
+table at threshold 1,024 for each key family, with one row a key in generation order,
+and counts SET_FULL refusals for stash sizes 0 to 4. The script replays its first and
+its worst queries through the model's own table and fails on any difference. The
+families are random keys, consecutive keys from a random base, keys base + i x d with
+a random stride d from 1 to 2^20, and strides that are powers of two from 2^0 to 2^20.
 
-The first set-full refusal comes when some set receives its fourth key. The chance
-that the first m keys leave every set with at most 3 is
-m! / 512^m x [x^m] (1 + x + x^2/2 + x^3/6)^512, and summing it over m gives the
-expected position of the first refusal: on average the 238.7th distinct key of the
-partition is the first one refused (median 239th, 10% of queries by the 145th key, 90%
-by the 331st). The same test computes these with exact integer arithmetic. Set-full
-refusals therefore start at about a quarter of the largest threshold.
+=======================  ===================  ===================  ===================
+Family                   Queries refusing,    Queries refusing,    Queries refusing,
+                         stash 0              stash 1              stash 4
+=======================  ===================  ===================  ===================
+random                   14                   0                    0
+consecutive              0                    0                    0
+power-of-two stride      33                   2                    0
+random stride            730                  626                  513
+=======================  ===================  ===================  ===================
 
-Set-full spill on queries that fit the tables (open)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Every refusing query of the random family refused exactly one key, 14 of 40,000
+partitions, so m = 3.5 x 10^-4 per partition against the 3.9 x 10^-4 of the fluid
+estimate. For the first three families a stash of 2 was enough in every query, and
+the stash of 4 leaves room for keys whose distribution is less even than these. With
+no refusal in 10,000 queries, the measured rate per query at stash 4 is below 3 x
+10^-4 (95% confidence), and the estimate above puts it near 2 x 10^-19.
 
-Because each key has one set in 3 ways, set-full refusals spill keys well below the
-threshold, and a query whose groups would fit in the tables can still fill the spill
-SRAM and abort with SPILL_FULL. With 4,096 equally frequent keys and every threshold at
-1,024, each partition gets about 1,024 keys, keeps about 912 and never reaches its
-threshold, so about 10.9% of the rows spill. The SRAM holds 1,048,576 spilled rows,
-which is reached after about 1,048,576 / 0.109 = 9.6 M rows. Such a query aborts
-although its 4,096 groups are within the tables' stated capacity. This is an open
-issue. The model reports both refusal causes with their first rows, so the effect is
-predicted exactly.
+Strided keys are the exception, and the stash does not help them. For the keys
+base + i x d, h1 steps by the constant t = d x 0x9E37_79B1 mod 2^32. When some small
+multiple q t lies within 2^-12 of a multiple of 2^32, the keys gather near q points of
+the h1 range, so a partition's keys reach only a few left sets. A partition whose keys
+reach L left sets keeps at most 6 L + 768 keys, whatever the right hash does. The study
+finds, for random strides:
+
+================  =======  ===================  ===================  ==================
+Smallest q        Queries  Refusing, stash 0    Refusing, stash 4    Mean refused keys,
+                                                                     stash 4
+================  =======  ===================  ===================  ==================
+1 to 16           42       39                   34                   406
+17 to 64          148      139                  117                  264
+65 to 256         581      455                  344                  92
+257 to 512        758      78                   18                   0.24
+above 512         8,471    19                   0                    0
+================  =======  ===================  ===================  ==================
+
+So 5.1% of random strides refuse keys at stash 4, up to 2,041 in one query, and all of
+them have q of 512 or less. Consecutive keys (d = 1) have q = 2,584, and no power-of-two
+stride refused at stash 4. The model predicts these refusals exactly, with their first
+rows, and the refused keys are spilled, so the results stay exact. The cost is spill
+bandwidth and SRAM space, and a long query with such keys can fill the spill memory and
+abort with SPILL_FULL. This is listed in the open issues.
 
 Probe-update pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -333,19 +429,18 @@ query.
 Group record and end-of-query frame
 -----------------------------------
 
-A group record is 24 bytes, each field little-endian:
+A group record carries five values: key (unsigned 32), count (unsigned 32), sum (signed
+64), min and max (signed 32). On the egress link it is sent in the compact form given in
+the Interface note, section "Egress link port": a header byte, the key as the difference
+from the previous key of the same batch, a count field only for counts of 4 or more,
+and only as many value bytes as the count class needs. A record takes 6 to 25 bytes. A
+batch holds whole records and at most 1,024 payload bytes, and the transmitter closes a
+batch only when the next record would not fit or the query has no more records, so the
+batch boundaries and every payload byte follow from the record sequence alone.
+``model/groupby_model.py`` gives each batch's payload bytes and record count, and
+decodes a payload back into records.
 
-=====  =====  ===============
-Bytes  Field  Type
-=====  =====  ===============
-0-3    key    unsigned 32
-4-7    count  unsigned 32
-8-15   sum    signed 64
-16-19  min    signed 32
-20-23  max    signed 32
-=====  =====  ===============
-
-The end-of-query frame is an egress batch with flag EOQ and count 2 whose 48-byte
+The end-of-query frame is an egress batch with flag EOQ and byte count 48, whose
 payload is the status block, little-endian:
 
 =====  ==============================================================================
@@ -363,12 +458,13 @@ Bytes  Field
 =====  ==============================================================================
 
 For a completed query, records sent is the number of records of the query. After an
-abort it must be the number of records in the batches that were acknowledged before the
-frame was built, so the far end holds at least that many, and the records it holds are
-a prefix of the exact output (possibly empty). As built, the frame of an aborted query
-carries the records taken into the replay buffer up to the cycle before the abort,
-which counts the unacknowledged batches that the abort discards. This is an open
-issue, and the top-level testbench does not check the field after an abort.
+abort it is the number of records in the batches that were acknowledged before the
+frame was built. The far end then holds at least that many records, and the records it
+holds are a prefix of the exact output (possibly empty). Because batch boundaries
+follow from the record sequence, the batches sent before an abort in the merge are the
+first batches of the completed query's batch sequence, and after k acknowledged
+batches records sent is the number of records in the first k of them. An ACK that is
+still on the return pair when the frame is built is not counted.
 
 Link framing
 ------------
@@ -843,9 +939,10 @@ in ``tests/cases/`` (``rx_reset_epoch_reuse``, ``pipeline_two_set_stall`` and
 Open issues
 -----------
 
-* Set-full refusals spill keys well below the threshold, and a query whose groups fit
-  the tables can fill the spill SRAM and abort (section "Set-full spill on queries that
-  fit the tables").
+* Keys in an arithmetic sequence whose stride makes h1 gather in a few left sets are
+  refused as SET_FULL well below the threshold (5.1% of random strides from 1 to 2^20
+  at 4,096 keys), and a long query of such keys can fill the spill SRAM and abort
+  (section "Set-full refusals below the threshold").
 * The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
   18.6 M rows/s with the 24-byte record). A compact record format is under study.
 * Trace capture and the occupancy and hit-rate monitors are specified but not built.

@@ -186,6 +186,7 @@ class Result:
     runs: int
     slot_maps: list = field(default_factory=list)
     ingest_complete: bool = False
+    merge_records: list = field(default_factory=list)       # exact output once ingest has completed
 
 
 def parse_event(event):
@@ -322,18 +323,20 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
     # MERGE
     if status == STATUS_OK and any(address < rows_spilled for address in sram_errors):
         status = STATUS_SRAM_UNCORRECTABLE
-    records = []
-    if status == STATUS_OK:
+    merge_records = []
+    if ingest_complete:
         combined = dict(spilled)
         for table in tables:
             combined.update(table)
         for key in sorted(combined):
             count, total, low, high = combined[key]
-            records.append((key, count, total, low, high))
+            merge_records.append((key, count, total, low, high))
+    records = merge_records if status == STATUS_OK else []
 
     return Result(records=records, partitions=statistics, status=status,
                   rows_committed=row_index, rows_spilled=rows_spilled, runs=runs,
-                  slot_maps=[dict(t.slots) for t in partition_tables], ingest_complete=ingest_complete)
+                  slot_maps=[dict(t.slots) for t in partition_tables], ingest_complete=ingest_complete,
+                  merge_records=merge_records)
 
 
 # COMPACT RECORDS
@@ -601,12 +604,15 @@ def format_egress(queries, results):
     for q, r in zip(queries, results):
         batches.append("Q %02x" % q.query_id)
         slots.append("Q %02x" % q.query_id)
+        # A query that aborts in the merge sends a prefix of these batches
+        total = 0
+        for sequence, (payload, count) in enumerate(egress_batches(r.merge_records)):
+            if decode_records(payload) != r.merge_records[total:total + count]:
+                raise ValueError(f"query {q.query_id:#04x}: batch {sequence} does not decode to its records")
+            total += count
+            batches.append("B %04x %03x %03x %08x" % (sequence, len(payload), count, total))
+            batches.extend("D " + payload[i:i + 32].hex() for i in range(0, len(payload), 32))
         if r.status == STATUS_OK:
-            total = 0
-            for sequence, (payload, count) in enumerate(egress_batches(r.records)):
-                total += count
-                batches.append("B %04x %03x %03x %08x" % (sequence, len(payload), count, total))
-                batches.extend("D " + payload[i:i + 32].hex() for i in range(0, len(payload), 32))
             batches.append("F " + status_block(r).hex())
         if r.ingest_complete:
             for p, slot_map in enumerate(r.slot_maps):

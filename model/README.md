@@ -10,7 +10,13 @@ python3 -m model.groupby_model check OUTDIR
 
 `expand` writes the test files of the unit interfaces note (section "Test files") and then
 runs `check`, which parses `stimulus.txt` again, re-runs the model on it and compares the
-three expected files line by line. Both exit non-zero on a parse error or a mismatch.
+five expected files line by line. Both exit non-zero on a parse error or a mismatch.
+
+`refusal_study.py` measures set-full refusals below the threshold for several key families
+and stash sizes (it needs numpy). The specification's figures come from
+`python3 -m model.refusal_study --trials 10000 --seed 1 --jobs 3`, about 40 s on three
+cores, and `--quick` runs 200 queries a family. It replays its first and worst queries
+through the model's table and exits non-zero on any difference.
 
 ## Case files
 
@@ -26,16 +32,42 @@ A case is a JSON object with a `description` and a list of `queries`. Each query
 | `rows` | generators, whose rows are concatenated in order |
 | `events` | injected events, for example `["crc_error", 1]` or `["reset", "rx", 3]` |
 
-A pool is `{"keys": K}` with optional `partition`, `partitions` or `sets`. Its keys are
-distinct, and when partitions or sets are given each key is built from a hash in the
-chosen partition and set (round robin over the lists) through the inverse of the hash
-multiplier. `{"explicit": [k, ...]}` gives the keys directly.
+A pool is `{"keys": K}` with optional `partition`, `partitions`, `sets` and `right_sets`.
+Its keys are distinct. When any of these is given, key i takes partition
+`partitions[i mod P]`, left set `sets[j mod S]` and right set `right_sets[j mod R]` with
+j = i div P, so the two set lists pair up entry by entry. The key is built from an h1 in
+the chosen partition and left set through the inverse of the hash multiplier, and for a
+right set the low bits of h1 are stepped until the CRC gives it. Sets are 0 to 127.
+`{"explicit": [k, ...]}` gives the keys directly.
 
 A generator is either `{"explicit": [[key, value], ...]}` or
 `{"pool": NAME_OR_POOL, "rows": N, "order": "cycle" | "random"}` with optional
 `new_key_fraction` (share of rows on keys never seen before, placed like the pool) and
 `values` (inclusive signed range, full range by default). Numbers may be written as
 strings such as `"0x9e3779b1"`.
+
+## Egress and slot files
+
+`expected_batches.txt` gives, per query, the egress batches of the group records:
+
+* `B sequence bytes records total`: a batch of `bytes` payload bytes holding `records`
+  records, `total` being the records in this and every earlier batch of the query, which
+  is the records-sent figure after an abort once this batch is acknowledged,
+* `D` lines with the payload bytes in sending order, 32 bytes a line, no padding,
+* `F block`: the 48-byte status block of the end-of-query frame of a completed query.
+
+The batches are listed for every query whose ingest completed. A query that aborts in
+the merge (`sram_double`) has no `F` line, and the batches it sends must be a prefix of
+its list. Sequence numbers count the data batches of the query from 0.
+
+`expected_slots.txt` gives `T partition slot key` for every key that the tables hold
+after a query whose ingest completed, ordered by partition and slot. Slots 0 to 1,535
+are way x 256 + half x 128 + set, and 1,536 to 1,539 are the stash.
+
+The module also exports the hashes (`hash_key`, `partition_of`, `left_set_of`,
+`crc32c_key`, `right_set_of`), `key_for(partition, left_set, low_bits, right_set)`,
+`PartitionTable` (the probe rule of one partition with its slot map), `encode_record`,
+`decode_records`, `egress_batches`, `records_sent` and `status_block`.
 
 ## Conventions of the expected files
 

@@ -218,7 +218,8 @@ entries a refusal needs s + 1 of them, with probability about m^(s+1) / (s + 1)!
 m = 3.5 x 10^-4, the measured figure below, that is 6 x 10^-8 per partition with one
 stash entry and about 4 x 10^-20 with four.
 
-We measured the refusals with ``python3 -m model.refusal_study --trials 10000 --seed 1
+The fluid estimate and the single-hash figure are printed by the study below. We
+measured the refusals with ``python3 -m model.refusal_study --trials 10000 --seed 1
 --jobs 3``, which puts 10,000 queries of 4,096 distinct keys each through the model's
 table at threshold 1,024 for each key family, with one row a key in generation order,
 and counts SET_FULL refusals for stash sizes 0 to 4. The script replays its first and

@@ -1,6 +1,7 @@
 """Set-full refusals of the two-choice tables below the threshold, by key family and stash size."""
 
 import argparse
+import math
 import multiprocessing
 import sys
 
@@ -145,6 +146,37 @@ def model_refusals(keys, stash):
     return counts
 
 
+# ESTIMATES
+def fluid_estimate(keys=THRESHOLD, steps=100):
+    """Shares of full left and right sets and expected both-full keys of one partition.
+
+    x[i] and y[i] are the shares of left and right sets holding at least i keys, and
+    the equations are integrated in `steps` sub-steps a key.
+    """
+    x = np.zeros(model.WAYS + 1)
+    y = np.zeros(model.WAYS + 1)
+    x[0] = y[0] = 1.0
+    both_full = 0.0
+    for _ in range(keys):
+        both_full += x[model.WAYS] * y[model.WAYS]
+        for _ in range(steps):
+            dx = np.zeros_like(x)
+            dy = np.zeros_like(y)
+            dx[1:] = (x[:-1] - x[1:]) * y[:-1] / model.HALF_SETS
+            dy[1:] = (y[:-1] - y[1:]) * x[1:] / model.HALF_SETS
+            x += dx / steps
+            y += dy / steps
+    return x[model.WAYS], y[model.WAYS], both_full
+
+
+def single_hash_kept(keys=THRESHOLD):
+    """Keys kept by one hash into 256 sets of 6 ways, Poisson approximation."""
+    mean = keys / (2 * model.HALF_SETS)
+    probability = [math.exp(-mean) * mean ** k / math.factorial(k) for k in range(model.WAYS)]
+    kept = sum(k * p for k, p in enumerate(probability)) + model.WAYS * (1 - sum(probability))
+    return 2 * model.HALF_SETS * kept
+
+
 # STUDY
 def run_chunk(arguments):
     family, seed, trials = arguments
@@ -247,6 +279,17 @@ def report(merged, arguments):
             lines.append(f"| {family} | {label} | {chosen.sum()} | {(stash0 > 0).sum()} | "
                          f"{(stash4 > 0).sum()} | {stash4.mean():.2f} | "
                          f"{entry['left_load'][chosen].max():.1f} |")
+    lines.append("")
+
+    left_full, right_full, both_full = fluid_estimate()
+    lines.append(f"fluid estimate at {THRESHOLD} keys: left sets full {100 * left_full:.2f}%, right sets full "
+                 f"{100 * right_full:.3f}%, both-full keys {both_full:.2e} a partition; one hash into "
+                 f"{2 * model.HALF_SETS} sets would keep {single_hash_kept():.1f} keys")
+    for stash in STASH_SIZES:
+        measured = merged["random"]["counts"][0].mean() if "random" in merged else float("nan")
+        lines.append(f"  stash {stash}: P(refusal) a partition ~ m^{stash + 1} / {stash + 1}! = "
+                     f"{measured ** (stash + 1) / math.factorial(stash + 1):.1e} with the measured random m = "
+                     f"{measured:.2e}")
     lines.append("")
 
     checked = sum(e["checked"] for e in merged.values())

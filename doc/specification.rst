@@ -93,10 +93,8 @@ h1 until the CRC gives that set, which takes about 128 tries. Two rows are dispa
 per engine cycle, one on each multiplier lane, and rows of one partition keep their
 commit order.
 
-The partition and both sets are a function of the key alone, so the rows of one key
-always meet the same two sets. Keys that behave as random under h1 are spread evenly,
-and so are consecutive integers (4,096 consecutive keys put 7 to 9 keys in each
-combination of partition and left set). Some arithmetic key sequences gather in a few
+Keys that behave as random under h1 are spread evenly, and so are consecutive integers
+(the keys 0 to 4,095 put 7 to 9 keys in each combination of partition and left set). Some arithmetic key sequences gather in a few
 left sets, and the right hash cannot make up for that (section "Set-full refusals
 below the threshold").
 
@@ -246,9 +244,10 @@ no refusal in 10,000 queries, the measured rate per query at stash 4 is below 3 
 
 Strided keys are the exception, and the stash does not help them. For the keys
 base + i x d, h1 steps by the constant t = d x 0x9E37_79B1 mod 2^32. When some small
-multiple q t lies within 2^-12 of a multiple of 2^32, the keys gather near q points of
+multiple q t comes within 2^20 of a multiple of 2^32, the keys gather near q points of
 the h1 range, so a partition's keys reach only a few left sets. A partition whose keys
-reach L left sets keeps at most 6 L + 768 keys, whatever the right hash does. The study
+reach L left sets keeps at most 6 L + 772 keys (the whole right half and the stash),
+whatever the right hash does. The study
 finds, for random strides:
 
 ================  =======  ===================  ===================  ==================
@@ -263,7 +262,7 @@ above 512         8,471    19                   0                    0
 ================  =======  ===================  ===================  ==================
 
 So 5.1% of random strides refuse keys at stash 4, up to 2,041 in one query, and all of
-them have q of 512 or less. Consecutive keys (d = 1) have q = 2,584, and no power-of-two
+them have q of 512 or less. Consecutive keys (d = 1) have q above 512, and no power-of-two
 stride refused at stash 4. The model predicts these refusals exactly, with their first
 rows, and the refused keys are spilled, so the results stay exact. The cost is spill
 bandwidth and SRAM space, and a long query with such keys can fill the spill memory and

@@ -29,7 +29,7 @@ that found both sets full.
 | random stride, 4 | 513 | 1,827 / 40,000 | 10.96 | 2,041 |
 
 The random-stride queries were then grouped by the smallest q for which q times the h1
-step lies within 2^-12 of a whole multiple of 2^32:
+step comes within 2^20 of a multiple of 2^32:
 
 ```
 | strided | 1 to 16 | 42 | 39 | 34 | 405.62 | 256.0 |

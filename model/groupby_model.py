@@ -388,7 +388,10 @@ def encode_record(record, previous_key=0):
 
 
 def decode_records(payload):
-    """Records (key, count, sum, min, max) of the payload bytes that a batch header counts."""
+    """Records (key, count, sum, min, max) of the payload bytes that a batch header counts.
+
+    Raises ValueError on a cut record or one whose fields are longer than needed.
+    """
     records = []
     position = 0
     key = 0
@@ -402,6 +405,8 @@ def decode_records(payload):
         return value
 
     while position < len(payload):
+        start = position
+        previous = key
         header = take(1)
         key_length = (header & 3) + 1
         count_class = (header >> 2) & 3
@@ -419,7 +424,12 @@ def decode_records(payload):
             total = low + high
             if count_class >= 2:
                 total += take(REST_LENGTHS[rest_code], signed=True)
-        records.append((key, count, total, low, high))
+        record = (key, count, total, low, high)
+
+        # Every field must have its shortest length, so re-encoding gives the same bytes
+        if encode_record(record, previous) != bytes(payload[start:position]):
+            raise ValueError(f"record at byte {start} is not in its shortest form")
+        records.append(record)
     return records
 
 

@@ -74,6 +74,7 @@ variant() {
 
 # MODELS
 check link_replay "$source_dir/link_replay.m" pass
+check link_egress "$source_dir/link_egress.m" pass
 check partition_pipeline "$source_dir/partition_pipeline.m" pass
 
 # Values of 0 and 1 make the sums differ from the counts, at four rows a run
@@ -85,12 +86,19 @@ variant partition_pipeline_sums "$source_dir/partition_pipeline.m" "VALUE_MAX: 0
 # Each variant restores a rule of the plan as first written, or breaks a rule the plan
 # states, and must fail.
 link=$source_dir/link_replay.m
+egress=$source_dir/link_egress.m
 pipeline=$source_dir/partition_pipeline.m
 
 variant link_epoch_reset "$link" "RESET_CLEARS_EPOCH: false" "RESET_CLEARS_EPOCH: true" &&
     check link_epoch_reset "$build_dir/link_epoch_reset.m" "batch of a stale epoch committed"
 variant link_window_3 "$link" "WINDOW: 2" "WINDOW: 3" &&
     check link_window_3 "$build_dir/link_window_3.m" "ACK of a batch never sent"
+variant egress_epoch_reset "$egress" "TX_RESET_CLEARS_EPOCH: false" "TX_RESET_CLEARS_EPOCH: true" &&
+    check egress_epoch_reset "$build_dir/egress_epoch_reset.m" "sender freed a batch that was not committed"
+variant egress_epoch_reuse "$egress" "LEARN_EPOCH: true" "LEARN_EPOCH: false" &&
+    check egress_epoch_reuse "$build_dir/egress_epoch_reuse.m" "sender freed a batch that was not committed"
+variant egress_far_end_forgets "$egress" "FAR_END_FORGETS_EPOCH: false" "FAR_END_FORGETS_EPOCH: true" &&
+    check egress_far_end_forgets "$build_dir/egress_far_end_forgets.m" "record batch delivered twice or out of order"
 variant pipeline_corrected_write_back "$pipeline" "WRITE_BACK_USED: true" "WRITE_BACK_USED: false" &&
     check pipeline_corrected_write_back "$build_dir/pipeline_corrected_write_back.m" \
         "table equals the reference when the pipeline is empty"

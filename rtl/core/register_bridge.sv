@@ -157,8 +157,11 @@ module register_bridge (
   // ENGINE SIDE
   // After a reset the engine side first takes the current request toggle as served,
   // so a request that was pending across the reset is dropped rather than performed.
+  // A new toggle first takes the held request into engine registers, and the access
+  // is decoded from those a cycle later, so the crossing ends at a register.
   logic        request_toggle_engine;
   logic        primed;
+  logic        taken;
 
   cdc_sync #(.WIDTH(1)) u_request_sync (
     .clk(clk_engine), .rst_n(rst_engine_n),
@@ -167,23 +170,30 @@ module register_bridge (
   always_ff @(posedge clk_engine or negedge rst_engine_n)
     if (!rst_engine_n) begin
       primed                <= 1'b0;
+      taken                 <= 1'b0;
       ack_toggle            <= 1'b0;
+      engine_write          <= 1'b0;
+      engine_address        <= '0;
+      engine_data           <= '0;
       engine_response_data  <= '0;
       engine_response_error <= 1'b0;
     end else begin
       primed <= 1'b1;
       if (!primed)
         ack_toggle <= request_toggle_engine;
-      else if (engine_access) begin
+      else if (taken) begin
+        taken                 <= 1'b0;
         ack_toggle            <= !ack_toggle;
         engine_response_data  <= engine_write ? 32'd0 : engine_read_data;
         engine_response_error <= engine_error;
+      end else if (request_toggle_engine != ack_toggle) begin
+        taken          <= 1'b1;
+        engine_write   <= held_write;
+        engine_address <= held_address;
+        engine_data    <= held_data;
       end
     end
 
-  assign engine_access  = primed && request_toggle_engine != ack_toggle;
-  assign engine_write   = held_write;
-  assign engine_address = held_address;
-  assign engine_data    = held_data;
+  assign engine_access = taken;
 
 endmodule

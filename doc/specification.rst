@@ -488,8 +488,13 @@ It goes back to the NAKed batch, or to the oldest unacknowledged one after the t
 
 Egress sender (ours):
 
-* Every query's output starts a new epoch (counter in the tx domain, reset to 0) whose
-  first batch has sequence 0 and flag RESTART. A query with no records sends only the
+* Every query's output starts a new epoch whose first batch has sequence 0 and flag
+  RESTART. The epoch counter is in the tx domain and is cleared only by the board
+  reset, never by a reset of the tx domain alone. After the board reset the sender
+  opens no epoch until it has taken a return message with a good CRC, whatever its
+  kind, and it loads the counter with that message's epoch bits (bits 6:4 of the type
+  byte, upper bits 0). Its first epoch then differs from the far end's in the low three
+  bits. A query with no records sends only the
   end-of-query frame, flagged RESTART and EOQ.
 * It holds every unacknowledged batch, up to 5 batches, and replays from a NAKed batch
   that it holds (a NAK acknowledges nothing). A NAK of a batch behind the oldest held
@@ -504,9 +509,11 @@ Egress sender (ours):
 * During a tx reset the lanes send no commas, so the far-end receiver loses sync.
 
 Egress receiver (far end, in the testbench): it accepts a RESTART batch with sequence 0
-whose epoch differs from its own, or any RESTART batch when its own epoch is invalid
-after a sync loss, and then expects sequence 1. A RESTART batch of its current epoch is
-a duplicate. The last end-of-query frame it receives gives the query's outcome.
+whose epoch differs from its own, or any RESTART batch while it has no epoch after its
+own reset, and then expects sequence 1. A RESTART batch of its current epoch is a
+duplicate. It keeps its epoch and expected sequence number through a loss of lane
+sync, so the batches lost meanwhile are NAKed or replayed after the timeout. The last
+end-of-query frame it receives gives the query's outcome.
 
 Timeout: a sender replays from the oldest unacknowledged batch when no ACK has advanced
 for 2^14 word-clock cycles (109 us) while a sent batch is unacknowledged. The egress
@@ -773,43 +780,75 @@ cases have not been run yet.
 Model checking
 --------------
 
-We model-checked the link replay protocol and the partition probe-update pipeline with
-Murphi (rumur) before their RTL was written. ``make model`` runs both with
-``model/murphi/run.sh``, outside CI, together with five planted faults that must each
-fail. The run record is in ``runs/model_check.md``.
+We model-checked both directions of the link replay protocol and the partition
+probe-update pipeline with Murphi (rumur) before their RTL was written. ``make model``
+runs the models with ``model/murphi/run.sh``, outside CI, together with planted faults
+that must each fail. The run record is in ``runs/model_check.md``.
 
 Link replay
 ~~~~~~~~~~~
 
-The model has one traffic-board sender and one engine receiver, with 2-bit sequence
-numbers, a window of 2, 2-bit epochs, six batches a query and three queries. Up to
-three messages are in flight each way. Batches can be lost or fail their CRC, and
-return messages can be lost. It includes cumulative ACK, NAK, timeout replay, the
-RESTART handshake on arm, a host abort, a reset of the rx domain alone and a reset of
-the board alone. Aborts and resets are allowed only in the first query, and the last
-query must still complete and be fully acknowledged from every reachable state (a
-liveness property). A message that a state does not expect is an error. It checks:
+Each direction has its own model, because the two directions share no state and one
+model would multiply their state spaces. Both use 2-bit sequence numbers, a window of 2,
+2-bit epochs, three queries and up to three messages in flight each way. Batches can
+be lost or fail their CRC, and return messages can be lost, which stands for a failed
+CRC-8. Both include cumulative ACK, NAK and timeout replay. Faults are allowed only in
+the first query, and the last query must still complete and be fully acknowledged from
+every reachable state (a liveness property). A message that a state does not expect is
+an error. Both check:
 
 * every batch is committed once, in order, and only into its own query and epoch;
 * the sender never frees a batch that was not committed;
 * there is no NAK for a batch the sender no longer holds;
 * there is no ACK for a batch never sent.
 
-Three rules had to be decided, and the first came from a counterexample:
+The ingress model has the traffic-board sender and our receiver, six batches a query,
+the RESTART handshake on arm, a host abort, a reset of the rx domain alone and a reset
+of the traffic board alone, at most one of them in a run. Three rules had to be
+decided, and the first came from a counterexample:
 
-* The epoch counter is cleared only by the board reset. Clearing it on a reset of the
-  rx domain alone lets the next arm reuse the aborted query's epoch, and a batch of
-  that query still on the wire is then committed into the new query. No reset length
-  prevents this.
+* The ingress epoch counter is cleared only by the board reset. Clearing it on a reset
+  of the rx domain alone lets the next arm reuse the aborted query's epoch, and a
+  batch of that query still on the wire is then committed into the new query. No reset
+  length prevents this.
 * A reset of the traffic board drops the return messages in flight, or the board can
   adopt a stale RESTART and then see an ACK for a batch it never sent.
 * The receiver still answers duplicates of a finished query, so that the final ACK can
   be replayed.
 
-A window of 3 on 2-bit sequence numbers fails, as it must. The model leaves out the
-egress direction (sender-started epochs, RESTART batches and the end-of-query frame
-that replaces unacknowledged batches on an abort), XOFF, the bit-level coding and the
-real timer values.
+The egress model has our sender with its replay buffer and the traffic-board receiver.
+Queries 1 and 3 have four record batches and the end-of-query frame, and query 2 has
+no records and sends the frame alone, flagged RESTART and EOQ. The sender opens an
+epoch with the first batch after a frame or a flush and closes it when the frame is
+acknowledged. A host abort, a reset of the tx domain alone and a reset of our board
+can each come in any state of the first query, at most two of them in a run. An abort
+or a tx reset discards the held batches and sends the frame with the abort status as
+the RESTART batch of a new epoch, and a tx reset loses the batches on the wire and the
+messages that arrive while it lasts. The board reset ends the query with no frame. The
+egress model also checks that the frame of an aborted query reports no more record
+batches than the far end holds, and that a completed query's frame comes after all of
+its batches. Three rules had to be decided, each from a counterexample:
+
+* The egress epoch counter is cleared only by the board reset. If a tx reset clears
+  it, the frame after the reset opens the epoch of the aborted query again, and a
+  stale ACK of that query frees the frame before the far end holds it.
+* The far end keeps its epoch through a loss of lane sync. As first written, it
+  dropped its epoch and took any RESTART batch afterwards, so a replay of sequence 0
+  whose ACK had been lost was delivered twice.
+* Because the far end keeps its epoch, our sender must not reuse it after the board
+  reset. It takes its epoch counter from the first return message and opens the next
+  epoch. Without this the first epoch after the reset can equal the far end's, and a
+  stale ACK frees a batch that was not committed. No length of the board reset is
+  assumed.
+
+A window of 3 on 2-bit sequence numbers fails in the ingress model, as it must. Both
+models leave out XOFF, which only delays sending, the bit-level coding and the real
+timer values. They also use the same 2-bit epoch in batches and messages, while the
+real messages carry three bits of the 8-bit epoch. The egress model leaves out the
+engine-to-tx crossing, the abort on a lost return pair (TX_LINK_LOST) and a reset of
+the traffic board, which loses the records it held. Its sender treats a NAK of a batch
+it no longer holds as a model error rather than the TX_PROTOCOL abort, and no run
+reaches it.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~

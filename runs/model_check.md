@@ -70,3 +70,74 @@ where the freeze fault is not reached (four rows pass with the fault). Case
 - The corrected write-back fault has no case that provokes it from stimulus alone,
   because the event list has no table error. `same_set_write_back` gives the same-set
   traffic for a testbench that flips a table bit.
+
+## Egress direction of the link (link_egress)
+
+The egress model was added with `model/murphi/run.sh build/murphi` on the same tools
+(rumur v2025.02.02, 3 verifier threads). It has our sender with a replay buffer of two
+batches, the far-end receiver, queries of four record batches, an empty query, and in
+the first query up to two of a host abort, a tx reset and a board reset.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| link_egress (4 batches a query, window 2, 2-bit seq and epoch, 3 queries, 3 in flight each way, 2 faults) | 6,246,604 | 37,371,532 | 74 s | no error, liveness proved |
+| egress_epoch_reset (epoch counter cleared by the tx reset) | 746 | 2,214 | 0 s | fails: sender freed a batch that was not committed |
+| egress_epoch_reuse (epoch counter not taken from the far end after the board reset) | 1,867 | 6,521 | 0 s | fails: same message |
+| egress_far_end_forgets (far end drops its epoch on a sync loss) | 767 | 2,260 | 0 s | fails: record batch delivered twice or out of order |
+
+Smaller sizes were run first: 2 batches a query, 2 in flight and one fault passed in
+1 s (154,520 states), and 2 faults with 3 in flight in 21 s (2,300,096 states). The
+committed size wraps the sequence numbers once per query.
+
+### Stale reply after the board reset
+
+The first run followed the specification as then written: the far end drops its epoch
+when its lanes lose sync, and the board reset clears our epoch counter. It failed after
+2,121 states. The far end committed batch 0 of query 1 in epoch 1, and its ACK(0) was
+still waiting for a message slot when our board was reset. The next query opened epoch
+1 again, and the old ACK freed its first batch before the far end had it:
+
+```
+Assertion failed: link_egress.m:255.7-97: sender freed a batch that was not committed
+```
+
+A board reset long enough for the far end to send its last replies into our reset
+return pair closes this case, and the model then passed.
+
+### Double delivery after a far-end sync loss
+
+We then let the far end lose sync on line errors alone, as the testbench receiver
+does. The run failed after 134 states. The far end committed batch 0, whose ACK was
+lost, then lost sync and dropped its epoch. The replay of batch 0 carried RESTART, so
+the far end took it as a new epoch and committed it a second time:
+
+```
+Assertion failed: e_sync.m:154.5-98: record batch delivered twice or out of order
+```
+
+The far end therefore keeps its epoch and expected sequence number through a sync loss.
+That brings back the reuse of its epoch after our board reset, now with no timing to
+rule it out, so the sender takes its epoch counter from the first return message after
+the board reset and opens the next epoch. The model passes with both rules and no
+assumption on the length of the board reset, and each rule, taken away alone, is one of
+the planted faults above.
+
+### Epoch counter cleared by the tx reset
+
+With the counter cleared by a tx reset, the abort frame after the reset reopens the
+aborted query's epoch. The far end keeps its epoch when the reset is shorter than its
+sync loss, and its ACK(0) for the aborted query's first batch frees the frame. The
+counter is therefore cleared only by the board reset.
+
+### Not checked
+
+- At this run the RTL and the testbench follow none of the three rules: the transmit
+  epoch register is reset by the tx reset, the sender does not take its epoch from the
+  far end after the board reset, and the testbench far end drops its epoch on a sync
+  loss. No case covers the counterexamples yet.
+- A reset of the traffic board is left out. It loses the records the far end held, and
+  when it comes between two batches of a query, with none outstanding, our return pair
+  drops and recovers without TX_LINK_LOST, and the far end ignores the rest of the
+  epoch until the host aborts.
+- The engine-to-tx crossing, XOFF, TX_LINK_LOST and the abort's 1.31 ms give-up on a
+  link that is down for other reasons than a tx reset are not modelled.

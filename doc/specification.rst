@@ -882,6 +882,14 @@ in ``tests/cases/`` (``rx_reset_epoch_reuse``, ``pipeline_two_set_stall`` and
 Open issues
 -----------
 
+* The egress epoch rules of section "Model checking / Link replay" are not yet in the
+  RTL and the testbench far end: the transmit epoch register is reset by the tx reset,
+  the sender does not take its epoch from the far end after the board reset, and the
+  testbench far end drops its epoch on a sync loss.
+* A reset of the traffic board between two batches of a query, with none outstanding,
+  does not raise TX_LINK_LOST. The far end then ignores the rest of the epoch, which
+  the sender replays until the host aborts. Raising TX_LINK_LOST while an epoch is open
+  would close this, and it is not modelled.
 * Set-full refusals spill keys well below the threshold, and a query whose groups fit
   the tables can fill the spill SRAM and abort (section "Set-full spill on queries that
   fit the tables").

@@ -41,13 +41,30 @@ module ingress_link
     return binary;
   endfunction
 
+  // RECEIVE-SIDE RESET BRANCHES
+  // The unit spans from the lanes at the left edge to its crossings near the middle of
+  // the die, so each lane, the framing and the crossings get a branch register of their
+  // own next to their flops. Every branch is one register from rst_rx_n, so all of them
+  // release in the same cycle.
+  logic [7:0] rst_lane_n;
+  logic       rst_deskew_n, rst_receiver_n, rst_return_n, rst_crossing_n;
+
+  for (genvar l = 0; l < 8; l++) begin : lane_reset
+    reset_branch branch (.clk(clk_rx_word), .rst_n(rst_rx_n), .branch_rst_n(rst_lane_n[l]));
+  end
+
+  reset_branch deskew_reset   (.clk(clk_rx_word), .rst_n(rst_rx_n), .branch_rst_n(rst_deskew_n));
+  reset_branch receiver_reset (.clk(clk_rx_word), .rst_n(rst_rx_n), .branch_rst_n(rst_receiver_n));
+  reset_branch return_reset   (.clk(clk_rx_word), .rst_n(rst_rx_n), .branch_rst_n(rst_return_n));
+  reset_branch crossing_reset (.clk(clk_rx_word), .rst_n(rst_rx_n), .branch_rst_n(rst_crossing_n));
+
   // LANES
   logic [7:0]      lane_valid, lane_control, lane_error, lane_sync;
   logic [7:0][7:0] lane_data;
 
   for (genvar l = 0; l < 8; l++) begin : lane
     ingress_lane receive (
-      .clk(clk_rx_word), .rst_n(rst_rx_n), .lane_word(rx_lane_word[l]),
+      .clk(clk_rx_word), .rst_n(rst_lane_n[l]), .lane_word(rx_lane_word[l]),
       .symbol_valid(lane_valid[l]), .symbol_data(lane_data[l]), .symbol_control(lane_control[l]),
       .symbol_error(lane_error[l]), .lane_sync(lane_sync[l])
     );
@@ -58,7 +75,7 @@ module ingress_link
   logic [7:0][7:0] column_data;
 
   ingress_deskew deskew (
-    .clk(clk_rx_word), .rst_n(rst_rx_n),
+    .clk(clk_rx_word), .rst_n(rst_deskew_n),
     .lane_valid, .lane_data, .lane_control, .lane_error, .lane_sync,
     .column_valid, .column_data, .column_start, .column_end, .column_plain, .locked(rx_link_up)
   );
@@ -76,19 +93,19 @@ module ingress_link
   logic [5:0]  event_toggles, event_toggles_seen;
 
   cdc_flush buffer_flush (
-    .write_clk(clk_rx_word), .write_rst_n(rst_rx_n), .write_flush(1'b0), .write_peer_lost(1'b0),
+    .write_clk(clk_rx_word), .write_rst_n(rst_crossing_n), .write_flush(1'b0), .write_peer_lost(1'b0),
     .write_running(buffer_write_running), .write_clear(buffer_write_clear), .write_flushing(unused_write_flushing),
     .read_clk(clk_engine), .read_rst_n(rst_engine_n), .read_flush(flush), .read_peer_lost(clock_lost),
     .read_running(buffer_read_running), .read_clear(buffer_read_clear), .read_flushing(unused_read_flushing)
   );
 
   cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b011)) control_to_rx (
-    .clk(clk_rx_word), .rst_n(rst_rx_n),
+    .clk(clk_rx_word), .rst_n(rst_crossing_n),
     .data_in({arm_request, disarm, hold_xoff}), .data_out({arm_request_rx, disarm_rx, hold_xoff_rx})
   );
 
   cdc_sync #(.WIDTH(10)) fetched_to_rx (
-    .clk(clk_rx_word), .rst_n(rst_rx_n),
+    .clk(clk_rx_word), .rst_n(rst_crossing_n),
     .data_in(fetched_pairs_gray), .data_out(fetched_pairs_gray_seen)
   );
 
@@ -123,7 +140,7 @@ module ingress_link
   logic           message_taken;
 
   ingress_receiver #(.XOFF_FREE(XOFF_FREE)) receiver (
-    .clk(clk_rx_word), .rst_n(rst_rx_n), .rst_board_n(rst_rx_board_n),
+    .clk(clk_rx_word), .rst_n(rst_receiver_n), .rst_board_n(rst_rx_board_n),
     .column_valid, .column_data, .column_start, .column_end, .column_plain, .link_up(rx_link_up),
     .arm_request(arm_request_rx), .arm_query_id(arm_query_held), .arm_acknowledge,
     .disarm(disarm_rx), .hold_xoff(hold_xoff_rx),
@@ -136,7 +153,7 @@ module ingress_link
   );
 
   ingress_return return_pair (
-    .clk(clk_rx_word), .rst_n(rst_rx_n),
+    .clk(clk_rx_word), .rst_n(rst_return_n),
     .message_type, .message_sequence, .message_taken, .return_bit(rx_return_bit)
   );
 

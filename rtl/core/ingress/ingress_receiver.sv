@@ -255,10 +255,12 @@ module ingress_receiver
   // EPOCH
   // A reset of the rx domain alone must not clear the epoch, or the next arm can reuse
   // the epoch of an aborted query and commit one of its batches still on the wire.
+  // During an rx reset arm_take is low, because the arm request comes through a
+  // synchronizer held in the same reset.
   always_ff @(posedge clk or negedge rst_board_n)
     if (!rst_board_n)
       epoch <= '0;
-    else if (rst_n && arm_take)
+    else if (arm_take)
       epoch <= epoch + 1'b1;
 
   // PROTOCOL STATE

@@ -589,8 +589,8 @@ itself with the same rules as a lane, except that it leaves hunting on its first
 decoded K28.5, is in sync after three more, and a run of 8 good symbols takes a point
 off its score. The core uses the phase in the
 middle of the bit and moves away from a drifting edge before it arrives. The egress
-link is up while the selected phase is in sync. Its loss while a batch is outstanding
-aborts a running query with TX_LINK_LOST.
+link is up while the selected phase is in sync. Its loss while an epoch is open aborts
+a running query with TX_LINK_LOST.
 
 Aborts
 ------
@@ -820,14 +820,17 @@ The egress model has our sender with its replay buffer and the traffic-board rec
 Queries 1 and 3 have four record batches and the end-of-query frame, and query 2 has
 no records and sends the frame alone, flagged RESTART and EOQ. The sender opens an
 epoch with the first batch after a frame or a flush and closes it when the frame is
-acknowledged. A host abort, a reset of the tx domain alone and a reset of our board
-can each come in any state of the first query, at most two of them in a run. An abort
+acknowledged. A host abort, a reset of the tx domain alone, a reset of our board and a
+reset of the traffic board can each come in any state of the first query, at most two
+of them in a run. An abort
 or a tx reset discards the held batches and sends the frame with the abort status as
 the RESTART batch of a new epoch, and a tx reset loses the batches on the wire and the
-messages that arrive while it lasts. The board reset ends the query with no frame. The
-egress model also checks that the frame of an aborted query reports no more record
-batches than the far end holds, and that a completed query's frame comes after all of
-its batches. Three rules had to be decided, each from a counterexample:
+messages that arrive while it lasts. The board reset ends the query with no frame. A
+reset of the traffic board loses its epoch, the records it held and the messages in
+flight. The egress model also checks that the frame of an aborted query reports no
+more record batches than the far end holds, unless the far end was reset, and that a
+completed query's frame comes after all of its batches. Four rules had to be decided,
+each from a counterexample:
 
 * The egress epoch counter is cleared only by the board reset. If a tx reset clears
   it, the frame after the reset opens the epoch of the aborted query again, and a
@@ -840,14 +843,18 @@ its batches. Three rules had to be decided, each from a counterexample:
   epoch. Without this the first epoch after the reset can equal the far end's, and a
   stale ACK frees a batch that was not committed. No length of the board reset is
   assumed.
+* The loss of the return pair aborts a query with TX_LINK_LOST while its epoch is open,
+  not only while a batch is held. After a reset of the traffic board between two
+  batches, the far end has no epoch and drops every later batch of the open one, which
+  carries no RESTART, so the query never ends.
 
 A window of 3 on 2-bit sequence numbers fails in the ingress model, as it must. Both
 models leave out XOFF, which only delays sending, the bit-level coding and the real
 timer values. They also use the same 2-bit epoch in batches and messages, while the
 real messages carry three bits of the 8-bit epoch. The egress model leaves out the
-engine-to-tx crossing, the abort on a lost return pair (TX_LINK_LOST) and a reset of
-the traffic board, which loses the records it held. Its sender treats a NAK of a batch
-it no longer holds as a model error rather than the TX_PROTOCOL abort, and no run
+engine-to-tx crossing, and it lets an abort give up its frame only while the tx domain
+is in reset, not after any 1.31 ms of a lost return pair. Its sender treats a NAK of a
+batch it no longer holds as a model error rather than the TX_PROTOCOL abort, and no run
 reaches it.
 
 Partition pipeline
@@ -886,10 +893,10 @@ Open issues
   RTL and the testbench far end: the transmit epoch register is reset by the tx reset,
   the sender does not take its epoch from the far end after the board reset, and the
   testbench far end drops its epoch on a sync loss.
-* A reset of the traffic board between two batches of a query, with none outstanding,
-  does not raise TX_LINK_LOST. The far end then ignores the rest of the epoch, which
-  the sender replays until the host aborts. Raising TX_LINK_LOST while an epoch is open
-  would close this, and it is not modelled.
+* The egress link raises TX_LINK_LOST only while a batch is outstanding, not while an
+  epoch is open as section "Model checking / Link replay" requires. After a reset of
+  the traffic board between two batches of a query, the far end ignores the rest of the
+  epoch, which the sender replays until the host aborts.
 * Set-full refusals spill keys well below the threshold, and a query whose groups fit
   the tables can fill the spill SRAM and abort (section "Set-full spill on queries that
   fit the tables").

@@ -13,6 +13,7 @@ const
   TX_RESET_CLEARS_EPOCH: false;  -- tx reset returns the epoch counter to 0
   LEARN_EPOCH: true;             -- after the board reset the sender starts past the far end's epoch
   FAR_END_FORGETS_EPOCH: false;  -- the far end drops its epoch when its lanes lose sync
+  LOST_WHILE_OPEN: true;         -- a lost return pair aborts while an epoch is open, not only with a batch held
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -48,6 +49,7 @@ var
   query: query_t;                -- query whose output is being sent, 0 before the first
   engine_outcome: array [query_t] of outcome_t;
   delivered: array [query_t] of 0..BATCHES;
+  far_reset: array [query_t] of boolean;   -- the far end was reset and lost what it held
   far_outcome: array [query_t] of outcome_t;
   faults: 0..FAULTS;
 
@@ -144,7 +146,8 @@ begin
   rx_count := rx_count + 1;
   if b.eoq then
     if b.aborted then
-      assert b.acknowledged <= delivered[b.ghost_query] "frame reports records the far end does not hold";
+      assert b.acknowledged <= delivered[b.ghost_query] | far_reset[b.ghost_query]
+        "frame reports records the far end does not hold";
       far_outcome[b.ghost_query] := ABORTED;
     else
       assert delivered[b.ghost_query] = records_of(b.ghost_query) "query completed with a batch missing";
@@ -304,6 +307,7 @@ begin
   for q: query_t do
     engine_outcome[q] := PENDING;
     delivered[q] := 0;
+    far_reset[q] := false;
     far_outcome[q] := PENDING;
   end;
   faults := 0;
@@ -406,6 +410,32 @@ rule "far end loses sync"
 begin
   faults := faults + 1;
   rx_valid := false;
+end;
+
+-- A reset of the far end loses its epoch, the records it held and the messages in flight,
+-- and our return pair drops out of sync. That aborts a query whose epoch is open, or, as
+-- first written, only one with a batch held.
+rule "far end reset"
+  query = FAULT_QUERY & faults < FAULTS
+==>
+begin
+  faults := faults + 1;
+  far_reset[query] := true;
+  delivered[query] := 0;
+  far_outcome[query] := PENDING;
+  rx_valid := false;
+  rx_epoch := 0;
+  undefine rx_expected;
+  rx_attempt := 0;
+  rx_count := 0;
+  rx_response_valid := false;
+  undefine rx_response;
+  forward_clear();
+  backward_clear();
+  if engine_outcome[query] = PENDING & !aborting & !tx_reset
+     & (tx_base < created | (LOST_WHILE_OPEN & tx_epoch_open)) then
+    abort_query();
+  end;
 end;
 
 -- A reset of our board ends the query with no frame, and its return-pair receiver loses

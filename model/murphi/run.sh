@@ -99,6 +99,8 @@ variant egress_epoch_reuse "$egress" "LEARN_EPOCH: true" "LEARN_EPOCH: false" &&
     check egress_epoch_reuse "$build_dir/egress_epoch_reuse.m" "sender freed a batch that was not committed"
 variant egress_far_end_forgets "$egress" "FAR_END_FORGETS_EPOCH: false" "FAR_END_FORGETS_EPOCH: true" &&
     check egress_far_end_forgets "$build_dir/egress_far_end_forgets.m" "record batch delivered twice or out of order"
+variant egress_lost_outstanding "$egress" "LOST_WHILE_OPEN: true" "LOST_WHILE_OPEN: false" &&
+    check egress_lost_outstanding "$build_dir/egress_lost_outstanding.m" "the last query completes at both ends"
 variant pipeline_corrected_write_back "$pipeline" "WRITE_BACK_USED: true" "WRITE_BACK_USED: false" &&
     check pipeline_corrected_write_back "$build_dir/pipeline_corrected_write_back.m" \
         "table equals the reference when the pipeline is empty"

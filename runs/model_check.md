@@ -76,17 +76,21 @@ where the freeze fault is not reached (four rows pass with the fault). Case
 The egress model was added with `model/murphi/run.sh build/murphi` on the same tools
 (rumur v2025.02.02, 3 verifier threads). It has our sender with a replay buffer of two
 batches, the far-end receiver, queries of four record batches, an empty query, and in
-the first query up to two of a host abort, a tx reset and a board reset.
+the first query up to two of a host abort, a tx reset, a reset of our board and a reset
+of the traffic board.
 
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| link_egress (4 batches a query, window 2, 2-bit seq and epoch, 3 queries, 3 in flight each way, 2 faults) | 6,246,604 | 37,371,532 | 74 s | no error, liveness proved |
-| egress_epoch_reset (epoch counter cleared by the tx reset) | 746 | 2,214 | 0 s | fails: sender freed a batch that was not committed |
-| egress_epoch_reuse (epoch counter not taken from the far end after the board reset) | 1,867 | 6,521 | 0 s | fails: same message |
-| egress_far_end_forgets (far end drops its epoch on a sync loss) | 767 | 2,260 | 0 s | fails: record batch delivered twice or out of order |
+| link_egress (4 batches a query, window 2, 2-bit seq and epoch, 3 queries, 3 in flight each way, 2 faults) | 9,498,776 | 57,290,366 | 104 s | no error, liveness proved |
+| egress_epoch_reset (epoch counter cleared by the tx reset) | 6,170 | 23,506 | 0 s | fails: sender freed a batch that was not committed |
+| egress_epoch_reuse (epoch counter not taken from the far end after the board reset) | 1,905 | 6,909 | 0 s | fails: same message |
+| egress_far_end_forgets (far end drops its epoch on a sync loss) | 1,220 | 3,687 | 0 s | fails: record batch delivered twice or out of order |
+| egress_lost_outstanding (lost return pair aborts only with a batch held) | 9,499,548 | 57,295,330 | 89 s | fails: liveness of the last query violated |
 
-Smaller sizes were run first: 2 batches a query, 2 in flight and one fault passed in
-1 s (154,520 states), and 2 faults with 3 in flight in 21 s (2,300,096 states). The
+The fault runs stop at their first error, and their state counts vary from run to run
+with the thread schedule. Smaller sizes were run first, before the traffic-board reset was added: 2 batches a
+query, 2 in flight and one fault passed in 1 s (154,520 states), 2 faults with 3 in
+flight in 21 s (2,300,096 states), and 4 batches in 78 s (6,246,604 states). The
 committed size wraps the sequence numbers once per query.
 
 ### Stale reply after the board reset
@@ -129,15 +133,32 @@ aborted query's epoch. The far end keeps its epoch when the reset is shorter tha
 sync loss, and its ACK(0) for the aborted query's first batch frees the frame. The
 counter is therefore cleared only by the board reset.
 
+### Traffic-board reset between two batches
+
+A reset of the far end loses its epoch. Our return pair drops out of sync, and the
+egress link raised TX_LINK_LOST only while a batch was outstanding. With the reset
+between two batches, after batch 0 was acknowledged, the query went on, and the far
+end dropped every later batch because none carries RESTART. The sender replayed them
+after each timeout, and the last query never started:
+
+```
+liveness property "the last query completes at both ends" violated
+```
+
+Fix: the lost return pair aborts the query while its epoch is open. The abort frame
+opens a new epoch with RESTART, which the far end takes. The frame may then report
+records that the far end lost in its reset, so that check is left out for a query in
+which the far end was reset.
+
 ### Not checked
 
-- At this run the RTL and the testbench follow none of the three rules: the transmit
+- At this run the RTL and the testbench follow none of the four rules: the transmit
   epoch register is reset by the tx reset, the sender does not take its epoch from the
-  far end after the board reset, and the testbench far end drops its epoch on a sync
-  loss. No case covers the counterexamples yet.
-- A reset of the traffic board is left out. It loses the records the far end held, and
-  when it comes between two batches of a query, with none outstanding, our return pair
-  drops and recovers without TX_LINK_LOST, and the far end ignores the rest of the
-  epoch until the host aborts.
-- The engine-to-tx crossing, XOFF, TX_LINK_LOST and the abort's 1.31 ms give-up on a
-  link that is down for other reasons than a tx reset are not modelled.
+  far end after the board reset, TX_LINK_LOST needs a batch outstanding, and the
+  testbench far end drops its epoch on a sync loss. No case covers the counterexamples
+  yet, and the event list has no far-end sync loss, board reset or traffic-board reset.
+- The engine-to-tx crossing and XOFF are not modelled, and an abort gives up its frame
+  only while the tx domain is in reset, not after 1.31 ms of any lost return pair.
+- Batches and messages carry the same 2-bit epoch. The real messages carry the low
+  three bits of an 8-bit epoch, so a message eight epochs old would match; no message
+  lives that long, and this is argued, not checked.

@@ -1,4 +1,4 @@
--- Exactly-once batch delivery on the egress link: engine sender with its replay buffer, traffic-board receiver.
+-- Exactly-once batch delivery on the egress link, engine sender to traffic-board receiver.
 
 const
   BATCHES: 4;                    -- record batches of a query with records

@@ -855,7 +855,9 @@ real messages carry three bits of the 8-bit epoch. The egress model leaves out t
 engine-to-tx crossing, and it lets an abort give up its frame only while the tx domain
 is in reset, not after any 1.31 ms of a lost return pair. Its sender treats a NAK of a
 batch it no longer holds as a model error rather than the TX_PROTOCOL abort, and no run
-reaches it.
+reaches it. A NAK of the batch right after the last one sent is reached, by a corrupted
+replay of a batch that the far end has already committed, so the sender must ignore it
+rather than abort.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -150,6 +150,14 @@ opens a new epoch with RESTART, which the far end takes. The frame may then repo
 records that the far end lost in its reset, so that check is left out for a query in
 which the far end was reset.
 
+### NAK of the batch after the last one sent
+
+A variant that treats this NAK as an error fails after 132 states at the small size: the
+end-of-query frame is sent, replayed after a timeout, the first copy is committed and
+the replay is corrupted, so the far end sends NAK(1) with only batch 0 sent. The sender
+must ignore it, as specified, and not abort with TX_PROTOCOL. The variant is not kept
+in `run.sh`.
+
 ### Not checked
 
 - At this run the RTL and the testbench follow none of the four rules: the transmit

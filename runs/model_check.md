@@ -70,3 +70,103 @@ where the freeze fault is not reached (four rows pass with the fault). Case
 - The corrected write-back fault has no case that provokes it from stimulus alone,
   because the event list has no table error. `same_set_write_back` gives the same-set
   traffic for a testbench that flips a table bit.
+
+## Egress direction of the link (link_egress)
+
+The egress model was added with `model/murphi/run.sh build/murphi` on the same tools
+(rumur v2025.02.02, 3 verifier threads). It has our sender with a replay buffer of two
+batches, the far-end receiver, queries of four record batches, an empty query, and in
+the first query up to two of a host abort, a tx reset, a reset of our board and a reset
+of the traffic board.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| link_egress (4 batches a query, window 2, 2-bit seq and epoch, 3 queries, 3 in flight each way, 2 faults) | 9,498,776 | 57,290,366 | 104 s | no error, liveness proved |
+| egress_epoch_reset (epoch counter cleared by the tx reset) | 6,170 | 23,506 | 0 s | fails: sender freed a batch that was not committed |
+| egress_epoch_reuse (epoch counter not taken from the far end after the board reset) | 1,905 | 6,909 | 0 s | fails: same message |
+| egress_far_end_forgets (far end drops its epoch on a sync loss) | 1,220 | 3,687 | 0 s | fails: record batch delivered twice or out of order |
+| egress_lost_outstanding (lost return pair aborts only with a batch held) | 9,499,548 | 57,295,330 | 89 s | fails: liveness of the last query violated |
+
+The fault runs stop at their first error, and their state counts vary from run to run
+with the thread schedule. Smaller sizes were run first, before the traffic-board reset was added: 2 batches a
+query, 2 in flight and one fault passed in 1 s (154,520 states), 2 faults with 3 in
+flight in 21 s (2,300,096 states), and 4 batches in 78 s (6,246,604 states). The
+committed size wraps the sequence numbers once per query.
+
+### Stale reply after the board reset
+
+The first run followed the specification as then written: the far end drops its epoch
+when its lanes lose sync, and the board reset clears our epoch counter. It failed after
+2,121 states. The far end committed batch 0 of query 1 in epoch 1, and its ACK(0) was
+still waiting for a message slot when our board was reset. The next query opened epoch
+1 again, and the old ACK freed its first batch before the far end had it:
+
+```
+Assertion failed: link_egress.m:255.7-97: sender freed a batch that was not committed
+```
+
+A board reset long enough for the far end to send its last replies into our reset
+return pair closes this case, and the model then passed.
+
+### Double delivery after a far-end sync loss
+
+We then let the far end lose sync on line errors alone, as the testbench receiver
+does. The run failed after 134 states. The far end committed batch 0, whose ACK was
+lost, then lost sync and dropped its epoch. The replay of batch 0 carried RESTART, so
+the far end took it as a new epoch and committed it a second time:
+
+```
+Assertion failed: e_sync.m:154.5-98: record batch delivered twice or out of order
+```
+
+The far end therefore keeps its epoch and expected sequence number through a sync loss.
+That brings back the reuse of its epoch after our board reset, now with no timing to
+rule it out, so the sender takes its epoch counter from the first return message after
+the board reset and opens the next epoch. The model passes with both rules and no
+assumption on the length of the board reset, and each rule, taken away alone, is one of
+the planted faults above.
+
+### Epoch counter cleared by the tx reset
+
+With the counter cleared by a tx reset, the abort frame after the reset reopens the
+aborted query's epoch. The far end keeps its epoch when the reset is shorter than its
+sync loss, and its ACK(0) for the aborted query's first batch frees the frame. The
+counter is therefore cleared only by the board reset.
+
+### Traffic-board reset between two batches
+
+A reset of the far end loses its epoch. Our return pair drops out of sync, and the
+egress link raised TX_LINK_LOST only while a batch was outstanding. With the reset
+between two batches, after batch 0 was acknowledged, the query went on, and the far
+end dropped every later batch because none carries RESTART. The sender replayed them
+after each timeout, and the last query never started:
+
+```
+liveness property "the last query completes at both ends" violated
+```
+
+Fix: the lost return pair aborts the query while its epoch is open. The abort frame
+opens a new epoch with RESTART, which the far end takes. The frame may then report
+records that the far end lost in its reset, so that check is left out for a query in
+which the far end was reset.
+
+### NAK of the batch after the last one sent
+
+A variant that treats this NAK as an error fails after 132 states at the small size: the
+end-of-query frame is sent, replayed after a timeout, the first copy is committed and
+the replay is corrupted, so the far end sends NAK(1) with only batch 0 sent. The sender
+must ignore it, as specified, and not abort with TX_PROTOCOL. The variant is not kept
+in `run.sh`.
+
+### Not checked
+
+- At this run the RTL and the testbench follow none of the four rules: the transmit
+  epoch register is reset by the tx reset, the sender does not take its epoch from the
+  far end after the board reset, TX_LINK_LOST needs a batch outstanding, and the
+  testbench far end drops its epoch on a sync loss. No case covers the counterexamples
+  yet, and the event list has no far-end sync loss, board reset or traffic-board reset.
+- The engine-to-tx crossing and XOFF are not modelled, and an abort gives up its frame
+  only while the tx domain is in reset, not after 1.31 ms of any lost return pair.
+- Batches and messages carry the same 2-bit epoch. The real messages carry the low
+  three bits of an 8-bit epoch, so a message eight epochs old would match; no message
+  lives that long, and this is argued, not checked.

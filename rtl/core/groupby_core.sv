@@ -51,6 +51,7 @@ module groupby_core
   logic rst_rx_n;
   logic rst_rx_board_n;
   logic rst_tx_n;
+  logic rst_tx_board_n;
   logic rst_sram_n;
   logic rst_usb_n;
   logic [3:0] host_reset;
@@ -60,7 +61,7 @@ module groupby_core
     .clk_engine, .clk_rx_word, .clk_tx_word, .clk_sram, .clk_usb,
     .board_reset_n, .engine_pll_locked, .rx_pll_locked, .tx_pll_locked,
     .rx_clock_lost, .host_reset,
-    .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_sram_n, .rst_usb_n);
+    .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_tx_board_n, .rst_sram_n, .rst_usb_n);
 
   // RESET BRANCHES
   // Every unit takes its domain reset through a register of its own, so the release

@@ -21,7 +21,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               rx_clock_loss_then_query poll_across_abort poll_across_engine_reset first_access_after_resets
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -46,6 +46,10 @@ model-test:
 
 model:
 	model/murphi/run.sh $(BUILD)/murphi
+
+# Set-full refusals below the threshold, 10,000 key sets a family (runs/refusal_study.md)
+refusal-study:
+	$(PYTHON) -m model.refusal_study --trials 10000 --seed 1 --jobs 3
 
 # UNIT TESTBENCHES
 UNITS := $(sort $(dir $(wildcard tb/unit/*/run)))
@@ -108,9 +112,9 @@ mutations:
 ci:
 	tests/run_ci.sh
 
-# Every result from committed files: CI, the Murphi models, the long case and the
-# sign-off place and route of every seed.
-release: ci model sim-long rate-runs pnr-seeds
+# Every result from committed files: CI, the Murphi models, the refusal study, the long
+# case, the full-length rate runs and the sign-off place and route of every seed.
+release: ci model refusal-study sim-long rate-runs pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

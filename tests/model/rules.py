@@ -1,8 +1,10 @@
 MASK32 = 0xFFFF_FFFF
 MULTIPLIER = 0x9E37_79B1
 INVERSE = 0x0E8B_2F51
-SETS = 512
-WAYS = 3
+HALF_SETS = 128
+WAYS = 6
+STASH_SLOTS = 4
+TABLE_SLOTS = 1536
 THRESHOLD_MAX = 1024
 BATCH_ROWS = 256
 NONE = 0xFFFF_FFFF
@@ -20,10 +22,39 @@ def hash_of(key):
     return (key * MULTIPLIER) & MASK32
 
 
-def key_for(partition, set_index, low=0):
-    # invert the hash so that the key lands in the chosen partition and set
-    h = (partition << 30) | (set_index << 21) | (low & 0x1F_FFFF)
+def key_for(partition, left_set, low=0):
+    # invert h1 so that the key lands in the chosen partition and left set
+    h = (partition << 30) | (left_set << 23) | (low & 0x7F_FFFF)
     return (h * INVERSE) & MASK32
+
+
+def crc32c(key):
+    crc = 0
+    for byte in key.to_bytes(4, "little"):
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0x82F6_3B78 if crc & 1 else 0)
+    return crc
+
+
+def left_set(key):
+    return (hash_of(key) >> 23) & (HALF_SETS - 1)
+
+
+def right_set(key):
+    return crc32c(key) & (HALF_SETS - 1)
+
+
+def colliding_keys(partition, left, right, count, start=1):
+    # keys of one partition sharing a left set and a right set
+    keys = []
+    low = start
+    while len(keys) < count:
+        key = key_for(partition, left, low)
+        if right_set(key) == right:
+            keys.append(key)
+        low += 1
+    return keys
 
 
 def signed32(value):
@@ -54,10 +85,16 @@ def exact_records(rows):
     return [(key, *groups[key]) for key in sorted(groups)]
 
 
+def slot_number(way, half, set_index):
+    return way * 256 + half * 128 + set_index
+
+
 class PartitionExpectation:
     def __init__(self, threshold):
         self.threshold = min(threshold, THRESHOLD_MAX)
-        self.sets = {}
+        self.sets = {}                       # (half, set) -> ways, None when free
+        self.stash = [None] * STASH_SLOTS
+        self.slots = {}                      # key -> slot number
         self.occupancy = 0
         self.hits = 0
         self.inserts = 0
@@ -66,9 +103,18 @@ class PartitionExpectation:
         self.switch_row = NONE
         self.first_set_full = NONE
 
+    def ways(self, half, set_index):
+        return self.sets.setdefault((half, set_index), [None] * WAYS)
+
+    def place(self, key, half, set_index):
+        ways = self.ways(half, set_index)
+        way = ways.index(None)
+        ways[way] = key
+        self.slots[key] = slot_number(way, half, set_index)
+
     def probe(self, index, key):
-        ways = self.sets.setdefault((hash_of(key) >> 21) & (SETS - 1), [])
-        if key in ways:
+        """Returns True when the row is refused."""
+        if key in self.slots:
             self.hits += 1
             return False
         if self.occupancy >= self.threshold:
@@ -76,12 +122,22 @@ class PartitionExpectation:
             if self.switch_row == NONE:
                 self.switch_row = index
             return True
-        if len(ways) == WAYS:
+        left, right = left_set(key), right_set(key)
+        a = WAYS - self.ways(0, left).count(None)
+        b = WAYS - self.ways(1, right).count(None)
+        if a <= b and a < WAYS:
+            self.place(key, 0, left)
+        elif b < WAYS:
+            self.place(key, 1, right)
+        elif None in self.stash:
+            entry = self.stash.index(None)
+            self.stash[entry] = key
+            self.slots[key] = TABLE_SLOTS + entry
+        else:
             self.refused_set_full += 1
             if self.first_set_full == NONE:
                 self.first_set_full = index
             return True
-        ways.append(key)
         self.occupancy += 1
         self.inserts += 1
         return False

@@ -1,7 +1,14 @@
 import random
 
-from model.groupby_model import hash_key, partition_of, set_of
-from rules import MASK32, hash_of, key_for
+import model.groupby_model as groupby_model
+from model.groupby_model import hash_key, partition_of
+from rules import MASK32, crc32c, hash_of, key_for, left_set, right_set
+
+CHECK_VALUES = [
+    (0x0000_0000, 0x0000_0000, 0), (0x0000_0001, 0xDD45_AAB8, 56), (0x0000_0002, 0xBF67_2381, 1),
+    (0x0000_0080, 0x52A0_C93F, 63), (0x1234_5678, 0xFA74_5634, 52), (0xDEAD_BEEF, 0x0999_1D14, 20),
+    (0xFFFF_FFFF, 0xB798_B438, 56),
+]
 
 
 def test_hash_is_the_multiplicative_hash():
@@ -12,14 +19,39 @@ def test_hash_is_the_multiplicative_hash():
         h = (key * 0x9E37_79B1) % (1 << 32)
         assert hash_key(key) == h
         assert partition_of(key) == h >> 30
-        assert set_of(key) == (h >> 21) & 0x1FF
+        assert groupby_model.left_set_of(key) == (h >> 23) & 0x7F
 
 
-def test_constructed_keys_land_in_their_set():
+def test_second_hash_check_values():
+    for key, h2, right in CHECK_VALUES:
+        assert crc32c(key) == h2
+        assert groupby_model.second_hash(key) == h2
+        assert groupby_model.right_set_of(key) == right
+
+
+def test_second_hash_matches_the_bitwise_crc():
+    generator = random.Random(8)
+    for _ in range(3000):
+        key = generator.getrandbits(32)
+        assert groupby_model.second_hash(key) == crc32c(key)
+        assert groupby_model.right_set_of(key) == crc32c(key) & 0x7F
+
+
+def test_second_hash_is_linear():
+    # h2 is an XOR of key bits: h2(a ^ b) = h2(a) ^ h2(b)
+    generator = random.Random(9)
+    for _ in range(500):
+        a, b = generator.getrandbits(32), generator.getrandbits(32)
+        assert groupby_model.second_hash(a ^ b) == groupby_model.second_hash(a) ^ groupby_model.second_hash(b)
+
+
+def test_constructed_keys_land_in_their_left_set():
     for partition in range(4):
-        for set_index in (0, 1, 255, 511):
-            for low in (0, 1, 0x1F_FFFF):
+        for set_index in (0, 1, 64, 127):
+            for low in (0, 1, 0x7F_FFFF):
                 key = key_for(partition, set_index, low)
                 assert hash_of(key) >> 30 == partition
                 assert partition_of(key) == partition
-                assert set_of(key) == set_index
+                assert left_set(key) == set_index
+                assert groupby_model.left_set_of(key) == set_index
+                assert groupby_model.right_set_of(key) == right_set(key)

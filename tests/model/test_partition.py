@@ -1,7 +1,7 @@
 import random
 
 from model.groupby_model import Query, run_query
-from rules import (NONE, OK, THRESHOLD_MAX, batches_of, exact_records,
+from rules import (NONE, OK, THRESHOLD_MAX, batches_of, colliding_keys, exact_records,
                    expectation, key_for, hash_of)
 
 
@@ -47,44 +47,6 @@ def test_two_rows_of_a_new_key_back_to_back():
     assert records_of(result) == [(key, 2, 3, 1, 2)]
 
 
-def test_set_full_refusal_below_threshold():
-    # four keys of one set in partition 0, threshold far above
-    keys = [key_for(0, 5, low) for low in (11, 22, 33, 44)]
-    other = key_for(3, 5, 1)
-    rows = [(other, 100), (keys[0], 1), (keys[1], 2), (other, 101), (keys[2], 3),
-            (keys[3], 4), (keys[0], 5), (keys[3], -6), (keys[3], 7)]
-    result = run([1024] * 4, rows)
-    assert result.status == OK
-    part = result.partitions[0]
-    assert part.first_set_full == 5
-    assert part.switch_row == NONE
-    assert part.refused_set_full == 3
-    assert part.refused_threshold == 0
-    assert part.inserts == 3 and part.occupancy == 3 and part.hits == 1
-    assert result.rows_spilled == 3 and result.runs == 1
-    assert records_of(result) == exact_records(rows)
-    assert result.partitions[3].hits == 1 and result.partitions[3].inserts == 1
-
-
-def test_set_full_refusals_with_random_keys_well_below_threshold():
-    generator = random.Random(11)
-    keys = []
-    while len(keys) < 700:
-        key = generator.getrandbits(32)
-        if hash_of(key) >> 30 == 1 and key not in keys:
-            keys.append(key)
-    rows = [(key, generator.randrange(-1000, 1000)) for key in keys for _ in range(2)]
-    generator.shuffle(rows)
-    partitions, spilled = expectation([1024] * 4, rows)
-    result = run([1024] * 4, rows)
-    assert result.status == OK
-    assert partitions[1].refused_set_full > 0
-    assert partitions[1].occupancy < 700
-    assert statistics(result.partitions[1]) == expected_statistics(partitions[1])
-    assert result.rows_spilled == spilled
-    assert records_of(result) == exact_records(rows)
-
-
 def test_threshold_zero_spills_every_row():
     generator = random.Random(3)
     rows = [(generator.getrandbits(32), generator.randrange(-50, 50)) for _ in range(3000)]
@@ -109,8 +71,8 @@ def test_threshold_zero_spills_every_row():
 
 
 def keys_filling_partition(partition, count):
-    # at most three keys per set, so no set-full refusal before the threshold
-    return [key_for(partition, index % 512, 1 + index // 512) for index in range(count)]
+    # eight keys per left set spread over the right half, so no set-full refusal
+    return [key_for(partition, index % 128, 1 + index // 128) for index in range(count)]
 
 
 def test_threshold_1024_admits_exactly_1024_keys():
@@ -147,27 +109,6 @@ def test_threshold_above_1024_acts_as_1024():
     assert part.refused_threshold == 6
 
 
-def test_threshold_checked_before_set_full():
-    keys = [key_for(1, 7, low) for low in (1, 2, 3, 4)]
-    rows = [(key, 10) for key in keys]
-    result = run([1024, 3, 1024, 1024], rows)
-    part = result.partitions[1]
-    assert part.refused_threshold == 1 and part.switch_row == 3
-    assert part.refused_set_full == 0 and part.first_set_full is None
-
-
-def test_refusal_cause_is_decided_per_row():
-    a, b, c, d = (key_for(0, 1, low) for low in (1, 2, 3, 4))
-    e = key_for(0, 2, 1)
-    rows = [(a, 1), (b, 1), (c, 1), (d, 1), (e, 1), (d, 2)]
-    result = run([4, 1024, 1024, 1024], rows)
-    part = result.partitions[0]
-    assert part.first_set_full == 3 and part.refused_set_full == 1
-    assert part.switch_row == 5 and part.refused_threshold == 1
-    assert part.occupancy == 4
-    assert records_of(result) == exact_records(rows)
-
-
 def test_key_straddling_the_switch():
     early = [key_for(0, s, 9) for s in (10, 20, 30)]
     late = key_for(0, 40, 9)
@@ -189,12 +130,12 @@ def test_key_straddling_the_switch():
 
 
 def test_row_index_counts_every_partition_in_commit_order():
-    filler = [(key_for(3, s, 1), s) for s in range(300)]
-    keys = [key_for(2, 77, low) for low in (1, 2, 3, 4)]
+    filler = [(key_for(3, s % 128, 1 + s // 128), s) for s in range(300)]
+    keys = colliding_keys(2, 77, 78, 17)
     rows = filler + [(key, 0) for key in keys]
     result = run([1024] * 4, rows)
-    assert result.partitions[2].first_set_full == 303
-    assert result.rows_committed == 304
+    assert result.partitions[2].first_set_full == 316
+    assert result.rows_committed == 317
 
 
 def test_rows_are_accounted_in_every_partition():

@@ -1,7 +1,7 @@
 import random
 
 from model.groupby_model import Query, run_query
-from rules import OK, batches_of, exact_records, key_for, hash_of
+from rules import OK, batches_of, colliding_keys, exact_records, key_for
 
 INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
@@ -60,12 +60,12 @@ def test_query_without_rows():
 
 
 def test_every_row_of_a_spilled_key_is_combined():
-    # one key refused by its full set, rows before and after other traffic
-    keys = [key_for(0, 300, low) for low in (1, 2, 3, 4)]
+    # one key refused by its full sets and stash, rows before and after other traffic
+    keys = colliding_keys(0, 44, 45, 17)
     rows = []
     for round_index in range(50):
         for key in keys:
             rows.append((key, round_index - 25))
         rows.append((key_for(1, round_index, 0), round_index))
     records = dict((record[0], record[1:]) for record in records_of(rows, [1024] * 4))
-    assert records[keys[3]] == (50, sum(range(-25, 25)), -25, 24)
+    assert records[keys[16]] == (50, sum(range(-25, 25)), -25, 24)

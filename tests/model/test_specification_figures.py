@@ -1,65 +1,47 @@
 import math
-from fractions import Fraction
+import random
 
-SETS = 512
-COLUMN = 10 / 600e6
+from model.groupby_model import Query, run_query
+from rules import MULTIPLIER, NONE, batches_of, expectation
 
-
-def kept(keys):
-    mean = keys / SETS
-    p = [math.exp(-mean) * mean ** k / math.factorial(k) for k in range(3)]
-    return SETS * (p[1] + 2 * p[2] + 3 * (1 - sum(p)))
+COLUMN = 10 / 600e6                             # one symbol on every lane
+ENGINE_CYCLE = 20e-9
 
 
-def test_capacity_curve():
-    table = {256: 255.0, 512: 500.1, 768: 722.0, 1024: 912.4, 1536: 1191.9}
-    for keys, figure in table.items():
-        assert round(kept(keys), 1) == figure
-    assert round(100 * (1 - kept(1024) / 1024), 1) == 10.9
-
-
-def test_first_set_full_refusal():
-    # P(first m keys leave every set below four) = m! / 512^m [x^m] (1 + x + x^2/2 + x^3/6)^512
-    power, base, exponent = [1], [6, 6, 3, 1], SETS
-    while exponent:
-        if exponent & 1:
-            power = convolve(power, base)
-        base = convolve(base, base)
-        exponent >>= 1
-    scale = 6 ** SETS
-    survival = [Fraction(power[m] * math.factorial(m), scale * SETS ** m) for m in range(3 * SETS + 1)]
-    assert round(float(sum(survival)), 1) == 238.7
-    position = {quantile: next(m for m, p in enumerate(survival) if p < quantile)
-                for quantile in (0.9, 0.5, 0.1)}
-    assert position == {0.9: 145, 0.5: 239, 0.1: 331}
-
-
-def convolve(left, right):
-    product = [0] * (len(left) + len(right) - 1)
-    for i, a in enumerate(left):
-        for j, b in enumerate(right):
-            product[i + j] += a * b
-    return product
-
-
-def test_link_and_spill_rates():
+def test_ingress_rate():
     ingress_row = 260 * COLUMN / 256
-    record = 390 * COLUMN / 64
     assert round(1 / ingress_row / 1e6, 1) == 59.1
-    assert round(1 / record / 1e6, 2) == 9.85
-    assert round(record * 1e9, 1) == 101.6
-    all_spill_row = 20e-9 + record / 3
-    assert round(1 / all_spill_row / 1e6, 1) == 18.6
-    share = (1e6 * 40e-9 - 1e6 * ingress_row - 4096 * record) / (1e6 * record / 3)
-    assert round(100 * share, 1) == 66.9
-    assert round(ingress_row / 20e-9, 2) == 0.85
-    record_bytes = (60e-9 / COLUMN - 6 / 64) * 4
-    assert round(record_bytes) == 14
 
 
-def test_set_full_spill_fills_sram():
-    share = 1 - 4 * kept(1024) / 4096
-    assert round(1_048_576 / share / 1e6, 1) == 9.6
+def test_egress_framing_and_record_time():
+    full_batch = 1 + 2 + 1024 // 4 + 1 + 2
+    assert full_batch == 262
+    assert round(100 * 6 / full_batch, 1) == 2.3
+    byte_time = full_batch * COLUMN / 1024
+    assert round(byte_time * 1e9, 2) == 4.26
+    assert round(15 * byte_time * 1e9, 1) == 64.0
+
+
+def test_all_spill_rate():
+    rows = 1_000_000
+    ingest = rows * 260 * COLUMN / 256
+    egress = (rows // 3) * 15 * 262 * COLUMN / 1024
+    merge = rows * ENGINE_CYCLE
+    assert round(ingest * 1e3, 1) == 16.9
+    assert round(egress * 1e3, 1) == 21.3
+    assert round(merge * 1e3, 1) == 20.0
+    total = round(ingest * 1e3, 1) + round(egress * 1e3, 1) + 0.2
+    assert round(total, 1) == 38.4
+    assert round(rows / (total * 1e-3) / 1e6, 1) == 26.0
+    assert round(100 * (rows / (total * 1e-3) / 25e6 - 1)) == 4
+
+
+def test_partition_rate():
+    # one row every two engine cycles against the share of four even partitions
+    ingress_rows_per_cycle = ENGINE_CYCLE / (260 * COLUMN / 256)
+    assert round(ingress_rows_per_cycle, 2) == 1.18
+    assert round(ingress_rows_per_cycle / 4, 2) == 0.30
+    assert round(0.5 / ingress_rows_per_cycle, 2) == 0.42
 
 
 def test_xoff_threshold():
@@ -72,19 +54,41 @@ def test_xoff_threshold():
     assert 372 <= 384
 
 
-def test_capacity_curve_with_the_real_hash():
-    import random
-    generator = random.Random(1)
-    for keys in (256, 512, 768, 1024, 1536):
-        total = 0
-        for _trial in range(100):
-            count = [0] * SETS
-            seen = 0
-            while seen < keys:
-                h = (generator.getrandbits(32) * 0x9E37_79B1) & 0xFFFF_FFFF
-                if h >> 30:
-                    continue
-                seen += 1
-                count[(h >> 21) & (SETS - 1)] += 1
-            total += sum(min(c, 3) for c in count)
-        assert abs(total / 100 - kept(keys)) < 3
+def left_sets_used(stride, keys_per_partition=1024):
+    sets = [set() for _ in range(4)]
+    counts = [0] * 4
+    index = 0
+    while min(counts) < keys_per_partition and index < 64 * keys_per_partition:
+        h = (index * stride * MULTIPLIER) & 0xFFFF_FFFF
+        partition = h >> 30
+        if counts[partition] < keys_per_partition:
+            sets[partition].add((h >> 23) & 127)
+            counts[partition] += 1
+        index += 1
+    return min(len(used) for used in sets)
+
+
+def test_strided_keys_cluster_in_the_left_half():
+    # for about 5% of strides below 2^20 a partition's keys use only 16 to 100 left sets
+    generator = random.Random(5)
+    strides = [generator.randrange(1, 1 << 20) for _ in range(400)]
+    used = [left_sets_used(stride) for stride in strides]
+    clustered = [count for count in used if count <= 100]
+    assert 0.03 < len(clustered) / len(strides) < 0.09
+    assert min(clustered) >= 16
+
+
+def test_clustered_stride_refuses_below_threshold():
+    # 1,024 keys in 39 left sets cannot fit 39 x 6 + 128 x 6 + 4 slots, which no right hash repairs
+    generator = random.Random(5)
+    strides = [generator.randrange(1, 1 << 20) for _ in range(400)]
+    stride = min(strides, key=left_sets_used)
+    assert left_sets_used(stride) == 39
+    rows = [((index * stride) & 0xFFFF_FFFF, 1) for index in range(8192)]
+    partitions, spilled = expectation([1024] * 4, rows)
+    assert any(part.refused_set_full > 0 for part in partitions)
+    result = run_query(Query(2, [1024] * 4, batches_of(rows), []))
+    assert result.rows_spilled == spilled
+    for index, part in enumerate(result.partitions):
+        assert part.refused_set_full == partitions[index].refused_set_full
+        assert (NONE if part.first_set_full is None else part.first_set_full) == partitions[index].first_set_full

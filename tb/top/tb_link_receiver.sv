@@ -15,11 +15,13 @@ module tb_link_receiver
   output logic                    link_up
 );
 
-  localparam int HEADER_COLUMNS = 8 / LANES;
-  localparam int ITEM_BYTES     = INGRESS ? 8 : 24;
-  localparam int ITEM_COLUMNS   = ITEM_BYTES / LANES;
-  localparam int ITEMS_MAX      = INGRESS ? 256 : 64;
-  localparam int ERROR_RUN_LOSS = 4;
+  localparam int HEADER_COLUMNS  = 8 / LANES;
+  localparam int ROW_BYTES       = 8;       // ingress payload, counted in rows
+  localparam int ROWS_MAX        = 256;
+  localparam int BATCH_BYTES_MAX = 1024;    // egress payload, counted in bytes
+  localparam int STATUS_BYTES    = 48;
+  localparam int ERROR_RUN_LOSS  = 4;
+  localparam int FRAMES_KEPT     = 64;
 
   decode_entry_t decode_table [1024];
 
@@ -52,7 +54,19 @@ module tb_link_receiver
   logic [7:0]  query_id = 8'h00;
   bit          epoch_confirmed = 1'b0;
   int          protocol_errors = 0;
-  bit          short_batch_seen = 1'b0;
+
+  // RECORD STREAM
+  // Each batch decodes alone from key 0. The state below follows the open query and
+  // checks the rules that join batches: ascending keys, the close rule and replays.
+  typedef logic [7:0] frame_t[$];
+  int          query_mark = -1;             // open_query_first when the state was cleared
+  bit          query_has_batch = 1'b0;
+  logic [31:0] query_last_key;
+  int          last_batch_bytes;
+  int          batch_boundaries[$];         // records of the open query at each batch end
+  frame_t      committed_frames[int];       // sequence number -> batch, current epoch
+  int          malformed_records = 0;
+  int          replays_compared = 0;
 
   // RETURN PAIR
   bit          message_bits[$];
@@ -148,41 +162,202 @@ module tb_link_receiver
     return {frame_bytes[offset + 3], frame_bytes[offset + 2], frame_bytes[offset + 1], frame_bytes[offset]};
   endfunction
 
-  function automatic void commit_payload(input logic [7:0] flags, input int count);
+  // RECORD DECODING
+  function automatic logic [63:0] field_le(input int position, input int length);
+    logic [63:0] value = '0;
+    for (int i = 0; i < length; i++) value[8 * i +: 8] = frame_bytes[position + i];
+    return value;
+  endfunction
+
+  function automatic logic [63:0] sign_extend(input logic [63:0] value, input int length);
+    if (length < 8 && value[8 * length - 1]) value = value | (~64'h0 << (8 * length));
+    return value;
+  endfunction
+
+  function automatic int unsigned_length(input logic [31:0] value);
+    int length = 1;
+    while (length < 4 && (value >> (8 * length)) != 0) length++;
+    return length;
+  endfunction
+
+  function automatic int signed_length(input logic [63:0] value);
+    int length = 1;
+    logic signed [63:0] shifted;
+    forever begin
+      shifted = $signed(value) >>> (8 * length - 1);
+      if (length == 8 || shifted == 0 || shifted == -1) return length;
+      length++;
+    end
+  endfunction
+
+  function automatic int rest_bytes(input logic [1:0] code);
+    return (code == 2'd3) ? 8 : 4 + int'(code);
+  endfunction
+
+  function automatic logic [1:0] rest_code(input logic [63:0] rest);
+    int length = signed_length(rest);
+    return (length <= 4) ? 2'd0 : (length == 5) ? 2'd1 : (length == 6) ? 2'd2 : 2'd3;
+  endfunction
+
+  // Length of a record as the coder must send it after previous_key.
+  function automatic int record_length(input tb_record_t record, input logic [31:0] previous_key);
+    int length = 1 + unsigned_length(record.key - previous_key);
+    if (record.count == 1) return length + 4;
+    if (record.count == 2) return length + 8;
+    if (record.count > 3) length += unsigned_length(record.count);
+    return length + 8 + rest_bytes(rest_code(record.sum - sign_extend({32'h0, record.min}, 4)
+                                                   - sign_extend({32'h0, record.max}, 4)));
+  endfunction
+
+  // Decodes the record at position and moves past it. Returns "" or the fault.
+  function automatic string decode_record(input int limit, inout int position, input logic [31:0] previous_key,
+                                          input bit first, output tb_record_t record);
+    logic [7:0]  header;
+    int          key_length, count_class, count_length, length;
+    logic [31:0] difference;
+    logic [63:0] minimum, maximum, rest;
+
+    record = '0;
+    header = frame_bytes[position];
+    key_length = int'(header[1:0]) + 1;
+    count_class = int'(header[3:2]);
+    count_length = int'(header[5:4]) + 1;
+    if (count_class < 3 && header[5:4] != 0) return $sformatf("header %h has a count length without a count field", header);
+    if (count_class < 2 && header[7:6] != 0) return $sformatf("header %h has a rest length without a rest field", header);
+    length = 1 + key_length + ((count_class == 3) ? count_length : 0)
+           + ((count_class == 0) ? 4 : (count_class == 1) ? 8 : 8 + rest_bytes(header[7:6]));
+    if (position + length > limit) return $sformatf("record of %0d bytes runs past the byte count", length);
+    position++;
+
+    // key
+    difference = field_le(position, key_length);
+    position += key_length;
+    if (key_length != unsigned_length(difference)) return $sformatf("key field of %0d bytes for %h", key_length, difference);
+    if (!first && difference == 0) return "key difference 0 after the first record";
+    if ({1'b0, previous_key} + {1'b0, difference} > 33'hFFFF_FFFF) return "key beyond 32 bits";
+    record.key = previous_key + difference;
+
+    // count
+    record.count = count_class + 1;
+    if (count_class == 3) begin
+      record.count = field_le(position, count_length);
+      position += count_length;
+      if (count_length != unsigned_length(record.count)) return $sformatf("count field of %0d bytes for %0d", count_length, record.count);
+      if (record.count < 4) return $sformatf("count field holds %0d", record.count);
+    end
+
+    // values
+    minimum = sign_extend(field_le(position, 4), 4);
+    position += 4;
+    maximum = minimum;
+    rest = '0;
+    if (count_class > 0) begin
+      maximum = sign_extend(field_le(position, 4), 4);
+      position += 4;
+      if ($signed(minimum) > $signed(maximum)) return "MIN above MAX";
+    end
+    if (count_class > 1) begin
+      rest = sign_extend(field_le(position, rest_bytes(header[7:6])), rest_bytes(header[7:6]));
+      position += rest_bytes(header[7:6]);
+      if (header[7:6] != rest_code(rest)) return $sformatf("rest field of %0d bytes for %h", rest_bytes(header[7:6]), rest);
+    end
+    record.min = minimum[31:0];
+    record.max = maximum[31:0];
+    record.sum = (count_class == 0) ? minimum : minimum + maximum + rest;
+    return "";
+  endfunction
+
+  function automatic void clear_query_stream();
+    query_mark = open_query_first;
+    query_has_batch = 1'b0;
+    batch_boundaries.delete();
+  endfunction
+
+  function automatic void commit_records(input logic [15:0] sequence_number, input int count);
+    tb_record_t  record;
+    string       problem;
+    int          position = 8;
+    int          index = 0;
+    logic [31:0] previous_key = '0;
+
+    if (query_mark != open_query_first) clear_query_stream();
+    check(count > 0, $sformatf("egress batch %h without records", sequence_number));
+    while (position < 8 + count) begin
+      problem = decode_record(8 + count, position, previous_key, index == 0, record);
+      if (problem != "") begin
+        malformed_records++;
+        check(0, $sformatf("egress batch %h record %0d: %s", sequence_number, index, problem));
+        break;
+      end
+      // a first record sent as a difference from the batch before decodes below it
+      if (index == 0 && query_has_batch) begin
+        check(record.key > query_last_key,
+              $sformatf("egress batch %h starts with key %h, not above %h: not an absolute key", sequence_number, record.key, query_last_key));
+        check(last_batch_bytes + record_length(record, query_last_key) > BATCH_BYTES_MAX,
+              $sformatf("egress batch of %0d bytes closed before a record of %0d bytes that fits", last_batch_bytes, record_length(record, query_last_key)));
+      end
+      received_records.push_back(record);
+      previous_key = record.key;
+      query_last_key = record.key;
+      index++;
+    end
+    for (int i = 8 + count; i < 8 + 4 * ((count + 3) / 4); i++)
+      check(frame_bytes[i] == 8'h00, $sformatf("egress batch %h padding byte %h", sequence_number, frame_bytes[i]));
+    if (index > 0) query_has_batch = 1'b1;
+    last_batch_bytes = count;
+    batch_boundaries.push_back(received_records.size() - open_query_first);
+  endfunction
+
+  function automatic void commit_payload(input logic [15:0] sequence_number, input logic [7:0] flags, input int count);
     tb_record_t record;
     tb_eoq_t    eoq;
+    bit         boundary;
     if (INGRESS) begin
       for (int i = 0; i < count; i++) begin
         received_records.push_back({bytes_le32(8 + 8 * i), 32'h0, 64'h0, bytes_le32(12 + 8 * i), 32'h0});
       end
       return;
     end
-    if (flags[FLAG_EOQ]) begin
-      eoq.status = frame_bytes[8];
-      eoq.rows_committed = bytes_le32(12);
-      eoq.records_sent = bytes_le32(16);
-      eoq.rows_spilled = bytes_le32(20);
-      eoq.runs = bytes_le32(24);
-      for (int p = 0; p < 4; p++) eoq.switch_row[p] = bytes_le32(28 + 4 * p);
-      check(count == 2, $sformatf("egress end-of-query frame count %0d", count));
-      received_eoq.push_back(eoq);
-      received_record_first.push_back(open_query_first);
-      received_record_count.push_back(received_records.size() - open_query_first);
-      open_query_first = received_records.size();
-      short_batch_seen = 1'b0;
+    if (!flags[FLAG_EOQ]) begin
+      commit_records(sequence_number, count);
       return;
     end
-    // records go 64 to a batch, and only the last batch of a query may be shorter
-    check(!short_batch_seen && count > 0, $sformatf("egress record batch of %0d after a short one", count));
-    if (count < ITEMS_MAX) short_batch_seen = 1'b1;
-    for (int i = 0; i < count; i++) begin
-      record.key   = bytes_le32(8 + 24 * i);
-      record.count = bytes_le32(12 + 24 * i);
-      record.sum   = {bytes_le32(20 + 24 * i), bytes_le32(16 + 24 * i)};
-      record.min   = bytes_le32(24 + 24 * i);
-      record.max   = bytes_le32(28 + 24 * i);
-      received_records.push_back(record);
-    end
+
+    eoq.status = frame_bytes[8];
+    eoq.rows_committed = bytes_le32(12);
+    eoq.records_sent = bytes_le32(16);
+    eoq.rows_spilled = bytes_le32(20);
+    eoq.runs = bytes_le32(24);
+    for (int p = 0; p < 4; p++) eoq.switch_row[p] = bytes_le32(28 + 4 * p);
+    check(count == STATUS_BYTES, $sformatf("egress end-of-query frame of %0d bytes", count));
+
+    // records sent counts the records of acknowledged batches, so it ends a batch
+    if (query_mark != open_query_first) clear_query_stream();
+    boundary = eoq.records_sent == 0;
+    foreach (batch_boundaries[i]) if (batch_boundaries[i] == eoq.records_sent) boundary = 1'b1;
+    check(boundary && eoq.records_sent <= received_records.size() - open_query_first,
+          $sformatf("end-of-query records sent %0d is not a batch end of the %0d records received",
+                    eoq.records_sent, received_records.size() - open_query_first));
+
+    received_eoq.push_back(eoq);
+    received_record_first.push_back(open_query_first);
+    received_record_count.push_back(received_records.size() - open_query_first);
+    open_query_first = received_records.size();
+    clear_query_stream();
+  endfunction
+
+  // A batch sent again must carry the same bytes as its first copy.
+  function automatic void keep_frame(input logic [15:0] sequence_number);
+    committed_frames[int'(sequence_number)] = frame_bytes;
+    if (committed_frames.exists(int'(sequence_number - 16'(FRAMES_KEPT))))
+      committed_frames.delete(int'(sequence_number - 16'(FRAMES_KEPT)));
+  endfunction
+
+  function automatic void compare_replay(input logic [15:0] sequence_number);
+    if (INGRESS || !committed_frames.exists(int'(sequence_number))) return;
+    replays_compared++;
+    check(committed_frames[int'(sequence_number)] == frame_bytes,
+          $sformatf("egress batch %h sent again with other bytes", sequence_number));
   endfunction
 
   function automatic void evaluate_batch();
@@ -203,7 +378,7 @@ module tb_link_receiver
       flags = frame_bytes[3];
       count = {frame_bytes[5], frame_bytes[4]};
       batch_epoch = frame_bytes[6];
-      payload_bytes = count * ITEM_BYTES;
+      payload_bytes = INGRESS ? int'(count) * ROW_BYTES : 4 * ((int'(count) + 3) / 4);
       good = frame_bytes.size() == 16 + payload_bytes;
     end
     if (good) begin
@@ -217,6 +392,9 @@ module tb_link_receiver
     if (trace && !good) $display("%t %m: bad frame, bad flag %0d, %0d bytes, column %0d of %0d payload", $realtime, frame_bad, frame_bytes.size(), column_index, payload_columns);
     if (trace) $display("%t %m: batch good %0d sequence %h flags %h count %0d epoch %h (own %h valid %0d expected %h)",
                         $realtime, good, sequence_number, flags, count, batch_epoch, epoch, epoch_valid, expected);
+    if (good && !INGRESS)
+      check(frame_bytes[7] == 8'h00 && frame_bytes[8 + payload_bytes + 6] == 8'h00 && frame_bytes[8 + payload_bytes + 7] == 8'h00,
+            $sformatf("egress batch %h with reserved header or trailer bytes set", sequence_number));
     if (!good) begin
       if (!INGRESS) egress_bad_batches++;
       if (INGRESS ? armed : epoch_valid) nak_pending = 1'b1;
@@ -229,7 +407,7 @@ module tb_link_receiver
       epoch_confirmed = 1'b1;
       distance = sequence_number - expected;
       if (distance == 0 && armed && batch_query_id == query_id) begin
-        commit_payload(flags, count);
+        commit_payload(sequence_number, flags, count);
         expected++;
         ack_repeat = 3;
         if (flags[FLAG_LAST]) armed = 1'b0;
@@ -254,10 +432,12 @@ module tb_link_receiver
         expected = 16'h0001;
         nak_pending = 1'b0;
         ack_repeat = 3;
-        short_batch_seen = 1'b0;
-        commit_payload(flags, count);
+        committed_frames.delete();
+        keep_frame(sequence_number);
+        commit_payload(sequence_number, flags, count);
       end else begin
         egress_duplicates++;
+        compare_replay(sequence_number);
         ack_repeat = 1;
       end
       return;
@@ -265,11 +445,13 @@ module tb_link_receiver
     if (!epoch_valid || batch_epoch != epoch) return;
     distance = sequence_number - expected;
     if (distance == 0) begin
-      commit_payload(flags, count);
+      keep_frame(sequence_number);
+      commit_payload(sequence_number, flags, count);
       expected++;
       ack_repeat = 3;
     end else if (distance >= 16'h8000) begin
       egress_duplicates++;
+      compare_replay(sequence_number);
       ack_repeat = 1;
     end else nak_pending = 1'b1;
   endfunction
@@ -289,8 +471,16 @@ module tb_link_receiver
     end
     if (column_index == HEADER_COLUMNS + payload_columns && !all_end) frame_bad = 1'b1;
     if (column_index == HEADER_COLUMNS - 1) begin
-      payload_columns = {frame_bytes[5], frame_bytes[4]} * ITEM_COLUMNS;
-      if ({frame_bytes[5], frame_bytes[4]} > ITEMS_MAX) frame_bad = 1'b1;
+      if (INGRESS) begin
+        payload_columns = {frame_bytes[5], frame_bytes[4]} * ROW_BYTES / LANES;
+        if ({frame_bytes[5], frame_bytes[4]} > ROWS_MAX) frame_bad = 1'b1;
+      end else begin
+        payload_columns = ({frame_bytes[5], frame_bytes[4]} + 3) / 4;
+        if ({frame_bytes[5], frame_bytes[4]} > BATCH_BYTES_MAX) begin
+          check(frame_bad, $sformatf("egress batch %h of %0d bytes", {frame_bytes[1], frame_bytes[0]}, {frame_bytes[5], frame_bytes[4]}));
+          frame_bad = 1'b1;
+        end
+      end
     end
     column_index++;
     if (frame_bad || column_index == 2 * HEADER_COLUMNS + payload_columns + 1) begin

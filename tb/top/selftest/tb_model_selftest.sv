@@ -105,9 +105,10 @@ module tb_model_selftest;
     logic [7:0] bytes [$];
     logic [31:0] crc;
     logic [15:0] count;
-    count = (flags[FLAG_EOQ]) ? 16'd2 : 16'(payload.size() / 24);
+    count = 16'(payload.size());
     bytes = '{sequence_number[7:0], sequence_number[15:8], 8'h00, flags, count[7:0], count[15:8], epoch, 8'h00};
     foreach (payload[i]) bytes.push_back(payload[i]);
+    while (bytes.size() % 4 != 0) bytes.push_back(8'h00);
     crc = 32'hFFFF_FFFF;
     foreach (bytes[i]) crc = crc32_byte(crc, bytes[i]);
     crc = ~crc;
@@ -123,39 +124,83 @@ module tb_model_selftest;
     for (int i = 0; i < 8; i++) egress_symbols.push_back(SYMBOL_COMMA);
   endfunction
 
+  function automatic void push_hex(ref logic [7:0] payload [$], input string text);
+    int value;
+    for (int i = 0; i + 1 < text.len(); i += 3) begin
+      void'($sscanf(text.substr(i, i + 1), "%h", value));
+      payload.push_back(8'(value));
+    end
+  endfunction
+
+  // Expected failures are counted and then taken back, so the self-test stays clean.
+  int failures_mark;
+  int printed_mark;
+
+  function automatic void expect_failures_begin();
+    failures_mark = checks_failed;
+    printed_mark = failures_printed;
+    failures_printed = 1000;
+  endfunction
+
+  function automatic void expect_failures_end(input int count, input string what);
+    int seen = checks_failed - failures_mark;
+    checks_failed = failures_mark;
+    failures_printed = printed_mark;
+    check(seen == count, $sformatf("%s: %0d receiver failures, %0d expected", what, seen, count));
+  endfunction
+
   task automatic check_egress_receiver();
     logic [7:0]  payload [$];
     tb_record_t  records [$];
-    tb_record_t  record;
+    logic [31:0] key;
     int          acks;
     int          naks;
+    int          malformed;
     repeat (100) @(posedge clk_word);
     check(egress_link_up, "egress receiver aligned on idle commas");
 
-    // RESTART batch of 64 records, a corrupted batch, its replay, a duplicate, the frame
-    for (int i = 0; i < 70; i++) begin
-      record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      records.push_back(record);
+    // RESTART batch of worked examples and 155 short records, 1,023 bytes; a corrupted
+    // batch, its replay and a duplicate; the frame
+    push_hex(payload, "01 00 10 fe ff ff ff");
+    records.push_back({32'h0000_1000, 32'd1, -64'sd2, 32'hFFFF_FFFE, 32'hFFFF_FFFE});
+    push_hex(payload, "05 34 02 fb ff ff ff 07 00 00 00");
+    records.push_back({32'h0000_1234, 32'd2, 64'sd2, 32'hFFFF_FFFB, 32'd7});
+    push_hex(payload, "09 34 12 d4 fe ff ff 00 94 35 77 64 00 00 00");
+    records.push_back({32'h0000_2468, 32'd3, 64'sd1999999800, 32'hFFFF_FED4, 32'h7735_9400});
+    push_hex(payload, "0b 00 00 00 01 fe ff ff ff 05 00 00 00 ff ff ff ff");
+    records.push_back({32'h0100_2468, 32'd3, 64'sd2, 32'hFFFF_FFFE, 32'd5});
+    push_hex(payload, "fc ab ff ff ff ff 00 00 00 80 00 00 00 80 00 00 00 80 01 00 00 80");
+    records.push_back({32'h0100_2513, 32'hFFFF_FFFF, 64'h8000_0000_8000_0000, 32'h8000_0000, 32'h8000_0000});
+    push_hex(payload, "9f 67 45 23 01 e8 03 00 00 00 80 ff ff ff 7f 00 f8 de ba d0 01");
+    records.push_back({32'h0223_6A7A, 32'd1000, 64'sd1995999999999, 32'h8000_0000, 32'h7FFF_FFFF});
+    key = 32'h0223_6A7A;
+    for (int i = 1; i <= 155; i++) begin
+      payload.push_back(8'h00);
+      payload.push_back(8'h01);
+      for (int b = 0; b < 4; b++) payload.push_back(b == 0 ? 8'(i) : 8'h00);
+      key++;
+      records.push_back({key, 32'd1, 64'(i), 32'(i), 32'(i)});
     end
-    for (int i = 0; i < 64; i++)
-      for (int b = 0; b < 24; b++) payload.push_back(8'({records[i].max, records[i].min, records[i].sum, records[i].count, records[i].key} >> (8 * b)));
+    check(payload.size() == 1023, $sformatf("self-test batch of %0d bytes", payload.size()));
     egress_batch(16'd0, 8'h04, 8'h05, payload, 1'b0);
     payload.delete();
-    for (int i = 64; i < 70; i++)
-      for (int b = 0; b < 24; b++) payload.push_back(8'({records[i].max, records[i].min, records[i].sum, records[i].count, records[i].key} >> (8 * b)));
+    push_hex(payload, "03 00 00 00 03 05 00 00 00 0c 01 04 01 00 00 00 04 00 00 00 05 00 00 00");
+    records.push_back({32'h0300_0000, 32'd1, 64'sd5, 32'd5, 32'd5});
+    records.push_back({32'h0300_0001, 32'd4, 64'sd10, 32'd1, 32'd4});
     egress_batch(16'd1, 8'h00, 8'h05, payload, 1'b1);
     egress_batch(16'd1, 8'h00, 8'h05, payload, 1'b0);
     egress_batch(16'd1, 8'h00, 8'h05, payload, 1'b0);
     payload.delete();
-    for (int b = 0; b < 48; b++) payload.push_back(b == 0 ? 8'h00 : b == 4 ? 8'h46 : 8'h00);
+    for (int b = 0; b < 48; b++) payload.push_back(b == 4 ? 8'h46 : b == 8 ? 8'd163 : 8'h00);
     egress_batch(16'd2, 8'h02, 8'h05, payload, 1'b0);
-    repeat (6000) @(posedge clk_word);
+    repeat (9000) @(posedge clk_word);
 
-    check(received_records.size() == 70, $sformatf("egress receiver: %0d of 70 records", received_records.size()));
-    for (int i = 0; i < 70 && i < received_records.size(); i++)
-      check(received_records[i] == records[i], $sformatf("egress record %0d", i));
+    check(received_records.size() == 163, $sformatf("egress receiver: %0d of 163 records", received_records.size()));
+    for (int i = 0; i < 163 && i < received_records.size(); i++)
+      check(received_records[i] == records[i], $sformatf("egress record %0d: %h, expected %h", i, received_records[i], records[i]));
     check(received_eoq.size() == 1 && received_eoq[0].rows_committed == 32'h46, "egress end-of-query frame");
     check(egress_duplicates == 1 && egress_bad_batches == 1, $sformatf("egress duplicates %0d bad %0d", egress_duplicates, egress_bad_batches));
+    check(u_egress.replays_compared == 1, $sformatf("egress replays compared %0d", u_egress.replays_compared));
     acks = 0;
     naks = 0;
     foreach (egress_messages[i]) begin
@@ -167,8 +212,7 @@ module tb_model_selftest;
     // aborted query: a record batch in epoch 6, a sync loss, then the frame as the
     // RESTART batch of epoch 0, which a receiver without sync loss would take as stale
     payload.delete();
-    for (int i = 0; i < 3; i++)
-      for (int b = 0; b < 24; b++) payload.push_back(8'({records[i].max, records[i].min, records[i].sum, records[i].count, records[i].key} >> (8 * b)));
+    push_hex(payload, "01 00 10 fe ff ff ff 05 34 02 fb ff ff ff 07 00 00 00 09 34 12 d4 fe ff ff 00 94 35 77 64 00 00 00");
     egress_batch(16'd0, 8'h04, 8'h06, payload, 1'b0);
     repeat (1500) @(posedge clk_word);
     egress_blank = 1'b1;
@@ -180,7 +224,35 @@ module tb_model_selftest;
     repeat (3000) @(posedge clk_word);
     check(received_eoq.size() == 2 && received_eoq[1].status == 8'h0B, "aborted query frame after a sync loss");
     check(received_record_count.size() == 2 && received_record_count[1] == 3, "aborted query keeps its delivered records");
+    for (int i = 0; i < 3 && 163 + i < received_records.size(); i++)
+      check(received_records[163 + i] == records[i], $sformatf("aborted query record %0d", i));
     check(u_egress.sync_losses == 1, $sformatf("egress sync losses %0d", u_egress.sync_losses));
+
+    // faults the receiver must report: reserved header bits, a record past the byte
+    // count, a first record that is not absolute after a batch closed too early, and
+    // a records-sent figure inside a batch
+    malformed = u_egress.malformed_records;
+    expect_failures_begin();
+    payload.delete();
+    push_hex(payload, "10 05 01 00 00 00");
+    egress_batch(16'd1, 8'h00, 8'h00, payload, 1'b0);
+    payload.delete();
+    push_hex(payload, "00 05 01 02");
+    egress_batch(16'd2, 8'h00, 8'h00, payload, 1'b0);
+    payload.delete();
+    push_hex(payload, "00 09 01 00 00 00 00 01 02 00 00 00");
+    egress_batch(16'd3, 8'h00, 8'h00, payload, 1'b0);
+    payload.delete();
+    push_hex(payload, "00 05 03 00 00 00");
+    egress_batch(16'd4, 8'h00, 8'h00, payload, 1'b0);
+    payload.delete();
+    for (int b = 0; b < 48; b++) payload.push_back(b == 8 ? 8'h01 : 8'h00);
+    egress_batch(16'd5, 8'h02, 8'h00, payload, 1'b0);
+    repeat (3000) @(posedge clk_word);
+    expect_failures_end(5, "malformed egress records");
+    check(u_egress.malformed_records == malformed + 2, $sformatf("malformed records %0d", u_egress.malformed_records - malformed));
+    check(received_eoq.size() == 3, "end-of-query frame after the malformed records");
+
     received_records.delete();
     received_eoq.delete();
     received_record_first.delete();

@@ -4,6 +4,8 @@ import model.groupby_model as groupby_model
 
 MUTATION = os.environ.get("BAD_MODEL", "")
 real_run_query = groupby_model.run_query
+real_encode_record = getattr(groupby_model, "encode_record", None)
+real_crc32c_key = getattr(groupby_model, "crc32c_key", None)
 
 
 def signed32(value):
@@ -31,6 +33,11 @@ def run_query(query):
         result.status = 0
     elif MUTATION == "partial_run_uncounted":
         result.runs = result.rows_spilled // 4096
+    elif MUTATION == "stash_slots_shifted":
+        for slots in result.slot_maps:
+            for key, slot in slots.items():
+                if slot >= 1536:
+                    slots[key] = slot + 1
     elif MUTATION == "causes_swapped":
         for part in result.partitions:
             part.refused_threshold, part.refused_set_full = part.refused_set_full, part.refused_threshold
@@ -38,4 +45,28 @@ def run_query(query):
     return result
 
 
+def egress_batches(records):
+    # the key difference runs on across a batch start
+    batches, payload, count, previous = [], b"", 0, 0
+    for record in records:
+        encoded = real_encode_record(record, previous)
+        if count and len(payload) + len(encoded) > 1024:
+            batches.append((payload, count))
+            payload, count = b"", 0
+        payload += encoded
+        count += 1
+        previous = record[0]
+    if count:
+        batches.append((payload, count))
+    return batches
+
+
+def crc32c_key(key):
+    return real_crc32c_key(key) ^ 0x1
+
+
 groupby_model.run_query = run_query
+if MUTATION == "key_difference_carried":
+    groupby_model.egress_batches = egress_batches
+if MUTATION == "second_hash_changed":
+    groupby_model.crc32c_key = crc32c_key

@@ -8,7 +8,8 @@ import pytest
 HERE = Path(__file__).resolve().parent
 REPOSITORY = HERE.parents[1]
 MUTATIONS = ["signed_key_order", "sum_32_bit", "last_record_lost", "switch_row_late",
-             "set_full_unreported", "abort_unreported", "partial_run_uncounted", "causes_swapped"]
+             "set_full_unreported", "abort_unreported", "partial_run_uncounted", "causes_swapped",
+             "stash_slots_shifted", "key_difference_carried", "second_hash_changed"]
 
 
 @pytest.mark.parametrize("mutation", MUTATIONS)

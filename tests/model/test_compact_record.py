@@ -41,9 +41,12 @@ def model_encode(record, previous_key):
     return bytes(groupby_model.encode_record(record, previous_key))
 
 
-def model_decode(data, offset, previous_key):
-    record, end = groupby_model.decode_record(bytes(data), offset, previous_key)
-    return tuple(record), end
+def model_decode(data, previous_key):
+    # the model decodes a whole payload from key 0
+    records = [tuple(record) for record in groupby_model.decode_records(bytes(data))]
+    assert len(records) == 1
+    key, *fields = records[0]
+    return (key + previous_key, *fields)
 
 
 @pytest.mark.parametrize("record, previous, wire", WORKED_EXAMPLES)
@@ -51,7 +54,7 @@ def test_worked_example_bytes(record, previous, wire):
     expected = bytes.fromhex(wire)
     assert encode(record, previous) == expected
     assert model_encode(record, previous) == expected
-    assert model_decode(expected, 0, previous) == (record, len(expected))
+    assert model_decode(expected, previous) == record
 
 
 def test_fifteen_byte_record():
@@ -95,7 +98,7 @@ def test_rest_field_length(rest, code):
     coded = model_encode(record, 0)
     assert coded[0] >> 6 == code
     assert len(coded) == 1 + 1 + 1 + 8 + (4, 5, 6, 8)[code]
-    assert model_decode(coded, 0, 0) == (record, len(coded))
+    assert model_decode(coded, 0) == record
 
 
 def random_records(generator, count, key=0):
@@ -123,7 +126,7 @@ def test_random_round_trip():
     for record in records:
         coded = model_encode(record, previous)
         assert coded == encode(record, previous)
-        assert model_decode(b"\x00" + coded + b"\x00", 1, previous) == (record, len(coded) + 1)
+        assert model_decode(coded, previous) == record
         previous = record[0]
 
 
@@ -136,20 +139,23 @@ def test_random_round_trip():
 ])
 def test_malformed_records_are_rejected(data, why):
     with pytest.raises(ValueError):
-        model_decode(bytes.fromhex(data), 0, 0)
+        groupby_model.decode_records(bytes.fromhex(data))
 
 
 # BATCHES
 def model_batches(records):
-    return [bytes(batch) for batch in groupby_model.batch_payloads(records)]
+    batches = groupby_model.egress_batches(records)
+    return [bytes(payload) for payload, _count in batches]
 
 
 def decode_batch(payload):
-    records, offset, previous = [], 0, 0
-    while offset < len(payload):
-        record, offset = model_decode(payload, offset, previous)
-        records.append(record)
+    records = [tuple(record) for record in groupby_model.decode_records(payload)]
+    offset, previous = 0, 0
+    for record in records:
+        assert decode(payload, offset, previous)[0] == record
+        offset = decode(payload, offset, previous)[1]
         previous = record[0]
+    assert offset == len(payload)
     return records
 
 
@@ -195,3 +201,27 @@ def test_no_records_give_no_batch():
 
 def test_one_record_gives_one_batch():
     assert model_batches([(7, 1, -1, -1, -1)]) == [bytes.fromhex("00 07 ff ff ff ff")]
+
+
+# END OF QUERY
+def test_records_sent_counts_acknowledged_batches():
+    records = [(0x100 + 0x1000 * i, 3, 6, 1, 3) for i in range(200)]
+    batches = groupby_model.egress_batches(records)
+    assert [count for _payload, count in batches] == [68, 68, 64]
+    assert [groupby_model.records_sent(batches, n) for n in range(4)] == [0, 68, 136, 200]
+
+
+def test_status_block_layout():
+    from model.groupby_model import Query, run_query
+    rows = [(0x10, 1), (0x20, 2), (0x10, 3)]
+    result = run_query(Query(3, [1024, 1024, 0, 1024], [rows], []))
+    block = groupby_model.status_block(result, 1)
+    assert len(block) == 48
+    assert block[0] == result.status
+    assert int.from_bytes(block[4:8], "little") == 3
+    assert int.from_bytes(block[8:12], "little") == 1
+    assert int.from_bytes(block[12:16], "little") == result.rows_spilled
+    assert int.from_bytes(block[16:18], "little") == result.runs
+    for p in range(4):
+        assert int.from_bytes(block[20 + 4 * p:24 + 4 * p], "little") == result.partitions[p].switch_row
+    assert bytes(groupby_model.status_block(result)[8:12]) == (2).to_bytes(4, "little")

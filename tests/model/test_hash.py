@@ -25,7 +25,7 @@ def test_hash_is_the_multiplicative_hash():
 def test_second_hash_check_values():
     for key, h2, right in CHECK_VALUES:
         assert crc32c(key) == h2
-        assert groupby_model.second_hash(key) == h2
+        assert groupby_model.crc32c_key(key) == h2
         assert groupby_model.right_set_of(key) == right
 
 
@@ -33,7 +33,7 @@ def test_second_hash_matches_the_bitwise_crc():
     generator = random.Random(8)
     for _ in range(3000):
         key = generator.getrandbits(32)
-        assert groupby_model.second_hash(key) == crc32c(key)
+        assert groupby_model.crc32c_key(key) == crc32c(key)
         assert groupby_model.right_set_of(key) == crc32c(key) & 0x7F
 
 
@@ -42,7 +42,7 @@ def test_second_hash_is_linear():
     generator = random.Random(9)
     for _ in range(500):
         a, b = generator.getrandbits(32), generator.getrandbits(32)
-        assert groupby_model.second_hash(a ^ b) == groupby_model.second_hash(a) ^ groupby_model.second_hash(b)
+        assert groupby_model.crc32c_key(a ^ b) == groupby_model.crc32c_key(a) ^ groupby_model.crc32c_key(b)
 
 
 def test_constructed_keys_land_in_their_left_set():

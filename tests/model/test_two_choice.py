@@ -17,7 +17,7 @@ def records_of(result):
 
 
 def slots_of(result, partition):
-    return dict(result.partitions[partition].slots)
+    return dict(result.slot_maps[partition])
 
 
 # SLOT NUMBERING
@@ -32,7 +32,6 @@ def test_slot_numbers_cover_both_halves_once():
                 numbers.add(number)
     assert numbers == set(range(TABLE_SLOTS))
     assert groupby_model.TABLE_SLOTS == TABLE_SLOTS and groupby_model.STASH_SLOTS == STASH_SLOTS
-    assert groupby_model.SLOT_BITS == 11
     assert TABLE_SLOTS + STASH_SLOTS - 1 < 1 << 11
 
 

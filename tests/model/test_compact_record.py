@@ -225,3 +225,45 @@ def test_status_block_layout():
     for p in range(4):
         assert int.from_bytes(block[20 + 4 * p:24 + 4 * p], "little") == result.partitions[p].switch_row
     assert bytes(groupby_model.status_block(result)[8:12]) == (2).to_bytes(4, "little")
+
+
+# WORKED EXAMPLE OF THE INTERFACE SPECIFICATION
+INTERFACE_RECORDS = [
+    (0x0000_0100, 1, -5, -5, -5),
+    (0x0000_0105, 2, 5, -7, 12),
+    (0x0000_0200, 3, 30, -50, 100),
+    (0x0000_0300, 300, 12_345, -1, 1_000),
+    (0x0300_0400, 4, -(1 << 33), INT32_MIN, INT32_MIN),
+]
+INTERFACE_PAYLOAD = ("01 00 01 fb ff ff ff 04 05 f9 ff ff ff 0c 00 00 00 08 fb ce ff ff ff 64 00 00 00 "
+                     "ec ff ff ff 1d 00 01 2c 01 ff ff ff ff e8 03 00 00 52 2c 00 00 4f 00 01 00 03 04 "
+                     "00 00 00 80 00 00 00 80 00 00 00 00 ff")
+
+
+def frame_crc(header, payload):
+    import zlib
+    return zlib.crc32(bytes(header) + bytes(payload) + bytes(-len(payload) % 4))
+
+
+def test_interface_worked_batch():
+    batches = model_batches(INTERFACE_RECORDS)
+    assert batches == [bytes.fromhex(INTERFACE_PAYLOAD)]
+    assert decode_batch(batches[0]) == INTERFACE_RECORDS
+    header = bytes.fromhex("00 00 2a 04 43 00 03 00")
+    assert frame_crc(header, batches[0]) == 0x2F44_8618
+
+
+def test_interface_worked_end_of_query_frame():
+    from model.groupby_model import PartitionStatistics, Result
+    result = Result(records=INTERFACE_RECORDS, partitions=[PartitionStatistics() for _ in range(4)],
+                    status=0, rows_committed=310, rows_spilled=0, runs=0)
+    block = groupby_model.status_block(result)
+    assert block[4:12] == bytes.fromhex("36 01 00 00 05 00 00 00")
+    assert frame_crc(bytes.fromhex("01 00 2a 02 30 00 03 00"), block) == 0x8403_C2D5
+
+
+def test_interface_first_record_of_a_batch():
+    record = (0x0300_0401, 1, 77, 77, 77)
+    assert model_encode(record, 0x0300_0400) == bytes.fromhex("00 01 4d 00 00 00")
+    assert model_encode(record, 0) == bytes.fromhex("03 01 04 00 03 4d 00 00 00")
+    assert model_encode((0, 1, 0, 0, 0), 0) == bytes(6)

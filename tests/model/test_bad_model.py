@@ -12,16 +12,29 @@ MUTATIONS = ["signed_key_order", "sum_32_bit", "last_record_lost", "switch_row_l
              "stash_slots_shifted", "key_difference_carried", "second_hash_changed"]
 
 
-@pytest.mark.parametrize("mutation", MUTATIONS)
-def test_suite_fails_on_a_bad_model(mutation):
+def run_suite(mutation, extra):
     # the model's results are altered after the run, and the other tests must catch it
     environment = dict(os.environ, BAD_MODEL=mutation,
                        PYTHONPATH=os.pathsep.join([str(REPOSITORY), str(HERE)]))
-    command = [sys.executable, "-m", "pytest", "-q", "-x", "-p", "bad_model_plugin",
+    command = [sys.executable, "-m", "pytest", "-q", "-rf", "-p", "bad_model_plugin",
                "-p", "no:cacheprovider", str(HERE),
                "--ignore", str(HERE / "test_bad_model.py"),
                "--ignore", str(HERE / "test_spill.py"),
-               "--ignore", str(HERE / "test_set_full_spill.py")]
-    completed = subprocess.run(command, cwd=REPOSITORY, env=environment,
-                               capture_output=True, text=True, timeout=300)
+               "--ignore", str(HERE / "test_set_full_spill.py")] + extra
+    return subprocess.run(command, cwd=REPOSITORY, env=environment,
+                          capture_output=True, text=True, timeout=300)
+
+
+@pytest.fixture(scope="module")
+def failing_without_mutation():
+    # tests that fail on the unaltered model are listed misses; they cannot catch a fault
+    completed = run_suite("", [])
+    assert completed.returncode in (0, 1), completed.stdout[-2000:] + completed.stderr[-2000:]
+    return [line.split()[1] for line in completed.stdout.splitlines() if line.startswith("FAILED ")]
+
+
+@pytest.mark.parametrize("mutation", MUTATIONS)
+def test_suite_fails_on_a_bad_model(mutation, failing_without_mutation):
+    extra = ["-x"] + [argument for test in failing_without_mutation for argument in ("--deselect", test)]
+    completed = run_suite(mutation, extra)
     assert completed.returncode == 1, completed.stdout[-2000:] + completed.stderr[-2000:]

@@ -318,6 +318,9 @@ module tb_link_receiver
       end
       return;
     end
+    if (armed_query >= 0)
+      check(frame_bytes[2] == queries[armed_query].id,
+            $sformatf("egress batch %h of query %02x while query %02x is armed", sequence_number, frame_bytes[2], queries[armed_query].id));
     if (!flags[FLAG_EOQ]) begin
       commit_records(sequence_number, count);
       return;

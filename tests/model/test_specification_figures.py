@@ -92,3 +92,33 @@ def test_clustered_stride_refuses_below_threshold():
     for index, part in enumerate(result.partitions):
         assert part.refused_set_full == partitions[index].refused_set_full
         assert (NONE if part.first_set_full is None else part.first_set_full) == partitions[index].first_set_full
+
+
+def test_single_hash_keeps_974_keys():
+    # one hash into 256 sets of 6 ways, 1,024 keys: Poisson(4) per set
+    kept = 256 * sum(min(k, 6) * math.exp(-4) * 4 ** k / math.factorial(k) for k in range(60))
+    assert round(kept) == 974
+
+
+def test_two_choice_fluid_estimate():
+    x = [1.0] + [0.0] * 6
+    y = [1.0] + [0.0] * 6
+    steps = 20
+    both_full = 0.0
+    for _key in range(1024):
+        both_full += x[6] * y[6]
+        for _ in range(steps):
+            dx = [0.0] + [(x[i - 1] - x[i]) * y[i - 1] / 128 for i in range(1, 7)]
+            dy = [0.0] + [(y[i - 1] - y[i]) * x[i] / 128 for i in range(1, 7)]
+            x = [a + b / steps for a, b in zip(x, dx)]
+            y = [a + b / steps for a, b in zip(y, dy)]
+    assert round(100 * x[6], 1) == 2.5
+    assert round(100 * y[6], 2) == 0.09
+    assert round(both_full * 1e4, 1) == 3.9
+
+
+def test_stash_refusal_probability():
+    m = 3.5e-4
+    assert round(m ** 2 / 2 * 1e8) == 6
+    assert round(m ** 5 / 120 * 1e20) == 4
+    assert 6 * 0 + 128 * 6 + 4 == 772

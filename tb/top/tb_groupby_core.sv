@@ -522,6 +522,151 @@ module tb_groupby_core;
     end
   endfunction
 
+  // Table elements drained by the partitions, tagged with the armed query.
+  always @(posedge clk_engine)
+    for (int p = 0; p < 4; p++)
+      if (u_core.drain_valid[p] && u_core.drain_ready[p]) begin
+        drained_query.push_back(armed_query);
+        drained_slots.push_back({u_core.drain_element[p].partition, 16'(u_core.drain_element[p].slot), u_core.drain_element[p].key});
+        if (u_core.drain_element[p].partition != 2'(p))
+          check(0, $sformatf("partition %0d drains an element of partition %0d", p, u_core.drain_element[p].partition));
+      end
+
+  function automatic string slot_text(input tb_slot_t slot);
+    return $sformatf("partition %0d slot %0d key %h", slot.partition, slot.slot, slot.key);
+  endfunction
+
+  // Every expected element drained exactly once and nothing else, or for an aborted
+  // query whose tables the model lists, a subset of them at most once each.
+  function automatic void check_slots(input int query, input bit exact);
+    int       first = expected_slot_first[query];
+    int       count = expected_slot_count[query];
+    int       seen [tb_slot_t];
+    int       drained = 0;
+    int       unexpected = 0;
+    int       duplicates = 0;
+    int       missing = 0;
+    if (!exact && count == 0) return;
+    for (int i = first; i < first + count; i++) seen[expected_slots[i]] = 0;
+    foreach (drained_slots[i]) begin
+      if (drained_query[i] != query) continue;
+      drained++;
+      if (!seen.exists(drained_slots[i])) begin
+        if (unexpected < 5) $display("%t FAIL query %0d drained %s, not in the model's tables", $realtime, query, slot_text(drained_slots[i]));
+        unexpected++;
+      end else begin
+        if (seen[drained_slots[i]] == 1 && duplicates < 5)
+          $display("%t FAIL query %0d drained %s twice", $realtime, query, slot_text(drained_slots[i]));
+        if (seen[drained_slots[i]] >= 1) duplicates++;
+        seen[drained_slots[i]]++;
+      end
+    end
+    if (exact)
+      for (int i = first; i < first + count; i++)
+        if (seen[expected_slots[i]] == 0) begin
+          if (missing < 5) $display("%t FAIL query %0d did not drain %s", $realtime, query, slot_text(expected_slots[i]));
+          missing++;
+        end
+    check(unexpected == 0 && duplicates == 0 && missing == 0,
+          $sformatf("query %0d table drain: %0d elements, %0d expected, %0d unexpected, %0d twice, %0d missing",
+                    query, drained, count, unexpected, duplicates, missing));
+  endfunction
+
+  function automatic int received_eoq_batch(input int query);
+    int found = -1;
+    foreach (received_batches[i])
+      if (received_batches[i].query == query && received_batches[i].flags[FLAG_EOQ]) found = i;
+    return found;
+  endfunction
+
+  // The data batches of a query against the model's, batch by batch: all of them for a
+  // completed query, a prefix for an aborted one.
+  function automatic void check_batches(input int query, input bit exact);
+    int               first = expected_batch_first[query];
+    int               count = expected_batch_count[query];
+    int               received = 0;
+    int               mismatches = 0;
+    int               difference;
+    tb_egress_batch_t got;
+    tb_egress_batch_t want;
+    foreach (received_batches[i]) begin
+      got = received_batches[i];
+      if (got.query != query || got.flags[FLAG_EOQ]) continue;
+      if (received >= count) begin
+        received++;
+        continue;
+      end
+      want = expected_batches[first + received];
+      difference = -1;
+      for (int b = 0; b < got.byte_count && b < want.byte_count && difference < 0; b++)
+        if (received_batch_bytes[got.first_byte + b] !== expected_batch_bytes[want.first_byte + b]) difference = b;
+      if (difference < 0 && got.byte_count != want.byte_count) difference = (got.byte_count < want.byte_count) ? got.byte_count : want.byte_count;
+      if (difference >= 0 || got.sequence_number != want.sequence_number) begin
+        if (mismatches < 5)
+          $display("%t FAIL query %0d batch %0d: sequence %0d, %0d bytes, expected sequence %0d, %0d bytes, first difference at byte %0d",
+                   $realtime, query, received, got.sequence_number, got.byte_count, want.sequence_number, want.byte_count, difference);
+        mismatches++;
+      end
+      received++;
+    end
+    if (exact)
+      check(received == count && mismatches == 0,
+            $sformatf("query %0d egress: %0d batches received, %0d expected, %0d differ", query, received, count, mismatches));
+    else
+      check(received <= count && mismatches == 0,
+            $sformatf("query %0d egress after an abort: %0d batches received, %0d differ from a prefix of %0d", query, received, mismatches, count));
+  endfunction
+
+  // The end-of-query frame of a completed query carries the model's status block.
+  function automatic void check_status_block(input int query);
+    int         index = received_eoq_batch(query);
+    int         difference = -1;
+    logic [7:0] block[$];
+    block = expected_status_block[query];
+    if (index < 0 || block.size() != 48) begin
+      check(0, $sformatf("query %0d: no end-of-query batch from the receiver or no expected status block", query));
+      return;
+    end
+    for (int b = 0; b < 48 && difference < 0; b++)
+      if (received_batches[index].byte_count != 48 || received_batch_bytes[received_batches[index].first_byte + b] !== block[b])
+        difference = b;
+    check(difference < 0, $sformatf("query %0d end-of-query status block differs from byte %0d", query, difference));
+  endfunction
+
+  // After an abort the frame counts the records of the batches acknowledged before it
+  // was built. It must therefore end a prefix of the received batches, and that prefix
+  // may not be longer than what the receiver had acknowledged when the frame arrived.
+  function automatic void check_records_sent(input int query, input logic [31:0] records_sent);
+    int index = received_eoq_batch(query);
+    int batches = 0;
+    int limit;
+    longint total = 0;
+    bit found = (records_sent == 0);
+    string totals = "0";
+    if (index < 0) begin
+      check(0, $sformatf("query %0d: the receiver reported no end-of-query batch", query));
+      return;
+    end
+    for (int i = 0; i < index; i++)
+      if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) batches++;
+    limit = (batches < received_batches[index].acknowledged) ? batches : received_batches[index].acknowledged;
+    check(received_batches[index].sequence_number == 16'(batches),
+          $sformatf("query %0d end-of-query frame sequence %0d after %0d batches", query, received_batches[index].sequence_number, batches));
+    batches = 0;
+    for (int i = 0; i < index && batches < limit; i++) begin
+      if (received_batches[i].query != query || received_batches[i].flags[FLAG_EOQ]) continue;
+      if (received_batches[i].records == 32'hFFFF_FFFF) break;
+      total += received_batches[i].records;
+      batches++;
+      totals = $sformatf("%s %0d", totals, total);
+      if (total == records_sent) found = 1'b1;
+    end
+    check(found, $sformatf("query %0d end-of-query records sent %0d, not one of the batch-end totals {%s} of the %0d batches acknowledged when the frame arrived",
+                           query, records_sent, totals, limit));
+    $display("%t query %0d records sent %0d after the abort, %0d batches acknowledged when the frame arrived",
+             $realtime, query, records_sent, received_batches[index].acknowledged);
+  endfunction
+
   task automatic check_query(input int query, input int eoq_index, input int record_first, input int record_count);
     tb_status_t    expected;
     tb_partition_t partition;
@@ -561,6 +706,9 @@ module tb_groupby_core;
 
     if (expected.status != 0) begin
       compare_records(query, record_first, record_count, 1'b0);
+      check_slots(query, 1'b0);
+      check_batches(query, 1'b0);
+      if (eoq_index >= 0) check_records_sent(query, eoq.records_sent);
       read_register(STICKY_STATUS, data);
       if (query == engine_reset_query)
         check(data[16], $sformatf("query %0d STICKY_STATUS %h lacks the engine reset bit", query, data));
@@ -577,7 +725,10 @@ module tb_groupby_core;
     end
 
     compare_records(query, record_first, record_count, 1'b1);
+    check_slots(query, 1'b1);
+    check_batches(query, 1'b1);
     if (eoq_index >= 0) begin
+      check_status_block(query);
       check(eoq.rows_committed == expected.rows_committed, $sformatf("query %0d frame rows_committed %h, expected %h", query, eoq.rows_committed, expected.rows_committed));
       check(eoq.records_sent == expected.records, $sformatf("query %0d frame records_sent %h, expected %h", query, eoq.records_sent, expected.records));
       check(eoq.rows_spilled == expected.rows_spilled, $sformatf("query %0d frame rows_spilled %h, expected %h", query, eoq.rows_spilled, expected.rows_spilled));
@@ -741,8 +892,50 @@ module tb_groupby_core;
     poll_enable = 1'b0;
   endtask
 
+  // With +tb_dump the received batches and the drained elements are written in the
+  // format of the expected files, for a diff against the model.
+  function automatic void dump_received();
+    int       fd;
+    int       total;
+    tb_slot_t slots[$];
+    string    line;
+    fd = $fopen({case_folder, "/received_batches.txt"}, "w");
+    for (int q = 0; q < queries.size(); q++) begin
+      $fdisplay(fd, "Q %02h", queries[q].id);
+      total = 0;
+      foreach (received_batches[i]) begin
+        if (received_batches[i].query != q) continue;
+        if (!received_batches[i].flags[FLAG_EOQ]) begin
+          total += received_batches[i].records;
+          $fdisplay(fd, "B %04h %03h %03h %08h", received_batches[i].sequence_number, received_batches[i].byte_count[11:0],
+                    received_batches[i].records[11:0], total);
+        end
+        line = "";
+        for (int b = 0; b < received_batches[i].byte_count; b++) begin
+          line = {line, $sformatf("%02h", received_batch_bytes[received_batches[i].first_byte + b])};
+          if (!received_batches[i].flags[FLAG_EOQ] && (b % 32 == 31 || b == received_batches[i].byte_count - 1)) begin
+            $fdisplay(fd, "D %s", line);
+            line = "";
+          end
+        end
+        if (received_batches[i].flags[FLAG_EOQ]) $fdisplay(fd, "F %s", line);
+      end
+    end
+    $fclose(fd);
+    fd = $fopen({case_folder, "/drained_slots.txt"}, "w");
+    for (int q = 0; q < queries.size(); q++) begin
+      $fdisplay(fd, "Q %02h", queries[q].id);
+      slots.delete();
+      foreach (drained_slots[i]) if (drained_query[i] == q) slots.push_back(drained_slots[i]);
+      slots.sort() with ({item.partition, item.slot});
+      foreach (slots[i]) $fdisplay(fd, "T %0h %03h %08h", slots[i].partition, slots[i].slot, slots[i].key);
+    end
+    $fclose(fd);
+  endfunction
+
   // MAIN
   task automatic finish_run();
+    if ($test$plusargs("tb_dump")) dump_received();
     $display("board: restarts %0d replays %0d timeouts %0d, return messages %0d good %0d dropped, sync losses %0d",
              board_restarts, board_replays, board_timeouts, u_board.messages_good, u_board.messages_dropped,
              u_board.return_sync_losses);
@@ -778,11 +971,13 @@ module tb_groupby_core;
       finish_run();
     end
 
-    // A planted fault shows that the scoreboard catches a wrong record or status.
+    // A planted fault shows that the scoreboard catches a wrong record, status, slot or batch.
     if ($value$plusargs("tb_plant=%s", plant)) begin
       if (plant == "record" && expected_records.size() > 0) expected_records[expected_records.size() / 2].sum[0] ^= 1'b1;
       else if (plant == "status") expected_status[0].status ^= 8'h01;
       else if (plant == "partition") expected_partitions[0].hits += 1;
+      else if (plant == "slot" && expected_slots.size() > 0) expected_slots[expected_slots.size() / 2].key[0] ^= 1'b1;
+      else if (plant == "batch" && expected_batch_bytes.size() > 0) expected_batch_bytes[expected_batch_bytes.size() / 2] ^= 8'h01;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();

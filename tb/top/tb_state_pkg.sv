@@ -72,6 +72,24 @@ package tb_state_pkg;
     logic [3:0][31:0] switch_row;
   } tb_eoq_t;
 
+  typedef struct packed {
+    logic [1:0]  partition;
+    logic [15:0] slot;
+    logic [31:0] key;
+  } tb_slot_t;
+
+  // an egress batch, its bytes kept apart in a flat byte queue
+  typedef struct packed {
+    logic [31:0] query;
+    logic [15:0] sequence_number;
+    logic [7:0]  flags;
+    logic [31:0] first_byte;
+    logic [31:0] byte_count;
+    logic [31:0] records;
+    logic [31:0] total;                      // records up to this batch (expected list only)
+    logic [31:0] acknowledged;               // batches acknowledged when it arrived (received only)
+  } tb_egress_batch_t;
+
   // STIMULUS
   tb_query_t   queries[$];
   tb_batch_t   batches[$];
@@ -85,6 +103,15 @@ package tb_state_pkg;
   int            expected_record_count[$];
   tb_status_t    expected_status[$];
   tb_partition_t expected_partitions[$];     // query * 4 + partition
+
+  tb_slot_t         expected_slots[$];
+  int               expected_slot_first[$];
+  int               expected_slot_count[$];
+  tb_egress_batch_t expected_batches[$];
+  int               expected_batch_first[$];
+  int               expected_batch_count[$];
+  logic [7:0]       expected_batch_bytes[$];
+  logic [7:0]       expected_status_block[$][$]; // end-of-query payload of a completed query
 
   // RUN STATE
   int  armed_query = -1;                     // set by the host before CONTROL.ARM
@@ -101,6 +128,12 @@ package tb_state_pkg;
   int         egress_batches = 0;
   int         egress_bad_batches = 0;
   int         egress_duplicates = 0;
+
+  tb_egress_batch_t received_batches[$];     // every committed egress batch, frames included
+  logic [7:0]       received_batch_bytes[$];
+  int               egress_acknowledged = 0; // batches of the epoch covered by the last good ACK built
+  int               drained_query[$];
+  tb_slot_t         drained_slots[$];        // table elements drained, with drained_query
 
   // CHECKS
   int checks_passed = 0;
@@ -305,6 +338,7 @@ package tb_state_pkg;
     tb_partition_t partition;
     tb_status_t    no_status;
     tb_partition_t no_partition;
+    logic [7:0]    empty_block[$];
     int            block_query = -1;           // blocks follow the stimulus order, and ids may repeat
 
     no_status = '0;
@@ -314,6 +348,11 @@ package tb_state_pkg;
       expected_record_count.push_back(0);
       expected_status.push_back(no_status);
       for (int p = 0; p < 4; p++) expected_partitions.push_back(no_partition);
+      expected_slot_first.push_back(0);
+      expected_slot_count.push_back(0);
+      expected_batch_first.push_back(0);
+      expected_batch_count.push_back(0);
+      expected_status_block.push_back(empty_block);
     end
 
     // records
@@ -448,12 +487,176 @@ package tb_state_pkg;
     end
     $fclose(fd);
 
+    ok = ok && read_expected_slots({folder, "/expected_slots.txt"});
+    ok = ok && read_expected_batches({folder, "/expected_batches.txt"});
+
     for (int q = 0; q < queries.size(); q++)
       if (!expected_status[q].present) begin
         $display("FAIL no expected status for query %0d", q);
         ok = 0;
       end
     return ok;
+  endfunction
+
+  function automatic int hex_digit(input byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Appends the bytes of a hex string, two digits a byte. Returns 0 on a bad digit.
+  function automatic bit push_hex_bytes(input string text, ref logic [7:0] bytes[$]);
+    int high, low;
+    if (text.len() % 2 != 0) return 0;
+    for (int i = 0; i < text.len(); i += 2) begin
+      high = hex_digit(text[i]);
+      low = hex_digit(text[i + 1]);
+      if (high < 0 || low < 0) return 0;
+      bytes.push_back(8'(16 * high + low));
+    end
+    return 1;
+  endfunction
+
+  function automatic bit read_expected_slots(input string path);
+    int       fd;
+    string    line, tag;
+    logic [31:0] a, b, c;
+    int       query = -1;
+    int       block_query = -1;
+    int       line_number = 0;
+    tb_slot_t slot;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL cannot open %s", path);
+      return 0;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      line_number++;
+      line = strip_comment(line);
+      if (token_count(line) == 0) continue;
+      void'($sscanf(line, "%s", tag));
+      if (tag == "Q" && token_count(line) == 2 && $sscanf(line, "Q %h", a) == 1) begin
+        query = query_index(a[7:0], block_query + 1);
+        block_query = query;
+        if (query < 0) begin
+          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, a[7:0]);
+          $fclose(fd);
+          return 0;
+        end
+        expected_slot_first[query] = expected_slots.size();
+      end else if (tag == "T" && query >= 0 && token_count(line) == 4 && $sscanf(line, "T %h %h %h", a, b, c) == 3
+                   && a < 4 && b < 65536) begin
+        slot.partition = a[1:0];
+        slot.slot = b[15:0];
+        slot.key = c;
+        expected_slots.push_back(slot);
+        expected_slot_count[query]++;
+      end else begin
+        $display("FAIL %s:%0d unparsed line: %s", path, line_number, line);
+        $fclose(fd);
+        return 0;
+      end
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic bit read_expected_batches(input string path);
+    int    fd;
+    string line, tag, text;
+    logic [31:0] a, b, c, d;
+    int    query = -1;
+    int    block_query = -1;
+    int    line_number = 0;
+    int    open_batch = -1;                  // batch whose D lines are being read
+    int    total = 0;
+    bit    ok = 1;
+    logic [7:0] block[$];
+    tb_egress_batch_t batch;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL cannot open %s", path);
+      return 0;
+    end
+    while (ok && !$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      line_number++;
+      line = strip_comment(line);
+      if (token_count(line) == 0) continue;
+      void'($sscanf(line, "%s", tag));
+      if (tag == "D" && open_batch >= 0 && token_count(line) == 2) begin
+        void'($sscanf(line, "D %s", text));
+        ok = push_hex_bytes(text, expected_batch_bytes);
+        if (ok && expected_batch_bytes.size() > expected_batches[open_batch].first_byte + expected_batches[open_batch].byte_count)
+          ok = 0;
+        if (!ok) break;
+        continue;
+      end
+      if (!close_expected_batch(open_batch, path, line_number)) begin
+        ok = 0;
+        break;
+      end
+      open_batch = -1;
+      if (tag == "Q" && token_count(line) == 2 && $sscanf(line, "Q %h", a) == 1) begin
+        query = query_index(a[7:0], block_query + 1);
+        block_query = query;
+        if (query < 0) begin
+          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, a[7:0]);
+          ok = 0;
+          break;
+        end
+        expected_batch_first[query] = expected_batches.size();
+        total = 0;
+      end else if (tag == "B" && query >= 0 && token_count(line) == 5 && $sscanf(line, "B %h %h %h %h", a, b, c, d) == 4
+                   && b > 0 && b <= 1024 && c > 0) begin
+        total += c;
+        batch = '0;
+        batch.query = query;
+        batch.sequence_number = a[15:0];
+        batch.first_byte = expected_batch_bytes.size();
+        batch.byte_count = b;
+        batch.records = c;
+        batch.total = d;
+        ok = d == total && a == expected_batch_count[query];
+        open_batch = expected_batches.size();
+        expected_batches.push_back(batch);
+        expected_batch_count[query]++;
+      end else if (tag == "F" && query >= 0 && token_count(line) == 2 && expected_status_block[query].size() == 0) begin
+        void'($sscanf(line, "F %s", text));
+        block.delete();
+        ok = push_hex_bytes(text, block) && block.size() == 48;
+        expected_status_block[query] = block;
+      end else ok = 0;
+      if (!ok) break;
+    end
+    $fclose(fd);
+    if (ok) ok = close_expected_batch(open_batch, path, line_number);
+    if (!ok) $display("FAIL %s:%0d unparsed or inconsistent line: %s", path, line_number, line);
+    return ok;
+  endfunction
+
+  // A batch's D lines must give exactly its byte count, in whole records.
+  function automatic bit close_expected_batch(input int index, input string path, input int line_number);
+    tb_egress_batch_t batch;
+    int records;
+    if (index < 0) return 1;
+    batch = expected_batches[index];
+    if (expected_batch_bytes.size() != batch.first_byte + batch.byte_count) begin
+      $display("FAIL %s:%0d batch %0d has %0d bytes, %0d announced", path, line_number, batch.sequence_number,
+               expected_batch_bytes.size() - batch.first_byte, batch.byte_count);
+      return 0;
+    end
+    records = compact_record_count(expected_batch_bytes, batch.first_byte, batch.byte_count);
+    if (records != batch.records) begin
+      $display("FAIL %s:%0d batch %0d splits into %0d records, %0d announced", path, line_number, batch.sequence_number,
+               records, batch.records);
+      return 0;
+    end
+    return 1;
   endfunction
 
   function automatic tb_event_t make_event(input tb_event_kind_t kind, input int argument, input int query);
@@ -464,6 +667,50 @@ package tb_state_pkg;
     item.second_argument = 0;
     item.query = query;
     return item;
+  endfunction
+
+  // EGRESS RECEIVER HOOK
+  // Called by the receiver for every committed egress batch, with its frame bytes from
+  // the first header byte on. The batch belongs to the query armed at that time.
+  function automatic void egress_batch_committed(input logic [15:0] sequence_number, input logic [7:0] flags,
+                                                 input int byte_count, input logic [7:0] frame[$]);
+    tb_egress_batch_t batch;
+    // a new epoch starts at sequence 0, and ACKs built before it belong to the last one
+    if (sequence_number == 0) egress_acknowledged = 0;
+    batch = '0;
+    batch.query = armed_query;
+    batch.sequence_number = sequence_number;
+    batch.flags = flags;
+    batch.first_byte = received_batch_bytes.size();
+    batch.byte_count = byte_count;
+    batch.acknowledged = egress_acknowledged;
+    if (frame.size() < 8 + byte_count) begin
+      check(0, $sformatf("egress batch %h of %0d bytes in a frame of %0d", sequence_number, byte_count, frame.size()));
+      return;
+    end
+    for (int i = 0; i < byte_count; i++) received_batch_bytes.push_back(frame[8 + i]);
+    batch.records = flags[tb_link_pkg::FLAG_EOQ] ? 0 : compact_record_count(received_batch_bytes, batch.first_byte, byte_count);
+    received_batches.push_back(batch);
+  endfunction
+
+  // Records in a compact payload, found from the header bytes alone, or -1 when the
+  // bytes do not end on a record boundary.
+  function automatic int compact_record_count(ref logic [7:0] bytes[$], input int first, input int byte_count);
+    int position = 0;
+    int records = 0;
+    logic [7:0] header;
+    while (position < byte_count) begin
+      header = bytes[first + position];
+      position += 2 + int'(header[1:0]);
+      case (header[3:2])
+        2'd0: position += 4;
+        2'd1: position += 8;
+        2'd2: position += 8 + ((header[7:6] == 2'd3) ? 8 : 4 + int'(header[7:6]));
+        default: position += 1 + int'(header[5:4]) + 8 + ((header[7:6] == 2'd3) ? 8 : 4 + int'(header[7:6]));
+      endcase
+      records++;
+    end
+    return (position == byte_count) ? records : -1;
   endfunction
 
   // LOOK-UP

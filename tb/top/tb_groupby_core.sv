@@ -617,16 +617,22 @@ module tb_groupby_core;
             $sformatf("query %0d egress after an abort: %0d batches received, %0d differ from a prefix of %0d", query, received, mismatches, count));
   endfunction
 
-  // The end-of-query frame of a completed query carries the model's status block.
+  // The end-of-query frame of a completed query follows its last batch and carries the
+  // model's status block.
   function automatic void check_status_block(input int query);
     int         index = received_eoq_batch(query);
     int         difference = -1;
+    int         batches = 0;
     logic [7:0] block[$];
     block = expected_status_block[query];
     if (index < 0 || block.size() != 48) begin
       check(0, $sformatf("query %0d: no end-of-query batch from the receiver or no expected status block", query));
       return;
     end
+    for (int i = 0; i < index; i++)
+      if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) batches++;
+    check(received_batches[index].sequence_number == 16'(batches),
+          $sformatf("query %0d end-of-query frame sequence %0d after %0d batches", query, received_batches[index].sequence_number, batches));
     for (int b = 0; b < 48 && difference < 0; b++)
       if (received_batches[index].byte_count != 48 || received_batch_bytes[received_batches[index].first_byte + b] !== block[b])
         difference = b;
@@ -636,12 +642,14 @@ module tb_groupby_core;
   // After an abort the frame counts the records of the batches acknowledged before it
   // was built. It must therefore end a prefix of the received batches, and that prefix
   // may not be longer than what the receiver had acknowledged when the frame arrived.
+  bit planted_records_sent = 1'b0;
+
   function automatic void check_records_sent(input int query, input logic [31:0] records_sent);
     int index = received_eoq_batch(query);
     int batches = 0;
     int limit;
     longint total = 0;
-    bit found = (records_sent == 0);
+    bit found;
     string totals = "0";
     if (index < 0) begin
       check(0, $sformatf("query %0d: the receiver reported no end-of-query batch", query));
@@ -650,8 +658,16 @@ module tb_groupby_core;
     for (int i = 0; i < index; i++)
       if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) batches++;
     limit = (batches < received_batches[index].acknowledged) ? batches : received_batches[index].acknowledged;
-    check(received_batches[index].sequence_number == 16'(batches),
-          $sformatf("query %0d end-of-query frame sequence %0d after %0d batches", query, received_batches[index].sequence_number, batches));
+    check(received_batches[index].sequence_number == 16'(batches)
+          || (received_batches[index].sequence_number == 0 && received_batches[index].flags[FLAG_RESTART]),
+          $sformatf("query %0d end-of-query frame sequence %0d flags %h after %0d batches", query,
+                    received_batches[index].sequence_number, received_batches[index].flags, batches));
+    if (planted_records_sent) begin
+      records_sent++;
+      planted_records_sent = 1'b0;
+      $display("planted fault: records sent %0d", records_sent);
+    end
+    found = records_sent == 0;
     batches = 0;
     for (int i = 0; i < index && batches < limit; i++) begin
       if (received_batches[i].query != query || received_batches[i].flags[FLAG_EOQ]) continue;
@@ -936,6 +952,7 @@ module tb_groupby_core;
   // MAIN
   task automatic finish_run();
     if ($test$plusargs("tb_dump")) dump_received();
+    if (planted_records_sent) check(0, "+tb_plant=records_sent found no aborted query with an end-of-query frame");
     $display("board: restarts %0d replays %0d timeouts %0d, return messages %0d good %0d dropped, sync losses %0d",
              board_restarts, board_replays, board_timeouts, u_board.messages_good, u_board.messages_dropped,
              u_board.return_sync_losses);
@@ -978,6 +995,7 @@ module tb_groupby_core;
       else if (plant == "partition") expected_partitions[0].hits += 1;
       else if (plant == "slot" && expected_slots.size() > 0) expected_slots[expected_slots.size() / 2].key[0] ^= 1'b1;
       else if (plant == "batch" && expected_batch_bytes.size() > 0) expected_batch_bytes[expected_batch_bytes.size() / 2] ^= 8'h01;
+      else if (plant == "records_sent") planted_records_sent = 1'b1;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();

@@ -675,8 +675,6 @@ package tb_state_pkg;
   function automatic void egress_batch_committed(input logic [15:0] sequence_number, input logic [7:0] flags,
                                                  input int byte_count, input logic [7:0] frame[$]);
     tb_egress_batch_t batch;
-    // a new epoch starts at sequence 0, and ACKs built before it belong to the last one
-    if (sequence_number == 0) egress_acknowledged = 0;
     batch = '0;
     batch.query = armed_query;
     batch.sequence_number = sequence_number;
@@ -684,6 +682,10 @@ package tb_state_pkg;
     batch.first_byte = received_batch_bytes.size();
     batch.byte_count = byte_count;
     batch.acknowledged = egress_acknowledged;
+    // A new epoch starts at sequence 0 and ACKs built before it belong to the last one.
+    // The snapshot above is taken first, because after an abort the end-of-query frame
+    // can open a new epoch while the records it counts were acknowledged in the last.
+    if (sequence_number == 0) egress_acknowledged = 0;
     if (frame.size() < 8 + byte_count) begin
       check(0, $sformatf("egress batch %h of %0d bytes in a frame of %0d", sequence_number, byte_count, frame.size()));
       return;

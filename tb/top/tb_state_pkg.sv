@@ -505,6 +505,30 @@ package tb_state_pkg;
     return -1;
   endfunction
 
+  // A field of 1 to 8 hex digits, since %h would also take x and z.
+  function automatic bit hex_field(input string text, output logic [31:0] value);
+    value = '0;
+    if (text.len() == 0 || text.len() > 8) return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (hex_digit(text[i]) < 0) return 0;
+      value = {value[27:0], 4'(hex_digit(text[i]))};
+    end
+    return 1;
+  endfunction
+
+  function automatic bit hex_fields(input string line, input int count, ref logic [31:0] values[$]);
+    string tokens[$];
+    logic [31:0] value;
+    split_tokens(line, tokens);
+    values.delete();
+    if (tokens.size() != count + 1) return 0;
+    for (int i = 1; i <= count; i++) begin
+      if (!hex_field(tokens[i], value)) return 0;
+      values.push_back(value);
+    end
+    return 1;
+  endfunction
+
   // Appends the bytes of a hex string, two digits a byte. Returns 0 on a bad digit.
   function automatic bit push_hex_bytes(input string text, ref logic [7:0] bytes[$]);
     int high, low;
@@ -521,7 +545,7 @@ package tb_state_pkg;
   function automatic bit read_expected_slots(input string path);
     int       fd;
     string    line, tag;
-    logic [31:0] a, b, c;
+    logic [31:0] fields[$];
     int       query = -1;
     int       block_query = -1;
     int       line_number = 0;
@@ -538,20 +562,19 @@ package tb_state_pkg;
       line = strip_comment(line);
       if (token_count(line) == 0) continue;
       void'($sscanf(line, "%s", tag));
-      if (tag == "Q" && token_count(line) == 2 && $sscanf(line, "Q %h", a) == 1) begin
-        query = query_index(a[7:0], block_query + 1);
+      if (tag == "Q" && hex_fields(line, 1, fields) && fields[0] < 256) begin
+        query = query_index(fields[0][7:0], block_query + 1);
         block_query = query;
         if (query < 0) begin
-          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, a[7:0]);
+          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, fields[0][7:0]);
           $fclose(fd);
           return 0;
         end
         expected_slot_first[query] = expected_slots.size();
-      end else if (tag == "T" && query >= 0 && token_count(line) == 4 && $sscanf(line, "T %h %h %h", a, b, c) == 3
-                   && a < 4 && b < 65536) begin
-        slot.partition = a[1:0];
-        slot.slot = b[15:0];
-        slot.key = c;
+      end else if (tag == "T" && query >= 0 && hex_fields(line, 3, fields) && fields[0] < 4 && fields[1] < 65536) begin
+        slot.partition = fields[0][1:0];
+        slot.slot = fields[1][15:0];
+        slot.key = fields[2];
         expected_slots.push_back(slot);
         expected_slot_count[query]++;
       end else begin
@@ -567,7 +590,7 @@ package tb_state_pkg;
   function automatic bit read_expected_batches(input string path);
     int    fd;
     string line, tag, text;
-    logic [31:0] a, b, c, d;
+    logic [31:0] fields[$];
     int    query = -1;
     int    block_query = -1;
     int    line_number = 0;
@@ -601,27 +624,26 @@ package tb_state_pkg;
         break;
       end
       open_batch = -1;
-      if (tag == "Q" && token_count(line) == 2 && $sscanf(line, "Q %h", a) == 1) begin
-        query = query_index(a[7:0], block_query + 1);
+      if (tag == "Q" && hex_fields(line, 1, fields) && fields[0] < 256) begin
+        query = query_index(fields[0][7:0], block_query + 1);
         block_query = query;
         if (query < 0) begin
-          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, a[7:0]);
+          $display("FAIL %s:%0d query %h not in the stimulus", path, line_number, fields[0][7:0]);
           ok = 0;
           break;
         end
         expected_batch_first[query] = expected_batches.size();
         total = 0;
-      end else if (tag == "B" && query >= 0 && token_count(line) == 5 && $sscanf(line, "B %h %h %h %h", a, b, c, d) == 4
-                   && b > 0 && b <= 1024 && c > 0) begin
-        total += c;
+      end else if (tag == "B" && query >= 0 && hex_fields(line, 4, fields) && fields[1] > 0 && fields[1] <= 1024 && fields[2] > 0) begin
+        total += fields[2];
         batch = '0;
         batch.query = query;
-        batch.sequence_number = a[15:0];
+        batch.sequence_number = fields[0][15:0];
         batch.first_byte = expected_batch_bytes.size();
-        batch.byte_count = b;
-        batch.records = c;
-        batch.total = d;
-        ok = d == total && a == expected_batch_count[query];
+        batch.byte_count = fields[1];
+        batch.records = fields[2];
+        batch.total = fields[3];
+        ok = fields[3] == total && fields[0] == expected_batch_count[query];
         open_batch = expected_batches.size();
         expected_batches.push_back(batch);
         expected_batch_count[query]++;

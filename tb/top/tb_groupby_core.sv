@@ -601,10 +601,11 @@ module tb_groupby_core;
       for (int b = 0; b < got.byte_count && b < want.byte_count && difference < 0; b++)
         if (received_batch_bytes[got.first_byte + b] !== expected_batch_bytes[want.first_byte + b]) difference = b;
       if (difference < 0 && got.byte_count != want.byte_count) difference = (got.byte_count < want.byte_count) ? got.byte_count : want.byte_count;
-      if (difference >= 0 || got.sequence_number != want.sequence_number) begin
+      // RESTART marks sequence 0 and no other flag is set on a data batch
+      if (difference >= 0 || got.sequence_number != want.sequence_number || got.flags != ((got.sequence_number == 0) ? 8'h04 : 8'h00)) begin
         if (mismatches < 5)
-          $display("%t FAIL query %0d batch %0d: sequence %0d, %0d bytes, expected sequence %0d, %0d bytes, first difference at byte %0d",
-                   $realtime, query, received, got.sequence_number, got.byte_count, want.sequence_number, want.byte_count, difference);
+          $display("%t FAIL query %0d batch %0d: sequence %0d flags %h, %0d bytes, expected sequence %0d, %0d bytes, first difference at byte %0d",
+                   $realtime, query, received, got.sequence_number, got.flags, got.byte_count, want.sequence_number, want.byte_count, difference);
         mismatches++;
       end
       received++;
@@ -631,8 +632,9 @@ module tb_groupby_core;
     end
     for (int i = 0; i < index; i++)
       if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) batches++;
-    check(received_batches[index].sequence_number == 16'(batches),
-          $sformatf("query %0d end-of-query frame sequence %0d after %0d batches", query, received_batches[index].sequence_number, batches));
+    check(received_batches[index].sequence_number == 16'(batches) && received_batches[index].flags == ((batches == 0) ? 8'h06 : 8'h02),
+          $sformatf("query %0d end-of-query frame sequence %0d flags %h after %0d batches", query,
+                    received_batches[index].sequence_number, received_batches[index].flags, batches));
     for (int b = 0; b < 48 && difference < 0; b++)
       if (received_batches[index].byte_count != 48 || received_batch_bytes[received_batches[index].first_byte + b] !== block[b])
         difference = b;
@@ -658,8 +660,8 @@ module tb_groupby_core;
     for (int i = 0; i < index; i++)
       if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) batches++;
     limit = (batches < received_batches[index].acknowledged) ? batches : received_batches[index].acknowledged;
-    check(received_batches[index].sequence_number == 16'(batches)
-          || (received_batches[index].sequence_number == 0 && received_batches[index].flags[FLAG_RESTART]),
+    check((received_batches[index].sequence_number == 16'(batches) && received_batches[index].flags == ((batches == 0) ? 8'h06 : 8'h02))
+          || (received_batches[index].sequence_number == 0 && received_batches[index].flags == 8'h06),
           $sformatf("query %0d end-of-query frame sequence %0d flags %h after %0d batches", query,
                     received_batches[index].sequence_number, received_batches[index].flags, batches));
     if (planted_records_sent) begin

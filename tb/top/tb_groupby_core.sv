@@ -951,6 +951,11 @@ module tb_groupby_core;
     $fclose(fd);
   endfunction
 
+  function automatic int first_completed_query();
+    foreach (expected_status[q]) if (expected_status[q].status == 0) return q;
+    return -1;
+  endfunction
+
   // MAIN
   task automatic finish_run();
     if ($test$plusargs("tb_dump")) dump_received();
@@ -994,7 +999,7 @@ module tb_groupby_core;
     if ($value$plusargs("tb_plant=%s", plant)) begin
       if (plant == "record" && expected_records.size() > 0) expected_records[expected_records.size() / 2].sum[0] ^= 1'b1;
       else if (plant == "status") expected_status[0].status ^= 8'h01;
-      else if (plant == "partition") expected_partitions[0].hits += 1;
+      else if (plant == "partition" && first_completed_query() >= 0) expected_partitions[4 * first_completed_query()].hits += 1;
       else if (plant == "slot" && expected_slots.size() > 0) expected_slots[expected_slots.size() / 2].key[0] ^= 1'b1;
       else if (plant == "batch" && expected_batch_bytes.size() > 0) expected_batch_bytes[expected_batch_bytes.size() / 2] ^= 8'h01;
       else if (plant == "records_sent") planted_records_sent = 1'b1;

@@ -643,7 +643,7 @@ module tb_groupby_core;
 
   // After an abort the frame counts the records of the batches acknowledged before it
   // was built. It must therefore end a prefix of the received batches, and that prefix
-  // may not be longer than what the receiver had acknowledged when the frame arrived.
+  // may not be longer than what the receiver's ACKs can have covered by then.
   bit planted_records_sent = 1'b0;
 
   function automatic void check_records_sent(input int query, input logic [31:0] records_sent);
@@ -679,9 +679,9 @@ module tb_groupby_core;
       totals = $sformatf("%s %0d", totals, total);
       if (total == records_sent) found = 1'b1;
     end
-    check(found, $sformatf("query %0d end-of-query records sent %0d, not one of the batch-end totals {%s} of the %0d batches acknowledged when the frame arrived",
+    check(found, $sformatf("query %0d end-of-query records sent %0d, not one of the batch-end totals {%s} of the %0d batches acknowledged in time for the frame",
                            query, records_sent, totals, limit));
-    $display("%t query %0d records sent %0d after the abort, %0d batches acknowledged when the frame arrived",
+    $display("%t query %0d records sent %0d after the abort, %0d batches acknowledged in time for the frame",
              $realtime, query, records_sent, received_batches[index].acknowledged);
   endfunction
 

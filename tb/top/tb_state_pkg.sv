@@ -131,7 +131,8 @@ package tb_state_pkg;
 
   tb_egress_batch_t received_batches[$];     // every committed egress batch, frames included
   logic [7:0]       received_batch_bytes[$];
-  int               egress_acknowledged = 0; // batches of the epoch covered by the last good ACK built
+  int               egress_ack_batches[$];   // good ACKs built in the current epoch, batches covered
+  realtime          egress_ack_time[$];      // and the time each was built
   int               drained_query[$];
   tb_slot_t         drained_slots[$];        // table elements drained, with drained_query
 
@@ -703,11 +704,14 @@ package tb_state_pkg;
     batch.flags = flags;
     batch.first_byte = received_batch_bytes.size();
     batch.byte_count = byte_count;
-    batch.acknowledged = egress_acknowledged;
+    batch.acknowledged = acknowledged_before_frame(byte_count);
     // A new epoch starts at sequence 0 and ACKs built before it belong to the last one.
-    // The snapshot above is taken first, because after an abort the end-of-query frame
+    // The count above is taken first, because after an abort the end-of-query frame
     // can open a new epoch while the records it counts were acknowledged in the last.
-    if (sequence_number == 0) egress_acknowledged = 0;
+    if (sequence_number == 0) begin
+      egress_ack_batches.delete();
+      egress_ack_time.delete();
+    end
     if (frame.size() < 8 + byte_count) begin
       check(0, $sformatf("egress batch %h of %0d bytes in a frame of %0d", sequence_number, byte_count, frame.size()));
       return;
@@ -715,6 +719,29 @@ package tb_state_pkg;
     for (int i = 0; i < byte_count; i++) received_batch_bytes.push_back(frame[8 + i]);
     batch.records = flags[tb_link_pkg::FLAG_EOQ] ? 0 : compact_record_count(received_batch_bytes, batch.first_byte, byte_count);
     received_batches.push_back(batch);
+  endfunction
+
+  // Called by the receiver for every ACK it builds whose CRC is good.
+  function automatic void egress_ack_built(input int batches);
+    egress_ack_batches.push_back(batches);
+    egress_ack_time.push_back($realtime);
+  endfunction
+
+  // Batches that the sender can have seen acknowledged before it wrote the records-sent
+  // field of the frame just committed. An ACK takes 50 bit times of 6.67 ns on the
+  // return pair, and the field (payload column 2) left the sender at least one column
+  // more than the payload columns before the frame's last column arrived, at 2.5 tx
+  // cycles a column. The figures are rounded down, so that the count is never too low.
+  localparam realtime ACK_MESSAGE_NS = 320.0;
+  localparam realtime COLUMN_NS      = 16.6;
+
+  function automatic int acknowledged_before_frame(input int byte_count);
+    realtime latest;
+    int      acknowledged = 0;
+    latest = $realtime - ACK_MESSAGE_NS - COLUMN_NS * (1 + (byte_count + 3) / 4);
+    foreach (egress_ack_batches[i])
+      if (egress_ack_time[i] <= latest && egress_ack_batches[i] > acknowledged) acknowledged = egress_ack_batches[i];
+    return acknowledged;
   endfunction
 
   // Records in a compact payload, found from the header bytes alone, or -1 when the

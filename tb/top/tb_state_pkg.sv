@@ -87,7 +87,7 @@ package tb_state_pkg;
     logic [31:0] byte_count;
     logic [31:0] records;
     logic [31:0] total;                      // records up to this batch (expected list only)
-    logic [31:0] acknowledged;               // batches acknowledged when it arrived (received only)
+    logic [31:0] acknowledged;               // batches acknowledged in time for it (received only)
   } tb_egress_batch_t;
 
   // STIMULUS

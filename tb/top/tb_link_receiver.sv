@@ -321,6 +321,7 @@ module tb_link_receiver
     if (armed_query >= 0)
       check(frame_bytes[2] == queries[armed_query].id,
             $sformatf("egress batch %h of query %02x while query %02x is armed", sequence_number, frame_bytes[2], queries[armed_query].id));
+    egress_batch_committed(sequence_number, flags, count, frame_bytes);
     if (!flags[FLAG_EOQ]) begin
       commit_records(sequence_number, count);
       return;
@@ -569,6 +570,7 @@ module tb_link_receiver
       message_index++;
     end
 
+    if (!INGRESS && kind == KIND_ACK && crc == message_crc(type_byte, sequence_number)) egress_ack_built(int'(sequence_number) + 1);
     symbols[0] = SYMBOL_COMMA;
     symbols[1] = {1'b0, type_byte};
     symbols[2] = {1'b0, sequence_number[15:8]};

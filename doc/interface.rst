@@ -2,10 +2,11 @@ Interface
 =========
 
 This note gives what is seen at the ports of ``groupby_core`` and at its registers,
-fully enough to verify the core from outside. The formats carried on the links (columns,
-headers, trailers, records, return-pair messages) and the rules of the algorithm are in
-the Specification, sections "Link framing" and "Aggregation partition", and are not
-repeated here. Wherever two requests can meet on one address or resource, the outcome
+fully enough to verify the core from outside. The egress batch, the group record and
+the end-of-query frame are specified below, in section "Egress batches and group
+records". The other formats carried on the links (columns, ingress batches,
+return-pair messages) and the rules of the algorithm are in the Specification,
+sections "Link framing" and "Aggregation partition", and are not repeated here. Wherever two requests can meet on one address or resource, the outcome
 is stated below, or the order is stated to be free.
 
 The core has five reset domains, one per clock: engine (``clk_engine`` 50 MHz, with the
@@ -190,8 +191,9 @@ Seen from the host:
    board sends the query's batches from sequence 0, the last one flagged LAST. A query
    of no rows is a single LAST batch with count 0.
 5. After the last row has passed the partitions, ``STATUS`` shows drain, then merge,
-   and records leave on the egress link in ascending key order, 64 to a batch, the
-   first batch of the query flagged RESTART in a new egress epoch.
+   and records leave on the egress link in ascending key order, in batches of up to
+   1,024 payload bytes, the first batch of the query flagged RESTART in a new egress
+   epoch.
 6. After the last record batch the end-of-query frame is sent with status 0 and the
    state is finish. The query ends when every egress batch, the frame included, has
    been acknowledged: ``active`` falls, the last status code is set, the tables are
@@ -243,7 +245,7 @@ epoch is sent whatever XOFF the far end showed before. ``LINK_STATUS.tx link up`
 while the selected sampling phase of the return pair is in comma sync (Specification,
 section "Link supervision").
 
-The sender holds up to 5 batches that have not been acknowledged. A NAK(s) of a held,
+The sender holds up to 8 batches that have not been acknowledged. A NAK(s) of a held,
 sent batch replays from s and acknowledges nothing. A NAK of a batch behind the oldest
 held one, or more than one past the last batch sent, aborts the query with
 TX_PROTOCOL, and a NAK of the batch right after the last one sent is ignored. An ACK of
@@ -257,6 +259,214 @@ armed. The end-of-query frame of an aborted query is sent once the egress link i
 engine cycles (1.31 ms) in a row before the frame is acknowledged, the query ends
 without it, and its cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The
 same limit applies to the frame of a query that completes.
+
+Egress batches and group records
+--------------------------------
+
+An egress batch carries a byte stream of whole group records. Its columns are a start
+column, two header columns, the payload columns, an end column and two trailer
+columns. Byte i of the header, the payload or the trailer is sent on lane i mod 4 in
+column i div 4 of its part, so byte 0 is on lane 0.
+
+=========  ======================  =============================================
+Part       Columns                 Contents
+=========  ======================  =============================================
+start      1                       K27.7 on every lane
+header     2                       header bytes 0-3, then 4-7
+payload    ceil(n / 4), 0 to 256   payload bytes 0 to n - 1, then 0x00 up to the
+                                   end of the last column
+end        1                       K29.7 on every lane
+trailer    2                       trailer bytes 0-3, then 4-7
+=========  ======================  =============================================
+
+Here n is the byte count, 0 to 1,024. A full batch is 262 columns, so framing costs 6
+columns in 262. The padding bytes of the last payload column are 0x00, are covered by
+the CRC and carry no record.
+
+=====  ======================================  =====  ==========================
+Byte   Header field                            Byte   Trailer field
+=====  ======================================  =====  ==========================
+0-1    sequence number, little-endian          0-1    byte count n, little-endian
+2      query identifier (``QUERY_ID``)         2-5    CRC-32, little-endian
+3      flags: bit 1 EOQ, bit 2 RESTART         6-7    0x00
+4-5    byte count n, little-endian
+6      epoch
+7      0x00
+=====  ======================================  =====  ==========================
+
+Flag bits other than EOQ and RESTART are 0. RESTART is set on sequence number 0 of
+every epoch, which is the first batch of a query or the end-of-query frame after an
+abort. The CRC-32 is the one of the Specification, section "Link framing" (the zlib
+``crc32``), over the 8 header bytes and then the ``4 * ceil(n / 4)`` payload bytes in
+wire order, padding included. A receiver takes the byte count from the header,
+checks that the trailer repeats it, and ignores the padding.
+
+Batch boundaries
+~~~~~~~~~~~~~~~~
+
+Records of a query are put into batches in output order. A batch holds only whole
+records and at most 1,024 payload bytes. The sender closes the open batch when the
+next record, coded as the next record of that batch, would take it past 1,024 bytes,
+and after the last record of the query. There is no close on a timer, so the batch
+boundaries and every byte of every batch follow from the record sequence alone, and
+the reference model predicts them exactly. The next record is then coded again as the
+first record of a new batch (full key), at most 3 bytes longer, and it always fits.
+A query with no records sends no record batch, so a record batch is never empty.
+
+A replayed batch is sent again byte for byte: the same sequence number, flags, epoch,
+byte count, payload and CRC. Because the first record of every batch carries its full
+key, each batch decodes without the batches before it.
+
+End-of-query frame
+~~~~~~~~~~~~~~~~~~
+
+The end-of-query frame is a batch with flag EOQ and byte count 48, sent after the last
+record batch of the query, or after an abort as the first batch (sequence 0, flags EOQ
+and RESTART) of a new epoch. Its payload is the status block, every field
+little-endian:
+
+=====  ==============================================================================
+Bytes  Field
+=====  ==============================================================================
+0      status code (0 when the query completed)
+1-3    0x00
+4-7    rows committed
+8-11   records sent
+12-15  rows spilled
+16-17  runs
+18-19  0x00
+20-35  switch rows of partitions 0 to 3, four bytes each, 0xFFFF_FFFF for none
+36-47  0x00
+=====  ==============================================================================
+
+Records sent is the number of records of the query when it completed. After an abort
+it is the number of records in the batches of the query that the sender saw
+acknowledged before it built the frame. The far end therefore holds at least that
+many records, and the records it holds are a prefix of the exact output.
+
+Group record
+~~~~~~~~~~~~
+
+A group record is a header byte and then the fields that the header announces, with
+no gap between records. All fields are little-endian.
+
+======  ====================================================================
+Bits    Header byte
+======  ====================================================================
+1:0     key field length - 1 (1 to 4 bytes)
+3:2     count class: 0 COUNT = 1, 1 COUNT = 2, 2 COUNT = 3, 3 COUNT of 4
+        or more, sent in a count field
+5:4     count field length - 1 (1 to 4 bytes) in class 3, 0 otherwise
+7:6     REST field length in classes 2 and 3 (0: 4 bytes, 1: 5, 2: 6, 3: 8),
+        0 otherwise
+======  ====================================================================
+
+The fields follow in this order:
+
+=================  ===========  =================================================
+Field              Length       Contents
+=================  ===========  =================================================
+key                1 to 4       key minus the key of the record before it in the
+                                same batch, unsigned modulo 2^32; the key itself
+                                in the first record of a batch
+count              0 or 1 to 4  COUNT, unsigned, in class 3 only
+value              4            class 0: VALUE = SUM = MIN = MAX, signed
+min, max           4 + 4        classes 1, 2 and 3: MIN, then MAX, signed
+rest               4, 5, 6, 8   classes 2 and 3: REST = SUM - MIN - MAX, signed
+                                two's complement
+=================  ===========  =================================================
+
+Every length is the least that holds the value, and the key and count fields take at
+least one byte. An unsigned value v takes n bytes when v < 256^n. REST takes the least
+n of 4, 5, 6 and 8 with -2^(8n-1) <= REST < 2^(8n-1), so a REST that needs 7 bytes is
+sent in 8. A record is therefore 1 + key + count + 4, 8 or 8 + rest bytes, from 5 to
+25 bytes. Keys leave in ascending order, so a key field is never the wrap of a
+negative difference, although the rule above would still decode one.
+
+The receiver rebuilds the five fields as follows:
+
+=======  =======================  ===================  ===============================
+Class    COUNT                    SUM                  MIN, MAX
+=======  =======================  ===================  ===============================
+0        1                        VALUE                VALUE, VALUE
+1        2                        MIN + MAX            as sent
+2        3                        MIN + MAX + REST     as sent
+3        count field              MIN + MAX + REST     as sent
+=======  =======================  ===================  ===============================
+
+SUM is a signed 64-bit value, rebuilt without overflow because a query holds fewer
+than 2^32 rows.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The records below are the whole output of one query, in one batch of sequence 0 in
+epoch 3, query identifier 0x2A. Bytes are in wire order, in hexadecimal.
+
+===  ===========  =====  ================  ============  =====  ==================================
+No.  Key          COUNT  SUM, MIN, MAX     Key field     Bytes  Record bytes
+===  ===========  =====  ================  ============  =====  ==================================
+1    0x0000_0100  1      -5, -5, -5        0x100, first  7      01 00 01 FB FF FF FF
+2    0x0000_0105  2      5, -7, 12         5             10     04 05 F9 FF FF FF 0C 00 00 00
+3    0x0000_0200  3      30, -50, 100      0xFB          14     08 FB CE FF FF FF 64 00 00 00
+                                                                EC FF FF FF
+4    0x0000_0300  300    12,345, -1,       0x100         17     1D 00 01 2C 01 FF FF FF FF E8 03
+                         1,000                                  00 00 52 2C 00 00
+5    0x0300_0400  4      -2^33, -2^31,     0x0300_0100   19     4F 00 01 00 03 04 00 00 00 80 00
+                         -2^31                                  00 00 80 00 00 00 00 FF
+===  ===========  =====  ================  ============  =====  ==================================
+
+* Record 1 is the first of its batch, so its key field is the key itself, in two
+  bytes. COUNT 1 is class 0 and carries the value alone (-5).
+* Record 2 (COUNT 2, class 1) sends MIN and MAX, and the receiver takes SUM = -7 + 12.
+* Record 3 (COUNT 3, class 2) has REST = 30 + 50 - 100 = -20, which is negative and
+  fits in 4 bytes (EC FF FF FF).
+* Record 4 (class 3) sends COUNT 300 in two bytes (header bits 5:4 = 1), and REST =
+  12,345 + 1 - 1,000 = 11,346 in 4 bytes. Its header is 0x1D.
+* Record 5 follows a key gap of 0x0300_0100, above 2^24, so its key field takes 4
+  bytes. REST = -2^33 + 2^31 + 2^31 = -2^32 needs 5 bytes (00 00 00 00 FF, header
+  bits 7:6 = 1), and its header is 0x4F.
+
+The batch has n = 67, so the payload takes 17 columns and the last one carries one
+padding byte. The CRC-32 over the 8 header bytes and the 68 payload bytes is
+0x2F44_8618.
+
+=======  ===============  ====================
+Column   Lanes 0 to 3     Note
+=======  ===============  ====================
+0        FB FB FB FB      start
+1        00 00 2A 04      sequence 0, 0x2A, RESTART
+2        43 00 03 00      n = 67, epoch 3
+3        01 00 01 FB      record 1
+4        FF FF FF 04      record 2 begins on lane 3
+...      ...              columns 5 to 18
+19       00 00 FF 00      end of record 5, one padding byte
+20       FD FD FD FD      end
+21       43 00 18 86      n = 67, CRC bytes 0-1
+22       44 2F 00 00      CRC bytes 2-3
+=======  ===============  ====================
+
+The end-of-query frame of this query is batch 1 of epoch 3, flags EOQ (header 01 00 2A
+02 30 00 03 00), with a status block of status 0, 310 rows committed (36 01 00 00), 5
+records sent (05 00 00 00), no spilled rows or runs and four switch rows of
+0xFFFF_FFFF. Its CRC-32 is 0x8403_C2D5 and its trailer 30 00 D5 C2 03 84 00 00.
+
+First record of a batch and the 1,024-byte rule. Suppose instead that records 1 to 5
+ended at byte 1,020 of a batch, and that the next record has key 0x0300_0401, COUNT 1
+and value 77. Coded as the next record of the same batch it would be 00 01 4D 00 00 00
+(6 bytes, key field 1), which would take the batch to 1,026 bytes. The sender closes
+the batch at n = 1,020, and the record becomes the first of the next batch, coded with
+its full key as 03 01 04 00 03 4D 00 00 00 (9 bytes). A key of 0 as the first record of
+a batch has the key field 00, so COUNT 1 with value 0 is 00 00 00 00 00 00.
+
+A batch after a replay. Suppose that batch 7 of an epoch is NAKed after batches 7 and
+8 were sent. The sender sends batch 7 and then batch 8 again, each exactly as the
+first time. A receiver that lost batch 7 decodes batch 8 from its own first record,
+whose key field is the full key, so no state is carried from one batch to the next.
+
+A REST that needs 7 bytes: key 0x11 after 0x10, COUNT 70,000, MIN = MAX = 0 and SUM =
+2^50 give the header 0xEC (key 1 byte, class 3, count 3 bytes, REST 8 bytes) and the
+record EC 01 70 11 01 00 00 00 00 00 00 00 00 00 00 00 00 00 00 04 00 (21 bytes).
 
 SRAM port
 ---------
@@ -372,11 +582,13 @@ rx       Return bit constant 0, lanes ignored. A         Lanes realign on commas
          Registers answer. Bit 17 is set if a query      board has lost sync and accepts it.
          was active.
 tx       Egress lanes constant 0 (no commas), so the     Lanes send K28.5. The egress epoch
-         far end loses sync. A query in progress         restarts from 0. An aborted query's
-         aborts with DOMAIN_RESET. Registers answer.     end-of-query frame is sent as a
-         Bit 18 is set if a query was active.            RESTART batch once the far end is in
-                                                         sync again, within the 65,536-cycle
-                                                         limit of the egress link port.
+         far end loses sync. A query in progress         counter is kept (only the board reset
+         aborts with DOMAIN_RESET. Registers answer.     clears it). An aborted query's
+         Bit 18 is set if a query was active.            end-of-query frame is sent as the
+                                                         RESTART batch of the next epoch once
+                                                         the far end is in sync again, within
+                                                         the 65,536-cycle limit of the egress
+                                                         link port.
 sram     SRAM port idle, every crossing to it            A query is armed as usual. The SRAM
          flushed. A query in progress aborts with        contents written before are never read.
          DOMAIN_RESET and sends its end-of-query

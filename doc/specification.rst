@@ -35,7 +35,8 @@ ingest    the receiver is armed, batches are committed, rows are probed, refused
           sorted into runs and written to SRAM
 drain     the last batch (flag LAST) has been committed, its end-of-query marker has passed
           every partition, the tables are drained and the table run is sorted
-merge     the runs and the table run are merged and combined, records leave in batches of 64
+merge     the runs and the table run are merged and combined, records leave in batches
+          of up to 1,024 payload bytes
 finish    the end-of-query frame has been queued, the engine waits until every egress
           batch is acknowledged
 abort     a cause has been seen, the pipelines are flushed and the end-of-query frame with
@@ -333,42 +334,22 @@ query.
 Group record and end-of-query frame
 -----------------------------------
 
-A group record is 24 bytes, each field little-endian:
-
-=====  =====  ===============
-Bytes  Field  Type
-=====  =====  ===============
-0-3    key    unsigned 32
-4-7    count  unsigned 32
-8-15   sum    signed 64
-16-19  min    signed 32
-20-23  max    signed 32
-=====  =====  ===============
-
-The end-of-query frame is an egress batch with flag EOQ and count 2 whose 48-byte
-payload is the status block, little-endian:
-
-=====  ==============================================================================
-Bytes  Field
-=====  ==============================================================================
-0      status code (0 when the query completed)
-1-3    reserved, 0
-4-7    rows committed
-8-11   records sent
-12-15  rows spilled
-16-17  runs
-18-19  reserved, 0
-20-35  switch rows of partitions 0 to 3, four bytes each
-36-47  reserved, 0
-=====  ==============================================================================
+A group record is coded in 5 to 25 bytes: a header byte that gives the field lengths,
+the key as its difference from the previous record's key in the same batch (the full
+key in the first record of a batch), COUNT only when it is above 3, and the values,
+from which the receiver rebuilds SUM, MIN and MAX. The end-of-query frame is an egress
+batch with flag EOQ and byte count 48 whose payload is the status block. Both are
+given down to the bit, with worked examples, in the Interface note, section "Egress
+batches and group records".
 
 For a completed query, records sent is the number of records of the query. After an
-abort it must be the number of records in the batches that were acknowledged before the
-frame was built, so the far end holds at least that many, and the records it holds are
-a prefix of the exact output (possibly empty). As built, the frame of an aborted query
-carries the records taken into the replay buffer up to the cycle before the abort,
-which counts the unacknowledged batches that the abort discards. This is an open
-issue, and the top-level testbench does not check the field after an abort.
+abort it is the number of records in the batches that the sender saw acknowledged
+before it built the frame, so the far end holds at least that many, and the records
+it holds are a prefix of the exact output (possibly empty). The egress link counts
+them itself: every batch carries its record count, the count of a batch is added when
+its acknowledgement reaches the engine side, and a flush drops the counts of the
+batches that were not acknowledged. The frame takes the count of the cycle in which
+it is queued.
 
 Link framing
 ------------
@@ -393,15 +374,19 @@ Part            Ingress (8 lanes)          Egress (4 lanes)
 start           1 column                   1 column
 header          1 column                   2 columns, bytes 0-3 then
                                            4-7
-payload         1 column per row           6 columns per record
+payload         1 column per row           1 column per 4 bytes
 end             1 column                   1 column
 trailer         1 column                   2 columns
-batch size      0 to 256 rows              0 to 64 records
-full batch      260 columns                390 columns
+batch size      0 to 256 rows              1 to 1,024 bytes
+full batch      260 columns                262 columns
 ==============  =========================  =========================
 
 A row is the little-endian 64-bit word {value, key}: lanes 0 to 3 carry the key bytes
-and lanes 4 to 7 the value bytes, least significant byte first. Batch header and
+and lanes 4 to 7 the value bytes, least significant byte first. An egress payload is a
+byte stream of group records, byte i on lane i mod 4 of payload column i div 4, with
+the last column filled up with 0x00. A batch holds whole records, at most 1,024 bytes,
+and is closed when the next record would not fit and after the last record of the
+query (Interface note, section "Egress batches and group records"). Batch header and
 trailer (byte 0 on lane 0):
 
 =====  =================================  =====  ===========================
@@ -410,7 +395,8 @@ Byte   Header field                       Byte   Trailer field
 0-1    sequence number, little-endian     0-1    count, little-endian
 2      query identifier                   2-5    CRC-32, little-endian
 3      flags                              6-7    reserved, 0
-4-5    count, little-endian
+4-5    count, little-endian (ingress
+       rows, egress payload bytes)
 6      epoch
 7      reserved, 0
 =====  =================================  =====  ===========================
@@ -421,7 +407,8 @@ and ignored. An egress batch carries the query identifier of its query.
 
 The CRC-32 is the IEEE 802.3 CRC (polynomial 0x04C1_1DB7 reflected, initial value and
 final XOR 0xFFFF_FFFF, the zlib ``crc32``) over the 8 header bytes and then the
-payload bytes in wire order, column by column and lane 0 first. Its check value over
+payload bytes in wire order, column by column and lane 0 first, egress padding
+included. Its check value over
 the ASCII string "123456789" is 0xCBF4_3926.
 
 Return-pair messages
@@ -488,10 +475,12 @@ It goes back to the NAKed batch, or to the oldest unacknowledged one after the t
 
 Egress sender (ours):
 
-* Every query's output starts a new epoch (counter in the tx domain, reset to 0) whose
-  first batch has sequence 0 and flag RESTART. A query with no records sends only the
+* Every query's output starts a new epoch (counter in the tx domain, cleared only by
+  the board reset, as the ingress epoch) whose first batch has sequence 0 and flag
+  RESTART. A tx-domain reset alone keeps the epoch, so a batch of an aborted query
+  still at the far end is never taken for one of the next query's epoch. A query with no records sends only the
   end-of-query frame, flagged RESTART and EOQ.
-* It holds every unacknowledged batch, up to 5 batches, and replays from a NAKed batch
+* It holds every unacknowledged batch, up to 8 batches, and replays from a NAKed batch
   that it holds (a NAK acknowledges nothing). A NAK of a batch behind the oldest held
   one, or more than one past the last batch sent, aborts the query with TX_PROTOCOL,
   and a NAK of the batch right after the last one sent is ignored. An ACK of a batch
@@ -511,16 +500,29 @@ a duplicate. The last end-of-query frame it receives gives the query's outcome.
 Timeout: a sender replays from the oldest unacknowledged batch when no ACK has advanced
 for 2^14 word-clock cycles (109 us) while a sent batch is unacknowledged. The egress
 timer also runs while XOFF holds the sender. This is more than ten round trips of a
-full egress batch (6.5 us to send, 0.33 us for the message back, 1 us assumed at the
-far end).
+full egress batch (4.37 us to send, 1.9 us for the acknowledgement, below).
 
 Window: the egress replay buffer is 1,024 words of 64 bits in the unit's 4 block RAMs,
-cut into 5 slots of 192 words (960 words used). A slot holds one batch, 64 records of
-three words or the end-of-query frame in six. One batch takes 6.5 us to send and its
-ACK returns within about 1.7 us (two message times and the far end's 1 us, assumed),
-so two batches cover the round trip and five leave a margin for replays. Batch
-indices count modulo 8 on both sides of the crossing, which is enough for 5 held
-batches.
+cut into 8 slots of 128 words. A slot holds one batch of up to 1,024 payload bytes,
+packed 8 bytes to a word, byte 0 in bits 7:0. Batch indices count modulo 16 on both
+sides of the crossing, and batch j uses slot j mod 8. The slots are sized so that the
+link never waits for an acknowledgement at full rate:
+
+* a full batch is 262 columns of 16.67 ns, 4.37 us,
+* from its last column to the freed slot on the engine side: the column queue and
+  encoder, 7 columns (0.12 us), the wire and the far end, 1 us (assumed), a wait of up
+  to one message for the ACK's slot and the message itself, 0.67 us, the return pair
+  decode and the window registers, 10 ``clk_tx_word`` cycles (0.07 us), and the freed
+  count's crossing, 3 engine cycles (0.06 us), 1.9 us in all,
+* to send batch j + 1 right behind batch j, batch j + 1 must be closed when batch j
+  ends, so its slot must be free when batch j starts, because the coder needs up to a
+  batch time to fill it at the link rate,
+* that slot was last used by batch j + 1 - 8, whose acknowledgement must therefore
+  arrive within 6 batch times (26.2 us) of its last column.
+
+The 1.9 us round trip needs 4 slots (one unacknowledged, one sending, one closed and
+one filling). Eight slots fill the 4 block RAMs and keep the link at full rate while
+the far end takes up to 26 us to acknowledge, or while up to four batches are replayed.
 
 Backpressure
 ------------
@@ -554,9 +556,9 @@ XOFF is also held during the sweep, in idle
 and during an abort.
 
 On egress our sender stops starting batches within 16 ``clk_tx_word`` cycles of the end
-of a message with XOFF = 1 and then finishes its batch, at most 390 columns (6.5 us).
-The far-end receiver must therefore raise XOFF with at least 64 records plus its own
-reaction time of room left. The testbench receiver model leaves 128 records (assumed,
+of a message with XOFF = 1 and then finishes its batch, at most 262 columns (4.37 us).
+The far-end receiver must therefore raise XOFF with at least 1,024 payload bytes plus
+its own reaction time of room left. The testbench receiver model leaves 128 records (assumed,
 the traffic board's buffer is not known).
 
 Link supervision
@@ -736,9 +738,23 @@ SRAM                                150 MHz x 70% / 2 beats = 52.5 M rows/s each
 SRAM capacity                       2M x 36 / 72 = 1,048,576 rows, 256 runs of 4,096
 merge                               0.93 to 0.95 rows a cycle measured (section
                                     "Merge and combiner")
-egress                              64 records in 390 columns: 6.5 us, 101.6 ns a record,
-                                    9.85 M records/s
+egress                              1,024 bytes in 262 columns: 4.37 us, 4.26 ns a byte,
+                                    234.5 MB/s, 4.69 bytes an engine cycle; a 15-byte
+                                    record takes 64.0 ns
+egress record coder                 1 record and up to 8 bytes an engine cycle (see
+                                    below), against 4.69 bytes of the link
 ==================================  ==========================================================
+
+The egress record coder takes one record an engine cycle from the merge and writes
+one 8-byte word a cycle into the replay buffer. It holds up to 32 bytes and takes the
+next record whenever no more than 7 bytes are left after the cycle's write, so it
+never waits on the length of a record. Its rate is the lesser of one record and 8
+bytes an engine cycle: 5-byte records leave at 5 bytes a cycle and any longer record
+at 8 bytes a cycle, while the link takes 4.69 bytes a cycle (a 10-bit symbol is 2.5
+cycles of the 150 MHz word clock, so a 4-byte column leaves every 16.67 ns). A record
+of n bytes thus takes n x 4.26 ns of link time and at most max(1, n / 8) engine
+cycles of coder time, and the coder never holds the link back. Closing a batch costs
+the coder one cycle for the last partial word.
 
 Spill-mode rate
 ~~~~~~~~~~~~~~~
@@ -849,7 +865,5 @@ Open issues
 * The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
   18.6 M rows/s with the 24-byte record). A compact record format is under study.
 * Trace capture and the occupancy and hit-rate monitors are specified but not built.
-* The end-of-query frame of an aborted query reports the records taken before the
-  abort, not those acknowledged (section "Group record and end-of-query frame").
 * A corrected table word that a row does not update is not written back, so single-bit
   errors are not scrubbed and CORRECTED counts reads (section "Table SECDED").

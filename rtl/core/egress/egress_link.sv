@@ -1,4 +1,4 @@
-// Egress link: record batching into the replay buffer, transmit side and return pair.
+// Egress link: record coding and batching into the replay buffer, transmit side and return pair.
 module egress_link
   import groupby_pkg::*;
 #(
@@ -14,7 +14,8 @@ module egress_link
   input  logic            records_end,        // pulse, close the partial batch
   input  logic            eoq_valid,
   output logic            eoq_ready,
-  input  eoq_status_t     eoq_status,
+  input  eoq_status_t     eoq_status,         // held while eoq_valid
+  input  logic [7:0]      query_id,           // held while a query is active
   output logic            all_acknowledged,
   output logic            link_up,
   output logic            link_lost,
@@ -27,28 +28,26 @@ module egress_link
   // TRANSMIT SIDE
   input  logic            clk_tx_word,
   input  logic            rst_tx_n,
+  input  logic            rst_tx_board_n,     // board reset alone, for the epoch counter
   output logic [3:0][3:0] tx_lane_word,
   input  logic [3:0]      tx_return_samples
 );
 
-  // The replay buffer is 1,024 words of 64 bits (four EBRs) in five slots of one
-  // batch each: 64 records of three words, or the end-of-query frame in six.
-  localparam int SLOTS = 5;
+  // The replay buffer is 1,024 words of 64 bits (four EBRs) in eight slots of 128
+  // words, one batch of up to 1,024 payload bytes each. Batch j uses slot j mod 8, and
+  // batch indices count modulo 16.
+  localparam int SLOTS = 8;
 
-  // Slot s starts at word 192 s, formed as 128 s + 64 s to keep it out of a multiplier.
-  function automatic logic [9:0] slot_base(input logic [2:0] slot);
-    return {slot, 7'd0} + {1'b0, slot, 6'd0};
-  endfunction
-
-  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
-    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
   // CROSSING
   logic        engine_running, engine_clear, tx_running, tx_clear;
   logic        unused_engine_flushing, unused_tx_flushing;
-  logic [2:0]  created, created_gray, created_gray_seen, created_tx, freed_gray, freed_gray_seen, freed;
-  logic [10:0] descriptor [8];
+  logic [3:0]  created, created_gray, created_gray_seen, created_tx, freed_gray, freed_gray_seen, freed;
+  logic [19:0] descriptor [SLOTS];      // {query identifier, payload bytes, end of query}
+  logic [7:0]  batch_records [SLOTS];   // engine side only
   logic [3:0]  event_toggles, event_toggles_seen, event_toggles_last, events;
   logic        tx_xoff, tx_return_up;
 
@@ -59,7 +58,7 @@ module egress_link
     .read_running(tx_running), .read_clear(tx_clear), .read_flushing(unused_tx_flushing)
   );
 
-  cdc_sync #(.WIDTH(3)) created_to_tx (
+  cdc_sync #(.WIDTH(4)) created_to_tx (
     .clk(clk_tx_word), .rst_n(rst_tx_n), .data_in(created_gray), .data_out(created_gray_seen)
   );
 
@@ -71,7 +70,7 @@ module egress_link
     else if (tx_clear) created_tx <= '0;
     else               created_tx <= gray_to_binary(created_gray_seen);
 
-  cdc_sync #(.WIDTH(5)) status_to_engine (
+  cdc_sync #(.WIDTH(6)) status_to_engine (
     .clk(clk_engine), .rst_n(rst_engine_n),
     .data_in({freed_gray, tx_xoff, tx_return_up}), .data_out({freed_gray_seen, xoff, link_up})
   );
@@ -84,86 +83,134 @@ module egress_link
 
   assign freed = gray_to_binary(freed_gray_seen);
 
-  // BATCH BUILDING
-  logic         open, open_eoq, writing, close_pending, close;
-  logic [2:0]   slot, in_use, words_left;
-  logic [6:0]   records_open;
-  logic [7:0]   word;
-  logic [383:0] hold;
-  logic         take_record, take_eoq;
-  logic         write_enable;
-  logic [9:0]   write_address;
-  logic [63:0]  write_data;
+  // RECORD CODER
+  logic        slot_free, packer_write, packer_close, packer_idle;
+  logic         coded_valid, coded_ready, coder_busy;
+  logic [31:0]  coded_key, coded_key_delta;
+  logic [1:0]   coded_key_length, coded_delta_length;
+  logic [5:0]   coded_header;
+  logic [159:0] coded_tail;
+  logic [4:0]   coded_tail_length;
+  logic         coder_ready, take_record, end_pending;
 
-  assign in_use       = created - freed;
-  assign record_ready = engine_running && !writing && !close_pending && !open_eoq && !eoq_valid
-                        && (open ? records_open != 7'd64 : in_use < 3'(SLOTS));
+  assign record_ready = coder_ready && !end_pending && !eoq_valid;
   assign take_record  = record_valid && record_ready;
-  assign eoq_ready    = engine_running && !writing && !open && !close_pending && in_use < 3'(SLOTS);
-  assign take_eoq     = eoq_valid && eoq_ready;
-  assign close        = open && !writing && (records_open == 7'd64 || close_pending || open_eoq || eoq_valid);
 
-  assign write_enable  = take_record || take_eoq || writing;
-  assign write_address = slot_base(slot) + ((take_record || take_eoq) && !open ? 10'd0 : 10'(word));
-  assign write_data    = take_record ? record[63:0] : take_eoq ? eoq_status[63:0] : hold[63:0];
+  egress_record_coder coder (
+    .clk(clk_engine), .rst_n(rst_engine_n), .clear(engine_clear), .enable(engine_running),
+    .in_valid(record_valid && !end_pending && !eoq_valid), .in_ready(coder_ready), .in_record(record),
+    .out_valid(coded_valid), .out_ready(coded_ready), .out_key(coded_key),
+    .out_key_delta(coded_key_delta), .out_key_length(coded_key_length),
+    .out_delta_length(coded_delta_length), .out_header(coded_header), .out_tail(coded_tail),
+    .out_tail_length(coded_tail_length), .busy(coder_busy)
+  );
+
+  // A records_end pulse holds back further records until the partial batch is closed.
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n)    end_pending <= 1'b0;
+    else if (engine_clear) end_pending <= 1'b0;
+    else if (records_end)  end_pending <= 1'b1;
+    else if (packer_idle)  end_pending <= 1'b0;
+
+  // BATCH PACKING
+  logic [6:0]  packer_word;
+  logic [63:0] packer_data;
+  logic [10:0] close_bytes;
+  logic [7:0]  close_records;
+  logic [3:0]  in_use;
+
+  assign in_use    = created - freed;
+  assign slot_free = in_use < 4'(SLOTS);
+
+  egress_record_packer packer (
+    .clk(clk_engine), .rst_n(rst_engine_n), .clear(engine_clear), .enable(engine_running),
+    .coded_valid, .coded_ready, .coded_key, .coded_key_delta, .coded_key_length,
+    .coded_delta_length, .coded_header, .coded_tail, .coded_tail_length, .coder_busy,
+    .records_end, .slot_free,
+    .write_enable(packer_write), .write_word(packer_word), .write_data(packer_data),
+    .close(packer_close), .close_bytes, .close_records, .idle(packer_idle)
+  );
+
+  // END-OF-QUERY FRAME
+  // The status block is taken with eoq_ready into a register and written a word a
+  // cycle. The frame is published with its last word.
+  logic        eoq_active, eoq_write, eoq_publish;
+  logic [2:0]  eoq_word;
+  logic [63:0] eoq_data;
+  eoq_status_t eoq_held;
+
+  assign eoq_ready   = eoq_valid && engine_running && !eoq_active && !end_pending && !records_end
+                       && !coder_busy && packer_idle && slot_free;
+  assign eoq_write   = eoq_active && engine_running;
+  assign eoq_publish = eoq_write && eoq_word == 3'd5;
+
+  // The frame carries the egress count of records in place of the one in the block.
+  always_ff @(posedge clk_engine)
+    if (eoq_ready) begin
+      eoq_held              <= eoq_status;
+      eoq_held.records_sent <= records_sent;
+    end
+
+  always_comb
+    unique case (eoq_word)
+      3'd0:    eoq_data = eoq_held[63:0];
+      3'd1:    eoq_data = eoq_held[127:64];
+      3'd2:    eoq_data = eoq_held[191:128];
+      3'd3:    eoq_data = eoq_held[255:192];
+      3'd4:    eoq_data = eoq_held[319:256];
+      default: eoq_data = eoq_held[383:320];
+    endcase
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)
     if (!rst_engine_n) begin
-      open          <= 1'b0;
-      open_eoq      <= 1'b0;
-      writing       <= 1'b0;
-      close_pending <= 1'b0;
-      slot          <= '0;
-      created       <= '0;
-      created_gray  <= '0;
-      records_open  <= '0;
-      word          <= '0;
-      words_left    <= '0;
-      hold          <= '0;
+      eoq_active <= 1'b0;
+      eoq_word   <= '0;
     end else if (engine_clear) begin
-      open          <= 1'b0;
-      open_eoq      <= 1'b0;
-      writing       <= 1'b0;
-      close_pending <= 1'b0;
-      slot          <= '0;
-      created       <= '0;
-      created_gray  <= '0;
-      records_open  <= '0;
-      word          <= '0;
-      words_left    <= '0;
-    end else begin
-      if (records_end) close_pending <= 1'b1;
+      eoq_active <= 1'b0;
+      eoq_word   <= '0;
+    end else if (eoq_ready) begin
+      eoq_active <= 1'b1;
+      eoq_word   <= '0;
+    end else if (eoq_write) begin
+      eoq_word <= eoq_word + 1'b1;
+      if (eoq_publish) eoq_active <= 1'b0;
+    end
 
-      if (take_record || take_eoq) begin
-        hold         <= take_record ? {256'd0, record[191:64]} : {64'd0, eoq_status[383:64]};
-        words_left   <= take_record ? 3'd2 : 3'd5;
-        writing      <= 1'b1;
-        open         <= 1'b1;
-        open_eoq     <= take_eoq;
-        word         <= open ? word + 1'b1 : 8'd1;
-        records_open <= take_eoq ? 7'd2 : (open ? records_open + 1'b1 : 7'd1);
-      end else if (writing) begin
-        hold       <= {64'd0, hold[383:64]};
-        word       <= word + 1'b1;
-        words_left <= words_left - 1'b1;
-        if (words_left == 3'd1) writing <= 1'b0;
-      end
+  // PUBLICATION
+  logic        publish;
+  logic [19:0] publish_entry;
+  logic        write_enable;
+  logic [9:0]  write_address;
+  logic [63:0] write_data;
 
-      if (close) begin
-        created       <= created + 1'b1;
-        created_gray  <= (created + 1'b1) ^ ((created + 1'b1) >> 1);
-        slot          <= (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 1'b1;
-        open          <= 1'b0;
-        open_eoq      <= 1'b0;
-        close_pending <= 1'b0;
-      end
+  assign publish       = packer_close || eoq_publish;
+  assign publish_entry = eoq_publish ? {query_id, 11'd48, 1'b1} : {query_id, close_bytes, 1'b0};
+
+  assign write_enable  = packer_write || eoq_write;
+  assign write_address = {created[2:0], eoq_active ? {4'd0, eoq_word} : packer_word};
+  assign write_data    = eoq_active ? eoq_data : packer_data;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) begin
+      created      <= '0;
+      created_gray <= '0;
+    end else if (engine_clear) begin
+      created      <= '0;
+      created_gray <= '0;
+    end else if (publish) begin
+      created      <= created + 1'b1;
+      created_gray <= (created + 1'b1) ^ ((created + 1'b1) >> 1);
     end
 
   // A flush leaves the slot table as it was, so the descriptors need no reset.
   always_ff @(posedge clk_engine)
-    if (close && !engine_clear) descriptor[created] <= {slot, records_open, open_eoq};
+    if (publish && !engine_clear) begin
+      descriptor[created[2:0]]    <= publish_entry;
+      batch_records[created[2:0]] <= eoq_publish ? 8'd0 : close_records;
+    end
 
-  assign all_acknowledged = engine_running && created == freed && !open && !writing && !close_pending;
+  assign all_acknowledged = engine_running && created == freed && !coder_busy && packer_idle
+                            && !end_pending && !eoq_active;
 
   // REPLAY BUFFER
   logic        read_enable;
@@ -176,15 +223,16 @@ module egress_link
   );
 
   // COUNTERS
-  // records_sent counts records taken, less those of batches a flush discarded, so
-  // the frame after an abort reports the prefix that the far end holds. The counters
-  // return to zero once the end-of-query frame has been acknowledged.
-  logic [2:0]  counted;                 // follows freed one batch a cycle
-  logic [7:0]  counted_entry;           // {records, end of query}
+  // records_sent counts records taken, less those that a flush discards before they
+  // were acknowledged, so the frame built after an abort reports the records of the
+  // acknowledged batches. The counters return to zero once the end-of-query frame has
+  // been acknowledged.
+  logic [3:0]  counted;                 // follows freed one batch a cycle
+  logic [8:0]  counted_entry;           // {records, end of query}
   logic [31:0] records_pending;         // taken and not yet acknowledged
   logic        counting;
 
-  assign counted_entry = descriptor[counted][7:0];
+  assign counted_entry = {batch_records[counted[2:0]], descriptor[counted[2:0]][0]};
   assign counting      = !engine_clear && counted != freed;
 
   always_ff @(posedge clk_engine or negedge rst_engine_n)
@@ -215,7 +263,7 @@ module egress_link
           records_pending <= '0;
         end else begin
           records_sent    <= records_sent + 32'(take_record);
-          records_pending <= records_pending + 32'(take_record) - (counting ? 32'(counted_entry[7:1]) : 32'd0);
+          records_pending <= records_pending + 32'(take_record) - (counting ? 32'(counted_entry[8:1]) : 32'd0);
         end
         batches_sent <= batches_sent + 32'(events[0]);
         replays      <= replays + 32'(events[1]);
@@ -236,7 +284,7 @@ module egress_link
   );
 
   egress_transmit #(.TIMEOUT(TIMEOUT)) transmit (
-    .clk(clk_tx_word), .rst_n(rst_tx_n), .running(tx_running), .clear(tx_clear),
+    .clk(clk_tx_word), .rst_n(rst_tx_n), .rst_board_n(rst_tx_board_n), .running(tx_running), .clear(tx_clear),
     .created(created_tx), .descriptor, .freed_gray,
     .read_enable, .read_address, .read_data,
     .message_valid, .message_type, .message_sequence,

@@ -6,13 +6,14 @@ module egress_transmit
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_board_n,            // clears the epoch counter alone
   input  logic            running,
   input  logic            clear,
 
   // BATCHES FROM THE ENGINE SIDE
-  input  logic [2:0]      created,                // batches published, modulo 8
-  input  logic [10:0]     descriptor [8],         // {slot, records, end of query} per batch
-  output logic [2:0]      freed_gray,             // batches acknowledged, gray coded
+  input  logic [3:0]      created,                // batches published, modulo 16
+  input  logic [19:0]     descriptor [8],         // {query identifier, bytes, end of query} per slot
+  output logic [3:0]      freed_gray,             // batches acknowledged, gray coded
   output logic            read_enable,
   output logic [9:0]      read_address,
   input  logic [63:0]     read_data,
@@ -34,19 +35,20 @@ module egress_transmit
 );
 
   // WINDOW
-  // Batch indices count modulo 8 and at most five batches are held. An epoch stays
-  // below 65,536 batches (a query has at most about 16,400), so sequence 0 marks its
-  // first batch. oldest is the first
+  // Batch indices count modulo 16 and at most eight batches are held, batch j in slot
+  // j mod 8. An epoch stays below 65,536 batches (a query has at most 1,052,672
+  // records, at least 40 to a batch, so about 26,300), so sequence 0 marks its first
+  // batch. oldest is the first
   // unacknowledged batch, sent_limit one past the highest batch started, next_send the
   // batch the framer takes next.
-  logic [2:0]  oldest, next_send, sent_limit, freed;
+  logic [3:0]  oldest, next_send, sent_limit, freed;
   logic [15:0] oldest_sequence;
   logic [7:0]  epoch;
   logic        epoch_open;
   logic [14:0] timer;
-  logic [2:0]  in_flight, pending_send;
+  logic [3:0]  in_flight, pending_send;
 
-  logic [2:0]  send_distance;
+  logic [3:0]  send_distance;
   logic        start_batch;
 
   assign in_flight     = sent_limit - oldest;
@@ -70,11 +72,11 @@ module egress_transmit
   logic        below_now, below_grown, above_now, above_grown;
   logic        offset_below, offset_above;
   logic [15:0] offset;
-  logic [2:0]  message_offset, offset_held;
+  logic [3:0]  message_offset, offset_held;
   logic        acknowledge, negative, lost_batch, batch_eoq_acknowledged;
 
   assign ours        = message_valid && epoch_open && message_type[6:4] == epoch[2:0];
-  assign offset_near = offset[15:3] == '0;
+  assign offset_near = offset[15:4] == '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -94,11 +96,11 @@ module egress_transmit
       message_ack    <= message_type[3:0] == MSG_ACK;
       message_nak    <= message_type[3:0] == MSG_NAK;
       message_grew   <= start_batch && next_send == sent_limit;
-      message_offset <= offset[2:0];
-      below_now      <= offset_near && offset[2:0] < in_flight;
-      below_grown    <= offset_near && offset[2:0] <= in_flight;
-      above_now      <= !offset_near || offset[2:0] > in_flight;
-      above_grown    <= !offset_near || 4'(offset[2:0]) > 4'(in_flight) + 4'd1;
+      message_offset <= offset[3:0];
+      below_now      <= offset_near && offset[3:0] < in_flight;
+      below_grown    <= offset_near && offset[3:0] <= in_flight;
+      above_now      <= !offset_near || offset[3:0] > in_flight;
+      above_grown    <= !offset_near || 5'(offset[3:0]) > 5'(in_flight) + 5'd1;
     end
 
   assign offset_below = message_grew ? below_grown : below_now;
@@ -126,15 +128,16 @@ module egress_transmit
   } frame_state_t;
 
   frame_state_t frame_state;
-  logic [6:0]   batch_records_held;
-  logic [7:0]   last_word;              // three words a record
+  logic [10:0]  batch_bytes_held;
+  logic [7:0]   batch_query_held;
+  logic [7:0]   last_column;
   logic         batch_eoq_held;
   logic [2:0]   slot_held;
-  logic [2:0]   batch_slot;
-  logic [6:0]   batch_records;
+  logic [10:0]  batch_bytes;
+  logic [7:0]   batch_query;
   logic         batch_eoq, batch_restart, batch_opens;
   logic [15:0]  batch_sequence;
-  logic [7:0]   word;
+  logic [7:0]   payload_column;
   logic [31:0]  crc, crc_next;
   logic [63:0]  header;
   logic [63:0]  trailer;
@@ -153,15 +156,16 @@ module egress_transmit
   assign start_batch      = frame_state == IDLE && running && next_send != created && !xoff && queue_count <= 3'd2;
 
   always_comb begin
-    logic [10:0] entry;
-    entry = descriptor[next_send];
-    batch_slot    = entry[10:8];
-    batch_records = entry[7:1];
-    batch_eoq     = entry[0];
+    logic [19:0] entry;
+    entry = descriptor[next_send[2:0]];
+    batch_query = entry[19:12];
+    batch_bytes = entry[11:1];
+    batch_eoq   = entry[0];
   end
 
-  assign header  = {8'h00, epoch, 9'd0, batch_records_held, 5'd0, batch_restart, batch_eoq_held, 1'b0, 8'h00, batch_sequence};
-  assign trailer = {16'h0000, ~crc, 9'd0, batch_records_held};
+  assign header  = {8'h00, epoch, 5'd0, batch_bytes_held, 5'd0, batch_restart, batch_eoq_held, 1'b0,
+                    batch_query_held, batch_sequence};
+  assign trailer = {16'h0000, ~crc, 5'd0, batch_bytes_held};
 
   always_comb begin
     push        = 1'b0;
@@ -199,7 +203,7 @@ module egress_transmit
     end
 
   assign read_enable  = frame_state == WORD_READ && queue_count <= 3'd2;
-  assign read_address = {slot_held, 7'd0} + {1'b0, slot_held, 6'd0} + 10'(word);
+  assign read_address = {slot_held, payload_column[7:1]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -207,11 +211,12 @@ module egress_transmit
       batch_sequence     <= '0;
       batch_restart      <= 1'b0;
       batch_opens        <= 1'b0;
-      batch_records_held <= '0;
-      last_word          <= '0;
+      batch_bytes_held   <= '0;
+      batch_query_held   <= '0;
+      last_column        <= '0;
       batch_eoq_held     <= 1'b0;
       slot_held          <= '0;
-      word               <= '0;
+      payload_column     <= '0;
       crc                <= '0;
     end else if (clear) begin
       frame_state <= IDLE;
@@ -223,29 +228,36 @@ module egress_transmit
             frame_state        <= START;
             batch_sequence     <= oldest_sequence + 16'(send_distance);
             batch_opens        <= !epoch_open;
-            batch_records_held <= batch_records;
+            batch_bytes_held   <= batch_bytes;
+            batch_query_held   <= batch_query;
             batch_eoq_held     <= batch_eoq;
-            slot_held          <= batch_slot;
-            word               <= '0;
+            slot_held          <= next_send[2:0];
+            payload_column     <= '0;
           end
-        // The restart flag and the last word are formed from the registered batch
+        // The restart flag and the last column are formed from the registered batch
         // while the start column waits, and both are used after it. The CRC register
         // is preset here, so the CRC has no multiplexer in front of it.
         START: begin
           crc           <= 32'hFFFF_FFFF;
           batch_restart <= batch_opens || batch_sequence == 16'd0;
-          last_word     <= {batch_records_held, 1'b0} + 8'(batch_records_held) - 8'd1;
+          last_column   <= 8'((batch_bytes_held + 11'd3) >> 2) - 8'd1;
           if (push) frame_state <= HEADER_LOW;
         end
         HEADER_LOW:   if (push) frame_state <= HEADER_HIGH;
-        HEADER_HIGH:  if (push) frame_state <= (batch_records_held == 0) ? END : WORD_READ;
+        HEADER_HIGH:  if (push) frame_state <= (batch_bytes_held == '0) ? END : WORD_READ;
         WORD_READ:    if (read_enable) frame_state <= WORD_CAPTURE;
         WORD_CAPTURE: frame_state <= WORD_LOW;
-        WORD_LOW:     if (push) frame_state <= WORD_HIGH;
+        // The last column may be the low half of a word, and padding bytes of the
+        // word were written as zero by the packer.
+        WORD_LOW:
+          if (push) begin
+            payload_column      <= payload_column + 1'b1;
+            frame_state <= (payload_column == last_column) ? END : WORD_HIGH;
+          end
         WORD_HIGH:
           if (push) begin
-            word        <= word + 1'b1;
-            frame_state <= (word == last_word) ? END : WORD_READ;
+            payload_column      <= payload_column + 1'b1;
+            frame_state <= (payload_column == last_column) ? END : WORD_READ;
           end
         END:          if (push) frame_state <= TRAILER_LOW;
         TRAILER_LOW:  if (push) frame_state <= TRAILER_HIGH;
@@ -259,8 +271,8 @@ module egress_transmit
   // start decision are compared ahead of it.
   logic acknowledge_passes, acknowledge_passes_after, epoch_closes;
 
-  assign acknowledge_passes       = offset_held + 3'd1 > next_send - oldest;
-  assign acknowledge_passes_after = offset_held + 3'd1 > next_send + 3'd1 - oldest;
+  assign acknowledge_passes       = offset_held + 4'd1 > next_send - oldest;
+  assign acknowledge_passes_after = offset_held + 4'd1 > next_send + 4'd1 - oldest;
 
   // The end-of-query frame closes the epoch once it is acknowledged.
   assign epoch_closes = acknowledge && oldest + offset_held + 1'b1 == sent_limit && batch_eoq_acknowledged;
@@ -271,7 +283,6 @@ module egress_transmit
       next_send         <= '0;
       sent_limit        <= '0;
       oldest_sequence   <= '0;
-      epoch             <= '0;
       epoch_open        <= 1'b0;
       timer             <= '0;
       xoff              <= 1'b0;
@@ -289,10 +300,7 @@ module egress_transmit
     end else begin
       if (start_batch) begin
         // The first batch after the end-of-query frame or a flush opens a new epoch.
-        if (!epoch_open) begin
-          epoch      <= epoch + 1'b1;
-          epoch_open <= 1'b1;
-        end
+        if (!epoch_open) epoch_open <= 1'b1;
         next_send <= next_send + 1'b1;
         if (next_send == sent_limit) begin
           sent_limit        <= sent_limit + 1'b1;
@@ -324,6 +332,13 @@ module egress_transmit
 
       if (epoch_closes) epoch_open <= 1'b0;
     end
+
+  // EPOCH
+  // The epoch counter outlives a tx-domain reset, so a new query never reuses the
+  // epoch of batches that an aborted query left at the far end.
+  always_ff @(posedge clk or negedge rst_board_n)
+    if (!rst_board_n)                   epoch <= '0;
+    else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
 
   // Acknowledged batches are handed back one a cycle, so the gray code moves one bit.
   always_ff @(posedge clk or negedge rst_n)

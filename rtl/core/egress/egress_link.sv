@@ -89,8 +89,10 @@ module egress_link
   logic [31:0]  coded_key, coded_key_delta;
   logic [1:0]   coded_key_length, coded_delta_length;
   logic [5:0]   coded_header;
-  logic [159:0] coded_tail;
-  logic [4:0]   coded_tail_length;
+  logic [31:0]  coded_count;
+  logic [2:0]   coded_count_length;
+  logic [127:0] coded_values;
+  logic [4:0]   coded_length_full, coded_length_delta;
   logic         coder_ready, take_record, end_pending;
 
   assign record_ready = coder_ready && !end_pending && !eoq_valid;
@@ -101,8 +103,9 @@ module egress_link
     .in_valid(record_valid && !end_pending && !eoq_valid), .in_ready(coder_ready), .in_record(record),
     .out_valid(coded_valid), .out_ready(coded_ready), .out_key(coded_key),
     .out_key_delta(coded_key_delta), .out_key_length(coded_key_length),
-    .out_delta_length(coded_delta_length), .out_header(coded_header), .out_tail(coded_tail),
-    .out_tail_length(coded_tail_length), .busy(coder_busy)
+    .out_delta_length(coded_delta_length), .out_header(coded_header), .out_count(coded_count),
+    .out_count_length(coded_count_length), .out_values(coded_values),
+    .out_length_full(coded_length_full), .out_length_delta(coded_length_delta), .busy(coder_busy)
   );
 
   // A records_end pulse holds back further records until the partial batch is closed.
@@ -125,7 +128,8 @@ module egress_link
   egress_record_packer packer (
     .clk(clk_engine), .rst_n(rst_engine_n), .clear(engine_clear), .enable(engine_running),
     .coded_valid, .coded_ready, .coded_key, .coded_key_delta, .coded_key_length,
-    .coded_delta_length, .coded_header, .coded_tail, .coded_tail_length, .coder_busy,
+    .coded_delta_length, .coded_header, .coded_count, .coded_count_length, .coded_values,
+    .coded_length_full, .coded_length_delta, .coder_busy,
     .records_end, .slot_free,
     .write_enable(packer_write), .write_word(packer_word), .write_data(packer_data),
     .close(packer_close), .close_bytes, .close_records, .idle(packer_idle)
@@ -223,6 +227,8 @@ module egress_link
   );
 
   // COUNTERS
+  // Records are counted a cycle after they are taken, which keeps the counters off the
+  // ready path. No frame is taken before the coder is empty again.
   // records_sent counts records taken, less those that a flush discards before they
   // were acknowledged, so the frame built after an abort reports the records of the
   // acknowledged batches. The counters return to zero once the end-of-query frame has
@@ -230,7 +236,7 @@ module egress_link
   logic [3:0]  counted;                 // follows freed one batch a cycle
   logic [8:0]  counted_entry;           // {records, end of query}
   logic [31:0] records_pending;         // taken and not yet acknowledged
-  logic        counting;
+  logic        counting, record_taken;
 
   assign counted_entry = {batch_records[counted[2:0]], descriptor[counted[2:0]][0]};
   assign counting      = !engine_clear && counted != freed;
@@ -240,12 +246,14 @@ module egress_link
       event_toggles_last <= '0;
       records_sent       <= '0;
       records_pending    <= '0;
+      record_taken       <= 1'b0;
       batches_sent       <= '0;
       replays            <= '0;
       link_lost          <= 1'b0;
       protocol_error     <= 1'b0;
       counted            <= '0;
     end else begin
+      record_taken       <= take_record;
       event_toggles_last <= event_toggles_seen;
       link_lost          <= events[3];
       protocol_error     <= events[2];
@@ -253,8 +261,8 @@ module egress_link
       else if (counting) counted <= counted + 1'b1;
 
       if (counting && counted_entry[0]) begin
-        records_sent    <= 32'(take_record);
-        records_pending <= 32'(take_record);
+        records_sent    <= 32'(record_taken);
+        records_pending <= 32'(record_taken);
         batches_sent    <= '0;
         replays         <= '0;
       end else begin
@@ -262,8 +270,8 @@ module egress_link
           records_sent    <= records_sent - records_pending;
           records_pending <= '0;
         end else begin
-          records_sent    <= records_sent + 32'(take_record);
-          records_pending <= records_pending + 32'(take_record) - (counting ? 32'(counted_entry[8:1]) : 32'd0);
+          records_sent    <= records_sent + 32'(record_taken);
+          records_pending <= records_pending + 32'(record_taken) - (counting ? 32'(counted_entry[8:1]) : 32'd0);
         end
         batches_sent <= batches_sent + 32'(events[0]);
         replays      <= replays + 32'(events[1]);

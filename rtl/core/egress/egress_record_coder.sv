@@ -1,4 +1,4 @@
-// Egress record coder: field lengths and the record tail of the compact group record.
+// Egress record coder: field lengths and field contents of the compact group record.
 module egress_record_coder
   import groupby_pkg::*;
 (
@@ -18,8 +18,11 @@ module egress_record_coder
   output logic [1:0]   out_key_length,       // bytes - 1 of the full key
   output logic [1:0]   out_delta_length,     // bytes - 1 of the difference
   output logic [5:0]   out_header,           // header bits 7:2
-  output logic [159:0] out_tail,             // count and values, zero above the tail
-  output logic [4:0]   out_tail_length,      // 4 to 20 bytes
+  output logic [31:0]  out_count,            // count field, zero below class 3
+  output logic [2:0]   out_count_length,     // 0 to 4 bytes
+  output logic [127:0] out_values,           // value fields, zero above their length
+  output logic [4:0]   out_length_full,      // record bytes with the full key
+  output logic [4:0]   out_length_delta,     // record bytes with the difference
   output logic         busy
 );
 
@@ -69,13 +72,12 @@ module egress_record_coder
                  (a_record.count == 32'd3) ? 2'd2 : 2'd3;
     end
 
-  // LENGTHS AND TAIL
+  // LENGTHS AND FIELDS
   logic [1:0]   rest_code, count_code;
   logic [2:0]   count_bytes;
   logic [63:0]  rest_field;
   logic [127:0] values;
   logic [4:0]   values_length;
-  logic [159:0] tail;
 
   always_comb begin
     if (b_rest[63:31] == '0 || b_rest[63:31] == '1) begin
@@ -103,9 +105,6 @@ module egress_record_coder
         values_length = 5'd12 + (rest_code == 2'd3 ? 5'd4 : 5'(rest_code));
       end
     endcase
-
-    tail = {32'd0, values} << {count_bytes, 3'd0};
-    if (b_class == 2'd3) tail[31:0] = tail[31:0] | b_count;
   end
 
   always_ff @(posedge clk)
@@ -115,8 +114,11 @@ module egress_record_coder
       out_key_length   <= unsigned_length(b_key[31:8]);
       out_delta_length <= unsigned_length(b_delta[31:8]);
       out_header       <= {(b_class[1] ? rest_code : 2'd0), (b_class == 2'd3 ? count_code : 2'd0), b_class};
-      out_tail         <= tail;
-      out_tail_length  <= 5'(count_bytes) + values_length;
+      out_count        <= (b_class == 2'd3) ? b_count : 32'd0;
+      out_count_length <= count_bytes;
+      out_values       <= values;
+      out_length_full  <= 5'(count_bytes) + values_length + 5'(unsigned_length(b_key[31:8])) + 5'd2;
+      out_length_delta <= 5'(count_bytes) + values_length + 5'(unsigned_length(b_delta[31:8])) + 5'd2;
     end
 
   // VALID FLAGS

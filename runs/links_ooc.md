@@ -309,3 +309,112 @@ egress_link 2,864 to 2,869 LUT4 and 1,622 FF before and after.
 - Specification, section Link supervision, asked a lane for four K28.5 in a row, while
   the lane needs five commas in all (the one it realigned on and four more) and also
   counts K28.1 and K28.7. The behaviour was kept and the specification now states it.
+
+# Egress link with compact records
+
+The egress link now codes every group record in 5 to 25 bytes and sends batches of up
+to 1,024 payload bytes (Interface note, section "Egress batches and group records").
+A three-stage coder forms the field lengths and fields, a packer decides the batch
+boundaries by the 1,024-byte rule and packs the byte stream into 8-byte words of the
+replay buffer, and the buffer holds 8 batches instead of 5. The transmit side reads a
+byte count instead of a record count, sends the query identifier and stops on the last
+column. The egress epoch moved to the board reset.
+
+The commands were those of the first round, with the two new files in
+`rtl/core/egress`, `clk_tx_word` at 200 MHz and `clk_engine` at 66.7 MHz. The figures
+before the change are run 1 below on the tree before it, seed 1, which repeats the
+170.8 and 120.2 MHz that the section above gives for seed 1. Seeds 1 to 3 were run
+after it.
+
+## Results
+
+| Run | Tree | LUT4 | FF | CCU2C | EBR | `clk_tx_word` seeds 1 / 2 / 3 (MHz) | `clk_engine` (MHz) |
+|---|---|---|---|---|---|---|---|
+| 1 | before the change | 2,869 | 1,622 | 142 | 4 | 170.8 / 176.2 / 183.4 | 120.2 / 115.4 / 123.3 |
+| 2 | first build | 5,123 | 2,974 | 206 | 4 | 161.7 / 164.6 / - | 91.4 / 97.7 / - |
+| 3 | fields joined once | 4,750 | 2,975 | 207 | 4 | 161.4 / 165.2 / - | 73.4 / 75.6 / - |
+| 4 | fit test and counters off the ready path (work tree) | 4,780 | 2,992 | 217 | 4 | 175.8 / 170.7 / 172.3 | 106.2 / 97.4 / 103.5 |
+
+Seeds 2 and 3 of run 1 are the figures of the section above, on the same tree. Runs 2
+and 3 placed seeds 1 and 2 only. All runs keep 4 EBR and 11 (before 9) DPR16X4.
+
+```
+run 4 seed 1  Max frequency for clock 'clk_tx_word': 175.84 MHz (FAIL at 200.00 MHz)
+              Max frequency for clock  'clk_engine': 106.15 MHz (PASS at 66.70 MHz)
+              Max delay posedge clk_engine  -> posedge clk_tx_word: 2.86 ns
+              Max delay posedge clk_tx_word -> posedge clk_engine : 1.76 ns
+run 4 seed 2  Max frequency for clock 'clk_tx_word': 170.74 MHz (FAIL at 200.00 MHz)
+              Max frequency for clock  'clk_engine': 97.41 MHz (PASS at 66.70 MHz)
+```
+
+The units alone, synthesized with the same script, take:
+
+| Unit | LUT4 | FF |
+|---|---|---|
+| `egress_record_coder` | 307 | 700 |
+| `egress_record_packer` | 1,808 | 526 |
+| `egress_transmit` | 1,294 | 611 |
+| `egress_return` | 764 | 401 |
+| rest of `egress_link` (frame, descriptors, counters) | about 610 | |
+
+## Size
+
+The link is 4,780 LUT4 against the plan's 2,500, and it was already 2,869 before the
+change. Nearly all of the growth is byte steering. A record lands at any of 8 byte
+offsets of the word being packed, so its 25 bytes pass a three-level byte shifter
+(about 680 LUT4), and its value fields pass another one behind the key and count
+fields, whose lengths vary (about 550 LUT4). The 32-byte packing buffer adds one LUT4
+a bit. Run 2 also shifted the count and value fields once in the coder and again in
+the packer. Run 3 joins them once, behind the key field, and lets the packing stage
+hold a record only in the cycle in which it is taken, so the buffer merge needs no
+accept gate. That saved 373 LUT4.
+
+A narrower packer does not keep the rate. Taking at most 8 bytes of a record a cycle
+gives 4.5 bytes a cycle on 9-byte records against the link's 4.69, and a byte-serial
+coder in the tx domain would need the replay buffer to hold uncoded records. We kept
+the 8-byte packer and did not reach the budget.
+
+## Timing
+
+The engine side of run 2 passed with 91 MHz, and run 3 dropped to 73.4 and 75.6 MHz.
+Its path ran from the coded record lengths through the length sum, the fit compare
+and the take decision, back through the coder's ready chain to `record_ready`, and on
+into the 32-bit record counters, 13.2 ns in all. Run 4 forms both record lengths in
+the coder, keeps the space left in the batch beside its byte count so that the fit
+test is one compare, and counts a taken record a cycle later. The engine side then
+passes on all three seeds with at least 46% over 66.7 MHz.
+
+The tx word clock is unchanged in kind. Its paths are those of the earlier rounds:
+the column queue count through the push decision into the queue pointers, and the
+return message through the window into `next_send`, seven LUT levels each. The three
+seeds of run 4 lie within the spread of the tree before the change, and none meets
+200 MHz.
+
+## Rate
+
+A scratch copy of the egress unit testbench, not kept in the repository, decoded
+every batch, compared each one byte for byte with the batches that the 1,024-byte
+rule gives for the records sent, and measured the link from the first start column
+to the last record batch's trailer with a record offered every engine cycle (engine
+50 MHz, word clock 150 MHz). It also failed, as it should, on a coder whose 4-byte
+REST test was one bit short.
+
+| Records | Records | Batches | Columns sent | Word-clock cycles | Link busy |
+|---|---|---|---|---|---|
+| mixed, 5 to 25 bytes, 15 on average | 5,000 | 75 | 19,283 | 48,205 | 100.0% |
+| 5 bytes (COUNT 1, key gap 1) | 5,000 | 30 | 7,710 | 19,273 | 100.0% |
+| 9 bytes (COUNT 1, key gap 2^24) | 250 | 3 | 582 | 1,452 | 100.0% |
+
+The link thus sends without a gap between batches at both ends of the record length,
+because the coder takes one record and writes up to 8 bytes an engine cycle against
+the 4.69 bytes that the link takes.
+
+## Not done
+
+- 200 MHz is not met on `clk_tx_word`. No change was made to the column queue or the
+  window for it.
+- The LUT budget of 2,500 is not met (4,780).
+- No hold report was taken. The crossings are bounded only by the maximum delays that
+  nextpnr prints.
+- The unit testbench in `tb/unit/egress` still checks the 24-byte record and fails on
+  this link until it is rewritten for the compact record.

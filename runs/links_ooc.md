@@ -397,7 +397,13 @@ every batch, compared each one byte for byte with the batches that the 1,024-byt
 rule gives for the records sent, and measured the link from the first start column
 to the last record batch's trailer with a record offered every engine cycle (engine
 50 MHz, word clock 150 MHz). It also failed, as it should, on a coder whose 4-byte
-REST test was one bit short.
+REST test was one bit short. It passed on seeds 1 to 6 once two of its scenarios no
+longer depended on the number of batches: the timeout case drops the end-of-query
+frame itself instead of the third batch to arrive, which with 70 compact records is
+not always there, and the corrupted return messages skip NAKs, because a lost NAK is
+recovered only by the 2^14-cycle timeout, which the NAK-to-replay bound of the
+testbench does not allow. The link lost its return pair once, on seed 2, when three
+corrupted messages came 3 messages apart, which is the specified behaviour.
 
 | Records | Records | Batches | Columns sent | Word-clock cycles | Link busy |
 |---|---|---|---|---|---|

@@ -334,6 +334,8 @@ after it.
 | 2 | first build | 5,123 | 2,974 | 206 | 4 | 161.7 / 164.6 / - | 91.4 / 97.7 / - |
 | 3 | fields joined once | 4,750 | 2,975 | 207 | 4 | 161.4 / 165.2 / - | 73.4 / 75.6 / - |
 | 4 | fit test and counters off the ready path (work tree) | 4,780 | 2,992 | 217 | 4 | 175.8 / 170.7 / 172.3 | 106.2 / 97.4 / 103.5 |
+| 5 | column queue level as a thermometer, load registered (withdrawn) | 4,844 | 2,994 | | 4 | 169.8 / 160.6 / 174.3 | 104.2 / 104.6 / 106.3 |
+| 6 | run 5 and the send distance as a register (withdrawn) | 4,837 | 2,998 | | 4 | 153.2 / 144.0 / 146.2 | 114.5 / 112.9 / 106.6 |
 
 Seeds 2 and 3 of run 1 are the figures of the section above, on the same tree. Runs 2
 and 3 placed seeds 1 and 2 only. All runs keep 4 EBR and 11 (before 9) DPR16X4.
@@ -389,6 +391,19 @@ the column queue count through the push decision into the queue pointers, and th
 return message through the window into `next_send`, seven LUT levels each. The three
 seeds of run 4 lie within the spread of the tree before the change, and none meets
 200 MHz.
+
+Two changes to those paths were tried and withdrawn. Run 5 kept the queue level as a
+thermometer code and registered the gearbox's load flag, so the push decision reads
+flops only. The queue paths left the top of every report, but the window path into
+`next_send` remained at seven levels and the seeds came out at 160.6 to 174.3 MHz, no
+better than run 4. Run 6 also kept `next_send - oldest` as a register, so that the
+acknowledge compare needs no subtraction. Its update (an add, two subtractions and
+the compare that selects between them) then formed a ten-level path from the held
+message offset, and the clock fell to 144.0 to 153.2 MHz. The scratch testbench
+checked the register against `next_send - oldest` in every cycle and passed, and
+failed on a planted off-by-one, so the loss is timing, not function. The work tree is
+run 4. A further attempt would register the acknowledge outcome a cycle earlier, in
+the message check stage, for every way that `next_send` can move in that cycle.
 
 ## Rate
 

@@ -273,13 +273,13 @@ Part       Columns                 Contents
 =========  ======================  =============================================
 start      1                       K27.7 on every lane
 header     2                       header bytes 0-3, then 4-7
-payload    ceil(n / 4), 0 to 256   payload bytes 0 to n - 1, then 0x00 up to the
+payload    ceil(n / 4), 1 to 256   payload bytes 0 to n - 1, then 0x00 up to the
                                    end of the last column
 end        1                       K29.7 on every lane
 trailer    2                       trailer bytes 0-3, then 4-7
 =========  ======================  =============================================
 
-Here n is the byte count, 0 to 1,024. A full batch is 262 columns, so framing costs 6
+Here n is the byte count, 1 to 1,024. A full batch is 262 columns, so framing costs 6
 columns in 262. The padding bytes of the last payload column are 0x00, are covered by
 the CRC and carry no record.
 
@@ -367,8 +367,8 @@ The fields follow in this order:
 Field              Length       Contents
 =================  ===========  =================================================
 key                1 to 4       key minus the key of the record before it in the
-                                same batch, unsigned modulo 2^32; the key itself
-                                in the first record of a batch
+                                same batch, unsigned modulo 2^32, or the key
+                                itself in the first record of a batch
 count              0 or 1 to 4  COUNT, unsigned, in class 3 only
 value              4            class 0: VALUE = SUM = MIN = MAX, signed
 min, max           4 + 4        classes 1, 2 and 3: MIN, then MAX, signed

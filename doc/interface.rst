@@ -120,7 +120,9 @@ Reset values are 0 except ``THRESHOLD`` p (1,024), ``SWITCH_ROW`` p and
 * ``ROWS_COMMITTED``, ``ROWS_SPILLED``, ``RUNS`` and ``RECORDS_SENT`` are cleared by an
   accepted ARM and read live during ingest, drain and merge. From the end of the merge,
   or from the abort, they hold the figures of the end-of-query frame until the next
-  ARM. After an abort these are the figures of the cycle before the abort.
+  ARM. After an abort these are the figures of the cycle before the abort, except
+  ``RECORDS_SENT``, which then holds the records of the acknowledged batches, as the
+  frame reports them.
 * The statistics of each partition (0x200 to 0x27C) and ``RX_BATCHES`` to
   ``RX_DUPLICATES`` are cleared by an accepted ARM and hold their final values until
   the next ARM.

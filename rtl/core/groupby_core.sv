@@ -51,6 +51,7 @@ module groupby_core
   logic rst_rx_n;
   logic rst_rx_board_n;
   logic rst_tx_n;
+  logic rst_tx_board_n;
   logic rst_sram_n;
   logic rst_usb_n;
   logic [3:0] host_reset;
@@ -60,7 +61,7 @@ module groupby_core
     .clk_engine, .clk_rx_word, .clk_tx_word, .clk_sram, .clk_usb,
     .board_reset_n, .engine_pll_locked, .rx_pll_locked, .tx_pll_locked,
     .rx_clock_lost, .host_reset,
-    .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_sram_n, .rst_usb_n);
+    .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_tx_board_n, .rst_sram_n, .rst_usb_n);
 
   // RESET BRANCHES
   // Every unit takes its domain reset through a register of its own, so the release
@@ -331,11 +332,11 @@ module groupby_core
   egress_link u_egress_link (
     .clk_engine, .rst_engine_n(rst_egress_engine_n), .flush(egress_flush),
     .record_valid, .record_ready, .record, .records_end,
-    .eoq_valid, .eoq_ready, .eoq_status,
+    .eoq_valid, .eoq_ready, .eoq_status, .query_id,
     .all_acknowledged(egress_all_acknowledged), .link_up(egress_link_up),
     .link_lost(tx_link_lost), .protocol_error(tx_protocol_error), .xoff(tx_xoff),
     .records_sent, .batches_sent(tx_batches), .replays(tx_replays),
-    .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .tx_lane_word, .tx_return_samples);
+    .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .rst_tx_board_n, .tx_lane_word, .tx_return_samples);
 
   // LINK COUNTERS
   assign link_counters[0] = rx_batches;

@@ -306,7 +306,8 @@ module query_control
       final_rows_spilled   <= rows_spilled;
       final_runs           <= runs;
       final_records_sent   <= records_sent;
-    end
+    end else if (state == STATE_ABORT && step == FINISH_FRAME && eoq_valid)
+      final_records_sent   <= records_sent;     // acknowledged records, as the frame reports
 
   // END-OF-QUERY STATUS
   always_comb begin

@@ -17,6 +17,7 @@ module reset_control (
   output logic rst_rx_n,
   output logic rst_rx_board_n,             // board reset alone, for state that outlives an rx reset
   output logic rst_tx_n,
+  output logic rst_tx_board_n,             // board reset alone, for state that outlives a tx reset
   output logic rst_sram_n,
   output logic rst_usb_n
 );
@@ -39,6 +40,7 @@ module reset_control (
   reset_sync u_rx     (.clk(clk_rx_word), .request_n(rx_request_n),     .rst_n(rst_rx_n));
   reset_sync u_rx_board (.clk(clk_rx_word), .request_n(board_reset_n), .rst_n(rst_rx_board_n));
   reset_sync u_tx     (.clk(clk_tx_word), .request_n(tx_request_n),     .rst_n(rst_tx_n));
+  reset_sync u_tx_board (.clk(clk_tx_word), .request_n(board_reset_n), .rst_n(rst_tx_board_n));
   reset_sync u_sram   (.clk(clk_sram),    .request_n(sram_request_n),   .rst_n(rst_sram_n));
   reset_sync u_usb    (.clk(clk_usb),     .request_n(board_reset_n),    .rst_n(rst_usb_n));
 

@@ -148,11 +148,15 @@ module egress_link
   assign eoq_write   = eoq_active && engine_running;
   assign eoq_publish = eoq_write && eoq_word == 3'd5;
 
-  // The frame carries the egress count of records in place of the one in the block.
+  // The frame carries the egress count of records in place of the one in the block,
+  // and reserved bytes are sent as zero whatever the block holds.
   always_ff @(posedge clk_engine)
     if (eoq_ready) begin
-      eoq_held              <= eoq_status;
-      eoq_held.records_sent <= records_sent;
+      eoq_held                 <= eoq_status;
+      eoq_held.records_sent    <= records_sent;
+      eoq_held.reserved        <= '0;
+      eoq_held.reserved_runs   <= '0;
+      eoq_held.reserved_status <= '0;
     end
 
   always_comb

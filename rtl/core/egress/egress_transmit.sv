@@ -46,15 +46,14 @@ module egress_transmit
   logic [7:0]  epoch;
   logic        epoch_open;
   logic [14:0] timer;
-  logic [3:0]  in_flight, pending_send;
+  logic [3:0]  in_flight;
 
   logic [3:0]  send_distance;
   logic        start_batch;
 
   assign in_flight     = sent_limit - oldest;
   assign send_distance = next_send - oldest;
-  assign pending_send = created - next_send;
-  assign outstanding  = in_flight != 0 || pending_send != 0;
+  assign outstanding   = sent_limit != oldest || created != next_send;
 
   // MESSAGES
   // A message is registered with its kind and its offset from the oldest held batch,
@@ -319,7 +318,7 @@ module egress_transmit
         if (start_batch ? acknowledge_passes_after : acknowledge_passes) next_send <= oldest + offset_held + 1'b1;
       end else if (negative) begin
         next_send <= oldest + offset_held;
-      end else if (in_flight != 0) begin
+      end else if (sent_limit != oldest) begin   // a sent batch is unacknowledged
         timer <= timer + 1'b1;
         if (timer == 15'(TIMEOUT - 1)) begin
           next_send <= oldest;

@@ -333,20 +333,30 @@ after it.
 | 1 | before the change | 2,869 | 1,622 | 142 | 4 | 170.8 / 176.2 / 183.4 | 120.2 / 115.4 / 123.3 |
 | 2 | first build | 5,123 | 2,974 | 206 | 4 | 161.7 / 164.6 / - | 91.4 / 97.7 / - |
 | 3 | fields joined once | 4,750 | 2,975 | 207 | 4 | 161.4 / 165.2 / - | 73.4 / 75.6 / - |
-| 4 | fit test and counters off the ready path (work tree) | 4,780 | 2,992 | 217 | 4 | 175.8 / 170.7 / 172.3 | 106.2 / 97.4 / 103.5 |
+| 4 | fit test and counters off the ready path | 4,780 | 2,992 | 217 | 4 | 175.8 / 170.7 / 172.3 | 106.2 / 97.4 / 103.5 |
 | 5 | column queue level as a thermometer, load registered (withdrawn) | 4,844 | 2,994 | | 4 | 169.8 / 160.6 / 174.3 | 104.2 / 104.6 / 106.3 |
 | 6 | run 5 and the send distance as a register (withdrawn) | 4,837 | 2,998 | | 4 | 153.2 / 144.0 / 146.2 | 114.5 / 112.9 / 106.6 |
+| 7 | run 4, reserved status bytes sent as constant zero | 4,651 | 2,856 | 218 | 4 | 167.6 / 161.2 / 168.8 | 98.7 / 103.0 / 101.4 |
+| 8 | run 7, window tests as equalities (work tree) | 4,660 | 2,856 | 219 | 4 | 170.8 / 163.3 / 169.8 | 104.1 / 109.0 / 107.3 |
+
+Runs 7 and 8 were also placed on seeds 4 to 6, which gives all six seeds of each tree:
+
+| Tree | `clk_tx_word` seeds 1 to 6 (MHz) | Mean | `clk_engine` seeds 1 to 6 (MHz) |
+|---|---|---|---|
+| before the change (section above) | 170.8 176.2 183.4 183.2 181.5 184.0 | 179.8 | 120.2 115.4 123.3 109.6 107.1 122.1 |
+| run 7 | 167.6 161.2 168.8 172.6 170.1 162.0 | 167.1 | 98.7 103.0 101.4 100.2 110.0 108.7 |
+| run 8 (work tree) | 170.8 163.3 169.8 164.9 173.2 170.2 | 168.7 | 104.1 109.0 107.3 105.8 107.9 110.4 |
 
 Seeds 2 and 3 of run 1 are the figures of the section above, on the same tree. Runs 2
 and 3 placed seeds 1 and 2 only. All runs keep 4 EBR and 11 (before 9) DPR16X4.
 
 ```
-run 4 seed 1  Max frequency for clock 'clk_tx_word': 175.84 MHz (FAIL at 200.00 MHz)
-              Max frequency for clock  'clk_engine': 106.15 MHz (PASS at 66.70 MHz)
-              Max delay posedge clk_engine  -> posedge clk_tx_word: 2.86 ns
-              Max delay posedge clk_tx_word -> posedge clk_engine : 1.76 ns
-run 4 seed 2  Max frequency for clock 'clk_tx_word': 170.74 MHz (FAIL at 200.00 MHz)
-              Max frequency for clock  'clk_engine': 97.41 MHz (PASS at 66.70 MHz)
+run 8 seed 1  Max frequency for clock 'clk_tx_word': 170.82 MHz (FAIL at 200.00 MHz)
+              Max frequency for clock  'clk_engine': 104.14 MHz (PASS at 66.70 MHz)
+              Max delay posedge clk_engine  -> posedge clk_tx_word: 2.89 ns
+              Max delay posedge clk_tx_word -> posedge clk_engine : 2.05 ns
+run 8 seed 2  Max frequency for clock 'clk_tx_word': 163.32 MHz (FAIL at 200.00 MHz)
+              Max frequency for clock  'clk_engine': 108.98 MHz (PASS at 66.70 MHz)
 ```
 
 The units alone, synthesized with the same script, take:
@@ -355,13 +365,13 @@ The units alone, synthesized with the same script, take:
 |---|---|---|
 | `egress_record_coder` | 307 | 700 |
 | `egress_record_packer` | 1,808 | 526 |
-| `egress_transmit` | 1,294 | 611 |
+| `egress_transmit` | 1,300 | 611 |
 | `egress_return` | 764 | 401 |
-| rest of `egress_link` (frame, descriptors, counters) | about 610 | |
+| rest of `egress_link` (frame, descriptors, counters) | about 480 | |
 
 ## Size
 
-The link is 4,780 LUT4 against the plan's 2,500, and it was already 2,869 before the
+The link is 4,660 LUT4 against the plan's 2,500, and it was already 2,869 before the
 change. Nearly all of the growth is byte steering. A record lands at any of 8 byte
 offsets of the word being packed, so its 25 bytes pass a three-level byte shifter
 (about 680 LUT4), and its value fields pass another one behind the key and count
@@ -369,7 +379,9 @@ fields, whose lengths vary (about 550 LUT4). The 32-byte packing buffer adds one
 a bit. Run 2 also shifted the count and value fields once in the coder and again in
 the packer. Run 3 joins them once, behind the key field, and lets the packing stage
 hold a record only in the cycle in which it is taken, so the buffer merge needs no
-accept gate. That saved 373 LUT4.
+accept gate. That saved 373 LUT4. Run 7 sends the reserved bytes of the status block
+as constant zero instead of copying them, which shrinks the frame's word multiplexer
+and saved 129 LUT4 and 136 FF.
 
 A narrower packer does not keep the rate. Taking at most 8 bytes of a record a cycle
 gives 4.5 bytes a cycle on 9-byte records against the link's 4.69, and a byte-serial
@@ -384,13 +396,17 @@ and the take decision, back through the coder's ready chain to `record_ready`, a
 into the 32-bit record counters, 13.2 ns in all. Run 4 forms both record lengths in
 the coder, keeps the space left in the batch beside its byte count so that the fit
 test is one compare, and counts a taken record a cycle later. The engine side then
-passes on all three seeds with at least 46% over 66.7 MHz.
+passes on every seed, by at least 46% over 66.7 MHz in run 4 and 56% in run 8.
 
 The tx word clock is unchanged in kind. Its paths are those of the earlier rounds:
 the column queue count through the push decision into the queue pointers, and the
-return message through the window into `next_send`, seven LUT levels each. The three
-seeds of run 4 lie within the spread of the tree before the change, and none meets
-200 MHz.
+return message through the window into `next_send`, seven to nine LUT levels each.
+From run 7 on, every seed is limited by the window path. Over six seeds the mean fell
+from 179.8 to 168.7 MHz, 6%, more than the spread between seeds. The window indices
+grew from 3 to 4 bits for the 8-slot buffer, and the descriptor read by the framer
+from 11 to 20 bits. Run 8 tests for held batches with equalities (`sent_limit !=
+oldest`) instead of a subtraction and a zero test, which gained 1.6 MHz on the mean.
+No seed meets 200 MHz, and every seed clears the real 150 MHz by at least 7%.
 
 Two changes to those paths were tried and withdrawn. Run 5 kept the queue level as a
 thermometer code and registered the gearbox's load flag, so the push decision reads
@@ -401,8 +417,8 @@ acknowledge compare needs no subtraction. Its update (an add, two subtractions a
 the compare that selects between them) then formed a ten-level path from the held
 message offset, and the clock fell to 144.0 to 153.2 MHz. The scratch testbench
 checked the register against `next_send - oldest` in every cycle and passed, and
-failed on a planted off-by-one, so the loss is timing, not function. The work tree is
-run 4. A further attempt would register the acknowledge outcome a cycle earlier, in
+failed on a planted off-by-one, so the loss is timing, not function. Both were taken
+out again before run 7. A further attempt would register the acknowledge outcome a cycle earlier, in
 the message check stage, for every way that `next_send` can move in that cycle.
 
 ## Rate
@@ -434,7 +450,7 @@ the 4.69 bytes that the link takes.
 
 - 200 MHz is not met on `clk_tx_word`. No change was made to the column queue or the
   window for it.
-- The LUT budget of 2,500 is not met (4,780).
+- The LUT budget of 2,500 is not met (4,660).
 - No hold report was taken. The crossings are bounded only by the maximum delays that
   nextpnr prints.
 - The unit testbench in `tb/unit/egress` still checks the 24-byte record and fails on

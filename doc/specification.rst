@@ -478,8 +478,8 @@ Egress sender (ours):
 * Every query's output starts a new epoch (counter in the tx domain, cleared only by
   the board reset, as the ingress epoch) whose first batch has sequence 0 and flag
   RESTART. A tx-domain reset alone keeps the epoch, so a batch of an aborted query
-  still at the far end is never taken for one of the next query's epoch. A query with no records sends only the
-  end-of-query frame, flagged RESTART and EOQ.
+  still at the far end is never taken for one of the next query's epoch. A query with
+  no records sends only the end-of-query frame, flagged RESTART and EOQ.
 * It holds every unacknowledged batch, up to 8 batches, and replays from a NAKed batch
   that it holds (a NAK acknowledges nothing). A NAK of a batch behind the oldest held
   one, or more than one past the last batch sent, aborts the query with TX_PROTOCOL,
@@ -558,8 +558,7 @@ and during an abort.
 On egress our sender stops starting batches within 16 ``clk_tx_word`` cycles of the end
 of a message with XOFF = 1 and then finishes its batch, at most 262 columns (4.37 us).
 The far-end receiver must therefore raise XOFF with at least 1,024 payload bytes plus
-its own reaction time of room left. The testbench receiver model leaves 128 records (assumed,
-the traffic board's buffer is not known).
+its own reaction time of room left (assumed, the traffic board's buffer is not known).
 
 Link supervision
 ~~~~~~~~~~~~~~~~
@@ -746,15 +745,17 @@ egress record coder                 1 record and up to 8 bytes an engine cycle (
 ==================================  ==========================================================
 
 The egress record coder takes one record an engine cycle from the merge and writes
-one 8-byte word a cycle into the replay buffer. It holds up to 32 bytes and takes the
-next record whenever no more than 7 bytes are left after the cycle's write, so it
-never waits on the length of a record. Its rate is the lesser of one record and 8
-bytes an engine cycle: 5-byte records leave at 5 bytes a cycle and any longer record
-at 8 bytes a cycle, while the link takes 4.69 bytes a cycle (a 10-bit symbol is 2.5
-cycles of the 150 MHz word clock, so a 4-byte column leaves every 16.67 ns). A record
-of n bytes thus takes n x 4.26 ns of link time and at most max(1, n / 8) engine
-cycles of coder time, and the coder never holds the link back. Closing a batch costs
-the coder one cycle for the last partial word.
+one 8-byte word a cycle into the replay buffer. Its packing buffer holds up to 32
+bytes, and a record is packed whenever no more than 7 bytes are left after that
+cycle's write, which the length of the record before it decides. Its rate is the
+lesser of one record and 8 bytes an engine cycle: 5-byte records leave at 5 bytes a
+cycle and any longer record at up to 8 bytes a cycle, while the link takes 4.69
+bytes a cycle (a 10-bit symbol is 2.5 cycles of the 150 MHz word clock, so a 4-byte
+column leaves every 16.67 ns). A record of n bytes thus takes n x 4.26 ns of link time
+and about max(1, n / 8) engine cycles of coder time, so the coder does not hold the
+link back. Closing a batch costs the coder two cycles, for the close with the last
+partial word and for the full key of the next record. The narrowest margin is that of
+5-byte records, 5 against 4.69 bytes a cycle (7%).
 
 Spill-mode rate
 ~~~~~~~~~~~~~~~

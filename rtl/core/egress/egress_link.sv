@@ -84,7 +84,7 @@ module egress_link
   assign freed = gray_to_binary(freed_gray_seen);
 
   // RECORD CODER
-  logic        slot_free, packer_write, packer_close, packer_idle;
+  logic         slot_free, packer_write, packer_close, packer_idle;
   logic         coded_valid, coded_ready, coder_busy;
   logic [31:0]  coded_key, coded_key_delta;
   logic [1:0]   coded_key_length, coded_delta_length;
@@ -110,7 +110,7 @@ module egress_link
 
   // A records_end pulse holds back further records until the partial batch is closed.
   always_ff @(posedge clk_engine or negedge rst_engine_n)
-    if (!rst_engine_n)    end_pending <= 1'b0;
+    if (!rst_engine_n)     end_pending <= 1'b0;
     else if (engine_clear) end_pending <= 1'b0;
     else if (records_end)  end_pending <= 1'b1;
     else if (packer_idle)  end_pending <= 1'b0;

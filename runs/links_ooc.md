@@ -338,6 +338,7 @@ after it.
 | 6 | run 5 and the send distance as a register (withdrawn) | 4,837 | 2,998 | | 4 | 153.2 / 144.0 / 146.2 | 114.5 / 112.9 / 106.6 |
 | 7 | run 4, reserved status bytes sent as constant zero | 4,651 | 2,856 | 218 | 4 | 167.6 / 161.2 / 168.8 | 98.7 / 103.0 / 101.4 |
 | 8 | run 7, window tests as equalities (work tree) | 4,660 | 2,856 | 219 | 4 | 170.8 / 163.3 / 169.8 | 104.1 / 109.0 / 107.3 |
+| 9 | run 8, acknowledge compares a cycle early (withdrawn) | 4,647 | 2,862 | | 4 | 162.7 / 158.4 / 152.5 | 105.6 / 112.9 / 110.4 |
 
 Runs 7 and 8 were also placed on seeds 4 to 6, which gives all six seeds of each tree:
 
@@ -418,7 +419,22 @@ the compare that selects between them) then formed a ten-level path from the hel
 message offset, and the clock fell to 144.0 to 153.2 MHz. The scratch testbench
 checked the register against `next_send - oldest` in every cycle and passed, and
 failed on a planted off-by-one, so the loss is timing, not function. Both were taken
-out again before run 7. A further attempt would register the acknowledge outcome a cycle earlier, in
+out again before run 7.
+
+Run 9 was the third attempt on the window. It made the two acknowledge compares a
+cycle early, in the message check stage, for the distance to the next batch as it
+stood then, grown by one and by two, and picked the result in the acknowledge cycle
+by whether a batch had started or the timer had expired in between. A scratch
+assertion compared the result with the direct compare on every acknowledge of six
+seeds (about 160 each) and passed, but none of those acknowledges met a batch start
+or a timeout in the check cycle, so those two cases rest on the derivation alone. The
+critical paths still ran from `next_send` back into `next_send` (and on one seed from
+the replay-buffer read enable), nine LUT levels, and the clock fell to 152.5 to 162.7
+MHz. The change was withdrawn. The loop that remains is the start decision itself:
+`next_send != created`, the queue level and the frame state select whether
+`next_send` counts up, and an acknowledge or NAK of the same cycle can override it.
+Cutting it needs the start decision registered a cycle ahead, which moves every
+batch start by a cycle and was not tried. A further attempt would register the acknowledge outcome a cycle earlier, in
 the message check stage, for every way that `next_send` can move in that cycle.
 
 ## Rate

@@ -469,5 +469,7 @@ the 4.69 bytes that the link takes.
 - The LUT budget of 2,500 is not met (4,660).
 - No hold report was taken. The crossings are bounded only by the maximum delays that
   nextpnr prints.
-- The unit testbench in `tb/unit/egress` still checks the 24-byte record and fails on
-  this link until it is rewritten for the compact record.
+- The unit testbench in `tb/unit/egress` does not build against this link (it lacks
+  the `query_id` and `rst_tx_board_n` ports) and checks the 24-byte record, so it fails
+  until it is rewritten for the compact record. The top-level receiver model decodes
+  the 24-byte record too, and no top-level case was run.

@@ -332,11 +332,11 @@ module groupby_core
   egress_link u_egress_link (
     .clk_engine, .rst_engine_n(rst_egress_engine_n), .flush(egress_flush),
     .record_valid, .record_ready, .record, .records_end,
-    .eoq_valid, .eoq_ready, .eoq_status,
+    .eoq_valid, .eoq_ready, .eoq_status, .query_id,
     .all_acknowledged(egress_all_acknowledged), .link_up(egress_link_up),
     .link_lost(tx_link_lost), .protocol_error(tx_protocol_error), .xoff(tx_xoff),
     .records_sent, .batches_sent(tx_batches), .replays(tx_replays),
-    .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .tx_lane_word, .tx_return_samples);
+    .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .rst_tx_board_n, .tx_lane_word, .tx_return_samples);
 
   // LINK COUNTERS
   assign link_counters[0] = rx_batches;

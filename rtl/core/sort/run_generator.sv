@@ -1,4 +1,4 @@
-// Run generator: sorts spilled rows into SRAM runs of 4,096 and holds the sorted table run.
+// Run generator: sorts spilled rows into SRAM runs of 4,096 at two rows a cycle and holds the sorted table run.
 module run_generator
   import groupby_pkg::*;
 (
@@ -15,8 +15,9 @@ module run_generator
   // SRAM WRITE PORT
   output logic                     write_valid,
   input  logic                     write_ready,
-  output logic [SRAM_ROW_BITS-1:0] write_address,     // run * 4096 + position
-  output row_t                     write_row,
+  output logic [SRAM_ROW_BITS-1:0] write_address,     // row of write_rows[0], run * 4096 + position
+  output logic                     write_pair,        // write_rows[1] goes to write_address + 1
+  output row_t                     write_rows [2],
 
   // SPILL STATUS
   output logic                     spill_full,        // pulse, a row beyond the limit was refused
@@ -41,43 +42,30 @@ module run_generator
 );
 
   // SORTER SIZES
-  // Stage k merges pairs of sorted sequences of L = 2^(k-1) elements, so twelve
-  // stages give runs of 4,096. Sequence A is complete before the first element of B
-  // arrives. The merge starts the cycle after that element can be compared and from
-  // then on emits an element in every cycle, so a stage holds at most L + 1. When
-  // every element of B sorts first, all L + 1 of them belong to sequence A, its own
-  // elements still waiting and the next pair's A arriving behind them, so each
-  // sequence needs room for L + 1 elements.
+  // Rows enter in pairs. A compare-and-swap register makes each pair a sorted
+  // sequence of two, and eleven merge stages, each taking and giving two elements
+  // a cycle, double the sequence up to runs of 4,096. A stage of input sequences of
+  // L keeps each sequence in an even and an odd bank, so a sequence needs room for
+  // L elements and a few more while the merge lags its arrivals.
   //
-  //   stages 1 to 4    L = 1 to 8        a LUT RAM file of 16 per sequence
-  //   stage 5          L = 16            a LUT RAM file of 16 and a head register
-  //   stages 6 to 12   L = 32 to 2,048   a LUT RAM file of 16 in front of a region of
-  //                                      L in one block RAM of 2L
+  //   L = 2 to 16        LUT RAM banks of 16 rows, 32 elements a sequence
+  //   L = 32 to 2,048    a region of L/2 pairs in block RAM behind such banks
   //
-  // The stages sort 47-bit elements: the key, an index into the value store and the
-  // flag that ends a sequence. The value store holds each element's 32-bit value from
-  // injection until the element leaves the last stage. Runs leave in order, so while
-  // an element of run r is still in the sorter every later element is too. The
-  // stages, their output registers and the injection register hold at most
-  // 4,096 + 24 elements, so run r has left before 24 elements of run r + 2 have
-  // entered. Indices count injections modulo 8,704, two runs and 512, so an index is
-  // never reused while its value is still needed. The table run enters last and has
-  // 4,096 elements, so its indices are distinct too.
-  //
-  // The stage RAMs are 64 to 4,096 rows of 47 bits in 2, 2, 2, 2, 3, 6 and 12 block
-  // RAMs, and the value store is 8,192 + 512 rows of 32 bits in 16 + 1, 46 in all.
+  // Elements are the 64-bit row (key and value), or the key with the partition and
+  // slot for the table run, so the stages carry the value and no value store is
+  // needed. Pair-wide regions of 129 bits take 4 block RAMs for L = 32 to 512, 8 for
+  // L = 1,024 and 15 for L = 2,048, 43 in all.
   //
   // Every run is padded to 4,096 elements with pad elements, so every stage sees
-  // whole pairs and the SRAM address of a row is the count of elements that have
-  // left the last stage. A pad has the largest key and every merge is stable, so the
-  // pads of a run leave behind all of its rows and are told apart by position.
-  localparam int STAGES          = 12;
-  localparam int FILE_STAGES     = 4;
-  localparam int REGISTER_STAGES = 5;
-  localparam int VALUES          = 2 * RUN_ROWS + 512;
-  localparam int INDEX_BITS      = $clog2(VALUES);
-  localparam int WIDTH           = INDEX_BITS + 32;   // {index, key}, the stages add the flag
-  localparam int RUN_BITS        = $clog2(RUN_ROWS);
+  // whole pairs of sequences and the SRAM address of a row is the count of elements
+  // that left the last stage before it. A pad has the largest key, is injected
+  // behind every row of its run and every compare is stable, so the pads of a run
+  // leave behind all of its rows and are told apart by position.
+  localparam int STAGES      = 11;
+  localparam int FILE_STAGES = 4;
+  localparam int WIDTH       = 64;
+  localparam int RUN_BITS    = $clog2(RUN_ROWS);
+  localparam int PAIR_BITS   = RUN_BITS - 1;
 
   typedef enum logic [2:0] {
     SPILL,          // rows from the partitions
@@ -90,70 +78,142 @@ module run_generator
 
   phase_t                    phase;
   logic [PARTITIONS-1:0]     marker_seen;
-  logic [1:0]                spill_pointer;
-  logic [1:0]                drain_pointer;
+  logic [1:0]                pointer;
   logic [20:0]               rows_accepted;
   logic [20:0]               rows_written;
-  logic [RUN_BITS-1:0]       run_position;      // elements injected into the current run
+  logic [PAIR_BITS-1:0]      run_pairs;         // pairs injected into the current run
   logic                      stopped;
-  logic [12:0]               in_flight;         // elements in the injection register and stages 1 to 11
+  logic [12:0]               in_flight;         // pairs ahead of the last stage
   logic                      table_mode;
   logic                      advance_front;
   logic                      advance_back;
 
   logic                      stage_valid [STAGES + 1];
   logic                      stage_last [STAGES + 1];
-  logic [WIDTH-1:0]          stage_element [STAGES + 1];
+  logic [WIDTH-1:0]          stage_pair [STAGES + 1][2];
 
-  // ROUND-ROBIN ARBITERS
-  logic [PARTITIONS-1:0] spill_request;
-  logic [PARTITIONS-1:0] drain_request;
-  logic                  spill_granted;
-  logic                  drain_granted;
-  logic [1:0]            spill_choice;
-  logic [1:0]            drain_choice;
+  // TWO-OF-FOUR ROUND-ROBIN ARBITER
+  // Spill and drain streams never compete, so one arbiter serves both phases.
+  logic [PARTITIONS-1:0] request;
+  logic [1:0]            granted;
+  logic [1:0]            choice [2];
 
   always_comb begin
-    spill_request = (phase == SPILL && !stopped) ? spill_valid & ~marker_seen : '0;
-    drain_request = (phase == DRAIN && table_count < 13'(RUN_ROWS)) ? drain_valid : '0;
-    spill_granted = 1'b0;
-    drain_granted = 1'b0;
-    spill_choice  = spill_pointer;
-    drain_choice  = drain_pointer;
-    for (int i = PARTITIONS - 1; i >= 0; i--) begin
-      if (spill_request[2'(spill_pointer + 2'(i))]) begin
-        spill_granted = 1'b1;
-        spill_choice  = 2'(spill_pointer + 2'(i));
+    request = '0;
+    if (phase == SPILL && !stopped) request = spill_valid & ~marker_seen;
+    if (phase == DRAIN && table_count < 13'(RUN_ROWS)) request = drain_valid;
+    granted = '0;
+    choice  = '{pointer, pointer};
+    for (int i = 0; i < PARTITIONS; i++)
+      if (request[2'(pointer + 2'(i))]) begin
+        if (!granted[0]) begin
+          granted[0] = 1'b1;
+          choice[0]  = 2'(pointer + 2'(i));
+        end else if (!granted[1]) begin
+          granted[1] = 1'b1;
+          choice[1]  = 2'(pointer + 2'(i));
+        end
       end
-      if (drain_request[2'(drain_pointer + 2'(i))]) begin
-        drain_granted = 1'b1;
-        drain_choice  = 2'(drain_pointer + 2'(i));
-      end
-    end
+    // The table run never exceeds 4,096 elements, so a second grant at 4,095 waits.
+    if (phase == DRAIN && table_count == 13'(RUN_ROWS - 1)) granted[1] = 1'b0;
   end
 
-  logic spill_is_marker;
-  logic spill_room;
-  logic take_marker;
-  logic take_row;
-  logic refuse_row;
-  logic take_table;
-  logic inject_pad;
+  // TAKES
+  logic [1:0] is_marker;
+  logic [1:0] take_marker;
+  logic [1:0] take_row;
+  logic [1:0] take_table;
+  logic       refuse_row;
+  logic       second_room;
 
-  assign spill_is_marker = spill_marker[spill_choice];
-  assign spill_room      = rows_accepted < 21'(SPILL_ROWS_MAX);
-  assign take_marker     = advance_front && spill_granted && spill_is_marker;
-  assign take_row        = advance_front && spill_granted && !spill_is_marker && spill_room;
-  assign refuse_row      = advance_front && spill_granted && !spill_is_marker && !spill_room;
-  assign take_table      = advance_front && drain_granted;
-  assign inject_pad      = advance_front && (phase == SPILL_CLOSE || phase == TABLE_CLOSE);
+  always_comb begin
+    is_marker      = {spill_marker[choice[1]], spill_marker[choice[0]]};
+    second_room    = take_row[0] ? rows_accepted < 21'(SPILL_ROWS_MAX - 1) : rows_accepted < 21'(SPILL_ROWS_MAX);
+    take_marker[0] = advance_front && phase == SPILL && granted[0] && is_marker[0];
+    take_row[0]    = advance_front && phase == SPILL && granted[0] && !is_marker[0]
+                     && rows_accepted < 21'(SPILL_ROWS_MAX);
+    refuse_row     = advance_front && phase == SPILL && granted[0] && !is_marker[0]
+                     && !(rows_accepted < 21'(SPILL_ROWS_MAX));
+    take_marker[1] = advance_front && phase == SPILL && granted[1] && is_marker[1] && !refuse_row;
+    take_row[1]    = advance_front && phase == SPILL && granted[1] && !is_marker[1] && !refuse_row && second_room;
+    if (advance_front && phase == SPILL && granted[1] && !is_marker[1] && !refuse_row && !second_room)
+      refuse_row = 1'b1;
+    take_table     = {2{advance_front && phase == DRAIN}} & granted;
+  end
 
   always_comb begin
     spill_ready = '0;
     drain_ready = '0;
-    spill_ready[spill_choice] = (take_marker || take_row) && !flush;
-    drain_ready[drain_choice] = take_table && !flush;
+    for (int g = 0; g < 2; g++) begin
+      if ((take_marker[g] || take_row[g]) && !flush) spill_ready[choice[g]] = 1'b1;
+      if (take_table[g] && !flush) drain_ready[choice[g]] = 1'b1;
+    end
   end
+
+  // PAIRING
+  // A single element waits in the spare register for its partner. The close phases
+  // inject one pad beside a waiting row and two otherwise, so a run always ends on
+  // a whole pair.
+  logic              inject_pad;
+  logic [1:0]        incoming_valid;
+  logic [WIDTH-1:0]  incoming [2];
+  logic              spare_valid;
+  logic [WIDTH-1:0]  spare;
+  logic              emit;
+  logic [WIDTH-1:0]  emit_pair [2];
+  logic              spare_next_valid;
+  logic [WIDTH-1:0]  spare_next;
+
+  assign inject_pad = advance_front && (phase == SPILL_CLOSE || phase == TABLE_CLOSE);
+
+  // A marker in the first grant leaves a row in the second alone, which moves up.
+  logic [1:0] source [2];
+
+  always_comb begin
+    source[0] = (take_row[0] || take_table[0]) ? choice[0] : choice[1];
+    source[1] = choice[1];
+    for (int g = 0; g < 2; g++) begin
+      incoming[g] = WIDTH'(spill_row[source[g]]);
+      if (phase == DRAIN)
+        incoming[g] = {32'({drain_element[source[g]].partition, drain_element[source[g]].slot}),
+                       drain_element[source[g]].key};
+      if (inject_pad)
+        incoming[g] = '1;
+    end
+    incoming_valid = 2'(take_row[0] || take_table[0]) + 2'(take_row[1] || take_table[1]);
+    incoming_valid = {incoming_valid[1], incoming_valid[1] || incoming_valid[0]};
+    if (inject_pad) incoming_valid = spare_valid ? 2'b01 : 2'b11;
+
+    emit             = spare_valid ? incoming_valid[0] : incoming_valid[1];
+    emit_pair[0]     = spare_valid ? spare : incoming[0];
+    emit_pair[1]     = spare_valid ? incoming[0] : incoming[1];
+    spare_next_valid = spare_valid ? (incoming_valid[0] ? incoming_valid[1] : 1'b1) : (incoming_valid == 2'b01);
+    spare_next       = (spare_valid && !incoming_valid[0]) ? spare : (spare_valid ? incoming[1] : incoming[0]);
+  end
+
+  // INJECTION AND PAIR SORT
+  logic             inject_valid;
+  logic [WIDTH-1:0] inject_pair [2];
+
+  always_ff @(posedge clk)
+    if (advance_front) begin
+      spare <= spare_next;
+      if (emit) inject_pair <= emit_pair;
+    end
+
+  // Equal keys keep their order, so a pad never passes a row of key ffffffff.
+  logic inject_swap;
+
+  assign inject_swap = inject_pair[1][31:0] < inject_pair[0][31:0];
+
+  always_ff @(posedge clk)
+    if (advance_front) begin
+      stage_pair[0][0] <= inject_swap ? inject_pair[1] : inject_pair[0];
+      stage_pair[0][1] <= inject_swap ? inject_pair[0] : inject_pair[1];
+    end
+
+  // Every sorted pair is a whole sequence for the first merge stage.
+  assign stage_last[0] = 1'b1;
 
   // PHASES AND COUNTERS
   logic drain_finished;
@@ -164,8 +224,7 @@ module run_generator
     if (!rst_n) begin
       phase         <= SPILL;
       marker_seen   <= '0;
-      spill_pointer <= '0;
-      drain_pointer <= '0;
+      pointer       <= '0;
       rows_accepted <= '0;
       stopped       <= 1'b0;
       spill_full    <= 1'b0;
@@ -175,8 +234,7 @@ module run_generator
     end else if (flush) begin
       phase         <= SPILL;
       marker_seen   <= '0;
-      spill_pointer <= '0;
-      drain_pointer <= '0;
+      pointer       <= '0;
       rows_accepted <= '0;
       stopped       <= 1'b0;
       spill_full    <= 1'b0;
@@ -186,26 +244,27 @@ module run_generator
     end else begin
       spill_full <= refuse_row;
       if (refuse_row) stopped <= 1'b1;
-      if (take_marker) marker_seen[spill_choice] <= 1'b1;
-      if (take_marker || take_row) spill_pointer <= spill_choice + 1'b1;
-      if (take_table) drain_pointer <= drain_choice + 1'b1;
-      if (take_row) rows_accepted <= rows_accepted + 1'b1;
-      if (take_table) table_count <= table_count + 1'b1;
+      for (int g = 0; g < 2; g++)
+        if (take_marker[g]) marker_seen[choice[g]] <= 1'b1;
+      if (take_marker[1] || take_row[1] || take_table[1]) pointer <= choice[1] + 1'b1;
+      else if (take_marker[0] || take_row[0] || take_table[0]) pointer <= choice[0] + 1'b1;
+      rows_accepted <= rows_accepted + 21'(take_row[0]) + 21'(take_row[1]);
+      table_count   <= table_count + 13'(take_table[0]) + 13'(take_table[1]);
 
       case (phase)
         SPILL:
-          if (&marker_seen) phase <= (run_position == '0) ? SPILL_WRITE : SPILL_CLOSE;
+          if (&marker_seen) phase <= (run_pairs == '0 && !spare_valid) ? SPILL_WRITE : SPILL_CLOSE;
         SPILL_CLOSE:
-          if (inject_pad && run_position == RUN_BITS'(RUN_ROWS - 1)) phase <= SPILL_WRITE;
+          if (inject_pad && run_pairs == PAIR_BITS'(RUN_ROWS / 2 - 1)) phase <= SPILL_WRITE;
         SPILL_WRITE:
           if (rows_written == rows_accepted) begin
             phase      <= DRAIN;
             spill_done <= 1'b1;
           end
         DRAIN:
-          if (drain_finished) phase <= (run_position == '0) ? TABLE_HOLD : TABLE_CLOSE;
+          if (drain_finished) phase <= (run_pairs == '0 && !spare_valid) ? TABLE_HOLD : TABLE_CLOSE;
         TABLE_CLOSE:
-          if (inject_pad && run_position == RUN_BITS'(RUN_ROWS - 1)) phase <= TABLE_HOLD;
+          if (inject_pad && run_pairs == PAIR_BITS'(RUN_ROWS / 2 - 1)) phase <= TABLE_HOLD;
         TABLE_HOLD:
           if (in_flight == '0) table_held <= 1'b1;
         default:
@@ -230,65 +289,6 @@ module run_generator
 
   assign rows_spilled = 32'(rows_accepted);
 
-  // INJECTION AND VALUE STORE
-  logic                  inject;
-  logic [INDEX_BITS-1:0] inject_index;
-  logic [31:0]           inject_key;
-  logic [31:0]           inject_value;
-
-  assign inject = advance_front && (take_row || take_table || inject_pad);
-
-  always_comb begin
-    inject_key   = spill_row[spill_choice].key;
-    inject_value = spill_row[spill_choice].value;
-    if (take_table) begin
-      inject_key   = drain_element[drain_choice].key;
-      inject_value = 32'({drain_element[drain_choice].partition, drain_element[drain_choice].slot});
-    end else if (inject_pad)
-      inject_key   = '1;
-  end
-
-  always_ff @(posedge clk)
-    if (advance_front) stage_element[0] <= {inject_index, inject_key};
-
-  // The value store is a bank of two runs and a bank of 512 rows above it.
-  localparam int MAIN_BITS = $clog2(2 * RUN_ROWS);
-
-  logic [INDEX_BITS-1:0] value_read_index;
-  logic                  value_read;
-  logic                  value_read_upper;
-  logic [31:0]           value_main;
-  logic [31:0]           value_upper;
-  logic [31:0]           value_data;
-
-  tech_ram_1r1w #(.WIDTH(32), .DEPTH(2 * RUN_ROWS)) value_store_main (
-    .clk          (clk),
-    .write_enable (inject && !inject_index[MAIN_BITS]),
-    .write_address(inject_index[MAIN_BITS-1:0]),
-    .write_data   (inject_value),
-    .read_enable  (value_read),
-    .read_address (value_read_index[MAIN_BITS-1:0]),
-    .read_data    (value_main)
-  );
-
-  tech_ram_1r1w #(.WIDTH(32), .DEPTH(VALUES - 2 * RUN_ROWS)) value_store_upper (
-    .clk          (clk),
-    .write_enable (inject && inject_index[MAIN_BITS]),
-    .write_address(inject_index[$clog2(VALUES - 2 * RUN_ROWS)-1:0]),
-    .write_data   (inject_value),
-    .read_enable  (value_read),
-    .read_address (value_read_index[$clog2(VALUES - 2 * RUN_ROWS)-1:0]),
-    .read_data    (value_upper)
-  );
-
-  always_ff @(posedge clk)
-    if (value_read) value_read_upper <= value_read_index[MAIN_BITS];
-
-  assign value_data = value_read_upper ? value_upper : value_main;
-
-  // Every injected element is a sequence of one for stage 1.
-  assign stage_last[0] = 1'b1;
-
   // MERGE STAGES
   // While rows spill the whole sorter advances on the write port. The table run has
   // no writer behind it, so the front keeps running and the last stage, whose two
@@ -297,114 +297,118 @@ module run_generator
   assign advance_front = table_mode || advance_back;
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_stage
-    if (k <= FILE_STAGES) begin : g_file
-      sort_merge_stage_file #(.SEQUENCE(1 << (k - 1)), .WIDTH(WIDTH)) stage (
-        .clk, .rst_n, .flush,
-        .enable     (advance_front),
-        .in_valid   (stage_valid[k-1]),
-        .in_last    (stage_last[k-1]),
-        .in_element (stage_element[k-1]),
-        .out_valid  (stage_valid[k]),
-        .out_last   (stage_last[k]),
-        .out_element(stage_element[k])
-      );
-    end else if (k <= REGISTER_STAGES) begin : g_register
-      sort_merge_stage #(.SEQUENCE(1 << (k - 1)), .WIDTH(WIDTH)) stage (
-        .clk, .rst_n, .flush,
-        .enable     (advance_front),
-        .in_valid   (stage_valid[k-1]),
-        .in_last    (stage_last[k-1]),
-        .in_element (stage_element[k-1]),
-        .out_valid  (stage_valid[k]),
-        .out_last   (stage_last[k]),
-        .out_element(stage_element[k])
-      );
-    end else begin : g_ram
-      sort_merge_stage_ram #(.SEQUENCE(1 << (k - 1)), .WIDTH(WIDTH)) stage (
-        .clk, .rst_n, .flush,
-        .enable_in  (advance_front),
-        .enable_out (k == STAGES ? advance_back : advance_front),
-        .in_valid   (stage_valid[k-1]),
-        .in_last    (stage_last[k-1]),
-        .in_element (stage_element[k-1]),
-        .out_valid  (stage_valid[k]),
-        .out_last   (stage_last[k]),
-        .out_element(stage_element[k])
-      );
-    end
+    sort_merge_stage #(
+      .SEQUENCE(1 << k),
+      .WIDTH   (WIDTH),
+      .STORAGE (k <= FILE_STAGES ? "FILE" : "BLOCK")
+    ) stage (
+      .clk, .rst_n, .flush,
+      .enable_in (advance_front),
+      .enable_out(k == STAGES ? advance_back : advance_front),
+      .in_valid  (stage_valid[k-1]),
+      .in_last   (stage_last[k-1]),
+      .in_pair   (stage_pair[k-1]),
+      .out_valid (stage_valid[k]),
+      .out_last  (stage_last[k]),
+      .out_pair  (stage_pair[k])
+    );
   end
 
   // OUTPUT QUEUE
-  // A row that leaves the last stage reads its value in the next cycle and then
-  // enters the queue. The stage is let go only while the queue and that pending row
-  // leave room for one more, so the write port's ready reaches the sorter through
-  // registers alone. Pads follow every row of the query, so the SRAM address of a
-  // row is the count of rows written before it.
-  row_t                      output_queue [4];
+  // The last stage is let go only while the queue has room for one more pair, so
+  // the write port's ready reaches the sorter through registers alone. Pads follow
+  // every row of the query, so the SRAM address of a row is the count of rows
+  // written before it.
+  typedef struct packed {
+    logic       pair;
+    logic [WIDTH-1:0] second;
+    logic [WIDTH-1:0] first;
+  } queue_entry_t;
+
+  queue_entry_t              output_queue [4];
   logic [1:0]                queue_write_index;
   logic [1:0]                queue_read_index;
   logic [2:0]                queue_count;
-  logic [SRAM_ROW_BITS:0]    element_count;     // elements, pads included, out of the last stage
+  logic [SRAM_ROW_BITS-1:0]  pairs_out;         // pairs, pads included, out of the last stage
   logic [12:0]               table_pulled;
-  logic                      spill_element;
-  logic                      table_element_real;
-  logic                      pending_valid;
-  logic [31:0]               pending_key;
+  logic                      table_second;      // next table element is the second of the head entry
+  logic [RUN_BITS:0]         position;          // of the first element of the leaving pair within its run
   logic                      push;
+  logic                      push_pair;
   logic                      pop;
-  row_t                      queue_head;
+  queue_entry_t              queue_head;
 
   // PAD FILTER
   // Spill rows leave in address order, and only the last run has pads, which lie at
   // or beyond the final rows_accepted. The table run starts at the first whole run
   // after the spill runs, and its pads follow its table_count elements.
-  assign spill_element      = element_count < rows_accepted;
-  assign table_element_real = element_count[SRAM_ROW_BITS:RUN_BITS] == run_count
-                              && {1'b0, element_count[RUN_BITS-1:0]} < table_count;
+  logic [20:0] element_index;
+  logic        table_run;
 
-  assign advance_back     = 3'(queue_count) + 3'(pending_valid) <= 3'd2;
-  assign value_read       = advance_back && stage_valid[STAGES] && (spill_element || table_element_real);
-  assign value_read_index = stage_element[STAGES][WIDTH-1:32];
-  assign push             = pending_valid;
-  assign queue_head       = output_queue[queue_read_index];
+  assign element_index = {pairs_out, 1'b0};
+  assign table_run     = pairs_out[SRAM_ROW_BITS-1:PAIR_BITS] == run_count;
+  assign position      = {1'b0, pairs_out[PAIR_BITS-1:0], 1'b0};
+
+  always_comb begin
+    push      = 1'b0;
+    push_pair = 1'b0;
+    if (advance_back && stage_valid[STAGES]) begin
+      if (table_mode) begin
+        push      = table_run && 13'(position) < table_count;
+        push_pair = 13'(position) + 13'd1 < table_count;
+      end else begin
+        push      = element_index < rows_accepted;
+        push_pair = element_index + 21'd1 < rows_accepted;
+      end
+    end
+  end
+
+  assign advance_back  = queue_count != 3'd4;
+  assign queue_head    = output_queue[queue_read_index];
 
   assign write_valid   = queue_count != '0 && !table_mode && !flush;
-  assign write_row     = queue_head;
+  assign write_rows[0] = row_t'(queue_head.first);
+  assign write_rows[1] = row_t'(queue_head.second);
+  assign write_pair    = queue_head.pair;
   assign write_address = rows_written[SRAM_ROW_BITS-1:0];
 
+  logic [WIDTH-1:0] table_word;
+
   assign table_valid   = queue_count != '0 && table_mode && table_held && !flush;
-  assign table_element = '{partition: queue_head.value[SLOT_BITS+1:SLOT_BITS],
-                           slot:      queue_head.value[SLOT_BITS-1:0],
-                           key:       queue_head.key};
+  assign table_word    = table_second ? queue_head.second : queue_head.first;
+  assign table_element = '{partition: table_word[32 + SLOT_BITS +: 2],
+                           slot:      table_word[32 +: SLOT_BITS],
+                           key:       table_word[31:0]};
   assign table_last    = table_pulled == table_count - 1'b1;
 
-  assign pop = (write_valid && write_ready) || (table_valid && table_ready);
+  assign pop = (write_valid && write_ready)
+               || (table_valid && table_ready && (table_second || !queue_head.pair));
 
   always_ff @(posedge clk)
-    if (value_read) pending_key <= stage_element[STAGES][31:0];
-
-  always_ff @(posedge clk)
-    if (push) output_queue[queue_write_index] <= '{value: value_data, key: pending_key};
+    if (push) output_queue[queue_write_index] <= '{pair: push_pair, second: stage_pair[STAGES][1],
+                                                  first: stage_pair[STAGES][0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pending_valid     <= 1'b0;
       queue_write_index <= '0;
       queue_read_index  <= '0;
       queue_count       <= '0;
       table_pulled      <= '0;
+      table_second      <= 1'b0;
     end else if (flush) begin
-      pending_valid     <= 1'b0;
       queue_write_index <= '0;
       queue_read_index  <= '0;
       queue_count       <= '0;
       table_pulled      <= '0;
+      table_second      <= 1'b0;
     end else begin
-      pending_valid <= value_read;
       if (push) queue_write_index <= queue_write_index + 1'b1;
       if (pop)  queue_read_index  <= queue_read_index + 1'b1;
       queue_count <= queue_count + 3'(push) - 3'(pop);
-      if (table_valid && table_ready) table_pulled <= table_pulled + 1'b1;
+      if (table_valid && table_ready) begin
+        table_pulled <= table_pulled + 1'b1;
+        table_second <= !table_second && queue_head.pair;
+      end
     end
 
   // INTERNAL COUNTERS
@@ -413,19 +417,23 @@ module run_generator
   // at SPILL meanwhile, so they are clear before it ends.
   always_ff @(posedge clk)
     if (!rst_n || flush) begin
-      run_position   <= '0;
+      run_pairs      <= '0;
+      spare_valid    <= 1'b0;
+      inject_valid   <= 1'b0;
       stage_valid[0] <= 1'b0;
-      inject_index   <= '0;
       in_flight      <= '0;
-      element_count  <= '0;
+      pairs_out      <= '0;
       rows_written   <= '0;
     end else begin
-      if (inject) run_position <= run_position + 1'b1;
-      if (advance_front) stage_valid[0] <= take_row || take_table || inject_pad;
-      if (inject) inject_index <= (inject_index == INDEX_BITS'(VALUES - 1)) ? '0 : inject_index + 1'b1;
-      in_flight <= in_flight + 13'(inject) - 13'(advance_front && stage_valid[STAGES-1]);
-      if (advance_back && stage_valid[STAGES]) element_count <= element_count + 1'b1;
-      if (write_valid && write_ready) rows_written <= rows_written + 1'b1;
+      if (advance_front) begin
+        spare_valid    <= spare_next_valid;
+        inject_valid   <= emit;
+        stage_valid[0] <= inject_valid;
+        if (emit) run_pairs <= run_pairs + 1'b1;
+      end
+      in_flight <= in_flight + 13'(advance_front && emit) - 13'(advance_front && stage_valid[STAGES-1]);
+      if (advance_back && stage_valid[STAGES]) pairs_out <= pairs_out + 1'b1;
+      if (write_valid && write_ready) rows_written <= rows_written + (write_pair ? 21'd2 : 21'd1);
     end
 
 endmodule

@@ -13,7 +13,8 @@ module run_generator_tb;
   logic                     write_valid;
   logic                     write_ready = 1'b0;
   logic [SRAM_ROW_BITS-1:0] write_address;
-  row_t                     write_row;
+  logic                     write_pair;
+  row_t                     write_rows [2];
   logic                     spill_full;
   logic                     spill_done;
   logic [8:0]               run_count;
@@ -38,6 +39,8 @@ module run_generator_tb;
   row_t             source_rows [PARTITIONS][$];
   table_element_t   source_table [PARTITIONS][$];
   int               spill_gap_percent;
+  bit               partition_rate;        // each source offers at most one row every two cycles
+  int               credit [PARTITIONS];
   int               drain_gap_percent;
   int               write_ready_percent;
   int               table_ready_percent;
@@ -47,6 +50,7 @@ module run_generator_tb;
 
   // OBSERVED TRAFFIC
   row_t             arrivals [$];          // spilled rows in the order the unit took them
+  longint           arrival_cycle [$];     // rows taken in one cycle are in either order
   table_element_t   drained [$];
   table_element_t   pulled [$];
   row_t             written [];
@@ -59,6 +63,9 @@ module run_generator_tb;
   longint           cycle;
   longint           first_take_cycle;
   longint           last_take_cycle;
+  longint           first_write_cycle;
+  longint           last_write_cycle;
+  int               single_writes;
   bit               spill_done_seen;
   int               errors;
 
@@ -80,6 +87,11 @@ module run_generator_tb;
       takes = 0;
 
       // spill streams
+      // In partition-rate mode a source gains a row every other cycle, staggered by
+      // partition, into a FIFO of eight, as the partitions' spill FIFOs would.
+      for (int p = 0; p < PARTITIONS; p++)
+        if (partition_rate && (cycle + p) % 2 == 0 && credit[p] < 8 && $urandom_range(99) >= spill_gap_percent)
+          credit[p]++;
       for (int p = 0; p < PARTITIONS; p++) begin
         bit fire;
         fire = spill_valid[p] && spill_ready[p];
@@ -88,13 +100,15 @@ module run_generator_tb;
           if (spill_marker[p]) marker_taken[p] = 1'b1;
           else begin
             arrivals.push_back(spill_row[p]);
+            arrival_cycle.push_back(cycle);
             if (first_take_cycle < 0) first_take_cycle = cycle;
             last_take_cycle = cycle;
           end
         end
         if (sources_on && (!spill_valid[p] || fire)) begin
           if (source_rows[p].size() != 0) begin
-            if ($urandom_range(99) >= spill_gap_percent) begin
+            if (partition_rate ? credit[p] > 0 : $urandom_range(99) >= spill_gap_percent) begin
+              if (partition_rate) credit[p]--;
               spill_valid[p]  <= 1'b1;
               spill_marker[p] <= 1'b0;
               spill_row[p]    <= source_rows[p].pop_front();
@@ -109,7 +123,7 @@ module run_generator_tb;
           end else spill_valid[p] <= 1'b0;
         end
       end
-      if (takes > 1) fail($sformatf("%0d spill transfers in one cycle", takes));
+      if (takes > 2) fail($sformatf("%0d spill transfers in one cycle", takes));
       for (int p = 0; p < PARTITIONS; p++)
         if (marker_taken[p] && spill_valid[p] && spill_ready[p] && !spill_marker[p])
           fail($sformatf("row of partition %0d taken after its marker", p));
@@ -143,16 +157,25 @@ module run_generator_tb;
           end
         end
       end
-      if (takes > 1) fail($sformatf("%0d drain transfers in one cycle", takes));
+      if (takes > 2) fail($sformatf("%0d drain transfers in one cycle", takes));
 
       // SRAM writes
+      // Only the last write of a query may carry a single row.
       if (write_valid && write_ready) begin
         if (spill_done) fail("write after spill_done");
-        if (written_flag[write_address])
-          fail($sformatf("address %05h written twice", write_address));
-        written[write_address]      = write_row;
-        written_flag[write_address] = 1'b1;
-        write_total++;
+        if (single_writes != 0) fail($sformatf("write at %05h after a single-row write", write_address));
+        if (write_pair && write_address[0]) fail($sformatf("row pair at odd address %05h", write_address));
+        for (int i = 0; i <= int'(write_pair); i++) begin
+          int address;
+          address = int'(write_address) + i;
+          if (written_flag[address]) fail($sformatf("address %05h written twice", address));
+          written[address]      = write_rows[i];
+          written_flag[address] = 1'b1;
+          write_total++;
+        end
+        if (!write_pair) single_writes++;
+        if (first_write_cycle < 0) first_write_cycle = cycle;
+        last_write_cycle = cycle;
       end
       if (spill_done && !spill_done_seen) begin
         spill_done_seen = 1'b1;
@@ -196,6 +219,29 @@ module run_generator_tb;
   endfunction
 
   // CHECKS
+  // The unit takes up to two rows in a cycle, and which of them comes first is its
+  // own choice. Where such a pair straddles a run boundary, either row may open the
+  // later run, so both memberships are accepted.
+  function automatic bit same_rows(input int start, input longint unsigned expected [],
+                                   input longint unsigned actual []);
+    int length = expected.size();
+    bit swap_start = start > 0 && arrival_cycle[start - 1] == arrival_cycle[start];
+    bit swap_end = start + length < arrivals.size()
+                   && arrival_cycle[start + length - 1] == arrival_cycle[start + length];
+    actual.sort();
+    for (int variant = 0; variant < 4; variant++) begin
+      longint unsigned candidate [] = new[length];
+      if (variant[0] && !swap_start) continue;
+      if (variant[1] && !swap_end) continue;
+      foreach (expected[i]) candidate[i] = expected[i];
+      if (variant[0]) candidate[0] = row_word(arrivals[start - 1]);
+      if (variant[1]) candidate[length - 1] = row_word(arrivals[start + length]);
+      candidate.sort();
+      if (candidate == actual) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_runs(input int rows);
     int runs = (rows + RUN_ROWS - 1) / RUN_ROWS;
     if (arrivals.size() != rows) fail($sformatf("%0d rows taken, %0d expected", arrivals.size(), rows));
@@ -219,9 +265,17 @@ module run_generator_tb;
         expected[i] = row_word(arrivals[r * RUN_ROWS + i]);
         actual[i]   = row_word(written[address]);
       end
-      expected.sort();
-      actual.sort();
-      if (expected != actual) fail($sformatf("run %0d is not a permutation of its rows", r));
+      if (!same_rows(r * RUN_ROWS, expected, actual)) begin
+        fail($sformatf("run %0d is not a permutation of its rows", r));
+        expected.sort();
+        actual.sort();
+        foreach (expected[i]) if (expected[i] != actual[i]) begin
+          $display("  first difference at %0d: expected %016h, written %016h", i, expected[i], actual[i]);
+          foreach (arrivals[j])
+            if (row_word(arrivals[j]) == expected[i]) $display("  missing row is arrival %0d", j);
+          break;
+        end
+      end
     end
   endtask
 
@@ -260,6 +314,7 @@ module run_generator_tb;
       marker_taken[p]   = 1'b0;
     end
     arrivals.delete();
+    arrival_cycle.delete();
     drained.delete();
     pulled.delete();
     foreach (written_flag[i]) written_flag[i] = 1'b0;
@@ -269,6 +324,11 @@ module run_generator_tb;
     spill_done_seen   = 1'b0;
     first_take_cycle  = -1;
     last_take_cycle   = -1;
+    first_write_cycle = -1;
+    last_write_cycle  = -1;
+    single_writes     = 0;
+    partition_rate    = 1'b0;
+    foreach (credit[p]) credit[p] = 0;
   endtask
 
   task automatic load(input int rows, input key_pattern_t pattern, input int table_sizes [PARTITIONS]);
@@ -300,9 +360,14 @@ module run_generator_tb;
     repeat (50) @(posedge clk);
   endtask
 
+  // RATE_IN checks the rows taken per cycle from the first take to the last, RATE_BOTH
+  // also the rows written per cycle from the first write to the last, which only
+  // whole runs keep at the full rate.
+  typedef enum {RATE_NONE, RATE_PRINT, RATE_IN, RATE_BOTH} rate_check_t;
+
   task automatic run_case(input string name, input int rows, input key_pattern_t pattern,
                           input int table_sizes [PARTITIONS], input int spill_gap, input int write_ready_p,
-                          input int table_ready_p, input bit check_rate);
+                          input int table_ready_p, input rate_check_t check_rate, input bit partition_sources = 1'b0);
     int errors_at_start = errors;
     int elements = table_sizes[0] + table_sizes[1] + table_sizes[2] + table_sizes[3];
     restart();
@@ -310,17 +375,23 @@ module run_generator_tb;
     drain_gap_percent   = spill_gap;
     write_ready_percent = write_ready_p;
     table_ready_percent = table_ready_p;
+    partition_rate      = partition_sources;
     load(rows, pattern, table_sizes);
     sources_on = 1'b1;
     wait_until_done(elements, 64'(rows) * 40 + 200_000);
     check_runs(rows);
     check_table(elements);
     if (spill_full_total != 0) fail("unexpected spill_full");
-    if (check_rate && rows > 0) begin
-      real rate = real'(rows) / real'(last_take_cycle - first_take_cycle + 1);
-      $display("  %s: %0d rows taken in %0d cycles, %.4f rows per cycle", name, rows,
-               last_take_cycle - first_take_cycle + 1, rate);
-      if (rate < 0.999) fail($sformatf("rate %.4f rows per cycle at full input rate", rate));
+    if (check_rate != RATE_NONE && rows > 0) begin
+      real rate_in  = real'(rows) / real'(last_take_cycle - first_take_cycle + 1);
+      real rate_out = real'(rows) / real'(last_write_cycle - first_write_cycle + 1);
+      $display("  %s: %0d rows taken in %0d cycles, %.4f rows per cycle; written in %0d cycles, %.4f rows per cycle",
+               name, rows, last_take_cycle - first_take_cycle + 1, rate_in,
+               last_write_cycle - first_write_cycle + 1, rate_out);
+      if (check_rate >= RATE_IN && rate_in < 1.99)
+        fail($sformatf("input rate %.4f rows per cycle, 1.99 required", rate_in));
+      if (check_rate == RATE_BOTH && rate_out < 1.99)
+        fail($sformatf("output rate %.4f rows per cycle, 1.99 required", rate_out));
     end
     $display("%s %s: %0d rows, %0d runs, %0d table elements", errors == errors_at_start ? "PASS" : "FAIL",
              name, rows, run_count, elements);
@@ -365,9 +436,7 @@ module run_generator_tb;
         expected[i] = row_word(arrivals[r * RUN_ROWS + i]);
         actual[i]   = row_word(written[address]);
       end
-      expected.sort();
-      actual.sort();
-      if (expected != actual) fail($sformatf("run %0d is not a permutation of its rows", r));
+      if (!same_rows(r * RUN_ROWS, expected, actual)) fail($sformatf("run %0d is not a permutation of its rows", r));
     end
   endtask
 
@@ -418,20 +487,29 @@ module run_generator_tb;
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
 
-    run_case("zero rows, empty table", 0, KEYS_RANDOM, sizes_none, 0, 100, 100, 0);
-    run_case("three full runs at full rate", 3 * RUN_ROWS, KEYS_RANDOM, sizes_full, 0, 100, 100, 1);
-    run_case("descending keys at full rate", 2 * RUN_ROWS + 808, KEYS_DESCENDING, sizes_none, 0, 100, 100, 1);
-    run_case("ascending keys at full rate", RUN_ROWS + 1, KEYS_ASCENDING, sizes_one, 0, 100, 100, 1);
-    run_case("equal keys, gaps and backpressure", 10_000, KEYS_FEW, sizes_one, 30, 60, 50, 0);
-    run_case("keys 0 and ffffffff, heavy backpressure", 2 * RUN_ROWS, KEYS_EXTREME, sizes_mixed, 50, 25, 30, 0);
-    run_case("one row, full table pulled slowly", 1, KEYS_RANDOM, sizes_full, 0, 100, 20, 0);
-    run_case("descending keys, backpressure", RUN_ROWS + 2048, KEYS_DESCENDING, sizes_odd, 5, 80, 90, 0);
+    run_case("zero rows, empty table", 0, KEYS_RANDOM, sizes_none, 0, 100, 100, RATE_NONE);
+    run_case("three full runs at full rate", 3 * RUN_ROWS, KEYS_RANDOM, sizes_full, 0, 100, 100, RATE_BOTH);
+    run_case("descending keys at full rate", 2 * RUN_ROWS + 808, KEYS_DESCENDING, sizes_none, 0, 100, 100, RATE_IN);
+    run_case("ascending keys at full rate", RUN_ROWS + 1, KEYS_ASCENDING, sizes_one, 0, 100, 100, RATE_IN);
+    run_case("equal keys, gaps and backpressure", 10_000, KEYS_FEW, sizes_one, 30, 60, 50, RATE_NONE);
+    run_case("keys 0 and ffffffff, heavy backpressure", 2 * RUN_ROWS, KEYS_EXTREME, sizes_mixed, 50, 25, 30, RATE_NONE);
+    run_case("keys 0 and ffffffff at partition rate", 2 * RUN_ROWS + 3, KEYS_EXTREME, sizes_odd, 0, 100, 100, RATE_IN, 1'b1);
+    run_case("one row, full table pulled slowly", 1, KEYS_RANDOM, sizes_full, 0, 100, 20, RATE_NONE);
+    run_case("two rows, full table", 2, KEYS_RANDOM, sizes_full, 0, 100, 100, RATE_NONE);
+    run_case("descending keys, backpressure", RUN_ROWS + 2048, KEYS_DESCENDING, sizes_odd, 5, 80, 90, RATE_NONE);
     run_mid_flush();
-    run_case("random after a mid-traffic flush", 5 * RUN_ROWS - 3, KEYS_RANDOM, sizes_mixed, 20, 90, 100, 0);
+    run_case("random after a mid-traffic flush", 5 * RUN_ROWS - 3, KEYS_RANDOM, sizes_mixed, 20, 90, 100, RATE_NONE);
     run_mid_reset();
-    run_case("exact run after a mid-traffic reset", RUN_ROWS, KEYS_FEW, sizes_odd, 0, 100, 100, 1);
+    run_case("exact run after a mid-traffic reset", RUN_ROWS, KEYS_FEW, sizes_odd, 0, 100, 100, RATE_IN);
+    run_case("long all-spill stream, full-rate sources", 32 * RUN_ROWS, KEYS_RANDOM, sizes_none, 0, 100, 100, RATE_BOTH);
+    run_case("long all-spill stream, partition-rate sources", 32 * RUN_ROWS, KEYS_RANDOM, sizes_none, 0, 100, 100,
+             RATE_BOTH, 1'b1);
+    run_case("long all-spill stream, partition-rate sources, random stalls", 32 * RUN_ROWS, KEYS_RANDOM, sizes_full,
+             5, 90, 100, RATE_PRINT, 1'b1);
+    run_case("long all-spill stream, gaps and random stalls", 32 * RUN_ROWS, KEYS_FEW, sizes_none, 20, 70, 100,
+             RATE_PRINT);
     run_spill_full(SPILL_ROWS_MAX);
-    run_case("random after spill_full", 777, KEYS_RANDOM, sizes_one, 0, 100, 100, 0);
+    run_case("random after spill_full", 777, KEYS_RANDOM, sizes_one, 0, 100, 100, RATE_NONE);
 
     if (errors != 0) $fatal(1, "RESULT FAIL %0d errors", errors);
     $display("RESULT PASS");

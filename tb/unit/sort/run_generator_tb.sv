@@ -198,13 +198,14 @@ module run_generator_tb;
   end
 
   // KEY PATTERNS
-  typedef enum {KEYS_RANDOM, KEYS_FEW, KEYS_ASCENDING, KEYS_DESCENDING, KEYS_EXTREME} key_pattern_t;
+  typedef enum {KEYS_RANDOM, KEYS_FEW, KEYS_ASCENDING, KEYS_DESCENDING, KEYS_EXTREME, KEYS_TOP} key_pattern_t;
 
   function automatic logic [31:0] make_key(key_pattern_t pattern, int index, int total);
     case (pattern)
       KEYS_FEW:        return 32'($urandom_range(7));
       KEYS_ASCENDING:  return 32'(index);
       KEYS_DESCENDING: return 32'(total - index);
+      KEYS_TOP:        return 32'hFFFF_FFFF;
       KEYS_EXTREME: begin
         int pick;
         pick = $urandom_range(3);
@@ -494,6 +495,11 @@ module run_generator_tb;
     run_case("equal keys, gaps and backpressure", 10_000, KEYS_FEW, sizes_one, 30, 60, 50, RATE_NONE);
     run_case("keys 0 and ffffffff, heavy backpressure", 2 * RUN_ROWS, KEYS_EXTREME, sizes_mixed, 50, 25, 30, RATE_NONE);
     run_case("keys 0 and ffffffff at partition rate", 2 * RUN_ROWS + 3, KEYS_EXTREME, sizes_odd, 0, 100, 100, RATE_IN, 1'b1);
+    // Every row ties with the pads, so any compare that is not stable puts a pad
+    // ahead of a row and the row is lost at the pad filter.
+    run_case("all keys ffffffff, five rows in the last run", RUN_ROWS + 5, KEYS_TOP, sizes_odd, 0, 100, 100, RATE_NONE);
+    run_case("all keys ffffffff, 1,030 rows in the last run, stalls", RUN_ROWS + 1030, KEYS_TOP, sizes_none, 15, 80, 100,
+             RATE_NONE);
     run_case("one row, full table pulled slowly", 1, KEYS_RANDOM, sizes_full, 0, 100, 20, RATE_NONE);
     run_case("two rows, full table", 2, KEYS_RANDOM, sizes_full, 0, 100, 100, RATE_NONE);
     run_case("descending keys, backpressure", RUN_ROWS + 2048, KEYS_DESCENDING, sizes_odd, 5, 80, 90, RATE_NONE);

@@ -128,10 +128,10 @@ module run_generator
 
   always_comb begin
     is_marker      = {spill_marker[choice[1]], spill_marker[choice[0]]};
-    second_room    = take_row[0] ? rows_accepted < 21'(SPILL_ROWS_MAX - 1) : rows_accepted < 21'(SPILL_ROWS_MAX);
     take_marker[0] = advance_front && phase == SPILL && granted[0] && is_marker[0];
     take_row[0]    = advance_front && phase == SPILL && granted[0] && !is_marker[0]
                      && rows_accepted < 21'(SPILL_ROWS_MAX);
+    second_room    = take_row[0] ? rows_accepted < 21'(SPILL_ROWS_MAX - 1) : rows_accepted < 21'(SPILL_ROWS_MAX);
     refuse_row     = advance_front && phase == SPILL && granted[0] && !is_marker[0]
                      && !(rows_accepted < 21'(SPILL_ROWS_MAX));
     take_marker[1] = advance_front && phase == SPILL && granted[1] && is_marker[1] && !refuse_row;
@@ -372,10 +372,10 @@ module run_generator
   assign write_pair    = queue_head.pair;
   assign write_address = rows_written[SRAM_ROW_BITS-1:0];
 
-  logic [WIDTH-1:0] table_word;
+  logic [32+SLOT_BITS+1:0] table_word;
 
   assign table_valid   = queue_count != '0 && table_mode && table_held && !flush;
-  assign table_word    = table_second ? queue_head.second : queue_head.first;
+  assign table_word    = table_second ? queue_head.second[32+SLOT_BITS+1:0] : queue_head.first[32+SLOT_BITS+1:0];
   assign table_element = '{partition: table_word[32 + SLOT_BITS +: 2],
                            slot:      table_word[32 +: SLOT_BITS],
                            key:       table_word[31:0]};

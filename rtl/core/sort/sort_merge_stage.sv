@@ -90,7 +90,6 @@ module sort_merge_stage #(
 
   // REGION
   logic [FRONT_BITS:0] front_used [2];       // pairs in the banks, counted at the odd bank
-  logic [1:0]          landing;              // read data lands in this side's banks
 
   always_comb
     for (int s = 0; s < 2; s++) front_used[s] = front_write[s] - front_read_odd[s];
@@ -100,6 +99,7 @@ module sort_merge_stage #(
     logic [REGION_BITS:0]   region_read [2];
     logic [2*WIDTH:0]       read_data;
     logic [1:0]             region_empty;
+    logic [1:0]             landing;         // read data lands in this side's banks
     logic [1:0]             want_read;
     logic [1:0]             read;
 
@@ -150,7 +150,6 @@ module sort_merge_stage #(
             $error("%m: sequence %0d region overflow", s);
 `endif
   end else begin : g_direct
-    assign landing    = '0;
     assign front_load = arrive;
     assign load_even  = in_pair[0];
     assign load_odd   = {in_last, in_pair[1]};

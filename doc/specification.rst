@@ -254,30 +254,65 @@ Spill path
 Run generator
 ~~~~~~~~~~~~~
 
-The run generator takes the four spill streams, in an order between partitions that
-the implementation chooses, and sorts them by key in runs of 4,096 rows with a
-streaming merge sorter of 12 stages at one row per engine cycle. Run r is written to
-SRAM rows r x 4,096 to r x 4,096 + length - 1 in ascending key order, and only the
-last run can be short. Equal keys may leave in any order. The run count is 0 to 256,
-and the 1,048,577th spilled row aborts the query with SPILL_FULL. Because the order
-between partitions is free, neither the model nor a test predicts the SRAM address of
-a given row, only the number of rows spilled and the runs,
-ceil(rows spilled / 4,096).
+The run generator takes up to two rows per engine cycle from the four spill streams,
+in an order between partitions that the implementation chooses, and sorts them by key
+in runs of 4,096 rows. Each partition offers at most one row every two cycles, so four
+spilling partitions are taken at their full rate. Run r is written to SRAM rows
+r x 4,096 to r x 4,096 + length - 1 in ascending key order, and only the last run can
+be short. Equal keys may leave in any order. The run count is 0 to 256, and the
+1,048,577th spilled row aborts the query with SPILL_FULL. Because the order between
+partitions is free, neither the model nor a test predicts the SRAM address of a given
+row, only the number of rows spilled and the runs, ceil(rows spilled / 4,096). The
+last run is closed when all four end-of-query markers are held.
 
-After the last run is closed the run generator takes the four drain streams, each an
-element (partition, slot, key) for every valid slot, sorts them into the table run of
-at most 4,096 elements and holds it until the merge reads it. It has no other work in
-the merge phase.
+Rows go to the SRAM controller two at a time, in SRAM row order:
 
-Every stage of the sorter works on whole pairs of sequences, so a short run is padded
-to 4,096 elements with pad elements that sort after every row and are dropped at the
-output. Only the last spill run and the table run can be short, and each costs up to
-4,095 extra cycles (82 us) at the end of the query. A pad has the largest key and every
-merge is stable, so the pads of a run leave behind all of its rows. The stages sort the
-key with an index into a value store, which holds each element's value until it leaves
-the last stage. Stages 1 to 5 keep their sequences in LUT RAM files of 16 elements,
-and stages 6 to 12 in block RAM behind such a file. The stages take 29 EBRs and the
-value store (8,704 values) 17.
+==============  ====  ==================================================================
+Port            Dir   Meaning
+==============  ====  ==================================================================
+write_valid     out   a write is offered
+write_ready     in    the write is taken when both are high
+write_address   out   SRAM row of ``write_rows[0]``, even whenever ``write_pair`` is set
+write_pair      out   ``write_rows[1]`` goes to ``write_address + 1``
+write_rows[2]   out   ``row_t``
+==============  ====  ==================================================================
+
+A single row (``write_pair`` clear) is sent only as the last write of a query whose
+spilled row count is odd.
+
+After the last run is closed the run generator takes the four drain streams, up to two
+elements per cycle, each an element (partition, slot, key) for every valid slot, sorts
+them into the table run of at most 4,096 elements and holds it until the merge reads
+it, one element per cycle. It has no other work in the merge phase.
+
+The sorter is a chain of merge stages that each take and give one pair of elements per
+cycle. A compare-and-swap register makes each arriving pair a sorted sequence of two,
+and eleven stages double the sequences to 4,096. A stage keeps each of its two input
+sequences, A and B, in an even bank and an odd bank by position, and compares the even
+head of A with the odd head of B and the odd head of A with the even head of B. Every
+cycle that advances takes exactly two elements, one or two from each side, so the sum
+of the positions taken from A and B stays even and these two compares are always
+a(i) against b(j + 1) and a(i + 1) against b(j). That is the half-cleaner of a bitonic
+merge of the next two elements of each side, so the two winners are the two smallest
+elements left. They are put in order in the next cycle. Keys alone are compared and a
+tie goes to the element that entered first, so every merge is stable. A bank head past
+the end of its sequence counts as the largest key. A stage waits while either compare
+lacks an operand that has not yet arrived.
+
+Every stage works on whole pairs of sequences, so a short run is padded to 4,096
+elements with pad elements that sort after every row and are dropped at the output.
+Only the last spill run and the table run can be short, and each costs up to 2,047
+extra cycles (41 us) at the end of the query. A pad has the largest key, enters behind
+every row of its run and every merge is stable, so the pads of a run leave behind all
+of its rows and are told apart by position. Elements carry the 64-bit row, or the key
+with the partition and slot for the table run.
+
+The stages hold two runs between them. The last stage keeps 2 x 2,048 elements, which
+is the whole table run while the merge has not yet pulled it, and the stages before it
+keep about as many again. Stages with input sequences of 2 to 16 elements keep their
+banks in 16-row LUT RAM. Stages of 32 to 2,048 keep a region of half a sequence of
+pairs per side in block RAM and move pairs into such banks through the one read port,
+which serves the side whose banks hold fewer pairs. The regions take 43 EBRs.
 
 SRAM controller
 ~~~~~~~~~~~~~~~

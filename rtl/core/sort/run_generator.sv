@@ -83,7 +83,7 @@ module run_generator
   logic [20:0]               rows_written;
   logic [PAIR_BITS-1:0]      run_pairs;         // pairs injected into the current run
   logic                      stopped;
-  logic [12:0]               in_flight;         // pairs ahead of the last stage
+  logic [12:0]               in_flight;         // pairs from the pair sort to the last stage
   logic                      table_mode;
   logic                      advance_front;
   logic                      advance_back;
@@ -266,7 +266,7 @@ module run_generator
         TABLE_CLOSE:
           if (inject_pad && run_pairs == PAIR_BITS'(RUN_ROWS / 2 - 1)) phase <= TABLE_HOLD;
         TABLE_HOLD:
-          if (in_flight == '0) table_held <= 1'b1;
+          if (in_flight == '0 && !inject_valid) table_held <= 1'b1;
         default:
           phase <= SPILL;
       endcase
@@ -431,7 +431,7 @@ module run_generator
         stage_valid[0] <= inject_valid;
         if (emit) run_pairs <= run_pairs + 1'b1;
       end
-      in_flight <= in_flight + 13'(advance_front && emit) - 13'(advance_front && stage_valid[STAGES-1]);
+      in_flight <= in_flight + 13'(advance_front && inject_valid) - 13'(advance_front && stage_valid[STAGES-1]);
       if (advance_back && stage_valid[STAGES]) pairs_out <= pairs_out + 1'b1;
       if (write_valid && write_ready) rows_written <= rows_written + (write_pair ? 21'd2 : 21'd1);
     end

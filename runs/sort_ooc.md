@@ -1,12 +1,94 @@
 # Run generator, out-of-context size and timing
 
+## Two rows per cycle
+
+The run generator now takes up to two rows per engine cycle and writes row pairs to
+the SRAM controller. Its eleven merge stages are one module, `sort_merge_stage`, with
+the storage (`FILE` or `BLOCK`) as a parameter. Each stage compares the even head of
+one sequence with the odd head of the other, crosswise, as the half-cleaner of a
+bitonic merge, and orders the two winners in a second register. Elements carry the
+64-bit row, so the value store of the one-row version is gone. The netlist was
+synthesized and placed as below, with the same commands and file list except that the
+three stage files are now one. Seeds 1 and 2 were run side by side.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | LUT sites | TRELLIS_COMB packed | DP16KD | FF |
+|---|---|---|---|---|---|---|---|
+| one row per cycle (before) | 3,367 | 287 | 304 | 4,853 | 5,863 | 46 | 1,476 |
+| two rows per cycle | 6,177 | 755 | 757 | 9,958 | 12,563 | 43 | 3,958 |
+
+The unit takes 43 block RAMs against the 74 the plan leaves it (its 46 of run L and
+the 28 spare), 3 fewer than before. It takes 9,958 LUT sites against the plan's
+5,000, so the LUT target is missed by 99%. The stages sized alone show where they go.
+
+| Part | LUT4 | CCU2C | DPR16X4 | LUT sites | DP16KD |
+|---|---|---|---|---|---|
+| stage, L = 4, `FILE` | 384 | 48 | 66 | 678 | 0 |
+| stage, L = 256, `BLOCK` | 459 | 62 | 66 | 781 | 4 |
+| stage, L = 2,048, `BLOCK` | 482 | 62 | 66 | 804 | 15 |
+| top: arbiter, pairing, pair sort, pad filter, output queue | | | | about 1,700 | 0 |
+
+Only these three stages were synthesized alone. The top figure is the remainder after
+four stages at the L = 4 figure and seven at about 790. The cause of the miss is width.
+Every stage moves two 64-bit elements a cycle, through a 2:1 winner multiplexer and a
+2:1 order multiplexer each (256 LUT4), and keeps four LUT RAM banks of 16 rows (66
+DPR16X4), where the one-row stage moved one 47-bit element. The top selects two rows
+of four spill or four drain streams and pairs them through a spare register. We
+estimated, without building it, a value store beside 46-bit elements: it would save
+about 1,400 LUT sites but needs two writes and two reads per cycle, four copies of
+8,704 x 32 bits, which takes the unit to about 68 block RAMs. That trade was not made,
+because block RAMs are the scarcer resource.
+
+| Run | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| first netlist | 79.07 | 69.62 | `table_count` through the arbiter and the pair decision into the `in_flight` adder |
+| pairs in flight counted from the pair register (committed) | 74.17 | 80.13 | `table_count` through the arbiter and the pair multiplexers into the spare register |
+
+Both seeds meet 66.7 MHz in both runs. In the first netlist seed 2 had 0.4% of margin,
+and both worst paths ended in the adder of the count of pairs in flight, which took
+its increment from the decision to emit a pair. It now counts from the injection
+register. The worst paths of the committed netlist have 13 LUT levels and 2.3 ns of
+logic against 9.8 to 10.8 ns of routing.
+
+### Checks
+
+- `tb/unit/sort/run` passes 23 cases. With four full-rate sources, and with four
+  sources that each gain one row every other cycle (as a partition does), a stream
+  of 32 runs is taken at 2.0000 rows per cycle and written at 2.0000. With
+  write_ready at 90% it is written at 1.8035, and with 20% source gaps and
+  write_ready at 70% at 1.4019, which is the write port's share in each case.
+- The first full run of the testbench lost the last rows of a query. A marker in the
+  first of two grants left a row alone in the second grant, and the pairing logic
+  took the marker's data as that row. The row in the second grant now moves up.
+- Three faults were planted in copies of the merge decision. Dropping the rule that an
+  odd head marked last ends its sequence, and making compare 1 give ties to B, both
+  stop the testbench on a stage's bank overflow check. With the stage checks deleted
+  from the copies, both still fail on the testbench's own checks (a time-out with
+  rows not written). Inverting the order bit of two
+  winners from sequence B passed every case, because no short last run had a row of
+  key ffffffff beside a pad in sequence B. Two cases with every key ffffffff and a short
+  last run were added, and the fault now fails with "run 1 is not a permutation of
+  its rows".
+
+### Not checked
+
+- The top-level cases were not run on the committed `groupby_core`, whose SRAM write
+  port still takes one row. With a local adapter in `groupby_core` that sends each
+  pair as two rows, which is not committed, the 21 short cases passed (18,866
+  checks) and so did `spill_64_runs` (87,168 checks). The rate of two rows per cycle
+  through the SRAM controller was therefore not measured at the top level.
+- Hold was not analysed, and the synthesized netlist was not simulated.
+- The bound that a sequence never needs more than 32 elements in its banks, and a
+  region never more than L/2 pairs, is checked by simulation assertions, not proved.
+
+## One row per cycle (earlier version)
+
 The run generator (`run_generator` with `sort_merge_stage_file`, `sort_merge_stage` and
 `sort_merge_stage_ram`) was synthesized alone and placed and routed out of context at
 the plan's unit target of 66.7 MHz, a third above the 50 MHz engine clock. The ECP5
 wrappers of `tech_ram_1r1w` in `rtl/tech/ecp5` were used as they stand. Sizes below
 count LUT sites as LUT4 + 2 x CCU2C + 3 x TRELLIS_DPR16X4, from Yosys `stat`.
 
-## Commands
+### Commands
 
 ```
 yosys -p "read_slang -D SYNTHESIS rtl/core/groupby_pkg.sv flow/ecp5_cells.sv \
@@ -23,7 +105,7 @@ Single stages were sized the same way with `--top sort_merge_stage_ram -G SEQUEN
 `--pack-only`. Seeds 1, 2 and 3 were run side by side, one core each, about two
 minutes each.
 
-## Where the LUTs went
+### Where the LUTs went
 
 The first version took 9,217 LUT sites against the plan's 5,000. Each block RAM stage
 was 860 to 1,020 of them. Replacing the refill of its head and second registers by a
@@ -35,7 +117,7 @@ and the stage of L = 64 alone took 582 LUT4 and 136 DPR16X4. Clearing the counte
 synchronously on flush beside an asynchronous reset cost one LUT per counter bit,
 67 LUT4 in a stage of L = 128.
 
-## What changed
+### What changed
 
 - Every merge compares the 32-bit keys alone and takes sequence A on ties, so it is
   stable. Pads carry the largest key and enter behind every row of their run, so they
@@ -98,7 +180,7 @@ second registers give 5,390 LUT sites and 5,911 packed TRELLIS_COMB, the front f
 The stage figures come from each stage synthesized alone, and the top is the
 remainder.
 
-## Timing
+### Timing
 
 | Version | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
@@ -113,7 +195,7 @@ write data of the value store. On seeds 2 and 3 it runs from a region pointer of
 stage 12 to the read address of its block RAM. Each has 2.2 ns of logic and 7.9 to
 8.9 ns of routing.
 
-## Checks and a failed run
+### Checks and a failed run
 
 - The first value store held two runs, 8,192 rows. The unit testbench failed its full
   rate cases with "run 0 is not a permutation of its rows". Runs leave in order, but
@@ -131,7 +213,7 @@ stage 12 to the read address of its block RAM. Each has 2.2 ns of logic and 7.9 
 - `tb/unit/sort/run` passes, as do `make lint`, the 21 short top-level cases
   (`tb/run_cases 3 ...`, 21,287 checks) and `spill_64_runs` (87,168 checks, 2 min 37 s).
 
-## Earlier decision
+### Earlier decision
 
 The first version read the heads of stages 1 to 7 straight out of their register files,
 so the comparator sat behind the distributed RAM read. Its worst paths started at a
@@ -141,7 +223,7 @@ Stages 1 to 4 read their files directly again, but the comparator now also start
 from a read pointer in stages 6 to 12, and every seed still has more than 23 MHz of
 margin.
 
-## Not checked
+### Not checked
 
 - Hold was not analysed. nextpnr-ecp5 printed no hold figures and no warnings in these
   runs.

@@ -398,7 +398,10 @@ module run_generator_tb;
              name, rows, run_count, elements);
   endtask
 
-  task automatic run_spill_full(input int limit);
+  // Partition 3 with a single row gives up its marker beside one row, so the count
+  // before the limit is odd and the refused row is the second of two granted in one
+  // cycle, beside a row that is taken.
+  task automatic run_spill_full(input int limit, input bit uneven);
     int errors_at_start = errors;
     int sizes [PARTITIONS] = '{0, 0, 0, 0};
     restart();
@@ -407,16 +410,20 @@ module run_generator_tb;
     write_ready_percent = 100;
     table_ready_percent = 100;
     load(limit + 1, KEYS_RANDOM, sizes);
+    if (uneven)
+      for (int i = 0; source_rows[3].size() > 1; i++) source_rows[i % 3].push_back(source_rows[3].pop_back());
     sources_on = 1'b1;
-    while (spill_full_total == 0 && cycle < 64'(limit) * 4) @(posedge clk);
+    while (spill_full_total == 0 && cycle < 64'(limit) * 8) @(posedge clk);
     repeat (3 * RUN_ROWS + 1000) @(posedge clk);
     if (spill_full_total != 1) fail($sformatf("spill_full pulsed %0d times", spill_full_total));
     if (arrivals.size() != limit) fail($sformatf("%0d rows taken before spill_full", arrivals.size()));
     if (refused_pending == 0) fail("no row offered when spill_full pulsed");
     if (spill_done) fail("spill_done after spill_full");
     check_runs_prefix(limit);
-    $display("%s spill_full: pulse after %0d rows, %0d rows written", errors == errors_at_start ? "PASS" : "FAIL",
-             arrivals.size(), write_total);
+    if (uneven != (spill_full_cycle == last_take_cycle + 1))
+      fail($sformatf("refused row %0s the last row taken", uneven ? "not granted beside" : "granted beside"));
+    $display("%s spill_full%s: pulse after %0d rows, %0d rows written", errors == errors_at_start ? "PASS" : "FAIL",
+             string'(uneven ? ", refused beside a taken row" : ""), arrivals.size(), write_total);
   endtask
 
   // The refused row is never written, and every complete run still is.
@@ -514,7 +521,8 @@ module run_generator_tb;
              5, 90, 100, RATE_PRINT, 1'b1);
     run_case("long all-spill stream, gaps and random stalls", 32 * RUN_ROWS, KEYS_FEW, sizes_none, 20, 70, 100,
              RATE_PRINT);
-    run_spill_full(SPILL_ROWS_MAX);
+    run_spill_full(SPILL_ROWS_MAX, 1'b0);
+    run_spill_full(SPILL_ROWS_MAX, 1'b1);
     run_case("random after spill_full", 777, KEYS_RANDOM, sizes_one, 0, 100, 100, RATE_NONE);
 
     if (errors != 0) $fatal(1, "RESULT FAIL %0d errors", errors);

@@ -51,14 +51,20 @@ logic against 9.8 to 10.8 ns of routing.
 
 ### Checks
 
-- `tb/unit/sort/run` passes 23 cases. With four full-rate sources, and with four
+- `tb/unit/sort/run` passes its 21 checked cases and the flush and reset in mid-traffic
+  that the cases after them check. With four full-rate sources, and with four
   sources that each gain one row every other cycle (as a partition does), a stream
   of 32 runs is taken at 2.0000 rows per cycle and written at 2.0000. With
-  write_ready at 90% it is written at 1.8035, and with 20% source gaps and
-  write_ready at 70% at 1.4019, which is the write port's share in each case.
+  write_ready at 90% and 5% of the partitions' rows held back it is written at
+  1.7981, and with 20% source gaps and write_ready at 70% at 1.4007, which is the
+  write port's share in each case.
 - The first full run of the testbench lost the last rows of a query. A marker in the
   first of two grants left a row alone in the second grant, and the pairing logic
   took the marker's data as that row. The row in the second grant now moves up.
+- A spill_full case now gives partition 3 a single row, so its marker is taken beside
+  one row and the limit falls between the two rows granted in the last cycle. A copy
+  that ignores the first row when it checks room for the second takes 1,048,577 rows
+  and fails that case.
 - Three faults were planted in copies of the merge decision. Dropping the rule that an
   odd head marked last ends its sequence, and making compare 1 give ties to B, both
   stop the testbench on a stage's bank overflow check. With the stage checks deleted

@@ -301,7 +301,7 @@ lacks an operand that has not yet arrived.
 
 Every stage works on whole pairs of sequences, so a short run is padded to 4,096
 elements with pad elements that sort after every row and are dropped at the output.
-Only the last spill run and the table run can be short, and each costs up to 2,047
+Only the last spill run and the table run can be short, and each costs up to 2,048
 extra cycles (41 us) at the end of the query. A pad has the largest key, enters behind
 every row of its run and every merge is stable, so the pads of a run leave behind all
 of its rows and are told apart by position. Elements carry the 64-bit row, or the key
@@ -310,9 +310,10 @@ with the partition and slot for the table run.
 The stages hold two runs between them. The last stage keeps 2 x 2,048 elements, which
 is the whole table run while the merge has not yet pulled it, and the stages before it
 keep about as many again. Stages with input sequences of 2 to 16 elements keep their
-banks in 16-row LUT RAM. Stages of 32 to 2,048 keep a region of half a sequence of
-pairs per side in block RAM and move pairs into such banks through the one read port,
-which serves the side whose banks hold fewer pairs. The regions take 43 EBRs.
+banks in 16-row LUT RAM. A stage of sequences of L = 32 to 2,048 elements keeps a
+region of L/2 pairs per side in block RAM and moves pairs into such banks through the
+one read port, which serves the side whose banks hold fewer pairs. The regions take
+43 EBRs.
 
 SRAM controller
 ~~~~~~~~~~~~~~~

@@ -273,12 +273,29 @@ module groupby_core
   table_element_t            table_element;
   logic                      table_last;
   logic [12:0]               table_count;
+  logic                      pair_valid;
+  logic                      pair_ready;
+  logic [SRAM_ROW_BITS-1:0]  pair_address;
+  logic                      pair_two;
+  row_t                      pair_rows [2];
+  logic                      pair_second;
+
+  // The SRAM controller still takes one row a cycle, so each pair is sent as two rows.
+  assign sram_write_valid   = pair_valid;
+  assign sram_write_row     = pair_second ? pair_rows[1] : pair_rows[0];
+  assign sram_write_address = pair_address + SRAM_ROW_BITS'(pair_second);
+  assign pair_ready         = sram_write_ready && (pair_second || !pair_two);
+
+  always_ff @(posedge clk_engine or negedge rst_run_generator_n)
+    if (!rst_run_generator_n) pair_second <= 1'b0;
+    else if (flush) pair_second <= 1'b0;
+    else if (sram_write_valid && sram_write_ready) pair_second <= !pair_second && pair_two;
 
   run_generator u_run_generator (
     .clk(clk_engine), .rst_n(rst_run_generator_n), .flush,
     .spill_valid, .spill_ready, .spill_row, .spill_marker,
-    .write_valid(sram_write_valid), .write_ready(sram_write_ready),
-    .write_address(sram_write_address), .write_row(sram_write_row),
+    .write_valid(pair_valid), .write_ready(pair_ready),
+    .write_address(pair_address), .write_pair(pair_two), .write_rows(pair_rows),
     .spill_full, .spill_done, .run_count, .last_run_rows, .rows_spilled,
     .drain_valid, .drain_ready, .drain_element, .drain_done,
     .table_valid, .table_ready, .table_element, .table_last, .table_count, .table_held);

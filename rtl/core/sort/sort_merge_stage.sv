@@ -34,8 +34,8 @@ module sort_merge_stage #(
   // FILE keeps each bank in a 16-row LUT RAM, read asynchronously by the compares.
   // BLOCK writes every arriving pair to a region of the block RAM and moves it into
   // the LUT RAM banks through the single read port, which serves the side with fewer
-  // rows. The merge takes two elements a cycle and the read port returns two, so the
-  // banks never run dry while their region holds pairs.
+  // rows. The merge takes at most two elements a cycle and the read port returns two,
+  // so the read port keeps up with the merge.
   localparam int FRONT_DEPTH  = 16;
   localparam int FRONT_BITS   = 4;
   localparam bit BLOCK        = STORAGE == "BLOCK";

@@ -57,7 +57,8 @@ logic against 9.8 to 10.8 ns of routing.
   of 32 runs is taken at 2.0000 rows per cycle and written at 2.0000. With
   write_ready at 90% and 5% of the partitions' rows held back it is written at
   1.7981, and with 20% source gaps and write_ready at 70% at 1.4007, which is the
-  write port's share in each case.
+  write port's share in each case. The testbench also passes with
+  `+verilator+seed+7` and `+verilator+seed+11`.
 - The first full run of the testbench lost the last rows of a query. A marker in the
   first of two grants left a row alone in the second grant, and the pairing logic
   took the marker's data as that row. The row in the second grant now moves up.

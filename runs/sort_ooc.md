@@ -18,7 +18,11 @@ three stage files are now one. Seeds 1 and 2 were run side by side.
 
 The unit takes 43 block RAMs against the 74 the plan leaves it (its 46 of run L and
 the 28 spare), 3 fewer than before. It takes 9,958 LUT sites against the plan's
-5,000, so the LUT target is missed by 99%. The stages sized alone show where they go.
+5,000, so the LUT target is missed by 99%. In the whole-design synthesis (`make
+synth`, with the adapter in `groupby_core` that sends each pair as two rows) the
+cells under `u_run_generator` are 6,203 LUT4, 713 CCU2C, 757 TRELLIS_DPR16X4 and 43
+DP16KD, or 9,900 LUT sites, and the design takes 147 of the 208 block RAMs. The
+stages sized alone show where the LUTs go.
 
 | Part | LUT4 | CCU2C | DPR16X4 | LUT sites | DP16KD |
 |---|---|---|---|---|---|

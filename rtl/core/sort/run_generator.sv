@@ -93,7 +93,9 @@ module run_generator
   logic [WIDTH-1:0]          stage_pair [STAGES + 1][2];
 
   // TWO-OF-FOUR ROUND-ROBIN ARBITER
-  // Spill and drain streams never compete, so one arbiter serves both phases.
+  // Spill and drain streams never compete, so one arbiter serves both phases. Table
+  // elements are taken one a cycle, as the drain streams give them, so the second
+  // grant carries spill rows alone.
   logic [PARTITIONS-1:0] request;
   logic [1:0]            granted;
   logic [1:0]            choice [2];
@@ -114,15 +116,14 @@ module run_generator
           choice[1]  = 2'(pointer + 2'(i));
         end
       end
-    // The table run never exceeds 4,096 elements, so a second grant at 4,095 waits.
-    if (phase == DRAIN && table_count == 13'(RUN_ROWS - 1)) granted[1] = 1'b0;
+    if (phase == DRAIN) granted[1] = 1'b0;
   end
 
   // TAKES
   logic [1:0] is_marker;
   logic [1:0] take_marker;
   logic [1:0] take_row;
-  logic [1:0] take_table;
+  logic       take_table;
   logic       refuse_row;
   logic       second_room;
 
@@ -138,16 +139,15 @@ module run_generator
     take_row[1]    = advance_front && phase == SPILL && granted[1] && !is_marker[1] && !refuse_row && second_room;
     if (advance_front && phase == SPILL && granted[1] && !is_marker[1] && !refuse_row && !second_room)
       refuse_row = 1'b1;
-    take_table     = {2{advance_front && phase == DRAIN}} & granted;
+    take_table     = advance_front && phase == DRAIN && granted[0];
   end
 
   always_comb begin
     spill_ready = '0;
     drain_ready = '0;
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < 2; g++)
       if ((take_marker[g] || take_row[g]) && !flush) spill_ready[choice[g]] = 1'b1;
-      if (take_table[g] && !flush) drain_ready[choice[g]] = 1'b1;
-    end
+    if (take_table && !flush) drain_ready[choice[0]] = 1'b1;
   end
 
   // PAIRING
@@ -170,17 +170,15 @@ module run_generator
   logic [1:0] source [2];
 
   always_comb begin
-    source[0] = (take_row[0] || take_table[0]) ? choice[0] : choice[1];
+    source[0] = (take_row[0] || take_table) ? choice[0] : choice[1];
     source[1] = choice[1];
-    for (int g = 0; g < 2; g++) begin
-      incoming[g] = WIDTH'(spill_row[source[g]]);
-      if (phase == DRAIN)
-        incoming[g] = {32'({drain_element[source[g]].partition, drain_element[source[g]].slot}),
-                       drain_element[source[g]].key};
-      if (inject_pad)
-        incoming[g] = '1;
-    end
-    incoming_valid = 2'(take_row[0] || take_table[0]) + 2'(take_row[1] || take_table[1]);
+    incoming[0] = WIDTH'(spill_row[source[0]]);
+    incoming[1] = WIDTH'(spill_row[source[1]]);
+    if (phase == DRAIN)
+      incoming[0] = {32'({drain_element[choice[0]].partition, drain_element[choice[0]].slot}),
+                     drain_element[choice[0]].key};
+    if (inject_pad) incoming = '{'1, '1};
+    incoming_valid = 2'(take_row[0] || take_table) + 2'(take_row[1]);
     incoming_valid = {incoming_valid[1], incoming_valid[1] || incoming_valid[0]};
     if (inject_pad) incoming_valid = spare_valid ? 2'b01 : 2'b11;
 
@@ -246,10 +244,10 @@ module run_generator
       if (refuse_row) stopped <= 1'b1;
       for (int g = 0; g < 2; g++)
         if (take_marker[g]) marker_seen[choice[g]] <= 1'b1;
-      if (take_marker[1] || take_row[1] || take_table[1]) pointer <= choice[1] + 1'b1;
-      else if (take_marker[0] || take_row[0] || take_table[0]) pointer <= choice[0] + 1'b1;
+      if (take_marker[1] || take_row[1]) pointer <= choice[1] + 1'b1;
+      else if (take_marker[0] || take_row[0] || take_table) pointer <= choice[0] + 1'b1;
       rows_accepted <= rows_accepted + 21'(take_row[0]) + 21'(take_row[1]);
-      table_count   <= table_count + 13'(take_table[0]) + 13'(take_table[1]);
+      if (take_table) table_count <= table_count + 1'b1;
 
       case (phase)
         SPILL:

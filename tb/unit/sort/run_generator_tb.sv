@@ -157,7 +157,7 @@ module run_generator_tb;
           end
         end
       end
-      if (takes > 2) fail($sformatf("%0d drain transfers in one cycle", takes));
+      if (takes > 1) fail($sformatf("%0d drain transfers in one cycle", takes));
 
       // SRAM writes
       // Only the last write of a query may carry a single row.

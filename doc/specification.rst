@@ -280,8 +280,8 @@ write_rows[2]   out   ``row_t``
 A single row (``write_pair`` clear) is sent only as the last write of a query whose
 spilled row count is odd.
 
-After the last run is closed the run generator takes the four drain streams, up to two
-elements per cycle, each an element (partition, slot, key) for every valid slot, sorts
+After the last run is closed the run generator takes the four drain streams, one
+element per cycle, each an element (partition, slot, key) for every valid slot, sorts
 them into the table run of at most 4,096 elements and holds it until the merge reads
 it, one element per cycle. It has no other work in the merge phase.
 

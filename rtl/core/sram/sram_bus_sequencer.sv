@@ -1,8 +1,9 @@
 // SRAM-clock side of the SRAM controller, running NoBL pipelined cycles for row writes and block reads.
 module sram_bus_sequencer
   import groupby_pkg::*;
+  import sram_pkg::*;
 #(
-  parameter int RETURN_DEPTH = 8                 // rows held ahead of the crossing, power of two
+  parameter int RETURN_DEPTH = 8                 // entries held ahead of the crossing, power of two
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -10,20 +11,17 @@ module sram_bus_sequencer
   // WRITE ROWS
   input  logic                     write_valid,
   output logic                     write_ready,
-  input  logic [SRAM_ROW_BITS-1:0] write_address,
-  input  logic [71:0]              write_codeword,
+  input  write_entry_t             write_entry,
 
   // READ REQUESTS
   input  logic                     request_valid,
   output logic                     request_ready,
-  input  logic [SRAM_ROW_BITS-1:0] request_address,
-  input  logic [3:0]               request_count,
-  input  logic [7:0]               request_tag,
+  input  request_entry_t           request_entry,
 
   // READ ROWS
   output logic                     return_valid,
   input  logic                     return_ready,
-  output logic [79:0]              return_data,      // {tag, syndrome, data}
+  output return_entry_t            return_data,
 
   // FLUSH
   input  logic                     crossing_flush,   // some crossing has entered its flush
@@ -76,10 +74,11 @@ module sram_bus_sequencer
   logic [SRAM_ROW_BITS-1:0] operation_row;
   logic [3:0]               rows_left;        // rows after the current one
   logic                     final_row;        // rows_left is zero
+  logic                     odd_row;          // second, fourth ... row of the operation
   logic                     closing;          // the next beat ends the operation
   logic [7:0]               operation_tag;
   logic                     beat;             // beat of the current row issued next
-  logic [71:36]             write_high;       // beat 1 of the row being written
+  logic [1:0][71:0]         operation_codewords;
   logic                     prefer_read;
   logic                     can_start;        // RUN, no flush seen and the bus free for a row
 
@@ -96,7 +95,7 @@ module sram_bus_sequencer
   logic                     return_push;
   logic                     return_pop;
 
-  // A read row is started only with a free return slot for it and for every read
+  // A read row is started only with a free return entry for it and for every read
   // row still on the bus or in the check stage, so read data never waits. The
   // credit is registered and lags the buffer by a cycle. That is safe because the
   // cycle before a read row's first beat never starts another read row, and the
@@ -116,49 +115,41 @@ module sram_bus_sequencer
   // registered then. Beat 1 always follows its beat 0 at once, and an operation
   // ends within a cycle of DRAIN.
   assign last_beat    = closing;
-  assign closing_next = issue_beat && !beat && (operation_write || final_row);
+  assign closing_next = issue_beat && !beat && final_row;
   assign active_next  = start_write || start_read || (operation_active && !closing && !draining);
 
   // INPUT HOLDING REGISTERS
-  // A row and a request are taken from the crossings into holding registers that
-  // refill only when empty, so the start decision never waits on the crossings'
-  // read logic. A row takes two cycles on the bus, which leaves the refill cycle.
+  // A write entry and a request are taken from the crossings into holding
+  // registers that refill only when empty, so the start decision never waits on
+  // the crossings' read logic. A row takes two cycles on the bus, which leaves the
+  // refill cycle.
   logic                     write_held;
-  logic [SRAM_ROW_BITS-1:0] write_held_address;
-  logic [71:0]              write_held_codeword;
+  write_entry_t             write_held_entry;
   logic                     request_held;
-  logic [SRAM_ROW_BITS-1:0] request_held_address;
-  logic [3:0]               request_held_count;
-  logic [7:0]               request_held_tag;
+  request_entry_t           request_held_entry;
 
   assign write_ready   = !write_held && running;
   assign request_ready = !request_held && running;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_held           <= 1'b0;
-      write_held_address   <= '0;
-      write_held_codeword  <= '0;
-      request_held         <= 1'b0;
-      request_held_address <= '0;
-      request_held_count   <= '0;
-      request_held_tag     <= '0;
+      write_held         <= 1'b0;
+      write_held_entry   <= '0;
+      request_held       <= 1'b0;
+      request_held_entry <= '0;
     end else if (!running) begin
       write_held   <= 1'b0;
       request_held <= 1'b0;
     end else begin
       if (write_valid && write_ready) begin
-        write_held          <= 1'b1;
-        write_held_address  <= write_address;
-        write_held_codeword <= write_codeword;
+        write_held       <= 1'b1;
+        write_held_entry <= write_entry;
       end else if (start_write) begin
         write_held <= 1'b0;
       end
       if (request_valid && request_ready) begin
-        request_held         <= 1'b1;
-        request_held_address <= request_address;
-        request_held_count   <= request_count;
-        request_held_tag     <= request_tag;
+        request_held       <= 1'b1;
+        request_held_entry <= request_entry;
       end else if (start_read) begin
         request_held <= 1'b0;
       end
@@ -189,10 +180,10 @@ module sram_bus_sequencer
       operation_row    <= '0;
       rows_left        <= '0;
       final_row        <= 1'b1;
+      odd_row          <= 1'b0;
       operation_tag    <= '0;
       beat             <= 1'b0;
       closing          <= 1'b0;
-      write_high       <= '0;
       prefer_read      <= 1'b0;
     end else begin
       operation_active <= active_next;
@@ -204,27 +195,34 @@ module sram_bus_sequencer
           operation_row <= operation_row + 1'b1;
           rows_left     <= rows_left - 1'b1;
           final_row     <= rows_left == 4'd1;
+          odd_row       <= !odd_row;
         end
       end
 
       if (start_write) begin
         operation_write  <= 1'b1;
-        operation_row    <= write_held_address;
-        rows_left        <= '0;
-        final_row        <= 1'b1;
+        operation_row    <= write_held_entry.address;
+        rows_left        <= {3'd0, write_held_entry.pair};
+        final_row        <= !write_held_entry.pair;
+        odd_row          <= 1'b0;
         beat             <= 1'b0;
-        write_high       <= write_held_codeword[71:36];
         prefer_read      <= 1'b1;
       end else if (start_read) begin
         operation_write  <= 1'b0;
-        operation_row    <= request_held_address;
-        rows_left        <= request_held_count - 1'b1;
-        final_row        <= request_held_count == 4'd1;
-        operation_tag    <= request_held_tag;
+        operation_row    <= request_held_entry.address;
+        rows_left        <= request_held_entry.count - 1'b1;
+        final_row        <= request_held_entry.count == 4'd1;
+        odd_row          <= 1'b0;
+        operation_tag    <= request_held_entry.tag;
         beat             <= 1'b0;
         prefer_read      <= 1'b0;
       end
     end
+
+  // The codewords of a write are kept for its whole operation, so the holding
+  // register can take the next entry at once.
+  always_ff @(posedge clk)
+    if (start_write) operation_codewords <= write_held_entry.codewords;
 
   // BUS REGISTERS
   // ADV/LD is held low so every beat loads its own address, and a deselect cycle
@@ -244,9 +242,7 @@ module sram_bus_sequencer
 
   // WRITE DATA PIPELINE
   // Stage k is loaded k edges after the beat's address edge, so the bus register
-  // takes the last stage at the WRITE_DELAY-th edge. Beat 0 of a write is issued in
-  // the cycle after its start, before the holding register can take the next row,
-  // so its data is read from there and only beat 1 is kept in write_high.
+  // takes the last stage at the WRITE_DELAY-th edge.
   logic [WRITE_DELAY-1:0]       write_stage_valid;
   logic [WRITE_DELAY-1:0]       write_stage_last;
   logic [WRITE_DELAY-1:0][35:0] write_stage_data;
@@ -264,7 +260,7 @@ module sram_bus_sequencer
     end else begin
       write_stage_valid[0] <= issue_beat && operation_write;
       write_stage_last[0]  <= beat;
-      write_stage_data[0]  <= beat ? write_high : write_held_codeword[35:0];
+      write_stage_data[0]  <= operation_codewords[odd_row][beat * 36 +: 36];
       for (int k = 1; k < WRITE_DELAY; k++) begin
         write_stage_valid[k] <= write_stage_valid[k-1];
         write_stage_last[k]  <= write_stage_last[k-1];
@@ -285,25 +281,35 @@ module sram_bus_sequencer
   // READ PIPELINE
   // Stage k is loaded k edges after the beat's address edge, so the last stage is
   // current at the READ_DELAY-th edge, which samples the beat on sram_data_in.
+  // A row closes its return entry when it is an odd row of its request or the
+  // request's final row, so the two rows of an entry always share their tag.
   logic [READ_DELAY-1:0]      read_stage_valid;
   logic [READ_DELAY-1:0]      read_stage_last;
+  logic [READ_DELAY-1:0]      read_stage_odd;
+  logic [READ_DELAY-1:0]      read_stage_closes;
   logic [READ_DELAY-1:0][7:0] read_stage_tag;
   logic [35:0]                low_beat;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_stage_valid <= '0;
-      read_stage_last  <= '0;
-      read_stage_tag   <= '0;
-      low_beat         <= '0;
+      read_stage_valid  <= '0;
+      read_stage_last   <= '0;
+      read_stage_odd    <= '0;
+      read_stage_closes <= '0;
+      read_stage_tag    <= '0;
+      low_beat          <= '0;
     end else begin
-      read_stage_valid[0] <= issue_beat && !operation_write;
-      read_stage_last[0]  <= beat;
-      read_stage_tag[0]   <= operation_tag;
+      read_stage_valid[0]  <= issue_beat && !operation_write;
+      read_stage_last[0]   <= beat;
+      read_stage_odd[0]    <= odd_row;
+      read_stage_closes[0] <= odd_row || final_row;
+      read_stage_tag[0]    <= operation_tag;
       for (int k = 1; k < READ_DELAY; k++) begin
-        read_stage_valid[k] <= read_stage_valid[k-1];
-        read_stage_last[k]  <= read_stage_last[k-1];
-        read_stage_tag[k]   <= read_stage_tag[k-1];
+        read_stage_valid[k]  <= read_stage_valid[k-1];
+        read_stage_last[k]   <= read_stage_last[k-1];
+        read_stage_odd[k]    <= read_stage_odd[k-1];
+        read_stage_closes[k] <= read_stage_closes[k-1];
+        read_stage_tag[k]    <= read_stage_tag[k-1];
       end
       if (read_stage_valid[READ_DELAY-1] && !read_stage_last[READ_DELAY-1])
         low_beat <= sram_data_in;
@@ -317,6 +323,8 @@ module sram_bus_sequencer
   // only corrects. The syndrome is linear, so the part from beat 0 is formed while
   // beat 1 is on the bus and only the part from beat 1 follows the check register.
   logic        check_valid;
+  logic        check_odd;
+  logic        check_closes;
   logic [7:0]  check_tag;
   logic [71:0] check_codeword;
   logic [7:0]  low_syndrome;
@@ -332,12 +340,16 @@ module sram_bus_sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       check_valid        <= 1'b0;
+      check_odd          <= 1'b0;
+      check_closes       <= 1'b0;
       check_tag          <= '0;
       check_codeword     <= '0;
       check_low_syndrome <= '0;
     end else begin
       check_valid <= row_captured;
       if (row_captured) begin
+        check_odd          <= read_stage_odd[READ_DELAY-1];
+        check_closes       <= read_stage_closes[READ_DELAY-1];
         check_tag          <= read_stage_tag[READ_DELAY-1];
         check_codeword     <= {sram_data_in, low_beat};
         check_low_syndrome <= low_syndrome;
@@ -351,6 +363,21 @@ module sram_bus_sequencer
 
   assign check_syndrome = check_low_syndrome ^ high_syndrome;
 
+  // PAIRING
+  // The even row of a pair waits here for its odd row, which is at most two
+  // cycles behind on the bus.
+  checked_row_t  check_row;
+  checked_row_t  even_row;
+  return_entry_t pushed_entry;
+
+  assign check_row = '{syndrome: check_syndrome, data: check_codeword[63:0]};
+
+  always_ff @(posedge clk)
+    if (check_valid && !check_closes) even_row <= check_row;
+
+  assign pushed_entry = '{pair: check_odd, tag: check_tag,
+                          rows: {check_row, check_odd ? even_row : check_row}};
+
   // No beat can enter the pipelines once DRAIN has started, so the registered
   // value only ends DRAIN a cycle later.
   always_ff @(posedge clk or negedge rst_n)
@@ -359,7 +386,7 @@ module sram_bus_sequencer
                                && !check_valid;
 
   // RETURN BUFFER
-  logic [79:0]                     return_entry [RETURN_DEPTH];
+  return_entry_t                   return_entry [RETURN_DEPTH];
   logic [$clog2(RETURN_DEPTH)-1:0] return_head;
   logic [$clog2(RETURN_DEPTH)-1:0] return_tail;
 
@@ -368,16 +395,16 @@ module sram_bus_sequencer
 
   // The crossing decides its push late in the cycle from return_valid and its own
   // full flag, so a pop only sets return_popped. The entry leaves the buffer in the
-  // next cycle, in which return_valid is held low. That still takes a row every
-  // other cycle, the rate at which rows come off the bus.
-  assign return_push  = check_valid && running;
+  // next cycle, in which return_valid is held low. That still takes an entry every
+  // other cycle, as often as rows come off the bus.
+  assign return_push  = check_valid && check_closes && running;
   assign return_valid = return_nonempty && !return_popped;
   assign return_pop   = return_valid && return_ready;
   assign return_data  = return_entry[return_head];
 
   always_ff @(posedge clk)
     if (return_push)
-      return_entry[return_tail] <= {check_tag, check_syndrome, check_codeword[63:0]};
+      return_entry[return_tail] <= pushed_entry;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

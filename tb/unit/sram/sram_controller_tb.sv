@@ -18,15 +18,16 @@ module sram_controller_tb;
   logic                     write_valid = 1'b0;
   logic                     write_ready;
   logic [SRAM_ROW_BITS-1:0] write_address = '0;
-  row_t                     write_row = '0;
+  logic                     write_pair = 1'b0;
+  row_t                     write_rows [2] = '{default: '0};
   logic                     write_idle;
   logic                     read_request_valid = 1'b0;
   logic                     read_request_ready;
   logic [SRAM_ROW_BITS-1:0] read_request_address = '0;
   logic [3:0]               read_request_count = 4'd1;
   logic [7:0]               read_request_tag = '0;
-  logic                     read_valid;
-  row_t                     read_row;
+  logic [1:0]               read_valid;
+  row_t                     read_rows [2];
   logic [7:0]               read_tag;
   logic                     read_uncorrectable;
   logic [31:0]              corrected_count;
@@ -52,8 +53,11 @@ module sram_controller_tb;
 
   // SRAM MODEL
   // The model samples the core's pad signals one edge after they launch, so a
-  // write's data is sampled two edges after its address and a read beat is
-  // driven at the edge count_before the core samples it.
+  // write's data is sampled SRAM_WRITE_DATA_DELAY edges after its address, and a
+  // read beat is driven on the edge before the one on which the core samples it,
+  // SRAM_READ_LATENCY edges after its address edge.
+  localparam int READ_HISTORY = SRAM_READ_LATENCY - 2;
+
   typedef struct packed {
     logic        valid;
     logic        write;
@@ -65,6 +69,9 @@ module sram_controller_tb;
   int          bus_beats = 0;
   int          sram_cycles = 0;
   bit          model_enable = 1'b1;
+  int          first_beat_cycle = -1;     // of the current measurement window
+  int          last_beat_cycle = -1;
+  int          window_beats = 0;
 
   function automatic logic [35:0] memory_word(input logic [20:0] address);
     return memory.exists(address) ? memory[address] : 36'h0;
@@ -76,18 +83,24 @@ module sram_controller_tb;
     for (int k = 7; k > 0; k--) history[k] = history[k-1];
     history[0] = current;
     sram_cycles++;
-    if (current.valid) bus_beats++;
+    if (current.valid) begin
+      bus_beats++;
+      window_beats++;
+      if (first_beat_cycle < 0) first_beat_cycle = sram_cycles;
+      last_beat_cycle = sram_cycles;
+    end
     if (model_enable) begin
       if (current.valid && sram_advance_n)
         fail("ADV/LD high on a selected cycle");
-      if (history[2].valid && history[2].write) begin
-        if (!sram_data_enable) fail($sformatf("no write data for beat %h", history[2].address));
-        memory[history[2].address] = sram_data_out;
+      if (history[SRAM_WRITE_DATA_DELAY].valid && history[SRAM_WRITE_DATA_DELAY].write) begin
+        if (!sram_data_enable)
+          fail($sformatf("no write data for beat %h", history[SRAM_WRITE_DATA_DELAY].address));
+        memory[history[SRAM_WRITE_DATA_DELAY].address] = sram_data_out;
       end else if (sram_data_enable) begin
         fail("data driven outside a write data slot");
       end
-      if (history[4].valid && !history[4].write)
-        sram_data_in <= memory_word(history[4].address);
+      if (history[READ_HISTORY].valid && !history[READ_HISTORY].write)
+        sram_data_in <= memory_word(history[READ_HISTORY].address);
       else
         sram_data_in <= {4'hD, $urandom};
     end
@@ -104,30 +117,57 @@ module sram_controller_tb;
   row_t     written [ROWS];
   int       expected_rows [$];
   int       expected_tags [$];
+  int       expected_first [$];             // first row of each request, for the latency
   bit       expect_corrected [int];
   bit       expect_uncorrectable [int];
   int       rows_read = 0;
   bit       stale_check = 1'b0;
 
+  // Both rows of a cycle come from one request, so they share the tag, and the
+  // uncorrectable flag covers both.
+  int  read_cycles_single = 0;
+  int  read_cycles_pair = 0;
+  longint request_cycle [$];                // engine cycle of each accepted request
+  longint engine_cycle = 0;
+  longint latency_sum = 0;
+  int  latency_count = 0;
+  int  latency_max = 0;
+
+  always @(posedge clk_engine) engine_cycle <= engine_cycle + 1;
+
   always @(negedge clk_engine) begin
-    if (read_valid) begin
-      rows_read++;
+    if (read_valid == 2'b10) fail("second read row without the first");
+    if (read_valid != 2'b00) begin
+      bit flagged;
+      flagged = 1'b0;
+      if (read_valid[1]) read_cycles_pair++;
+      else               read_cycles_single++;
       if (stale_check) fail("read row returned after a flush");
-      if (expected_rows.size() == 0) begin
-        fail("unexpected read row");
-      end else begin
-        int row, tag;
-        row = expected_rows.pop_front();
-        tag = expected_tags.pop_front();
-        if (read_tag != 8'(tag)) fail($sformatf("row %0d tag %h, expected %h", row, read_tag, tag));
-        if (expect_uncorrectable.exists(row)) begin
-          if (!read_uncorrectable) fail($sformatf("row %0d double error not flagged", row));
+      for (int i = 0; i < 2; i++) begin
+        if (!read_valid[i]) continue;
+        rows_read++;
+        if (expected_rows.size() == 0) begin
+          fail("unexpected read row");
         end else begin
-          if (read_uncorrectable) fail($sformatf("row %0d flagged uncorrectable", row));
-          if (read_row != written[row])
-            fail($sformatf("row %0d read %h, expected %h", row, read_row, written[row]));
+          int row, tag;
+          row = expected_rows.pop_front();
+          tag = expected_tags.pop_front();
+          if (expected_first.size() != 0 && expected_first[0] == row) begin
+            longint latency;
+            void'(expected_first.pop_front());
+            latency = engine_cycle - request_cycle.pop_front();
+            latency_sum += latency;
+            latency_count++;
+            if (latency > latency_max) latency_max = int'(latency);
+          end
+          if (read_tag != 8'(tag)) fail($sformatf("row %0d tag %h, expected %h", row, read_tag, tag));
+          if (expect_uncorrectable.exists(row)) flagged = 1'b1;
+          else if (read_rows[i] != written[row])
+            fail($sformatf("row %0d read %h, expected %h", row, read_rows[i], written[row]));
         end
       end
+      if (read_uncorrectable != flagged)
+        fail($sformatf("uncorrectable flag %0d, expected %0d", read_uncorrectable, flagged));
     end
   end
 
@@ -143,7 +183,7 @@ module sram_controller_tb;
         fail($sformatf("return buffer over-committed: %0d held, %0d in flight",
                        dut.sequencer.return_count, dut.sequencer.reads_in_flight));
       if (dut.sequencer.last_beat != (dut.sequencer.issue_beat && dut.sequencer.beat
-                                      && (dut.sequencer.operation_write || dut.sequencer.final_row)))
+                                      && dut.sequencer.final_row))
         fail("last-beat flag differs from the beat and row count");
       if (dut.sequencer.can_start != (dut.sequencer.running && !dut.sequencer.flush_seen
                                       && (!dut.sequencer.operation_active || dut.sequencer.last_beat)))
@@ -154,27 +194,34 @@ module sram_controller_tb;
   end
 
   // DRIVERS
-  task automatic write_rows(input int first, input int count, input int stall_percent);
+  // Offers a pair whenever two rows are left and pair_percent allows.
+  task automatic push_rows(input int first, input int count, input int stall_percent,
+                            input int pair_percent = 50);
     int row = first;
     while (row < first + count) begin
       @(negedge clk_engine);
       write_valid   = ($urandom % 100) >= stall_percent;
       write_address = SRAM_ROW_BITS'(row);
-      write_row     = {$urandom, $urandom};
+      write_pair    = row + 1 < first + count && ($urandom % 100) < pair_percent;
+      write_rows[0] = {$urandom, $urandom};
+      write_rows[1] = {$urandom, $urandom};
       #1;
       if (write_valid && write_ready) begin
-        written[row] = write_row;
-        row++;
+        written[row] = write_rows[0];
+        if (write_pair) written[row + 1] = write_rows[1];
+        row += write_pair ? 2 : 1;
       end
     end
     @(negedge clk_engine);
     write_valid = 1'b0;
   endtask
 
-  task automatic read_blocks(input int first, input int count, input int stall_percent);
+  // Blocks are 1 to 8 rows at random, or always block_rows.
+  task automatic read_blocks(input int first, input int count, input int stall_percent,
+                             input int block_rows = 0);
     int row = first;
     while (row < first + count) begin
-      int block = 1 + ($urandom % 8);
+      int block = (block_rows != 0) ? block_rows : 1 + ($urandom % 8);
       if (row + block > first + count) block = first + count - row;
       @(negedge clk_engine);
       read_request_valid   = ($urandom % 100) >= stall_percent;
@@ -183,6 +230,8 @@ module sram_controller_tb;
       read_request_tag     = 8'($urandom);
       #1;
       if (read_request_valid && read_request_ready) begin
+        expected_first.push_back(int'(read_request_address));
+        request_cycle.push_back(engine_cycle);
         for (int i = 0; i < read_request_count; i++) begin
           expected_rows.push_back(int'(read_request_address) + i);
           expected_tags.push_back(int'(read_request_tag));
@@ -193,6 +242,13 @@ module sram_controller_tb;
     @(negedge clk_engine);
     read_request_valid = 1'b0;
   endtask
+
+  function automatic void clear_expected();
+    expected_rows.delete();
+    expected_tags.delete();
+    expected_first.delete();
+    request_cycle.delete();
+  endfunction
 
   task automatic wait_reads(input int limit);
     int cycles = 0;
@@ -232,58 +288,75 @@ module sram_controller_tb;
 
   // SEQUENCE
   initial begin
-    int start_rows, cycles, window_beats, window_cycles;
-    real rate;
+    int start_rows, cycles;
+    real efficiency;
 
     repeat (4) @(negedge clk_engine);
     rst_engine_n = 1'b1;
     rst_sram_n   = 1'b1;
     wait_ready("power-up reset");
 
-    // Streaming write rate
+    // Streaming write rate, two rows offered every engine cycle
     cycles = 0;
-    window_beats = bus_beats;
-    window_cycles = sram_cycles;
+    first_beat_cycle = -1;
+    window_beats = 0;
     for (int row = 0; row < ROWS; ) begin
       @(negedge clk_engine);
       write_valid   = 1'b1;
       write_address = SRAM_ROW_BITS'(row);
-      write_row     = {$urandom, $urandom};
+      write_pair    = 1'b1;
+      write_rows[0] = {$urandom, $urandom};
+      write_rows[1] = {$urandom, $urandom};
       cycles++;
       #1;
       if (write_ready) begin
-        written[row] = write_row;
-        row++;
+        written[row]     = write_rows[0];
+        written[row + 1] = write_rows[1];
+        row += 2;
       end
     end
     @(negedge clk_engine);
     write_valid = 1'b0;
-    rate = 50.0 * ROWS / cycles;
-    $display("write: %0d rows in %0d engine cycles, %.1f M rows/s, bus %0.1f%% busy",
-             ROWS, cycles, rate, 100.0 * (bus_beats - window_beats) / (sram_cycles - window_cycles));
-    if (rate < 49.0) fail("write rate below one row per engine cycle");
     wait_write_idle();
+    efficiency = real'(window_beats) / real'(last_beat_cycle - first_beat_cycle + 1);
+    $display("write: %0d rows in %0d engine cycles, %.1f M rows/s, %0d beats in %0d SRAM cycles, efficiency %.3f beats/cycle",
+             ROWS, cycles, 50.0 * ROWS / cycles, window_beats, last_beat_cycle - first_beat_cycle + 1, efficiency);
+    if (efficiency < 0.97) fail("write stream below 0.97 beats per SRAM cycle");
 
-    // Streaming read rate
+    // Streaming read rate, blocks of 8 rows
+    latency_sum = 0;
+    latency_count = 0;
+    latency_max = 0;
+    read_cycles_single = 0;
+    read_cycles_pair = 0;
+    first_beat_cycle = -1;
+    window_beats = 0;
     fork
-      read_blocks(0, ROWS, 0);
+      read_blocks(0, ROWS, 0, 8);
     join_none
     start_rows = rows_read;
     cycles = 0;
-    window_beats = bus_beats;
-    window_cycles = sram_cycles;
     while (rows_read < start_rows + ROWS) begin
       @(negedge clk_engine);
       cycles++;
     end
-    rate = 50.0 * ROWS / cycles;
-    $display("read:  %0d rows in %0d engine cycles, %.1f M rows/s, bus %0.1f%% busy",
-             ROWS, cycles, rate, 100.0 * (bus_beats - window_beats) / (sram_cycles - window_cycles));
-    if (rate < 48.0) fail("read rate below one row per engine cycle");
+    efficiency = real'(window_beats) / real'(last_beat_cycle - first_beat_cycle + 1);
+    $display("read:  %0d rows in %0d engine cycles, %.1f M rows/s, %0d beats in %0d SRAM cycles, efficiency %.3f beats/cycle",
+             ROWS, cycles, 50.0 * ROWS / cycles, window_beats, last_beat_cycle - first_beat_cycle + 1, efficiency);
+    $display("read:  %0d cycles with two rows, %0d with one, first row %.1f engine cycles after the request on average, %0d at most",
+             read_cycles_pair, read_cycles_single, real'(latency_sum) / latency_count, latency_max);
+    if (efficiency < 0.97) fail("read stream below 0.97 beats per SRAM cycle");
     wait_reads(100);
 
+    // Latency of a lone block on an idle bus
+    latency_sum = 0;
+    latency_count = 0;
+    read_blocks(64, 8, 0, 8);
+    wait_reads(100);
+    $display("read:  a lone block of 8 rows starts %0d engine cycles after its request", latency_sum);
+
     // Random stalls both ways
-    write_rows(100, 300, 40);
+    push_rows(100, 300, 40);
     wait_write_idle();
     read_blocks(50, 400, 50);
     wait_reads(2000);
@@ -327,8 +400,7 @@ module sram_controller_tb;
       @(negedge clk_engine);
       @(negedge clk_engine);
       stale_check = 1'b1;
-      expected_rows.delete();
-      expected_tags.delete();
+      clear_expected();
       repeat ($urandom % 5) @(negedge clk_engine);
       flush = 1'b0;
       @(negedge clk_engine);
@@ -342,14 +414,14 @@ module sram_controller_tb;
 
     // Flush with writes in flight
     fork
-      write_rows(1000, 200, 0);
+      push_rows(1000, 200, 0);
     join_none
     repeat (37) @(negedge clk_engine);
     disable fork;
     write_valid = 1'b0;
     do_flush(2);
     wait_write_idle();
-    write_rows(1000, 64, 20);
+    push_rows(1000, 64, 20);
     wait_write_idle();
     read_blocks(1000, 64, 0);
     wait_reads(500);
@@ -364,8 +436,7 @@ module sram_controller_tb;
     disable fork;
     read_request_valid = 1'b0;
     stale_check = 1'b1;
-    expected_rows.delete();
-    expected_tags.delete();
+    clear_expected();
     repeat (10) @(negedge clk_engine);
     if (write_ready || read_request_ready) fail("port ready while the SRAM domain is in reset");
     rst_sram_n = 1'b1;
@@ -378,7 +449,7 @@ module sram_controller_tb;
 
     // Engine domain reset alone during writes, with an access in the first cycle after it
     fork
-      write_rows(1300, 100, 0);
+      push_rows(1300, 100, 0);
     join_none
     repeat (30) @(negedge clk_engine);
     disable fork;
@@ -387,7 +458,7 @@ module sram_controller_tb;
     repeat (5) @(negedge clk_engine);
     if (write_ready || read_request_ready) fail("port ready while the engine domain is in reset");
     rst_engine_n = 1'b1;
-    write_rows(1400, 32, 0);
+    push_rows(1400, 32, 0);
     wait_write_idle();
     read_blocks(1400, 32, 0);
     wait_reads(500);
@@ -396,7 +467,7 @@ module sram_controller_tb;
     rst_sram_n = 1'b0;
     repeat (5) @(posedge clk_sram);
     rst_sram_n = 1'b1;
-    write_rows(1500, 16, 0);
+    push_rows(1500, 16, 0);
     wait_write_idle();
     read_blocks(1500, 16, 0);
     wait_reads(500);

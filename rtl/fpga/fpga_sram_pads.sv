@@ -25,17 +25,34 @@ module fpga_sram_pads (
   // that launches address and data.
   ODDRX1F clock_register (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clock));
 
+  // BANK STAGE
+  // One fabric register stage on each side of the I/O registers takes the route
+  // between the core and the far bank (8, at the bottom) out of the pad paths.
+  // Address, controls and write data pass it alike, so the write data delay is
+  // unchanged, and it adds one cycle to each direction of a read, which
+  // SRAM_READ_LATENCY counts.
+  logic [23:0] control_stage;
+  logic [35:0] data_out_stage;
+  logic        data_enable_stage;
+  logic [35:0] data_in_stage;
+  logic [35:0] data_in_registered;
+
+  always_ff @(posedge clk_sram) begin
+    control_stage     <= {core_enable_n, core_advance_n, core_write_n, core_address};
+    data_out_stage    <= core_data_out;
+    data_enable_stage <= core_data_enable;
+    data_in_stage     <= data_in_registered;
+  end
+
+  assign core_data_in = data_in_stage;
+
   // OUTPUT REGISTERS
-  // These and the input registers are the two pad stages of the core's read
-  // latency and of its write data delay.
-  logic [23:0] control_in;
   logic [23:0] control_out;
 
-  assign control_in = {core_enable_n, core_advance_n, core_write_n, core_address};
   assign {sram_enable_n, sram_advance_n, sram_write_n, sram_address} = control_out;
 
   for (genvar i = 0; i < 24; i++) begin : g_control
-    OFS1P3DX control_register (.D(control_in[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(control_out[i]));
+    OFS1P3DX control_register (.D(control_stage[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(control_out[i]));
   end
 
   // DATA
@@ -45,11 +62,11 @@ module fpga_sram_pads (
   logic [35:0] data_in;
   logic [35:0] drive;
 
-  always_ff @(posedge clk_sram) drive <= {36{core_data_enable}};
+  always_ff @(posedge clk_sram) drive <= {36{data_enable_stage}};
 
   for (genvar i = 0; i < 36; i++) begin : g_data
-    OFS1P3DX out_register (.D(core_data_out[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(data_out[i]));
-    IFS1P3DX in_register (.D(data_in[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(core_data_in[i]));
+    OFS1P3DX out_register (.D(data_out_stage[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(data_out[i]));
+    IFS1P3DX in_register (.D(data_in[i]), .SP(1'b1), .SCLK(clk_sram), .CD(1'b0), .Q(data_in_registered[i]));
     assign sram_data[i] = drive[i] ? data_out[i] : 1'bz;
     assign data_in[i]   = sram_data[i];
   end

@@ -317,6 +317,10 @@ module sram_bus_sequencer
 
   assign row_captured = read_stage_valid[READ_DELAY-1] && read_stage_last[READ_DELAY-1];
 
+  // A row stops counting as in flight when it enters the return buffer, or when
+  // it is an even row that its odd row will take there.
+  logic row_left_flight;
+
   // CHECK STAGE
   // A captured row is registered and its syndrome formed on this side. The
   // crossing carries the syndrome in place of the check bits, and the engine side
@@ -364,26 +368,37 @@ module sram_bus_sequencer
   assign check_syndrome = check_low_syndrome ^ high_syndrome;
 
   // PAIRING
-  // The even row of a pair waits here for its odd row, which is at most two
-  // cycles behind on the bus.
+  // Every even row waits here, for its odd row, which is at most two cycles
+  // behind on the bus, or for one cycle when it is the last row of its request.
+  // The syndrome then reaches the return buffer without a multiplexer.
   checked_row_t  check_row;
   checked_row_t  even_row;
+  logic          single_pending;
+  logic          even_taken;
   return_entry_t pushed_entry;
 
-  assign check_row = '{syndrome: check_syndrome, data: check_codeword[63:0]};
+  assign check_row  = '{syndrome: check_syndrome, data: check_codeword[63:0]};
+  assign even_taken = check_valid && !check_odd;
 
   always_ff @(posedge clk)
-    if (check_valid && !check_closes) even_row <= check_row;
+    if (even_taken) even_row <= check_row;
 
-  assign pushed_entry = '{pair: check_odd, tag: check_tag,
-                          rows: {check_row, check_odd ? even_row : check_row}};
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) single_pending <= 1'b0;
+    else        single_pending <= even_taken && check_closes;
+
+  // check_tag holds for the pending single, because rows are captured at most
+  // every other cycle.
+  assign pushed_entry = '{pair: !single_pending, tag: check_tag, rows: {check_row, even_row}};
+
+  assign row_left_flight = single_pending || (check_valid && (check_odd || !check_closes));
 
   // No beat can enter the pipelines once DRAIN has started, so the registered
   // value only ends DRAIN a cycle later.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pipes_empty <= 1'b1;
     else        pipes_empty <= !operation_active && !(|write_stage_valid) && !(|read_stage_valid)
-                               && !check_valid;
+                               && !check_valid && !single_pending;
 
   // RETURN BUFFER
   return_entry_t                   return_entry [RETURN_DEPTH];
@@ -397,7 +412,7 @@ module sram_bus_sequencer
   // full flag, so a pop only sets return_popped. The entry leaves the buffer in the
   // next cycle, in which return_valid is held low. That still takes an entry every
   // other cycle, as often as rows come off the bus.
-  assign return_push  = check_valid && check_closes && running;
+  assign return_push  = (single_pending || (check_valid && check_odd)) && running;
   assign return_valid = return_nonempty && !return_popped;
   assign return_pop   = return_valid && return_ready;
   assign return_data  = return_entry[return_head];
@@ -421,7 +436,7 @@ module sram_bus_sequencer
       return_nonempty <= 1'b0;
       return_popped   <= 1'b0;
       reads_in_flight <= reads_in_flight + COUNT_BITS'(issue_beat && !operation_write && !beat)
-                                         - COUNT_BITS'(check_valid);
+                                         - COUNT_BITS'(row_left_flight);
     end else begin
       if (return_push)   return_tail <= return_tail + 1'b1;
       if (return_popped) return_head <= return_head + 1'b1;
@@ -431,7 +446,7 @@ module sram_bus_sequencer
                              || (return_count != '0 && !return_popped));
       return_popped   <= return_pop;
       reads_in_flight <= reads_in_flight + COUNT_BITS'(issue_beat && !operation_write && !beat)
-                                         - COUNT_BITS'(check_valid);
+                                         - COUNT_BITS'(row_left_flight);
     end
 
   // FLUSH SEQUENCE

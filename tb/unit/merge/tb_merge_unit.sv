@@ -189,7 +189,7 @@ module tb_merge_unit;
   end
 
   // STIMULUS AND REFERENCE
-  typedef enum {KEYS_RANDOM, KEYS_TRIPLES, KEYS_SMALL} key_mode_t;
+  typedef enum {KEYS_RANDOM, KEYS_TRIPLES, KEYS_SMALL, KEYS_ORDERED} key_mode_t;
   record_t reference [bit [31:0]];
   longint  rows_total;
 
@@ -239,6 +239,13 @@ module tb_merge_unit;
         end
         while (keys.size() > total) void'(keys.pop_back());
         keys.shuffle();
+      end
+      KEYS_ORDERED: begin
+        for (int i = 0; i < total; i++) begin
+          keys.push_back($urandom);
+          used[keys[i]] = 1'b1;
+        end
+        keys.sort();
       end
       KEYS_SMALL: for (int i = 0; i < total; i++) begin
         keys.push_back(32'($urandom_range(40)) + ((i % 5 == 0) ? 32'hFFFF_FFE0 : 32'h0));

@@ -11,10 +11,10 @@ module merge_fetch
   input  logic [12:0]              last_run_rows,
 
   // FREED BLOCKS FROM THE TREE
-  input  logic                     freed_valid,
-  input  logic [7:0]               freed_leaf,
-  input  logic [9:0]               freed_block,
-  output logic                     freed_room,
+  input  logic                         freed_valid,
+  input  logic [7:0]                   freed_leaf,
+  input  logic [BLOCK_NUMBER_BITS-1:0] freed_block,
+  output logic                         freed_room,
 
   // SRAM READ PORT
   output logic                     read_request_valid,
@@ -22,67 +22,80 @@ module merge_fetch
   output logic [SRAM_ROW_BITS-1:0] read_request_address,
   output logic [3:0]               read_request_count,
   output logic [7:0]               read_request_tag,
-  input  logic                     read_valid,
-  input  row_t                     read_row,
+  input  logic [1:0]               read_valid,
+  input  row_t                     read_rows [2],
   input  logic [7:0]               read_tag,
   input  logic                     read_uncorrectable,
 
   // LEAF WRITES
-  output logic                     leaf_write_valid,
+  output logic [1:0]               leaf_write_valid,
   output logic [7:0]               leaf_write_leaf,
-  output logic [3:0]               leaf_write_slot,
-  output leaf_word_t               leaf_write_word,
+  output logic [PAIR_BITS-1:0]     leaf_write_pair,
+  output leaf_word_t               leaf_write_words [2],
   output logic [4:0]               leaf_write_received,
 
   output logic                     uncorrectable       // pulse
 );
 
   // FREED BLOCK QUEUE
+  // A freed block that finds the queue empty and outside the opening passes is
+  // requested in the cycle it arrives and not queued, which takes a cycle off
+  // every refill.
   logic [3:0] freed_read_pointer;
   logic [3:0] freed_write_pointer;
   logic [4:0] freed_count;
+  logic       freed_queued;       // freed_count is not zero
+  logic       freed_push;
   logic       freed_pop;
+  logic       freed_direct;
+  logic [4:0] freed_count_next;
   logic [7:0] queued_leaf;
-  logic [9:0] queued_block;
+  logic [BLOCK_NUMBER_BITS-1:0] queued_block;
 
-  assign freed_room = freed_count <= 5'(FREED_DEPTH - 4);
+  assign freed_room       = freed_count <= 5'(FREED_DEPTH - 4);
+  assign freed_count_next = freed_count + 5'(freed_push) - 5'(freed_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freed_read_pointer  <= '0;
       freed_write_pointer <= '0;
       freed_count         <= '0;
+      freed_queued        <= 1'b0;
     end else if (clear) begin
       freed_read_pointer  <= '0;
       freed_write_pointer <= '0;
       freed_count         <= '0;
+      freed_queued        <= 1'b0;
     end else begin
-      if (freed_valid) freed_write_pointer <= freed_write_pointer + 4'd1;
-      if (freed_pop)   freed_read_pointer  <= freed_read_pointer + 4'd1;
-      freed_count <= freed_count + 5'(freed_valid) - 5'(freed_pop);
+      if (freed_push) freed_write_pointer <= freed_write_pointer + 4'd1;
+      if (freed_pop)  freed_read_pointer  <= freed_read_pointer + 4'd1;
+      freed_count  <= freed_count_next;
+      freed_queued <= freed_count_next != 5'd0;
     end
   end
 
-  merge_register_file #(.WIDTH(18), .DEPTH(FREED_DEPTH)) freed_queue (
+  merge_register_file #(.WIDTH(8 + BLOCK_NUMBER_BITS), .DEPTH(FREED_DEPTH)) freed_queue (
     .clk,
-    .write_enable (freed_valid),
+    .write_enable (freed_push),
     .write_address(freed_write_pointer),
     .write_data   ({freed_leaf, freed_block}),
     .read_address (freed_read_pointer),
     .read_data    ({queued_leaf, queued_block}));
 
   // CANDIDATE
-  // Two opening passes request blocks 0 and 1 of every run. After them every
-  // freed block asks for the block two ahead of it in its run.
-  logic        opening;
-  logic        opening_pass;
-  logic [7:0]  opening_leaf;
-  logic        candidate_valid;
-  logic [7:0]  candidate_leaf;
-  logic [9:0]  candidate_block;
-  logic [12:0] run_rows;
-  logic [12:0] first_row;
-  logic [12:0] rows_left;
+  // Opening passes request the first LEAF_BLOCKS blocks of every run. After them
+  // every freed block asks for the block LEAF_BLOCKS ahead of it in its run.
+  localparam int PASS_BITS = (LEAF_BLOCKS > 1) ? $clog2(LEAF_BLOCKS) : 1;
+
+  logic                         opening;
+  logic [PASS_BITS-1:0]         opening_pass;
+  logic [7:0]                   opening_leaf;
+  logic                         candidate_valid;
+  logic [7:0]                   candidate_leaf;
+  logic [BLOCK_NUMBER_BITS-1:0] candidate_block;
+  logic [12:0]                  run_rows;
+  logic [13:0]                  first_row;
+  logic [13:0]                  rows_left;
   logic        candidate_needed;
   logic        request_free;
   logic        outstanding_room;
@@ -90,9 +103,12 @@ module merge_fetch
   logic        advance;
   logic [4:0]  outstanding_count;
 
-  assign candidate_valid = opening || freed_count != 5'd0;
-  assign candidate_leaf  = opening ? opening_leaf : queued_leaf;
-  assign candidate_block = opening ? {9'd0, opening_pass} : queued_block;
+  assign freed_direct    = !opening && !freed_queued && freed_valid;
+  assign candidate_valid = opening || freed_queued || freed_valid;
+  assign candidate_leaf  = opening ? opening_leaf
+                         : freed_queued ? queued_leaf : freed_leaf;
+  assign candidate_block = opening ? BLOCK_NUMBER_BITS'(opening_pass)
+                         : freed_queued ? queued_block : freed_block;
 
   always_comb begin
     if ({1'b0, candidate_leaf} + 9'd1 < run_count)       run_rows = 13'd4096;
@@ -100,14 +116,15 @@ module merge_fetch
     else                                                 run_rows = 13'd0;
   end
 
-  assign first_row        = {candidate_block, 3'b000};
-  assign rows_left        = run_rows - first_row;
-  assign candidate_needed = candidate_block < 10'd512 && first_row < run_rows;
+  assign first_row        = 14'(candidate_block) << BLOCK_BITS;
+  assign rows_left        = 14'(run_rows) - first_row;
+  assign candidate_needed = first_row < 14'(run_rows);
   assign request_free     = !read_request_valid || read_request_ready;
   assign outstanding_room = outstanding_count < 5'(FETCH_OUTSTANDING);
   assign issue            = run && candidate_valid && candidate_needed && request_free && outstanding_room;
   assign advance          = issue || (run && candidate_valid && !candidate_needed);
-  assign freed_pop        = advance && !opening;
+  assign freed_pop        = advance && !opening && freed_queued;
+  assign freed_push       = freed_valid && !(freed_direct && advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,8 +142,8 @@ module merge_fetch
     end else if (opening && advance) begin
       if ({1'b0, opening_leaf} + 9'd1 == run_count) begin
         opening_leaf <= '0;
-        opening_pass <= 1'b1;
-        if (opening_pass) opening <= 1'b0;
+        opening_pass <= opening_pass + 1'b1;
+        if (opening_pass == PASS_BITS'(LEAF_BLOCKS - 1)) opening <= 1'b0;
       end else begin
         opening_leaf <= opening_leaf + 8'd1;
       end
@@ -134,11 +151,11 @@ module merge_fetch
   end
 
   // REQUEST REGISTER
-  logic       block_final;
-  logic [2:0] block_last_row;
+  logic                  block_final;
+  logic [BLOCK_BITS-1:0] block_last_row;
 
-  assign block_final    = rows_left <= 13'd8;
-  assign block_last_row = block_final ? 3'(rows_left - 13'd1) : 3'd7;
+  assign block_final    = rows_left <= 14'(BLOCK_ROWS);
+  assign block_last_row = block_final ? BLOCK_BITS'(rows_left - 14'd1) : BLOCK_BITS'(BLOCK_ROWS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,8 +167,8 @@ module merge_fetch
       read_request_valid   <= 1'b0;
     end else if (request_free) begin
       read_request_valid   <= issue;
-      read_request_address <= {candidate_leaf, candidate_block[8:0], 3'b000};
-      read_request_count   <= {1'b0, block_last_row} + 4'd1;
+      read_request_address <= {candidate_leaf, first_row[11:0]};
+      read_request_count   <= 4'(block_last_row) + 4'd1;
       read_request_tag     <= candidate_leaf;
     end
   end
@@ -159,10 +176,12 @@ module merge_fetch
   // OUTSTANDING BLOCKS
   // Read data carries only the leaf, so the ring position, length and final flag
   // of every block are queued in request order.
+  localparam int CYCLE_BITS = 5 - BLOCK_BITS;    // block number mod 32 rows
+
   typedef struct packed {
-    logic [1:0] block;                 // block number mod 4
-    logic [2:0] last_row;
-    logic       final_block;
+    logic [CYCLE_BITS-1:0] block;
+    logic [BLOCK_BITS-1:0] last_row;
+    logic                  final_block;
   } outstanding_t;
 
   outstanding_t outstanding_entry [FETCH_OUTSTANDING];
@@ -172,11 +191,13 @@ module merge_fetch
   logic         outstanding_pop;
 
   // RETURN
-  logic       return_valid;
-  row_t       return_row;
-  logic [7:0] return_tag;
-  logic       return_uncorrectable;
-  logic [2:0] return_row_index;
+  // The two rows of a cycle belong to one block, and the first is at an even row
+  // of it, because blocks have an even length and the controller pairs the rows
+  // of a request from its first. The controller's read outputs come from flops,
+  // so they are written to the leaf buffers in the cycle they arrive.
+  logic [1:0]            return_valid;
+  logic [BLOCK_BITS-1:0] return_row_index;
+  logic [BLOCK_BITS-1:0] return_last_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,40 +217,41 @@ module merge_fetch
 
   always_ff @(posedge clk)
     if (issue)
-      outstanding_entry[outstanding_write_pointer] <= '{block: candidate_block[1:0],
+      outstanding_entry[outstanding_write_pointer] <= '{block: candidate_block[CYCLE_BITS-1:0],
                                                         last_row: block_last_row,
                                                         final_block: block_final};
 
-  assign outstanding_head = outstanding_entry[outstanding_read_pointer];
-  assign outstanding_pop  = return_valid && return_row_index == outstanding_head.last_row;
+  assign outstanding_head  = outstanding_entry[outstanding_read_pointer];
+  assign return_last_index = return_row_index + BLOCK_BITS'(return_valid[1]);
+  assign outstanding_pop   = return_valid[0] && return_last_index == outstanding_head.last_row;
+
+  assign return_valid = run ? read_valid : 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid         <= 1'b0;
-      return_uncorrectable <= 1'b0;
-      return_row_index     <= '0;
+      return_row_index <= '0;
+      uncorrectable    <= 1'b0;
     end else if (clear) begin
-      return_valid         <= 1'b0;
-      return_uncorrectable <= 1'b0;
-      return_row_index     <= '0;
+      return_row_index <= '0;
+      uncorrectable    <= 1'b0;
     end else begin
-      return_valid         <= run && read_valid;
-      return_uncorrectable <= run && read_valid && read_uncorrectable;
-      if (outstanding_pop)   return_row_index <= '0;
-      else if (return_valid) return_row_index <= return_row_index + 3'd1;
+      if (outstanding_pop)      return_row_index <= '0;
+      else if (return_valid[0]) return_row_index <= return_last_index + 1'b1;
+      uncorrectable <= return_valid[0] && read_uncorrectable;
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_row <= read_row;
-    return_tag <= read_tag;
-  end
+  logic [4:0] first_received;   // rows of the leaf's run before this write, mod 32
+  logic       final_write;
+
+  assign first_received = 5'({outstanding_head.block, return_row_index});
+  assign final_write    = outstanding_head.final_block && outstanding_pop;
 
   assign leaf_write_valid    = return_valid;
-  assign leaf_write_leaf     = return_tag;
-  assign leaf_write_slot     = {outstanding_head.block[0], return_row_index};
-  assign leaf_write_word     = '{last: outstanding_head.final_block && outstanding_pop, row: return_row};
-  assign leaf_write_received = {outstanding_head.block, return_row_index} + 5'd1;
-  assign uncorrectable       = return_uncorrectable;
+  assign leaf_write_leaf     = read_tag;
+  assign leaf_write_pair     = PAIR_BITS'(first_received[3:1]);
+  assign leaf_write_words[0] = '{last: final_write && !return_valid[1], row: read_rows[0]};
+  assign leaf_write_words[1] = '{last: final_write, row: read_rows[1]};
+  assign leaf_write_received = first_received + 5'(return_valid[0]) + 5'(return_valid[1]);
 
 endmodule

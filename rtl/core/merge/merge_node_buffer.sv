@@ -1,15 +1,16 @@
-// Two-entry element buffers of every node of one merge tree level.
+// Element buffers of every node of one merge tree level.
 module merge_node_buffer
   import merge_pkg::*;
 #(
   parameter int NODE_BITS     = 6,                                  // 2**NODE_BITS nodes
   parameter int PARENT_BITS   = (NODE_BITS > 2) ? NODE_BITS - 2 : 1,
-  parameter bit SPLIT_ENTRIES = 1'b1                                // one register file per entry
+  parameter bit SPLIT_ENTRIES = 1'b1,                               // one register file per entry
+  parameter int ENTRIES       = 2                                   // 2, or 4 with split entries
 ) (
   input  logic                   clk,
 
   // PRIMING
-  input  logic                   prime,          // write two dummies and the pointers at prime_address
+  input  logic                   prime,          // fill with dummies and set the pointers at prime_address
   input  logic [5:0]             prime_address,
 
   // REFILL FROM THIS LEVEL
@@ -25,52 +26,54 @@ module merge_node_buffer
   input  logic [1:0]             consume_child
 );
 
-  localparam int NODES   = 1 << NODE_BITS;
-  localparam int PARENTS = 1 << PARENT_BITS;
+  localparam int NODES        = 1 << NODE_BITS;
+  localparam int PARENTS      = 1 << PARENT_BITS;
+  localparam int ENTRY_BITS   = $clog2(ENTRIES);
+  localparam int POINTER_BITS = ENTRY_BITS + 1;
 
   // Pointers and entries live in register files and are set up while priming, so
-  // a flush needs no clear here. Two-bit pointers tell a full node from an empty
-  // one, and a primed node holds two dummies.
-  logic [1:0]             write_pointer;
+  // a flush needs no clear here. Pointers one bit wider than the entry index tell
+  // a full node from an empty one, and a primed node is full of dummies.
+  logic [POINTER_BITS-1:0] write_pointer;
   logic [PARENT_BITS-1:0] write_parent;
   logic [PARENT_BITS-1:0] prime_parent;
 
   assign write_parent = (NODE_BITS > 2) ? PARENT_BITS'(write_node >> 2) : '0;
   assign prime_parent = PARENT_BITS'(prime_address);
 
-  merge_register_file #(.WIDTH(2), .DEPTH(NODES)) write_pointers (
+  merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(NODES)) write_pointers (
     .clk,
     .write_enable (prime || write_valid),
     .write_address(prime ? NODE_BITS'(prime_address) : write_node),
-    .write_data   (prime ? 2'd2 : write_pointer + 2'd1),
+    .write_data   (prime ? POINTER_BITS'(ENTRIES) : write_pointer + 1'b1),
     .read_address (write_node),
     .read_data    (write_pointer));
 
   tree_element_t dummy;
   assign dummy = '{rank: RANK_DUMMY, key: '0, value: '0};
 
-  logic [1:0] read_pointer [4];
+  logic [POINTER_BITS-1:0] read_pointer [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic       bank_write;
-    logic [1:0] parent_write_pointer;
+    logic                    bank_write;
+    logic [POINTER_BITS-1:0] parent_write_pointer;
 
     assign bank_write = write_valid && write_node[1:0] == 2'(bank);
 
     // POINTERS SEEN BY THE PARENT
-    merge_register_file #(.WIDTH(2), .DEPTH(PARENTS)) read_pointers (
+    merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(PARENTS)) read_pointers (
       .clk,
       .write_enable (prime || (consume_valid && consume_child == 2'(bank))),
       .write_address(prime ? prime_parent : read_parent),
-      .write_data   (prime ? 2'd0 : read_pointer[bank] + 2'd1),
+      .write_data   (prime ? '0 : read_pointer[bank] + 1'b1),
       .read_address (read_parent),
       .read_data    (read_pointer[bank]));
 
-    merge_register_file #(.WIDTH(2), .DEPTH(PARENTS)) parent_write_pointers (
+    merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(PARENTS)) parent_write_pointers (
       .clk,
       .write_enable (prime || bank_write),
       .write_address(prime ? prime_parent : write_parent),
-      .write_data   (prime ? 2'd2 : write_pointer + 2'd1),
+      .write_data   (prime ? POINTER_BITS'(ENTRIES) : write_pointer + 1'b1),
       .read_address (read_parent),
       .read_data    (parent_write_pointer));
 
@@ -78,21 +81,21 @@ module merge_node_buffer
 
     // ENTRIES
     if (SPLIT_ENTRIES) begin : g_split
-      // Both entries are read at the parent index and the pointer picks one late,
+      // Every entry is read at the parent index and the pointer picks one late,
       // which keeps the pointer read off the address path.
-      tree_element_t entry_data [2];
+      tree_element_t entry_data [ENTRIES];
 
-      for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         merge_register_file #(.WIDTH($bits(tree_element_t)), .DEPTH(PARENTS)) entries (
           .clk,
-          .write_enable (prime || (bank_write && write_pointer[0] == 1'(entry))),
+          .write_enable (prime || (bank_write && write_pointer[ENTRY_BITS-1:0] == ENTRY_BITS'(entry))),
           .write_address(prime ? prime_parent : write_parent),
           .write_data   (prime ? dummy : write_element),
           .read_address (read_parent),
           .read_data    (entry_data[entry]));
       end
 
-      assign head[bank] = entry_data[read_pointer[bank][0]];
+      assign head[bank] = entry_data[read_pointer[bank][ENTRY_BITS-1:0]];
     end else begin : g_shared
       merge_register_file #(.WIDTH($bits(tree_element_t)), .DEPTH(2 * PARENTS)) entries (
         .clk,

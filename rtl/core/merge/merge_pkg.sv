@@ -26,5 +26,13 @@ package merge_pkg;
   localparam int INIT_CYCLES       = 64;     // priming, one register file address a cycle
   localparam int FETCH_OUTSTANDING = 16;     // blocks requested and not yet returned
   localparam int FREED_DEPTH       = 16;
+  localparam int LEAF_SLOTS        = 16;     // rows buffered per leaf
+  localparam int BLOCK_ROWS        = 2;      // rows per SRAM read request
+  localparam int LEAF_BLOCKS       = LEAF_SLOTS / BLOCK_ROWS;
+  localparam int BLOCK_BITS        = $clog2(BLOCK_ROWS);
+  localparam int RUN_BLOCKS        = 4096 / BLOCK_ROWS;
+  localparam int BLOCK_NUMBER_BITS = $clog2(RUN_BLOCKS) + 1;   // up to a ring past the run's end
+  localparam int PAIR_BITS         = $clog2(LEAF_SLOTS / 2);
+  localparam int LEVEL3_ENTRIES    = 4;      // covers the leaf stage's refill time
 
 endpackage

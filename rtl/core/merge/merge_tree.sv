@@ -19,17 +19,17 @@ module merge_tree
   input  logic          out_ready,
 
   // LEAF WRITES FROM THE READ RETURN
-  input  logic          leaf_write_valid,
-  input  logic [7:0]    leaf_write_leaf,
-  input  logic [3:0]    leaf_write_slot,
-  input  leaf_word_t    leaf_write_word,
-  input  logic [4:0]    leaf_write_received,    // rows received by the leaf, mod 32
+  input  logic [1:0]                   leaf_write_valid,     // [1] only with [0]
+  input  logic [7:0]                   leaf_write_leaf,
+  input  logic [PAIR_BITS-1:0]         leaf_write_pair,      // slot / 2 of word [0]
+  input  leaf_word_t                   leaf_write_words [2], // even slot, odd slot
+  input  logic [4:0]                   leaf_write_received,  // rows received by the leaf, mod 32
 
   // FREED BLOCKS
-  output logic          freed_valid,
-  output logic [7:0]    freed_leaf,
-  output logic [9:0]    freed_block,            // block to fetch next
-  input  logic          freed_room              // room for four more freed blocks
+  output logic                         freed_valid,
+  output logic [7:0]                   freed_leaf,
+  output logic [BLOCK_NUMBER_BITS-1:0] freed_block,          // block to fetch next
+  input  logic                         freed_room            // room for four more freed blocks
 );
 
   // NODE BUFFERS
@@ -78,7 +78,7 @@ module merge_tree
     .read_parent(request1_node), .head(level2_head), .nonempty(level2_nonempty),
     .consume_valid(level2_consume), .consume_child(level2_consume_child));
 
-  merge_node_buffer #(.NODE_BITS(6), .SPLIT_ENTRIES(1'b1)) level3 (
+  merge_node_buffer #(.NODE_BITS(6), .SPLIT_ENTRIES(1'b1), .ENTRIES(LEVEL3_ENTRIES)) level3 (
     .clk, .prime, .prime_address,
     .write_valid(level3_write), .write_node(level3_write_node), .write_element(level3_write_element),
     .read_parent(request2_node), .head(level3_head), .nonempty(level3_nonempty),
@@ -115,9 +115,10 @@ module merge_tree
 
   // UPPER LEVELS
   // The root and levels 1 and 2 move together. Their children refill one cycle
-  // after a consume, so two entries per node are enough and only level 2, whose
-  // children come from the two-stage leaf level, can find a child empty. It then
-  // holds the three upper levels for that cycle.
+  // after a consume, so two entries per node are enough. Level 3 is refilled by
+  // the three-stage leaf level, four cycles after a consume, and has four entries
+  // per node. Level 2 can still find a child empty, when the leaf level waits for
+  // rows, and then holds the three upper levels for that cycle.
   logic          leaf_valid;           // leaf stage A
   logic [5:0]    leaf_node;
   logic          leaf_advance;
@@ -203,42 +204,61 @@ module merge_tree
     if (out_push) out_entry[out_write_pointer] <= root_element;
 
   // LEAF STAGE A
-  // Reads the leaf states of the requested node and, when every leaf has a row or
-  // has ended, reads the four head rows from the leaf buffers. A request for a node
-  // that stage B or C holds waits, because its head pointers are about to change.
-  logic [13:0]      leaf_state [4];    // {ended, rows consumed}
-  logic [4:0]       leaf_received [4];
-  logic [3:0]       leaf_ready;
-  leaf_word_t       leaf_data [4];
+  // Reads the leaf states of the requested node and, when every leaf has the rows
+  // it may need, reads two rows of each leaf, the head and the one behind it, from
+  // the even and odd slot banks. Stage C's state update is forwarded here, and an
+  // operation on the same node still in stage B is corrected in stage C, so one
+  // node can be served in every cycle. Readiness is judged on the registered state
+  // alone, with a row of margin for each operation on the node in stages B and C.
+  logic [13:0]          file_state [4];      // {ended, rows consumed}
+  logic [4:0]           leaf_received [4];
+  logic [13:0]          lead_state [4];      // with stage C's update
+  logic [3:0]           leaf_ready;
+  logic [1:0]           node_in_flight;
+  logic                 forward;
+  leaf_word_t           even_data [4];
+  leaf_word_t           odd_data [4];
 
-  logic             fetched_valid;     // leaf stage B, buffer read under way
-  logic [5:0]       fetched_node;
-  logic [3:0]       fetched_ended;
-  logic [3:0][12:0] fetched_next_head;
-  logic [3:0]       fetched_block_end;
-  logic [3:0][9:0]  fetched_next_block;
-  logic             fetched_all_ended;
+  logic                 fetched_valid;       // leaf stage B, buffer read under way
+  logic [5:0]           fetched_node;
+  logic [3:0]           fetched_ended;
+  logic [3:0]           fetched_odd;         // head in the odd bank
+  logic [3:0][12:0]     fetched_consumed;
 
-  logic             consume_valid;     // leaf stage C
-  logic [5:0]       consume_node;
-  leaf_word_t       consume_data [4];
-  logic [3:0]       consume_ended;
-  logic [3:0][12:0] consume_next_head;
-  logic [3:0]       consume_block_end;
-  logic [3:0][9:0]  consume_next_block;
-  logic             consume_all_ended;
-  logic [3:0][32:0] consume_keys;
-  logic [3:0]       consume_onehot;
-  logic [1:0]       consume_winner;
-  leaf_word_t       consume_word;
+  logic                 consume_valid;       // leaf stage C
+  logic [5:0]           consume_node;
+  leaf_word_t           consume_head [4];
+  leaf_word_t           consume_behind [4];
+  logic [3:0]           consume_ended;
+  logic [3:0][12:0]     consume_consumed;
+  logic                 consume_follows;     // the previous stage C operation took from this node
+  logic [3:0]           previous_onehot;
+
+  logic [3:0]           corrected;
+  leaf_word_t           effective_row [4];
+  logic [3:0]           effective_ended;
+  logic [3:0][12:0]     effective_consumed;
+  logic [3:0][32:0]     consume_keys;
+  logic [3:0]           consume_onehot;
+  logic [1:0]           consume_winner;
+  logic                 consume_all_ended;
+  logic                 consume_update;
+  leaf_word_t           consume_word;
+  logic [13:0]          updated_state;
+  logic [12:0]          winner_consumed;
+
+  assign node_in_flight = 2'(fetched_valid && fetched_node == leaf_node)
+                        + 2'(consume_valid && consume_node == leaf_node);
+  assign forward        = consume_update && consume_node == leaf_node;
 
   always_comb
-    for (int i = 0; i < 4; i++)
-      leaf_ready[i] = leaf_state[i][13] || leaf_received[i] != leaf_state[i][4:0];
+    for (int i = 0; i < 4; i++) begin
+      leaf_ready[i] = file_state[i][13]
+                      || (leaf_received[i] - file_state[i][4:0]) > 5'(node_in_flight);
+      lead_state[i] = (forward && consume_onehot[i]) ? updated_state : file_state[i];
+    end
 
-  assign leaf_advance = leaf_valid && &leaf_ready && freed_room
-                        && !(fetched_valid && fetched_node == leaf_node)
-                        && !(consume_valid && consume_node == leaf_node);
+  assign leaf_advance = leaf_valid && &leaf_ready && freed_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,18 +276,21 @@ module merge_tree
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_leaf_bank
-    logic       state_write;
-    logic [5:0] state_address;
-    logic [13:0] state_data;
-    logic       received_write;
-    logic [5:0] received_address;
-    logic [4:0] received_data;
+    logic                 state_write;
+    logic [5:0]           state_address;
+    logic [13:0]          state_data;
+    logic                 received_write;
+    logic [5:0]           received_address;
+    logic [4:0]           received_data;
+    logic                 bank_write;
+    logic [3:0]           head_slot;
+    logic [PAIR_BITS-1:0] even_pair;
 
     always_comb begin
-      state_write      = consume_valid && consume_onehot[bank] && !consume_ended[bank];
+      state_write      = consume_update && consume_onehot[bank];
       state_address    = consume_node;
-      state_data       = {consume_data[bank].last, consume_next_head[bank]};
-      received_write   = leaf_write_valid && leaf_write_leaf[1:0] == 2'(bank);
+      state_data       = updated_state;
+      received_write   = leaf_write_valid[0] && leaf_write_leaf[1:0] == 2'(bank);
       received_address = leaf_write_leaf[7:2];
       received_data    = leaf_write_received;
       if (prime) begin
@@ -282,73 +305,104 @@ module merge_tree
 
     merge_register_file #(.WIDTH(14), .DEPTH(64)) state (
       .clk, .write_enable(state_write), .write_address(state_address), .write_data(state_data),
-      .read_address(leaf_node), .read_data(leaf_state[bank]));
+      .read_address(leaf_node), .read_data(file_state[bank]));
 
     merge_register_file #(.WIDTH(5), .DEPTH(64)) received (
       .clk, .write_enable(received_write), .write_address(received_address),
       .write_data(received_data), .read_address(leaf_node), .read_data(leaf_received[bank]));
 
-    tech_ram_1r1w #(.WIDTH($bits(leaf_word_t)), .DEPTH(1024)) rows (
+    // The head is in the odd bank when its slot is odd, and the row behind it is
+    // then in the even bank at the next pair.
+    assign bank_write = leaf_write_leaf[1:0] == 2'(bank);
+    assign head_slot  = lead_state[bank][3:0];
+    assign even_pair  = head_slot[3:1] + PAIR_BITS'(head_slot[0]);
+
+    tech_ram_1r1w #(.WIDTH($bits(leaf_word_t)), .DEPTH(64 * LEAF_SLOTS / 2)) even_rows (
       .clk,
-      .write_enable (leaf_write_valid && leaf_write_leaf[1:0] == 2'(bank)),
-      .write_address({leaf_write_leaf[7:2], leaf_write_slot}),
-      .write_data   (leaf_write_word),
+      .write_enable (leaf_write_valid[0] && bank_write),
+      .write_address({leaf_write_leaf[7:2], leaf_write_pair}),
+      .write_data   (leaf_write_words[0]),
       .read_enable  (leaf_advance),
-      .read_address ({leaf_node, leaf_state[bank][3:0]}),
-      .read_data    (leaf_data[bank]));
+      .read_address ({leaf_node, even_pair}),
+      .read_data    (even_data[bank]));
+
+    tech_ram_1r1w #(.WIDTH($bits(leaf_word_t)), .DEPTH(64 * LEAF_SLOTS / 2)) odd_rows (
+      .clk,
+      .write_enable (leaf_write_valid[1] && bank_write),
+      .write_address({leaf_write_leaf[7:2], leaf_write_pair}),
+      .write_data   (leaf_write_words[1]),
+      .read_enable  (leaf_advance),
+      .read_address ({leaf_node, head_slot[3:1]}),
+      .read_data    (odd_data[bank]));
   end
 
   // LEAF STAGES B AND C
   // The leaf buffer rows are registered before the compare, which keeps the block
-  // RAM clock-to-output time off the compare path. Every leaf's next state is worked
-  // out in stage A, and the winner just picks it.
+  // RAM clock-to-output time off the compare path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetched_valid <= 1'b0;
-      consume_valid <= 1'b0;
+      fetched_valid   <= 1'b0;
+      consume_valid   <= 1'b0;
+      consume_follows <= 1'b0;
     end else if (clear) begin
-      fetched_valid <= 1'b0;
-      consume_valid <= 1'b0;
+      fetched_valid   <= 1'b0;
+      consume_valid   <= 1'b0;
+      consume_follows <= 1'b0;
     end else begin
-      fetched_valid <= leaf_advance;
-      consume_valid <= fetched_valid;
+      fetched_valid   <= leaf_advance;
+      consume_valid   <= fetched_valid;
+      consume_follows <= fetched_valid && consume_update && fetched_node == consume_node;
     end
   end
 
   always_ff @(posedge clk) begin
     if (leaf_advance) begin
-      fetched_node      <= leaf_node;
-      fetched_all_ended <= leaf_state[0][13] && leaf_state[1][13] && leaf_state[2][13] && leaf_state[3][13];
+      fetched_node <= leaf_node;
       for (int i = 0; i < 4; i++) begin
-        fetched_ended[i]      <= leaf_state[i][13];
-        fetched_next_head[i]  <= leaf_state[i][12:0] + 13'd1;
-        fetched_block_end[i]  <= leaf_state[i][2:0] == 3'd7;
-        fetched_next_block[i] <= leaf_state[i][12:3] + 10'd2;
+        fetched_ended[i]    <= lead_state[i][13];
+        fetched_consumed[i] <= lead_state[i][12:0];
+        fetched_odd[i]      <= lead_state[i][0];
       end
     end
     if (fetched_valid) begin
-      consume_node       <= fetched_node;
-      consume_all_ended  <= fetched_all_ended;
-      consume_ended      <= fetched_ended;
-      consume_next_head  <= fetched_next_head;
-      consume_block_end  <= fetched_block_end;
-      consume_next_block <= fetched_next_block;
-      consume_data       <= leaf_data;
+      consume_node     <= fetched_node;
+      consume_ended    <= fetched_ended;
+      consume_consumed <= fetched_consumed;
+      for (int i = 0; i < 4; i++) begin
+        consume_head[i]   <= fetched_odd[i] ? odd_data[i] : even_data[i];
+        consume_behind[i] <= fetched_odd[i] ? even_data[i] : odd_data[i];
+      end
     end
+    previous_onehot <= consume_onehot;
   end
 
+  // A row that the previous operation took from this node is replaced by the row
+  // behind it, and that leaf has ended if the row was its run's last.
   always_comb
-    for (int i = 0; i < 4; i++)
-      consume_keys[i] = {consume_ended[i], consume_data[i].row.key};
+    for (int i = 0; i < 4; i++) begin
+      corrected[i]          = consume_follows && previous_onehot[i];
+      effective_row[i]      = corrected[i] ? consume_behind[i] : consume_head[i];
+      effective_ended[i]    = corrected[i] ? consume_head[i].last : consume_ended[i];
+      effective_consumed[i] = consume_consumed[i] + 13'(corrected[i]);
+      consume_keys[i]       = {effective_ended[i], effective_row[i].row.key};
+    end
 
   merge_min4 #(.WIDTH(33)) leaf_select (
     .key(consume_keys), .winner_onehot(consume_onehot), .winner(consume_winner));
 
   always_comb begin
-    consume_word = '0;
+    consume_word    = '0;
+    winner_consumed = '0;
     for (int i = 0; i < 4; i++)
-      if (consume_onehot[i]) consume_word = consume_word | consume_data[i];
+      if (consume_onehot[i]) begin
+        consume_word    = consume_word | effective_row[i];
+        winner_consumed = winner_consumed | effective_consumed[i];
+      end
   end
+
+  assign consume_all_ended = &effective_ended;
+  assign consume_update    = consume_valid && !consume_all_ended;
+  assign updated_state     = {consume_word.last, winner_consumed + 13'd1};
 
   // Ended leaves sort last, so the winner has ended only when all four have.
   assign level3_write      = consume_valid;
@@ -366,13 +420,13 @@ module merge_tree
     end else if (clear) begin
       freed_valid <= 1'b0;
     end else begin
-      freed_valid <= consume_valid && !consume_all_ended && |(consume_onehot & consume_block_end);
+      freed_valid <= consume_update && winner_consumed[BLOCK_BITS-1:0] == BLOCK_BITS'(BLOCK_ROWS - 1);
     end
   end
 
   always_ff @(posedge clk) begin
     freed_leaf  <= {consume_node, consume_winner};
-    freed_block <= consume_next_block[consume_winner];
+    freed_block <= BLOCK_NUMBER_BITS'(winner_consumed >> BLOCK_BITS) + BLOCK_NUMBER_BITS'(LEAF_BLOCKS);
   end
 
 endmodule

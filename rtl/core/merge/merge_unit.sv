@@ -22,8 +22,8 @@ module merge_unit
   output logic [SRAM_ROW_BITS-1:0] read_request_address,
   output logic [3:0]               read_request_count,
   output logic [7:0]               read_request_tag,
-  input  logic                     read_valid,
-  input  row_t                     read_row,
+  input  logic [1:0]               read_valid,             // [1] only with [0]
+  input  row_t                     read_rows [2],
   input  logic [7:0]               read_tag,
   input  logic                     read_uncorrectable,
 
@@ -121,23 +121,23 @@ module merge_unit
   assign clear = flush || (state == IDLE && start);
 
   // FETCH
-  logic       freed_valid;
-  logic [7:0] freed_leaf;
-  logic [9:0] freed_block;
-  logic       freed_room;
-  logic       leaf_write_valid;
-  logic [7:0] leaf_write_leaf;
-  logic [3:0] leaf_write_slot;
-  leaf_word_t leaf_write_word;
-  logic [4:0] leaf_write_received;
+  logic                         freed_valid;
+  logic [7:0]                   freed_leaf;
+  logic [BLOCK_NUMBER_BITS-1:0] freed_block;
+  logic                         freed_room;
+  logic [1:0]                   leaf_write_valid;
+  logic [7:0]                   leaf_write_leaf;
+  logic [PAIR_BITS-1:0]         leaf_write_pair;
+  leaf_word_t                   leaf_write_words [2];
+  logic [4:0]                   leaf_write_received;
 
   merge_fetch fetch (
     .clk, .rst_n, .clear, .run,
     .run_count(query_runs), .last_run_rows(query_last_rows),
     .freed_valid, .freed_leaf, .freed_block, .freed_room,
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
-    .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
-    .leaf_write_valid, .leaf_write_leaf, .leaf_write_slot, .leaf_write_word, .leaf_write_received,
+    .read_request_tag, .read_valid, .read_rows, .read_tag, .read_uncorrectable,
+    .leaf_write_valid, .leaf_write_leaf, .leaf_write_pair, .leaf_write_words, .leaf_write_received,
     .uncorrectable(sram_uncorrectable));
 
   // TREE
@@ -149,7 +149,7 @@ module merge_unit
     .clk, .rst_n, .clear,
     .prime(state == PRIME), .prime_address, .run_count(query_runs), .run,
     .out_valid(tree_valid), .out_element(tree_element), .out_ready(tree_pop),
-    .leaf_write_valid, .leaf_write_leaf, .leaf_write_slot, .leaf_write_word, .leaf_write_received,
+    .leaf_write_valid, .leaf_write_leaf, .leaf_write_pair, .leaf_write_words, .leaf_write_received,
     .freed_valid, .freed_leaf, .freed_block, .freed_room);
 
   // TABLE

@@ -26,8 +26,8 @@ module tb_merge_unit;
   logic [SRAM_ROW_BITS-1:0] read_request_address;
   logic [3:0]               read_request_count;
   logic [7:0]               read_request_tag;
-  logic                     read_valid = 1'b0;
-  row_t                     read_row = '0;
+  logic [1:0]               read_valid = 2'b00;
+  row_t                     read_rows [2] = '{default: '0};
   logic [7:0]               read_tag = '0;
   logic                     read_uncorrectable = 1'b0;
   logic                     table_valid = 1'b0;
@@ -44,6 +44,10 @@ module tb_merge_unit;
   record_t                  record;
 
   merge_unit dut (.*);
+
+  // Engine cycles from a read request to its first row at an idle SRAM
+  // controller, as its unit testbench measures them.
+  localparam int SRAM_BLOCK_LATENCY = 9;
 
   // TEST SETTINGS
   int  failures = 0;
@@ -68,8 +72,10 @@ module tb_merge_unit;
   endtask
 
   // SRAM STAND-IN
-  // Requests are accepted at random, each answered after 20 to 60 cycles in
-  // request order, one row a cycle with no backpressure.
+  // Requests are accepted at random and answered in request order, each starting
+  // latency_min to latency_max cycles after it was accepted. The rows of a request
+  // come two a cycle from its first row, and an odd last row alone, at most three
+  // rows in two cycles, which is the SRAM bus rate. There is no backpressure.
   row_t     sram [1 << 20];
   int       run_length [256];
   typedef struct {
@@ -80,6 +86,7 @@ module tb_merge_unit;
   } sram_request_t;
   sram_request_t sram_queue [$];
   int       sram_beat = 0;
+  int       sram_tokens = 0;               // two a row, three a cycle, at most six
   longint   sram_last_due = 0;
   int       sram_requests = 0;
 
@@ -106,19 +113,26 @@ module tb_merge_unit;
     end
     read_request_ready <= chance(request_ready_percent) != 0;
 
-    read_valid         <= 1'b0;
+    read_valid         <= 2'b00;
     read_uncorrectable <= 1'b0;
+    sram_tokens = (sram_tokens + 3 > 6) ? 6 : sram_tokens + 3;
     if (sram_queue.size() != 0 && cycle >= sram_queue[0].due) begin
       int address;
+      int rows;
       address = sram_queue[0].address + sram_beat;
-      read_valid         <= 1'b1;
-      read_row           <= sram[address];
-      read_tag           <= 8'(sram_queue[0].tag);
-      read_uncorrectable <= address == bad_address;
-      sram_beat++;
-      if (sram_beat == sram_queue[0].count) begin
-        sram_beat = 0;
-        void'(sram_queue.pop_front());
+      rows    = (sram_queue[0].count - sram_beat >= 2) ? 2 : 1;
+      if (sram_tokens >= 2 * rows) begin
+        sram_tokens -= 2 * rows;
+        read_valid         <= (rows == 2) ? 2'b11 : 2'b01;
+        read_rows[0]       <= sram[address];
+        read_rows[1]       <= (rows == 2) ? sram[address + 1] : row_t'({$urandom, $urandom});
+        read_tag           <= 8'(sram_queue[0].tag);
+        read_uncorrectable <= address == bad_address || (rows == 2 && address + 1 == bad_address);
+        sram_beat += rows;
+        if (sram_beat == sram_queue[0].count) begin
+          sram_beat = 0;
+          void'(sram_queue.pop_front());
+        end
       end
     end
   end
@@ -184,7 +198,7 @@ module tb_merge_unit;
       fail("root read an empty level 1 node");
     if (dut.tree.level1_write && dut.tree.level2_nonempty != 4'hF)
       fail("level 1 read an empty level 2 node");
-    if (dut.fetch.return_valid && dut.fetch.outstanding_count == 0)
+    if (dut.fetch.return_valid != 2'b00 && dut.fetch.outstanding_count == 0)
       fail("read data with no block outstanding");
   end
 
@@ -397,6 +411,11 @@ module tb_merge_unit;
     flush_unit();
   endtask
 
+  task automatic report_rate(string name, longint cycles);
+    $display("RATE %s: %0d rows in %0d cycles, %.3f rows/cycle", name, rows_total, cycles,
+             real'(rows_total) / real'(cycles));
+  endtask
+
   task automatic tally(string name, int failures_before);
     if (failures == failures_before) passed++;
     else begin
@@ -475,14 +494,26 @@ module tb_merge_unit;
     ready_percent = 70;
     request_ready_percent = 50;
     run_query("256 runs, xoff",      256, 1000,  2000, KEYS_TRIPLES, cycles);
+
+    // Rates, with the SRAM controller's measured latency of a lone block
     ready_percent = 100;
     request_ready_percent = 100;
+    latency_min = SRAM_BLOCK_LATENCY;
+    latency_max = SRAM_BLOCK_LATENCY;
     run_query("256 runs, rate",      256, 3333,  4096, KEYS_RANDOM,  rate_cycles);
-    $display("RATE 256 runs random keys, 4096 table records: %0d rows in %0d cycles, %.3f rows/cycle",
-             rows_total, rate_cycles, real'(rows_total) / real'(rate_cycles));
+    report_rate("256 runs random keys, 4096 table records", rate_cycles);
     run_query("256 runs, rate, no table", 256, 4096, 0, KEYS_RANDOM, rate_cycles);
-    $display("RATE 256 runs random keys, no table: %0d rows in %0d cycles, %.3f rows/cycle",
-             rows_total, rate_cycles, real'(rows_total) / real'(rate_cycles));
+    report_rate("256 runs random keys, no table", rate_cycles);
+    run_query("16 runs, rate",        16, 4096,    0, KEYS_RANDOM,  rate_cycles);
+    report_rate("16 runs random keys, no table", rate_cycles);
+    run_query("256 runs, key-ordered", 256, 4096,  0, KEYS_ORDERED, rate_cycles);
+    report_rate("256 runs key-ordered, no table", rate_cycles);
+    run_query("256 runs, key-ordered, table", 256, 3333, 4096, KEYS_ORDERED, rate_cycles);
+    report_rate("256 runs key-ordered, 4096 table records", rate_cycles);
+    latency_min = 2 * SRAM_BLOCK_LATENCY;
+    latency_max = 2 * SRAM_BLOCK_LATENCY;
+    run_query("64 runs, key-ordered, slow", 64, 4096,  0, KEYS_ORDERED, rate_cycles);
+    report_rate($sformatf("64 runs key-ordered, no table, latency %0d", latency_min), rate_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failures == 0) $display("PASS merge_unit");
     else               $display("FAIL merge_unit, %0d failures", failures);

@@ -318,7 +318,8 @@ module sram_bus_sequencer
   assign row_captured = read_stage_valid[READ_DELAY-1] && read_stage_last[READ_DELAY-1];
 
   // A row stops counting as in flight when it enters the return buffer, or when
-  // it is an even row that its odd row will take there.
+  // it is an even row that its odd row will take there. Like the push, this is
+  // decided a cycle ahead.
   logic row_left_flight;
 
   // CHECK STAGE
@@ -375,6 +376,7 @@ module sram_bus_sequencer
   checked_row_t  even_row;
   logic          single_pending;
   logic          even_taken;
+  logic          push_pending;     // an odd row in the check stage, or a single pending
   return_entry_t pushed_entry;
 
   assign check_row  = '{syndrome: check_syndrome, data: check_codeword[63:0]};
@@ -383,15 +385,23 @@ module sram_bus_sequencer
   always_ff @(posedge clk)
     if (even_taken) even_row <= check_row;
 
+  // The push is decided a cycle ahead, so the return buffer's count and valid
+  // logic starts from flops.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) single_pending <= 1'b0;
-    else        single_pending <= even_taken && check_closes;
+    if (!rst_n) begin
+      single_pending  <= 1'b0;
+      push_pending    <= 1'b0;
+      row_left_flight <= 1'b0;
+    end else begin
+      single_pending  <= even_taken && check_closes;
+      push_pending    <= (row_captured && read_stage_odd[READ_DELAY-1]) || (even_taken && check_closes);
+      row_left_flight <= (row_captured && (read_stage_odd[READ_DELAY-1] || !read_stage_closes[READ_DELAY-1]))
+                         || (even_taken && check_closes);
+    end
 
   // check_tag holds for the pending single, because rows are captured at most
   // every other cycle.
   assign pushed_entry = '{pair: !single_pending, tag: check_tag, rows: {check_row, even_row}};
-
-  assign row_left_flight = single_pending || (check_valid && (check_odd || !check_closes));
 
   // No beat can enter the pipelines once DRAIN has started, so the registered
   // value only ends DRAIN a cycle later.
@@ -412,7 +422,7 @@ module sram_bus_sequencer
   // full flag, so a pop only sets return_popped. The entry leaves the buffer in the
   // next cycle, in which return_valid is held low. That still takes an entry every
   // other cycle, as often as rows come off the bus.
-  assign return_push  = (single_pending || (check_valid && check_odd)) && running;
+  assign return_push  = push_pending && running;
   assign return_valid = return_nonempty && !return_popped;
   assign return_pop   = return_valid && return_ready;
   assign return_data  = return_entry[return_head];

@@ -348,6 +348,24 @@ module sram_controller_tb;
     if (efficiency < 0.97) fail("read stream below 0.97 beats per SRAM cycle");
     wait_reads(100);
 
+    // Streaming read rate, blocks of 2 rows as the merge's leaves request them
+    first_beat_cycle = -1;
+    window_beats = 0;
+    fork
+      read_blocks(0, ROWS, 0, 2);
+    join_none
+    start_rows = rows_read;
+    cycles = 0;
+    while (rows_read < start_rows + ROWS) begin
+      @(negedge clk_engine);
+      cycles++;
+    end
+    efficiency = real'(window_beats) / real'(last_beat_cycle - first_beat_cycle + 1);
+    $display("read:  %0d rows in blocks of 2 in %0d engine cycles, %.1f M rows/s, efficiency %.3f beats/cycle",
+             ROWS, cycles, 50.0 * ROWS / cycles, efficiency);
+    if (efficiency < 0.97) fail("read stream of 2-row blocks below 0.97 beats per SRAM cycle");
+    wait_reads(100);
+
     // Latency of a lone block on an idle bus
     latency_sum = 0;
     latency_count = 0;

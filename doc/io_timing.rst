@@ -16,6 +16,15 @@ controls and write data leave from output registers in the I/O logic, clocked by
 its rising edge leaves the pin half a cycle after the edge that launches address and
 data. Read data is captured by input registers in the I/O logic on ``clk_sram``.
 
+Between the core and the I/O registers sits one fabric register stage in each
+direction (the bank stage in ``fpga_sram_pads``). The bus is split between banks 2
+and 3 on the right side and bank 8 at the bottom, so without it the route from the
+controller to the farther bank and back would share a cycle with the controller's own
+logic. With it, every path between the controller and a pad register is a
+register-to-register path of its own on ``clk_sram``, which nextpnr times against the
+full period like any other path of that clock. The budget below starts at the I/O
+registers and is not changed by the stage.
+
 =====================================================  ==============  ============
 Figure                                                 Value           Source
 =====================================================  ==============  ============
@@ -44,7 +53,7 @@ kind of pad register, t_out cancels except for the skew:
 * hold available = T/2 - skew = 2.73 ns, margin 2.73 - 0.5 - 0.2 = 2.03 ns.
 
 Write data follows its address by exactly ``SRAM_WRITE_DATA_DELAY`` = 2 cycles, which
-is the NoBL data delay, because address and data pass the same single output register.
+is the NoBL data delay, because address and data pass the same two register stages.
 
 Reads
 ~~~~~
@@ -67,14 +76,17 @@ Setup and hold are net of the input register window. With 0.2 ns of jitter the w
 margins are 1.0 ns of setup and 1.57 ns of hold. The read window depends on t_out of the
 clock pin only, because the data pins' own output delay plays no part in a read.
 
-Counted from the core's launch edge E, the output register launches at E + 1, the input
-register captures at E + 5 and the core samples the beat at E + 6, which is
-``SRAM_READ_LATENCY`` = 6.
+Counted from the core's launch edge E, the bank stage takes the address at E + 1, the
+output register launches it at E + 2, the input register captures the beat at E + 6,
+the bank stage takes it at E + 7 and the core samples it at E + 8, which is
+``SRAM_READ_LATENCY`` = 8. Without the bank stage it was 6.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-The output enables are fabric registers, one per data bit. A write directly behind a
+The output enable comes from a fabric register. The RTL has one per data bit, but
+synthesis merges them into one, so the enable reaches the 36 pads of three banks
+through one net, whose delay to the pads nextpnr does not report. A write directly behind a
 read needs the SRAM to release the bus (tCHZ) before the FPGA drives it, and this is not
 budgeted: the controller inserts no dead cycle. Writes happen in the ingest phase and
 reads in the merge phase, and the query control waits for ``write_idle`` before the

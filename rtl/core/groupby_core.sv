@@ -265,7 +265,8 @@ module groupby_core
   logic                      sram_write_valid;
   logic                      sram_write_ready;
   logic [SRAM_ROW_BITS-1:0]  sram_write_address;
-  row_t                      sram_write_row;
+  logic                      sram_write_pair;
+  row_t                      sram_write_rows [2];
   logic [8:0]                run_count;
   logic [12:0]               last_run_rows;
   logic                      table_valid;
@@ -278,12 +279,16 @@ module groupby_core
     .clk(clk_engine), .rst_n(rst_run_generator_n), .flush,
     .spill_valid, .spill_ready, .spill_row, .spill_marker,
     .write_valid(sram_write_valid), .write_ready(sram_write_ready),
-    .write_address(sram_write_address), .write_row(sram_write_row),
+    .write_address(sram_write_address), .write_row(sram_write_rows[0]),
     .spill_full, .spill_done, .run_count, .last_run_rows, .rows_spilled,
     .drain_valid, .drain_ready, .drain_element, .drain_done,
     .table_valid, .table_ready, .table_element, .table_last, .table_count, .table_held);
 
   assign runs = {7'd0, run_count};
+
+  // This run generator writes one row at a time.
+  assign sram_write_pair    = 1'b0;
+  assign sram_write_rows[1] = '0;
 
   // SRAM CONTROLLER
   logic                      read_request_valid;
@@ -291,8 +296,8 @@ module groupby_core
   logic [SRAM_ROW_BITS-1:0]  read_request_address;
   logic [3:0]                read_request_count;
   logic [7:0]                read_request_tag;
-  logic                      read_valid;
-  row_t                      read_row;
+  logic [1:0]                read_valid;
+  row_t                      read_rows [2];
   logic [7:0]                read_tag;
   logic                      read_uncorrectable;
   logic [31:0]               sram_corrected;
@@ -300,10 +305,10 @@ module groupby_core
   sram_controller u_sram_controller (
     .clk_engine, .rst_engine_n(rst_sram_engine_n), .clk_sram, .rst_sram_n(rst_sram_pad_n),
     .write_valid(sram_write_valid), .write_ready(sram_write_ready),
-    .write_address(sram_write_address), .write_row(sram_write_row),
+    .write_address(sram_write_address), .write_pair(sram_write_pair), .write_rows(sram_write_rows),
     .write_idle(sram_write_idle),
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
-    .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
+    .read_request_tag, .read_valid, .read_rows, .read_tag, .read_uncorrectable,
     .corrected_count(sram_corrected), .flush, .flush_busy(sram_flush_busy),
     .sram_address, .sram_data_out, .sram_data_enable, .sram_write_n, .sram_advance_n,
     .sram_enable_n, .sram_data_in);
@@ -317,7 +322,7 @@ module groupby_core
     .clk(clk_engine), .rst_n(rst_merge_n), .flush,
     .start(merge_start), .run_count, .last_run_rows,
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
-    .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
+    .read_request_tag, .read_valid, .read_rows, .read_tag, .read_uncorrectable,
     .table_valid, .table_ready, .table_element, .table_last, .table_count,
     .lookup_valid, .lookup_slot, .lookup_record, .lookup_error,
     .record_valid, .record_ready, .record, .busy(), .done(merge_done), .error(merge_error),

@@ -18,7 +18,7 @@ package groupby_pkg;
   localparam logic [31:0] HASH_MULTIPLIER = 32'h9E37_79B1;
   localparam int LOOKUP_LATENCY   = 3;       // partition slot lookup, merge phase
   localparam int SRAM_WRITE_DATA_DELAY = 2;  // NoBL, data two cycles behind its address
-  localparam int SRAM_READ_LATENCY     = 7;  // core edge that samples the beat, counted from its address edge
+  localparam int SRAM_READ_LATENCY     = 8;  // core edge that samples the beat, counted from its address edge
 
   // ROW
   typedef struct packed {

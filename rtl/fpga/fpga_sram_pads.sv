@@ -27,9 +27,9 @@ module fpga_sram_pads (
 
   // BANK STAGE
   // One fabric register stage on each side of the I/O registers takes the route
-  // between the core and the far bank (8, at the bottom) out of the pad paths.
-  // Address, controls and write data pass it alike, so the write data delay is
-  // unchanged, and it adds one cycle to each direction of a read, which
+  // between the core and the banks (2 and 3 on the right, 8 at the bottom) out of
+  // the pad paths. Address, controls and write data pass it alike, so the write
+  // data delay is unchanged. A read takes two more cycles, one each way, which
   // SRAM_READ_LATENCY counts.
   logic [23:0] control_stage;
   logic [35:0] data_out_stage;

@@ -52,7 +52,6 @@ module merge_fetch
   logic [7:0] queued_leaf;
   logic [BLOCK_NUMBER_BITS-1:0] queued_block;
 
-  assign freed_room       = freed_count <= 5'(FREED_DEPTH - 4);
   assign freed_count_next = freed_count + 5'(freed_push) - 5'(freed_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,16 +60,19 @@ module merge_fetch
       freed_write_pointer <= '0;
       freed_count         <= '0;
       freed_queued        <= 1'b0;
+      freed_room          <= 1'b1;
     end else if (clear) begin
       freed_read_pointer  <= '0;
       freed_write_pointer <= '0;
       freed_count         <= '0;
       freed_queued        <= 1'b0;
+      freed_room          <= 1'b1;
     end else begin
       if (freed_push) freed_write_pointer <= freed_write_pointer + 4'd1;
       if (freed_pop)  freed_read_pointer  <= freed_read_pointer + 4'd1;
       freed_count  <= freed_count_next;
       freed_queued <= freed_count_next != 5'd0;
+      freed_room   <= freed_count_next <= 5'(FREED_DEPTH - 4);
     end
   end
 
@@ -129,15 +131,15 @@ module merge_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       opening      <= 1'b0;
-      opening_pass <= 1'b0;
+      opening_pass <= '0;
       opening_leaf <= '0;
     end else if (clear) begin
       opening      <= 1'b0;
-      opening_pass <= 1'b0;
+      opening_pass <= '0;
       opening_leaf <= '0;
     end else if (!run) begin
       opening      <= run_count != 9'd0;
-      opening_pass <= 1'b0;
+      opening_pass <= '0;
       opening_leaf <= '0;
     end else if (opening && advance) begin
       if ({1'b0, opening_leaf} + 9'd1 == run_count) begin

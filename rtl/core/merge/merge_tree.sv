@@ -206,56 +206,86 @@ module merge_tree
   // LEAF STAGE A
   // Reads the leaf states of the requested node and, when every leaf has the rows
   // it may need, reads two rows of each leaf, the head and the one behind it, from
-  // the even and odd slot banks. Stage C's state update is forwarded here, and an
-  // operation on the same node still in stage B is corrected in stage C, so one
-  // node can be served in every cycle. Readiness is judged on the registered state
-  // alone, with a row of margin for each operation on the node in stages B and C.
-  logic [13:0]          file_state [4];      // {ended, rows consumed}
-  logic [4:0]           leaf_received [4];
-  logic [13:0]          lead_state [4];      // with stage C's update
-  logic [3:0]           leaf_ready;
-  logic [1:0]           node_in_flight;
-  logic                 forward;
-  leaf_word_t           even_data [4];
-  leaf_word_t           odd_data [4];
+  // the even and odd slot banks. Stage C's state update is forwarded here, and the
+  // winner of an operation in stage C is applied to the same node's operation as
+  // it moves from stage B to C, so one node can be served in every cycle.
+  // Readiness is judged on the registered state alone, with a row of margin for
+  // each operation on the node in stages B and C. The state file keeps the two
+  // row counts above the consumed one, so readiness needs only equality compares.
+  typedef struct packed {
+    logic        ended;
+    logic [12:0] consumed;
+    logic [4:0]  consumed_one;                  // consumed + 1, mod 32
+    logic [4:0]  consumed_two;                  // consumed + 2, mod 32
+  } leaf_state_t;
 
-  logic                 fetched_valid;       // leaf stage B, buffer read under way
-  logic [5:0]           fetched_node;
-  logic [3:0]           fetched_ended;
-  logic [3:0]           fetched_odd;         // head in the odd bank
-  logic [3:0][12:0]     fetched_consumed;
+  leaf_state_t             file_state [4];
+  logic [4:0]              leaf_received [4];
+  logic [3:0]              leaf_ready;
+  logic [1:0]              node_in_flight;
+  logic                    forward;
+  logic [3:0]              lead_ended;          // with stage C's update
+  logic [3:0][12:0]        lead_consumed;
+  logic [3:0][PAIR_BITS-1:0] lead_even_pair;
+  logic [3:0][PAIR_BITS-1:0] lead_odd_pair;
+  leaf_word_t              even_data [4];
+  leaf_word_t              odd_data [4];
 
-  logic                 consume_valid;       // leaf stage C
-  logic [5:0]           consume_node;
-  leaf_word_t           consume_head [4];
-  leaf_word_t           consume_behind [4];
-  logic [3:0]           consume_ended;
-  logic [3:0][12:0]     consume_consumed;
-  logic                 consume_follows;     // the previous stage C operation took from this node
-  logic [3:0]           previous_onehot;
+  logic                    fetched_valid;       // leaf stage B, buffer read under way
+  logic [5:0]              fetched_node;
+  logic [3:0]              fetched_ended;
+  logic [3:0]              fetched_odd;         // head in the odd bank
+  logic [3:0][12:0]        fetched_consumed;
 
-  logic [3:0]           corrected;
-  leaf_word_t           effective_row [4];
-  logic [3:0]           effective_ended;
-  logic [3:0][12:0]     effective_consumed;
-  logic [3:0][32:0]     consume_keys;
-  logic [3:0]           consume_onehot;
-  logic [1:0]           consume_winner;
-  logic                 consume_all_ended;
-  logic                 consume_update;
-  leaf_word_t           consume_word;
-  logic [13:0]          updated_state;
-  logic [12:0]          winner_consumed;
+  logic                    consume_valid;       // leaf stage C
+  logic [5:0]              consume_node;
+  leaf_word_t              consume_row [4];     // every leaf's head, after the operation ahead
+  logic [3:0]              consume_ended;
+  logic [3:0][12:0]        consume_next;        // rows consumed once the row is taken
+  logic [3:0][4:0]         consume_next_one;
+  logic [3:0][4:0]         consume_next_two;
+  logic [3:0][PAIR_BITS-1:0] consume_even_pair; // slot pairs of the leaf's next two rows
+  logic [3:0][PAIR_BITS-1:0] consume_odd_pair;
+  logic [3:0]              consume_block_end;
+  logic [3:0][BLOCK_NUMBER_BITS-1:0] consume_next_block;
+
+  logic [3:0][32:0]        consume_keys;
+  logic [3:0]              consume_onehot;
+  logic [1:0]              consume_winner;
+  logic                    consume_all_ended;
+  logic                    consume_update;
+  leaf_word_t              consume_word;
+  leaf_state_t             updated_state;
+  logic [PAIR_BITS-1:0]    updated_even_pair;
+  logic [PAIR_BITS-1:0]    updated_odd_pair;
+
+  function automatic logic [PAIR_BITS-1:0] even_pair_of(input logic [3:0] slot);
+    return slot[3:1] + PAIR_BITS'(slot[0]);
+  endfunction
 
   assign node_in_flight = 2'(fetched_valid && fetched_node == leaf_node)
                         + 2'(consume_valid && consume_node == leaf_node);
   assign forward        = consume_update && consume_node == leaf_node;
 
+  // The head is in the odd bank when its slot is odd, and the row behind it is
+  // then in the even bank at the next pair.
   always_comb
     for (int i = 0; i < 4; i++) begin
-      leaf_ready[i] = file_state[i][13]
-                      || (leaf_received[i] - file_state[i][4:0]) > 5'(node_in_flight);
-      lead_state[i] = (forward && consume_onehot[i]) ? updated_state : file_state[i];
+      leaf_ready[i] = file_state[i].ended
+                      || (leaf_received[i] != file_state[i].consumed[4:0]
+                          && (node_in_flight == 2'd0 || leaf_received[i] != file_state[i].consumed_one)
+                          && (node_in_flight != 2'd2 || leaf_received[i] != file_state[i].consumed_two));
+      if (forward && consume_onehot[i]) begin
+        lead_ended[i]     = updated_state.ended;
+        lead_consumed[i]  = updated_state.consumed;
+        lead_even_pair[i] = updated_even_pair;
+        lead_odd_pair[i]  = updated_odd_pair;
+      end else begin
+        lead_ended[i]     = file_state[i].ended;
+        lead_consumed[i]  = file_state[i].consumed;
+        lead_even_pair[i] = even_pair_of(file_state[i].consumed[3:0]);
+        lead_odd_pair[i]  = file_state[i].consumed[3:1];
+      end
     end
 
   assign leaf_advance = leaf_valid && &leaf_ready && freed_room;
@@ -276,15 +306,13 @@ module merge_tree
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_leaf_bank
-    logic                 state_write;
-    logic [5:0]           state_address;
-    logic [13:0]          state_data;
-    logic                 received_write;
-    logic [5:0]           received_address;
-    logic [4:0]           received_data;
-    logic                 bank_write;
-    logic [3:0]           head_slot;
-    logic [PAIR_BITS-1:0] even_pair;
+    logic        state_write;
+    logic [5:0]  state_address;
+    leaf_state_t state_data;
+    logic        received_write;
+    logic [5:0]  received_address;
+    logic [4:0]  received_data;
+    logic        bank_write;
 
     always_comb begin
       state_write      = consume_update && consume_onehot[bank];
@@ -296,14 +324,15 @@ module merge_tree
       if (prime) begin
         state_write      = 1'b1;
         state_address    = prime_address;
-        state_data       = {9'({prime_address, 2'(bank)}) >= run_count, 13'd0};
+        state_data       = '{ended: 9'({prime_address, 2'(bank)}) >= run_count, consumed: '0,
+                             consumed_one: 5'd1, consumed_two: 5'd2};
         received_write   = 1'b1;
         received_address = prime_address;
         received_data    = 5'd0;
       end
     end
 
-    merge_register_file #(.WIDTH(14), .DEPTH(64)) state (
+    merge_register_file #(.WIDTH($bits(leaf_state_t)), .DEPTH(64)) state (
       .clk, .write_enable(state_write), .write_address(state_address), .write_data(state_data),
       .read_address(leaf_node), .read_data(file_state[bank]));
 
@@ -311,11 +340,7 @@ module merge_tree
       .clk, .write_enable(received_write), .write_address(received_address),
       .write_data(received_data), .read_address(leaf_node), .read_data(leaf_received[bank]));
 
-    // The head is in the odd bank when its slot is odd, and the row behind it is
-    // then in the even bank at the next pair.
     assign bank_write = leaf_write_leaf[1:0] == 2'(bank);
-    assign head_slot  = lead_state[bank][3:0];
-    assign even_pair  = head_slot[3:1] + PAIR_BITS'(head_slot[0]);
 
     tech_ram_1r1w #(.WIDTH($bits(leaf_word_t)), .DEPTH(64 * LEAF_SLOTS / 2)) even_rows (
       .clk,
@@ -323,7 +348,7 @@ module merge_tree
       .write_address({leaf_write_leaf[7:2], leaf_write_pair}),
       .write_data   (leaf_write_words[0]),
       .read_enable  (leaf_advance),
-      .read_address ({leaf_node, even_pair}),
+      .read_address ({leaf_node, lead_even_pair[bank]}),
       .read_data    (even_data[bank]));
 
     tech_ram_1r1w #(.WIDTH($bits(leaf_word_t)), .DEPTH(64 * LEAF_SLOTS / 2)) odd_rows (
@@ -332,77 +357,94 @@ module merge_tree
       .write_address({leaf_write_leaf[7:2], leaf_write_pair}),
       .write_data   (leaf_write_words[1]),
       .read_enable  (leaf_advance),
-      .read_address ({leaf_node, head_slot[3:1]}),
+      .read_address ({leaf_node, lead_odd_pair[bank]}),
       .read_data    (odd_data[bank]));
   end
 
   // LEAF STAGES B AND C
   // The leaf buffer rows are registered before the compare, which keeps the block
-  // RAM clock-to-output time off the compare path.
+  // RAM clock-to-output time off the compare path. A leaf that the operation in
+  // stage C takes from, on the same node, moves on by one row as its operation
+  // enters stage C: the row behind replaces the head, and the leaf has ended if
+  // the head was its run's last row.
+  logic                    follows;             // stage C takes from stage B's node
+  logic [3:0]              advanced;
+  logic [3:0][12:0]        fetched_plus_one;
+  logic [3:0][12:0]        fetched_plus_two;
+
+  assign follows = consume_update && fetched_node == consume_node;
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      advanced[i]         = follows && consume_onehot[i];
+      fetched_plus_one[i] = fetched_consumed[i] + 13'd1;
+      fetched_plus_two[i] = fetched_consumed[i] + 13'd2;
+    end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetched_valid   <= 1'b0;
-      consume_valid   <= 1'b0;
-      consume_follows <= 1'b0;
+      fetched_valid <= 1'b0;
+      consume_valid <= 1'b0;
     end else if (clear) begin
-      fetched_valid   <= 1'b0;
-      consume_valid   <= 1'b0;
-      consume_follows <= 1'b0;
+      fetched_valid <= 1'b0;
+      consume_valid <= 1'b0;
     end else begin
-      fetched_valid   <= leaf_advance;
-      consume_valid   <= fetched_valid;
-      consume_follows <= fetched_valid && consume_update && fetched_node == consume_node;
+      fetched_valid <= leaf_advance;
+      consume_valid <= fetched_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (leaf_advance) begin
-      fetched_node <= leaf_node;
-      for (int i = 0; i < 4; i++) begin
-        fetched_ended[i]    <= lead_state[i][13];
-        fetched_consumed[i] <= lead_state[i][12:0];
-        fetched_odd[i]      <= lead_state[i][0];
-      end
+      fetched_node     <= leaf_node;
+      fetched_ended    <= lead_ended;
+      fetched_consumed <= lead_consumed;
+      for (int i = 0; i < 4; i++)
+        fetched_odd[i] <= lead_consumed[i][0];
     end
     if (fetched_valid) begin
-      consume_node     <= fetched_node;
-      consume_ended    <= fetched_ended;
-      consume_consumed <= fetched_consumed;
+      consume_node <= fetched_node;
       for (int i = 0; i < 4; i++) begin
-        consume_head[i]   <= fetched_odd[i] ? odd_data[i] : even_data[i];
-        consume_behind[i] <= fetched_odd[i] ? even_data[i] : odd_data[i];
+        logic [12:0] taken;    // rows consumed before this operation's row
+        taken                 = advanced[i] ? fetched_plus_one[i] : fetched_consumed[i];
+        consume_row[i]        <= (fetched_odd[i] ^ advanced[i]) ? odd_data[i] : even_data[i];
+        consume_ended[i]      <= advanced[i] ? (fetched_odd[i] ? odd_data[i].last : even_data[i].last)
+                                             : fetched_ended[i];
+        consume_next[i]       <= advanced[i] ? fetched_plus_two[i] : fetched_plus_one[i];
+        consume_next_one[i]   <= fetched_consumed[i][4:0] + (advanced[i] ? 5'd3 : 5'd2);
+        consume_next_two[i]   <= fetched_consumed[i][4:0] + (advanced[i] ? 5'd4 : 5'd3);
+        consume_even_pair[i]  <= even_pair_of(advanced[i] ? fetched_plus_two[i][3:0] : fetched_plus_one[i][3:0]);
+        consume_odd_pair[i]   <= advanced[i] ? fetched_plus_two[i][3:1] : fetched_plus_one[i][3:1];
+        consume_block_end[i]  <= taken[BLOCK_BITS-1:0] == BLOCK_BITS'(BLOCK_ROWS - 1);
+        consume_next_block[i] <= BLOCK_NUMBER_BITS'(taken >> BLOCK_BITS) + BLOCK_NUMBER_BITS'(LEAF_BLOCKS);
       end
     end
-    previous_onehot <= consume_onehot;
   end
 
-  // A row that the previous operation took from this node is replaced by the row
-  // behind it, and that leaf has ended if the row was its run's last.
   always_comb
-    for (int i = 0; i < 4; i++) begin
-      corrected[i]          = consume_follows && previous_onehot[i];
-      effective_row[i]      = corrected[i] ? consume_behind[i] : consume_head[i];
-      effective_ended[i]    = corrected[i] ? consume_head[i].last : consume_ended[i];
-      effective_consumed[i] = consume_consumed[i] + 13'(corrected[i]);
-      consume_keys[i]       = {effective_ended[i], effective_row[i].row.key};
-    end
+    for (int i = 0; i < 4; i++)
+      consume_keys[i] = {consume_ended[i], consume_row[i].row.key};
 
   merge_min4 #(.WIDTH(33)) leaf_select (
     .key(consume_keys), .winner_onehot(consume_onehot), .winner(consume_winner));
 
   always_comb begin
-    consume_word    = '0;
-    winner_consumed = '0;
+    consume_word      = '0;
+    updated_state     = '0;
+    updated_even_pair = '0;
+    updated_odd_pair  = '0;
     for (int i = 0; i < 4; i++)
       if (consume_onehot[i]) begin
-        consume_word    = consume_word | effective_row[i];
-        winner_consumed = winner_consumed | effective_consumed[i];
+        consume_word      = consume_word | consume_row[i];
+        updated_state     = updated_state | {consume_row[i].last, consume_next[i],
+                                                 consume_next_one[i], consume_next_two[i]};
+        updated_even_pair = updated_even_pair | consume_even_pair[i];
+        updated_odd_pair  = updated_odd_pair | consume_odd_pair[i];
       end
   end
 
-  assign consume_all_ended = &effective_ended;
+  assign consume_all_ended = &consume_ended;
   assign consume_update    = consume_valid && !consume_all_ended;
-  assign updated_state     = {consume_word.last, winner_consumed + 13'd1};
 
   // Ended leaves sort last, so the winner has ended only when all four have.
   assign level3_write      = consume_valid;
@@ -420,13 +462,13 @@ module merge_tree
     end else if (clear) begin
       freed_valid <= 1'b0;
     end else begin
-      freed_valid <= consume_update && winner_consumed[BLOCK_BITS-1:0] == BLOCK_BITS'(BLOCK_ROWS - 1);
+      freed_valid <= consume_update && |(consume_onehot & consume_block_end);
     end
   end
 
   always_ff @(posedge clk) begin
     freed_leaf  <= {consume_node, consume_winner};
-    freed_block <= BLOCK_NUMBER_BITS'(winner_consumed >> BLOCK_BITS) + BLOCK_NUMBER_BITS'(LEAF_BLOCKS);
+    freed_block <= consume_next_block[consume_winner];
   end
 
 endmodule

@@ -284,19 +284,37 @@ SRAM controller
 
 The SRAM is a 2M x 36 NoBL pipelined part at 150 MHz. A spilled row is a 72-bit
 codeword, data in bits 63:0 (the row, key in 31:0 and value in 63:32) and the
-SECDED(72,64) check bits of section "Table SECDED" in 71:64, written as two beats (bits 35:0 at beat address 2 x row, bits
-71:36 at 2 x row + 1). The capacity is 2M x 36 / 72 = 1,048,576 rows = 256 runs of
-4,096. The clock is forwarded to the SRAM inverted, which gives about 3 ns of setup and
-hold for writes and about 2 ns either side for reads at one extra cycle of read
-latency. The core boundary timing (write data two cycles behind its address, read beat
-sampled on the sixth edge) is given in the Unit interfaces note, section "Core
-boundary". Writes happen in ingest, reads in merge, so the bus turns around once per
-query.
+SECDED(72,64) check bits of section "Table SECDED" in 71:64, written as two beats (bits
+35:0 at beat address 2 x row, bits 71:36 at 2 x row + 1). The capacity is 2M x 36 / 72
+= 1,048,576 rows = 256 runs of 4,096. The clock is forwarded to the SRAM inverted,
+which gives about 3 ns of setup and hold for writes and about 2 ns either side for
+reads at one extra cycle of read latency, and a register stage near the banks adds a
+cycle each way. The core boundary timing (write data two cycles behind its address,
+read beat sampled on the eighth edge) is given in the Unit interfaces note, section
+"Core boundary". Writes happen in ingest, reads in merge, so the bus turns around once
+per query.
+
+Both ports carry up to two rows per engine cycle, because a row takes two beats and
+the bus at 150 MHz moves 1.5 rows per 50 MHz cycle:
+
+* The write port takes one row, or a pair of rows for two consecutive addresses
+  (``write_pair``, ``write_rows[0]`` at ``write_address``).
+* A read request asks for 1 to 8 consecutive rows and carries a tag. Its rows return
+  in order, two per engine cycle from its first row, so a cycle carries either one row
+  (``read_valid`` = 2'b01) or two rows of the same request (2'b11, ``read_rows[0]``
+  first), and an odd last row comes alone. Requests are answered in the order they
+  were accepted. The read port never waits, so the merge must take every row.
+
+The SRAM side issues a beat on every cycle of a stream in one direction. Its unit
+testbench (``tb/unit/sram/run``) measured 1.000 beats a cycle for 2,048 rows written in
+pairs and for 2,048 rows read in blocks of 8 and of 2 rows, 75.5 and 74.5 M rows/s,
+against 59.1 M rows/s for ingest at link rate. A lone block's first row reaches the
+engine side 9 engine cycles after its request was accepted.
 
 A single-bit error in a read row is corrected and counted in SRAM_CORRECTED. Rows are
-read once, so there is no write-back. A double-bit error aborts the query with
-SRAM_UNCORRECTABLE. Only rows written by the query are read, so an error injected at
-a row address A aborts the query only when A < rows spilled.
+read once, so there is no write-back. A double-bit error in either row of a cycle
+aborts the query with SRAM_UNCORRECTABLE. Only rows written by the query are read, so
+an error injected at a row address A aborts the query only when A < rows spilled.
 
 On a flush (an abort, or a reset of the engine or sram domain) the SRAM side first
 completes the bus cycles it has issued and waits out the read latency, so no read data
@@ -305,20 +323,49 @@ of an aborted query reaches the next one.
 Merge and combiner
 ------------------
 
-The merge unit has 256 leaves, one per run. Each leaf prefetches blocks of 8 rows into
-a buffer of two blocks, 4,096 rows in four banks of 1,024 x 65 bits (16 EBRs). At the
-start the fetch unit requests blocks 0 and 1 of every run, and each block that the tree
-frees asks for the block two ahead in its run, with up to 16 blocks outstanding. The
-tree is 4-ary with four levels and one node processor per level. Levels 1 to 3 keep two
-elements per node in register files, and the leaf level reads the heads of four leaf
-buffers and registers them before its compare. The tree output and the table run meet
-at the root, where a tie takes the table record first, and each table element reads its
-slot through the partition's lookup port, one lookup at a time.
+The merge unit has 256 leaves, one per run. Each leaf buffers 16 rows of its run, and
+the buffers of all leaves are four banks (by leaf number mod 4), each split into even
+and odd slots of 512 x 65 bits, 16 EBRs in all. A leaf is refilled in blocks of 2 rows.
+At the start the fetch unit requests blocks 0 to 7 of every run, and each block that
+the tree frees asks for the block 8 ahead in its run, with up to 16 blocks
+outstanding. Two rows that arrive in one cycle go to the even and odd slots of the
+same leaf.
 
-The merge unit testbench measured 0.953 rows a cycle with 256 full runs and no table
-run, and 0.932 with 256 runs, the last of 3,333 rows, and a table run of 4,096
-records (both seed 1, ``tb/unit/merge/run``). The plan's one row a cycle at the root is
-therefore about 5% short, which the egress link, at 0.2 records an engine cycle, hides.
+The tree is 4-ary with four levels and one node processor per level. Levels 1 and 2
+keep two elements per node and level 3 four, in register files. The leaf level reads
+the head row of each of the four leaves of a node and the row behind it, registers
+them before its compare, and can serve the same node in every cycle. Its state update
+is forwarded to the next operation's buffer read, and an operation that follows one
+on the same node takes the row behind for the leaf that the earlier operation
+consumed. The tree output and the table run meet at the root, where a tie takes the
+table record first, and each table element reads its slot through the partition's
+lookup port, one lookup at a time.
+
+A key-ordered spill gives the hardest refill: each run is consumed whole, one row a
+cycle, before the next. From the cycle in which the leaf level frees a block to the
+cycle in which it takes the first row of the refill, 14 engine cycles pass (9 in the
+SRAM controller and 5 in the merge), and the leaf's other 16 - B rows, B being the
+block length, must last that long. Blocks of 2 rows leave 14 rows, blocks of 8 only
+8. The merge unit testbench (``tb/unit/merge/run``, seed 1) feeds the unit from
+a stand-in for the controller with the controller's measured latency and its rate of
+three rows in two cycles:
+
+=======================================================  ==============
+Query                                                    Rows a cycle
+=======================================================  ==============
+256 runs of 4,096, random keys                           0.997
+256 runs, random keys, table run of 4,096                0.974
+16 runs of 4,096, random keys                            0.994
+256 runs of 4,096, key-ordered                           0.997
+256 runs, key-ordered, table run of 4,096                0.974
+64 runs of 4,096, key-ordered, twice the SRAM latency    0.639
+=======================================================  ==============
+
+With blocks of 8 rows the same testbench measured 0.726 rows a cycle on the
+key-ordered query, and with blocks of 4 rows 0.887. The table run costs about 2.5%
+because its lookups are not overlapped (six cycles each), which shows when table and
+spilled keys interleave. Key-ordered merging needs the short refill time, so it will
+lose rate if the full device adds latency between the controller and the merge.
 
 The combiner folds equal keys into one record:
 
@@ -732,10 +779,11 @@ partition load, even keys           59.1 / 4 / 50 = 0.30 rows a cycle against 1
 run generator                       1 row a cycle, 50 M rows/s, 20 ns a row
 spilled share limiting ingest       above 16.9 / 20 = 85% the run generator sets the
                                     pace through XOFF
-SRAM                                150 MHz x 70% / 2 beats = 52.5 M rows/s each way
+SRAM                                150 MHz / 2 beats = 75 M rows/s in a stream, one beat
+                                    every cycle measured (section "SRAM controller")
 SRAM capacity                       2M x 36 / 72 = 1,048,576 rows, 256 runs of 4,096
-merge                               0.93 to 0.95 rows a cycle measured (section
-                                    "Merge and combiner")
+merge                               0.97 to 1.0 rows a cycle measured, key-ordered and
+                                    random (section "Merge and combiner")
 egress                              64 records in 390 columns: 6.5 us, 101.6 ns a record,
                                     9.85 M records/s
 ==================================  ==========================================================

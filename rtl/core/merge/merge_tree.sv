@@ -118,9 +118,14 @@ module merge_tree
   // after a consume, so two entries per node are enough. Level 3 is refilled by
   // the three-stage leaf level, four cycles after a consume, and has four entries
   // per node. Level 2 can still find a child empty, when the leaf level waits for
-  // rows, and then holds the three upper levels for that cycle.
+  // rows, and then holds the three upper levels for that cycle. A request that
+  // finds stage A busy waits in a skid register, and level 2 stops only while
+  // that is full, so the leaf level's readiness never reaches the upper levels in
+  // the same cycle.
   logic          leaf_valid;           // leaf stage A
   logic [5:0]    leaf_node;
+  logic          skid_valid;
+  logic [5:0]    skid_node;
   logic          leaf_advance;
   logic          level2_go;
   logic          upper_stall;
@@ -129,7 +134,7 @@ module merge_tree
   logic [1:0]    out_count;
   tree_element_t root_element;
 
-  assign level2_go   = request2_valid && &level3_nonempty && (!leaf_valid || leaf_advance);
+  assign level2_go   = request2_valid && &level3_nonempty && !skid_valid;
   assign upper_stall = request2_valid && !level2_go;
   assign root_go     = run && !root_finished && out_count != 2'd2 && !upper_stall;
 
@@ -294,14 +299,20 @@ module merge_tree
     if (!rst_n) begin
       leaf_valid <= 1'b0;
       leaf_node  <= '0;
+      skid_valid <= 1'b0;
+      skid_node  <= '0;
     end else if (clear) begin
       leaf_valid <= 1'b0;
       leaf_node  <= '0;
+      skid_valid <= 1'b0;
+      skid_node  <= '0;
+    end else if (leaf_advance || !leaf_valid) begin
+      leaf_valid <= skid_valid || level2_go;
+      leaf_node  <= skid_valid ? skid_node : {request2_node, level2_winner};
+      skid_valid <= 1'b0;
     end else if (level2_go) begin
-      leaf_valid <= 1'b1;
-      leaf_node  <= {request2_node, level2_winner};
-    end else if (leaf_advance) begin
-      leaf_valid <= 1'b0;
+      skid_valid <= 1'b1;
+      skid_node  <= {request2_node, level2_winner};
     end
   end
 

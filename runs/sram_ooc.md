@@ -140,3 +140,144 @@ at 50.0 M rows/s with the bus 66.6% busy, and reads at 49.8 M rows/s.
   above. The pad paths are unconstrained out of context. Their registers are in
   `groupby_fpga_top`, and their budget is in the I/O timing note.
 - The long case `spill_64_runs` and the top-level rates were not run.
+
+# Two rows per engine cycle, with the merge unit
+
+The controller's ports now carry two rows per engine cycle. The write crossing holds a
+row or a pair of rows an entry (165 bits), the return crossing up to two rows of one
+read request with their syndromes (153 bits), and the sequencer pairs the rows of a
+request after its check stage. The merge unit takes the two rows of a cycle into even
+and odd slot banks, refills its leaves in blocks of 2 rows, and its leaf level serves
+one node in every cycle. Both units were placed and routed out of context as above:
+the controller with `clk_sram` at 200 MHz and `clk_engine` at 66.7 MHz, the merge
+unit with `--freq 66.7`, three seeds side by side.
+
+```
+yosys -p "read_slang rtl/core/groupby_pkg.sv rtl/core/lib/*_pkg.sv rtl/core/sram/sram_pkg.sv \
+    <rtl/core/lib/*.sv except *_pkg.sv> rtl/core/sram/sram_bus_sequencer.sv \
+    rtl/core/sram/sram_controller.sv rtl/tech/ecp5/*.sv flow/ecp5_cells.sv --top sram_controller; \
+  synth_ecp5 -nowidelut -top sram_controller -json sram_controller.json; stat"
+yosys -p "read_slang rtl/core/groupby_pkg.sv rtl/core/merge/merge_pkg.sv <rtl/core/merge/*.sv> \
+    rtl/tech/ecp5/tech_ram_1r1w.sv rtl/tech/ecp5/ecp5_ram_array.sv rtl/tech/ecp5/ecp5_ebr_tile.sv \
+    flow/ecp5_cells.sv --top merge_unit; \
+  synth_ecp5 -nowidelut -top merge_unit -json merge_unit.json; stat"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed N \
+    --json <unit>.json (--pre-pack clocks.py | --freq 66.7)
+```
+
+## Result
+
+| Seed | `clk_sram` | controller `clk_engine` | engine to sram | sram to engine | merge `clk` |
+|---|---|---|---|---|---|
+| 1 | 217.2 MHz | 132.0 MHz | 1.12 ns | 1.12 ns | 72.1 MHz |
+| 2 | 209.8 MHz | 129.9 MHz | 1.02 ns | 1.21 ns | 68.2 MHz |
+| 3 | 236.8 MHz | 123.7 MHz | 1.17 ns | 1.13 ns | 70.6 MHz |
+
+Every seed meets its target. The controller's `clk_sram` paths end in the read
+pipeline's valid and credit logic (seeds 1 and 2, 4.6 to 4.8 ns) and in the write
+holding register's enable (seed 3). Its engine side is limited by the return
+crossing's read through the two correctors into `corrected_count` (7.6 to 8.1 ns). The
+merge unit is limited by the freed-block queue's read into the leaf state file and the
+outstanding queue (seeds 1 and 2, 13.9 and 14.7 ns) and by a level 2 entry write
+(seed 3), with 9.8 to 11.4 ns of it routing.
+
+| Resource | Controller | Plan | Merge unit | Plan |
+|---|---|---|---|---|
+| LUT4 | 815 | | 4,470 | |
+| CCU2C | 34 | | 641 | |
+| TRELLIS_DPR16X4 | 128 | | 578 | |
+| TRELLIS_COMB, as placed | 1,669 | 2,500 LUTs | 9,468 | 7,000 LUTs |
+| TRELLIS_FF | 1,182 | | 1,438 | |
+| DP16KD | 0 | 2 | 16 | 16 |
+
+The controller stays inside its budget, and its crossings remain in distributed RAM,
+so the plan's two block RAMs are not used. The merge unit is 2,468 placed LUTs (35%)
+over its 7,000, against 7,138 before this change. The growth is the price of the
+rate: level 3 holds four elements per node (136 more DPR16X4), the state file keeps
+two more counts (32), and the leaf level carries two rows per leaf through stages B
+and C with their next states. This is a miss against the plan's estimate and is listed
+as such.
+
+## Testbench figures
+
+| Measure | Before | After |
+|---|---|---|
+| write stream, beats per `clk_sram` cycle | 0.666 (engine-limited, one row a cycle) | 1.000, pairs offered every cycle |
+| read stream, blocks of 8 | 0.664, 49.8 M rows/s | 1.000, 74.5 M rows/s |
+| read stream, blocks of 2 | | 1.000 |
+| lone block, request to first row | | 9 engine cycles |
+| merge, 256 random runs | 0.953 rows/cycle | 0.997 |
+| merge, 16 random runs | 0.603 | 0.994 |
+| merge, 256 key-ordered runs | 0.332 (16 runs) | 0.997 |
+| merge, 256 runs and 4,096 table records | 0.932 | 0.974 |
+
+The "before" merge figures come from the old RTL with its own stand-in for the
+controller: 20 to 60 cycles of latency on 256 runs, and 13 cycles on 16 runs, one row a
+cycle. The "after" figures use the new stand-in, with the controller's 9 cycles and
+three rows in two cycles.
+
+## What limited the rate and the clocks, and the fixes
+
+| Run | Unit | Change | Result (seeds 1 / 2 / 3) |
+|---|---|---|---|
+| 1 | controller | two-row crossings, pairing with a multiplexer in front of the return buffer | 219.8 / 211.7 / 234.9 MHz |
+| 2 | controller | even rows through the pairing register | 199.2 / 170.0 / 194.0 MHz |
+| 3 | controller | push decided a cycle ahead | 212.6 / 219.9 / 225.1 MHz |
+| 4 | controller | in-flight count decided a cycle ahead | 221.0 / 241.2 / 203.0 MHz |
+| 5, final | controller | read latency 8 (bank stage) | 217.2 / 209.8 / 236.8 MHz |
+| 1 | merge | same-node forwarding, correction at the compare input | 58.6 / 57.4 / 59.2 MHz |
+| 2 | merge | correction in the B to C registers, precomputed next states | 65.4 / 65.8 / 65.7 MHz |
+| 3 | merge | readiness by equality compares, `freed_room` a flop | 61.7 / 63.5 / 65.1 MHz |
+| 4, final | merge | skid register between level 2 and the leaf level | 72.1 / 68.2 / 70.6 MHz |
+
+Controller run 2 was made on a misreading: the script printed the last six Fmax lines
+of three logs, which mixed the placer's estimates with the routed figures, and run 1's
+seed 2 was taken for a 186.5 MHz failure. Its routed figure was 211.7 MHz. The change
+put three flops on the push and in-flight paths, and runs 3 and 4 took the depth back
+out by deciding both a cycle ahead. The script now prints each log's last figure.
+
+The old leaf level waited while stage B or C held the requested node, so one node was
+served at most every third cycle, which held a key-ordered merge, where one leaf is
+consumed whole, to 0.332 rows a cycle. Serving a node every cycle needs the winner of
+the operation in stage C before the next one reads its rows. Merge run 1 forwarded it
+from stage C's compare through the head pointer adder into the block RAM addresses,
+17 ns. Run 2 moved the correction of a following operation into the B to C registers
+and had stage C select precomputed next states and slot pairs, which left the
+readiness test, a 5-bit subtraction and compare after the state file's read, in front
+of the stall of the three upper levels. Run 3 replaced it with equality compares
+against counts kept in the state file and was no faster, because the readiness still
+ran into the upper levels' stall. Run 4 added the skid register, so level 2 stops only
+on a registered flag.
+
+With the leaf level at one node a cycle, key-ordered input was limited by refill
+time. A leaf buffers 16 rows, and from the cycle a block is freed to the cycle its
+refill's first row is taken, 14 cycles pass. With the plan's blocks of 8 rows the
+testbench measured 0.666 rows a cycle, 0.726 after the freed block was requested in
+the cycle it arrives and the read rows were written in the cycle they arrive, 0.887
+with blocks of 4 and 0.997 with blocks of 2. The unit keeps blocks of 2, so a leaf
+buffer holds eight blocks, and the block RAM count is unchanged.
+
+## Checks
+
+- `tb/unit/sram/run` passes (5,897 rows read, 24,646 sequencer cycles checked). Two
+  faults planted in copies of the RTL were caught: the even row of a pair replaced by
+  the odd one (wrong read data) and the write count taking a pair as one row
+  (`write_idle` never reached).
+- `tb/unit/merge/run` passes, 25 queries. Three faults planted in copies were caught:
+  no correction of an operation that follows one on the same node (duplicated and
+  lost rows), readiness without the margin for operations in flight (rows read before
+  they arrived) and a freed block both requested and queued (blocks read twice). Each
+  failed the first query with rows.
+- `make lint` passes with `groupby_core` connected to the new ports.
+
+## Not checked
+
+- Only out of context. The key-ordered merge rate depends on the controller's latency
+  as measured in its unit testbench; with twice that latency the merge unit testbench
+  measured 0.639 rows a cycle. The full device may add registers between the two
+  units, which would take rate from key-ordered queries.
+- The merge rates come from a stand-in for the controller, not from the controller
+  itself, and no top-level rate run was made.
+- The bank stage's placement near each bank is left to the placer, and no placement
+  constraint holds it there.
+- No hold report was taken.

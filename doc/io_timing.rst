@@ -86,9 +86,9 @@ Bus turnaround
 
 The output enable comes from a fabric register. The RTL has one per data bit, but
 synthesis merges them into one, so the enable reaches the 36 pads of three banks
-through one net, whose delay to the pads nextpnr does not report. A write directly behind a
-read needs the SRAM to release the bus (tCHZ) before the FPGA drives it, and this is not
-budgeted: the controller inserts no dead cycle. Writes happen in the ingest phase and
+through one net, whose delay to the pads nextpnr does not report. A write directly
+behind a read needs the SRAM to release the bus (tCHZ) before the FPGA drives it, and
+this is not budgeted: the controller inserts no dead cycle. Writes happen in the ingest phase and
 reads in the merge phase, and the query control waits for ``write_idle`` before the
 merge, so under normal operation the bus turns from write to read once per query and
 from read to write only between queries, many idle cycles apart. The FPGA releasing

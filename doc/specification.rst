@@ -346,13 +346,16 @@ cycle, before the next. From the cycle in which the leaf level frees a block to 
 cycle in which it takes the first row of the refill, 14 engine cycles pass (9 in the
 SRAM controller and 5 in the merge), and the leaf's other 16 - B rows, B being the
 block length, must last that long. Blocks of 2 rows leave 14 rows, blocks of 8 only
-8. The merge unit testbench (``tb/unit/merge/run``, seed 1) feeds the unit from
-a stand-in for the controller with the controller's measured latency and its rate of
-three rows in two cycles:
+8. The merge unit testbenches (``tb/unit/merge/run``, seed 1) measured these rates,
+the first group with the SRAM controller and a NoBL SRAM model in front of the unit,
+the second with a stand-in for the controller that has its measured latency and its
+rate of three rows in two cycles:
 
 =======================================================  ==============
 Query                                                    Rows a cycle
 =======================================================  ==============
+64 runs of 4,096, key-ordered, SRAM controller           0.996
+64 runs of 4,096, random keys, SRAM controller           0.996
 256 runs of 4,096, random keys                           0.997
 256 runs, random keys, table run of 4,096                0.974
 16 runs of 4,096, random keys                            0.994

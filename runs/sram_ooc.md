@@ -210,11 +210,15 @@ as such.
 | merge, 16 random runs | 0.603 | 0.994 |
 | merge, 256 key-ordered runs | 0.332 (16 runs) | 0.997 |
 | merge, 256 runs and 4,096 table records | 0.932 | 0.974 |
+| merge behind the controller, 64 key-ordered runs | | 0.996 |
+| merge behind the controller, 64 random runs | | 0.996 |
 
 The "before" merge figures come from the old RTL with its own stand-in for the
 controller: 20 to 60 cycles of latency on 256 runs, and 13 cycles on 16 runs, one row a
 cycle. The "after" figures use the new stand-in, with the controller's 9 cycles and
-three rows in two cycles.
+three rows in two cycles, except the last two, which come from a second testbench
+(`tb_merge_sram`) in which the runs are written through the SRAM controller into a
+NoBL SRAM model and merged back through it.
 
 ## What limited the rate and the clocks, and the fixes
 
@@ -267,7 +271,8 @@ buffer holds eight blocks, and the block RAM count is unchanged.
   no correction of an operation that follows one on the same node (duplicated and
   lost rows), readiness without the margin for operations in flight (rows read before
   they arrived) and a freed block both requested and queued (blocks read twice). Each
-  failed the first query with rows.
+  failed the first query with rows. The even row of a pair replaced by the odd one in
+  the controller failed `tb_merge_sram` (131,072 records of 262,140).
 - `make lint` passes with `groupby_core` connected to the new ports.
 
 ## Not checked
@@ -276,8 +281,8 @@ buffer holds eight blocks, and the block RAM count is unchanged.
   as measured in its unit testbench; with twice that latency the merge unit testbench
   measured 0.639 rows a cycle. The full device may add registers between the two
   units, which would take rate from key-ordered queries.
-- The merge rates come from a stand-in for the controller, not from the controller
-  itself, and no top-level rate run was made.
+- The merge rates behind the real controller cover 64 runs without a table run. The
+  other figures come from the stand-in, and no top-level rate run was made.
 - The bank stage's placement near each bank is left to the placer, and no placement
   constraint holds it there.
 - No hold report was taken.

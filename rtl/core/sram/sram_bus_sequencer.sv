@@ -369,9 +369,10 @@ module sram_bus_sequencer
   assign check_syndrome = check_low_syndrome ^ high_syndrome;
 
   // PAIRING
-  // Every even row waits here, for its odd row, which is at most two cycles
-  // behind on the bus, or for one cycle when it is the last row of its request.
-  // The syndrome then reaches the return buffer without a multiplexer.
+  // Every even row waits here, for its odd row, which follows on the bus as soon
+  // as the read credit allows, or for one cycle when it is the last row of its
+  // request. The syndrome then reaches the return buffer without a multiplexer.
+  // The odd row's entry is counted in the credit, so the wait cannot lock.
   checked_row_t  check_row;
   checked_row_t  even_row;
   logic          single_pending;

@@ -79,7 +79,10 @@ clock pin only, because the data pins' own output delay plays no part in a read.
 Counted from the core's launch edge E, the bank stage takes the address at E + 1, the
 output register launches it at E + 2, the input register captures the beat at E + 6,
 the bank stage takes it at E + 7 and the core samples it at E + 8, which is
-``SRAM_READ_LATENCY`` = 8. Without the bank stage it was 6.
+``SRAM_READ_LATENCY`` = 8. Without the bank stage it was 6. A pin-level testbench
+(``tb_sram_pads`` in ``tb/unit/sram``) runs the controller behind ``fpga_sram_pads``
+with the assumed pad, board and SRAM figures above and checks every row read back. It
+passes at t_out of 3.5, 4.0 and 4.5 ns, and fails with a read latency of 7 or 9.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

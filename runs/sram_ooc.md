@@ -273,7 +273,14 @@ buffer holds eight blocks, and the block RAM count is unchanged.
   they arrived) and a freed block both requested and queued (blocks read twice). Each
   failed the first query with rows. The even row of a pair replaced by the odd one in
   the controller failed `tb_merge_sram` (131,072 records of 262,140).
+- `tb_sram_pads` (in `tb/unit/sram/run`) writes and reads 512 rows through
+  `fpga_sram_pads` with the I/O timing note's assumed delays and a NoBL SRAM model at
+  the pins. It passes with `SRAM_READ_LATENCY` = 8 at t_out of 3.5, 4.0 and 4.5 ns,
+  and fails (961 and 974 errors) with 7 and 9, which shows that the bank stage adds
+  two cycles to a read, not one.
 - `make lint` passes with `groupby_core` connected to the new ports.
+- `make sim` passes, 21 short top-level cases with 21,174 checks, with the old run
+  generator writing one row at a time into the new write port.
 
 ## Not checked
 

@@ -193,10 +193,12 @@ outstanding queue (seeds 1 and 2, 13.9 and 14.7 ns) and by a level 2 entry write
 The controller stays inside its budget, and its crossings remain in distributed RAM,
 so the plan's two block RAMs are not used. The merge unit is 2,468 placed LUTs (35%)
 over its 7,000, against 7,138 before this change. The growth is the price of the
-rate: level 3 holds four elements per node (136 more DPR16X4), the state file keeps
-two more counts (32), and the leaf level carries two rows per leaf through stages B
-and C with their next states. This is a miss against the plan's estimate and is listed
-as such.
+rate: level 3 holds four elements per node (136 more DPR16X4, and a four-input head
+multiplexer of 66 bits in each of its four banks), the state file keeps two more
+counts (32 DPR16X4), and the leaf level carries two rows per leaf through stages B and
+C with their next states. This is a miss against the plan's estimate. The whole
+design was synthesized once from this work tree (`make synth`, 16.5 minutes) and not
+placed.
 
 ## Testbench figures
 

@@ -265,10 +265,11 @@ buffer holds eight blocks, and the block RAM count is unchanged.
 
 ## Checks
 
-- `tb/unit/sram/run` passes (5,897 rows read, 24,646 sequencer cycles checked). Two
+- `tb/unit/sram/run` passes (5,897 rows read, 24,646 sequencer cycles checked). Three
   faults planted in copies of the RTL were caught: the even row of a pair replaced by
-  the odd one (wrong read data) and the write count taking a pair as one row
-  (`write_idle` never reached).
+  the odd one (wrong read data), the write count taking a pair as one row
+  (`write_idle` never reached) and a paired even row leaving the in-flight count twice
+  (the credit invariant, 15 rows in flight).
 - `tb/unit/merge/run` passes, 25 queries. Three faults planted in copies were caught:
   no correction of an operation that follows one on the same node (duplicated and
   lost rows), readiness without the margin for operations in flight (rows read before

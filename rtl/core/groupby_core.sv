@@ -266,7 +266,8 @@ module groupby_core
   logic                      sram_write_valid;
   logic                      sram_write_ready;
   logic [SRAM_ROW_BITS-1:0]  sram_write_address;
-  row_t                      sram_write_row;
+  logic                      sram_write_pair;
+  row_t                      sram_write_rows [2];
   logic [8:0]                run_count;
   logic [12:0]               last_run_rows;
   logic                      table_valid;
@@ -274,29 +275,12 @@ module groupby_core
   table_element_t            table_element;
   logic                      table_last;
   logic [12:0]               table_count;
-  logic                      pair_valid;
-  logic                      pair_ready;
-  logic [SRAM_ROW_BITS-1:0]  pair_address;
-  logic                      pair_two;
-  row_t                      pair_rows [2];
-  logic                      pair_second;
-
-  // The SRAM controller still takes one row a cycle, so each pair is sent as two rows.
-  assign sram_write_valid   = pair_valid;
-  assign sram_write_row     = pair_second ? pair_rows[1] : pair_rows[0];
-  assign sram_write_address = pair_address + SRAM_ROW_BITS'(pair_second);
-  assign pair_ready         = sram_write_ready && (pair_second || !pair_two);
-
-  always_ff @(posedge clk_engine or negedge rst_run_generator_n)
-    if (!rst_run_generator_n) pair_second <= 1'b0;
-    else if (flush) pair_second <= 1'b0;
-    else if (sram_write_valid && sram_write_ready) pair_second <= !pair_second && pair_two;
 
   run_generator u_run_generator (
     .clk(clk_engine), .rst_n(rst_run_generator_n), .flush,
     .spill_valid, .spill_ready, .spill_row, .spill_marker,
-    .write_valid(pair_valid), .write_ready(pair_ready),
-    .write_address(pair_address), .write_pair(pair_two), .write_rows(pair_rows),
+    .write_valid(sram_write_valid), .write_ready(sram_write_ready),
+    .write_address(sram_write_address), .write_pair(sram_write_pair), .write_rows(sram_write_rows),
     .spill_full, .spill_done, .run_count, .last_run_rows, .rows_spilled,
     .drain_valid, .drain_ready, .drain_element, .drain_done,
     .table_valid, .table_ready, .table_element, .table_last, .table_count, .table_held);
@@ -309,8 +293,8 @@ module groupby_core
   logic [SRAM_ROW_BITS-1:0]  read_request_address;
   logic [3:0]                read_request_count;
   logic [7:0]                read_request_tag;
-  logic                      read_valid;
-  row_t                      read_row;
+  logic [1:0]                read_valid;
+  row_t                      read_rows [2];
   logic [7:0]                read_tag;
   logic                      read_uncorrectable;
   logic [31:0]               sram_corrected;
@@ -318,10 +302,10 @@ module groupby_core
   sram_controller u_sram_controller (
     .clk_engine, .rst_engine_n(rst_sram_engine_n), .clk_sram, .rst_sram_n(rst_sram_pad_n),
     .write_valid(sram_write_valid), .write_ready(sram_write_ready),
-    .write_address(sram_write_address), .write_row(sram_write_row),
+    .write_address(sram_write_address), .write_pair(sram_write_pair), .write_rows(sram_write_rows),
     .write_idle(sram_write_idle),
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
-    .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
+    .read_request_tag, .read_valid, .read_rows, .read_tag, .read_uncorrectable,
     .corrected_count(sram_corrected), .flush, .flush_busy(sram_flush_busy),
     .sram_address, .sram_data_out, .sram_data_enable, .sram_write_n, .sram_advance_n,
     .sram_enable_n, .sram_data_in);
@@ -335,7 +319,7 @@ module groupby_core
     .clk(clk_engine), .rst_n(rst_merge_n), .flush,
     .start(merge_start), .run_count, .last_run_rows,
     .read_request_valid, .read_request_ready, .read_request_address, .read_request_count,
-    .read_request_tag, .read_valid, .read_row, .read_tag, .read_uncorrectable,
+    .read_request_tag, .read_valid, .read_rows, .read_tag, .read_uncorrectable,
     .table_valid, .table_ready, .table_element, .table_last, .table_count,
     .lookup_valid, .lookup_slot, .lookup_record, .lookup_error,
     .record_valid, .record_ready, .record, .busy(), .done(merge_done), .error(merge_error),

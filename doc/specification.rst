@@ -175,42 +175,83 @@ predicted exactly.
 Probe-update pipeline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition accepts one row per engine cycle. Rows of one set can follow each other
-in consecutive cycles, so a row issued behind an update to its set takes the newer
-slot words from the forwarding path and never from the RAM. A read of a RAM address in
-the cycle it is written returns an undefined word, and forwarding must cover that
-cycle too. A stall from the spill FIFO freezes the whole pipeline, the forwarding
-registers included, so a stalled row sees the same words when it moves on. The result
-of the pipeline must equal that of applying the probe rule to the rows one at a time in
-commit order.
+A partition takes a row at most every second engine cycle. The key RAM has one read
+port, so a row reads its left set and its right set in two successive cycles. A row
+that leaves the row FIFO in cycle c passes these stages:
 
-As built (``rtl/core/partition/partition.sv``), a row passes these stages, one engine
-cycle each:
+=====  =====  ==========================================================================
+Cycle  Stage  Work
+=====  =====  ==========================================================================
+c      R0     key RAM read of the left set (address ``left_set``)
+c+1    R1     key RAM read of the right set (address 128 + ``right_set``), syndrome of
+              the left word
+c+2    R2     syndrome of the right word, correction of the left word
+c+3    R3     correction of the right word, key-word forwarding for both sets, compare
+              of the row key with the 12 ways, compare with the 4 stash entries
+c+4    D      hit, insert or refusal, set choice and free way, stash and occupancy
+              update, key-word history loaded, payload RAM read of the hit slot
+c+5    P1     key RAM write of the left word, payload syndrome, refused row into the
+              spill FIFO, statistics
+c+6    P2     key RAM write of the right word, payload correction, operand select,
+              update into the result register
+c+7    P3     payload encode and RAM write, or stash payload register for a stash slot
+=====  =====  ==========================================================================
 
-=====  ================================================================================
-Stage  Work
-=====  ================================================================================
-issue  row taken from the 4-entry row FIFO, the three ways of its set read
-1      RAM words registered with their syndromes
-2      key and valid bits of every way corrected, forwarding for distances 2 to 4,
-       hit-way select and one correction of the selected count, sum, min and max
-3      decision: hit, insert or refusal, one update unit, forwarding of distance 1
-4      result register, SECDED encode and RAM write, refused rows into the spill FIFO
-=====  ================================================================================
+One syndrome unit and one correction unit serve both key words, one cycle apart. R3
+has a forwarding select and six 32-bit compares for each set. The decision in D works
+on registered match and valid vectors only. A new row may leave the row FIFO only if
+no row did so in the cycle before.
 
-A write leaves the result register one cycle after the decision, so a row up to four
-rows behind an update of its set read the RAM too early. Distance 1 (the row right
-behind) takes the result register in stage 3. Distances 2 to 4 take, in stage 2, the
-result register or the two retired-write registers behind it, newest first. Distance 4
-also covers the read that met the write in the same cycle. Because a slot keeps its
-key for the whole query, an in-flight update of the row's set with the row's key is
-the hit, and a way that such an update wrote with another key can neither hold nor
-gain the row's key, so it only stops being free. The RAM ways that no update covers
-are compared in stage 2, and only the payload of the way that the row uses is
-corrected. The pipeline is frozen while the 512-entry spill FIFO is full. Lookups and
-drain reads use the same read port and stages and take priority over new rows. The
-unit met 82.6 and 85.7 MHz out of context on two seeds against its 66.7 MHz target
-(the partition timing run).
+Key-word forwarding. At D, a row that writes a key word, because it inserts into that
+set or because it used a corrected RAM word, pushes the whole new word and its address
+into a two-entry history of its half. The RAM write follows at P1 (left) or P2 (right).
+A word that a row reads in cycle c is stale if a row ahead writes the same address in
+cycle c or later. A row ahead writes its left word in its own cycle c+5 and its right
+word in c+6, so only rows that left the FIFO at most five cycles earlier can do this.
+Rows are at least two cycles apart, so these are at most two rows, and their decisions
+(at c+2 at the latest) are in the history by R3. R3 therefore takes the newest history
+entry of the same half and address, and otherwise the corrected RAM word. An entry that
+is older than five cycles holds the same word as the RAM, so it may be selected as
+well. When the history supplies the word, the RAM word and its check flags are ignored.
+This also covers a read that met a write of the same address in the same cycle, which
+returns an undefined word. The stash is held in registers that D updates, so the
+compare in R3 always sees every earlier decision.
+
+Payload forwarding. A row reads the payload RAM at D and writes it at P3, so only the
+row right ahead (two or three cycles earlier) can write a slot in or after the cycle of
+the read. The result register keeps the last payload written, with its slot number,
+until the next hit or insert replaces it. P2 takes the result register when its slot
+number equals the row's, otherwise the stash payload register for a stash slot, and
+otherwise the corrected RAM word. An insert starts from count 0, sum 0, min 0x7FFF_FFFF
+and max 0x8000_0000 and does not use the RAM read.
+
+Stall. The spill FIFO (512 rows) is pushed at P1. While it is full every stage holds,
+the history and the result register included, and neither RAM is read or written. The
+RAM read registers keep their words, so every distance in cycles between two rows is
+the same after the stall as before.
+
+Write-back. The left or right key word is written when the row inserts into that set
+or when the row used the RAM word and the decoder corrected it. The word written is the
+word the row used, with the insert. A payload is written on every hit and insert, so a
+corrected payload is repaired by its own update. A word taken from forwarding is never
+corrected, counted or written back, so a stale RAM word can never overwrite a newer
+one.
+
+Lookups and drain use the same read ports and the same syndrome and correction stages.
+A lookup in cycle t reads the key word at address ``lookup_slot[7:0]`` and the payload
+word at ``lookup_slot`` in t, and its record and error flag are registered at the end
+of t+2, so ``LOOKUP_LATENCY`` is 3. A stash slot (1,536 to 1,539) is answered from the
+registers. A lookup takes the read ports ahead of the drain and of a new row. The drain
+starts after the end-of-query marker has left the spill FIFO and lookups come from the
+merge after every drain has finished, so neither meets a row in the pipeline. The
+testbench asserts that no lookup arrives while a row is in flight. The drain reads the
+256 key words in address order, offers the valid ways of each in way order, and then
+the valid stash entries.
+
+The longest paths are the right word in R3 (syndrome register, correction, a 3-to-1
+forwarding select and a 32-bit compare) and the payload in P2 (correction, a 3-to-1
+select and a 64-bit add), each within one cycle of 15 ns (66.7 MHz, a third above the
+engine clock). The out-of-context figures are in the partition timing run.
 
 Table SECDED
 ~~~~~~~~~~~~
@@ -219,34 +260,62 @@ Both SECDED codes are Hsiao codes, fixed by the data width alone. With r check b
 the data bits take as their columns the r-bit values of odd weight 3 or more, all the
 values of weight 3 in ascending numeric order first, then those of weight 5, and so
 on. Check bit c is the XOR of the data bits whose column has bit c set, and the
-codeword is {check, data}. The table slot has 193 data bits and r = 9, with the check
-bits in word bits 201:193. The SRAM row has 64 data bits and r = 8 (SECDED(72,64)). A
-zero syndrome is a good word, a syndrome equal to a data column or of weight 1 is a
-single-bit error in that bit, and any other syndrome is uncorrectable.
+codeword is {check, data}. A zero syndrome is a good word, a syndrome equal to a data
+column or of weight 1 is a single-bit error in that bit, and any other syndrome is
+uncorrectable. The table has two codes with r = 9, and the SRAM row has 64 data bits
+and r = 8 (SECDED(72,64)).
 
-Every way read by a row is decoded:
+The key word, one for each set at key RAM address half x 128 + set:
 
-* A single-bit error is corrected and the corrected word is used. If the row updates
-  that way, the update built from the corrected word is written, which repairs the
-  slot. A way taken from the forwarding path is never corrected or counted, so no
-  stale RAM word can be written over a newer update. As built, a corrected way that the
-  row does not update is not written back: its error stays in the RAM and is corrected
-  again by the next row, drain or lookup that reads it. CORRECTED of the partition
-  counts corrected reads of words that a row, the drain or a lookup used, not distinct
-  slots.
-* A double-bit error in any of the three ways aborts the query with
-  TABLE_UNCORRECTABLE, because the row cannot tell whether its key is there. The same
-  holds for a slot read by the drain or by a merge lookup.
+=========  =====  ===============================================
+Bits       Width  Field
+=========  =====  ===============================================
+33w        1      valid of way w (w = 0 to 5)
+33w+32:    32     key of way w
+33w+1
+197:0             data bits
+206:198    9      SECDED check bits over bits 197:0
+=========  =====  ===============================================
+
+The payload word, one for each slot at payload RAM address way x 256 + key RAM
+address:
+
+=========  =====  ===============================================
+Bits       Width  Field
+=========  =====  ===============================================
+31:0       32     count (unsigned)
+95:32      64     sum (signed)
+127:96     32     min (signed)
+159:128    32     max (signed)
+168:160    9      SECDED check bits over bits 159:0
+=========  =====  ===============================================
+
+The all-zero key word is a valid codeword and an empty set. A payload word has no valid
+bit, and its content is defined only for a slot that is valid in its key word.
+
+Every word that a row, the drain or a lookup uses from the RAM is decoded:
+
+* A single-bit error is corrected and the corrected word is used. A corrected key word
+  that a row used is written back as the row used it, with the row's insert if any, and
+  the payload of a hit is written back with its update, so both are repaired. A word
+  taken from forwarding is never corrected, counted or written back. CORRECTED of the
+  partition counts corrected words that a row, the drain or a lookup used, not distinct
+  words. The drain and lookups do not write back.
+* A double-bit error in either key word of a row, in the payload of a hit, in a
+  drained key word or in a looked-up key or payload word aborts the query with
+  TABLE_UNCORRECTABLE. A row cannot tell whether its key is in a word it cannot decode.
 
 Sweep
 ~~~~~
 
-The tables are swept, every slot written with the all-zero word, 512 cycles with the
-three ways in parallel, after every engine reset and after every query, completed or
-aborted, before ``STATUS.ready`` is set. Table RAMs keep their contents through a reset
-and ASIC macros power up random, so no query may start on a table that was not swept.
-The behavioural RAM models start with random contents so that simulation shows a
-missing sweep.
+The key RAM is swept, every key word written with the all-zero word in 256 cycles,
+after every engine reset and after every query, completed or aborted, before
+``STATUS.ready`` is set. The sweep also clears the stash, the key-word history and the
+result register. The payload RAM is not swept, because a slot's payload is written by
+its insert before any row, drain or lookup reads it. Table RAMs keep their contents
+through a reset and ASIC macros power up random, so no query may start on a table that
+was not swept. The behavioural RAM models start with random contents so that
+simulation shows a missing sweep.
 
 Spill path
 ----------
@@ -775,7 +844,7 @@ Model checking
 
 We model-checked the link replay protocol and the partition probe-update pipeline with
 Murphi (rumur) before their RTL was written. ``make model`` runs both with
-``model/murphi/run.sh``, outside CI, together with five planted faults that must each
+``model/murphi/run.sh``, outside CI, together with six planted faults that must each
 fail. The run record is in ``runs/model_check.md``.
 
 Link replay
@@ -814,31 +883,53 @@ real timer values.
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The model has two sets of three ways, four keys, threshold 2, and a spill FIFO of one
-entry whose stall freezes every stage and forwarding register. There are four stages:
-read, decode and compare, update and encode, write. The operand is the newest
-in-flight write of the same set among the write stage and two retired-write
-registers, otherwise the decoded RAM word. A RAM read in the cycle of a write to the
-same way is undefined. One single-bit table error can be injected per run. Rows are
-compared with a sequential reference. It checks:
+The model follows the stages of section "Probe-update pipeline" cycle by cycle: the key
+RAM read register, the shared syndrome and correction registers, R3, D, P1, P2 and P3,
+both RAMs with one read and one write port each, the two-entry key-word history of each
+half, the stash and its payload registers, the result register and a spill FIFO of one
+entry whose stall freezes every stage. Forwarding matches on what the RTL matches on:
+the half and set of a history entry, and the slot number of the result register. A
+read of a RAM address in the cycle it is written is undefined, and a row that uses such
+a word fails the check. The table is 2 x 2 sets of one way with one stash entry, and
+four keys whose left and right sets are chosen in every combination before the first
+row. The threshold is 2 or 4, also chosen at the start, and a run has four rows with
+values of 0. One single-bit error can be injected into either RAM. Each row's outcome,
+slot and payload are compared with the probe rule applied to the rows one at a time.
+It checks:
 
-* the hit, insert or refusal and its cause for every row;
-* no key in two ways, and no key both in the table and spilled;
-* counts, sums and spilled rows equal to the reference when the pipeline is empty;
-* rows retire in order, and every row retires once the spill FIFO drains.
+* the hit, insert or refusal, its cause and the slot for every row;
+* the count and sum of every hit and insert as the row writes it;
+* no key in two places, and no key both in the table and spilled;
+* both RAMs, the stash, occupancy and spilled rows equal to the reference whenever the
+  pipeline is empty;
+* rows retire in order, and every row retires once the spill FIFO drains (liveness).
 
-Three points had to be decided:
+Every cover point is reached: a stash insert, a set-full refusal, a threshold refusal, a
+stall with rows in flight, a key word from the history, a key word and a payload read in
+the cycle they were written, a payload from the result register and a corrected key
+word written back. Sums are checked by a second run with values 0 and 1, three keys and
+three rows, which is the largest size that stays under the time limit.
 
-* A corrected way is written back with the word the row used, forwarded or corrected.
-* The oldest retired write must still be forwarded, because the RAM read of a row
-  issued two cycles after a write can predate that write.
-* The model needs two sets. With one set the stalled row always carries the newest
-  words, and a stall that moves the forwarding registers goes unseen.
+These points had to be decided:
 
-Six rows run with values of 0, and sums are checked at four rows. MIN and MAX,
-uncorrectable words and the drain are left out. Each counterexample is a top-level case
-in ``tests/cases/`` (``rx_reset_epoch_reuse``, ``pipeline_two_set_stall`` and
-``same_set_write_back``).
+* The history must be loaded at the decision, not at the RAM write. The left word of a
+  row is written three cycles after its decision, and the row right behind reaches R3
+  before that.
+* The history needs two entries in each half. A row can be made stale by the two rows
+  ahead of it (issued two and four cycles earlier), and with one entry the older of
+  them is lost when the newer writes another set of the same half.
+* A corrected RAM word is written back only when the row used it. Writing it back when
+  the history supplied the word loses an insert of a row ahead.
+* The result register alone forwards payloads. It holds the last payload written, and
+  only the row right ahead can write after a row's read.
+
+Each of the four is a planted fault in ``model/murphi/run.sh`` and fails as it must. The
+counterexamples are top-level cases: two rows of one new key two cycles apart in one
+partition (history loaded at the write), and rows A, B, A of new keys in one partition
+two cycles apart with A and B in different left sets (one history entry). The model
+leaves out MIN and MAX, uncorrectable words, lookups, the drain, the sweep, the marker
+and more than one way per set. A stall that holds only part of the pipeline is not
+modelled, because the RTL has one freeze signal for every stage.
 
 Open issues
 -----------

@@ -76,9 +76,11 @@ variant() {
 check link_replay "$source_dir/link_replay.m" pass
 check partition_pipeline "$source_dir/partition_pipeline.m" pass
 
-# Values of 0 and 1 make the sums differ from the counts, at four rows a run
+# Values of 0 and 1 make the sums differ from the counts, at three keys and three rows.
+# The cover list is cut off, because a set-full refusal needs four keys.
 variant partition_pipeline_sums "$source_dir/partition_pipeline.m" "VALUE_MAX: 0" "VALUE_MAX: 1" &&
-    sed -i "s/^  ROWS: 6;/  ROWS: 4;/" "$build_dir/partition_pipeline_sums.m" &&
+    sed -i -e "s/^  KEYS: 4;/  KEYS: 3;/" -e "s/^  ROWS: 4;/  ROWS: 3;/" -e '/^-- REACHED/,$d' \
+        "$build_dir/partition_pipeline_sums.m" &&
     check partition_pipeline_sums "$build_dir/partition_pipeline_sums.m" pass
 
 # PLANTED FAULTS
@@ -93,12 +95,15 @@ variant link_window_3 "$link" "WINDOW: 2" "WINDOW: 3" &&
     check link_window_3 "$build_dir/link_window_3.m" "ACK of a batch never sent"
 variant pipeline_corrected_write_back "$pipeline" "WRITE_BACK_USED: true" "WRITE_BACK_USED: false" &&
     check pipeline_corrected_write_back "$build_dir/pipeline_corrected_write_back.m" \
-        "table equals the reference when the pipeline is empty"
-variant pipeline_stall_forwarding "$pipeline" "FREEZE_FORWARDING: true" "FREEZE_FORWARDING: false" &&
-    check pipeline_stall_forwarding "$build_dir/pipeline_stall_forwarding.m" \
-        "row used a word read in the cycle it was written"
-variant pipeline_no_oldest_forward "$pipeline" "FORWARD_OLDEST: true" "FORWARD_OLDEST: false" &&
-    check pipeline_no_oldest_forward "$build_dir/pipeline_no_oldest_forward.m" \
-        "row used a word read in the cycle it was written"
+        "outcome differs from the reference"
+variant pipeline_history_depth_1 "$pipeline" "HISTORY_DEPTH: 2" "HISTORY_DEPTH: 1" &&
+    check pipeline_history_depth_1 "$build_dir/pipeline_history_depth_1.m" \
+        "outcome differs from the reference"
+variant pipeline_history_at_write "$pipeline" "HISTORY_AT_DECISION: true" "HISTORY_AT_DECISION: false" &&
+    check pipeline_history_at_write "$build_dir/pipeline_history_at_write.m" \
+        "outcome differs from the reference"
+variant pipeline_no_payload_bypass "$pipeline" "PAYLOAD_BYPASS: true" "PAYLOAD_BYPASS: false" &&
+    check pipeline_no_payload_bypass "$build_dir/pipeline_no_payload_bypass.m" \
+        "row used a payload"
 
 exit $status

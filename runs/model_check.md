@@ -7,13 +7,42 @@ also runs five planted faults, each of which must fail with its own message.
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | link_replay (6 batches, window 2, 2-bit seq and epoch, 3 queries, 3 in flight each way) | 1,343,622 | 8,063,190 | 15 s | no error, liveness proved |
-| partition_pipeline (2 sets of 3 ways, 4 keys, threshold 2, 6 rows, values 0) | 988,051 | 2,750,889 | 22 s | no error, liveness proved |
-| partition_pipeline_sums (4 rows, values 0 and 1) | 858,547 | 2,001,001 | 17 s | no error, liveness proved |
 | link_epoch_reset (epoch counter cleared by rx reset) | 1,703 | 6,117 | 0 s | fails: batch of a stale epoch committed |
 | link_window_3 (window 3 on 2-bit sequence numbers) | 2,103 | 8,042 | 0 s | fails: ACK of a batch never sent |
-| pipeline_corrected_write_back (write back the corrected RAM word) | 3,017 | 3,605 | 0 s | fails: table differs from the reference |
-| pipeline_stall_forwarding (forwarding registers move during a stall) | 112,884 | 161,064 | 1 s | fails: row used a word read in the cycle it was written |
-| pipeline_no_oldest_forward (no forwarding of the write that met the read) | 1,012 | 1,092 | 0 s | fails: same message |
+
+The partition rows of this table were for the three-way pipeline and are replaced by
+section "Two-choice partition pipeline" below. Its sections "Freeze of the forwarding
+registers" and the pipeline items of "Not checked" describe that earlier model.
+
+## Two-choice partition pipeline
+
+The model was rewritten for the two-choice pipeline before its RTL: both RAMs, the
+stash, the two-entry key-word history of each half and the result register, cycle by
+cycle, on 2 x 2 sets of one way with one stash entry. Runs of `model/murphi/run.sh`
+with 3 verifier threads:
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| partition_pipeline (4 keys, threshold 2 or 4, 4 rows, values 0) | 3,571,376 | 7,353,958 | 187 s | no error, liveness proved, every cover reached |
+| partition_pipeline_sums (3 keys, 3 rows, values 0 and 1) | 2,044,966 | 3,888,368 | 132 s (1 thread) | no error, liveness proved |
+| pipeline_corrected_write_back (write back the corrected RAM word when the history supplied the word) | 59,682 | 91,884 | 1 s | fails: outcome differs from the reference |
+| pipeline_history_depth_1 (one history entry a half) | 12,163 | 19,029 | 0 s | fails: outcome differs from the reference |
+| pipeline_history_at_write (history loaded at the RAM write) | 1,115 | 1,990 | 0 s | fails: outcome differs from the reference |
+| pipeline_no_payload_bypass (no result-register forwarding) | 9,187 | 14,474 | 0 s | fails: row used a payload before its insert was written |
+
+The first version had five rows and sums at four rows with three keys. The main run
+needed four keys to reach a set-full refusal, and at five rows it was still proving
+liveness at the 300 s limit (13.8 M states). We cut it to four rows, where a set-full
+refusal is still reachable (four new keys in one pair of sets), and the sums run to
+three rows after it ran past 300 s at four.
+
+With one history entry the model fails on rows A, B, A of new keys two cycles apart,
+A and B in different left sets: B's history entry hides A's, whose left word reaches
+the RAM one cycle after the third row read it. With the history loaded at the RAM
+write it fails on two rows of one new key two cycles apart. In the same runs,
+`link_epoch_reset` failed with "query identifier differs inside the armed epoch"
+instead of its expected message, because three threads found a different
+counterexample first. That model was not changed here.
 
 ## Epoch counter cleared by a receive-domain reset
 

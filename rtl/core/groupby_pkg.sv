@@ -3,10 +3,13 @@ package groupby_pkg;
 
   // SIZES
   localparam int PARTITIONS       = 4;
-  localparam int WAYS             = 3;
-  localparam int SETS             = 512;
-  localparam int SET_BITS         = 9;
-  localparam int SLOT_BITS        = 11;      // way * 512 + set
+  localparam int WAYS             = 6;
+  localparam int HALF_SETS        = 128;
+  localparam int SET_BITS         = 7;
+  localparam int KEY_ADDRESS_BITS = 8;       // half * 128 + set
+  localparam int TABLE_SLOTS      = 1536;    // way * 256 + key RAM address
+  localparam int STASH_SLOTS      = 4;       // slots 1,536 to 1,539
+  localparam int SLOT_BITS        = 11;
   localparam int THRESHOLD_MAX    = 1024;
   localparam int BATCH_ROWS_MAX   = 256;
   localparam int RUN_ROWS         = 4096;
@@ -35,24 +38,33 @@ package groupby_pkg;
   // row FIFO entry of a partition
   typedef struct packed {
     logic                  marker;
-    logic [31:0]           index;    // query row index in commit order
-    logic [SET_BITS-1:0]   set;
+    logic [31:0]           index;      // query row index in commit order
+    logic [SET_BITS-1:0]   left_set;   // h1[29:23]
+    logic [SET_BITS-1:0]   right_set;  // h2[6:0]
     row_t                  row;
   } partition_entry_t;
 
-  // TABLE SLOT
+  // TABLE WORDS
+  typedef struct packed {
+    logic [31:0] key;
+    logic        valid;
+  } way_entry_t;
+
+  typedef way_entry_t [WAYS-1:0] key_data_t;   // way w in bits 33w+32:33w
+
   typedef struct packed {
     logic signed [31:0] max;
     logic signed [31:0] min;
     logic signed [63:0] sum;
     logic [31:0]        count;
-    logic [31:0]        key;
-    logic               valid;
-  } slot_t;                          // 193 bits, bit 0 is valid
+  } payload_t;
 
-  localparam int SLOT_DATA_BITS  = 193;
-  localparam int SLOT_CHECK_BITS = 9;
-  localparam int SLOT_WORD_BITS  = 202;   // check bits in [201:193]
+  localparam int KEY_DATA_BITS      = 198;
+  localparam int KEY_CHECK_BITS     = 9;
+  localparam int KEY_WORD_BITS      = 207;     // check bits in [206:198]
+  localparam int PAYLOAD_DATA_BITS  = 160;
+  localparam int PAYLOAD_CHECK_BITS = 9;
+  localparam int PAYLOAD_WORD_BITS  = 169;     // check bits in [168:160]
 
   // element of the table run
   typedef struct packed {
@@ -135,6 +147,16 @@ package groupby_pkg;
   // HASH
   function automatic logic [31:0] hash_key(input logic [31:0] key);
     return key * HASH_MULTIPLIER;
+  endfunction
+
+  // CRC-32C of the key bytes, least significant first, reflected, initial 0, no final XOR
+  function automatic logic [31:0] crc32c_key(input logic [31:0] key);
+    logic [31:0] crc = '0;
+    for (int i = 0; i < 32; i++) begin
+      crc[0] ^= key[i];
+      crc = crc[0] ? ((crc >> 1) ^ 32'h82F6_3B78) : (crc >> 1);
+    end
+    return crc;
   endfunction
 
 endpackage

@@ -32,6 +32,7 @@ module hash_dispatch
   ingress_entry_t         hashed_entry [2];
   logic [31:0]            hashed_index [2];
   logic [31:0]            hashed_hash  [2];
+  logic [SET_BITS-1:0]    hashed_right [2];
   logic                   hashed_advance;
 
   logic [31:0]            row_count;
@@ -77,6 +78,23 @@ module hash_dispatch
   assign rows_dispatched = row_count;
 
   // HASH STAGE
+  // The right set is h2[6:0], and CRC-32C is linear in the key bits, so each bit
+  // is the XOR of the key bits whose unit vector sets it.
+  function automatic logic [32*SET_BITS-1:0] right_masks();
+    logic [32*SET_BITS-1:0] masks = '0;
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] column = crc32c_key(32'd1 << i);
+      for (int b = 0; b < SET_BITS; b++) masks[32*b + i] = column[b];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*SET_BITS-1:0] RIGHT_MASKS = right_masks();
+
+  function automatic logic [SET_BITS-1:0] right_set(input logic [31:0] key);
+    for (int b = 0; b < SET_BITS; b++) right_set[b] = ^(key & RIGHT_MASKS[32*b +: 32]);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       hashed_valid <= '0;
@@ -89,8 +107,10 @@ module hash_dispatch
     if (hashed_advance) begin
       hashed_entry <= stage_entry;
       hashed_index <= stage_index;
-      for (int lane = 0; lane < 2; lane++)
-        hashed_hash[lane] <= stage_entry[lane].row.key * HASH_MULTIPLIER;
+      for (int lane = 0; lane < 2; lane++) begin
+        hashed_hash[lane]  <= stage_entry[lane].row.key * HASH_MULTIPLIER;
+        hashed_right[lane] <= right_set(stage_entry[lane].row.key);
+      end
     end
 
   assign stage_advance = hashed_advance || stage_valid == 2'b00;
@@ -145,13 +165,15 @@ module hash_dispatch
         out_valid[partition]        = 1'b1;
         out_entry[partition].marker = hashed_entry[0].marker;
         out_entry[partition].index  = hashed_index[0];
-        out_entry[partition].set    = hashed_hash[0][29:21];
+        out_entry[partition].left_set  = hashed_hash[0][29:23];
+        out_entry[partition].right_set = hashed_right[0];
         out_entry[partition].row    = hashed_entry[0].row;
       end else if (send_second && target[1] == 2'(partition)) begin
         out_valid[partition]        = 1'b1;
         out_entry[partition].marker = 1'b0;
         out_entry[partition].index  = hashed_index[1];
-        out_entry[partition].set    = hashed_hash[1][29:21];
+        out_entry[partition].left_set  = hashed_hash[1][29:23];
+        out_entry[partition].right_set = hashed_right[1];
         out_entry[partition].row    = hashed_entry[1].row;
       end
     end

@@ -1,4 +1,4 @@
-// Aggregation partition: 3-way SECDED hash table behind a forwarding probe-update pipeline.
+// Aggregation partition: two-choice SECDED hash table with a stash behind a forwarding probe-update pipeline.
 module partition
   import groupby_pkg::*;
 #(
@@ -51,46 +51,22 @@ module partition
   output logic [31:0]          corrected_count
 );
 
-  typedef enum logic [1:0] {
-    ACCESS_NONE,
-    ACCESS_ROW,
-    ACCESS_DRAIN,
-    ACCESS_LOOKUP
-  } access_t;
+  localparam int KEY_LINES     = secded_pkg::line_count(KEY_CHECK_BITS);
+  localparam int PAYLOAD_LINES = secded_pkg::line_count(PAYLOAD_CHECK_BITS);
+  localparam int HISTORY_DEPTH = 2;
+  localparam int STASH_BITS    = $clog2(STASH_SLOTS);
 
+  typedef logic [KEY_DATA_BITS-1:0] key_bits_t;
+
+  // decision of a row, kept from D to P3
   typedef struct packed {
-    logic                marker;
-    logic [1:0]          way;        // lookup only
-    logic [31:0]         index;
-    logic [SET_BITS-1:0] set;
-    row_t                row;
-  } stage_t;
-
-  // count, sum, min and max of a slot, the part that a row updates
-  typedef struct packed {
-    logic signed [31:0] max;
-    logic signed [31:0] min;
-    logic signed [63:0] sum;
-    logic [31:0]        count;
-  } payload_t;
-
-  localparam int PAYLOAD_FIRST = 33;    // data bit of payload_t bit 0
-  localparam int LINES         = secded_pkg::line_count(SLOT_CHECK_BITS);
-
-  // one written way of one set, kept until the RAM read of every younger row sees it
-  typedef struct packed {
-    logic [1:0]          way;
-    logic [SET_BITS-1:0] set;
-    slot_t               word;
-  } update_t;
-
-  typedef struct packed {
-    logic        spill;              // refused row or marker
-    logic        marker;
-    logic        hit;
-    logic        insert;
-    logic        refused_threshold;
-    logic        refused_set_full;
+    logic                 marker;
+    logic                 hit;
+    logic                 insert;
+    logic                 refused_threshold;
+    logic                 refused_set_full;
+    logic                 stash;              // slot is a stash entry
+    logic [SLOT_BITS-1:0] slot;
   } outcome_t;
 
   typedef enum logic [2:0] {
@@ -98,12 +74,20 @@ module partition
     DRAIN_READ,
     DRAIN_WAIT,
     DRAIN_EMIT,
+    DRAIN_STASH,
     DRAIN_DONE
   } drain_state_t;
+
+  // An insert goes through the same update as a hit from this payload, so it comes
+  // out as count 1, and sum, min and max of the row value.
+  localparam payload_t IDENTITY = '{count: '0, sum: '0, min: 32'h7FFF_FFFF, max: 32'h8000_0000};
 
   // pipeline control
   logic                            freeze;
   logic                            advance;
+  logic [7:1]                      stage_valid;        // R1, R2, R3, D, P1, P2, P3
+  partition_entry_t                stage_entry [1:7];
+  logic [4:1]                      stage_row;          // a row, not a marker
 
   // row FIFO
   logic                            row_full;
@@ -111,72 +95,104 @@ module partition
   partition_entry_t                row_head;
   logic                            row_pop;
 
-  // table RAMs
-  logic [WAYS-1:0]                 ram_write_enable;
-  logic [SET_BITS-1:0]             ram_write_address;
-  logic [SLOT_WORD_BITS-1:0]       ram_write_data;
-  logic                            ram_read_enable;
-  logic [SET_BITS-1:0]             ram_read_address;
-  logic [SLOT_WORD_BITS-1:0]       ram_read_data [WAYS];
+  // key RAM and its decoder
+  logic                            key_read_enable;
+  logic [KEY_ADDRESS_BITS-1:0]     key_read_address;
+  logic [KEY_WORD_BITS-1:0]        key_read_data;
+  logic                            key_write_enable;
+  logic [KEY_ADDRESS_BITS-1:0]     key_write_address;
+  key_data_t                       key_write_word;
+  logic [KEY_WORD_BITS-1:0]        key_write_data;
+  logic [KEY_CHECK_BITS-1:0]       key_syndrome_next;
+  logic [KEY_CHECK_BITS-1:0]       key_syndrome;
+  key_bits_t                       key_raw;
+  logic [KEY_LINES-1:0]            key_lines;
+  logic                            key_corrected;
+  logic                            key_uncorrectable;
+  key_bits_t                       key_fixed;          // corrected word of the syndrome register
+  key_data_t                       left_word;          // corrected word of the cycle before
+  logic                            left_corrected;
+  logic                            left_uncorrectable;
 
-  // stages
-  access_t                         issue_access;
-  access_t                         access1;
-  access_t                         access2;
-  access_t                         access3;
-  stage_t                          issue;
-  stage_t                          stage1;
-  stage_t                          stage2;
-  stage_t                          stage3;
-  logic [SLOT_DATA_BITS-1:0]       data1     [WAYS];
-  logic [SLOT_CHECK_BITS-1:0]      syndrome1 [WAYS];
-  logic [SLOT_CHECK_BITS-1:0]      syndrome0 [WAYS];
-  logic [LINES-1:0]                lines2    [WAYS];
-  logic [32:0]                     head2     [WAYS];  // corrected {key, valid}
-  logic [WAYS-1:0]                 corrected2;
-  logic [WAYS-1:0]                 uncorrectable2;
-  logic [WAYS-1:0]                 forwarded2;
-  logic [WAYS-1:0]                 valid2;
-  logic                            hit2;
-  logic [1:0]                      hit_way2;
-  logic [1:0]                      ram_way2;
-  logic                            from_ram2;
-  logic [2:0]                      from_update2;      // result, held 0, held 1
-  logic [LINES-1:0]                ram_lines2;
-  payload_t                        ram_raw2;
-  payload_t                        ram_payload2;
-  payload_t                        update_payload2;
-  payload_t                        operand2;
-  payload_t                        operand3;          // payload of the hit way
-  logic                            hit3;
-  logic [1:0]                      hit_way3;
-  logic [WAYS-1:0]                 valid3;
-  logic [31:0]                     key3      [WAYS];
-  logic                            same_set3;
-  logic                            same_key3;
-  logic [WAYS-1:0]                 use_previous;      // distance 1, from the result register
+  // R3
+  key_data_t                       left_ram;
+  key_data_t                       right_ram;
+  key_data_t                       left_used;
+  key_data_t                       right_used;
+  logic                            left_forwarded;
+  logic                            right_forwarded;
+  logic [HISTORY_DEPTH-1:0]        left_history_valid;  // key words written by the rows ahead
+  logic [SET_BITS-1:0]             left_history_set  [HISTORY_DEPTH];
+  key_data_t                       left_history_word [HISTORY_DEPTH];
+  logic [HISTORY_DEPTH-1:0]        right_history_valid;
+  logic [SET_BITS-1:0]             right_history_set  [HISTORY_DEPTH];
+  key_data_t                       right_history_word [HISTORY_DEPTH];
 
-  // results
-  logic                            result_write;
-  logic                            held_write [2];
-  update_t                         result;
-  update_t                         held       [2];    // after the RAM write
-  outcome_t                        outcome;
-  logic [31:0]                     outcome_index;
-  row_t                            outcome_row;
-  logic                            result_write_next;
-  update_t                         result_next;
+  // R3 to D
+  key_data_t                       decide_left;
+  key_data_t                       decide_right;
+  logic [WAYS-1:0]                 decide_left_match;
+  logic [WAYS-1:0]                 decide_right_match;
+  logic [STASH_SLOTS-1:0]          decide_stash_match;
+  logic                            decide_left_write_back;
+  logic                            decide_right_write_back;
+
+  // D
   outcome_t                        outcome_next;
-  logic                            insert_now;
+  logic                            insert_left;
+  logic                            insert_right;
+  logic                            insert_stash;
+  logic [2:0]                      insert_way;
+  logic [STASH_BITS-1:0]           insert_entry;
+  logic                            write_left_next;
+  logic                            write_right_next;
+  key_data_t                       left_next;
+  key_data_t                       right_next;
+  logic                            write_left;         // P1 writes the left history word
+  logic                            write_right_wait;
+  logic                            write_right;        // P2 writes the right history word
+
+  // stash
+  logic [STASH_SLOTS-1:0]          stash_valid;
+  logic [31:0]                     stash_key     [STASH_SLOTS];
+  payload_t                        stash_payload [STASH_SLOTS];
+
+  // payload RAM and update
+  outcome_t                        outcome       [5:7];
+  logic                            payload_read_enable;
+  logic [SLOT_BITS-1:0]            payload_read_address;
+  logic [PAYLOAD_WORD_BITS-1:0]    payload_read_data;
+  logic                            payload_write_enable;
+  logic [PAYLOAD_WORD_BITS-1:0]    payload_write_data;
+  logic [PAYLOAD_CHECK_BITS-1:0]   payload_syndrome_next;
+  logic [PAYLOAD_CHECK_BITS-1:0]   payload_syndrome;
+  payload_t                        payload_raw;
+  logic [PAYLOAD_LINES-1:0]        payload_lines;
+  logic                            payload_corrected;
+  logic                            payload_uncorrectable;
+  payload_t                        payload_fixed;
+  payload_t                        operand;
+  logic                            operand_from_ram;
+  logic                            result_valid;
+  logic [SLOT_BITS-1:0]            result_slot;
+  payload_t                        result;
+  payload_t                        result_next;
+
+  // lookup
+  logic [2:1]                      lookup_stage;
+  logic [SLOT_BITS-1:0]            lookup_slot_held [1:3];
+  payload_t                        lookup_payload;
+  logic                            lookup_stash;
 
   // drain
   drain_state_t                    drain_state;
-  logic [SET_BITS-1:0]             drain_set;
+  logic [KEY_ADDRESS_BITS-1:0]     drain_address;
+  logic [STASH_BITS-1:0]           drain_entry;
+  logic [2:1]                      drain_stage;
+  logic                            drain_read;
   logic [WAYS-1:0]                 drain_taken;
   logic [WAYS-1:0]                 drain_pending;
-  logic [WAYS-1:0]                 drain_accepted;
-  logic [1:0]                      drain_way;
-  logic                            drain_reading;
+  logic [2:0]                      drain_way;
 
   // spill FIFO
   logic                            spill_full;
@@ -184,7 +200,7 @@ module partition
   logic                            marker_left;
 
   // sweep
-  logic [SET_BITS-1:0]             sweep_set;
+  logic [KEY_ADDRESS_BITS-1:0]     sweep_address;
 
   // ROW INPUT
   assign in_ready = ~row_full & ~sweep_busy & ~flush;
@@ -201,300 +217,430 @@ module partition
     .out_data  (row_head)
   );
 
-  // A full spill FIFO stops every stage at once, forwarding registers and RAM
-  // writes included, so the distance between any two rows never changes.
+  // A full spill FIFO stops every stage at once, the forwarding registers and both
+  // RAMs included, so the distance in cycles between two rows never changes.
   assign freeze  = spill_full;
   assign advance = ~freeze;
 
   // ISSUE
-  assign drain_reading = drain_state == DRAIN_READ;
-  assign row_pop       = row_available & advance & ~lookup_valid & ~drain_reading & ~sweep_busy;
+  // A row reads its right set in R1, so the next row waits one cycle.
+  assign drain_read = drain_state == DRAIN_READ && !lookup_valid;
+  assign row_pop    = row_available && advance && !stage_valid[1] && !lookup_valid &&
+                      drain_state == DRAIN_IDLE && !sweep_busy;
+
+  always_comb
+    for (int s = 1; s <= 4; s++) stage_row[s] = stage_valid[s] && !stage_entry[s].marker;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_valid <= '0;
+    else if (flush)
+      stage_valid <= '0;
+    else if (advance)
+      stage_valid <= {stage_valid[6:1], row_pop};
+  end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      stage_entry[1] <= row_head;
+      for (int s = 2; s <= 7; s++) stage_entry[s] <= stage_entry[s-1];
+    end
+
+  // KEY RAM
+  // R1 owns the read port in the cycle after a row was issued. Lookups and the drain
+  // come only after the end-of-query marker, when no row is in flight.
+  always_comb begin
+    key_read_enable  = 1'b0;
+    key_read_address = '0;
+    if (stage_row[1]) begin
+      key_read_enable  = advance;
+      key_read_address = {1'b1, stage_entry[1].right_set};
+    end else if (lookup_valid) begin
+      key_read_enable  = lookup_slot < SLOT_BITS'(TABLE_SLOTS);
+      key_read_address = lookup_slot[KEY_ADDRESS_BITS-1:0];
+    end else if (drain_read) begin
+      key_read_enable  = 1'b1;
+      key_read_address = drain_address;
+    end else if (row_pop && !row_head.marker) begin
+      key_read_enable  = 1'b1;
+      key_read_address = {1'b0, row_head.left_set};
+    end
+  end
+
+  tech_ram_1r1w #(.WIDTH(KEY_WORD_BITS), .DEPTH(2 * HALF_SETS)) key_ram (
+    .clk           (clk),
+    .write_enable  (key_write_enable),
+    .write_address (key_write_address),
+    .write_data    (key_write_data),
+    .read_enable   (key_read_enable),
+    .read_address  (key_read_address),
+    .read_data     (key_read_data)
+  );
+
+  // KEY WORD DECODE
+  // One syndrome unit and one correction unit serve the left word and then the
+  // right word of a row, and the words of the drain and of lookups.
+  secded_syndrome #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_syndrome_unit (
+    .codeword (key_read_data),
+    .syndrome (key_syndrome_next)
+  );
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      key_syndrome <= key_syndrome_next;
+      key_raw      <= key_read_data[KEY_DATA_BITS-1:0];
+    end
+
+  secded_predecode #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_predecode_unit (
+    .syndrome      (key_syndrome),
+    .lines         (key_lines),
+    .corrected     (key_corrected),
+    .uncorrectable (key_uncorrectable)
+  );
+
+  secded_correct #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_correct_unit (
+    .data           (key_raw),
+    .lines          (key_lines),
+    .corrected_data (key_fixed)
+  );
+
+  // The left word waits here for the right one. It is loaded only by a row in R2, the
+  // drain or a lookup, so the drain can offer its ways from it.
+  always_ff @(posedge clk)
+    if (advance && (stage_row[2] || drain_stage[2] || lookup_stage[2])) begin
+      left_word          <= key_data_t'(key_fixed);
+      left_corrected     <= key_corrected;
+      left_uncorrectable <= key_uncorrectable;
+    end
+
+  // R3: KEY-WORD FORWARDING AND COMPARE
+  // A history entry holds a word that a row ahead decided to write. The newest one
+  // of the same set replaces the RAM word, which may be stale or, when the read met
+  // the write, undefined.
+  assign left_ram  = left_word;
+  assign right_ram = key_data_t'(key_fixed);
 
   always_comb begin
-    issue_access = ACCESS_NONE;
-    issue = '0;
-    if (lookup_valid) begin
-      issue_access = ACCESS_LOOKUP;
-      issue.way    = lookup_slot[SLOT_BITS-1:SET_BITS];
-      issue.set    = lookup_slot[SET_BITS-1:0];
-    end else if (drain_reading) begin
-      issue_access = ACCESS_DRAIN;
-      issue.set    = drain_set;
-    end else if (row_pop) begin
-      issue_access = ACCESS_ROW;
-      issue.marker = row_head.marker;
-      issue.index  = row_head.index;
-      issue.set    = row_head.set;
-      issue.row    = row_head.row;
-    end
-  end
+    logic [SET_BITS-1:0] left_set;
+    logic [SET_BITS-1:0] right_set;
 
-  assign ram_read_enable  = (issue_access != ACCESS_NONE) & ~issue.marker & advance;
-  assign ram_read_address = issue.set;
-
-  // TABLE RAMS
-  for (genvar w = 0; w < WAYS; w++) begin : way_bank
-    tech_ram_1r1w #(.WIDTH(SLOT_WORD_BITS), .DEPTH(SETS)) ram (
-      .clk           (clk),
-      .write_enable  (ram_write_enable[w]),
-      .write_address (ram_write_address),
-      .write_data    (ram_write_data),
-      .read_enable   (ram_read_enable),
-      .read_address  (ram_read_address),
-      .read_data     (ram_read_data[w])
-    );
-
-    secded_syndrome #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS)) syndrome_unit (
-      .codeword (ram_read_data[w]),
-      .syndrome (syndrome0[w])
-    );
-
-    secded_predecode #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS)) predecode_unit (
-      .syndrome      (syndrome1[w]),
-      .lines         (lines2[w]),
-      .corrected     (corrected2[w]),
-      .uncorrectable (uncorrectable2[w])
-    );
-
-    // Only the key and valid bits are corrected in every way. The payload is
-    // corrected once, after the way that the row uses has been selected.
-    secded_correct #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS), .FIRST_BIT(0),
-                     .WIDTH(33)) head_unit (
-      .data           (data1[w][32:0]),
-      .lines          (lines2[w]),
-      .corrected_data (head2[w])
-    );
-  end
-
-  // STAGE CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access1 <= ACCESS_NONE;
-      access2 <= ACCESS_NONE;
-      access3 <= ACCESS_NONE;
-    end else if (flush) begin
-      access1 <= ACCESS_NONE;
-      access2 <= ACCESS_NONE;
-      access3 <= ACCESS_NONE;
-    end else if (advance) begin
-      access1 <= issue_access;
-      access2 <= access1;
-      access3 <= access2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage1 <= issue;
-      stage2 <= stage1;
-      stage3 <= stage2;
-    end
-  end
-
-  // STAGE 1: SYNDROME
-  always_ff @(posedge clk) begin
-    if (advance && access1 != ACCESS_NONE) begin
-      for (int w = 0; w < WAYS; w++) begin
-        data1[w]     <= ram_read_data[w][SLOT_DATA_BITS-1:0];
-        syndrome1[w] <= syndrome0[w];
+    left_set        = stage_entry[3].left_set;
+    right_set       = stage_entry[3].right_set;
+    left_used       = left_ram;
+    right_used      = right_ram;
+    left_forwarded  = 1'b0;
+    right_forwarded = 1'b0;
+    for (int h = HISTORY_DEPTH - 1; h >= 0; h--) begin
+      if (left_history_valid[h] && left_history_set[h] == left_set) begin
+        left_used      = left_history_word[h];
+        left_forwarded = 1'b1;
+      end
+      if (right_history_valid[h] && right_history_set[h] == right_set) begin
+        right_used      = right_history_word[h];
+        right_forwarded = 1'b1;
       end
     end
   end
 
-  // STAGE 2: CORRECTION, FORWARDING AND OPERAND SELECT
-  // A write leaves the result register one cycle after the decision, so a row
-  // up to four rows behind an update has read the RAM too early. Distance 1 is
-  // taken in the decision stage, distances 2 to 4 here. Distance 4 also covers
-  // the read that met the write in the same cycle and returned garbage.
-  // A slot keeps its key for the whole query, so an update of this set with
-  // the row's key is the hit, and the newest such update holds the current
-  // payload. Only the RAM ways that no update covers are compared, and the
-  // payload of the first match among them is corrected once.
-  always_comb begin
-    logic            row_access;
-    logic [2:0]      update_here;       // result, held 0, held 1 wrote a way of this set
-    logic [2:0]      update_match;
-    logic [WAYS-1:0] ram_match;
+  always_ff @(posedge clk)
+    if (advance) begin
+      decide_left             <= left_used;
+      decide_right            <= right_used;
+      decide_left_write_back  <= stage_row[3] && !left_forwarded && left_corrected;
+      decide_right_write_back <= stage_row[3] && !right_forwarded && key_corrected;
+      for (int w = 0; w < WAYS; w++) begin
+        decide_left_match[w]  <= left_used[w].valid && left_used[w].key == stage_entry[3].row.key;
+        decide_right_match[w] <= right_used[w].valid && right_used[w].key == stage_entry[3].row.key;
+      end
+      for (int s = 0; s < STASH_SLOTS; s++)
+        decide_stash_match[s] <= stash_valid[s] && stash_key[s] == stage_entry[3].row.key;
+    end
 
-    row_access      = access2 == ACCESS_ROW;
-    update_here[0]  = row_access && result_write && result.set == stage2.set;
-    update_here[1]  = row_access && held_write[0] && held[0].set == stage2.set;
-    update_here[2]  = row_access && held_write[1] && held[1].set == stage2.set;
-    update_match[0] = update_here[0] && result.word.key == stage2.row.key;
-    update_match[1] = update_here[1] && held[0].word.key == stage2.row.key;
-    update_match[2] = update_here[2] && held[1].word.key == stage2.row.key;
-    from_update2    = update_match & ~(update_match << 1) & ~(update_match << 2);
+  // D: DECISION
+  function automatic logic [2:0] lowest_way(input logic [WAYS-1:0] lines);
+    lowest_way = 3'd0;
+    for (int w = WAYS - 1; w >= 0; w--)
+      if (lines[w]) lowest_way = 3'(w);
+  endfunction
+
+  function automatic logic [2:0] valid_count(input key_data_t word);
+    valid_count = 3'd0;
+    for (int w = 0; w < WAYS; w++) valid_count += 3'(word[w].valid);
+  endfunction
+
+  always_comb begin
+    logic [WAYS-1:0]        left_free;
+    logic [WAYS-1:0]        right_free;
+    logic                   hit_left;
+    logic                   hit_right;
+    logic                   hit_stash;
+    logic                   miss;
+    logic                   at_threshold;
+    logic                   left_fits;
+    logic                   right_fits;
+    logic                   stash_fits;
+    logic                   choose_left;
+    logic [STASH_BITS-1:0]  stash_entry_hit;
 
     for (int w = 0; w < WAYS; w++) begin
-      forwarded2[w] = (update_here[0] && result.way == 2'(w)) || (update_here[1] && held[0].way == 2'(w)) ||
-                      (update_here[2] && held[1].way == 2'(w));
-      valid2[w]     = forwarded2[w] || head2[w][0];
-      case (access2)
-        ACCESS_ROW:    ram_match[w] = !forwarded2[w] && head2[w][0] && head2[w][32:1] == stage2.row.key;
-        ACCESS_LOOKUP: ram_match[w] = stage2.way == 2'(w);
-        default:       ram_match[w] = 1'b0;
-      endcase
+      left_free[w]  = !decide_left[w].valid;
+      right_free[w] = !decide_right[w].valid;
+    end
+    hit_left     = |decide_left_match;
+    hit_right    = |decide_right_match;
+    hit_stash    = |decide_stash_match;
+    miss         = !hit_left && !hit_right && !hit_stash;
+    at_threshold = occupancy >= threshold;
+    left_fits    = |left_free;
+    right_fits   = |right_free;
+    stash_fits   = ~&stash_valid;
+    choose_left  = left_fits && (valid_count(decide_left) <= valid_count(decide_right) || !right_fits);
+
+    stash_entry_hit = '0;
+    insert_entry    = '0;
+    for (int s = STASH_SLOTS - 1; s >= 0; s--) begin
+      if (decide_stash_match[s]) stash_entry_hit = STASH_BITS'(s);
+      if (!stash_valid[s])       insert_entry    = STASH_BITS'(s);
     end
 
-    ram_way2  = ram_match[0] ? 2'd0 : ram_match[1] ? 2'd1 : 2'd2;
-    from_ram2 = |ram_match && !(|update_match);
-    hit2      = |update_match || |ram_match;
-    if (from_update2[0])      hit_way2 = result.way;
-    else if (from_update2[1]) hit_way2 = held[0].way;
-    else if (from_update2[2]) hit_way2 = held[1].way;
-    else                      hit_way2 = ram_way2;
+    outcome_next                   = '0;
+    outcome_next.marker            = stage_valid[4] && stage_entry[4].marker;
+    outcome_next.hit               = stage_row[4] && !miss;
+    outcome_next.refused_threshold = stage_row[4] && miss && at_threshold;
+    outcome_next.insert            = stage_row[4] && miss && !at_threshold && (left_fits || right_fits || stash_fits);
+    outcome_next.refused_set_full  = stage_row[4] && miss && !at_threshold && !(left_fits || right_fits || stash_fits);
+
+    insert_left  = outcome_next.insert && choose_left;
+    insert_right = outcome_next.insert && !choose_left && right_fits;
+    insert_stash = outcome_next.insert && !left_fits && !right_fits;
+    insert_way   = lowest_way(choose_left ? left_free : right_free);
+
+    if (hit_left)
+      outcome_next.slot = {lowest_way(decide_left_match), 1'b0, stage_entry[4].left_set};
+    else if (hit_right)
+      outcome_next.slot = {lowest_way(decide_right_match), 1'b1, stage_entry[4].right_set};
+    else if (hit_stash)
+      outcome_next.slot = SLOT_BITS'(TABLE_SLOTS) + SLOT_BITS'(stash_entry_hit);
+    else if (insert_stash)
+      outcome_next.slot = SLOT_BITS'(TABLE_SLOTS) + SLOT_BITS'(insert_entry);
+    else
+      outcome_next.slot = {insert_way, !choose_left, choose_left ? stage_entry[4].left_set : stage_entry[4].right_set};
+    outcome_next.stash = hit_stash || insert_stash;
+
+    // word the row used, with its insert
+    left_next  = decide_left;
+    right_next = decide_right;
+    for (int w = 0; w < WAYS; w++) begin
+      if (insert_left && insert_way == 3'(w))  left_next[w]  = '{key: stage_entry[4].row.key, valid: 1'b1};
+      if (insert_right && insert_way == 3'(w)) right_next[w] = '{key: stage_entry[4].row.key, valid: 1'b1};
+    end
+    write_left_next  = insert_left || (stage_row[4] && decide_left_write_back);
+    write_right_next = insert_right || (stage_row[4] && decide_right_write_back);
   end
 
-  // OPERAND
+  // HISTORY, STASH AND KEY WRITES
+  // The history is loaded at the decision, two cycles before the right word reaches
+  // the RAM, so that R3 of the row right behind sees it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 0; h < HISTORY_DEPTH; h++) begin
+        left_history_valid[h]  <= 1'b0;
+        right_history_valid[h] <= 1'b0;
+      end
+      stash_valid      <= '0;
+      write_left       <= 1'b0;
+      write_right_wait <= 1'b0;
+      write_right      <= 1'b0;
+    end else if (flush || sweep) begin
+      for (int h = 0; h < HISTORY_DEPTH; h++) begin
+        left_history_valid[h]  <= 1'b0;
+        right_history_valid[h] <= 1'b0;
+      end
+      stash_valid      <= '0;
+      write_left       <= 1'b0;
+      write_right_wait <= 1'b0;
+      write_right      <= 1'b0;
+    end else if (advance) begin
+      write_left       <= write_left_next;
+      write_right_wait <= write_right_next;
+      write_right      <= write_right_wait;
+      if (write_left_next) begin
+        for (int h = HISTORY_DEPTH - 1; h > 0; h--) left_history_valid[h] <= left_history_valid[h-1];
+        left_history_valid[0] <= 1'b1;
+      end
+      if (write_right_next) begin
+        for (int h = HISTORY_DEPTH - 1; h > 0; h--) right_history_valid[h] <= right_history_valid[h-1];
+        right_history_valid[0] <= 1'b1;
+      end
+      if (insert_stash) stash_valid[insert_entry] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      if (write_left_next) begin
+        for (int h = HISTORY_DEPTH - 1; h > 0; h--) begin
+          left_history_set[h]  <= left_history_set[h-1];
+          left_history_word[h] <= left_history_word[h-1];
+        end
+        left_history_set[0]  <= stage_entry[4].left_set;
+        left_history_word[0] <= left_next;
+      end
+      if (write_right_next) begin
+        for (int h = HISTORY_DEPTH - 1; h > 0; h--) begin
+          right_history_set[h]  <= right_history_set[h-1];
+          right_history_word[h] <= right_history_word[h-1];
+        end
+        right_history_set[0]  <= stage_entry[4].right_set;
+        right_history_word[0] <= right_next;
+      end
+      if (insert_stash) stash_key[insert_entry] <= stage_entry[4].row.key;
+    end
+
+  // P1 writes the left word and P2 the right word, each from the newest history
+  // entry of its half. The sweep writes the all-zero codeword.
   always_comb begin
-    update_payload2 = '0;
-    if (from_update2[0]) update_payload2 |= payload_t'(result.word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
-    if (from_update2[1]) update_payload2 |= payload_t'(held[0].word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
-    if (from_update2[2]) update_payload2 |= payload_t'(held[1].word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
-    ram_raw2   = payload_t'(data1[ram_way2][SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
-    ram_lines2 = lines2[ram_way2];
+    key_write_enable  = 1'b0;
+    key_write_address = '0;
+    key_write_word    = '0;
+    if (sweep_busy) begin
+      key_write_enable  = 1'b1;
+      key_write_address = sweep_address;
+    end else if (write_left) begin
+      key_write_enable  = advance;
+      key_write_address = {1'b0, left_history_set[0]};
+      key_write_word    = left_history_word[0];
+    end else if (write_right) begin
+      key_write_enable  = advance;
+      key_write_address = {1'b1, right_history_set[0]};
+      key_write_word    = right_history_word[0];
+    end
   end
 
-  secded_correct #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS), .FIRST_BIT(PAYLOAD_FIRST),
-                   .WIDTH($bits(payload_t))) operand_unit (
-    .data           (ram_raw2),
-    .lines          (ram_lines2),
-    .corrected_data (ram_payload2)
+  secded_encode #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_encoder (
+    .data     (key_write_word),
+    .check    (),
+    .codeword (key_write_data)
   );
 
-  assign operand2 = from_ram2 ? ram_payload2 : update_payload2;
-
-  always_ff @(posedge clk) begin
-    if (advance && access2 != ACCESS_NONE) begin
-      operand3 <= operand2;
-      hit3     <= hit2;
-      hit_way3 <= hit_way2;
-      valid3   <= valid2;
-      for (int w = 0; w < WAYS; w++) key3[w] <= head2[w][32:1];
-    end
-    if (advance) begin
-      same_set3 <= stage2.set == stage3.set;
-      same_key3 <= stage2.row.key == stage3.row.key;
-    end
-  end
-
-  // STAGE 3: PROBE AND UPDATE
-  // The previous row changed one way of this set after the view was taken. If
-  // it had another key, it neither held nor now holds this row's key, so only
-  // the free ways change.
-  always_comb
-    for (int w = 0; w < WAYS; w++)
-      use_previous[w] = access3 == ACCESS_ROW && same_set3 && result_write && result.way == 2'(w);
-
-  // An insert goes through the same update from an identity payload, so it
-  // comes out as count 1, sum, min and max of the row value.
-  localparam payload_t IDENTITY = '{count: '0, sum: '0, min: 32'h7FFF_FFFF, max: 32'h8000_0000};
-
+  // PAYLOAD RAM
   always_comb begin
-    payload_t        base;
-    logic [WAYS-1:0] free;
-    logic            previous_hit;
-    logic            at_threshold;
-    logic            miss;
-    logic            row_active;
-    logic [31:0]     value;
-
-    value        = stage3.row.value;
-    previous_hit = |use_previous & same_key3;
-    free         = ~use_previous & ~valid3;
-    row_active   = access3 == ACCESS_ROW && !stage3.marker;
-    at_threshold = occupancy >= threshold;
-    miss         = !previous_hit && !hit3;
-
-    outcome_next.marker            = access3 == ACCESS_ROW && stage3.marker;
-    outcome_next.hit               = row_active && !miss;
-    outcome_next.insert            = row_active && miss && !at_threshold && |free;
-    outcome_next.refused_threshold = row_active && miss && at_threshold;
-    outcome_next.refused_set_full  = row_active && miss && !at_threshold && ~|free;
-    outcome_next.spill             = outcome_next.refused_threshold | outcome_next.refused_set_full |
-                                     outcome_next.marker;
-
-    if (previous_hit) begin
-      base            = payload_t'(result.word[SLOT_DATA_BITS-1:PAYLOAD_FIRST]);
-      result_next.way = result.way;
-    end else if (hit3) begin
-      base            = operand3;
-      result_next.way = hit_way3;
-    end else begin
-      base            = IDENTITY;
-      result_next.way = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
+    payload_read_enable  = 1'b0;
+    payload_read_address = outcome_next.slot;
+    if (outcome_next.hit && !outcome_next.stash) begin
+      payload_read_enable = advance;
+    end else if (lookup_valid) begin
+      payload_read_enable  = lookup_slot < SLOT_BITS'(TABLE_SLOTS);
+      payload_read_address = lookup_slot;
     end
-
-    result_write_next      = outcome_next.hit | outcome_next.insert;
-    result_next.set        = stage3.set;
-    result_next.word.valid = 1'b1;
-    result_next.word.key   = stage3.row.key;
-    result_next.word.count = base.count + 32'd1;
-    result_next.word.sum   = base.sum + {{32{value[31]}}, value};
-    result_next.word.min   = ($signed(value) < $signed(base.min)) ? value : base.min;
-    result_next.word.max   = ($signed(value) > $signed(base.max)) ? value : base.max;
-
-    insert_now = outcome_next.insert & advance;
   end
+
+  tech_ram_1r1w #(.WIDTH(PAYLOAD_WORD_BITS), .DEPTH(TABLE_SLOTS)) payload_ram (
+    .clk           (clk),
+    .write_enable  (payload_write_enable),
+    .write_address (result_slot),
+    .write_data    (payload_write_data),
+    .read_enable   (payload_read_enable),
+    .read_address  (payload_read_address),
+    .read_data     (payload_read_data)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_write  <= 1'b0;
-      held_write[0] <= 1'b0;
-      held_write[1] <= 1'b0;
-      outcome       <= '0;
+      for (int s = 5; s <= 7; s++) outcome[s] <= '0;
     end else if (flush) begin
-      result_write  <= 1'b0;
-      held_write[0] <= 1'b0;
-      held_write[1] <= 1'b0;
-      outcome       <= '0;
+      for (int s = 5; s <= 7; s++) outcome[s] <= '0;
     end else if (advance) begin
-      result_write  <= result_write_next;
-      held_write[0] <= result_write;
-      held_write[1] <= held_write[0];
-      outcome       <= outcome_next;
+      outcome[5] <= outcome_next;
+      outcome[6] <= outcome[5];
+      outcome[7] <= outcome[6];
     end
   end
 
-  // The sweep writes the result register's codeword, which is all zero while
-  // the register is cleared, so the write data needs no multiplexer.
-  always_ff @(posedge clk)
-    if (sweep || sweep_busy) result <= '0;
-    else if (advance)        result <= result_next;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      held[0]       <= result;
-      held[1]       <= held[0];
-      outcome_index <= stage3.index;
-      outcome_row   <= stage3.row;
-    end
-  end
-
-  // STAGE 4: WRITE AND SPILL
-  logic [SLOT_CHECK_BITS-1:0] result_check;
-  logic [SLOT_WORD_BITS-1:0]  result_codeword;
-
-  secded_encode #(.DATA_BITS(SLOT_DATA_BITS), .CHECK_BITS(SLOT_CHECK_BITS)) encoder (
-    .data     (result.word),
-    .check    (result_check),
-    .codeword (result_codeword)
+  // P1: PAYLOAD SYNDROME
+  secded_syndrome #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_syndrome_unit (
+    .codeword (payload_read_data),
+    .syndrome (payload_syndrome_next)
   );
 
+  always_ff @(posedge clk)
+    if (advance) begin
+      payload_syndrome <= payload_syndrome_next;
+      payload_raw      <= payload_t'(payload_read_data[PAYLOAD_DATA_BITS-1:0]);
+    end
+
+  // P2: CORRECTION, OPERAND AND UPDATE
+  secded_predecode #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_predecode_unit (
+    .syndrome      (payload_syndrome),
+    .lines         (payload_lines),
+    .corrected     (payload_corrected),
+    .uncorrectable (payload_uncorrectable)
+  );
+
+  secded_correct #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_correct_unit (
+    .data           (payload_raw),
+    .lines          (payload_lines),
+    .corrected_data (payload_fixed)
+  );
+
+  // The result register holds the last payload written. Only the row right ahead can
+  // write a slot after this row read it, and then the register still holds it.
   always_comb begin
-    for (int w = 0; w < WAYS; w++)
-      ram_write_enable[w] = sweep_busy | (result_write & advance & result.way == 2'(w));
-    ram_write_address = sweep_busy ? sweep_set : result.set;
-    ram_write_data    = result_codeword;
+    logic [STASH_BITS-1:0] entry;
+    logic signed [31:0]    value;
+
+    entry            = outcome[6].slot[STASH_BITS-1:0];
+    value            = stage_entry[6].row.value;
+    operand_from_ram = 1'b0;
+    if (outcome[6].insert)
+      operand = IDENTITY;
+    else if (result_valid && result_slot == outcome[6].slot)
+      operand = result;
+    else if (outcome[6].stash)
+      operand = stash_payload[entry];
+    else begin
+      operand          = payload_fixed;
+      operand_from_ram = outcome[6].hit;
+    end
+
+    result_next.count = operand.count + 32'd1;
+    result_next.sum   = operand.sum + {{32{value[31]}}, value};
+    result_next.min   = (value < operand.min) ? value : operand.min;
+    result_next.max   = (value > operand.max) ? value : operand.max;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else if (flush || sweep)
+      result_valid <= 1'b0;
+    else if (advance && (outcome[6].hit || outcome[6].insert))
+      result_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (advance && (outcome[6].hit || outcome[6].insert)) begin
+      result      <= result_next;
+      result_slot <= outcome[6].slot;
+      if (outcome[6].stash) stash_payload[outcome[6].slot[STASH_BITS-1:0]] <= result_next;
+    end
+
+  // P3: PAYLOAD WRITE
+  assign payload_write_enable = advance && (outcome[7].hit || outcome[7].insert) && !outcome[7].stash;
+
+  secded_encode #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_encoder (
+    .data     (result),
+    .check    (),
+    .codeword (payload_write_data)
+  );
 
   // SPILL FIFO
   partition_spill_fifo #(.WIDTH($bits(row_t) + 1), .DEPTH(SPILL_FIFO_DEPTH)) spill_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .flush     (flush),
-    .push      (outcome.spill & advance),
-    .push_data ({outcome.marker, outcome_row}),
+    .push      (advance && (outcome[5].marker || outcome[5].refused_threshold || outcome[5].refused_set_full)),
+    .push_data ({outcome[5].marker, stage_entry[5].row}),
     .full      (spill_full),
     .out_valid (spill_valid),
     .out_ready (spill_ready),
@@ -505,52 +651,46 @@ module partition
   assign spill_row    = spill_out[$bits(row_t)-1:0];
   assign marker_left  = spill_valid & spill_ready & spill_marker;
 
-  // STATISTICS
-  // Corrections and uncorrectable words count only for words that a row
-  // used, so they are settled in stage 3 once distance-1 forwarding is known.
-  logic [WAYS-1:0] used_corrected2;
-  logic [WAYS-1:0] used_uncorrectable2;
-  logic [WAYS-1:0] used_corrected3;
-  logic [WAYS-1:0] used_uncorrectable3;
-  logic [1:0]      corrections3;
-  logic [1:0]      corrections4;
-  logic            switch_seen;
-  logic            set_full_seen;
-
-  always_comb begin
-    used_corrected2     = '0;
-    used_uncorrectable2 = '0;
-    case (access2)
-      ACCESS_ROW:
-        if (!stage2.marker) begin
-          used_corrected2     = corrected2 & ~forwarded2;
-          used_uncorrectable2 = uncorrectable2 & ~forwarded2;
-        end
-      ACCESS_DRAIN: begin
-        used_corrected2     = corrected2;
-        used_uncorrectable2 = uncorrectable2;
-      end
-      ACCESS_LOOKUP:
-        for (int w = 0; w < WAYS; w++) used_corrected2[w] = corrected2[w] && stage2.way == 2'(w);
-      default: ;
-    endcase
-  end
-
-  always_comb begin
-    corrections3 = '0;
-    for (int w = 0; w < WAYS; w++) corrections3 += 2'(used_corrected3[w] && !use_previous[w]);
-  end
+  // STATISTICS AND ERRORS
+  // Corrections are added one cycle after they are seen, to keep the adder off the
+  // decode paths.
+  logic       switch_seen;
+  logic       set_full_seen;
+  logic [1:0] key_corrections;
+  logic [1:0] other_corrections;
+  logic       key_error;
+  logic       payload_error;
+  logic       drain_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_corrected3     <= '0;
-      used_uncorrectable3 <= '0;
-    end else if (flush) begin
-      used_corrected3     <= '0;
-      used_uncorrectable3 <= '0;
-    end else if (advance) begin
-      used_corrected3     <= used_corrected2;
-      used_uncorrectable3 <= used_uncorrectable2;
+      key_corrections   <= '0;
+      other_corrections <= '0;
+      key_error         <= 1'b0;
+      payload_error     <= 1'b0;
+      drain_error       <= 1'b0;
+    end else begin
+      key_corrections   <= '0;
+      other_corrections <= '0;
+      key_error         <= 1'b0;
+      payload_error     <= 1'b0;
+      drain_error       <= 1'b0;
+      if (advance && !flush) begin
+        if (stage_row[3]) begin
+          key_corrections <= 2'(!left_forwarded && left_corrected) + 2'(!right_forwarded && key_corrected);
+          key_error       <= (!left_forwarded && left_uncorrectable) || (!right_forwarded && key_uncorrectable);
+        end
+        if (operand_from_ram) begin
+          other_corrections <= 2'(payload_corrected);
+          payload_error     <= payload_uncorrectable;
+        end
+        if (drain_stage[2]) begin
+          other_corrections <= 2'(key_corrected);
+          drain_error       <= key_uncorrectable;
+        end
+        if (lookup_stage[2] && !lookup_stash)
+          other_corrections <= 2'(key_corrected) + 2'(payload_corrected);
+      end
     end
   end
 
@@ -566,7 +706,6 @@ module partition
       refused_set_full   <= '0;
       occupancy          <= '0;
       corrected_count    <= '0;
-      corrections4       <= '0;
       uncorrectable      <= 1'b0;
     end else if (query_start) begin
       switch_row         <= '1;
@@ -579,107 +718,158 @@ module partition
       refused_set_full   <= '0;
       occupancy          <= '0;
       corrected_count    <= '0;
-      corrections4       <= '0;
       uncorrectable      <= 1'b0;
     end else begin
-      if (insert_now) occupancy <= occupancy + 11'd1;
+      if (advance && outcome_next.insert) occupancy <= occupancy + 11'd1;
 
       if (advance) begin
-        if (outcome.hit)    hits    <= hits + 32'd1;
-        if (outcome.insert) inserts <= inserts + 32'd1;
-        if (outcome.refused_threshold) begin
+        if (outcome[5].hit)    hits    <= hits + 32'd1;
+        if (outcome[5].insert) inserts <= inserts + 32'd1;
+        if (outcome[5].refused_threshold) begin
           refused_threshold <= refused_threshold + 32'd1;
-          if (!switch_seen) switch_row <= outcome_index;
+          if (!switch_seen) switch_row <= stage_entry[5].index;
           switch_seen <= 1'b1;
         end
-        if (outcome.refused_set_full) begin
+        if (outcome[5].refused_set_full) begin
           refused_set_full <= refused_set_full + 32'd1;
-          if (!set_full_seen) first_set_full_row <= outcome_index;
+          if (!set_full_seen) first_set_full_row <= stage_entry[5].index;
           set_full_seen <= 1'b1;
         end
       end
 
-      corrections4    <= (advance && !flush) ? corrections3 : 2'd0;
-      corrected_count <= corrected_count + 32'(corrections4);
-      uncorrectable   <= advance && !flush && |(used_uncorrectable3 & ~use_previous);
+      corrected_count <= corrected_count + 32'(key_corrections) + 32'(other_corrections);
+      uncorrectable   <= !flush && (key_error || payload_error || drain_error);
     end
   end
 
-  // LOOKUP OUTPUT
-  // A lookup selects its way in stage 2 like a row, so the record is the
-  // stage 3 operand and the key comes through the drain multiplexer.
-  logic [1:0]  lookup_way3;
-  logic [1:0]  shown_way;
+  // LOOKUP
+  // The key word and the payload are read in the lookup cycle and decoded by the
+  // shared units, and the record is ready three cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lookup_stage <= '0;
+    else if (flush)
+      lookup_stage <= '0;
+    else
+      lookup_stage <= {lookup_stage[1], lookup_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_slot_held[1] <= lookup_slot;
+    lookup_slot_held[2] <= lookup_slot_held[1];
+    lookup_slot_held[3] <= lookup_slot_held[2];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_error <= 1'b0;
+      lookup_stash <= 1'b0;
+    end else if (lookup_stage[2]) begin
+      lookup_stash <= lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS);
+      if (lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS))
+        lookup_error <= lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS + STASH_SLOTS);
+      else
+        lookup_error <= key_uncorrectable || payload_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (lookup_stage[2])
+      lookup_payload <= (lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS)) ?
+                        stash_payload[lookup_slot_held[2][STASH_BITS-1:0]] : payload_fixed;
+
+  // The drain and lookups share one select of a key from the held left word.
+  logic [2:0]  shown_way;
   logic [31:0] shown_key;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_way3  <= '0;
-      lookup_error <= 1'b0;
-    end else if (access2 == ACCESS_LOOKUP) begin
-      lookup_way3  <= stage2.way;
-      lookup_error <= (stage2.way == 2'd3) | uncorrectable2[stage2.way];
+  always_comb begin
+    shown_way = (drain_state == DRAIN_EMIT) ? drain_way : lookup_slot_held[3][10:8];
+    shown_key = left_word[shown_way].key;
+    if (drain_state == DRAIN_STASH)
+      shown_key = stash_key[drain_entry];
+    else if (drain_state != DRAIN_EMIT && lookup_stash)
+      shown_key = stash_key[lookup_slot_held[3][STASH_BITS-1:0]];
+  end
+
+  assign lookup_record = '{key: shown_key, count: lookup_payload.count, sum: lookup_payload.sum,
+                           min: lookup_payload.min, max: lookup_payload.max};
+
+  // DRAIN
+  // The drain owns the key RAM read port once the marker has left the spill FIFO. It
+  // reads one key word, waits for its corrected form and offers the valid ways in
+  // order, and after the last word the valid stash entries.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) drain_pending[w] = left_word[w].valid && !drain_taken[w];
+    drain_way = lowest_way(drain_pending);
+  end
+
+  always_comb begin
+    drain_valid = 1'b0;
+    drain_element.partition = PARTITION;
+    drain_element.slot      = {drain_way, drain_address};
+    drain_element.key       = shown_key;
+    if (drain_state == DRAIN_EMIT)
+      drain_valid = |drain_pending;
+    else if (drain_state == DRAIN_STASH) begin
+      drain_valid        = stash_valid[drain_entry];
+      drain_element.slot = SLOT_BITS'(TABLE_SLOTS) + SLOT_BITS'(drain_entry);
     end
   end
 
-  always_comb begin
-    shown_way = (drain_state == DRAIN_EMIT) ? drain_way : lookup_way3;
-    shown_key = (shown_way == 2'd3) ? '0 : key3[shown_way];
+  assign drain_done = drain_state == DRAIN_DONE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drain_stage <= '0;
+    else if (flush)
+      drain_stage <= '0;
+    else
+      drain_stage <= {drain_stage[1], drain_read};
   end
-
-  assign lookup_record = '{key: shown_key, count: operand3.count, sum: operand3.sum,
-                           min: operand3.min, max: operand3.max};
-
-  // DRAIN
-  // The drain owns the RAM read port once the marker has left the spill FIFO.
-  // It reads one set, waits for the corrected words in the stage 3 view and
-  // offers the valid ways in order.
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) drain_pending[w] = valid3[w] & ~drain_taken[w];
-    drain_way = drain_pending[0] ? 2'd0 : drain_pending[1] ? 2'd1 : 2'd2;
-  end
-
-  always_comb begin
-    drain_accepted = '0;
-    if (drain_valid && drain_ready) drain_accepted[drain_way] = 1'b1;
-  end
-
-  assign drain_valid           = drain_state == DRAIN_EMIT && |drain_pending;
-  assign drain_element.partition = PARTITION;
-  assign drain_element.slot    = {drain_way, drain_set};
-  assign drain_element.key     = shown_key;
-  assign drain_done            = drain_state == DRAIN_DONE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_state <= DRAIN_IDLE;
-      drain_set   <= '0;
-      drain_taken <= '0;
+      drain_state   <= DRAIN_IDLE;
+      drain_address <= '0;
+      drain_entry   <= '0;
+      drain_taken   <= '0;
     end else if (flush || query_start) begin
-      drain_state <= DRAIN_IDLE;
-      drain_set   <= '0;
-      drain_taken <= '0;
+      drain_state   <= DRAIN_IDLE;
+      drain_address <= '0;
+      drain_entry   <= '0;
+      drain_taken   <= '0;
     end else begin
       case (drain_state)
         DRAIN_IDLE:
           if (marker_left) begin
-            drain_state <= DRAIN_READ;
-            drain_set   <= '0;
+            drain_state   <= DRAIN_READ;
+            drain_address <= '0;
           end
         DRAIN_READ:
-          if (!lookup_valid && advance) drain_state <= DRAIN_WAIT;
+          if (drain_read) drain_state <= DRAIN_WAIT;
         DRAIN_WAIT:
-          if (access2 == ACCESS_DRAIN && advance) begin
+          if (drain_stage[2]) begin
             drain_state <= DRAIN_EMIT;
             drain_taken <= '0;
           end
-        DRAIN_EMIT: begin
-          drain_taken <= drain_taken | drain_accepted;
-          if ((drain_pending & ~drain_accepted) == '0) begin
-            drain_set   <= drain_set + 1'b1;
-            drain_state <= (drain_set == SET_BITS'(SETS - 1)) ? DRAIN_DONE : DRAIN_READ;
+        DRAIN_EMIT:
+          if (!(drain_valid && !drain_ready)) begin
+            if (drain_valid) drain_taken[drain_way] <= 1'b1;
+            if (!drain_valid || (drain_pending & ~(WAYS'(1) << drain_way)) == '0) begin
+              drain_address <= drain_address + 1'b1;
+              if (drain_address == KEY_ADDRESS_BITS'(2 * HALF_SETS - 1)) begin
+                drain_state <= DRAIN_STASH;
+                drain_entry <= '0;
+              end else begin
+                drain_state <= DRAIN_READ;
+              end
+            end
           end
-        end
+        DRAIN_STASH:
+          if (!(drain_valid && !drain_ready)) begin
+            drain_entry <= drain_entry + 1'b1;
+            if (drain_entry == STASH_BITS'(STASH_SLOTS - 1)) drain_state <= DRAIN_DONE;
+          end
         default: ;
       endcase
     end
@@ -688,15 +878,23 @@ module partition
   // SWEEP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_busy <= 1'b0;
-      sweep_set  <= '0;
+      sweep_busy    <= 1'b0;
+      sweep_address <= '0;
     end else if (sweep_busy) begin
-      sweep_set <= sweep_set + 1'b1;
-      if (sweep_set == SET_BITS'(SETS - 1)) sweep_busy <= 1'b0;
+      sweep_address <= sweep_address + 1'b1;
+      if (sweep_address == KEY_ADDRESS_BITS'(2 * HALF_SETS - 1)) sweep_busy <= 1'b0;
     end else if (sweep) begin
-      sweep_busy <= 1'b1;
-      sweep_set  <= '0;
+      sweep_busy    <= 1'b1;
+      sweep_address <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Lookups come from the merge, after every row has left the pipeline and the
+  // drain has finished.
+  always_ff @(posedge clk)
+    if (rst_n && lookup_valid && (|stage_valid || !(drain_state inside {DRAIN_IDLE, DRAIN_DONE})))
+      $error("lookup while a row or the drain is in flight");
+`endif
 
 endmodule

@@ -584,19 +584,22 @@ module partition
   );
 
   // The result register holds the last payload written. Only the row right ahead can
-  // write a slot after this row read it, and then the register still holds it.
+  // write a slot after this row read it, and then the register still holds it. A
+  // lookup takes its payload through the same select.
   always_comb begin
     logic [STASH_BITS-1:0] entry;
+    logic                  stash_slot;
     logic signed [31:0]    value;
 
-    entry            = outcome[6].slot[STASH_BITS-1:0];
+    entry            = lookup_stage[2] ? lookup_slot_held[2][STASH_BITS-1:0] : outcome[6].slot[STASH_BITS-1:0];
+    stash_slot       = lookup_stage[2] ? lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS) : outcome[6].stash;
     value            = stage_entry[6].row.value;
     operand_from_ram = 1'b0;
     if (outcome[6].insert)
       operand = IDENTITY;
-    else if (result_valid && result_slot == outcome[6].slot)
+    else if (!lookup_stage[2] && result_valid && result_slot == outcome[6].slot)
       operand = result;
-    else if (outcome[6].stash)
+    else if (stash_slot)
       operand = stash_payload[entry];
     else begin
       operand          = payload_fixed;
@@ -774,9 +777,7 @@ module partition
   end
 
   always_ff @(posedge clk)
-    if (lookup_stage[2])
-      lookup_payload <= (lookup_slot_held[2] >= SLOT_BITS'(TABLE_SLOTS)) ?
-                        stash_payload[lookup_slot_held[2][STASH_BITS-1:0]] : payload_fixed;
+    if (lookup_stage[2]) lookup_payload <= operand;
 
   // The drain and lookups share one select of a key from the held left word.
   logic [2:0]  shown_way;

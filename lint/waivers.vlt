@@ -11,3 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'result_check'*"
 lint_off -rule UNUSEDSIGNAL -file "*tech_ram_1r1w.sv" -match "*function variable*"
 // Domain resets are also synchronized as levels, to abort a query and to answer the host.
 lint_off -rule SYNCASYNCNET -file "*groupby_core.sv"
+// A reset synchronizer reads its own output to time the stretch, and the detectors
+// in reset control take these outputs as their asynchronous resets.
+lint_off -rule SYNCASYNCNET -file "*reset_control.sv"

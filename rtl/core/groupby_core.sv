@@ -39,6 +39,7 @@ module groupby_core
   output logic             response_valid,
   output logic [31:0]      response_data,
   output logic             response_error,
+  output logic             usb_domain_reset_n,   // for the host-side logic outside the core
 
   // STATUS
   output logic             engine_ready,
@@ -48,6 +49,7 @@ module groupby_core
 
   // RESETS
   logic rst_engine_n;
+  logic rst_engine_board_n;
   logic rst_rx_n;
   logic rst_rx_board_n;
   logic rst_tx_n;
@@ -56,12 +58,16 @@ module groupby_core
   logic rst_usb_n;
   logic [3:0] host_reset;
   logic rx_clock_lost;
+  logic usb_clock_lost;
 
   reset_control u_reset_control (
     .clk_engine, .clk_rx_word, .clk_tx_word, .clk_sram, .clk_usb,
     .board_reset_n, .engine_pll_locked, .rx_pll_locked, .tx_pll_locked,
     .rx_clock_lost, .host_reset,
-    .rst_engine_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_tx_board_n, .rst_sram_n, .rst_usb_n);
+    .rst_engine_n, .rst_engine_board_n, .rst_rx_n, .rst_rx_board_n, .rst_tx_n, .rst_tx_board_n,
+    .rst_sram_n, .rst_usb_n, .usb_clock_lost);
+
+  assign usb_domain_reset_n = rst_usb_n;
 
   // RESET BRANCHES
   // Every unit takes its domain reset through a register of its own, so the release
@@ -119,8 +125,8 @@ module groupby_core
   logic [31:0] engine_data;
   logic [31:0] engine_read_data;
   logic        engine_error;
-  logic        query_end_toggle;
-  logic [7:0]  query_end_status;
+  logic [19:0] cause_record;
+  logic [19:0] cause_acknowledge;
 
   register_bridge u_register_bridge (
     .clk_usb, .rst_usb_n,
@@ -128,8 +134,8 @@ module groupby_core
     .response_valid, .response_data, .response_error,
     .host_reset, .rst_engine_n(rst_control_n), .rst_rx_n(rst_rx_status_n), .rst_tx_n(rst_tx_status_n),
     .rst_sram_n(rst_sram_status_n),
-    .clk_engine, .engine_access, .engine_write, .engine_address, .engine_data,
-    .engine_read_data, .engine_error, .query_end_toggle, .query_end_status,
+    .clk_engine, .usb_clock_lost, .engine_access, .engine_write, .engine_address, .engine_data,
+    .engine_read_data, .engine_error, .cause_record, .cause_acknowledge,
     .query_active);
 
   // QUERY CONTROL
@@ -174,7 +180,7 @@ module groupby_core
   logic [31:0] link_counters [8];
 
   query_control u_query_control (
-    .clk(clk_engine), .rst_n(rst_control_n),
+    .clk(clk_engine), .rst_n(rst_control_n), .rst_board_n(rst_engine_board_n),
     .access(engine_access), .access_write(engine_write), .access_address(engine_address),
     .access_data(engine_data), .access_read_data(engine_read_data), .access_error(engine_error),
     .query_start, .query_id, .threshold, .ingress_arm, .ingress_disarm, .hold_xoff, .flush,
@@ -185,8 +191,8 @@ module groupby_core
     .rx_link_lost, .rx_clock_lost, .rx_protocol_error, .spill_full,
     .sram_uncorrectable(merge_error && !merge_error_table),
     .table_uncorrectable(|table_uncorrectable || (merge_error && merge_error_table)), .row_limit,
-    .tx_protocol_error, .tx_link_lost, .domain_reset(|other_in_reset),
-    .engine_ready, .query_active, .query_end_toggle, .query_end_status,
+    .tx_protocol_error, .tx_link_lost, .domain_reset(other_in_reset),
+    .engine_ready, .query_active, .cause_record, .cause_acknowledge,
     .rows_committed, .rows_spilled, .runs, .records_sent, .partition_statistics,
     .link_counters);
 

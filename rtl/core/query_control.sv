@@ -4,6 +4,7 @@ module query_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_board_n,                  // board reset alone, for the cause record
 
   // REGISTER ACCESS
   input  logic        access,
@@ -48,13 +49,13 @@ module query_control
   input  logic        row_limit,
   input  logic        tx_protocol_error,
   input  logic        tx_link_lost,
-  input  logic        domain_reset,                 // rx, tx or SRAM domain in reset
+  input  logic [2:0]  domain_reset,                 // rx, tx, SRAM domain in reset
 
   // STATUS
   output logic        engine_ready,
   output logic        query_active,
-  output logic        query_end_toggle,
-  output logic [7:0]  query_end_status,
+  output logic [19:0] cause_record,                 // bits as STICKY_STATUS, not yet read
+  input  logic [19:0] cause_acknowledge,            // usb domain
 
   // COUNTERS AND STATISTICS
   input  logic [31:0] rows_committed,
@@ -94,6 +95,8 @@ module query_control
   logic         sweep_started;
   logic         arm_request;
   logic         abort_request;
+  logic         query_end_toggle;
+  logic [7:0]   query_end_status;
 
   // ABORT CAUSE
   // Causes count only while a query runs. When several arrive in one cycle, the order
@@ -104,7 +107,7 @@ module query_control
     cause = STATUS_OK;
     if      (abort_request)       cause = STATUS_HOST_ABORT;
     else if (rx_clock_lost)       cause = STATUS_RX_CLOCK_LOST;
-    else if (domain_reset)        cause = STATUS_DOMAIN_RESET;
+    else if (|domain_reset)       cause = STATUS_DOMAIN_RESET;
     else if (rx_link_lost)        cause = STATUS_RX_LINK_LOST;
     else if (spill_full)          cause = STATUS_SPILL_FULL;
     else if (sram_uncorrectable)  cause = STATUS_SRAM_UNCORRECTABLE;
@@ -171,7 +174,7 @@ module query_control
           end
 
           STATE_IDLE:
-            if (arm_request && !domain_reset) begin
+            if (arm_request && !(|domain_reset)) begin
               query_start <= 1'b1;
               ingress_arm <= 1'b1;
               status      <= STATUS_OK;
@@ -274,10 +277,71 @@ module query_control
 
   assign link_given_up = &link_down_count;
 
-  assign engine_ready   = state == STATE_IDLE && !domain_reset;
+  assign engine_ready   = state == STATE_IDLE && !(|domain_reset);
   assign query_active   = running || state == STATE_ABORT;
   assign ingress_disarm = !running;
   assign hold_xoff      = state == STATE_SWEEP || state == STATE_ABORT || state == STATE_IDLE;
+
+  // CAUSE RECORD
+  // Each bit is a four-phase handshake with the USB side. A cause raises its bit, the
+  // USB side acknowledges once the host has read or cleared the bit in STICKY_STATUS,
+  // the bit falls, and the acknowledge falls. A cause that comes while its bit is up
+  // and unread joins it, and one that comes during the acknowledge is raised after it.
+  // The record takes the board reset alone, so a cause outlives an engine reset and
+  // is posted again after a usb reset. The engine-reset flops feed it only through
+  // registered pulses, which an engine reset can only lower.
+  logic [19:0] cause_event;
+  logic [19:0] cause_pending;
+  logic [19:0] acknowledge_seen;
+  logic        end_toggle_last;
+  logic [2:0]  domain_reset_last;
+  logic [3:0]  active_history;
+  logic [1:0]  engine_reset_seen;
+  logic [19:0] cause_new;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cause_event       <= '0;
+      end_toggle_last   <= 1'b0;
+      domain_reset_last <= '0;
+    end else begin
+      end_toggle_last   <= query_end_toggle;
+      domain_reset_last <= domain_reset;
+      cause_event       <= '0;
+      if (query_end_toggle != end_toggle_last && query_end_status != STATUS_OK && query_end_status < 8'd16)
+        cause_event[query_end_status[4:0]] <= 1'b1;
+      if (query_active) cause_event[19:17] <= domain_reset & ~domain_reset_last;
+    end
+
+  cdc_sync #(.WIDTH(20)) u_acknowledge_sync (
+    .clk(clk), .rst_n(rst_board_n), .data_in(cause_acknowledge), .data_out(acknowledge_seen));
+
+  // The engine reset is seen through a synchronizer, a few cycles after query_active
+  // fell with it, so the last four cycles of query_active decide whether a query ran.
+  always_comb begin
+    cause_new     = cause_event;
+    cause_new[16] = engine_reset_seen[1] && |active_history;
+  end
+
+  always_ff @(posedge clk or negedge rst_board_n)
+    if (!rst_board_n) begin
+      cause_record      <= '0;
+      cause_pending     <= '0;
+      active_history    <= '0;
+      engine_reset_seen <= '0;
+    end else begin
+      engine_reset_seen <= {engine_reset_seen[0], !rst_n};
+      active_history    <= {active_history[2:0], query_active};
+      for (int bit_index = 0; bit_index < 20; bit_index++)
+        if (!cause_record[bit_index] && !acknowledge_seen[bit_index]
+            && (cause_pending[bit_index] || cause_new[bit_index])) begin
+          cause_record[bit_index]  <= 1'b1;
+          cause_pending[bit_index] <= 1'b0;
+        end else begin
+          if (cause_record[bit_index] && acknowledge_seen[bit_index]) cause_record[bit_index] <= 1'b0;
+          if (cause_new[bit_index] && acknowledge_seen[bit_index]) cause_pending[bit_index] <= 1'b1;
+        end
+    end
 
   // QUERY COUNTERS
   // The units clear their counters on the flush that ends every query, so the figures are
@@ -372,6 +436,7 @@ module query_control
       16'h0124: access_read_data = counting ? rows_spilled : final_rows_spilled;
       16'h0128: access_read_data = {16'd0, counting ? runs : final_runs};
       16'h012C: access_read_data = counting ? records_sent : final_records_sent;
+      16'h0130: access_read_data = {12'd0, cause_record};
       16'b0000_0010_0???_??00:
         access_read_data = partition_statistics[access_address[6:5]][access_address[4:2]];
       16'b0000_0011_000?_??00:

@@ -14,34 +14,84 @@ module reset_control (
   input  logic [3:0] host_reset,           // usb domain: engine, rx, tx, sram
 
   output logic rst_engine_n,
+  output logic rst_engine_board_n,         // board reset alone, for state that outlives an engine reset
   output logic rst_rx_n,
   output logic rst_rx_board_n,             // board reset alone, for state that outlives an rx reset
   output logic rst_tx_n,
   output logic rst_tx_board_n,             // board reset alone, for state that outlives a tx reset
   output logic rst_sram_n,
-  output logic rst_usb_n
+  output logic rst_usb_n,
+  output logic usb_clock_lost              // engine domain
 );
 
   // RESET REQUESTS
   // Each request reaches its domain asynchronously, so a stopped clock still sees
-  // its reset asserted at once.
+  // its reset asserted at once. No host register reaches the usb request, because
+  // the host would cut off its own access.
   logic engine_request_n;
   logic rx_request_n;
   logic tx_request_n;
   logic sram_request_n;
+  logic usb_request_n;
 
   assign engine_request_n = board_reset_n && engine_pll_locked && !host_reset[0];
   assign rx_request_n     = board_reset_n && rx_pll_locked && !host_reset[1] && !rx_clock_lost;
   assign tx_request_n     = board_reset_n && tx_pll_locked && !host_reset[2];
   assign sram_request_n   = board_reset_n && engine_pll_locked && !host_reset[3];
+  assign usb_request_n    = board_reset_n && !usb_clock_lost;
 
   // SYNCHRONIZERS
+  logic rst_usb_board_n;
+
   reset_sync u_engine (.clk(clk_engine),  .request_n(engine_request_n), .rst_n(rst_engine_n));
+  reset_sync u_engine_board (.clk(clk_engine), .request_n(board_reset_n), .rst_n(rst_engine_board_n));
   reset_sync u_rx     (.clk(clk_rx_word), .request_n(rx_request_n),     .rst_n(rst_rx_n));
   reset_sync u_rx_board (.clk(clk_rx_word), .request_n(board_reset_n), .rst_n(rst_rx_board_n));
   reset_sync u_tx     (.clk(clk_tx_word), .request_n(tx_request_n),     .rst_n(rst_tx_n));
   reset_sync u_tx_board (.clk(clk_tx_word), .request_n(board_reset_n), .rst_n(rst_tx_board_n));
   reset_sync u_sram   (.clk(clk_sram),    .request_n(sram_request_n),   .rst_n(rst_sram_n));
-  reset_sync u_usb    (.clk(clk_usb),     .request_n(board_reset_n),    .rst_n(rst_usb_n));
+  reset_sync u_usb    (.clk(clk_usb),     .request_n(usb_request_n),    .rst_n(rst_usb_n));
+  reset_sync u_usb_board (.clk(clk_usb),  .request_n(board_reset_n),    .rst_n(rst_usb_board_n));
+
+  // USB CLOCK DETECTOR
+  // The FIFO chip stops usb_clock when the host detaches. The divider and the detector
+  // take the board reset alone, so they keep running through the usb reset that they
+  // cause and through an engine reset.
+  localparam int USB_LOST_CYCLES = 127;    // 2.56 us of clk_engine without a divider change
+
+  logic [3:0] usb_divider;
+  logic       divider_seen;
+  logic       divider_last;
+  logic [6:0] silent;
+  logic [2:0] edges;
+
+  always_ff @(posedge clk_usb or negedge rst_usb_board_n)
+    if (!rst_usb_board_n) usb_divider <= '0;
+    else                  usb_divider <= usb_divider + 1'b1;
+
+  cdc_sync #(.WIDTH(1)) u_usb_divider_sync (
+    .clk(clk_engine), .rst_n(rst_engine_board_n), .data_in(usb_divider[3]), .data_out(divider_seen));
+
+  always_ff @(posedge clk_engine or negedge rst_engine_board_n)
+    if (!rst_engine_board_n) begin
+      divider_last   <= 1'b0;
+      silent         <= '0;
+      edges          <= '0;
+      usb_clock_lost <= 1'b0;
+    end else begin
+      divider_last <= divider_seen;
+      if (divider_seen != divider_last) begin
+        silent <= '0;
+        if (usb_clock_lost) begin
+          edges <= edges + 1'b1;
+          if (&edges) usb_clock_lost <= 1'b0;
+        end
+      end else if (silent != 7'(USB_LOST_CYCLES)) begin
+        silent <= silent + 1'b1;
+      end else begin
+        usb_clock_lost <= 1'b1;
+        edges          <= '0;
+      end
+    end
 
 endmodule

@@ -90,9 +90,8 @@ module groupby_fpga_top (
   );
 
   // USB BRIDGE
-  // The bridge has its own reset synchronizer because it sits outside the core's
-  // reset control. The core resets its own USB domain from the same board reset.
-  logic [1:0]  usb_reset_sync;
+  // The bridge takes the core's usb-domain reset, so a word half read from the FIFO
+  // chip before the host detached never reaches the core after it returns.
   logic        rst_usb_n;
   logic        request_valid;
   logic        request_ready;
@@ -102,12 +101,6 @@ module groupby_fpga_top (
   logic        response_valid;
   logic [31:0] response_data;
   logic        response_error;
-
-  always_ff @(posedge usb_clock or negedge board_reset_n)
-    if (!board_reset_n) usb_reset_sync <= '0;
-    else                usb_reset_sync <= {usb_reset_sync[0], 1'b1};
-
-  assign rst_usb_n = usb_reset_sync[1];
 
   usb_fifo_bridge usb_bridge (
     .clk_usb(usb_clock), .rst_usb_n,
@@ -135,7 +128,7 @@ module groupby_fpga_top (
     .sram_advance_n(core_sram_advance_n), .sram_enable_n(core_sram_enable_n),
     .sram_data_in(core_sram_data_in),
     .request_valid, .request_ready, .request_write, .request_address, .request_data,
-    .response_valid, .response_data, .response_error,
+    .response_valid, .response_data, .response_error, .usb_domain_reset_n(rst_usb_n),
     .engine_ready, .query_active, .trigger_out
   );
 

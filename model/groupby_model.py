@@ -201,12 +201,12 @@ def parse_event(event):
         if len(event) != 2:
             raise ValueError(f"event {name} takes one argument: {event!r}")
         return (name, int(event[1], 16) if isinstance(event[1], str) else int(event[1]))
-    if name == "rx_clock_stop":
+    if name in ("rx_clock_stop", "usb_clock_stop"):
         if len(event) != 3:
-            raise ValueError(f"rx_clock_stop takes a batch and a time in microseconds: {event!r}")
+            raise ValueError(f"{name} takes a batch and a time in microseconds: {event!r}")
         batch, microseconds = (int(a, 16) if isinstance(a, str) else int(a) for a in event[1:])
         if microseconds <= 0:
-            raise ValueError(f"rx_clock_stop needs a positive time: {event!r}")
+            raise ValueError(f"{name} needs a positive time: {event!r}")
         return (name, batch, microseconds)
     if name == "reset":
         if len(event) != 3 or event[1] not in RESET_DOMAINS:
@@ -239,6 +239,8 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             candidate = (event[2], STATUS_DOMAIN_RESET)
         elif name == "rx_clock_stop":
             candidate = (event[1], STATUS_RX_CLOCK_LOST)
+        elif name == "usb_clock_stop":
+            continue                    # a usb reset leaves the query running
         elif name == "sram_double":
             sram_errors.append(event[1])
             continue
@@ -572,8 +574,8 @@ def queries_from_case(case):
 def event_line(event):
     if event[0] == "reset":
         return f"E reset {event[1]} {event[2]:x}"
-    if event[0] == "rx_clock_stop":
-        return f"E rx_clock_stop {event[1]:x} {event[2]:x}"
+    if event[0] in ("rx_clock_stop", "usb_clock_stop"):
+        return f"E {event[0]} {event[1]:x} {event[2]:x}"
     return f"E {event[0]} {event[1]:x}"
 
 

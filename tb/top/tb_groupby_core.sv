@@ -17,6 +17,7 @@ module tb_groupby_core;
   localparam logic [15:0] ROWS_SPILLED   = 16'h124;
   localparam logic [15:0] RUNS           = 16'h128;
   localparam logic [15:0] RECORDS_SENT   = 16'h12C;
+  localparam logic [15:0] CAUSE          = 16'h130;
   localparam logic [15:0] PARTITION_BASE = 16'h200;
   localparam logic [15:0] RX_BATCHES     = 16'h300;
   localparam logic [15:0] RX_CRC_ERRORS  = 16'h304;
@@ -43,6 +44,7 @@ module tb_groupby_core;
   real  rx_half_period = 10.0 / 3.0;
   bit   rx_clock_stopped = 1'b0;           // the board stops the forwarded clock, low
   real  usb_half_period = 5.0;
+  bit   usb_clock_stopped = 1'b0;          // the FIFO chip stops usb_clock, low
 
   initial begin
     wait (clocks_running);
@@ -75,7 +77,10 @@ module tb_groupby_core;
   initial begin
     wait (clocks_running);
     #4.4;
-    forever #(usb_half_period) clk_usb = ~clk_usb;
+    forever begin
+      #(usb_half_period);
+      if (!usb_clock_stopped || clk_usb) clk_usb = ~clk_usb;
+    end
   end
 
   // CORE
@@ -102,6 +107,7 @@ module tb_groupby_core;
   logic             response_valid;
   logic [31:0]      response_data;
   logic             response_error;
+  logic             usb_domain_reset_n;
   logic             engine_ready;
   logic             query_active;
   logic             trigger_out;
@@ -477,11 +483,108 @@ module tb_groupby_core;
     $display("%t ready %0.2f us after the forwarded clock returned", $realtime, ($realtime - restart_time) / 1000.0);
   endtask
 
+  // The FIFO chip stops usb_clock. The usb domain must be reset by the clock detector
+  // alone, the query must run on to exact results, and STICKY_STATUS must show every
+  // cause that the engine holds unread in CAUSE as soon as the bus takes a request
+  // again. After a host abort in the same query, the stop waits until STATUS shows the
+  // query ended, so the cause is set just before the usb reset and never read. On the
+  // last batch of a query the stop waits for the query's first record, so it falls in
+  // the merge.
+  task automatic stop_usb_clock(input int query, input int batch, input int microseconds);
+    logic [31:0] cause_before;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    bit          error;
+    bit          ready_in_reset = 1'b0;
+    bit          reset_seen = 1'b0;
+    int          error_answers = 0;
+    int          reset_state;
+    int          stop_sram_writes;
+    int          stop_sram_reads;
+    int          stop_records;
+    int          reset_sram_writes;
+    int          reset_sram_reads;
+    int          reset_records;
+    longint      release_cycle;
+    realtime     stop_start;
+    realtime     reset_time;
+    realtime     start;
+
+    start = $realtime;
+    if (query_event_argument(EVENT_HOST_ABORT, query, -1) >= 0)
+      do read_register(STATUS, data);
+      while (!(data[15:8] == 1 && !data[16]) && $realtime - start < 200000.0);
+    if (batch == queries[query].batch_count - 1)
+      while (received_records.size() == open_query_first && $realtime - start < 2000000.0) @(posedge clk_usb);
+    read_register(CAUSE, cause_before);
+    read_register(STATUS, status_before);
+    if (query_event_argument(EVENT_HOST_ABORT, query, -1) >= 0)
+      check(cause_before[1], $sformatf("CAUSE %h lacks HOST_ABORT before the usb clock stop", cause_before));
+
+    usb_clock_stopped = 1'b1;
+    stop_start = $realtime;
+    stop_sram_writes = u_sram.writes;
+    stop_sram_reads = u_sram.reads;
+    stop_records = received_records.size();
+    $display("%t usb_clock stopped for %0d us in state %0d, CAUSE %h", $realtime, microseconds,
+             status_before[3:0], cause_before);
+    while ($realtime - stop_start < microseconds * 1000.0) begin
+      #100;
+      if (!usb_domain_reset_n && !reset_seen) begin
+        reset_seen = 1'b1;
+        reset_time = $realtime;
+        reset_state = int'(u_core.u_query_control.state);
+        reset_sram_writes = u_sram.writes - stop_sram_writes;
+        reset_sram_reads = u_sram.reads - stop_sram_reads;
+        reset_records = received_records.size() - stop_records;
+      end
+      if (!usb_domain_reset_n && request_ready) ready_in_reset = 1'b1;
+    end
+    check(reset_seen, $sformatf("no usb-domain reset within the %0d us stop of usb_clock", microseconds));
+    check(!ready_in_reset, "request_ready high during the usb-domain reset");
+    if (reset_seen)
+      $display("%t usb-domain reset %0.2f us after usb_clock stopped in engine state %0d; SRAM writes, SRAM reads and records since the stop: %0d, %0d, %0d at the reset, %0d, %0d, %0d at the end",
+               $realtime, (reset_time - stop_start) / 1000.0, reset_state, reset_sram_writes, reset_sram_reads, reset_records,
+               u_sram.writes - stop_sram_writes, u_sram.reads - stop_sram_reads, received_records.size() - stop_records);
+
+    // first access after the reset ends, presented before the release
+    usb_clock_stopped = 1'b0;
+    fork
+      begin
+        while (!usb_domain_reset_n) @(posedge clk_usb);
+        release_cycle = usb_cycle;
+      end
+    join_none
+    bus_access(1'b0, STICKY_STATUS, '0, data, error);
+    check(!error, "STICKY_STATUS read after the usb reset answered with an error");
+    check(data == cause_before,
+          $sformatf("STICKY_STATUS %h in the first read after the usb reset, expected CAUSE %h", data, cause_before));
+    $display("%t first access after the usb reset: answered %0d clk_usb cycles after the release, STICKY_STATUS %h",
+             $realtime, usb_cycle - release_cycle, data);
+    check(usb_cycle - release_cycle <= 8, $sformatf("first request answered %0d cycles after the usb reset ended",
+                                                    usb_cycle - release_cycle));
+
+    // engine registers answer once the register crossing has been flushed
+    do begin
+      bus_access(1'b0, ENGINE_ID, '0, data, error);
+      if (error) error_answers++;
+    end while (error && error_answers < 100);
+    check(!error && data == 32'h0001_0000, $sformatf("ENGINE_ID after the usb reset = %h", data));
+    $display("%t engine registers answer after %0d error answers", $realtime, error_answers);
+    // the read above has acknowledged every posted cause, so the engine drops them
+    expect_register(CAUSE, 32'h0, "CAUSE once STICKY_STATUS has been read");
+    expect_register(STICKY_STATUS, cause_before, "STICKY_STATUS, which a read leaves as it is");
+    if (query_event_argument(EVENT_HOST_ABORT, query, -1) < 0) begin
+      read_register(STATUS, data);
+      check(data[16] || data[15:8] == 0, $sformatf("STATUS %h after the usb reset, the query must run on", data));
+    end
+  endtask
+
   task automatic run_events(input int query);
     int batch;
     foreach (events[i]) begin
       if (events[i].query != query) continue;
-      if (!(events[i].kind inside {EVENT_HOST_ABORT, EVENT_RESET, EVENT_RX_CLOCK_STOP})) continue;
+      if (!(events[i].kind inside {EVENT_HOST_ABORT, EVENT_RESET, EVENT_RX_CLOCK_STOP, EVENT_USB_CLOCK_STOP})) continue;
       batch = event_batch(events[i]);
       if (batch < 0) begin
         check(0, $sformatf("event batch %0d not in query %0d", events[i].argument, query));
@@ -490,6 +593,7 @@ module tb_groupby_core;
       while (!batch_first_sent[batch]) @(posedge clk_usb);
       if (events[i].kind == EVENT_HOST_ABORT) write_register(CONTROL, 32'h2);
       else if (events[i].kind == EVENT_RX_CLOCK_STOP) stop_rx_clock(query, events[i].second_argument);
+      else if (events[i].kind == EVENT_USB_CLOCK_STOP) stop_usb_clock(query, batch, events[i].second_argument);
       else begin
         if (events[i].domain == DOMAIN_ENGINE) engine_reset_query = query;
         pulse_domain_reset(events[i].domain, query);

@@ -28,7 +28,7 @@ package tb_state_pkg;
   typedef enum logic [3:0] {
     EVENT_CRC_ERROR, EVENT_DROP_BATCH, EVENT_RETURN_ERROR, EVENT_SRAM_DOUBLE,
     EVENT_HOST_ABORT, EVENT_RESET, EVENT_XOFF, EVENT_DRIFT, EVENT_RX_CLOCK_STOP,
-    EVENT_HOST_POLL, EVENT_FIRST_ACCESS, EVENT_UNKNOWN
+    EVENT_HOST_POLL, EVENT_FIRST_ACCESS, EVENT_USB_CLOCK_STOP, EVENT_UNKNOWN
   } tb_event_kind_t;
 
   typedef enum logic [2:0] {
@@ -39,7 +39,7 @@ package tb_state_pkg;
     tb_event_kind_t kind;
     tb_domain_t     domain;
     logic [31:0]    argument;
-    logic [31:0]    second_argument;         // rx_clock_stop: microseconds
+    logic [31:0]    second_argument;         // rx_clock_stop, usb_clock_stop: microseconds
     logic [31:0]    query;
   } tb_event_t;
 
@@ -247,6 +247,14 @@ package tb_state_pkg;
             event_item.second_argument = second.atohex();
             if (tokens.size() != 4 || event_item.second_argument == 0) begin
               $display("FAIL %s:%0d rx_clock_stop needs a batch and a time", path, line_number);
+              ok = 0;
+            end
+          end
+          "usb_clock_stop": begin
+            event_item.kind = EVENT_USB_CLOCK_STOP;
+            event_item.second_argument = second.atohex();
+            if (tokens.size() != 4 || event_item.second_argument == 0) begin
+              $display("FAIL %s:%0d usb_clock_stop needs a batch and a time", path, line_number);
               ok = 0;
             end
           end

@@ -57,35 +57,43 @@ the same cycle as the units, so they see exactly the reset the units see. A bran
 holds the reset asserted high, so it drives the flops' reset pins without an inverter,
 and the branch registers carry ``keep`` because synthesis would otherwise merge them.
 
-==================  =======================================================  ==================================================
-Reset               Sources (any one asserts it)                             What it clears
-==================  =======================================================  ==================================================
-``rst_engine_n``    ``board_reset_n``, ``engine_pll_locked`` low,            query control and every engine register, dispatch,
-                    ``DOMAIN_RESET`` bit 0                                   partition pipelines and statistics, run generator,
-                                                                             merge, engine sides of every crossing, the
-                                                                             forwarded-clock detector. Table RAM contents are
-                                                                             kept and swept after release.
-``rst_rx_n``        ``board_reset_n``, ``rx_pll_locked`` low (rx PLL lock    lanes, deskew, receiver framing and protocol state,
-                    and gearing started), ``DOMAIN_RESET`` bit 1,            return pair, rx side of the batch buffer crossing.
-                    forwarded-clock loss (``clock_lost`` of the engine-      Not the epoch counter.
-                    domain detector)
-``rst_rx_board_n``  ``board_reset_n`` only, on ``clk_rx_word``               the ingress epoch counter only
-``rst_tx_n``        ``board_reset_n``, ``tx_pll_locked`` low (board PLL      egress window, epoch counter, framer, encoders,
-                    lock and gearing started), ``DOMAIN_RESET`` bit 2        return-pair receiver, tx side of the replay crossing
-``rst_sram_n``      ``board_reset_n``, ``engine_pll_locked`` low,            bus sequencer and the SRAM sides of the three FIFOs
-                    ``DOMAIN_RESET`` bit 3
-``rst_usb_n``       ``board_reset_n`` only                                   register bridge, ``DOMAIN_RESET``,
-                                                                             ``STICKY_STATUS``
-==================  =======================================================  ==================================================
+======================  =======================================================  ==================================================
+Reset                   Sources (any one asserts it)                             What it clears
+======================  =======================================================  ==================================================
+``rst_engine_n``        ``board_reset_n``, ``engine_pll_locked`` low,            query control and every engine register, dispatch,
+                        ``DOMAIN_RESET`` bit 0                                   partition pipelines and statistics, run generator,
+                                                                                 merge, engine sides of every crossing, the
+                                                                                 forwarded-clock detector. Table RAM contents are
+                                                                                 kept and swept after release.
+``rst_engine_board_n``  ``board_reset_n`` only, on ``clk_engine``                ``CAUSE`` and the usb clock detector
+``rst_rx_n``            ``board_reset_n``, ``rx_pll_locked`` low (rx PLL lock    lanes, deskew, receiver framing and protocol state,
+                        and gearing started), ``DOMAIN_RESET`` bit 1,            return pair, rx side of the batch buffer crossing.
+                        forwarded-clock loss (``clock_lost`` of the engine-      Not the epoch counter.
+                        domain detector)
+``rst_rx_board_n``      ``board_reset_n`` only, on ``clk_rx_word``               the ingress epoch counter only
+``rst_tx_n``            ``board_reset_n``, ``tx_pll_locked`` low (board PLL      egress window, epoch counter, framer, encoders,
+                        lock and gearing started), ``DOMAIN_RESET`` bit 2        return-pair receiver, tx side of the replay crossing
+``rst_sram_n``          ``board_reset_n``, ``engine_pll_locked`` low,            bus sequencer and the SRAM sides of the three FIFOs
+                        ``DOMAIN_RESET`` bit 3
+``rst_usb_n``           ``board_reset_n``, loss of ``clk_usb``                   register bridge, ``DOMAIN_RESET``,
+                        (``usb_clock_lost`` of the engine-domain detector)       ``STICKY_STATUS``, and in the FPGA top the
+                                                                                 USB FIFO bridge (``usb_domain_reset_n``)
+======================  =======================================================  ==================================================
 
 The ingress epoch counter is kept in a flop reset only by ``rst_rx_board_n``, so a
 reset of the rx domain alone, including one caused by forwarded-clock loss, never
 reuses an epoch (Specification, section "Link replay"). It still counts on the rx
 clock and advances only while ``rst_rx_n`` is high.
 
-The usb domain's reset is the board reset, so the usb domain cannot be reset alone. A
-board reset resets every domain, and the usb row of the per-domain reset table in the
-Interface note therefore describes a case that cannot occur on its own.
+No register reaches ``rst_usb_n``, because the host would cut off its own access. The
+usb clock detector in ``reset_control`` counts ``clk_usb`` in a 4-bit divider reset by
+a board-only copy of the usb reset, so it keeps running through the usb reset that it
+causes. The divider's top bit reaches the engine through a 2-flop synchronizer, and
+after 128 engine cycles (2.56 us) without a change ``usb_clock_lost`` is set, which
+resets the usb domain. It clears after 8 further changes. The detector and ``CAUSE``
+take ``rst_engine_board_n``, so they also work through an engine reset. ``CAUSE`` is
+set only from registered pulses of the engine reset domain, which an engine reset can
+only lower, and sees the engine reset itself through a 2-flop synchronizer.
 
 The forwarded-clock detector counts ``clk_rx_word`` in a 4-bit divider that is reset by
 ``rst_engine_n``, not by ``rst_rx_n``, so it keeps running through an rx reset. Its top
@@ -148,17 +156,18 @@ The results of each run are in the run records.
    * - 1
      - usb, engine
      - ``request_toggle``
-     - toggle
+     - toggle, four flops
      - ``register_bridge`` ``u_request_sync``
    * - 2
      - usb, engine
      - ``held_write``, ``held_address``, ``held_data`` (49 bits)
-     - held data, stable while ``outstanding``
+     - held data, stable while ``outstanding``, no reset, so a usb reset leaves it
+       stable
      - ``register_bridge``, read by ``query_control``
    * - 3
      - engine, usb
-     - ``ack_toggle``, ``query_end_toggle``, ``query_active``
-     - toggle, toggle, 2-flop level
+     - ``ack_toggle``, ``query_active``
+     - toggle and level, four flops
      - ``register_bridge`` ``u_engine_sync``
    * - 4
      - engine, usb
@@ -167,9 +176,9 @@ The results of each run are in the run records.
      - ``register_bridge``
    * - 5
      - engine, usb
-     - ``query_end_status`` (8 bits)
-     - held data, stable until the next query ends
-     - ``query_control``, read by ``register_bridge``
+     - ``cause_record`` (20 bits, ``CAUSE``)
+     - 2-flop level per bit, four-phase with entry 34
+     - ``register_bridge`` ``u_cause_sync``
    * - 6
      - engine, rx, tx, sram to usb
      - the control branch and the rx, tx and SRAM status branches as data
@@ -296,3 +305,23 @@ The results of each run are in the run records.
      - ``writes_done_gray`` (8 bits, rows whose last beat is on the bus)
      - gray pointer
      - ``sram_controller`` ``writes_done_sync``
+   * - 31
+     - usb, engine
+     - register crossing flush request and handshake
+     - flush handshake, ``read_peer_lost`` = ``usb_clock_lost``
+     - ``register_bridge`` ``u_flush``
+   * - 32
+     - usb, engine
+     - ``usb_divider[3]``
+     - 2-flop level, watched for changes
+     - ``reset_control`` ``u_usb_divider_sync``
+   * - 33
+     - engine, usb
+     - ``usb_clock_lost``
+     - asynchronous reset
+     - ``reset_control``
+   * - 34
+     - usb, engine
+     - ``cause_acknowledge`` (20 bits)
+     - 2-flop level per bit, four-phase with entry 5
+     - ``query_control`` ``u_acknowledge_sync``

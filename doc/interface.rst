@@ -41,6 +41,8 @@ request_data[32]         in     clk_usb       write data
 response_valid           out    clk_usb       one cycle per response
 response_data[32]        out    clk_usb
 response_error           out    clk_usb
+usb_domain_reset_n       out    clk_usb       low while the usb domain is in reset, for the
+                                              host-side logic outside the core
 engine_ready             out    clk_engine    same as ``STATUS.ready``
 query_active             out    clk_engine    same as ``STATUS.active``
 trigger_out              out    clk_engine    trace trigger, low until trace capture is built
@@ -50,7 +52,7 @@ A domain's reset is asserted asynchronously and released synchronously to its ow
 clock, 16 cycles after the second synchronizer flop. The domain is also held in reset
 while its bit of ``DOMAIN_RESET`` is 1 (engine, rx, tx, sram) and, for rx, while the
 forwarded clock is detected as stopped. The usb domain is reset by ``board_reset_n``
-alone. The sources of every reset are listed in the Clock and reset plan.
+and while ``clk_usb`` is detected as stopped, never by a register. The sources of every reset are listed in the Clock and reset plan.
 
 Register map
 ------------
@@ -68,6 +70,8 @@ Address  Name             Type  Contents
 0x000    BRIDGE_ID        RO    0x4742_5931
 0x004    STICKY_STATUS    RW1C  bit n (1 to 11) set when a query ended with status code n;
                                 bit 16 engine, 17 rx, 18 tx, 19 sram domain reset seen
+                                during a query; also set by each bit that rises in
+                                ``CAUSE``
 0x008    DOMAIN_RESET     RW    bit 0 engine, 1 rx, 2 tx, 3 sram: the domain is held in
                                 reset while its bit is 1
 =======  ===============  ====  =============================================================
@@ -87,6 +91,8 @@ Address            Name                   Type  Contents
 0x124              ROWS_SPILLED           RO
 0x128              RUNS                   RO
 0x12C              RECORDS_SENT           RO
+0x130              CAUSE                  RO    causes that the host has not read yet in
+                                                ``STICKY_STATUS``, same bits
 0x200 + 0x20p      SWITCH_ROW p           RO    0xFFFF_FFFF when none
 0x204 + 0x20p      FIRST_SET_FULL_ROW p   RO    0xFFFF_FFFF when none
 0x208 + 0x20p      HITS p                 RO
@@ -127,6 +133,8 @@ Reset values are 0 except ``THRESHOLD`` p (1,024), ``SWITCH_ROW`` p and
   is acknowledged, so they read 0 after a query has ended normally, and count the
   batches of the next query from there.
 * ``SRAM_CORRECTED`` is cleared only by an engine reset and counts across queries.
+* ``CAUSE`` is cleared only by ``board_reset_n`` and keeps its bits through engine and
+  usb resets (section "Per-domain resets").
 
 The addresses 0x400 to 0x4FF are reserved for trace capture and
 0x280 to 0x2FF for the monitor readings, which are not built yet, so they behave as
@@ -154,6 +162,9 @@ Access rules:
   as a write clears it stays set. Bits 16 to 19 (engine, rx, tx, sram) are set when the USB
   domain sees that domain's reset asserted while a query is active, so the resets of
   power-up and of an idle engine leave them 0.
+* A read of ``STICKY_STATUS`` that returns a bit set, or a write that clears a set
+  bit, acknowledges that bit's cause, and the bit of ``CAUSE`` falls a few cycles later.
+  Reading ``CAUSE`` acknowledges nothing.
 
 Register bus
 ------------
@@ -167,7 +178,11 @@ cycle after its response. A USB-domain register, or an engine-domain register wh
 the engine domain is in reset, answers in the cycle after the acceptance. The latency
 of an engine-domain register includes two crossings and is not fixed.
 
-``request_ready`` is low while the usb domain is in reset. If the engine domain enters
+``request_ready`` is low while the usb domain is in reset and for the first four
+``clk_usb`` cycles after it. The register crossing is flushed by a reset of the engine
+or the usb domain and by nothing else. While it flushes, which lasts from the reset
+until a few cycles after it ends, an engine-domain register answers in the cycle after
+the acceptance with ``response_error`` = 1 and data 0. If the engine domain enters
 reset while a request is in the crossing, the USB side completes that request with
 ``response_error`` = 1 and data 0 and does not wait for the engine. A write that had
 reached the engine before its reset may or may not have taken effect, which is
@@ -323,7 +338,7 @@ Where requests meet
      - After an rx reset the lanes are not aligned yet, and after an engine reset, or a
        tx or sram reset that aborted the query, the receiver is not armed. Either way
        the batch is not committed and not answered, and the board sends it again after
-       the next RESTART. The usb domain is never reset alone.
+       the next RESTART. A usb reset does not touch the links.
    * - Batch with a good CRC of an old epoch
      - Dropped without answer.
    * - Duplicate batch (same epoch, sequence behind expected)
@@ -338,8 +353,17 @@ Where requests meet
        delivery").
    * - XOFF arriving mid-batch, either direction
      - The sender finishes the batch it has started, then pauses.
-   * - Host access while the engine domain is in reset
+   * - Host access while the engine domain is in reset, or while the register crossing
+       flushes after an engine or usb reset
      - USB-domain registers answer normally, engine-domain ones with an error.
+   * - Register request in the crossing when a usb reset begins
+     - The engine performs it once or not at all, never with other address or data,
+       and its response is lost with the reset.
+   * - A cause that comes while the host reads or clears the same bit of
+       ``STICKY_STATUS``
+     - If the engine has not taken the acknowledge yet, the cause joins the one read.
+       Otherwise it is posted again once the acknowledge has fallen, and the bit of
+       ``STICKY_STATUS`` is set once more.
    * - Loss of the forwarded clock together with the rx reset that it causes
      - RX_CLOCK_LOST. The detector's flag reaches query control no later than the
        synchronized rx reset, and comes first in the order of causes.
@@ -347,10 +371,11 @@ Where requests meet
 Per-domain resets
 -----------------
 
-A reset of one domain alone flushes every crossing that domain has, and the other side
-of each crossing treats that reset as having entered the flush, so no stale entry
-survives on either side. No port accepts a transfer while the logic behind it is in
-reset: ``request_ready`` is low during a usb reset, a batch is never committed while
+A reset of one domain alone flushes the crossings that touch that domain, and the other
+side of each crossing treats that reset as having entered the flush, so no stale entry
+survives on either side. The usb domain touches only the register crossing, so a usb
+reset leaves a query running. No port accepts a transfer while the logic behind it is
+in reset: ``request_ready`` is low during a usb reset, a batch is never committed while
 the rx or engine domain is in reset, the egress lanes send no batch during a tx reset,
 and the SRAM port is idle during an sram or engine reset.
 
@@ -381,10 +406,42 @@ sram     SRAM port idle, every crossing to it            A query is armed as usu
          flushed. A query in progress aborts with        contents written before are never read.
          DOMAIN_RESET and sends its end-of-query
          frame. Bit 19 is set if a query was active.
-usb      Only with the board reset, which resets         ``DOMAIN_RESET`` and ``STICKY_STATUS``
-         every domain, so it is never alone.             are 0, and every other domain leaves
-         ``request_ready`` low, no responses.            its own reset as after power-up.
+usb      ``request_ready`` low, no responses. The        ``request_ready`` rises in the fifth
+         register crossing is flushed, and a request     ``clk_usb`` cycle. ``STICKY_STATUS``
+         in it is performed once or not at all.          holds exactly the bits of ``CAUSE``
+         ``DOMAIN_RESET`` is 0, which releases every     and ``DOMAIN_RESET`` is 0. Engine
+         domain that the host held in reset. A query     registers answer with an error until
+         runs on to exact records and its frame, and     the crossing has left its flush, a few
+         its cause, if any, is set in ``CAUSE``.         engine cycles, then normally.
 =======  ==============================================  =========================================
+
+The usb domain is reset by ``board_reset_n`` and by the loss of ``clk_usb``, which the
+FIFO chip stops when the host detaches. No register can reset it, because the host
+would cut off its own access. The engine domain sees the loss when a divide-by-16 of
+``clk_usb`` has not changed for 128 engine cycles (2.56 us), and ends it after eight
+further changes (0.64 us), after which the usb reset is released 18 ``clk_usb`` cycles
+later. A stop shorter than 2.56 us may pass without a reset.
+
+The cause of an abort, and of a domain reset during a query, is kept on both sides of
+the register crossing:
+
+* The engine sets the bit in ``CAUSE`` when the query ends with that status, or when
+  it sees the domain's reset during a query. For its own reset it sets bit 16 once the
+  reset is seen. ``CAUSE`` takes ``board_reset_n`` alone, so it keeps its bits through
+  an engine reset.
+* Every bit that rises in ``CAUSE`` sets the same bit of ``STICKY_STATUS``, and the USB
+  side sets bits 16 to 19 also from the reset levels it sees, so ``STICKY_STATUS``
+  keeps a cause through an engine reset.
+* The engine holds the bit in ``CAUSE`` until the host has read it set in
+  ``STICKY_STATUS``, or cleared it there. The acknowledge travels back through the
+  crossing as a level per bit, and the bit of ``CAUSE`` falls.
+* After a usb reset, every bit still set in ``CAUSE`` is set again in
+  ``STICKY_STATUS`` before the bus takes its first request.
+
+A cause is therefore lost only with ``board_reset_n``. A cause that the host has read
+is not posted again after a usb reset, although ``STICKY_STATUS`` loses it then,
+unless the read came so late that its acknowledge had not reached the engine, in which
+case the cause is reported twice.
 
 An rx reset caused by the loss of the forwarded clock lasts until the clock is back
 and ``rx_pll_locked`` is high. The abort completes meanwhile, because the clock-loss

@@ -733,7 +733,9 @@ Resets and crossings
 --------------------
 
 Each domain's reset is asserted asynchronously and released synchronously, from the
-board reset, the PLL lock, clock loss or ``DOMAIN_RESET``. The clocks, the sources of
+board reset, the PLL lock, clock loss or ``DOMAIN_RESET``. The usb domain has only the
+board reset and the loss of ``clk_usb``, because a host register that reset it would
+cut off the host. The clocks, the sources of
 each reset and every crossing, with its mechanism and routed-delay bound, are listed in
 the Clock and reset plan. What each domain's reset does alone, and what every port
 shows during and after it, is given in the Interface note, section "Per-domain resets".
@@ -756,13 +758,33 @@ replay buffer and its pointers     engine         tx             yes
 SRAM write, read request, return   engine, sram   sram, engine   yes, with bus cycles completed
 arm, disarm, XOFF hold, link up,   engine, rx,    rx, tx,        no, levels, and event toggles are
 acknowledge toggles, events        tx             engine         not counted while a buffer clears
-register requests and responses    usb            engine         no
+register requests and responses    usb, engine    engine, usb    no, only by an engine or usb reset
 =================================  =============  =============  ===================================
 
 The register crossing is never flushed by an abort, so every accepted host request gets
-exactly one response. If the engine domain is reset with a request outstanding, the
-USB side completes it with ``response_error`` = 1. The sticky cause register is in the
-USB domain, so it survives an engine reset.
+exactly one response. It has the flush handshake, which only a reset of either side
+starts. If the engine domain is reset with a request outstanding, the USB side
+completes it with ``response_error`` = 1. A request in the crossing when a usb reset
+begins is performed once or not at all, because the held request has no reset and
+the request toggle passes two more flops than the flush request. Its response is lost
+with the reset.
+
+A reset of the usb domain alone flushes only the register crossing. No data of a query
+crosses to or from the usb domain, so the query runs on and ends with exact results
+and its own status. The loss of ``clk_usb`` (the FIFO chip stops it when the host
+detaches) is seen in the engine domain as 2.56 us without a change of a divide-by-16
+of ``clk_usb``.
+
+The cause of an abort, and of a domain reset during a query, is kept on both sides of
+the register crossing. The engine holds it in ``CAUSE``, in flops that only the board
+reset clears, until the host has read it, and the USB side holds it in
+``STICKY_STATUS``, which keeps it through an engine reset. Each bit of ``CAUSE`` is a
+four-phase handshake: the cause raises it, its rise sets the bit of ``STICKY_STATUS``,
+a host read or clear of that bit raises an acknowledge, the bit falls, and the
+acknowledge falls. After a usb reset every bit still held in ``CAUSE`` rises again at
+the USB side and is posted before the bus takes its first request, so a cause is lost
+only with the board reset. The Interface note, section "Per-domain resets", gives the
+rules seen by the host.
 
 A reset of the rx, tx or sram domain alone during a query aborts it with DOMAIN_RESET,
 or RX_CLOCK_LOST when the rx reset comes from the loss of the forwarded clock. After

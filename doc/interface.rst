@@ -52,7 +52,8 @@ A domain's reset is asserted asynchronously and released synchronously to its ow
 clock, 16 cycles after the second synchronizer flop. The domain is also held in reset
 while its bit of ``DOMAIN_RESET`` is 1 (engine, rx, tx, sram) and, for rx, while the
 forwarded clock is detected as stopped. The usb domain is reset by ``board_reset_n``
-and while ``clk_usb`` is detected as stopped, never by a register. The sources of every reset are listed in the Clock and reset plan.
+and while ``clk_usb`` is detected as stopped, never by a register. The sources of
+every reset are listed in the Clock and reset plan.
 
 Register map
 ------------
@@ -175,7 +176,7 @@ single cycle of ``response_valid`` with ``response_data`` (read data, 0 for a wr
 and ``response_error``. There is no backpressure on responses. At most one request is
 outstanding, so ``request_ready`` is low from the cycle after an acceptance until the
 cycle after its response. A USB-domain register, or an engine-domain register while
-the engine domain is in reset, answers in the cycle after the acceptance. The latency
+the register crossing flushes, answers in the cycle after the acceptance. The latency
 of an engine-domain register includes two crossings and is not fixed.
 
 ``request_ready`` is low while the usb domain is in reset and for the first four

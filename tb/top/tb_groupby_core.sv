@@ -483,6 +483,27 @@ module tb_groupby_core;
     $display("%t ready %0.2f us after the forwarded clock returned", $realtime, ($realtime - restart_time) / 1000.0);
   endtask
 
+  // REGISTER CROSSING MONITOR
+  // Every engine access must belong to its own request sent into the crossing, so an
+  // access replayed or invented by a reset of either side of the crossing fails here.
+  int          engine_requests = 0;
+  int          engine_accesses = 0;
+  logic [15:0] engine_request_address;
+
+  always @(posedge clk_usb)
+    if (request_valid && request_ready && request_address >= 16'h0100 && u_core.u_register_bridge.usb_running) begin
+      engine_requests++;
+      engine_request_address = request_address;
+    end
+
+  always @(posedge clk_engine)
+    if (u_core.engine_access) begin
+      engine_accesses++;
+      if (engine_accesses > engine_requests || u_core.engine_address != engine_request_address)
+        check(0, $sformatf("engine access %0d to %h without its own host request (%0d accepted, last %h)",
+                           engine_accesses, u_core.engine_address, engine_requests, engine_request_address));
+    end
+
   // The FIFO chip stops usb_clock. The usb domain must be reset by the clock detector
   // alone, the query must run on to exact results, and STICKY_STATUS must show every
   // cause that the engine holds unread in CAUSE as soon as the bus takes a request
@@ -518,6 +539,9 @@ module tb_groupby_core;
       while (received_records.size() == open_query_first && $realtime - start < 2000000.0) @(posedge clk_usb);
     read_register(CAUSE, cause_before);
     read_register(STATUS, status_before);
+    // The usb reset must find the request toggle at 1, so that it changes it, which
+    // the engine side must not take for a request.
+    if (!u_core.u_register_bridge.request_toggle) read_register(STATUS, status_before);
     if (query_event_argument(EVENT_HOST_ABORT, query, -1) >= 0)
       check(cause_before[1], $sformatf("CAUSE %h lacks HOST_ABORT before the usb clock stop", cause_before));
 

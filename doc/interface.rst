@@ -420,8 +420,8 @@ The usb domain is reset by ``board_reset_n`` and by the loss of ``clk_usb``, whi
 FIFO chip stops when the host detaches. No register can reset it, because the host
 would cut off its own access. The engine domain sees the loss when a divide-by-16 of
 ``clk_usb`` has not changed for 128 engine cycles (2.56 us), and ends it after eight
-further changes (0.64 us), after which the usb reset is released 18 ``clk_usb`` cycles
-later. A stop shorter than 2.56 us may pass without a reset.
+further changes (0.64 us). The usb reset is released 18 ``clk_usb`` cycles after that.
+A stop shorter than 2.56 us may pass without a reset.
 
 The cause of an abort, and of a domain reset during a query, is kept on both sides of
 the register crossing:

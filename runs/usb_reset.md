@@ -3,7 +3,8 @@
 The usb domain is now reset alone when `clk_usb` stops, the register crossing has the
 flush handshake, and each abort cause is a four-phase handshake between `CAUSE` in the
 engine and `STICKY_STATUS` at the USB side. These runs are top-level cases in Verilator
-5.046 (`tb/run_case`, seed 1, random initial values) on the old partition and egress
+5.046 (`tb/run_case`, seed 1, random initial values) on commit 60886a6, which still has
+the old partition and egress
 RTL with the new model, so only cases whose records do not depend on the table
 geometry were used.
 
@@ -20,7 +21,7 @@ In every stop `request_ready` stayed low during the reset, the first request was
 answered 7 `clk_usb` cycles after the release, and engine registers answered after 3
 error answers (about 0.3 us of register-crossing flush). The reset, register and
 abort cases (engine, rx, tx, sram, forwarded-clock loss, host abort, both poll cases,
-first access after resets) and eleven more CI cases pass on the same commit.
+first access after resets) and eleven more CI cases pass on that commit.
 `set_full_below_threshold` fails with 12 mismatches (ROWS_SPILLED 0x10B against
 0x64), because the old single-hash tables refuse other keys than the two-choice model.
 
@@ -36,7 +37,8 @@ cause. The case passed after the change.
 
 ## Planted faults
 
-Each fault was planted in a copy of the working tree and run on usb_reset_keeps_cause.
+Each fault was planted in the working tree for one run of usb_reset_keeps_cause, in its
+own build folder, and taken out again.
 
 | Fault | Result |
 |---|---|

@@ -9,8 +9,8 @@ module secded_tb;
   endtask
 
   // CODE UNDER TEST
-  for (genvar code = 0; code < 2; code++) begin : code_case
-    localparam int DATA_BITS  = (code == 0) ? 64 : 193;
+  for (genvar code = 0; code < 3; code++) begin : code_case
+    localparam int DATA_BITS  = (code == 0) ? 64 : (code == 1) ? 198 : 160;   // SRAM row, key word, payload word
     localparam int CHECK_BITS = secded_pkg::check_bits(DATA_BITS);
     localparam int WORD_BITS  = DATA_BITS + CHECK_BITS;
 
@@ -73,6 +73,7 @@ module secded_tb;
   initial begin
     code_case[0].run();
     code_case[1].run();
+    code_case[2].run();
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);

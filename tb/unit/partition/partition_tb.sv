@@ -1063,15 +1063,30 @@ module partition_tb;
     test_random({name, ", next query"}, 2000, 700, 500);
   endtask
 
-  // Random key words and a full stash are swept before the next query, whose
-  // drain must show only its own keys.
+  // A sweep right behind a query that filled one pair of sets and the stash
+  // must leave no key, forwarded word or stash entry behind, so the same keys
+  // insert again. Random key words are swept the same way.
   task automatic test_sweep(input string name);
+    bit [31:0] keys [$];
     do_sweep();
-    test_every_way({name, ", fill"}, '{5}, 1);
+    start_query(1024);
+    for (int k = 0; k < 2 * WAYS + STASH_SLOTS; k++) keys.push_back(key_with_sets(5, 5));
+    foreach (keys[k]) begin
+      add_row(keys[k], random_value());
+      add_row(keys[k], random_value());
+    end
+    finish_query({name, ", fill"});
+    run_lookups({name, ", fill"});
     do_sweep();
-    for (int i = 0; i < 3000; i++) flip_key($urandom_range(KEY_WORDS - 1), $urandom_range(KEY_WORD_BITS - 1));
+    start_query(1024);
+    for (int k = keys.size() - 1; k >= 0; k--) add_row(keys[k], random_value());
+    if (model_inserts != keys.size()) fail($sformatf("%s: model inserted %0d keys again", name, model_inserts));
+    finish_query({name, ", same keys"});
+    run_lookups({name, ", same keys"});
     do_sweep();
-    test_random({name, ", after"}, 500, 200, 1024);
+    for (int i = 0; i < 3000; i++) `KEY_RAM.flip_bit($urandom_range(KEY_WORDS - 1), $urandom_range(KEY_WORD_BITS - 1));
+    do_sweep();
+    test_random({name, ", random words"}, 500, 200, 1024);
   endtask
 
   // MAIN
@@ -1110,6 +1125,7 @@ module partition_tb;
     test_distances("distances, stalls");
     do_sweep();
     test_stash_same_key("stash same key, stalls");
+    spill_bursts = 1;
     do_sweep();
     test_crowded("crowded 2x2 sets", 1500, 80, 2, 2, 1024);
     do_sweep();
@@ -1119,6 +1135,7 @@ module partition_tb;
     do_sweep();
     test_crowded("crowded 16x16 sets", 3000, 150, 16, 16, 1024);
 
+    spill_bursts = 0;
     do_sweep();
     test_random("threshold 0", 1500, 2000, 0);
     if (model_switch_row == NO_ROW) fail("threshold 0: no switch row");

@@ -85,7 +85,7 @@ module partition_tb;
     longint    sum;
     int        min;
     int        max;
-  } payload_t;
+  } model_payload_t;
 
   typedef struct {
     bit   marker;
@@ -94,10 +94,10 @@ module partition_tb;
 
   bit          model_valid [KEY_WORDS][WAYS];
   bit [31:0]   model_key   [KEY_WORDS][WAYS];
-  payload_t    model_payload [TABLE_SLOTS];
+  model_payload_t    model_payload [TABLE_SLOTS];
   bit          stash_valid [STASH_SLOTS];
   bit [31:0]   stash_key   [STASH_SLOTS];
-  payload_t    stash_payload [STASH_SLOTS];
+  model_payload_t    stash_payload [STASH_SLOTS];
 
   // flipped bits that the RAMs still hold
   bit          key_single     [KEY_WORDS];
@@ -185,8 +185,8 @@ module partition_tb;
     return NONE;
   endfunction
 
-  function automatic payload_t updated(input payload_t p, input int value);
-    payload_t r;
+  function automatic model_payload_t updated(input model_payload_t p, input int value);
+    model_payload_t r;
     r.count = p.count + 1;
     r.sum   = p.sum + longint'(value);
     r.min   = value < p.min ? value : p.min;
@@ -194,8 +194,8 @@ module partition_tb;
     return r;
   endfunction
 
-  function automatic payload_t first_payload(input int value);
-    payload_t r;
+  function automatic model_payload_t first_payload(input int value);
+    model_payload_t r;
     r.count = 1;
     r.sum   = longint'(value);
     r.min   = value;
@@ -319,7 +319,7 @@ module partition_tb;
     return model_key[slot % KEY_WORDS][slot / KEY_WORDS];
   endfunction
 
-  function automatic payload_t slot_payload(input int slot);
+  function automatic model_payload_t slot_payload(input int slot);
     if (slot >= TABLE_SLOTS) return stash_payload[slot - TABLE_SLOTS];
     return model_payload[slot];
   endfunction
@@ -439,7 +439,7 @@ module partition_tb;
   // Only slots that hold a group are looked up, as in the merge. A slot
   // without a group has a payload word that was never written.
   task automatic check_lookup(input int slot);
-    payload_t p;
+    model_payload_t p;
     bit       error_expected;
     lookups_checked++;
     if (!slot_valid(slot)) begin
@@ -1102,6 +1102,7 @@ module partition_tb;
     test_every_way("every way, no stalls", '{0, 77, 127}, 1);
     do_sweep();
     test_one_key("one key back to back");
+    do_sweep();
     test_set_choice("set choice");
     do_sweep();
     test_distances("distances, no stalls");

@@ -1063,6 +1063,36 @@ module partition_tb;
     test_random({name, ", next query"}, 2000, 700, 500);
   endtask
 
+  // A reset in mid-traffic, with rows in the pipeline and the spill FIFO, then
+  // a sweep in the first cycle after the reset and a clean query.
+  task automatic test_reset(input string name);
+    start_query(30);
+    for (int i = 0; i < 1500; i++) add_row(key_with_sets($urandom_range(5), $urandom_range(5)), random_value());
+    wait_cycles(300 + $urandom_range(200));
+    checking_spill = 0;
+    rst_n = 1'b0;
+    send_queue.delete();
+    spill_expected.delete();
+    wait_cycles(3);
+    #1;
+    if (spill_valid || drain_valid || drain_done || sweep_busy || uncorrectable)
+      fail($sformatf("%s: outputs active in reset", name));
+    @(negedge clk);
+    rst_n = 1'b1;
+    checking_spill = 1;
+    sweep = 1'b1;
+    @(negedge clk);
+    sweep = 1'b0;
+    while (sweep_busy) @(negedge clk);
+    model_clear_table();
+    test_random({name, ", next query"}, 1500, 600, 400);
+  endtask
+
+  task automatic test_empty(input string name);
+    start_query(1024);
+    finish_query(name);
+  endtask
+
   // A sweep right behind a query that filled one pair of sets and the stash
   // must leave no key, forwarded word or stash entry behind, so the same keys
   // insert again. Random key words are swept the same way.
@@ -1164,6 +1194,9 @@ module partition_tb;
     test_lookup_error("lookup errors");
     do_sweep();
     test_flush("flush");
+    test_reset("reset");
+    do_sweep();
+    test_empty("empty query");
     test_sweep("sweep");
 
     $display("inserts left %0d right %0d stash %0d, left on a tie %0d", inserts_left, inserts_right, inserts_stash, ties_left);

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the top-level partition cases, whose keys are chosen through the hashes
-so that they land in given sets of one partition."""
 import json
 import random
 import re

@@ -55,6 +55,12 @@ module partition_tb;
   partition #(.PARTITION(PARTITION)) dut (.*);
 
   // HASHES
+  localparam logic [31:0] CHECK_KEY [7] = '{32'h0000_0000, 32'h0000_0001, 32'h0000_0002, 32'h0000_0080,
+                                            32'h1234_5678, 32'hDEAD_BEEF, 32'hFFFF_FFFF};
+  localparam logic [31:0] CHECK_CRC [7] = '{32'h0000_0000, 32'hDD45_AAB8, 32'hBF67_2381, 32'h52A0_C93F,
+                                            32'hFA74_5634, 32'h0999_1D14, 32'hB798_B438};
+  localparam int          CHECK_RIGHT [7] = '{0, 56, 1, 63, 52, 20, 56};
+
   function automatic logic [31:0] crc32c(input logic [31:0] key);
     logic [31:0] crc;
     crc = '0;
@@ -1125,6 +1131,12 @@ module partition_tb;
     real rate;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+
+    // right hash check values
+    foreach (CHECK_KEY[i])
+      if (crc32c(CHECK_KEY[i]) != CHECK_CRC[i] || int'(right_set_of(CHECK_KEY[i])) != CHECK_RIGHT[i])
+        fail($sformatf("CRC-32C of %h is %h, expected %h", CHECK_KEY[i], crc32c(CHECK_KEY[i]), CHECK_CRC[i]));
+    if (HASH_MULTIPLIER * INVERSE_MULTIPLIER != 32'd1) fail("the inverse multiplier is wrong");
     do_reset();
 
     // power-up contents are random, so the first sweep is required

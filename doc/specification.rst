@@ -771,23 +771,93 @@ every engine reset the tables are swept before the engine reports ready.
 Clocks and monitors
 -------------------
 
-The five clocks are listed in the Clock and reset plan. The monitors are to run on
-``clk_monitor``, 12.5 MHz from ``tech_clock_divider`` of ``clk_engine`` / 4, which is
-not instantiated while the monitors are not built.
+The five clocks of the engine are listed in the Clock and reset plan. The occupancy and
+hit-rate monitors run on a sixth, ``clk_monitor``, which is ``clk_engine`` divided by 4
+in ``tech_clock_divider`` (12.5 MHz) and passed through ``tech_clock_gate``. The gate is
+enabled by ``MONITOR_CONTROL.enable``, which is 1 after reset.
 
-The monitor ports get ``clk_monitor`` and the divider's ``phase`` strobe, which is high
-in the engine cycle after each rising edge of ``clk_monitor``. The engine updates the
-monitor inputs only in that cycle, so they are stable for the four engine cycles around
-the next monitor edge, and the path needs no synchronizer.
+Monitor figures
+~~~~~~~~~~~~~~~
 
-The occupancy and hit-rate monitors are not built yet. They are specified as follows:
+The monitors count rows, not time, so the model predicts every figure exactly. The
+partition row count of partition p is the number of rows of p that have left its probe
+pipeline in the query so far, hits, inserts and refusals alike, in commit order. A
+window is 1,024 consecutive rows of one partition, the first one starting at the
+partition's first row of the query. A window is complete when its last row has been
+counted, and a query's trailing rows that do not fill a window are not reported.
 
-* occupancy of partition p is its valid slots, 0 to 1,024, sampled every monitor cycle,
-* hit rate of partition p is hits / rows over a window of 4,096 rows of that partition:
-  at the end of each window the hits of the window (0 to 4,096) are latched, and the
-  rate is that number / 4,096,
-* both are readable at 0x280 + 8p (occupancy) and 0x284 + 8p (hits of the last window),
-  in the block reserved for them.
+Hit-rate monitor of partition p:
+
+* the hits of the last completed window (0 to 1,024),
+* the least and the greatest hits of any completed window of the query,
+* the number of completed windows, which stops at 0xFFFF while later windows still
+  update the other three figures.
+
+All four read 0 until the first window is complete.
+
+Occupancy monitor of partition p:
+
+* the crossing rows of the four levels k = 1 to 4 (a quarter, a half, three quarters and
+  all of the threshold T): the partition row count just after the row that made
+  4 x occupancy >= k x T true for the first time, or 0xFFFF_FFFF if that never
+  happens. The occupancy is the partition's ``INSERTS`` count. With T = 0 every level
+  is reached before the first row, so all four read 0. With T = 1 all four are the row
+  count of the first insert, and in general a row can reach several levels at once.
+* the occupancy at the last monitor sample, which after the query is the partition's
+  final ``OCCUPANCY``.
+
+The monitors are cleared by an accepted ARM, count during ingest and keep their values
+after the query has ended, aborted or not, until the next ARM. An engine reset clears
+them. The figures of an aborted query are not predicted, because rows in flight at the
+abort may or may not have been counted.
+
+While ``MONITOR_CONTROL.enable`` is 0, ``clk_monitor`` is stopped and the figures hold
+their values, reads included. Rows counted meanwhile are lost to the monitors, and an
+ARM does not clear them. The model's figures therefore hold only for a query during
+which the enable was 1 from before its ARM to its end.
+
+A figure reaches its register at most 10 engine cycles after the partition counted the
+row, so every figure is final when the end-of-query frame is sent.
+
+Monitor clock and the phase strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider counts engine cycles 0 to 3. ``clk_monitor`` is high while the count is 0
+or 1, and ``phase`` is high in the engine cycle after each rising edge of
+``clk_monitor``. The monitor port of the core gets ``clk_monitor`` and ``phase``. No
+monitor path has a synchronizer. Instead, every crossing keeps its data stable for at
+least one engine cycle on each side of the monitor edge that samples it:
+
+* Engine to monitor. The engine loads every register that the monitor domain reads
+  only at the engine edge that ends a ``phase`` cycle, one engine cycle after a monitor
+  edge. The data is then stable for four engine cycles and is sampled by the next
+  monitor edge, three engine cycles after it was loaded. The gate enable is such a
+  register too, so it changes only while ``clk_monitor`` is high and the gate opens and
+  closes on whole monitor cycles.
+* Monitor to engine. The monitor figures change just after a monitor edge. The engine
+  copies all of them into a snapshot at the engine edge two cycles after that monitor
+  edge (the edge that ends the cycle after ``phase``), and the registers are read from
+  the snapshot, so a read never sees a figure that is changing.
+* Reset. The monitor domain takes the engine reset through its own branch, which is
+  also the divider's reset. The divider holds ``clk_monitor`` low during reset, and its
+  first rising edge comes one engine cycle after the release.
+
+Both rules need the insertion delay of ``clk_monitor`` behind ``clk_engine`` (the
+divider flop and two global buffers on the FPGA) to stay below one engine cycle less
+the shortest data path, and the longest data path below three engine cycles less that
+delay. The monitor testbench asserts that no engine-domain input of the monitor domain
+changes within one engine cycle of a monitor edge.
+
+The engine side of each partition's monitor watches the partition's statistics
+outputs. A row changes exactly one of ``hits``, ``inserts``, ``refused_threshold`` and
+``refused_set_full`` by one, and a partition counts at most one row per engine cycle, so
+the change of a counter's bit 0 marks the row and its outcome. The engine side counts
+the rows and hits of the current window and the partition row count, and finds the
+crossings. For each monitor cycle it hands over the row count, the level crossings of
+the cycle with the number of rows counted after each, the hits of the last completed
+window with a toggle that marks a new one, the occupancy and a clear flag. The monitor
+side applies the clear first, then keeps the window figures and subtracts each
+crossing's rows-after from the row count to get the crossing row.
 
 Trace capture
 -------------
@@ -1001,7 +1071,7 @@ Open issues
   epoch, which the sender replays until the host aborts.
 * The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
   18.6 M rows/s with the 24-byte record). A compact record format is under study.
-* Trace capture and the occupancy and hit-rate monitors are specified but not built.
+* Trace capture is specified but not built.
 * The end-of-query frame of an aborted query reports the records taken before the
   abort, not those acknowledged (section "Group record and end-of-query frame").
 * A corrected table word that a row does not update is not written back, so single-bit

@@ -11,3 +11,5 @@ lint_off -rule UNUSEDSIGNAL -file "*partition.sv" -match "*'result_check'*"
 lint_off -rule UNUSEDSIGNAL -file "*tech_ram_1r1w.sv" -match "*function variable*"
 // Domain resets are also synchronized as levels, to abort a query and to answer the host.
 lint_off -rule SYNCASYNCNET -file "*groupby_core.sv"
+// Only bit 0 of MONITOR_CONTROL is defined.
+lint_off -rule UNUSEDSIGNAL -file "*monitor_unit.sv" -match "*'access_data'*"

@@ -172,11 +172,19 @@ module groupby_core
   logic [31:0] records_sent;
   logic [31:0] partition_statistics [PARTITIONS][8];
   logic [31:0] link_counters [8];
+  logic [31:0] control_read_data;
+  logic        control_error;
+  logic        monitor_selected;
+  logic [31:0] monitor_read_data;
+  logic        monitor_error;
+
+  assign engine_read_data = monitor_selected ? monitor_read_data : control_read_data;
+  assign engine_error     = monitor_selected ? monitor_error : control_error;
 
   query_control u_query_control (
     .clk(clk_engine), .rst_n(rst_control_n),
     .access(engine_access), .access_write(engine_write), .access_address(engine_address),
-    .access_data(engine_data), .access_read_data(engine_read_data), .access_error(engine_error),
+    .access_data(engine_data), .access_read_data(control_read_data), .access_error(control_error),
     .query_start, .query_id, .threshold, .ingress_arm, .ingress_disarm, .hold_xoff, .flush,
     .sweep, .sweep_busy(|sweep_busy), .marker_passed, .spill_done, .table_held,
     .sram_write_idle, .sram_flush_busy, .merge_start, .merge_done, .records_end,
@@ -261,6 +269,42 @@ module groupby_core
       .occupancy(occupancy[p]),
       .corrected_count(partition_statistics[p][7]));
   end
+
+  // MONITORS
+  logic rst_monitor_n;
+  logic monitor_divided;
+  logic monitor_phase;
+  logic monitor_enable;
+  logic clk_monitor;
+  logic [PARTITIONS-1:0] monitor_hits_low;
+  logic [10:0] monitor_inserts [PARTITIONS];
+  logic [PARTITIONS-1:0] monitor_refused_threshold_low;
+  logic [PARTITIONS-1:0] monitor_refused_set_full_low;
+
+  reset_branch u_monitor_reset (.clk(clk_engine), .rst_n(rst_engine_n), .branch_rst_n(rst_monitor_n));
+
+  tech_clock_divider #(.DIVIDE(4)) u_monitor_divider (
+    .clk(clk_engine), .rst_n(rst_monitor_n), .divided_clk(monitor_divided), .phase(monitor_phase));
+
+  tech_clock_gate u_monitor_gate (
+    .clk(monitor_divided), .enable(monitor_enable), .test_enable(1'b0), .gated_clk(clk_monitor));
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_monitor_statistics
+    assign monitor_hits_low[p]              = partition_statistics[p][2][0];
+    assign monitor_inserts[p]               = partition_statistics[p][3][10:0];
+    assign monitor_refused_threshold_low[p] = partition_statistics[p][4][0];
+    assign monitor_refused_set_full_low[p]  = partition_statistics[p][5][0];
+  end
+
+  monitor_unit u_monitor_unit (
+    .clk_engine, .rst_n(rst_monitor_n), .clk_monitor, .monitor_phase, .monitor_enable,
+    .query_start, .threshold,
+    .hits_low(monitor_hits_low), .inserts(monitor_inserts),
+    .refused_threshold_low(monitor_refused_threshold_low),
+    .refused_set_full_low(monitor_refused_set_full_low), .occupancy,
+    .access(engine_access), .access_write(engine_write), .access_address(engine_address),
+    .access_data(engine_data), .access_selected(monitor_selected),
+    .access_read_data(monitor_read_data), .access_error(monitor_error));
 
   // RUN GENERATOR
   logic                      sram_write_valid;

@@ -8,7 +8,9 @@ module tech_clock_divider #(
   output logic phase                     // high in the clk cycle after each divided_clk rising edge
 );
 
-  logic [$clog2(DIVIDE)-1:0] count;
+  localparam int COUNT_BITS = $clog2(DIVIDE);
+
+  logic [COUNT_BITS-1:0] count;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -16,8 +18,8 @@ module tech_clock_divider #(
       divided_clk <= 1'b0;
       phase       <= 1'b0;
     end else begin
-      count       <= (count == DIVIDE - 1) ? '0 : count + 1'b1;
-      divided_clk <= (count < DIVIDE / 2);
+      count       <= (count == COUNT_BITS'(DIVIDE - 1)) ? '0 : count + 1'b1;
+      divided_clk <= (count < COUNT_BITS'(DIVIDE / 2));
       phase       <= (count == 0);
     end
 

@@ -8,7 +8,9 @@ module tech_clock_divider #(
   output logic phase
 );
 
-  logic [$clog2(DIVIDE)-1:0] count;
+  localparam int COUNT_BITS = $clog2(DIVIDE);
+
+  logic [COUNT_BITS-1:0] count;
   logic                      divided_flop;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -17,8 +19,8 @@ module tech_clock_divider #(
       divided_flop <= 1'b0;
       phase        <= 1'b0;
     end else begin
-      count        <= (count == DIVIDE - 1) ? '0 : count + 1'b1;
-      divided_flop <= (count < DIVIDE / 2);
+      count        <= (count == COUNT_BITS'(DIVIDE - 1)) ? '0 : count + 1'b1;
+      divided_flop <= (count < COUNT_BITS'(DIVIDE / 2));
       phase        <= (count == 0);
     end
 

@@ -1,0 +1,104 @@
+// Occupancy and hit-rate monitors of the four partitions and their registers.
+module monitor_unit
+  import groupby_pkg::*;
+  import monitor_pkg::*;
+#(
+  parameter int WINDOW_ROWS = 1024
+) (
+  input  logic        clk_engine,
+  input  logic        rst_n,
+  input  logic        clk_monitor,
+  input  logic        monitor_phase,           // engine cycle after each monitor edge
+  output logic        monitor_enable,          // to the monitor clock gate
+
+  // QUERY
+  input  logic        query_start,
+  input  logic [10:0] threshold [PARTITIONS],
+
+  // PARTITION STATISTICS
+  input  logic [PARTITIONS-1:0] hits_low,
+  input  logic [10:0] inserts [PARTITIONS],
+  input  logic [PARTITIONS-1:0] refused_threshold_low,
+  input  logic [PARTITIONS-1:0] refused_set_full_low,
+  input  logic [10:0] occupancy [PARTITIONS],
+
+  // REGISTER ACCESS
+  input  logic        access,
+  input  logic        access_write,
+  input  logic [15:0] access_address,
+  input  logic [31:0] access_data,
+  output logic        access_selected,
+  output logic [31:0] access_read_data,
+  output logic        access_error
+);
+
+  localparam logic [15:0] MONITOR_CONTROL = 16'h0130;
+
+  // PER PARTITION
+  monitor_sample_t  sample [PARTITIONS];
+  monitor_figures_t figures [PARTITIONS];
+  monitor_figures_t snapshot [PARTITIONS];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    monitor_sampler #(.WINDOW_ROWS(WINDOW_ROWS)) u_sampler (
+      .clk(clk_engine), .rst_n, .query_start, .load(monitor_phase), .threshold(threshold[p]),
+      .hits_low(hits_low[p]), .inserts(inserts[p]), .refused_threshold_low(refused_threshold_low[p]),
+      .refused_set_full_low(refused_set_full_low[p]), .occupancy(occupancy[p]),
+      .sample(sample[p]));
+
+    monitor_partition u_partition (
+      .clk_monitor, .rst_n, .sample(sample[p]), .figures(figures[p]));
+  end
+
+  // SNAPSHOT
+  // Taken two engine edges after a monitor edge, half way between the edges at which
+  // the figures change, so a read never sees a figure in transition.
+  logic capture;
+
+  always_ff @(posedge clk_engine or negedge rst_n)
+    if (!rst_n) capture <= 1'b0;
+    else        capture <= monitor_phase;
+
+  always_ff @(posedge clk_engine or negedge rst_n)
+    if (!rst_n)       snapshot <= '{default: FIGURES_CLEARED};
+    else if (capture) snapshot <= figures;
+
+  // ENABLE
+  // The gate takes a copy loaded with the other monitor inputs, so it changes only while
+  // the divided clock is high and the gate passes or stops whole monitor cycles.
+  logic enable_written;
+
+  always_ff @(posedge clk_engine or negedge rst_n)
+    if (!rst_n) begin
+      enable_written <= 1'b1;
+      monitor_enable <= 1'b1;
+    end else begin
+      if (access && access_write && access_address == MONITOR_CONTROL) enable_written <= access_data[0];
+      if (monitor_phase) monitor_enable <= enable_written;
+    end
+
+  // REGISTER READ
+  monitor_figures_t shown;
+
+  always_comb begin
+    shown            = snapshot[access_address[6:5]];
+    access_selected  = 1'b1;
+    access_read_data = '0;
+    access_error     = 1'b0;
+    casez (access_address)
+      MONITOR_CONTROL: access_read_data = {31'd0, enable_written};
+      16'b0000_0010_1???_??00: begin
+        access_error = access_write;
+        case (access_address[4:2])
+          3'd0:    access_read_data = 32'(shown.last_hits);
+          3'd1:    access_read_data = {5'd0, shown.most_hits, 5'd0, shown.least_hits};
+          3'd2:    access_read_data = 32'(shown.windows);
+          3'd3:    access_read_data = 32'(shown.occupancy);
+          default: access_read_data = shown.crossing_row[access_address[3:2]];
+        endcase
+      end
+      default: access_selected = 1'b0;
+    endcase
+  end
+
+endmodule

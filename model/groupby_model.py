@@ -176,6 +176,49 @@ class PartitionTable:
         return "insert"
 
 
+class PartitionMonitor:
+    """Hit-rate and occupancy monitors of one partition, counted in the partition's rows."""
+
+    WINDOW_ROWS = 1024
+    LEVELS = 4
+
+    def __init__(self, threshold):
+        self.threshold = threshold
+        self.rows = 0
+        self.window_hits = 0
+        self.last_hits = 0
+        self.least_hits = 0
+        self.most_hits = 0
+        self.windows = 0
+        self.occupancy = 0
+        self.crossing_rows = [NONE_ROW] * self.LEVELS
+        self._levels()
+
+    def _levels(self):
+        for k in range(self.LEVELS):
+            if self.crossing_rows[k] == NONE_ROW and 4 * self.occupancy >= (k + 1) * self.threshold:
+                self.crossing_rows[k] = self.rows
+
+    def row(self, outcome):
+        """Count one row of the partition: 'hit', 'insert', 'threshold' or 'set_full'."""
+        self.rows += 1
+        if outcome == "hit":
+            self.window_hits += 1
+        elif outcome == "insert":
+            self.occupancy += 1
+        self._levels()
+        if self.rows % self.WINDOW_ROWS == 0:
+            hits = self.window_hits
+            if self.windows == 0:
+                self.least_hits = self.most_hits = hits
+            else:
+                self.least_hits = min(self.least_hits, hits)
+                self.most_hits = max(self.most_hits, hits)
+            self.last_hits = hits
+            self.windows = min(self.windows + 1, 0xFFFF)
+            self.window_hits = 0
+
+
 @dataclass
 class Result:
     records: list
@@ -185,6 +228,7 @@ class Result:
     rows_spilled: int
     runs: int
     slot_maps: list = field(default_factory=list)
+    monitors: list = field(default_factory=list)
     ingest_complete: bool = False
     merge_records: list = field(default_factory=list)       # exact output once ingest has completed
 
@@ -249,6 +293,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
 
     tables = [dict() for _ in range(PARTITIONS)]         # key -> [count, sum, min, max]
     partition_tables = [PartitionTable(t) for t in thresholds]
+    monitors = [PartitionMonitor(t) for t in thresholds]
     spilled = {}
     statistics = [PartitionStatistics() for _ in range(PARTITIONS)]
     row_index = 0
@@ -273,6 +318,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                 if value > entry[3]:
                     entry[3] = value
                 statistics[p].hits += 1
+                monitors[p].row("hit")
                 row_index += 1
                 continue
 
@@ -281,6 +327,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             if outcome == "insert":
                 table[key] = [1, value, value, value]
                 stats.inserts += 1
+                monitors[p].row("insert")
                 row_index += 1
                 continue
 
@@ -296,6 +343,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                 stats.refused_set_full += 1
                 if stats.first_set_full is None:
                     stats.first_set_full = row_index
+            monitors[p].row(outcome)
             rows_spilled += 1
             entry = spilled.get(key)
             if entry is None:
@@ -335,7 +383,8 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
 
     return Result(records=records, partitions=statistics, status=status,
                   rows_committed=row_index, rows_spilled=rows_spilled, runs=runs,
-                  slot_maps=[dict(t.slots) for t in partition_tables], ingest_complete=ingest_complete,
+                  slot_maps=[dict(t.slots) for t in partition_tables], monitors=monitors,
+                  ingest_complete=ingest_complete,
                   merge_records=merge_records)
 
 
@@ -631,12 +680,26 @@ def format_egress(queries, results):
     return batches, slots
 
 
+def format_monitors(queries, results):
+    """Lines of expected_monitors.txt, for queries that end without an abort."""
+    lines = []
+    for q, r in zip(queries, results):
+        lines.append("Q %02x" % q.query_id)
+        if r.status != STATUS_OK:
+            continue
+        for p, m in enumerate(r.monitors):
+            lines.append("M %x %03x %03x %03x %04x %03x %s" % (
+                p, m.last_hits, m.least_hits, m.most_hits, m.windows, m.occupancy,
+                " ".join("%08x" % row for row in m.crossing_rows)))
+    return (lines,)
+
+
 EXPECTED_FILES = ("expected_records.txt", "expected_partitions.txt", "expected_status.txt",
-                  "expected_batches.txt", "expected_slots.txt")
+                  "expected_batches.txt", "expected_slots.txt", "expected_monitors.txt")
 
 
 def expected_lines(queries, results):
-    return format_expected(queries, results) + format_egress(queries, results)
+    return format_expected(queries, results) + format_egress(queries, results) + format_monitors(queries, results)
 
 
 def expand(case_path, out_dir):

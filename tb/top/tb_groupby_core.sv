@@ -23,6 +23,7 @@ module tb_groupby_core;
   localparam logic [15:0] RX_NAKS        = 16'h308;
   localparam logic [15:0] SRAM_CORRECTED = 16'h318;
   localparam logic [15:0] LINK_STATUS    = 16'h31C;
+  localparam logic [15:0] MONITOR_BASE   = 16'h280;
   localparam logic [15:0] UNMAPPED       = 16'h0F0;
 
   localparam int STATUS_DOMAIN_RESET = 11;
@@ -522,6 +523,52 @@ module tb_groupby_core;
     end
   endfunction
 
+  // Monitor figures of a query that ended without an abort, from expected_monitors.txt,
+  // whose blocks follow the stimulus order. A missing file or block fails.
+  bit monitor_plant = 1'b0;
+
+  task automatic check_monitors(input int query);
+    int          fd;
+    string       line;
+    string       path;
+    int          block = -1;
+    int          found = 0;
+    int          p;
+    logic [31:0] expected [8];
+    logic [31:0] last, least, most, windows, occupancy;
+    logic [15:0] base;
+    path = {case_folder, "/expected_monitors.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      check(0, $sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(fd) && block <= query) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      if (line.len() > 0 && line[0] == "Q") begin
+        block++;
+        continue;
+      end
+      if (block != query || line.len() == 0 || line[0] != "M") continue;
+      if ($sscanf(line, "M %h %h %h %h %h %h %h %h %h %h", p, last, least, most, windows, occupancy,
+                  expected[4], expected[5], expected[6], expected[7]) != 10 || p < 0 || p > 3) begin
+        check(0, $sformatf("unparsed line in %s: %s", path, line));
+        continue;
+      end
+      expected[0] = last;
+      expected[1] = {5'd0, most[10:0], 5'd0, least[10:0]};
+      expected[2] = windows;
+      expected[3] = occupancy ^ 32'(monitor_plant && query == 0 && p == 0);
+      base = MONITOR_BASE + 16'(p * 32);
+      for (int word = 0; word < 8; word++)
+        expect_register(base + 16'(4 * word), expected[word], $sformatf("query %0d monitor %0d word %0d", query, p, word));
+      found++;
+    end
+    $fclose(fd);
+    check(found == 4, $sformatf("query %0d: %0d of 4 monitor lines in %s", query, found, path));
+  endtask
+
   task automatic check_query(input int query, input int eoq_index, input int record_first, input int record_count);
     tb_status_t    expected;
     tb_partition_t partition;
@@ -615,6 +662,7 @@ module tb_groupby_core;
       expect_register(base + 16'h18, partition.occupancy, $sformatf("OCCUPANCY %0d", p));
       expect_register(base + 16'h1C, 32'h0, $sformatf("CORRECTED %0d", p));
     end
+    check_monitors(query);
   endtask
 
   // The sram domain is reset while idle and released just before the ARM, so that the
@@ -783,6 +831,7 @@ module tb_groupby_core;
       if (plant == "record" && expected_records.size() > 0) expected_records[expected_records.size() / 2].sum[0] ^= 1'b1;
       else if (plant == "status") expected_status[0].status ^= 8'h01;
       else if (plant == "partition") expected_partitions[0].hits += 1;
+      else if (plant == "monitor") monitor_plant = 1'b1;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();

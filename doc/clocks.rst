@@ -27,9 +27,17 @@ Clock              Frequency  Source (``groupby_fpga_top``)                     
 =================  =========  ===================================================  ==========================================
 
 The board PLL runs its VCO at 600 MHz (feedback divider 12 on the 300 MHz CLKOP), so
-``clk_sram`` is VCO / 4 and ``clk_engine`` VCO / 12. The
-12.5 MHz monitor clock of the plan (``tech_clock_divider`` of ``clk_engine``) is not
-instantiated, because the monitors are not built.
+``clk_sram`` is VCO / 4 and ``clk_engine`` VCO / 12.
+
+``clk_monitor`` (12.5 MHz) is made inside the core: ``tech_clock_divider`` divides
+``clk_engine`` by 4 and ``tech_clock_gate`` passes it while ``MONITOR_CONTROL.enable`` is
+1. It clocks only the monitor side of the occupancy and hit-rate monitors. On the FPGA
+the divider is a fabric flop driving a DCCA, and the gate is a second DCCA whose enable
+is re-timed on the falling edge of the divided clock, so it changes only while that
+clock is low. A trial place and route of the divider, the gate and one counter (nextpnr,
+full device) routed the two DCCAs in series on two global networks. The monitor domain
+has no reset of its own. It takes a branch of the engine reset, which is also the
+divider's reset, so ``clk_monitor`` is held low while the domain is in reset.
 
 ``clk_engine``, ``clk_sram`` and ``clk_tx_word`` come from one PLL but are treated as
 unrelated, so no crossing depends on their phase. ``clk_rx_word`` follows the far end's
@@ -119,6 +127,12 @@ Mechanisms:
   a clock-loss flag for the other side counts as having entered the flush.
 * Asynchronous reset: a reset request from another domain asserts the destination's
   ``reset_sync`` at once and is released synchronously.
+* Phase hold: between ``clk_engine`` and the divided ``clk_monitor`` only. The source
+  register changes only at one fixed engine edge of each monitor cycle, at least one
+  engine cycle away from every monitor edge, and the destination samples it at least
+  two engine cycles after that change (Specification, section "Clocks and monitors").
+  It needs no synchronizer, because both clocks come from the same edge of
+  ``clk_engine``. The monitor testbench asserts the rule at every monitor edge.
 
 Bound rule. Every net that crosses between two clocks must have a routed delay, and a
 gray bus a skew between its bits, below the period of the faster of the two clocks:
@@ -134,7 +148,10 @@ compares each of these worst paths with the bound above, and the sign-off target
 ``make pnr`` fails when one exceeds it. Because only the worst path of a pair is
 reported, a pair that meets the bound meets it for every crossing between the two
 clocks. Paths to or from a pad or an asynchronous input are left to the I/O budgets.
-The results of each run are in the run records.
+The results of each run are in the run records. The phase-hold crossings leave two
+engine cycles for the data and one for the insertion delay of ``clk_monitor``, so the
+bound of their pair is one engine period (20 ns) like any pair with ``clk_engine``.
+That insertion delay is not reported by nextpnr and has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +313,22 @@ The results of each run are in the run records.
      - ``writes_done_gray`` (8 bits, rows whose last beat is on the bus)
      - gray pointer
      - ``sram_controller`` ``writes_done_sync``
+   * - 31
+     - engine, monitor
+     - ``sample`` of each partition (68 bits: row count, level crossings and rows after
+       them, window hits and toggle, occupancy, clear)
+     - phase hold: loaded only at the edge that ends the ``phase`` cycle, sampled three
+       engine cycles later
+     - ``monitor_unit`` ``monitor_sampler``
+   * - 32
+     - engine, monitor
+     - ``monitor_enable``
+     - phase hold, as 31, then re-timed on the falling edge of the divided clock in the
+       ECP5 gate
+     - ``monitor_unit``, ``tech_clock_gate``
+   * - 33
+     - monitor, engine
+     - ``figures`` of each partition (188 bits)
+     - phase hold: copied into ``snapshot`` at the engine edge two cycles after the
+       monitor edge, read only from the snapshot
+     - ``monitor_unit``

@@ -87,6 +87,8 @@ Address            Name                   Type  Contents
 0x124              ROWS_SPILLED           RO
 0x128              RUNS                   RO
 0x12C              RECORDS_SENT           RO
+0x130              MONITOR_CONTROL        RW    bit 0 enable of the monitor clock, 1 after
+                                                reset
 0x200 + 0x20p      SWITCH_ROW p           RO    0xFFFF_FFFF when none
 0x204 + 0x20p      FIRST_SET_FULL_ROW p   RO    0xFFFF_FFFF when none
 0x208 + 0x20p      HITS p                 RO
@@ -95,6 +97,17 @@ Address            Name                   Type  Contents
 0x214 + 0x20p      REFUSED_SET_FULL p     RO
 0x218 + 0x20p      OCCUPANCY p            RO
 0x21C + 0x20p      CORRECTED p            RO    single-bit corrections in the table of p
+0x280 + 0x20p      WINDOW_HITS p          RO    [10:0] hits of the last completed window
+0x284 + 0x20p      WINDOW_RANGE p         RO    [10:0] least, [26:16] greatest hits of a
+                                                completed window
+0x288 + 0x20p      WINDOWS p              RO    [15:0] completed windows, stops at 0xFFFF
+0x28C + 0x20p      MONITOR_OCCUPANCY p    RO    [10:0] occupancy at the last monitor sample
+0x290 + 0x20p      QUARTER_ROW p          RO    partition row count at which occupancy
+                                                reached a quarter of the threshold,
+                                                0xFFFF_FFFF when never
+0x294 + 0x20p      HALF_ROW p             RO    the same for half of the threshold
+0x298 + 0x20p      THREE_QUARTER_ROW p    RO    the same for three quarters
+0x29C + 0x20p      FULL_ROW p             RO    the same for all of the threshold
 0x300              RX_BATCHES             RO    committed batches
 0x304              RX_CRC_ERRORS          RO
 0x308              RX_NAKS                RO
@@ -113,8 +126,9 @@ rx, tx and sram domains are out of reset. ``active`` is 1 from
 an accepted ARM until the query has ended. The last status code is that of the last
 query to end, and 0 after an engine reset.
 
-Reset values are 0 except ``THRESHOLD`` p (1,024), ``SWITCH_ROW`` p and
-``FIRST_SET_FULL_ROW`` p (0xFFFF_FFFF). Counters and statistics behave as follows:
+Reset values are 0 except ``THRESHOLD`` p (1,024), ``MONITOR_CONTROL`` (1),
+``SWITCH_ROW`` p, ``FIRST_SET_FULL_ROW`` p and the four crossing rows of each partition
+(0xFFFF_FFFF). Counters and statistics behave as follows:
 
 * ``ROWS_COMMITTED``, ``ROWS_SPILLED``, ``RUNS`` and ``RECORDS_SENT`` are cleared by an
   accepted ARM and read live during ingest, drain and merge. From the end of the merge,
@@ -127,10 +141,19 @@ Reset values are 0 except ``THRESHOLD`` p (1,024), ``SWITCH_ROW`` p and
   is acknowledged, so they read 0 after a query has ended normally, and count the
   batches of the next query from there.
 * ``SRAM_CORRECTED`` is cleared only by an engine reset and counts across queries.
+* The monitor registers (0x280 to 0x2FF) are defined in the Specification, section
+  "Clocks and monitors". They are cleared by an accepted ARM while
+  ``MONITOR_CONTROL.enable`` is 1, hold their values after the query until the next
+  ARM, and hold them, ARM included, while the enable is 0. The window figures and
+  ``MONITOR_OCCUPANCY`` are read from a copy taken once per monitor cycle (every four
+  engine cycles) and reach it at most 11 engine cycles after the partition counted the
+  row. The crossing rows are engine registers and are current in the cycle after the
+  row. Two reads may therefore return figures of different monitor cycles.
+* ``MONITOR_CONTROL`` can be written at any time. The monitor clock starts or stops at
+  the next monitor cycle boundary, within 8 engine cycles.
 
-The addresses 0x400 to 0x4FF are reserved for trace capture and
-0x280 to 0x2FF for the monitor readings, which are not built yet, so they behave as
-unmapped.
+The addresses 0x400 to 0x4FF are reserved for trace capture, which is not built yet,
+so they behave as unmapped.
 
 Access rules:
 

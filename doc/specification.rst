@@ -816,8 +816,9 @@ their values, reads included. Rows counted meanwhile are lost to the monitors, a
 ARM does not clear them. The model's figures therefore hold only for a query during
 which the enable was 1 from before its ARM to its end.
 
-A figure reaches its register at most 10 engine cycles after the partition counted the
-row, so every figure is final when the end-of-query frame is sent.
+A crossing row can be read in the engine cycle after the partition counted the row,
+and a window figure or the occupancy at most 11 engine cycles after it, so every figure
+is final when the end-of-query frame is sent.
 
 Monitor clock and the phase strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Monitor side of one partition's monitors: window figures and crossing rows.
+// Monitor side of one partition's monitors: window figures and the occupancy sample.
 module monitor_partition
   import monitor_pkg::*;
 (
@@ -8,32 +8,32 @@ module monitor_partition
   output monitor_figures_t figures
 );
 
-  logic             seen_toggle;
-  monitor_figures_t start;
-  logic             new_window;
+  logic seen_toggle;
+  logic new_window;
+  logic first_window;
 
-  // A clear is applied before the events of its own sample.
-  assign start      = sample.clear ? FIGURES_CLEARED : figures;
-  assign new_window = !sample.clear && sample.window_toggle != seen_toggle;
+  assign new_window   = !sample.clear && sample.window_toggle != seen_toggle;
+  assign first_window = figures.windows == 16'd0;
 
   always_ff @(posedge clk_monitor or negedge rst_n)
     if (!rst_n) begin
-      figures     <= FIGURES_CLEARED;
+      figures     <= '0;
       seen_toggle <= 1'b0;
     end else begin
-      figures           <= start;
-      figures.occupancy <= sample.occupancy;
       seen_toggle       <= sample.window_toggle;
+      figures.occupancy <= sample.occupancy;
 
-      if (new_window) begin
-        figures.last_hits  <= sample.window_hits;
-        figures.least_hits <= (start.windows == 0 || sample.window_hits < start.least_hits) ? sample.window_hits : start.least_hits;
-        figures.most_hits  <= (start.windows == 0 || sample.window_hits > start.most_hits) ? sample.window_hits : start.most_hits;
-        figures.windows    <= (start.windows == 16'hFFFF) ? start.windows : start.windows + 16'd1;
+      if (sample.clear) begin
+        figures.last_hits  <= '0;
+        figures.least_hits <= '0;
+        figures.most_hits  <= '0;
+        figures.windows    <= '0;
+      end else if (new_window) begin
+        figures.last_hits <= sample.window_hits;
+        if (first_window || sample.window_hits < figures.least_hits) figures.least_hits <= sample.window_hits;
+        if (first_window || sample.window_hits > figures.most_hits)  figures.most_hits  <= sample.window_hits;
+        if (figures.windows != 16'hFFFF) figures.windows <= figures.windows + 16'd1;
       end
-
-      for (int k = 0; k < LEVELS; k++)
-        if (sample.crossed[k]) figures.crossing_row[k] <= sample.rows - 32'(sample.rows_after[k]);
     end
 
 endmodule

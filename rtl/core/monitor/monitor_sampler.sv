@@ -1,4 +1,4 @@
-// Engine side of one partition's monitors: row, window and level counting.
+// Engine side of one partition's monitors: row and window counting, level crossings.
 module monitor_sampler
   import monitor_pkg::*;
 #(
@@ -8,6 +8,7 @@ module monitor_sampler
   input  logic            rst_n,
   input  logic            query_start,
   input  logic            load,          // monitor phase strobe
+  input  logic            enable,        // monitor clock running
   input  logic [10:0]     threshold,
 
   // PARTITION STATISTICS
@@ -17,6 +18,8 @@ module monitor_sampler
   input  logic            refused_set_full_low,
   input  logic [10:0]     occupancy,
 
+  output logic [LEVELS-1:0] reached,
+  output logic [31:0]     crossing_row [LEVELS],   // valid where reached
   output monitor_sample_t sample
 );
 
@@ -34,91 +37,96 @@ module monitor_sampler
   assign row     = |changed;
   assign hit     = changed[0];
 
-  // LIVE STATE
-  logic [31:0]                       rows;
-  logic [POSITION_BITS-1:0]          position;
-  logic [HITS_BITS-1:0]              window_count;
-  logic [LEVELS-1:0]                 reached;
-  monitor_sample_t                   pending;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           counted <= '0;
+    else if (query_start) counted <= '0;
+    else                  counted <= counted ^ changed;
 
-  // next state
-  logic [31:0]                       rows_next;
-  logic [POSITION_BITS-1:0]          position_next;
-  logic [HITS_BITS-1:0]              window_count_next;
-  logic [LEVELS-1:0]                 reached_next;
-  monitor_sample_t                   pending_next;
-  logic [12:0]                       occupancy_fourfold;
-  logic [LEVELS-1:0]                 level_met;
+  // ROW COUNT AND LEVELS
+  // Level k is reached when 4 x occupancy >= k x threshold. The occupancy steps by one
+  // from 0, so it is reached exactly when the inserts equal ceil(k x threshold / 4).
+  logic [31:0]       rows;
+  logic [31:0]       rows_next;
+  logic [12:0]       level_inserts [LEVELS];
 
-  assign occupancy_fourfold = {inserts, 2'b00};
+  assign rows_next = rows + 32'(row);
 
   always_comb begin
-    for (int k = 0; k < LEVELS; k++)
-      level_met[k] = occupancy_fourfold >= 13'(threshold) * 13'(k + 1);
-
-    rows_next         = rows + 32'(row);
-    position_next     = position + POSITION_BITS'(row);
-    window_count_next = window_count + HITS_BITS'(hit);
-    reached_next      = reached | level_met;
-
-    pending_next           = pending;
-    pending_next.rows      = rows_next;
-    pending_next.occupancy = occupancy;
-
-    // window end
-    if (row && position == POSITION_BITS'(WINDOW_ROWS - 1)) begin
-      pending_next.window_hits   = window_count_next;
-      pending_next.window_toggle = !pending.window_toggle;
-      window_count_next          = '0;
-    end
-
-    // level crossings
-    for (int k = 0; k < LEVELS; k++) begin
-      if (level_met[k] && !reached[k]) begin
-        pending_next.crossed[k]    = 1'b1;
-        pending_next.rows_after[k] = '0;
-      end else if (pending.crossed[k] && row)
-        pending_next.rows_after[k] = pending.rows_after[k] + 1'b1;
-    end
-
-    if (query_start) begin
-      rows_next         = '0;
-      position_next     = '0;
-      window_count_next = '0;
-      reached_next      = '0;
-      pending_next      = '0;
-      pending_next.clear = 1'b1;
-    end
+    level_inserts[0] = (13'(threshold) + 13'd3) >> 2;
+    level_inserts[1] = (13'(threshold) + 13'd1) >> 1;
+    level_inserts[2] = (13'(threshold) + 13'(threshold) * 13'd2 + 13'd3) >> 2;
+    level_inserts[3] = 13'(threshold);
   end
 
+  // Crossings hold, like the monitor side, while the monitor clock is stopped.
+  logic [LEVELS-1:0] crossing;
+
+  always_comb
+    for (int k = 0; k < LEVELS; k++)
+      crossing[k] = enable && !query_start && !reached[k] && 13'(inserts) == level_inserts[k];
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      counted      <= '0;
-      rows         <= '0;
+    if (!rst_n)                     reached <= '0;
+    else if (enable && query_start) reached <= '0;
+    else                            reached <= reached | crossing;
+
+  // The counters and crossing rows take no reset, because an ARM clears the counters
+  // before the first row and a crossing row is read only once its level is reached.
+  // The clear then maps onto the flops' synchronous reset.
+  always_ff @(posedge clk)
+    if (query_start) rows <= '0;
+    else             rows <= rows_next;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < LEVELS; k++)
+      if (crossing[k]) crossing_row[k] <= rows_next;
+
+  // WINDOWS
+  logic [POSITION_BITS-1:0] position;
+  logic [HITS_BITS-1:0]     window_count;
+  logic [HITS_BITS-1:0]     window_hits;
+  logic                     window_toggle;
+  logic                     clear;
+
+  logic window_end;
+
+  assign window_end = row && position == POSITION_BITS'(WINDOW_ROWS - 1);
+
+  always_ff @(posedge clk)
+    if (query_start) begin
       position     <= '0;
       window_count <= '0;
-      reached      <= '0;
-      pending      <= '0;
-    end else begin
-      counted      <= query_start ? 4'd0 : counted ^ changed;
-      rows         <= rows_next;
-      position     <= position_next;
-      window_count <= window_count_next;
-      reached      <= reached_next;
-      pending      <= pending_next;
-      // Events of one monitor cycle leave with its sample and start afresh.
-      if (load) begin
-        pending.clear      <= 1'b0;
-        pending.crossed    <= '0;
-        pending.rows_after <= '0;
-      end
+    end else if (row) begin
+      position     <= position + 1'b1;
+      window_count <= window_end ? '0 : window_count + HITS_BITS'(hit);
     end
+
+  always_ff @(posedge clk)
+    if (window_end) window_hits <= window_count + HITS_BITS'(hit);
+
+  // The toggle is reset, because the monitor side compares it with its own copy.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           window_toggle <= 1'b0;
+    else if (query_start) window_toggle <= 1'b0;
+    else if (window_end)  window_toggle <= !window_toggle;
+
+  // A clear stays pending until a sample has carried it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           clear <= 1'b0;
+    else if (query_start) clear <= 1'b1;
+    else if (load)        clear <= 1'b0;
 
   // HELD SAMPLE
   // Loaded only at the edge that ends the phase cycle, so it is stable from one engine
-  // cycle after a monitor edge until one engine cycle after the next.
+  // cycle after a monitor edge until one engine cycle after the next. At most one
+  // window ends between two samples, because a window is at least 4 rows long.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)    sample <= '0;
-    else if (load) sample <= pending_next;
+    if (!rst_n) sample <= '0;
+    else if (load) begin
+      sample.clear         <= clear || query_start;
+      sample.window_toggle <= window_toggle && !query_start;
+      sample.window_hits   <= window_hits;
+      sample.occupancy     <= query_start ? 11'd0 : occupancy;
+    end
 
 endmodule

@@ -38,13 +38,16 @@ module monitor_unit
   monitor_sample_t  sample [PARTITIONS];
   monitor_figures_t figures [PARTITIONS];
   monitor_figures_t snapshot [PARTITIONS];
+  logic [LEVELS-1:0] reached [PARTITIONS];
+  logic [31:0]      crossing_row [PARTITIONS][LEVELS];
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     monitor_sampler #(.WINDOW_ROWS(WINDOW_ROWS)) u_sampler (
-      .clk(clk_engine), .rst_n, .query_start, .load(monitor_phase), .threshold(threshold[p]),
+      .clk(clk_engine), .rst_n, .query_start, .load(monitor_phase), .enable(monitor_enable),
+      .threshold(threshold[p]),
       .hits_low(hits_low[p]), .inserts(inserts[p]), .refused_threshold_low(refused_threshold_low[p]),
       .refused_set_full_low(refused_set_full_low[p]), .occupancy(occupancy[p]),
-      .sample(sample[p]));
+      .reached(reached[p]), .crossing_row(crossing_row[p]), .sample(sample[p]));
 
     monitor_partition u_partition (
       .clk_monitor, .rst_n, .sample(sample[p]), .figures(figures[p]));
@@ -60,7 +63,7 @@ module monitor_unit
     else        capture <= monitor_phase;
 
   always_ff @(posedge clk_engine or negedge rst_n)
-    if (!rst_n)       snapshot <= '{default: FIGURES_CLEARED};
+    if (!rst_n)       snapshot <= '{default: '0};
     else if (capture) snapshot <= figures;
 
   // ENABLE
@@ -78,7 +81,23 @@ module monitor_unit
     end
 
   // REGISTER READ
+  // Crossing rows are engine registers and are read directly, through an AND-OR
+  // selection that maps to half the LUTs of a multiplexer tree. A level not reached
+  // reads 0xFFFF_FFFF.
   monitor_figures_t shown;
+  logic [31:0]      crossing_shown;
+  logic             crossing_reached;
+
+  always_comb begin
+    crossing_shown   = '0;
+    crossing_reached = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < LEVELS; k++)
+        if (access_address[6:5] == 2'(p) && access_address[3:2] == 2'(k)) begin
+          crossing_shown   = crossing_shown | crossing_row[p][k];
+          crossing_reached = crossing_reached | reached[p][k];
+        end
+  end
 
   always_comb begin
     shown            = snapshot[access_address[6:5]];
@@ -94,7 +113,7 @@ module monitor_unit
           3'd1:    access_read_data = {5'd0, shown.most_hits, 5'd0, shown.least_hits};
           3'd2:    access_read_data = 32'(shown.windows);
           3'd3:    access_read_data = 32'(shown.occupancy);
-          default: access_read_data = shown.crossing_row[access_address[3:2]];
+          default: access_read_data = crossing_shown | {32{!crossing_reached}};
         endcase
       end
       default: access_selected = 1'b0;

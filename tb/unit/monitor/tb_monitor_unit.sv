@@ -276,7 +276,7 @@ module tb_monitor_unit #(
     end
   endtask
 
-  // A query: clear, rows, then the figures exactly 10 engine cycles after the last row.
+  // A query: clear, rows, then the figures exactly 11 engine cycles after the last row.
   int saturated = 0;          // partitions whose window count reached 0xFFFF
 
   task automatic run_query(input int query, input int rows);
@@ -301,8 +301,8 @@ module tb_monitor_unit #(
     rows_on = 1'b1;
     while (rows_left[0] + rows_left[1] + rows_left[2] + rows_left[3] > 0) @(posedge clk_engine);
     rows_on = 1'b0;
-    // the last row was counted at this edge
-    repeat (9) @(posedge clk_engine);
+    // the last row was counted at this edge, and the figures are read 11 cycles later
+    repeat (10) @(posedge clk_engine);
     compare($sformatf("query %0d, thresholds %0d %0d %0d %0d", query, threshold[0], threshold[1], threshold[2], threshold[3]));
     for (int p = 0; p < PARTITIONS; p++) saturated += int'(reference[p].windows == 16'hFFFF);
     $display("%t query %0d: thresholds %0d %0d %0d %0d, windows %0d %0d %0d %0d", $realtime, query,

@@ -315,8 +315,7 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - ``sram_controller`` ``writes_done_sync``
    * - 31
      - engine, monitor
-     - ``sample`` of each partition (68 bits: row count, level crossings and rows after
-       them, window hits and toggle, occupancy, clear)
+     - ``sample`` of each partition (24 bits: window hits and toggle, occupancy, clear)
      - phase hold: loaded only at the edge that ends the ``phase`` cycle, sampled three
        engine cycles later
      - ``monitor_unit`` ``monitor_sampler``
@@ -328,7 +327,7 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - ``monitor_unit``, ``tech_clock_gate``
    * - 33
      - monitor, engine
-     - ``figures`` of each partition (188 bits)
+     - ``figures`` of each partition (60 bits: window figures and occupancy)
      - phase hold: copied into ``snapshot`` at the engine edge two cycles after the
        monitor edge, read only from the snapshot
      - ``monitor_unit``

@@ -849,16 +849,22 @@ the shortest data path, and the longest data path below three engine cycles less
 delay. The monitor testbench asserts that no engine-domain input of the monitor domain
 changes within one engine cycle of a monitor edge.
 
-The engine side of each partition's monitor watches the partition's statistics
-outputs. A row changes exactly one of ``hits``, ``inserts``, ``refused_threshold`` and
-``refused_set_full`` by one, and a partition counts at most one row per engine cycle, so
-the change of a counter's bit 0 marks the row and its outcome. The engine side counts
-the rows and hits of the current window and the partition row count, and finds the
-crossings. For each monitor cycle it hands over the row count, the level crossings of
-the cycle with the number of rows counted after each, the hits of the last completed
-window with a toggle that marks a new one, the occupancy and a clear flag. The monitor
-side applies the clear first, then keeps the window figures and subtracts each
-crossing's rows-after from the row count to get the crossing row.
+The monitors are split between the two clocks. The engine side of each partition
+watches the partition's statistics outputs. A row changes exactly one of ``hits``,
+``inserts``, ``refused_threshold`` and ``refused_set_full`` by one, and a partition counts
+at most one row per engine cycle, so the change of a counter's bit 0 marks the row and
+its outcome. The engine side counts the partition row count and the rows and hits of
+the current window. Because the occupancy steps by one from 0, level k is reached
+exactly when ``INSERTS`` equals ceil(k x T / 4), and the engine side then writes the row
+count into that level's crossing row. A crossing row must be taken in the cycle of its
+row, so the crossing rows stay on the engine side and are read from there. Once per
+monitor cycle the engine side hands the monitor side a sample of the hits of the last
+completed window, a toggle that marks a new window, the occupancy and a clear flag
+that an ARM sets. A window is at least 4 rows long, so at most one window ends between
+two samples. The monitor side applies a clear, then keeps the last, least and greatest
+window hits, the window count and the occupancy. While the monitor clock is stopped the
+engine side neither clears nor writes the crossing rows, so they hold like the other
+figures.
 
 Trace capture
 -------------
@@ -1058,6 +1064,10 @@ in ``tests/cases/`` (``rx_reset_epoch_reuse``, ``pipeline_two_set_stall`` and
 Open issues
 -----------
 
+* The phase-hold crossings between ``clk_engine`` and ``clk_monitor`` rely on the
+  insertion delay of ``clk_monitor`` staying below one engine cycle less the shortest
+  data path (section "Clocks and monitors"). nextpnr does not report that delay, and it
+  has not been measured.
 * Keys in an arithmetic sequence whose stride makes h1 gather in a few left sets are
   refused as SET_FULL well below the threshold (5.1% of random strides from 1 to 2^20
   at 4,096 keys), and a long query of such keys can fill the spill SRAM and abort

@@ -86,9 +86,8 @@ module monitor_sampler
   logic [HITS_BITS-1:0]     window_count;
   logic [HITS_BITS-1:0]     window_hits;
   logic                     window_toggle;
+  logic                     window_end;
   logic                     clear;
-
-  logic window_end;
 
   assign window_end = row && position == POSITION_BITS'(WINDOW_ROWS - 1);
 

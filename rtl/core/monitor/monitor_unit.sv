@@ -35,11 +35,11 @@ module monitor_unit
   localparam logic [15:0] MONITOR_CONTROL = 16'h0130;
 
   // PER PARTITION
-  monitor_sample_t  sample [PARTITIONS];
-  monitor_figures_t figures [PARTITIONS];
-  monitor_figures_t snapshot [PARTITIONS];
+  monitor_sample_t   sample [PARTITIONS];
+  monitor_figures_t  figures [PARTITIONS];
+  monitor_figures_t  snapshot [PARTITIONS];
   logic [LEVELS-1:0] reached [PARTITIONS];
-  logic [31:0]      crossing_row [PARTITIONS][LEVELS];
+  logic [31:0]       crossing_row [PARTITIONS][LEVELS];
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     monitor_sampler #(.WINDOW_ROWS(WINDOW_ROWS)) u_sampler (

@@ -798,9 +798,9 @@ All four read 0 until the first window is complete.
 Occupancy monitor of partition p:
 
 * the crossing rows of the four levels k = 1 to 4 (a quarter, a half, three quarters and
-  all of the threshold T): the partition row count just after the row that made
-  4 x occupancy >= k x T true for the first time, or 0xFFFF_FFFF if that never
-  happens. The occupancy is the partition's ``INSERTS`` count. With T = 0 every level
+  all of the threshold T): the partition row count, that row included, at the row
+  that made 4 x occupancy >= k x T true for the first time, or 0xFFFF_FFFF if that
+  never happens. The occupancy is the partition's ``INSERTS`` count. With T = 0 every level
   is reached before the first row, so all four read 0. With T = 1 all four are the row
   count of the first insert, and in general a row can reach several levels at once.
 * the occupancy at the last monitor sample, which after the query is the partition's

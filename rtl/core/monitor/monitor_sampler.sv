@@ -18,9 +18,9 @@ module monitor_sampler
   input  logic            refused_set_full_low,
   input  logic [10:0]     occupancy,
 
-  output logic [LEVELS-1:0] reached,
-  output logic [31:0]     crossing_row [LEVELS],   // valid where reached
-  output monitor_sample_t sample
+  output logic [LEVELS-1:0]       reached,
+  output logic [LEVELS-1:0][31:0] crossing_row,   // valid where reached
+  output monitor_sample_t         sample
 );
 
   localparam int POSITION_BITS = $clog2(WINDOW_ROWS);

@@ -35,11 +35,11 @@ module monitor_unit
   localparam logic [15:0] MONITOR_CONTROL = 16'h0130;
 
   // PER PARTITION
-  monitor_sample_t   sample [PARTITIONS];
-  monitor_figures_t  figures [PARTITIONS];
-  monitor_figures_t  snapshot [PARTITIONS];
-  logic [LEVELS-1:0] reached [PARTITIONS];
-  logic [31:0]       crossing_row [PARTITIONS][LEVELS];
+  monitor_sample_t         sample [PARTITIONS];
+  monitor_figures_t        figures [PARTITIONS];
+  monitor_figures_t        snapshot [PARTITIONS];
+  logic [LEVELS-1:0]       reached [PARTITIONS];
+  logic [LEVELS-1:0][31:0] crossing_row [PARTITIONS];
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     monitor_sampler #(.WINDOW_ROWS(WINDOW_ROWS)) u_sampler (
@@ -63,8 +63,10 @@ module monitor_unit
     else        capture <= monitor_phase;
 
   always_ff @(posedge clk_engine or negedge rst_n)
-    if (!rst_n)       snapshot <= '{default: '0};
-    else if (capture) snapshot <= figures;
+    if (!rst_n)
+      for (int p = 0; p < PARTITIONS; p++) snapshot[p] <= '0;
+    else if (capture)
+      for (int p = 0; p < PARTITIONS; p++) snapshot[p] <= figures[p];
 
   // ENABLE
   // The gate takes a copy loaded with the other monitor inputs, so it changes only while

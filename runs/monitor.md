@@ -75,8 +75,14 @@ held gate enable through a level-crossing decode into a crossing-row enable.
   three cycles late (`monitor input changed 0.000 ns after a monitor edge`) and a wrong
   expected figure.
 - Top-level cases against the model, with the monitor registers compared after each
-  query: hash_mode, monitor_windows, spill_all_partitions, straddle_switch, two_queries
-  and last_rows_spill pass (4,990 checks). They were run with the egress receiver of the
+  query that ends without an abort: hash_mode, monitor_windows, spill_all_partitions,
+  straddle_switch, two_queries, last_rows_spill, host_abort_then_query and
+  engine_reset_then_query pass (6,336 checks). They were run with the egress receiver of the
   previous record format, because the egress RTL in this tree still sends that format,
   so the records were checked but the compact egress batches were not. The planted
   fault `+tb_plant=monitor` fails monitor_windows as it must.
+- `flow/synth` of the whole FPGA design with the monitors: 32,698 LUT4, 2,401 CCU2C,
+  902 TRELLIS_DPR16X4, 20,525 flops, 150 DP16KD and 2 DCCA. The two monitor clock nets
+  are `core.monitor_divided` (divider buffer) and `core.clk_monitor` (gate buffer).
+  Neither has a frequency constraint yet, and the full design was not placed and
+  routed with them.

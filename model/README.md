@@ -10,7 +10,7 @@ python3 -m model.groupby_model check OUTDIR
 
 `expand` writes the test files of the unit interfaces note (section "Test files") and then
 runs `check`, which parses `stimulus.txt` again, re-runs the model on it and compares the
-five expected files line by line. Both exit non-zero on a parse error or a mismatch.
+six expected files line by line. Both exit non-zero on a parse error or a mismatch.
 
 `refusal_study.py` measures set-full refusals below the threshold for several key families
 and stash sizes (it needs numpy). The specification's figures come from
@@ -64,9 +64,19 @@ its list. Sequence numbers count the data batches of the query from 0.
 after a query whose ingest completed, ordered by partition and slot. Slots 0 to 1,535
 are way x 256 + half x 128 + set, and 1,536 to 1,539 are the stash.
 
+## Monitor file
+
+`expected_monitors.txt` gives, for each query that ends without an abort, one line per
+partition: `M partition last least greatest windows occupancy quarter half
+three_quarters full` in hex. These are the monitor figures of the specification's
+section "Clocks and monitors": the hits of the last completed window of 1,024 rows, the
+least and greatest window hits, the completed windows (stopping at 0xFFFF), the
+occupancy at the end, and the partition row count at which each level of the threshold
+was reached (0xFFFFFFFF when never). An aborted query has only its `Q` line.
+
 The module also exports the hashes (`hash_key`, `partition_of`, `left_set_of`,
 `crc32c_key`, `right_set_of`), `key_for(partition, left_set, low_bits, right_set)`,
-`PartitionTable` (the probe rule of one partition with its slot map), `encode_record`,
+`PartitionTable` (the probe rule of one partition with its slot map), `PartitionMonitor`, `encode_record`,
 `decode_records`, `egress_batches`, `records_sent` and `status_block`.
 
 ## Conventions of the expected files

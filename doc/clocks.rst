@@ -53,9 +53,9 @@ therefore held in reset until the clock runs again.
 
 Each unit takes its domain reset through a ``reset_branch`` of its own in
 ``groupby_core``, a register that is set asynchronously by the domain reset and
-released one cycle after it. The engine reset has eleven branches (control and
-register bridge, hash, each partition, run generator, merge, and the engine sides of
-the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
+released one cycle after it. The engine reset has twelve branches (control and
+register bridge, hash, each partition, run generator, merge, monitors, and the engine
+sides of the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
 their unit and one status branch each. Every
 consumer is one branch deep, so all units of a domain leave reset in the same cycle,
 and the release reaches each unit over a short register-to-register path instead of
@@ -71,7 +71,8 @@ Reset               Sources (any one asserts it)                             Wha
 ``rst_engine_n``    ``board_reset_n``, ``engine_pll_locked`` low,            query control and every engine register, dispatch,
                     ``DOMAIN_RESET`` bit 0                                   partition pipelines and statistics, run generator,
                                                                              merge, engine sides of every crossing, the
-                                                                             forwarded-clock detector. Table RAM contents are
+                                                                             forwarded-clock detector, the monitors and
+                                                                             their clock divider. Table RAM contents are
                                                                              kept and swept after release.
 ``rst_rx_n``        ``board_reset_n``, ``rx_pll_locked`` low (rx PLL lock    lanes, deskew, receiver framing and protocol state,
                     and gearing started), ``DOMAIN_RESET`` bit 1,            return pair, rx side of the batch buffer crossing.
@@ -331,3 +332,9 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - phase hold: copied into ``snapshot`` at the engine edge two cycles after the
        monitor edge, read only from the snapshot
      - ``monitor_unit``
+   * - 34
+     - engine, monitor
+     - ``rst_monitor_n`` (engine reset branch)
+     - asynchronous reset, released while the divider, in the same reset, holds
+       ``clk_monitor`` low, one engine cycle before its first edge
+     - ``groupby_core`` ``u_monitor_reset``

@@ -71,7 +71,8 @@ held gate enable through a level-crossing decode into a crossing-row enable.
 - `tb/unit/monitor/run`: 1,024-row windows (8 queries, about 5,000 rows a partition),
   4-row windows up to the window count's saturation (16 partition queries at 0xFFFF),
   the gate off and on, an engine reset in mid-query, and the hold rule asserted on every
-  monitor edge. Both builds pass. The planted faults fail as they must: a phase strobe
+  monitor edge, with the behavioural wrappers, and once more (4 queries) with the ECP5
+  divider and gate and an AND-gate model of the DCCA. All three builds pass. The planted faults fail as they must: a phase strobe
   three cycles late (`monitor input changed 0.000 ns after a monitor edge`) and a wrong
   expected figure.
 - Top-level cases against the model, with the monitor registers compared after each

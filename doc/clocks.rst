@@ -27,9 +27,17 @@ Clock              Frequency  Source (``groupby_fpga_top``)                     
 =================  =========  ===================================================  ==========================================
 
 The board PLL runs its VCO at 600 MHz (feedback divider 12 on the 300 MHz CLKOP), so
-``clk_sram`` is VCO / 4 and ``clk_engine`` VCO / 12. The
-12.5 MHz monitor clock of the plan (``tech_clock_divider`` of ``clk_engine``) is not
-instantiated, because the monitors are not built.
+``clk_sram`` is VCO / 4 and ``clk_engine`` VCO / 12.
+
+``clk_monitor`` (12.5 MHz) is made inside the core: ``tech_clock_divider`` divides
+``clk_engine`` by 4 and ``tech_clock_gate`` passes it while ``MONITOR_CONTROL.enable`` is
+1. It clocks only the monitor side of the occupancy and hit-rate monitors. On the FPGA
+the divider is a fabric flop driving a DCCA, and the gate is a second DCCA whose enable
+is re-timed on the falling edge of the divided clock, so it changes only while that
+clock is low. A trial place and route of the divider, the gate and one counter (nextpnr,
+full device) routed the two DCCAs in series on two global networks. The monitor domain
+has no reset of its own. It takes a branch of the engine reset, which is also the
+divider's reset, so ``clk_monitor`` is held low while the domain is in reset.
 
 ``clk_engine``, ``clk_sram`` and ``clk_tx_word`` come from one PLL but are treated as
 unrelated, so no crossing depends on their phase. ``clk_rx_word`` follows the far end's
@@ -45,9 +53,9 @@ therefore held in reset until the clock runs again.
 
 Each unit takes its domain reset through a ``reset_branch`` of its own in
 ``groupby_core``, a register that is set asynchronously by the domain reset and
-released one cycle after it. The engine reset has eleven branches (control and
-register bridge, hash, each partition, run generator, merge, and the engine sides of
-the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
+released one cycle after it. The engine reset has twelve branches (control and
+register bridge, hash, each partition, run generator, merge, monitors, and the engine
+sides of the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
 their unit and one status branch each. Every
 consumer is one branch deep, so all units of a domain leave reset in the same cycle,
 and the release reaches each unit over a short register-to-register path instead of
@@ -57,29 +65,7 @@ the same cycle as the units, so they see exactly the reset the units see. A bran
 holds the reset asserted high, so it drives the flops' reset pins without an inverter,
 and the branch registers carry ``keep`` because synthesis would otherwise merge them.
 
-======================  =======================================================  ==================================================
-Reset                   Sources (any one asserts it)                             What it clears
-======================  =======================================================  ==================================================
-``rst_engine_n``        ``board_reset_n``, ``engine_pll_locked`` low,            query control and every engine register, dispatch,
-                        ``DOMAIN_RESET`` bit 0                                   partition pipelines and statistics, run generator,
-                                                                                 merge, engine sides of every crossing, the
-                                                                                 forwarded-clock detector. Table RAM contents are
-                                                                                 kept and swept after release.
-``rst_engine_board_n``  ``board_reset_n`` only, on ``clk_engine``                ``CAUSE`` and the usb clock detector
-``rst_rx_n``            ``board_reset_n``, ``rx_pll_locked`` low (rx PLL lock    lanes, deskew, receiver framing and protocol state,
-                        and gearing started), ``DOMAIN_RESET`` bit 1,            return pair, rx side of the batch buffer crossing.
-                        forwarded-clock loss (``clock_lost`` of the engine-      Not the epoch counter.
-                        domain detector)
-``rst_rx_board_n``      ``board_reset_n`` only, on ``clk_rx_word``               the ingress epoch counter only
-``rst_tx_n``            ``board_reset_n``, ``tx_pll_locked`` low (board PLL      egress window, epoch counter, framer, encoders,
-                        lock and gearing started), ``DOMAIN_RESET`` bit 2        return-pair receiver, tx side of the replay crossing
-``rst_sram_n``          ``board_reset_n``, ``engine_pll_locked`` low,            bus sequencer and the SRAM sides of the three FIFOs
-                        ``DOMAIN_RESET`` bit 3
-``rst_usb_n``           ``board_reset_n``, loss of ``clk_usb``                   register bridge, ``DOMAIN_RESET``,
-                        (``usb_clock_lost`` of the engine-domain detector)       ``STICKY_STATUS``, and in the FPGA top the
-                                                                                 USB FIFO bridge (``usb_domain_reset_n``)
-======================  =======================================================  ==================================================
-
+======================  =======================================================  ===========================================
 The ingress epoch counter is kept in a flop reset only by ``rst_rx_board_n``, so a
 reset of the rx domain alone, including one caused by forwarded-clock loss, never
 reuses an epoch (Specification, section "Link replay"). It still counts on the rx
@@ -127,6 +113,12 @@ Mechanisms:
   a clock-loss flag for the other side counts as having entered the flush.
 * Asynchronous reset: a reset request from another domain asserts the destination's
   ``reset_sync`` at once and is released synchronously.
+* Phase hold: between ``clk_engine`` and the divided ``clk_monitor`` only. The source
+  register changes only at one fixed engine edge of each monitor cycle, at least one
+  engine cycle away from every monitor edge, and the destination samples it at least
+  two engine cycles after that change (Specification, section "Clocks and monitors").
+  It needs no synchronizer, because both clocks come from the same edge of
+  ``clk_engine``. The monitor testbench asserts the rule at every monitor edge.
 
 Bound rule. Every net that crosses between two clocks must have a routed delay, and a
 gray bus a skew between its bits, below the period of the faster of the two clocks:
@@ -142,7 +134,10 @@ compares each of these worst paths with the bound above, and the sign-off target
 ``make pnr`` fails when one exceeds it. Because only the worst path of a pair is
 reported, a pair that meets the bound meets it for every crossing between the two
 clocks. Paths to or from a pad or an asynchronous input are left to the I/O budgets.
-The results of each run are in the run records.
+The results of each run are in the run records. The phase-hold crossings leave two
+engine cycles for the data and one for the insertion delay of ``clk_monitor``, so the
+bound of their pair is one engine period (20 ns) like any pair with ``clk_engine``.
+That insertion delay is not reported by nextpnr and has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +320,27 @@ The results of each run are in the run records.
      - ``cause_acknowledge`` (20 bits)
      - 2-flop level per bit, four-phase with entry 5
      - ``query_control`` ``u_acknowledge_sync``
+   * - 35
+     - engine, monitor
+     - ``sample`` of each partition (24 bits: window hits and toggle, occupancy, clear)
+     - phase hold: loaded only at the edge that ends the ``phase`` cycle, sampled three
+       engine cycles later
+     - ``monitor_unit`` ``monitor_sampler``
+   * - 36
+     - engine, monitor
+     - ``monitor_enable``
+     - phase hold, as 35, then re-timed on the falling edge of the divided clock in the
+       ECP5 gate
+     - ``monitor_unit``, ``tech_clock_gate``
+   * - 37
+     - monitor, engine
+     - ``figures`` of each partition (60 bits: window figures and occupancy)
+     - phase hold: copied into ``snapshot`` at the engine edge two cycles after the
+       monitor edge, read only from the snapshot
+     - ``monitor_unit``
+   * - 38
+     - engine, monitor
+     - ``rst_monitor_n`` (engine reset branch)
+     - asynchronous reset, released while the divider, in the same reset, holds
+       ``clk_monitor`` low, one engine cycle before its first edge
+     - ``groupby_core`` ``u_monitor_reset``

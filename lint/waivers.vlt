@@ -14,3 +14,5 @@ lint_off -rule SYNCASYNCNET -file "*groupby_core.sv"
 // A reset synchronizer reads its own output to time the stretch, and the detectors
 // in reset control take these outputs as their asynchronous resets.
 lint_off -rule SYNCASYNCNET -file "*reset_control.sv"
+// Only bit 0 of MONITOR_CONTROL is defined.
+lint_off -rule UNUSEDSIGNAL -file "*monitor_unit.sv" -match "*'access_data'*"

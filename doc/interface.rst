@@ -490,7 +490,7 @@ Column   Lanes 0 to 3     Note
 The end-of-query frame of this query is batch 1 of epoch 3, flags EOQ (header 01 00 2A
 02 30 00 03 00), with a status block of status 0, 310 rows committed (36 01 00 00), 5
 records sent (05 00 00 00), no spilled rows or runs and four switch rows of
-0xFFFF_FFFF. Its CRC-32 is 0x8403_C2D5 and its trailer 30 00 D5 C2 03 84 00 00.
+0xFFFF_FFFF. Its CRC-32 is 0xAE2B_FAB7 and its trailer 30 00 B7 FA 2B AE 00 00.
 
 First record of a batch and the 1,024-byte rule. Suppose instead that records 1 to 5
 ended at byte 1,020 of a batch, and that the next record has key 0x0300_0401, COUNT 1

@@ -259,7 +259,7 @@ def test_interface_worked_end_of_query_frame():
                     status=0, rows_committed=310, rows_spilled=0, runs=0)
     block = groupby_model.status_block(result)
     assert block[4:12] == bytes.fromhex("36 01 00 00 05 00 00 00")
-    assert frame_crc(bytes.fromhex("01 00 2a 02 30 00 03 00"), block) == 0x8403_C2D5
+    assert frame_crc(bytes.fromhex("01 00 2a 02 30 00 03 00"), block) == 0xAE2B_FAB7
 
 
 def test_interface_first_record_of_a_batch():

@@ -29,7 +29,7 @@ A query goes through these states (``STATUS.state``):
 ========  ===================================================================================
 State     What happens
 ========  ===================================================================================
-sweep     every slot of every table is written empty (512 cycles), XOFF held, ARM refused
+sweep     every key word of every table is written empty (256 cycles), XOFF held, ARM refused
 idle      ready for ARM
 ingest    the receiver is armed, batches are committed, rows are probed, refused rows are
           sorted into runs and written to SRAM
@@ -243,8 +243,9 @@ word at ``lookup_slot`` in t, and its record and error flag are registered at th
 of t+2, so ``LOOKUP_LATENCY`` is 3. A stash slot (1,536 to 1,539) is answered from the
 registers. A lookup takes the read ports ahead of the drain and of a new row. The drain
 starts after the end-of-query marker has left the spill FIFO and lookups come from the
-merge after every drain has finished, so neither meets a row in the pipeline. The
-testbench asserts that no lookup arrives while a row is in flight. The drain reads the
+merge after every drain has finished, so neither meets a row in the pipeline. A
+simulation assertion in the partition flags a lookup that arrives while a row or the
+drain is in flight. The drain reads the
 256 key words in address order, offers the valid ways of each in way order, and then
 the valid stash entries.
 
@@ -942,5 +943,5 @@ Open issues
 * Trace capture and the occupancy and hit-rate monitors are specified but not built.
 * The end-of-query frame of an aborted query reports the records taken before the
   abort, not those acknowledged (section "Group record and end-of-query frame").
-* A corrected table word that a row does not update is not written back, so single-bit
-  errors are not scrubbed and CORRECTED counts reads (section "Table SECDED").
+* A corrected table word that only the drain or a lookup reads is not written back, and
+  CORRECTED counts corrected reads, not distinct words (section "Table SECDED").

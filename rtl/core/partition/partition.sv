@@ -78,6 +78,21 @@ module partition
     DRAIN_DONE
   } drain_state_t;
 
+  // The error class is formed here as logic. Taken from a table indexed by the
+  // syndrome, it is mapped as a ROM whose address register is the syndrome register,
+  // which puts the table lookup behind the RAM and the syndrome tree in one cycle.
+  localparam logic [(1 << secded_pkg::MAX_CHECK_BITS)-1:0] KEY_CORRECTABLE =
+    secded_pkg::correctable(KEY_DATA_BITS, KEY_CHECK_BITS);
+  localparam logic [(1 << secded_pkg::MAX_CHECK_BITS)-1:0] PAYLOAD_CORRECTABLE =
+    secded_pkg::correctable(PAYLOAD_DATA_BITS, PAYLOAD_CHECK_BITS);
+
+  function automatic logic correctable(input logic [8:0] syndrome,
+                                       input logic [(1 << secded_pkg::MAX_CHECK_BITS)-1:0] table_bits);
+    correctable = 1'b0;
+    for (int v = 1; v < 512; v++)
+      if (table_bits[v] && syndrome == 9'(v)) correctable = 1'b1;
+  endfunction
+
   // An insert goes through the same update as a hit from this payload, so it comes
   // out as count 1, and sum, min and max of the row value.
   localparam payload_t IDENTITY = '{count: '0, sum: '0, min: 32'h7FFF_FFFF, max: 32'h8000_0000};
@@ -154,7 +169,7 @@ module partition
 
   // stash
   logic [STASH_SLOTS-1:0]          stash_valid;
-  logic [31:0]                     stash_key     [STASH_SLOTS];
+  logic [STASH_SLOTS-1:0][31:0]    stash_key;          // packed, so every entry has its compare
   payload_t                        stash_payload [STASH_SLOTS];
 
   // payload RAM and update
@@ -294,9 +309,12 @@ module partition
   secded_predecode #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_predecode_unit (
     .syndrome      (key_syndrome),
     .lines         (key_lines),
-    .corrected     (key_corrected),
-    .uncorrectable (key_uncorrectable)
+    .corrected     (),
+    .uncorrectable ()
   );
+
+  assign key_corrected     = correctable(key_syndrome, KEY_CORRECTABLE);
+  assign key_uncorrectable = (|key_syndrome) && !key_corrected;
 
   secded_correct #(.DATA_BITS(KEY_DATA_BITS), .CHECK_BITS(KEY_CHECK_BITS)) key_correct_unit (
     .data           (key_raw),
@@ -573,9 +591,12 @@ module partition
   secded_predecode #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_predecode_unit (
     .syndrome      (payload_syndrome),
     .lines         (payload_lines),
-    .corrected     (payload_corrected),
-    .uncorrectable (payload_uncorrectable)
+    .corrected     (),
+    .uncorrectable ()
   );
+
+  assign payload_corrected     = correctable(payload_syndrome, PAYLOAD_CORRECTABLE);
+  assign payload_uncorrectable = (|payload_syndrome) && !payload_corrected;
 
   secded_correct #(.DATA_BITS(PAYLOAD_DATA_BITS), .CHECK_BITS(PAYLOAD_CHECK_BITS)) payload_correct_unit (
     .data           (payload_raw),

@@ -252,7 +252,8 @@ the valid stash entries.
 The longest paths are the right word in R3 (syndrome register, correction, a 3-to-1
 forwarding select and a 32-bit compare) and the payload in P2 (correction, a 3-to-1
 select and a 64-bit add), each within one cycle of 15 ns (66.7 MHz, a third above the
-engine clock). The out-of-context figures are in the partition timing run.
+engine clock). Out of context the unit routed at 82.0 and 85.2 MHz on two seeds, ending
+in P2 and in P1 (the partition timing run, run E).
 
 Table SECDED
 ~~~~~~~~~~~~

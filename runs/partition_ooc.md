@@ -1,12 +1,101 @@
 # Aggregation partition, out-of-context timing
 
+## Two-choice partition
+
+We synthesized the two-choice `partition` alone with the same commands as below (the
+file list is unchanged) and placed and routed it with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 --placer heap`,
+two seeds side by side. The target is 66.7 MHz, a third above the 50 MHz engine clock,
+and the LUT budget of a partition is 4,500.
+
+### Result
+
+The RTL at this commit routes at 82.0 MHz on seed 1 and 85.2 MHz on seed 2 (12.2 ns and
+11.7 ns against 15.0 ns, run E below). It has 5,692 LUT4, which is 1,192 over the
+budget.
+
+| Resource | Used |
+|---|---|
+| TRELLIS_COMB (LUT4 5,692, CCU2C 198, LUT RAM) | 6,568 |
+| TRELLIS_FF | 3,371 |
+| DP16KD | 23 (key RAM 6, payload RAM 15, spill FIFO 2) |
+| TRELLIS_RAMW | 68 (row FIFO 28, stash payloads 40) |
+
+```
+seed 1
+Info:   clk-to-q  0.40  0.40 Source outcome_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  12.20 Source stash_payload.0.25$DPRAM_COMB1.WD
+Info: 4.04 ns logic, 8.16 ns routing
+Info: Max frequency for clock 'clk': 81.97 MHz (PASS at 66.70 MHz)
+seed 2
+Info:   clk-to-q  4.26  4.26 Source payload_ram.array.g_row[1].g_column[2].tile.ebr.DOB16
+Info:      setup  0.00  11.73 Source payload_syndrome_TRELLIS_FF_Q_6.DI
+Info: 5.88 ns logic, 5.85 ns routing
+Info: Max frequency for clock 'clk': 85.22 MHz (PASS at 66.70 MHz)
+```
+
+Seed 1 ends in P2, from the decision register through the operand select, the stash
+payload read and the 64-bit sum into the stash payload write. Seed 2 ends in P1, from the
+payload RAM through the 3-to-1 select of its three EBR rows and the syndrome tree.
+
+### Runs
+
+| Run | Change | LUT4 | FF | Placer | Fmax, routed |
+|---|---|---|---|---|---|
+| A | first RTL | 5,517 | 3,373 | static | not placed, stopped after 25 minutes |
+| C | lookup payload through the operand select, stash payloads in flip-flops | 5,971 | 4,013 | static | not placed, stopped |
+| C | same netlist | 5,971 | 4,013 | heap | 65.2 MHz (seed 1, fails), 68.3 MHz (seed 2) |
+| D | stash payloads back in LUT RAM | 5,620 | 3,373 | | not routed |
+| E | SECDED error class as logic | 5,692 | 3,371 | heap | 82.0 MHz (seed 1), 85.2 MHz (seed 2) |
+
+The static placer never legalized the block RAMs of runs A and C. Its overlap report
+stayed at `RAM=21.7%` (5 of 23 DP16KD) from the first report to the last, after about
+20,000 iterations, while logic and flip-flop overlap were near zero. The three-way
+partition had 20 DP16KD and placed with the static placer, so the 15-EBR payload RAM is
+the likely cause, but we did not find out why. The heap placer placed the same netlist
+in about a minute. The whole-design run uses the static placer, so this needs a check
+there.
+
+In run C both seeds ended on the same path, from the payload RAM through the row select
+and the syndrome tree into a flip-flop named `payload_corrected`, 15.3 ns on seed 1. The
+error class of a syndrome was taken from a 512-entry table indexed by the syndrome
+register. Yosys mapped the table as a ROM and merged the syndrome register into its read
+port, so the table lookup landed behind the RAM and the syndrome tree in one cycle. Run
+E forms the class as logic in the partition, and the path from the payload RAM now ends
+at the syndrome register, 11.7 ns.
+
+Run C kept the stash payloads in flip-flops (4 x 160) with a 4-to-1 select, which cost
+about 450 LUT4 more than the LUT RAM of run A. The lookup no longer has a select of its
+own, since it takes its payload through the operand select, so the LUT RAM needs one
+read port and 40 cells.
+
+### Size
+
+The partition is 26% over its LUT budget. We did not attribute the LUTs this time.
+From unit syntheses and the RAM tiling check, about 1,850 LUT4 are fixed by the word
+formats: the key and payload syndrome trees and encoders (320 LUT4 for the key syndrome
+alone), the two corrections, and 341 LUT4 for the 3-to-1 row select of the 1,536-deep
+payload RAM (`flow/check_ram_tiling`). The rest is the pipeline. By count of inputs per
+bit, its largest parts are the two forwarding selects in R3 (198 bits of RAM word or
+either history entry, each half), the insert selects in D that form the written words
+(198 bits each half), the key write select and the operand select.
+
+### Not checked
+
+- Seeds 3 and 4, and the static placer on run E, were not run.
+- The partition was not placed next to the other units, so its timing in the whole
+  design is not known.
+- The LUT count was not attributed to the logic by a netlist script.
+
+## Three-way partition (earlier RTL)
+
 We synthesized `partition` alone with `read_slang` and `synth_ecp5 -nowidelut`. The
 technology wrappers came from `rtl/tech/ecp5`, with the cell declarations in
 `flow/ecp5_cells.sv`. We then placed and routed it with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 --placer static`.
 The target is 66.7 MHz, a third above the 50 MHz engine clock.
 
-## Result
+### Result
 
 The present RTL has 3,534 LUT4 and routes at 82.6 MHz on seed 1 and 85.7 MHz on
 seed 2, which is 12.1 ns against the 15.0 ns target. These figures come from the
@@ -36,7 +125,7 @@ Info: 5.52 ns logic, 6.15 ns routing
 Info: Max frequency for clock 'clk': 85.68 MHz (PASS at 66.70 MHz)
 ```
 
-## Size
+### Size
 
 The partition had 5,865 LUT4 against the 4,500 LUTs of the unit budget. We
 attributed every LUT of the synthesized netlist to the registers, RAM ports and
@@ -110,7 +199,7 @@ the same flow and the partition RTL of the timing runs.
 | Rest of the design | 20,532 | 20,930 |
 | Total | 43,842 | 35,020 |
 
-### Commands
+#### Commands
 
 ```
 yosys -p "read_slang rtl/core/groupby_pkg.sv rtl/core/lib/secded_pkg.sv \
@@ -126,7 +215,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 66.7 \
 
 Synthesis took about 1.5 minutes and each seed 5 to 9 minutes on one core.
 
-## Timing runs
+### Timing runs
 
 These runs were made on the earlier RTL, before the size runs, and read an earlier
 state of `groupby_pkg`, which differs from the present one only in fields that the
@@ -157,7 +246,7 @@ Runs 1 and 2 were made before a fix to the correction count. The count had inclu
 word that was then replaced by distance-1 forwarding. The fix moves two flag bits per
 way by one stage and does not change the datapath.
 
-## Not checked
+### Not checked
 
 - Only seeds 1 and 2 of the present netlist were run, both out of context. One
   whole-design place and route (`flow/pnr 3`) packed to 46,764 COMB cells and was

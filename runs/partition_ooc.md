@@ -51,10 +51,13 @@ payload RAM through the 3-to-1 select of its three EBR rows and the syndrome tre
 The static placer never legalized the block RAMs of runs A and C. Its overlap report
 stayed at `RAM=21.7%` (5 of 23 DP16KD) from the first report to the last, after about
 20,000 iterations, while logic and flip-flop overlap were near zero. The three-way
-partition had 20 DP16KD and placed with the static placer, so the 15-EBR payload RAM is
-the likely cause, but we did not find out why. The heap placer placed the same netlist
-in about a minute. The whole-design run uses the static placer, so this needs a check
-there.
+partition had 20 DP16KD and placed with the static placer. We then placed a single
+`tech_ram_1r1w` alone, out of context, with the static placer and a 240 s limit. The
+payload RAM (1,536 x 169), the key RAM (256 x 207), a 1,024 x 169 array and the
+three-way table shape (512 x 202) all stopped at RAM overlaps of 33% to 60%, so the
+weakness is not specific to the new shapes, and we did not find its cause. The heap
+placer placed the partition netlist in about a minute. The whole-design run uses the
+static placer, so its RAM legalization needs a check there.
 
 In run C both seeds ended on the same path, from the payload RAM through the row select
 and the syndrome tree into a flip-flop named `payload_corrected`, 15.3 ns on seed 1. The

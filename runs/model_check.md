@@ -24,7 +24,7 @@ with 3 verifier threads:
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | partition_pipeline (4 keys, threshold 2 or 4, 4 rows, values 0) | 3,571,376 | 7,353,958 | 187 s | no error, liveness proved, every cover reached |
-| partition_pipeline_sums (3 keys, 3 rows, values 0 and 1) | 2,044,966 | 3,888,368 | 132 s (1 thread) | no error, liveness proved |
+| partition_pipeline_sums (3 keys, 3 rows, values 0 and 1) | 2,044,966 | 3,888,368 | 79 s | no error, liveness proved |
 | pipeline_corrected_write_back (write back the corrected RAM word when the history supplied the word) | 59,682 | 91,884 | 1 s | fails: outcome differs from the reference |
 | pipeline_history_depth_1 (one history entry a half) | 12,163 | 19,029 | 0 s | fails: outcome differs from the reference |
 | pipeline_history_at_write (history loaded at the RAM write) | 1,115 | 1,990 | 0 s | fails: outcome differs from the reference |
@@ -40,9 +40,10 @@ With one history entry the model fails on rows A, B, A of new keys two cycles ap
 A and B in different left sets: B's history entry hides A's, whose left word reaches
 the RAM one cycle after the third row read it. With the history loaded at the RAM
 write it fails on two rows of one new key two cycles apart. In the same runs,
-`link_epoch_reset` failed with "query identifier differs inside the armed epoch"
+`link_epoch_reset` once failed with "query identifier differs inside the armed epoch"
 instead of its expected message, because three threads found a different
-counterexample first. That model was not changed here.
+counterexample first, and passed on the next full run. That model was not changed
+here, so its check of the message is still open to the thread order.
 
 ## Epoch counter cleared by a receive-domain reset
 

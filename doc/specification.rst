@@ -30,7 +30,7 @@ A query goes through these states (``STATUS.state``):
 ========  ===================================================================================
 State     What happens
 ========  ===================================================================================
-sweep     every slot of every table is written empty (512 cycles), XOFF held, ARM refused
+sweep     every key word of every table is written empty (256 cycles), XOFF held, ARM refused
 idle      ready for ARM
 ingest    the receiver is armed, batches are committed, rows are probed, refused rows are
           sorted into runs and written to SRAM
@@ -340,15 +340,17 @@ word at ``lookup_slot`` in t, and its record and error flag are registered at th
 of t+2, so ``LOOKUP_LATENCY`` is 3. A stash slot (1,536 to 1,539) is answered from the
 registers. A lookup takes the read ports ahead of the drain and of a new row. The drain
 starts after the end-of-query marker has left the spill FIFO and lookups come from the
-merge after every drain has finished, so neither meets a row in the pipeline. The
-testbench asserts that no lookup arrives while a row is in flight. The drain reads the
+merge after every drain has finished, so neither meets a row in the pipeline. A
+simulation assertion in the partition flags a lookup that arrives while a row or the
+drain is in flight. The drain reads the
 256 key words in address order, offers the valid ways of each in way order, and then
 the valid stash entries.
 
 The longest paths are the right word in R3 (syndrome register, correction, a 3-to-1
 forwarding select and a 32-bit compare) and the payload in P2 (correction, a 3-to-1
 select and a 64-bit add), each within one cycle of 15 ns (66.7 MHz, a third above the
-engine clock). The out-of-context figures are in the partition timing run.
+engine clock). Out of context the unit routed at 82.0 and 85.2 MHz on two seeds, ending
+in P2 and in P1 (the partition timing run, run E).
 
 Table SECDED
 ~~~~~~~~~~~~
@@ -1298,5 +1300,5 @@ Open issues
 * The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
   18.6 M rows/s with the 24-byte record). A compact record format is under study.
 * Trace capture is specified but not built.
-* A corrected table word that a row does not update is not written back, so single-bit
-  errors are not scrubbed and CORRECTED counts reads (section "Table SECDED").
+* A corrected table word that only the drain or a lookup reads is not written back, and
+  CORRECTED counts corrected reads, not distinct words (section "Table SECDED").

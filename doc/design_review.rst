@@ -7,13 +7,14 @@ failing case. A test or run named in the last columns is "open" until it exists 
 passes. Status is as of the present RTL:
 
 * top-level cases are ``tests/cases/NAME.json``, run by the top-level testbench with
-  ``make sim`` (all 17 cases of ``CI_CASES`` pass),
+  ``make sim`` (all 30 cases of ``CI_CASES`` pass),
 * unit testbenches are ``tb/unit/UNIT/run``, and every one of them passes,
 * model tests are in ``tests/model`` and pass with ``python3 -m pytest tests/model``,
 * the Murphi models run with ``make model`` (run record "Murphi model runs" in
   ``runs/model_check.md``).
 
-No full-length run, routed I/O budget or top-level forwarded-clock stop has been made.
+The full-length rate runs are recorded in ``runs/rate_runs.md`` (``make rate-runs``). No
+routed I/O budget has been made.
 
 First review
 ------------
@@ -36,10 +37,10 @@ First review
      - 3 ways of 512 sets (912 of 1,024 kept), threshold 0 to 1,024, two refusal
        causes (THRESHOLD checked first, then SET_FULL), each reported with its first
        row. Capacity curve derived in the Specification.
-     - top-level ``set_full_below_threshold``; model tests
-       ``test_set_full_refusal_below_threshold`` and
-       ``test_capacity_curve_with_the_real_hash``
-     - pass
+     - top-level ``set_full_below_threshold``; model tests in
+       ``tests/model/test_two_choice.py``
+     - pass. The 3-way table was later replaced by two-choice tables (findings 11
+       and 16).
    * - 2
      - Draining when the last batch is committed loses the rows still in the batch
        buffer: a late row inserts into a set that was already drained, or misses the
@@ -75,7 +76,8 @@ First review
        cycle after each)
      - pass, with ``first_access_after_resets`` (a register read, a stale batch, the
        return pair and the next spill each right after their domain's reset ends).
-       The usb domain is reset only with the board, so it has no case alone.
+       The usb domain is reset alone by a stopped ``usb_clock`` and flushes only the
+       register crossing (finding 18).
    * - 5
      - An engine reset keeps the table RAM contents, so the next query adds to stale
        groups; RAMs initialised to zero in simulation hide it.
@@ -154,21 +156,27 @@ Second review
        threshold 1,024 spill about 10.9% of their rows and fill the SRAM after about
        9.6 M rows.
      - serious
-     - None in this release. Listed as an open issue; the model predicts each refusal
-       with its cause.
-     - model tests ``test_equally_frequent_keys_spill_about_eleven_percent`` and
-       ``test_groups_that_fit_the_tables_can_fill_the_spill_memory``; a top-level
-       case that fills the spill memory
-     - model tests pass, top-level open (no case reaches SPILL_FULL)
+     - Two hashes per key, a left and a right half of 128 sets of 6 ways, a new key
+       into the less occupied of its two sets, and a stash of four slots (finding 16).
+       Both refusal causes stay, each predicted by the model with its first row.
+     - refusal study (``make refusal-study``, ``runs/refusal_study.md``); model test
+       ``test_equally_frequent_keys_stay_in_the_tables``; rate run
+       ``rate_equal_keys`` (2,048,000 rows of 4,096 keys at threshold 1,024);
+       ``rate_spill_full`` (SPILL_FULL at the top level)
+     - pass: no row spilled in ``rate_equal_keys``, and no random or consecutive key
+       set of 10,000 was refused below the threshold. Keys in an arithmetic sequence
+       with an unlucky stride are still refused (5.1% of random strides), because h1
+       itself gathers them in a few left sets; listed as open.
    * - 12
      - The 25 M rows/s spill bar is missed for all-spill queries with three rows per
        key, because the 24-byte record, our own choice, bounds the egress at
        18.6 M rows/s.
      - serious
-     - None in this release. A compact record format is under study, and the bar
-       stays listed as not met.
-     - full-length all-spill rate run
-     - open, bar not met by the arithmetic, run not made
+     - Compact delta-coded records (15 bytes for a key of three random rows), a run
+       generator and SRAM path at two rows per engine cycle, and a merge without
+       bubbles.
+     - full-length rate runs ``rate_all_spill`` and ``rate_mixed``
+     - pass: 26.98 M rows/s all-spill and 36.22 M rows/s mixed (``runs/rate_runs.md``)
    * - 13
      - After an abort or a reset, sender and receiver of a link have no common
        sequence number, so the next query's first batch is taken as a duplicate or
@@ -178,7 +186,8 @@ Second review
        handshake in both directions.
      - link replay model; top-level ``host_abort_then_query``,
        ``rx_reset_epoch_reuse``, ``tx_reset_then_query`` and ``two_queries``
-     - pass. The egress direction is not in the link model.
+     - pass. The egress direction is model-checked too (``link_egress``), and its
+       counterexamples set the egress epoch rules.
    * - 14
      - An abort flushes the register crossing and drops a host request in flight, so
        the host waits for a response that never comes.
@@ -201,3 +210,69 @@ Second review
        then a clean query); unit ``tb/unit/ingress`` and ``tb/unit/cdc`` (each clock
        stopped with ``*_peer_lost``)
      - pass
+
+Third review
+------------
+
+The first build showed that a single-hash 3-way table refuses set-full keys far below
+the threshold (finding 11) and that 24-byte records with one row per cycle into the run
+generator hold an all-spill query at 18.6 M rows/s (finding 12). The plan was changed to
+two-choice tables with a stash, compact delta-coded records, a run generator and SRAM
+path at two rows per engine cycle, ingress delay training and a USB-domain reset of its
+own, and the change was reviewed against the requirements by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - 16
+     - Two halves of 256 sets of 6 ways give 3,072 slots against a payload RAM of
+       1,536 words. The first key inserted into a right-half set beyond the RAM (set
+       40, way 0, slot 1,776 in one numbering) lands on a left-half slot, and two
+       groups merge. In a random query this happens near the 19th key.
+     - serious
+     - Two halves of 128 sets of 6 ways (1,536 slots), slot = way x 256 + half x 128
+       + set, and a stash of four slots numbered 1,536 to 1,539.
+     - unit ``tb/unit/partition`` (every way of both halves inserted, drained and
+       looked up, with planted slot-numbering faults); top-level
+       ``partition_every_way``, whose drained slots are checked against the model's
+       slot map, as in every case
+     - pass
+   * - 17
+     - A 512 x 36 EBR has one read port, so the planned 7 key EBRs cannot read the
+       left and right 240-bit key words in one cycle. Reading both at once needs 14
+       EBRs a partition, which leaves the run generator no room.
+     - serious
+     - One key RAM of 6 EBRs (207-bit word with one SECDED code). The probe reads the
+       left set and then the right set in successive cycles, so a partition takes one
+       row every two cycles, 0.5 rows a cycle against the 0.30 that even keys bring
+       at the link rate.
+     - rate run ``rate_hash_mode``; block RAMs per unit in the place-and-route record
+     - pass: 57.07 M rows/s from the first row to the last record and no XOFF.
+       Block RAMs per unit are in ``runs/fpga_pnr.md``.
+   * - 18
+     - If any domain reset flushes every engine crossing, a USB-domain reset on host
+       detach drops rows in the engine-to-SRAM FIFO during ingest (six rows lost,
+       three keys wrong, no abort) and bytes in the engine-to-tx FIFO during the merge.
+       Taken as an abort instead, the same reset erases the USB-side copy of the cause.
+     - serious
+     - A domain reset flushes only the crossings that touch its domain. A USB-domain
+       reset flushes only the register crossing and the query runs on. The abort
+       cause is kept on both sides of the register crossing and posted again after a
+       USB-domain reset.
+     - top-level ``usb_reset_during_ingest``, ``usb_reset_during_merge`` and
+       ``usb_reset_keeps_cause``
+     - pass
+   * - 19
+     - Egress framing is 6 of 262 columns (2.3%), not under 2%, so a 15-byte record
+       takes 64.0 ns and the all-spill query 38.4 ms.
+     - minor
+     - Arithmetic corrected: 16.9 + 21.3 + 0.2 = 38.4 ms, 26.0 M rows/s, a margin of 4%.
+     - rate run ``rate_all_spill``
+     - pass: 26.98 M rows/s

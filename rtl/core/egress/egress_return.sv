@@ -25,12 +25,16 @@ module egress_return (
   // Edge position k lies between sample k-1 and sample k, so phase k+2 sits in the
   // middle of the bit. The selected phase moves there before the drifting edge
   // reaches it, and falls back to any clean phase when it loses sync.
+  // A selection in sync is kept even while it is not clean, because a line error
+  // costs every phase its clean status at once, and a move then only drops the
+  // message in progress.
   logic       last_sample;
   logic [3:0] transition;
   logic [3:0] edge_count [4];
   logic [1:0] edge_position, centre;
   logic [1:0] selected, candidate;
   logic       switch_phase;
+  logic [2:0] length;                     // symbols of the message so far, 0 when idle
 
   assign transition = samples ^ {samples[2:0], last_sample};
 
@@ -57,7 +61,7 @@ module egress_return (
   // changed. The edge moves far slower than a round.
   logic [1:0] step;
   logic [3:0] around;                     // clean status of selected + k
-  logic       centre_clean, near_edge;
+  logic       selected_sync, centre_clean, near_edge;
   logic [1:0] centre_from_selected;
   logic       switch_planned;
   logic [1:0] planned;
@@ -68,25 +72,28 @@ module egress_return (
     if (!rst_n) begin
       step                 <= '0;
       around               <= '0;
+      selected_sync        <= 1'b0;
       centre_clean         <= 1'b0;
       near_edge            <= 1'b0;
       centre_from_selected <= '0;
     end else begin
       step                 <= step + 1'b1;
       for (int k = 0; k < 4; k++) around[k] <= phase_clean[selected + 2'(k)];
+      selected_sync        <= phase_sync[selected];
       centre_clean         <= phase_clean[centre];
       near_edge            <= selected == edge_position || selected == edge_position + 2'd3;
       centre_from_selected <= centre - selected;
     end
 
-  // A clean selection moves to the centre when the edge comes near it. Otherwise the
-  // first clean phase of centre, opposite, next and previous is taken.
+  // A selection in sync moves to a clean centre when the edge comes near it, and only
+  // between messages. Otherwise the first clean phase of centre, opposite, next and
+  // previous is taken.
   always_comb begin
     logic [1:0] move;
     move         = '0;
     switch_phase = 1'b0;
-    if (around[0]) begin
-      if (near_edge && centre_clean) begin
+    if (selected_sync) begin
+      if (near_edge && centre_clean && length == '0) begin
         move         = centre_from_selected;
         switch_phase = 1'b1;
       end
@@ -118,7 +125,6 @@ module egress_return (
   // MESSAGE ASSEMBLY
   // The symbol of the selected phase is registered before it is assembled. The one
   // registered in the cycle of a switch belongs to the old phase and is dropped.
-  logic [2:0]  length;                    // symbols of the message so far, 0 when idle
   logic [7:0]  held_type, held_high, crc_type, crc_high, crc_low, crc_expected;
   logic        symbol_valid, symbol_control, symbol_error, symbol_sync;
   logic [7:0]  symbol_data;

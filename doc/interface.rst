@@ -271,8 +271,8 @@ a batch not sent or no longer held, and any message whose epoch bits differ from
 sender's epoch, are ignored. When no ACK has advanced for 2^14 ``clk_tx_word`` cycles
 while a sent batch is unacknowledged, the sender replays from the oldest held batch.
 
-A query aborts with TX_LINK_LOST when ``tx link up`` falls while it is active and a
-batch is outstanding, and with RX_LINK_LOST when ``rx link up`` falls while it is
+A query aborts with TX_LINK_LOST when ``tx link up`` falls while it is active and an
+egress epoch is open or a batch is held, and with RX_LINK_LOST when ``rx link up`` falls while it is
 armed. The end-of-query frame of an aborted query is sent once the egress link is up. If the link has been down for 65,536
 engine cycles (1.31 ms) in a row before the frame is acknowledged, the query ends
 without it, and its cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The
@@ -314,7 +314,10 @@ Byte   Header field                            Byte   Trailer field
 
 Flag bits other than EOQ and RESTART are 0. RESTART is set on sequence number 0 of
 every epoch, which is the first batch of a query or the end-of-query frame after an
-abort. The CRC-32 is the one of the Specification, section "Link framing" (the zlib
+abort. The epoch counter is cleared only by the board reset. After it the sender
+starts no batch until a return message with a good CRC has arrived, and it then loads
+the counter with that message's epoch bits (upper bits 0), so the first epoch it opens
+is one past the far end's in the low three bits. The CRC-32 is the one of the Specification, section "Link framing" (the zlib
 ``crc32``), over the 8 header bytes and then the ``4 * ceil(n / 4)`` payload bytes in
 wire order, padding included. A receiver takes the byte count from the header,
 checks that the trailer repeats it, and ignores the padding.

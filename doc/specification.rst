@@ -836,8 +836,12 @@ in reset and aborts a query with RX_CLOCK_LOST. The flag clears after 8 more cha
 The egress return pair is sampled in four phases, and each phase aligns on K28.5 by
 itself with the same rules as a lane, except that it leaves hunting on its first
 decoded K28.5, is in sync after three more, and a run of 8 good symbols takes a point
-off its score. The core uses the phase in the
-middle of the bit and moves away from a drifting edge before it arrives. The egress
+off its score. The core uses a phase away from the data edge. It keeps the selected
+phase while that phase is in sync, and moves it to the middle of the bit, between two
+messages, once the drifting edge comes next to it. Only a selected phase that has lost
+sync is replaced at once, by the first clean phase of the middle, opposite, next and
+previous ones. A line error takes every phase out of its clean state at the same time,
+and a selection that moved on it would drop the message in progress. The egress
 link is up while the selected phase is in sync. Its loss while an epoch is open aborts
 a running query with TX_LINK_LOST.
 
@@ -1206,14 +1210,6 @@ Open issues
   refused as SET_FULL well below the threshold (5.1% of random strides from 1 to 2^20
   at 4,096 keys), and a long query of such keys can fill the spill SRAM and abort
   (section "Set-full refusals below the threshold").
-* The egress epoch rules of section "Model checking / Link replay" are not yet in the
-  RTL and the testbench far end: the transmit epoch register is reset by the tx reset,
-  the sender does not take its epoch from the far end after the board reset, and the
-  testbench far end drops its epoch on a sync loss.
-* The egress link raises TX_LINK_LOST only while a batch is outstanding, not while an
-  epoch is open as section "Model checking / Link replay" requires. After a reset of
-  the traffic board between two batches of a query, the far end ignores the rest of the
-  epoch, which the sender replays until the host aborts.
 * The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
   18.6 M rows/s with the 24-byte record). A compact record format is under study.
 * Trace capture and the occupancy and hit-rate monitors are specified but not built.

@@ -110,6 +110,8 @@ module tb_link_receiver
     return_samples = '1;
   end
 
+  // The egress far end keeps its epoch and expected sequence through a loss of lane
+  // sync, or a replay of sequence 0 whose ACK was lost would be taken twice.
   function automatic void lose_sync();
     for (int l = 0; l < LANES; l++) begin
       aligned[l] = 1'b0;
@@ -117,7 +119,6 @@ module tb_link_receiver
     end
     frame_state = HUNT;
     sync_losses++;
-    if (!INGRESS) epoch_valid = 1'b0;
   endfunction
 
   function automatic void take_symbol(input int l);

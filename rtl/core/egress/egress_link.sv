@@ -288,7 +288,7 @@ module egress_link
   logic        message_valid;
   logic [7:0]  message_type;
   logic [15:0] message_sequence;
-  logic        outstanding, return_up_last;
+  logic        link_needed, return_up_last;
 
   egress_return return_pair (
     .clk(clk_tx_word), .rst_n(rst_tx_n), .samples(tx_return_samples),
@@ -302,7 +302,7 @@ module egress_link
     .message_valid, .message_type, .message_sequence,
     .tx_lane_word, .xoff(tx_xoff),
     .first_send_toggle(event_toggles[0]), .replay_toggle(event_toggles[1]),
-    .protocol_toggle(event_toggles[2]), .outstanding
+    .protocol_toggle(event_toggles[2]), .link_needed
   );
 
   always_ff @(posedge clk_tx_word or negedge rst_tx_n)
@@ -311,7 +311,7 @@ module egress_link
       event_toggles[3] <= 1'b0;
     end else begin
       return_up_last <= tx_return_up;
-      if (return_up_last && !tx_return_up && outstanding) event_toggles[3] <= !event_toggles[3];
+      if (return_up_last && !tx_return_up && link_needed) event_toggles[3] <= !event_toggles[3];
     end
 
 endmodule

@@ -31,7 +31,7 @@ module egress_transmit
   output logic            first_send_toggle,
   output logic            replay_toggle,
   output logic            protocol_toggle,
-  output logic            outstanding
+  output logic            link_needed             // a batch is held or an epoch is open
 );
 
   // WINDOW
@@ -44,7 +44,7 @@ module egress_transmit
   logic [3:0]  oldest, next_send, sent_limit, freed;
   logic [15:0] oldest_sequence;
   logic [7:0]  epoch;
-  logic        epoch_open;
+  logic        epoch_open, epoch_known;
   logic [14:0] timer;
   logic [3:0]  in_flight;
 
@@ -53,7 +53,7 @@ module egress_transmit
 
   assign in_flight     = sent_limit - oldest;
   assign send_distance = next_send - oldest;
-  assign outstanding   = sent_limit != oldest || created != next_send;
+  assign link_needed   = epoch_open || sent_limit != oldest || created != next_send;
 
   // MESSAGES
   // A message is registered with its kind and its offset from the oldest held batch,
@@ -152,7 +152,8 @@ module egress_transmit
   always_ff @(posedge clk)
     if (frame_state == WORD_CAPTURE) word_data <= read_data;
 
-  assign start_batch      = frame_state == IDLE && running && next_send != created && !xoff && queue_count <= 3'd2;
+  assign start_batch      = frame_state == IDLE && running && epoch_known && next_send != created && !xoff
+                            && queue_count <= 3'd2;
 
   always_comb begin
     logic [19:0] entry;
@@ -334,10 +335,20 @@ module egress_transmit
 
   // EPOCH
   // The epoch counter outlives a tx-domain reset, so a new query never reuses the
-  // epoch of batches that an aborted query left at the far end.
+  // epoch of batches that an aborted query left at the far end. After the board reset
+  // it is loaded from the first good message, whatever its kind, because the far end
+  // keeps its epoch through our reset. The next epoch opened then differs from the far
+  // end's in the three bits that messages carry.
   always_ff @(posedge clk or negedge rst_board_n)
-    if (!rst_board_n)                   epoch <= '0;
-    else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
+    if (!rst_board_n) begin
+      epoch       <= '0;
+      epoch_known <= 1'b0;
+    end else if (!epoch_known) begin
+      if (message_valid) begin
+        epoch       <= {5'd0, message_type[6:4]};
+        epoch_known <= 1'b1;
+      end
+    end else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
 
   // Acknowledged batches are handed back one a cycle, so the gray code moves one bit.
   always_ff @(posedge clk or negedge rst_n)

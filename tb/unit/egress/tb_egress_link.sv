@@ -204,6 +204,7 @@ module tb_egress_link
   bit           own_epoch_valid = 0;
   bit [7:0]     own_epoch = 0;
   int           last_epoch = -1;          // kept through sync losses
+  bit           board_reset_seen = 0;     // the next epoch follows the low three bits only
   bit [15:0]    expected = 0;
   int           nak_sent_for = -1;
   int           arrivals = 0;             // batches seen on the wire, any outcome
@@ -238,8 +239,9 @@ module tb_egress_link
     answer_sequence = sequence_number;
   endtask
 
+  // The far end keeps its epoch through a loss of lane sync and loses it only in a
+  // reset of the traffic board.
   task automatic receiver_lost_sync();
-    own_epoch_valid = 0;
     frame_state = FRAME_IDLE;
   endtask
 
@@ -476,10 +478,12 @@ module tb_egress_link
           fail($sformatf("RESTART batch with sequence %0d", sequence_number));
           return;
         end
-        // the epoch runs on through tx resets, so it never repeats
-        if (last_epoch >= 0 && epoch != 8'(last_epoch + 1))
+        // the epoch runs on through tx resets, so it never repeats; after the board
+        // reset the sender learns the three bits that messages carry
+        if (last_epoch >= 0 && epoch != (board_reset_seen ? 8'(last_epoch % 8 + 1) : 8'(last_epoch + 1)))
           fail($sformatf("epoch went from %0d to %0d", last_epoch, epoch));
         last_epoch = epoch;
+        board_reset_seen = 0;
         own_epoch = epoch;
         own_epoch_valid = 1;
         expected = 0;
@@ -967,6 +971,65 @@ module tb_egress_link
     if (batches_sent < predicted.size() + 1) fail($sformatf("%s: batches_sent %0d", name, batches_sent));
   endtask
 
+  // A board reset leaves the far end in epoch 1. The sender sends nothing until a
+  // return message arrives, takes the epoch from it and opens epoch 2, where a
+  // counter that restarted from 0 would open epoch 1 again and be taken for a replay.
+  task automatic board_reset_query();
+    int arrivals_mark;
+    query_begin();
+    return_running = 0;
+    @(negedge clk_tx_word);
+    rst_engine_n = 0;
+    rst_tx_n = 0;
+    rst_tx_board_n = 0;
+    #2us;
+    @(negedge clk_tx_word);
+    rst_engine_n = 1;
+    rst_tx_n = 1;
+    rst_tx_board_n = 1;
+    board_reset_seen = 1;
+    arrivals_mark = arrivals;
+    send_records(300, 10);
+    engine_cycles(1000);
+    if (arrivals != arrivals_mark) fail("board_reset: a batch left before the first return message");
+    return_running = 1;
+    send_frame(STATUS_OK, 1);
+    wait_acknowledged(400000);
+    query_check("board_reset", 0);
+    if (committed[committed_mark].epoch != 8'd2) fail($sformatf("board_reset: epoch %0d", committed[committed_mark].epoch));
+  endtask
+
+  // A reset of the traffic board while no batch is held, between two batches of the
+  // query: the far end loses its epoch and the return pair goes silent, which the
+  // open epoch must turn into link_lost.
+  task automatic far_end_reset_query();
+    int links_lost_mark, n;
+    query_begin();
+    links_lost_mark = links_lost;
+    send_records(150, 0);
+    n = 0;
+    while (!(committed.size() >= committed_mark + 1 && dut.transmit.sent_limit == dut.transmit.oldest
+             && dut.transmit.created == dut.transmit.next_send) && n < 200000) begin
+      @(posedge clk_tx_word);
+      n++;
+    end
+    if (n == 200000) fail("far_end_reset: the first batch was never acknowledged");
+    receiver_lost_sync();
+    own_epoch_valid = 0;
+    return_running = 0;
+    n = 0;
+    while (!link_lost && n < 20000) begin
+      @(negedge clk_engine);
+      n++;
+    end
+    if (!link_lost) fail("far_end_reset: no link_lost with an epoch open");
+    return_running = 1;
+    abort_query(STATUS_TX_LINK_LOST);
+    wait_acknowledged(400000);
+    query_check("far_end_reset", 1);
+    if (links_lost != links_lost_mark + 1) fail($sformatf("far_end_reset: link_lost pulsed %0d times", links_lost - links_lost_mark));
+  endtask
+
   // SEQUENCE
   initial begin
     int arrivals_mark, corrupted_mark, frame_errors_mark, compared_mark, full_mark, replays_mark;
@@ -1010,6 +1073,8 @@ module tb_egress_link
     if (committed[committed_mark].payload.size() < 67 || committed[committed_mark].payload[0:66] != hex_bytes(WORKED_BYTES))
       fail("normal: the first batch does not start with the worked example");
     if (frame_errors != 0) fail("frame errors without injected faults");
+
+    board_reset_query();
 
     // 16-byte records fill batches of exactly 1,024 bytes, 262 columns each; the
     // end-of-query frame is lost once and nothing follows it, so it comes back on the timeout
@@ -1190,6 +1255,8 @@ module tb_egress_link
     wait_acknowledged(400000);
     query_check("link_lost", 1);
     if (links_lost != 1) fail($sformatf("link_lost pulsed %0d times", links_lost));
+
+    far_end_reset_query();
 
     // the return pair drifts and moves phase, then a clean query
     return_ppm = 150.0;

@@ -49,6 +49,8 @@ module egress_transmit
   logic [3:0]  in_flight;
 
   logic [3:0]  send_distance;
+  logic        acknowledge_move;       // next_send moves to acknowledge_target
+  logic [3:0]  acknowledge_target;
   logic        start_batch;
 
   assign in_flight     = sent_limit - oldest;
@@ -145,15 +147,27 @@ module egress_transmit
   logic [32:0]  queue [4];
   logic [1:0]   queue_head, queue_tail;
   logic [2:0]   queue_count;
-  logic         push, pop;
+  logic         push, pop, room;
   logic [32:0]  push_column;
   logic [63:0]  word_data;              // replay buffer word, registered off the RAM
 
   always_ff @(posedge clk)
     if (frame_state == WORD_CAPTURE) word_data <= read_data;
 
-  assign start_batch      = frame_state == IDLE && running && epoch_known && next_send != created && !xoff
-                            && queue_count <= 3'd2;
+  // The start decision is registered a cycle ahead of the start, which keeps the
+  // compare of next_send with created out of the next_send loop. Only an acknowledge
+  // can move next_send onto created in between, so it and its pending move cancel the
+  // decision. A NAK or a timeout moves next_send to a batch already sent.
+  logic start_armed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     start_armed <= 1'b0;
+    else if (clear) start_armed <= 1'b0;
+    else            start_armed <= frame_state == IDLE && !start_batch && running && epoch_known
+                                   && !xoff && next_send != created && !acknowledge && !acknowledge_move
+                                   && queue_count <= 3'd2;
+
+  assign start_batch      = frame_state == IDLE && start_armed && running && !xoff;
 
   always_comb begin
     logic [19:0] entry;
@@ -179,9 +193,9 @@ module egress_transmit
       END:          begin push = 1'b1; push_column = {1'b1, {4{K29_7}}}; end
       TRAILER_LOW:  begin push = 1'b1; push_column = {1'b0, trailer[31:0]}; end
       TRAILER_HIGH: begin push = 1'b1; push_column = {1'b0, trailer[63:32]}; end
-      default:      if (queue_count < 3'd2) push = 1'b1;   // idle commas
+      default:      if (queue_count < 3'd2 && !start_armed) push = 1'b1;   // idle commas
     endcase
-    if (queue_count == 3'd4 && !pop) push = 1'b0;
+    if (!room) push = 1'b0;
   end
 
   // The CRC runs a cycle behind the pushes, on a registered copy of each column. The
@@ -241,35 +255,38 @@ module egress_transmit
           crc           <= 32'hFFFF_FFFF;
           batch_restart <= batch_opens || batch_sequence == 16'd0;
           last_column   <= 8'((batch_bytes_held + 11'd3) >> 2) - 8'd1;
-          if (push) frame_state <= HEADER_LOW;
+          if (room) frame_state <= HEADER_LOW;
         end
-        HEADER_LOW:   if (push) frame_state <= HEADER_HIGH;
-        HEADER_HIGH:  if (push) frame_state <= (batch_bytes_held == '0) ? END : WORD_READ;
+        HEADER_LOW:   if (room) frame_state <= HEADER_HIGH;
+        HEADER_HIGH:  if (room) frame_state <= (batch_bytes_held == '0) ? END : WORD_READ;
         WORD_READ:    if (read_enable) frame_state <= WORD_CAPTURE;
         WORD_CAPTURE: frame_state <= WORD_LOW;
         // The last column may be the low half of a word, and padding bytes of the
         // word were written as zero by the packer.
         WORD_LOW:
-          if (push) begin
+          if (room) begin
             payload_column      <= payload_column + 1'b1;
             frame_state <= (payload_column == last_column) ? END : WORD_HIGH;
           end
         WORD_HIGH:
-          if (push) begin
+          if (room) begin
             payload_column      <= payload_column + 1'b1;
             frame_state <= (payload_column == last_column) ? END : WORD_READ;
           end
-        END:          if (push) frame_state <= TRAILER_LOW;
-        TRAILER_LOW:  if (push) frame_state <= TRAILER_HIGH;
-        TRAILER_HIGH: if (push) frame_state <= IDLE;
+        END:          if (room) frame_state <= TRAILER_LOW;
+        TRAILER_LOW:  if (room) frame_state <= TRAILER_HIGH;
+        TRAILER_HIGH: if (room) frame_state <= IDLE;
         default:      frame_state <= IDLE;
       endcase
     end
 
   // WINDOW STATE
-  // An acknowledge past the next batch to send moves it up. Both outcomes of the
-  // start decision are compared ahead of it.
-  logic acknowledge_passes, acknowledge_passes_after, epoch_closes;
+  // An acknowledge past the next batch to send moves it up, a cycle after the
+  // acknowledge, so the compare against next_send ends in a register. Both outcomes of
+  // a start in the acknowledge cycle are compared. No batch starts in the cycle after,
+  // because the acknowledge cancelled the start decision, nor in the one after that,
+  // because the pending move cancels it again.
+  logic       acknowledge_passes, acknowledge_passes_after, epoch_closes;
 
   assign acknowledge_passes       = offset_held + 4'd1 > next_send - oldest;
   assign acknowledge_passes_after = offset_held + 4'd1 > next_send + 4'd1 - oldest;
@@ -279,24 +296,27 @@ module egress_transmit
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      oldest            <= '0;
-      next_send         <= '0;
-      sent_limit        <= '0;
-      oldest_sequence   <= '0;
-      epoch_open        <= 1'b0;
-      timer             <= '0;
-      xoff              <= 1'b0;
-      first_send_toggle <= 1'b0;
+      oldest             <= '0;
+      next_send          <= '0;
+      sent_limit         <= '0;
+      oldest_sequence    <= '0;
+      epoch_open         <= 1'b0;
+      timer              <= '0;
+      xoff               <= 1'b0;
+      acknowledge_move   <= 1'b0;
+      acknowledge_target <= '0;
+      first_send_toggle  <= 1'b0;
       replay_toggle     <= 1'b0;
       protocol_toggle   <= 1'b0;
     end else if (clear) begin
-      oldest          <= '0;
-      next_send       <= '0;
-      sent_limit      <= '0;
-      oldest_sequence <= '0;
-      timer           <= '0;
-      epoch_open      <= 1'b0;
-      xoff            <= 1'b0;
+      oldest           <= '0;
+      next_send        <= '0;
+      sent_limit       <= '0;
+      oldest_sequence  <= '0;
+      timer            <= '0;
+      epoch_open       <= 1'b0;
+      xoff             <= 1'b0;
+      acknowledge_move <= 1'b0;
     end else begin
       if (start_batch) begin
         // The first batch after the end-of-query frame or a flush opens a new epoch.
@@ -312,11 +332,15 @@ module egress_transmit
       if (ours)             xoff <= message_type[7];
       else if (!epoch_open) xoff <= 1'b0;
 
+      acknowledge_move <= 1'b0;
+      if (acknowledge_move) next_send <= acknowledge_target;
+
       if (acknowledge) begin
-        oldest          <= oldest + offset_held + 1'b1;
-        oldest_sequence <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
-        timer           <= '0;
-        if (start_batch ? acknowledge_passes_after : acknowledge_passes) next_send <= oldest + offset_held + 1'b1;
+        oldest             <= oldest + offset_held + 1'b1;
+        oldest_sequence    <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
+        timer              <= '0;
+        acknowledge_move   <= start_batch ? acknowledge_passes_after : acknowledge_passes;
+        acknowledge_target <= oldest + offset_held + 1'b1;
       end else if (negative) begin
         next_send <= oldest + offset_held;
       end else if (sent_limit != oldest) begin   // a sent batch is unacknowledged
@@ -397,6 +421,11 @@ module egress_transmit
 
   assign load   = fill < 4'd4;
   assign pop    = load && queue_count != 0;
+
+  // The queue holds at most four columns, so a full queue has room only when a load
+  // pops it. Framer states that push advance on room rather than on push, which keeps
+  // the state decode out of their own next-state logic.
+  assign room   = !queue_count[2] || load;
 
   for (genvar l = 0; l < 4; l++) begin : lane
     line_encoder_8b10b_staged encoder (

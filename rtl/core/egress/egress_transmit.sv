@@ -46,7 +46,10 @@ module egress_transmit
   logic [7:0]  epoch;
   logic        epoch_open, epoch_known;
   logic [14:0] timer;
+  logic        timeout_due;            // the timer reaches TIMEOUT - 1 in this cycle
   logic [3:0]  in_flight;
+  logic [3:0]  in_flight_held [3];     // in flight a cycle ago, plus 0, 1 and 2
+  logic        grew_before;            // a batch was first sent a cycle ago
 
   logic [3:0]  send_distance;
   logic        acknowledge_move;       // next_send moves to acknowledge_target
@@ -98,10 +101,22 @@ module egress_transmit
       message_nak    <= message_type[3:0] == MSG_NAK;
       message_grew   <= start_batch && next_send == sent_limit;
       message_offset <= offset[3:0];
-      below_now      <= offset_near && offset[3:0] < in_flight;
-      below_grown    <= offset_near && offset[3:0] <= in_flight;
-      above_now      <= !offset_near || offset[3:0] > in_flight;
-      above_grown    <= !offset_near || 5'(offset[3:0]) > 5'(in_flight) + 5'd1;
+      below_now      <= offset_near && offset[3:0] < in_flight_held[grew_before ? 1 : 0];
+      below_grown    <= offset_near && offset[3:0] < in_flight_held[grew_before ? 2 : 1];
+      above_now      <= !offset_near || offset[3:0] > in_flight_held[grew_before ? 1 : 0];
+      above_grown    <= !offset_near || offset[3:0] > in_flight_held[grew_before ? 2 : 1];
+    end
+
+  // The batches in flight are registered a cycle before the check, as they are and
+  // one and two higher, and a batch first sent in that cycle picks among them. An
+  // acknowledge moves oldest at least 40 cycles before the next message is checked.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_flight_held <= '{default: '0};
+      grew_before    <= 1'b0;
+    end else begin
+      for (int k = 0; k < 3; k++) in_flight_held[k] <= in_flight + 4'(k);
+      grew_before <= start_batch && next_send == sent_limit;
     end
 
   assign offset_below = message_grew ? below_grown : below_now;
@@ -305,6 +320,7 @@ module egress_transmit
       xoff               <= 1'b0;
       acknowledge_move   <= 1'b0;
       acknowledge_target <= '0;
+      timeout_due        <= 1'b0;
       first_send_toggle  <= 1'b0;
       replay_toggle     <= 1'b0;
       protocol_toggle   <= 1'b0;
@@ -317,6 +333,7 @@ module egress_transmit
       epoch_open       <= 1'b0;
       xoff             <= 1'b0;
       acknowledge_move <= 1'b0;
+      timeout_due      <= 1'b0;
     end else begin
       if (start_batch) begin
         // The first batch after the end-of-query frame or a flush opens a new epoch.
@@ -335,6 +352,10 @@ module egress_transmit
       acknowledge_move <= 1'b0;
       if (acknowledge_move) next_send <= acknowledge_target;
 
+      // The timer reaches TIMEOUT - 1 in the cycle after this compare, unless an
+      // acknowledge or a NAK resets it, which then also takes precedence.
+      timeout_due <= timer == 15'(TIMEOUT - 2) && sent_limit != oldest && !acknowledge && !negative;
+
       if (acknowledge) begin
         oldest             <= oldest + offset_held + 1'b1;
         oldest_sequence    <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
@@ -345,7 +366,7 @@ module egress_transmit
         next_send <= oldest + offset_held;
       end else if (sent_limit != oldest) begin   // a sent batch is unacknowledged
         timer <= timer + 1'b1;
-        if (timer == 15'(TIMEOUT - 1)) begin
+        if (timeout_due) begin
           next_send <= oldest;
           timer     <= '0;
         end
@@ -412,20 +433,20 @@ module egress_transmit
   // Columns leave the queue into a register, and the staged encoders hand out the
   // column taken three loads before that, so the load path is a multiplexer and a
   // shift. The lanes start with zero bits.
-  logic [3:0]       fill;
-  logic             load;
+  logic [3:0]       fill, fill_next;
+  logic             load;                 // fill below four, kept as a flop beside it
   logic [3:0][13:0] lane_bits, merged;
   logic [3:0][9:0]  symbol;
   logic [32:0]      column;
   logic [3:0]       unused_code_error;    // only legal K codes are queued
 
-  assign load   = fill < 4'd4;
-  assign pop    = load && queue_count != 0;
+  assign fill_next = load ? fill + 4'd6 : fill - 4'd4;
+  assign pop       = load && queue_count != 0;
 
   // The queue holds at most four columns, so a full queue has room only when a load
   // pops it. Framer states that push advance on room rather than on push, which keeps
   // the state decode out of their own next-state logic.
-  assign room   = !queue_count[2] || load;
+  assign room = !queue_count[2] || load;
 
   for (genvar l = 0; l < 4; l++) begin : lane
     line_encoder_8b10b_staged encoder (
@@ -441,11 +462,13 @@ module egress_transmit
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fill         <= 4'd12;
+      load         <= 1'b0;
       lane_bits    <= '0;
       column       <= {1'b1, {4{K28_5}}};
       tx_lane_word <= '0;
     end else begin
-      fill <= load ? fill + 4'd6 : fill - 4'd4;
+      fill <= fill_next;
+      load <= fill_next < 4'd4;
       if (load) column <= (queue_count != 0) ? queue[queue_head] : {1'b1, {4{K28_5}}};
       for (int l = 0; l < 4; l++) begin
         tx_lane_word[l] <= merged[l][3:0];

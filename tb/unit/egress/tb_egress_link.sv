@@ -1122,7 +1122,10 @@ module tb_egress_link
         flip_cycle = tx_cycle + 120;
       end
     join_none
-    for (int m = 0; m < 6; m++) corrupt_message[messages_sent + 20 + 3 * m] = 1;
+    // Corrupted messages are six apart. At three apart, two symbol errors every 15
+    // symbols outrun the one point that 8 good symbols take off, and every phase can
+    // lose sync, which is a link loss and not what this case checks.
+    for (int m = 0; m < 6; m++) corrupt_message[messages_sent + 20 + 6 * m] = 1;
     send_records(1000, 0);
     send_frame(STATUS_OK, 1);
     wait_acknowledged(400000);

@@ -473,3 +473,134 @@ the 4.69 bytes that the link takes.
   the `query_id` and `rst_tx_board_n` ports) and checks the 24-byte record, so it fails
   until it is rewritten for the compact record. The top-level receiver model decodes
   the 24-byte record too, and no top-level case was run.
+
+# Egress link follow-up: return-pair phase, epoch rules, word-clock paths
+
+## Return-pair phase
+
+The egress unit testbench failed on seeds 4 and 5. The selected sampling phase of the
+return pair flipped between 1 and 3 and back within four cycles, three times in the
+first queries, while all four phases were in sync. Each flip drops the message in
+progress, and a lost NAK comes back only through the 2^14-cycle timeout. A debug print
+of the selection round showed the cause. A corrupted return message makes every phase
+take a symbol error at once, so every phase leaves its clean state together and
+returns to it at slightly different times. The selection, which moved whenever the
+selected phase was not clean, then took whichever phase was clean first.
+
+The selection now keeps a phase that is in sync, and moves it to the middle of the bit
+only when the edge comes next to it, the middle is clean and no message is in
+progress. Only a selected phase out of sync is replaced at once. On seeds 1, 4 and 5
+the phase now moves three times, all in the drifting case, about 12 us apart.
+
+| Seed | Phase moves before | Phase moves after | Messages accepted of those sent (before / after) |
+|---|---|---|---|
+| 1 | not recorded | 3 | 2,132 / 2,138 of 2,169 |
+| 4 | 9 | 3 | 2,132 / 2,137 of 2,166 |
+| 5 | 9 | 3 | 2,135 / 2,141 of 2,171 |
+
+`tb/unit/egress/run` then passed on seeds 1 to 7 with both planted faults caught
+(commit 3a850b4). The `key_not_reset` fault was re-targeted to the packer's key-field
+select, so that the first record of a batch is coded as a difference, and it is caught
+as a record running past the byte count.
+
+## Epoch rules
+
+The epoch rules that the egress Murphi model forced are built: the epoch counter is
+cleared only by the board reset, the sender starts no batch after the board reset
+until a good return message has given it the far end's epoch bits, and a lost return
+pair raises TX_LINK_LOST while an epoch is open. Both far-end models keep their epoch
+through a loss of lane sync. Two unit testbench cases check the new rules, and each
+failed on the tree without its rule:
+
+- `board_reset` resets every domain while the far end is in epoch 1 and the return pair
+  is silent. Without the rule, the sender opened epoch 1 again, the far end took its
+  batches for replays (`batch 0 sent again with other bytes`) and a batch left before
+  any return message.
+- `far_end_reset` resets the traffic board while no batch is held. Without the rule,
+  `link_lost` never rose (`far_end_reset: no link_lost with an epoch open`).
+
+The new cases shift the random sequence, and seed 3 then failed on the known behaviour
+that three corrupted return messages three apart can take every phase out of sync. The
+NAK case now corrupts every sixth message. The top-level cases two_queries,
+host_abort_then_query, tx_reset_then_query, rx_clock_loss_then_query, crc_replay,
+xoff_drift, sram_double_late_abort, first_access_after_resets, hash_mode and
+engine_reset_then_query passed (6,859 checks) on commit 0e5d806.
+
+## Word clock
+
+The commands were those of the first round on seeds 1 to 6, with `clk_tx_word` at 200
+MHz and `clk_engine` at 66.7 MHz. Run 10 is the tree with the two changes above, whose
+transmit logic is that of run 8.
+
+| Run | Change | LUT4 | FF | `clk_tx_word` seeds 1 to 6 (MHz) | Mean | Worst |
+|---|---|---|---|---|---|---|
+| 10 | phase and epoch rules | 4,662 | 2,856 | 180.0 167.0 168.9 161.1 163.9 158.9 | 166.6 | 158.9 |
+| 11 | start decision registered a cycle ahead | 4,654 | 2,857 | 178.5 163.9 157.9 | | |
+| 12 | run 11, framer advances on queue room | 4,682 | 2,857 | 173.2 180.3 170.2 | | |
+| 13 | run 12, next_send moves a cycle after an acknowledge | 4,651 | 2,862 | 166.3 178.0 177.0 174.2 166.4 176.5 | 173.1 | 166.3 |
+| 14 | run 13, in-flight count registered for the message check | 4,692 | 2,873 | 177.2 188.2 181.4 181.2 187.6 171.2 | 181.1 | 171.2 |
+| 15 | run 14, gearbox load and replay timeout registered | 4,752 | 2,875 | 189.8 183.2 184.5 183.7 192.6 185.2 | 186.5 | 183.2 |
+
+The engine clock stayed between 98.5 and 114.4 MHz on every run. Runs 11 and 12 were
+placed on three seeds only.
+
+Run 11 registers the batch-start decision a cycle ahead, as the section above
+proposed. Only an acknowledge can move `next_send` onto `created` in between, so it
+cancels the decision, and a NAK or a timeout moves `next_send` to a batch already sent.
+It gained nothing alone. The path moved to the framer state through `push` into the
+next state. Run 12 lets the framer states advance on queue room instead of on `push`,
+which is the same condition in those states, and writes room as `!queue_count[2] ||
+load`. Run 10's seed 1 path went from `next_send` back into `next_send`, and run 13
+breaks that loop: an acknowledge registers whether it passes `next_send` and the
+target, and `next_send` moves in the next cycle, while the pending move cancels the
+start decision once more. Runs 13 and 14 were then limited by the message check, from
+`sent_limit` and `oldest` through a subtraction and a compare into the window flags.
+Run 14 registers the batches in flight a cycle earlier, as they are and one and two
+higher, and a batch first sent in that cycle selects among them. An acknowledge moves
+`oldest` at least 40 cycles before the next message is checked, so only a batch start
+can change the count in between. A scratch check in the unit testbench compared the
+registered count with the current one in every cycle that follows no acknowledge and
+no flush (117,842 and 131,241 cycles on seeds 2 and 3, about 100 of them right after a
+first send) and found no difference. Run 15 keeps the gearbox load flag as a flop
+beside `fill` and compares the replay timer a cycle ahead, so the timeout reaches
+`next_send` from a flop.
+
+```
+run 15 seed 1  Max frequency for clock 'clk_tx_word': 189.75 MHz (FAIL at 200.00 MHz)
+               Max frequency for clock  'clk_engine': 104.55 MHz (PASS at 66.70 MHz)
+run 15 seed 5  Max frequency for clock 'clk_tx_word': 192.57 MHz (FAIL at 200.00 MHz)
+               clk-to-q  4.26  4.26 Source replay_buffer.array.g_row[0].g_column[0].tile.ebr.DOB13
+               routing  0.93  5.19 Net read_data[13]
+```
+
+The worst seed rose from 158.9 to 183.2 MHz and the mean from 166.6 to 186.5 MHz, more
+than the spread between seeds. The remaining paths are the column queue (`push` into
+`queue_tail`) on seeds 2, 3 and 6, and on seed 5 the replay-buffer read itself: 4.26
+ns from the block RAM without its output register plus 0.93 ns of routing, which caps
+the clock near 193 MHz on any placement. 200 MHz needs the output register of the
+ECP5 RAM wrapper and a framer that reads a word ahead.
+
+The link rate is unchanged. A scratch count in the unit testbench of the columns
+loaded into the gearbox while a batch waited gave the same 27,024 columns, 1,872 of
+them idle, on the tree before run 11 and on run 15 (seed 2), and a hash of the lane
+output over all 118,202 word-clock cycles of that run was the same for both. Every
+batch start and every column thus left on the same cycle. The unit testbench passed on
+seeds 1 to 7 with both planted faults caught on run 15 (commit 9443f2f).
+
+## Size
+
+The link is 4,752 LUT4 against the plan's 2,500. Runs 11 to 15 add about 90 LUT4 of
+registered decisions. We found no reduction that keeps the rate. The packer's byte
+steering (a record at any of 8 byte offsets, value fields behind key and count fields
+of varying length) is most of it, and the arithmetic in the section above still holds:
+a packer taking 8 bytes a cycle falls below the link on 9-byte records.
+
+## Not done
+
+- 200 MHz is not met on `clk_tx_word` (worst seed 183.2 MHz). The replay-buffer read
+  bounds every seed near 193 MHz until the RAM output register is used.
+- The LUT budget of 2,500 is not met (4,752).
+- No hold report was taken, and the crossings are bounded only by the maximum delays
+  that nextpnr prints.
+- The top-level long case (`spill_64_runs`) and the rate runs were not run. The 21
+  short cases and `sram_double_late_abort` passed on commit 9443f2f (15,388 checks).

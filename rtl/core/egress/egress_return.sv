@@ -24,10 +24,9 @@ module egress_return (
   // The data edge is located by counting transitions between neighbouring samples.
   // Edge position k lies between sample k-1 and sample k, so phase k+2 sits in the
   // middle of the bit. The selected phase moves there before the drifting edge
-  // reaches it, and falls back to any clean phase when it loses sync.
-  // A selection in sync is kept even while it is not clean, because a line error
-  // costs every phase its clean status at once, and a move then only drops the
-  // message in progress.
+  // reaches it, and falls back to any clean phase when it loses sync. A selection in
+  // sync is kept even while it is not clean, because a line error costs every phase
+  // its clean status at once, and a move then only drops the message in progress.
   logic       last_sample;
   logic [3:0] transition;
   logic [3:0] edge_count [4];
@@ -60,7 +59,7 @@ module egress_return (
   // and the switch lands in the third, so no step reads a selection that has just
   // changed. The edge moves far slower than a round.
   logic [1:0] step;
-  logic [3:0] around;                     // clean status of selected + k
+  logic [3:1] around;                     // clean status of selected + k
   logic       selected_sync, centre_clean, near_edge;
   logic [1:0] centre_from_selected;
   logic       switch_planned;
@@ -78,7 +77,7 @@ module egress_return (
       centre_from_selected <= '0;
     end else begin
       step                 <= step + 1'b1;
-      for (int k = 0; k < 4; k++) around[k] <= phase_clean[selected + 2'(k)];
+      for (int k = 1; k < 4; k++) around[k] <= phase_clean[selected + 2'(k)];
       selected_sync        <= phase_sync[selected];
       centre_clean         <= phase_clean[centre];
       near_edge            <= selected == edge_position || selected == edge_position + 2'd3;

@@ -322,8 +322,8 @@ module egress_transmit
       acknowledge_target <= '0;
       timeout_due        <= 1'b0;
       first_send_toggle  <= 1'b0;
-      replay_toggle     <= 1'b0;
-      protocol_toggle   <= 1'b0;
+      replay_toggle      <= 1'b0;
+      protocol_toggle    <= 1'b0;
     end else if (clear) begin
       oldest           <= '0;
       next_send        <= '0;

@@ -604,3 +604,7 @@ a packer taking 8 bytes a cycle falls below the link on 9-byte records.
   that nextpnr prints.
 - The top-level long case (`spill_64_runs`) and the rate runs were not run. The 21
   short cases and `sram_double_late_abort` passed on commit 9443f2f (15,388 checks).
+  The next commit only drops a status bit that the phase selection no longer reads,
+  which the core lint had flagged. On it, `make lint`, the unit testbench on seeds 1, 4
+  and 5 and the cases crc_replay, two_queries, tx_reset_then_query and xoff_drift
+  passed. It was not placed again.

@@ -31,7 +31,7 @@ module egress_transmit
   output logic            first_send_toggle,
   output logic            replay_toggle,
   output logic            protocol_toggle,
-  output logic            outstanding
+  output logic            link_needed             // a batch is held or an epoch is open
 );
 
   // WINDOW
@@ -44,16 +44,21 @@ module egress_transmit
   logic [3:0]  oldest, next_send, sent_limit, freed;
   logic [15:0] oldest_sequence;
   logic [7:0]  epoch;
-  logic        epoch_open;
+  logic        epoch_open, epoch_known;
   logic [14:0] timer;
+  logic        timeout_due;            // the timer reaches TIMEOUT - 1 in this cycle
   logic [3:0]  in_flight;
+  logic [3:0]  in_flight_held [3];     // in flight a cycle ago, plus 0, 1 and 2
+  logic        grew_before;            // a batch was first sent a cycle ago
 
   logic [3:0]  send_distance;
+  logic        acknowledge_move;       // next_send moves to acknowledge_target
+  logic [3:0]  acknowledge_target;
   logic        start_batch;
 
   assign in_flight     = sent_limit - oldest;
   assign send_distance = next_send - oldest;
-  assign outstanding   = sent_limit != oldest || created != next_send;
+  assign link_needed   = epoch_open || sent_limit != oldest || created != next_send;
 
   // MESSAGES
   // A message is registered with its kind and its offset from the oldest held batch,
@@ -96,10 +101,22 @@ module egress_transmit
       message_nak    <= message_type[3:0] == MSG_NAK;
       message_grew   <= start_batch && next_send == sent_limit;
       message_offset <= offset[3:0];
-      below_now      <= offset_near && offset[3:0] < in_flight;
-      below_grown    <= offset_near && offset[3:0] <= in_flight;
-      above_now      <= !offset_near || offset[3:0] > in_flight;
-      above_grown    <= !offset_near || 5'(offset[3:0]) > 5'(in_flight) + 5'd1;
+      below_now      <= offset_near && offset[3:0] < in_flight_held[grew_before ? 1 : 0];
+      below_grown    <= offset_near && offset[3:0] < in_flight_held[grew_before ? 2 : 1];
+      above_now      <= !offset_near || offset[3:0] > in_flight_held[grew_before ? 1 : 0];
+      above_grown    <= !offset_near || offset[3:0] > in_flight_held[grew_before ? 2 : 1];
+    end
+
+  // The batches in flight are registered a cycle before the check, as they are and
+  // one and two higher, and a batch first sent in that cycle picks among them. An
+  // acknowledge moves oldest at least 40 cycles before the next message is checked.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_flight_held <= '{default: '0};
+      grew_before    <= 1'b0;
+    end else begin
+      for (int k = 0; k < 3; k++) in_flight_held[k] <= in_flight + 4'(k);
+      grew_before <= start_batch && next_send == sent_limit;
     end
 
   assign offset_below = message_grew ? below_grown : below_now;
@@ -145,14 +162,27 @@ module egress_transmit
   logic [32:0]  queue [4];
   logic [1:0]   queue_head, queue_tail;
   logic [2:0]   queue_count;
-  logic         push, pop;
+  logic         push, pop, room;
   logic [32:0]  push_column;
   logic [63:0]  word_data;              // replay buffer word, registered off the RAM
 
   always_ff @(posedge clk)
     if (frame_state == WORD_CAPTURE) word_data <= read_data;
 
-  assign start_batch      = frame_state == IDLE && running && next_send != created && !xoff && queue_count <= 3'd2;
+  // The start decision is registered a cycle ahead of the start, which keeps the
+  // compare of next_send with created out of the next_send loop. Only an acknowledge
+  // can move next_send onto created in between, so it and its pending move cancel the
+  // decision. A NAK or a timeout moves next_send to a batch already sent.
+  logic start_armed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     start_armed <= 1'b0;
+    else if (clear) start_armed <= 1'b0;
+    else            start_armed <= frame_state == IDLE && !start_batch && running && epoch_known
+                                   && !xoff && next_send != created && !acknowledge && !acknowledge_move
+                                   && queue_count <= 3'd2;
+
+  assign start_batch      = frame_state == IDLE && start_armed && running && !xoff;
 
   always_comb begin
     logic [19:0] entry;
@@ -178,9 +208,9 @@ module egress_transmit
       END:          begin push = 1'b1; push_column = {1'b1, {4{K29_7}}}; end
       TRAILER_LOW:  begin push = 1'b1; push_column = {1'b0, trailer[31:0]}; end
       TRAILER_HIGH: begin push = 1'b1; push_column = {1'b0, trailer[63:32]}; end
-      default:      if (queue_count < 3'd2) push = 1'b1;   // idle commas
+      default:      if (queue_count < 3'd2 && !start_armed) push = 1'b1;   // idle commas
     endcase
-    if (queue_count == 3'd4 && !pop) push = 1'b0;
+    if (!room) push = 1'b0;
   end
 
   // The CRC runs a cycle behind the pushes, on a registered copy of each column. The
@@ -240,35 +270,38 @@ module egress_transmit
           crc           <= 32'hFFFF_FFFF;
           batch_restart <= batch_opens || batch_sequence == 16'd0;
           last_column   <= 8'((batch_bytes_held + 11'd3) >> 2) - 8'd1;
-          if (push) frame_state <= HEADER_LOW;
+          if (room) frame_state <= HEADER_LOW;
         end
-        HEADER_LOW:   if (push) frame_state <= HEADER_HIGH;
-        HEADER_HIGH:  if (push) frame_state <= (batch_bytes_held == '0) ? END : WORD_READ;
+        HEADER_LOW:   if (room) frame_state <= HEADER_HIGH;
+        HEADER_HIGH:  if (room) frame_state <= (batch_bytes_held == '0) ? END : WORD_READ;
         WORD_READ:    if (read_enable) frame_state <= WORD_CAPTURE;
         WORD_CAPTURE: frame_state <= WORD_LOW;
         // The last column may be the low half of a word, and padding bytes of the
         // word were written as zero by the packer.
         WORD_LOW:
-          if (push) begin
+          if (room) begin
             payload_column      <= payload_column + 1'b1;
             frame_state <= (payload_column == last_column) ? END : WORD_HIGH;
           end
         WORD_HIGH:
-          if (push) begin
+          if (room) begin
             payload_column      <= payload_column + 1'b1;
             frame_state <= (payload_column == last_column) ? END : WORD_READ;
           end
-        END:          if (push) frame_state <= TRAILER_LOW;
-        TRAILER_LOW:  if (push) frame_state <= TRAILER_HIGH;
-        TRAILER_HIGH: if (push) frame_state <= IDLE;
+        END:          if (room) frame_state <= TRAILER_LOW;
+        TRAILER_LOW:  if (room) frame_state <= TRAILER_HIGH;
+        TRAILER_HIGH: if (room) frame_state <= IDLE;
         default:      frame_state <= IDLE;
       endcase
     end
 
   // WINDOW STATE
-  // An acknowledge past the next batch to send moves it up. Both outcomes of the
-  // start decision are compared ahead of it.
-  logic acknowledge_passes, acknowledge_passes_after, epoch_closes;
+  // An acknowledge past the next batch to send moves it up, a cycle after the
+  // acknowledge, so the compare against next_send ends in a register. Both outcomes of
+  // a start in the acknowledge cycle are compared. No batch starts in the cycle after,
+  // because the acknowledge cancelled the start decision, nor in the one after that,
+  // because the pending move cancels it again.
+  logic       acknowledge_passes, acknowledge_passes_after, epoch_closes;
 
   assign acknowledge_passes       = offset_held + 4'd1 > next_send - oldest;
   assign acknowledge_passes_after = offset_held + 4'd1 > next_send + 4'd1 - oldest;
@@ -278,24 +311,29 @@ module egress_transmit
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      oldest            <= '0;
-      next_send         <= '0;
-      sent_limit        <= '0;
-      oldest_sequence   <= '0;
-      epoch_open        <= 1'b0;
-      timer             <= '0;
-      xoff              <= 1'b0;
-      first_send_toggle <= 1'b0;
-      replay_toggle     <= 1'b0;
-      protocol_toggle   <= 1'b0;
+      oldest             <= '0;
+      next_send          <= '0;
+      sent_limit         <= '0;
+      oldest_sequence    <= '0;
+      epoch_open         <= 1'b0;
+      timer              <= '0;
+      xoff               <= 1'b0;
+      acknowledge_move   <= 1'b0;
+      acknowledge_target <= '0;
+      timeout_due        <= 1'b0;
+      first_send_toggle  <= 1'b0;
+      replay_toggle      <= 1'b0;
+      protocol_toggle    <= 1'b0;
     end else if (clear) begin
-      oldest          <= '0;
-      next_send       <= '0;
-      sent_limit      <= '0;
-      oldest_sequence <= '0;
-      timer           <= '0;
-      epoch_open      <= 1'b0;
-      xoff            <= 1'b0;
+      oldest           <= '0;
+      next_send        <= '0;
+      sent_limit       <= '0;
+      oldest_sequence  <= '0;
+      timer            <= '0;
+      epoch_open       <= 1'b0;
+      xoff             <= 1'b0;
+      acknowledge_move <= 1'b0;
+      timeout_due      <= 1'b0;
     end else begin
       if (start_batch) begin
         // The first batch after the end-of-query frame or a flush opens a new epoch.
@@ -311,16 +349,24 @@ module egress_transmit
       if (ours)             xoff <= message_type[7];
       else if (!epoch_open) xoff <= 1'b0;
 
+      acknowledge_move <= 1'b0;
+      if (acknowledge_move) next_send <= acknowledge_target;
+
+      // The timer reaches TIMEOUT - 1 in the cycle after this compare, unless an
+      // acknowledge or a NAK resets it, which then also takes precedence.
+      timeout_due <= timer == 15'(TIMEOUT - 2) && sent_limit != oldest && !acknowledge && !negative;
+
       if (acknowledge) begin
-        oldest          <= oldest + offset_held + 1'b1;
-        oldest_sequence <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
-        timer           <= '0;
-        if (start_batch ? acknowledge_passes_after : acknowledge_passes) next_send <= oldest + offset_held + 1'b1;
+        oldest             <= oldest + offset_held + 1'b1;
+        oldest_sequence    <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
+        timer              <= '0;
+        acknowledge_move   <= start_batch ? acknowledge_passes_after : acknowledge_passes;
+        acknowledge_target <= oldest + offset_held + 1'b1;
       end else if (negative) begin
         next_send <= oldest + offset_held;
       end else if (sent_limit != oldest) begin   // a sent batch is unacknowledged
         timer <= timer + 1'b1;
-        if (timer == 15'(TIMEOUT - 1)) begin
+        if (timeout_due) begin
           next_send <= oldest;
           timer     <= '0;
         end
@@ -334,10 +380,20 @@ module egress_transmit
 
   // EPOCH
   // The epoch counter outlives a tx-domain reset, so a new query never reuses the
-  // epoch of batches that an aborted query left at the far end.
+  // epoch of batches that an aborted query left at the far end. After the board reset
+  // it is loaded from the first good message, whatever its kind, because the far end
+  // keeps its epoch through our reset. The next epoch opened then differs from the far
+  // end's in the three bits that messages carry.
   always_ff @(posedge clk or negedge rst_board_n)
-    if (!rst_board_n)                   epoch <= '0;
-    else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
+    if (!rst_board_n) begin
+      epoch       <= '0;
+      epoch_known <= 1'b0;
+    end else if (!epoch_known) begin
+      if (message_valid) begin
+        epoch       <= {5'd0, message_type[6:4]};
+        epoch_known <= 1'b1;
+      end
+    end else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
 
   // Acknowledged batches are handed back one a cycle, so the gray code moves one bit.
   always_ff @(posedge clk or negedge rst_n)
@@ -377,15 +433,20 @@ module egress_transmit
   // Columns leave the queue into a register, and the staged encoders hand out the
   // column taken three loads before that, so the load path is a multiplexer and a
   // shift. The lanes start with zero bits.
-  logic [3:0]       fill;
-  logic             load;
+  logic [3:0]       fill, fill_next;
+  logic             load;                 // fill below four, kept as a flop beside it
   logic [3:0][13:0] lane_bits, merged;
   logic [3:0][9:0]  symbol;
   logic [32:0]      column;
   logic [3:0]       unused_code_error;    // only legal K codes are queued
 
-  assign load   = fill < 4'd4;
-  assign pop    = load && queue_count != 0;
+  assign fill_next = load ? fill + 4'd6 : fill - 4'd4;
+  assign pop       = load && queue_count != 0;
+
+  // The queue holds at most four columns, so a full queue has room only when a load
+  // pops it. Framer states that push advance on room rather than on push, which keeps
+  // the state decode out of their own next-state logic.
+  assign room = !queue_count[2] || load;
 
   for (genvar l = 0; l < 4; l++) begin : lane
     line_encoder_8b10b_staged encoder (
@@ -401,11 +462,13 @@ module egress_transmit
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fill         <= 4'd12;
+      load         <= 1'b0;
       lane_bits    <= '0;
       column       <= {1'b1, {4{K28_5}}};
       tx_lane_word <= '0;
     end else begin
-      fill <= load ? fill + 4'd6 : fill - 4'd4;
+      fill <= fill_next;
+      load <= fill_next < 4'd4;
       if (load) column <= (queue_count != 0) ? queue[queue_head] : {1'b1, {4{K28_5}}};
       for (int l = 0; l < 4; l++) begin
         tx_lane_word[l] <= merged[l][3:0];

@@ -1,7 +1,8 @@
 Clock and reset plan
 ====================
 
-The core runs on five clocks, each with its own reset domain. Every path between two
+The core runs on five clocks from outside, each with its own reset domain, and on
+``clk_monitor``, which it divides from ``clk_engine``. Every path between two
 domains starts at a flop and crosses through a synchronizer, a gray pointer, the flush
 handshake of ``rtl/core/lib`` or a register held stable under a handshake. This note
 lists the clocks, the resets and every crossing in ``rtl/core`` as built.
@@ -14,16 +15,20 @@ Clock              Frequency  Source (``groupby_fpga_top``)                     
 =================  =========  ===================================================  ==========================================
 ``clk_engine``     50 MHz     board PLL (``fpga_clocks``) from the 25 MHz          query control, engine registers, dispatch,
                               oscillator, CLKOS2                                   partitions, run generator, merge, engine
-                                                                                   sides of the links and the SRAM controller,
-                                                                                   forwarded-clock detector
+                                                                                   sides of the links, the SRAM controller,
+                                                                                   the register bridge and the monitors,
+                                                                                   forwarded-clock and usb clock detectors
 ``clk_rx_word``    150 MHz    forwarded 300 MHz clock, rx PLL shifted by 90        ingress lanes, deskew, receiver, ingress
                               degrees, ECLKSYNCB, CLKDIVF / 2                      return pair, batch buffer write port
-``clk_tx_word``    150 MHz    board PLL CLKOP 300 MHz, ECLKSYNCB, CLKDIVF / 2      egress window, framer, encoders, egress
-                                                                                   return pair, replay buffer read port
+``clk_tx_word``    150 MHz    board PLL CLKOP 300 MHz, ECLKSYNCB, CLKDIVF / 2      record replay window, framer, encoders,
+                                                                                   egress return pair, replay buffer read
+                                                                                   port, egress epoch counter
 ``clk_sram``       150 MHz    board PLL, CLKOS                                     SRAM bus sequencer, SRAM sides of the three
-                                                                                   SRAM FIFOs
-``clk_usb``        100 MHz    USB FIFO chip clock pin                              register bridge, ``STICKY_STATUS``,
-                                                                                   ``DOMAIN_RESET``
+                                                                                   SRAM FIFOs, SRAM pads and bank stage
+``clk_usb``        100 MHz    USB FIFO chip clock pin                              register bridge usb side, ``STICKY_STATUS``,
+                                                                                   ``DOMAIN_RESET``, usb clock divider
+``clk_monitor``    12.5 MHz   ``clk_engine`` / 4 in the core, by                   monitor side of the occupancy and hit-rate
+                              ``tech_clock_divider`` and ``tech_clock_gate``       monitors (``monitor_partition``)
 =================  =========  ===================================================  ==========================================
 
 The board PLL runs its VCO at 600 MHz (feedback divider 12 on the 300 MHz CLKOP), so
@@ -55,21 +60,58 @@ Each unit takes its domain reset through a ``reset_branch`` of its own in
 ``groupby_core``, a register that is set asynchronously by the domain reset and
 released one cycle after it. The engine reset has twelve branches (control and
 register bridge, hash, each partition, run generator, merge, monitors, and the engine
-sides of the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets one for
-their unit and one status branch each. Every
-consumer is one branch deep, so all units of a domain leave reset in the same cycle,
-and the release reaches each unit over a short register-to-register path instead of
-one net across the die. The domain-reset synchronizer of the engine and the sticky
-status bits sample status branches of the rx, tx and SRAM resets, which leave reset in
-the same cycle as the units, so they see exactly the reset the units see. A branch
+sides of the ingress link, SRAM controller and egress link), the rx, tx and SRAM resets
+one for their unit and one status branch each. The ingress link spreads its rx branch
+over twelve further branch registers of its own (each lane, the deskew, the receiver,
+the return pair and the crossings), so its receive side is two registers deep and
+leaves reset one ``clk_rx_word`` cycle after the rx status branch. Every other consumer
+is one branch deep, so the units of the engine, tx and SRAM domains leave reset in the
+same cycle, and the release reaches each unit over a short register-to-register path
+instead of one net across the die. The domain-reset synchronizer of the engine and the
+sticky status bits sample the status branches of the rx, tx and SRAM resets. For the
+tx and SRAM domains these leave reset in the same cycle as the units, so they see
+exactly the reset the units see. For the rx domain they see its release one rx cycle
+(6.7 ns) early. Both synchronizers behind them take at least one cycle of their own
+clock, 10 ns or more, so no consumer acts on the release before the rx units have
+left reset. A branch
 holds the reset asserted high, so it drives the flops' reset pins without an inverter,
 and the branch registers carry ``keep`` because synthesis would otherwise merge them.
 
-======================  =======================================================  ===========================================
+======================  =======================================================  ==================================================
+Reset                   Sources (any one asserts it)                             What it clears
+======================  =======================================================  ==================================================
+``rst_engine_n``        ``board_reset_n``, ``engine_pll_locked`` low,            query control and every engine register, dispatch,
+                        ``DOMAIN_RESET`` bit 0                                   partition pipelines and statistics, run generator,
+                                                                                 merge, monitors (the divider holds
+                                                                                 ``clk_monitor`` low), engine sides of every
+                                                                                 crossing, the forwarded-clock detector. Table RAM
+                                                                                 contents are kept and swept after release.
+``rst_engine_board_n``  ``board_reset_n`` only, on ``clk_engine``                ``CAUSE``, its acknowledge synchronizer and the
+                                                                                 usb clock detector
+``rst_rx_n``            ``board_reset_n``, ``rx_pll_locked`` low (rx PLL lock    lanes, deskew, receiver framing and protocol state,
+                        and gearing started), ``DOMAIN_RESET`` bit 1,            return pair, rx side of the batch buffer crossing.
+                        forwarded-clock loss (``clock_lost`` of the engine-      Not the epoch counter.
+                        domain detector)
+``rst_rx_board_n``      ``board_reset_n`` only, on ``clk_rx_word``               the ingress epoch counter only
+``rst_tx_n``            ``board_reset_n``, ``tx_pll_locked`` low (board PLL      egress window, framer, encoders, return-pair
+                        lock and gearing started), ``DOMAIN_RESET`` bit 2        receiver, tx side of the replay crossing. Not the
+                                                                                 epoch counter.
+``rst_tx_board_n``      ``board_reset_n`` only, on ``clk_tx_word``               the egress epoch counter only
+``rst_sram_n``          ``board_reset_n``, ``engine_pll_locked`` low,            bus sequencer and the SRAM sides of the three FIFOs
+                        ``DOMAIN_RESET`` bit 3
+``rst_usb_n``           ``board_reset_n``, loss of ``clk_usb``                   register bridge, ``DOMAIN_RESET``,
+                        (``usb_clock_lost`` of the engine-domain detector)       ``STICKY_STATUS``, and in the FPGA top the
+                                                                                 USB FIFO bridge (``usb_domain_reset_n``)
+``rst_usb_board_n``     ``board_reset_n`` only, on ``clk_usb``, inside           the usb clock divider only
+                        ``reset_control``
+======================  =======================================================  ==================================================
+
 The ingress epoch counter is kept in a flop reset only by ``rst_rx_board_n``, so a
 reset of the rx domain alone, including one caused by forwarded-clock loss, never
 reuses an epoch (Specification, section "Link replay"). It still counts on the rx
-clock and advances only while ``rst_rx_n`` is high.
+clock and advances only while ``rst_rx_n`` is high. The egress epoch counter follows
+the same rule on the tx side with ``rst_tx_board_n``, so a reset of the tx domain alone
+never reopens the epoch of an aborted query.
 
 No register reaches ``rst_usb_n``, because the host would cut off its own access. The
 usb clock detector in ``reset_control`` counts ``clk_usb`` in a 4-bit divider reset by
@@ -157,8 +199,10 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - usb, engine
      - ``held_write``, ``held_address``, ``held_data`` (49 bits)
      - held data, stable while ``outstanding``, no reset, so a usb reset leaves it
-       stable
-     - ``register_bridge``, read by ``query_control``
+       stable. Taken into the engine registers ``engine_write``, ``engine_address`` and
+       ``engine_data`` in the cycle after the toggle of entry 1 is seen, and decoded
+       from those a cycle later.
+     - ``register_bridge``
    * - 3
      - engine, usb
      - ``ack_toggle``, ``query_active``
@@ -167,7 +211,8 @@ That insertion delay is not reported by nextpnr and has not been measured.
    * - 4
      - engine, usb
      - ``engine_response_data``, ``engine_response_error`` (33 bits)
-     - held data, stable until the next request
+     - held data, written in the edge that flips ``ack_toggle``, stable until the next
+       request
      - ``register_bridge``
    * - 5
      - engine, usb
@@ -257,22 +302,23 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - ``egress_link`` ``buffer_flush``
    * - 22
      - engine, tx
-     - ``created_gray`` (3 bits, batches closed)
-     - gray pointer
+     - ``created_gray`` (4 bits, batches published, modulo 16)
+     - gray pointer, decoded into a register on the tx side
      - ``egress_link`` ``created_to_tx``
    * - 23
      - engine, tx
-     - ``descriptor`` [8] (slot, records, end of query)
+     - ``descriptor`` [8] (20 bits each: query identifier, payload bytes, end of
+       query)
      - held data, written in the edge that moves pointer 22
      - ``egress_link``, read by ``egress_transmit``
    * - 24
      - engine, tx
-     - replay buffer, 1,024 x 64 on ``tech_ram_2clk``
+     - replay buffer, 1,024 x 64 on ``tech_ram_2clk``, eight slots of 128 words
      - storage behind pointer 22
      - ``egress_link``
    * - 25
      - tx, engine
-     - ``freed_gray`` (3 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``
+     - ``freed_gray`` (4 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``
      - gray pointer, 2-flop levels
      - ``egress_link`` ``status_to_engine``
    * - 26
@@ -282,7 +328,8 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - ``egress_link`` ``events_to_engine``
    * - 27
      - engine, sram
-     - write FIFO, 8 x 92 bits (row address and codeword)
+     - write FIFO, 8 x 165 bits (row address, pair flag and two codewords, one or two
+       rows an entry)
      - ``cdc_fifo``: gray pointers, register storage, flush handshake
      - ``sram_controller`` ``write_fifo``
    * - 28
@@ -292,7 +339,8 @@ That insertion delay is not reported by nextpnr and has not been measured.
      - ``sram_controller`` ``request_fifo``
    * - 29
      - sram, engine
-     - read return FIFO, 8 x 80 bits (tag and codeword)
+     - read return FIFO, 8 x 153 bits (pair flag, tag and two rows with their
+       syndromes, one or two rows an entry)
      - ``cdc_fifo``
      - ``sram_controller`` ``return_fifo``
    * - 30

@@ -204,7 +204,9 @@ commit of a batch with the last flag also writes one marker entry behind its row
 The receive side spans from the lanes at the edge of the die to the crossings near its
 middle, so it takes ``rst_rx_n`` through twelve branch registers of its own, one per
 lane and one each for the deskew, the receiver, the return pair and the crossings. All
-of them are one register from ``rst_rx_n`` and release in the same cycle.
+of them are one register from the unit's ``rst_rx_n``, which is itself the core's
+branch ``u_ingress_rx_reset``, so they release in the same cycle, two registers behind
+the domain reset.
 
 Hash and dispatch (``hash_dispatch``)
 -------------------------------------

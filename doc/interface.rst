@@ -19,6 +19,11 @@ Ports
 =======================  =====  ============  ==============================================
 Port                     Dir    Clock         Meaning
 =======================  =====  ============  ==============================================
+clk_engine               in                   50 MHz
+clk_rx_word              in                   150 MHz, from the forwarded clock
+clk_tx_word              in                   150 MHz
+clk_sram                 in                   150 MHz
+clk_usb                  in                   100 MHz, from the USB FIFO chip
 board_reset_n            in     async         every domain in reset while low
 engine_pll_locked        in     async         engine and sram domains in reset while low
 rx_pll_locked            in     async         rx domain in reset while low
@@ -271,7 +276,7 @@ XOFF is a level repeated in every message. It is 1 while fewer than 384 entries 
 batch buffer are free (derived in the Specification, section "Backpressure"), while the
 receiver is not armed, while the tables are swept, in idle and while an abort is in
 progress. The far end is assumed to finish a batch it has started when XOFF arrives
-and to react within 0.15 us, and the threshold leaves room for that batch. A batch that
+and to react within 1 us, and the threshold leaves room for that batch. A batch that
 still finds no room is answered with NAK(expected).
 
 Egress link port
@@ -516,10 +521,19 @@ The port drives one 2M x 36 NoBL pipelined SRAM. Every bus cycle is one beat: a 
 is two beats at beat addresses ``row * 2`` (codeword bits 35:0) and ``row * 2 + 1``
 (bits 71:36). ``sram_advance_n`` is always low. At the core boundary the write data of a
 write appears on ``sram_data_out`` with ``sram_data_enable`` high two cycles after its
-address (``SRAM_WRITE_DATA_DELAY``). The core samples a read beat on the sixth rising
-edge after the edge that launched its address (``SRAM_READ_LATENCY``), which counts the
-output register, the two-stage SRAM pipeline, the half cycle of the inverted forwarded
-clock and the input register. When idle, ``sram_enable_n`` and ``sram_write_n`` are
+address (``SRAM_WRITE_DATA_DELAY``). The core samples a read beat on the eighth rising
+edge after the edge that launched its address (``SRAM_READ_LATENCY``). The eight cycles
+are these stages:
+
+* the bank stage, one fabric register near the SRAM banks in ``fpga_sram_pads``,
+* the output register in the I/O cell,
+* the two-stage NoBL pipeline of the SRAM,
+* the half cycle of the inverted forwarded clock, rounded up to a cycle,
+* the input register in the I/O cell,
+* the bank stage on the way back.
+
+Address, controls and write data pass the same stages, so the write data delay is
+unchanged by the bank stage. When idle, ``sram_enable_n`` and ``sram_write_n`` are
 high and ``sram_data_enable`` is low.
 
 Writes happen only while a query ingests, and reads only during its merge. A merge
@@ -541,7 +555,8 @@ Where requests meet
        in adjacent ones
      - The first inserts, and the second hits the new slot through the forwarding path.
        The result is that of processing the rows one at a time in commit order.
-   * - Two new keys of one set back to back, with one free way
+   * - Two new keys back to back in one partition with the same left and right sets,
+       one free way left in the two sets and no free stash entry
      - The first in commit order inserts, and the second is refused SET_FULL.
    * - Register write during a query
      - QUERY_ID and THRESHOLD writes are refused with an error, CONTROL.ARM is refused,
@@ -618,12 +633,13 @@ and the SRAM port is idle during an sram or engine reset.
 =======  ==============================================  =========================================
 Domain   During the reset                                After it ends
 =======  ==============================================  =========================================
-engine   The query, if any, ends with no end-of-query    State sweep for 512 cycles with XOFF
-         frame. Every crossing is flushed and the        held and ARM refused, then idle with
-         ingress receiver is disarmed (STATUS,           ready = 1. Every engine register has
-         XOFF = 1). Engine registers answer with an      its reset value, last status 0.
-         error, USB registers normally. Egress           Table contents from before the reset
-         lanes send idles, SRAM port idle.               are never seen.
+engine   The query, if any, ends with no end-of-query    State sweep for about 275 cycles (a
+         frame. Every crossing is flushed and the        16-cycle flush, then the 256-cycle
+         ingress receiver is disarmed (STATUS,           table sweep) with XOFF held and ARM
+         XOFF = 1). Engine registers answer with an      refused, then idle with ready = 1.
+         error, USB registers normally. Egress           Every engine register has its reset
+         lanes send idles, SRAM port idle.               value, last status 0. Table contents
+                                                         from before the reset are never seen.
          ``STICKY_STATUS`` bit 16 is set if a
          query was active.
 rx       Return bit constant 0, lanes ignored. A         Lanes realign on commas. The receiver

@@ -601,7 +601,29 @@ decodes a payload back into records.
 The end-of-query frame is an egress batch with flag EOQ and byte count 48, whose
 payload is the status block, little-endian:
 
-=====  =======================================================================
+=====  ==============================================================================
+Bytes  Field
+=====  ==============================================================================
+0      status code (0 when the query completed)
+1-3    reserved, 0
+4-7    rows committed
+8-11   records sent
+12-15  rows spilled
+16-17  runs
+18-19  reserved, 0
+20-35  switch rows of partitions 0 to 3, four bytes each, 0xFFFF_FFFF for none
+36-47  reserved, 0
+=====  ==============================================================================
+
+For a completed query, records sent is the number of records of the query. After an
+abort it is the number of records in the batches that were acknowledged before the
+frame was built. The far end then holds at least that many records, and the records it
+holds are a prefix of the exact output (possibly empty). Because batch boundaries
+follow from the record sequence, the batches sent before an abort in the merge are the
+first batches of the completed query's batch sequence, and after k acknowledged
+batches records sent is the number of records in the first k of them. An ACK that is
+still on the return pair when the frame is built is not counted.
+
 Link framing
 ------------
 
@@ -1085,10 +1107,12 @@ Item                                Derivation
 ingress column                      10 bits at 600 Mb/s = 16.67 ns
 ingress rows                        256 rows in 260 columns: 59.1 M rows/s, 16.9 ns a row
 ingress rows per engine cycle       59.1 / 50 = 1.18, so dispatch takes 2 rows a cycle
-partition load, even keys           59.1 / 4 / 50 = 0.30 rows a cycle against 1
-run generator                       1 row a cycle, 50 M rows/s, 20 ns a row
-spilled share limiting ingest       above 16.9 / 20 = 85% the run generator sets the
-                                    pace through XOFF
+partition load, even keys           59.1 / 4 / 50 = 0.30 rows a cycle against 0.5, one
+                                    row every two cycles
+partition share limiting ingest     above 0.5 / 1.18 = 42% of the rows in one partition,
+                                    that partition sets the pace through XOFF
+run generator                       2 rows a cycle, 100 M rows/s, against 1.18 for
+                                    ingest, so spilling never sets the pace
 SRAM                                150 MHz / 2 beats = 75 M rows/s in a stream, one beat
                                     every cycle measured (section "SRAM controller")
 SRAM capacity                       2M x 36 / 72 = 1,048,576 rows, 256 runs of 4,096
@@ -1119,30 +1143,31 @@ Spill-mode rate
 
 The bar is 25 M rows/s from first row to last record on queries whose spilled keys
 average three rows each, which is 40 ns a row. The merge cannot start before the last
-row has arrived, so the ingest and output times add. A spilled key costs one record
-time per three rows, and every table group costs one record time.
+row has arrived, so the ingest and output times add. The hardest case is a query whose
+every row is spilled. For 1,000,000 rows with random 32-bit values and keys three rows
+each:
 
-With every row spilled, XOFF holds ingest to the run generator's 20 ns a row, and a
-third of a record is 101.6 / 3 = 33.9 ns, so a row takes 53.9 ns and the bound is
-18.6 M rows/s. The bar is not met for this case. To meet it with all rows spilled, a
-third of a record would have to take 20 ns, so a record could take at most 60 ns,
-about 14 bytes on average against the 24 bytes that carry the five fields at full
-width. The egress rate is fixed by the silicon, so a compact record format is the fix
-under study, and the record stays at 24 bytes in this release.
+* ingest runs at the link rate, because the run generator takes 2 rows a cycle and the
+  SRAM 75 M rows/s: 1,000,000 x 16.9 ns = 16.9 ms,
+* the merge takes one row a cycle, 1,000,000 x 20 ns = 20.0 ms, and overlaps the
+  egress link,
+* the 333,333 records are 15 bytes each (header, a 2-byte key difference for the mean
+  gap of about 12,900, MIN, MAX and a 4-byte REST) and take 64.0 ns of link time each,
+  21.3 ms, so the link sets the pace of the output,
+* the last run's sort and write, the drain and the merge start take about 0.2 ms.
 
-For a query of 1,000,000 rows with a full table run of 4,096 groups and a share s of
-spilled rows (s below 85%, so ingest runs at the link rate):
+The query takes 16.9 + 21.3 + 0.2 = 38.4 ms, which is 26.0 M rows/s, 4% above the bar.
+Keys spilled with fewer rows, or a table run, shorten the output, and a table record of
+at most 25 bytes takes 107 ns, so a full table run of 4,096 groups adds at most 0.44 ms
+and every spilled share meets the bar on paper. The margin depends on the merge
+holding close to one row a cycle (section "Merge and combiner") and on the records
+staying near 15 bytes. Values that need wider fields or sparse keys that need 3-byte
+key differences lengthen the records and eat the 4%.
 
-* ingest: 1,000,000 x 16.9 ns = 16.93 ms,
-* table records: 4,096 x 101.6 ns = 0.42 ms,
-* spilled records: s x 1,000,000 / 3 x 101.6 ns = s x 33.85 ms,
-* bar: 1,000,000 x 40 ns = 40 ms.
-
-The bar holds while 16.93 + 0.42 + s x 33.85 <= 40, that is for s up to 66.9%, so
-about 66% with the drain, merge start and frame times left over. The arithmetic of this
-section and the XOFF threshold of section "Backpressure" are evaluated by
-``tests/model/test_specification_figures.py``. The full-length runs that measure both
-cases have not been run yet.
+The arithmetic of this section and the XOFF threshold of section "Backpressure" are
+evaluated by ``tests/model/test_specification_figures.py``. The full-length runs that
+measure the rates of the built design are made by ``make rate-runs`` (``tb/rate_runs``)
+and recorded in ``runs/rate_runs.md``.
 
 Model checking
 --------------
@@ -1289,16 +1314,19 @@ Open issues
   refused as SET_FULL well below the threshold (5.1% of random strides from 1 to 2^20
   at 4,096 keys), and a long query of such keys can fill the spill SRAM and abort
   (section "Set-full refusals below the threshold").
-* The egress epoch rules of section "Model checking / Link replay" are not yet in the
-  RTL and the testbench far end: the transmit epoch register is reset by the tx reset,
-  the sender does not take its epoch from the far end after the board reset, and the
-  testbench far end drops its epoch on a sync loss.
-* The egress link raises TX_LINK_LOST only while a batch is outstanding, not while an
-  epoch is open as section "Model checking / Link replay" requires. After a reset of
-  the traffic board between two batches of a query, the far end ignores the rest of the
-  epoch, which the sender replays until the host aborts.
-* The 25 M rows/s bar is not met for all-spill queries with three rows per key (bound
-  18.6 M rows/s with the 24-byte record). A compact record format is under study.
+* Two of the egress epoch rules of section "Model checking / Link replay" are not yet
+  in the RTL and the testbench far end. The transmit epoch counter is cleared by the
+  board reset alone (``rst_tx_board_n``), but the sender does not take its epoch from
+  the far end after the board reset, and the testbench far end drops its epoch on a
+  sync loss.
+* The egress link raises TX_LINK_LOST only while a batch is unacknowledged or waiting
+  to be sent, not while an epoch is open as section "Model checking / Link replay"
+  requires. After a reset of the traffic board between two batches of a query, the far
+  end ignores the rest of the epoch, which the sender replays until the host aborts.
+* The 25 M rows/s bar is met on paper for all-spill queries with three rows per key
+  (26.0 M rows/s, 4% margin, section "Spill-mode rate"). The margin is small, and the
+  full-length rate runs of the built design (``make rate-runs``) are not recorded in
+  this tree yet.
 * Trace capture is specified but not built.
 * A corrected table word that only the drain or a lookup reads is not written back, and
   CORRECTED counts corrected reads, not distinct words (section "Table SECDED").

@@ -4,9 +4,10 @@ Unit interfaces
 This note fixes the ports between the units of ``groupby_core`` so that they can be
 written and tested separately. Types and constants are in ``groupby_pkg``. Every
 engine-side stream is a valid/ready pair, and a transfer happens on a rising edge of
-``clk_engine`` where both are high. Every unit has an active-low asynchronous reset,
-released synchronously, and an engine-side ``flush`` input that clears its pipelines
-and FIFOs in one cycle without touching table contents. The run generator's stage
+``clk_engine`` where both are high. The SRAM read data is the one stream without
+backpressure. Every unit has an active-low asynchronous reset, released synchronously,
+and every unit of the query path has an engine-side ``flush`` input that clears its
+pipelines and FIFOs in one cycle without touching table contents. The run generator's stage
 counters are cleared synchronously while the reset is held, which needs the clock to
 run during the reset. The engine reset stays asserted for 16 cycles of a running clock
 after its last request ends, so this holds.
@@ -287,8 +288,9 @@ partitions), sorts them into runs of 4,096 and writes each run to SRAM rows
 ``run * 4096 + position``. A two-of-four round-robin arbiter takes the rows, a
 compare-and-swap register sorts each pair, and eleven ``sort_merge_stage`` instances,
 each taking and giving two elements a cycle, double the sorted sequences up to 4,096.
-Every run is padded to 4,096 elements with pads of the largest key, which leave behind
-its rows and are not written. The generator closes the last run when it holds all four
+The last partial run and the table run are filled up to 4,096 elements with pads of
+the largest key, which leave behind the rows and are filtered out before the write
+port and the table port. The generator closes the last run when it holds all four
 markers and reports ``run_count`` (0 to 256) and ``last_run_rows``. A spilled row
 beyond 1,048,576 raises ``spill_full``. It then takes the four drain streams, one
 element a cycle, sorts the table run (at most 4,096 elements) with the same stages and
@@ -364,8 +366,8 @@ Merge and combiner (``merge_unit``)
 
 Starts on ``start`` with ``run_count``, ``last_run_rows`` and ``table_count``. Each of
 the 256 leaves buffers 16 rows of its run and is refilled in blocks of 2 rows
-(``read_request_count`` = 2, the leaf number as tag), with up to 16 blocks
-outstanding. Two rows that arrive in one cycle belong to one block and are written to
+(one request each, the last block of a run may be shorter, the leaf number as tag),
+with up to 16 blocks outstanding. Two rows that arrive in one cycle belong to one block and are written to
 the even and odd slots of their leaf in that cycle. A 4-ary tree of four levels merges
 the leaves, the root merges the tree stream with the table run in key order, each table
 element's slot is read through the partition ``lookup_*`` ports, and the combiner folds

@@ -4,9 +4,9 @@ This repository holds the group-by engine of the computational storage controlle
 tape-out SystemVerilog, and its prototype on one ECP5 LFE5U-85F-8 in the CABGA381
 package. Rows of a 32-bit key and a 32-bit signed value arrive in batches on an
 8-lane LVDS link. Four hash partitions aggregate SUM, COUNT, MIN and MAX per key in
-SECDED-protected tables, keys refused by a full partition are sorted into runs in an
-external synchronous SRAM, and a 256-leaf merge sends one key-ordered stream of group
-records out on a 4-lane link. The engine runs at 50 MHz.
+SECDED-protected two-choice tables, keys refused by a full partition are sorted into
+runs in an external synchronous SRAM, and a 256-leaf merge sends one key-ordered stream
+of compact group records out on a 4-lane link. The engine runs at 50 MHz.
 
 | Path | Contents |
 |---|---|
@@ -55,11 +55,14 @@ Targets outside CI:
 | `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` (2 by default) |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
 | `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
+| `make rate-runs` | the full-length rate runs, each against its bar, written to `runs/rate_runs.md` |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
-| `make release` | every result from committed files: CI, the Murphi models, the long case and sign-off on four seeds |
+| `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
+| `make release` | every result from committed files: CI, the Murphi models, the refusal study, the long case, the rate runs and sign-off on four seeds |
 
 One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and
-return-phase options).
+return-phase options). `tb/run_plants` shows that each scoreboard check of the top-level
+testbench fails on a planted fault.
 
 ## Status
 
@@ -67,98 +70,100 @@ return-phase options).
 
 - Every main-path unit is in the core at full size: ingress link with gearbox, comma
   alignment, 8b/10b, deskew, framing, CRC-32, exactly-once commit with epochs, return
-  pair and 1,024-row batch buffer; hash and dispatch on multipliers; four partitions of
-  3 ways by 512 sets of 202-bit SECDED words with the forwarding probe-update loop; the
-  run generator; the SRAM controller with SECDED(72,64); the 256-leaf merge and
-  combiner; the egress link with its replay buffer and 4x oversampled return pair; query
-  control and registers; the FPGA top with LVDS, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O
-  and the USB FIFO bridge.
-- The top-level testbench passes all 21 short cases against the model (21,288 checks,
-  0 failed), among them hash mode, spill in every partition, set-full refusals below the
-  threshold, the last row in the first drained set, last rows that spill, a replayed
-  CRC error, a host abort, an uncorrectable SRAM row, a reset of the engine, SRAM, tx
-  and rx domains in mid-traffic, each followed by a clean query, a forwarded clock
-  stopped for 200 us (the abort completes while it is stopped), register polls across
-  aborts and an engine reset, and an access in the first cycle after each reset. The
-  long case `spill_64_runs` (66 runs) also passes.
-- Every unit testbench passes and each was seen to fail on a planted bug.
-- The model tests pass (61) and catch eight planted model faults.
-- Both Murphi models pass within two minutes, and their five planted faults fail
-  (`runs/model_check.md`). Their three counterexamples are top-level cases.
+  pair and 1,024-row batch buffer; hash and dispatch with h1 on multipliers and h2 as a
+  CRC-32C; four two-choice partitions of 2 x 128 sets of 6 ways and a 4-slot stash, with
+  a 207-bit SECDED key RAM, a 169-bit SECDED payload RAM and a probe-update pipeline at
+  one row every two cycles; the run generator at two rows per cycle; the SRAM controller
+  with SECDED(72,64) and pair ports; the 256-leaf merge at one row per cycle and the
+  combiner; the egress link with compact delta-coded records, byte-stream batches and an
+  8-batch replay buffer; occupancy and hit-rate monitors on the divided, gated monitor
+  clock; query control and registers; the USB-domain reset alone; the FPGA top with
+  LVDS, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB
+  FIFO bridge.
+- The top-level testbench passes all 30 short cases against the model (TOPCHECKS checks,
+  0 failed). Every record, every egress batch byte, every drained table slot, the
+  partition statistics and switch rows, the monitor registers and the end-of-query frame
+  are checked. The cases cover hash mode, spill in every partition, set-full refusals
+  with the stash, every way of both halves, the partition model's counterexamples, the
+  last row in the first drained set, last rows that spill, CRC replays, host and SRAM
+  aborts (one late in the merge), a reset of every domain in mid-traffic followed by a
+  clean query, a USB-domain reset alone during ingest and during the merge, a cause kept
+  across a USB reset, a forwarded clock stopped for 200 us, register polls across aborts
+  and an engine reset, and an access in the first cycle after each reset.
+- The full-length rate runs meet every bar (`runs/rate_runs.md`, commit 509f2fb): hash
+  mode 57.07 M rows/s without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s
+  against 25, no spilled row for 4,096 equal keys over 2,048,000 rows, a query that
+  fills the spill SRAM exactly completes and one row more aborts with SPILL_FULL. The
+  first build reached 19.10 M rows/s all-spill and 42.63 M rows/s in hash mode on the
+  same cases. Every record of every run was checked against the model.
+- In the unit testbenches the SRAM controller issues a beat on every SRAM cycle of a
+  write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
+  controller, and the run generator takes and writes 2.000 rows a cycle
+  (`runs/sram_ooc.md`, `runs/sort_ooc.md`).
+- Every unit testbench passes and catches its planted faults (the partition's ten, in
+  forwarding, set choice, stash and slot numbering, the egress coder's two, and those of
+  the SRAM, merge, run generator and monitor testbenches).
+- The model tests pass (135) and catch their planted model faults. The refusal study
+  (`runs/refusal_study.md`) found no refusal below the threshold in 10,000 random and
+  10,000 consecutive key sets with the stash of four.
+- The Murphi models pass (`make model`, about 7 minutes): the ingress and egress
+  directions of the link protocol and the two-choice partition pipeline, and their ten
+  planted faults fail (`runs/model_check.md`). Their counterexamples are top-level
+  cases.
 - The three planted faults of the fault table are caught.
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
-  I/O standard that matches its bank; every clock has its frequency constraint.
-- The whole design places, routes and packs, in CI too (`runs/fpga_pnr.md`). On the
-  netlist of commit 02231af, the committed seed 2 meets every clock (engine 67.5 MHz
-  against 50, rx word 159.5, tx word 172.8 and SRAM 189.4 MHz against 150, USB 187.8
-  MHz against 100), every crossing bound and hold (run L), and `make pnr` passes on it
-  with no allow-fail option. Seed 3 meets every clock too. The design takes 41,991 logic cells (50%), 18,975 flops and 150 block RAMs.
-- `make ci` passes from a clean clone with an empty HOME (47 minutes at commit 6ffeefd,
-  with the fpga stage reproducing run L on seed 2).
-- Every clock-domain crossing's worst routed path is compared with the faster clock's
-  period, and hold is checked from nextpnr's arrival times (`flow/timing_summary`).
-- Out of context the SRAM controller routes at 236 to 246 MHz on `clk_sram` against
-  200 MHz (`runs/sram_ooc.md`), the run generator takes 4,853 LUT sites against 5,000
-  (`runs/sort_ooc.md`), and a partition 3,534 LUT4 against 4,500
-  (`runs/partition_ooc.md`).
+  I/O standard that matches its bank; all nine clocks have their frequency constraints.
+PNRMET
 
 ### Open (known issues)
 
-- Sign-off needs every clock met on the committed seed and on one of three others. On
-  run L, seed 3 misses the bound of the register bridge's held request (USB to engine
-  10.10 ns against 10 ns), seed 4 misses rx word (146.8 MHz) and SRAM (116.7 MHz), and
-  seed 1 did not converge (`runs/fpga_pnr.md`). Seed 4's misses have two causes: the
-  ingress link's rx reset net spans the die from one branch register, and the SRAM
-  output registers on the right side and in bank 8 are driven by one core register.
-  Not fixed: engine registers for the held request, reset branches per lane group in
-  the ingress link, and a pad register stage near each SRAM bank with one more cycle
-  of read latency.
-- Hold is checked without clock skew, which nextpnr does not report.
-- Routing time depends on the seed: router1 took 1,255 to 4,123 s where it converged,
-  and on seed 1 of runs I, J and L it had not converged after 3,031, 2,041 and 2,521 s
-  and was stopped. CI packs on seed 2, which routed in 1,430 s.
+PNROPEN
+- Size against the plan's budgets, out of context: a partition takes 5,692 LUT4 against
+  4,500 (`runs/partition_ooc.md`), the run generator 9,735 LUT sites against 5,000
+  (`runs/sort_ooc.md`), the merge 9,468 placed LUTs against 7,000 (`runs/sram_ooc.md`),
+  the egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
+  (`runs/links_ooc.md`). The monitors, which have no line of their own, take about 1,775
+  LUT sites (`runs/monitor.md`). The whole design synthesizes to 47,515 LUT4, 2,990
+  carry cells and 1,746 LUT RAM cells, over the 48,500 LUTs that the plan gives the
+  finished design with trace capture.
+- Out of context the word clocks reach 176 MHz (ingress, worst of six seeds, measured
+  before this round's reset branches) and 183.2 MHz (egress, worst of six seeds, 186.5
+  mean) against the 200 MHz that keeps a third of margin (`runs/links_ooc.md`).
+- Keys in an arithmetic sequence with an unlucky stride are refused as SET_FULL below
+  the threshold (5.1% of random strides from 1 to 2^20, 4,096 keys), because h1 itself
+  gathers them in a few left sets, which neither the right hash nor the stash repairs.
+  A long query of such keys can fill the spill SRAM and abort (`runs/refusal_study.md`).
+- Trace capture, the host bridge's full register map, the ingress delay training and
+  the HAVING filter are not built.
+- Hold is checked without clock skew, which nextpnr does not report. The insertion delay
+  of the monitor clock behind the engine clock, on which the monitor crossings rely, is
+  not reported or measured.
 - CI takes 45 to 80 minutes, against the 20 minutes it aims at, because the fpga stage
-  synthesizes (14 to 20 minutes) and then places and routes the whole design.
+  synthesizes (15 to 20 minutes) and then places and routes the whole design. The CI
+  driver now prints each stage's time.
 - The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
   the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
-  as the engine's (`runs/sram_ooc.md`). Not changed in the flow.
-- The 3-way single-hash table refuses keys whose set is full long before the threshold,
-  so a query that would fit in the tables can spill and, after about 9.6 M rows of
-  4,096 equally frequent keys at threshold 1,024, fill the spill SRAM and abort. Not
-  fixed. A simulation of 2-way choice over the same 1,536 slots cut the refusals from
-  110 to 5 keys of 1,024, and 3 choices to under 1, which points at the fix.
-- The 25 M rows/s spill bar is not met for all-spill queries with three rows per key:
-  with 24-byte records and the run generator's one row per cycle the bound is 18.6 M
-  rows/s. The fix is a compact record and a faster ingest path; not built.
-- The full-length rate runs (hash mode at link rate, spill rate, switch rows at full
-  size) have not been run.
-- Trace capture, the occupancy and hit-rate monitors and the divided monitor clock are
-  specified but not built. The HAVING filter is not built.
-- Size: the ingress link (5,214 LUT4 against 3,500) and the egress link (2,869 against
-  2,500) are over their budgets out of context (`runs/links_ooc.md`). The run generator
-  uses 46 block RAMs against the plan's 32, so with trace capture (not built, 16) the
-  design would need 166 against the plan's 156.
-- No top-level test for a full spill memory (SPILL_FULL is tested in the run
-  generator's unit testbench), or for a USB-domain reset alone, which the design cannot
-  do because that domain's reset is the board reset.
-- The egress epoch counter is reset by a tx-domain reset, and the egress direction is
-  not model-checked.
-- After an abort, the end-of-query frame counts records taken rather than acknowledged.
-- Table single-bit errors are corrected on use but not scrubbed.
+  as the engine's. Not changed in the flow.
+- The USB-domain reset: a stop of `usb_clock` shorter than 2.56 us causes no reset, a
+  cause read just before a USB reset can be reported twice, and a USB reset clears
+  `DOMAIN_RESET` and so releases any domain the host was holding (`runs/usb_reset.md`).
+- A lost egress return message is recovered only by the 16,384-cycle replay timeout.
+  After the board reset the egress sender learns only the low three bits of the far
+  end's epoch, as the specification states.
+- The merge reads leaf blocks of 2 rows, not the plan's 8, because 8-row blocks leave
+  too few rows to cover the 14-cycle refill; its rate on key-ordered input depends on
+  the controller's read latency (0.639 rows a cycle at twice the latency). The SRAM
+  read latency is 8 core edges, two more than before, because the bank stage registers
+  both directions.
+- A corrected table word that only the drain or a lookup reads is not written back, so
+  table single-bit errors are not scrubbed.
+- The ingress receive units are two reset registers behind `rst_rx_n` and the rx status
+  branch one, so the status synchronizers see the rx release one rx cycle before the
+  units; the specification argues that this is harmless, and it is not checked.
 - The SRAM and link I/O budgets use assumed figures (`doc/io_timing.rst`); the ingress
-  sampling point needs training that is not built.
+  sampling point needs the delay training that is not built.
 - Coverage, the gate-level smoke test and the Icarus four-state run are not built. The
   top-level testbench does not compile in Icarus.
-- Out of context the word clocks reach 176 MHz (ingress) and 171 MHz (egress) on the
-  worst of six seeds against the 200 MHz margin target (`runs/links_ooc.md`).
-- The partition matches in-flight updates by set and key, which relies on a slot
-  keeping its key for the whole query. The partition Murphi model forwards by way, so
-  this equivalence is argued in the specification but not model-checked.
-- The partition's lookup output now follows its stage-3 registers, so it is valid only
-  `LOOKUP_LATENCY` cycles after a lookup and changes during the drain. The merge
-  samples it only then. Two planted partition faults that matter only when two ways of
-  a set hold the same key were not caught by its unit testbench
-  (`runs/partition_ooc.md`).
 
-The test figures above come from commit 02231af; the timing, size and model-check
+The test figures above come from commit FINALCOMMIT; the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

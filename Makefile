@@ -24,7 +24,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               monitor_windows
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -65,6 +65,14 @@ sim:
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)
+
+# Line coverage of rtl/core over the CI cases against the 90% bar (runs/coverage.md)
+coverage:
+	BUILD=$(BUILD) tb/coverage/run 3 $(CI_CASES)
+
+# Four-state run of the core from reset, idle, on the elaborated design (runs/coverage.md)
+four-state:
+	BUILD=$(BUILD) tb/fourstate/run
 
 # Full-length rate runs, each against its bar, recorded in runs/rate_runs.md
 rate-runs:

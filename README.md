@@ -56,6 +56,8 @@ Targets outside CI:
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
 | `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
+| `make coverage` | Verilator line coverage of `rtl/core` over the CI cases, judged against the 90% bar (`runs/coverage.md`) |
+| `make four-state` | Icarus four-state idle run of `groupby_core` from board reset, every output checked for x or z (`runs/coverage.md`) |
 | `make release` | every result from committed files: CI, the Murphi models, the long case and sign-off on four seeds |
 
 One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and

@@ -1,0 +1,133 @@
+# Line coverage and the four-state reset run
+
+Both runs use the RTL and the top-level testbench of commit 509f2fb, which this
+record does not change. Neither target is a CI stage.
+
+## Line coverage (`make coverage`)
+
+`tb/coverage/run` builds the top-level testbench with Verilator 5.046 and
+`--coverage-line`, with the sources and options of `tb/run_case` otherwise, in
+`build/coverage`. It runs the 30 CI cases three at a time (seed 1, random initial
+values, return phase 1), merges the 30 data files with `verilator_coverage --write`
+and passes the merged file to `tb/coverage/summary.py`. The run took 55 s, and every
+case passed.
+
+A line counts when Verilator places a line or branch point on it, and it is covered
+when any point on it, in any instance, has a hit. Verilator places no point on
+continuous assignments, declarations or port connections (22 of the core's 362
+`assign` lines carry a point), so the figure measures procedural code. Files under
+`rtl/core` with no point at all are the five packages and five modules made only of
+continuous assignments or instances (`cdc_pulse`, `line_encoder_8b10b`,
+`secded_decode`, `secded_syndrome`, `merge_min4`).
+
+One rule leaves lines out. Functions that run only while a `localparam` table is
+built are listed in `tb/coverage/elaboration_functions.txt` (`serial` and `mask` of
+`crc32`, `classify_six` and `six_classes` of `line_decoder_8b10b`, `five_classes` of
+`line_encoder_8b10b_staged`, `right_masks` of `hash_dispatch`). Their 49 lines can
+never be hit at run time. A listed function with a hit fails the run, and the figure
+without the rule is printed too.
+
+| Unit | Lines | Covered | Line coverage |
+|---|---|---|---|
+| `rtl/core` (top files) | 456 | 436 | 95.6% |
+| `egress` | 577 | 547 | 94.8% |
+| `ingress` | 447 | 439 | 98.2% |
+| `lib` | 265 | 248 | 93.6% |
+| `merge` | 368 | 365 | 99.2% |
+| `monitor` | 102 | 100 | 98.0% |
+| `partition` | 463 | 460 | 99.4% |
+| `sort` | 256 | 251 | 98.0% |
+| `sram` | 241 | 240 | 99.6% |
+| all of `rtl/core` | 3,175 | 3,086 | 97.2% |
+
+Without the rule the figure is 3,086 of 3,224 lines, 95.7%. Both meet the 90% bar.
+
+The least-covered files and what their missed lines do:
+
+| File | Covered | Missed lines |
+|---|---|---|
+| `lib/line_sync.sv` | 72.7% | symbol errors on a lane already in CHECK or SYNC, and the error score's decay |
+| `lib/cdc_flush.sv` | 84.6% | the peer-lost paths of both handshake state machines |
+| `egress/egress_return.sv` | 87.8% | return-pair phase moves to a neighbouring sample (`around[1..3]`) |
+| `egress/egress_record_coder.sv` | 90.0% | the branches of `unsigned_length` and the 5- and 6-byte REST lengths |
+| `partition/partition_spill_fifo.sv` | 93.0% | three lines, not analysed |
+| `query_control.sv` | 93.6% | 15 lines, not analysed |
+| `hash_dispatch.sv` | 94.3% | the 2^32 row limit, which no case of CI size reaches |
+
+The branches of `unsigned_length` (lines 30 to 33 of the record coder) show no hit
+although the function's first line shows 447,031. Whether that is a gap in the cases
+or an effect of how Verilator inlines a function called from a continuous assignment
+was not checked.
+
+The check was seen to fail: with `--bar 98` the summary prints `FAIL line coverage
+97.2% of rtl/core is below the 98% bar` and exits 1, a listed function that runs
+(`unsigned_length`) fails with its hit count, and a data file with an unparsed line
+fails with the line number.
+
+## Four-state run (`make four-state`)
+
+Icarus 13 cannot compile the core. With `iverilog -g2012` it stops at parsing, and
+these constructs fail:
+
+| Construct | Where (first of each) |
+|---|---|
+| assignment patterns with member names or `default` (`'{key: ..., valid: ...}`, `'{default: '0}`) | `partition.sv` 98, 452, 453, 816, `egress_transmit.sv` 115, `query_control.sv` 397, `ingress_deskew.sv` 132, `ingress_receiver.sv` 225, `merge_combiner.sv` 52, `merge_fetch.sv` 222, 255, 256, `merge_node_buffer.sv` 53, `merge_tree.sv` 338 |
+| `inside` expressions ("sorry: not supported yet") | `cdc_flush.sv` 75, 81, 123, 130, `line_decoder_8b10b.sv` 66 to 68, `line_encoder_8b10b.sv` 20, 41, 42, `line_encoder_8b10b_staged.sv` 22, 43, 44, `partition.sv` 918, `query_control.sv` 122, 273, 355, 449, `egress_transmit.sv` 230 |
+| packed array parameters ("sorry") | `line_decoder_8b10b.sv` 78, `line_encoder_8b10b_staged.sv` 54 |
+| a part-select of a function result | `ingress_link.sv` 114 |
+
+Icarus stops after the parse errors, so later elaboration limits are not known.
+
+`tb/fourstate/run` therefore elaborates the core with Yosys (`read_slang`, then `proc`
+and `bwmuxmap` only, with no optimisation that could treat x as a don't-care) and
+writes one flat Verilog module. The behavioural RAM wrappers use `$urandom`, which
+Yosys does not elaborate, so they stay black boxes there, and Icarus reads them from
+their own files. The clock divider and clock gate models are elaborated with the core.
+The testbench `tb/fourstate/tb_fourstate.sv` runs the five clocks at the periods of
+the top-level testbench, holds board reset and the PLL locks low for 200 ns, raises
+the locks, releases board reset 300 ns later and runs 4,000 engine cycles (80 us)
+idle. The links carry constant 0, the register bus is idle and the SRAM data bus reads
+0. Compilation takes about 4 minutes and the run about a minute, and both are skipped
+when the content of their inputs is unchanged.
+
+From the first engine cycle after the release on, on every edge of `clk_sram`, every
+control output must be 0 or 1: `rx_return_bit`, the four `tx_lane_word` lanes,
+`sram_data_enable`, `sram_write_n`, `sram_advance_n`, `sram_enable_n`,
+`request_ready`, `response_valid`, `response_error`, `usb_domain_reset_n`,
+`engine_ready`, `query_active` and `trigger_out`. The data outputs are judged only
+while qualified: `sram_address` while `sram_enable_n` is low, `sram_data_out` while
+`sram_data_enable` is high and `response_data` while `response_valid` is high.
+
+Result: no unknown sample from cycle 0 to 4,000, and `engine_ready` is 1 at the end.
+`sram_data_out` stays x while the data bus is not driven, which the qualified check
+allows. The target then reruns 400 cycles with `trigger_out` forced to x for four
+cycles, which must fail, and it does: `FAIL trigger_out unknown in 24 samples, first
+at engine cycle 200 after reset`. Forcing `sram_enable_n` to z fails in the same way.
+
+Weaknesses of this run:
+
+- It simulates the Yosys elaboration, not the source text. Multiplexers built from
+  `if` and `case` propagate x where simulated RTL would take the `else` branch, so the
+  run is stricter than an RTL four-state run, but a fault in the elaboration itself
+  would go unseen.
+- The behavioural RAMs power up with random contents, never x, so unknown RAM contents
+  are not exercised.
+- Only the idle core after one board reset is run. No query, no host reset of a single
+  domain and no live link traffic.
+
+## Gate-level smoke test (not built)
+
+The top-level testbench drives `groupby_core`, while the synthesized netlist is
+`groupby_fpga_top`. A gate-level smoke test would need:
+
+- a synthesis of `groupby_core` alone with the ECP5 wrappers (`synth_ecp5 -top
+  groupby_core`), written as Verilog,
+- simulation models of the cells it uses. Yosys installs models of LUT4, CCU2C,
+  TRELLIS_FF, TRELLIS_DPR16X4 and DP16KD that can be read from the installed path at
+  run time, since they may not be copied into the repository, but MULT18X18D has only
+  a black box, so a model of our own is needed,
+- a build of the top-level testbench on that netlist. At about 45,000 LUTs flattened
+  we expect Verilator to build it, at a fraction of the RTL speed, so one short case
+  (`hash_mode`) would be the smoke test.
+
+None of this was built or run.

@@ -50,14 +50,15 @@ The least-covered files and what their missed lines do:
 | `lib/cdc_flush.sv` | 84.6% | the peer-lost paths of both handshake state machines |
 | `egress/egress_return.sv` | 87.8% | return-pair phase moves to a neighbouring sample (`around[1..3]`) |
 | `egress/egress_record_coder.sv` | 90.0% | the branches of `unsigned_length` and the 5- and 6-byte REST lengths |
-| `partition/partition_spill_fifo.sv` | 93.0% | three lines, not analysed |
-| `query_control.sv` | 93.6% | 15 lines, not analysed |
+| `partition/partition_spill_fifo.sv` | 93.0% | the refill of both output registers when a read returns while the second is full |
+| `query_control.sv` | 93.6% | the abort causes RX_LINK_LOST, SPILL_FULL, ROW_LIMIT, both protocol errors and TX_LINK_LOST, the end-of-query frame given up by the link, access errors of two register ranges |
 | `hash_dispatch.sv` | 94.3% | the 2^32 row limit, which no case of CI size reaches |
 
 The branches of `unsigned_length` (lines 30 to 33 of the record coder) show no hit
-although the function's first line shows 447,031. Whether that is a gap in the cases
-or an effect of how Verilator inlines a function called from a continuous assignment
-was not checked.
+although the function's first line shows 447,031. The body is an if-else chain that
+ends in a plain `else`, so one of those lines runs whenever the function does, and the
+zero counts are a fault of the measurement, most likely the `return` in each branch
+leaving before the branch's counter. It costs 4 lines, which are counted as missed.
 
 The check was seen to fail: with `--bar 98` the summary prints `FAIL line coverage
 97.2% of rtl/core is below the 98% bar` and exits 1, a listed function that runs

@@ -58,7 +58,9 @@ Targets outside CI:
 | `make rate-runs` | the full-length rate runs, each against its bar, written to `runs/rate_runs.md` |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
-| `make release` | every result from committed files: CI, the Murphi models, the refusal study, the long case, the rate runs and sign-off on four seeds |
+| `make coverage` | Verilator line coverage of `rtl/core` over the CI cases, judged against the 90% bar (`runs/coverage.md`) |
+| `make four-state` | Icarus four-state idle run of `groupby_core` from board reset, every output checked for x or z (`runs/coverage.md`) |
+| `make release` | every result from committed files: CI, the Murphi models, the refusal study, the long case, the rate runs, coverage, the four-state run and sign-off on four seeds |
 
 One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and
 return-phase options). `tb/run_plants` shows that each scoreboard check of the top-level
@@ -100,6 +102,9 @@ testbench fails on a planted fault.
   write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
   controller, and the run generator takes and writes 2.000 rows a cycle
   (`runs/sram_ooc.md`, `runs/sort_ooc.md`).
+- The CI cases cover 97.2% of the procedural lines of `rtl/core` (`make coverage`,
+  `runs/coverage.md`), against the 90% bar, and the four-state run (`make four-state`)
+  finds no unknown control output of the core after the board reset.
 - Every unit testbench passes and catches its planted faults (the partition's ten, in
   forwarding, set choice, stash and slot numbering, the egress coder's two, and those of
   the SRAM, merge, run generator and monitor testbenches).
@@ -162,8 +167,11 @@ PNROPEN
   units; the specification argues that this is harmless, and it is not checked.
 - The SRAM and link I/O budgets use assumed figures (`doc/io_timing.rst`); the ingress
   sampling point needs the delay training that is not built.
-- Coverage, the gate-level smoke test and the Icarus four-state run are not built. The
-  top-level testbench does not compile in Icarus.
+- The gate-level smoke test is not built: it needs a MULT18X18D simulation model of our
+  own (`runs/coverage.md`). Icarus cannot parse the core, so the four-state run
+  simulates its Yosys elaboration, and only an idle core after one board reset.
+- Line coverage is measured on procedural code only, since Verilator puts no line point
+  on most continuous assignments (`runs/coverage.md`).
 
 The test figures above come from commit FINALCOMMIT; the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

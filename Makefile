@@ -124,8 +124,9 @@ ci:
 	tests/run_ci.sh
 
 # Every result from committed files: CI, the Murphi models, the refusal study, the long
-# case, the full-length rate runs and the sign-off place and route of every seed.
-release: ci model refusal-study sim-long rate-runs pnr-seeds
+# case, the full-length rate runs, coverage, the four-state run and the sign-off place
+# and route of every seed.
+release: ci model refusal-study sim-long rate-runs coverage four-state pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

@@ -52,7 +52,7 @@ Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` (2 by default) |
+| `make pnr`, `make pack` | sign-off place and route and packing on seed `SEED` (1 by default) |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
 | `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
 | `make rate-runs` | the full-length rate runs, each against its bar, written to `runs/rate_runs.md` |

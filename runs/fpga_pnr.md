@@ -1,13 +1,86 @@
 # Whole-design place and route
 
-The whole FPGA design routes and packs, and on the netlist of commit 02231af (run L)
-seed 2 meets every clock, every crossing bound and hold. The flow is `flow/pnr`:
-nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8 --placer static`, every
-clock constrained in `constraints/groupby_fpga_top.lpf`, the six hash multipliers
-locked to DSP sites by `flow/place_multipliers.py` before placement, router1, and
-ecppack. `make pack-check` runs it with `--timing-allow-fail` and prints the figures,
-and `make pnr` is the sign-off run without that option. The committed seed is 2. The
-runs below are in the order they were made, and each names its netlist.
+The whole FPGA design routes and packs. On the netlist of commit 509f2fb (run N, the
+two-choice partitions, compact records, two rows a cycle into the SRAM, the monitors and
+the USB-domain reset), seeds 1 and 3 meet every clock, every crossing bound and hold. The
+flow is `flow/pnr`: nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8
+--placer static`, every clock constrained in `constraints/groupby_fpga_top.lpf`, the six
+hash multipliers locked to DSP sites by `flow/place_multipliers.py` before placement,
+router1, and ecppack. `make pack-check` runs it with `--timing-allow-fail` and prints the
+figures, and `make pnr` is the sign-off run without that option. The committed seed is
+1 from run N on. The runs below are in the order they were made, newest first from run
+M on, and each names its netlist.
+
+## Result of run N
+
+Run N is the netlist of commit 509f2fb, synthesized to 47,515 LUT4, 2,990 carry cells,
+1,746 LUT RAM cells, 28,979 flops, 159 block RAMs and 6 multipliers. Packed, it takes
+65,351 TRELLIS_COMB (78% of 83,640), 28,882 flops (34%), 1,746 TRELLIS_RAMW and 159 of
+208 block RAMs, against 41,991 TRELLIS_COMB and 150 block RAMs in run L. The four seeds
+ran side by side (`flow/pnr N check`, `PNR_LIMIT=110`).
+
+| Seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock | clk_monitor | Crossings | Hold margin | Router1 |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 58.17 | 184.03 | 167.70 | 180.60 | 171.91 | 182.02 | all met | 0.41 ns | 1,524 s |
+| 3 | 59.84 | 184.64 | 174.16 | 177.21 | 189.57 | 182.18 | all met | 0.41 ns | 1,593 s |
+SEEDS24
+
+Targets are 50 MHz for the engine, 150 MHz for the word and SRAM clocks, 100 MHz for
+USB and 12.5 MHz for the monitor clock. `flow/timing_summary` judges both seeds' reports
+with no miss (`flow/timing_summary build/fpga/check1/report.json`). Excerpt of seed 1:
+
+```
+  clk_engine                                  58.17 MHz  target   50.00 MHz  met
+  clk_sram                                   180.60 MHz  target  150.01 MHz  met
+  posedge clk_engine                         -> negedge core.monitor_divided                 0.95 ns  bound  20.00 ns  met
+  posedge usb_clock$TRELLIS_IO_IN            -> posedge clk_engine                           1.69 ns  bound  10.00 ns  met
+  core.clk_monitor                           1.41 ns  met  core.u_monitor_unit.g_partition[3].u_partition.figures_TRELLIS_FF_Q_CE -> ...
+```
+
+The first check of run N failed every seed although no figure missed: the monitor
+gate's falling-edge flop is the only load of `core.monitor_divided`, so nextpnr reports
+no fmax for that clock, and the crossing into it was judged a clock without a
+constraint. `flow/timing_summary` now takes such a clock's constraint from the
+constraints file, and with the constraint removed from the file the crossing fails as
+before.
+
+The register bridge's held request, which missed its bound on one seed of run L, now
+ends in engine registers (1.69 ns against 10 ns). The ingress rx reset and the SRAM
+bank registers, the causes of seed 4's misses in run L, have their own branches and
+stage.
+
+Block RAMs and logic by unit, from the synthesized netlist (LUT4 plus two for every
+carry and LUT RAM cell), against the plan:
+
+| Unit | Block RAMs | Plan | LUT equivalents | Plan |
+|---|---|---|---|---|
+| partitions, each | 23 | 23 (21 table, 2 FIFO) | 5,406 to 5,951 | 4,500 |
+| run generator | 43 | 46 + 28 | 10,534 | 5,000 |
+| merge and combiner | 16 | 16 | 6,371 | 7,000 |
+| ingress link | 4 | 4 | 5,091 | 3,500 |
+| egress link | 4 | 4 | 5,181 | 2,500 |
+| SRAM controller | 0 | 2 | 1,290 | 2,500 |
+| hash and dispatch | 0 | 0 | 1,001 | 3,000 |
+| monitors and their divider | 0 | none | 1,238 | none |
+| query control, bridge, resets, core crossings, FPGA top | 0 | 2 | 3,935 | 2,000 |
+| total | 159 | 180 with trace capture | 56,987 | 48,500 with trace capture |
+
+Trace capture (16 block RAMs) is not built, so the device would hold 175 of the 180
+block RAMs that the plan gives it. Logic is over the plan in the partitions, the run
+generator and both links, and the total is over the plan's 48,500 before trace capture
+(`README.md`, known issues).
+
+## Run M
+
+Run M was a first look at the netlist of commit d2b519f, before the monitors, the
+USB-domain reset and the last egress changes. Seed 1 routed in 1,694 s and missed
+`clk_sram` (137.53 MHz): the SRAM return FIFO's write enable sat next to bank 8, 57
+rows from its flush handshake, with 6.5 ns of routing. The engine reached 52.50 MHz on a
+partition payload RAM read through correction (19.05 ns, 11.7 ns of routing). Seed 2
+still had 170,000 arcs after 1,374 s, with one router iteration taking 152 s, and was
+stopped, as were seeds 3 and 4, to free the machine for run N. Run N, on a different
+netlist, placed both paths closer and met them on two seeds, so these are not fixed
+causes but show how little margin the engine and SRAM clocks have.
 
 ## Result of run L
 

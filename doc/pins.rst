@@ -13,18 +13,18 @@ match its bank supply, a differential port is not on an A pin, or a pin is used 
 Banks
 -----
 
-============  =====  ======  ====  =========================================================
-Bank          Side   Supply  Pins  Used by
-============  =====  ======  ====  =========================================================
-0             top    3.3 V   27    USB byte enables and control, board reset, LEDs, trigger
-1             top    3.3 V   33    USB clock and data, oscillator
-2             right  2.5 V   34    egress link (6 pairs), SRAM clock, controls, address
-                                   bits 7:0, data bits 35:26
-3             right  2.5 V   33    SRAM data bits 25:0, address bit 20
-6             left   2.5 V   33    ingress lanes 0 to 7
-7             left   2.5 V   32    ingress forwarded clock and return pair
-8             bottom 2.5 V   13    SRAM address bits 19:8
-============  =====  ======  ====  =========================================================
+============  ======  ======  ====  =========================================================
+Bank          Side    Supply  Pins  Used by
+============  ======  ======  ====  =========================================================
+0             top     3.3 V   27    USB byte enables and control, board reset, LEDs, trigger
+1             top     3.3 V   33    USB clock and data, oscillator
+2             right   2.5 V   34    egress link (6 pairs), SRAM clock, controls, address
+                                    bits 7:0, data bits 35:26
+3             right   2.5 V   33    SRAM data bits 25:0, address bit 20
+6             left    2.5 V   33    ingress lanes 0 to 7
+7             left    2.5 V   32    ingress forwarded clock and return pair
+8             bottom  2.5 V   13    SRAM address bits 19:8
+============  ======  ======  ====  =========================================================
 
 The FPGA is configured over JTAG, so all 13 pins of bank 8 are user I/O. Twelve of them
 carry address bits, which are outputs only. The WRITEN pin (T3) is left free: the
@@ -61,7 +61,8 @@ Port                        Direction   Standard    Bank       Pins (A pin of ea
 ``usb_byte_enable[3:0]``    in/out      LVCMOS33    0          B6 E6 D6 E7
 ``usb_txe_n``,              in          LVCMOS33    0          D7, C6
 ``usb_rxf_n``
-``usb_wr_n``, ``usb_rd_n``, out         LVCMOS33    0          C7, E8, D8, C8, B8, A7
+``usb_wr_n``,                out         LVCMOS33    0          C7, E8, D8, C8, B8, A7
+``usb_rd_n``,
 ``usb_oe_n``,
 ``usb_siwu_n``,
 ``usb_wakeup_n``,

@@ -118,11 +118,28 @@ testbench fails on a planted fault.
 - The three planted faults of the fault table are caught.
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
   I/O standard that matches its bank; all nine clocks have their frequency constraints.
-PNRMET
+- The whole design places, routes and packs, in CI too (`runs/fpga_pnr.md`). On the
+  netlist of commit 509f2fb (run N), the committed seed 1 and seed 3 meet every clock
+  (engine 58.2 and 59.8 MHz against 50, rx word 184.0 and 184.6, tx word 167.7 and
+  174.2, SRAM 180.6 and 177.2 MHz against 150, USB 171.9 and 189.6 MHz against 100,
+  monitor 182 MHz against 12.5), every crossing bound and hold. Packed, the design
+  takes 65,351 logic cells (78%), 28,882 flops and 159 of 208 block RAMs.
+SIGNOFF
+CIFIG
 
 ### Open (known issues)
 
-PNROPEN
+SEEDS24OPEN
+- The engine and SRAM clocks have little margin on some placements. On an earlier
+  netlist of this round (run M) seed 1 reached 52.5 MHz on the engine, on a partition
+  payload RAM read through correction with 11.7 ns of routing, and missed the SRAM
+  clock (137.5 MHz) on the SRAM return FIFO's write enable, placed by bank 8 far from
+  its flush handshake. Neither path was changed; the partitions' block RAMs are not
+  floorplanned.
+- Routing time depends on the seed and the netlist: router1 took 1,524 and 1,593 s on
+  seeds 1 and 3 of run N, and seeds 1 to 4 of runs I to M took 1,255 to over 4,000 s or
+  did not converge. `flow/pnr` stops at `PNR_LIMIT` minutes (75 by default) with the
+  router's progress in its message, so a CI run fails clearly rather than at CI's limit.
 - Size against the plan's budgets, out of context: a partition takes 5,692 LUT4 against
   4,500 (`runs/partition_ooc.md`), the run generator 9,735 LUT sites against 5,000
   (`runs/sort_ooc.md`), the merge 9,468 placed LUTs against 7,000 (`runs/sram_ooc.md`),
@@ -172,6 +189,14 @@ PNROPEN
   simulates its Yosys elaboration, and only an idle core after one board reset.
 - Line coverage is measured on procedural code only, since Verilator puts no line point
   on most continuous assignments (`runs/coverage.md`).
+- The monitor figures are not predicted for an aborted query or when the monitor clock
+  is switched off during a query, and rows counted while it is off are lost
+  (`runs/monitor.md`).
+- The top-level check of the records-sent figure after an abort has no lower bound, so
+  an engine that always reported 0 would pass it.
+- The run generator's unit testbench was updated by the author of the new run
+  generator, and the egress unit testbench's encoder and decoder share one author; the
+  worked examples of the Interface note are their independent cross-check.
 
 The test figures above come from commit FINALCOMMIT; the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

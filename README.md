@@ -82,7 +82,7 @@ testbench fails on a planted fault.
   clock; query control and registers; the USB-domain reset alone; the FPGA top with
   LVDS, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB
   FIFO bridge.
-- The top-level testbench passes all 30 short cases against the model (TOPCHECKS checks,
+- The top-level testbench passes all 30 short cases against the model (23,809 checks,
   0 failed). Every record, every egress batch byte, every drained table slot, the
   partition statistics and switch rows, the monitor registers and the end-of-query frame
   are checked. The cases cover hash mode, spill in every partition, set-full refusals

@@ -124,7 +124,8 @@ testbench fails on a planted fault.
   174.2, SRAM 180.6 and 177.2 MHz against 150, USB 171.9 and 189.6 MHz against 100,
   monitor 182 MHz against 12.5), every crossing bound and hold. Packed, the design
   takes 65,351 logic cells (78%), 28,882 flops and 159 of 208 block RAMs.
-SIGNOFF
+- `make pnr` on seed 1, the sign-off run without an allow-fail option, passes on the
+  netlist of run N with the same figures.
 CIFIG
 
 ### Open (known issues)

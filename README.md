@@ -119,27 +119,31 @@ testbench fails on a planted fault.
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
   I/O standard that matches its bank; all nine clocks have their frequency constraints.
 - The whole design places, routes and packs, in CI too (`runs/fpga_pnr.md`). On the
-  netlist of commit 509f2fb (run N), the committed seed 1 and seed 3 meet every clock
-  (engine 58.2 and 59.8 MHz against 50, rx word 184.0 and 184.6, tx word 167.7 and
-  174.2, SRAM 180.6 and 177.2 MHz against 150, USB 171.9 and 189.6 MHz against 100,
-  monitor 182 MHz against 12.5), every crossing bound and hold. Packed, the design
+  netlist of commit 509f2fb (run N), the committed seed 1 and seeds 3 and 4 meet every
+  clock (engine 58.2 to 59.8 MHz against 50, rx word 173.6 to 184.6, tx word 167.7 to
+  174.2, SRAM 171.8 to 180.6 MHz against 150, USB 171.9 to 189.6 MHz against 100,
+  monitor 182 to 199 MHz against 12.5), every crossing bound and hold. Packed, the design
   takes 65,351 logic cells (78%), 28,882 flops and 159 of 208 block RAMs.
 - `make pnr` on seed 1, the sign-off run without an allow-fail option, passes on the
   netlist of run N with the same figures.
-CIFIG
+- `make ci` passes from a clean clone with an empty HOME in 54 minutes at commit
+  8142f76 (lint 7 s, checks 19 s, model-test 57 s, sim 102 s, unit 643 s, mutations
+  894 s and fpga 3,227 s side by side); its fpga stage reproduced run N's seed 1 figure
+  for figure.
 
 ### Open (known issues)
 
-SEEDS24OPEN
+- Seed 2 of run N did not converge: `flow/pnr` stopped it at a 110-minute limit with
+  8,461 arcs to route after 5,610 s of routing (`runs/fpga_pnr.md`).
 - The engine and SRAM clocks have little margin on some placements. On an earlier
   netlist of this round (run M) seed 1 reached 52.5 MHz on the engine, on a partition
   payload RAM read through correction with 11.7 ns of routing, and missed the SRAM
   clock (137.5 MHz) on the SRAM return FIFO's write enable, placed by bank 8 far from
   its flush handshake. Neither path was changed; the partitions' block RAMs are not
   floorplanned.
-- Routing time depends on the seed and the netlist: router1 took 1,524 and 1,593 s on
-  seeds 1 and 3 of run N, and seeds 1 to 4 of runs I to M took 1,255 to over 4,000 s or
-  did not converge. `flow/pnr` stops at `PNR_LIMIT` minutes (75 by default) with the
+- Routing time depends on the seed and the netlist: router1 took 1,524, 1,593 and
+  4,981 s on seeds 1, 3 and 4 of run N, and seeds 1 to 4 of runs I to M took 1,255 to
+  over 4,000 s or did not converge. `flow/pnr` stops at `PNR_LIMIT` minutes (75 by default) with the
   router's progress in its message, so a CI run fails clearly rather than at CI's limit.
 - Size against the plan's budgets, out of context: a partition takes 5,692 LUT4 against
   4,500 (`runs/partition_ooc.md`), the run generator 9,735 LUT sites against 5,000
@@ -161,9 +165,9 @@ SEEDS24OPEN
 - Hold is checked without clock skew, which nextpnr does not report. The insertion delay
   of the monitor clock behind the engine clock, on which the monitor crossings rely, is
   not reported or measured.
-- CI takes 45 to 80 minutes, against the 20 minutes it aims at, because the fpga stage
-  synthesizes (15 to 20 minutes) and then places and routes the whole design. The CI
-  driver now prints each stage's time.
+- CI takes about 54 minutes, against the 20 minutes it aims at, because the fpga stage
+  synthesizes (12 minutes in the last run) and then places and routes the whole design
+  (41 minutes). Every other stage ends within 15 minutes, side by side with it.
 - The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
   the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
   as the engine's. Not changed in the flow.
@@ -201,5 +205,5 @@ SEEDS24OPEN
   generator, and the egress unit testbench's encoder and decoder share one author; the
   worked examples of the Interface note are their independent cross-check.
 
-The test figures above come from commit FINALCOMMIT; the timing, size and model-check
+The test figures above come from commit 8142f76 (RTL of 509f2fb); the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

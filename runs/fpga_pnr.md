@@ -2,7 +2,8 @@
 
 The whole FPGA design routes and packs. On the netlist of commit 509f2fb (run N, the
 two-choice partitions, compact records, two rows a cycle into the SRAM, the monitors and
-the USB-domain reset), seeds 1 and 3 meet every clock, every crossing bound and hold. The
+the USB-domain reset), seeds 1, 3 and 4 meet every clock, every crossing bound and hold,
+and seed 2 did not converge within 110 minutes. The
 flow is `flow/pnr`: nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8
 --placer static`, every clock constrained in `constraints/groupby_fpga_top.lpf`, the six
 hash multipliers locked to DSP sites by `flow/place_multipliers.py` before placement,
@@ -23,11 +24,21 @@ ran side by side (`flow/pnr N check`, `PNR_LIMIT=110`).
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | 58.17 | 184.03 | 167.70 | 180.60 | 171.91 | 182.02 | all met | 0.41 ns | 1,524 s |
 | 3 | 59.84 | 184.64 | 174.16 | 177.21 | 189.57 | 182.18 | all met | 0.41 ns | 1,593 s |
-SEEDS24
+| 4 | 58.61 | 173.55 | 168.46 | 171.82 | 174.16 | 199.16 | all met | 0.41 ns | 4,981 s |
+| 2 | not converged | | | | | | | | stopped at 5,610 s |
+
+Seed 2 was stopped by the 110-minute limit of `flow/pnr` with 8,461 arcs still to
+route after 5,610 s of routing:
+
+```
+FAIL: seed 2 stopped at the 110-minute limit, router not converged, 8461 arcs left after 5609.62 s of routing
+```
 
 Targets are 50 MHz for the engine, 150 MHz for the word and SRAM clocks, 100 MHz for
-USB and 12.5 MHz for the monitor clock. `flow/timing_summary` judges both seeds' reports
-with no miss (`flow/timing_summary build/fpga/check1/report.json`). Excerpt of seed 1:
+USB and 12.5 MHz for the monitor clock. The sign-off run, `flow/pnr 1` without
+`--timing-allow-fail`, passed with the same figures (router1 1,571 s), and so did the
+fpga stage of a clean-clone CI run at commit 8142f76 (router1 1,639 s).
+`flow/timing_summary` judges the reports of seeds 1, 3 and 4 with no miss (`flow/timing_summary build/fpga/check1/report.json`). Excerpt of seed 1:
 
 ```
   clk_engine                                  58.17 MHz  target   50.00 MHz  met

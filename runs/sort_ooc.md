@@ -14,30 +14,33 @@ three stage files are now one. Seeds 1 and 2 were run side by side.
 | Netlist | LUT4 | CCU2C | DPR16X4 | LUT sites | TRELLIS_COMB packed | DP16KD | FF |
 |---|---|---|---|---|---|---|---|
 | one row per cycle (before) | 3,367 | 287 | 304 | 4,853 | 5,863 | 46 | 1,476 |
-| two rows per cycle | 6,177 | 755 | 757 | 9,958 | 12,563 | 43 | 3,958 |
+| two rows per cycle, table elements two a cycle | 6,177 | 755 | 757 | 9,958 | 12,563 | 43 | 3,958 |
+| table elements one a cycle (committed) | 5,954 | 755 | 757 | 9,735 | 12,340 | 43 | 3,958 |
 
 The unit takes 43 block RAMs against the 74 the plan leaves it (its 46 of run L and
-the 28 spare), 3 fewer than before. It takes 9,958 LUT sites against the plan's
-5,000, so the LUT target is missed by 99%. In the whole-design synthesis (`make
-synth`, with the adapter in `groupby_core` that sends each pair as two rows) the
-cells under `u_run_generator` are 6,203 LUT4, 713 CCU2C, 757 TRELLIS_DPR16X4 and 43
-DP16KD, or 9,900 LUT sites, and the design takes 147 of the 208 block RAMs. The
-stages sized alone show where the LUTs go.
+the 28 spare), 3 fewer than before. It takes 9,735 LUT sites against the plan's
+5,000, so the LUT target is missed by 95%. In the whole-design synthesis (`make
+synth`, with the adapter in `groupby_core` that sends each pair as two rows, run on
+the netlist that still took two table elements a cycle) the cells under
+`u_run_generator` are 6,203 LUT4, 713 CCU2C, 757 TRELLIS_DPR16X4 and 43 DP16KD, or
+9,900 LUT sites, and the design takes 147 of the 208 block RAMs. The stages sized
+alone show where the LUTs go.
 
 | Part | LUT4 | CCU2C | DPR16X4 | LUT sites | DP16KD |
 |---|---|---|---|---|---|
 | stage, L = 4, `FILE` | 384 | 48 | 66 | 678 | 0 |
 | stage, L = 256, `BLOCK` | 459 | 62 | 66 | 781 | 4 |
 | stage, L = 2,048, `BLOCK` | 482 | 62 | 66 | 804 | 15 |
-| top: arbiter, pairing, pair sort, pad filter, output queue | | | | about 1,700 | 0 |
+| top: arbiter, pairing, pair sort, pad filter, output queue | | | | about 1,500 | 0 |
 
 Only these three stages were synthesized alone. The top figure is the remainder after
 four stages at the L = 4 figure and seven at about 790. The cause of the miss is width.
 Every stage moves two 64-bit elements a cycle, through a 2:1 winner multiplexer and a
 2:1 order multiplexer each (256 LUT4), and keeps four LUT RAM banks of 16 rows (66
 DPR16X4), where the one-row stage moved one 47-bit element. The top selects two rows
-of four spill or four drain streams and pairs them through a spare register. We
-estimated, without building it, a value store beside 46-bit elements: it would save
+of four spill streams and pairs them through a spare register. Taking table
+elements one a cycle, as the one-row version did, removed the second drain
+multiplexer and saved 223 LUT sites. We estimated, without building it, a value store beside 46-bit elements: it would save
 about 1,400 LUT sites but needs two writes and two reads per cycle, four copies of
 8,704 x 32 bits, which takes the unit to about 68 block RAMs. That trade was not made,
 because block RAMs are the scarcer resource.
@@ -45,13 +48,14 @@ because block RAMs are the scarcer resource.
 | Run | Seed 1 | Seed 2 | Worst path |
 |---|---|---|---|
 | first netlist | 79.07 | 69.62 | `table_count` through the arbiter and the pair decision into the `in_flight` adder |
-| pairs in flight counted from the pair register (committed) | 74.17 | 80.13 | `table_count` through the arbiter and the pair multiplexers into the spare register |
+| pairs in flight counted from the pair register | 74.17 | 80.13 | `table_count` through the arbiter and the pair multiplexers into the spare register |
+| table elements one a cycle (committed) | 76.13 | 80.30 | a phase flop through the arbiter and the pair multiplexers into the injection and spare registers |
 
-Both seeds meet 66.7 MHz in both runs. In the first netlist seed 2 had 0.4% of margin,
+Both seeds meet 66.7 MHz in every run. In the first netlist seed 2 had 0.4% of margin,
 and both worst paths ended in the adder of the count of pairs in flight, which took
 its increment from the decision to emit a pair. It now counts from the injection
-register. The worst paths of the committed netlist have 13 LUT levels and 2.3 ns of
-logic against 9.8 to 10.8 ns of routing.
+register. The worst paths of the committed netlist have 12 and 13 LUT levels and 2.2
+to 2.3 ns of logic against 9.9 to 10.4 ns of routing.
 
 ### Checks
 

@@ -87,9 +87,10 @@ to 2.3 ns of logic against 9.9 to 10.4 ns of routing.
 ### Not checked
 
 - The top-level cases were not run with an SRAM controller that takes row pairs. With
-  the adapter in `groupby_core` that sends each pair as two rows, the 21 short cases passed (18,869
-  checks) and so did `spill_64_runs` (87,168 checks), on the committed run generator. The rate of two rows per cycle
-  through the SRAM controller was therefore not measured at the top level.
+  the adapter in `groupby_core` that sends each pair as two rows, the 21 short cases
+  passed (18,869 checks) and so did `spill_64_runs` (87,168 checks), on the committed
+  run generator. The rate of two rows per cycle through the SRAM controller was
+  therefore not measured at the top level.
 - Hold was not analysed, and the synthesized netlist was not simulated.
 - The bound that a sequence never needs more than 32 elements in its banks, and a
   region never more than L/2 pairs, is checked by simulation assertions, not proved.

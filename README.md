@@ -91,7 +91,10 @@ testbench fails on a planted fault.
   aborts (one late in the merge), a reset of every domain in mid-traffic followed by a
   clean query, a USB-domain reset alone during ingest and during the merge, a cause kept
   across a USB reset, a forwarded clock stopped for 200 us, register polls across aborts
-  and an engine reset, and an access in the first cycle after each reset.
+  and an engine reset, and an access in the first cycle after each reset. The long case
+  `spill_64_runs` (66 runs, 93,282 checks) passes too, and `tb/run_plants` shows the
+  record, status, partition, slot, batch and records-sent checks each failing on its
+  planted fault.
 - The full-length rate runs meet every bar (`runs/rate_runs.md`, commit 509f2fb): hash
   mode 57.07 M rows/s without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s
   against 25, no spilled row for 4,096 equal keys over 2,048,000 rows, a query that

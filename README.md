@@ -208,5 +208,6 @@ testbench fails on a planted fault.
   generator, and the egress unit testbench's encoder and decoder share one author; the
   worked examples of the Interface note are their independent cross-check.
 
-The test figures above come from commit 8142f76 (RTL of 509f2fb); the timing, size and model-check
+The test figures above come from commit 8142f76, the long case and the planted scoreboard
+faults from 69f60f7, both with the RTL of 509f2fb; the timing, size and model-check
 figures come from the runs recorded in `runs/`, each of which names its input.

@@ -118,10 +118,15 @@ module sram_controller
   assign crossing_flush = sram_write_flushing || sram_request_flushing || sram_return_flushing;
 
   // SRAM SIDE
+  // The sequencer sits by the right-side pads, away from the crossings, so it takes the
+  // SRAM reset through a register of its own.
   logic [7:0] writes_done_gray;
+  logic       rst_sequencer_n;
+
+  reset_branch sequencer_reset (.clk(clk_sram), .rst_n(rst_sram_n), .branch_rst_n(rst_sequencer_n));
 
   sram_bus_sequencer sequencer (
-    .clk(clk_sram), .rst_n(rst_sram_n),
+    .clk(clk_sram), .rst_n(rst_sequencer_n),
     .write_valid(sram_write_valid), .write_ready(sram_write_ready), .write_entry(sram_write_entry),
     .request_valid(sram_request_valid), .request_ready(sram_request_ready),
     .request_entry(sram_request_entry),

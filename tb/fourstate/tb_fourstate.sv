@@ -83,6 +83,7 @@ module tb_fourstate;
   reg checking = 1'b0;
   reg released = 1'b0;
   integer s;
+  integer lane;
 
   initial
     for (s = 0; s < SIGNALS; s = s + 1) begin
@@ -128,14 +129,8 @@ module tb_fourstate;
     check_output(13, "engine_ready", 1'b1, engine_ready);
     check_output(14, "query_active", 1'b1, query_active);
     check_output(15, "trigger_out", 1'b1, trigger_out);
-    check_output(19, "rx_lane_delay[0]", 1'b1, rx_lane_delay[6:0]);
-    check_output(20, "rx_lane_delay[1]", 1'b1, rx_lane_delay[13:7]);
-    check_output(21, "rx_lane_delay[2]", 1'b1, rx_lane_delay[20:14]);
-    check_output(22, "rx_lane_delay[3]", 1'b1, rx_lane_delay[27:21]);
-    check_output(23, "rx_lane_delay[4]", 1'b1, rx_lane_delay[34:28]);
-    check_output(24, "rx_lane_delay[5]", 1'b1, rx_lane_delay[41:35]);
-    check_output(25, "rx_lane_delay[6]", 1'b1, rx_lane_delay[48:42]);
-    check_output(26, "rx_lane_delay[7]", 1'b1, rx_lane_delay[55:49]);
+    for (lane = 0; lane < 8; lane = lane + 1)
+      check_output(19 + lane, {"rx_lane_delay[", 8'd48 + lane[7:0], "]"}, 1'b1, rx_lane_delay[lane*7 +: 7]);
 
     // qualified data
     check_output(16, "sram_address", !sram_enable_n, sram_address);

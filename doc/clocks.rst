@@ -64,16 +64,22 @@ registers, and the engine sides of the ingress link, SRAM controller and egress 
 one for their unit and one status branch each. The ingress link spreads its rx branch
 over thirteen further branch registers of its own (each lane, the deskew, the receiver,
 the return pair, the crossings and the delay training), so its receive side is two registers deep and
-leaves reset one ``clk_rx_word`` cycle after the rx status branch. Every other consumer
-is one branch deep, so the units of the engine, tx and SRAM domains leave reset in the
-same cycle, and the release reaches each unit over a short register-to-register path
-instead of one net across the die. The domain-reset synchronizer of the engine and the
+leaves reset one ``clk_rx_word`` cycle after the rx status branch. The ingress link also
+takes ``rst_rx_board_n`` through a branch of its own for the epoch counter and the
+training results. The SRAM controller's bus sequencer, which is placed by the right-side
+pads, takes a second branch behind the controller's, so it leaves reset one ``clk_sram``
+cycle after the rest of the SRAM side. The crossings that feed it are empty when they
+leave reset and need at least two SRAM cycles to show an entry, so the sequencer cannot
+miss one. Every other consumer is one branch deep, so the units of the engine and tx
+domains leave reset in the same cycle, and the release reaches each unit over a short
+register-to-register path instead of one net across the die. The domain-reset synchronizer of the engine and the
 sticky status bits sample the status branches of the rx, tx and SRAM resets. For the
-tx and SRAM domains these leave reset in the same cycle as the units, so they see
-exactly the reset the units see. For the rx domain they see its release one rx cycle
-(6.7 ns) early. Both synchronizers behind them take at least one cycle of their own
-clock, 10 ns or more, so no consumer acts on the release before the rx units have
-left reset. A branch
+tx domain this branch leaves reset in the same cycle as the units, so it sees exactly
+the reset the units see. For the SRAM domain it sees the sequencer's release one SRAM
+cycle (6.7 ns) early, and for the rx domain it sees the release of the receive side one
+rx cycle (6.7 ns) early. Both synchronizers behind them take at least one cycle of their own
+clock, 10 ns or more, so no consumer acts on the release before the rx units and the
+sequencer have left reset. A branch
 holds the reset asserted high, so it drives the flops' reset pins without an inverter,
 and the branch registers carry ``keep`` because synthesis would otherwise merge them.
 

@@ -24,5 +24,9 @@ foreach file [lsort [concat [glob -nocomplain $root/rtl/core/*.sv] [glob -nocomp
 read_slang {*}$packages {*}$sources $root/flow/ecp5_cells.sv --top groupby_fpga_top
 
 # SYNTHESIS
+# Yosys appends ABC's equivalence check (&verify) to the abc9 script by default. It is
+# turned off because it took two thirds of the synthesis time, and its verdict only
+# reaches the log, since yosys-abc exits with 0 when the check fails.
+scratchpad -set abc9.verify 0
 synth_ecp5 -nowidelut -top groupby_fpga_top -json $build/groupby_fpga_top.json
 tee -o $build/synth_utilisation.txt stat

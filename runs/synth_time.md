@@ -4,7 +4,7 @@ Synthesis of the whole FPGA design (`make synth`, which runs `read_slang` and
 `synth_ecp5 -nowidelut` in `flow/synth.tcl`) took 2,008 s of wall time at commit c6da728, and Yosys gave
 72% of it to one call of `abc9_exe`. Nearly all of that time is not LUT mapping. Yosys
 0.69 appends ABC's own equivalence check, `&verify`, to the abc9 script by default, and
-on this design the check takes 900 to 1,300 s, while the mapping script before it takes
+on this design the check takes 870 to 1,280 s, while the mapping script before it takes
 about 110 s. We turn the check off with `scratchpad -set abc9.verify 0` in
 `flow/synth.tcl`. The netlist is unchanged, byte for byte, and synthesis takes 481 s
 instead of 1,347 s when the two run side by side.

@@ -225,6 +225,29 @@ module ingress_link
 
   assign training_done = training_done_held && !training_running;
 
+  // COLUMN REGISTER
+  // The receiver's frame checks are six LUTs deep at 150 MHz, so the deskewed columns
+  // and the link state reach it through one register next to it.
+  logic            frame_valid, frame_start, frame_end, frame_plain, frame_link_up;
+  logic [7:0][7:0] frame_data;
+
+  always_ff @(posedge clk_rx_word or negedge rst_receiver_n)
+    if (!rst_receiver_n) begin
+      frame_valid   <= 1'b0;
+      frame_start   <= 1'b0;
+      frame_end     <= 1'b0;
+      frame_plain   <= 1'b0;
+      frame_link_up <= 1'b0;
+    end else begin
+      frame_valid   <= column_valid;
+      frame_start   <= column_start;
+      frame_end     <= column_end;
+      frame_plain   <= column_plain;
+      frame_link_up <= rx_link_up;
+    end
+
+  always_ff @(posedge clk_rx_word) frame_data <= column_data;
+
   // RECEIVER
   logic           write_enable;
   logic [9:0]     write_address;
@@ -235,7 +258,8 @@ module ingress_link
 
   ingress_receiver #(.XOFF_FREE(XOFF_FREE)) receiver (
     .clk(clk_rx_word), .rst_n(rst_receiver_n), .rst_board_n(rst_board_branch_n),
-    .column_valid, .column_data, .column_start, .column_end, .column_plain, .link_up(rx_link_up),
+    .column_valid(frame_valid), .column_data(frame_data), .column_start(frame_start), .column_end(frame_end),
+    .column_plain(frame_plain), .link_up(frame_link_up),
     .arm_request(arm_request_rx), .arm_query_id(arm_query_held), .arm_acknowledge,
     .disarm(disarm_rx), .hold_xoff(hold_xoff_rx), .training(training_running_rx),
     .buffer_running(buffer_write_running), .buffer_clear(buffer_write_clear),

@@ -25,6 +25,9 @@ read_slang {*}$packages {*}$sources $root/flow/ecp5_cells.sv --top groupby_core
 source [file join $root tb/gate/observed.tcl]
 
 # SYNTHESIS
+# ABC's equivalence check is off, as in flow/synth.tcl: it took most of the time and
+# its verdict never stops the flow.
+scratchpad -set abc9.verify 0
 synth_ecp5 -nowidelut -top groupby_core
 tee -o $build/netlist_cells.txt stat
 

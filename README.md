@@ -18,7 +18,7 @@ of compact group records out on a 4-lane link. The engine runs at 50 MHz.
 | `model` | the bit-exact Python model and the Murphi protocol models |
 | `tb` | unit testbenches (`tb/unit`) and the top-level testbench (`tb/top`) |
 | `tests` | model tests, case descriptions, planted faults, the CI driver |
-| `doc` | specification, interface, units, clocks and resets, pins, I/O timing, design review |
+| `doc` | specification, interface, units, clocks and resets, pins, floorplan, I/O timing, design review |
 | `runs` | records of the runs that decided something |
 
 ## Build and test
@@ -220,6 +220,11 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
 - The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
   the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
   as the engine's. Not changed in the flow.
+- ABC's equivalence check of the mapped netlist (`&verify`, which Yosys 0.69 adds to the
+  abc9 script) is turned off in both synthesis scripts. It took 870 to 1,280 s of the
+  FPGA synthesis, and its verdict never stopped the flow, because `yosys-abc` exits with 0
+  when the check fails (`runs/synth_time.md`). No other equivalence check of the mapped
+  netlist is run.
 - The USB-domain reset: a stop of `usb_clock` shorter than 2.56 us causes no reset, a
   cause read just before a USB reset can be reported twice, and a USB reset clears
   `DOMAIN_RESET` and so releases any domain the host was holding (`runs/usb_reset.md`).

@@ -61,10 +61,13 @@ The reasons, by unit:
   row 46, at the centre of the die.
 
 The run generator's two-of-four arbiter takes the spill and drain streams of all four
-partitions, which this plan puts up to 60 tile rows apart. Its path from a partition's
-drain logic to the pair register is the engine clock's worst path on every seed
-(`runs/fpga_pnr.md`, run T).
+partitions in one cycle, and this plan puts them up to 60 tile rows apart. The arbiter's
+path from a partition's drain or spill logic back into a partition and into the pair
+register is the engine clock's worst path on every seed, and it meets 50 MHz by 0.17 to
+1.0 ns (``runs/fpga_pnr.md``, run W). A plan with the four partitions side by side in
+the two middle rows shortened that path but had to move the ingress batch buffer to the
+bottom row, and the rx word clock then missed on every seed (runs V and X).
 
-The placement that results is drawn by ``flow/placement_png`` from the routed netlist
-(``runs/fpga_placement.png``), one colour per unit; `runs/fpga_pnr.md` records the runs
-made on this plan.
+The placement that results is drawn by ``flow/placement_png`` from the routed netlist,
+one colour per unit (``runs/fpga_placement.png``). The runs made on this plan and on the
+plans tried before it are recorded in ``runs/fpga_pnr.md``.

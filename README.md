@@ -166,13 +166,18 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   equal to the code they replace with Yosys's induction (`runs/equivalence.md`).
 - Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
   I/O standard that matches its bank; all nine clocks have their frequency constraints.
-- The whole design, trace capture included, places, routes and packs on the committed
-  seed 3 and meets every clock, every crossing bound and hold there (`runs/fpga_pnr.md`,
-  run R, commit 0ec0453): engine 58.34 MHz against 50, rx word 160.67, tx word 181.92
-  and SRAM 150.38 against 150, USB 124.91 against 100, hold margin 0.34 ns. It takes
-  68,156 logic cells (81%), 32,236 flops, 175 of 208 block RAMs, 6 multipliers and 8
-  DELAYF. Run Q's two misses (the SRAM return push and the lane error into the delay
-  training) are gone on every routed seed of runs R and S.
+- The floorplan (`doc/floorplan.rst`) locks every block RAM and multiplier to a site
+  of its unit before placement (`flow/floorplan.py`): each partition takes the left half
+  of one block RAM row, the run generator the right of the two lower rows, and the merge
+  and egress replay buffer the top right. With it every seed of every plan tried routes
+  in 37 to 51 minutes of router1.
+- The whole design, trace capture included, places, routes and packs, and the release
+  rule of the committed seed and at least one of three others is met: seeds 1, 3 and 4
+  of run W (`runs/fpga_pnr.md`, commit 0672f02) meet every clock, every crossing bound
+  and hold, and seed 2 misses one clock (below). On the committed seed 3: engine 50.78
+  MHz against 50, rx word 163.51, tx word 177.43 and SRAM 155.30 against 150, USB
+  176.71 against 100, hold margin 0.33 ns. It takes 68,316 logic cells (81%), 32,307
+  flops, 175 of 208 block RAMs, 6 multipliers and 8 DELAYF.
 - CI from a clean clone with an empty HOME and only the system paths passed at commit
   82072eb in 6,616 s: lint 16 s, checks 50 s, model-test 174 s, unit 2,111 s, sim 760 s,
   mutations 2,723 s and fpga 6,602 s. Its fpga stage placed and routed run R's seed 3
@@ -180,19 +185,21 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
 
 ### Open (known issues)
 
-- The release's rule of the committed seed and at least one other seed meeting every
-  clock is not met. Of run R's four seeds, seed 3 meets everything, seed 4 routes only
-  past CI's 120-minute limit (7,364 s of routing) and misses `clk_rx_word` by 0.07 ns
-  (148.48 MHz) on the rx board reset net, and seeds 1 and 2 did not converge within 150
-  minutes (78,182 and 193,342 arcs left). Without trace capture (run S) seed 3 meets
-  everything and seed 1 misses `clk_sram` (137.55 MHz) on the one reset register of
-  the SRAM side. A branch register for each of these two resets next to its loads is
-  the fix; it is not in this netlist. Router2 on seed 1 of run R stalled at about
-  23,000 overused wires, most of them in the upper middle of the die, and the units
-  whose nets cross there were not worked out.
-- The SRAM clock meets on seed 3 of run R by 0.02 ns. The net from the sequencer at the
-  right edge to the SRAM address register, which the placer pulls toward the address
-  pads at the bottom of the left edge, takes 6.26 ns.
+- The engine clock meets on run W by 0.17 to 1.0 ns (50.42 to 52.55 MHz). Its worst path
+  on every seed runs from a partition's drain or spill logic through the run
+  generator's two-of-four arbiter, which answers all four partitions with a
+  combinational ready, back into a partition and into the pair register, about 16 LUT
+  levels with 14 to 17.5 ns of routing between partitions up to 60 tile rows apart.
+  Registers between the partitions and the arbiter would remove it; they are not built.
+- Seed 2 of run W misses `clk_sram` (142.17 MHz): the placer put the bank stage register
+  of an address bit at (91,32), 6.54 ns of routing from its pad at the bottom of the left
+  edge. On the committed seed the SRAM clock's worst path is the net from the sequencer
+  to that bank stage (6.44 ns against 6.67). Address bits 19:8 leave at the bottom of the
+  left edge and the sequencer sits by the right edge, and one register stage between
+  them is not enough on every placement.
+- A floorplan with the four partitions in the two middle rows raised the engine clock on
+  six of the eight seeds routed with both plans, by up to 7.3 MHz, but made the rx word
+  clock miss on every routed seed (runs V and X), so it was not taken.
 - CI takes 110 minutes against the 20 it aims at, and the fpga stage is nearly all of
   it: in the clean-clone run synthesis took 37 minutes and place and route 71, while
   every other stage, running side by side, had ended after 46 minutes. Only a shorter
@@ -203,8 +210,8 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   (`runs/sort_ooc.md`), the merge 9,468 placed LUTs against 7,000 (`runs/sram_ooc.md`),
   the egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
   (`runs/links_ooc.md`). The monitors, which have no line of their own, take about 1,775
-  LUT sites (`runs/monitor.md`). The whole FPGA design synthesizes to 49,662 LUT4,
-  3,204 carry cells and 1,746 LUT RAM cells (run R), over the 48,500 LUTs that the plan
+  LUT sites (`runs/monitor.md`). The whole FPGA design synthesizes to 49,822 LUT4,
+  3,204 carry cells and 1,746 LUT RAM cells (run W), over the 48,500 LUTs that the plan
   gives it, and takes 175 block RAMs against the plan's 156.
 - Out of context the word clocks reach 173.9 MHz (ingress with the delay training,
   worse of two seeds, `runs/ingress_training.md`) and 183.2 MHz (egress, worst of six

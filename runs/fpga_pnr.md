@@ -1,17 +1,148 @@
 # Whole-design place and route
 
-The whole FPGA design, trace capture included, is placed and routed in run R below, and
-run S is the same netlist without trace capture. On the netlist of
-commit 509f2fb (run N, the two-choice partitions, compact records, two rows a cycle into
-the SRAM, the monitors and the USB-domain reset), seeds 1, 3 and 4 met every clock,
-every crossing bound and hold, and seed 2 did not converge within 110 minutes. The
-flow is `flow/pnr`: nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8
---placer static`, every clock constrained in `constraints/groupby_fpga_top.lpf`, the six
-hash multipliers locked to DSP sites by `flow/place_multipliers.py` before placement,
-router1, and ecppack. `make pack-check` runs it with `--timing-allow-fail` and prints the
-figures, and `make pnr` is the sign-off run without that option. The committed seed is
-3 from run R on (4 in run Q, 1 in runs N to P). The runs below are in the order they were made, newest first from run
-M on, and each names its netlist.
+The whole FPGA design, trace capture included, is placed and routed on the floorplan of
+`doc/floorplan.rst` in run W below, on the netlist of commit 0672f02: seeds 1, 3 and 4
+meet every clock, every crossing bound and hold, and seed 2 misses `clk_sram`. The flow
+is `flow/pnr`: nextpnr-ecp5 0.11.1 with `--85k --package CABGA381 --speed 8 --placer
+static`, every clock constrained in `constraints/groupby_fpga_top.lpf`, every block RAM
+and multiplier locked to its floorplan site by `flow/floorplan.py` before placement
+(from run T on; before that only the six hash multipliers, by
+`flow/place_multipliers.py`), router1, and ecppack. `make pack-check` runs it with
+`--timing-allow-fail` and prints the figures, and `make pnr` is the sign-off run without
+that option. The committed seed is 3 from run R on (4 in run Q, 1 in runs N to P). The
+runs below are in the order they were made, newest first from run M on, and each names
+its netlist.
+
+## Runs T to X: the floorplan
+
+In runs R and S the static placer spread each partition's 23 block RAMs over several
+rows and split the partition across the die (run R's picture, described below), and the
+requirements ask for a floorplan in the hand-off. `flow/floorplan.py` now locks every
+block RAM and multiplier to a site of its unit before placement (`doc/floorplan.rst`),
+and keeps the six multiplier sites of `flow/place_multipliers.py`, which it replaces.
+The placer treats the locked cells as fixed and pulls each unit's logic to them. Logic
+cells are not constrained, because the static placer's global placement does not take
+region constraints into account.
+
+Three plans were tried on one netlist, and two of them on the next. The rows are the
+four block RAM rows, at tile rows 22, 46, 70 and 82 from the top.
+
+| Plan | Row 22 | Row 46 | Row 70 | Row 82 |
+|---|---|---|---|---|
+| A | partition 0, merge, egress | partition 1, trace | ingress, partition 2, run generator | partition 3, run generator |
+| B | partition 0, trace, egress | partition 1, run generator, merge | ingress, partition 2, run generator | partition 3, run generator |
+| C | trace, merge, egress | partitions 0 and 1 | partitions 2 and 3 | ingress, run generator |
+
+Runs T (plan A), U (B) and V (C) place and route the netlist of commit 66179db: run R's
+RTL with a reset branch on the rx board reset in the ingress link and one on the SRAM
+sequencer (49,815 LUT4, 3,204 carry cells, 1,746 LUT RAM cells, 32,335 flops, 175 block
+RAMs). Runs W (plan A) and X (plan C) take commit 0672f02, which adds one register
+between the deskew and the ingress receiver (49,822 LUT4, 32,404 flops). Each run's four
+seeds ran side by side with `PNR_LIMIT=150`, two or three runs at a time, beside
+synthesis and simulation jobs. Frequencies are in MHz, and a run that had not finished
+routing is shown with the arcs left.
+
+| Run, seed | clk_engine | clk_rx_word | clk_tx_word | clk_sram | usb_clock | clk_monitor | Crossings, hold | Wirelength | Router1 |
+|---|---|---|---|---|---|---|---|---|---|
+| T 1 | 48.60 (miss) | 160.62 | 153.26 | 163.85 | 148.17 | 180.57 | not reported | 511,013 | 2,428 s |
+| T 2 | 47.73 (miss) | 159.03 | 164.47 | 189.75 | 167.67 | 189.72 | not reported | 515,003 | 2,282 s |
+| T 3 | 52.99 | 158.25 | 164.23 | 204.12 | 153.33 | 189.50 | all met, 0.33 ns | 517,179 | 2,671 s |
+| T 4 | 51.62 | 147.86 (miss) | 151.61 | 211.06 | 161.97 | 186.67 | not reported | 517,736 | 2,574 s |
+| U 3 | 51.02 | 141.50 (miss) | 177.40 | 153.05 | 169.00 | 176.58 | not reported | 511,156 | 3,060 s |
+| U 4 | 52.29 | 149.81 (miss) | 176.68 | 142.47 (miss) | 150.83 | 186.25 | not reported | 508,197 | 2,915 s |
+| U 1, 2 | stopped at 3,268 and 3,368 s of routing, 4,306 and 17,708 arcs left | | | | | | | 507,740, 513,932 | |
+| V 1 | 55.92 | 148.24 (miss) | 166.58 | 170.79 | 159.87 | 185.29 | not reported | 523,190 | 2,549 s |
+| V 2 | 54.70 | 140.94 (miss) | 169.00 | 177.59 | 163.45 | 169.23 | not reported | 519,527 | 2,470 s |
+| V 3 | 54.35 | 147.25 (miss) | 165.76 | 180.02 | 160.67 | 184.98 | not reported | 514,836 | 2,967 s |
+| V 4 | 54.67 | 144.68 (miss) | 168.12 | 177.75 | 149.37 | 186.19 | not reported | 519,534 | 2,643 s |
+| W 1 | 50.42 | 164.20 | 174.55 | 158.28 | 173.55 | 175.59 | all met, 0.33 ns | 521,205 | 2,423 s |
+| W 2 | 52.05 | 163.48 | 189.07 | 142.17 (miss) | 168.49 | 201.98 | not reported | 521,792 | 2,585 s |
+| W 3 | 50.78 | 163.51 | 177.43 | 155.30 | 176.71 | 174.40 | all met, 0.33 ns | 517,130 | 2,416 s |
+| W 4 | 52.55 | 162.55 | 173.16 | 169.52 | 177.21 | 180.67 | all met, 0.33 ns | 522,622 | 2,615 s |
+| X 1 | 50.37 | 142.25 (miss) | 168.29 | 178.51 | 167.56 | 185.94 | not reported | 519,751 | 2,242 s |
+| X 2 | 54.01 | 146.48 (miss) | 155.76 | 184.77 | 172.09 | 188.71 | not reported | 518,795 | 2,247 s |
+| X 3 | 52.91 | 140.41 (miss) | 153.70 | 178.22 | 180.54 | 187.86 | not reported | 518,367 | 2,451 s |
+| X 4 | 51.86 | 145.90 (miss) | 175.10 | 183.62 | 170.42 | 169.35 | not reported | 520,215 | 2,515 s |
+
+`make pnr` stops at nextpnr's timing error, so the crossing bounds and hold margins are
+reported only for seeds that meet every clock.
+
+Every plan routes every seed that was let run, in 37 to 51 minutes of router1, and the
+placer's wirelength falls from 553,000 to 612,000 (seeds 1 to 4 of the same netlist
+without the floorplan, stopped unrouted after 4,000 to 4,300 s of routing) to 508,000 to
+523,000. A seed took about an hour from start to report with eight running at once.
+
+Plan A leaves the engine clock the least margin. Its worst engine path on every seed
+runs from a partition's drain or spill logic through the run generator's two-of-four
+arbiter, which takes the streams of all four partitions in one cycle and answers each
+with a combinational ready, and back into a partition's spill FIFO or into the pair
+register, about 16 LUT levels and 14 to 17.5 ns of routing. Plan A puts the four
+partitions in four rows, up to 60 tile rows apart, and run T missed 50 MHz on seeds 1
+and 2 on it. Plan C puts the four partitions side by side in the two middle rows. It gave
+54.35 to 55.92 MHz on the engine clock in run V, against 47.73 to 52.99 in run T, but
+50.37 to 54.01 on run X. It also moves the ingress link's
+block RAMs to the bottom row, and the rx word clock then misses on every routed seed:
+on run V on the column bus into the receiver, like seed 4 of run T, and on run X, where
+that bus has its register, on other paths of the ingress link (inside the deskew, and
+from the batch buffer's flush handshake into the receiver), whose logic this plan
+spreads between the left edge and the bottom row. Plan B missed the rx word clock on
+both seeds that routed and the SRAM clock on one, and its other two seeds were stopped
+unrouted after 3,300 s of routing.
+
+```
+run T seed 2, clk_engine, 20.95 ns (3.45 ns logic, 17.50 ns routing):
+  clk-to-q  0.40  core.g_partition[3].u_partition...read_address..._TRELLIS_FF  [41, 55]
+  routing   2.74  core.u_run_generator...spill_done... (41,84) -> (61,51)
+  routing   1.88  core.g_partition[0].u_partition.drain_ready... (62,51) -> (40,43)
+  routing   1.89  core.u_run_generator.emit_pair... (40,43) -> (66,50)
+  ...
+  setup     0.00  core.u_run_generator.inject_pair_TRELLIS_FF_Q_83.DI
+```
+
+On runs T and V the rx word clock missed on the column bus from the deskew into the
+receiver's frame checks (6.76 ns on seed 4 of run T, six LUTs after a 1.5 to 3 ns net).
+Commit 0672f02 takes the columns and the link state into the receiver through one
+register placed next to it, and on run W the rx word clock reaches 162.55 to 164.20 MHz
+on all four seeds. The ingress unit testbenches and the 33 CI cases pass on it (68,283
+checks, one fewer than before, because the number of register polls follows the timing).
+
+Run W is therefore the result: plan A, commit 0672f02, and seeds 1, 3 and 4 meet every
+clock, every crossing bound and hold (0.33 ns). The committed seed stays 3, and the
+release rule of the committed seed and at least one of three others is met. Seed 2
+misses `clk_sram` on the SRAM address bank stage, which the placer put at (91,32), 6.54 ns
+from the address pad at the bottom of the left edge:
+
+```
+run W seed 2, clk_sram, 7.03 ns:
+  clk-to-q  0.40  sram_pads.control_stage_TRELLIS_FF_Q_9  [91, 32]
+  routing   6.54  sram_pads.control_stage[10] (91,32) -> (6,95)
+  setup     0.10  sram_address[10]$tr_io$IOL.TXDATA0
+```
+
+The engine clock meets on run W by 0.17 to 1.0 ns (50.42 to 52.55 MHz) on the arbiter
+path above, which is the next path to pipeline. Against run L (commit 02231af, before
+the two-choice partitions, the monitors, trace capture and the delay training, 41,991
+logic cells), the committed seed's figures are:
+
+| Clock | Run L, seed 2 | Run W, seed 3 | Target |
+|---|---|---|---|
+| clk_engine | 67.50 | 50.78 | 50 |
+| clk_rx_word | 159.54 | 163.51 | 150 |
+| clk_tx_word | 172.80 | 177.43 | 150 |
+| clk_sram | 189.43 | 155.30 | 150 |
+| usb_clock | 187.79 | 176.71 | 100 |
+
+Packed, run W takes 68,316 TRELLIS_COMB (81%), 32,307 flops, 175 of 208 block RAMs,
+1,746 LUT RAM write ports, 6 multipliers and 8 DELAYF.
+
+![Placement of run W, seed 3](fpga_placement.png)
+
+The picture (`flow/placement_png` on the routed netlist of run W, seed 3, row 0 at the
+top) shows partitions 0 to 3 in red, orange, yellow and light green from
+the top, the run generator in green at the bottom right, the merge in cyan and the
+egress link in magenta at the top right, the SRAM controller in blue, the ingress link
+in purple on the left, hash and dispatch in maroon, trace capture in navy in the middle,
+the rest of the core in light grey and the FPGA top in dark grey.
 
 ## Runs R and S: trace capture back in
 
@@ -100,13 +231,10 @@ middle of the die, from column 32 to 104 and row 8 to 48 (row 0 at the top), wit
 little at the edges. Which units' nets cross there was not worked out, and no seed of
 run R was routed on an idle machine.
 
-![Placement of run R, seed 3](fpga_placement.png)
-
-The picture (`flow/placement_png` on the routed netlist of run R, seed 3) shows
-partitions 0 to 3 in red, orange, yellow and light green, the run generator in green,
-the merge in cyan, the SRAM controller in blue, the ingress link in purple, the egress
-link in magenta, hash and dispatch in maroon, trace capture in navy, the rest of the
-core in light grey and the FPGA top in dark grey. Row 0 is at the top.
+The picture of run R, seed 3 (`flow/placement_png`), which run W's has replaced in
+`runs/fpga_placement.png`, showed partitions 0 to 3 each split into two or three
+regions, partition 2 at both the left and the right edge, the run generator in four
+patches, and trace capture scattered over the middle of the die.
 
 ## Run Q: the whole design without trace capture
 

@@ -43,8 +43,8 @@ It runs these stages side by side and prints one line per stage and a total:
 be a symbolic link to a cache folder. The FPGA stages are redone when the content of
 their inputs changes.
 
-The fpga stage synthesizes (12 to 31 minutes), places with the static placer and
-routes with router1 within 120 minutes, and packs whatever timing the design reaches.
+The fpga stage synthesizes (about 8 minutes), places with the static placer on the
+floorplan and routes with router1 within 120 minutes, and packs whatever timing the design reaches.
 It fails with the router's progress if place and route has not finished by then.
 Timing is judged by `make pnr`, which has no allow-fail option and fails when a clock
 misses its frequency or a crossing its bound.
@@ -94,8 +94,9 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   alone. The FPGA top adds LVDS, a DELAYF per ingress lane walked to the core's delay
   code, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB
   FIFO bridge.
-- The top-level testbench passes all 33 short cases against the model (68,284 checks,
-  0 failed, commits 145ff09 and ad7edcb). Every record, every egress batch byte, every drained table
+- The top-level testbench passes all 33 short cases against the model (68,283 checks,
+  0 failed, commit d33cf50 in the clean-clone CI run; the count follows the number of
+  register polls, which moves with timing). Every record, every egress batch byte, every drained table
   slot, the partition statistics and switch rows, the monitor registers and the
   end-of-query frame are checked. The cases cover hash mode, spill in every partition,
   set-full refusals with the stash, every way of both halves, the partition model's
@@ -139,7 +140,7 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
 - The CI cases cover 97.6% of the procedural lines of `rtl/core` (`make coverage`,
   `runs/coverage.md`), against the 90% bar, and the four-state run (`make four-state`)
   finds no unknown control output of the core, `rx_lane_delay` included, in 7,000 idle
-  cycles after the board reset that hold a whole delay training (commit e6dc110).
+  cycles after the board reset that hold a whole delay training (commit d33cf50).
 - The top-level testbench's smoke test passes on the `synth_ecp5` netlist of
   `groupby_core` (86,387 cells, trace capture in): `hash_mode` and
   `spill_all_partitions` pass with the same 656 and 753 checks as the RTL, and so do
@@ -179,9 +180,11 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   176.71 against 100, hold margin 0.33 ns. It takes 68,316 logic cells (81%), 32,307
   flops, 175 of 208 block RAMs, 6 multipliers and 8 DELAYF.
 - CI from a clean clone with an empty HOME and only the system paths passed at commit
-  82072eb in 6,616 s: lint 16 s, checks 50 s, model-test 174 s, unit 2,111 s, sim 760 s,
-  mutations 2,723 s and fpga 6,602 s. Its fpga stage placed and routed run R's seed 3
-  exactly as run R did and printed the same figures.
+  d33cf50 in 4,788 s: lint 11 s, checks 31 s, model-test 96 s, unit 1,264 s, sim 319 s
+  (68,283 checks), mutations 1,726 s and fpga 4,788 s. Its fpga stage synthesized in
+  about 8 minutes and placed and routed run W's seed 3 exactly as run W did (the same
+  wirelength at every step and the same figures), with 885 s of annealing and 2,847 s
+  of routing.
 
 ### Open (known issues)
 
@@ -200,11 +203,12 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
 - A floorplan with the four partitions in the two middle rows raised the engine clock on
   six of the eight seeds routed with both plans, by up to 7.3 MHz, but made the rx word
   clock miss on every routed seed (runs V and X), so it was not taken.
-- CI takes 110 minutes against the 20 it aims at, and the fpga stage is nearly all of
-  it: in the clean-clone run synthesis took 37 minutes and place and route 71, while
-  every other stage, running side by side, had ended after 46 minutes. Only a shorter
-  fpga stage would shorten CI. `make pack-check` gives place and route 120 minutes,
-  inside the 150-minute stage limit of `tests/run_ci.sh`.
+- CI takes 80 minutes against the 20 it aims at, and the fpga stage is all of it: in
+  the clean-clone run at d33cf50 synthesis took about 8 minutes (37 before ABC's
+  equivalence check was turned off) and place and route 72, while every other stage,
+  running side by side, had ended after 29 minutes. Placement and routing of 68,000
+  logic cells on one core take most of it. `make pack-check` gives place and route 120
+  minutes, inside the 150-minute stage limit of `tests/run_ci.sh`.
 - Size against the plan's budgets, out of context: a partition takes 5,651 LUT4 against
   4,500 (`runs/partition_ooc.md`), the run generator 9,735 LUT sites against 5,000
   (`runs/sort_ooc.md`), the merge 9,468 placed LUTs against 7,000 (`runs/sram_ooc.md`),
@@ -297,9 +301,9 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   testbench harness (`runs/equivalence.md`) pair registers by name and treat the RAM
   and clock macros as black boxes, and `flow/equiv_check` is not run by any make target.
 
-The test figures above come from commit 82072eb (the CI run from a clean clone),
-0449e40 (the coverage run and the long case), 9dcc956 (the rate runs, with the same core) and
-e6dc110 (the four-state run, on the core of 145ff09), the
-place-and-route figures from runs R and S of `runs/fpga_pnr.md`, and the other timing,
+The test figures above come from commit d33cf50 (the CI run from a clean clone and the
+four-state run), 0449e40 (the coverage run and the long case) and 9dcc956 (the rate
+runs), the last two on earlier cores, the place-and-route figures from runs T to X of
+`runs/fpga_pnr.md`, and the other timing,
 size and model-check figures from the runs recorded in `runs/`, each of which names its
 input.

@@ -185,6 +185,15 @@ Weaknesses of this run:
 - The delay training sees idle lanes, so it reaches only the failed-lane code. The
   codes of a passing training are checked two-state, in `lane_skew_training`.
 
+### Rerun at commit d33cf50
+
+The core now has the reset branches of the ingress board reset and the SRAM sequencer
+and the ingress receiver's column register, and the testbench checks the eight
+`rx_lane_delay` lanes in one loop. `make four-state` passed with the same figures
+(last unknown output bit at engine cycle 6999, every lane's code 64), and the forced x
+on `trigger_out` and on bit 23 of `rx_lane_delay` each failed as before, the second
+now named `rx_lane_delay[3]`.
+
 ## Gate-level smoke test
 
 The top-level testbench now also runs on a generic gate netlist of `groupby_core`,

@@ -135,6 +135,12 @@ logic cells), the committed seed's figures are:
 Packed, run W takes 68,316 TRELLIS_COMB (81%), 32,307 flops, 175 of 208 block RAMs,
 1,746 LUT RAM write ports, 6 multipliers and 8 DELAYF.
 
+The clean-clone CI run of commit d33cf50, whose netlist is run W's, placed and routed
+seed 3 exactly as run W did (wirelength 517,130 after annealing and the same figures),
+with 885 s of annealing and 2,847 s of routing on a machine that also ran four seeds of
+another netlist. Its fpga stage took 4,788 s, about 8 minutes of it in synthesis, and
+the whole CI run took as long.
+
 ![Placement of run W, seed 3](fpga_placement.png)
 
 The picture (`flow/placement_png` on the routed netlist of run W, seed 3, row 0 at the

@@ -137,7 +137,7 @@ built.
   netlist. Its LUT count and depth were not measured.
 - `abc9 -dff`, which would hand the flip-flops to ABC and make `&scorr` do work.
 - The gate-level smoke test synthesizes `groupby_core` with `synth_ecp5` in
-  `tb/gate/synth_ecp5.tcl`, which still runs `&verify`. It was not changed or timed
-  here.
+  `tb/gate/synth_ecp5.tcl`. Commit 17c38df turns `&verify` off there as well, and that
+  synthesis has not been rerun or timed since.
 - The depth counts come from a script run outside the repository, and no place and route
   was run on any of these netlists.

@@ -170,8 +170,8 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
 - The floorplan (`doc/floorplan.rst`) locks every block RAM and multiplier to a site
   of its unit before placement (`flow/floorplan.py`): each partition takes the left half
   of one block RAM row, the run generator the right of the two lower rows, and the merge
-  and egress replay buffer the top right. With it every seed of every plan tried routes
-  in 37 to 51 minutes of router1.
+  and egress replay buffer the top right. With it and with the plan that was tried
+  beside it, each of the sixteen seeds routed in 37 to 50 minutes of router1.
 - The whole design, trace capture included, places, routes and packs, and the release
   rule of the committed seed and at least one of three others is met: seeds 1, 3 and 4
   of run W (`runs/fpga_pnr.md`, commit 0672f02) meet every clock, every crossing bound

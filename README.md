@@ -61,7 +61,7 @@ Targets outside CI:
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
 | `make coverage` | Verilator line coverage of `rtl/core` over the CI cases, judged against the 90% bar (`runs/coverage.md`) |
 | `make four-state` | Icarus four-state idle run of `groupby_core` from board reset, every control output checked for x or z and the data outputs while qualified (`runs/coverage.md`) |
-| `make gate-smoke` | `hash_mode` and `spill_all_partitions` on the `synth_ecp5` netlist of `groupby_core`, about 50 minutes (`runs/gate_smoke.md`); `GATE_CASES` sets the cases, `GATE_NETLIST=generic` takes the generic gate netlist |
+| `make gate-smoke` | `hash_mode` and `spill_all_partitions` on the `synth_ecp5` netlist of `groupby_core`, about 21 minutes (`runs/gate_smoke.md`); `GATE_CASES` sets the cases, `GATE_NETLIST=generic` takes the generic gate netlist |
 | `make release` | every result from committed files: CI, the Murphi models, the refusal study, the long case, the rate runs, coverage, the four-state run, the gate-level smoke test and sign-off on four seeds |
 
 One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and
@@ -149,7 +149,10 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   three are our own, each with a unit test against a plain multiply or array that
   catches a planted fault. A wrong expected record and an inverted flop in the netlist
   are each caught (`make gate-smoke`, runs H to M of `runs/gate_smoke.md`, core of
-  commit 145ff09, run M as one command from an empty build folder).
+  commit 145ff09, run M as one command from an empty build folder). On the core of
+  commit dbae079 (run N, 21 minutes from an empty build folder) `hash_mode` and
+  `spill_all_partitions` pass with 657 and 753 checks, the same as the RTL at that
+  commit; the other cases and the planted faults were not rerun there.
 - Every unit testbench passes and catches its planted faults (the partition's ten, in
   forwarding, set choice, stash and slot numbering, the egress coder's two, the trace
   capture's eight, the delay training's four, and those of the SRAM, merge, run

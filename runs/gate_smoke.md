@@ -113,6 +113,7 @@ also that port A's read output holds through its next write.
 | H | as G, `flow/gate_smoke` | reused | 721 s | `hash_mode` 656 passed, 0 failed, 98 s; `spill_all_partitions` 753 passed, 0 failed, 125 s; 980 s in all |
 | K | generic, 132,272 cells, `GATE_NETLIST=generic` | 346 s | 798 s | `hash_mode` 656 passed, 0 failed, 5 s; `spill_all_partitions` 753 passed, 0 failed, 7 s |
 | L | H's build, `trace_switch` and `lane_skew_training` | reused | reused | `trace_switch` 39,126 passed, 0 failed, 1,507 s; `lane_skew_training` 1,883 passed, 0 failed, 392 s |
+| N | ECP5, commit dbae079, ABC's equivalence check off, from an empty build folder | 464 s | 619 s | `hash_mode` 657 passed, 0 failed, 64 s; `spill_all_partitions` 753 passed, 0 failed, 81 s; 1,260 s in all |
 
 Runs A to E simulated the generic gate netlist of commit b12a6e3 and are described in
 that commit's version of this record. Run A showed that memories mapped to flops make
@@ -149,6 +150,15 @@ in about 20 minutes (run K, on the same RTL). Both forms now share the list of e
 signals and the shell. The earlier form lacked the signals of the newer trace and
 training checks and did not give the testbench the USB FIFO bridge, and it was not
 run on this RTL before the change.
+
+Run N is `make gate-smoke` from an empty build folder on commit dbae079, whose core
+adds the reset branches of the ingress board reset and the SRAM sequencer and the
+ingress receiver's column register, and whose `tb/gate/synth_ecp5.tcl` turns off ABC's
+equivalence check as the FPGA synthesis does (`runs/synth_time.md`). Synthesis took
+464 s instead of about 33 minutes, the netlist has 49,483 LUT4, 31,933 flops and 175
+block RAMs, both model tests pass, and the whole target took 21 minutes. `hash_mode`
+counts 657 checks here, as the RTL run of the 33 CI cases at the same commit does; the
+count follows the number of register polls.
 
 The RTL run of the same commit and testbench, built as `tb/run_case` builds it but with
 two jobs, counts the same checks as run H: `hash_mode` 656 passed, 0 failed in 7 s, and

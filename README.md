@@ -152,7 +152,7 @@ the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
   commit 145ff09, run M as one command from an empty build folder). On the core of
   commit dbae079 (run N, 21 minutes from an empty build folder) `hash_mode` and
   `spill_all_partitions` pass with 657 and 753 checks, the same as the RTL at that
-  commit; the other cases and the planted faults were not rerun there.
+  commit. The other cases and the planted faults were not rerun there.
 - Every unit testbench passes and catches its planted faults (the partition's ten, in
   forwarding, set choice, stash and slot numbering, the egress coder's two, the trace
   capture's eight, the delay training's four, and those of the SRAM, merge, run

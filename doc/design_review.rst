@@ -549,3 +549,99 @@ These cases were worked through the change and gave no fault:
 * settings writes against an ARM on the single register bus, a read of
   ``GROUPS_FILTERED`` during the merge, a usb reset during a filtered query, an abort
   after the merge and before the last ACK, and the refused operator codes 6 and 7.
+
+Sixth review
+------------
+
+After release 1.1 an rx link that never came up after the ARM (lane skew beyond the
+deskew queues, a lane that failed its training) held the query armed with no cause.
+The plan gained a programmed wait for each direction. It was reviewed against the
+requirements and the architecture by working cases through it before the RTL was
+written, and each finding was fixed in the Specification, section "Link waits".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - 32
+     - The plan said that the wait covers a restart of the far end. A forwarded clock
+       that is absent at the ARM or stops during the training aborts at once with
+       RX_CLOCK_LOST, so the wait never decides there.
+     - serious
+     - The wait covers only a link that never comes up while the forwarded clock
+       runs. Clock loss stays immediate, and the Specification says so.
+     - ``link_wait_rx_silent`` (clock running, lanes silent),
+       ``link_wait_clock_stop_training`` (clock stopped in the training after the ARM)
+     - open
+   * - 33
+     - An egress far end whose return pair is in sync but whose receiver never takes
+       our batches sends no ACK or NAK. The sender replays after every timeout of
+       109 us without limit, and the query never ends.
+     - serious
+     - The tx wait counts while a sent batch of a running query has had no
+       acknowledgement advance. XOFF alone does not start it, since the far end still
+       acknowledges what it has.
+     - ``link_wait_tx_dead_receiver``, ``link_wait_tx_xoff`` (XOFF held longer than
+       the wait, no abort)
+     - open
+   * - 34
+     - A host abort in the merge with the egress down waits for its end-of-query
+       frame. An egress wait that still counted the frame would replace the real cause
+       at expiry, and with a wait of 0 the abort would never end.
+     - serious
+     - The waits apply only to a query that has not aborted, the first cause is kept,
+       and an abort ends by its own frame rule.
+     - ``link_wait_tx_host_abort`` (cause and end checked)
+     - open
+   * - 35
+     - 2 ms was argued from a restart of the far end, which the wait does not cover
+       after finding 32.
+     - minor
+     - The reset value covers a training and a far end that starts sending after the
+       ARM, and the figure is derived in the Specification.
+     - ``link_wait_rx_skew`` and ``link_wait_rx_silent`` at the reset value
+     - open
+   * - 36
+     - A training that failed a lane is not retried, so every later query aborts until
+       the host restarts the training.
+     - minor
+     - The host restarts the training through ``RX_TRAINING_CONTROL``, which the
+       register map already allows. The programming guide says so.
+     - ``link_wait_failed_lane`` (failed lane, host restart, passing query)
+     - open
+   * - 37
+     - The link state crosses a synchronizer, so a test that expects one outcome for a
+       link coming up next to the expiry fails as the clocks drift.
+     - minor
+     - A link that comes up within 8 engine cycles of the expiry may end the query
+       either way, exact or aborted.
+     - ``link_wait_rx_edge`` (both outcomes accepted, either checked exactly),
+       ``link_wait_rx_late`` (just inside the wait, exact)
+     - open
+   * - 38
+     - A paused traffic board either keeps the link up or drops it, which is a loss and
+       aborts at once, so a wait of 0 serves only a board that has not started.
+     - minor
+     - The Specification says so.
+     - ``link_wait_off_late_board``
+     - open
+
+Writing the Specification from this plan showed one more gap. The frame of an abort
+ended without its acknowledgement only after the egress link had been down for 65,536
+cycles. After TX_LINK_WAIT, or a host abort during a tx wait, the far end's receiver
+still takes nothing while the return pair stays in sync, so that frame would be
+replayed without end. Step 4 of the Specification's section "Aborts" now counts the
+cycles in which the link is down or the sent frame waits for its acknowledgement.
+``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` end this way.
+
+The reviewer also worked and found no fault in a lane skew that the deskew cannot
+absorb, an egress link down only during ingest, expiry as the rx link comes up, expiry
+during an engine, tx or sram reset or a host abort, a usb reset during the wait, an ARM
+in the first cycle after an engine reset, and the counter range (2 ms is 100,000
+engine cycles).

@@ -77,13 +77,13 @@ USB-domain registers:
 Address  Name             Type  Contents
 =======  ===============  ====  =============================================================
 0x000    BRIDGE_ID        RO    0x4742_5931
-0x004    STICKY_STATUS    RW1C  bit n (1 to 11) set when a query ended with status code n;
+0x004    STICKY_STATUS    RW1C  bit n (1 to 13) set when a query ended with status code n;
                                 bit 16 engine, 17 rx, 18 tx, 19 sram domain reset seen
                                 during a query; also set by each bit that rises in
                                 ``CAUSE``
 0x008    DOMAIN_RESET     RW    bit 0 engine, 1 rx, 2 tx, 3 sram: the domain is held in
                                 reset while its bit is 1
-0x00C    VERSION          RO    0x0104_0000: [31:24] 1, [23:16] 4 (register map revision 4),
+0x00C    VERSION          RO    0x0105_0000: [31:24] 1, [23:16] 5 (register map revision 5),
                                 [15:0] 0
 =======  ===============  ====  =============================================================
 
@@ -112,6 +112,8 @@ Address            Name                   Type  Contents
 0x13C              HAVING_VALUE_LOW       RW    constant of the HAVING filter, [31:0]
 0x140              HAVING_VALUE_HIGH      RW    constant of the HAVING filter, [63:32]
 0x144              GROUPS_FILTERED        RO    groups dropped by the HAVING filter
+0x148              LINK_WAIT              RW    [23:0] engine cycles of the rx and tx link
+                                                waits, 0 turns both off
 0x200 + 0x20p      SWITCH_ROW p           RO    0xFFFF_FFFF when none
 0x204 + 0x20p      FIRST_SET_FULL_ROW p   RO    0xFFFF_FFFF when none
 0x208 + 0x20p      HITS p                 RO
@@ -157,6 +159,7 @@ an accepted ARM until the query has ended. The last status code is that of the l
 query to end, and 0 after an engine reset.
 
 Reset values are 0 except ``THRESHOLD`` p (1,024), ``MONITOR_CONTROL`` (1),
+``LINK_WAIT`` (100,000, 2 ms),
 ``SWITCH_ROW`` p, ``FIRST_SET_FULL_ROW`` p and the four crossing rows of each partition
 (0xFFFF_FFFF). Counters and statistics behave as follows:
 
@@ -269,9 +272,9 @@ Access rules:
   or starts the one in progress again from the first point, and is answered without
   error. A write with bit 0 clear has no effect.
 * A write of ``THRESHOLD`` p above 1,024 stores 1,024 and is answered without error.
-* A write of ``QUERY_ID``, ``THRESHOLD`` p, ``HAVING_CONTROL``, ``HAVING_VALUE_LOW`` or
-  ``HAVING_VALUE_HIGH`` while ``STATUS.active`` = 1 is ignored with ``response_error``
-  = 1.
+* A write of ``QUERY_ID``, ``THRESHOLD`` p, ``HAVING_CONTROL``, ``HAVING_VALUE_LOW``,
+  ``HAVING_VALUE_HIGH`` or ``LINK_WAIT`` while ``STATUS.active`` = 1 is ignored with
+  ``response_error`` = 1.
 * A write of ``HAVING_CONTROL`` with operator 6 or 7 is ignored as a whole with
   ``response_error`` = 1.
 * ARM is accepted only while ``STATUS.ready`` = 1; otherwise the write has no effect and
@@ -452,7 +455,14 @@ Seen from the host:
    been acknowledged: ``active`` falls, the last status code is set, the tables are
    swept (state sweep, ``ready`` = 0) and the engine returns to idle with ``ready`` = 1.
 
-A query that ends with status n, from 1 to 11, also sets bit n of ``STICKY_STATUS``.
+A query that ends with status n, from 1 to 13, also sets bit n of ``STICKY_STATUS``.
+
+A link that never comes up ends the query through the link waits (Specification, section
+"Link waits"). If ``rx link up`` is still 0 ``LINK_WAIT`` engine cycles after the ARM, the
+query aborts with RX_LINK_WAIT, and if a sent egress batch has had no acknowledgement
+advance for ``LINK_WAIT`` cycles, with TX_LINK_WAIT. A lane that failed its delay
+training keeps the rx link down, so every query aborts with RX_LINK_WAIT until the host
+writes ``RX_TRAINING_CONTROL`` and a training passes every lane.
 
 Ingress link port
 -----------------
@@ -511,10 +521,13 @@ while a sent batch is unacknowledged, the sender replays from the oldest held ba
 
 A query aborts with TX_LINK_LOST when ``tx link up`` falls while it is active and an
 egress epoch is open or a batch is held, and with RX_LINK_LOST when ``rx link up`` falls while it is
-armed. The end-of-query frame of an aborted query is sent once the egress link is up. If the link has been down for 65,536
-engine cycles (1.31 ms) in a row before the frame is acknowledged, the query ends
-without it, and its cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The
-same limit applies to the frame of a query that completes.
+armed. The end-of-query frame of an aborted query is sent once the egress link is up. If
+65,536 engine cycles (1.31 ms) pass in a row in which the frame is not acknowledged and
+either the link is down or the frame has been sent and waits for its acknowledgement,
+the query ends without it, and its cause is then seen only in ``STATUS`` and
+``STICKY_STATUS``. For the frame of a query that completes the same limit counts only
+the cycles of a link that is down, and the tx link wait covers a frame that is sent and
+never acknowledged.
 
 Egress batches and group records
 --------------------------------

@@ -1009,6 +1009,8 @@ rx protocol                   8     see Exactly-once delivery
 tx protocol                   9     NAK for a batch no longer held
 tx link lost                  10    egress return pair out of sync during a query
 domain reset                  11    reset of the rx, tx or sram domain during a query
+rx link wait                  12    rx link not up ``LINK_WAIT`` cycles after the ARM
+tx link wait                  13    a sent batch unacknowledged for ``LINK_WAIT`` cycles
 ============================  ====  =========================================================
 
 The first cause seen ends the query, and causes after the first are ignored until the
@@ -1023,15 +1025,68 @@ it. The abort:
    crossing, the SRAM side completing its issued cycles as above,
 3. has the egress discard its unacknowledged batches and, once the egress link is up,
    send the end-of-query frame with the cause as the RESTART batch of a new epoch,
-4. ends the query when that frame is acknowledged, or without it when the egress link
-   has been down for 65,536 engine cycles (1.31 ms) in a row while the frame waits to
-   be queued or acknowledged,
+4. ends the query when that frame is acknowledged, or without it after 65,536 engine
+   cycles (1.31 ms) in a row in which the frame is not acknowledged and either the
+   egress link is down or the frame has been sent and waits for its acknowledgement,
 5. sets the last status code and bit n of ``STICKY_STATUS``, sweeps the tables and
    returns to idle.
 
 An aborted query's records are a prefix of the exact output, possibly empty. No FPGA
 reload is needed after any abort. An engine reset is not an abort of this kind: the
 query ends with no frame, and only ``STICKY_STATUS`` bit 16 records it.
+
+Link waits
+~~~~~~~~~~
+
+The loss of a link that was up, or of the forwarded clock, aborts a query at once, but
+a link that never comes up raises none of the causes above. Each direction therefore
+has a wait of ``LINK_WAIT`` engine cycles, one register for both. Its reset value is
+100,000 cycles (2 ms), and 0 turns both waits off. Like the other query settings it can
+be written only while no query is active.
+
+The rx wait counts the engine cycles from the ARM in which the synchronized
+``rx link up`` is 0. It counts only in ingest and stops for the rest of the query in
+the first cycle in which ``rx link up`` is 1, since a link that falls after that is
+lost and aborts with RX_LINK_LOST. When the count reaches ``LINK_WAIT`` the query aborts
+with RX_LINK_WAIT. This covers lanes skewed beyond the deskew queues, lanes that send no
+commas while the forwarded clock runs, and a lane that failed its delay training,
+which keeps the link down until the host starts a training that passes every lane. A
+forwarded clock that is absent at the ARM or stops after it aborts with RX_CLOCK_LOST
+as before, whatever the count.
+
+The tx wait counts the engine cycles in which the egress sender holds a batch of the
+query that it has sent at least once and that is not acknowledged, and no
+acknowledgement has advanced. It returns to 0 in every cycle in which the acknowledged
+count advances and in every cycle in which no sent batch waits. When it reaches
+``LINK_WAIT`` the query aborts with TX_LINK_WAIT. This covers a far end whose return pair
+is in sync but whose receiver takes none of our batches, so that the sender would
+otherwise replay every 2^14 ``clk_tx_word`` cycles without end. XOFF from the far end
+stops new batches, not acknowledgements, so a far end that holds XOFF while it
+acknowledges what it has received never starts the count. The tx wait runs in ingest,
+drain, merge and finish, and covers the end-of-query frame of a query that completes.
+
+Both waits apply only to a query that has no abort cause yet. In the cycle in which a
+count reaches ``LINK_WAIT``, any other cause is recorded ahead of it by the order above,
+and RX_LINK_WAIT ahead of TX_LINK_WAIT. A host abort, a domain reset or a clock loss in
+that cycle is therefore the recorded cause. Once a query has aborted, for any cause,
+neither wait counts, and the abort ends by the frame rule of step 4, which ends it even
+when ``LINK_WAIT`` is 0. An engine reset ends the query with no frame and clears both
+counts, and a usb reset leaves them running.
+
+``rx link up`` reaches the engine through a synchronizer and a register, so a link
+that comes up within 8 engine cycles of the expiry may end the query either way,
+with exact results or with RX_LINK_WAIT. The same holds for an acknowledgement that
+arrives within 8 engine cycles of the expiry of the tx wait.
+
+The reset value must let a healthy link come up after the ARM and let a healthy far
+end acknowledge a batch. The longest a healthy rx link stays down after an ARM is a
+delay training taken with it, at most 20,000 ``clk_rx_word`` cycles (133 us), and the
+longest a healthy egress batch waits is one replay timeout, 2^14 ``clk_tx_word``
+cycles (109 us), plus the round trip. 2 ms is 15 times the longer of the two, so a far
+end may start sending up to about 1.8 ms after the ARM. At 50 MHz it is 100,000 engine
+cycles, well within the 24 bits of the register (335 ms). A wait of 0 serves only a
+traffic board that starts after the ARM at an unknown time. A board that pauses once
+it is running either keeps the link up or drops it, which is a loss and aborts at once.
 
 Resets and crossings
 --------------------

@@ -640,8 +640,8 @@ replayed without end. Step 4 of the Specification's section "Aborts" now counts 
 cycles in which the link is down or the sent frame waits for its acknowledgement.
 ``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` end this way.
 
-The reviewer also worked and found no fault in a lane skew that the deskew cannot
-absorb, an egress link down only during ingest, expiry as the rx link comes up, expiry
-during an engine, tx or sram reset or a host abort, a usb reset during the wait, an ARM
-in the first cycle after an engine reset, and the counter range (2 ms is 100,000
-engine cycles).
+These cases were worked through the plan and gave no fault: a lane skew that the
+deskew cannot absorb, an egress link down only during ingest, expiry as the rx link
+comes up, expiry during an engine, tx or sram reset or a host abort, a usb reset during
+the wait, an ARM in the first cycle after an engine reset, and the counter range (2 ms
+is 100,000 engine cycles).

@@ -1,6 +1,7 @@
 `verilator_config
 // Package constants are shared by units that use only some of them.
 lint_off -rule UNUSEDPARAM -file "*groupby_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*groupby_registers_pkg.sv"
 // Unused outputs are left open on purpose.
 lint_off -rule PINCONNECTEMPTY
 // Pipeline records carry fields that the last stage no longer needs.

@@ -27,7 +27,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               having_usb_reset having_host_abort_merge
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -51,6 +51,20 @@ checks:
 	flow/check_pins constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_banks constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_ram_tiling
+	registers/generate --check $(BUILD)/checks/registers
+	$(MAKE) --no-print-directory command-words-build
+
+# REGISTER MAP
+# The C test builds the command words of one write and one read with the firmware's
+# header. After the cases, they must equal the words that the register_map case sent
+# through the USB FIFO chip model.
+command-words-build:
+	mkdir -p $(BUILD)/sw
+	gcc -std=c99 -Wall -Wextra -Werror -pedantic -Isw/include -o $(BUILD)/sw/command_words sw/test/command_words.c
+	$(BUILD)/sw/command_words > $(BUILD)/sw/command_words.txt
+
+command-words: command-words-build
+	sw/test/compare_command_words $(BUILD)/sw/command_words.txt $(BUILD)/cases/register_map/run.log
 
 # MODEL
 model-test:
@@ -95,6 +109,7 @@ unit:
 # TOP-LEVEL CASES
 sim:
 	tb/run_cases $(JOBS) $(CI_CASES)
+	$(MAKE) --no-print-directory command-words
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)

@@ -1554,9 +1554,12 @@ module tb_groupby_core;
       if (register_map[i].kind != REGISTER_RW || register_map[i].address == DOMAIN_RESET) continue;
       if (register_map[i].address inside {[THRESHOLD : THRESHOLD + 16'hC], HAVING_CONTROL}) continue;
       foreach (patterns[j]) begin
+        // The words of one write and one read are printed, for the C register test.
+        u_usb_chip.show_words = register_map[i].address == QUERY_ID && j == 1;
         expect_access(1'b1, register_map[i].address, patterns[j], 32'h0, '1, 1'b0, {"RW ", register_map[i].name});
         expect_access(1'b0, register_map[i].address, '0, patterns[j] & register_map[i].write_mask, '1, 1'b0,
                       {"RW readback ", register_map[i].name});
+        u_usb_chip.show_words = 1'b0;
       end
       expect_access(1'b1, register_map[i].address, register_map[i].reset_value, 32'h0, '1, 1'b0, {"RW ", register_map[i].name});
     end

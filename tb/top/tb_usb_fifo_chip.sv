@@ -35,6 +35,7 @@ module tb_usb_fifo_chip #(
   int          txe_gaps = 0;
   int          host_delay = 0;
   int          violations = 0;
+  bit          show_words = 1'b0;           // print each word that the FPGA takes
 
   function automatic void host_send(input logic [31:0] word, input int delay);
     longint visible = cycle + delay;
@@ -92,6 +93,7 @@ module tb_usb_fifo_chip #(
         if (!drive_data) violation("RD# low before the chip drives the data lines");
         else if (to_fpga.size() == 0) violation("read with RXF# low and no word");
         else begin
+          if (show_words) $display("%t USB FIFO chip: word %h to the FPGA", $realtime, to_fpga[0].word);
           void'(to_fpga.pop_front());
           words_to_fpga++;
         end

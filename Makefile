@@ -46,6 +46,7 @@ checks:
 	flow/check_clocks constraints/groupby_fpga_top.lpf
 	flow/check_floorplan
 	flow/check_pnr_settings
+	flow/check_pnr_watch
 	flow/check_core_primitives
 	yosys -q -c flow/top_ports.tcl -- $(BUILD)/checks/top_ports.json
 	flow/check_pins constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json

@@ -10,7 +10,7 @@ have failed the release on a router that converges.
 A converging router1 run lowers the count of arcs left (the fourth field of its progress
 lines, printed every 1,000 iterations) steadily to 0. We read the 25 converged router
 logs still on this machine (release runs R2 to R4, whose router times match their
-records, one earlier four-seed release run and six single-seed and four-seed runs of
+records, one earlier four-seed release run, and one four-seed and five single-seed runs of
 earlier work) for the longest time between two new least counts:
 
 | Runs | Router1 time | Longest gap to a new least count |

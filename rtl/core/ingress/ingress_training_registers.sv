@@ -1,5 +1,7 @@
 // Engine-domain registers of the ingress delay training.
-module ingress_training_registers (
+module ingress_training_registers
+  import groupby_registers_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            query_active,
@@ -24,14 +26,11 @@ module ingress_training_registers (
   output logic            access_error
 );
 
-  localparam logic [15:0] RX_TRAINING_STATUS  = 16'h0320;
-  localparam logic [15:0] RX_TRAINING_CONTROL = 16'h0324;
-
   // START
   // A start is refused while a query is active, like an ARM while not ready.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) training_start <= 1'b0;
-    else        training_start <= access && access_write && access_address == RX_TRAINING_CONTROL
+    else        training_start <= access && access_write && access_address == RX_TRAINING_CONTROL_ADDRESS
                                   && access_data[0] && !query_active;
 
   // REGISTER READ
@@ -44,13 +43,13 @@ module ingress_training_registers (
     access_read_data = '0;
     access_error     = 1'b0;
     casez (access_address)
-      RX_TRAINING_STATUS: begin
+      RX_TRAINING_STATUS_ADDRESS: begin
         access_read_data = {8'd0, lanes_in_sync, trained_passed, 6'd0, training_running, training_done};
         access_error     = access_write;
       end
-      RX_TRAINING_CONTROL:
+      RX_TRAINING_CONTROL_ADDRESS:
         access_error = !access_write || (access_data[0] && query_active);
-      16'b0000_0011_010?_??00: begin
+      RX_LANE_DELAY_MATCH: begin
         access_read_data = {7'd0, trained_passed[lane], 1'b0, trained_last[lane], 1'b0, trained_first[lane],
                             1'b0, trained_code[lane]};
         access_error     = access_write;

@@ -1,6 +1,7 @@
 // Occupancy and hit-rate monitors of the four partitions and their registers.
 module monitor_unit
   import groupby_pkg::*;
+  import groupby_registers_pkg::*;
   import monitor_pkg::*;
 #(
   parameter int WINDOW_ROWS = 1024
@@ -31,8 +32,6 @@ module monitor_unit
   output logic [31:0] access_read_data,
   output logic        access_error
 );
-
-  localparam logic [15:0] MONITOR_CONTROL = 16'h0134;
 
   // PER PARTITION
   monitor_sample_t         sample [PARTITIONS];
@@ -78,7 +77,7 @@ module monitor_unit
       enable_written <= 1'b1;
       monitor_enable <= 1'b1;
     end else begin
-      if (access && access_write && access_address == MONITOR_CONTROL) enable_written <= access_data[0];
+      if (access && access_write && access_address == MONITOR_CONTROL_ADDRESS) enable_written <= access_data[0];
       if (monitor_phase) monitor_enable <= enable_written;
     end
 
@@ -107,8 +106,8 @@ module monitor_unit
     access_read_data = '0;
     access_error     = 1'b0;
     casez (access_address)
-      MONITOR_CONTROL: access_read_data = {31'd0, enable_written};
-      16'b0000_0010_1???_??00: begin
+      MONITOR_CONTROL_ADDRESS: access_read_data = {31'd0, enable_written};
+      MONITOR_STATISTICS_MATCH: begin
         access_error = access_write;
         case (access_address[4:2])
           3'd0:    access_read_data = 32'(shown.last_hits);

@@ -1,6 +1,7 @@
 // Trace capture of one 144-bit probe group into 2,048 samples, with trigger and readout.
 module trace_capture
   import groupby_pkg::*;
+  import groupby_registers_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -27,10 +28,6 @@ module trace_capture
   localparam int SLICES       = 12;
   localparam int SLICE_BITS   = WIDTH / SLICES;
 
-  localparam logic [15:0] TRACE_CONTROL      = 16'h0400;
-  localparam logic [15:0] TRACE_STATUS       = 16'h0404;
-  localparam logic [15:0] TRACE_READ_ADDRESS = 16'h0434;
-
   localparam logic [1:0] SOURCE_MATCH = 2'd0;
 
   // SETTINGS
@@ -48,15 +45,15 @@ module trace_capture
   logic       value_word;
   logic       data_word;
 
-  assign control_write = access && access_write && access_address == TRACE_CONTROL;
+  assign control_write = access && access_write && access_address == TRACE_CONTROL_ADDRESS;
 
   // WORD BLOCKS
   // Words 0 to 4 of the mask, value and data sit at 0x408, 0x420 and 0x440.
   always_comb begin
     word_index = (access_address[6:5] == 2'b00) ? 3'(access_address[4:2] - 3'd2) : access_address[4:2];
-    mask_word  = access_address inside {[16'h0408:16'h0418]} && access_address[1:0] == 2'b00;
-    value_word = access_address inside {[16'h0420:16'h0430]} && access_address[1:0] == 2'b00;
-    data_word  = access_address inside {[16'h0440:16'h0450]} && access_address[1:0] == 2'b00;
+    mask_word  = access_address inside {[TRACE_MASK_ADDRESS:TRACE_MASK_LAST]} && access_address[1:0] == 2'b00;
+    value_word = access_address inside {[TRACE_VALUE_ADDRESS:TRACE_VALUE_LAST]} && access_address[1:0] == 2'b00;
+    data_word  = access_address inside {[TRACE_DATA_ADDRESS:TRACE_DATA_LAST]} && access_address[1:0] == 2'b00;
   end
 
   function automatic logic [WIDTH-1:0] with_word(input logic [WIDTH-1:0] old, input logic [2:0] index,
@@ -78,7 +75,7 @@ module trace_capture
       value          <= '0;
       read_address   <= '0;
     end else if (access && access_write) begin
-      if (access_address == TRACE_CONTROL) begin
+      if (access_address == TRACE_CONTROL_ADDRESS) begin
         probe_select   <= access_data[2:0];
         arm_written    <= access_data[3];
         trigger_source <= access_data[5:4];
@@ -86,7 +83,7 @@ module trace_capture
       end
       if (mask_word)  mask  <= with_word(mask, word_index, access_data);
       if (value_word) value <= with_word(value, word_index, access_data);
-      if (access_address == TRACE_READ_ADDRESS) read_address <= access_data[ADDRESS_BITS-1:0];
+      if (access_address == TRACE_READ_ADDRESS_ADDRESS) read_address <= access_data[ADDRESS_BITS-1:0];
     end
 
   // STAGE 1, GATED PROBE REGISTERS
@@ -306,19 +303,19 @@ module trace_capture
   assign data_words  = 256'(read_data);
 
   always_comb begin
-    access_selected  = access_address[15:8] == 8'h04;
+    access_selected  = access_address[15:8] == TRACE_REGISTERS_FIRST[15:8];
     access_read_data = '0;
     access_error     = 1'b0;
-    if (access_address == TRACE_CONTROL)
+    if (access_address == TRACE_CONTROL_ADDRESS)
       access_read_data = {5'd0, post_count, 10'd0, trigger_source, arm_written, probe_select};
-    else if (access_address == TRACE_STATUS) begin
+    else if (access_address == TRACE_STATUS_ADDRESS) begin
       access_read_data = {5'd0, trigger_position, 12'd0, filled, done, triggered, armed};
       access_error     = access_write;
     end else if (mask_word)
       access_read_data = mask_words[word_index];
     else if (value_word)
       access_read_data = value_words[word_index];
-    else if (access_address == TRACE_READ_ADDRESS)
+    else if (access_address == TRACE_READ_ADDRESS_ADDRESS)
       access_read_data = {21'd0, read_address};
     else if (data_word) begin
       access_read_data = data_words[word_index];

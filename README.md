@@ -81,7 +81,9 @@ own planted faults no longer applying to the changed copy, or a timeout leaves i
 undecided, and the stage fails. New rows are drawn by `tests/mutations/draw.py`, which
 adds rows and never changes one. Row 7 moved a multiplier site on a line of
 `flow/floorplan.py` that the eight-multiplier plan rewrote, so it was removed and row 9
-was drawn with the same operator.
+was drawn with the same operator. Row 8 changed an option on the `timeout` line of
+`flow/pnr`, which the router watch replaced, so it was removed and row 10 was drawn with
+the same operator.
 
 Targets outside CI:
 

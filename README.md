@@ -19,8 +19,11 @@ drop groups before they are sent. The engine runs at 50 MHz.
 | `model` | the bit-exact Python model and the Murphi protocol models |
 | `tb` | unit testbenches (`tb/unit`) and the top-level testbench (`tb/top`) |
 | `tests` | model tests, case descriptions, planted faults, the CI driver |
-| `doc` | specification, interface, units, clocks and resets, pins, floorplan, I/O timing, design review |
+| `doc` | specification, interface, programming guide, verification, units, clocks and resets, pins, floorplan, I/O timing, design review |
 | `runs` | records of the runs that decided something |
+
+The firmware's register sequences are in the Programming guide, and what each case,
+testbench, planted fault and run covers is in the Verification note, both in `doc`.
 
 ## Build and test
 
@@ -33,80 +36,31 @@ It runs these stages side by side and prints one line per stage and a total:
 | Stage | Command | What it does |
 |---|---|---|
 | lint | `make lint` | Verilator `--lint-only -Wall` of `groupby_core` with the waivers in `lint/` |
-| checks | `make checks` | the constraints and flow settings against their documents (below), no ECP5 primitive in the core, every port's pin and I/O standard against its bank supply, RAM tiling |
+| checks | `make checks` | constraints and flow settings against their documents, no ECP5 primitive in the core, pins against bank supplies, RAM tiling |
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
-| unit | `make unit` | every unit testbench under `tb/unit`, four side by side, each with its log in `build/unit_logs` and a line in its summary |
+| unit | `make unit` | every unit testbench, four side by side, logs in `build/unit_logs` |
 | sim | `make sim` | the 42 short top-level cases against the model |
-| fpga | `make pack-check` | synthesis of the whole FPGA design (about 5 minutes), nextpnr's packer with the pin constraints (`--pack-only`), the floorplan hook on the packed netlist, and a pack that requires every USB input's delay and input register in its I/O cell (`flow/check_usb_inputs`) |
+| fpga | `make pack-check` | synthesis of the whole FPGA design (about 5 minutes), nextpnr's packer with the pin constraints, the floorplan hook, and the USB input delays and registers in their I/O cells (`flow/check_usb_inputs`) |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 
 `.ci/run` installs what is missing and calls `make ci`. Outputs go to `build/`, which may
-be a symbolic link to a cache folder. Synthesis is redone when the content of its inputs
-changes. `tests/run_ci.sh` sets the jobs of the sim, unit and mutations stages from the
-number of cores and stops a stage after 60 minutes.
+be a symbolic link to a cache folder, and synthesis is redone when the content of its
+inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`.
 
-CI does not place or route the design. The fpga stage fails when a port has no LOCATE,
-when its pin is not in the package, when nextpnr warns about a constraint (a clock on a
-missing net, an unknown IOBUF attribute), or when a unit's block RAM or multiplier count
-no longer matches the floorplan. nextpnr's packer does not compare I/O standards with
-bank supplies, check LVDS pairs or find a pin used twice, and `flow/check_banks` does that
-in the checks stage. Sign-off place and route is `make pnr-seeds` (seeds 1 to 4) or
-`make pnr` (the committed seed). It is run outside CI, after every change of the netlist
-that lands and at a release, and it fails when a clock misses its frequency, a crossing
-its bound or hold its margin.
-
-Since nothing is placed in CI, the checks stage compares every constraint and flow
-setting with the document that it comes from:
-
-| Check | Artefact | Source |
-|---|---|---|
-| `flow/check_lpf_source` | `constraints/groupby_fpga_top.lpf` | what `flow/make_lpf` writes from the Trellis database |
-| `flow/check_clocks` | every FREQUENCY of the LPF | the clock table and the frequency constraints of `doc/clocks.rst` |
-| `flow/check_pins` | every LOCATE and I/O standard of the LPF, every port of the top | the Interfaces table of `doc/pins.rst` |
-| `flow/check_banks` | every pin's standard | the bank supplies of `doc/pins.rst` and the package database |
-| `flow/check_floorplan` | every plan constant of `flow/floorplan.py` | its table in `doc/floorplan.rst` |
-| `flow/check_pnr_settings` | the nextpnr command of `flow/check_pack`, `flow/check_floorplan_fit`, `flow/check_usb_inputs` and `flow/pnr` | the place-and-route settings table of `doc/floorplan.rst`, the seed in the Makefile |
-
-Each of them was seen to fail on a planted fault of its kind: `clk_sram` constrained to
-15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a block RAM
-span and a multiplier site moved in the floorplan, an extra multiplier site, another
-placer, `--timing-allow-fail`, another seed and a missing `--pack-only`.
-
-A planted fault runs only the checks that can catch it, fastest first, and stops at the
-first that fails. A fault in the constraints or flow settings runs `make checks`. A fault
-in the RTL runs lint, then the unit testbenches whose scripts name its file or its unit's
-folder, then the CI cases that share a word with the file or its unit ahead of the rest,
-two at a time. A fault counts as caught only when a check fails: a build error, a unit's
-own planted faults no longer applying to the changed copy, or a timeout leaves it
-undecided, and the stage fails. New rows are drawn by `tests/mutations/draw.py`, which
-adds rows and never changes one. Row 7 moved a multiplier site on a line of
-`flow/floorplan.py` that the eight-multiplier plan rewrote, so it was removed and row 9
-was drawn with the same operator.
-
-Targets outside CI:
-
-| Target | What it does |
+| Target outside CI | What it does |
 |---|---|
-| `make pnr`, `make pack` | sign-off place and route on seed `SEED` (3 by default) with a placement picture, and its bitstream |
-| `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side, with a summary |
-| `make sim-long` | the long cases (`spill_64_runs`: 270,000 spilled rows in 66 runs) |
-| `make rate-runs` | the full-length rate runs, each against its bar, written to `runs/rate_runs.md` |
+| `make pnr`, `make pack` | sign-off place and route on seed `SEED` (3 by default), and its bitstream |
+| `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side |
+| `make sim-long` | the long case `spill_64_runs` |
+| `make rate-runs` | the full-length rate runs against their bars (`runs/rate_runs.md`) |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
-| `make coverage` | Verilator line coverage of `rtl/core` over the CI cases, judged against the 90% bar (`runs/coverage.md`) |
-| `make four-state` | Icarus four-state idle run of `groupby_core` from board reset, every control output checked for x or z and the data outputs while qualified (`runs/coverage.md`) |
-| `make gate-smoke` | `hash_mode` and `spill_all_partitions` on the `synth_ecp5` netlist of `groupby_core`, about 21 minutes (`runs/gate_smoke.md`); `GATE_CASES` sets the cases, `GATE_NETLIST=generic` takes the generic gate netlist |
-| `make release` | every result from committed files (`flow/release`): CI, the Murphi models, the refusal study, the long case, the rate runs, coverage, the four-state run, the gate-level smoke test, the equivalence checks and the pin-level simulation, with sign-off on four seeds beside them and the committed seed's bitstream, one line per target |
-
-One case alone: `tb/run_case NAME` (see the script for the seed, initial-value and
-return-phase options). With `+usb_host`, or a `usb_host` event in the case, every
-register access of the testbench host is sent as command words through the FIFO chip
-model (`tb/top/tb_usb_fifo_chip.sv`, with random RXF# and TXE# gaps) and the USB FIFO
-bridge of the FPGA top, instead of on the core's register bus. Any case can run on
-skewed ingress lanes with `+lane_skew_ps=S0,...,S7` and `+unsafe_ps=W` (ps), and
-`+force_lane_delay=N` holds every lane's delay line at code N
-(`runs/training_trace_cases.md`). `tb/run_plants` shows that each scoreboard check of
-the top-level testbench fails on a planted fault (`runs/testbench_plants.md`).
+| `make coverage` | line coverage of `rtl/core` over the CI cases against the 90% bar |
+| `make four-state` | Icarus four-state idle run of `groupby_core` from board reset |
+| `make gate-smoke` | two cases on the `synth_ecp5` netlist of `groupby_core`, about 21 minutes |
+| `make fpga-sim` | the FPGA top at its pins on our own ECP5 models, about 25 minutes |
+| `make equiv` | the equivalence proofs of the shared library units |
+| `make release` | every result from committed files (`flow/release`), with sign-off on four seeds and the committed seed's bitstream, one line per target |
 
 ## Release 1.1
 
@@ -118,7 +72,7 @@ clean clone with an empty build folder and every target passed (run R4 of
 | Bar | Release 1.1 |
 |---|---|
 | every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 62.65 to 67.54 MHz against 50, rx word 176.03 to 180.70, tx word 168.69 to 185.60 and SRAM 215.56 to 218.48 against 150, USB 120.35 to 128.24 against 100 |
-| every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (`doc/clocks.rst`) |
+| every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
 | every port with its pin and I/O standard | `make checks` and the packer |
 | hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
 | spill at 25 M rows/s or more | all-spill 26.98, mixed 36.22 M rows/s |
@@ -132,250 +86,39 @@ Release 1.0 was commit ca31c3d (run R2), before the HAVING filter, the USB input
 the receiver's DECIDE disarm fix and the partition's reset ready; its figures and a
 table against R4 are in `runs/release.md`. The first release run, R1 at e4ce0ce,
 failed on an ingress board-reset net and a testbench build, both fixed before R2. R3 at
-f29c91b, the commit before the partition fix, also passed every target. What is not
-met stands in the known issues below, among them the sizes over the plan's budgets.
+f29c91b, the commit before the partition fix, also passed every target.
 
 ## Status
 
 ### Met
 
-- Every unit of the requirements' table is in the core at full size: ingress link with
-  gearbox, comma alignment, 8b/10b, deskew, framing, CRC-32, exactly-once commit with
-  epochs, return pair, 1,024-row batch buffer and a delay training of every lane; hash
-  and dispatch with two CRC hashes, each finished by a multiplication, on eight
-  multipliers; four two-choice partitions of 2 x 128 sets of 6 ways and a 4-slot stash,
-  with a 207-bit SECDED key RAM, a 169-bit SECDED payload RAM and a probe-update
-  pipeline at one row every two cycles; the run
-  generator at two rows per cycle; the SRAM controller with SECDED(72,64) and pair
-  ports; the 256-leaf merge at one row per cycle and the combiner with a HAVING filter
-  on COUNT or SUM; the egress link with
-  compact delta-coded records, byte-stream batches and an 8-batch replay buffer;
-  occupancy and hit-rate monitors on the divided, gated monitor clock; trace capture of
-  144 bits by 2,048 samples in 16 block RAMs with eight probe groups, match and event
-  triggers, a post-trigger count, `trigger_out` and readout through the registers;
-  query control, the whole register map and a version register; the USB-domain reset
-  alone. The FPGA top adds LVDS, a DELAYF per ingress lane walked to the core's delay
-  code, IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB
-  FIFO bridge with a fixed input delay in front of every input register.
-- The HAVING filter (Specification, section "HAVING filter") compares the COUNT or SUM
-  of each complete group with a signed 64-bit constant under one of six operators and
-  drops the groups that fail before the record coder. Its settings are in
-  `HAVING_CONTROL`, `HAVING_VALUE_LOW` and `HAVING_VALUE_HIGH`, the dropped groups are
-  counted in `GROUPS_FILTERED`, and the end-of-query frame carries that count and the
-  settings that the query ran with (register map revision 4). Its plan was reviewed
-  before the RTL, and the five findings (an exact signed order at both ends of the
-  range, the settings echoed in the frame against an engine reset between their writing
-  and the ARM, an end of records apart from the last record, a spilled key split over two
-  runs, bounds after an abort) are fixed and each has its test (Design review, fifth
-  review). The model, 160 model tests with six planted model faults, a merge unit sweep
-  of 120 queries against the testbench's own reference with five planted RTL faults
-  (among them a compare by the sign of the difference and a dropped group held one
-  cycle) and seven top-level cases pass (`runs/having_tests.md`), as does the whole
-  design at 50 MHz (R4). With `record_ready` held high every group leaves the combiner
-  in the same cycle with the filter off, with every group dropped and with every other
-  group dropped, and `done` comes in the same cycle or, when the last group is dropped,
-  one cycle earlier. The filter added 450
-  LUT4 and 44 carry cells to the synthesized design (R4 against R2).
-- The ingress unit testbench's corner run (`runs/ingress_corners.md`) drops the link and
-  the forwarded clock during payload writes, sweeps an arm, an end-of-query disarm, an
-  abort and a disarm without flush over every cycle from two before a batch's trailer
-  column to two after DECIDE, and fills a deskew queue to its depth (lane skew up to 65
-  bits passes, and from 70 bits the link stays down with nothing committed). It found
-  that a disarm in DECIDE moved the committed pointer while the query state skipped the
-  commit, which only the unit's ports show, because the core flushes after every
-  disarm. The query state now takes such a disarm a cycle later, so the batch is
-  committed and counted. The unit run catches fourteen planted faults.
-- The top-level testbench passes all 41 short cases against the model (83,564 checks,
-  0 failed, release run R4 at e2e439c; the count follows the number of register polls,
-  which moves with timing). Every record, every egress batch byte, every drained table
-  slot, the partition statistics and switch rows, the monitor registers and the
-  end-of-query frame are checked. The cases cover hash mode, spill in every partition,
-  set-full refusals with the stash, every way of both halves, the partition model's
-  counterexamples, the last row in the first drained set, last rows that spill, CRC
-  replays, host and SRAM aborts (one late in the merge), a reset of every domain in
-  mid-traffic followed by a clean query, a USB-domain reset alone during ingest and
-  during the merge, a cause kept across a USB reset, a forwarded clock stopped for
-  200 us, register polls across aborts and an engine reset, an access in the first
-  cycle after each reset, the HAVING filter on COUNT and SUM with every operator,
-  boundary constants and sums beyond 32 bits, a query whose groups are all dropped, a
-  dropped last group behind a batch of exactly 1,024 bytes, settings changed between
-  queries and cleared by an engine reset, an SRAM abort in a filtered merge and a usb
-  reset that keeps the settings, and these three:
-  - `register_map` reads and writes every register of the map through the FIFO chip
-    model and the USB FIFO bridge (reset values, read-back, the THRESHOLD clamp, errors
-    on RO writes, CONTROL reads and unmapped addresses, refusals while active,
-    STICKY_STATUS write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm and
-    the four HAVING registers with every HAVING_CONTROL code),
-  - `lane_skew_training` skews the eight lanes by 20 to 2,260 ps against the forwarded
-    clock with a 600 ps unsafe zone around every data edge, so three lanes fail at
-    code 0; the training sets every lane within 6 codes of the centre of its safe range,
-    its passing points equal the safe sweep points, and queries after a host restart and
-    after an rx reset in mid-query pass,
-  - `trace_switch` arms trace capture on a switch row, reads all 2,048 samples back and
-    compares each with the testbench's own record of the same signals, the trigger
-    position with the switch the testbench saw, and `trigger_out` with one cycle.
-- The case `having_host_abort_merge`, added after R4, aborts two filtered spill queries
-  by host request in the merge (after 4 of 34 and 18 of 27 record batches). It checks
-  that the abort found the merge state, that records sent lies between the
-  acknowledged-batch bounds, that groups filtered lies within its bounds and equals
-  `GROUPS_FILTERED`, and that the received records are a prefix of the exact output,
-  which the SRAM abort cases now check as well. With it the 42 CI cases pass with
-  87,369 checks in clean-clone CI at b8c5caa (run AE of `runs/ci_time.md`).
-- `first_access_after_resets` failed on 7 of 12 Verilator seeds, because after a tx
-  reset the egress freed count could reach the engine one cycle before the flush and
-  count an unwritten replay slot as acknowledged, so the end-of-query frame reported
-  records that were never sent. The count now takes two more stages than the flush
-  request (`doc/clocks.rst`, crossing 25), and the case passes on seeds 1 to 12 and every
-  CI case on seed 2 (68,290 checks).
-- With random initial values every CI case passes on Verilator seeds 1 to 4 (73,065 to
-  73,068 checks, commit after a78a8ae). Seeds 2 and 3 used to stop every case at 5 ns,
-  because the self-checks of `ingress_deskew` and `ingress_training` judged state that no
-  reset had reached, and on seed 3 `register_map` read one monitor window after reset,
-  because a reset synchronizer that started low gave no reset edge and Verilator applies
-  an asynchronous reset only at an edge, so the monitor flops, whose clock is stopped in
-  reset, kept their start values. The check enables, the reset synchronizers and the
-  reset branches now start released in simulation only, so the board reset is an edge.
-- The long case `spill_64_runs` (66 runs, 93,296 checks, R4) passes. `tb/run_plants` shows
-  the record, status, partition, slot, batch and records-sent checks each failing on its
-  planted fault, and the training and trace checks on theirs, rerun on the core of
-  145ff09, and the four checks of the HAVING filter on theirs
-  (`runs/testbench_plants.md`).
-- The full-length rate runs meet every bar (`runs/rate_runs.md`, R4 at e2e439c, with the
-  filter off and the same figures as R2): hash
-  mode 57.07 M rows/s without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s
-  against 25, no spilled row for 4,096 equal keys over 2,048,000 rows, a query that
-  fills the spill SRAM exactly completes and one row more aborts with SPILL_FULL. Every
-  record of every run was checked against the model.
-- In the unit testbenches the SRAM controller issues a beat on every SRAM cycle of a
-  write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
-  controller, and the run generator takes and writes 2.000 rows a cycle
-  (`runs/sram_ooc.md`, `runs/sort_ooc.md`).
-- The CI cases cover 97.8% of the procedural lines of `rtl/core` (3,676 of 3,760,
-  `make coverage`, R4), against the 90% bar, and the four-state run (`make
-  four-state`, R4) finds no unknown control output of the core, `rx_lane_delay`
-  included, in 7,000 idle cycles after the board reset that hold a whole delay training.
-- The top-level testbench's smoke test passes on the `synth_ecp5` netlist of
-  `groupby_core` (86,387 cells, trace capture in): `hash_mode` and
-  `spill_all_partitions` pass with the same 656 and 753 checks as the RTL, and so do
-  `trace_switch` (39,126) and, with one check fewer than the RTL, `lane_skew_training`
-  (1,883). The installed library has no MULT18X18D, DP16KD or DCCA model, so these
-  three are our own, each with a unit test against a plain multiply or array that
-  catches a planted fault. A wrong expected record and an inverted flop in the netlist
-  are each caught (`make gate-smoke`, runs H to M of `runs/gate_smoke.md`, core of
-  commit 145ff09, run M as one command from an empty build folder). On the core of
-  commit dbae079 (run N, 21 minutes from an empty build folder) `hash_mode` and
-  `spill_all_partitions` pass with 657 and 753 checks, the same as the RTL at that
-  commit. In R2 (ca31c3d) they pass with 654 and 762 checks and in R4 (e2e439c) with 668
-  and 776, as the RTL does. The other cases and the planted faults were not rerun there.
-- Independent unit testbenches of hash dispatch and the run generator's intake, written
-  from the specification at their ports, check every row's partition and sets against
-  the specified hashes, order under stalls, two rows a cycle and that nothing is taken
-  in reset, flush or query start. They catch a planted linear h1, a stale known-miss
-  entry and a swapped intake order (`runs/unit_hash_intake.md`).
-- Every unit testbench passes and catches its planted faults (the partition's eleven, in
-  forwarding, set choice, stash, slot numbering and the ready in reset, the merge unit's
-  five of the HAVING filter, the ingress link's fourteen, the egress coder's two, the trace
-  capture's eight, the delay training's four, and those of the SRAM, merge, run
-  generator and monitor testbenches).
-- The model tests pass (309 in R4, 315 at b8c5caa) and catch their planted model faults. The refusal study
-  (`runs/refusal_study.md`) found no refusal below the threshold in 10,000 random and
-  10,000 consecutive key sets with the stash of four.
-- The Murphi models pass (`make model`, about 8 minutes, R4; the models have not changed
-  since the commit that `runs/model_check.md` names): the ingress and egress
-  directions of the link protocol and the two-choice partition pipeline, and their ten
-  planted faults fail (`runs/model_check.md`). Their counterexamples are top-level
-  cases.
-- The seven planted faults of the fault table are caught, four of them in the
-  constraints and flow settings.
-- The shared clock-loss detector, SECDED predecode and registered decoder were proved
-  equal to the code they replace with Yosys's induction (`runs/equivalence.md`).
-- Lint is clean; no ECP5 primitive is named under the core; every port has a pin and an
-  I/O standard that matches its bank; all nine clocks have their frequency constraints.
-- The floorplan (`doc/floorplan.rst`) locks every block RAM and multiplier to a site
-  of its unit before placement (`flow/floorplan.py`): each partition takes the left half
-  of one block RAM row, the run generator the right of the two lower rows, and the merge
-  and egress replay buffer the top right. With it and with the plan that was tried
-  beside it, each of the sixteen seeds routed in 37 to 50 minutes of router1.
-- The whole design, trace capture and the HAVING filter included, places and routes,
-  and every seed of R4 (`runs/release.md`, commit e2e439c) meets every clock, every
-  crossing bound and hold, also with the clock skew that `flow/clock_skew` adds
-  (0.398 ns of hold margin at least), so the aim of every clock on all four seeds with
-  the engine at 55 MHz or better is met. On the committed seed 3: engine 67.54 MHz
-  against 50, rx word 177.46, tx word 168.69 and SRAM 218.48 against 150, USB 120.35
-  against 100. R4 takes 70,254 logic cells (83%), 175 of 208 block RAMs and 8
-  multipliers, and each seed routed in 35 to 47 minutes with two release runs sharing
-  the machine. R2 (release 1.0) and R3 also met every clock on all four seeds.
-- CI no longer places or routes. From a clean clone with an empty HOME it took 408 s on
-  the replaced 15-core machine (run AE of `runs/ci_time.md`, commit b8c5caa), where the
-  unit stage sets it; on the earlier machine it took 981 s. The
-  planted faults of the fault table, among them four in the constraints and flow
-  settings, are each caught by their checks.
-- `make equiv` proves the shared library units equal to the RTL they replaced, at the
-  commits of `runs/equivalence.md`, and `make release` runs it.
+- Every unit of the requirements' table is in the core at full size, with trace
+  capture, the HAVING filter and the USB-domain reset alone, and the FPGA top adds the
+  pads, gearing, PLLs, SRAM I/O and USB FIFO bridge (Verification note, section "Design
+  under test").
+- Every release bar is met in R4 (table above), the HAVING filter included.
+- CI passes every stage from a clean clone in 408 s with 42 cases and 87,369 checks
+  (run AE of `runs/ci_time.md`, commit b8c5caa), and every planted fault of the fault
+  table is caught, four of the seven in the constraints and flow settings.
 
 ### Open (known issues)
 
-- The USB FIFO budget (External interface timing, section "USB FIFO") now meets input
-  hold with 1.135 ns and setup with 2.235 ns, where it missed hold by 0.34 ns, because
-  a DELAYG in SCLK_ZEROHOLD sits in front of every input register. nextpnr-ecp5 0.11.1
-  gives that mode 59 taps, and the 25 ps tap, the chip's clock-to-output (1.0 ns at
-  least) and the clock insertion (2.0 ns) are assumed. Hold is met up to 3.135 ns of
-  insertion and for any tap from 5.8 to 62.9 ps, and the tap count that the vendor's
-  tools would give the mode is not known here. `make pack-check` requires the 59 taps
-  and the input register in all 34 I/O cells. The pin-level run exercises hold and both
-  sides of its limit by lagging `usb_clock` (`runs/usb_hold.md`), but puts no pad
-  delays on the USB pins and does not simulate setup on the chip's longest
-  clock-to-output. The worst `usb_clock` path crosses the die twice, because the bridge
-  sits between pins at both ends of the top edge (`runs/usb_pads.md`), so `usb_clock`
-  reaches 120.35 to 128.24 MHz (R4) against 100, less than the 133 MHz that keeps a third of
-  margin. The bridge keeps fabric copies of the strobes and of `drive` beside the pad
-  registers, and only simulation shows that the two stay equal.
-- The specified h2 loses rank on keys (a << 7) | b with an 11-bit a and a 1-bit b: the
-  CRC-32C fold has rank 9 on those key bits, and partitions 0 and 2 reach only 124 right
-  sets against 125 that random keys reach. The refusal study found no refusal for such
-  sets, but their spread is below that of random keys. The hash unit testbench lists
-  that layout as a known miss: it prints KNOWN MISS there, and fails on a miss of any
-  other layout or when the listed one meets the bar (`runs/unit_hash_intake.md`).
-  The same testbench and the intake's found that `hash_dispatch` held `in_ready` high in
-  reset and in the `query_start` and flush cycles and that the run generator's intake
-  took a transfer in the flush cycle. Both units now hold ready low then; both
-  testbenches failed on the old RTL (`runs/unit_hash_intake.md`,
-  `runs/clearing_ready.md`). The hash testbench's row-limit run (2^32 - 1 rows, about
-  40 minutes) is not part of `make unit`. The ready fix was placed only in its first form
-  and on seed 3 (every clock met, engine 57.47 MHz). `partition` held `in_ready` high in
-  its own reset. It now holds it low there and in the first cycle after, and its unit
-  testbench checks both cycles and catches the planted fault `ready_in_reset`.
-- The physical skew along each global clock network is not bounded: the chip database
-  gives every global pip one default delay, so `flow/clock_skew` charges only the sink
-  types' differences, and the hold margin left (0.398 ns at least on every seed of R4)
-  is what the network's own differences may use.
-- The arrival-order queue's order is checked by the run generator's unit testbench,
-  which catches a planted order fault, but by no top-level case, because the records of
-  a group do not depend on the order of its rows.
-- `make fpga-sim` (outside CI, in `make release`, about 25 minutes) runs the FPGA top at
-  its pins on behavioural ECP5 models of our own (`runs/fpga_sim.md`, run G, and
-  `runs/usb_hold.md`). It passes `hash_mode`, `spill_all_partitions` and
-  `rx_reset_epoch_reuse` (R4), and catches planted faults in the gearing bit
-  order, the start-up order, the SRAM tristate source, SRAM bus contention, a lane's
-  sampling margin, a late USB read strobe and a USB input delay too short for hold. It
-  shows the top consistent with those models only, not on a board. The gearing word
-  order, the DELAYF step and range, the DELAYG tap count and step, the PLL lock time,
-  the IDDRX2F window, the flops' start states and the SRAM figures are assumed, as
-  listed in `doc/fpga_sim.rst`.
-- Size against the plan's budgets, out of context: a partition takes 5,651 LUT4 against
-  4,500 (`runs/partition_ooc.md`), the run generator 9,735 LUT sites against 5,000
-  (`runs/sort_ooc.md`), the merge 9,468 placed LUTs against 7,000 (`runs/sram_ooc.md`), 9,753 with the HAVING
-  filter (`runs/having_rtl.md`),
-  the egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
-  (`runs/links_ooc.md`). The monitors, which have no line of their own, take about 1,775
-  LUT sites (`runs/monitor.md`). The whole FPGA design synthesizes to 51,754 LUT4 and
-  3,241 carry cells (R4), over the 48,500 LUTs that
-  the plan gives it, and takes 175 block RAMs against the plan's 156.
-- Out of context the egress word clock reaches 183.2 MHz (worst of six seeds) against
-  the 200 MHz that keeps a third of margin (`runs/links_ooc.md`). The ingress link, with
-  its receiver's trailer, header and CRC checks pipelined behind the column register,
-  reaches 201.1 MHz on the worst of six seeds, where it reached 177.5 MHz before
-  (`runs/links_ooc.md`, receiver pipelining).
+- `usb_clock` reaches 120.35 to 128.24 MHz (R4), below the 133 MHz of a third of margin,
+  because the bridge's worst path crosses the die twice; USB input hold rests on
+  nextpnr's 59 DELAYG taps and assumed figures (`runs/usb_pads.md`, `runs/usb_hold.md`).
+- The specified h2 has rank 9 on keys (a << 7) | b with an 11-bit a and a 1-bit b, so
+  partitions 0 and 2 reach 124 right sets against 125 (`runs/unit_hash_intake.md`).
+- The physical skew of the global clock networks is not bounded, and may use the
+  0.398 ns of hold margin left (`runs/clock_skew.md`).
+- The arrival-order queue's order is checked only in its unit testbench, because a
+  group's records do not depend on row order (`runs/sort_ooc.md`).
+- `make fpga-sim` shows the FPGA top consistent only with our own ECP5 models and
+  their assumed figures (`runs/fpga_sim.md`).
+- Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
+  5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
+  3,500; the design 51,754 LUT4 against 48,500 and 175 block RAMs against 156 (R4).
+- The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
+  of margin (`runs/links_ooc.md`).
 - A lane skew beyond the deskew queues keeps the rx link down with no abort cause,
   because `RX_LINK_LOST` is raised only when a link that was up falls, so the host must
   abort such a query. With one clock for every lane a locked queue holds at most one
@@ -385,103 +128,49 @@ met stands in the known issues below, among them the sizes over the plan's budge
   case drops the link inside a payload (`runs/ingress_corners.md`). The far end sees
   XOFF 134 rx cycles after the free space falls, one more than before the receiver
   pipelining, within the same thresholds.
-- A small key set can put more than 42% of its keys in one partition, as random keys
-  do (0.78% of random sets of 64 keys, and 64 ids of one type shifted by 12 put 42.2%
-  there), and such a query is held below the link rate (`runs/refusal_study.md`).
-- A HAVING COUNT of 2^31 or more needs 2^31 rows, so the compare of such counts is
-  checked only by the model tests on constructed groups, not on the RTL. The host aborts
-  of `having_host_abort_merge` are written after a whole record batch is committed and
-  are not swept over merge cycles, and the combiner's timing with dropped groups is
-  compared with the filter off only while `record_ready` is held high
-  (`runs/having_tests.md`).
-- Out of context the merge unit with the HAVING filter misses the 66.7 MHz that keeps a
-  third of margin on seeds 1, 3 and 6 of six (worst 64.09 MHz, 67.37 MHz before the
-  filter). The worst paths are the tree and fetch paths that the filter did not change,
-  moved by its 285 placed LUTs; the combiner alone reaches 109 to 113 MHz
-  (`runs/having_rtl.md`).
-- The LUT mapper (`abc9`) maps the flattened design against one delay target, set by
-  the deepest path of any clock, so logic of the 150 MHz domains may be mapped as deep
-  as the engine's. Not changed in the flow.
-- ABC's equivalence check of the mapped netlist (`&verify`, which Yosys 0.69 adds to the
-  abc9 script) is turned off in both synthesis scripts. It took 870 to 1,280 s of the
-  FPGA synthesis, and its verdict never stopped the flow, because `yosys-abc` exits with 0
-  when the check fails (`runs/synth_time.md`). No other equivalence check of the mapped
-  netlist is run.
-- The USB-domain reset: a stop of `usb_clock` shorter than 2.56 us causes no reset, a
-  cause read just before a USB reset can be reported twice, and a USB reset clears
-  `DOMAIN_RESET` and so releases any domain the host was holding (`runs/usb_reset.md`).
-- In USB host mode 26 of the 30 earlier CI cases pass. The other four
-  (`first_access_after_resets` and the three `usb_reset_*` cases) miss only checks that
-  time the first access after a reset on the core's register bus (within 2 and 8
-  `clk_usb` cycles), which the bridge's command and response words lengthen to 22 to 45
-  cycles, so direct mode stays the default and only `register_map` runs through the
-  bridge in CI (`runs/usb_host.md`). The FIFO chip model is written from the
-  Specification, section "Host interface", not from a chip's data sheet, and the byte
-  order and the data-line timing after OE# are assumed.
-- A lost egress return message is recovered only by the 16,384-cycle replay timeout.
-  After the board reset the egress sender learns only the low three bits of the far
-  end's epoch, as the specification states.
-- The merge reads leaf blocks of 2 rows, not the plan's 8, because 8-row blocks leave
-  too few rows to cover the 14-cycle refill; its rate on key-ordered input depends on
-  the controller's read latency (0.639 rows a cycle at twice the latency). The SRAM
-  read latency is 8 core edges because the bank stage registers both directions.
-- A corrected table word that only the drain or a lookup reads is not written back, so
-  table single-bit errors are not scrubbed.
-- The ingress receive units are two reset registers behind `rst_rx_n` and the rx status
-  branch one, so the status synchronizers see the rx release one rx cycle before the
-  units; the specification argues that this is harmless, and it is not checked.
-- The SRAM and link I/O budgets use assumed SRAM, board and skew figures, and the
-  SRAM pad delays come from the timing database (`doc/io_timing.rst`). For the
-  ingress lanes the DELAYF tap (25 ps) and the timing of its MOVE and DIRECTION inputs
-  are assumed, not confirmed from the data sheet, and the drift after a delay training
-  is not budgeted. The training has been simulated, not run on the board, and the
-  traffic board's lane sampler has no jitter or skew drift, an ideal delay line of
-  25 ps a code, and one set of skews (`runs/training_trace_cases.md`).
-- Behind an rx reset the delay training holds the link down for 127 us, so the stale
-  batches that `first_access_after_resets` sends in the first microseconds after the
-  rx reset are dropped before framing, and that case no longer exercises the
-  receiver's epoch check there.
-- A delay training judges its first points on data columns without commas when the far
-  end is finishing a batch begun before the training, so a lane that lost its alignment
-  then fails those points (about one point for a full batch). A failed lane is shown
-  only by a run with `+force_lane_delay=0`, not by a CI case.
-- At the top level, trace capture is checked only for partition probe groups with the
-  switch-row trigger (`trace_switch`). The other probe groups, the match, abort and
-  set-full triggers, mask and value, and writes while armed are left to the unit
-  testbench. After a disarm the address of the last written sample is not reported.
-- The gate-level smoke test simulates the `synth_ecp5` netlist of the core, not the
-  whole FPGA top as nextpnr packs it. It has no delays, runs two-state, starts flops at
-  their reset values, and runs four of the 35 CI cases; `lane_skew_training` passes
-  with one check fewer than on the RTL, which was not traced. Our MULT18X18D, DP16KD and
-  DCCA models are part of what is under test, and the DP16KD model and the RAM wrapper
-  were written from the same reading of the primitive (`runs/gate_smoke.md`). Icarus
-  cannot parse the core, so the four-state run simulates its Yosys elaboration, and
-  only an idle core after one board reset.
-- Line coverage is measured on procedural code only, since Verilator puts no line point
-  on most continuous assignments (`runs/coverage.md`).
-- The monitor figures are not predicted for an aborted query or when the monitor clock
-  is switched off during a query, and rows counted while it is off are lost
+- A key set with more than 42% of its keys in one partition (0.78% of random sets of
+  64 keys) is held below the link rate (`runs/refusal_study.md`).
+- HAVING COUNT of 2^31 or more is checked only by model tests, the host aborts in the
+  merge are not swept, and dropped-group timing only with `record_ready` high (`runs/having_tests.md`).
+- Out of context the merge unit with the filter reaches 64.09 MHz on its worst seed
+  against the 66.7 MHz of a third of margin (`runs/having_rtl.md`).
+- `abc9` maps against one delay target, set by the deepest path of any clock, so the
+  150 MHz domains may be mapped as deep as the engine (`runs/sram_ooc.md`).
+- ABC's `&verify` is off, because it took 870 to 1,280 s and never stopped the flow, and
+  no other check of the mapped netlist is run (`runs/synth_time.md`).
+- A `usb_clock` stop shorter than 2.56 us causes no reset, a cause can be reported
+  twice, and a usb reset releases every domain held by `DOMAIN_RESET` (`runs/usb_reset.md`).
+- In USB host mode 26 of the 30 earlier cases pass; four miss first-access timing
+  checks, which the bridge lengthens to 22 to 45 cycles (`runs/usb_host.md`).
+- A lost egress return message is recovered only by the 16,384-cycle replay timeout,
+  and the egress sender learns only the low three bits of the far end's epoch.
+- The merge reads leaf blocks of 2 rows, not 8, and falls to 0.639 rows a cycle on
+  key-ordered input at twice the SRAM read latency of 8 core edges (`runs/sram_ooc.md`).
+- Table words corrected only by the drain or a lookup are not scrubbed.
+- The rx status synchronizers see the rx release one rx cycle before the receive units,
+  which the Specification argues is harmless, unchecked.
+- The SRAM, link and DELAYF figures of the I/O budgets are assumed, and the training has
+  not run on a board (`runs/training_trace_cases.md`).
+- The 127 us training behind an rx reset drops the stale batches of
+  `first_access_after_resets`, so that case no longer exercises the epoch check.
+- A training on a finishing batch fails about one point of a misaligned lane, and a
+  failed lane is shown only with `+force_lane_delay=0` (`runs/training_trace_cases.md`).
+- At the top level, trace capture is checked only on partition probe groups with the
+  switch-row trigger.
+- The gate-level smoke test runs four cases on the core netlist without delays, with
+  our own primitive models (`runs/gate_smoke.md`); the four-state run covers an idle core only.
+- Line coverage counts procedural lines only (`runs/coverage.md`).
+- Monitor figures are not predicted for an aborted query or with the monitor clock off
   (`runs/monitor.md`).
-- After an abort the records-sent figure is bounded from below by the batches whose ACK
-  was built at least 750 ns before the sender discarded its unacknowledged batches (the
-  Specification's return path, rounded up), and the planted fault `records_sent_zero` is
-  caught (`runs/testbench_plants.md`). Only `sram_double_late_abort` aborts after
-  acknowledged batches, so only there is the bound above zero, its two bounds are equal,
-  and no case aborts with an ACK still on the return pair. The moment of the discard is
-  read from inside the core.
-- Four unit testbenches were not written independently of their units: those of the
-  run generator (changed together with the two-rows-a-cycle sorter), the egress record
-  coder (its encoder and decoder checks come from the same reading of the record
-  format), trace capture and the delay training. The worked examples of the Interface
-  note and the top-level cases, which were written separately, are their cross-check.
-- The equivalence proofs of the shared clock-loss detector, SECDED decoder and SRAM
-  testbench harness (`runs/equivalence.md`) pair registers by name and treat the RAM
-  and clock macros as black boxes. They compare two fixed commits, so `make equiv`
-  shows only that those proofs still run, not anything about later changes.
+- The records-sent lower bound after an abort is above zero only in
+  `sram_double_late_abort` (`runs/testbench_plants.md`).
+- The testbenches of the run generator, record coder, trace capture and delay training
+  were not written independently of their units.
+- The equivalence proofs compare two fixed commits (`runs/equivalence.md`).
 
-The test and place-and-route figures above come from release run R4 at e2e439c
-(`runs/release.md`) unless an item names another run, and the other timing, size and
-model-check figures from the runs recorded in `runs/`, each of which names its input.
-After e2e439c the RTL is unchanged. Later commits change the README, the design
-review's status lines, the run records, and the model, the testbenches and one case for
-the host abort in a filtered merge, which clean-clone CI ran at b8c5caa.
+The Verification note, section "Open items", gives each item in full. The test and
+place-and-route figures come from release run R4 at e2e439c (`runs/release.md`) unless
+an item names another run, and the other figures from the runs recorded in `runs/`,
+each of which names its input. After e2e439c the RTL is unchanged. Later commits change
+the documents, the run records, and the model, the testbenches and one case for the
+host abort in a filtered merge, which clean-clone CI ran at b8c5caa.

@@ -10,7 +10,7 @@ end-of-query frames. The top-level testbench (``tb/top/tb_groupby_core.sv``) dri
 and compares everything it sees with those files. Each unit has its own testbench
 under ``tb/unit``. Planted faults show that the checks fail when they should, and
 model checking, equivalence proofs, a gate-level smoke test, a four-state run, line
-coverage, a pin-level simulation of the FPGA top and sign-off place and route cover
+coverage, a pin-level simulation of the FPGA top and sign-off place and route check
 what simulation of the RTL cannot.
 
 The figures below come from release run R4 at e2e439c (``runs/release.md``) unless a
@@ -55,8 +55,8 @@ received records are a prefix of the exact output, that records sent lies betwee
 the bounds given below and that groups filtered lies within its bounds. The host
 sequences that it runs are those of the Programming guide.
 
-The 41 short cases of R4 pass with 83,564 checks and 0 failed (release run R4 at
-e2e439c). The count follows the number of register polls, which moves with timing.
+In R4 the 41 short cases of that commit pass with 83,564 checks and 0 failed. The count
+follows the number of register polls, which moves with timing.
 The case ``having_host_abort_merge``, added after R4, aborts two filtered spill queries
 by host request in the merge, after 4 of 34 and after 18 of 27 record batches. It
 checks that the abort found the merge state, that records sent lies between the
@@ -68,7 +68,7 @@ checks in clean-clone CI at b8c5caa (run AE of ``runs/ci_time.md``).
 Cases
 ~~~~~
 
-Together the cases cover hash mode, spill in every partition, set-full refusals with
+Together the cases exercise hash mode, spill in every partition, set-full refusals with
 the stash, every way of both halves, the partition model's counterexamples, the last
 row in the first drained set, last rows that spill, CRC replays, host and SRAM aborts
 (one late in the merge), a reset of every domain in mid-traffic followed by a clean
@@ -86,7 +86,7 @@ states its purpose in its ``description``.
    :widths: 30 70
 
    * - Case
-     - What it covers
+     - What it exercises
    * - ``hash_mode``
      - 300 keys spread over the four partitions at threshold 1,024, nothing spills
    * - ``spill_all_partitions``
@@ -301,7 +301,7 @@ below the threshold in 10,000 random and 10,000 consecutive key sets with the st
 four.
 
 The Murphi models pass (``make model``, about 8 minutes, R4). They have not changed
-since the commit that ``runs/model_check.md`` names. They cover the ingress and egress
+since the commit that ``runs/model_check.md`` names. They model the ingress and egress
 directions of the link protocol and the two-choice partition pipeline, their ten
 planted faults fail, and their counterexamples are top-level cases.
 

@@ -23,7 +23,7 @@ drop groups before they are sent. The engine runs at 50 MHz.
 | `runs` | records of the runs that decided something |
 
 The firmware's register sequences are in the Programming guide, and what each case,
-testbench, planted fault and run covers is in the Verification note, both in `doc`.
+testbench, planted fault and run checks is in the Verification note, both in `doc`.
 
 ## Build and test
 
@@ -92,14 +92,11 @@ f29c91b, the commit before the partition fix, also passed every target.
 
 ### Met
 
-- Every unit of the requirements' table is in the core at full size, with trace
-  capture, the HAVING filter and the USB-domain reset alone, and the FPGA top adds the
-  pads, gearing, PLLs, SRAM I/O and USB FIFO bridge (Verification note, section "Design
-  under test").
+- Every unit of the requirements' table is in the core at full size, the HAVING filter
+  included (Verification note, section "Design under test").
 - Every release bar is met in R4 (table above), the HAVING filter included.
 - CI passes every stage from a clean clone in 408 s with 42 cases and 87,369 checks
-  (run AE of `runs/ci_time.md`, commit b8c5caa), and every planted fault of the fault
-  table is caught, four of the seven in the constraints and flow settings.
+  (run AE of `runs/ci_time.md`, commit b8c5caa), every planted fault caught.
 
 ### Open (known issues)
 
@@ -116,7 +113,8 @@ f29c91b, the commit before the partition fix, also passed every target.
   their assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
-  3,500; the design 51,754 LUT4 against 48,500 and 175 block RAMs against 156 (R4).
+  3,500; the design 51,754 LUT4 against 48,500 and 175 block RAMs against 156 (R4,
+  `runs/*_ooc.md`, `runs/having_rtl.md`).
 - The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
   of margin (`runs/links_ooc.md`).
 - A lane skew beyond the deskew queues keeps the rx link down with no abort cause,
@@ -131,7 +129,8 @@ f29c91b, the commit before the partition fix, also passed every target.
 - A key set with more than 42% of its keys in one partition (0.78% of random sets of
   64 keys) is held below the link rate (`runs/refusal_study.md`).
 - HAVING COUNT of 2^31 or more is checked only by model tests, the host aborts in the
-  merge are not swept, and dropped-group timing only with `record_ready` high (`runs/having_tests.md`).
+  merge are not swept, and dropped-group timing only with `record_ready` high
+  (`runs/having_tests.md`).
 - Out of context the merge unit with the filter reaches 64.09 MHz on its worst seed
   against the 66.7 MHz of a third of margin (`runs/having_rtl.md`).
 - `abc9` maps against one delay target, set by the deepest path of any clock, so the
@@ -143,12 +142,14 @@ f29c91b, the commit before the partition fix, also passed every target.
 - In USB host mode 26 of the 30 earlier cases pass; four miss first-access timing
   checks, which the bridge lengthens to 22 to 45 cycles (`runs/usb_host.md`).
 - A lost egress return message is recovered only by the 16,384-cycle replay timeout,
-  and the egress sender learns only the low three bits of the far end's epoch.
-- The merge reads leaf blocks of 2 rows, not 8, and falls to 0.639 rows a cycle on
-  key-ordered input at twice the SRAM read latency of 8 core edges (`runs/sram_ooc.md`).
-- Table words corrected only by the drain or a lookup are not scrubbed.
+  and the egress sender learns only the low three bits of the far end's epoch
+  (Specification, section "Exactly-once delivery").
+- The merge reads leaf blocks of 2 rows, not 8, to cover the 14-cycle refill, and falls
+  to 0.639 rows a cycle on key-ordered input at twice the read latency (`runs/sram_ooc.md`).
+- Table words corrected only by the drain or a lookup are not written back, so errors
+  are not scrubbed (Design review, finding 8).
 - The rx status synchronizers see the rx release one rx cycle before the receive units,
-  which the Specification argues is harmless, unchecked.
+  which the Specification argues is harmless, and it is not checked.
 - The SRAM, link and DELAYF figures of the I/O budgets are assumed, and the training has
   not run on a board (`runs/training_trace_cases.md`).
 - The 127 us training behind an rx reset drops the stale batches of
@@ -156,9 +157,10 @@ f29c91b, the commit before the partition fix, also passed every target.
 - A training on a finishing batch fails about one point of a misaligned lane, and a
   failed lane is shown only with `+force_lane_delay=0` (`runs/training_trace_cases.md`).
 - At the top level, trace capture is checked only on partition probe groups with the
-  switch-row trigger.
+  switch-row trigger (`runs/training_trace_cases.md`).
 - The gate-level smoke test runs four cases on the core netlist without delays, with
-  our own primitive models (`runs/gate_smoke.md`); the four-state run covers an idle core only.
+  our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates
+  only an idle core (`runs/coverage.md`).
 - Line coverage counts procedural lines only (`runs/coverage.md`).
 - Monitor figures are not predicted for an aborted query or with the monitor clock off
   (`runs/monitor.md`).

@@ -104,7 +104,9 @@ query. With a lane failed, every query ends with RX_LINK_WAIT (section "Link wai
 
 Every case begins with the reads of ``BRIDGE_ID``, the unmapped address, ``STATUS``
 and ``ENGINE_ID``. ``register_map`` waits for the training after power-up and then
-reads every register at its reset value, ``VERSION`` included, through the bridge.
+reads every register at its reset value, ``VERSION`` included, through the bridge. On
+the testbench's board, whose lanes have no skew, every lane then reads 0x017C_003E
+(code 62, first 0, last 124, passed) and ``RX_TRAINING_STATUS`` 0x00FF_FF01.
 ``lane_skew_training`` checks the training results on lanes skewed by 20 to 2,260 ps,
 with three lanes that fail at code 0.
 
@@ -162,8 +164,9 @@ Register                   Access   Value                   Notes
 Every setting must be written, and its response received, before the ARM is sent,
 because a write answered before the ARM applies to the query and any setting written
 after it is refused with an error while the query is active (Interface note, section
-"Requests that meet on one register"). ``register_map`` writes every setting after the
-ARM and checks each refusal and the unchanged value. An ARM written while
+"Requests that meet on one register"). ``register_map`` writes ``QUERY_ID``, ``THRESHOLD``
+0 and the three HAVING registers after the ARM and checks each refusal and the
+unchanged value. An ARM written while
 ``STATUS.ready`` = 0 is refused with an error and has no effect.
 
 While the query runs
@@ -183,9 +186,8 @@ and ``STATUS`` shows finish (5) until every egress batch has been acknowledged.
 The host may poll ``STATUS`` at any rate. Every accepted command gets exactly one
 response, also across an abort or a domain reset. Apart from the access rules, an
 engine register answers with the error bit only while its domain is in reset or the
-register crossing flushes.
-``poll_across_abort`` and ``poll_across_engine_reset`` read ``STATUS`` back to back
-through a host abort, an SRAM abort and an engine reset.
+register crossing flushes. ``poll_across_abort`` and ``poll_across_engine_reset`` read
+``STATUS`` back to back through a host abort, an SRAM abort and an engine reset.
 
 End of the query
 ~~~~~~~~~~~~~~~~
@@ -254,7 +256,7 @@ What the host does next depends on the cause:
    * - Code
      - Cause
      - Next step of the host
-     - Case
+     - Run by
    * - 1
      - HOST_ABORT
      - none, the host asked for it (``CONTROL`` = 0x0000_0002 while active)
@@ -264,7 +266,7 @@ What the host does next depends on the cause:
      - check the traffic board, ``LINK_STATUS`` and the in-sync bits of
        ``RX_TRAINING_STATUS``, and start a training when the board's skew may have
        changed
-     - none at the top level
+     - no top-level case, the ingress unit testbench raises the loss
    * - 3
      - RX_CLOCK_LOST
      - wait until ``LINK_STATUS`` bit 1 shows the forwarded clock again and
@@ -282,24 +284,25 @@ What the host does next depends on the cause:
    * - 6
      - TABLE_UNCORRECTABLE
      - run the query again; ``CORRECTED`` p names the partition
-     - none at the top level
+     - no top-level case, the partition unit testbench raises the error
    * - 7
      - ROW_LIMIT
      - the query reached 2^32 - 1 rows, so run it in parts
-     - none at the top level
+     - no top-level case, the row-limit run of the hash unit testbench (outside
+       ``make unit``)
    * - 8
      - RX_PROTOCOL
      - the board sent a batch that breaks the framing rules, for example with another
        query identifier; fix the board and run again
-     - none at the top level
+     - no top-level case, the ingress unit testbench
    * - 9
      - TX_PROTOCOL
      - the far end NAKed a batch no longer held; fix the far end and run again
-     - none at the top level
+     - no top-level case, the egress unit testbench
    * - 10
      - TX_LINK_LOST
      - check the egress far end and ``LINK_STATUS`` bit 2, and run again
-     - none at the top level
+     - no top-level case, the egress unit testbench
    * - 11
      - DOMAIN_RESET
      - a domain was reset by ``DOMAIN_RESET`` or a lost PLL lock, and ``STICKY_STATUS``
@@ -407,8 +410,8 @@ probe group 1 and then 2, the switch-row trigger and a post-trigger count of 1,0
 ========================  ===========  =============  ===========================================
 Register                  Access       Value          Notes
 ========================  ===========  =============  ===========================================
-``TRACE_MASK`` 0 to 4     write        0              match trigger only; any value for the
-``TRACE_VALUE`` 0 to 4    write        0              event triggers
+``TRACE_MASK`` 0 to 4     write        0              used by the match trigger only
+``TRACE_VALUE`` 0 to 4    write        0              used by the match trigger only
 ``TRACE_CONTROL``         write        0x03E8_0029    probe group 1 [2:0], arm [3], trigger
                                                       source 2 (switch row) [5:4], post-trigger
                                                       count 1,000 [26:16]
@@ -455,23 +458,52 @@ value, so COUNT >= c holds for every negative c. The testbench writes only the
 registers whose value differs from what they hold (task ``write_having``) and reads all
 three back before the ARM. Settings of the cases:
 
-==========================  ========  ==================  ===========  ===========  ==========
-Case, query                 Filter    ``HAVING_CONTROL``  ``LOW``      ``HIGH``     ``QUERY_ID``
-==========================  ========  ==================  ===========  ===========  ==========
-``having_count_spill``      COUNT     0x01                0x0000_0003  0x0000_0000  0x21
-                            >= 3
-``having_count_spill``      COUNT     0x15                0x0000_0003  0x0000_0000  0x22
-                            <> 3
-``having_sum_signed``       SUM <     0x0F                0x8000_0000  0xFFFF_FFFE  0x31
-                            -6,442,
-                            450,944
-``having_all_filtered``     COUNT     0x01                0x0000_0000  0x0000_0001  0x41
-                            >= 2^32
-``having_all_filtered``     off,      0x0C                0x0000_0000  0x0000_0001  0x43
-                            settings
-                            kept
-``having_between_queries``  SUM > 0   0x07                0x0000_0000  0x0000_0000  0x51
-==========================  ========  ==================  ===========  ===========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 13 13 12
+
+   * - Case
+     - Filter
+     - ``HAVING_CONTROL``
+     - ``HAVING_VALUE_LOW``
+     - ``HAVING_VALUE_HIGH``
+     - ``QUERY_ID``
+   * - ``having_count_spill``
+     - COUNT >= 3
+     - 0x01
+     - 0x0000_0003
+     - 0x0000_0000
+     - 0x21
+   * - ``having_count_spill``
+     - COUNT <> 3
+     - 0x15
+     - 0x0000_0003
+     - 0x0000_0000
+     - 0x22
+   * - ``having_sum_signed``
+     - SUM < -6,442,450,944
+     - 0x0F
+     - 0x8000_0000
+     - 0xFFFF_FFFE
+     - 0x31
+   * - ``having_all_filtered``
+     - COUNT >= 2^32
+     - 0x01
+     - 0x0000_0000
+     - 0x0000_0001
+     - 0x41
+   * - ``having_all_filtered``
+     - filter off, settings kept
+     - 0x0C
+     - 0x0000_0000
+     - 0x0000_0001
+     - 0x43
+   * - ``having_between_queries``
+     - SUM > 0
+     - 0x07
+     - 0x0000_0000
+     - 0x0000_0000
+     - 0x51
 
 A query whose groups all fail sends no record batch, only its end-of-query frame.
 Bytes 1 and 40 to 47 of the frame repeat the settings that the query ran with, and
@@ -538,7 +570,7 @@ our batches. The frame of the abort is then not acknowledged either, so the abor
 without it after 65,536 engine cycles (1.31 ms), and the host reads the cause from
 ``STATUS`` and ``STICKY_STATUS``.
 
-The link-wait cases run these sequences:
+The link-wait cases exercise these sequences:
 
 =================================  ==============================================================
 Case                               Sequence
@@ -567,6 +599,6 @@ Case                               Sequence
                                    wait allows, exact results
 =================================  ==============================================================
 
-Except for ``link_wait_rx_skew`` and ``link_wait_rx_silent``, which run at the reset
-value, the cases write a shorter ``LINK_WAIT`` before the ARM to keep their run time
-low.
+``link_wait_rx_skew`` and ``link_wait_rx_silent`` run at the reset value. The cases
+that do not need it write a shorter ``LINK_WAIT`` before the ARM, to keep their run
+time low.

@@ -475,7 +475,10 @@ Sign-off place and route is ``make pnr-seeds`` (seeds 1 to 4 side by side, with 
 summary) or ``make pnr`` (the committed seed, with a placement picture). It runs outside
 CI, after every change of the netlist that lands and
 at a release, and fails when a clock misses its frequency, a crossing its bound or
-hold its margin.
+hold its margin. ``flow/pnr`` stops a run whose router has found no new least count of
+arcs left for 15 minutes, whose placement passes 60 minutes, or that reaches the
+300-minute backstop, and ``flow/check_pnr_watch`` in ``make checks`` tries that watch
+on stand-in routers (``runs/pnr_watch.md``).
 
 The whole design, trace capture and the HAVING filter included, places and routes, and
 every seed of R4 meets every clock, every crossing bound and hold, also with the clock

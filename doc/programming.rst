@@ -92,7 +92,7 @@ A different ``BRIDGE_ID`` means that the stream is out of step or that another
 bitstream is loaded. A ``VERSION`` with another revision in bits 23:16 has another
 register map, and a driver written for revision 5 must not run on it. The ``ENGINE_ID``
 value is fixed, and 0 with the error bit set means that the engine domain is still in
-reset.
+reset or its register crossing still flushes.
 
 ``LINK_STATUS.rx link up`` (bit 0) stays 0 at bring-up even on a healthy link, because
 the deskew locks on the first start column, which the traffic board sends only with
@@ -149,7 +149,7 @@ Settings and ARM
 Register                   Access   Value                   Notes
 =========================  =======  ======================  ================================
 ``STATUS``                 poll     ready = 1, active = 0   mask 0x0001_0010, expect 0x10
-``QUERY_ID``               write    [7:0]                   carried in every egress batch
+``QUERY_ID``               write    [7:0]                   in every batch of both links
 ``THRESHOLD`` 0 to 3       write    0 to 1,024              a larger value is stored as
                                                             1,024
 ``THRESHOLD`` 0 to 3       read     as stored               optional
@@ -161,7 +161,9 @@ Register                   Access   Value                   Notes
                                                             = 1
 =========================  =======  ======================  ================================
 
-Every setting must be written, and its response received, before the ARM is sent,
+The traffic board must send the armed ``QUERY_ID`` in its batches, because a batch with
+another identifier aborts the query with RX_PROTOCOL. Every setting must be written,
+and its response received, before the ARM is sent,
 because a write answered before the ARM applies to the query and any setting written
 after it is refused with an error while the query is active (Interface note, section
 "Requests that meet on one register"). ``register_map`` writes ``QUERY_ID``, ``THRESHOLD``

@@ -314,8 +314,8 @@ batch and records-sent checks, and the training and trace checks, rerun on the c
 145ff09, and the four checks of the HAVING filter.
 
 The fault table of CI (``tests/mutations/table.csv``, ``make mutations``) holds seven
-planted faults, four of them in the constraints and flow settings, and every one is
-caught. A planted fault runs only the checks that can catch it, fastest first, and
+planted faults, five of them in the constraints and flow settings (rows 3, 5, 6, 8 and
+9), and every one was caught in run AE. A planted fault runs only the checks that can catch it, fastest first, and
 stops at the first that fails. A fault in the constraints or flow settings runs ``make
 checks``. A fault in the RTL runs lint, then the unit testbenches whose scripts name
 its file or its unit's folder, then the CI cases that share a word with the file or its

@@ -2,11 +2,11 @@ Programming guide
 =================
 
 The host drives the prototype through the USB FIFO bridge of the FPGA top. Every
-register access is one command to the bridge and one response from it, and the
-bridge turns each command into one request on the core's register bus. The rules
-behind the sequences below are in the Specification and the Interface note, which
-this guide cites by section. The guide gives the sequences that the firmware needs
-and names the top-level case (``tests/cases``) that runs each one in the testbench
+register access is one command to the bridge and one response from it, and the bridge
+turns each command into one request on the core's register bus. The rules behind the
+sequences below are in the Specification and the Interface note, which this guide cites
+by section. The guide gives the sequences that the firmware needs and names the
+top-level case (``tests/cases``) that runs each one in the testbench
 (``tb/top/tb_groupby_core.sv``), so that a driver can be compared with a sequence that
 is known to work against the RTL and the model.
 
@@ -16,9 +16,9 @@ Command words
 -------------
 
 The host sends whole 32-bit words, byte 0 first (Specification, section "Command and
-response words"). A read is one command word, and a write is a command word followed
-by its data word. Every command is answered by a header word and a data word, in
-command order.
+response words"). A read is one command word, and a write is a command word followed by
+its data word. Every command is answered by a header word and a data word, in command
+order.
 
 ===============  ============================================  =========================
 Word             Contents                                      Example
@@ -30,11 +30,11 @@ response header  [31:24] 0xA5, [16] error, [15:0] address      0xA500_0104
 response data    read data, 0 for a write and for an error     0x0000_0000
 ===============  ============================================  =========================
 
-The bridge takes the next command only after it has written both words of the
-response, so a driver may queue several commands and match the responses by order.
-A header without 0xA5 or with another address means that the driver has lost its
-place in the stream. It must then read and discard words until the chip is empty and
-send its commands again, which is also what it does after a detach.
+The bridge takes the next command only after it has written both words of the response,
+so a driver may queue several commands and match the responses by order. A header
+without 0xA5 or with another address means that the driver has lost its place in the
+stream. It must then read and discard words until the chip is empty and send its
+commands again, which is also what it does after a detach.
 
 In the testbench the host either drives the core's register bus directly or sends the
 same accesses as command words through a model of the FIFO chip and the bridge
@@ -46,10 +46,10 @@ Bring-up after configuration
 
 After the bitstream is loaded, the board PLL locks on the 25 MHz oscillator and the rx
 PLL on the forwarded clock of the traffic board. The engine and sram domains stay in
-reset until the board PLL has locked, the tx domain until the egress gearing has
-started behind it, and the rx domain until the rx PLL has locked and its gearing has
-started (Clock and reset plan, section "Resets"). The host cannot read
-the lock signals, but the board LEDs show them:
+reset until the board PLL has locked, the tx domain until the egress gearing has started
+behind it, and the rx domain until the rx PLL has locked and its gearing has started
+(Clock and reset plan, section "Resets"). The host cannot read the lock signals, but the
+board LEDs show them:
 
 =======  ==========================================================
 LED      Meaning
@@ -63,8 +63,8 @@ LED      Meaning
 The USB-domain registers answer as soon as ``usb_clock`` runs. An engine register
 answers with the error bit set while the engine domain is in reset, so the host polls
 ``STATUS`` and retries on an error. When the rx domain leaves reset, the ingress delay
-training runs for 127 us (Specification, section "Ingress delay training"). It needs
-the forwarded clock and idle columns from the traffic board.
+training runs for 127 us (Specification, section "Ingress delay training"). It needs the
+forwarded clock and idle columns from the traffic board.
 
 =============================  =======  =================  ======================================
 Register                       Access   Value              Notes
@@ -88,25 +88,25 @@ unmapped address 0x0F0         read     0, error           the error path works
                                                            sent while not armed
 =============================  =======  =================  ======================================
 
-A different ``BRIDGE_ID`` means that the stream is out of step or that another
-bitstream is loaded. A ``VERSION`` with another revision in bits 23:16 has another
-register map, and a driver written for revision 5 must not run on it. The ``ENGINE_ID``
-value is fixed, and 0 with the error bit set means that the engine domain is still in
-reset or its register crossing still flushes.
+A different ``BRIDGE_ID`` means that the stream is out of step or that another bitstream
+is loaded. A ``VERSION`` with another revision in bits 23:16 has another register map,
+and a driver written for revision 5 must not run on it. The ``ENGINE_ID`` value is
+fixed, and 0 with the error bit set means that the engine domain is still in reset or
+its register crossing still flushes.
 
 ``LINK_STATUS.rx link up`` (bit 0) stays 0 at bring-up even on a healthy link, because
-the deskew locks on the first start column, which the traffic board sends only with
-the first batch of a query. Bring-up therefore judges the ingress lanes by the training
+the deskew locks on the first start column, which the traffic board sends only with the
+first batch of a query. Bring-up therefore judges the ingress lanes by the training
 results alone. A lane whose passed bit is 0 reads code 64 with first and last code 0,
 and it keeps the rx link down until a later training passes every lane. The host then
 checks the board and starts a training as in section "Delay training" before it arms a
 query. With a lane failed, every query ends with RX_LINK_WAIT (section "Link waits").
 
-Every case begins with the reads of ``BRIDGE_ID``, the unmapped address, ``STATUS``
-and ``ENGINE_ID``. ``register_map`` waits for the training after power-up and then
-reads every register at its reset value, ``VERSION`` included, through the bridge. On
-the testbench's board, whose lanes have no skew, every lane then reads 0x017C_003E
-(code 62, first 0, last 124, passed) and ``RX_TRAINING_STATUS`` 0x00FF_FF01.
+Every case begins with the reads of ``BRIDGE_ID``, the unmapped address, ``STATUS`` and
+``ENGINE_ID``. ``register_map`` waits for the training after power-up and then reads
+every register at its reset value, ``VERSION`` included, through the bridge. On the
+testbench's board, whose lanes have no skew, every lane then reads 0x017C_003E (code 62,
+first 0, last 124, passed) and ``RX_TRAINING_STATUS`` 0x00FF_FF01.
 ``lane_skew_training`` checks the training results on lanes skewed by 20 to 2,260 ps,
 with three lanes that fail at code 0.
 
@@ -114,9 +114,9 @@ Delay training
 ~~~~~~~~~~~~~~
 
 A training runs after every release of the rx reset. The host can start one while no
-query is active, for example after the traffic board has been repaired or its skew
-has changed. Its codes are stable only while ``done`` = 1 (Interface note, section
-"Requests that meet on one register").
+query is active, for example after the traffic board has been repaired or its skew has
+changed. Its codes are stable only while ``done`` = 1 (Interface note, section "Requests
+that meet on one register").
 
 =========================  =======  =============  =====================================
 Register                   Access   Value          Notes
@@ -136,11 +136,11 @@ taken while a training runs is accepted, and the first batch follows the trainin
 One query
 ---------
 
-The host sets the query, arms it, waits for its end and reads its figures. The steps
-and what the far end sees are in the Interface note, section "Query sequence". Every
-case runs this sequence for each of its queries (task ``run_query``), and ``hash_mode``
-is the shortest with one query. ``two_queries`` runs two queries back to back with
-other thresholds.
+The host sets the query, arms it, waits for its end and reads its figures. The steps and
+what the far end sees are in the Interface note, section "Query sequence". Every case
+runs this sequence for each of its queries (task ``run_query``), and ``hash_mode`` is
+the shortest with one query. ``two_queries`` runs two queries back to back with other
+thresholds.
 
 Settings and ARM
 ~~~~~~~~~~~~~~~~
@@ -162,41 +162,40 @@ Register                   Access   Value                   Notes
 =========================  =======  ======================  ================================
 
 The traffic board must send the armed ``QUERY_ID`` in its batches, because a batch with
-another identifier aborts the query with RX_PROTOCOL. Every setting must be written,
-and its response received, before the ARM is sent,
-because a write answered before the ARM applies to the query and any setting written
-after it is refused with an error while the query is active (Interface note, section
-"Requests that meet on one register"). ``register_map`` writes ``QUERY_ID``, ``THRESHOLD``
-0 and the three HAVING registers after the ARM and checks each refusal and the
-unchanged value. An ARM written while
+another identifier aborts the query with RX_PROTOCOL. Every setting must be written, and
+its response received, before the ARM is sent, because a write answered before the ARM
+applies to the query and any setting written after it is refused with an error while the
+query is active (Interface note, section "Requests that meet on one register").
+``register_map`` writes ``QUERY_ID``, ``THRESHOLD`` 0 and the three HAVING registers
+after the ARM and checks each refusal and the unchanged value. An ARM written while
 ``STATUS.ready`` = 0 is refused with an error and has no effect.
 
 While the query runs
 ~~~~~~~~~~~~~~~~~~~~
 
-After the ARM, ``STATUS`` shows ingest (state 2) and active = 1, and the ingress
-return pair sends RESTART with the query's epoch until the traffic board sends the
-first batch of that epoch. The board then sends the query's batches from sequence 0,
-the last one flagged LAST. ``ROWS_COMMITTED`` and the other counters read live. After
-the last row ``STATUS`` shows drain (3), then merge (4), while the group records leave
-on the egress link in ascending key order, in batches of up to 1,024 payload bytes.
-The first egress batch of the query carries RESTART in a new epoch. The end-of-query
-frame (flag EOQ, 48 bytes) follows the last record batch, with the status, the counts
-and the HAVING settings of the query (Interface note, section "End-of-query frame"),
-and ``STATUS`` shows finish (5) until every egress batch has been acknowledged.
+After the ARM, ``STATUS`` shows ingest (state 2) and active = 1, and the ingress return
+pair sends RESTART with the query's epoch until the traffic board sends the first batch
+of that epoch. The board then sends the query's batches from sequence 0, the last one
+flagged LAST. ``ROWS_COMMITTED`` and the other counters read live. After the last row
+``STATUS`` shows drain (3), then merge (4), while the group records leave on the egress
+link in ascending key order, in batches of up to 1,024 payload bytes. The first egress
+batch of the query carries RESTART in a new epoch. The end-of-query frame (flag EOQ, 48
+bytes) follows the last record batch, with the status, the counts and the HAVING
+settings of the query (Interface note, section "End-of-query frame"), and ``STATUS``
+shows finish (5) until every egress batch has been acknowledged.
 
 The host may poll ``STATUS`` at any rate. Every accepted command gets exactly one
-response, also across an abort or a domain reset. Apart from the access rules, an
-engine register answers with the error bit only while its domain is in reset or the
-register crossing flushes. ``poll_across_abort`` and ``poll_across_engine_reset`` read
-``STATUS`` back to back through a host abort, an SRAM abort and an engine reset.
+response, also across an abort or a domain reset. Apart from the access rules, an engine
+register answers with the error bit only while its domain is in reset or the register
+crossing flushes. ``poll_across_abort`` and ``poll_across_engine_reset`` read ``STATUS``
+back to back through a host abort, an SRAM abort and an engine reset.
 
 End of the query
 ~~~~~~~~~~~~~~~~
 
 The query has ended when ``STATUS.active`` falls. The engine then sweeps the tables
-(state 0, ready = 0, 256 engine cycles) and returns to idle with ready = 1. The
-last status code, ``STATUS`` bits 15:8, is 0 for a completed query.
+(state 0, ready = 0, 256 engine cycles) and returns to idle with ready = 1. The last
+status code, ``STATUS`` bits 15:8, is 0 for a completed query.
 
 ======================================  =======  ============================================
 Register                                Access   Notes
@@ -216,9 +215,9 @@ monitor figures, 0x280 + 0x20p          read     Specification, section "Clocks 
                                                  monitors"
 ======================================  =======  ============================================
 
-The testbench checks each of these against the model after every completed query
-(task ``check_query``). ``monitor_windows`` checks the monitor figures over two
-queries, and ``trace_switch`` the switch rows against the trace.
+The testbench checks each of these against the model after every completed query (task
+``check_query``). ``monitor_windows`` checks the monitor figures over two queries, and
+``trace_switch`` the switch rows against the trace.
 
 Aborts
 ------
@@ -226,9 +225,9 @@ Aborts
 A query that aborts ends with its cause in ``STATUS`` bits 15:8, in ``CAUSE`` and in
 ``STICKY_STATUS`` bit n, and its end-of-query frame carries the cause as the RESTART
 batch of a new egress epoch. The records that the far end holds are a prefix of the
-exact output, at least as many as the frame's records sent. The engine sweeps its
-tables and is ready for the next query without a reload (Specification, section
-"Aborts"). The host reads the cause and clears it:
+exact output, at least as many as the frame's records sent. The engine sweeps its tables
+and is ready for the next query without a reload (Specification, section "Aborts"). The
+host reads the cause and clears it:
 
 ==================  =======  ===================  =========================================
 Register            Access   Value                Notes
@@ -323,9 +322,9 @@ An abort in the merge keeps the records of the acknowledged batches at the far e
 ``having_host_abort_merge`` writes ``CONTROL`` = 0x0000_0002 once 4 and once 18 record
 batches have been received, and checks that the far end holds a prefix of the exact
 output and that records sent and groups filtered lie within their bounds. A frame that
-is not acknowledged within 65,536 engine cycles (1.31 ms) in a row while the egress
-link is down, or while the sent frame waits for its acknowledgement, is given up, and
-the cause is then seen only in ``STATUS`` and ``STICKY_STATUS``.
+is not acknowledged within 65,536 engine cycles (1.31 ms) in a row while the egress link
+is down, or while the sent frame waits for its acknowledgement, is given up, and the
+cause is then seen only in ``STATUS`` and ``STICKY_STATUS``.
 
 An engine reset is not an abort. It ends a query with no frame, ``STATUS`` then shows
 the last status code 0, and only ``STICKY_STATUS`` bit 16 records it (section "Domain
@@ -393,21 +392,21 @@ one write, reads ``ENGINE_ID`` and ``STATUS`` with the error bit and ``BRIDGE_ID
      - ``usb_reset_during_ingest``, ``usb_reset_during_merge``,
        ``usb_reset_keeps_cause``, ``having_usb_reset``
 
-A usb reset releases every domain that the host held in reset through
-``DOMAIN_RESET``. After it the driver discards what it reads until the chip is empty,
-and its first read of ``STICKY_STATUS`` shows exactly the causes that ``CAUSE`` still
-held, so a cause that the host had not read is not lost. A cause read just before the
-usb reset may be reported twice. The usb cases check that first read and that engine
-registers answer again after a few error answers.
+A usb reset releases every domain that the host held in reset through ``DOMAIN_RESET``.
+After it the driver discards what it reads until the chip is empty, and its first read
+of ``STICKY_STATUS`` shows exactly the causes that ``CAUSE`` still held, so a cause that
+the host had not read is not lost. A cause read just before the usb reset may be
+reported twice. The usb cases check that first read and that engine registers answer
+again after a few error answers.
 
 Trace capture
 -------------
 
-Trace capture records 144 bits of one probe group every engine cycle into 2,048
-samples and stops a set number of samples after its trigger. The probe groups and the
-triggers are in the Specification, section "Trace capture", and the host's view in the
-Interface note, section "Register map". ``trace_switch`` runs the sequence below with
-probe group 1 and then 2, the switch-row trigger and a post-trigger count of 1,000:
+Trace capture records 144 bits of one probe group every engine cycle into 2,048 samples
+and stops a set number of samples after its trigger. The probe groups and the triggers
+are in the Specification, section "Trace capture", and the host's view in the Interface
+note, section "Register map". ``trace_switch`` runs the sequence below with probe group
+1 and then 2, the switch-row trigger and a post-trigger count of 1,000:
 
 ========================  ===========  =============  ===========================================
 Register                  Access       Value          Notes
@@ -424,16 +423,16 @@ Register                  Access       Value          Notes
 ``TRACE_DATA`` 0 to 4     read                        bits 143:0 of sample a, word 4 in [15:0]
 ========================  ===========  =============  ===========================================
 
-The last sample is at (trigger position + post-trigger count) mod 2,048. With filled
-= 0 the samples are at addresses 0 to that one, and with filled = 1 the whole buffer
-holds samples, the oldest one address after the last. The testbench reads every
-written sample, newest first, and compares it with its own record of the probe group.
+The last sample is at (trigger position + post-trigger count) mod 2,048. With filled = 0
+the samples are at addresses 0 to that one, and with filled = 1 the whole buffer holds
+samples, the oldest one address after the last. The testbench reads every written
+sample, newest first, and compares it with its own record of the probe group.
 ``register_map`` arms with a mask of 0, which triggers on the first sample, so
 ``TRACE_STATUS`` reads 0x0000_0006 (triggered and done), and a write of 0 to
 ``TRACE_CONTROL`` disarms and keeps the status. Reads of ``TRACE_DATA`` while armed
 return contents of undefined age, and the sample RAM keeps its contents through an
-engine reset. The other probe groups, the match, abort and set-full triggers and
-writes while armed are checked only in the unit testbench.
+engine reset. The other probe groups, the match, abort and set-full triggers and writes
+while armed are checked only in the unit testbench.
 
 HAVING filter
 -------------
@@ -454,11 +453,11 @@ Register                Bits   Contents
 ``GROUPS_FILTERED``     31:0   groups dropped by the query, read only
 ======================  =====  =================================================
 
-A write of ``HAVING_CONTROL`` with operator 6 or 7 is refused as a whole with an
-error and leaves the register unchanged. COUNT is compared as a zero-extended 64-bit
-value, so COUNT >= c holds for every negative c. The testbench writes only the
-registers whose value differs from what they hold (task ``write_having``) and reads all
-three back before the ARM. Settings of the cases:
+A write of ``HAVING_CONTROL`` with operator 6 or 7 is refused as a whole with an error
+and leaves the register unchanged. COUNT is compared as a zero-extended 64-bit value, so
+COUNT >= c holds for every negative c. The testbench writes only the registers whose
+value differs from what they hold (task ``write_having``) and reads all three back
+before the ARM. Settings of the cases:
 
 .. list-table::
    :header-rows: 1
@@ -507,21 +506,21 @@ three back before the ARM. Settings of the cases:
      - 0x0000_0000
      - 0x51
 
-A query whose groups all fail sends no record batch, only its end-of-query frame.
-Bytes 1 and 40 to 47 of the frame repeat the settings that the query ran with, and
-bytes 36 to 39 the groups filtered, so the far end can see that the filter it asked
-for was applied. For a completed query ``RECORDS_SENT`` plus ``GROUPS_FILTERED`` is
-its number of groups. ``having_between_queries`` ends its third query with an engine
-reset and runs the fourth on the reset values, ``having_usb_reset`` stops
-``usb_clock`` in the merge and runs the next query on the kept settings without writing
-them, ``having_abort_merge`` and ``having_host_abort_merge`` check groups filtered after
-an abort, and ``register_map`` writes every ``HAVING_CONTROL`` code.
+A query whose groups all fail sends no record batch, only its end-of-query frame. Bytes
+1 and 40 to 47 of the frame repeat the settings that the query ran with, and bytes 36 to
+39 the groups filtered, so the far end can see that the filter it asked for was applied.
+For a completed query ``RECORDS_SENT`` plus ``GROUPS_FILTERED`` is its number of groups.
+``having_between_queries`` ends its third query with an engine reset and runs the fourth
+on the reset values, ``having_usb_reset`` stops ``usb_clock`` in the merge and runs the
+next query on the kept settings without writing them, ``having_abort_merge`` and
+``having_host_abort_merge`` check groups filtered after an abort, and ``register_map``
+writes every ``HAVING_CONTROL`` code.
 
 Link waits
 ----------
 
-A link that never comes up after the ARM raises no other cause, so each direction has
-a wait of ``LINK_WAIT`` engine cycles (Specification, section "Link waits"):
+A link that never comes up after the ARM raises no other cause, so each direction has a
+wait of ``LINK_WAIT`` engine cycles (Specification, section "Link waits"):
 
 ================  =======  ===========  ==============================================
 Register          Address  Bits         Contents
@@ -532,17 +531,17 @@ Register          Address  Bits         Contents
 
 The rx wait counts from the ARM while the rx link is down and ends the query with
 RX_LINK_WAIT (12) when it reaches ``LINK_WAIT``. The tx wait counts while a sent egress
-batch has had no acknowledgement advance and ends the query with TX_LINK_WAIT (13).
-XOFF from the far end does not start the tx wait as long as the far end acknowledges
-what it has received. ``LINK_WAIT`` is written with the other settings before the ARM
-and is refused with an error while a query is active. It stays set for later queries,
-and an engine reset returns it to 100,000.
+batch has had no acknowledgement advance and ends the query with TX_LINK_WAIT (13). XOFF
+from the far end does not start the tx wait as long as the far end acknowledges what it
+has received. ``LINK_WAIT`` is written with the other settings before the ARM and is
+refused with an error while a query is active. It stays set for later queries, and an
+engine reset returns it to 100,000.
 
-The reset value lets the traffic board start sending up to about 1.8 ms after the ARM.
-A board that starts later needs a longer wait (at most 2^24 - 1 cycles, 335 ms), and a
+The reset value lets the traffic board start sending up to about 1.8 ms after the ARM. A
+board that starts later needs a longer wait (at most 2^24 - 1 cycles, 335 ms), and a
 board whose start is not known needs a wait of 0. With a wait of 0 a link that never
-comes up holds the query until the host aborts it. A link that comes up within 8
-engine cycles of the expiry may end the query either way.
+comes up holds the query until the host aborts it. A link that comes up within 8 engine
+cycles of the expiry may end the query either way.
 
 After RX_LINK_WAIT the host looks for the reason the rx link stayed down. The training
 results show a failed lane (``RX_TRAINING_STATUS`` bits 15:8 not 0xFF, the lane's
@@ -565,8 +564,8 @@ Register                   Access   Value                  Notes
 =========================  =======  =====================  ================================
 
 With every lane passed, an rx link that stays down comes from the board: lanes skewed
-beyond the deskew queues or lanes that send no commas. A forwarded clock that is
-missing or stops ends the query with RX_CLOCK_LOST at once, not with the wait. After
+beyond the deskew queues or lanes that send no commas. A forwarded clock that is missing
+or stops ends the query with RX_CLOCK_LOST at once, not with the wait. After
 TX_LINK_WAIT the egress far end's return pair was in sync but its receiver took none of
 our batches. The frame of the abort is then not acknowledged either, so the abort ends
 without it after 65,536 engine cycles (1.31 ms), and the host reads the cause from
@@ -601,6 +600,5 @@ Case                               Sequence
                                    wait allows, exact results
 =================================  ==============================================================
 
-``link_wait_rx_skew`` and ``link_wait_rx_silent`` run at the reset value. The cases
-that do not need it write a shorter ``LINK_WAIT`` before the ARM, to keep their run
-time low.
+``link_wait_rx_skew`` and ``link_wait_rx_silent`` run at the reset value. The cases that
+do not need it write a shorter ``LINK_WAIT`` before the ARM, to keep their run time low.

@@ -6,12 +6,12 @@ was written from the Specification. Every top-level case is a JSON description i
 ``tests/cases``, which the model expands into the stimulus and the expected records,
 egress batch bytes, drained table slots, partition statistics, switch rows and
 end-of-query frames. The top-level testbench (``tb/top/tb_groupby_core.sv``) drives
-``groupby_core`` with a traffic board, an egress far end, an SRAM model and a host,
-and compares everything it sees with those files. Each unit has its own testbench
-under ``tb/unit``. Planted faults show that the checks fail when they should, and
-model checking, equivalence proofs, a gate-level smoke test, a four-state run, line
-coverage, a pin-level simulation of the FPGA top and sign-off place and route check
-what simulation of the RTL cannot.
+``groupby_core`` with a traffic board, an egress far end, an SRAM model and a host, and
+compares everything it sees with those files. Each unit has its own testbench under
+``tb/unit``. Planted faults show that the checks fail when they should, and model
+checking, equivalence proofs, a gate-level smoke test, a four-state run, line coverage,
+a pin-level simulation of the FPGA top and sign-off place and route check what
+simulation of the RTL cannot.
 
 The figures below come from release run R4 at e2e439c (``runs/release.md``) unless a
 paragraph names another run. The run records in ``runs/`` hold the details.
@@ -49,37 +49,37 @@ Top-level testbench
 -------------------
 
 For every query the testbench checks every record, every egress batch byte, every
-drained table slot, the partition statistics and switch rows, the monitor registers
-and the end-of-query frame against the model. After an abort it checks that the
-received records are a prefix of the exact output, that records sent lies between
-the bounds given below and that groups filtered lies within its bounds. The host
-sequences that it runs are those of the Programming guide.
+drained table slot, the partition statistics and switch rows, the monitor registers and
+the end-of-query frame against the model. After an abort it checks that the received
+records are a prefix of the exact output, that records sent lies between the bounds
+given below and that groups filtered lies within its bounds. The host sequences that it
+runs are those of the Programming guide.
 
 In R4 the 41 short cases of that commit pass with 83,564 checks and 0 failed. The count
-follows the number of register polls, which moves with timing.
-The case ``having_host_abort_merge``, added after R4, aborts two filtered spill queries
-by host request in the merge, after 4 of 34 and after 18 of 27 record batches. It
-checks that the abort found the merge state, that records sent lies between the
-acknowledged-batch bounds, that groups filtered lies within its bounds and equals
-``GROUPS_FILTERED``, and that the received records are a prefix of the exact output,
-which the SRAM abort cases now check as well. With it the 42 CI cases pass with 87,369
-checks in clean-clone CI at b8c5caa (run AE of ``runs/ci_time.md``).
+follows the number of register polls, which moves with timing. The case
+``having_host_abort_merge``, added after R4, aborts two filtered spill queries by host
+request in the merge, after 4 of 34 and after 18 of 27 record batches. It checks that
+the abort found the merge state, that records sent lies between the acknowledged-batch
+bounds, that groups filtered lies within its bounds and equals ``GROUPS_FILTERED``, and
+that the received records are a prefix of the exact output, which the SRAM abort cases
+now check as well. With it the 42 CI cases pass with 87,369 checks in clean-clone CI at
+b8c5caa (run AE of ``runs/ci_time.md``).
 
 Cases
 ~~~~~
 
 Together the cases exercise hash mode, spill in every partition, set-full refusals with
-the stash, every way of both halves, the partition model's counterexamples, the last
-row in the first drained set, last rows that spill, CRC replays, host and SRAM aborts
-(one late in the merge), a reset of every domain in mid-traffic followed by a clean
-query, a USB-domain reset alone during ingest and during the merge, a cause kept
-across a USB reset, a forwarded clock stopped for 200 us, register polls across aborts
-and an engine reset, an access in the first cycle after each reset, the HAVING filter
-on COUNT and SUM with every operator, boundary constants and sums beyond 32 bits, a
-query whose groups are all dropped, a dropped last group behind a batch of exactly
-1,024 bytes, settings changed between queries and cleared by an engine reset, an SRAM
-abort in a filtered merge and a usb reset that keeps the settings. Each case file
-states its purpose in its ``description``.
+the stash, every way of both halves, the partition model's counterexamples, the last row
+in the first drained set, last rows that spill, CRC replays, host and SRAM aborts (one
+late in the merge), a reset of every domain in mid-traffic followed by a clean query, a
+USB-domain reset alone during ingest and during the merge, a cause kept across a USB
+reset, a forwarded clock stopped for 200 us, register polls across aborts and an engine
+reset, an access in the first cycle after each reset, the HAVING filter on COUNT and SUM
+with every operator, boundary constants and sums beyond 32 bits, a query whose groups
+are all dropped, a dropped last group behind a batch of exactly 1,024 bytes, settings
+changed between queries and cleared by an engine reset, an SRAM abort in a filtered
+merge and a usb reset that keeps the settings. Each case file states its purpose in its
+``description``.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +147,15 @@ states its purpose in its ``description``.
 Three cases need more words:
 
 * ``register_map`` reads and writes every register of the map through the FIFO chip
-  model and the USB FIFO bridge: reset values, read-back, the THRESHOLD clamp, errors
-  on RO writes, CONTROL reads and unmapped addresses, refusals while active,
-  STICKY_STATUS write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm and
-  the four HAVING registers with every HAVING_CONTROL code.
-* ``lane_skew_training`` skews the eight lanes by 20 to 2,260 ps against the
-  forwarded clock with a 600 ps unsafe zone around every data edge, so three lanes
-  fail at code 0. The training sets every lane within 6 codes of the centre of its
-  safe range, its passing points equal the safe sweep points, and queries after a host
-  restart and after an rx reset in mid-query pass.
+  model and the USB FIFO bridge: reset values, read-back, the THRESHOLD clamp, errors on
+  RO writes, CONTROL reads and unmapped addresses, refusals while active, STICKY_STATUS
+  write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm and the four HAVING
+  registers with every HAVING_CONTROL code.
+* ``lane_skew_training`` skews the eight lanes by 20 to 2,260 ps against the forwarded
+  clock with a 600 ps unsafe zone around every data edge, so three lanes fail at code 0.
+  The training sets every lane within 6 codes of the centre of its safe range, its
+  passing points equal the safe sweep points, and queries after a host restart and after
+  an rx reset in mid-query pass.
 * ``trace_switch`` arms trace capture on a switch row, reads all 2,048 samples back and
   compares each with the testbench's own record of the same signals, the trigger
   position with the switch the testbench saw, and ``trigger_out`` with one cycle.
@@ -182,17 +182,17 @@ Findings of the top-level runs
   reset the egress freed count could reach the engine one cycle before the flush and
   count an unwritten replay slot as acknowledged, so the end-of-query frame reported
   records that were never sent. The count now takes two more stages than the flush
-  request (Clock and reset plan, section "Crossings", crossing 25), and the case passes on seeds 1 to 12
-  and every CI case on seed 2 (68,290 checks).
-* With random initial values every CI case passes on Verilator seeds 1 to 4 (73,065
-  to 73,068 checks, commit after a78a8ae). Seeds 2 and 3 used to stop every case at
-  5 ns, because the self-checks of ``ingress_deskew`` and ``ingress_training`` judged
-  state that no reset had reached. On seed 3 ``register_map`` read one monitor window
-  after reset, because a reset synchronizer that started low gave no reset edge, and
-  Verilator applies an asynchronous reset only at an edge, so the monitor flops, whose
-  clock is stopped in reset, kept their start values. The check enables, the reset
-  synchronizers and the reset branches now start released in simulation only, so the
-  board reset is an edge.
+  request (Clock and reset plan, section "Crossings", crossing 25), and the case passes
+  on seeds 1 to 12 and every CI case on seed 2 (68,290 checks).
+* With random initial values every CI case passes on Verilator seeds 1 to 4 (73,065 to
+  73,068 checks, commit after a78a8ae). Seeds 2 and 3 used to stop every case at 5 ns,
+  because the self-checks of ``ingress_deskew`` and ``ingress_training`` judged state
+  that no reset had reached. On seed 3 ``register_map`` read one monitor window after
+  reset, because a reset synchronizer that started low gave no reset edge, and Verilator
+  applies an asynchronous reset only at an edge, so the monitor flops, whose clock is
+  stopped in reset, kept their start values. The check enables, the reset synchronizers
+  and the reset branches now start released in simulation only, so the board reset is an
+  edge.
 * In USB host mode 26 of the 30 earlier CI cases pass. The other four
   (``first_access_after_resets`` and the three ``usb_reset_*`` cases) miss only checks
   that time the first access after a reset on the core's register bus (within 2 and 8
@@ -207,8 +207,8 @@ Records sent after an abort
 
 After an abort the records-sent figure is bounded from below by the batches whose ACK
 was built at least 750 ns before the sender discarded its unacknowledged batches (the
-Specification's return path, rounded up), and the planted fault ``records_sent_zero``
-is caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort`` aborts after
+Specification's return path, rounded up), and the planted fault ``records_sent_zero`` is
+caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort`` aborts after
 acknowledged batches, so only there is the bound above zero, its two bounds are equal,
 and no case aborts with an ACK still on the return pair. The moment of the discard is
 read from inside the core.
@@ -220,8 +220,8 @@ The filter (Specification, section "HAVING filter") compares the COUNT or SUM of
 complete group with a signed 64-bit constant under one of six operators and drops the
 groups that fail before the record coder. Its settings are in ``HAVING_CONTROL``,
 ``HAVING_VALUE_LOW`` and ``HAVING_VALUE_HIGH``, the dropped groups are counted in
-``GROUPS_FILTERED``, and the end-of-query frame carries that count and the settings
-that the query ran with (register map revision 4).
+``GROUPS_FILTERED``, and the end-of-query frame carries that count and the settings that
+the query ran with (register map revision 4).
 
 Its plan was reviewed before the RTL. The five findings (an exact signed order at both
 ends of the range, the settings echoed in the frame against an engine reset between
@@ -239,48 +239,45 @@ review, fifth review). These pass (``runs/having_tests.md``):
 With ``record_ready`` held high every group leaves the combiner in the same cycle with
 the filter off, with every group dropped and with every other group dropped, and
 ``done`` comes in the same cycle or, when the last group is dropped, one cycle earlier.
-The filter added 450 LUT4 and 44 carry cells to the synthesized design (R4 against
-R2).
+The filter added 450 LUT4 and 44 carry cells to the synthesized design (R4 against R2).
 
 Unit testbenches
 ----------------
 
 Every unit testbench passes and catches its planted faults: the partition's eleven (in
-forwarding, set choice, stash, slot numbering and the ready in reset), the merge
-unit's five of the HAVING filter, the ingress link's fourteen, the egress coder's two,
-trace capture's eight, the delay training's four, and those of the SRAM, merge, run
-generator and monitor testbenches. ``make unit`` runs them four side by side, each with
-its log in ``build/unit_logs`` and a line in its summary.
+forwarding, set choice, stash, slot numbering and the ready in reset), the merge unit's
+five of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
+capture's eight, the delay training's four, and those of the SRAM, merge, run generator
+and monitor testbenches. ``make unit`` runs them four side by side, each with its log in
+``build/unit_logs`` and a line in its summary.
 
 * The ingress unit testbench's corner run (``runs/ingress_corners.md``) drops the link
-  and the forwarded clock during payload writes, sweeps an arm, an end-of-query
-  disarm, an abort and a disarm without flush over every cycle from two before a
-  batch's trailer column to two after DECIDE, and fills a deskew queue to its depth.
-  Lane skew up to 65 bits passes, and from 70 bits the link stays down with nothing
-  committed. The run found that a disarm in DECIDE moved the committed pointer while
-  the query state skipped the commit, which only the unit's ports show, because the
-  core flushes after every disarm. The query state now takes such a disarm a cycle
-  later, so the batch is committed and counted. The run catches fourteen planted
-  faults.
-* Independent unit testbenches of hash dispatch and the run generator's intake,
-  written from the Specification at their ports, check every row's partition and sets
-  against the specified hashes, order under stalls, two rows a cycle and that nothing
-  is taken in reset, flush or query start. They catch a planted linear h1, a stale
-  known-miss entry and a swapped intake order (``runs/unit_hash_intake.md``). They
-  found that ``hash_dispatch`` held ``in_ready`` high in reset and in the
-  ``query_start`` and flush cycles, and that the run generator's intake took a
-  transfer in the flush cycle. Both units now hold ready low then, and both
-  testbenches failed on the old RTL (``runs/unit_hash_intake.md``,
-  ``runs/clearing_ready.md``). The ready fix was placed only in its first form and on
-  seed 3 (every clock met, engine 57.47 MHz).
+  and the forwarded clock during payload writes, sweeps an arm, an end-of-query disarm,
+  an abort and a disarm without flush over every cycle from two before a batch's trailer
+  column to two after DECIDE, and fills a deskew queue to its depth. Lane skew up to 65
+  bits passes, and from 70 bits the link stays down with nothing committed. The run
+  found that a disarm in DECIDE moved the committed pointer while the query state
+  skipped the commit, which only the unit's ports show, because the core flushes after
+  every disarm. The query state now takes such a disarm a cycle later, so the batch is
+  committed and counted. The run catches fourteen planted faults.
+* Independent unit testbenches of hash dispatch and the run generator's intake, written
+  from the Specification at their ports, check every row's partition and sets against
+  the specified hashes, order under stalls, two rows a cycle and that nothing is taken
+  in reset, flush or query start. They catch a planted linear h1, a stale known-miss
+  entry and a swapped intake order (``runs/unit_hash_intake.md``). They found that
+  ``hash_dispatch`` held ``in_ready`` high in reset and in the ``query_start`` and flush
+  cycles, and that the run generator's intake took a transfer in the flush cycle. Both
+  units now hold ready low then, and both testbenches failed on the old RTL
+  (``runs/unit_hash_intake.md``, ``runs/clearing_ready.md``). The ready fix was placed
+  only in its first form and on seed 3 (every clock met, engine 57.47 MHz).
 * ``partition`` held ``in_ready`` high in its own reset. It now holds it low there and
   in the first cycle after, and its unit testbench checks both cycles and catches the
   planted fault ``ready_in_reset``.
-* The hash unit testbench lists the key layout (a << 7) | b with an 11-bit a and a
-  1-bit b as a known miss of the specified h2: it prints KNOWN MISS there, and fails on
-  a miss of any other layout or when the listed one meets the bar
-  (``runs/unit_hash_intake.md``). Its row-limit run (2^32 - 1 rows, about 40 minutes)
-  is not part of ``make unit``.
+* The hash unit testbench lists the key layout (a << 7) | b with an 11-bit a and a 1-bit
+  b as a known miss of the specified h2: it prints KNOWN MISS there, and fails on a miss
+  of any other layout or when the listed one meets the bar
+  (``runs/unit_hash_intake.md``). Its row-limit run (2^32 - 1 rows, about 40 minutes) is
+  not part of ``make unit``.
 * In the unit testbenches the SRAM controller issues a beat on every SRAM cycle of a
   write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
   controller, and the run generator takes and writes 2.000 rows a cycle
@@ -288,8 +285,8 @@ its log in ``build/unit_logs`` and a line in its summary.
 
 Four unit testbenches were not written independently of their units: those of the run
 generator (changed together with the two-rows-a-cycle sorter), the egress record coder
-(its encoder and decoder checks come from the same reading of the record format),
-trace capture and the delay training. The worked examples of the Interface note and the
+(its encoder and decoder checks come from the same reading of the record format), trace
+capture and the delay training. The worked examples of the Interface note and the
 top-level cases, which were written separately, are their cross-check.
 
 Model
@@ -302,29 +299,30 @@ four.
 
 The Murphi models pass (``make model``, about 8 minutes, R4). They have not changed
 since the commit that ``runs/model_check.md`` names. They model the ingress and egress
-directions of the link protocol and the two-choice partition pipeline, their ten
-planted faults fail, and their counterexamples are top-level cases.
+directions of the link protocol and the two-choice partition pipeline, their ten planted
+faults fail, and their counterexamples are top-level cases.
 
 Planted faults
 --------------
 
-``tb/run_plants`` shows that each scoreboard check of the top-level testbench fails on
-a planted fault (``runs/testbench_plants.md``): the record, status, partition, slot,
-batch and records-sent checks, and the training and trace checks, rerun on the core of
+``tb/run_plants`` shows that each scoreboard check of the top-level testbench fails on a
+planted fault (``runs/testbench_plants.md``): the record, status, partition, slot, batch
+and records-sent checks, and the training and trace checks, rerun on the core of
 145ff09, and the four checks of the HAVING filter.
 
 The fault table of CI (``tests/mutations/table.csv``, ``make mutations``) holds seven
 planted faults, five of them in the constraints and flow settings (rows 3, 5, 6, 8 and
-9), and every one was caught in run AE. A planted fault runs only the checks that can catch it, fastest first, and
-stops at the first that fails. A fault in the constraints or flow settings runs ``make
-checks``. A fault in the RTL runs lint, then the unit testbenches whose scripts name
-its file or its unit's folder, then the CI cases that share a word with the file or its
-unit ahead of the rest, two at a time. A fault counts as caught only when a check
-fails. A build error, a unit's own planted faults no longer applying to the changed
-copy, or a timeout leaves it undecided, and the stage fails. New rows are drawn by
-``tests/mutations/draw.py``, which adds rows and never changes one. Row 7 moved a
-multiplier site on a line of ``flow/floorplan.py`` that the eight-multiplier plan
-rewrote, so it was removed, and row 9 was drawn with the same operator.
+9), and every one was caught in run AE. A planted fault runs only the checks that can
+catch it, fastest first, and stops at the first that fails. A fault in the constraints
+or flow settings runs ``make checks``. A fault in the RTL runs lint, then the unit
+testbenches whose scripts name its file or its unit's folder, then the CI cases that
+share a word with the file or its unit ahead of the rest, two at a time. A fault counts
+as caught only when a check fails. A build error, a unit's own planted faults no longer
+applying to the changed copy, or a timeout leaves it undecided, and the stage fails. New
+rows are drawn by ``tests/mutations/draw.py``, which adds rows and never changes one.
+Row 7 moved a multiplier site on a line of ``flow/floorplan.py`` that the
+eight-multiplier plan rewrote, so it was removed, and row 9 was drawn with the same
+operator.
 
 Continuous integration
 ----------------------
@@ -339,12 +337,11 @@ CI does not place or route the design. Its fpga stage (``make pack-check``) runs
 synthesis of the whole FPGA design, nextpnr's packer with the pin constraints
 (``--pack-only``), the floorplan hook on the packed netlist, and a pack that requires
 every USB input's delay and input register in its I/O cell (``flow/check_usb_inputs``).
-The stage fails when a port has no LOCATE,
-when its pin is not in the package, when nextpnr warns about a constraint (a clock on a
-missing net, an unknown IOBUF attribute), or when a unit's block RAM or multiplier count
-no longer matches the floorplan. nextpnr's packer does not compare I/O standards with
-bank supplies, check LVDS pairs or find a pin used twice, and ``flow/check_banks`` does
-that in the checks stage.
+The stage fails when a port has no LOCATE, when its pin is not in the package, when
+nextpnr warns about a constraint (a clock on a missing net, an unknown IOBUF attribute),
+or when a unit's block RAM or multiplier count no longer matches the floorplan.
+nextpnr's packer does not compare I/O standards with bank supplies, check LVDS pairs or
+find a pin used twice, and ``flow/check_banks`` does that in the checks stage.
 
 Since nothing is placed in CI, the checks stage compares every constraint and flow
 setting with the document that it comes from:
@@ -377,31 +374,33 @@ setting with the document that it comes from:
      - the place-and-route settings table of the Floorplan, the seed in the Makefile
 
 Each of them was seen to fail on a planted fault of its kind: ``clk_sram`` constrained
-to 15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a
-block RAM span and a multiplier site moved in the floorplan, an extra multiplier site,
-another placer, ``--timing-allow-fail``, another seed and a missing ``--pack-only``.
-Lint is clean, no ECP5 primitive is named under the core, every port has a pin and an
-I/O standard that matches its bank, and all nine clocks have their frequency
-constraints.
+to 15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a block
+RAM span and a multiplier site moved in the floorplan, an extra multiplier site, another
+placer, ``--timing-allow-fail``, another seed and a missing ``--pack-only``. Lint is
+clean, no ECP5 primitive is named under the core, every port has a pin and an I/O
+standard that matches its bank, and all nine clocks have their frequency constraints.
 
 Release runs
 ------------
 
-``make release`` (``flow/release``) runs every result from committed files, one line
-per target. R4 passed every target from a clean clone with an empty build folder.
+``make release`` (``flow/release``) runs every result from committed files, one line per
+target: CI, the Murphi models, the refusal study, the long case, the rate runs,
+coverage, the four-state run, the gate-level smoke test, the equivalence checks and the
+pin-level simulation, with sign-off on four seeds beside them and the committed seed's
+bitstream. R4 passed every target from a clean clone with an empty build folder.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI cases cover 97.8% of the procedural lines of ``rtl/core`` (3,676 of 3,760,
-``make coverage``, R4) against the 90% bar. Line coverage is measured on procedural
-code only, since Verilator puts no line point on most continuous assignments
+The CI cases cover 97.8% of the procedural lines of ``rtl/core`` (3,676 of 3,760, ``make
+coverage``, R4) against the 90% bar. Line coverage is measured on procedural code only,
+since Verilator puts no line point on most continuous assignments
 (``runs/coverage.md``). The four-state run (``make four-state``, R4) checks every
 control output of ``groupby_core`` for x or z, and the data outputs while they are
-qualified. It finds no unknown control output, ``rx_lane_delay`` included, in 7,000
-idle cycles after the board reset, which hold a whole delay training. Icarus cannot parse the core, so the
-four-state run simulates its Yosys elaboration, and only an idle core after one board
-reset.
+qualified. It finds no unknown control output, ``rx_lane_delay`` included, in 7,000 idle
+cycles after the board reset, which hold a whole delay training. Icarus cannot parse the
+core, so the four-state run simulates its Yosys elaboration, and only an idle core after
+one board reset.
 
 Gate-level smoke test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -410,23 +409,23 @@ The top-level testbench's smoke test (``make gate-smoke``, about 21 minutes) pas
 the ``synth_ecp5`` netlist of ``groupby_core`` (86,387 cells, trace capture in):
 ``hash_mode`` and ``spill_all_partitions`` pass with the same 656 and 753 checks as the
 RTL, and so do ``trace_switch`` (39,126) and, with one check fewer than the RTL,
-``lane_skew_training`` (1,883), a difference that was not traced. The installed library has no
-MULT18X18D, DP16KD or DCCA model, so these three are our own, each with a unit test
-against a plain multiply or array that catches a planted fault. A wrong expected record
-and an inverted flop in the netlist are each caught (runs H to M of
-``runs/gate_smoke.md``, core of commit 145ff09, run M as one command from an empty
-build folder). On the core of commit dbae079 (run N, 21 minutes from an empty build
-folder) ``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the
-same as the RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks and
-in R4 (e2e439c) with 668 and 776, as the RTL does. The other cases and the planted
-faults were not rerun there. ``GATE_CASES`` sets the cases, and
-``GATE_NETLIST=generic`` takes the generic gate netlist.
+``lane_skew_training`` (1,883), a difference that was not traced. The installed library
+has no MULT18X18D, DP16KD or DCCA model, so these three are our own, each with a unit
+test against a plain multiply or array that catches a planted fault. A wrong expected
+record and an inverted flop in the netlist are each caught (runs H to M of
+``runs/gate_smoke.md``, core of commit 145ff09, run M as one command from an empty build
+folder). On the core of commit dbae079 (run N, 21 minutes from an empty build folder)
+``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the same as the
+RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks and in R4
+(e2e439c) with 668 and 776, as the RTL does. The other cases and the planted faults were
+not rerun there. ``GATE_CASES`` sets the cases, and ``GATE_NETLIST=generic`` takes the
+generic gate netlist.
 
 The smoke test simulates the ``synth_ecp5`` netlist of the core, not the whole FPGA top
 as nextpnr packs it. It has no delays, runs two-state, starts flops at their reset
-values, and runs four of the 35 CI cases. Our MULT18X18D, DP16KD and DCCA
-models are part of what is under test, and the DP16KD model and the RAM wrapper were
-written from the same reading of the primitive.
+values, and runs four of the 35 CI cases. Our MULT18X18D, DP16KD and DCCA models are
+part of what is under test, and the DP16KD model and the RAM wrapper were written from
+the same reading of the primitive.
 
 Pin-level simulation
 ~~~~~~~~~~~~~~~~~~~~
@@ -435,12 +434,12 @@ Pin-level simulation
 at its pins on behavioural ECP5 models of our own (``runs/fpga_sim.md``, run G, and
 ``runs/usb_hold.md``). It passes ``hash_mode``, ``spill_all_partitions`` and
 ``rx_reset_epoch_reuse`` (R4), and catches planted faults in the gearing bit order, the
-start-up order, the SRAM tristate source, SRAM bus contention, a lane's sampling
-margin, a late USB read strobe and a USB input delay too short for hold. It shows the
-top consistent with those models only, not on a board. The gearing word order, the
-DELAYF step and range, the DELAYG tap count and step, the PLL lock time, the IDDRX2F
-window, the flops' start states and the SRAM figures are assumed, as listed in the
-FPGA simulation note.
+start-up order, the SRAM tristate source, SRAM bus contention, a lane's sampling margin,
+a late USB read strobe and a USB input delay too short for hold. It shows the top
+consistent with those models only, not on a board. The gearing word order, the DELAYF
+step and range, the DELAYG tap count and step, the PLL lock time, the IDDRX2F window,
+the flops' start states and the SRAM figures are assumed, as listed in the Pin-level
+simulation of the FPGA top.
 
 Equivalence
 ~~~~~~~~~~~
@@ -452,49 +451,49 @@ SECDED decoder and SRAM testbench harness pair registers by name and treat the R
 clock macros as black boxes. They compare two fixed commits, so ``make equiv`` shows
 only that those proofs still run, not anything about later changes.
 
-ABC's equivalence check of the mapped netlist (``&verify``, which Yosys 0.69 adds to
-the abc9 script) is turned off in both synthesis scripts. It took 870 to 1,280 s of the
-FPGA synthesis, and its verdict never stopped the flow, because ``yosys-abc`` exits with
-0 when the check fails (``runs/synth_time.md``). No other equivalence check of the
-mapped netlist is run.
+ABC's equivalence check of the mapped netlist (``&verify``, which Yosys 0.69 adds to the
+abc9 script) is turned off in both synthesis scripts. It took 870 to 1,280 s of the FPGA
+synthesis, and its verdict never stopped the flow, because ``yosys-abc`` exits with 0
+when the check fails (``runs/synth_time.md``). No other equivalence check of the mapped
+netlist is run.
 
 Rates
 ~~~~~
 
 The full-length rate runs (``make rate-runs``, ``runs/rate_runs.md``, R4 at e2e439c,
-with the filter off and the same figures as R2) meet every bar: hash mode 57.07 M
-rows/s without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s against 25, no
-spilled row for 4,096 equal keys over 2,048,000 rows, and a query that fills the spill
-SRAM exactly completes while one row more aborts with SPILL_FULL. Every record of every
-run was checked against the model.
+with the filter off and the same figures as R2) meet every bar: hash mode 57.07 M rows/s
+without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s against 25, no spilled
+row for 4,096 equal keys over 2,048,000 rows, and a query that fills the spill SRAM
+exactly completes while one row more aborts with SPILL_FULL. Every record of every run
+was checked against the model.
 
 Sign-off place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off place and route is ``make pnr-seeds`` (seeds 1 to 4 side by side, with a
 summary) or ``make pnr`` (the committed seed, with a placement picture). It runs outside
-CI, after every change of the netlist that lands and
-at a release, and fails when a clock misses its frequency, a crossing its bound or
-hold its margin. ``flow/pnr`` stops a run whose router has found no new least count of
-arcs left for 15 minutes, whose placement passes 60 minutes, or that reaches the
-300-minute backstop, and ``flow/check_pnr_watch`` in ``make checks`` tries that watch
-on stand-in routers (``runs/pnr_watch.md``).
+CI, after every change of the netlist that lands and at a release, and fails when a
+clock misses its frequency, a crossing its bound or hold its margin. ``flow/pnr`` stops
+a run whose router has found no new least count of arcs left for 15 minutes, whose
+placement passes 60 minutes, or that reaches the 300-minute backstop, and
+``flow/check_pnr_watch`` in ``make checks`` tries that watch on stand-in routers
+(``runs/pnr_watch.md``).
 
 The whole design, trace capture and the HAVING filter included, places and routes, and
 every seed of R4 meets every clock, every crossing bound and hold, also with the clock
 skew that ``flow/clock_skew`` adds (0.398 ns of hold margin at least), so the aim of
 every clock on all four seeds with the engine at 55 MHz or better is met. On the
-committed seed 3 the engine reaches 67.54 MHz against 50, rx word 177.46, tx word
-168.69 and SRAM 218.48 against 150, and USB 120.35 against 100. R4 takes 70,254 logic
-cells (83%), 175 of 208 block RAMs and 8 multipliers, and each seed routed in 35 to
-47 minutes with two release runs sharing the machine. R2 (release 1.0) and R3 also met
-every clock on all four seeds.
+committed seed 3 the engine reaches 67.54 MHz against 50, rx word 177.46, tx word 168.69
+and SRAM 218.48 against 150, and USB 120.35 against 100. R4 takes 70,254 logic cells
+(83%), 175 of 208 block RAMs and 8 multipliers, and each seed routed in 35 to 47 minutes
+with two release runs sharing the machine. R2 (release 1.0) and R3 also met every clock
+on all four seeds.
 
 The floorplan (Floorplan note) locks every block RAM and multiplier to a site of its
-unit before placement (``flow/floorplan.py``): each partition takes the left half of
-one block RAM row, the run generator the right of the two lower rows, and the merge
-and egress replay buffer the top right. With it, and with the plan that was tried
-beside it, each of the sixteen seeds routed in 37 to 50 minutes of router1.
+unit before placement (``flow/floorplan.py``): each partition takes the left half of one
+block RAM row, the run generator the right of the two lower rows, and the merge and
+egress replay buffer the top right. With it, and with the plan that was tried beside it,
+each of the sixteen seeds routed in 37 to 50 minutes of router1.
 
 Open items
 ----------

@@ -105,12 +105,13 @@ f29c91b, the commit before the partition fix, also passed every target.
   nextpnr's 59 DELAYG taps and assumed figures (`runs/usb_pads.md`, `runs/usb_hold.md`).
 - The specified h2 has rank 9 on keys (a << 7) | b with an 11-bit a and a 1-bit b, so
   partitions 0 and 2 reach 124 right sets against 125 (`runs/unit_hash_intake.md`).
-- The physical skew of the global clock networks is not bounded, and may use the
-  0.398 ns of hold margin left (`runs/clock_skew.md`).
+- The skew along each global clock network is not bounded, because the chip database
+  gives every global pip one delay; it may use the 0.398 ns of hold margin left
+  (`runs/clock_skew.md`).
 - The arrival-order queue's order is checked only in its unit testbench, because a
   group's records do not depend on row order (`runs/sort_ooc.md`).
-- `make fpga-sim` shows the FPGA top consistent only with our own ECP5 models and
-  their assumed figures (`runs/fpga_sim.md`).
+- `make fpga-sim` shows the FPGA top consistent only with our own ECP5 models and their
+  assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
   3,500; the design 51,754 LUT4 against 48,500 and 175 block RAMs against 156 (R4,
@@ -126,26 +127,28 @@ f29c91b, the commit before the partition fix, also passed every target.
   case drops the link inside a payload (`runs/ingress_corners.md`). The far end sees
   XOFF 134 rx cycles after the free space falls, one more than before the receiver
   pipelining, within the same thresholds.
-- A key set with more than 42% of its keys in one partition (0.78% of random sets of
-  64 keys) is held below the link rate (`runs/refusal_study.md`).
-- HAVING COUNT of 2^31 or more is checked only by model tests, the host aborts in the
-  merge are not swept, and dropped-group timing only with `record_ready` high
+- A key set with more than 42% of its keys in one partition (0.78% of random sets of 64
+  keys) is held below the link rate (`runs/refusal_study.md`).
+- HAVING COUNT of 2^31 or more (2^31 rows) is checked only by model tests, host aborts
+  in the merge are not swept, and dropped-group timing only with `record_ready` high
   (`runs/having_tests.md`).
 - Out of context the merge unit with the filter reaches 64.09 MHz on its worst seed
   against the 66.7 MHz of a third of margin (`runs/having_rtl.md`).
-- `abc9` maps against one delay target, set by the deepest path of any clock, so the
-  150 MHz domains may be mapped as deep as the engine (`runs/sram_ooc.md`).
+- `abc9` maps against one delay target, set by the deepest path of any clock, so the 150
+  MHz domains may be mapped as deep as the engine (`runs/sram_ooc.md`).
 - ABC's `&verify` is off, because it took 870 to 1,280 s and never stopped the flow, and
   no other check of the mapped netlist is run (`runs/synth_time.md`).
 - A `usb_clock` stop shorter than 2.56 us causes no reset, a cause can be reported
-  twice, and a usb reset releases every domain held by `DOMAIN_RESET` (`runs/usb_reset.md`).
+  twice, and a usb reset releases every domain held by `DOMAIN_RESET`
+  (`runs/usb_reset.md`).
 - In USB host mode 26 of the 30 earlier cases pass; four miss first-access timing
   checks, which the bridge lengthens to 22 to 45 cycles (`runs/usb_host.md`).
-- A lost egress return message is recovered only by the 16,384-cycle replay timeout,
-  and the egress sender learns only the low three bits of the far end's epoch
+- A lost egress return message is recovered only by the 16,384-cycle replay timeout, and
+  the egress sender learns only the low three bits of the far end's epoch
   (Specification, section "Exactly-once delivery").
 - The merge reads leaf blocks of 2 rows, not 8, to cover the 14-cycle refill, and falls
-  to 0.639 rows a cycle on key-ordered input at twice the read latency (`runs/sram_ooc.md`).
+  to 0.639 rows a cycle on key-ordered input at twice the read latency
+  (`runs/sram_ooc.md`).
 - Table words corrected only by the drain or a lookup are not written back, so errors
   are not scrubbed (Design review, finding 8).
 - The rx status synchronizers see the rx release one rx cycle before the receive units,
@@ -158,14 +161,16 @@ f29c91b, the commit before the partition fix, also passed every target.
   failed lane is shown only with `+force_lane_delay=0` (`runs/training_trace_cases.md`).
 - At the top level, trace capture is checked only on partition probe groups with the
   switch-row trigger (`runs/training_trace_cases.md`).
-- The gate-level smoke test runs four cases on the core netlist without delays, with
-  our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates
-  only an idle core (`runs/coverage.md`).
-- Line coverage counts procedural lines only (`runs/coverage.md`).
+- The gate-level smoke test runs four cases on the core netlist without delays, with our
+  own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only an
+  idle core (`runs/coverage.md`).
+- Line coverage counts procedural lines only, because Verilator puts no line point on
+  most continuous assignments (`runs/coverage.md`).
 - Monitor figures are not predicted for an aborted query or with the monitor clock off
   (`runs/monitor.md`).
 - The records-sent lower bound after an abort is above zero only in
-  `sram_double_late_abort` (`runs/testbench_plants.md`).
+  `sram_double_late_abort`, the one case that aborts after acknowledged batches
+  (`runs/testbench_plants.md`).
 - The testbenches of the run generator, record coder, trace capture and delay training
   were not written independently of their units.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).

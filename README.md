@@ -56,7 +56,7 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
 | `make coverage` | line coverage of `rtl/core` over the CI cases against the 90% bar |
-| `make four-state` | Icarus four-state idle run of `groupby_core` from board reset |
+| `make four-state` | Icarus four-state idle run of `groupby_core` |
 | `make gate-smoke` | two cases on the `synth_ecp5` netlist of `groupby_core`, about 21 minutes |
 | `make fpga-sim` | the FPGA top at its pins on our own ECP5 models, about 25 minutes |
 | `make equiv` | the equivalence proofs of the shared library units |
@@ -101,8 +101,8 @@ f29c91b, the commit before the partition fix, also passed every target.
 ### Open (known issues)
 
 - `usb_clock` reaches 120.35 to 128.24 MHz (R4), below the 133 MHz of a third of margin,
-  because the bridge's worst path crosses the die twice; USB input hold rests on
-  nextpnr's 59 DELAYG taps and assumed figures (`runs/usb_pads.md`, `runs/usb_hold.md`).
+  because the bridge's worst path crosses the die twice, and USB input hold rests on
+  assumed figures (`runs/usb_pads.md`, `runs/usb_hold.md`).
 - The specified h2 has rank 9 on keys (a << 7) | b with an 11-bit a and a 1-bit b, so
   partitions 0 and 2 reach 124 right sets against 125 (`runs/unit_hash_intake.md`).
 - The skew along each global clock network is not bounded, because the chip database

@@ -145,21 +145,42 @@ thresholds.
 Settings and ARM
 ~~~~~~~~~~~~~~~~
 
-=========================  =======  ======================  ================================
-Register                   Access   Value                   Notes
-=========================  =======  ======================  ================================
-``STATUS``                 poll     ready = 1, active = 0   mask 0x0001_0010, expect 0x10
-``QUERY_ID``               write    [7:0]                   in every batch of both links
-``THRESHOLD`` 0 to 3       write    0 to 1,024              a larger value is stored as
-                                                            1,024
-``THRESHOLD`` 0 to 3       read     as stored               optional
-``HAVING_CONTROL``,        write    section "HAVING         only where they change, since
-``HAVING_VALUE_LOW``,               filter"                 they are kept between queries
-``HAVING_VALUE_HIGH``
-``LINK_WAIT``              write    section "Link waits"    only where it changes
-``CONTROL``                write    0x0000_0001 (ARM)       error unless ``STATUS.ready``
-                                                            = 1
-=========================  =======  ======================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 24 40
+
+   * - Register
+     - Access
+     - Value
+     - Notes
+   * - ``STATUS``
+     - poll
+     - ready = 1, active = 0
+     - mask 0x0001_0010, expect 0x10
+   * - ``QUERY_ID``
+     - write
+     - [7:0]
+     - in every batch of both links
+   * - ``THRESHOLD`` 0 to 3
+     - write
+     - 0 to 1,024
+     - a larger value is stored as 1,024
+   * - ``THRESHOLD`` 0 to 3
+     - read
+     - as stored
+     - optional
+   * - ``HAVING_CONTROL``, ``HAVING_VALUE_LOW``, ``HAVING_VALUE_HIGH``
+     - write
+     - section "HAVING filter"
+     - only where they change, since they are kept between queries
+   * - ``LINK_WAIT``
+     - write
+     - section "Link waits"
+     - only where it changes
+   * - ``CONTROL``
+     - write
+     - 0x0000_0001 (ARM)
+     - error unless ``STATUS.ready`` = 1
 
 The traffic board must send the armed ``QUERY_ID`` in its batches, because a batch with
 another identifier aborts the query with RX_PROTOCOL. Every setting must be written, and
@@ -197,23 +218,34 @@ The query has ended when ``STATUS.active`` falls. The engine then sweeps the tab
 (state 0, ready = 0, 256 engine cycles) and returns to idle with ready = 1. The last
 status code, ``STATUS`` bits 15:8, is 0 for a completed query.
 
-======================================  =======  ============================================
-Register                                Access   Notes
-======================================  =======  ============================================
-``STATUS``                              poll     ready = 1 and active = 0, then bits 15:8
-``ROWS_COMMITTED``, ``ROWS_SPILLED``,   read     the figures of the end-of-query frame, held
-``RUNS``, ``RECORDS_SENT``,                      until the next ARM
-``GROUPS_FILTERED``
-``RX_BATCHES``, ``RX_CRC_ERRORS``,      read     each batch counted once, CRC errors and
-``RX_NAKS``                                      NAKs of the ingress link
-``SRAM_CORRECTED``                      read     single-bit SRAM corrections since the
-                                                 engine reset
-``LINK_STATUS``                         read     bits 0 and 2 set: rx and tx link up
-partition statistics, 0x200 + 0x20p     read     switch row, first set-full row, hits,
-                                                 inserts, refusals, occupancy, corrections
-monitor figures, 0x280 + 0x20p          read     Specification, section "Clocks and
-                                                 monitors"
-======================================  =======  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Access
+     - Notes
+   * - ``STATUS``
+     - poll
+     - ready = 1 and active = 0, then bits 15:8
+   * - ``ROWS_COMMITTED``, ``ROWS_SPILLED``, ``RUNS``, ``RECORDS_SENT``, ``GROUPS_FILTERED``
+     - read
+     - the figures of the end-of-query frame, held until the next ARM
+   * - ``RX_BATCHES``, ``RX_CRC_ERRORS``, ``RX_NAKS``
+     - read
+     - each batch counted once, CRC errors and NAKs of the ingress link
+   * - ``SRAM_CORRECTED``
+     - read
+     - single-bit SRAM corrections since the engine reset
+   * - ``LINK_STATUS``
+     - read
+     - bits 0 and 2 set: rx and tx link up
+   * - partition statistics, 0x200 + 0x20p
+     - read
+     - switch row, first set-full row, hits, inserts, refusals, occupancy, corrections
+   * - monitor figures, 0x280 + 0x20p
+     - read
+     - Specification, section "Clocks and monitors"
 
 The testbench checks each of these against the model after every completed query (task
 ``check_query``). ``monitor_windows`` checks the monitor figures over two queries, and

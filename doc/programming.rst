@@ -385,7 +385,11 @@ Register             Access   Value            Notes
 ===================  =======  ===============  ============================================
 
 The next query needs every setting written again after an engine reset, because the
-engine registers return to their reset values. ``register_map`` sets all four bits in
+engine registers return to their reset values. A write in the first microseconds after
+the release can be refused with an error while the register crossing flushes, so the
+host repeats a refused write until it is answered without error. The engine-reset
+cases write ``HAVING_VALUE_HIGH`` this way and check that every read before the
+accepted write shows the reset value. ``register_map`` sets all four bits in
 one write, reads ``ENGINE_ID`` and ``STATUS`` with the error bit and ``BRIDGE_ID`` and
 ``VERSION`` without it, and reads the whole map at its reset values after the release.
 
@@ -445,6 +449,7 @@ Register                  Access       Value          Notes
 ========================  ===========  =============  ===========================================
 ``TRACE_MASK`` 0 to 4     write        0              used by the match trigger only
 ``TRACE_VALUE`` 0 to 4    write        0              used by the match trigger only
+``TRACE_STATUS``          read         0              before the first arm only
 ``TRACE_CONTROL``         write        0x03E8_0029    probe group 1 [2:0], arm [3], trigger
                                                       source 2 (switch row) [5:4], post-trigger
                                                       count 1,000 [26:16]

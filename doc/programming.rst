@@ -387,11 +387,13 @@ Register             Access   Value            Notes
 The next query needs every setting written again after an engine reset, because the
 engine registers return to their reset values. A write in the first microseconds after
 the release can be refused with an error while the register crossing flushes, so the
-host repeats a refused write until it is answered without error. The engine-reset
-cases write ``HAVING_VALUE_HIGH`` this way and check that every read before the
-accepted write shows the reset value. ``register_map`` sets all four bits in
-one write, reads ``ENGINE_ID`` and ``STATUS`` with the error bit and ``BRIDGE_ID`` and
-``VERSION`` without it, and reads the whole map at its reset values after the release.
+host repeats a refused write until it is answered without error. The engine resets of
+``engine_reset_then_query``, ``poll_across_engine_reset`` and ``having_between_queries``
+are followed by writes of ``HAVING_VALUE_HIGH`` made this way, and the testbench checks
+that every read before the accepted write shows the reset value. ``register_map`` sets
+all four bits in one write, reads ``ENGINE_ID`` and ``STATUS`` with the error bit and
+``BRIDGE_ID`` and ``VERSION`` without it, and reads the whole map at its reset values
+after the release.
 
 .. list-table::
    :header-rows: 1

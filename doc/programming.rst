@@ -385,9 +385,9 @@ Register             Access   Value            Notes
 ===================  =======  ===============  ============================================
 
 The next query needs every setting written again after an engine reset, because the
-engine registers return to their reset values. A write in the first microseconds after
-the release can be refused with an error while the register crossing flushes, so the
-host repeats a refused write until it is answered without error. The engine resets of
+engine registers return to their reset values. A write sent just after the release can
+be refused with an error while the register crossing flushes, so the host repeats a
+refused write until it is answered without error. The engine resets of
 ``engine_reset_then_query``, ``poll_across_engine_reset`` and ``having_between_queries``
 are followed by writes of ``HAVING_VALUE_HIGH`` made this way, and the testbench checks
 that every read before the accepted write shows the reset value. ``register_map`` sets

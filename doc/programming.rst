@@ -81,16 +81,17 @@ unmapped address 0x0F0         read     0, error           the error path works
                                         running = 0
 ``RX_TRAINING_STATUS``         read     [15:8] = 0xFF,     every lane passed and in sync
                                         [23:16] = 0xFF
-``RX_LANE_DELAY`` l, l = 0..7  read     [24] = 1           code in use [6:0], the centre of the
+``RX_LANE_DELAY`` 0 to 7     read     [24] = 1           code in use [6:0], the centre of the
                                                            first [14:8] and last [22:16]
                                                            passing codes
-``LINK_STATUS``                read     0x0000_000E        rx clock present, tx link up, XOFF
+``LINK_STATUS``                read     0x0000_000E        rx clock present, tx link up once
+                                                           the egress far end is in sync, XOFF
                                                            sent while not armed
 =============================  =======  =================  ======================================
 
 A different ``BRIDGE_ID`` means that the stream is out of step or that another bitstream
 is loaded. A ``VERSION`` with another revision in bits 23:16 has another register map,
-and a driver written for revision 5 must not run on it. The ``ENGINE_ID`` value is
+which a driver written for revision 5 does not know. The ``ENGINE_ID`` value is
 fixed, and 0 with the error bit set means that the engine domain is still in reset or
 its register crossing still flushes.
 

@@ -81,7 +81,7 @@ unmapped address 0x0F0         read     0, error           the error path works
                                         running = 0
 ``RX_TRAINING_STATUS``         read     [15:8] = 0xFF,     every lane passed and in sync
                                         [23:16] = 0xFF
-``RX_LANE_DELAY`` 0 to 7     read     [24] = 1           code in use [6:0], the centre of the
+``RX_LANE_DELAY`` 0 to 7       read     [24] = 1           code in use [6:0], the centre of the
                                                            first [14:8] and last [22:16]
                                                            passing codes
 ``LINK_STATUS``                read     0x0000_000E        rx clock present, tx link up once

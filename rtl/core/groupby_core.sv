@@ -164,6 +164,9 @@ module groupby_core
   eoq_status_t eoq_status;
   logic        egress_all_acknowledged;
   logic        egress_link_up;
+  logic        egress_sent_waiting;
+  logic        egress_query_sent_waiting;
+  logic        egress_acknowledge_advanced;
   logic        egress_flush;
   logic        rx_link_up;
   logic        rx_link_lost;
@@ -220,7 +223,8 @@ module groupby_core
     .sweep, .sweep_busy(|sweep_busy), .marker_passed, .spill_done, .table_held,
     .sram_write_idle, .sram_flush_busy, .merge_start, .merge_done, .records_end,
     .eoq_valid, .eoq_ready, .eoq_status, .egress_all_acknowledged, .egress_link_up,
-    .egress_flush,
+    .egress_sent_waiting, .egress_query_sent_waiting, .egress_acknowledge_advanced,
+    .egress_flush, .rx_link_up,
     .rx_link_lost, .rx_clock_lost, .rx_protocol_error, .spill_full,
     .sram_uncorrectable(merge_error && !merge_error_table),
     .table_uncorrectable(|table_uncorrectable || (merge_error && merge_error_table)), .row_limit,
@@ -429,11 +433,13 @@ module groupby_core
   logic        tx_xoff;
 
   egress_link u_egress_link (
-    .clk_engine, .rst_engine_n(rst_egress_engine_n), .flush(egress_flush),
+    .clk_engine, .rst_engine_n(rst_egress_engine_n), .flush(egress_flush), .query_start,
     .record_valid, .record_ready, .record, .records_end,
     .eoq_valid, .eoq_ready, .eoq_status, .query_id,
     .all_acknowledged(egress_all_acknowledged), .link_up(egress_link_up),
     .link_lost(tx_link_lost), .protocol_error(tx_protocol_error), .xoff(tx_xoff),
+    .sent_waiting(egress_sent_waiting), .query_sent_waiting(egress_query_sent_waiting),
+    .acknowledge_advanced(egress_acknowledge_advanced),
     .records_sent, .batches_sent(tx_batches), .replays(tx_replays),
     .clk_tx_word, .rst_tx_n(rst_egress_tx_n), .rst_tx_board_n, .tx_lane_word, .tx_return_samples);
 

@@ -154,7 +154,9 @@ package groupby_pkg;
     STATUS_RX_PROTOCOL    = 8'd8,
     STATUS_TX_PROTOCOL    = 8'd9,
     STATUS_TX_LINK_LOST   = 8'd10,
-    STATUS_DOMAIN_RESET   = 8'd11
+    STATUS_DOMAIN_RESET   = 8'd11,
+    STATUS_RX_LINK_WAIT   = 8'd12,
+    STATUS_TX_LINK_WAIT   = 8'd13
   } status_t;
 
   // HASH

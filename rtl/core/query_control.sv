@@ -38,7 +38,11 @@ module query_control
   output eoq_status_t eoq_status,
   input  logic        egress_all_acknowledged,
   input  logic        egress_link_up,
+  input  logic        egress_sent_waiting,          // a sent batch is not acknowledged
+  input  logic        egress_query_sent_waiting,    // the same for a batch of the query
+  input  logic        egress_acknowledge_advanced,
   output logic        egress_flush,
+  input  logic        rx_link_up,                   // synchronized
 
   // ABORT CAUSES
   input  logic        rx_link_lost,
@@ -105,6 +109,8 @@ module query_control
   // Causes count only while a query runs. When several arrive in one cycle, the order
   // below decides which one the status reports.
   logic [7:0] cause;
+  logic       rx_wait_expired;
+  logic       tx_wait_expired;
 
   always_comb begin
     cause = STATUS_OK;
@@ -119,6 +125,8 @@ module query_control
     else if (rx_protocol_error)   cause = STATUS_RX_PROTOCOL;
     else if (tx_protocol_error)   cause = STATUS_TX_PROTOCOL;
     else if (tx_link_lost)        cause = STATUS_TX_LINK_LOST;
+    else if (rx_wait_expired)     cause = STATUS_RX_LINK_WAIT;
+    else if (tx_wait_expired)     cause = STATUS_TX_LINK_WAIT;
   end
 
   logic running;
@@ -267,18 +275,60 @@ module query_control
         endcase
     end
 
-  // EGRESS LINK WAIT
+  // FRAME LIMIT
   // The frame that ends a query waits for the egress link, but not longer than 65,536
-  // cycles of the link being down without a break.
+  // cycles in a row of the link being down. The frame of an abort also gives up after
+  // as many cycles of waiting for its acknowledgement once sent, because the link
+  // waits no longer count then. After the flush of an abort the frame is the only
+  // batch the sender holds.
+  logic frame_unacknowledged;
+
+  assign frame_unacknowledged = state == STATE_ABORT && step == FINISH_ACKNOWLEDGE && egress_sent_waiting;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       link_down_count <= '0;
-    else if (egress_link_up || !(state inside {STATE_FINISH, STATE_ABORT}))
+    else if ((egress_link_up && !frame_unacknowledged) || !(state inside {STATE_FINISH, STATE_ABORT}))
       link_down_count <= '0;
     else if (!link_given_up)
       link_down_count <= link_down_count + 1'b1;
 
   assign link_given_up = &link_down_count;
+
+  // LINK WAITS
+  // Both counts run only while a query runs without a cause, and stop at LINK_WAIT,
+  // where the cause is raised. The rx wait counts ingest cycles with the link down
+  // until the link is first seen up. The tx wait counts cycles in which a sent batch
+  // of the query waits and no acknowledge frees a batch.
+  logic [23:0] link_wait;
+  logic        link_wait_on;              // LINK_WAIT is not 0
+  logic [23:0] rx_wait_count;
+  logic [23:0] tx_wait_count;
+  logic        rx_link_seen;
+
+  assign rx_wait_expired = state == STATE_INGEST && link_wait_on && rx_wait_count == link_wait;
+  assign tx_wait_expired = running && link_wait_on && tx_wait_count == link_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rx_wait_count <= '0;
+      rx_link_seen  <= 1'b0;
+      tx_wait_count <= '0;
+    end else if (!running) begin
+      rx_wait_count <= '0;
+      rx_link_seen  <= 1'b0;
+      tx_wait_count <= '0;
+    end else begin
+      if (rx_link_up)
+        rx_link_seen <= 1'b1;
+      else if (state == STATE_INGEST && !rx_link_seen && link_wait_on && !rx_wait_expired)
+        rx_wait_count <= rx_wait_count + 1'b1;
+
+      if (egress_acknowledge_advanced || !egress_query_sent_waiting)
+        tx_wait_count <= '0;
+      else if (link_wait_on && !tx_wait_expired)
+        tx_wait_count <= tx_wait_count + 1'b1;
+    end
 
   assign engine_ready   = state == STATE_IDLE && !(|domain_reset);
   assign query_active   = running || state == STATE_ABORT;
@@ -407,6 +457,8 @@ module query_control
       query_id      <= '0;
       threshold     <= '{default: 11'd1024};
       having        <= '0;
+      link_wait     <= 24'd100_000;
+      link_wait_on  <= 1'b1;
       arm_request   <= 1'b0;
       abort_request <= 1'b0;
     end else begin
@@ -431,6 +483,10 @@ module query_control
           end
           16'h013C: having.value[31:0]  <= access_data;
           16'h0140: having.value[63:32] <= access_data;
+          16'h0148: begin
+            link_wait    <= access_data[23:0];
+            link_wait_on <= access_data[23:0] != '0;
+          end
           default: ;
         endcase
     end
@@ -470,6 +526,10 @@ module query_control
         access_error     = access_write && !configurable;
       end
       16'h0144: access_read_data = counting ? groups_filtered : final_groups_filtered;
+      16'h0148: begin
+        access_read_data = {8'd0, link_wait};
+        access_error     = access_write && !configurable;
+      end
       16'b0000_0010_0???_??00:
         access_read_data = partition_statistics[access_address[6:5]][access_address[4:2]];
       16'b0000_0011_000?_??00:
@@ -479,7 +539,7 @@ module query_control
     if (!access_write) begin
       if (access_address == 16'h0104) access_error = 1'b1;
     end else if (!(access_address inside {16'h0104, 16'h0108, 16'h0110, 16'h0114, 16'h0118, 16'h011C,
-                                          16'h0138, 16'h013C, 16'h0140}))
+                                          16'h0138, 16'h013C, 16'h0140, 16'h0148}))
       access_error = 1'b1;
   end
 

@@ -35,7 +35,7 @@ module register_bridge (
 );
 
   localparam logic [31:0] BRIDGE_ID = 32'h4742_5931;
-  localparam logic [31:0] VERSION   = 32'h0104_0000;     // register map revision 4
+  localparam logic [31:0] VERSION   = 32'h0105_0000;     // register map revision 5
 
   // CROSSING FLUSH
   // Only a reset of either side flushes the register crossing. An abort does not, so

@@ -8,6 +8,7 @@ module egress_link
   input  logic            clk_engine,
   input  logic            rst_engine_n,
   input  logic            flush,
+  input  logic            query_start,        // pulse, batches published from here on are the query's
   input  logic            record_valid,
   output logic            record_ready,
   input  record_t         record,
@@ -21,6 +22,9 @@ module egress_link
   output logic            link_lost,
   output logic            protocol_error,
   output logic            xoff,
+  output logic            sent_waiting,       // a batch sent at least once is not acknowledged
+  output logic            query_sent_waiting, // the same for a batch of the query
+  output logic            acknowledge_advanced,
   output logic [31:0]     records_sent,
   output logic [31:0]     batches_sent,
   output logic [31:0]     replays,
@@ -49,7 +53,8 @@ module egress_link
   logic [19:0] descriptor [SLOTS];      // {query identifier, payload bytes, end of query}
   logic [7:0]  batch_records [SLOTS];   // engine side only
   logic [3:0]  event_toggles, event_toggles_seen, event_toggles_last, events;
-  logic        tx_xoff, tx_return_up;
+  logic        tx_xoff, tx_return_up, tx_sent_waiting, tx_acknowledge_toggle;
+  logic        sent_waiting_seen, acknowledge_toggle_seen, acknowledge_toggle_last;
 
   cdc_flush buffer_flush (
     .write_clk(clk_engine), .write_rst_n(rst_engine_n), .write_flush(flush), .write_peer_lost(1'b0),
@@ -70,9 +75,15 @@ module egress_link
     else if (tx_clear) created_tx <= '0;
     else               created_tx <= gray_to_binary(created_gray_seen);
 
-  cdc_sync #(.WIDTH(2)) status_to_engine (
+  // The wait level and the acknowledge toggle take two stages, so a link wait sees an
+  // acknowledge sooner than the freed count shows it. The transmit side clears the
+  // level in its reset and in every flush, and the engine side masks it while its own
+  // side of the crossing is not running. A toggle changed by a transmit-side reset is
+  // taken as an acknowledge, which only restarts a wait.
+  cdc_sync #(.WIDTH(4)) status_to_engine (
     .clk(clk_engine), .rst_n(rst_engine_n),
-    .data_in({tx_xoff, tx_return_up}), .data_out({xoff, link_up})
+    .data_in({tx_xoff, tx_return_up, tx_sent_waiting, tx_acknowledge_toggle}),
+    .data_out({xoff, link_up, sent_waiting_seen, acknowledge_toggle_seen})
   );
 
   // The freed count takes two more stages than the flush request, so a count cleared by
@@ -290,6 +301,38 @@ module egress_link
 
   assign events = (event_toggles_seen ^ event_toggles_last) & {4{!engine_clear}};
 
+  // LINK WAIT LEVELS
+  // An abort that ended without its frame acknowledged leaves the frame held, and the
+  // sender replays it into the next query. Batches are sent in order and acknowledged
+  // cumulatively, so the engine counts first sends and takes the level as the query's
+  // once a batch published after query_start has been sent.
+  logic [3:0] sent_count;               // follows sent_limit of the transmit side
+  logic [3:0] query_first;              // first batch of the query
+  logic       query_batch_sent;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) begin
+      acknowledge_toggle_last <= 1'b0;
+      sent_count              <= '0;
+      query_first             <= '0;
+      query_batch_sent        <= 1'b0;
+    end else begin
+      acknowledge_toggle_last <= acknowledge_toggle_seen;
+      if (engine_clear)   sent_count <= '0;
+      else if (events[0]) sent_count <= sent_count + 1'b1;
+      if (query_start) begin
+        query_first      <= created;
+        query_batch_sent <= 1'b0;
+      end else if (engine_clear)
+        query_batch_sent <= 1'b0;
+      else if (events[0] && sent_count == query_first)
+        query_batch_sent <= 1'b1;
+    end
+
+  assign sent_waiting         = sent_waiting_seen && engine_running;
+  assign query_sent_waiting   = sent_waiting && query_batch_sent;
+  assign acknowledge_advanced = acknowledge_toggle_seen != acknowledge_toggle_last;
+
   // TRANSMIT SIDE
   logic        message_valid;
   logic [7:0]  message_type;
@@ -308,7 +351,8 @@ module egress_link
     .message_valid, .message_type, .message_sequence,
     .tx_lane_word, .xoff(tx_xoff),
     .first_send_toggle(event_toggles[0]), .replay_toggle(event_toggles[1]),
-    .protocol_toggle(event_toggles[2]), .link_needed
+    .protocol_toggle(event_toggles[2]), .acknowledge_toggle(tx_acknowledge_toggle),
+    .sent_waiting(tx_sent_waiting), .link_needed
   );
 
   always_ff @(posedge clk_tx_word or negedge rst_tx_n)

@@ -31,6 +31,8 @@ module egress_transmit
   output logic            first_send_toggle,
   output logic            replay_toggle,
   output logic            protocol_toggle,
+  output logic            acknowledge_toggle,     // flips on every acknowledge that frees a batch
+  output logic            sent_waiting,           // a batch sent at least once is not acknowledged
   output logic            link_needed             // a batch is held or an epoch is open
 );
 
@@ -324,6 +326,8 @@ module egress_transmit
       first_send_toggle  <= 1'b0;
       replay_toggle      <= 1'b0;
       protocol_toggle    <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      sent_waiting       <= 1'b0;
     end else if (clear) begin
       oldest           <= '0;
       next_send        <= '0;
@@ -334,7 +338,10 @@ module egress_transmit
       xoff             <= 1'b0;
       acknowledge_move <= 1'b0;
       timeout_due      <= 1'b0;
+      sent_waiting     <= 1'b0;
     end else begin
+      sent_waiting <= sent_limit != oldest;
+
       if (start_batch) begin
         // The first batch after the end-of-query frame or a flush opens a new epoch.
         if (!epoch_open) epoch_open <= 1'b1;
@@ -357,6 +364,7 @@ module egress_transmit
       timeout_due <= timer == 15'(TIMEOUT - 2) && sent_limit != oldest && !acknowledge && !negative;
 
       if (acknowledge) begin
+        acknowledge_toggle <= !acknowledge_toggle;
         oldest             <= oldest + offset_held + 1'b1;
         oldest_sequence    <= epoch_closes ? 16'd0 : message_sequence + 1'b1;
         timer              <= '0;

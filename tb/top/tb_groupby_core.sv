@@ -28,6 +28,7 @@ module tb_groupby_core;
   localparam logic [15:0] HAVING_VALUE_LOW  = 16'h13C;
   localparam logic [15:0] HAVING_VALUE_HIGH = 16'h140;
   localparam logic [15:0] GROUPS_FILTERED   = 16'h144;
+  localparam logic [15:0] LINK_WAIT         = 16'h148;
   localparam logic [15:0] PARTITION_BASE = 16'h200;
   localparam logic [15:0] RX_BATCHES     = 16'h300;
   localparam logic [15:0] RX_CRC_ERRORS  = 16'h304;
@@ -1407,7 +1408,7 @@ module tb_groupby_core;
 
   localparam logic [15:0] UNMAPPED_ADDRESSES [27] = '{
     16'h002, 16'h010, 16'h014, 16'h080, 16'h0F0, 16'h0FC,
-    16'h10E, 16'h148, 16'h14C, 16'h180, 16'h1FC,
+    16'h10E, 16'h14C, 16'h150, 16'h180, 16'h1FC,
     16'h328, 16'h33C, 16'h360, 16'h3A0, 16'h3FC,
     16'h41C, 16'h438, 16'h43C, 16'h454, 16'h480, 16'h4FC,
     16'h500, 16'h800, 16'h1000, 16'h8000, 16'hFFFC};
@@ -1441,7 +1442,7 @@ module tb_groupby_core;
     add_register(BRIDGE_ID, "BRIDGE_ID", REGISTER_RO, 32'h4742_5931);
     add_register(STICKY_STATUS, "STICKY_STATUS", REGISTER_RW1C, 32'h0);
     add_register(DOMAIN_RESET, "DOMAIN_RESET", REGISTER_RW, 32'h0, '1, 32'hF);
-    add_register(VERSION, "VERSION", REGISTER_RO, 32'h0104_0000);
+    add_register(VERSION, "VERSION", REGISTER_RO, 32'h0105_0000);
     add_register(ENGINE_ID, "ENGINE_ID", REGISTER_RO, 32'h0001_0000);
     add_register(CONTROL, "CONTROL", REGISTER_WO, 32'h0);
     add_register(QUERY_ID, "QUERY_ID", REGISTER_RW, 32'h0, '1, 32'hFF);
@@ -1458,6 +1459,7 @@ module tb_groupby_core;
     add_register(HAVING_VALUE_LOW, "HAVING_VALUE_LOW", REGISTER_RW, 32'h0, '1, 32'hFFFF_FFFF);
     add_register(HAVING_VALUE_HIGH, "HAVING_VALUE_HIGH", REGISTER_RW, 32'h0, '1, 32'hFFFF_FFFF);
     add_register(GROUPS_FILTERED, "GROUPS_FILTERED", REGISTER_RO, 32'h0);
+    add_register(LINK_WAIT, "LINK_WAIT", REGISTER_RW, 32'd100_000, '1, 32'h00FF_FFFF);
     for (int p = 0; p < 4; p++)
       for (int word = 0; word < 8; word++)
         add_register(PARTITION_BASE + 16'(32 * p + 4 * word), $sformatf("%s %0d", partition_names[word], p), REGISTER_RO,
@@ -1617,6 +1619,7 @@ module tb_groupby_core;
     expect_access(1'b1, HAVING_CONTROL, 32'h0000_0013, 32'h0, '1, 1'b1, "HAVING_CONTROL write while active");
     expect_access(1'b1, HAVING_VALUE_LOW, 32'h1234_5678, 32'h0, '1, 1'b1, "HAVING_VALUE_LOW write while active");
     expect_access(1'b1, HAVING_VALUE_HIGH, 32'h8765_4321, 32'h0, '1, 1'b1, "HAVING_VALUE_HIGH write while active");
+    expect_access(1'b1, LINK_WAIT, 32'h0000_0001, 32'h0, '1, 1'b1, "LINK_WAIT write while active");
     expect_access(1'b1, GROUPS_FILTERED, 32'h1, 32'h0, '1, 1'b1, "GROUPS_FILTERED write while active");
     expect_access(1'b1, CONTROL, 32'h1, 32'h0, '1, 1'b1, "ARM while active");
     expect_access(1'b1, RX_TRAINING_CONTROL, 32'h1, 32'h0, '1, 1'b1, "RX_TRAINING_CONTROL while active");
@@ -1627,6 +1630,7 @@ module tb_groupby_core;
     expect_access(1'b0, HAVING_CONTROL, '0, {24'h0, queries[query].having_control}, '1, 1'b0, "HAVING_CONTROL after the refused write");
     expect_access(1'b0, HAVING_VALUE_LOW, '0, queries[query].having_value[31:0], '1, 1'b0, "HAVING_VALUE_LOW after the refused write");
     expect_access(1'b0, HAVING_VALUE_HIGH, '0, queries[query].having_value[63:32], '1, 1'b0, "HAVING_VALUE_HIGH after the refused write");
+    expect_access(1'b0, LINK_WAIT, '0, 32'd100_000, '1, 1'b0, "LINK_WAIT after the refused write");
     expect_access(1'b0, STATUS, '0, 32'h0001_0000, 32'h0001_0000, 1'b0, "STATUS still active after the refusals");
   endtask
 
@@ -1667,7 +1671,7 @@ module tb_groupby_core;
     expect_access(1'b0, ENGINE_ID, '0, 32'h0, '1, 1'b1, "ENGINE_ID in the engine reset");
     expect_access(1'b0, STATUS, '0, 32'h0, '1, 1'b1, "STATUS in the engine reset");
     expect_access(1'b0, BRIDGE_ID, '0, 32'h4742_5931, '1, 1'b0, "BRIDGE_ID in the engine reset");
-    expect_access(1'b0, VERSION, '0, 32'h0104_0000, '1, 1'b0, "VERSION in the engine reset");
+    expect_access(1'b0, VERSION, '0, 32'h0105_0000, '1, 1'b0, "VERSION in the engine reset");
     expect_access(1'b1, DOMAIN_RESET, 32'h0, 32'h0, '1, 1'b0, "DOMAIN_RESET release");
     expect_access(1'b0, DOMAIN_RESET, '0, 32'h0, '1, 1'b0, "DOMAIN_RESET readback after the release");
     wait_engine_ready("engine ready after the release of DOMAIN_RESET", ok, "ready after DOMAIN_RESET");

@@ -15,13 +15,14 @@ module tb_egress_link
   always #(TX_PERIOD / 2.0) clk_tx_word = ~clk_tx_word;
 
   // DEVICE UNDER TEST
-  logic            flush = 0;
+  logic            flush = 0, query_start = 0;
   logic            record_valid = 0, record_ready, records_end = 0;
   record_t         record = '0;
   logic            eoq_valid = 0, eoq_ready;
   eoq_status_t     eoq_status;
   logic [7:0]      query_id = 8'h00;
   logic            all_acknowledged, link_up, link_lost, protocol_error, xoff;
+  logic            sent_waiting, query_sent_waiting, acknowledge_advanced;
   logic [31:0]     records_sent, batches_sent, replays;
   logic [3:0][3:0] tx_lane_word;
   logic [3:0]      tx_return_samples = '0;

@@ -1,6 +1,7 @@
 // Query sequencing, abort handling and the engine registers.
 module query_control
   import groupby_pkg::*;
+  import groupby_registers_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -455,10 +456,10 @@ module query_control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       query_id      <= '0;
-      threshold     <= '{default: 11'd1024};
+      threshold     <= '{default: THRESHOLD_RESET[10:0]};
       having        <= '0;
-      link_wait     <= 24'd100_000;
-      link_wait_on  <= 1'b1;
+      link_wait     <= LINK_WAIT_RESET[23:0];
+      link_wait_on  <= LINK_WAIT_RESET[23:0] != '0;
       arm_request   <= 1'b0;
       abort_request <= 1'b0;
     end else begin
@@ -466,24 +467,24 @@ module query_control
       if (!running) abort_request <= 1'b0;
 
       // ARM and ABORT of one CONTROL write are judged alone.
-      if (access && access_write && access_address == 16'h0104) begin
+      if (access && access_write && access_address == CONTROL_ADDRESS) begin
         arm_request <= access_data[0] && engine_ready;
         if (access_data[1] && running) abort_request <= 1'b1;
       end
 
       if (access && access_write && !access_error)
-        case (access_address)
-          16'h0108: query_id <= access_data[7:0];
-          16'h0110, 16'h0114, 16'h0118, 16'h011C:
+        casez (access_address)
+          QUERY_ID_ADDRESS: query_id <= access_data[7:0];
+          THRESHOLD_MATCH:
             threshold[access_address[3:2]] <= (access_data > 32'd1024) ? 11'd1024 : access_data[10:0];
-          16'h0138: begin
+          HAVING_CONTROL_ADDRESS: begin
             having.enable   <= access_data[0];
             having.sum      <= access_data[1];
             having.operator <= access_data[4:2];
           end
-          16'h013C: having.value[31:0]  <= access_data;
-          16'h0140: having.value[63:32] <= access_data;
-          16'h0148: begin
+          HAVING_VALUE_LOW_ADDRESS:  having.value[31:0]  <= access_data;
+          HAVING_VALUE_HIGH_ADDRESS: having.value[63:32] <= access_data;
+          LINK_WAIT_ADDRESS: begin
             link_wait    <= access_data[23:0];
             link_wait_on <= access_data[23:0] != '0;
           end
@@ -495,51 +496,51 @@ module query_control
     access_read_data = '0;
     access_error     = 1'b0;
     casez (access_address)
-      16'h0100: access_read_data = 32'h0001_0000;
-      16'h0104: begin
+      ENGINE_ID_ADDRESS: access_read_data = ENGINE_ID_RESET;
+      CONTROL_ADDRESS: begin
         access_error = !access_write || (access_data[0] && !engine_ready);
       end
-      16'h0108: begin
+      QUERY_ID_ADDRESS: begin
         access_read_data = {24'd0, query_id};
         access_error     = access_write && !configurable;
       end
-      16'h010C: access_read_data = {15'd0, query_active, last_status, 3'd0, engine_ready, state};
-      16'h0110, 16'h0114, 16'h0118, 16'h011C: begin
+      STATUS_ADDRESS: access_read_data = {15'd0, query_active, last_status, 3'd0, engine_ready, state};
+      THRESHOLD_MATCH: begin
         access_read_data = {21'd0, threshold[access_address[3:2]]};
         access_error     = access_write && !configurable;
       end
-      16'h0120: access_read_data = counting ? rows_committed : final_rows_committed;
-      16'h0124: access_read_data = counting ? rows_spilled : final_rows_spilled;
-      16'h0128: access_read_data = {16'd0, counting ? runs : final_runs};
-      16'h012C: access_read_data = counting ? records_sent : final_records_sent;
-      16'h0130: access_read_data = {12'd0, cause_record};
-      16'h0138: begin
+      ROWS_COMMITTED_ADDRESS: access_read_data = counting ? rows_committed : final_rows_committed;
+      ROWS_SPILLED_ADDRESS:   access_read_data = counting ? rows_spilled : final_rows_spilled;
+      RUNS_ADDRESS:           access_read_data = {16'd0, counting ? runs : final_runs};
+      RECORDS_SENT_ADDRESS:   access_read_data = counting ? records_sent : final_records_sent;
+      CAUSE_ADDRESS:          access_read_data = {12'd0, cause_record};
+      HAVING_CONTROL_ADDRESS: begin
         access_read_data = {27'd0, having.operator, having.sum, having.enable};
         access_error     = access_write && (!configurable || access_data[4:3] == 2'b11);
       end
-      16'h013C: begin
+      HAVING_VALUE_LOW_ADDRESS: begin
         access_read_data = having.value[31:0];
         access_error     = access_write && !configurable;
       end
-      16'h0140: begin
+      HAVING_VALUE_HIGH_ADDRESS: begin
         access_read_data = having.value[63:32];
         access_error     = access_write && !configurable;
       end
-      16'h0144: access_read_data = counting ? groups_filtered : final_groups_filtered;
-      16'h0148: begin
+      GROUPS_FILTERED_ADDRESS: access_read_data = counting ? groups_filtered : final_groups_filtered;
+      LINK_WAIT_ADDRESS: begin
         access_read_data = {8'd0, link_wait};
         access_error     = access_write && !configurable;
       end
-      16'b0000_0010_0???_??00:
+      PARTITION_STATISTICS_MATCH:
         access_read_data = partition_statistics[access_address[6:5]][access_address[4:2]];
-      16'b0000_0011_000?_??00:
+      LINK_COUNTERS_MATCH:
         access_read_data = link_counters[access_address[4:2]];
       default: access_error = 1'b1;
     endcase
     if (!access_write) begin
-      if (access_address == 16'h0104) access_error = 1'b1;
-    end else if (!(access_address inside {16'h0104, 16'h0108, 16'h0110, 16'h0114, 16'h0118, 16'h011C,
-                                          16'h0138, 16'h013C, 16'h0140, 16'h0148}))
+      if (access_address == CONTROL_ADDRESS) access_error = 1'b1;
+    end else if (!(access_address inside {CONTROL_ADDRESS, QUERY_ID_ADDRESS, THRESHOLD_MATCH, HAVING_CONTROL_ADDRESS,
+                                          HAVING_VALUE_LOW_ADDRESS, HAVING_VALUE_HIGH_ADDRESS, LINK_WAIT_ADDRESS}))
       access_error = 1'b1;
   end
 

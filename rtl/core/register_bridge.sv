@@ -1,5 +1,7 @@
 // Register bus from the USB domain to the engine registers, with the USB-side status registers.
-module register_bridge (
+module register_bridge
+  import groupby_registers_pkg::*;
+(
   input  logic        clk_usb,
   input  logic        rst_usb_n,
 
@@ -33,9 +35,6 @@ module register_bridge (
   output logic [19:0] cause_acknowledge,     // the host has read the bit
   input  logic        query_active
 );
-
-  localparam logic [31:0] BRIDGE_ID = 32'h4742_5931;
-  localparam logic [31:0] VERSION   = 32'h0105_0000;     // register map revision 5
 
   // CROSSING FLUSH
   // Only a reset of either side flushes the register crossing. An abort does not, so
@@ -105,21 +104,21 @@ module register_bridge (
       response_valid <= 1'b0;
 
       if (request_valid && request_ready) begin
-        if (request_address < 16'h0100) begin
+        if (request_address[15:8] == USB_REGISTERS_FIRST[15:8]) begin
           response_valid <= 1'b1;
           response_error <= 1'b0;
           case (request_address)
-            16'h0000: begin
-              response_data  <= request_write ? 32'd0 : BRIDGE_ID;
+            BRIDGE_ID_ADDRESS: begin
+              response_data  <= request_write ? 32'd0 : BRIDGE_ID_RESET;
               response_error <= request_write;
             end
-            16'h0004: response_data <= request_write ? 32'd0 : sticky_status;
-            16'h0008: begin
+            STICKY_STATUS_ADDRESS: response_data <= request_write ? 32'd0 : sticky_status;
+            DOMAIN_RESET_ADDRESS: begin
               response_data <= request_write ? 32'd0 : {28'd0, host_reset};
               if (request_write) host_reset <= request_data[3:0];
             end
-            16'h000C: begin
-              response_data  <= request_write ? 32'd0 : VERSION;
+            VERSION_ADDRESS: begin
+              response_data  <= request_write ? 32'd0 : VERSION_RESET;
               response_error <= request_write;
             end
             default: begin
@@ -156,7 +155,7 @@ module register_bridge (
   logic [31:0] held_data;
 
   always_ff @(posedge clk_usb)
-    if (request_valid && request_ready && request_address >= 16'h0100 && usb_running) begin
+    if (request_valid && request_ready && request_address[15:8] != USB_REGISTERS_FIRST[15:8] && usb_running) begin
       held_write   <= request_write;
       held_address <= request_address;
       held_data    <= request_data;
@@ -168,7 +167,7 @@ module register_bridge (
   // falls with it. After a usb reset every cause that the engine still holds rises
   // again, which posts it anew.
   logic sticky_access;
-  assign sticky_access = request_valid && request_ready && request_address == 16'h0004;
+  assign sticky_access = request_valid && request_ready && request_address == STICKY_STATUS_ADDRESS;
 
   always_ff @(posedge clk_usb or negedge rst_usb_n)
     if (!rst_usb_n) begin

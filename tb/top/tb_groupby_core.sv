@@ -3,6 +3,7 @@
 module tb_groupby_core;
   import tb_link_pkg::*;
   import tb_state_pkg::*;
+  import groupby_registers_pkg::*;
 
   // With TB_FPGA_PINS the core sits in groupby_fpga_top and the far end, the SRAM and
   // the FIFO chip meet it at the pins (tb/fpga/tb_fpga_pins.svh).
@@ -11,45 +12,46 @@ module tb_groupby_core;
 `endif
 
   // REGISTER MAP
-  localparam logic [15:0] BRIDGE_ID      = 16'h000;
-  localparam logic [15:0] STICKY_STATUS  = 16'h004;
-  localparam logic [15:0] DOMAIN_RESET   = 16'h008;
-  localparam logic [15:0] ENGINE_ID      = 16'h100;
-  localparam logic [15:0] CONTROL        = 16'h104;
-  localparam logic [15:0] QUERY_ID       = 16'h108;
-  localparam logic [15:0] STATUS         = 16'h10C;
-  localparam logic [15:0] THRESHOLD      = 16'h110;
-  localparam logic [15:0] ROWS_COMMITTED = 16'h120;
-  localparam logic [15:0] ROWS_SPILLED   = 16'h124;
-  localparam logic [15:0] RUNS           = 16'h128;
-  localparam logic [15:0] RECORDS_SENT   = 16'h12C;
-  localparam logic [15:0] CAUSE          = 16'h130;
-  localparam logic [15:0] HAVING_CONTROL    = 16'h138;
-  localparam logic [15:0] HAVING_VALUE_LOW  = 16'h13C;
-  localparam logic [15:0] HAVING_VALUE_HIGH = 16'h140;
-  localparam logic [15:0] GROUPS_FILTERED   = 16'h144;
-  localparam logic [15:0] LINK_WAIT         = 16'h148;
-  localparam logic [15:0] PARTITION_BASE = 16'h200;
-  localparam logic [15:0] RX_BATCHES     = 16'h300;
-  localparam logic [15:0] RX_CRC_ERRORS  = 16'h304;
-  localparam logic [15:0] RX_NAKS        = 16'h308;
-  localparam logic [15:0] SRAM_CORRECTED = 16'h318;
-  localparam logic [15:0] LINK_STATUS    = 16'h31C;
-  localparam logic [15:0] MONITOR_BASE   = 16'h280;
-  localparam logic [15:0] VERSION             = 16'h00C;
-  localparam logic [15:0] MONITOR_CONTROL     = 16'h134;
-  localparam logic [15:0] RX_TRAINING_STATUS  = 16'h320;
-  localparam logic [15:0] RX_TRAINING_CONTROL = 16'h324;
-  localparam logic [15:0] RX_LANE_DELAY       = 16'h340;
-  localparam logic [15:0] TRACE_CONTROL       = 16'h400;
-  localparam logic [15:0] TRACE_STATUS        = 16'h404;
-  localparam logic [15:0] TRACE_MASK          = 16'h408;
-  localparam logic [15:0] TRACE_VALUE         = 16'h420;
-  localparam logic [15:0] TRACE_READ_ADDRESS  = 16'h434;
-  localparam logic [15:0] TRACE_DATA          = 16'h440;
+  // Addresses of the generated package under the testbench's names
+  localparam logic [15:0] BRIDGE_ID      = BRIDGE_ID_ADDRESS;
+  localparam logic [15:0] STICKY_STATUS  = STICKY_STATUS_ADDRESS;
+  localparam logic [15:0] DOMAIN_RESET   = DOMAIN_RESET_ADDRESS;
+  localparam logic [15:0] ENGINE_ID      = ENGINE_ID_ADDRESS;
+  localparam logic [15:0] CONTROL        = CONTROL_ADDRESS;
+  localparam logic [15:0] QUERY_ID       = QUERY_ID_ADDRESS;
+  localparam logic [15:0] STATUS         = STATUS_ADDRESS;
+  localparam logic [15:0] THRESHOLD      = THRESHOLD_ADDRESS;
+  localparam logic [15:0] ROWS_COMMITTED = ROWS_COMMITTED_ADDRESS;
+  localparam logic [15:0] ROWS_SPILLED   = ROWS_SPILLED_ADDRESS;
+  localparam logic [15:0] RUNS           = RUNS_ADDRESS;
+  localparam logic [15:0] RECORDS_SENT   = RECORDS_SENT_ADDRESS;
+  localparam logic [15:0] CAUSE          = CAUSE_ADDRESS;
+  localparam logic [15:0] HAVING_CONTROL    = HAVING_CONTROL_ADDRESS;
+  localparam logic [15:0] HAVING_VALUE_LOW  = HAVING_VALUE_LOW_ADDRESS;
+  localparam logic [15:0] HAVING_VALUE_HIGH = HAVING_VALUE_HIGH_ADDRESS;
+  localparam logic [15:0] GROUPS_FILTERED   = GROUPS_FILTERED_ADDRESS;
+  localparam logic [15:0] LINK_WAIT         = LINK_WAIT_ADDRESS;
+  localparam logic [15:0] PARTITION_BASE = PARTITION_STATISTICS_FIRST;
+  localparam logic [15:0] RX_BATCHES     = RX_BATCHES_ADDRESS;
+  localparam logic [15:0] RX_CRC_ERRORS  = RX_CRC_ERRORS_ADDRESS;
+  localparam logic [15:0] RX_NAKS        = RX_NAKS_ADDRESS;
+  localparam logic [15:0] SRAM_CORRECTED = SRAM_CORRECTED_ADDRESS;
+  localparam logic [15:0] LINK_STATUS    = LINK_STATUS_ADDRESS;
+  localparam logic [15:0] MONITOR_BASE   = MONITOR_STATISTICS_FIRST;
+  localparam logic [15:0] VERSION             = VERSION_ADDRESS;
+  localparam logic [15:0] MONITOR_CONTROL     = MONITOR_CONTROL_ADDRESS;
+  localparam logic [15:0] RX_TRAINING_STATUS  = RX_TRAINING_STATUS_ADDRESS;
+  localparam logic [15:0] RX_TRAINING_CONTROL = RX_TRAINING_CONTROL_ADDRESS;
+  localparam logic [15:0] RX_LANE_DELAY       = RX_LANE_DELAY_ADDRESS;
+  localparam logic [15:0] TRACE_CONTROL       = TRACE_CONTROL_ADDRESS;
+  localparam logic [15:0] TRACE_STATUS        = TRACE_STATUS_ADDRESS;
+  localparam logic [15:0] TRACE_MASK          = TRACE_MASK_ADDRESS;
+  localparam logic [15:0] TRACE_VALUE         = TRACE_VALUE_ADDRESS;
+  localparam logic [15:0] TRACE_READ_ADDRESS  = TRACE_READ_ADDRESS_ADDRESS;
+  localparam logic [15:0] TRACE_DATA          = TRACE_DATA_ADDRESS;
   localparam logic [15:0] UNMAPPED       = 16'h0F0;
 
-  localparam int STATUS_DOMAIN_RESET = 11;
+  localparam int STATUS_DOMAIN_RESET = groupby_pkg::STATUS_DOMAIN_RESET;
   localparam int TX_RESUME_CYCLES    = 17;
   localparam int RX_STALE_CYCLES     = 4;
 
@@ -599,7 +601,7 @@ module tb_groupby_core;
     if (domain == DOMAIN_ENGINE && poll_enable) begin
       poll_pause = 1'b1;
       write_register(QUERY_ID, 32'h5A, 1'b1);
-      write_register(THRESHOLD + 16'hC, 32'h155, 1'b1);
+      write_register(THRESHOLD_LAST, 32'h155, 1'b1);
       poll_pause = 1'b0;
     end
     write_register(DOMAIN_RESET, 32'(1) << bit_index);
@@ -623,7 +625,7 @@ module tb_groupby_core;
     end
     // access in the first cycle after the release; either answer is legal, but exactly one
     bus_access(1'b0, ENGINE_ID, '0, data, error);
-    check(error || data == 32'h0001_0000, $sformatf("ENGINE_ID right after a reset = %h", data));
+    check(error || data == ENGINE_ID_RESET, $sformatf("ENGINE_ID right after a reset = %h", data));
     if (domain == DOMAIN_ENGINE) begin
       having_control_held = 8'h0;
       having_value_held = 64'h0;
@@ -737,7 +739,7 @@ module tb_groupby_core;
   logic [15:0] engine_request_address;
 
   always @(posedge clk_usb)
-    if (request_valid && request_ready && request_address >= 16'h0100 && `TB_CORE.u_register_bridge.usb_running) begin
+    if (request_valid && request_ready && request_address[15:8] != USB_REGISTERS_FIRST[15:8] && `TB_CORE.u_register_bridge.usb_running) begin
       engine_requests++;
       engine_request_address = request_address;
     end
@@ -839,7 +841,7 @@ module tb_groupby_core;
     // engine registers answer once the register crossing has been flushed
     poll_register(ENGINE_ID, 32'h0, 32'h0, 100, 0, 0, POLL_ERRORS_RETRIED, "", poll);
     error_answers = poll.matched ? poll.reads - 1 : poll.reads;
-    check(!poll.error && poll.data == 32'h0001_0000, $sformatf("ENGINE_ID after the usb reset = %h", poll.data));
+    check(!poll.error && poll.data == ENGINE_ID_RESET, $sformatf("ENGINE_ID after the usb reset = %h", poll.data));
     $display("%t engine registers answer after %0d error answers", $realtime, error_answers);
     // the read above has acknowledged every posted cause, so the engine drops them
     expect_register(CAUSE, 32'h0, "CAUSE once STICKY_STATUS has been read");
@@ -1205,7 +1207,7 @@ module tb_groupby_core;
       expected[1] = {5'd0, most[10:0], 5'd0, least[10:0]};
       expected[2] = windows;
       expected[3] = occupancy ^ 32'(monitor_plant && query == 0 && p == 0);
-      base = MONITOR_BASE + 16'(p * 32);
+      base = MONITOR_BASE + WINDOW_HITS_STRIDE * 16'(p);
       for (int word = 0; word < 8; word++)
         expect_register(base + 16'(4 * word), expected[word], $sformatf("query %0d monitor %0d word %0d", query, p, word));
       found++;
@@ -1219,7 +1221,7 @@ module tb_groupby_core;
     tb_partition_t partition;
     tb_eoq_t       eoq;
     logic [31:0]   data;
-    logic [15:0]   base;
+    logic [15:0]   offset;
     int            crc_events = 0;
     expected = expected_status[query];
     foreach (events[i]) if (events[i].query == query && events[i].kind == EVENT_CRC_ERROR) crc_events++;
@@ -1317,19 +1319,19 @@ module tb_groupby_core;
     check(data[0] && data[2], $sformatf("query %0d LINK_STATUS %h, rx and tx link up", query, data));
     for (int p = 0; p < 4; p++) begin
       partition = expected_partitions[4 * query + p];
-      base = PARTITION_BASE + 16'(p * 32);
+      offset = SWITCH_ROW_STRIDE * 16'(p);
       if (!partition.present) begin
         check(0, $sformatf("query %0d has no expected partition %0d", query, p));
         continue;
       end
-      expect_register(base + 16'h00, partition.switch_row, $sformatf("SWITCH_ROW %0d", p));
-      expect_register(base + 16'h04, partition.first_set_full, $sformatf("FIRST_SET_FULL_ROW %0d", p));
-      expect_register(base + 16'h08, partition.hits, $sformatf("HITS %0d", p));
-      expect_register(base + 16'h0C, partition.inserts, $sformatf("INSERTS %0d", p));
-      expect_register(base + 16'h10, partition.refused_threshold, $sformatf("REFUSED_THRESHOLD %0d", p));
-      expect_register(base + 16'h14, partition.refused_set_full, $sformatf("REFUSED_SET_FULL %0d", p));
-      expect_register(base + 16'h18, partition.occupancy, $sformatf("OCCUPANCY %0d", p));
-      expect_register(base + 16'h1C, 32'h0, $sformatf("CORRECTED %0d", p));
+      expect_register(SWITCH_ROW_ADDRESS + offset, partition.switch_row, $sformatf("SWITCH_ROW %0d", p));
+      expect_register(FIRST_SET_FULL_ROW_ADDRESS + offset, partition.first_set_full, $sformatf("FIRST_SET_FULL_ROW %0d", p));
+      expect_register(HITS_ADDRESS + offset, partition.hits, $sformatf("HITS %0d", p));
+      expect_register(INSERTS_ADDRESS + offset, partition.inserts, $sformatf("INSERTS %0d", p));
+      expect_register(REFUSED_THRESHOLD_ADDRESS + offset, partition.refused_threshold, $sformatf("REFUSED_THRESHOLD %0d", p));
+      expect_register(REFUSED_SET_FULL_ADDRESS + offset, partition.refused_set_full, $sformatf("REFUSED_SET_FULL %0d", p));
+      expect_register(OCCUPANCY_ADDRESS + offset, partition.occupancy, $sformatf("OCCUPANCY %0d", p));
+      expect_register(CORRECTED_ADDRESS + offset, 32'h0, $sformatf("CORRECTED %0d", p));
     end
     check_monitors(query);
   endtask
@@ -1439,16 +1441,16 @@ module tb_groupby_core;
     string link_names [8] = '{"RX_BATCHES", "RX_CRC_ERRORS", "RX_NAKS", "RX_DUPLICATES", "TX_BATCHES",
                               "TX_REPLAYS", "SRAM_CORRECTED", "LINK_STATUS"};
     register_map.delete();
-    add_register(BRIDGE_ID, "BRIDGE_ID", REGISTER_RO, 32'h4742_5931);
+    add_register(BRIDGE_ID, "BRIDGE_ID", REGISTER_RO, BRIDGE_ID_RESET);
     add_register(STICKY_STATUS, "STICKY_STATUS", REGISTER_RW1C, 32'h0);
     add_register(DOMAIN_RESET, "DOMAIN_RESET", REGISTER_RW, 32'h0, '1, 32'hF);
-    add_register(VERSION, "VERSION", REGISTER_RO, 32'h0105_0000);
-    add_register(ENGINE_ID, "ENGINE_ID", REGISTER_RO, 32'h0001_0000);
+    add_register(VERSION, "VERSION", REGISTER_RO, VERSION_RESET);
+    add_register(ENGINE_ID, "ENGINE_ID", REGISTER_RO, ENGINE_ID_RESET);
     add_register(CONTROL, "CONTROL", REGISTER_WO, 32'h0);
     add_register(QUERY_ID, "QUERY_ID", REGISTER_RW, 32'h0, '1, 32'hFF);
     add_register(STATUS, "STATUS", REGISTER_RO, 32'h0000_0011);
     for (int p = 0; p < 4; p++)
-      add_register(THRESHOLD + 16'(4 * p), $sformatf("THRESHOLD %0d", p), REGISTER_RW, 32'd1024, '1, 32'h7FF);
+      add_register(THRESHOLD + 16'(4 * p), $sformatf("THRESHOLD %0d", p), REGISTER_RW, THRESHOLD_RESET, '1, THRESHOLD_FIELDS);
     add_register(ROWS_COMMITTED, "ROWS_COMMITTED", REGISTER_RO, 32'h0);
     add_register(ROWS_SPILLED, "ROWS_SPILLED", REGISTER_RO, 32'h0);
     add_register(RUNS, "RUNS", REGISTER_RO, 32'h0);
@@ -1459,14 +1461,14 @@ module tb_groupby_core;
     add_register(HAVING_VALUE_LOW, "HAVING_VALUE_LOW", REGISTER_RW, 32'h0, '1, 32'hFFFF_FFFF);
     add_register(HAVING_VALUE_HIGH, "HAVING_VALUE_HIGH", REGISTER_RW, 32'h0, '1, 32'hFFFF_FFFF);
     add_register(GROUPS_FILTERED, "GROUPS_FILTERED", REGISTER_RO, 32'h0);
-    add_register(LINK_WAIT, "LINK_WAIT", REGISTER_RW, 32'd100_000, '1, 32'h00FF_FFFF);
+    add_register(LINK_WAIT, "LINK_WAIT", REGISTER_RW, LINK_WAIT_RESET, '1, LINK_WAIT_FIELDS);
     for (int p = 0; p < 4; p++)
       for (int word = 0; word < 8; word++)
-        add_register(PARTITION_BASE + 16'(32 * p + 4 * word), $sformatf("%s %0d", partition_names[word], p), REGISTER_RO,
+        add_register(PARTITION_BASE + SWITCH_ROW_STRIDE * 16'(p) + 16'(4 * word), $sformatf("%s %0d", partition_names[word], p), REGISTER_RO,
                      (word < 2) ? 32'hFFFF_FFFF : 32'h0);
     for (int p = 0; p < 4; p++)
       for (int word = 0; word < 8; word++)
-        add_register(MONITOR_BASE + 16'(32 * p + 4 * word), $sformatf("%s %0d", monitor_names[word], p), REGISTER_RO,
+        add_register(MONITOR_BASE + WINDOW_HITS_STRIDE * 16'(p) + 16'(4 * word), $sformatf("%s %0d", monitor_names[word], p), REGISTER_RO,
                      (word >= 4) ? 32'hFFFF_FFFF : 32'h0);
     // Idle link: rx clock present, tx up, XOFF sent while not armed, no XOFF received.
     // Rx link up needs a start column for the deskew, so it is 0 until the first batch
@@ -1554,7 +1556,7 @@ module tb_groupby_core;
     // RW registers store their fields, the rest reads 0
     foreach (register_map[i]) begin
       if (register_map[i].kind != REGISTER_RW || register_map[i].address == DOMAIN_RESET) continue;
-      if (register_map[i].address inside {[THRESHOLD : THRESHOLD + 16'hC], HAVING_CONTROL}) continue;
+      if (register_map[i].address inside {[THRESHOLD : THRESHOLD_LAST], HAVING_CONTROL}) continue;
       foreach (patterns[j]) begin
         // The words of one write and one read are printed, for the C register test.
         u_usb_chip.show_words = register_map[i].address == QUERY_ID && j == 1;
@@ -1567,8 +1569,8 @@ module tb_groupby_core;
     end
     // THRESHOLD clamps at 1,024 on the whole written word
     foreach (threshold_values[j]) begin
-      expect_access(1'b1, THRESHOLD + 16'h4, threshold_values[j], 32'h0, '1, 1'b0, "THRESHOLD 1");
-      expect_access(1'b0, THRESHOLD + 16'h4, '0, stored_threshold(threshold_values[j]), '1, 1'b0, "THRESHOLD 1 clamp");
+      expect_access(1'b1, THRESHOLD + THRESHOLD_STRIDE, threshold_values[j], 32'h0, '1, 1'b0, "THRESHOLD 1");
+      expect_access(1'b0, THRESHOLD + THRESHOLD_STRIDE, '0, stored_threshold(threshold_values[j]), '1, 1'b0, "THRESHOLD 1 clamp");
     end
     for (int p = 0; p < 4; p++) expect_access(1'b1, THRESHOLD + 16'(4 * p), 32'(100 + p), 32'h0, '1, 1'b0, "THRESHOLD");
     for (int p = 0; p < 4; p++)
@@ -1633,7 +1635,7 @@ module tb_groupby_core;
     expect_access(1'b0, HAVING_CONTROL, '0, {24'h0, queries[query].having_control}, '1, 1'b0, "HAVING_CONTROL after the refused write");
     expect_access(1'b0, HAVING_VALUE_LOW, '0, queries[query].having_value[31:0], '1, 1'b0, "HAVING_VALUE_LOW after the refused write");
     expect_access(1'b0, HAVING_VALUE_HIGH, '0, queries[query].having_value[63:32], '1, 1'b0, "HAVING_VALUE_HIGH after the refused write");
-    expect_access(1'b0, LINK_WAIT, '0, 32'd100_000, '1, 1'b0, "LINK_WAIT after the refused write");
+    expect_access(1'b0, LINK_WAIT, '0, LINK_WAIT_RESET, '1, 1'b0, "LINK_WAIT after the refused write");
     expect_access(1'b0, STATUS, '0, 32'h0001_0000, 32'h0001_0000, 1'b0, "STATUS still active after the refusals");
   endtask
 
@@ -1673,8 +1675,8 @@ module tb_groupby_core;
     repeat (200) @(posedge clk_usb);
     expect_access(1'b0, ENGINE_ID, '0, 32'h0, '1, 1'b1, "ENGINE_ID in the engine reset");
     expect_access(1'b0, STATUS, '0, 32'h0, '1, 1'b1, "STATUS in the engine reset");
-    expect_access(1'b0, BRIDGE_ID, '0, 32'h4742_5931, '1, 1'b0, "BRIDGE_ID in the engine reset");
-    expect_access(1'b0, VERSION, '0, 32'h0105_0000, '1, 1'b0, "VERSION in the engine reset");
+    expect_access(1'b0, BRIDGE_ID, '0, BRIDGE_ID_RESET, '1, 1'b0, "BRIDGE_ID in the engine reset");
+    expect_access(1'b0, VERSION, '0, VERSION_RESET, '1, 1'b0, "VERSION in the engine reset");
     expect_access(1'b1, DOMAIN_RESET, 32'h0, 32'h0, '1, 1'b0, "DOMAIN_RESET release");
     expect_access(1'b0, DOMAIN_RESET, '0, 32'h0, '1, 1'b0, "DOMAIN_RESET readback after the release");
     wait_engine_ready("engine ready after the release of DOMAIN_RESET", ok, "ready after DOMAIN_RESET");
@@ -2337,11 +2339,11 @@ module tb_groupby_core;
     x_check = 1'b1;
 
     // bridge
-    expect_register(BRIDGE_ID, 32'h4742_5931, "BRIDGE_ID");
+    expect_register(BRIDGE_ID, BRIDGE_ID_RESET, "BRIDGE_ID");
     bus_access(1'b0, UNMAPPED, '0, data, error);
     check(error && data == 0, "unmapped address reads 0 with response_error");
     wait_engine_ready("engine ready after reset", ok);
-    expect_register(ENGINE_ID, 32'h0001_0000, "ENGINE_ID");
+    expect_register(ENGINE_ID, ENGINE_ID_RESET, "ENGINE_ID");
 
     for (int q = 0; q < queries.size(); q++) run_query(q);
 

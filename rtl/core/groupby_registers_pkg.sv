@@ -6,22 +6,27 @@ package groupby_registers_pkg;
   // DECODED RANGES
   localparam logic [15:0] USB_REGISTERS_FIRST = 16'h0000;
   localparam logic [15:0] USB_REGISTERS_LAST  = 16'h00FC;
+  localparam logic [15:0] USB_REGISTERS_END   = 16'h0100;
   localparam logic [15:0] USB_REGISTERS_MATCH = 16'b0000_0000_????_??00;
 
   localparam logic [15:0] PARTITION_STATISTICS_FIRST = 16'h0200;
   localparam logic [15:0] PARTITION_STATISTICS_LAST  = 16'h027C;
+  localparam logic [15:0] PARTITION_STATISTICS_END   = 16'h0280;
   localparam logic [15:0] PARTITION_STATISTICS_MATCH = 16'b0000_0010_0???_??00;
 
   localparam logic [15:0] MONITOR_STATISTICS_FIRST = 16'h0280;
   localparam logic [15:0] MONITOR_STATISTICS_LAST  = 16'h02FC;
+  localparam logic [15:0] MONITOR_STATISTICS_END   = 16'h0300;
   localparam logic [15:0] MONITOR_STATISTICS_MATCH = 16'b0000_0010_1???_??00;
 
   localparam logic [15:0] LINK_COUNTERS_FIRST = 16'h0300;
   localparam logic [15:0] LINK_COUNTERS_LAST  = 16'h031C;
+  localparam logic [15:0] LINK_COUNTERS_END   = 16'h0320;
   localparam logic [15:0] LINK_COUNTERS_MATCH = 16'b0000_0011_000?_??00;
 
   localparam logic [15:0] TRACE_REGISTERS_FIRST = 16'h0400;
   localparam logic [15:0] TRACE_REGISTERS_LAST  = 16'h04FC;
+  localparam logic [15:0] TRACE_REGISTERS_END   = 16'h0500;
   localparam logic [15:0] TRACE_REGISTERS_MATCH = 16'b0000_0100_????_??00;
 
   // USB DOMAIN

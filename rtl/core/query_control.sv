@@ -473,9 +473,9 @@ module query_control
       end
 
       if (access && access_write && !access_error)
-        casez (access_address)
+        case (access_address)
           QUERY_ID_ADDRESS: query_id <= access_data[7:0];
-          THRESHOLD_MATCH:
+          THRESHOLD_ADDRESS, THRESHOLD_ADDRESS + THRESHOLD_STRIDE, THRESHOLD_LAST - THRESHOLD_STRIDE, THRESHOLD_LAST:
             threshold[access_address[3:2]] <= (access_data > 32'd1024) ? 11'd1024 : access_data[10:0];
           HAVING_CONTROL_ADDRESS: begin
             having.enable   <= access_data[0];
@@ -505,7 +505,7 @@ module query_control
         access_error     = access_write && !configurable;
       end
       STATUS_ADDRESS: access_read_data = {15'd0, query_active, last_status, 3'd0, engine_ready, state};
-      THRESHOLD_MATCH: begin
+      THRESHOLD_ADDRESS, THRESHOLD_ADDRESS + THRESHOLD_STRIDE, THRESHOLD_LAST - THRESHOLD_STRIDE, THRESHOLD_LAST: begin
         access_read_data = {21'd0, threshold[access_address[3:2]]};
         access_error     = access_write && !configurable;
       end
@@ -539,8 +539,9 @@ module query_control
     endcase
     if (!access_write) begin
       if (access_address == CONTROL_ADDRESS) access_error = 1'b1;
-    end else if (!(access_address inside {CONTROL_ADDRESS, QUERY_ID_ADDRESS, THRESHOLD_MATCH, HAVING_CONTROL_ADDRESS,
-                                          HAVING_VALUE_LOW_ADDRESS, HAVING_VALUE_HIGH_ADDRESS, LINK_WAIT_ADDRESS}))
+    end else if (!(access_address inside {CONTROL_ADDRESS, QUERY_ID_ADDRESS, THRESHOLD_ADDRESS, THRESHOLD_ADDRESS + THRESHOLD_STRIDE, THRESHOLD_LAST - THRESHOLD_STRIDE, THRESHOLD_LAST,
+                                          HAVING_CONTROL_ADDRESS, HAVING_VALUE_LOW_ADDRESS, HAVING_VALUE_HIGH_ADDRESS,
+                                          LINK_WAIT_ADDRESS}))
       access_error = 1'b1;
   end
 

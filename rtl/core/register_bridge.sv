@@ -104,7 +104,7 @@ module register_bridge
       response_valid <= 1'b0;
 
       if (request_valid && request_ready) begin
-        if (request_address[15:8] == USB_REGISTERS_FIRST[15:8]) begin
+        if (request_address < USB_REGISTERS_END) begin
           response_valid <= 1'b1;
           response_error <= 1'b0;
           case (request_address)
@@ -155,7 +155,7 @@ module register_bridge
   logic [31:0] held_data;
 
   always_ff @(posedge clk_usb)
-    if (request_valid && request_ready && request_address[15:8] != USB_REGISTERS_FIRST[15:8] && usb_running) begin
+    if (request_valid && request_ready && request_address >= USB_REGISTERS_END && usb_running) begin
       held_write   <= request_write;
       held_address <= request_address;
       held_data    <= request_data;

@@ -739,7 +739,7 @@ module tb_groupby_core;
   logic [15:0] engine_request_address;
 
   always @(posedge clk_usb)
-    if (request_valid && request_ready && request_address[15:8] != USB_REGISTERS_FIRST[15:8] && `TB_CORE.u_register_bridge.usb_running) begin
+    if (request_valid && request_ready && request_address >= USB_REGISTERS_END && `TB_CORE.u_register_bridge.usb_running) begin
       engine_requests++;
       engine_request_address = request_address;
     end

@@ -539,7 +539,9 @@ module query_control
     endcase
     if (!access_write) begin
       if (access_address == CONTROL_ADDRESS) access_error = 1'b1;
-    end else if (!(access_address inside {CONTROL_ADDRESS, QUERY_ID_ADDRESS, THRESHOLD_ADDRESS, THRESHOLD_ADDRESS + THRESHOLD_STRIDE, THRESHOLD_LAST - THRESHOLD_STRIDE, THRESHOLD_LAST,
+    end else if (!(access_address inside {CONTROL_ADDRESS, QUERY_ID_ADDRESS,
+                                          THRESHOLD_ADDRESS, THRESHOLD_ADDRESS + THRESHOLD_STRIDE,
+                                          THRESHOLD_LAST - THRESHOLD_STRIDE, THRESHOLD_LAST,
                                           HAVING_CONTROL_ADDRESS, HAVING_VALUE_LOW_ADDRESS, HAVING_VALUE_HIGH_ADDRESS,
                                           LINK_WAIT_ADDRESS}))
       access_error = 1'b1;

@@ -358,10 +358,11 @@ routed design, as the section "Clock skew and hold" below describes.
      - ``egress_link``
    * - 25
      - tx, engine
-     - ``freed_gray`` (4 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``
+     - ``freed_gray`` (4 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``,
+       ``tx_sent_waiting``, ``tx_acknowledge_toggle``
      - gray pointer through four flops, two more than the flush request, so a count
        cleared by a tx reset reaches the engine side only after it is clear; 2-flop
-       levels
+       levels, and a 2-flop toggle whose every change restarts the tx link wait
      - ``egress_link`` ``freed_to_engine``, ``status_to_engine``
    * - 26
      - tx, engine

@@ -1055,8 +1055,9 @@ forwarded clock that is absent at the ARM or stops after it aborts with RX_CLOCK
 as before, whatever the count.
 
 The tx wait counts the engine cycles in which the egress sender holds a batch of the
-query that it has sent at least once and that is not acknowledged, and no
-acknowledgement has advanced. It returns to 0 in every cycle in which the acknowledged
+query that it has started to send at least once and that is not acknowledged, and no
+acknowledgement has advanced. It therefore includes the sending time of the batch
+itself, at most 4.4 us. It returns to 0 in every cycle in which the acknowledged
 count advances and in every cycle in which no sent batch waits. When it reaches
 ``LINK_WAIT`` the query aborts with TX_LINK_WAIT. This covers a far end whose return pair
 is in sync but whose receiver takes none of our batches, so that the sender would

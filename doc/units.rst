@@ -447,6 +447,8 @@ Engine side, on ``clk_engine``:
 Port                   Dir   Meaning
 =====================  ====  ==========================================================
 flush                  in    level, discard unacknowledged batches, clear the crossing
+query_start            in    pulse at the ARM, batches published from here on are the
+                             query's
 record_valid/ready     in    ``record_t`` from the merge
 records_end            in    pulse after the last record, close the partial batch
 eoq_valid/ready        in    end-of-query frame request
@@ -460,6 +462,9 @@ link_lost              out   pulse, return pair lost while a batch is unacknowle
                              or waiting to be sent
 protocol_error         out   pulse, see the specification
 xoff                   out   level, XOFF from the far end
+sent_waiting           out   level, a batch sent at least once is not acknowledged
+query_sent_waiting     out   the same, once a batch of the query has been sent
+acknowledge_advanced   out   pulse, an acknowledge advanced the held batches
 records_sent[32]       out   records taken, less those of batches that a flush
                              discarded unacknowledged
 batches_sent[32]       out   first sends
@@ -555,6 +560,13 @@ the held figure is that of the cycle before the abort, as for rows committed.
 a completed query is still acknowledged while the tables are swept. ``CAUSE`` and its
 acknowledge synchronizer take ``rst_engine_board_n``, so they keep their state through
 an engine reset.
+
+The two link waits of the Specification, section "Link waits", are counted here. The rx
+count takes the synchronized ``rx_link_up`` from the ingress link, and the tx count takes
+``query_sent_waiting`` and ``acknowledge_advanced`` from the egress link, whose
+``query_start`` input keeps a frame left from an aborted query, replayed into the next
+one, from starting the next query's wait. The frame rule of an abort counts the cycles in
+which the egress link is down or ``sent_waiting`` is 1.
 
 Register bridge (``register_bridge``)
 -------------------------------------

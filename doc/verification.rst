@@ -221,7 +221,7 @@ complete group with a signed 64-bit constant under one of six operators and drop
 groups that fail before the record coder. Its settings are in ``HAVING_CONTROL``,
 ``HAVING_VALUE_LOW`` and ``HAVING_VALUE_HIGH``, the dropped groups are counted in
 ``GROUPS_FILTERED``, and the end-of-query frame carries that count and the settings that
-the query ran with (register map revision 4).
+the query ran with (added in register map revision 4).
 
 Its plan was reviewed before the RTL. The five findings (an exact signed order at both
 ends of the range, the settings echoed in the frame against an engine reset between

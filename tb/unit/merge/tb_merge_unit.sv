@@ -40,7 +40,7 @@ module tb_merge_unit;
   record_t                  lookup_record [PARTITIONS];
   logic [PARTITIONS-1:0]    lookup_error = '0;
   logic                     record_valid;
-  logic                     record_ready = 1'b0;
+  logic                     record_ready;
   record_t                  record;
 
   having_t                  having = '0;
@@ -69,9 +69,12 @@ module tb_merge_unit;
     return ($urandom_range(99) < percent) ? 1 : 0;
   endfunction
 
+  int  failures_shown = 0;             // FAIL lines printed, restarted by the two late checks
+
   task automatic fail(string message);
     failures++;
-    if (failures <= 20) $display("FAIL [%0d] %s", cycle, message);
+    if (failures_shown < 20) $display("FAIL [%0d] %s", cycle, message);
+    failures_shown++;
   endtask
 
   // SRAM STAND-IN
@@ -190,9 +193,15 @@ module tb_merge_unit;
   longint  done_cycle = 0;           // from the start cycle
   longint  exit_cycles [$];          // a group leaves the combiner, sent or dropped
   bit [31:0] exit_keys [$];
+  longint  accept_cycles [$];        // a record is taken at the output
+  int      held_cycles = 0;          // a record waits for record_ready
+  logic    ready_draw = 1'b0;
 
   always @(posedge clk) begin
-    if (record_valid && record_ready) received.push_back(record);
+    if (record_valid && record_ready) begin
+      received.push_back(record);
+      accept_cycles.push_back(cycle - query_start_cycle);
+    end
     if (done) begin
       done_count++;
       filtered_at_done = groups_filtered;
@@ -202,11 +211,12 @@ module tb_merge_unit;
       exit_cycles.push_back(cycle - query_start_cycle);
       exit_keys.push_back(dut.combiner.group.key);
     end
+    if (record_valid && !record_ready) held_cycles++;
     if (error) begin
       error_count++;
       last_error_table = error_table;
     end
-    record_ready <= chance(ready_percent) != 0;
+    ready_draw <= chance(ready_percent) != 0;
   end
 
   // INTERNAL INVARIANTS
@@ -248,6 +258,35 @@ module tb_merge_unit;
       if (having_keeps(all[i], having)) expected.push_back(all[i]);
       else expected_filtered++;
   endfunction
+
+  // SEEDED RECORD_READY
+  // record_ready as a function of the cycle from the query start, so that every run of
+  // one query sees the same pattern. One in eight stretches of 16 cycles is held low, and
+  // the other cycles are ready at ready_percent. With forced_drop set, record_ready is
+  // also raised under a held record that those settings would drop, which takes it in
+  // the cycle after it entered the output register.
+  bit      pattern_on = 1'b0;
+  int      pattern_seed = 0;
+  having_t forced_drop = '0;
+
+  function automatic bit [31:0] mix(bit [31:0] value);
+    value ^= value >> 16;
+    value *= 32'h85EB_CA6B;
+    value ^= value >> 13;
+    value *= 32'hC2B2_AE35;
+    value ^= value >> 16;
+    return value;
+  endfunction
+
+  function automatic bit pattern_ready(longint index, int seed, int percent);
+    if (index < 0) return 1'b1;
+    if (mix(32'(index >> 4) ^ (32'(seed) * 32'h9E37_79B9)) % 8 == 0) return 1'b0;
+    return mix(32'(index) ^ 32'(seed)) % 100 < 32'(percent);
+  endfunction
+
+  assign record_ready = !pattern_on ? ready_draw
+                        : pattern_ready(cycle - query_start_cycle, pattern_seed, ready_percent)
+                          || (record_valid && !having_keeps(record, forced_drop));
 
   // STIMULUS AND REFERENCE
   typedef enum {KEYS_RANDOM, KEYS_TRIPLES, KEYS_SMALL, KEYS_ORDERED} key_mode_t;
@@ -402,6 +441,7 @@ module tb_merge_unit;
     received.delete();
     exit_cycles.delete();
     exit_keys.delete();
+    accept_cycles.delete();
     done_count  = 0;
     error_count = 0;
     run_count     <= 9'(runs);
@@ -732,6 +772,292 @@ module tb_merge_unit;
       {saved[0], saved[1], saved[2], saved[3], saved[4]};
   endtask
 
+  // COUNTS OF 2^31 AND ABOVE
+  // Table slots hold counts near 2^31 and 2^32 - 1, and one to three spilled rows of the
+  // same key, each in another run, add to some of them, so those totals cross 2^31 or
+  // reach 2^32 - 1 only in the combiner. Together the groups count more rows than a query
+  // may have, which the unit does not check.
+  localparam int WIDE_GROUPS = 20;
+  localparam longint WIDE_SLOT_COUNTS [WIDE_GROUPS] = '{
+    64'h7FFF_FFFE, 64'h7FFF_FFFF, 64'h8000_0000, 64'h8000_0001, 64'hFFFF_FFFD, 64'hFFFF_FFFE, 64'hFFFF_FFFF,
+    64'h7FFF_FFFE, 64'h7FFF_FFFF, 64'h7FFF_FFFF, 64'h7FFF_FFFD, 64'h8000_0000, 64'h7FFF_FFFF, 64'h7FFF_FFFE,
+    64'hFFFF_FFFE, 64'hFFFF_FFFD, 64'hFFFF_FFFC, 64'hFFFF_FFFB, 64'hFFFF_FFFC, 64'hFFFF_FFFD};
+  localparam int WIDE_ROWS [WIDE_GROUPS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 3, 1, 3, 3, 1, 2, 2, 3, 3, 1};
+  localparam int WIDE_COPIES = 2;
+  localparam longint WIDE_CONSTANTS [9] = '{64'sh7FFF_FFFF, 64'sh8000_0000, 64'sh8000_0001, 64'shFFFF_FFFE,
+                                            64'shFFFF_FFFF, 64'sh1_0000_0000, -64'sd1, -64'sh8000_0000,
+                                            64'sh1_8000_0000};
+
+  function automatic bit [31:0] fresh_key(ref bit used [bit [31:0]]);
+    bit [31:0] key;
+    do key = $urandom; while (used.exists(key));
+    used[key] = 1'b1;
+    return key;
+  endfunction
+
+  task automatic build_wide_count_query(int runs, int last_rows, int small_slots);
+    bit        used [bit [31:0]];
+    bit        slot_used [int];
+    record_t   slots [$];
+    row_t      placed [$];
+    int        placed_run [$];
+    row_t      filler [$];
+    int        need;
+    rows_total = longint'(runs - 1) * 4096 + longint'(last_rows);
+    reference.delete();
+    table_queue.delete();
+    for (int r = 0; r < 256; r++) run_length[r] = (r < runs - 1) ? 4096 : (r == runs - 1) ? last_rows : 0;
+
+    // wide slots and their rows, one run each
+    for (int copy = 0; copy < WIDE_COPIES; copy++)
+      for (int g = 0; g < WIDE_GROUPS; g++) begin
+        record_t slot;
+        int      first_run = $urandom_range(runs - 1);
+        slot.key   = fresh_key(used);
+        slot.count = 32'(WIDE_SLOT_COUNTS[g]);
+        slot.min   = -$signed(32'($urandom_range(1000)));
+        slot.max   = slot.min + 32'($urandom_range(1000));
+        slot.sum   = 64'(slot.min) * 64'(slot.count);
+        slots.push_back(slot);
+        for (int j = 0; j < WIDE_ROWS[g]; j++) begin
+          row_t row;
+          row.key   = slot.key;
+          row.value = random_value();
+          placed.push_back(row);
+          placed_run.push_back((first_run + j) % runs);
+        end
+      end
+
+    // small slots, half of them with spilled rows, and spilled keys
+    need = int'(rows_total) - placed.size();
+    for (int i = 0; i < small_slots; i++) begin
+      record_t slot;
+      slot.key   = fresh_key(used);
+      slot.count = 32'($urandom_range(100, 1));
+      slot.min   = random_value();
+      slot.max   = (slot.min > 32'sh7FFF_0000) ? slot.min : slot.min + 32'($urandom_range(1000));
+      slot.sum   = 64'(slot.min) * 64'(slot.count);
+      slots.push_back(slot);
+      if ($urandom_range(1) != 0)
+        repeat ($urandom_range(3, 1)) filler.push_back('{key: slot.key, value: random_value()});
+    end
+    while (filler.size() < need) begin
+      bit [31:0] key = fresh_key(used);
+      repeat ($urandom_range(3, 1)) if (filler.size() < need) filler.push_back('{key: key, value: random_value()});
+    end
+    filler.shuffle();
+
+    // table run in key order
+    slots.sort() with (item.key);
+    foreach (slots[i]) begin
+      int partition;
+      int slot_index;
+      pick_free_slot(slot_used, partition, slot_index);
+      queue_table_slot(partition, slot_index, slots[i]);
+    end
+
+    // runs
+    for (int r = 0; r < runs; r++) begin
+      row_t run_rows [$];
+      foreach (placed[i]) if (placed_run[i] == r) run_rows.push_back(placed[i]);
+      while (run_rows.size() < run_length[r]) run_rows.push_back(filler.pop_front());
+      run_rows.sort() with (item.key);
+      foreach (run_rows[i]) begin
+        sram[r * 4096 + i] = run_rows[i];
+        if (reference.exists(run_rows[i].key)) reference[run_rows[i].key] = combine(reference[run_rows[i].key], row_record(run_rows[i]));
+        else                                   reference[run_rows[i].key] = row_record(run_rows[i]);
+      end
+    end
+    if (filler.size() != 0) fail($sformatf("wide COUNT build: %0d rows left over", filler.size()));
+  endtask
+
+  // Every operator against the constants at 2^31, at 2^32 - 1 and 2^32, and negative
+  // ones, on one build. The decision comes from having_keeps.
+  task automatic wide_count_sweep();
+    table_element_t table_saved [$];
+    int      saved_ready = ready_percent;
+    int      queries = 0;
+    int      sent = 0;
+    int      dropped = 0;
+    int      wide_sent = 0;
+    int      wide_dropped = 0;
+    int      table_elements;
+    int      wide_totals [longint];
+    longint  cycles;
+    failures_shown = 0;
+    build_wide_count_query(3, 1000, 100);
+    table_saved = table_queue;
+    table_elements = table_saved.size();
+    foreach (reference[key])
+      if (reference[key].count >= 32'h7FFF_FFFE) wide_totals[longint'(reference[key].count)]++;
+    foreach (wide_totals[total]) $display("wide COUNT build: %0d groups of count %0d", wide_totals[total], total);
+    for (int operator = 0; operator < 6; operator++) begin
+      ready_percent = (operator % 2 == 0) ? 100 : 60;
+      foreach (WIDE_CONSTANTS[k]) begin
+        having = '{enable: 1'b1, sum: 1'b0, operator: 3'(operator), value: WIDE_CONSTANTS[k]};
+        table_queue = table_saved;
+        expected.delete();
+        foreach (reference[key]) expected.push_back(reference[key]);
+        apply_having();
+        foreach (reference[key])
+          if (reference[key].count >= 32'h7FFF_FFFE) begin
+            if (having_keeps(reference[key], having)) wide_sent++;
+            else                                      wide_dropped++;
+          end
+        queries++;
+        sent += expected.size();
+        dropped += expected_filtered;
+        run_built_query($sformatf("wide COUNT op %0d %0d", operator, WIDE_CONSTANTS[k]), 3, 1000, table_elements, cycles);
+      end
+    end
+    having = '0;
+    ready_percent = saved_ready;
+    $display("wide COUNT sweep: %0d queries, %0d groups sent, %0d dropped, of them %0d and %0d of count 2^31 - 2 or more",
+             queries, sent, dropped, wide_sent, wide_dropped);
+  endtask
+
+  // DROPPED GROUPS UNDER BACKPRESSURE
+  // The queries of the stall check run again under a seeded record_ready pattern. A
+  // dropped group leaves the combiner in the cycle in which it would have been sent had
+  // it passed, and never occupies the output register. So a run with the filter on must
+  // match, cycle for cycle, a run with the filter off whose sink takes each group that the
+  // filter would drop in the cycle after it enters the output register. Against a plain
+  // filter-off run under the same pattern, the filter may only gain cycles: no kept group
+  // is taken later and done comes no later.
+  longint    reference_exits [$];
+  bit [31:0] reference_keys [$];
+  longint    reference_accepts [bit [31:0]];
+  longint    reference_done;
+  longint    plain_accepts [bit [31:0]];
+  longint    plain_done;
+
+  task automatic backpressure_run(string name, having_t settings, having_t forced, table_element_t table_saved [$],
+                                  int runs, int last_rows, int table_elements);
+    longint cycles;
+    having = settings;
+    forced_drop = forced;
+    table_queue = table_saved;
+    expected.delete();
+    foreach (reference[key]) expected.push_back(reference[key]);
+    apply_having();
+    held_cycles = 0;
+    run_built_query(name, runs, last_rows, table_elements, cycles);
+    if (exit_cycles.size() != reference.size())
+      fail($sformatf("%s: %0d groups left the combiner, expected %0d", name, exit_cycles.size(), reference.size()));
+    if (held_cycles == 0 && forced == '0 && expected.size() != 0)
+      fail($sformatf("%s: no record waited for record_ready", name));
+    having = '0;
+    forced_drop = '0;
+  endtask
+
+  task automatic backpressure_check();
+    table_element_t table_saved [$];
+    having_t settings [3];
+    string   labels [3] = '{"every group dropped", "every other dropped", "single rows dropped"};
+    int      saved [5] = '{ready_percent, request_ready_percent, table_valid_percent, latency_min, latency_max};
+    settings[0] = '{enable: 1'b1, sum: 1'b0, operator: HAVING_GE, value: 64'sh1_0000_0000};
+    settings[1] = '{enable: 1'b1, sum: 1'b1, operator: HAVING_GE, value: 64'sd0};
+    settings[2] = '{enable: 1'b1, sum: 1'b0, operator: HAVING_GE, value: 64'sd2};
+    request_ready_percent = 100;
+    table_valid_percent = 100;
+    latency_min = SRAM_BLOCK_LATENCY;
+    latency_max = SRAM_BLOCK_LATENCY;
+    pattern_on = 1'b1;
+    failures_shown = 0;
+    for (int size = 0; size < 2; size++) begin
+      int runs = (size == 1) ? 16 : 2;
+      int last_rows = (size == 1) ? 4096 : 1500;
+      int table_elements = (size == 1) ? 2000 : 300;
+      string query = $sformatf("backpressure %0d runs", runs);
+      ready_percent = (size == 1) ? 50 : 75;
+      pattern_seed = 7919 * (size + 1);
+      build_alternating_query(runs, last_rows, table_elements);
+      table_saved = table_queue;
+
+      backpressure_run({query, ", filter off"}, '0, '0, table_saved, runs, last_rows, table_elements);
+      plain_accepts.delete();
+      foreach (received[i]) plain_accepts[received[i].key] = accept_cycles[i];
+      plain_done = done_cycle;
+      $display("%-28s ready %0d%%, %0d groups, %0d cycles held, done in cycle %0d", {query, ", filter off"},
+               ready_percent, reference.size(), held_cycles, done_cycle);
+
+      foreach (settings[s]) begin
+        string   name = {query, ", ", labels[s]};
+        record_t last_group;
+        int      query_failures;
+        int      exit_mismatches = 0;
+        int      accept_mismatches = 0;
+        int      later = 0;
+        int      earlier = 0;
+        longint  gain = 0;
+        longint  want_done;
+
+        backpressure_run({name, ", reference"}, '0, settings[s], table_saved, runs, last_rows, table_elements);
+        reference_exits = exit_cycles;
+        reference_keys = exit_keys;
+        reference_accepts.delete();
+        foreach (received[i]) reference_accepts[received[i].key] = accept_cycles[i];
+        reference_done = done_cycle;
+
+        backpressure_run(name, settings[s], '0, table_saved, runs, last_rows, table_elements);
+        query_failures = failures;
+        if (expected_filtered == 0 || (s != 0 && expected.size() == 0))
+          fail($sformatf("%s: %0d groups sent and %0d dropped", name, expected.size(), expected_filtered));
+        begin
+          bit [31:0] last_key;
+          void'(reference.last(last_key));
+          last_group = reference[last_key];
+        end
+
+        // exact rule against the reference run
+        for (int i = 0; i < exit_cycles.size() && i < reference_exits.size(); i++)
+          if (exit_cycles[i] != reference_exits[i] || exit_keys[i] != reference_keys[i]) begin
+            if (exit_mismatches == 0)
+              fail($sformatf("%s: group %0d (key %h) leaves the combiner in cycle %0d, expected key %h in cycle %0d",
+                             name, i, exit_keys[i], exit_cycles[i], reference_keys[i], reference_exits[i]));
+            exit_mismatches++;
+          end
+        foreach (received[i]) begin
+          bit [31:0] key = received[i].key;
+          if (!reference_accepts.exists(key) || reference_accepts[key] != accept_cycles[i]) begin
+            if (accept_mismatches == 0)
+              fail($sformatf("%s: record %0d (key %h) taken in cycle %0d, expected cycle %0d", name, i, key,
+                             accept_cycles[i], reference_accepts.exists(key) ? reference_accepts[key] : -1));
+            accept_mismatches++;
+          end
+        end
+        want_done = reference_done - (having_keeps(last_group, settings[s]) ? 0 : 1);
+        if (done_cycle != want_done)
+          fail($sformatf("%s: done in cycle %0d, expected %0d (reference %0d, last group %s)", name, done_cycle,
+                         want_done, reference_done, having_keeps(last_group, settings[s]) ? "sent" : "dropped"));
+
+        // weakest rule against the plain filter-off run
+        foreach (received[i]) begin
+          bit [31:0] key = received[i].key;
+          if (accept_cycles[i] > plain_accepts[key]) begin
+            if (later == 0)
+              fail($sformatf("%s: record %0d (key %h) taken in cycle %0d, later than in cycle %0d with the filter off",
+                             name, i, key, accept_cycles[i], plain_accepts[key]));
+            later++;
+          end else if (accept_cycles[i] < plain_accepts[key]) begin
+            earlier++;
+            if (plain_accepts[key] - accept_cycles[i] > gain) gain = plain_accepts[key] - accept_cycles[i];
+          end
+        end
+        if (done_cycle > plain_done)
+          fail($sformatf("%s: done in cycle %0d, later than in cycle %0d with the filter off", name, done_cycle, plain_done));
+
+        tally({name, ", timing"}, query_failures);
+        $display("%-28s %0d dropped, %0d cycles held, done in cycle %0d (reference %0d, filter off %0d), %0d groups leave and %0d records are taken in another cycle than in the reference, %0d records taken earlier than with the filter off (up to %0d cycles), %0d later",
+                 name, expected_filtered, held_cycles, done_cycle, reference_done, plain_done, exit_mismatches,
+                 accept_mismatches, earlier, gain, later);
+      end
+    end
+    pattern_on = 1'b0;
+    {ready_percent, request_ready_percent, table_valid_percent, latency_min, latency_max} =
+      {saved[0], saved[1], saved[2], saved[3], saved[4]};
+  endtask
+
   // SEQUENCE
   initial begin
     longint cycles;
@@ -746,6 +1072,8 @@ module tb_merge_unit;
     having_sweep();
     stall_check();
     if ($test$plusargs("having_only")) begin
+      wide_count_sweep();
+      backpressure_check();
       $display("%0d passed, %0d failed", passed, failed);
       if (failures == 0) $display("PASS merge_unit");
       else               $display("FAIL merge_unit, %0d failures", failures);
@@ -800,6 +1128,10 @@ module tb_merge_unit;
     latency_max = 2 * SRAM_BLOCK_LATENCY;
     run_query("64 runs, key-ordered, slow", 64, 4096,  0, KEYS_ORDERED, rate_cycles);
     report_rate($sformatf("64 runs key-ordered, no table, latency %0d", latency_min), rate_cycles);
+
+    // Last, so that every query above keeps its random sequence
+    wide_count_sweep();
+    backpressure_check();
     $display("%0d passed, %0d failed", passed, failed);
     if (failures == 0) $display("PASS merge_unit");
     else               $display("FAIL merge_unit, %0d failures", failures);

@@ -27,7 +27,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               having_usb_reset having_host_abort_merge
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -98,6 +98,12 @@ sim:
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)
+
+# Host ABORT after each record batch of the filtered spill query of having_abort_sweep,
+# each against the bounds of the end-of-query frame, JOBS at a time (default 3, about
+# 2 minutes); outside CI (runs/having_gaps.md)
+having-abort-sweep:
+	BUILD=$(BUILD) tb/having_abort_sweep $(if $(filter command line environment,$(origin JOBS)),$(JOBS),3)
 
 # Line coverage of rtl/core over the CI cases against the 90% bar (runs/coverage.md)
 coverage:
@@ -201,8 +207,9 @@ ci:
 	tests/run_ci.sh
 
 # Every result from committed files: CI, the Murphi models, the refusal study, the long
-# case, the full-length rate runs, coverage, the four-state run, the gate-level smoke
-# test, the equivalence checks, the pin-level simulation, the sign-off place and route
-# of every seed beside them, and the bitstream of the committed seed.
+# case, the HAVING abort sweep, the full-length rate runs, coverage, the four-state run,
+# the gate-level smoke test, the equivalence checks, the pin-level simulation, the
+# sign-off place and route of every seed beside them, and the bitstream of the committed
+# seed.
 release:
 	BUILD=$(BUILD) SEED=$(SEED) PYTHON=$(PYTHON) flow/release

@@ -267,6 +267,7 @@ module tb_merge_unit;
   // the cycle after it entered the output register.
   bit      pattern_on = 1'b0;
   int      pattern_seed = 0;
+  int      run_seed = 1;                // +seed
   having_t forced_drop = '0;
 
   function automatic bit [31:0] mix(bit [31:0] value);
@@ -970,7 +971,7 @@ module tb_merge_unit;
       int table_elements = (size == 1) ? 2000 : 300;
       string query = $sformatf("backpressure %0d runs", runs);
       ready_percent = (size == 1) ? 50 : 75;
-      pattern_seed = 7919 * (size + 1);
+      pattern_seed = run_seed * 7919 * (size + 1);
       build_alternating_query(runs, last_rows, table_elements);
       table_saved = table_queue;
 
@@ -1065,6 +1066,7 @@ module tb_merge_unit;
     int     seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    run_seed = seed;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);

@@ -855,6 +855,7 @@ module tb_groupby_core;
   // query. The engine state in the cycle before the abort state shows where it landed.
   int         merge_abort_query = -1;
   int         merge_abort_state = -1;        // engine state left for the abort, -1 before it
+  int         merge_abort_batches = -1;      // record batches received before the abort
   logic [3:0] engine_state_sampled = '0;
   bit         planted_abort_state = 1'b0;
 
@@ -869,8 +870,14 @@ module tb_groupby_core;
     int      received = 0;
     int      next = 0;
     realtime start = $realtime;
-    merge_abort_query = query;
-    merge_abort_state = -1;
+    merge_abort_query   = query;
+    merge_abort_state   = -1;
+    merge_abort_batches = batches_wanted;
+
+    // With no batch to wait for, the abort waits for the merge to start instead
+    if (batches_wanted == 0)
+      while (`TB_CORE.u_query_control.state != 4'd4 && $realtime - start < query_timeout_us * 1000.0)
+        @(posedge clk_usb);
     while (received < batches_wanted && $realtime - start < query_timeout_us * 1000.0) begin
       while (next < received_batches.size()) begin
         if (received_batches[next].query == query && !received_batches[next].flags[FLAG_EOQ]) received++;
@@ -885,10 +892,14 @@ module tb_groupby_core;
              received, received_records.size() - open_query_first);
   endtask
 
-  // An abort after k record batches must have found the merge running.
+  // An abort after k record batches must have found the merge running. Before the last
+  // record batch has arrived the merge may already have judged its last group, so an
+  // abort after all but the last batch may find the finish state as well.
   function automatic void check_abort_in_merge(input int query);
     int expected_state = planted_abort_state ? 5 : 4;
     if (query != merge_abort_query) return;
+    if (!planted_abort_state && merge_abort_state == 5 && merge_abort_batches == expected_batch_count[query] - 1)
+      expected_state = 5;
     if (planted_abort_state) begin
       planted_abort_state = 1'b0;
       $display("planted fault: host abort expected in engine state %0d", expected_state);

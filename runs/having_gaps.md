@@ -122,19 +122,26 @@ abort after 26: FAIL exit status 1, failed checks 1, first query 0 host ABORT to
 having_abort_sweep: 25 of 27 abort points pass, 2 fail, 88 s
 ```
 
-Points 1 to 25 pass. Points 0 and 26 fail only the testbench's check that the abort
-landed in the merge, and every bound holds at both:
+At a48a7f5 points 1 to 25 passed. Points 0 and 26 failed only the testbench's check
+that the abort landed in the merge, and every bound held at both:
 
-- With N = 0 the host writes ABORT right after the ARM, so the abort lands in the
+- With N = 0 the host wrote ABORT right after the ARM, so the abort landed in the
   ingest (state 2), with records sent 0 and groups filtered 0.
-- With N = 26 the merge has judged its last group before the receiver holds the 26th
-  batch, so the abort lands in finish (state 5), with records sent 2,036 (25 to 26
+- With N = 26 the merge had judged its last group before the receiver held the 26th
+  batch, so the abort landed in finish (state 5), with records sent 2,036 (25 to 26
   batches acknowledged) and groups filtered 2,131, every dropped group.
 
-The event `host_abort_merge` reaches the merge only for N from 1 to the number of
-record batches less 2 on this query. The two points stay in the sweep as misses, so
-the target fails until the testbench either waits for the merge at N = 0 and expects
-finish when the merge has ended, or the model refuses those points.
+Both were the testbench's, not the design's. The testbench now waits for the merge
+state before an abort after 0 batches, and accepts finish for the abort after all but
+the last record batch, where the merge may have ended before the last batch arrived.
+The sweep script takes state 5 only at that last point. The rerun passes every point
+(four jobs, beside other runs):
+
+```
+abort after  0: PASS engine state 4, records sent 0 (0 to 0 batches acknowledged), groups filtered 0 (0 to 2131), 20 s
+abort after 26: PASS engine state 5, records sent 2036 (25 to 26 batches acknowledged), groups filtered 2131 (2013 to 2131), 13 s
+having_abort_sweep: 27 of 27 abort points pass, 0 fail, 120 s
+```
 
 The sweep fails on a bad input. With `PLANT=groups_filtered_abort`, the testbench fault
 that reports one more group filtered than the most the frame may hold, every point
@@ -156,10 +163,10 @@ With `RUN_TIMEOUT=2` every point fails as a time-out (0 of 27 in 31 s).
 | `make lint` | passes |
 | `tb/run_case having_host_abort_merge` | 2,703 checks passed, unchanged |
 | `make having-abort-sweep` at a48a7f5 | 25 of 27 points pass, 88 s |
+| `make having-abort-sweep` with the testbench fix | 27 of 27 points pass, 120 s |
 
 ## Not covered
 
-- The sweep fails at points 0 and 26 until the testbench or the model is changed.
 - The sweep runs seed 1 and return phase 1 only, and aborts at batch ends, not at
   chosen cycles of the merge.
 - The case `having_abort_sweep` is not among the CI cases. `make sim` and

@@ -138,7 +138,7 @@ The sweep script takes state 5 only at that last point. The rerun passes every p
 (four jobs, beside other runs):
 
 ```
-abort after  0: PASS engine state 4, records sent 0 (0 to 0 batches acknowledged), groups filtered 0 (0 to 2131), 20 s
+abort after  0: PASS engine state 4, records sent 0 (0 to 0 batches acknowledged), groups filtered 0 (0 to 2131), 14 s
 abort after 26: PASS engine state 5, records sent 2036 (25 to 26 batches acknowledged), groups filtered 2131 (2013 to 2131), 13 s
 having_abort_sweep: 27 of 27 abort points pass, 0 fail, 120 s
 ```

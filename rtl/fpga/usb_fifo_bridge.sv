@@ -129,27 +129,34 @@ module usb_fifo_bridge (
         end
 
       // WRITE ONE WORD
-      WRITE_STROBE:
+      // The data lines and their drive take no part of usb_txe_n, so the flag's pad
+      // feeds only the strobe and the state. With both, its path fanned out to all 32
+      // data pads across the top edge and set the usb_clock limit.
+      WRITE_STROBE: begin
+        drive_next    = 1'b1;
+        data_out_next = response_word[response_index];
         if (!txe_seen_n) begin
-          drive_next    = 1'b1;
-          data_out_next = response_word[response_index];
-          wr_n_next     = 1'b0;
-          state_next    = WRITE_HOLD;
+          wr_n_next  = 1'b0;
+          state_next = WRITE_HOLD;
         end
+      end
       WRITE_HOLD: begin
         wr_n_next  = 1'b1;
         state_next = WRITE_CHECK;
       end
-      WRITE_CHECK:
+      // The drive falls after the last word whether or not it moved, and a repeated
+      // strobe raises it again with the data, while usb_wr_n is high.
+      WRITE_CHECK: begin
+        drive_next = !response_index;
         if (txe_seen_n) begin
           state_next = WRITE_STROBE;
         end else if (!response_index) begin
           response_index_next = 1'b1;
           state_next          = WRITE_STROBE;
         end else begin
-          drive_next = 1'b0;
           state_next = IDLE;
         end
+      end
 
       default:
         state_next = IDLE;

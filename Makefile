@@ -53,19 +53,21 @@ checks:
 	flow/check_banks constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_ram_tiling
 	registers/generate --check $(BUILD)/checks/registers
-	$(MAKE) --no-print-directory command-words-build
+	$(MAKE) --no-print-directory command-words-build SW_BUILD=$(BUILD)/checks/sw
 
 # REGISTER MAP
 # The C test builds the command words of one write and one read with the firmware's
 # header. After the cases, they must equal the words that the register_map case sent
-# through the USB FIFO chip model.
+# through the USB FIFO chip model. The checks and sim stages of CI run side by side, so
+# each builds the test in a folder of its own.
+SW_BUILD ?= $(BUILD)/sw
 command-words-build:
-	mkdir -p $(BUILD)/sw
-	gcc -std=c99 -Wall -Wextra -Werror -pedantic -Isw/include -o $(BUILD)/sw/command_words sw/test/command_words.c
-	$(BUILD)/sw/command_words > $(BUILD)/sw/command_words.txt
+	mkdir -p $(SW_BUILD)
+	gcc -std=c99 -Wall -Wextra -Werror -pedantic -Isw/include -o $(SW_BUILD)/command_words sw/test/command_words.c
+	$(SW_BUILD)/command_words > $(SW_BUILD)/command_words.txt
 
 command-words: command-words-build
-	sw/test/compare_command_words $(BUILD)/sw/command_words.txt $(BUILD)/cases/register_map/run.log
+	sw/test/compare_command_words $(SW_BUILD)/command_words.txt $(BUILD)/cases/register_map/run.log
 
 # MODEL
 model-test:

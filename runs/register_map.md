@@ -65,6 +65,7 @@ build folder.
 | `make sim JOBS=2` / `JOBS=3` | 42 cases pass, 87,394 checks | 42 cases pass, 87,394 checks, every case's count equal (`register_map` 2,402) |
 | `yosys -c tb/gate/synth.tcl` (generic netlist of `groupby_core`) | 135,362 cells | 135,362 cells, netlist file byte-identical |
 | `flow/equiv_check 73cbccc` | | proven for `query_control`, `register_bridge`, `trace_capture`, `monitor_unit`, `ingress_training_registers` |
+| `make sim` after merging main 6ca1779 (USB bridge and HAVING gaps, no change under `rtl/core`) | 42 cases pass, 87,394 checks | 42 cases pass, 87,394 checks, every case's count equal |
 
 The first conversion left 29 fewer cells (135,333). The cause was the form of the
 decoders, not their function: a casez pattern of the four `THRESHOLD` addresses and a
@@ -73,6 +74,9 @@ lists the four addresses and the bridge compares against `USB_REGISTERS_END`, as
 literals did, and the netlist is the same again. The three smaller modules, converted
 first, gave a byte-identical netlist against 9206d92.
 
-`make lint` is clean, `make checks` passes and the model tests pass (315). The ECP5
-synthesis, the pin-level simulation and the gate-level smoke test were not run for this
-change.
+`make lint` is clean, `make checks` passes and the model tests pass (315). `make unit
+UNIT_JOBS=2` passed trace, monitor, cdc, sram, sort and hash, while partition, egress,
+ingress and merge failed to build with `No space left on device` on the shared disk. Run
+again one at a time after space was freed, all four pass with every plant caught. The
+ECP5 synthesis, the pin-level simulation and the gate-level smoke test were not run for
+this change.

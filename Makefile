@@ -27,7 +27,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               having_usb_reset having_host_abort_merge
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc mutations model release clean
 
 all: ci
 
@@ -189,6 +189,12 @@ pack-check: synth
 	BUILD=$(BUILD) flow/check_pack
 	BUILD=$(BUILD) flow/check_floorplan_fit
 	BUILD=$(BUILD) flow/check_usb_inputs
+
+# Merge unit alone, out of context on seeds 1 to 6, OOC_JOBS side by side: fails when
+# a seed misses the unit target (runs/merge_ooc.md). Not part of CI.
+OOC_JOBS ?= 3
+merge-ooc:
+	BUILD=$(BUILD) OOC_JOBS=$(OOC_JOBS) flow/ooc_merge
 
 # PLANTED FAULTS
 MUTATION_JOBS      ?= 3

@@ -40,38 +40,45 @@ module merge_fetch
   // FREED BLOCK QUEUE
   // A freed block that finds the queue empty and outside the opening passes is
   // requested in the cycle it arrives and not queued, which takes a cycle off
-  // every refill.
-  logic [3:0] freed_read_pointer;
+  // every refill. The head of the queue is kept in flops, loaded from the entry
+  // behind it on a pop, so the register file read stays off the request path.
+  logic [3:0] freed_next_pointer;   // entry behind the head
   logic [3:0] freed_write_pointer;
   logic [4:0] freed_count;
   logic       freed_queued;       // freed_count is not zero
+  logic       freed_single;       // freed_count is one
   logic       freed_push;
   logic       freed_pop;
   logic       freed_direct;
   logic [4:0] freed_count_next;
   logic [7:0] queued_leaf;
   logic [BLOCK_NUMBER_BITS-1:0] queued_block;
+  logic [7:0] following_leaf;
+  logic [BLOCK_NUMBER_BITS-1:0] following_block;
 
   assign freed_count_next = freed_count + 5'(freed_push) - 5'(freed_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freed_read_pointer  <= '0;
+      freed_next_pointer  <= 4'd1;
       freed_write_pointer <= '0;
       freed_count         <= '0;
       freed_queued        <= 1'b0;
+      freed_single        <= 1'b0;
       freed_room          <= 1'b1;
     end else if (clear) begin
-      freed_read_pointer  <= '0;
+      freed_next_pointer  <= 4'd1;
       freed_write_pointer <= '0;
       freed_count         <= '0;
       freed_queued        <= 1'b0;
+      freed_single        <= 1'b0;
       freed_room          <= 1'b1;
     end else begin
       if (freed_push) freed_write_pointer <= freed_write_pointer + 4'd1;
-      if (freed_pop)  freed_read_pointer  <= freed_read_pointer + 4'd1;
+      if (freed_pop)  freed_next_pointer  <= freed_next_pointer + 4'd1;
       freed_count  <= freed_count_next;
       freed_queued <= freed_count_next != 5'd0;
+      freed_single <= freed_count_next == 5'd1;
       freed_room   <= freed_count_next <= 5'(FREED_DEPTH - 4);
     end
   end
@@ -81,8 +88,16 @@ module merge_fetch
     .write_enable (freed_push),
     .write_address(freed_write_pointer),
     .write_data   ({freed_leaf, freed_block}),
-    .read_address (freed_read_pointer),
-    .read_data    ({queued_leaf, queued_block}));
+    .read_address (freed_next_pointer),
+    .read_data    ({following_leaf, following_block}));
+
+  // A push into an empty queue, or behind a single entry that is popped, is
+  // the next head itself.
+  always_ff @(posedge clk)
+    if (freed_push && (freed_pop ? freed_single : !freed_queued))
+      {queued_leaf, queued_block} <= {freed_leaf, freed_block};
+    else if (freed_pop)
+      {queued_leaf, queued_block} <= {following_leaf, following_block};
 
   // CANDIDATE
   // Opening passes request the first LEAF_BLOCKS blocks of every run. After them
@@ -95,9 +110,7 @@ module merge_fetch
   logic                         candidate_valid;
   logic [7:0]                   candidate_leaf;
   logic [BLOCK_NUMBER_BITS-1:0] candidate_block;
-  logic [12:0]                  run_rows;
-  logic [13:0]                  first_row;
-  logic [13:0]                  rows_left;
+  logic [11:0] first_row;
   logic        candidate_needed;
   logic        request_free;
   logic        outstanding_room;
@@ -105,22 +118,52 @@ module merge_fetch
   logic        advance;
   logic [4:0]  outstanding_count;
 
+  // Each source's block is sized on its own flops, side by side, and the source
+  // is picked afterwards, because the run length compare and the subtraction
+  // behind the source select missed the unit target.
+  typedef struct packed {
+    logic                  needed;
+    logic                  final_block;
+    logic [BLOCK_BITS-1:0] last_row;
+  } block_plan_t;
+
+  function automatic block_plan_t plan_of(input logic [7:0] leaf, input logic [BLOCK_NUMBER_BITS-1:0] block,
+                                          input logic [8:0] runs, input logic [12:0] last_rows);
+    logic [12:0] run_rows;
+    logic [13:0] first;
+    logic [13:0] rows_left;
+    block_plan_t plan;
+    if ({1'b0, leaf} + 9'd1 < runs)       run_rows = 13'd4096;
+    else if ({1'b0, leaf} + 9'd1 == runs) run_rows = last_rows;
+    else                                  run_rows = 13'd0;
+    first            = 14'(block) << BLOCK_BITS;
+    rows_left        = 14'(run_rows) - first;
+    plan.needed      = first < 14'(run_rows);
+    plan.final_block = rows_left <= 14'(BLOCK_ROWS);
+    plan.last_row    = plan.final_block ? BLOCK_BITS'(rows_left - 14'd1) : BLOCK_BITS'(BLOCK_ROWS - 1);
+    return plan;
+  endfunction
+
+  block_plan_t opening_plan;
+  block_plan_t queued_plan;
+  block_plan_t freed_plan;
+  block_plan_t candidate_plan;
+
+  assign opening_plan = plan_of(opening_leaf, BLOCK_NUMBER_BITS'(opening_pass), run_count, last_run_rows);
+  assign queued_plan  = plan_of(queued_leaf, queued_block, run_count, last_run_rows);
+  assign freed_plan   = plan_of(freed_leaf, freed_block, run_count, last_run_rows);
+
   assign freed_direct    = !opening && !freed_queued && freed_valid;
   assign candidate_valid = opening || freed_queued || freed_valid;
   assign candidate_leaf  = opening ? opening_leaf
                          : freed_queued ? queued_leaf : freed_leaf;
   assign candidate_block = opening ? BLOCK_NUMBER_BITS'(opening_pass)
                          : freed_queued ? queued_block : freed_block;
+  assign candidate_plan  = opening ? opening_plan
+                         : freed_queued ? queued_plan : freed_plan;
 
-  always_comb begin
-    if ({1'b0, candidate_leaf} + 9'd1 < run_count)       run_rows = 13'd4096;
-    else if ({1'b0, candidate_leaf} + 9'd1 == run_count) run_rows = last_run_rows;
-    else                                                 run_rows = 13'd0;
-  end
-
-  assign first_row        = 14'(candidate_block) << BLOCK_BITS;
-  assign rows_left        = 14'(run_rows) - first_row;
-  assign candidate_needed = first_row < 14'(run_rows);
+  assign first_row        = 12'(candidate_block) << BLOCK_BITS;
+  assign candidate_needed = candidate_plan.needed;
   assign request_free     = !read_request_valid || read_request_ready;
   assign outstanding_room = outstanding_count < 5'(FETCH_OUTSTANDING);
   assign issue            = run && candidate_valid && candidate_needed && request_free && outstanding_room;
@@ -156,8 +199,8 @@ module merge_fetch
   logic                  block_final;
   logic [BLOCK_BITS-1:0] block_last_row;
 
-  assign block_final    = rows_left <= 14'(BLOCK_ROWS);
-  assign block_last_row = block_final ? BLOCK_BITS'(rows_left - 14'd1) : BLOCK_BITS'(BLOCK_ROWS - 1);
+  assign block_final    = candidate_plan.final_block;
+  assign block_last_row = candidate_plan.last_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,7 +212,7 @@ module merge_fetch
       read_request_valid   <= 1'b0;
     end else if (request_free) begin
       read_request_valid   <= issue;
-      read_request_address <= {candidate_leaf, first_row[11:0]};
+      read_request_address <= {candidate_leaf, first_row};
       read_request_count   <= 4'(block_last_row) + 4'd1;
       read_request_tag     <= candidate_leaf;
     end

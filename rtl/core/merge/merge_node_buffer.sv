@@ -20,10 +20,13 @@ module merge_node_buffer
 
   // PARENT SIDE
   input  logic [PARENT_BITS-1:0] read_parent,    // heads of nodes read_parent*4 + 0..3
+  input  logic                   next_load,      // read_parent takes the next_parent that next_onehot picks
+  input  logic [PARENT_BITS-1:0] next_parent [4],
+  input  logic [3:0]             next_onehot,
   output tree_element_t          head [4],
   output logic [3:0]             nonempty,
-  input  logic                   consume_valid,  // consume child consume_child of read_parent
-  input  logic [1:0]             consume_child
+  input  logic                   consume_valid,  // consume the child of read_parent that consume_onehot picks
+  input  logic [3:0]             consume_onehot
 );
 
   localparam int NODES        = 1 << NODE_BITS;
@@ -52,22 +55,60 @@ module merge_node_buffer
   tree_element_t dummy;
   assign dummy = '{rank: RANK_DUMMY, key: '0, value: '0};
 
+  // READ POINTERS
+  // The read pointers of the parent being read are kept in flops, so its heads
+  // are a single register file read away from the request. The pointer file is
+  // read at each of the four parents that can come next, beside the compare
+  // that picks one, and a parent read twice in a row counts on in its flops.
+  // The one-hot winners are used, not their index, to keep a level of logic off
+  // the compare.
   logic [POINTER_BITS-1:0] read_pointer [4];
+  logic [3:0]              next_same;           // next_parent[k] is read_parent
+  logic                    next_moves;
+
+  for (genvar k = 0; k < 4; k++) begin : g_next_same
+    assign next_same[k] = next_parent[k] == read_parent;
+  end
+
+  assign next_moves = next_load && (next_onehot & ~next_same) != 4'd0;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic                    bank_write;
+    logic                    bank_consume;
+    logic [POINTER_BITS-1:0] next_pointer [4];
+    logic [POINTER_BITS-1:0] next_pick;
     logic [POINTER_BITS-1:0] parent_write_pointer;
 
-    assign bank_write = write_valid && write_node[1:0] == 2'(bank);
+    assign bank_write   = write_valid && write_node[1:0] == 2'(bank);
+    assign bank_consume = consume_valid && consume_onehot[bank];
 
     // POINTERS SEEN BY THE PARENT
-    merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(PARENTS)) read_pointers (
-      .clk,
-      .write_enable (prime || (consume_valid && consume_child == 2'(bank))),
-      .write_address(prime ? prime_parent : read_parent),
-      .write_data   (prime ? '0 : read_pointer[bank] + 1'b1),
-      .read_address (read_parent),
-      .read_data    (read_pointer[bank]));
+    for (genvar k = 0; k < 4; k++) begin : g_next
+      merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(PARENTS)) read_pointers (
+        .clk,
+        .write_enable (prime || bank_consume),
+        .write_address(prime ? prime_parent : read_parent),
+        .write_data   (prime ? '0 : read_pointer[bank] + 1'b1),
+        .read_address (next_parent[k]),
+        .read_data    (next_pointer[k]));
+    end
+
+    always_comb begin
+      next_pick = '0;
+      for (int k = 0; k < 4; k++)
+        if (next_onehot[k]) next_pick = next_pick | next_pointer[k];
+    end
+
+    always_ff @(posedge clk)
+      if (prime)             read_pointer[bank] <= '0;
+      else if (next_moves)   read_pointer[bank] <= next_pick;
+      else if (bank_consume) read_pointer[bank] <= read_pointer[bank] + 1'b1;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!prime && consume_valid && read_pointer[bank] != g_next[0].read_pointers.memory[read_parent])
+        $error("%m: read pointer flops differ from the pointer file");
+`endif
 
     merge_register_file #(.WIDTH(POINTER_BITS), .DEPTH(PARENTS)) parent_write_pointers (
       .clk,
@@ -82,8 +123,19 @@ module merge_node_buffer
     // ENTRIES
     if (SPLIT_ENTRIES) begin : g_split
       // Every entry is read at the parent index and the pointer picks one late,
-      // which keeps the pointer read off the address path.
-      tree_element_t entry_data [ENTRIES];
+      // which keeps the pointer off the address path. The value bits are picked
+      // by a pointer read from a file of their own, because they feed only the
+      // parent's refill and the flops then drive the key bits alone.
+      tree_element_t           entry_data [ENTRIES];
+      logic [ENTRY_BITS-1:0]   value_entry;
+
+      merge_register_file #(.WIDTH(ENTRY_BITS), .DEPTH(PARENTS)) value_entries (
+        .clk,
+        .write_enable (prime || bank_consume),
+        .write_address(prime ? prime_parent : read_parent),
+        .write_data   (prime ? '0 : ENTRY_BITS'(read_pointer[bank] + 1'b1)),
+        .read_address (read_parent),
+        .read_data    (value_entry));
 
       for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         merge_register_file #(.WIDTH($bits(tree_element_t)), .DEPTH(PARENTS)) entries (
@@ -95,7 +147,9 @@ module merge_node_buffer
           .read_data    (entry_data[entry]));
       end
 
-      assign head[bank] = entry_data[read_pointer[bank][ENTRY_BITS-1:0]];
+      assign head[bank] = '{rank:  entry_data[read_pointer[bank][ENTRY_BITS-1:0]].rank,
+                            key:   entry_data[read_pointer[bank][ENTRY_BITS-1:0]].key,
+                            value: entry_data[value_entry].value};
     end else begin : g_shared
       merge_register_file #(.WIDTH($bits(tree_element_t)), .DEPTH(2 * PARENTS)) entries (
         .clk,

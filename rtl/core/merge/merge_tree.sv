@@ -55,42 +55,54 @@ module merge_tree
   tree_element_t level3_write_element;
 
   logic          level1_consume;
-  logic [1:0]    level1_consume_child;
   logic          level2_consume;
-  logic [1:0]    level2_consume_child;
   logic          level3_consume;
-  logic [1:0]    level3_consume_child;
 
   logic          request1_valid;
   logic [1:0]    request1_node;
   logic          request2_valid;
   logic [3:0]    request2_node;
 
+  // The upper levels load their requests in every cycle without a stall, and each
+  // buffer reads its pointers for the four requests that can come next.
+  logic          upper_stall;
+  logic [3:0]    root_onehot;
+  logic [3:0]    level1_onehot;
+  logic [3:0]    level2_onehot;
+  logic [1:0]    level2_next_parent [4];
+  logic [3:0]    level3_next_parent [4];
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      level2_next_parent[k] = 2'(k);
+      level3_next_parent[k] = {request1_node, 2'(k)};
+    end
+
   merge_node_buffer #(.NODE_BITS(2), .SPLIT_ENTRIES(1'b0)) level1 (
     .clk, .prime, .prime_address,
     .write_valid(level1_write), .write_node(level1_write_node), .write_element(level1_write_element),
-    .read_parent(1'b0), .head(level1_head), .nonempty(level1_nonempty),
-    .consume_valid(level1_consume), .consume_child(level1_consume_child));
+    .read_parent(1'b0), .next_load(1'b1), .next_parent('{default: 1'b0}), .next_onehot(4'b0001),
+    .head(level1_head), .nonempty(level1_nonempty),
+    .consume_valid(level1_consume), .consume_onehot(root_onehot));
 
   merge_node_buffer #(.NODE_BITS(4), .SPLIT_ENTRIES(1'b0)) level2 (
     .clk, .prime, .prime_address,
     .write_valid(level2_write), .write_node(level2_write_node), .write_element(level2_write_element),
-    .read_parent(request1_node), .head(level2_head), .nonempty(level2_nonempty),
-    .consume_valid(level2_consume), .consume_child(level2_consume_child));
+    .read_parent(request1_node), .next_load(!upper_stall), .next_parent(level2_next_parent),
+    .next_onehot(root_onehot), .head(level2_head), .nonempty(level2_nonempty),
+    .consume_valid(level2_consume), .consume_onehot(level1_onehot));
 
   merge_node_buffer #(.NODE_BITS(6), .SPLIT_ENTRIES(1'b1), .ENTRIES(LEVEL3_ENTRIES)) level3 (
     .clk, .prime, .prime_address,
     .write_valid(level3_write), .write_node(level3_write_node), .write_element(level3_write_element),
-    .read_parent(request2_node), .head(level3_head), .nonempty(level3_nonempty),
-    .consume_valid(level3_consume), .consume_child(level3_consume_child));
+    .read_parent(request2_node), .next_load(!upper_stall), .next_parent(level3_next_parent),
+    .next_onehot(level1_onehot), .head(level3_head), .nonempty(level3_nonempty),
+    .consume_valid(level3_consume), .consume_onehot(level2_onehot));
 
   // WINNERS
   logic [3:0][33:0] level1_keys;
   logic [3:0][33:0] level2_keys;
   logic [3:0][33:0] level3_keys;
-  logic [3:0]       root_onehot;
-  logic [3:0]       level1_onehot;
-  logic [3:0]       level2_onehot;
   logic [1:0]       root_winner;
   logic [1:0]       level1_winner;
   logic [1:0]       level2_winner;
@@ -128,7 +140,6 @@ module merge_tree
   logic [5:0]    skid_node;
   logic          leaf_advance;
   logic          level2_go;
-  logic          upper_stall;
   logic          root_go;
   logic          root_finished;
   logic [1:0]    out_count;
@@ -140,19 +151,16 @@ module merge_tree
 
   assign root_element         = pick(level1_head, root_onehot);
   assign level1_consume       = root_go;
-  assign level1_consume_child = root_winner;
 
   assign level1_write         = request1_valid && !upper_stall;
   assign level1_write_node    = request1_node;
   assign level1_write_element = pick(level2_head, level1_onehot);
   assign level2_consume       = level1_write;
-  assign level2_consume_child = level1_winner;
 
   assign level2_write         = level2_go;
   assign level2_write_node    = request2_node;
   assign level2_write_element = pick(level3_head, level2_onehot);
   assign level3_consume       = level2_go;
-  assign level3_consume_child = level2_winner;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -99,6 +99,12 @@ module merge_fetch
     else if (freed_pop)
       {queued_leaf, queued_block} <= {following_leaf, following_block};
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (run && freed_queued && {queued_leaf, queued_block} != freed_queue.memory[freed_next_pointer - 4'd1])
+      $error("%m: freed-block queue head flops differ from the queue");
+`endif
+
   // CANDIDATE
   // Opening passes request the first LEAF_BLOCKS blocks of every run. After them
   // every freed block asks for the block LEAF_BLOCKS ahead of it in its run.

@@ -51,12 +51,38 @@ module merge_fetch
   logic       freed_pop;
   logic       freed_direct;
   logic [4:0] freed_count_next;
+  logic       freed_queued_next;
+  logic       freed_single_next;
+  logic       freed_room_next;
   logic [7:0] queued_leaf;
   logic [BLOCK_NUMBER_BITS-1:0] queued_block;
   logic [7:0] following_leaf;
   logic [BLOCK_NUMBER_BITS-1:0] following_block;
 
-  assign freed_count_next = freed_count + 5'(freed_push) - 5'(freed_pop);
+  // The count and its flags after a push or a pop are worked out from the flops,
+  // and push and pop only pick them, because both settle late in the cycle. Each
+  // flag already holds for the count in its flop.
+  always_comb
+    case ({freed_push, freed_pop})
+      2'b10: begin
+        freed_count_next  = freed_count + 5'd1;
+        freed_queued_next = 1'b1;
+        freed_single_next = !freed_queued;
+        freed_room_next   = freed_count <= 5'(FREED_DEPTH - 5);
+      end
+      2'b01: begin
+        freed_count_next  = freed_count - 5'd1;
+        freed_queued_next = !freed_single;
+        freed_single_next = freed_count == 5'd2;
+        freed_room_next   = freed_count <= 5'(FREED_DEPTH - 3);
+      end
+      default: begin
+        freed_count_next  = freed_count;
+        freed_queued_next = freed_queued;
+        freed_single_next = freed_single;
+        freed_room_next   = freed_room;
+      end
+    endcase
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,9 +103,9 @@ module merge_fetch
       if (freed_push) freed_write_pointer <= freed_write_pointer + 4'd1;
       if (freed_pop)  freed_next_pointer  <= freed_next_pointer + 4'd1;
       freed_count  <= freed_count_next;
-      freed_queued <= freed_count_next != 5'd0;
-      freed_single <= freed_count_next == 5'd1;
-      freed_room   <= freed_count_next <= 5'(FREED_DEPTH - 4);
+      freed_queued <= freed_queued_next;
+      freed_single <= freed_single_next;
+      freed_room   <= freed_room_next;
     end
   end
 
@@ -103,6 +129,10 @@ module merge_fetch
   always_ff @(posedge clk)
     if (run && freed_queued && {queued_leaf, queued_block} != freed_queue.memory[freed_next_pointer - 4'd1])
       $error("%m: freed-block queue head flops differ from the queue");
+  always_ff @(posedge clk)
+    if (rst_n && (freed_queued != (freed_count != 5'd0) || freed_single != (freed_count == 5'd1)
+                  || freed_room != (freed_count <= 5'(FREED_DEPTH - 4))))
+      $error("%m: freed-block queue flags differ from its count");
 `endif
 
   // CANDIDATE

@@ -198,6 +198,9 @@ attempts 2 and 4. Every worst path left starts at the level 2 request and runs t
 a level 3 entry file, the head pick and the 34-bit compare of level 2. Taking more off
 it needs another register stage in the upper levels, which was not tried.
 
+`make merge-ooc` at f6a1e4d, from an empty build folder, gave the same six figures and
+paths as attempt 4 and passed in about 7 minutes with three seeds side by side.
+
 ```
 attempt 4, seed 2: Info: 2.56 ns logic, 12.20 ns routing
                    Sink tree.level3.read_pointer[0]_TRELLIS_FF_Q.DI

@@ -247,8 +247,10 @@ with its own message.
 Place-and-route settings
 ------------------------
 
-Every run of nextpnr uses exactly the options below, apart from those that name the run's
-netlist, log, reports and outputs. CI packs the synthesized design with the pin
+Every run of nextpnr on the whole device uses exactly the options below, apart from
+those that name the run's netlist, log, reports and outputs. The out-of-context run of
+the merge unit (``flow/ooc_merge``, ``make merge-ooc``) places the unit alone with
+``--out-of-context --freq 66.7`` and is not compared with this table. CI packs the synthesized design with the pin
 constraints (``flow/check_pack``), packs it once more to run the floorplan hook on
 it (``flow/check_floorplan_fit``) and once more to check the input cells of the USB
 pins (``flow/check_usb_inputs``), but does not place it. Sign-off place and route

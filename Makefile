@@ -233,8 +233,7 @@ ci:
 # Every result from committed files: CI, the Murphi models, the refusal study, the long
 # case, the HAVING abort sweep, the full-length rate runs, coverage, the four-state run,
 # the gate-level smoke test, the equivalence checks, the pin-level simulation, the merge
-# unit out of context, the
-# sign-off place and route of every seed beside them, and the bitstream of the committed
-# seed.
+# unit out of context, the sign-off place and route of every seed beside them, and the
+# bitstream of the committed seed.
 release:
 	BUILD=$(BUILD) SEED=$(SEED) PYTHON=$(PYTHON) flow/release

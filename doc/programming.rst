@@ -11,6 +11,13 @@ top-level case (``tests/cases``) that runs each one in the testbench
 is known to work against the RTL and the model.
 
 All values are for register map revision 5 (Interface note, section "Register map").
+The C header ``sw/include/groupby_registers.h`` gives every address, field mask and shift,
+the status codes, the HAVING operator codes and the command and response fields with the
+prefix ``GROUPBY_``. It is written by ``registers/generate`` from the one table of the
+register map (``registers/register_map.toml``), which also writes the RTL's address
+package, the model's constants and the Interface note's register tables, and
+``sw/test/command_words.c`` builds the command words of one write and one read with it.
+A driver should take its values from the header rather than from this guide.
 
 Command words
 -------------

@@ -943,7 +943,10 @@ module tb_groupby_core;
                              record_text(received_records[first + i]), record_text(expected_records[expected_first + i])));
         else checks_failed++;
         mismatches++;
-      end else checks_passed++;
+      end else begin
+        checks_passed++;
+        if (check_names) $display("%t check: query %0d record %0d", $realtime, query, i);
+      end
     end
   endfunction
 
@@ -2243,6 +2246,7 @@ module tb_groupby_core;
     logic [31:0] data;
     bit error;
 
+    check_names = $test$plusargs("check_names");
     if (!$value$plusargs("case=%s", case_folder)) begin
       $display("FAIL no +case=FOLDER");
       $fatal(1, "no case");

@@ -156,10 +156,13 @@ package tb_state_pkg;
   int checks_passed = 0;
   int checks_failed = 0;
   int failures_printed = 0;
+  bit check_names = 1'b0;                    // +check_names lists every passing check
 
   function automatic void check(input bit ok, input string what);
-    if (ok) checks_passed++;
-    else begin
+    if (ok) begin
+      checks_passed++;
+      if (check_names) $display("%t check: %s", $realtime, what);
+    end else begin
       checks_failed++;
       if (failures_printed < 40) $display("%t FAIL %s", $realtime, what);
       failures_printed++;

@@ -110,7 +110,7 @@ module tb_traffic_board
     shift = floor_divide(offset, BIT_PS);
     if (!code_is_safe(lane, tap[lane])) begin
       unsafe_samples[lane]++;
-      return 1'($urandom_range(1));
+      return 1'(board_random(2));
     end
     return wire_history[lane][-shift];
   endfunction
@@ -127,9 +127,25 @@ module tb_traffic_board
     end
   endfunction
 
+  // RANDOM CHOICES
+  // The board draws from a generator of its own, seeded from the simulator seed. The
+  // simulator's $urandom stream is shared with every model, and the behavioural RAMs
+  // draw their start contents from it while the gate-level RAM models do not, so with
+  // $urandom the board would send other idle gaps on a netlist than on the RTL.
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned board_random(input int unsigned range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % range;
+  endfunction
+
   bit trace = 1'b0;
 
   initial begin
+    int seed;
+    if ($value$plusargs("verilator+seed+%d", seed) && seed != 0) random_state = 32'(seed) * 32'h9E37_79B9;
     trace = $test$plusargs("link_trace");
     full_rate = $test$plusargs("full_rate");
     build_decode_table(decode_table);
@@ -187,7 +203,7 @@ module tb_traffic_board
     if (pending_symbols.size() == 0 && sending_batch >= 0) begin
       batch_first_sent[sending_batch] = 1'b1;
       sending_batch = -1;
-      idle_columns = 1 + $urandom_range(2);
+      idle_columns = 1 + board_random(3);
       if (full_rate) idle_columns = 0;
     end
     if (epoch_valid && current_query >= 0 && xoff && next_send < queries[current_query].batch_count)

@@ -349,6 +349,13 @@ def parse_event(event):
         if not (0 <= probe < 8 and 0 <= source < 4 and 0 <= post < 2048):
             raise ValueError(f"trace setting out of range: {event!r}")
         return (name, probe, source, post)
+    if name == "lane_slip":
+        if len(event) != 3:
+            raise ValueError(f"lane_slip takes a lane and a number of bits: {event!r}")
+        lane, bits = (int(a, 16) if isinstance(a, str) else int(a) for a in event[1:])
+        if not (0 <= lane < 8 and bits > 0):
+            raise ValueError(f"lane_slip needs a lane of 0 to 7 and a positive number of bits: {event!r}")
+        return (name, lane, bits)
     if name == "reset":
         if len(event) != 3 or event[1] not in RESET_DOMAINS:
             raise ValueError(f"reset takes a domain and a batch: {event!r}")
@@ -386,6 +393,10 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             candidate = (event[2], STATUS_DOMAIN_RESET)
         elif name == "rx_clock_stop":
             candidate = (event[1], STATUS_RX_CLOCK_LOST)
+        elif name == "lane_slip":
+            # The lane is slipped beyond the deskew queues from before the ARM, so no
+            # lock holds and no batch is committed.
+            candidate = (-1, STATUS_RX_LINK_LOST)
         elif name == "usb_clock_stop":
             continue                    # a usb reset leaves the query running
         elif name == "sram_double":
@@ -407,7 +418,9 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
     status = STATUS_OK
 
     # INGEST
-    for batch_index, batch in enumerate(q.batches):
+    if boundary_abort is not None and boundary_abort[0] < 0:
+        status = boundary_abort[1]
+    for batch_index, batch in enumerate(q.batches if status == STATUS_OK else []):
         for key, value in batch:
             if row_index >= row_limit:
                 status = STATUS_ROW_LIMIT
@@ -767,7 +780,7 @@ def queries_from_case(case):
 def event_line(event):
     if event[0] == "reset":
         return f"E reset {event[1]} {event[2]:x}"
-    if event[0] in ("rx_clock_stop", "usb_clock_stop"):
+    if event[0] in ("rx_clock_stop", "usb_clock_stop", "lane_slip"):
         return f"E {event[0]} {event[1]:x} {event[2]:x}"
     if event[0] == "trace":
         return f"E trace {event[1]:x} {event[2]:x} {event[3]:x}"

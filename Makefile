@@ -21,7 +21,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               rx_clock_loss_then_query poll_across_abort poll_across_engine_reset first_access_after_resets \
               sram_double_late_abort usb_reset_during_ingest usb_reset_during_merge usb_reset_keeps_cause \
               partition_every_way partition_stash_set_full partition_stash_same_key partition_new_key_repeats \
-              monitor_windows register_map lane_skew_training trace_switch \
+              monitor_windows register_map lane_skew_training lane_slip_overflow trace_switch \
               hash_stride_first_build_refused hash_id_type_keys \
               having_count_spill having_sum_signed having_all_filtered having_between_queries having_abort_merge \
               having_usb_reset having_host_abort_merge

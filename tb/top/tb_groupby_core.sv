@@ -1884,6 +1884,49 @@ module tb_groupby_core;
           $sformatf("query %0d: %0d samples fell in an unsafe zone during the query", query, unsafe_sample_total() - unsafe_at_arm));
   endtask
 
+  // LANE SLIP
+  // A lane_slip event makes one lane later by a number of bits from before the ARM
+  // until the query has ended, and the lane realigns on the idle commas in between.
+  // Beyond the deskew queues no lock holds, and a lock that a queue overflow drops
+  // must leave no column behind, so the receiver must not see any batch of the query.
+  localparam realtime LANE_REALIGN_NS = 20000.0;
+
+  function automatic int lane_slip_event(input int query);
+    foreach (events[i]) if (events[i].query == query && events[i].kind == EVENT_LANE_SLIP) return i;
+    return -1;
+  endfunction
+
+  task automatic lane_slip_before_arm(input int query);
+    int          index = lane_slip_event(query);
+    logic [31:0] data;
+    if (index < 0) return;
+    u_board.slip_lane(int'(events[index].argument), int'(events[index].second_argument));
+    #(LANE_REALIGN_NS);
+    read_register(RX_TRAINING_STATUS, data);
+    check(data[23:16] == 8'hFF, $sformatf("query %0d: lanes in sync %b after lane %0d slipped", query, data[23:16],
+                                           events[index].argument));
+    read_register(LINK_STATUS, data);
+    check(!data[0], $sformatf("query %0d: LINK_STATUS %h, rx link up after the slip with no start column sent", query, data));
+    $display("%t query %0d: lane %0d slipped by %0d bits before the ARM", $realtime, query, events[index].argument,
+             events[index].second_argument);
+  endtask
+
+  task automatic lane_slip_after_query(input int query);
+    int          index = lane_slip_event(query);
+    logic [31:0] data;
+    string       slip;
+    if (index < 0) return;
+    slip = $sformatf("query %0d, lane %0d slipped by %0d bits", query, events[index].argument, events[index].second_argument);
+    expect_register(ROWS_COMMITTED, expected_status[query].rows_committed, {slip, ": ROWS_COMMITTED"});
+    expect_register(RX_BATCHES, 32'h0, {slip, ": RX_BATCHES"});
+    expect_register(RX_CRC_ERRORS, 32'h0, {slip, ": RX_CRC_ERRORS, a slipped column reached the receiver"});
+    expect_register(RX_NAKS, 32'h0, {slip, ": RX_NAKS, a slipped column reached the receiver"});
+    u_board.slip_lane(int'(events[index].argument), -int'(events[index].second_argument));
+    #(LANE_REALIGN_NS);
+    read_register(RX_TRAINING_STATUS, data);
+    check(data[23:16] == 8'hFF, $sformatf("%s: lanes in sync %b after the lane came back", slip, data[23:16]));
+  endtask
+
   // TRACE CAPTURE
   // A trace event arms the capture before the query. The testbench keeps its own copy
   // of the partition probe group every engine cycle from the arm write on, and after the
@@ -2093,6 +2136,7 @@ module tb_groupby_core;
 
     if (query_event_argument(EVENT_FIRST_ACCESS, query, 0) & 8) reset_sram_before_arm(query);
     lane_timing_before_query(query);
+    lane_slip_before_arm(query);
     trace_before_arm(query);
 
     u_sram.start_query(query);
@@ -2148,6 +2192,7 @@ module tb_groupby_core;
     // register map case: after the query
     if (query_event_argument(EVENT_REGISTER_MAP, query, 0) & 8) register_map_after(query);
     lane_timing_after_query(query);
+    lane_slip_after_query(query);
     trace_after_query(query);
     if (poll_enable)
       $display("%t polls up to query %0d: %0d accepted, %0d answered, %0d errors during the engine reset (%0d from the crossing), states seen %b",

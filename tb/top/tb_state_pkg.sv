@@ -33,7 +33,7 @@ package tb_state_pkg;
     EVENT_HOST_ABORT, EVENT_RESET, EVENT_XOFF, EVENT_DRIFT, EVENT_RX_CLOCK_STOP,
     EVENT_HOST_POLL, EVENT_FIRST_ACCESS, EVENT_USB_CLOCK_STOP,
     EVENT_USB_HOST, EVENT_REGISTER_MAP, EVENT_TRACE, EVENT_HOST_ABORT_MERGE,
-    EVENT_UNKNOWN
+    EVENT_LANE_SLIP, EVENT_UNKNOWN
   } tb_event_kind_t;
 
   typedef enum logic [2:0] {
@@ -44,7 +44,7 @@ package tb_state_pkg;
     tb_event_kind_t kind;
     tb_domain_t     domain;
     logic [31:0]    argument;
-    logic [31:0]    second_argument;         // rx_clock_stop, usb_clock_stop: microseconds
+    logic [31:0]    second_argument;         // rx_clock_stop, usb_clock_stop: microseconds; lane_slip: bits
     logic [31:0]    third_argument;          // trace: post-trigger count
     logic [31:0]    query;
   } tb_event_t;
@@ -336,6 +336,14 @@ package tb_state_pkg;
             event_item.second_argument = second.atohex();
             if (tokens.size() != 4 || event_item.second_argument == 0) begin
               $display("FAIL %s:%0d usb_clock_stop needs a batch and a time", path, line_number);
+              ok = 0;
+            end
+          end
+          "lane_slip": begin
+            event_item.kind = EVENT_LANE_SLIP;
+            event_item.second_argument = second.atohex();
+            if (tokens.size() != 4 || event_item.argument > 7 || event_item.second_argument == 0) begin
+              $display("FAIL %s:%0d lane_slip needs a lane and a number of bits", path, line_number);
               ok = 0;
             end
           end

@@ -157,6 +157,18 @@ module tb_traffic_board
     lane_word = '0;
   end
 
+  // LANE SLIP
+  // A lane's skew grows by a number of bits, or shrinks with a negative number. The
+  // bits put in are zeros and the bits taken out are dropped, so the lane loses its
+  // alignment either way and realigns on the next commas.
+  function automatic void slip_lane(input int lane, input int bits);
+    for (int b = 0; b < bits; b++) lane_bits[lane].push_front(1'b0);
+    for (int b = 0; b > bits; b--) begin
+      while (lane_bits[lane].size() == 0) serialize_column();
+      void'(lane_bits[lane].pop_front());
+    end
+  endfunction
+
   // BATCH BUILDING
   function automatic void push_column(input logic [63:0] bytes, input bit k);
     for (int l = 0; l < 8; l++) pending_symbols.push_back({k, bytes[8 * l +: 8]});

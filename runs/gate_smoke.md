@@ -114,6 +114,7 @@ also that port A's read output holds through its next write.
 | K | generic, 132,272 cells, `GATE_NETLIST=generic` | 346 s | 798 s | `hash_mode` 656 passed, 0 failed, 5 s; `spill_all_partitions` 753 passed, 0 failed, 7 s |
 | L | H's build, `trace_switch` and `lane_skew_training` | reused | reused | `trace_switch` 39,126 passed, 0 failed, 1,507 s; `lane_skew_training` 1,883 passed, 0 failed, 392 s |
 | N | ECP5, commit dbae079, ABC's equivalence check off, from an empty build folder | 464 s | 619 s | `hash_mode` 657 passed, 0 failed, 64 s; `spill_all_partitions` 753 passed, 0 failed, 81 s; 1,260 s in all |
+| O | ECP5, the core of b2d00c1 (51,457 LUT4, 34,193 flops), testbench of 3377e46 with the board's own generator, `GATE_CASES="lane_skew_training lane_slip_overflow"` | 253 s, reused | 407 s | `lane_skew_training` 1,931 passed, 0 failed, 98 s; `lane_slip_overflow` 1,160 passed, 0 failed, 66 s; 590 s in all; both print the same lines at the same times as the RTL with `+check_names` |
 
 Runs A to E simulated the generic gate netlist of commit b12a6e3 and are described in
 that commit's version of this record. Run A showed that memories mapped to flops make
@@ -168,10 +169,39 @@ two cases about 14 times slower than the RTL.
 Run L ran the two CI cases whose checks read the trace and training signals, to see
 that the shell lays those arrays out as synthesis does. Both pass. `trace_switch` counts the same
 39,126 checks as the RTL run of the same commit (109 s), and `lane_skew_training` one
-check fewer than its 1,884 (24 s). Which check was not reached on the netlist was not
-traced. Flops start at their reset values on the netlist and random in the RTL run,
-which can change how often a check is reached, but that is not shown. The other 29 CI
+check fewer than its 1,884 (24 s). Run O traced that check below. The other 29 CI
 cases were not run on the ECP5 netlist.
+
+## The check missing in run L
+
+At b2d00c1 the difference was still there: `lane_skew_training` counted 1,931 checks on
+the RTL and 1,930 on the ECP5 netlist. With `+check_names`, which lists every passing
+check with its time, the two lists differ in one line, `exactly one response to
+register read 010c`. The poll of STATUS for a ready engine after query 2 took 10 reads
+in 6.3 us on the RTL and 9 in 5.6 us on the netlist, and each read of a poll counts a
+check. With `+link_trace` the runs first part at 276.5 us in query 0, where the RTL's
+return message acknowledges batch 7 and the netlist's batch 6. The netlist run gives
+the same return messages and count with zero start values (`+verilator+rand+reset+0`)
+as with random ones, while the RTL run with zero start values counts 1,930 and parts
+from its random-start run at 413.5 us.
+
+The cause was the traffic board's idle gap of 1 to 3 columns after each batch.
+Verilator 5.046 serves `$urandom` for every process from one generator per thread. The
+behavioural RAM models draw their random start contents from it at time 0, and the
+netlist's block RAM models start at zero and draw nothing, so the board drew other gaps
+on the netlist than on the RTL. Verilator takes at least some random start values from
+the same generator (`VL_RAND_RESET_I`), which is why the RTL run changed with them. Batches arrived at other times, one commit fell on the
+other side of a message, and the engine was ready a little earlier after query 2. The
+board now draws its gaps, and its random samples near a data edge, from a generator of
+its own seeded from `+verilator+seed`. With it the RTL and netlist runs of
+`lane_skew_training` print the same lines at the same times, 1,931 checks each (run O),
+and the RTL run also gives the same lines with zero and with random start values.
+
+The shared stream still feeds the egress receiver's XOFF draws (only `xoff_drift` asks
+for XOFF), the SRAM model's power-up words and the DP16KD model's word read during its
+own write, none of which moved the board here. With the new gaps 7 of the 42 CI cases
+count one check more or fewer than at b2d00c1 (87,369 checks), and all pass (88,528
+checks with `lane_slip_overflow` at cdf7d22, `make sim JOBS=3`).
 
 ## Planted faults
 

@@ -42,12 +42,12 @@ from delivering slipped columns, so we keep the term and reach it with a case.
   their own while in sync, and at any time while out of sync, with free symbol
   contents. Task `reach` finds a locked overflow from reset at step 25. Task `prove` (ABC PDR) proves that a locked overflow
   comes only in the first two cycles of a lock, and only after a decision that saw a
-  queue at seven entries. Both pass, `prove` in 117 s.
+  queue at seven entries. Both pass, `prove` in 117 and 148 s in two runs.
 - The sweep runs the deskew with eight lanes at the traffic board's skews (0 to 3
   bits), lane 0 later by 0 to 80 bits, each in 80 phases (20 bit phases of the stream,
   two phases of the decision cycle, two start columns).
 
-Sweep results (`tb/deskew/run` at 3377e46):
+Sweep results (`tb/deskew/run` at 3377e46 and again at 992ce2f, the same figures):
 
 | Lane 0 late by | Never locked | Locked, dropped by an overflow | Held | Locked queue peak |
 |---|---|---|---|---|

@@ -201,7 +201,9 @@ The shared stream still feeds the egress receiver's XOFF draws (only `xoff_drift
 for XOFF), the SRAM model's power-up words and the DP16KD model's word read during its
 own write, none of which moved the board here. With the new gaps 7 of the 42 CI cases
 count one check more or fewer than at b2d00c1 (87,369 checks), and all pass (88,528
-checks with `lane_slip_overflow` at cdf7d22, `make sim JOBS=3`).
+checks with `lane_slip_overflow` at cdf7d22, `make sim JOBS=3`). At 992ce2f `make
+mutations` still catches all 7 faults of the table, and `tb/run_plants` every planted
+fault of the nine cases that have them (`lane_slip_overflow` at cdf7d22).
 
 ## Planted faults
 

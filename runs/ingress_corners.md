@@ -98,7 +98,9 @@ pass.
 - With one clock for every lane, a queue holds at most one entry more once locked
   than while hunting, so a queue beyond its depth is reached only while hunting. The
   overflow flag of a locked deskew was never set, and its planted removal would not
-  be caught.
+  be caught. This was later found wrong for skews of 61 to 69 bits, which the sweep's
+  5-bit steps passed over: a lock decided with a queue at seven entries overflows two
+  cycles after it is taken (`runs/deskew_overflow.md`, case `lane_slip_overflow`).
 - A lane losing sync sends its bad symbols ahead of the lock loss, so the silent-lane
   cases end the batch as malformed (one CRC error each). The link falls inside a
   payload only in the deskew case, where the lane's bad symbols are still queued.

@@ -41,6 +41,25 @@ STATUS_RX_PROTOCOL = 8
 STATUS_TX_PROTOCOL = 9
 STATUS_TX_LINK_LOST = 10
 STATUS_DOMAIN_RESET = 11
+STATUS_RX_LINK_WAIT = 12
+STATUS_TX_LINK_WAIT = 13
+
+# Several causes in one engine cycle: these three first, then the others by ascending code
+CAUSE_ORDER = (STATUS_HOST_ABORT, STATUS_RX_CLOCK_LOST, STATUS_DOMAIN_RESET, STATUS_RX_LINK_LOST,
+               STATUS_SPILL_FULL, STATUS_SRAM_UNCORRECTABLE, STATUS_TABLE_UNCORRECTABLE, STATUS_ROW_LIMIT,
+               STATUS_RX_PROTOCOL, STATUS_TX_PROTOCOL, STATUS_TX_LINK_LOST, STATUS_RX_LINK_WAIT,
+               STATUS_TX_LINK_WAIT)
+
+# LINK WAITS
+LINK_WAIT_RESET = 100_000               # engine cycles, 2 ms
+LINK_WAIT_MAX = 2**24 - 1
+LINK_SYNC_ALLOWANCE = 8                 # a link up or an ACK this close to the expiry may go either way
+RX_SKEW_BEYOND_BITS = 48                # one lane late by more than the deskew's 4 symbols and the board's 3 bits
+BOARD_START_CYCLES = 200                # from a late board's first column to the rx link up in the engine
+CLOCK_LOSS_CYCLES = 40                  # from a stop of the forwarded clock to RX_CLOCK_LOST
+TRAINING_MICROSECONDS = 127             # 19,042 clk_rx_word cycles
+HOST_WRITE_CYCLES = 200                 # from the start of a host write to its effect in the engine
+ENGINE_CYCLES_PER_MICROSECOND = 50
 
 # HAVING OPERATORS
 HAVING_GE, HAVING_GT, HAVING_LE, HAVING_LT, HAVING_EQ, HAVING_NE = range(6)
@@ -50,6 +69,9 @@ HAVING_OFF = (0, 0, 0, 0)
 
 TRANSPORT_EVENTS = {"crc_error", "drop_batch", "return_error", "xoff", "drift"}
 HOST_EVENTS = {"host_poll", "first_access", "usb_host", "register_map"}
+RX_DOWN_EVENTS = {"rx_lane_skew", "rx_lanes_silent", "rx_lane_failed"}
+LINK_EVENTS_ONE = {"rx_lane_failed", "rx_board_late", "tx_receiver_dead", "host_abort_tx_wait"}
+LINK_EVENTS_TWO = {"rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold"}
 RESET_DOMAINS = {"engine", "rx", "tx", "sram", "usb"}
 
 
@@ -178,6 +200,7 @@ class Query:
     batches: list
     events: list = field(default_factory=list)
     having: tuple = HAVING_OFF          # enable, field (0 COUNT, 1 SUM), operator, signed constant
+    link_wait: int = LINK_WAIT_RESET    # LINK_WAIT written before the ARM
 
 
 @dataclass
@@ -288,6 +311,7 @@ class Result:
     having: tuple = HAVING_OFF
     groups_filtered: int = 0            # every dropped group once ingest has completed, else 0
     dropped_keys: list = field(default_factory=list)
+    alternative: tuple = None           # the other legal status line of a link up next to the expiry
 
 
 def check_having(having):
@@ -349,12 +373,122 @@ def parse_event(event):
         if not (0 <= probe < 8 and 0 <= source < 4 and 0 <= post < 2048):
             raise ValueError(f"trace setting out of range: {event!r}")
         return (name, probe, source, post)
+    if name in LINK_EVENTS_ONE or name in LINK_EVENTS_TWO:
+        return parse_link_event(event)
     if name == "reset":
         if len(event) != 3 or event[1] not in RESET_DOMAINS:
             raise ValueError(f"reset takes a domain and a batch: {event!r}")
         batch = int(event[2], 16) if isinstance(event[2], str) else int(event[2])
         return (name, event[1], batch)
     raise ValueError(f"unknown event {name!r}")
+
+
+def parse_link_event(event):
+    name = event[0]
+    arguments = 1 if name in LINK_EVENTS_ONE else 2
+    if len(event) != 1 + arguments:
+        raise ValueError(f"event {name} takes {arguments} argument{'s' if arguments > 1 else ''}: {event!r}")
+    values = tuple(int(a, 16) if isinstance(a, str) else int(a) for a in event[1:])
+    first = values[0]
+    second = values[1] if arguments > 1 else None
+    if name == "rx_lane_skew" and not (0 <= first < 8 and RX_SKEW_BEYOND_BITS <= second <= 200):
+        raise ValueError(f"rx_lane_skew takes a lane and {RX_SKEW_BEYOND_BITS} to 200 bits: {event!r}")
+    if name == "rx_lanes_silent" and not (0 < first < 256 and second in (0, 1)):
+        raise ValueError(f"rx_lanes_silent takes a lane mask and mode 0 (constant) or 1 (random data): {event!r}")
+    if name == "rx_lane_failed" and not 0 <= first < 8:
+        raise ValueError(f"rx_lane_failed takes a lane: {event!r}")
+    if name == "rx_clock_stop_training" and not (0 < first < TRAINING_MICROSECONDS - 27 and second > 0):
+        raise ValueError(f"rx_clock_stop_training takes a stop within the training and a time: {event!r}")
+    if name == "tx_xoff_hold" and not (first >= 0 and second > 0):
+        raise ValueError(f"tx_xoff_hold takes a batch count and a time: {event!r}")
+    if name == "tx_receiver_dead" and first != 1:
+        raise ValueError(f"tx_receiver_dead takes 1: {event!r}")
+    if name in ("rx_board_late", "host_abort_tx_wait") and first <= 0:
+        raise ValueError(f"{name} takes a positive number of engine cycles: {event!r}")
+    return (name,) + values
+
+
+def first_cause(causes):
+    """The cause recorded when the given causes are seen in one engine cycle."""
+    causes = [cause for cause in causes if cause != STATUS_OK]
+    return min(causes, key=CAUSE_ORDER.index) if causes else STATUS_OK
+
+
+def rx_wait_outcome(link_wait, up_first=None, up_last=None):
+    """'exact', 'abort' or 'either' for an rx link first up between engine cycles
+    up_first and up_last after the ARM, None when it never comes up."""
+    if link_wait == 0:
+        if up_first is None:
+            raise ValueError("the rx link never comes up and LINK_WAIT is 0, so the query never ends")
+        return "exact"
+    if up_first is None or up_first > link_wait + LINK_SYNC_ALLOWANCE:
+        return "abort"
+    if up_last + LINK_SYNC_ALLOWANCE < link_wait:
+        return "exact"
+    return "either"
+
+
+def rx_link_cause(q):
+    """Cause of the rx-side link events before the first commit, and the alternative
+    outcome of a link up next to the expiry: (status, alternative status)."""
+    events = [parse_event(event) for event in q.events]
+    names = {event[0] for event in events}
+    down = names & RX_DOWN_EVENTS
+    late = [event for event in events if event[0] == "rx_board_late"]
+    stops = [event for event in events if event[0] == "rx_clock_stop_training"]
+    if len(late) > 1 or len(stops) > 1 or bool(down) + bool(late) + bool(stops) > 1:
+        raise ValueError("one kind of rx link event a query, once")
+    if not (down or late or stops):
+        return STATUS_OK, None
+    if names & {"host_abort", "reset", "rx_clock_stop", "host_abort_merge", "sram_double", "usb_clock_stop",
+                "tx_receiver_dead", "tx_xoff_hold", "crc_error", "drop_batch"}:
+        raise ValueError("an rx link event cannot be combined with an event that needs the rx link up")
+    if down:
+        return (STATUS_RX_LINK_WAIT if rx_wait_outcome(q.link_wait) == "abort" else STATUS_OK), None
+    if late:
+        start = late[0][1]
+        first_rows = len(q.batches[0])
+        outcome = rx_wait_outcome(q.link_wait, start, start + BOARD_START_CYCLES)
+        # a batch of 16 rows or more is not committed within the allowance of the link up
+        if outcome != "exact" and first_rows < 16:
+            raise ValueError("a late board next to or after the expiry needs a first batch of 16 rows or more")
+        if outcome == "either":
+            return STATUS_OK, STATUS_RX_LINK_WAIT
+        return (STATUS_RX_LINK_WAIT if outcome == "abort" else STATUS_OK), None
+    # The link stays down through the training and until the clock has returned.
+    stop = stops[0][1] * ENGINE_CYCLES_PER_MICROSECOND
+    wait = q.link_wait
+    if wait == 0 or wait > stop + CLOCK_LOSS_CYCLES + LINK_SYNC_ALLOWANCE:
+        return STATUS_RX_CLOCK_LOST, None
+    if wait + LINK_SYNC_ALLOWANCE < stop:
+        return STATUS_RX_LINK_WAIT, None
+    raise ValueError("rx_clock_stop_training next to the expiry of the rx wait")
+
+
+def tx_link_cause(q):
+    """Cause of the egress link events once ingest has completed."""
+    events = [parse_event(event) for event in q.events]
+    names = [event[0] for event in events]
+    dead = "tx_receiver_dead" in names
+    aborts = [event[1] for event in events if event[0] == "host_abort_tx_wait"]
+    holds = [event for event in events if event[0] == "tx_xoff_hold"]
+    if len(aborts) > 1 or names.count("tx_receiver_dead") > 1 or len(holds) > 1:
+        raise ValueError("each egress link event once a query")
+    if dead and ({"sram_double", "host_abort_merge"} & set(names) or holds):
+        raise ValueError("tx_receiver_dead leaves no merge event to test")
+    if aborts and not dead:
+        raise ValueError("host_abort_tx_wait needs a running tx wait, so tx_receiver_dead")
+    if not dead:
+        return STATUS_OK
+    if aborts:
+        if q.link_wait == 0 or aborts[0] + HOST_WRITE_CYCLES + LINK_SYNC_ALLOWANCE < q.link_wait:
+            return STATUS_HOST_ABORT
+        if aborts[0] > q.link_wait + LINK_SYNC_ALLOWANCE:
+            return STATUS_TX_LINK_WAIT
+        raise ValueError("host_abort_tx_wait next to the expiry of the tx wait")
+    if q.link_wait == 0:
+        raise ValueError("the far end takes no batch and LINK_WAIT is 0, so the query never ends")
+    return STATUS_TX_LINK_WAIT
 
 
 def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
@@ -365,6 +499,10 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
         if threshold < 0:
             raise ValueError(f"negative threshold {threshold}")
         thresholds.append(min(threshold, THRESHOLD_MAX))
+
+    if not 0 <= q.link_wait <= LINK_WAIT_MAX:
+        raise ValueError(f"LINK_WAIT {q.link_wait} out of range")
+    rx_cause, alternative = rx_link_cause(q)
 
     # Aborts at a batch boundary, host or domain reset, earliest first
     boundary_abort = None
@@ -404,10 +542,10 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
     partition_cache = {}
     row_index = 0
     rows_spilled = 0
-    status = STATUS_OK
+    status = rx_cause
 
     # INGEST
-    for batch_index, batch in enumerate(q.batches):
+    for batch_index, batch in enumerate(q.batches if status == STATUS_OK else []):
         for key, value in batch:
             if row_index >= row_limit:
                 status = STATUS_ROW_LIMIT
@@ -497,6 +635,11 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                 merge_records.append(record)
             else:
                 dropped_keys.append(key)
+    if status == STATUS_OK:
+        status = tx_link_cause(q)
+    for event in map(parse_event, q.events):
+        if event[0] == "tx_xoff_hold" and event[1] >= len(egress_batches(merge_records)):
+            raise ValueError(f"tx_xoff_hold after {event[1]} record batches, which the query does not exceed")
     if merge_abort is not None:
         if merge_abort >= len(egress_batches(merge_records)):
             raise ValueError(f"host_abort_merge {merge_abort} waits for more record batches than the query sends")
@@ -508,7 +651,8 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
                   slot_maps=[dict(t.slots) for t in partition_tables], monitors=monitors,
                   ingest_complete=ingest_complete,
                   merge_records=merge_records, having=tuple(q.having),
-                  groups_filtered=len(dropped_keys), dropped_keys=dropped_keys)
+                  groups_filtered=len(dropped_keys), dropped_keys=dropped_keys,
+                  alternative=None if alternative is None else (alternative, 0, 0, 0, 0, 0))
 
 
 # COMPACT RECORDS
@@ -759,15 +903,18 @@ def queries_from_case(case):
             raise ValueError(f"batch_rows {batch_rows} out of range")
         batches = [rows[i:i + batch_rows] for i in range(0, len(rows), batch_rows)]
         events = [parse_event(event) for event in spec.get("events", [])]
+        link_wait = parse_int(spec.get("link_wait", LINK_WAIT_RESET))
+        if not 0 <= link_wait <= LINK_WAIT_MAX:
+            raise ValueError(f"link_wait {link_wait} out of range 0 to {LINK_WAIT_MAX}")
         queries.append(Query(parse_int(spec["query_id"]), [parse_int(t) for t in spec["thresholds"]],
-                             batches, events, having_from_case(spec)))
+                             batches, events, having_from_case(spec), link_wait))
     return queries
 
 
 def event_line(event):
     if event[0] == "reset":
         return f"E reset {event[1]} {event[2]:x}"
-    if event[0] in ("rx_clock_stop", "usb_clock_stop"):
+    if event[0] in ("rx_clock_stop", "usb_clock_stop") or event[0] in LINK_EVENTS_TWO:
         return f"E {event[0]} {event[1]:x} {event[2]:x}"
     if event[0] == "trace":
         return f"E trace {event[1]:x} {event[2]:x} {event[3]:x}"
@@ -795,6 +942,7 @@ def write_stimulus(path, queries, lanes=None):
             f.write("Q %02x %s\n" % (q.query_id, " ".join("%03x" % t for t in q.thresholds)))
             enable, field_code, operator, value = q.having
             f.write("H %x %x %x %016x\n" % (enable, field_code, operator, value & 0xFFFFFFFFFFFFFFFF))
+            f.write("W %06x\n" % q.link_wait)
             for event in q.events:
                 f.write(event_line(parse_event(event)) + "\n")
             for sequence, batch in enumerate(q.batches):
@@ -821,6 +969,9 @@ def format_expected(queries, results):
         # groups filtered: exact for a completed query, the most it can reach after an abort
         status.append("S %02x %08x %08x %08x %08x %08x" % (
             r.status, r.rows_committed, r.rows_spilled, r.runs, len(r.records), r.groups_filtered))
+        # a link up next to the expiry may also end the query with this status line
+        if r.alternative is not None:
+            status.append("A %02x %08x %08x %08x %08x %08x" % r.alternative)
     return records, partitions, status
 
 
@@ -905,6 +1056,7 @@ def read_stimulus(path):
                     raise ValueError(f"{where}: query without a last batch")
                 ended = False
                 current = Query(int(text[1], 16), [int(t, 16) for t in text[2:]], [], [], None)
+                link_wait_read = False
                 queries.append(current)
                 expected_sequence = 0
             elif text[0] == "H" and len(text) == 5 and current is not None and current.having is None:
@@ -912,6 +1064,10 @@ def read_stimulus(path):
                 current.having = (int(text[1], 16), int(text[2], 16), int(text[3], 16),
                                   value - (1 << 64) if value >> 63 else value)
                 check_having(current.having)
+            elif text[0] == "W" and len(text) == 2 and current is not None and current.having is not None \
+                    and not link_wait_read and not current.events and not current.batches:
+                current.link_wait = int(text[1], 16)
+                link_wait_read = True
             elif text[0] == "E" and current is not None and pending == 0 and len(text) >= 3:
                 current.events.append(parse_event(tuple(text[1:])))
             elif text[0] == "B" and len(text) == 4 and current is not None and current.having is not None \

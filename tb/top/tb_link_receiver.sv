@@ -92,6 +92,17 @@ module tb_link_receiver
   int          resumptions = 0;
   realtime     resume_time = 0;
 
+  // DEAD RECEIVER AND XOFF HOLD
+  // A dead receiver takes no batch and answers none, while its return pair stays in
+  // sync and sends STATUS. An XOFF hold raises XOFF for the given cycles while every
+  // batch that still arrives is committed and acknowledged.
+  bit          receiver_dead = 1'b0;
+  int          dead_batches = 0;              // good batches seen while dead
+  realtime     dead_first_start = -1.0;       // start and end column of the first of them
+  realtime     dead_first_end = -1.0;
+  realtime     frame_start_time = 0.0;
+  int          xoff_hold_cycles = 0;
+
   bit trace = 1'b0;
 
   initial begin
@@ -403,6 +414,16 @@ module tb_link_receiver
     if (good && !INGRESS)
       check(frame_bytes[7] == 8'h00 && frame_bytes[8 + payload_bytes + 6] == 8'h00 && frame_bytes[8 + payload_bytes + 7] == 8'h00,
             $sformatf("egress batch %h with reserved header or trailer bytes set", sequence_number));
+    if (receiver_dead && !INGRESS) begin
+      if (good && dead_first_start < 0.0) begin
+        dead_first_start = frame_start_time;
+        dead_first_end = $realtime;
+      end
+      if (good) dead_batches++;
+      nak_pending = 1'b0;
+      ack_repeat = 0;
+      return;
+    end
     if (!good) begin
       if (!INGRESS) egress_bad_batches++;
       if (INGRESS ? armed : epoch_valid) nak_pending = 1'b1;
@@ -512,6 +533,7 @@ module tb_link_receiver
           if (lane_queue[l].size() == 0) all_start = 1'b0;
         end
         if (all_start) begin
+          frame_start_time = $realtime;
           for (int l = 0; l < LANES; l++) void'(lane_queue[l].pop_front());
           frame_state = BODY;
           column_index = 0;
@@ -609,6 +631,10 @@ module tb_link_receiver
       xoff_timer = 1500 + $urandom_range(1000);
       xoff_level = ($urandom_range(99) < xoff_percent);
     end else xoff_timer--;
+    if (xoff_hold_cycles > 0) begin
+      xoff_hold_cycles--;
+      xoff_level = xoff_hold_cycles > 0;
+    end
 
     if (!INGRESS) begin
       if (resume_countdown > 0) resume_countdown--;

@@ -99,7 +99,8 @@ module tb_traffic_board
   function automatic bit code_is_safe(input int lane, input int code);
     int offset = sample_offset(lane, code);
     int position = offset - BIT_PS * floor_divide(offset, BIT_PS);
-    return 2 * position >= unsafe_ps && 2 * (BIT_PS - position) >= unsafe_ps;
+    int zone = (lane_unsafe_ps[lane] >= 0) ? lane_unsafe_ps[lane] : unsafe_ps;
+    return 2 * position >= zone && 2 * (BIT_PS - position) >= zone;
   endfunction
 
   function automatic bit sample_bit(input int lane);
@@ -125,6 +126,53 @@ module tb_traffic_board
       if (tap[l] < target) tap[l]++;
       else if (tap[l] > target) tap[l]--;
     end
+  endfunction
+
+  // LANES THAT NEVER BRING THE LINK UP
+  // A lane may lag by whole bits beyond the deskew queues, lanes may send no comma
+  // (constant 0 or random data symbols) while the forwarded clock runs, a lane may sample
+  // in an unsafe zone at every delay code, and the whole board may be off, sending
+  // constant 0 and ignoring the return pair until it is switched on.
+  int         lag_lane = -1;
+  int         lag_bits = 0;
+  logic [7:0] silent_lanes = '0;
+  bit         silent_random = 1'b0;           // random data symbols, else constant 0
+  bit         silent_bits [8][$];
+  bit         silent_disparity [8];
+  int         lane_unsafe_ps [8] = '{default: -1};  // per-lane unsafe zone in place of unsafe_ps
+  bit         board_off = 1'b0;
+
+  // The lag is inserted and removed while no query is armed, and the lane realigns.
+  function automatic void add_lane_lag(input int lane, input int bits);
+    for (int b = 0; b < bits; b++) lane_bits[lane].push_front(1'b0);
+    lag_lane = lane;
+    lag_bits = bits;
+  endfunction
+
+  function automatic void remove_lane_lag();
+    if (lag_lane < 0) return;
+    for (int b = 0; b < lag_bits && lane_bits[lag_lane].size() > 0; b++) void'(lane_bits[lag_lane].pop_front());
+    lag_lane = -1;
+    lag_bits = 0;
+  endfunction
+
+  function automatic bit silent_bit(input int lane);
+    logic [10:0] encoded;
+    if (board_off || !silent_random) return 1'b0;
+    if (silent_bits[lane].size() == 0) begin
+      encoded = encode_8b10b({1'b0, 8'($urandom_range(255))}, silent_disparity[lane]);
+      silent_disparity[lane] = encoded[10];
+      for (int b = 0; b < 10; b++) silent_bits[lane].push_back(encoded[b]);
+    end
+    return silent_bits[lane].pop_front();
+  endfunction
+
+  function automatic void switch_off();
+    board_off = 1'b1;
+    epoch_valid = 1'b0;
+    xoff = 1'b1;
+    return_aligned = 1'b0;
+    message.delete();
   endfunction
 
   bit trace = 1'b0;
@@ -361,7 +409,7 @@ module tb_traffic_board
   always @(posedge clk) begin
     if (stale_countdown > 0) stale_countdown--;
     if (stale_stream && stale_countdown == 0 && pending_symbols.size() == 0) push_stale_batch();
-    take_return_bit(return_bit);
+    if (!board_off) take_return_bit(return_bit);
 
     if (oldest < sent_limit && epoch_valid) begin
       timer++;
@@ -379,6 +427,7 @@ module tb_traffic_board
       for (int b = 0; b < 4; b++) begin
         for (int h = HISTORY - 1; h > 0; h--) wire_history[l][h] = wire_history[l][h - 1];
         wire_history[l][0] = lane_bits[l].pop_front();
+        if (board_off || silent_lanes[l]) wire_history[l][0] = silent_bit(l);
         lane_word[l][b] <= sample_bit(l);
       end
   end

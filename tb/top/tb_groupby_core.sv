@@ -626,6 +626,7 @@ module tb_groupby_core;
     if (domain == DOMAIN_ENGINE) begin
       having_control_held = 8'h0;
       having_value_held = 64'h0;
+      link_wait_held = 24'(LINK_WAIT_RESET);
     end
 
     // HAVING writes from the first cycles after an engine reset, while the tables are
@@ -899,6 +900,7 @@ module tb_groupby_core;
 
   task automatic run_events(input int query);
     int batch;
+    link_wait_events(query);
     foreach (events[i]) begin
       if (events[i].query != query) continue;
       if (events[i].kind == EVENT_HOST_ABORT_MERGE) begin
@@ -1226,7 +1228,7 @@ module tb_groupby_core;
     if (eoq_index >= 0) begin
       eoq = received_eoq[eoq_index];
       check(eoq.status == expected.status, $sformatf("query %0d end-of-query status %0d, expected %0d", query, eoq.status, expected.status));
-    end else if (query != engine_reset_query)
+    end else if (query != engine_reset_query && query != frameless_query)
       check(0, $sformatf("query %0d ended without an end-of-query frame", query));
 
     // an engine reset returns the last status code to 0 and leaves only its sticky bit
@@ -1662,6 +1664,7 @@ module tb_groupby_core;
     expect_access(1'b1, DOMAIN_RESET, 32'hF, 32'h0, '1, 1'b0, "DOMAIN_RESET of every domain");
     having_control_held = 8'h0;
     having_value_held = 64'h0;
+    link_wait_held = 24'(LINK_WAIT_RESET);
     expect_access(1'b0, DOMAIN_RESET, '0, 32'hF, '1, 1'b0, "DOMAIN_RESET readback");
     repeat (200) @(posedge clk_usb);
     expect_access(1'b0, ENGINE_ID, '0, 32'h0, '1, 1'b1, "ENGINE_ID in the engine reset");
@@ -2063,6 +2066,425 @@ module tb_groupby_core;
     trace_expected.delete();
   endtask
 
+  // LINK WAITS
+  // A query with link events or its own LINK_WAIT gets the board and far-end conditions
+  // of its events, and its decision is timed in engine cycles: from the ARM to the abort
+  // for the rx wait, from the first egress batch at the far end to the abort for the tx
+  // wait, and from the abort to the end for the frame rule.
+  localparam logic [15:0] LINK_WAIT            = 16'h148;
+  localparam int          LINK_WAIT_RESET      = 100000;
+  localparam int          LINK_SYNC_ALLOWANCE  = 8;
+  localparam int          FRAME_GIVE_UP_CYCLES = 65536;
+  localparam int          FRAME_SEND_CYCLES    = 1000;     // abort flush, a batch on the wire and the frame
+  localparam int          FAR_END_CYCLES       = 16;       // tx lanes and the far end's framer, either way
+  localparam int          EDGE_REACH           = 50;       // a link up this close to the expiry tests the edge
+  localparam int          FAILED_LANE_SKEW_PS  = 50;
+  localparam int          FAILED_LANE_UNSAFE_PS = 1666;
+  localparam int          STATUS_HOST_ABORT    = 1;
+  localparam int          STATUS_RX_CLOCK_LOST = 3;
+  localparam int          STATUS_RX_LINK_WAIT  = 12;
+  localparam int          STATUS_TX_LINK_WAIT  = 13;
+
+  logic [23:0] link_wait_held = 24'(LINK_WAIT_RESET);   // as the register holds it
+  int          frameless_query = -1;                    // its far end takes no batch, so no frame arrives
+  string       link_plant = "";
+
+  longint      engine_cycle = 0;
+  longint      arm_cycle = -1;
+  longint      abort_cycle = -1;
+  longint      end_cycle = -1;
+  longint      rx_up_cycle = -1;                        // first cycle of the query with rx link up
+  longint      board_start_cycle = -1;
+  realtime     abort_time = 0.0;
+  int          link_state_last = 0;
+  bit          link_active_last = 1'b0;
+
+  always @(posedge clk_engine) begin
+    int state_now;
+    state_now = int'(`TB_CORE.u_query_control.state);
+    engine_cycle++;
+    if (state_now == 2 && link_state_last == 1) begin
+      arm_cycle = engine_cycle;
+      abort_cycle = -1;
+      end_cycle = -1;
+      rx_up_cycle = -1;
+    end
+    if (arm_cycle >= 0 && rx_up_cycle < 0 && end_cycle < 0 && `TB_CORE.rx_link_up === 1'b1) rx_up_cycle = engine_cycle;
+    if (state_now == 6 && link_state_last != 6) begin
+      abort_cycle = engine_cycle;
+      abort_time = $realtime;
+    end
+    if (link_active_last && !query_active) end_cycle = engine_cycle;
+    link_state_last = state_now;
+    link_active_last = query_active;
+  end
+
+  function automatic int link_event(input tb_event_kind_t kind, input int query);
+    foreach (events[i]) if (events[i].kind == kind && events[i].query == query) return i;
+    return -1;
+  endfunction
+
+  function automatic bit rx_never_up(input int query);
+    return link_event(EVENT_RX_LANE_SKEW, query) >= 0 || link_event(EVENT_RX_LANES_SILENT, query) >= 0
+        || link_event(EVENT_RX_LANE_FAILED, query) >= 0;
+  endfunction
+
+  function automatic bit link_wait_query(input int query);
+    foreach (events[i])
+      if (events[i].query == query && events[i].kind inside {EVENT_RX_LANE_SKEW, EVENT_RX_LANES_SILENT, EVENT_RX_LANE_FAILED,
+          EVENT_RX_CLOCK_STOP_TRAINING, EVENT_RX_BOARD_LATE, EVENT_TX_RECEIVER_DEAD, EVENT_TX_XOFF_HOLD,
+          EVENT_HOST_ABORT_TX_WAIT}) return 1;
+    return queries[query].link_wait != 24'(LINK_WAIT_RESET);
+  endfunction
+
+  // Engine time that the events of a query add to its time-out, in microseconds.
+  function automatic int link_wait_extra_us(input int query);
+    int extra;
+    if (!link_wait_query(query)) return 0;
+    extra = int'(queries[query].link_wait) / 50 + 200;
+    if (link_event(EVENT_RX_BOARD_LATE, query) >= 0) extra += events[link_event(EVENT_RX_BOARD_LATE, query)].argument / 50;
+    if (link_event(EVENT_TX_RECEIVER_DEAD, query) >= 0) extra += 2 * FRAME_GIVE_UP_CYCLES / 50;
+    if (link_event(EVENT_TX_XOFF_HOLD, query) >= 0) extra += events[link_event(EVENT_TX_XOFF_HOLD, query)].second_argument;
+    return extra;
+  endfunction
+
+  function automatic int link_wait_extra_total_us();
+    int total = 0;
+    for (int q = 0; q < queries.size(); q++) total += link_wait_extra_us(q);
+    return total;
+  endfunction
+
+  task automatic wait_training_done(input string what, output logic [31:0] status);
+    poll_t poll;
+    poll_register(RX_TRAINING_STATUS, 32'h3, 32'h1, 0, 400000.0, 200, POLL_ERRORS_CHECKED,
+                  $sformatf("%s: RX_TRAINING_STATUS, training not done within 400 us", what), poll);
+    status = poll.data;
+  endtask
+
+  // The lane samples in an unsafe zone at every sweep point, so the training fails it.
+  task automatic fail_lane(input int query, input int lane);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          failed = (link_plant == "failed_lane") ? (lane + 1) % 8 : lane;
+    bit          unsafe_everywhere = 1'b1;
+    u_board.skew_model = 1'b1;
+    u_board.skew_ps[lane] = FAILED_LANE_SKEW_PS;
+    u_board.lane_unsafe_ps[lane] = FAILED_LANE_UNSAFE_PS;
+    for (int code = 0; code < 128; code += 4) if (u_board.code_is_safe(lane, code)) unsafe_everywhere = 1'b0;
+    check(unsafe_everywhere, $sformatf("query %0d: lane %0d safe at a sweep point, so it cannot fail the training", query, lane));
+    write_register(RX_TRAINING_CONTROL, 32'h1);
+    wait_training_done($sformatf("query %0d, lane %0d failing", query, lane), status);
+    check(status[15:8] == ~(8'(1) << failed) && !status[16 + lane],
+          $sformatf("query %0d: RX_TRAINING_STATUS %h after the training with lane %0d failing, expected passed %b", query,
+                    status, lane, ~(8'(1) << failed)));
+    for (int l = 0; l < 8; l++) begin
+      read_register(RX_LANE_DELAY + 16'(4 * l), data);
+      check(data == ((l == failed) ? 32'h0000_0040 : TRAINED_LANE),
+            $sformatf("query %0d: RX_LANE_DELAY %0d = %h after the training with lane %0d failing", query, l, data, lane));
+    end
+    $display("%t query %0d: lane %0d failed the training, RX_TRAINING_STATUS %h", $realtime, query, lane, status);
+  endtask
+
+  // The host restarts the training on the repaired lane, and every lane passes.
+  task automatic repair_lane(input int query, input int lane);
+    logic [31:0] status;
+    logic [31:0] data;
+    u_board.lane_unsafe_ps[lane] = -1;
+    write_register(RX_TRAINING_CONTROL, 32'h1);
+    wait_training_done($sformatf("after query %0d, lane %0d repaired", query, lane), status);
+    check(status[15:8] == 8'hFF, $sformatf("RX_TRAINING_STATUS %h after lane %0d was repaired", status, lane));
+    for (int l = 0; l < 8; l++) begin
+      read_register(RX_LANE_DELAY + 16'(4 * l), data);
+      check(data == TRAINED_LANE, $sformatf("RX_LANE_DELAY %0d = %h after lane %0d was repaired", l, data, lane));
+    end
+    $display("%t lane %0d repaired and trained, RX_TRAINING_STATUS %h", $realtime, lane, status);
+  endtask
+
+  task automatic link_wait_before_arm(input int query);
+    logic [23:0] wait_cycles;
+    logic [31:0] data;
+    int          found;
+    wait_cycles = queries[query].link_wait;
+    if (wait_cycles != link_wait_held) write_register(LINK_WAIT, {8'h0, wait_cycles});
+    link_wait_held = wait_cycles;
+    if (!link_wait_query(query)) return;
+    expect_register(LINK_WAIT, {8'h0, wait_cycles} + 32'(link_plant == "link_wait_register"), "LINK_WAIT before the ARM");
+
+    found = link_event(EVENT_RX_LANE_SKEW, query);
+    if (found >= 0) begin
+      u_board.add_lane_lag(events[found].argument, events[found].second_argument);
+      $display("%t query %0d: lane %0d lags by %0d bits", $realtime, query, events[found].argument, events[found].second_argument);
+    end
+    found = link_event(EVENT_RX_LANES_SILENT, query);
+    if (found >= 0) begin
+      u_board.silent_lanes = events[found].argument[7:0];
+      u_board.silent_random = events[found].second_argument[0];
+      $display("%t query %0d: lanes %b send %s", $realtime, query, u_board.silent_lanes,
+               u_board.silent_random ? "random data symbols" : "constant 0");
+    end
+    found = link_event(EVENT_RX_LANE_FAILED, query);
+    if (found >= 0) fail_lane(query, events[found].argument);
+    if (link_event(EVENT_RX_BOARD_LATE, query) >= 0) u_board.switch_off();
+    if (rx_never_up(query) || link_event(EVENT_RX_BOARD_LATE, query) >= 0) begin
+      repeat (500) @(posedge clk_usb);
+      read_register(LINK_STATUS, data);
+      check(!data[0] && data[1], $sformatf("query %0d: LINK_STATUS %h before the ARM, expected the rx link down with its clock", query, data));
+    end
+    if (link_event(EVENT_RX_CLOCK_STOP_TRAINING, query) >= 0) write_register(RX_TRAINING_CONTROL, 32'h1);
+    if (link_event(EVENT_TX_RECEIVER_DEAD, query) >= 0) begin
+      u_egress.dead_first_start = -1.0;
+      u_egress.dead_first_end = -1.0;
+      u_egress.dead_batches = 0;
+      u_egress.receiver_dead = 1'b1;
+      frameless_query = query;
+    end
+  endtask
+
+  // Settings are refused while the query is active.
+  task automatic link_wait_after_arm(input int query);
+    if (!rx_never_up(query)) return;
+    write_register(LINK_WAIT, 32'h0000_0001, 1'b1);
+    expect_register(LINK_WAIT, {8'h0, queries[query].link_wait}, "LINK_WAIT after a write refused while active");
+  endtask
+
+  // The far end raises XOFF once it holds the given record batches and keeps it for longer
+  // than the wait, while it acknowledges what arrives.
+  task automatic hold_far_end_xoff(input int query, input int batches_wanted, input int microseconds);
+    int      received = 0;
+    int      taken_before;
+    int      during;
+    int      total;
+    int      allowed = (link_plant == "xoff_hold") ? 0 : 2;
+    realtime start = $realtime;
+    while (received < batches_wanted && $realtime - start < query_timeout_us * 1000.0) begin
+      received = 0;
+      foreach (received_batches[i]) if (received_batches[i].query == query && !received_batches[i].flags[FLAG_EOQ]) received++;
+      if (received < batches_wanted) @(posedge clk_tx_word);
+    end
+    taken_before = 0;
+    foreach (received_batches[i]) if (received_batches[i].query == query) taken_before++;
+    u_egress.xoff_hold_cycles = microseconds * 150;
+    $display("%t query %0d: far end holds XOFF for %0d us after %0d record batches", $realtime, query, microseconds, received);
+    while (u_egress.xoff_hold_cycles > 0) @(posedge clk_tx_word);
+    total = 0;
+    foreach (received_batches[i]) if (received_batches[i].query == query) total++;
+    during = total - taken_before;
+    check(during <= allowed, $sformatf("query %0d: %0d batches taken during the XOFF hold, at most %0d", query, during, allowed));
+    check(taken_before + during < expected_batch_count[query] + 1,
+          $sformatf("query %0d: the XOFF hold held back no batch (%0d of %0d taken by its end)", query, taken_before + during,
+                    expected_batch_count[query] + 1));
+    check(microseconds * 50 > int'(queries[query].link_wait),
+          $sformatf("query %0d: XOFF held %0d engine cycles, not longer than LINK_WAIT %0d", query, microseconds * 50,
+                    queries[query].link_wait));
+    $display("%t query %0d: XOFF released, %0d batches taken during the hold, %0d of %0d taken_before it", $realtime, query,
+             during, taken_before, expected_batch_count[query] + 1);
+  endtask
+
+  // Events timed from the ARM, run in the query's event thread.
+  task automatic link_wait_events(input int query);
+    logic [31:0] data;
+    int          found;
+    realtime     start;
+    if (!link_wait_query(query)) return;
+    found = link_event(EVENT_RX_BOARD_LATE, query);
+    if (found >= 0) begin
+      while (engine_cycle < arm_cycle + longint'(events[found].argument)) @(posedge clk_engine);
+      u_board.board_off = 1'b0;
+      board_start_cycle = engine_cycle;
+      $display("%t query %0d: traffic board starts %0d engine cycles after the ARM", $realtime, query,
+               board_start_cycle - arm_cycle);
+    end
+    found = link_event(EVENT_RX_CLOCK_STOP_TRAINING, query);
+    if (found >= 0) begin
+      while (engine_cycle < arm_cycle + 50 * longint'(events[found].argument)) @(posedge clk_engine);
+      read_register(RX_TRAINING_STATUS, data);
+      check(data[1:0] == ((link_plant == "training_running") ? 2'b01 : 2'b10),
+            $sformatf("query %0d: RX_TRAINING_STATUS %h before the clock stop, expected the training running", query, data));
+      stop_rx_clock(query, events[found].second_argument);
+    end
+    found = link_event(EVENT_TX_XOFF_HOLD, query);
+    if (found >= 0) hold_far_end_xoff(query, events[found].argument, events[found].second_argument);
+    found = link_event(EVENT_HOST_ABORT_TX_WAIT, query);
+    if (found >= 0) begin
+      start = $realtime;
+      while (u_egress.dead_first_end < 0.0 && $realtime - start < query_timeout_us * 1000.0) @(posedge clk_engine);
+      check(u_egress.dead_first_end >= 0.0, $sformatf("query %0d: no egress batch reached the far end for the host abort", query));
+      repeat (events[found].argument) @(posedge clk_engine);
+      write_register(CONTROL, 32'h2);
+      $display("%t query %0d: host ABORT written %0.0f engine cycles after the first egress batch reached the far end",
+               $realtime, query, ($realtime - u_egress.dead_first_end) / 20.0);
+    end
+  endtask
+
+  // The status that the frame or STATUS reports picks the outcome of a link up next to
+  // the expiry, which is then checked in full.
+  task automatic link_wait_outcome(input int query, input int eoq_index);
+    logic [31:0] data;
+    logic [7:0]  reported;
+    if (!expected_alternative[query].present) return;
+    if (link_plant == "edge_outcome") begin
+      expected_status[query].status ^= 8'h01;
+      expected_alternative[query].status ^= 8'h01;
+      $display("planted fault: both outcomes of query %0d changed", query);
+    end
+    read_register(STATUS, data);
+    reported = (eoq_index >= 0) ? received_eoq[eoq_index].status : data[15:8];
+    if (reported == expected_alternative[query].status && reported != expected_status[query].status)
+      expected_status[query] = expected_alternative[query];
+    $display("%t query %0d: the link came up next to the expiry and the query ended with status %0d (%s)", $realtime,
+             query, reported, (reported == 0) ? "exact results" : "aborted");
+  endtask
+
+  // Figures of an abort before the first commit or after a complete ingest, in the frame
+  // and the registers.
+  task automatic check_abort_figures(input int query, input int eoq_index);
+    tb_status_t  expected = expected_status[query];
+    tb_eoq_t     eoq;
+    logic [31:0] data;
+    logic [31:0] rows = expected.rows_committed + 32'(link_plant == "abort_figures");
+    if (eoq_index >= 0) begin
+      eoq = received_eoq[eoq_index];
+      check(eoq.rows_committed == rows && eoq.rows_spilled == expected.rows_spilled && 32'(eoq.runs) == expected.runs
+            && eoq.records_sent == expected.records && eoq.groups_filtered == expected.groups_filtered,
+            $sformatf("query %0d abort figures in the frame: rows %0d spilled %0d runs %0d records %0d filtered %0d, expected %0d %0d %0d %0d %0d",
+                      query, eoq.rows_committed, eoq.rows_spilled, eoq.runs, eoq.records_sent, eoq.groups_filtered,
+                      rows, expected.rows_spilled, expected.runs, expected.records, expected.groups_filtered));
+      for (int p = 0; p < 4; p++)
+        check(eoq.switch_row[p] == expected_partitions[4 * query + p].switch_row,
+              $sformatf("query %0d abort frame switch row %0d = %h, expected %h", query, p, eoq.switch_row[p],
+                        expected_partitions[4 * query + p].switch_row));
+    end
+    expect_register(ROWS_COMMITTED, rows, "ROWS_COMMITTED after the abort");
+    expect_register(ROWS_SPILLED, expected.rows_spilled, "ROWS_SPILLED after the abort");
+    expect_register(RUNS, expected.runs, "RUNS after the abort");
+    expect_register(RECORDS_SENT, expected.records, "RECORDS_SENT after the abort");
+    read_register(GROUPS_FILTERED, data);
+    check(data <= expected.groups_filtered, $sformatf("query %0d GROUPS_FILTERED %0d after the abort, at most %0d", query,
+                                                      data, expected.groups_filtered));
+    expect_register(RX_BATCHES, expected.rows_committed == 0 ? 32'h0 : queries[query].batch_count,
+                    "RX_BATCHES after the abort");
+    if (expected.rows_committed != 0)
+      for (int p = 0; p < 4; p++) begin
+        expect_register(PARTITION_BASE + 16'(32 * p + 8), expected_partitions[4 * query + p].hits, $sformatf("HITS %0d after the abort", p));
+        expect_register(PARTITION_BASE + 16'(32 * p + 12), expected_partitions[4 * query + p].inserts, $sformatf("INSERTS %0d after the abort", p));
+      end
+  endtask
+
+  // Cause bits, windows and figures, before the query's own check clears STICKY_STATUS.
+  task automatic link_wait_checks(input int query, input int eoq_index);
+    tb_status_t  expected;
+    logic [31:0] sticky;
+    longint      wait_cycles = longint'(queries[query].link_wait);
+    longint      up;
+    longint      low, high;
+    real         from_start, from_end;
+    if (!link_wait_query(query)) return;
+    link_wait_outcome(query, eoq_index);
+    expected = expected_status[query];
+    expect_register(LINK_WAIT, {8'h0, queries[query].link_wait}, "LINK_WAIT at the end of the query");
+    read_register(STICKY_STATUS, sticky);
+    check(sticky[13:12] == ((expected.status == STATUS_RX_LINK_WAIT) ? 2'b01 : (expected.status == STATUS_TX_LINK_WAIT) ? 2'b10 : 2'b00)
+          ^ ((link_plant == "cause_kept") ? 2'b10 : 2'b00),
+          $sformatf("query %0d STICKY_STATUS %h: link-wait bits 13:12 %b with status %0d", query, sticky, sticky[13:12], expected.status));
+    up = (rx_up_cycle < 0) ? -1 : rx_up_cycle - arm_cycle;
+
+    // rx wait
+    if (expected.status == STATUS_RX_LINK_WAIT) begin
+      low = wait_cycles - 1;
+      high = wait_cycles + LINK_SYNC_ALLOWANCE;
+      if (link_plant == "rx_wait_window") begin
+        low += 2 * LINK_SYNC_ALLOWANCE;
+        high += 2 * LINK_SYNC_ALLOWANCE;
+      end
+      check(abort_cycle >= arm_cycle + low && abort_cycle <= arm_cycle + high,
+            $sformatf("query %0d: RX_LINK_WAIT %0d engine cycles after the ARM, expected %0d to %0d for LINK_WAIT %0d",
+                      query, abort_cycle - arm_cycle, low, high, wait_cycles));
+      check(up < 0 || up + LINK_SYNC_ALLOWANCE >= wait_cycles,
+            $sformatf("query %0d: RX_LINK_WAIT although the rx link came up %0d cycles after the ARM, %0d before the expiry",
+                      query, up, wait_cycles - up));
+      $display("%t query %0d: RX_LINK_WAIT %0d engine cycles after the ARM (LINK_WAIT %0d), rx link %s", $realtime, query,
+               abort_cycle - arm_cycle, wait_cycles, (up < 0) ? "never up" : $sformatf("up at %0d", up));
+      check_abort_figures(query, eoq_index);
+    end
+    if (expected.status == STATUS_RX_CLOCK_LOST && link_event(EVENT_RX_CLOCK_STOP_TRAINING, query) >= 0) begin
+      check(wait_cycles == 0 || abort_cycle < arm_cycle + wait_cycles,
+            $sformatf("query %0d: RX_CLOCK_LOST %0d cycles after the ARM, not before the rx wait's expiry", query, abort_cycle - arm_cycle));
+      $display("%t query %0d: RX_CLOCK_LOST %0d engine cycles after the ARM, rx wait %0d", $realtime, query,
+               abort_cycle - arm_cycle, wait_cycles);
+      check_abort_figures(query, eoq_index);
+    end
+
+    // a link that came up, in time or late
+    if (expected.status == 0 && (link_event(EVENT_RX_BOARD_LATE, query) >= 0)) begin
+      check(up >= 0 && up >= board_start_cycle - arm_cycle,
+            $sformatf("query %0d: rx link up at %0d, before the board started at %0d", query, up, board_start_cycle - arm_cycle));
+      if (wait_cycles == 0)
+        check(up > LINK_WAIT_RESET, $sformatf("query %0d: rx link up %0d cycles after the ARM, within the reset wait", query, up));
+      else if (expected_alternative[query].present)
+        check(up <= wait_cycles + LINK_SYNC_ALLOWANCE,
+              $sformatf("query %0d: exact although the rx link came up %0d cycles after the expiry", query, up - wait_cycles));
+      else
+        check(up + LINK_SYNC_ALLOWANCE < wait_cycles - ((link_plant == "late_link_up") ? up : 0),
+              $sformatf("query %0d: rx link up %0d cycles after the ARM, not inside LINK_WAIT %0d by the allowance", query, up, wait_cycles));
+      $display("%t query %0d: rx link up %0d engine cycles after the ARM, %0d after the board started, LINK_WAIT %0d (%0d to spare)",
+               $realtime, query, up, up - (board_start_cycle - arm_cycle), wait_cycles, wait_cycles - up);
+    end
+    if (expected_alternative[query].present)
+      check(up >= 0 && up >= wait_cycles - EDGE_REACH && up <= wait_cycles + EDGE_REACH,
+            $sformatf("query %0d: rx link up %0d cycles after the ARM, not within %0d of the expiry at %0d", query, up,
+                      EDGE_REACH, wait_cycles));
+
+    // tx wait and the frame rule
+    if (query == frameless_query) begin
+      check(eoq_index < 0, $sformatf("query %0d: an end-of-query frame reached the far end that takes no batch", query));
+      check(u_egress.dead_first_start >= 0.0, $sformatf("query %0d: no egress batch reached the far end", query));
+      from_start = (abort_time - u_egress.dead_first_start) / 20.0;
+      from_end = (abort_time - u_egress.dead_first_end) / 20.0;
+      if (expected.status == STATUS_TX_LINK_WAIT) begin
+        if (link_plant == "tx_wait_window") wait_cycles += 4 * FAR_END_CYCLES;
+        check(from_start >= wait_cycles - FAR_END_CYCLES && from_end <= wait_cycles + LINK_SYNC_ALLOWANCE + FAR_END_CYCLES,
+              $sformatf("query %0d: TX_LINK_WAIT %0.0f engine cycles after the first batch's start at the far end and %0.0f after its end, expected LINK_WAIT %0d within %0d and %0d",
+                        query, from_start, from_end, wait_cycles, FAR_END_CYCLES, LINK_SYNC_ALLOWANCE + FAR_END_CYCLES));
+        $display("%t query %0d: TX_LINK_WAIT %0.0f engine cycles after the first egress batch started at the far end, %0.0f after it ended (LINK_WAIT %0d)",
+                 $realtime, query, from_start, from_end, wait_cycles);
+      end else begin
+        check(expected.status == STATUS_HOST_ABORT, $sformatf("query %0d: status %0d with a dead far end", query, expected.status));
+        $display("%t query %0d: host abort %0.0f engine cycles after the first egress batch started at the far end (LINK_WAIT %0d)",
+                 $realtime, query, from_start, wait_cycles);
+        check(wait_cycles == 0 || from_start + FRAME_GIVE_UP_CYCLES > wait_cycles,
+              $sformatf("query %0d: the abort ends before a running tx wait would expire, so the case shows nothing", query));
+      end
+      low = FRAME_GIVE_UP_CYCLES + ((link_plant == "frame_rule_end") ? 2 * FRAME_SEND_CYCLES : 0);
+      high = low + FRAME_SEND_CYCLES;
+      check(end_cycle >= abort_cycle + low && end_cycle <= abort_cycle + high,
+            $sformatf("query %0d: the abort ended %0d engine cycles after it began, expected %0d to %0d by the frame rule",
+                      query, end_cycle - abort_cycle, low, high));
+      $display("%t query %0d: the abort ended %0d engine cycles after it began, with %0d batches seen by the far end",
+               $realtime, query, end_cycle - abort_cycle, u_egress.dead_batches);
+      check_abort_figures(query, eoq_index);
+    end
+  endtask
+
+  // The board and the far end are made whole again for the next query.
+  task automatic link_wait_after_query(input int query);
+    int found;
+    if (!link_wait_query(query)) return;
+    if (link_event(EVENT_RX_LANE_SKEW, query) >= 0) u_board.remove_lane_lag();
+    u_board.silent_lanes = '0;
+    u_board.board_off = 1'b0;
+    found = link_event(EVENT_RX_LANE_FAILED, query);
+    if (found >= 0) repair_lane(query, events[found].argument);
+  endtask
+
+  // Planted faults of the link-wait checks
+  function automatic bit link_wait_plant(input string plant);
+    if (!(plant inside {"link_wait_register", "rx_wait_window", "abort_figures", "edge_outcome", "failed_lane",
+                        "training_running", "late_link_up", "tx_wait_window", "frame_rule_end", "cause_kept", "xoff_hold"}))
+      return 0;
+    link_plant = plant;
+    return 1;
+  endfunction
+
   // QUERY SEQUENCE
   task automatic run_query(input int query);
     tb_query_t   item;
@@ -2092,6 +2514,7 @@ module tb_groupby_core;
     lane_timing_before_query(query);
     trace_before_arm(query);
 
+    link_wait_before_arm(query);
     u_sram.start_query(query);
     eoq_before = received_eoq.size();
     record_first = open_query_first;
@@ -2104,6 +2527,7 @@ module tb_groupby_core;
     // register map case: refusals while active
     if (query_event_argument(EVENT_REGISTER_MAP, query, 0) & 2) register_map_active(query);
     lane_timing_after_arm(query);
+    link_wait_after_arm(query);
 
     fork
       begin
@@ -2115,10 +2539,12 @@ module tb_groupby_core;
     // end of the query: its frame, or the engine reset and the sweep after it
     start = $realtime;
     while (received_eoq.size() == eoq_before && !(engine_reset_query == query && engine_ready)
-           && $realtime - start < query_timeout_us * 1000.0)
+           && !(frameless_query == query && end_cycle > arm_cycle)
+           && $realtime - start < (query_timeout_us + link_wait_extra_us(query)) * 1000.0)
       repeat (100) @(posedge clk_usb);
-    if (received_eoq.size() == eoq_before && engine_reset_query != query) begin
-      check(0, $sformatf("query %0d: no end-of-query frame within %0d us", query, query_timeout_us));
+    if (frameless_query == query) u_egress.receiver_dead = 1'b0;
+    if (received_eoq.size() == eoq_before && engine_reset_query != query && !(frameless_query == query && end_cycle > arm_cycle)) begin
+      check(0, $sformatf("query %0d: no end-of-query frame within %0d us", query, query_timeout_us + link_wait_extra_us(query)));
       read_register(STATUS, data);
       $display("STATUS %h at the time-out", data);
       finish_run();
@@ -2129,6 +2555,7 @@ module tb_groupby_core;
 
     // register map case: causes before the query's own check
     if (query_event_argument(EVENT_REGISTER_MAP, query, 0) & 4) register_map_cause(query);
+    link_wait_checks(query, (received_eoq.size() > eoq_before) ? eoq_before : -1);
 
     if (received_eoq.size() > eoq_before) begin
       record_count = received_record_count[eoq_before];
@@ -2145,6 +2572,7 @@ module tb_groupby_core;
     // register map case: after the query
     if (query_event_argument(EVENT_REGISTER_MAP, query, 0) & 8) register_map_after(query);
     lane_timing_after_query(query);
+    link_wait_after_query(query);
     trace_after_query(query);
     if (poll_enable)
       $display("%t polls up to query %0d: %0d accepted, %0d answered, %0d errors during the engine reset (%0d from the crossing), states seen %b",
@@ -2273,6 +2701,7 @@ module tb_groupby_core;
       else if (plant == "monitor") monitor_plant = 1'b1;
       else if (plant == "training_centre" && lane_timing_given) training_plant = 1'b1;
       else if (plant == "trace_alignment" && global_event_argument(EVENT_TRACE, -1) >= 0) trace_plant = 1'b1;
+      else if (link_wait_plant(plant)) ;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();
@@ -2288,7 +2717,8 @@ module tb_groupby_core;
     if (usb_host) $display("register accesses through the USB FIFO chip model and usb_fifo_bridge");
     rows = row_key.size();
     if (!$value$plusargs("query_timeout_us=%d", query_timeout_us)) query_timeout_us = 3000 + rows / 4;
-    if (!$value$plusargs("timeout_us=%d", total_timeout_us)) total_timeout_us = 1000 + queries.size() * (query_timeout_us + 4000);
+    if (!$value$plusargs("timeout_us=%d", total_timeout_us))
+      total_timeout_us = 1000 + queries.size() * (query_timeout_us + 4000) + link_wait_extra_total_us();
 
     drift_ppm = global_event_argument(EVENT_DRIFT, 0);
     rx_half_period = 10.0 / 3.0 * (1.0 + drift_ppm * 1.0e-6);

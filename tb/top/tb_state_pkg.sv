@@ -18,6 +18,7 @@ package tb_state_pkg;
     logic             having_given;           // its H line was read
     logic [7:0]       having_control;         // as HAVING_CONTROL
     logic [63:0]      having_value;
+    logic [23:0]      link_wait;              // LINK_WAIT written before the ARM
   } tb_query_t;
 
   typedef struct packed {
@@ -33,6 +34,8 @@ package tb_state_pkg;
     EVENT_HOST_ABORT, EVENT_RESET, EVENT_XOFF, EVENT_DRIFT, EVENT_RX_CLOCK_STOP,
     EVENT_HOST_POLL, EVENT_FIRST_ACCESS, EVENT_USB_CLOCK_STOP,
     EVENT_USB_HOST, EVENT_REGISTER_MAP, EVENT_TRACE, EVENT_HOST_ABORT_MERGE,
+    EVENT_RX_LANE_SKEW, EVENT_RX_LANES_SILENT, EVENT_RX_LANE_FAILED, EVENT_RX_CLOCK_STOP_TRAINING,
+    EVENT_RX_BOARD_LATE, EVENT_TX_RECEIVER_DEAD, EVENT_TX_XOFF_HOLD, EVENT_HOST_ABORT_TX_WAIT,
     EVENT_UNKNOWN
   } tb_event_kind_t;
 
@@ -117,6 +120,7 @@ package tb_state_pkg;
   int            expected_record_first[$];
   int            expected_record_count[$];
   tb_status_t    expected_status[$];
+  tb_status_t    expected_alternative[$];    // the other legal outcome of a link up next to the expiry
   tb_partition_t expected_partitions[$];     // query * 4 + partition
 
   tb_slot_t         expected_slots[$];
@@ -267,6 +271,7 @@ package tb_state_pkg;
         query.having_given = 1'b0;
         query.having_control = 8'h0;
         query.having_value = 64'h0;
+        query.link_wait = 24'd100000;
         queries.push_back(query);
       end else if (tag == "H") begin
         if (queries.size() == 0 || queries[queries.size() - 1].having_given || queries[queries.size() - 1].batch_count != 0
@@ -278,6 +283,14 @@ package tb_state_pkg;
         queries[queries.size() - 1].having_given = 1'b1;
         queries[queries.size() - 1].having_control = {3'b000, c[2:0], b[0], a[0]};
         queries[queries.size() - 1].having_value = having_value;
+      end else if (tag == "W") begin
+        if (queries.size() == 0 || !queries[queries.size() - 1].having_given || queries[queries.size() - 1].batch_count != 0
+            || token_count(line) != 2 || $sscanf(line, "W %h", a) != 1 || a > 32'hFF_FFFF) begin
+          $display("FAIL %s:%0d bad LINK_WAIT line", path, line_number);
+          ok = 0;
+          break;
+        end
+        queries[queries.size() - 1].link_wait = a[23:0];
       end else if (tag == "B") begin
         if (queries.size() == 0 || !queries[queries.size() - 1].having_given || $sscanf(line, "B %h %h %h", a, b, c) != 3) begin
           $display("FAIL %s:%0d bad batch line", path, line_number);
@@ -320,6 +333,20 @@ package tb_state_pkg;
           "first_access": event_item.kind = EVENT_FIRST_ACCESS;
           "usb_host":     event_item.kind = EVENT_USB_HOST;
           "register_map": event_item.kind = EVENT_REGISTER_MAP;
+          "rx_lane_failed":     event_item.kind = EVENT_RX_LANE_FAILED;
+          "rx_board_late":      event_item.kind = EVENT_RX_BOARD_LATE;
+          "tx_receiver_dead":   event_item.kind = EVENT_TX_RECEIVER_DEAD;
+          "host_abort_tx_wait": event_item.kind = EVENT_HOST_ABORT_TX_WAIT;
+          "rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold": begin
+            event_item.kind = (name == "rx_lane_skew") ? EVENT_RX_LANE_SKEW
+                            : (name == "rx_lanes_silent") ? EVENT_RX_LANES_SILENT
+                            : (name == "rx_clock_stop_training") ? EVENT_RX_CLOCK_STOP_TRAINING : EVENT_TX_XOFF_HOLD;
+            event_item.second_argument = second.atohex();
+            if (tokens.size() != 4) begin
+              $display("FAIL %s:%0d %s needs two arguments", path, line_number, name);
+              ok = 0;
+            end
+          end
           "rx_clock_stop": begin
             event_item.kind = EVENT_RX_CLOCK_STOP;
             event_item.second_argument = second.atohex();
@@ -410,6 +437,7 @@ package tb_state_pkg;
       expected_record_first.push_back(0);
       expected_record_count.push_back(0);
       expected_status.push_back(no_status);
+      expected_alternative.push_back(no_status);
       for (int p = 0; p < 4; p++) expected_partitions.push_back(no_partition);
       expected_slot_first.push_back(0);
       expected_slot_count.push_back(0);
@@ -499,6 +527,16 @@ package tb_state_pkg;
         status.records = e;
         status.groups_filtered = f;
         expected_status[query] = status;
+      end else if (tag == "A" && token_count(line) == 7 && $sscanf(line, "A %h %h %h %h %h %h", a, b, c, d, e, f) == 6
+                   && expected_status[query].present) begin
+        status.present = 1'b1;
+        status.status = a[7:0];
+        status.rows_committed = b;
+        status.rows_spilled = c;
+        status.runs = d;
+        status.records = e;
+        status.groups_filtered = f;
+        expected_alternative[query] = status;
       end else begin
         $display("FAIL %s:%0d unparsed line: %s", path, line_number, line);
         ok = 0;

@@ -54,9 +54,10 @@ CAUSE_ORDER = (STATUS_HOST_ABORT, STATUS_RX_CLOCK_LOST, STATUS_DOMAIN_RESET, STA
 LINK_WAIT_RESET = 100_000               # engine cycles, 2 ms
 LINK_WAIT_MAX = 2**24 - 1
 LINK_SYNC_ALLOWANCE = 8                 # a link up or an ACK this close to the expiry may go either way
+HEALTHY_LINK_CYCLES = 6_667             # a training taken with the ARM, 20,000 clk_rx_word cycles
 RX_SKEW_BEYOND_BITS = 48                # one lane late by more than the deskew's 4 symbols and the board's 3 bits
 BOARD_START_CYCLES = 200                # from a late board's first column to the rx link up in the engine
-CLOCK_LOSS_CYCLES = 40                  # from a stop of the forwarded clock to RX_CLOCK_LOST
+CLOCK_LOSS_CYCLES = 100                 # from a stop of the forwarded clock to RX_CLOCK_LOST
 TRAINING_MICROSECONDS = 127             # 19,042 clk_rx_word cycles
 HOST_WRITE_CYCLES = 200                 # from the start of a host write to its effect in the engine
 ENGINE_CYCLES_PER_MICROSECOND = 50
@@ -455,14 +456,12 @@ def rx_link_cause(q):
         if outcome == "either":
             return STATUS_OK, STATUS_RX_LINK_WAIT
         return (STATUS_RX_LINK_WAIT if outcome == "abort" else STATUS_OK), None
-    # The link stays down through the training and until the clock has returned.
+    # The link is down through the training, but every wait that is not 0 outlasts a
+    # training, so the clock stops first.
     stop = stops[0][1] * ENGINE_CYCLES_PER_MICROSECOND
-    wait = q.link_wait
-    if wait == 0 or wait > stop + CLOCK_LOSS_CYCLES + LINK_SYNC_ALLOWANCE:
-        return STATUS_RX_CLOCK_LOST, None
-    if wait + LINK_SYNC_ALLOWANCE < stop:
-        return STATUS_RX_LINK_WAIT, None
-    raise ValueError("rx_clock_stop_training next to the expiry of the rx wait")
+    if q.link_wait and q.link_wait <= stop + CLOCK_LOSS_CYCLES + LINK_SYNC_ALLOWANCE:
+        raise ValueError("rx_clock_stop_training after the expiry of the rx wait")
+    return STATUS_RX_CLOCK_LOST, None
 
 
 def tx_link_cause(q):
@@ -502,6 +501,9 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
 
     if not 0 <= q.link_wait <= LINK_WAIT_MAX:
         raise ValueError(f"LINK_WAIT {q.link_wait} out of range")
+    # A shorter wait may expire on a healthy link that trains after the ARM.
+    if 0 < q.link_wait <= HEALTHY_LINK_CYCLES + BOARD_START_CYCLES + LINK_SYNC_ALLOWANCE:
+        raise ValueError(f"LINK_WAIT {q.link_wait} is too short for a healthy link to come up after a training")
     rx_cause, alternative = rx_link_cause(q)
 
     # Aborts at a batch boundary, host or domain reset, earliest first

@@ -8,6 +8,8 @@ real_encode_record = getattr(groupby_model, "encode_record", None)
 real_crc32_key = getattr(groupby_model, "crc32_key", None)
 real_crc32c_key = getattr(groupby_model, "crc32c_key", None)
 real_having_passes = getattr(groupby_model, "having_passes", None)
+real_first_cause = getattr(groupby_model, "first_cause", None)
+real_rx_wait_outcome = getattr(groupby_model, "rx_wait_outcome", None)
 
 
 def signed32(value):
@@ -44,6 +46,11 @@ def run_query(query):
         result.groups_filtered = 0
     elif MUTATION == "having_settings_unreported":
         result.having = (0, 0, 0, 0)
+    elif MUTATION == "host_abort_lost_to_tx_wait" and result.status == 1 and query.link_wait \
+            and any(tuple(event)[0] == "tx_receiver_dead" for event in query.events):
+        result.status = 13
+    elif MUTATION == "rx_wait_abort_commits" and result.status == 12 and query.batches:
+        result.rows_committed = len(query.batches[0])
     elif MUTATION == "causes_swapped":
         for part in result.partitions:
             part.refused_threshold, part.refused_set_full = part.refused_set_full, part.refused_threshold
@@ -93,7 +100,26 @@ def having_passes(record, having):
     return real_having_passes((record[0], subject, subject, 0, 0), (enable, 1, operator, value))
 
 
+def first_cause(causes):
+    # the link waits ahead of every other cause
+    waits = [cause for cause in causes if cause in (12, 13)]
+    return min(waits) if waits else real_first_cause(causes)
+
+
+def rx_wait_outcome(link_wait, up_first=None, up_last=None):
+    # no allowance for the synchronizer
+    if link_wait and up_first is not None and up_first <= link_wait <= up_last:
+        return "either"
+    if link_wait and up_first is not None and up_last < link_wait:
+        return "exact"
+    return real_rx_wait_outcome(link_wait, up_first, up_last)
+
+
 groupby_model.run_query = run_query
+if MUTATION == "link_wait_cause_order":
+    groupby_model.first_cause = first_cause
+if MUTATION == "rx_wait_no_allowance":
+    groupby_model.rx_wait_outcome = rx_wait_outcome
 if MUTATION.startswith("having_") and MUTATION != "having_settings_unreported":
     groupby_model.having_passes = having_passes
 if MUTATION == "key_difference_carried":

@@ -11,7 +11,8 @@ MUTATIONS = ["signed_key_order", "sum_32_bit", "last_record_lost", "switch_row_l
              "set_full_unreported", "abort_unreported", "partial_run_uncounted", "causes_swapped",
              "stash_slots_shifted", "key_difference_carried", "first_hash_changed", "second_hash_changed",
              "having_unsigned", "having_count_sign_extended", "having_operator_off_by_one",
-             "having_difference_sign", "groups_filtered_lost", "having_settings_unreported"]
+             "having_difference_sign", "groups_filtered_lost", "having_settings_unreported",
+             "link_wait_cause_order", "host_abort_lost_to_tx_wait", "rx_wait_abort_commits", "rx_wait_no_allowance"]
 
 
 def run_suite(mutation, extra):

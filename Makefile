@@ -24,7 +24,10 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               monitor_windows register_map lane_skew_training trace_switch \
               hash_stride_first_build_refused hash_id_type_keys \
               having_count_spill having_sum_signed having_all_filtered having_between_queries having_abort_merge \
-              having_usb_reset having_host_abort_merge
+              having_usb_reset having_host_abort_merge \
+              link_wait_rx_skew link_wait_rx_silent link_wait_failed_lane link_wait_clock_stop_training \
+              link_wait_rx_late link_wait_rx_edge link_wait_tx_dead_receiver link_wait_tx_xoff \
+              link_wait_tx_host_abort link_wait_off_late_board
 LONG_CASES := spill_64_runs
 
 .PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean

@@ -2075,13 +2075,13 @@ module tb_groupby_core;
   // of its events, and its decision is timed in engine cycles: from the ARM to the abort
   // for the rx wait, from the first egress batch at the far end to the abort for the tx
   // wait, and from the abort to the end for the frame rule.
-  localparam logic [15:0] LINK_WAIT            = 16'h148;
   localparam int          LINK_WAIT_RESET      = 100000;
   localparam int          LINK_SYNC_ALLOWANCE  = 8;
   localparam int          FRAME_GIVE_UP_CYCLES = 65536;
   localparam int          FRAME_SEND_CYCLES    = 1000;     // abort flush, a batch on the wire and the frame
   localparam int          FAR_END_CYCLES       = 16;       // tx lanes and the far end's framer, either way
   localparam int          EDGE_REACH           = 50;       // a link up this close to the expiry tests the edge
+  localparam int          STALE_FRAME_WATCH_US = 250;      // twice the sender's replay timeout
   localparam int          FAILED_LANE_SKEW_PS  = 50;
   localparam int          FAILED_LANE_UNSAFE_PS = 1666;
   localparam int          STATUS_HOST_ABORT    = 1;
@@ -2091,6 +2091,8 @@ module tb_groupby_core;
 
   logic [23:0] link_wait_held = 24'(LINK_WAIT_RESET);   // as the register holds it
   int          frameless_query = -1;                    // its far end takes no batch, so no frame arrives
+  realtime     stale_frame_time = -1.0;
+  realtime     end_time = 0.0;
   string       link_plant = "";
 
   longint      engine_cycle = 0;
@@ -2118,7 +2120,10 @@ module tb_groupby_core;
       abort_cycle = engine_cycle;
       abort_time = $realtime;
     end
-    if (link_active_last && !query_active) end_cycle = engine_cycle;
+    if (link_active_last && !query_active) begin
+      end_cycle = engine_cycle;
+      end_time = $realtime;
+    end
     link_state_last = state_now;
     link_active_last = query_active;
   end
@@ -2147,7 +2152,7 @@ module tb_groupby_core;
     if (!link_wait_query(query)) return 0;
     extra = int'(queries[query].link_wait) / 50 + 200;
     if (link_event(EVENT_RX_BOARD_LATE, query) >= 0) extra += events[link_event(EVENT_RX_BOARD_LATE, query)].argument / 50;
-    if (link_event(EVENT_TX_RECEIVER_DEAD, query) >= 0) extra += 2 * FRAME_GIVE_UP_CYCLES / 50;
+    if (link_event(EVENT_TX_RECEIVER_DEAD, query) >= 0) extra += 2 * FRAME_GIVE_UP_CYCLES / 50 + STALE_FRAME_WATCH_US;
     if (link_event(EVENT_TX_XOFF_HOLD, query) >= 0) extra += events[link_event(EVENT_TX_XOFF_HOLD, query)].second_argument;
     return extra;
   endfunction
@@ -2223,7 +2228,7 @@ module tb_groupby_core;
     if (found >= 0) begin
       u_board.silent_lanes = events[found].argument[7:0];
       u_board.silent_random = events[found].second_argument[0];
-      $display("%t query %0d: lanes %b send %s", $realtime, query, u_board.silent_lanes,
+      $display("%t query %0d: lanes %b send %0s", $realtime, query, u_board.silent_lanes,
                u_board.silent_random ? "random data symbols" : "constant 0");
     end
     found = link_event(EVENT_RX_LANE_FAILED, query);
@@ -2241,6 +2246,7 @@ module tb_groupby_core;
       u_egress.dead_batches = 0;
       u_egress.receiver_dead = 1'b1;
       frameless_query = query;
+      stale_frame_time = -1.0;
     end
   endtask
 
@@ -2335,7 +2341,7 @@ module tb_groupby_core;
     reported = (eoq_index >= 0) ? received_eoq[eoq_index].status : data[15:8];
     if (reported == expected_alternative[query].status && reported != expected_status[query].status)
       expected_status[query] = expected_alternative[query];
-    $display("%t query %0d: the link came up next to the expiry and the query ended with status %0d (%s)", $realtime,
+    $display("%t query %0d: the link came up next to the expiry and the query ended with status %0d (%0s)", $realtime,
              query, reported, (reported == 0) ? "exact results" : "aborted");
   endtask
 
@@ -2406,7 +2412,7 @@ module tb_groupby_core;
       check(up < 0 || up + LINK_SYNC_ALLOWANCE >= wait_cycles,
             $sformatf("query %0d: RX_LINK_WAIT although the rx link came up %0d cycles after the ARM, %0d before the expiry",
                       query, up, wait_cycles - up));
-      $display("%t query %0d: RX_LINK_WAIT %0d engine cycles after the ARM (LINK_WAIT %0d), rx link %s", $realtime, query,
+      $display("%t query %0d: RX_LINK_WAIT %0d engine cycles after the ARM (LINK_WAIT %0d), rx link %0s", $realtime, query,
                abort_cycle - arm_cycle, wait_cycles, (up < 0) ? "never up" : $sformatf("up at %0d", up));
       check_abort_figures(query, eoq_index);
     end
@@ -2423,15 +2429,17 @@ module tb_groupby_core;
       check(up >= 0 && up >= board_start_cycle - arm_cycle,
             $sformatf("query %0d: rx link up at %0d, before the board started at %0d", query, up, board_start_cycle - arm_cycle));
       if (wait_cycles == 0)
-        check(up > LINK_WAIT_RESET, $sformatf("query %0d: rx link up %0d cycles after the ARM, within the reset wait", query, up));
+        check(up > LINK_WAIT_RESET + ((link_plant == "late_link_up") ? up : 0),
+              $sformatf("query %0d: rx link up %0d cycles after the ARM, not inside LINK_WAIT %0d by the allowance", query, up, LINK_WAIT_RESET));
       else if (expected_alternative[query].present)
         check(up <= wait_cycles + LINK_SYNC_ALLOWANCE,
               $sformatf("query %0d: exact although the rx link came up %0d cycles after the expiry", query, up - wait_cycles));
       else
         check(up + LINK_SYNC_ALLOWANCE < wait_cycles - ((link_plant == "late_link_up") ? up : 0),
               $sformatf("query %0d: rx link up %0d cycles after the ARM, not inside LINK_WAIT %0d by the allowance", query, up, wait_cycles));
-      $display("%t query %0d: rx link up %0d engine cycles after the ARM, %0d after the board started, LINK_WAIT %0d (%0d to spare)",
-               $realtime, query, up, up - (board_start_cycle - arm_cycle), wait_cycles, wait_cycles - up);
+      $display("%t query %0d: rx link up %0d engine cycles after the ARM, %0d after the board started, LINK_WAIT %0d%0s",
+               $realtime, query, up, up - (board_start_cycle - arm_cycle), wait_cycles,
+               (wait_cycles == 0) ? "" : $sformatf(", %0d cycles before the expiry", wait_cycles - up));
     end
     if (expected_alternative[query].present)
       check(up >= 0 && up >= wait_cycles - EDGE_REACH && up <= wait_cycles + EDGE_REACH,
@@ -2440,7 +2448,9 @@ module tb_groupby_core;
 
     // tx wait and the frame rule
     if (query == frameless_query) begin
-      check(eoq_index < 0, $sformatf("query %0d: an end-of-query frame reached the far end that takes no batch", query));
+      check(eoq_index < 0, $sformatf("query %0d: its end-of-query frame (status %0d) reached the far end %0.1f us after the query had ended without it",
+                                     query, (eoq_index < 0) ? 0 : received_eoq[eoq_index].status,
+                                     (stale_frame_time - end_time) / 1000.0));
       check(u_egress.dead_first_start >= 0.0, $sformatf("query %0d: no egress batch reached the far end", query));
       from_start = (abort_time - u_egress.dead_first_start) / 20.0;
       from_end = (abort_time - u_egress.dead_first_end) / 20.0;
@@ -2546,7 +2556,16 @@ module tb_groupby_core;
            && !(frameless_query == query && end_cycle > arm_cycle)
            && $realtime - start < (query_timeout_us + link_wait_extra_us(query)) * 1000.0)
       repeat (100) @(posedge clk_usb);
-    if (frameless_query == query) u_egress.receiver_dead = 1'b0;
+    // The far end takes batches again once a frame on the wire at the end has passed, and
+    // no frame of the ended query may come after it.
+    if (frameless_query == query) begin
+      repeat (200) @(posedge clk_usb);
+      u_egress.receiver_dead = 1'b0;
+      for (int cycle = 0; cycle < STALE_FRAME_WATCH_US * 100; cycle++) begin
+        @(posedge clk_usb);
+        if (received_eoq.size() > eoq_before && stale_frame_time < 0.0) stale_frame_time = $realtime;
+      end
+    end
     if (received_eoq.size() == eoq_before && engine_reset_query != query && !(frameless_query == query && end_cycle > arm_cycle)) begin
       check(0, $sformatf("query %0d: no end-of-query frame within %0d us", query, query_timeout_us + link_wait_extra_us(query)));
       read_register(STATUS, data);

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--constraints", type=int, default=1)
     parser.add_argument("--flow", type=int, default=0, help="rows in the floorplan and the nextpnr settings")
     parser.add_argument("--operators", help="comma-separated operators to draw from, all of the file's by default")
+    parser.add_argument("--file", help="the one RTL file to draw from, all of rtl/core by default")
     arguments = parser.parse_args()
 
     rows = []
@@ -44,6 +45,10 @@ def main():
 
     rtl_files = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/core").rglob("*.sv")
                        if not p.name.endswith("_pkg.sv"))
+    if arguments.file:
+        if arguments.file not in rtl_files:
+            raise SystemExit(f"{arguments.file} is not an RTL file of rtl/core")
+        rtl_files = [arguments.file]
     plan = [("rtl", {path: RTL_OPERATORS for path in rtl_files}, arguments.rtl),
             ("constraints", {"constraints/groupby_fpga_top.lpf": CONSTRAINT_OPERATORS}, arguments.constraints),
             ("flow", {"flow/floorplan.py": FLOORPLAN_OPERATORS, "flow/pnr": SETTINGS_OPERATORS}, arguments.flow)]

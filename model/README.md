@@ -36,6 +36,7 @@ A case is a JSON object with a `description` and a list of `queries`. Each query
 | `rows` | generators, whose rows are concatenated in order |
 | `events` | injected events, for example `["crc_error", 1]` or `["reset", "rx", 3]` |
 | `having` | HAVING settings, `{"field": "count" or "sum", "operator": ">=", ">", "<=", "<", "=" or "<>", "value": V}` with optional `"enable": false`; without it the filter is off |
+| `link_wait` | `LINK_WAIT` in engine cycles, 0 or 6,876 to 2^24 - 1, 100,000 (the reset value) when absent |
 
 A case may also have `lanes`, `{"skew_ps": [s0, ..., s7], "unsafe_ps": W}`, which turns on
 the traffic board's sub-bit lane model: lane l arrives s_l ps late (0 to 5,000), and a
@@ -91,7 +92,8 @@ The module also exports the hashes (`crc32_key`, `crc32c_key`, `hash_key` for h1
 `key_for(partition, left_set, low_bits, right_set)`,
 `PartitionTable` (the probe rule of one partition with its slot map), `PartitionMonitor`, `encode_record`,
 `decode_records`, `egress_batches`, `records_sent`, `having_passes` (the HAVING filter on
-one group), `filtered_below` and `status_block`.
+one group), `filtered_below`, `status_block`, `first_cause` (the cause recorded when
+several meet in one engine cycle) and `rx_wait_outcome`.
 
 ## Conventions of the expected files
 
@@ -139,6 +141,35 @@ one group), `filtered_below` and `status_block`.
 - The usb domain is reset only by the board reset, which resets every domain, so it
   cannot be reset alone at the core boundary. `reset usb N` is accepted by the model as
   having no effect, and the testbench fails a case that applies it.
+- Every stimulus `H` line is followed by `W wait`, the query's `LINK_WAIT` in 6 hex
+  digits, which the testbench writes before the ARM where the register holds another
+  value. An engine reset returns the register to 100,000.
+- The link events, timed in engine cycles from the ARM unless stated, and their outcome:
+  - `rx_lane_skew L B`: lane L lags by B whole bits (48 to 200), beyond the deskew
+    queues, so the rx link never comes up and the query aborts with RX_LINK_WAIT before
+    its first commit. `rx_lanes_silent M K` does the same with the lanes of mask M sending
+    constant 0 (K = 0) or random data symbols (K = 1), and `rx_lane_failed L` with lane L
+    failing the training that the host starts before the ARM. The lane is repaired and
+    trained again after the query. With `LINK_WAIT` 0 these queries never end and are
+    refused.
+  - `rx_board_late C`: the board starts C cycles after the ARM. The rx link is taken to
+    come up within 200 cycles of that. If that window ends more than 8 cycles before the
+    expiry the query is exact, if it begins more than 8 cycles after it the query aborts
+    with RX_LINK_WAIT, and otherwise both are legal: the status file then has the line
+    `A` with the abort's figures after the exact query's `S` line.
+  - `rx_clock_stop_training U T`: the host starts a training just before the ARM, and the
+    forwarded clock stops U microseconds after the ARM (within the training) for T
+    microseconds. The query aborts with RX_CLOCK_LOST before its first commit.
+  - `tx_receiver_dead 1`: the egress far end takes no batch while its return pair sends
+    STATUS. The query aborts with TX_LINK_WAIT after its ingest, no frame reaches the far
+    end, and the expected records are the exact output, of which none is received.
+  - `host_abort_tx_wait C`, with `tx_receiver_dead`: the host writes ABORT C cycles after
+    the first egress batch reached the far end. Well before the expiry, or with
+    `LINK_WAIT` 0, the status is HOST_ABORT, well after it TX_LINK_WAIT.
+  - `tx_xoff_hold N U`: the far end holds XOFF for U microseconds after N record batches
+    and acknowledges what it takes. The results do not change.
+  A wait of 6,876 cycles or less is refused, because a healthy link may take a training
+  of 6,667 cycles to come up after the ARM.
 - A spilled row that finds the spill memory full aborts with SPILL_FULL and is not
   counted. `run_query` takes `row_limit` and `spill_capacity` keywords so that both limits
   can be tested at a small size.

@@ -2264,7 +2264,7 @@ module tb_groupby_core;
     int      taken_before;
     int      during;
     int      total;
-    int      allowed = (link_plant == "xoff_hold") ? 0 : 2;
+    int      allowed = (link_plant == "xoff_hold") ? -1 : 2;
     realtime start = $realtime;
     while (received < batches_wanted && $realtime - start < query_timeout_us * 1000.0) begin
       received = 0;
@@ -2393,8 +2393,8 @@ module tb_groupby_core;
     expected = expected_status[query];
     expect_register(LINK_WAIT, {8'h0, queries[query].link_wait}, "LINK_WAIT at the end of the query");
     read_register(STICKY_STATUS, sticky);
-    check(sticky[13:12] == ((expected.status == STATUS_RX_LINK_WAIT) ? 2'b01 : (expected.status == STATUS_TX_LINK_WAIT) ? 2'b10 : 2'b00)
-          ^ ((link_plant == "cause_kept") ? 2'b10 : 2'b00),
+    check(sticky[13:12] == (((expected.status == STATUS_RX_LINK_WAIT) ? 2'b01 : (expected.status == STATUS_TX_LINK_WAIT) ? 2'b10 : 2'b00)
+                            ^ ((link_plant == "cause_kept") ? 2'b10 : 2'b00)),
           $sformatf("query %0d STICKY_STATUS %h: link-wait bits 13:12 %b with status %0d", query, sticky, sticky[13:12], expected.status));
     up = (rx_up_cycle < 0) ? -1 : rx_up_cycle - arm_cycle;
 
@@ -2430,7 +2430,7 @@ module tb_groupby_core;
             $sformatf("query %0d: rx link up at %0d, before the board started at %0d", query, up, board_start_cycle - arm_cycle));
       if (wait_cycles == 0)
         check(up > LINK_WAIT_RESET + ((link_plant == "late_link_up") ? up : 0),
-              $sformatf("query %0d: rx link up %0d cycles after the ARM, not inside LINK_WAIT %0d by the allowance", query, up, LINK_WAIT_RESET));
+              $sformatf("query %0d: rx link up %0d cycles after the ARM, not after the reset wait of %0d", query, up, LINK_WAIT_RESET));
       else if (expected_alternative[query].present)
         check(up <= wait_cycles + LINK_SYNC_ALLOWANCE,
               $sformatf("query %0d: exact although the rx link came up %0d cycles after the expiry", query, up - wait_cycles));

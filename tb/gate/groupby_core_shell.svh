@@ -27,6 +27,7 @@
   logic [3:0]                           observed_query_state;
   logic                                 egress_flush;
   logic                                 rst_egress_tx_n;
+  logic                                 rx_link_up;
 
   groupby_core_netlist u_netlist (
     .*,
@@ -54,7 +55,8 @@
     .observed_u_register_bridge_request_toggle(observed_request_toggle),
     .observed_u_query_control_state           (observed_query_state),
     .observed_egress_flush                    (egress_flush),
-    .observed_rst_egress_tx_n                 (rst_egress_tx_n));
+    .observed_rst_egress_tx_n                 (rst_egress_tx_n),
+    .observed_rx_link_up                      (rx_link_up));
 
   // UNIT SIGNALS
   // The top-level testbench reads these by their names inside the RTL units.

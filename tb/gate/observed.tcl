@@ -29,6 +29,7 @@ set observed {
   u_query_control.state
   egress_flush
   rst_egress_tx_n
+  rx_link_up
 }
 yosys cd groupby_core
 foreach wire $observed {

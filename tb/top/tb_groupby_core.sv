@@ -2467,9 +2467,10 @@ module tb_groupby_core;
       from_end = (abort_time - u_egress.dead_first_end) / 20.0;
       if (expected.status == STATUS_TX_LINK_WAIT) begin
         if (link_plant == "tx_wait_window") wait_cycles += 4 * FAR_END_CYCLES;
-        check(from_start >= wait_cycles - FAR_END_CYCLES && from_end <= wait_cycles + LINK_SYNC_ALLOWANCE + FAR_END_CYCLES,
-              $sformatf("query %0d: TX_LINK_WAIT %0.0f engine cycles after the first batch's start at the far end and %0.0f after its end, expected LINK_WAIT %0d within %0d and %0d",
-                        query, from_start, from_end, wait_cycles, FAR_END_CYCLES, LINK_SYNC_ALLOWANCE + FAR_END_CYCLES));
+        // The wait counts from the start of the first send, so it includes the batch's sending time.
+        check(from_start >= wait_cycles - FAR_END_CYCLES && from_start <= wait_cycles + LINK_SYNC_ALLOWANCE + FAR_END_CYCLES,
+              $sformatf("query %0d: TX_LINK_WAIT %0.0f engine cycles after the first batch's start column at the far end, expected %0d to %0d",
+                        query, from_start, wait_cycles - FAR_END_CYCLES, wait_cycles + LINK_SYNC_ALLOWANCE + FAR_END_CYCLES));
         $display("%t query %0d: TX_LINK_WAIT %0.0f engine cycles after the first egress batch started at the far end, %0.0f after it ended (LINK_WAIT %0d)",
                  $realtime, query, from_start, from_end, wait_cycles);
       end else begin

@@ -168,7 +168,7 @@ several meet in one engine cycle) and `rx_wait_outcome`.
     `LINK_WAIT` 0, the status is HOST_ABORT, well after it TX_LINK_WAIT.
   - `tx_xoff_hold N U`: the far end holds XOFF for U microseconds after N record batches
     and acknowledges what it takes. The results do not change.
-  A wait of 6,876 cycles or less is refused, because a healthy link may take a training
+  A wait of 1 to 6,875 cycles is refused, because a healthy link may take a training
   of 6,667 cycles to come up after the ARM.
 - A spilled row that finds the spill memory full aborts with SPILL_FULL and is not
   counted. `run_query` takes `row_limit` and `spill_capacity` keywords so that both limits

@@ -72,14 +72,16 @@ wait, `LINK_WAIT` - 16 to `LINK_WAIT` + 24 cycles from the first batch's start c
 far end for the tx wait (16 cycles for the lanes and the far end's framer), and 65,536 to
 66,536 cycles from the abort to the end for the frame rule (1,000 cycles for the abort's
 flush, a batch on the wire and the frame). The tx wait starts with the first send of a
-batch, as the Specification now says, 217 cycles before the far end has the whole batch. The edge case lands 7 cycles before the expiry
-and ended exact. An earlier draft started its board 10 cycles later, the link came up 10
-cycles after the expiry, and the query aborted with RX_LINK_WAIT and zero figures, which
-the same checks passed.
+batch, as the Specification now says, 217 cycles before the far end has the whole batch.
+
+The edge case's link comes up 7 cycles before the expiry, and the query ended exact. An
+earlier draft started its board 10 cycles later, the link came up 10 cycles after the
+expiry, and the query aborted with RX_LINK_WAIT and zero figures, which the same checks
+passed.
 
 `link_wait_tx_xoff` first ran with `LINK_WAIT` 5,000 and aborted with RX_LINK_WAIT,
 because its query was armed during the training after power-up, which keeps a healthy
-link down for up to 6,667 cycles. The model now refuses a wait of 6,876 cycles or less,
+link down for up to 6,667 cycles. The model now refuses a wait of 1 to 6,875 cycles,
 and the case uses 10,000.
 
 ## Planted faults
@@ -115,11 +117,13 @@ allowed 0 batches, which the run also took. Both were fixed and caught.
 
 ## Planted-fault table
 
-Row 10 was drawn with `tests/mutations/draw.py --seed 14 --rtl 1 --constraints 0 --file
-rtl/core/query_control.sv`. Draws with seeds 1 to 13 fell outside the link-wait logic and
-were not kept. The row turns `access_write && !configurable` into `||` in the access
-error of `LINK_WAIT`. Run alone through the mutation stage's functions (lint, the cases
-in its order) without the two failing cases, it was caught in 293 s:
+Row 11 was drawn with `tests/mutations/draw.py --seed 14 --rtl 1 --constraints 0 --file
+rtl/core/query_control.sv` (the `--file` option is new). Draws with seeds 1 to 13 fell
+outside the link-wait logic and were not kept. The row turns `access_write &&
+!configurable` into `||` in the access error of `LINK_WAIT`. It was first drawn as row
+10 before main's row 10 came in, and drawn again with the same command after the merge,
+with the same line and fault. Run alone through the mutation stage's functions (lint,
+then the cases in its order) without the two failing cases, it was caught in 293 s:
 
 ```
 caught: case register_map: FAIL RW LINK_WAIT: write 0148 = ffffffff answered 00000000, error 1, expected 00000000 under mask ffffffff, error 0

@@ -123,7 +123,8 @@ outside the link-wait logic and were not kept. The row turns `access_write &&
 !configurable` into `||` in the access error of `LINK_WAIT`. It was first drawn as row
 10 before main's row 10 came in, and drawn again with the same command after the merge,
 with the same line and fault. Run alone through the mutation stage's functions (lint,
-then the cases in its order) without the two failing cases, it was caught in 293 s:
+then the cases in its order) without the two failing cases, it was caught in 326 s after
+the merge (293 s as row 10 before it):
 
 ```
 caught: case register_map: FAIL RW LINK_WAIT: write 0148 = ffffffff answered 00000000, error 1, expected 00000000 under mask ffffffff, error 0
@@ -131,7 +132,9 @@ caught: case register_map: FAIL RW LINK_WAIT: write 0148 = ffffffff answered 000
 
 `link_wait_rx_late` on the same copy fails too (`FAIL write 0148 = 00002710 response_error 1, expected 0`).
 The row's line text is repeated for other registers in the file, so the row is gone if
-the line moves.
+the line moves. While the two cases fail clean, `make mutations` would take their failure
+for a catch of any fault that passes the cases before them, so that stage proves nothing
+for such a row until the finding is fixed.
 
 ## Not checked
 
@@ -142,6 +145,7 @@ the line moves.
 - The bounds that the model takes for a late board's start (200 cycles) and a clock
   loss (100) are ours, against 27 and 47 measured. The one for a host write (200) was
   not measured.
-- The pin-level simulation and coverage were not run with the new testbench. The
-  gate-level smoke test was run on the generic netlist with `hash_mode` only (668
-  passed, 0 failed), since the testbench now observes `rx_link_up` in the netlist.
+- Coverage, the ECP5 gate-level netlist and the full pin-level stage were not run with
+  the new testbench. `hash_mode` was run on the generic gate-level netlist (668 passed,
+  0 failed), since the testbench now observes `rx_link_up` there, and at the pins with
+  `tb/fpga/run cases hash_mode` (676 passed, 0 failed).

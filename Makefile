@@ -30,7 +30,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               link_wait_tx_host_abort link_wait_off_late_board
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -55,6 +55,22 @@ checks:
 	flow/check_pins constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_banks constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_ram_tiling
+	registers/generate --check $(BUILD)/checks/registers
+	$(MAKE) --no-print-directory command-words-build SW_BUILD=$(BUILD)/checks/sw
+
+# REGISTER MAP
+# The C test builds the command words of one write and one read with the firmware's
+# header. After the cases, they must equal the words that the register_map case sent
+# through the USB FIFO chip model. The checks and sim stages of CI run side by side, so
+# each builds the test in a folder of its own.
+SW_BUILD ?= $(BUILD)/sw
+command-words-build:
+	mkdir -p $(SW_BUILD)
+	gcc -std=c99 -Wall -Wextra -Werror -pedantic -Isw/include -o $(SW_BUILD)/command_words sw/test/command_words.c
+	$(SW_BUILD)/command_words > $(SW_BUILD)/command_words.txt
+
+command-words: command-words-build
+	sw/test/compare_command_words $(SW_BUILD)/command_words.txt $(BUILD)/cases/register_map/run.log
 
 # MODEL
 model-test:
@@ -99,6 +115,7 @@ unit:
 # TOP-LEVEL CASES
 sim:
 	tb/run_cases $(JOBS) $(CI_CASES)
+	$(MAKE) --no-print-directory command-words
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)

@@ -271,7 +271,7 @@ package tb_state_pkg;
         query.having_given = 1'b0;
         query.having_control = 8'h0;
         query.having_value = 64'h0;
-        query.link_wait = 24'd100000;
+        query.link_wait = 24'(groupby_registers_pkg::LINK_WAIT_RESET);
         queries.push_back(query);
       end else if (tag == "H") begin
         if (queries.size() == 0 || queries[queries.size() - 1].having_given || queries[queries.size() - 1].batch_count != 0

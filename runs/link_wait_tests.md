@@ -3,8 +3,8 @@
 The model, its tests, the traffic-board and far-end features and the ten top-level
 cases of the sixth review were written from the Specification, sections "Aborts",
 "Link waits", "Link supervision", "Ingress delay training" and "Exactly-once delivery",
-and the Interface note, and run against the RTL of the link waits at f139b8e (merged
-with its testbench upkeep cc16538). Eight cases pass. Two fail on one departure of the
+and the Interface note, and run against the RTL of the link waits of f139b8e as it
+stands on main at cf37766 with the generated register decode. Eight cases pass. Two fail on one departure of the
 RTL, given below, and stay in CI as listed misses.
 
 ## Finding: a given-up frame is replayed after the query has ended
@@ -33,7 +33,7 @@ frame (`FAIL egress batch 0000 of query 71 while query 72 is armed`).
 
 ## Model
 
-`make model-test PYTHON=/usr/bin/python3`: 408 passed in 111 s. `tests/model/test_link_wait.py`
+`make model-test PYTHON=/usr/bin/python3`: 408 passed in 106 s. `tests/model/test_link_wait.py`
 holds 89 of them: the order of causes when an expiry meets any other cause in one
 cycle, a host abort against the tx expiry, a wait of 0, the outcome window of 8 cycles
 around the expiry, the abort figures, the stimulus and status lines, and the status and
@@ -49,9 +49,9 @@ records of every query of the ten cases. Four planted model faults were added to
 
 ## Top level
 
-`make sim JOBS=3 PYTHON=/usr/bin/python3` after main was merged: 52 cases, 96,322 checks
-passed and 3 failed (the finding above), in 358 s with the testbench build (206 s without
-it, before the merge). Every other case passes,
+`make sim JOBS=3 PYTHON=/usr/bin/python3` after main was merged with its generated
+register map: 52 cases, 96,322 checks passed and 3 failed (the finding above), in 165 s
+without the testbench build (358 s with it). Every other case passes,
 `register_map` with 2,402 checks. The new cases, run four side by side:
 
 | Case | `LINK_WAIT` | Checks | Wall time | What was seen |
@@ -86,7 +86,8 @@ and the case uses 10,000.
 
 ## Planted faults
 
-`tb/run_plants` caught every planted fault of the eight passing cases:
+`tb/run_plants` caught every planted fault of the eight passing cases (15 plants, last
+run after the final merge):
 
 ```
 caught planted rx_wait_window fault: FAIL query 0: RX_LINK_WAIT 100001 engine cycles after the ARM, expected 100015 to 100024 for LINK_WAIT 100000
@@ -117,24 +118,31 @@ allowed 0 batches, which the run also took. Both were fixed and caught.
 
 ## Planted-fault table
 
-Row 11 was drawn with `tests/mutations/draw.py --seed 14 --rtl 1 --constraints 0 --file
-rtl/core/query_control.sv` (the `--file` option is new). Draws with seeds 1 to 13 fell
-outside the link-wait logic and were not kept. The row turns `access_write &&
-!configurable` into `||` in the access error of `LINK_WAIT`. It was first drawn as row
-10 before main's row 10 came in, and drawn again with the same command after the merge,
-with the same line and fault. Run alone through the mutation stage's functions (lint,
-then the cases in its order) without the two failing cases, it was caught in 326 s after
-the merge (293 s as row 10 before it):
+Row 11 is drawn with `tests/mutations/draw.py --seed S --rtl 1 --constraints 0 --file
+rtl/core/query_control.sv` (the `--file` option is new), taking the first seed from 1 up
+whose line lies in the link-wait logic. A first draw (seed 14) turned `&&` into `||` in
+the access error of `LINK_WAIT`, and was caught by `register_map` in 293 s and again in
+326 s after main's link-wait merge. Main's generated register decode then moved that
+line, whose text is repeated for other registers, so the row was gone and left the
+table. It was drawn again on the merged file, now also keeping only a line whose text is
+unique, and seed 22 gave:
 
 ```
-caught: case register_map: FAIL RW LINK_WAIT: write 0148 = ffffffff answered 00000000, error 1, expected 00000000 under mask ffffffff, error 0
+11,rtl,rtl/core/query_control.sv,328,negate,      if (egress_acknowledge_advanced || !egress_query_sent_waiting), ...
 ```
 
-`link_wait_rx_late` on the same copy fails too (`FAIL write 0148 = 00002710 response_error 1, expected 0`).
-The row's line text is repeated for other registers in the file, so the row is gone if
-the line moves. While the two cases fail clean, `make mutations` would take their failure
-for a catch of any fault that passes the cases before them, so that stage proves nothing
-for such a row until the finding is fixed.
+The tx wait then counts while no batch waits, so any query that runs `LINK_WAIT` cycles
+aborts with TX_LINK_WAIT. Run alone through the mutation stage's functions (lint, then
+the CI cases in its order) without the two failing cases, it passed lint and every case
+before the link-wait ones and was caught in 342 s:
+
+```
+caught: case link_wait_rx_late: FAIL query 0 STICKY_STATUS 00002000: link-wait bits 13:12 10 with status 0
+```
+
+While the two cases fail clean, `make mutations` would take their failure for a catch of
+any fault that passes the cases before them, so that stage proves nothing for such a row
+until the finding is fixed.
 
 ## Not checked
 

@@ -435,7 +435,7 @@ def rx_link_cause(q):
         return (STATUS_RX_LINK_WAIT if rx_wait_outcome(q.link_wait) == "abort" else STATUS_OK), None
     if late:
         start = late[0][1]
-        first_rows = len(q.batches[0])
+        first_rows = len(q.batches[0]) if q.batches else 0
         outcome = rx_wait_outcome(q.link_wait, start, start + BOARD_START_CYCLES)
         # a batch of 16 rows or more is not committed within the allowance of the link up
         if outcome != "exact" and first_rows < 16:

@@ -154,6 +154,7 @@ until the finding is fixed.
   loss (100) are ours, against 27 and 47 measured. The one for a host write (200) was
   not measured.
 - Coverage, the ECP5 gate-level netlist and the full pin-level stage were not run with
-  the new testbench. `hash_mode` was run on the generic gate-level netlist (668 passed,
-  0 failed), since the testbench now observes `rx_link_up` there, and at the pins with
-  `tb/fpga/run cases hash_mode` (676 passed, 0 failed).
+  the new testbench. After the final merge `hash_mode` was run on the generic gate-level
+  netlist (668 passed, 0 failed), since the testbench now observes `rx_link_up` there,
+  and at the pins with `tb/fpga/run cases hash_mode` (676 passed, 0 failed).
+- No link_wait case was run at the pins or on a netlist.

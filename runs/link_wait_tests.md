@@ -4,8 +4,8 @@ The model, its tests, the traffic-board and far-end features and the ten top-lev
 cases of the sixth review were written from the Specification, sections "Aborts",
 "Link waits", "Link supervision", "Ingress delay training" and "Exactly-once delivery",
 and the Interface note, and run against the RTL of the link waits of f139b8e as it
-stands on main at cf37766 with the generated register decode. Eight cases pass. Two fail on one departure of the
-RTL, given below, and stay in CI as listed misses.
+stands on main at cf37766 with the generated register decode. Eight cases pass. Two
+fail on one departure of the RTL, given below, and stay in CI as listed misses.
 
 ## Finding: a given-up frame is replayed after the query has ended
 
@@ -52,7 +52,8 @@ records of every query of the ten cases. Four planted model faults were added to
 `make sim JOBS=3 PYTHON=/usr/bin/python3` after main was merged with its generated
 register map: 52 cases, 96,322 checks passed and 3 failed (the finding above), in 165 s
 without the testbench build (358 s with it). Every other case passes,
-`register_map` with 2,402 checks. The new cases, run four side by side:
+`register_map` with 2,402 checks. The new cases, run four side by side before the last
+merge, with the same checks after it:
 
 | Case | `LINK_WAIT` | Checks | Wall time | What was seen |
 |---|---|---|---|---|

@@ -1028,6 +1028,8 @@ it. The abort:
 4. ends the query when that frame is acknowledged, or without it after 65,536 engine
    cycles (1.31 ms) in a row in which the frame is not acknowledged and either the
    egress link is down or the frame has been sent and waits for its acknowledgement,
+   in which case the egress discards the frame, so it is never sent after the query
+   has ended,
 5. sets the last status code and bit n of ``STICKY_STATUS``, sweeps the tables and
    returns to idle.
 

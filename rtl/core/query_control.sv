@@ -175,7 +175,8 @@ module query_control
               flush       <= 1'b1;
               flush_count <= flush_count + 1'b1;
             end else if (flush) begin
-              flush <= 1'b0;
+              flush        <= 1'b0;
+              egress_flush <= 1'b0;
             end else if (!sweep_started) begin
               sweep         <= 1'b1;
               sweep_started <= 1'b1;
@@ -217,9 +218,13 @@ module query_control
                   eoq_valid <= 1'b0;
                   step      <= FINISH_ACKNOWLEDGE;
                 end
+              // A frame given up on is discarded, so the sender never replays it once the
+              // query has ended. The discard flushes the egress until the sweep's flush ends.
               FINISH_ACKNOWLEDGE:
-                if (egress_all_acknowledged || link_given_up)
-                  step <= FINISH_SWEEP;
+                if (egress_all_acknowledged || link_given_up) begin
+                  egress_flush <= !egress_all_acknowledged;
+                  step         <= FINISH_SWEEP;
+                end
               FINISH_SWEEP: begin
                 query_end_toggle <= !query_end_toggle;
                 query_end_status <= status;
@@ -261,8 +266,10 @@ module query_control
                   step      <= FINISH_SWEEP;
                 end
               FINISH_ACKNOWLEDGE:
-                if (egress_all_acknowledged || link_given_up)
-                  step <= FINISH_SWEEP;
+                if (egress_all_acknowledged || link_given_up) begin
+                  egress_flush <= !egress_all_acknowledged;
+                  step         <= FINISH_SWEEP;
+                end
               default: begin
                 query_end_toggle <= !query_end_toggle;
                 query_end_status <= status;

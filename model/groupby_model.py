@@ -1,6 +1,8 @@
 """Bit-exact reference model of the group-by engine."""
 
 import argparse
+import bisect
+import itertools
 import json
 import os
 import random
@@ -701,6 +703,21 @@ class KeyPool:
                 return key
 
 
+def key_weights(generator, key_count):
+    """Cumulative weights of the pool's keys in pool order for a weighted or zipf order."""
+    order = generator.get("order", "cycle")
+    if order == "weighted":
+        weights = [float(w) for w in generator["weights"]]
+        if len(weights) != key_count or min(weights) < 0 or sum(weights) <= 0:
+            raise ValueError(f"weights {weights!r} do not fit a pool of {key_count} keys")
+    elif order == "zipf":
+        exponent = float(generator.get("exponent", 1.0))
+        weights = [rank ** -exponent for rank in range(1, key_count + 1)]
+    else:
+        return None
+    return list(itertools.accumulate(weights))
+
+
 def generate_rows(query_spec, seed):
     rng = random.Random(seed)
     used = set()
@@ -723,6 +740,7 @@ def generate_rows(query_spec, seed):
         new_fraction = float(generator.get("new_key_fraction", 0.0))
         low, high = generator.get("values", [-2**31, 2**31 - 1])
         low, high = parse_int(low), parse_int(high)
+        cumulative = key_weights(generator, len(pool.keys))
         for i in range(count):
             if new_fraction and rng.random() < new_fraction:
                 key = pool.fresh()
@@ -730,6 +748,9 @@ def generate_rows(query_spec, seed):
                 key = pool.keys[i % len(pool.keys)]
             elif order == "random":
                 key = pool.keys[rng.randrange(len(pool.keys))]
+            elif cumulative:
+                rank = bisect.bisect_right(cumulative, rng.random() * cumulative[-1])
+                key = pool.keys[min(rank, len(pool.keys) - 1)]
             else:
                 raise ValueError(f"unknown order {order!r}")
             rows.append((key, rng.randint(low, high)))

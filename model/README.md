@@ -56,6 +56,12 @@ A generator is either `{"explicit": [[key, value], ...]}` or
 `values` (inclusive signed range, full range by default). Numbers may be written as
 strings such as `"0x9e3779b1"`.
 
+Two orders draw keys at random with unequal weights. `"order": "weighted"` takes
+`weights`, one a key in pool order. `"order": "zipf"` gives the pool's key r (from 1) a
+weight of r to the power minus `exponent` (1.0 by default). A pool without placement
+fields draws its keys at random from the query's seed, so the ranks of a Zipf order are
+spread over the partitions and sets, and the same seed gives the same mapping.
+
 ## Egress and slot files
 
 `expected_batches.txt` gives, per query, the egress batches of the group records:

@@ -15,7 +15,6 @@ module rate_probe
   input logic [PARTITIONS-1:0] spill_marker,
   input logic                  sram_write_valid,
   input logic                  sram_write_ready,
-  input logic                  sram_write_pair,
   input logic                  read_request_valid,
   input logic                  read_request_ready,
   input logic                  tree_valid,
@@ -43,7 +42,7 @@ module rate_probe
   longint partition_held [PARTITIONS];             // in_ready low, row FIFO full
   longint spill_rows [PARTITIONS];
   longint spill_held [PARTITIONS];                 // spill_ready low
-  longint sram_write_beats;
+  longint sram_write_transfers;                   // up to two rows each
   longint sram_write_stalled;
 
   // MERGE PHASE
@@ -68,7 +67,7 @@ module rate_probe
     ingest_rows        = 0;
     dispatch_starved   = 0;
     dispatch_stalled   = 0;
-    sram_write_beats   = 0;
+    sram_write_transfers   = 0;
     sram_write_stalled = 0;
     merge_cycles       = 0;
     tree_cycles        = 0;
@@ -90,8 +89,8 @@ module rate_probe
   endtask
 
   task automatic report();
-    $display("probe ingest: %0d cycles, %0d rows, dispatch starved %0d stalled %0d, sram write beats %0d stalled %0d",
-             ingest_cycles, ingest_rows, dispatch_starved, dispatch_stalled, sram_write_beats, sram_write_stalled);
+    $display("probe ingest: %0d cycles, %0d rows, dispatch starved %0d stalled %0d, sram write transfers %0d stalled %0d",
+             ingest_cycles, ingest_rows, dispatch_starved, dispatch_stalled, sram_write_transfers, sram_write_stalled);
     for (int p = 0; p < PARTITIONS; p++)
       $display("probe partition %0d: %0d rows, in_ready low %0d, spill %0d rows, spill_ready low %0d",
                p, partition_rows[p], partition_held[p], spill_rows[p], spill_held[p]);
@@ -131,7 +130,7 @@ module rate_probe
     if (query_state >= STATE_INGEST && query_state <= STATE_FINISH) begin
       for (int p = 0; p < PARTITIONS; p++)
         if (spill_valid[p] && spill_ready[p] && !spill_marker[p]) spill_rows[p]++;
-      if (sram_write_valid && sram_write_ready) sram_write_beats++;
+      if (sram_write_valid && sram_write_ready) sram_write_transfers++;
       if (sram_write_valid && !sram_write_ready) sram_write_stalled++;
     end
 
@@ -165,6 +164,6 @@ endmodule
 bind groupby_core rate_probe u_rate_probe (
   .clk_engine, .query_state, .ingress_valid, .ingress_entry, .ingress_ready, .partition_valid,
   .partition_entry, .partition_ready, .spill_valid, .spill_ready, .spill_marker, .sram_write_valid,
-  .sram_write_ready, .sram_write_pair, .read_request_valid, .read_request_ready,
+  .sram_write_ready, .read_request_valid, .read_request_ready,
   .tree_valid(u_merge_unit.tree_valid), .tree_pop(u_merge_unit.tree_pop), .table_pop(u_merge_unit.table_pop),
   .record_valid, .record_ready, .tx_xoff);

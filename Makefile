@@ -27,7 +27,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               having_usb_reset having_host_abort_merge
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks model-test unit sim sim-long rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
+.PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds mutations model release clean
 
 all: ci
 
@@ -46,11 +46,28 @@ checks:
 	flow/check_clocks constraints/groupby_fpga_top.lpf
 	flow/check_floorplan
 	flow/check_pnr_settings
+	flow/check_pnr_watch
 	flow/check_core_primitives
 	yosys -q -c flow/top_ports.tcl -- $(BUILD)/checks/top_ports.json
 	flow/check_pins constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_banks constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_ram_tiling
+	registers/generate --check $(BUILD)/checks/registers
+	$(MAKE) --no-print-directory command-words-build SW_BUILD=$(BUILD)/checks/sw
+
+# REGISTER MAP
+# The C test builds the command words of one write and one read with the firmware's
+# header. After the cases, they must equal the words that the register_map case sent
+# through the USB FIFO chip model. The checks and sim stages of CI run side by side, so
+# each builds the test in a folder of its own.
+SW_BUILD ?= $(BUILD)/sw
+command-words-build:
+	mkdir -p $(SW_BUILD)
+	gcc -std=c99 -Wall -Wextra -Werror -pedantic -Isw/include -o $(SW_BUILD)/command_words sw/test/command_words.c
+	$(SW_BUILD)/command_words > $(SW_BUILD)/command_words.txt
+
+command-words: command-words-build
+	sw/test/compare_command_words $(SW_BUILD)/command_words.txt $(BUILD)/cases/register_map/run.log
 
 # MODEL
 model-test:
@@ -95,9 +112,16 @@ unit:
 # TOP-LEVEL CASES
 sim:
 	tb/run_cases $(JOBS) $(CI_CASES)
+	$(MAKE) --no-print-directory command-words
 
 sim-long:
 	tb/run_cases $(JOBS) $(LONG_CASES)
+
+# Host ABORT after each record batch of the filtered spill query of having_abort_sweep,
+# each against the bounds of the end-of-query frame, JOBS at a time (default 3, about
+# 2 minutes); outside CI (runs/having_gaps.md)
+having-abort-sweep:
+	BUILD=$(BUILD) tb/having_abort_sweep $(if $(filter command line environment,$(origin JOBS)),$(JOBS),3)
 
 # Line coverage of rtl/core over the CI cases against the 90% bar (runs/coverage.md)
 coverage:
@@ -201,8 +225,9 @@ ci:
 	tests/run_ci.sh
 
 # Every result from committed files: CI, the Murphi models, the refusal study, the long
-# case, the full-length rate runs, coverage, the four-state run, the gate-level smoke
-# test, the equivalence checks, the pin-level simulation, the sign-off place and route
-# of every seed beside them, and the bitstream of the committed seed.
+# case, the HAVING abort sweep, the full-length rate runs, coverage, the four-state run,
+# the gate-level smoke test, the equivalence checks, the pin-level simulation, the
+# sign-off place and route of every seed beside them, and the bitstream of the committed
+# seed.
 release:
 	BUILD=$(BUILD) SEED=$(SEED) PYTHON=$(PYTHON) flow/release

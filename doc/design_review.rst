@@ -578,7 +578,9 @@ written, and each finding was fixed in the Specification, section "Link waits".
        runs. Clock loss stays immediate, and the Specification says so.
      - ``link_wait_rx_silent`` (clock running, lanes silent),
        ``link_wait_clock_stop_training`` (clock stopped in the training after the ARM)
-     - open
+     - pass. ``link_wait_rx_silent`` aborts with RX_LINK_WAIT 100,001 cycles
+       after the ARM, ``link_wait_clock_stop_training`` with RX_CLOCK_LOST
+       (``runs/link_wait_tests.md``).
    * - 33
      - An egress far end whose return pair is in sync but whose receiver never takes
        our batches sends no ACK or NAK. The sender replays after every timeout of
@@ -589,7 +591,8 @@ written, and each finding was fixed in the Specification, section "Link waits".
        acknowledges what it has.
      - ``link_wait_tx_dead_receiver``, ``link_wait_tx_xoff`` (XOFF held longer than
        the wait, no abort)
-     - open
+     - pass. The dead receiver aborts with TX_LINK_WAIT, and XOFF held past the
+       wait ends exact (``runs/link_wait_tests.md``).
    * - 34
      - A host abort in the merge with the egress down waits for its end-of-query
        frame. An egress wait that still counted the frame would replace the real cause
@@ -598,7 +601,8 @@ written, and each finding was fixed in the Specification, section "Link waits".
      - The waits apply only to a query that has not aborted, the first cause is kept,
        and an abort ends by its own frame rule.
      - ``link_wait_tx_host_abort`` (cause and end checked)
-     - open
+     - pass. HOST_ABORT is kept at ``LINK_WAIT`` 20,000 and 0, and both aborts
+       end by the frame rule (``runs/link_wait_tests.md``).
    * - 35
      - 2 ms was argued from a restart of the far end, which the wait does not cover
        after finding 32.
@@ -606,7 +610,7 @@ written, and each finding was fixed in the Specification, section "Link waits".
      - The reset value covers a training and a far end that starts sending after the
        ARM, and the figure is derived in the Specification.
      - ``link_wait_rx_skew`` and ``link_wait_rx_silent`` at the reset value
-     - open
+     - pass (``runs/link_wait_tests.md``)
    * - 36
      - A training that failed a lane is not retried, so every later query aborts until
        the host restarts the training.
@@ -614,7 +618,7 @@ written, and each finding was fixed in the Specification, section "Link waits".
      - The host restarts the training through ``RX_TRAINING_CONTROL``, which the
        register map already allows. The programming guide says so.
      - ``link_wait_failed_lane`` (failed lane, host restart, passing query)
-     - open
+     - pass (``runs/link_wait_tests.md``)
    * - 37
      - The link state crosses a synchronizer, so a test that expects one outcome for a
        link coming up next to the expiry fails as the clocks drift.
@@ -623,14 +627,16 @@ written, and each finding was fixed in the Specification, section "Link waits".
        either way, exact or aborted.
      - ``link_wait_rx_edge`` (both outcomes accepted, either checked exactly),
        ``link_wait_rx_late`` (just inside the wait, exact)
-     - open
+     - pass. The link came up 7 cycles before the expiry and the query ended
+       exact. The aborted outcome inside the allowance was not seen
+       (``runs/link_wait_tests.md``).
    * - 38
      - A paused traffic board either keeps the link up or drops it, which is a loss and
        aborts at once, so a wait of 0 serves only a board that has not started.
      - minor
      - The Specification says so.
      - ``link_wait_off_late_board``
-     - open
+     - pass (``runs/link_wait_tests.md``)
 
 Writing the Specification from this plan showed one more gap. The frame of an abort
 ended without its acknowledgement only after the egress link had been down for 65,536
@@ -638,7 +644,10 @@ cycles. After TX_LINK_WAIT, or a host abort during a tx wait, the far end's rece
 still takes nothing while the return pair stays in sync, so that frame would be
 replayed without end. Step 4 of the Specification's section "Aborts" now counts the
 cycles in which the link is down or the sent frame waits for its acknowledgement.
-``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` end this way.
+``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` end this way. These two
+cases then showed that the sender kept the frame given up on and replayed it after the
+query had ended, so the end of an abort by this rule now also discards the frame
+(``runs/link_wait_tests.md``).
 
 These cases were worked through the plan and gave no fault: a lane skew that the
 deskew cannot absorb, an egress link down only during ingest, expiry as the rx link

@@ -4,8 +4,9 @@ The model, its tests, the traffic-board and far-end features and the ten top-lev
 cases of the sixth review were written from the Specification, sections "Aborts",
 "Link waits", "Link supervision", "Ingress delay training" and "Exactly-once delivery",
 and the Interface note, and run against the RTL of the link waits of f139b8e as it
-stands on main at cf37766 with the generated register decode. Eight cases pass. Two
-fail on one departure of the RTL, given below, and stay in CI as listed misses.
+stands on main at cf37766 with the generated register decode. Eight cases passed there.
+Two failed on one departure of the RTL, given below. Commit 2a83501 discards a frame
+given up on, and all ten pass since (section "After the fix").
 
 ## Finding: a given-up frame is replayed after the query has ended
 
@@ -159,3 +160,24 @@ until the finding is fixed.
   netlist (668 passed, 0 failed), since the testbench now observes `rx_link_up` there,
   and at the pins with `tb/fpga/run cases hash_mode` (676 passed, 0 failed).
 - No link_wait case was run at the pins or on a netlist.
+
+## After the fix
+
+Commit 2a83501 raises `egress_flush` when an abort or a completed query ends by the
+65,536-cycle rule with its frame unacknowledged, and holds it until the sweep's flush
+ends, so the replay buffer is cleared and the frame is never sent afterwards. The
+Specification's step 4 and the Interface note's egress paragraph say so. On main at
+2a83501, with the lane-slip case merged and the board drawing its random choices from
+its own generator:
+
+| Run | Result |
+|---|---|
+| `make sim JOBS=6` | 53 cases, 97,424 checks passed, 0 failed, 5 min 17 s with the build |
+| `link_wait_tx_dead_receiver` | 812 checks, the abort ends 65,567 cycles after it began, no frame reaches the far end afterwards |
+| `link_wait_tx_host_abort` | 944 checks, HOST_ABORT kept, both aborts end by the frame rule, no frame afterwards |
+| `tb/run_plants link_wait_tx_dead_receiver` | clean run passes, tx_wait_window, frame_rule_end and abort_figures caught |
+| `tb/run_plants link_wait_tx_host_abort` | clean run passes, cause_kept and frame_rule_end caught |
+
+The two cases count fewer checks than before because the stale frame and its checks
+are gone.
+

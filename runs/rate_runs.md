@@ -1,21 +1,21 @@
 Full-length rate runs
 =====================
 
-Written by `tb/rate_runs` (`make rate-runs`) at commit 56bd7ae. Every record of each run is checked
+Written by `tb/rate_runs` (`make rate-runs`) at commit 58fdd8c. Every record of each run is checked
 against the model by the top-level testbench, and the traffic board sends batches back
 to back (`+full_rate`).
 
 | Case | Testbench | Figure | Bar | Met | Run time |
 |---|---|---|---|---|---|
-| `rate_hash_mode` | pass (4787 checks, 0 failed) | 57.07 M rows/s, XOFF 0 columns (0.0 us) | no XOFF at the link rate (59.1 M rows/s) | yes | 341 s |
-| `rate_all_spill` | pass (343525 checks, 0 failed) | 26.98 M rows/s, XOFF 0 columns (0.0 us) | at least 25 M rows/s, first row to last record | yes | 417 s |
-| `rate_mixed` | pass (176446 checks, 0 failed) | 36.22 M rows/s, XOFF 0 columns (0.0 us) | at least 25 M rows/s, first row to last record | yes | 306 s |
-| `rate_equal_keys` | pass (4912 checks, 0 failed) | 58.06 M rows/s, XOFF 0 columns (0.0 us), 0 rows spilled (model) | no row spills | yes | 379 s |
-| `rate_spill_exact` | pass (360525 checks, 0 failed) | 26.99 M rows/s, XOFF 0 columns (0.0 us), status 0, 256 runs (model) | completes with 256 runs | yes | 431 s |
-| `rate_spill_full` | pass (109 checks, 0 failed) | status 4 (model), 1048576 rows spilled | aborts with SPILL_FULL (4) | yes | 199 s |
-| `rate_one_key` | pass (336 checks, 0 failed) | 24.94 M rows/s, XOFF 2051120 columns (34185.3 us), spilled rows 0, records 1 | measured, no bar | recorded | 539 s |
-| `rate_three_groups` | pass (336 checks, 0 failed) | 41.47 M rows/s, XOFF 768260 columns (12804.3 us), spilled rows 0, records 3 | measured, no bar | recorded | 337 s |
-| `rate_zipf` | pass (102825 checks, 0 failed) | 41.12 M rows/s, XOFF 0 columns (0.0 us), spilled rows 703980, records 94035 | measured, no bar | recorded | 590 s |
+| `rate_hash_mode` | pass (4787 checks, 0 failed) | 57.07 M rows/s, XOFF 0 columns (0.0 us) | no XOFF at the link rate (59.1 M rows/s) | yes | 291 s |
+| `rate_all_spill` | pass (343525 checks, 0 failed) | 26.98 M rows/s, XOFF 0 columns (0.0 us) | at least 25 M rows/s, first row to last record | yes | 384 s |
+| `rate_mixed` | pass (176446 checks, 0 failed) | 36.22 M rows/s, XOFF 0 columns (0.0 us) | at least 25 M rows/s, first row to last record | yes | 285 s |
+| `rate_equal_keys` | pass (4912 checks, 0 failed) | 58.06 M rows/s, XOFF 0 columns (0.0 us), 0 rows spilled (model) | no row spills | yes | 354 s |
+| `rate_spill_exact` | pass (360525 checks, 0 failed) | 26.99 M rows/s, XOFF 0 columns (0.0 us), status 0, 256 runs (model) | completes with 256 runs | yes | 403 s |
+| `rate_spill_full` | pass (109 checks, 0 failed) | status 4 (model), 1048576 rows spilled | aborts with SPILL_FULL (4) | yes | 188 s |
+| `rate_one_key` | pass (336 checks, 0 failed) | 24.94 M rows/s, XOFF 2051120 columns (34185.3 us), spilled rows 0, records 1 | measured, no bar | recorded | 505 s |
+| `rate_three_groups` | pass (336 checks, 0 failed) | 41.47 M rows/s, XOFF 768260 columns (12804.3 us), spilled rows 0, records 3 | measured, no bar | recorded | 323 s |
+| `rate_zipf` | pass (102825 checks, 0 failed) | 41.12 M rows/s, XOFF 0 columns (0.0 us), spilled rows 703980, records 94035 | measured, no bar | recorded | 549 s |
 
 Measured runs carry the activity counters of `tb/rate_probe.sv` (`PROBE=1`), which only read
 the core. Ingest counts from the first row at dispatch until the end marker has passed every

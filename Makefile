@@ -134,7 +134,8 @@ coverage:
 four-state:
 	BUILD=$(BUILD) tb/fourstate/run
 
-# Full-length rate runs, each against its bar, recorded in runs/rate_runs.md
+# Full-length rate runs, each against its bar or, on skewed keys, measured with the unit
+# that limits it, recorded in runs/rate_runs.md
 rate-runs:
 	BUILD=$(BUILD) tb/rate_runs
 

@@ -23,7 +23,11 @@ drop groups before they are sent. The engine runs at 50 MHz.
 | `runs` | records of the runs that decided something |
 
 The firmware's register sequences are in the Programming guide, and what each case,
-testbench, planted fault and run checks is in the Verification note, both in `doc`.
+testbench, planted fault and run checks is in the Verification note, both in `doc`. The
+register map has one source, `registers/register_map.toml`, from which
+`registers/generate` writes the RTL's address package, the C header
+`sw/include/groupby_registers.h`, the model's constants and the Interface note's
+register tables.
 
 ## Build and test
 
@@ -36,10 +40,10 @@ It runs these stages side by side and prints one line per stage and a total:
 | Stage | Command | What it does |
 |---|---|---|
 | lint | `make lint` | Verilator `--lint-only -Wall` of `groupby_core` with the waivers in `lint/` |
-| checks | `make checks` | constraints and flow settings against their documents, no ECP5 primitive in the core, pins against bank supplies, RAM tiling |
+| checks | `make checks` | constraints and flow settings against their documents, no ECP5 primitive in the core, pins against bank supplies, RAM tiling, the router watch on stand-in routers, the generated register files against their table, and the C header built with `-std=c99 -pedantic -Werror` |
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
 | unit | `make unit` | every unit testbench, four side by side, logs in `build/unit_logs` |
-| sim | `make sim` | the 42 short top-level cases against the model |
+| sim | `make sim` | the 53 short top-level cases against the model, then the C test's command words against those the `register_map` case sent |
 | fpga | `make pack-check` | synthesis of the whole FPGA design (about 5 minutes), nextpnr's packer with the pin constraints, the floorplan hook, and the USB input delays and registers in their I/O cells (`flow/check_usb_inputs`) |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 
@@ -52,7 +56,9 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make pnr`, `make pack` | sign-off place and route on seed `SEED` (3 by default), and its bitstream |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side |
 | `make sim-long` | the long case `spill_64_runs` |
-| `make rate-runs` | the full-length rate runs against their bars (`runs/rate_runs.md`) |
+| `make rate-runs` | the full-length rate runs against their bars, and three on skewed keys measured with the unit that limits them (`runs/rate_runs.md`) |
+| `make having-abort-sweep` | one filtered spill query aborted by the host after each of its record batches, each against the interface's bounds (`runs/having_gaps.md`) |
+| `make merge-ooc` | the merge unit alone, out of context on six seeds, against its 66.7 MHz target (`runs/merge_ooc.md`) |
 | `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
 | `make coverage` | line coverage of `rtl/core` over the CI cases against the 90% bar |
@@ -100,9 +106,8 @@ f29c91b, the commit before the partition fix, also passed every target.
 
 ### Open (known issues)
 
-- `usb_clock` reaches 120.35 to 128.24 MHz (R4), below the 133 MHz of a third of margin,
-  because the bridge's worst path crosses the die twice, and USB input hold rests on
-  assumed figures (`runs/usb_pads.md`, `runs/usb_hold.md`).
+- USB input hold rests on assumed chip and board figures and on nextpnr's count of
+  DELAYG taps (`runs/usb_pads.md`, `runs/usb_hold.md`).
 - The specified h2 has rank 9 on keys (a << 7) | b with an 11-bit a and a 1-bit b, so
   partitions 0 and 2 reach 124 right sets against 125 (`runs/unit_hash_intake.md`).
 - The skew along each global clock network is not bounded, because the chip database
@@ -118,22 +123,29 @@ f29c91b, the commit before the partition fix, also passed every target.
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
   of margin (`runs/links_ooc.md`).
-- A lane skew beyond the deskew queues keeps the rx link down with no abort cause,
-  because `RX_LINK_LOST` is raised only when a link that was up falls, so the host must
-  abort such a query. With one clock for every lane a locked queue holds at most one
-  entry more than while hunting, so no test reaches the overflow check of a locked
-  deskew queue, and its removal would not be caught. In the silent-lane corner cases the
-  lane's bad symbols reach the receiver before its lock drops, so only the deep-queue
-  case drops the link inside a payload (`runs/ingress_corners.md`). The far end sees
-  XOFF 134 rx cycles after the free space falls, one more than before the receiver
-  pipelining, within the same thresholds.
+- Between 61 and 69 bits of lane skew, beyond the 4 symbol times the Specification
+  asks the deskew to absorb, a lock taken with a queue at seven entries overflows two
+  cycles later, so an armed query ends with `RX_LINK_LOST` rather than by the rx link
+  wait; the proof that this is the only locked overflow holds for two lanes, and the
+  eight-lane run was stopped undecided (`runs/deskew_overflow.md`).
+- In the silent-lane corner cases the lane's bad symbols reach the receiver before its
+  lock drops, so only the deep-queue case drops the link inside a payload, and the far
+  end sees XOFF 134 rx cycles after the free space falls (`runs/ingress_corners.md`).
+- No case has an acknowledgement arrive within the 8-cycle allowance of the tx wait's
+  expiry, and the aborted outcome of a link coming up inside the rx allowance was not
+  seen, only the exact one (`runs/link_wait_tests.md`).
+- One key holds the ingest at one row every two cycles of its partition: 24.94 M rows/s
+  with 34.2 ms of XOFF for a query on one key, 41.47 M rows/s for 60/30/10% on three
+  keys; Zipf over 100,000 keys runs at 41.12 M rows/s with no XOFF, the merge setting
+  its tail (measured figures, no bar, `runs/rate_runs.md`).
 - A key set with more than 42% of its keys in one partition (0.78% of random sets of 64
   keys) is held below the link rate (`runs/refusal_study.md`).
-- HAVING COUNT of 2^31 or more (2^31 rows) is checked only by model tests, host aborts
-  in the merge are not swept, and dropped-group timing only with `record_ready` high
-  (`runs/having_tests.md`).
-- Out of context the merge unit with the filter reaches 64.09 MHz on its worst seed
-  against the 66.7 MHz of a third of margin (`runs/having_rtl.md`).
+- HAVING COUNT of 2^31 or more is checked in the merge unit testbench and the model,
+  not at the top level, and the host-abort sweep runs one seed and return phase, at
+  batch ends (`runs/having_gaps.md`).
+- Out of context the merge unit meets 66.7 MHz on all six seeds, but its worst seed
+  keeps only 0.24 ns (67.79 MHz) on the level 2 request through the level 3 entries
+  (`runs/merge_ooc.md`).
 - `abc9` maps against one delay target, set by the deepest path of any clock, so the 150
   MHz domains may be mapped as deep as the engine (`runs/sram_ooc.md`).
 - ABC's `&verify` is off, because it took 870 to 1,280 s and never stopped the flow, and
@@ -161,9 +173,12 @@ f29c91b, the commit before the partition fix, also passed every target.
   failed lane is shown only with `+force_lane_delay=0` (`runs/training_trace_cases.md`).
 - At the top level, trace capture is checked only on partition probe groups with the
   switch-row trigger (`runs/training_trace_cases.md`).
-- The gate-level smoke test runs four cases on the core netlist without delays, with our
-  own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only an
-  idle core (`runs/coverage.md`).
+- The gate-level smoke test runs a few cases on the core netlist without delays, with
+  our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only
+  an idle core (`runs/coverage.md`).
+- The egress far end's XOFF draws, the SRAM model's power-up words and the block RAM
+  model's read of a word being written still take the simulator's shared random stream,
+  so a netlist run may see other XOFF timing than the RTL (`runs/gate_smoke.md`).
 - Line coverage counts procedural lines only, because Verilator puts no line point on
   most continuous assignments (`runs/coverage.md`).
 - Monitor figures are not predicted for an aborted query or with the monitor clock off

@@ -38,8 +38,8 @@ Every unit of the requirements' table is in the core at full size:
 * trace capture of 144 bits by 2,048 samples in 16 block RAMs with eight probe groups,
   match and event triggers, a post-trigger count, ``trigger_out`` and readout through
   the registers,
-* query control, the whole register map, a version register and the USB-domain reset
-  alone.
+* query control with the rx and tx link waits, the whole register map, a version
+  register and the USB-domain reset alone.
 
 The FPGA top adds LVDS, a DELAYF per ingress lane walked to the core's delay code,
 IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB FIFO
@@ -65,6 +65,10 @@ that the received records are a prefix of the exact output, which the SRAM abort
 now check as well. With it the 42 CI cases pass with 87,369 checks in clean-clone CI at
 b8c5caa (run AE of ``runs/ci_time.md``).
 
+``lane_slip_overflow`` and the ten link-wait cases joined the CI cases after that run.
+At 2a83501 the 53 CI cases pass with 97,424 checks and 0 failed (``make sim JOBS=6``,
+``runs/link_wait_tests.md``).
+
 Cases
 ~~~~~
 
@@ -78,8 +82,9 @@ reset, an access in the first cycle after each reset, the HAVING filter on COUNT
 with every operator, boundary constants and sums beyond 32 bits, a query whose groups
 are all dropped, a dropped last group behind a batch of exactly 1,024 bytes, settings
 changed between queries and cleared by an engine reset, an SRAM abort in a filtered
-merge and a usb reset that keeps the settings. Each case file states its purpose in its
-``description``.
+merge, a usb reset that keeps the settings, a lane that slips beyond the deskew queues
+between queries, and both link waits with the board and far-end conditions that decide
+them. Each case file states its purpose in its ``description``.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +148,14 @@ merge and a usb reset that keeps the settings. Each case file states its purpose
        ``having_between_queries``, ``having_abort_merge``, ``having_usb_reset``,
        ``having_host_abort_merge``
      - the HAVING filter (section "HAVING filter")
+   * - ``lane_slip_overflow``
+     - lane 0 made 68 bits later between queries, RX_LINK_LOST from a lock that a queue
+       overflow drops (section "Lane skew beyond the deskew queues")
+   * - ``link_wait_rx_skew``, ``link_wait_rx_silent``, ``link_wait_failed_lane``,
+       ``link_wait_clock_stop_training``, ``link_wait_rx_late``, ``link_wait_rx_edge``,
+       ``link_wait_tx_dead_receiver``, ``link_wait_tx_xoff``,
+       ``link_wait_tx_host_abort``, ``link_wait_off_late_board``
+     - the rx and tx link waits (section "Link waits")
 
 Three cases need more words:
 
@@ -161,7 +174,9 @@ Three cases need more words:
   position with the switch the testbench saw, and ``trigger_out`` with one cycle.
 
 The long case ``spill_64_runs`` (270,000 spilled rows in 66 runs, ``make sim-long``)
-passes with 93,296 checks. The rate cases are in section "Rates".
+passes with 93,296 checks. The rate cases are in section "Rates", and
+``having_abort_sweep``, which only ``make having-abort-sweep`` runs, in section "HAVING
+filter".
 
 Running cases
 ~~~~~~~~~~~~~
@@ -173,7 +188,14 @@ model (``tb/top/tb_usb_fifo_chip.sv``, with random RXF# and TXE# gaps) and the U
 bridge of the FPGA top, instead of on the core's register bus. Any case can run on
 skewed ingress lanes with ``+lane_skew_ps=S0,...,S7`` and ``+unsafe_ps=W`` (ps), and
 ``+force_lane_delay=N`` holds every lane's delay line at code N
-(``runs/training_trace_cases.md``).
+(``runs/training_trace_cases.md``). ``+check_names`` lists every passing check with its
+time, so that two runs of a case can be compared line by line.
+
+The traffic board draws its idle gaps and its samples near a data edge from a generator
+of its own, seeded from ``+verilator+seed``. Verilator serves ``$urandom`` to every
+process from one stream, from which the behavioural RAMs also draw their start
+contents, so a board that drew from it sent other gaps on the gate-level netlist than on
+the RTL (``runs/gate_smoke.md``, section "The check missing in run L").
 
 Findings of the top-level runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,6 +223,14 @@ Findings of the top-level runs
   through the bridge in CI (``runs/usb_host.md``). The FIFO chip model is written from
   the Specification, section "Host interface", not from a chip's data sheet, and the
   byte order and the data-line timing after OE# are assumed.
+* ``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` found that a frame
+  given up on by the 65,536-cycle rule stayed in the replay buffer, and the sender
+  replayed it 109.6 us after the query had ended without it. In a first version of the
+  testbench that stale frame arrived during the next query and was taken as its frame.
+  Query control now flushes the egress from the end of such a query until the sweep's
+  flush ends, so the frame is discarded, as the Specification, section "Aborts", now
+  says. Both cases pass, with the far end watched for 250 us after the end
+  (``runs/link_wait_tests.md``, commit 2a83501).
 
 Records sent after an abort
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,9 +238,11 @@ Records sent after an abort
 After an abort the records-sent figure is bounded from below by the batches whose ACK
 was built at least 750 ns before the sender discarded its unacknowledged batches (the
 Specification's return path, rounded up), and the planted fault ``records_sent_zero`` is
-caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort`` aborts after
-acknowledged batches, so only there is the bound above zero, its two bounds are equal,
-and no case aborts with an ACK still on the return pair. The moment of the discard is
+caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort``,
+``having_host_abort_merge`` and the points of ``make having-abort-sweep`` abort after
+acknowledged batches, so only there is the bound above zero. In
+``sram_double_late_abort`` the two bounds are equal, and in the host aborts of the merge
+they differ by one batch, whose ACK may still be on the return pair. The moment of the discard is
 read from inside the core.
 
 HAVING filter
@@ -241,12 +273,155 @@ the filter off, with every group dropped and with every other group dropped, and
 ``done`` comes in the same cycle or, when the last group is dropped, one cycle earlier.
 The filter added 450 LUT4 and 44 carry cells to the synthesized design (R4 against R2).
 
+Three corners that release 1.1 left untested on the RTL are now run, with the RTL
+unchanged (``runs/having_gaps.md``):
+
+* COUNT totals of 2^31 to 2^32 - 1. The merge unit testbench builds them from table
+  slots near 2^31 and 2^32 - 1 and spilled rows of the same key in other runs, so that
+  some totals cross 2^31 only in the combiner. Each of the six operators judges them
+  against nine constants (54 queries), with exact records and groups filtered. The
+  planted faults ``count_signed`` (COUNT extended by its sign) and ``equal_low_word``
+  (equality on bits 31:0 only) are caught.
+* Dropped groups under backpressure. The stall check runs with a seeded
+  ``record_ready`` pattern. The Specification does not say how a filtered run compares
+  with an unfiltered one under the same ``record_ready``, so both readings are checked.
+  The filtered run must match, cycle for cycle, a filter-off run whose sink takes each
+  record that the filter would drop at once, and no kept record or ``done`` may come
+  later than in a plain filter-off run. Every query matched, on seeds 1 to 3, and
+  ``dropped_stall`` is caught under both rules. The merge unit testbench now runs 232
+  queries and catches nine planted faults.
+* Host aborts at every record batch. ``make having-abort-sweep`` (outside CI, a stage
+  of ``make release``, about 2 minutes) aborts the filtered spill query of
+  ``having_abort_sweep`` after each of 0 to 26 record batches and checks each run as
+  ``having_host_abort_merge`` is checked. All 27 points pass. The first run failed
+  points 0 and 26 only on the testbench's premise that the abort lands in the merge,
+  which does not hold right after the ARM or once the merge has judged its last group,
+  so the testbench now waits for the merge before the first point and accepts the
+  finish state at the last. The sweep fails on a planted fault that reports one group
+  filtered too many, and on a time-out.
+
+Link waits
+----------
+
+Each direction has a wait of ``LINK_WAIT`` engine cycles for a link that never comes up
+(Specification, section "Link waits"). The model's link events, its tests, the board and
+far-end features and the ten cases were written from the Specification and the Interface
+note and then run against the RTL (``runs/link_wait_tests.md``). The traffic board can
+lag a lane by whole bits, make lanes send constant 0 or random data symbols with no
+comma, give a lane an unsafe zone at every delay code, and stay off until a set time
+after the ARM. The egress far end can keep its return pair in sync while its receiver
+takes no batch, and hold XOFF while it still acknowledges.
+
+For a query with a link event or its own ``LINK_WAIT`` the testbench times the decision
+in engine cycles and checks:
+
+* RX_LINK_WAIT within ``LINK_WAIT`` - 1 to ``LINK_WAIT`` + 8 cycles of the ARM, and none
+  when the rx link came up more than 8 cycles before the expiry,
+* TX_LINK_WAIT within ``LINK_WAIT`` - 16 to ``LINK_WAIT`` + 24 cycles of the first
+  batch's start column at the far end, 16 cycles being allowed for the tx lanes and the
+  far end's framer,
+* the end of an abort by the frame rule 65,536 to 66,536 cycles after the abort, and no
+  frame at the far end in the 250 us after the query has ended,
+* the abort figures in the frame and the registers, ``STICKY_STATUS`` bits 13:12, and
+  ``LINK_WAIT`` read back before the ARM, refused while active and kept after the query,
+* for a link that comes up next to the expiry, whichever outcome the query reports,
+  exact or aborted, in full.
+
+All ten cases pass at 2a83501:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - ``LINK_WAIT``
+     - What was seen
+   * - ``link_wait_rx_skew``
+     - 100,000
+     - lane 5 late by 70 bits, RX_LINK_WAIT 100,001 cycles after the ARM
+   * - ``link_wait_rx_silent``
+     - 100,000, 10,000
+     - random data symbols on every lane, then lanes 2 and 5 at constant 0,
+       RX_LINK_WAIT 100,001 and 10,001 cycles after the ARM
+   * - ``link_wait_failed_lane``
+     - 10,000
+     - lane 3 failed (code 64), RX_LINK_WAIT 10,001 cycles after the ARM, exact after
+       a training that the host starts
+   * - ``link_wait_clock_stop_training``
+     - 100,000
+     - RX_CLOCK_LOST 2,047 cycles after the ARM, the frame 2.5 us after the stop
+   * - ``link_wait_rx_late``
+     - 10,000
+     - rx link up 9,027 cycles after the ARM, exact
+   * - ``link_wait_rx_edge``
+     - 10,000
+     - rx link up 9,993 cycles after the ARM, 7 before the expiry, exact
+   * - ``link_wait_tx_dead_receiver``
+     - 10,000
+     - TX_LINK_WAIT 10,001 cycles after the first batch's start column at the far end,
+       the abort ended 65,567 cycles after it began, no frame afterwards
+   * - ``link_wait_tx_xoff``
+     - 10,000
+     - XOFF held 15,000 cycles, no batch taken during it, exact
+   * - ``link_wait_tx_host_abort``
+     - 20,000, 0
+     - HOST_ABORT kept, both aborts ended 65,567 cycles after they began, no frame
+       afterwards
+   * - ``link_wait_off_late_board``
+     - 0
+     - rx link up 120,027 cycles after the ARM, exact
+
+The tx wait starts with the first send of a batch, 217 cycles before the far end holds
+the whole batch, as the Specification now says. ``link_wait_tx_xoff`` first ran with a
+wait of 5,000 and aborted with RX_LINK_WAIT, because a query armed during the training
+after power-up keeps a healthy link down for up to 6,667 cycles. The model therefore
+refuses a wait of 1 to 6,875 cycles. The findings of the sixth review each have their
+case (Design review, sixth review).
+
+Lane skew beyond the deskew queues
+----------------------------------
+
+``ingress_deskew`` drops its lock when a queue overflows while locked. A lane that slips
+after the lock cannot reach that term, because a lane in sync never realigns, so two
+queues move apart by at most one symbol, and a column mismatch or the lane's loss of
+sync drops the lock first. The overflow is reachable only at the lock itself: a lock
+decided with a queue at seven entries overflows two cycles later, before its start
+column has left. That needs the last lane's start column at least 14 cycles (5.6 symbol
+times) behind the first lane's, beyond the 4 symbol times that the Specification's
+queues absorb (``runs/deskew_overflow.md``).
+
+``tb/deskew/run`` checks the deskew alone, outside CI and ``make release``:
+
+* ``deskew_lock.sby`` drives two lanes with free symbol contents. Task ``reach`` finds a
+  locked overflow from reset at step 25, and task ``prove`` (PDR) proves that one comes
+  only in the first two cycles of a lock decided with a queue at seven entries (117 and
+  148 s in two runs).
+* A sweep runs eight lanes at the board's skews with lane 0 later by 0 to 80 bits, in 80
+  phases each. No slipped column leaves the deskew, every lock holds up to 60 bits, some
+  locks are dropped by an overflow from 61 to 69 bits, none holds at 68 bits, and from
+  70 bits none is taken.
+
+The run fails on a slipped column, on a lock within 40 bits that is not taken and held
+in every phase, and on a lock that holds at 68 bits. With the overflow left out of the
+lock the sweep reports slipped columns from 61 bits on, and with the full flag set at
+seven entries ``prove`` fails at step 25.
+
+``lane_slip_overflow`` makes lane 0 68 bits later between its first and second query.
+The lane realigns on the idle commas, and each start column of the second query either
+fills a queue while the deskew hunts or is locked and dropped by the overflow, so the
+query ends with RX_LINK_LOST and no batch committed, failed or NAKed. The lag is then
+taken out and the third query must be exact. The case passes with 1,160 checks on the
+RTL and on the ECP5 netlist (run O of ``runs/gate_smoke.md``). On a copy of the core
+whose lock ignores the overflow, the query still ends with RX_LINK_LOST on a later
+column mismatch, but a slipped column reaches the receiver and the case fails on
+``RX_CRC_ERRORS``.
+
 Unit testbenches
 ----------------
 
 Every unit testbench passes and catches its planted faults: the partition's eleven (in
 forwarding, set choice, stash, slot numbering and the ready in reset), the merge unit's
-five of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
+nine of the HAVING filter (``runs/having_gaps.md``), the ingress link's fourteen, the egress coder's two, trace
 capture's eight, the delay training's four, and those of the SRAM, merge, run generator
 and monitor testbenches. ``make unit`` runs them four side by side, each with its log in
 ``build/unit_logs`` and a line in its summary.
@@ -255,7 +430,9 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   and the forwarded clock during payload writes, sweeps an arm, an end-of-query disarm,
   an abort and a disarm without flush over every cycle from two before a batch's trailer
   column to two after DECIDE, and fills a deskew queue to its depth. Lane skew up to 65
-  bits passes, and from 70 bits the link stays down with nothing committed. The run
+  bits passes, and from 70 bits the link stays down with nothing committed. Its 5-bit
+  steps pass over 61 to 69 bits, where a lock can be taken and dropped by a queue
+  overflow (section "Lane skew beyond the deskew queues"). The run
   found that a disarm in DECIDE moved the committed pointer while the query state
   skipped the commit, which only the unit's ports show, because the core flushes after
   every disarm. The query state now takes such a disarm a cycle later, so the batch is
@@ -282,6 +459,12 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
   controller, and the run generator takes and writes 2.000 rows a cycle
   (``runs/sram_ooc.md``, ``runs/sort_ooc.md``).
+* The merge tree keeps the read pointers of the parent being read in flops, and the
+  fetch keeps its freed-block queue head, count flags and ``freed_room`` in flops, for
+  timing (section "Sign-off place and route"). Simulation checks in the merge unit
+  compare the pointer flops with the pointer file on every consume and the queue head
+  and flags with the queue, and each stopped the merge unit testbench on a planted
+  fault (``runs/merge_ooc.md``).
 
 Four unit testbenches were not written independently of their units: those of the run
 generator (changed together with the two-rows-a-cycle sorter), the egress record coder

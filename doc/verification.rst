@@ -475,7 +475,14 @@ top-level cases, which were written separately, are their cross-check.
 Model
 -----
 
-The model tests pass (309 in R4, 315 at b8c5caa) and catch their planted model faults.
+The model tests pass (309 in R4, 315 at b8c5caa, 420 at d5213bc with
+``make model-test``) and catch their planted model faults. Of them, 89 check the link
+waits: the order of causes when an expiry meets another cause in one cycle, a host abort
+against the tx expiry, a wait of 0, the outcome window of 8 cycles around the expiry,
+the abort figures and every query of the ten link-wait cases. Four planted model faults
+of the link waits each fail the suite (``runs/link_wait_tests.md``). Four tests cover
+the ``lane_slip`` event, and others the weighted and Zipf row orders of the skewed-key
+rate runs over 2,000,000 rows.
 The refusal study (``make refusal-study``, ``runs/refusal_study.md``) found no refusal
 below the threshold in 10,000 random and 10,000 consecutive key sets with the stash of
 four.
@@ -491,7 +498,14 @@ Planted faults
 ``tb/run_plants`` shows that each scoreboard check of the top-level testbench fails on a
 planted fault (``runs/testbench_plants.md``): the record, status, partition, slot, batch
 and records-sent checks, and the training and trace checks, rerun on the core of
-145ff09, and the four checks of the HAVING filter.
+145ff09, and the four checks of the HAVING filter. The link-wait checks have eleven
+planted faults of their own over the ten cases (the rx and tx windows, the end by the
+frame rule, the abort figures, ``LINK_WAIT`` read back, the failed lane, the running
+training, a late link, the edge outcome, the kept cause and the XOFF hold), and each is
+caught (``runs/link_wait_tests.md``). Two of them first passed: the kept-cause compare
+lacked parentheses and the XOFF hold allowed no batch, and both were fixed.
+``tb/run_plants lane_slip_overflow`` also builds a copy of the core whose deskew keeps
+its lock on an overflow, and the case catches it (``runs/deskew_overflow.md``).
 
 The fault table of CI (``tests/mutations/table.csv``, ``make mutations``) held seven
 planted faults in run AE, five of them in the constraints and flow settings (rows 3, 5,
@@ -507,7 +521,14 @@ Row 7 moved a multiplier site on a line of ``flow/floorplan.py`` that the
 eight-multiplier plan rewrote, so it was removed, and row 9 was drawn with the same
 operator. Row 8 changed an option on the ``timeout`` line of ``flow/pnr``, which the
 router watch replaced (``runs/pnr_watch.md``), so it was removed, and row 10 was drawn
-with the same operator.
+with the same operator. Row 11 is drawn on ``rtl/core/query_control.sv`` alone
+(``draw.py --file``), taking the first seed whose line lies in the link-wait logic. Its
+first draw changed the access error of ``LINK_WAIT``, a line that the generated register
+decode later moved and whose text it repeats, so that row left the table and row 11
+was drawn again with seed 22 on a line whose text is unique. It negates the tx wait's
+reset condition, so a query that runs ``LINK_WAIT`` cycles aborts with TX_LINK_WAIT, and
+``link_wait_rx_late`` catches it in 342 s (``runs/link_wait_tests.md``). The table now
+holds eight rows (1, 3, 4, 5, 6, 9, 10 and 11).
 
 Continuous integration
 ----------------------
@@ -516,7 +537,17 @@ Continuous integration
 ``tests/run_ci.sh`` sets the jobs of the sim, unit and mutations stages from the number
 of cores and stops a stage after 60 minutes. From a clean clone with an empty HOME, CI
 took 408 s on the replaced 15-core machine (run AE of ``runs/ci_time.md``, commit
-b8c5caa), where the unit stage sets it. On the earlier machine it took 981 s.
+b8c5caa), where the unit stage sets it. On the earlier machine it took 981 s. ``make
+ci`` at 90d0053, run in a work tree and not from a clean clone, passed every stage in
+422 s with the 53 cases, 420 model tests and the eight rows of the fault table. No run
+record holds that run.
+
+The checks stage also regenerates the register map's outputs from
+``registers/register_map.toml`` (``registers/generate --check``) and builds the
+firmware's C header with ``gcc -std=c99 -Wall -Wextra -Werror -pedantic``. After the
+cases, ``make command-words`` compares the command words of a ``QUERY_ID`` write and
+read that the C test builds from the header with those that ``register_map`` sends
+through the FIFO chip model (``runs/register_map.md``).
 
 CI does not place or route the design. Its fpga stage (``make pack-check``) runs the
 synthesis of the whole FPGA design, nextpnr's packer with the pin constraints
@@ -557,6 +588,15 @@ setting with the document that it comes from:
      - the nextpnr command of ``flow/check_pack``, ``flow/check_floorplan_fit``,
        ``flow/check_usb_inputs`` and ``flow/pnr``
      - the place-and-route settings table of the Floorplan, the seed in the Makefile
+   * - ``registers/generate --check``
+     - the RTL's address package, the C header, the model's constants and the register
+       tables of the Interface note
+     - ``registers/register_map.toml``, and the status codes and HAVING operators of
+       ``groupby_pkg``
+   * - ``flow/check_pnr_watch``
+     - the router watch of ``flow/pnr``
+     - three stand-in routers: one that stalls, one that never leaves placement, one
+       that converges
 
 Each of them was seen to fail on a planted fault of its kind: ``clk_sram`` constrained
 to 15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a block
@@ -564,15 +604,23 @@ RAM span and a multiplier site moved in the floorplan, an extra multiplier site,
 placer, ``--timing-allow-fail``, another seed and a missing ``--pack-only``. Lint is
 clean, no ECP5 primitive is named under the core, every port has a pin and an I/O
 standard that matches its bank, and all nine clocks have their frequency constraints.
+The register map check was seen to fail on an edited generated address, overlapping
+fields, an address collision, an unknown key, an unparsed line, status codes of
+``groupby_pkg`` that differ from the table, an unmapped testbench address that is a
+register and a C header with the write bit moved (``runs/register_map.md``), and the
+router watch's check on a copy of ``flow/pnr`` without its stall test
+(``runs/pnr_watch.md``).
 
 Release runs
 ------------
 
 ``make release`` (``flow/release``) runs every result from committed files, one line per
-target: CI, the Murphi models, the refusal study, the long case, the rate runs,
-coverage, the four-state run, the gate-level smoke test, the equivalence checks and the
-pin-level simulation, with sign-off on four seeds beside them and the committed seed's
-bitstream. R4 passed every target from a clean clone with an empty build folder.
+target: CI, the Murphi models, the refusal study, the long case, the HAVING abort
+sweep, the rate runs, coverage, the four-state run, the gate-level smoke test, the
+equivalence checks, the pin-level simulation and the merge unit out of context, with
+sign-off on four seeds beside them and the committed seed's
+bitstream. R4 passed every target from a clean clone with an empty build folder. The
+HAVING abort sweep and the merge unit run joined ``make release`` after R4.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,8 +641,14 @@ Gate-level smoke test
 The top-level testbench's smoke test (``make gate-smoke``, about 21 minutes) passes on
 the ``synth_ecp5`` netlist of ``groupby_core`` (86,387 cells, trace capture in):
 ``hash_mode`` and ``spill_all_partitions`` pass with the same 656 and 753 checks as the
-RTL, and so do ``trace_switch`` (39,126) and, with one check fewer than the RTL,
-``lane_skew_training`` (1,883), a difference that was not traced. The installed library
+RTL, and so does ``trace_switch`` (39,126). ``lane_skew_training`` counted one check
+fewer than the RTL there (1,883). Run O traced that difference to the traffic board's
+idle gaps, which it drew from Verilator's shared ``$urandom`` stream, from which the
+behavioural RAMs draw their start contents and the netlist's RAM models draw nothing, so
+the board sent other gaps on the netlist. With the board's own generator
+``lane_skew_training`` and ``lane_slip_overflow`` give 1,931 and 1,160 checks on the ECP5
+netlist, line for line and at the same times as on the RTL (runs O and P, run P on the
+core of 3d4a7df). The installed library
 has no MULT18X18D, DP16KD or DCCA model, so these three are our own, each with a unit
 test against a plain multiply or array that catches a planted fault. A wrong expected
 record and an inverted flop in the netlist are each caught (runs H to M of
@@ -603,12 +657,14 @@ folder). On the core of commit dbae079 (run N, 21 minutes from an empty build fo
 ``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the same as the
 RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks and in R4
 (e2e439c) with 668 and 776, as the RTL does. The other cases and the planted faults were
-not rerun there. ``GATE_CASES`` sets the cases, and ``GATE_NETLIST=generic`` takes the
-generic gate netlist.
+not rerun there. After the link waits ``hash_mode`` passes on the generic gate netlist
+with 668 checks, since the testbench now observes ``rx_link_up`` there
+(``runs/link_wait_tests.md``). ``GATE_CASES`` sets the cases, and
+``GATE_NETLIST=generic`` takes the generic gate netlist.
 
 The smoke test simulates the ``synth_ecp5`` netlist of the core, not the whole FPGA top
 as nextpnr packs it. It has no delays, runs two-state, starts flops at their reset
-values, and runs four of the 35 CI cases. Our MULT18X18D, DP16KD and DCCA models are
+values, and has run five of the 53 CI cases, each on the core of its own commit. Our MULT18X18D, DP16KD and DCCA models are
 part of what is under test, and the DP16KD model and the RAM wrapper were written from
 the same reading of the primitive.
 
@@ -650,7 +706,43 @@ with the filter off and the same figures as R2) meet every bar: hash mode 57.07 
 without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s against 25, no spilled
 row for 4,096 equal keys over 2,048,000 rows, and a query that fills the spill SRAM
 exactly completes while one row more aborts with SPILL_FULL. Every record of every run
-was checked against the model.
+was checked against the model. ``runs/rate_runs.md`` now holds the run at 58fdd8c, with
+the same figures for these six cases.
+
+Three runs on skewed keys are measured with no bar, and each fails only on a failed
+testbench, a missing rate line or a row or record missing against the model.
+``tb/rate_probe.sv`` (``PROBE=1``) binds activity counters into the core that only read
+it, and ``tb/rate_runs`` names the unit that holds each phase back. At 58fdd8c, with the
+same figures as at 5dfe044 and 56bd7ae:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 14 26
+
+   * - Case
+     - Rows
+     - Rate
+     - XOFF
+     - Limited by
+   * - ``rate_one_key``
+     - 1,000,000 of one key
+     - 24.94 M rows/s
+     - 34.2 ms
+     - partition 1 at 0.500 rows a cycle
+   * - ``rate_three_groups``
+     - 1,000,000 of three keys, 60, 30 and 10%
+     - 41.47 M rows/s
+     - 12.8 ms
+     - partition 0 at 0.499 rows a cycle
+   * - ``rate_zipf``
+     - 2,000,000, Zipf, 703,980 spilled
+     - 41.12 M rows/s
+     - none
+     - the ingress link in ingest (33.85 ms), the merge at 0.969 rows a cycle after it
+       (14.78 ms)
+
+A partition takes one row every two cycles, so a query whose rows go to one partition
+runs at half the engine clock, 25 M rows/s at most.
 
 Sign-off place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,6 +765,21 @@ and SRAM 218.48 against 150, and USB 120.35 against 100. R4 takes 70,254 logic c
 (83%), 175 of 208 block RAMs and 8 multipliers, and each seed routed in 35 to 47 minutes
 with two release runs sharing the machine. R2 (release 1.0) and R3 also met every clock
 on all four seeds.
+
+After R4 the USB bridge's data and drive were taken off ``usb_txe_n``, whose pad fed all
+32 data pads across the top edge and set the ``usb_clock`` limit. ``make pnr SEED=3`` at
+f597443 then met every clock, crossing bound and hold, with ``usb_clock`` at 153.42 MHz
+against the 133 MHz that keeps a third of margin (``runs/usb_clock.md``). Only seed 3 was
+placed, on the netlist before the link waits.
+
+``make merge-ooc`` (outside CI, a stage of ``make release``, about 7 minutes) places the
+merge unit alone on seeds 1 to 6 at 66.7 MHz, a third above the engine clock. It fails
+on a missed seed, a missing, unreadable or inconsistent report or a failed nextpnr, and
+each was seen failing on a planted report. With the tree's parent pointers and the
+fetch's queue head and flags in flops every seed meets it, at 67.79 to 76.71 MHz
+(``runs/merge_ooc.md``, f6a1e4d). The merge unit testbench printed the same cycle counts
+before and after these changes, and the CI cases and both spill rate runs gave the same
+figures.
 
 The floorplan (Floorplan note) locks every block RAM and multiplier to a site of its
 unit before placement (``flow/floorplan.py``): each partition takes the left half of one

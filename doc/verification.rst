@@ -803,12 +803,10 @@ them briefly.
   the 59 taps and the input register in all 34 I/O cells. The pin-level run exercises
   hold and both sides of its limit by lagging ``usb_clock`` (``runs/usb_hold.md``), but
   puts no pad delays on the USB pins and does not simulate setup on the chip's longest
-  clock-to-output. The worst ``usb_clock`` path crosses the die twice, because the
-  bridge sits between pins at both ends of the top edge (``runs/usb_pads.md``), so
-  ``usb_clock`` reaches 120.35 to 128.24 MHz (R4) against 100, less than the 133 MHz
-  that keeps a third of margin. The bridge keeps fabric copies of the strobes and of
-  ``drive`` beside the pad registers, and only simulation shows that the two stay
-  equal.
+  clock-to-output. The bridge keeps fabric copies of the strobes and of ``drive`` beside
+  the pad registers, and only simulation shows that the two stay equal. ``usb_clock``
+  meets the 133 MHz that keeps a third of margin only on seed 3 of the netlist before
+  the link waits (section "Sign-off place and route").
 * Hash h2. The specified h2 loses rank on keys (a << 7) | b with an 11-bit a and a
   1-bit b: the CRC-32C fold has rank 9 on those key bits, and partitions 0 and 2 reach
   only 124 right sets against 125 that random keys reach. The refusal study found no
@@ -827,7 +825,8 @@ them briefly.
 * Size against the plan's budgets, out of context. A partition takes 5,651 LUT4
   against 4,500 (``runs/partition_ooc.md``), the run generator 9,735 LUT sites against
   5,000 (``runs/sort_ooc.md``), the merge 9,468 placed LUTs against 7,000
-  (``runs/sram_ooc.md``) and 9,753 with the HAVING filter (``runs/having_rtl.md``), the
+  (``runs/sram_ooc.md``), 9,753 with the HAVING filter (``runs/having_rtl.md``) and
+  10,277 after the tree and fetch timing changes (``runs/merge_ooc.md``), the
   egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
   (``runs/links_ooc.md``). The monitors, which have no line of their own, take about
   1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51,754
@@ -838,11 +837,17 @@ them briefly.
   The ingress link, with its receiver's trailer, header and CRC checks pipelined behind
   the column register, reaches 201.1 MHz on the worst of six seeds, where it reached
   177.5 MHz before (``runs/links_ooc.md``, receiver pipelining).
-* Lane skew beyond the deskew queues. It keeps the rx link down with no abort cause,
-  because ``RX_LINK_LOST`` is raised only when a link that was up falls, so the host
-  must abort such a query. With one clock for every lane a locked queue holds at most
-  one entry more than while hunting, so no test reaches the overflow check of a locked
-  deskew queue, and its removal would not be caught. In the silent-lane corner cases
+* Lane skew beyond the deskew queues. Between 61 and 69 bits of lag a lock can be
+  taken and dropped two cycles later by a queue overflow, which ends the query with
+  RX_LINK_LOST rather than leaving it to the rx wait. The Specification gives the
+  deskew's behaviour only up to 4 symbol times of skew, and whether such a lock should
+  end the query is not decided. From 61 to 67 bits some locks hold with a queue at its
+  depth, and no case runs there. The lock proof holds for two lanes only, since an
+  eight-lane ``prove`` was stopped undecided after about 10 minutes, and ``tb/deskew/run``
+  is run by hand, outside CI and ``make release``. That the lock of
+  ``lane_slip_overflow`` was taken and dropped is inferred from RX_LINK_LOST with no
+  batch at the receiver, not seen at the core's ports (``runs/deskew_overflow.md``).
+  In the silent-lane corner cases
   the lane's bad symbols reach the receiver before its lock drops, so only the
   deep-queue case drops the link inside a payload (``runs/ingress_corners.md``). The
   far end sees XOFF 134 rx cycles after the free space falls, one more than before the
@@ -850,18 +855,32 @@ them briefly.
 * Key sets that load one partition. A small key set can put more than 42% of its keys
   in one partition, as random keys do (0.78% of random sets of 64 keys, and 64 ids of
   one type shifted by 12 put 42.2% there), and such a query is held below the link rate
-  (``runs/refusal_study.md``).
-* HAVING corners. A HAVING COUNT of 2^31 or more needs 2^31 rows, so the compare of
-  such counts is checked only by the model tests on constructed groups, not on the RTL.
-  The host aborts of ``having_host_abort_merge`` are written after a whole record batch
-  is committed and are not swept over merge cycles, and the combiner's timing with
-  dropped groups is compared with the filter off only while ``record_ready`` is held
-  high (``runs/having_tests.md``).
-* Merge timing with the filter, out of context. The merge unit misses the 66.7 MHz that
-  keeps a third of margin on seeds 1, 3 and 6 of six (worst 64.09 MHz, 67.37 MHz
-  before the filter). The worst paths are the tree and fetch paths that the filter did
-  not change, moved by its 285 placed LUTs, and the combiner alone reaches 109 to
-  113 MHz (``runs/having_rtl.md``).
+  (``runs/refusal_study.md``). With one key the query runs at the partition's 0.5 rows a
+  cycle, 24.94 M rows/s in ``rate_one_key``.
+* HAVING corners. A COUNT of 2^31 or more is reached only in the merge unit testbench,
+  not at the top level. The host-abort sweep runs seed 1 and return phase 1 only,
+  aborts at batch ends rather than at chosen merge cycles, and is not among the CI
+  cases. The backpressure check runs one key layout at a fixed SRAM latency
+  (``runs/having_gaps.md``).
+* Merge unit margin out of context. The worst of six seeds, seed 2, meets 66.7 MHz with
+  0.24 ns of slack (67.79 MHz) on a path from the level 2 request through a level 3
+  entry file and the level 2 compare. Taking more off it needs another register stage
+  in the upper levels, which was not tried. The whole device was neither synthesized
+  nor placed with these changes, and an out-of-context run reports no hold
+  (``runs/merge_ooc.md``).
+* Link waits. No case covers an acknowledgement within 8 cycles of the tx wait's
+  expiry, and the aborted outcome of ``link_wait_rx_edge`` was seen only in an earlier
+  draft of the case, outside the 8-cycle window. The model's bounds for a late board's
+  start (200 cycles) and a clock loss (100) are ours, against 27 and 47 measured, and
+  the one for a host write (200) was not measured. Coverage, the ECP5 gate-level
+  netlist and the pin-level stage were not run with the link-wait testbench, and no
+  link-wait case ran at the pins or on a netlist (``runs/link_wait_tests.md``).
+* Shared random stream. The egress far end's XOFF draws, the SRAM model's power-up
+  words and the DP16KD model's word read during its own write still come from
+  Verilator's shared ``$urandom`` stream, so a change in what else draws from it can
+  move them (``runs/gate_smoke.md``).
+* Router watch. It has stopped only stand-in routers, not a real nextpnr run, and it
+  reads the progress lines of the installed nextpnr-ecp5 (``runs/pnr_watch.md``).
 * LUT mapping. The LUT mapper (``abc9``) maps the flattened design against one delay
   target, set by the deepest path of any clock, so logic of the 150 MHz domains may be
   mapped as deep as the engine's. This is not changed in the flow.
@@ -915,7 +934,26 @@ them briefly.
   clock is switched off during a query, and rows counted while it is off are lost
   (``runs/monitor.md``).
 * Records sent after an abort. The lower bound is above zero only in
-  ``sram_double_late_abort`` (section "Records sent after an abort").
+  ``sram_double_late_abort``, ``having_host_abort_merge`` and the host-abort sweep
+  (section "Records sent after an abort").
 * Unit testbenches not written independently. Four of them, listed in section "Unit
   testbenches".
 * Equivalence proofs. They compare two fixed commits (section "Equivalence").
+
+These items of release 1.1 are closed:
+
+* ``usb_clock`` margin. R4 reached 120.35 to 128.24 MHz against 133, and with the
+  bridge's data and drive off ``usb_txe_n`` seed 3 reaches 153.42 MHz
+  (``runs/usb_clock.md``).
+* Merge timing with the filter, out of context. Seeds 1, 3 and 6 of six missed
+  66.7 MHz (worst 64.09 MHz), and after the tree and fetch changes every seed meets it
+  (``runs/merge_ooc.md``).
+* HAVING corners. COUNT of 2^31 or more, dropped groups under backpressure and host
+  aborts at every record batch, once left to the model or to one timing, now run on the
+  RTL (``runs/having_gaps.md``).
+* Gate-level difference. The check that ``lane_skew_training`` missed on the netlist
+  came from the board's idle gaps drawn from the shared random stream, and with the
+  board's own generator both runs match line for line (``runs/gate_smoke.md``).
+* Lane skew beyond the deskew queues with no cause, and the locked overflow that no test
+  reached. Such a query now ends with RX_LINK_WAIT (``runs/link_wait_tests.md``), and
+  ``lane_slip_overflow`` reaches the overflow (``runs/deskew_overflow.md``).

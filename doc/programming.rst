@@ -195,8 +195,8 @@ another identifier aborts the query with RX_PROTOCOL. Every setting must be writ
 its response received, before the ARM is sent, because a write answered before the ARM
 applies to the query and any setting written after it is refused with an error while the
 query is active (Interface note, section "Requests that meet on one register").
-``register_map`` writes ``QUERY_ID``, ``THRESHOLD`` 0 and the three HAVING registers
-after the ARM and checks each refusal and the unchanged value. An ARM written while
+``register_map`` writes ``QUERY_ID``, ``THRESHOLD`` 0, the three HAVING registers and
+``LINK_WAIT`` after the ARM and checks each refusal and the unchanged value. An ARM written while
 ``STATUS.ready`` = 0 is refused with an error and has no effect.
 
 While the query runs
@@ -301,13 +301,15 @@ What the host does next depends on the cause:
    * - 1
      - HOST_ABORT
      - none, the host asked for it (``CONTROL`` = 0x0000_0002 while active)
-     - ``host_abort_then_query``, ``having_host_abort_merge``
+     - ``host_abort_then_query``, ``having_host_abort_merge``,
+       ``link_wait_tx_host_abort``
    * - 2
      - RX_LINK_LOST
      - check the traffic board, ``LINK_STATUS`` and the in-sync bits of
        ``RX_TRAINING_STATUS``, and start a training when the board's skew may have
-       changed
-     - no top-level case, the ingress unit testbench raises the loss
+       changed. A lane late by 61 to 69 bits can end a query this way before any batch
+       is committed (section "Link waits").
+     - ``lane_slip_overflow``, and the ingress unit testbench
    * - 3
      - RX_CLOCK_LOST
      - wait until ``LINK_STATUS`` bit 1 shows the forwarded clock again and
@@ -352,7 +354,7 @@ What the host does next depends on the cause:
    * - 12
      - RX_LINK_WAIT
      - section "Link waits"
-     - ``link_wait_rx_skew`` and the other rx cases of that section
+     - ``link_wait_rx_skew``, ``link_wait_rx_silent``, ``link_wait_failed_lane``
    * - 13
      - TX_LINK_WAIT
      - section "Link waits"
@@ -364,7 +366,8 @@ batches have been received, and checks that the far end holds a prefix of the ex
 output and that records sent and groups filtered lie within their bounds. A frame that
 is not acknowledged within 65,536 engine cycles (1.31 ms) in a row while the egress link
 is down, or while the sent frame waits for its acknowledgement, is given up, and the
-cause is then seen only in ``STATUS`` and ``STICKY_STATUS``.
+cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The egress discards a frame
+given up on, so the far end never receives it after the query has ended.
 
 An engine reset is not an abort. It ends a query with no frame, ``STATUS`` then shows
 the last status code 0, and only ``STICKY_STATUS`` bit 16 records it (section "Domain
@@ -582,13 +585,18 @@ batch has had no acknowledgement advance and ends the query with TX_LINK_WAIT (1
 from the far end does not start the tx wait as long as the far end acknowledges what it
 has received. ``LINK_WAIT`` is written with the other settings before the ARM and is
 refused with an error while a query is active. It stays set for later queries, and an
-engine reset returns it to 100,000.
+engine reset returns it to 100,000. The testbench writes it only when the query's value
+differs from what the register holds, and reads it back before the ARM of a query
+with a link event or a wait of its own.
 
 The reset value lets the traffic board start sending up to about 1.8 ms after the ARM. A
 board that starts later needs a longer wait (at most 2^24 - 1 cycles, 335 ms), and a
 board whose start is not known needs a wait of 0. With a wait of 0 a link that never
-comes up holds the query until the host aborts it. A link that comes up within 8 engine
-cycles of the expiry may end the query either way.
+comes up holds the query until the host aborts it. A healthy rx link stays down after
+the ARM for as long as a delay training taken with it, up to 133 us (6,667 cycles), so a
+shorter wait can end a healthy query with RX_LINK_WAIT. A link that comes up within 8
+engine cycles of the expiry may end the query either way, and so may an acknowledgement
+that arrives within 8 cycles of the tx wait's expiry.
 
 After RX_LINK_WAIT the host looks for the reason the rx link stayed down. The training
 results show a failed lane (``RX_TRAINING_STATUS`` bits 15:8 not 0xFF, the lane's
@@ -603,49 +611,90 @@ Register                   Access   Value                  Notes
 ``STICKY_STATUS``          read,    bit 12                 as in section "Aborts"
                            write
 ``RX_TRAINING_STATUS``     read     [15:8] not 0xFF        the failed lanes
+``RX_LANE_DELAY`` l        read     0x0000_0040            a failed lane, code 64
 (repair the board)
 ``RX_TRAINING_CONTROL``    write    0x0000_0001            allowed while no query is active
-``RX_TRAINING_STATUS``     poll     done = 1               within 133 us
+``RX_TRAINING_STATUS``     poll     done = 1               mask 0x3, expect 0x1, within
+                                                           133 us
 ``RX_TRAINING_STATUS``     read     [15:8] = 0xFF          every lane passed
-``CONTROL``                write    0x0000_0001            the next query
+``RX_LANE_DELAY`` 0 to 7   read     [24] = 1               code of each lane
+(next query)                                               section "One query"
 =========================  =======  =====================  ================================
 
+``link_wait_failed_lane`` reads the training results before its ARM, after a training
+that it starts with lane 3 failing (``RX_TRAINING_STATUS`` 0x00F7_F701), and runs the
+rest of the sequence after the abort.
+
 With every lane passed, an rx link that stays down comes from the board: lanes skewed
-beyond the deskew queues or lanes that send no commas. A forwarded clock that is missing
-or stops ends the query with RX_CLOCK_LOST at once, not with the wait. After
-TX_LINK_WAIT the egress far end's return pair was in sync but its receiver took none of
-our batches. The frame of the abort is then not acknowledged either, so the abort ends
-without it after 65,536 engine cycles (1.31 ms), and the host reads the cause from
-``STATUS`` and ``STICKY_STATUS``.
+beyond the deskew queues or lanes that send no commas. The in-sync bits of
+``RX_TRAINING_STATUS`` read 0xFF with a lane late by whole symbols, so only the board
+shows such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
+overflow drops two cycles later, and the query then ends with RX_LINK_LOST at once, with
+no batch committed, rather than with the wait (``lane_slip_overflow``, 68 bits). A
+forwarded clock that is missing or stops ends the query with RX_CLOCK_LOST at once, not
+with the wait.
 
-The link-wait cases exercise these sequences:
+After TX_LINK_WAIT the egress far end's return pair was in sync but its receiver took
+none of our batches. The frame of the abort is then not acknowledged either, so the
+abort ends without it after 65,536 engine cycles (1.31 ms) and the egress discards it.
+The host reads the cause from ``STATUS`` and ``STICKY_STATUS`` and checks the far end
+before the next query.
 
-=================================  ==============================================================
-Case                               Sequence
-=================================  ==============================================================
-``link_wait_rx_skew``              one lane skewed beyond the deskew queues at the reset wait,
-                                   RX_LINK_WAIT about 2 ms after the ARM, then a query on lanes
-                                   without the skew
-``link_wait_rx_silent``            lanes that send nothing while the forwarded clock runs, at the
-                                   reset wait, RX_LINK_WAIT, then a query
-``link_wait_failed_lane``          a lane that fails the training, RX_LINK_WAIT, the lane repaired
-                                   on the board, ``RX_TRAINING_CONTROL``, then a query
-``link_wait_clock_stop_training``  the forwarded clock stopped in the training after the ARM,
-                                   RX_CLOCK_LOST, then a query once the clock is back
-``link_wait_rx_late``              a board that starts just inside a programmed wait, exact
-                                   results
-``link_wait_rx_edge``              a board that starts next to the expiry, either outcome
-                                   accepted and checked
-``link_wait_tx_dead_receiver``     an egress receiver that takes nothing while its return pair is
-                                   in sync, TX_LINK_WAIT, the abort ended without its frame, then
-                                   a query with the receiver alive
-``link_wait_tx_xoff``              XOFF held longer than the wait while the far end acknowledges,
-                                   exact results
-``link_wait_tx_host_abort``        a host abort while the tx wait runs, HOST_ABORT kept and the
-                                   abort ended by its frame rule
-``link_wait_off_late_board``       ``LINK_WAIT`` = 0 and a board that starts later than the reset
-                                   wait allows, exact results
-=================================  ==============================================================
+The link-wait cases exercise these sequences. ``LINK_WAIT`` is given for each query in
+turn:
 
-``link_wait_rx_skew`` and ``link_wait_rx_silent`` run at the reset value. The cases that
-do not need it write a shorter ``LINK_WAIT`` before the ARM, to keep their run time low.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - ``LINK_WAIT``
+     - Sequence
+   * - ``link_wait_rx_skew``
+     - 100,000, 100,000
+     - lane 5 late by 70 bits, RX_LINK_WAIT 2 ms after the ARM, then a query with the
+       lag removed
+   * - ``link_wait_rx_silent``
+     - 100,000, 10,000, 10,000
+     - every lane sends random data symbols and no comma while the forwarded clock
+       runs, RX_LINK_WAIT, then lanes 2 and 5 at constant 0, RX_LINK_WAIT, then a query
+       on live lanes
+   * - ``link_wait_failed_lane``
+     - 10,000, 10,000
+     - a training that the host starts fails lane 3, RX_LINK_WAIT, the lane repaired on
+       the board, ``RX_TRAINING_CONTROL``, every lane passed, then a query
+   * - ``link_wait_clock_stop_training``
+     - 100,000, 100,000
+     - ``RX_TRAINING_CONTROL`` just before the ARM, the forwarded clock stopped for
+       200 us, 40 us after the ARM, while that training runs, RX_CLOCK_LOST with its
+       frame, then a query once the clock is back
+   * - ``link_wait_rx_late``
+     - 10,000
+     - the board off at the ARM and started 9,000 cycles after it, exact results
+   * - ``link_wait_rx_edge``
+     - 10,000, 10,000
+     - the board started 9,963 cycles after the ARM, so the rx link comes up next to
+       the expiry, either outcome accepted and checked, then a query
+   * - ``link_wait_tx_dead_receiver``
+     - 10,000, 10,000
+     - an egress receiver that takes nothing while its return pair is in sync,
+       TX_LINK_WAIT, the abort ended without its frame, then a query with the receiver
+       alive
+   * - ``link_wait_tx_xoff``
+     - 10,000
+     - XOFF from the first record batch on, held 300 us (15,000 cycles) while the far
+       end acknowledges, exact results
+   * - ``link_wait_tx_host_abort``
+     - 20,000, 0, 100,000
+     - with the receiver dead, ``CONTROL`` = 0x0000_0002 5,000 cycles after the first
+       egress batch reached the far end, HOST_ABORT kept and the abort ended by its
+       frame rule, the same with a wait of 0, then a query with the receiver alive
+   * - ``link_wait_off_late_board``
+     - 0, 100,000
+     - the board started 120,000 cycles (2.4 ms) after the ARM, exact results, then a
+       query at the reset value
+
+For a query whose rx link never comes up the testbench also writes ``LINK_WAIT`` while
+the query is active and checks the error and the unchanged value. After a query with a
+link event or a wait of its own it reads ``LINK_WAIT`` back and checks
+``STICKY_STATUS`` bits 13:12 before it clears the cause.

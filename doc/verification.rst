@@ -162,8 +162,11 @@ Three cases need more words:
 * ``register_map`` reads and writes every register of the map through the FIFO chip
   model and the USB FIFO bridge: reset values, read-back, the THRESHOLD clamp, errors on
   RO writes, CONTROL reads and unmapped addresses, refusals while active, STICKY_STATUS
-  write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm and the four HAVING
-  registers with every HAVING_CONTROL code.
+  write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm, the four HAVING
+  registers with every HAVING_CONTROL code, and ``LINK_WAIT`` (reset 100,000, refused
+  while active and read back after). Its register names and reset values come from the
+  package that ``registers/generate`` writes, and its command words of a ``QUERY_ID``
+  write and read are compared with the C test's.
 * ``lane_skew_training`` skews the eight lanes by 20 to 2,260 ps against the forwarded
   clock with a 600 ps unsafe zone around every data edge, so three lanes fail at code 0.
   The training sets every lane within 6 codes of the centre of its safe range, its
@@ -323,7 +326,8 @@ in engine cycles and checks:
 * the end of an abort by the frame rule 65,536 to 66,536 cycles after the abort, and no
   frame at the far end in the 250 us after the query has ended,
 * the abort figures in the frame and the registers, ``STICKY_STATUS`` bits 13:12, and
-  ``LINK_WAIT`` read back before the ARM, refused while active and kept after the query,
+  ``LINK_WAIT`` read back before the ARM and after the query, and refused while active
+  where the rx link never comes up,
 * for a link that comes up next to the expiry, whichever outcome the query reports,
   exact or aborted, in full.
 

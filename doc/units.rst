@@ -556,8 +556,11 @@ active, so the merge unit and the frame see the settings the query ran with.
 from the end of the merge until the next ARM, as ``records_sent`` is. After an abort
 the held figure is that of the cycle before the abort, as for rows committed.
 ``flush`` clears the pipelines of every unit before each sweep and on an abort.
-``egress_flush`` reaches the egress link only on an abort, so the end-of-query frame of
-a completed query is still acknowledged while the tables are swept. ``CAUSE`` and its
+``egress_flush`` reaches the egress link on an abort, so the end-of-query frame of a
+completed query is still acknowledged while the tables are swept. It is raised again
+when a query ends by the 65,536-cycle rule with its frame unacknowledged, and held until
+the sweep's flush ends, so the sender discards that frame and never replays it after
+the query. ``CAUSE`` and its
 acknowledge synchronizer take ``rst_engine_board_n``, so they keep their state through
 an engine reset.
 

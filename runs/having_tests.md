@@ -24,7 +24,9 @@ makes the suite fail. Run alone on `test_having.py`, they fail these many tests:
 
 A COUNT of 2^31 or more needs 2^31 rows, so the sign-extension fault is caught only by
 the tests that call `having_passes` on a constructed group. No top-level case or unit
-testbench reaches such a count.
+testbench reaches such a count. The merge unit testbench later built such counts from
+table slots and spilled rows and catches that fault as `count_signed`
+(`runs/having_gaps.md`).
 
 ## Merge unit
 
@@ -180,3 +182,8 @@ aborted query and on one that accepts K equal to the number of record batches.
 - The host abort in the merge is written after the receiver has committed a whole
   batch, so it is not swept over the cycles of the merge, and what the combiner holds
   in the abort cycle is not chosen.
+
+The second and third items were later run: dropped groups under a seeded
+`record_ready` against two filter-off runs, and a host abort after each record batch
+of a filtered query with `make having-abort-sweep` (`runs/having_gaps.md`). The aborts
+still fall on batch ends, not on chosen merge cycles.

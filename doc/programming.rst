@@ -196,8 +196,8 @@ its response received, before the ARM is sent, because a write answered before t
 applies to the query and any setting written after it is refused with an error while the
 query is active (Interface note, section "Requests that meet on one register").
 ``register_map`` writes ``QUERY_ID``, ``THRESHOLD`` 0, the three HAVING registers and
-``LINK_WAIT`` after the ARM and checks each refusal and the unchanged value. An ARM written while
-``STATUS.ready`` = 0 is refused with an error and has no effect.
+``LINK_WAIT`` after the ARM and checks each refusal and the unchanged value. An ARM
+written while ``STATUS.ready`` = 0 is refused with an error and has no effect.
 
 While the query runs
 ~~~~~~~~~~~~~~~~~~~~

@@ -245,8 +245,8 @@ caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort``,
 ``having_host_abort_merge`` and the points of ``make having-abort-sweep`` abort after
 acknowledged batches, so only there is the bound above zero. In
 ``sram_double_late_abort`` the two bounds are equal, and in the host aborts of the merge
-they differ by one batch, whose ACK may still be on the return pair. The moment of the discard is
-read from inside the core.
+they differ by one batch, whose ACK may still be on the return pair. The moment of the
+discard is read from inside the core.
 
 HAVING filter
 -------------
@@ -292,7 +292,7 @@ unchanged (``runs/having_gaps.md``):
   record that the filter would drop at once, and no kept record or ``done`` may come
   later than in a plain filter-off run. Every query matched, on seeds 1 to 3, and
   ``dropped_stall`` is caught under both rules. The merge unit testbench now runs 232
-  queries and catches nine planted faults.
+  queries and plants eight faults of the filter (``tb/unit/merge/run``).
 * Host aborts at every record batch. ``make having-abort-sweep`` (outside CI, a stage
   of ``make release``, about 2 minutes) aborts the filtered spill query of
   ``having_abort_sweep`` after each of 0 to 26 record batches and checks each run as
@@ -331,48 +331,48 @@ in engine cycles and checks:
 * for a link that comes up next to the expiry, whichever outcome the query reports,
   exact or aborted, in full.
 
-All ten cases pass at 2a83501:
+All ten cases pass at 2a83501. The decisions below are those of the record's runs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 30 16 54
 
    * - Case
-     - ``LINK_WAIT``
+     - ``LINK_WAIT`` of each query
      - What was seen
    * - ``link_wait_rx_skew``
-     - 100,000
+     - 100,000, 100,000
      - lane 5 late by 70 bits, RX_LINK_WAIT 100,001 cycles after the ARM
    * - ``link_wait_rx_silent``
-     - 100,000, 10,000
+     - 100,000, 10,000, 10,000
      - random data symbols on every lane, then lanes 2 and 5 at constant 0,
        RX_LINK_WAIT 100,001 and 10,001 cycles after the ARM
    * - ``link_wait_failed_lane``
-     - 10,000
+     - 10,000, 10,000
      - lane 3 failed (code 64), RX_LINK_WAIT 10,001 cycles after the ARM, exact after
        a training that the host starts
    * - ``link_wait_clock_stop_training``
-     - 100,000
+     - 100,000, 100,000
      - RX_CLOCK_LOST 2,047 cycles after the ARM, the frame 2.5 us after the stop
    * - ``link_wait_rx_late``
      - 10,000
      - rx link up 9,027 cycles after the ARM, exact
    * - ``link_wait_rx_edge``
-     - 10,000
+     - 10,000, 10,000
      - rx link up 9,993 cycles after the ARM, 7 before the expiry, exact
    * - ``link_wait_tx_dead_receiver``
-     - 10,000
+     - 10,000, 10,000
      - TX_LINK_WAIT 10,001 cycles after the first batch's start column at the far end,
        the abort ended 65,567 cycles after it began, no frame afterwards
    * - ``link_wait_tx_xoff``
      - 10,000
      - XOFF held 15,000 cycles, no batch taken during it, exact
    * - ``link_wait_tx_host_abort``
-     - 20,000, 0
+     - 20,000, 0, 100,000
      - HOST_ABORT kept, both aborts ended 65,567 cycles after they began, no frame
        afterwards
    * - ``link_wait_off_late_board``
-     - 0
+     - 0, 100,000
      - rx link up 120,027 cycles after the ARM, exact
 
 The tx wait starts with the first send of a batch, 217 cycles before the far end holds
@@ -425,7 +425,7 @@ Unit testbenches
 
 Every unit testbench passes and catches its planted faults: the partition's eleven (in
 forwarding, set choice, stash, slot numbering and the ready in reset), the merge unit's
-nine of the HAVING filter (``runs/having_gaps.md``), the ingress link's fourteen, the egress coder's two, trace
+eight of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
 capture's eight, the delay training's four, and those of the SRAM, merge, run generator
 and monitor testbenches. ``make unit`` runs them four side by side, each with its log in
 ``build/unit_logs`` and a line in its summary.
@@ -436,10 +436,9 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   column to two after DECIDE, and fills a deskew queue to its depth. Lane skew up to 65
   bits passes, and from 70 bits the link stays down with nothing committed. Its 5-bit
   steps pass over 61 to 69 bits, where a lock can be taken and dropped by a queue
-  overflow (section "Lane skew beyond the deskew queues"). The run
-  found that a disarm in DECIDE moved the committed pointer while the query state
-  skipped the commit, which only the unit's ports show, because the core flushes after
-  every disarm. The query state now takes such a disarm a cycle later, so the batch is
+  overflow (section "Lane skew beyond the deskew queues"). The run found that a disarm
+  in DECIDE moved the committed pointer while the query state skipped the commit, which
+  only the unit's ports show, because the core flushes after every disarm. The query state now takes such a disarm a cycle later, so the batch is
   committed and counted. The run catches fourteen planted faults.
 * Independent unit testbenches of hash dispatch and the run generator's intake, written
   from the Specification at their ports, check every row's partition and sets against
@@ -622,9 +621,9 @@ Release runs
 target: CI, the Murphi models, the refusal study, the long case, the HAVING abort
 sweep, the rate runs, coverage, the four-state run, the gate-level smoke test, the
 equivalence checks, the pin-level simulation and the merge unit out of context, with
-sign-off on four seeds beside them and the committed seed's
-bitstream. R4 passed every target from a clean clone with an empty build folder. The
-HAVING abort sweep and the merge unit run joined ``make release`` after R4.
+sign-off on four seeds beside them and the committed seed's bitstream. R4 passed every
+target from a clean clone with an empty build folder. The HAVING abort sweep and the
+merge unit run joined ``make release`` after R4.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -668,7 +667,8 @@ with 668 checks, since the testbench now observes ``rx_link_up`` there
 
 The smoke test simulates the ``synth_ecp5`` netlist of the core, not the whole FPGA top
 as nextpnr packs it. It has no delays, runs two-state, starts flops at their reset
-values, and has run five of the 53 CI cases, each on the core of its own commit. Our MULT18X18D, DP16KD and DCCA models are
+values, and has run five of the 53 CI cases, each on the core of its own commit. Our
+MULT18X18D, DP16KD and DCCA models are
 part of what is under test, and the DP16KD model and the RAM wrapper were written from
 the same reading of the primitive.
 

@@ -626,9 +626,9 @@ that it starts with lane 3 failing (``RX_TRAINING_STATUS`` 0x00F7_F701), and run
 rest of the sequence after the abort.
 
 With every lane passed, an rx link that stays down comes from the board: lanes skewed
-beyond the deskew queues or lanes that send no commas. The in-sync bits of
-``RX_TRAINING_STATUS`` read 0xFF with a lane late by whole symbols, so only the board
-shows such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
+beyond the deskew queues or lanes that send no commas. A late lane realigns on the idle
+commas, so the in-sync bits of ``RX_TRAINING_STATUS`` read 0xFF and only the board shows
+such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
 overflow drops two cycles later, and the query then ends with RX_LINK_LOST at once, with
 no batch committed, rather than with the wait (``lane_slip_overflow``, 68 bits). A
 forwarded clock that is missing or stops ends the query with RX_CLOCK_LOST at once, not

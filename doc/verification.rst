@@ -38,8 +38,8 @@ Every unit of the requirements' table is in the core at full size:
 * trace capture of 144 bits by 2,048 samples in 16 block RAMs with eight probe groups,
   match and event triggers, a post-trigger count, ``trigger_out`` and readout through
   the registers,
-* query control, the whole register map, a version register and the USB-domain reset
-  alone.
+* query control with the rx and tx link waits, the whole register map, a version
+  register and the USB-domain reset alone.
 
 The FPGA top adds LVDS, a DELAYF per ingress lane walked to the core's delay code,
 IDDRX2F/ODDRX2F gearing, PLLs, SRAM I/O with a bank register stage and the USB FIFO
@@ -65,6 +65,10 @@ that the received records are a prefix of the exact output, which the SRAM abort
 now check as well. With it the 42 CI cases pass with 87,369 checks in clean-clone CI at
 b8c5caa (run AE of ``runs/ci_time.md``).
 
+``lane_slip_overflow`` and the ten link-wait cases joined the CI cases after that run.
+At 2a83501 the 53 CI cases pass with 97,424 checks and 0 failed (``make sim JOBS=6``,
+``runs/link_wait_tests.md``).
+
 Cases
 ~~~~~
 
@@ -78,8 +82,9 @@ reset, an access in the first cycle after each reset, the HAVING filter on COUNT
 with every operator, boundary constants and sums beyond 32 bits, a query whose groups
 are all dropped, a dropped last group behind a batch of exactly 1,024 bytes, settings
 changed between queries and cleared by an engine reset, an SRAM abort in a filtered
-merge and a usb reset that keeps the settings. Each case file states its purpose in its
-``description``.
+merge, a usb reset that keeps the settings, a lane that slips beyond the deskew queues
+between queries, and both link waits with the board and far-end conditions that decide
+them. Each case file states its purpose in its ``description``.
 
 .. list-table::
    :header-rows: 1
@@ -143,14 +148,25 @@ merge and a usb reset that keeps the settings. Each case file states its purpose
        ``having_between_queries``, ``having_abort_merge``, ``having_usb_reset``,
        ``having_host_abort_merge``
      - the HAVING filter (section "HAVING filter")
+   * - ``lane_slip_overflow``
+     - lane 0 made 68 bits later between queries, RX_LINK_LOST from a lock that a queue
+       overflow drops (section "Lane skew beyond the deskew queues")
+   * - ``link_wait_rx_skew``, ``link_wait_rx_silent``, ``link_wait_failed_lane``,
+       ``link_wait_clock_stop_training``, ``link_wait_rx_late``, ``link_wait_rx_edge``,
+       ``link_wait_tx_dead_receiver``, ``link_wait_tx_xoff``,
+       ``link_wait_tx_host_abort``, ``link_wait_off_late_board``
+     - the rx and tx link waits (section "Link waits")
 
 Three cases need more words:
 
 * ``register_map`` reads and writes every register of the map through the FIFO chip
   model and the USB FIFO bridge: reset values, read-back, the THRESHOLD clamp, errors on
   RO writes, CONTROL reads and unmapped addresses, refusals while active, STICKY_STATUS
-  write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm and the four HAVING
-  registers with every HAVING_CONTROL code.
+  write-1-to-clear, DOMAIN_RESET, a training restart, a trace arm, the four HAVING
+  registers with every HAVING_CONTROL code, and ``LINK_WAIT`` (reset 100,000, refused
+  while active and read back after). Its register names and reset values come from the
+  package that ``registers/generate`` writes, and its command words of a ``QUERY_ID``
+  write and read are compared with the C test's.
 * ``lane_skew_training`` skews the eight lanes by 20 to 2,260 ps against the forwarded
   clock with a 600 ps unsafe zone around every data edge, so three lanes fail at code 0.
   The training sets every lane within 6 codes of the centre of its safe range, its
@@ -161,7 +177,9 @@ Three cases need more words:
   position with the switch the testbench saw, and ``trigger_out`` with one cycle.
 
 The long case ``spill_64_runs`` (270,000 spilled rows in 66 runs, ``make sim-long``)
-passes with 93,296 checks. The rate cases are in section "Rates".
+passes with 93,296 checks. The rate cases are in section "Rates", and
+``having_abort_sweep``, which only ``make having-abort-sweep`` runs, in section "HAVING
+filter".
 
 Running cases
 ~~~~~~~~~~~~~
@@ -173,7 +191,14 @@ model (``tb/top/tb_usb_fifo_chip.sv``, with random RXF# and TXE# gaps) and the U
 bridge of the FPGA top, instead of on the core's register bus. Any case can run on
 skewed ingress lanes with ``+lane_skew_ps=S0,...,S7`` and ``+unsafe_ps=W`` (ps), and
 ``+force_lane_delay=N`` holds every lane's delay line at code N
-(``runs/training_trace_cases.md``).
+(``runs/training_trace_cases.md``). ``+check_names`` lists every passing check with its
+time, so that two runs of a case can be compared line by line.
+
+The traffic board draws its idle gaps and its samples near a data edge from a generator
+of its own, seeded from ``+verilator+seed``. Verilator serves ``$urandom`` to every
+process from one stream, from which the behavioural RAMs also draw their start
+contents, so a board that drew from it sent other gaps on the gate-level netlist than on
+the RTL (``runs/gate_smoke.md``, section "The check missing in run L").
 
 Findings of the top-level runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,6 +226,14 @@ Findings of the top-level runs
   through the bridge in CI (``runs/usb_host.md``). The FIFO chip model is written from
   the Specification, section "Host interface", not from a chip's data sheet, and the
   byte order and the data-line timing after OE# are assumed.
+* ``link_wait_tx_dead_receiver`` and ``link_wait_tx_host_abort`` found that a frame
+  given up on by the 65,536-cycle rule stayed in the replay buffer, and the sender
+  replayed it 109.6 us after the query had ended without it. In a first version of the
+  testbench that stale frame arrived during the next query and was taken as its frame.
+  Query control now flushes the egress from the end of such a query until the sweep's
+  flush ends, so the frame is discarded, as the Specification, section "Aborts", now
+  says. Both cases pass, with the far end watched for 250 us after the end
+  (``runs/link_wait_tests.md``, commit 2a83501).
 
 Records sent after an abort
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,10 +241,12 @@ Records sent after an abort
 After an abort the records-sent figure is bounded from below by the batches whose ACK
 was built at least 750 ns before the sender discarded its unacknowledged batches (the
 Specification's return path, rounded up), and the planted fault ``records_sent_zero`` is
-caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort`` aborts after
-acknowledged batches, so only there is the bound above zero, its two bounds are equal,
-and no case aborts with an ACK still on the return pair. The moment of the discard is
-read from inside the core.
+caught (``runs/testbench_plants.md``). Only ``sram_double_late_abort``,
+``having_host_abort_merge`` and the points of ``make having-abort-sweep`` abort after
+acknowledged batches, so only there is the bound above zero. In
+``sram_double_late_abort`` the two bounds are equal, and in the host aborts of the merge
+they differ by one batch, whose ACK may still be on the return pair. The moment of the
+discard is read from inside the core.
 
 HAVING filter
 -------------
@@ -241,12 +276,156 @@ the filter off, with every group dropped and with every other group dropped, and
 ``done`` comes in the same cycle or, when the last group is dropped, one cycle earlier.
 The filter added 450 LUT4 and 44 carry cells to the synthesized design (R4 against R2).
 
+Three corners that release 1.1 left untested on the RTL are now run, with the RTL
+unchanged (``runs/having_gaps.md``):
+
+* COUNT totals of 2^31 to 2^32 - 1. The merge unit testbench builds them from table
+  slots near 2^31 and 2^32 - 1 and spilled rows of the same key in other runs, so that
+  some totals cross 2^31 only in the combiner. Each of the six operators judges them
+  against nine constants (54 queries), with exact records and groups filtered. The
+  planted faults ``count_signed`` (COUNT extended by its sign) and ``equal_low_word``
+  (equality on bits 31:0 only) are caught.
+* Dropped groups under backpressure. The stall check runs with a seeded
+  ``record_ready`` pattern. The Specification does not say how a filtered run compares
+  with an unfiltered one under the same ``record_ready``, so both readings are checked.
+  The filtered run must match, cycle for cycle, a filter-off run whose sink takes each
+  record that the filter would drop at once, and no kept record or ``done`` may come
+  later than in a plain filter-off run. Every query matched, on seeds 1 to 3, and
+  ``dropped_stall`` is caught under both rules. The merge unit testbench now runs 232
+  queries and plants eight faults of the filter (``tb/unit/merge/run``).
+* Host aborts at every record batch. ``make having-abort-sweep`` (outside CI, a stage
+  of ``make release``, about 2 minutes) aborts the filtered spill query of
+  ``having_abort_sweep`` after each of 0 to 26 record batches and checks each run as
+  ``having_host_abort_merge`` is checked. All 27 points pass. The first run failed
+  points 0 and 26 only on the testbench's premise that the abort lands in the merge,
+  which does not hold right after the ARM or once the merge has judged its last group,
+  so the testbench now waits for the merge before the first point and accepts the
+  finish state at the last. The sweep fails on a planted fault that reports one group
+  filtered too many, and on a time-out.
+
+Link waits
+----------
+
+Each direction has a wait of ``LINK_WAIT`` engine cycles for a link that never comes up
+(Specification, section "Link waits"). The model's link events, its tests, the board and
+far-end features and the ten cases were written from the Specification and the Interface
+note and then run against the RTL (``runs/link_wait_tests.md``). The traffic board can
+lag a lane by whole bits, make lanes send constant 0 or random data symbols with no
+comma, give a lane an unsafe zone at every delay code, and stay off until a set time
+after the ARM. The egress far end can keep its return pair in sync while its receiver
+takes no batch, and hold XOFF while it still acknowledges.
+
+For a query with a link event or its own ``LINK_WAIT`` the testbench times the decision
+in engine cycles and checks:
+
+* RX_LINK_WAIT within ``LINK_WAIT`` - 1 to ``LINK_WAIT`` + 8 cycles of the ARM, and none
+  when the rx link came up more than 8 cycles before the expiry,
+* TX_LINK_WAIT within ``LINK_WAIT`` - 16 to ``LINK_WAIT`` + 24 cycles of the first
+  batch's start column at the far end, 16 cycles being allowed for the tx lanes and the
+  far end's framer,
+* the end of an abort by the frame rule 65,536 to 66,536 cycles after the abort, and no
+  frame at the far end in the 250 us after the query has ended,
+* the abort figures in the frame and the registers, ``STICKY_STATUS`` bits 13:12, and
+  ``LINK_WAIT`` read back before the ARM and after the query, and refused while active
+  where the rx link never comes up,
+* for a link that comes up next to the expiry, whichever outcome the query reports,
+  exact or aborted, in full.
+
+All ten cases pass at 2a83501. The decisions below are those of the record's runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - ``LINK_WAIT`` of each query
+     - What was seen
+   * - ``link_wait_rx_skew``
+     - 100,000, 100,000
+     - lane 5 late by 70 bits, RX_LINK_WAIT 100,001 cycles after the ARM
+   * - ``link_wait_rx_silent``
+     - 100,000, 10,000, 10,000
+     - random data symbols on every lane, then lanes 2 and 5 at constant 0,
+       RX_LINK_WAIT 100,001 and 10,001 cycles after the ARM
+   * - ``link_wait_failed_lane``
+     - 10,000, 10,000
+     - lane 3 failed (code 64), RX_LINK_WAIT 10,001 cycles after the ARM, exact after
+       a training that the host starts
+   * - ``link_wait_clock_stop_training``
+     - 100,000, 100,000
+     - RX_CLOCK_LOST 2,047 cycles after the ARM, the frame 2.5 us after the stop
+   * - ``link_wait_rx_late``
+     - 10,000
+     - rx link up 9,027 cycles after the ARM, exact
+   * - ``link_wait_rx_edge``
+     - 10,000, 10,000
+     - rx link up 9,993 cycles after the ARM, 7 before the expiry, exact
+   * - ``link_wait_tx_dead_receiver``
+     - 10,000, 10,000
+     - TX_LINK_WAIT 10,001 cycles after the first batch's start column at the far end,
+       the abort ended 65,567 cycles after it began, no frame afterwards
+   * - ``link_wait_tx_xoff``
+     - 10,000
+     - XOFF held 15,000 cycles, no batch taken during it, exact
+   * - ``link_wait_tx_host_abort``
+     - 20,000, 0, 100,000
+     - HOST_ABORT kept, both aborts ended 65,567 cycles after they began, no frame
+       afterwards
+   * - ``link_wait_off_late_board``
+     - 0, 100,000
+     - rx link up 120,027 cycles after the ARM, exact
+
+The tx wait starts with the first send of a batch, 217 cycles before the far end holds
+the whole batch, as the Specification now says. ``link_wait_tx_xoff`` first ran with a
+wait of 5,000 and aborted with RX_LINK_WAIT, because a query armed during the training
+after power-up keeps a healthy link down for up to 6,667 cycles. The model therefore
+refuses a wait of 1 to 6,875 cycles. The findings of the sixth review each have their
+case (Design review, sixth review).
+
+Lane skew beyond the deskew queues
+----------------------------------
+
+``ingress_deskew`` drops its lock when a queue overflows while locked. A lane that slips
+after the lock cannot reach that term, because a lane in sync never realigns, so two
+queues move apart by at most one symbol, and a column mismatch or the lane's loss of
+sync drops the lock first. The overflow is reachable only at the lock itself: a lock
+decided with a queue at seven entries overflows two cycles later, before its start
+column has left. That needs the last lane's start column at least 14 cycles (5.6 symbol
+times) behind the first lane's, beyond the 4 symbol times that the Specification's
+queues absorb (``runs/deskew_overflow.md``).
+
+``tb/deskew/run`` checks the deskew alone, outside CI and ``make release``:
+
+* ``deskew_lock.sby`` drives two lanes with free symbol contents. Task ``reach`` finds a
+  locked overflow from reset at step 25, and task ``prove`` (PDR) proves that one comes
+  only in the first two cycles of a lock decided with a queue at seven entries (117 and
+  148 s in two runs).
+* A sweep runs eight lanes at the board's skews with lane 0 later by 0 to 80 bits, in 80
+  phases each. No slipped column leaves the deskew, every lock holds up to 60 bits, some
+  locks are dropped by an overflow from 61 to 69 bits, none holds at 68 bits, and from
+  70 bits none is taken.
+
+The run fails on a slipped column, on a lock within 40 bits that is not taken and held
+in every phase, and on a lock that holds at 68 bits. With the overflow left out of the
+lock the sweep reports slipped columns from 61 bits on, and with the full flag set at
+seven entries ``prove`` fails at step 25.
+
+``lane_slip_overflow`` makes lane 0 68 bits later between its first and second query.
+The lane realigns on the idle commas, and each start column of the second query either
+fills a queue while the deskew hunts or is locked and dropped by the overflow, so the
+query ends with RX_LINK_LOST and no batch committed, failed or NAKed. The lag is then
+taken out and the third query must be exact. The case passes with 1,160 checks on the
+RTL and on the ECP5 netlist (run O of ``runs/gate_smoke.md``). On a copy of the core
+whose lock ignores the overflow, the query still ends with RX_LINK_LOST on a later
+column mismatch, but a slipped column reaches the receiver and the case fails on
+``RX_CRC_ERRORS``.
+
 Unit testbenches
 ----------------
 
 Every unit testbench passes and catches its planted faults: the partition's eleven (in
 forwarding, set choice, stash, slot numbering and the ready in reset), the merge unit's
-five of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
+eight of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
 capture's eight, the delay training's four, and those of the SRAM, merge, run generator
 and monitor testbenches. ``make unit`` runs them four side by side, each with its log in
 ``build/unit_logs`` and a line in its summary.
@@ -255,10 +434,11 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   and the forwarded clock during payload writes, sweeps an arm, an end-of-query disarm,
   an abort and a disarm without flush over every cycle from two before a batch's trailer
   column to two after DECIDE, and fills a deskew queue to its depth. Lane skew up to 65
-  bits passes, and from 70 bits the link stays down with nothing committed. The run
-  found that a disarm in DECIDE moved the committed pointer while the query state
-  skipped the commit, which only the unit's ports show, because the core flushes after
-  every disarm. The query state now takes such a disarm a cycle later, so the batch is
+  bits passes, and from 70 bits the link stays down with nothing committed. Its 5-bit
+  steps pass over 61 to 69 bits, where a lock can be taken and dropped by a queue
+  overflow (section "Lane skew beyond the deskew queues"). The run found that a disarm
+  in DECIDE moved the committed pointer while the query state skipped the commit, which
+  only the unit's ports show, because the core flushes after every disarm. The query state now takes such a disarm a cycle later, so the batch is
   committed and counted. The run catches fourteen planted faults.
 * Independent unit testbenches of hash dispatch and the run generator's intake, written
   from the Specification at their ports, check every row's partition and sets against
@@ -282,6 +462,12 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   write or read stream (1.000), the merge emits 0.996 rows a cycle behind the real
   controller, and the run generator takes and writes 2.000 rows a cycle
   (``runs/sram_ooc.md``, ``runs/sort_ooc.md``).
+* The merge tree keeps the read pointers of the parent being read in flops, and the
+  fetch keeps its freed-block queue head, count flags and ``freed_room`` in flops, for
+  timing (section "Sign-off place and route"). Simulation checks in the merge unit
+  compare the pointer flops with the pointer file on every consume and the queue head
+  and flags with the queue, and each stopped the merge unit testbench on a planted
+  fault (``runs/merge_ooc.md``).
 
 Four unit testbenches were not written independently of their units: those of the run
 generator (changed together with the two-rows-a-cycle sorter), the egress record coder
@@ -292,7 +478,14 @@ top-level cases, which were written separately, are their cross-check.
 Model
 -----
 
-The model tests pass (309 in R4, 315 at b8c5caa) and catch their planted model faults.
+The model tests pass (309 in R4, 315 at b8c5caa, 420 at d5213bc with
+``make model-test``) and catch their planted model faults. Of them, 89 check the link
+waits: the order of causes when an expiry meets another cause in one cycle, a host abort
+against the tx expiry, a wait of 0, the outcome window of 8 cycles around the expiry,
+the abort figures and every query of the ten link-wait cases. Four planted model faults
+of the link waits each fail the suite (``runs/link_wait_tests.md``). Four tests cover
+the ``lane_slip`` event, and others the weighted and Zipf row orders of the skewed-key
+rate runs over 2,000,000 rows.
 The refusal study (``make refusal-study``, ``runs/refusal_study.md``) found no refusal
 below the threshold in 10,000 random and 10,000 consecutive key sets with the stash of
 four.
@@ -308,7 +501,14 @@ Planted faults
 ``tb/run_plants`` shows that each scoreboard check of the top-level testbench fails on a
 planted fault (``runs/testbench_plants.md``): the record, status, partition, slot, batch
 and records-sent checks, and the training and trace checks, rerun on the core of
-145ff09, and the four checks of the HAVING filter.
+145ff09, and the four checks of the HAVING filter. The link-wait checks have eleven
+planted faults of their own over the ten cases (the rx and tx windows, the end by the
+frame rule, the abort figures, ``LINK_WAIT`` read back, the failed lane, the running
+training, a late link, the edge outcome, the kept cause and the XOFF hold), and each is
+caught (``runs/link_wait_tests.md``). Two of them first passed: the kept-cause compare
+lacked parentheses and the XOFF hold allowed no batch, and both were fixed.
+``tb/run_plants lane_slip_overflow`` also builds a copy of the core whose deskew keeps
+its lock on an overflow, and the case catches it (``runs/deskew_overflow.md``).
 
 The fault table of CI (``tests/mutations/table.csv``, ``make mutations``) held seven
 planted faults in run AE, five of them in the constraints and flow settings (rows 3, 5,
@@ -324,7 +524,14 @@ Row 7 moved a multiplier site on a line of ``flow/floorplan.py`` that the
 eight-multiplier plan rewrote, so it was removed, and row 9 was drawn with the same
 operator. Row 8 changed an option on the ``timeout`` line of ``flow/pnr``, which the
 router watch replaced (``runs/pnr_watch.md``), so it was removed, and row 10 was drawn
-with the same operator.
+with the same operator. Row 11 is drawn on ``rtl/core/query_control.sv`` alone
+(``draw.py --file``), taking the first seed whose line lies in the link-wait logic. Its
+first draw changed the access error of ``LINK_WAIT``, a line that the generated register
+decode later moved and whose text it repeats, so that row left the table and row 11
+was drawn again with seed 22 on a line whose text is unique. It negates the tx wait's
+reset condition, so a query that runs ``LINK_WAIT`` cycles aborts with TX_LINK_WAIT, and
+``link_wait_rx_late`` catches it in 342 s (``runs/link_wait_tests.md``). The table now
+holds eight rows (1, 3, 4, 5, 6, 9, 10 and 11).
 
 Continuous integration
 ----------------------
@@ -333,7 +540,17 @@ Continuous integration
 ``tests/run_ci.sh`` sets the jobs of the sim, unit and mutations stages from the number
 of cores and stops a stage after 60 minutes. From a clean clone with an empty HOME, CI
 took 408 s on the replaced 15-core machine (run AE of ``runs/ci_time.md``, commit
-b8c5caa), where the unit stage sets it. On the earlier machine it took 981 s.
+b8c5caa), where the unit stage sets it. On the earlier machine it took 981 s. ``make
+ci`` at 90d0053, run in a work tree and not from a clean clone, passed every stage in
+422 s with the 53 cases, 420 model tests and the eight rows of the fault table. No run
+record holds that run.
+
+The checks stage also regenerates the register map's outputs from
+``registers/register_map.toml`` (``registers/generate --check``) and builds the
+firmware's C header with ``gcc -std=c99 -Wall -Wextra -Werror -pedantic``. After the
+cases, ``make command-words`` compares the command words of a ``QUERY_ID`` write and
+read that the C test builds from the header with those that ``register_map`` sends
+through the FIFO chip model (``runs/register_map.md``).
 
 CI does not place or route the design. Its fpga stage (``make pack-check``) runs the
 synthesis of the whole FPGA design, nextpnr's packer with the pin constraints
@@ -374,6 +591,15 @@ setting with the document that it comes from:
      - the nextpnr command of ``flow/check_pack``, ``flow/check_floorplan_fit``,
        ``flow/check_usb_inputs`` and ``flow/pnr``
      - the place-and-route settings table of the Floorplan, the seed in the Makefile
+   * - ``registers/generate --check``
+     - the RTL's address package, the C header, the model's constants and the register
+       tables of the Interface note
+     - ``registers/register_map.toml``, and the status codes and HAVING operators of
+       ``groupby_pkg``
+   * - ``flow/check_pnr_watch``
+     - the router watch of ``flow/pnr``
+     - three stand-in routers: one that stalls, one that never leaves placement, one
+       that converges
 
 Each of them was seen to fail on a planted fault of its kind: ``clk_sram`` constrained
 to 15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a block
@@ -381,15 +607,23 @@ RAM span and a multiplier site moved in the floorplan, an extra multiplier site,
 placer, ``--timing-allow-fail``, another seed and a missing ``--pack-only``. Lint is
 clean, no ECP5 primitive is named under the core, every port has a pin and an I/O
 standard that matches its bank, and all nine clocks have their frequency constraints.
+The register map check was seen to fail on an edited generated address, overlapping
+fields, an address collision, an unknown key, an unparsed line, status codes of
+``groupby_pkg`` that differ from the table, an unmapped testbench address that is a
+register and a C header with the write bit moved (``runs/register_map.md``), and the
+router watch's check on a copy of ``flow/pnr`` without its stall test
+(``runs/pnr_watch.md``).
 
 Release runs
 ------------
 
 ``make release`` (``flow/release``) runs every result from committed files, one line per
-target: CI, the Murphi models, the refusal study, the long case, the rate runs,
-coverage, the four-state run, the gate-level smoke test, the equivalence checks and the
-pin-level simulation, with sign-off on four seeds beside them and the committed seed's
-bitstream. R4 passed every target from a clean clone with an empty build folder.
+target: CI, the Murphi models, the refusal study, the long case, the HAVING abort
+sweep, the rate runs, coverage, the four-state run, the gate-level smoke test, the
+equivalence checks, the pin-level simulation and the merge unit out of context, with
+sign-off on four seeds beside them and the committed seed's bitstream. R4 passed every
+target from a clean clone with an empty build folder. The HAVING abort sweep and the
+merge unit run joined ``make release`` after R4.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,8 +644,14 @@ Gate-level smoke test
 The top-level testbench's smoke test (``make gate-smoke``, about 21 minutes) passes on
 the ``synth_ecp5`` netlist of ``groupby_core`` (86,387 cells, trace capture in):
 ``hash_mode`` and ``spill_all_partitions`` pass with the same 656 and 753 checks as the
-RTL, and so do ``trace_switch`` (39,126) and, with one check fewer than the RTL,
-``lane_skew_training`` (1,883), a difference that was not traced. The installed library
+RTL, and so does ``trace_switch`` (39,126). ``lane_skew_training`` counted one check
+fewer than the RTL there (1,883). Run O traced that difference to the traffic board's
+idle gaps, which it drew from Verilator's shared ``$urandom`` stream, from which the
+behavioural RAMs draw their start contents and the netlist's RAM models draw nothing, so
+the board sent other gaps on the netlist. With the board's own generator
+``lane_skew_training`` and ``lane_slip_overflow`` give 1,931 and 1,160 checks on the ECP5
+netlist, line for line and at the same times as on the RTL (runs O and P, run P on the
+core of 3d4a7df). The installed library
 has no MULT18X18D, DP16KD or DCCA model, so these three are our own, each with a unit
 test against a plain multiply or array that catches a planted fault. A wrong expected
 record and an inverted flop in the netlist are each caught (runs H to M of
@@ -420,12 +660,15 @@ folder). On the core of commit dbae079 (run N, 21 minutes from an empty build fo
 ``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the same as the
 RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks and in R4
 (e2e439c) with 668 and 776, as the RTL does. The other cases and the planted faults were
-not rerun there. ``GATE_CASES`` sets the cases, and ``GATE_NETLIST=generic`` takes the
-generic gate netlist.
+not rerun there. After the link waits ``hash_mode`` passes on the generic gate netlist
+with 668 checks, since the testbench now observes ``rx_link_up`` there
+(``runs/link_wait_tests.md``). ``GATE_CASES`` sets the cases, and
+``GATE_NETLIST=generic`` takes the generic gate netlist.
 
 The smoke test simulates the ``synth_ecp5`` netlist of the core, not the whole FPGA top
 as nextpnr packs it. It has no delays, runs two-state, starts flops at their reset
-values, and runs four of the 35 CI cases. Our MULT18X18D, DP16KD and DCCA models are
+values, and has run five of the 53 CI cases, each on the core of its own commit. Our
+MULT18X18D, DP16KD and DCCA models are
 part of what is under test, and the DP16KD model and the RAM wrapper were written from
 the same reading of the primitive.
 
@@ -467,7 +710,43 @@ with the filter off and the same figures as R2) meet every bar: hash mode 57.07 
 without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s against 25, no spilled
 row for 4,096 equal keys over 2,048,000 rows, and a query that fills the spill SRAM
 exactly completes while one row more aborts with SPILL_FULL. Every record of every run
-was checked against the model.
+was checked against the model. ``runs/rate_runs.md`` now holds the run at 58fdd8c, with
+the same figures for these six cases.
+
+Three runs on skewed keys are measured with no bar, and each fails only on a failed
+testbench, a missing rate line or a row or record missing against the model.
+``tb/rate_probe.sv`` (``PROBE=1``) binds activity counters into the core that only read
+it, and ``tb/rate_runs`` names the unit that holds each phase back. At 58fdd8c, with the
+same figures as at 5dfe044 and 56bd7ae:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 14 26
+
+   * - Case
+     - Rows
+     - Rate
+     - XOFF
+     - Limited by
+   * - ``rate_one_key``
+     - 1,000,000 of one key
+     - 24.94 M rows/s
+     - 34.2 ms
+     - partition 1 at 0.500 rows a cycle
+   * - ``rate_three_groups``
+     - 1,000,000 of three keys, 60, 30 and 10%
+     - 41.47 M rows/s
+     - 12.8 ms
+     - partition 0 at 0.499 rows a cycle
+   * - ``rate_zipf``
+     - 2,000,000, Zipf, 703,980 spilled
+     - 41.12 M rows/s
+     - none
+     - the ingress link in ingest (33.85 ms), the merge at 0.969 rows a cycle after it
+       (14.78 ms)
+
+A partition takes one row every two cycles, so a query whose rows go to one partition
+runs at half the engine clock, 25 M rows/s at most.
 
 Sign-off place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,6 +770,21 @@ and SRAM 218.48 against 150, and USB 120.35 against 100. R4 takes 70,254 logic c
 with two release runs sharing the machine. R2 (release 1.0) and R3 also met every clock
 on all four seeds.
 
+After R4 the USB bridge's data and drive were taken off ``usb_txe_n``, whose pad fed all
+32 data pads across the top edge and set the ``usb_clock`` limit. ``make pnr SEED=3`` at
+f597443 then met every clock, crossing bound and hold, with ``usb_clock`` at 153.42 MHz
+against the 133 MHz that keeps a third of margin (``runs/usb_clock.md``). Only seed 3 was
+placed, on the netlist before the link waits.
+
+``make merge-ooc`` (outside CI, a stage of ``make release``, about 7 minutes) places the
+merge unit alone on seeds 1 to 6 at 66.7 MHz, a third above the engine clock. It fails
+on a missed seed, a missing, unreadable or inconsistent report or a failed nextpnr, and
+each was seen failing on a planted report. With the tree's parent pointers and the
+fetch's queue head and flags in flops every seed meets it, at 67.79 to 76.71 MHz
+(``runs/merge_ooc.md``, f6a1e4d). The merge unit testbench printed the same cycle counts
+before and after these changes, and the CI cases and both spill rate runs gave the same
+figures.
+
 The floorplan (Floorplan note) locks every block RAM and multiplier to a site of its
 unit before placement (``flow/floorplan.py``): each partition takes the left half of one
 block RAM row, the run generator the right of the two lower rows, and the merge and
@@ -513,12 +807,10 @@ them briefly.
   the 59 taps and the input register in all 34 I/O cells. The pin-level run exercises
   hold and both sides of its limit by lagging ``usb_clock`` (``runs/usb_hold.md``), but
   puts no pad delays on the USB pins and does not simulate setup on the chip's longest
-  clock-to-output. The worst ``usb_clock`` path crosses the die twice, because the
-  bridge sits between pins at both ends of the top edge (``runs/usb_pads.md``), so
-  ``usb_clock`` reaches 120.35 to 128.24 MHz (R4) against 100, less than the 133 MHz
-  that keeps a third of margin. The bridge keeps fabric copies of the strobes and of
-  ``drive`` beside the pad registers, and only simulation shows that the two stay
-  equal.
+  clock-to-output. The bridge keeps fabric copies of the strobes and of ``drive`` beside
+  the pad registers, and only simulation shows that the two stay equal. ``usb_clock``
+  meets the 133 MHz that keeps a third of margin only on seed 3 of the netlist before
+  the link waits (section "Sign-off place and route").
 * Hash h2. The specified h2 loses rank on keys (a << 7) | b with an 11-bit a and a
   1-bit b: the CRC-32C fold has rank 9 on those key bits, and partitions 0 and 2 reach
   only 124 right sets against 125 that random keys reach. The refusal study found no
@@ -537,7 +829,8 @@ them briefly.
 * Size against the plan's budgets, out of context. A partition takes 5,651 LUT4
   against 4,500 (``runs/partition_ooc.md``), the run generator 9,735 LUT sites against
   5,000 (``runs/sort_ooc.md``), the merge 9,468 placed LUTs against 7,000
-  (``runs/sram_ooc.md``) and 9,753 with the HAVING filter (``runs/having_rtl.md``), the
+  (``runs/sram_ooc.md``), 9,753 with the HAVING filter (``runs/having_rtl.md``) and
+  10,277 after the tree and fetch timing changes (``runs/merge_ooc.md``), the
   egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
   (``runs/links_ooc.md``). The monitors, which have no line of their own, take about
   1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51,754
@@ -548,11 +841,17 @@ them briefly.
   The ingress link, with its receiver's trailer, header and CRC checks pipelined behind
   the column register, reaches 201.1 MHz on the worst of six seeds, where it reached
   177.5 MHz before (``runs/links_ooc.md``, receiver pipelining).
-* Lane skew beyond the deskew queues. It keeps the rx link down with no abort cause,
-  because ``RX_LINK_LOST`` is raised only when a link that was up falls, so the host
-  must abort such a query. With one clock for every lane a locked queue holds at most
-  one entry more than while hunting, so no test reaches the overflow check of a locked
-  deskew queue, and its removal would not be caught. In the silent-lane corner cases
+* Lane skew beyond the deskew queues. Between 61 and 69 bits of lag a lock can be
+  taken and dropped two cycles later by a queue overflow, which ends the query with
+  RX_LINK_LOST rather than leaving it to the rx wait. The Specification gives the
+  deskew's behaviour only up to 4 symbol times of skew, and whether such a lock should
+  end the query is not decided. From 61 to 67 bits some locks hold with a queue at its
+  depth, and no case runs there. The lock proof holds for two lanes only, since an
+  eight-lane ``prove`` was stopped undecided after about 10 minutes, and ``tb/deskew/run``
+  is run by hand, outside CI and ``make release``. That the lock of
+  ``lane_slip_overflow`` was taken and dropped is inferred from RX_LINK_LOST with no
+  batch at the receiver, not seen at the core's ports (``runs/deskew_overflow.md``).
+  In the silent-lane corner cases
   the lane's bad symbols reach the receiver before its lock drops, so only the
   deep-queue case drops the link inside a payload (``runs/ingress_corners.md``). The
   far end sees XOFF 134 rx cycles after the free space falls, one more than before the
@@ -560,18 +859,32 @@ them briefly.
 * Key sets that load one partition. A small key set can put more than 42% of its keys
   in one partition, as random keys do (0.78% of random sets of 64 keys, and 64 ids of
   one type shifted by 12 put 42.2% there), and such a query is held below the link rate
-  (``runs/refusal_study.md``).
-* HAVING corners. A HAVING COUNT of 2^31 or more needs 2^31 rows, so the compare of
-  such counts is checked only by the model tests on constructed groups, not on the RTL.
-  The host aborts of ``having_host_abort_merge`` are written after a whole record batch
-  is committed and are not swept over merge cycles, and the combiner's timing with
-  dropped groups is compared with the filter off only while ``record_ready`` is held
-  high (``runs/having_tests.md``).
-* Merge timing with the filter, out of context. The merge unit misses the 66.7 MHz that
-  keeps a third of margin on seeds 1, 3 and 6 of six (worst 64.09 MHz, 67.37 MHz
-  before the filter). The worst paths are the tree and fetch paths that the filter did
-  not change, moved by its 285 placed LUTs, and the combiner alone reaches 109 to
-  113 MHz (``runs/having_rtl.md``).
+  (``runs/refusal_study.md``). With one key the query runs at the partition's 0.5 rows a
+  cycle, 24.94 M rows/s in ``rate_one_key``.
+* HAVING corners. A COUNT of 2^31 or more is reached only in the merge unit testbench,
+  not at the top level. The host-abort sweep runs seed 1 and return phase 1 only,
+  aborts at batch ends rather than at chosen merge cycles, and is not among the CI
+  cases. The backpressure check runs one key layout at a fixed SRAM latency
+  (``runs/having_gaps.md``).
+* Merge unit margin out of context. The worst of six seeds, seed 2, meets 66.7 MHz with
+  0.24 ns of slack (67.79 MHz) on a path from the level 2 request through a level 3
+  entry file and the level 2 compare. Taking more off it needs another register stage
+  in the upper levels, which was not tried. The whole device was neither synthesized
+  nor placed with these changes, and an out-of-context run reports no hold
+  (``runs/merge_ooc.md``).
+* Link waits. No case covers an acknowledgement within 8 cycles of the tx wait's
+  expiry, and the aborted outcome of ``link_wait_rx_edge`` was seen only in an earlier
+  draft of the case, outside the 8-cycle window. The model's bounds for a late board's
+  start (200 cycles) and a clock loss (100) are ours, against 27 and 47 measured, and
+  the one for a host write (200) was not measured. Coverage, the ECP5 gate-level
+  netlist and the pin-level stage were not run with the link-wait testbench, and no
+  link-wait case ran at the pins or on a netlist (``runs/link_wait_tests.md``).
+* Shared random stream. The egress far end's XOFF draws, the SRAM model's power-up
+  words and the DP16KD model's word read during its own write still come from
+  Verilator's shared ``$urandom`` stream, so a change in what else draws from it can
+  move them (``runs/gate_smoke.md``).
+* Router watch. It has stopped only stand-in routers, not a real nextpnr run, and it
+  reads the progress lines of the installed nextpnr-ecp5 (``runs/pnr_watch.md``).
 * LUT mapping. The LUT mapper (``abc9``) maps the flattened design against one delay
   target, set by the deepest path of any clock, so logic of the 150 MHz domains may be
   mapped as deep as the engine's. This is not changed in the flow.
@@ -625,7 +938,26 @@ them briefly.
   clock is switched off during a query, and rows counted while it is off are lost
   (``runs/monitor.md``).
 * Records sent after an abort. The lower bound is above zero only in
-  ``sram_double_late_abort`` (section "Records sent after an abort").
+  ``sram_double_late_abort``, ``having_host_abort_merge`` and the host-abort sweep
+  (section "Records sent after an abort").
 * Unit testbenches not written independently. Four of them, listed in section "Unit
   testbenches".
 * Equivalence proofs. They compare two fixed commits (section "Equivalence").
+
+These items of release 1.1 are closed:
+
+* ``usb_clock`` margin. R4 reached 120.35 to 128.24 MHz against 133, and with the
+  bridge's data and drive off ``usb_txe_n`` seed 3 reaches 153.42 MHz
+  (``runs/usb_clock.md``).
+* Merge timing with the filter, out of context. Seeds 1, 3 and 6 of six missed
+  66.7 MHz (worst 64.09 MHz), and after the tree and fetch changes every seed meets it
+  (``runs/merge_ooc.md``).
+* HAVING corners. COUNT of 2^31 or more, dropped groups under backpressure and host
+  aborts at every record batch, once left to the model or to one timing, now run on the
+  RTL (``runs/having_gaps.md``).
+* Gate-level difference. The check that ``lane_skew_training`` missed on the netlist
+  came from the board's idle gaps drawn from the shared random stream, and with the
+  board's own generator both runs match line for line (``runs/gate_smoke.md``).
+* Lane skew beyond the deskew queues with no cause, and the locked overflow that no test
+  reached. Such a query now ends with RX_LINK_WAIT (``runs/link_wait_tests.md``), and
+  ``lane_slip_overflow`` reaches the overflow (``runs/deskew_overflow.md``).

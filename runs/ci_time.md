@@ -144,6 +144,15 @@ groups were added (no RTL change), the clean-clone run passed every stage in 408
 unit 408 s, mutations 326 s, sim 244 s (42 cases, 87,369 checks), model-test 103 s
 (315 tests), checks 23 s and lint 6 s, with the fpga stage at 382 s beside them.
 
+## Run AF: `make ci` at 90d0053
+
+After the link waits, their ten cases, the lane-slip case, the generated register map
+and the router watch, `make ci` in the working checkout (not a clean clone, build
+folder kept, HOME set) passed every stage in 422 s: mutations 422 s (eight rows), fpga
+336 s, unit 314 s, sim 133 s (53 cases), model-test 133 s (420 tests), checks 74 s (the
+router watch on its stand-in routers takes about 55 s of it) and lint 4 s. The clean-clone
+figure of this tree comes with the release run.
+
 ## What the packer checks
 
 We planted each fault in the LPF of the whole design and of a three-port test design and

@@ -427,6 +427,13 @@ package tb_state_pkg;
     return ok;
   endfunction
 
+  // An S or A line of expected_status.txt
+  function automatic tb_status_t status_line(input logic [31:0] status, rows_committed, rows_spilled, runs,
+                                             records, groups_filtered);
+    return '{present: 1'b1, status: status[7:0], rows_committed: rows_committed, rows_spilled: rows_spilled,
+             runs: runs, records: records, groups_filtered: groups_filtered};
+  endfunction
+
   function automatic bit read_expected(input string folder);
     int    fd;
     string line, tag, path;
@@ -436,7 +443,6 @@ package tb_state_pkg;
     int    line_number;
     bit    ok = 1;
     tb_record_t    record;
-    tb_status_t    status;
     tb_partition_t partition;
     tb_status_t    no_status;
     tb_partition_t no_partition;
@@ -531,24 +537,10 @@ package tb_state_pkg;
           break;
         end
       end else if (tag == "S" && token_count(line) == 7 && $sscanf(line, "S %h %h %h %h %h %h", a, b, c, d, e, f) == 6) begin
-        status.present = 1'b1;
-        status.status = a[7:0];
-        status.rows_committed = b;
-        status.rows_spilled = c;
-        status.runs = d;
-        status.records = e;
-        status.groups_filtered = f;
-        expected_status[query] = status;
+        expected_status[query] = status_line(a, b, c, d, e, f);
       end else if (tag == "A" && token_count(line) == 7 && $sscanf(line, "A %h %h %h %h %h %h", a, b, c, d, e, f) == 6
                    && expected_status[query].present) begin
-        status.present = 1'b1;
-        status.status = a[7:0];
-        status.rows_committed = b;
-        status.rows_spilled = c;
-        status.runs = d;
-        status.records = e;
-        status.groups_filtered = f;
-        expected_alternative[query] = status;
+        expected_alternative[query] = status_line(a, b, c, d, e, f);
       end else begin
         $display("FAIL %s:%0d unparsed line: %s", path, line_number, line);
         ok = 0;

@@ -8,8 +8,8 @@ module tb_monitor_unit #(
 );
   import groupby_pkg::PARTITIONS;
 
-  localparam logic [15:0] MONITOR_CONTROL = 16'h134;
-  localparam logic [15:0] MONITOR_BASE    = 16'h280;
+  localparam logic [15:0] MONITOR_CONTROL = groupby_registers_pkg::MONITOR_CONTROL_ADDRESS;
+  localparam logic [15:0] MONITOR_BASE    = groupby_registers_pkg::WINDOW_HITS_ADDRESS;
   localparam real         PERIOD          = 20.0;
 
   // CLOCK AND DUT

@@ -5,12 +5,12 @@ module tb_trace_capture #(
 );
   import groupby_pkg::PARTITIONS;
 
-  localparam logic [15:0] TRACE_CONTROL      = 16'h0400;
-  localparam logic [15:0] TRACE_STATUS       = 16'h0404;
-  localparam logic [15:0] TRACE_MASK         = 16'h0408;
-  localparam logic [15:0] TRACE_VALUE        = 16'h0420;
-  localparam logic [15:0] TRACE_READ_ADDRESS = 16'h0434;
-  localparam logic [15:0] TRACE_DATA         = 16'h0440;
+  localparam logic [15:0] TRACE_CONTROL      = groupby_registers_pkg::TRACE_CONTROL_ADDRESS;
+  localparam logic [15:0] TRACE_STATUS       = groupby_registers_pkg::TRACE_STATUS_ADDRESS;
+  localparam logic [15:0] TRACE_MASK         = groupby_registers_pkg::TRACE_MASK_ADDRESS;
+  localparam logic [15:0] TRACE_VALUE        = groupby_registers_pkg::TRACE_VALUE_ADDRESS;
+  localparam logic [15:0] TRACE_READ_ADDRESS = groupby_registers_pkg::TRACE_READ_ADDRESS_ADDRESS;
+  localparam logic [15:0] TRACE_DATA         = groupby_registers_pkg::TRACE_DATA_ADDRESS;
   localparam longint      DEPTH              = 2048;
   localparam longint      SPACING            = 4;       // idle cycles after every access
 

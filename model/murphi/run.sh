@@ -23,7 +23,12 @@ check() {
     source=$2
     expect=$3
     log=$build_dir/$name.log
-    if ! rumur --deadlock-detection off --threads "$threads" --output "$build_dir/$name.c" "$source" \
+
+    # A planted fault can break more than one property, and with several threads the
+    # first one reported depends on their timing, so its run takes one thread.
+    run_threads=$threads
+    [ "$expect" = pass ] || run_threads=1
+    if ! rumur --deadlock-detection off --threads "$run_threads" --output "$build_dir/$name.c" "$source" \
          >"$build_dir/$name.rumur.log" 2>&1; then
         echo "FAIL: $name does not translate (see $build_dir/$name.rumur.log)"
         status=1

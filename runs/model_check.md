@@ -200,3 +200,23 @@ in `run.sh`.
 - Batches and messages carry the same 2-bit epoch. The real messages carry the low
   three bits of an 8-bit epoch, so a message eight epochs old would match; no message
   lives that long, and this is argued, not checked.
+
+## Planted variants on one thread
+
+Release run R5 at d5213bc failed its `make model` stage on an unchanged model: the
+variant `link_epoch_reset` stopped on the assertion "query identifier differs inside the
+armed epoch" (126 states) instead of "batch of a stale epoch committed". Both are
+counterexamples of the planted fault, a receive-domain reset that clears the epoch
+counter, and with three threads the one reported first depends on their timing, which
+a loaded machine changed. `run.sh` now runs every planted variant on one thread, so its
+search order and its first counterexample are fixed, and the models that must pass keep
+`MURPHI_THREADS` (3). Rerun on the loaded machine beside the release run, every model
+passes and every variant fails with its own message, in 9 min 6 s:
+
+```
+PASS: link_epoch_reset fails as it must (batch of a stale epoch committed), 260 states, 558 rules, 0 s
+PASS: egress_lost_outstanding fails as it must (the last query completes at both ends), 9499548 states, 57295330 rules, 141 s
+```
+
+`egress_lost_outstanding` explores the whole egress model on one thread, 141 s against
+the 300 s limit of a run.

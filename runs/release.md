@@ -65,6 +65,19 @@ the flattened netlist did not have. Commit e37230e makes both observed outputs o
 netlist. `make gate-smoke` at that commit (the RTL of e4ce0ce), from a clean clone,
 passed `hash_mode` (654 checks) and `spill_all_partitions` (762), as the RTL does.
 
+## Release run R5 at d5213bc: failed, model stage
+
+R5 ran from a clean clone with an empty HOME on the tree of release 1.2 before the fix
+below. Synthesis (257 s), CI (473 s, every stage), the refusal study (58 s), the long
+case (106 s) and the HAVING abort sweep (82 s) passed. `make model` failed after 595 s:
+the planted variant `link_epoch_reset` of the unchanged Murphi model stopped on the
+assertion "query identifier differs inside the armed epoch" instead of the expected
+"batch of a stale epoch committed". Both are counterexamples of the same planted fault,
+and with three threads the one found first depends on their timing, which the loaded
+machine changed. Commit 28aaa54 runs every planted variant on one thread
+(`runs/model_check.md`). R5 was stopped during its rate runs and place and route, and
+R6 ran from the fixed commit.
+
 ## Release run R4 at e2e439c: release 1.1
 
 R4 is release 1.1, the design with the HAVING filter closed again, as the requirements

@@ -123,21 +123,14 @@ f29c91b, the commit before the partition fix, also passed every target.
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
   of margin (`runs/links_ooc.md`).
-- Between 61 and 69 bits of lane skew, beyond the 4 symbol times the Specification
-  asks the deskew to absorb, a lock taken with a queue at seven entries overflows two
-  cycles later, so an armed query ends with `RX_LINK_LOST` rather than by the rx link
-  wait; the proof that this is the only locked overflow holds for two lanes, and the
-  eight-lane run was stopped undecided (`runs/deskew_overflow.md`).
-- In the silent-lane corner cases the lane's bad symbols reach the receiver before its
-  lock drops, so only the deep-queue case drops the link inside a payload, and the far
-  end sees XOFF 134 rx cycles after the free space falls (`runs/ingress_corners.md`).
-- No case has an acknowledgement arrive within the 8-cycle allowance of the tx wait's
-  expiry, and the aborted outcome of a link coming up inside the rx allowance was not
-  seen, only the exact one (`runs/link_wait_tests.md`).
-- One key holds the ingest at one row every two cycles of its partition: 24.94 M rows/s
-  with 34.2 ms of XOFF for a query on one key, 41.47 M rows/s for 60/30/10% on three
-  keys; Zipf over 100,000 keys runs at 41.12 M rows/s with no XOFF, the merge setting
-  its tail (measured figures, no bar, `runs/rate_runs.md`).
+- At 61 to 69 bits of lane skew, beyond the 4 symbol times specified, a lock taken
+  with a queue at seven entries overflows, so the query ends with `RX_LINK_LOST`, not
+  the rx wait; the proof covers two lanes only (`runs/deskew_overflow.md`).
+- No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
+  outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
+- Skewed keys, measured with no bar: one key 24.94 M rows/s with 34.2 ms of XOFF, its
+  partition taking a row every two cycles; 60/30/10% on three keys 41.47; Zipf over
+  100,000 keys 41.12 with no XOFF (`runs/rate_runs.md`).
 - A key set with more than 42% of its keys in one partition (0.78% of random sets of 64
   keys) is held below the link rate (`runs/refusal_study.md`).
 - HAVING COUNT of 2^31 or more is checked in the merge unit testbench and the model,
@@ -153,11 +146,10 @@ f29c91b, the commit before the partition fix, also passed every target.
 - A `usb_clock` stop shorter than 2.56 us causes no reset, a cause can be reported
   twice, and a usb reset releases every domain held by `DOMAIN_RESET`
   (`runs/usb_reset.md`).
-- In USB host mode 26 of the 30 earlier cases pass; four miss first-access timing
-  checks, which the bridge lengthens to 22 to 45 cycles (`runs/usb_host.md`).
-- A lost egress return message is recovered only by the 16,384-cycle replay timeout, and
-  the egress sender learns only the low three bits of the far end's epoch
-  (Specification, section "Exactly-once delivery").
+- In USB host mode four of 30 earlier cases miss first-access timing checks, which the
+  bridge lengthens (`runs/usb_host.md`).
+- A lost egress return message is recovered only by the replay timeout (Specification,
+  section "Exactly-once delivery").
 - The merge reads leaf blocks of 2 rows, not 8, to cover the 14-cycle refill, and falls
   to 0.639 rows a cycle on key-ordered input at twice the read latency
   (`runs/sram_ooc.md`).
@@ -167,25 +159,18 @@ f29c91b, the commit before the partition fix, also passed every target.
   which the Specification argues is harmless, and it is not checked.
 - The SRAM, link and DELAYF figures of the I/O budgets are assumed, and the training has
   not run on a board (`runs/training_trace_cases.md`).
-- The 127 us training behind an rx reset drops the stale batches of
-  `first_access_after_resets`, so that case no longer exercises the epoch check.
-- A training on a finishing batch fails about one point of a misaligned lane, and a
-  failed lane is shown only with `+force_lane_delay=0` (`runs/training_trace_cases.md`).
-- At the top level, trace capture is checked only on partition probe groups with the
-  switch-row trigger (`runs/training_trace_cases.md`).
+- `first_access_after_resets` no longer exercises the epoch check, a training on a
+  finishing batch fails about one point, and trace capture is checked at the top level
+  only on partition probes with the switch-row trigger (`runs/training_trace_cases.md`).
 - The gate-level smoke test runs a few cases on the core netlist without delays, with
   our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only
   an idle core (`runs/coverage.md`).
-- The egress far end's XOFF draws, the SRAM model's power-up words and the block RAM
-  model's read of a word being written still take the simulator's shared random stream,
-  so a netlist run may see other XOFF timing than the RTL (`runs/gate_smoke.md`).
+- The far end's XOFF draws and the SRAM and block RAM models still take the simulator's
+  shared random stream, so a netlist run may differ in timing (`runs/gate_smoke.md`).
 - Line coverage counts procedural lines only, because Verilator puts no line point on
   most continuous assignments (`runs/coverage.md`).
 - Monitor figures are not predicted for an aborted query or with the monitor clock off
   (`runs/monitor.md`).
-- The records-sent lower bound after an abort is above zero only in
-  `sram_double_late_abort`, the one case that aborts after acknowledged batches
-  (`runs/testbench_plants.md`).
 - The testbenches of the run generator, record coder, trace capture and delay training
   were not written independently of their units.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).

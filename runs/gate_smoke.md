@@ -116,6 +116,7 @@ also that port A's read output holds through its next write.
 | N | ECP5, commit dbae079, ABC's equivalence check off, from an empty build folder | 464 s | 619 s | `hash_mode` 657 passed, 0 failed, 64 s; `spill_all_partitions` 753 passed, 0 failed, 81 s; 1,260 s in all |
 | O | ECP5, the core of b2d00c1 (51,457 LUT4, 34,193 flops), testbench of 3377e46 with the board's own generator, `GATE_CASES="lane_skew_training lane_slip_overflow"` | 253 s, reused | 407 s | `lane_skew_training` 1,931 passed, 0 failed, 98 s; `lane_slip_overflow` 1,160 passed, 0 failed, 66 s; 590 s in all; both print the same lines at the same times as the RTL with `+check_names` |
 | P | ECP5, the core of main at 3d4a7df (51,760 LUT4, 34,324 flops) merged with this testbench at d8feb59, new build folder | 278 s | 414 s | `lane_skew_training` 1,931 passed, 0 failed, 97 s; `lane_slip_overflow` 1,160 passed, 0 failed, 62 s; 868 s in all; 0 of 1,975 and 0 of 1,166 timed lines differ from the RTL with `+check_names` |
+| Q | ECP5, the core netlist of release 1.2 (bd4b7d7, 51,848 LUT4, 34,324 flops) that `make gate-smoke` built in release run R7, reused in a copy of its folder | reused | reused | `lane_skew_training` 1,931 passed, 0 failed, 230 s; `lane_slip_overflow` 1,160 passed, 0 failed, 153 s; the RTL counts of R7's CI are 1,931 and 1,160 |
 
 Runs A to E simulated the generic gate netlist of commit b12a6e3 and are described in
 that commit's version of this record. Run A showed that memories mapped to flops make
@@ -196,7 +197,7 @@ other side of a message, and the engine was ready a little earlier after query 2
 board now draws its gaps, and its random samples near a data edge, from a generator of
 its own seeded from `+verilator+seed`. With it the RTL and netlist runs of
 `lane_skew_training` print the same lines at the same times, 1,931 checks each (run O,
-and run P on the core of the later main), and the RTL run also gives the same lines
+run P on the core of the later main, and run Q on the netlist of release 1.2), and the RTL run also gives the same lines
 with zero and with random start values. The merged tree of run P passes `make sim JOBS=3`
 with 43 cases and 88,552 checks.
 

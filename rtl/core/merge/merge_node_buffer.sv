@@ -105,8 +105,13 @@ module merge_node_buffer
       else if (bank_consume) read_pointer[bank] <= read_pointer[bank] + 1'b1;
 
 `ifndef SYNTHESIS
+    // The pointer flops and the pointer file are defined from the first prime.
+    logic primed;
+    initial primed = 1'b0;
     always_ff @(posedge clk)
-      if (!prime && consume_valid && read_pointer[bank] != g_next[0].read_pointers.memory[read_parent])
+      if (prime) primed <= 1'b1;
+    always_ff @(posedge clk)
+      if (primed && !prime && consume_valid && read_pointer[bank] != g_next[0].read_pointers.memory[read_parent])
         $error("%m: read pointer flops differ from the pointer file");
 `endif
 

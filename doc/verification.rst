@@ -13,8 +13,8 @@ checking, equivalence proofs, a gate-level smoke test, a four-state run, line co
 a pin-level simulation of the FPGA top and sign-off place and route check what
 simulation of the RTL cannot.
 
-The figures below come from release run R4 at e2e439c (``runs/release.md``) unless a
-paragraph names another run. The run records in ``runs/`` hold the details.
+The figures below come from release run R8 at 3e98a52 (release 1.2,
+``runs/release.md``) unless a paragraph names another run. The run records in ``runs/`` hold the details.
 
 Design under test
 -----------------
@@ -67,7 +67,7 @@ b8c5caa (run AE of ``runs/ci_time.md``).
 
 ``lane_slip_overflow`` and the ten link-wait cases joined the CI cases after that run.
 At 2a83501 the 53 CI cases pass with 97,424 checks and 0 failed (``make sim JOBS=6``,
-``runs/link_wait_tests.md``).
+``runs/link_wait_tests.md``), and in R8 they pass with the same 97,424 checks.
 
 Cases
 ~~~~~
@@ -478,7 +478,7 @@ top-level cases, which were written separately, are their cross-check.
 Model
 -----
 
-The model tests pass (309 in R4, 315 at b8c5caa, 420 at d5213bc with
+The model tests pass (309 in R4, 315 at b8c5caa, 420 at d5213bc and in R8 with
 ``make model-test``) and catch their planted model faults. Of them, 89 check the link
 waits: the order of causes when an expiry meets another cause in one cycle, a host abort
 against the tx expiry, a wait of 0, the outcome window of 8 cycles around the expiry,
@@ -490,8 +490,10 @@ The refusal study (``make refusal-study``, ``runs/refusal_study.md``) found no r
 below the threshold in 10,000 random and 10,000 consecutive key sets with the stash of
 four.
 
-The Murphi models pass (``make model``, about 8 minutes, R4). They have not changed
-since the commit that ``runs/model_check.md`` names. They model the ingress and egress
+The Murphi models pass (``make model``, about 8 minutes in R4, 1,132 s in R8 on slower
+cores). They have not changed since the commit that ``runs/model_check.md`` names;
+since 28aaa54 each planted variant runs on one thread, so that the counterexample
+reported first does not depend on thread timing, which failed release run R5. They model the ingress and egress
 directions of the link protocol and the two-choice partition pipeline, their ten planted
 faults fail, and their counterexamples are top-level cases.
 
@@ -623,13 +625,17 @@ sweep, the rate runs, coverage, the four-state run, the gate-level smoke test, t
 equivalence checks, the pin-level simulation and the merge unit out of context, with
 sign-off on four seeds beside them and the committed seed's bitstream. R4 passed every
 target from a clean clone with an empty build folder. The HAVING abort sweep and the
-merge unit run joined ``make release`` after R4.
+merge unit run joined ``make release`` after R4, and R8 (release 1.2) passed every
+target with them (R7 failed the pin-level simulation on a simulation check that judged
+the merge fetch before its first reset, ``runs/release.md``). Since 3e98a52
+``flow/release`` runs its targets in two lanes, and since bd4b7d7 it installs rumur, gcc, pytest and NumPy
+when they are missing and stops at once when it cannot.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI cases cover 97.8% of the procedural lines of ``rtl/core`` (3,676 of 3,760, ``make
-coverage``, R4) against the 90% bar. Line coverage is measured on procedural code only,
+The CI cases cover 98.1% of the procedural lines of ``rtl/core`` (3,797 of 3,871, ``make
+coverage``, R8; 97.8% in R4) against the 90% bar. Line coverage is measured on procedural code only,
 since Verilator puts no line point on most continuous assignments
 (``runs/coverage.md``). The four-state run (``make four-state``, R4) checks every
 control output of ``groupby_core`` for x or z, and the data outputs while they are
@@ -658,8 +664,11 @@ record and an inverted flop in the netlist are each caught (runs H to M of
 ``runs/gate_smoke.md``, core of commit 145ff09, run M as one command from an empty build
 folder). On the core of commit dbae079 (run N, 21 minutes from an empty build folder)
 ``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the same as the
-RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks and in R4
-(e2e439c) with 668 and 776, as the RTL does. The other cases and the planted faults were
+RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks, and in R4
+(e2e439c) and R8 (3e98a52) with 668 and 776, as the RTL does. On R7's core netlist, which
+equals R8's but for source locations,
+``lane_skew_training`` and ``lane_slip_overflow`` pass with 1,931 and 1,160 checks, the
+counts of the RTL in R7's CI (run Q of ``runs/gate_smoke.md``). The other cases and the planted faults were
 not rerun there. After the link waits ``hash_mode`` passes on the generic gate netlist
 with 668 checks, since the testbench now observes ``rx_link_up`` there
 (``runs/link_wait_tests.md``). ``GATE_CASES`` sets the cases, and
@@ -711,7 +720,7 @@ without XOFF, all-spill 26.98 M rows/s and mixed 36.22 M rows/s against 25, no s
 row for 4,096 equal keys over 2,048,000 rows, and a query that fills the spill SRAM
 exactly completes while one row more aborts with SPILL_FULL. Every record of every run
 was checked against the model. ``runs/rate_runs.md`` now holds the run at 58fdd8c, with
-the same figures for these six cases.
+the same figures for these six cases, and R8 gives the same figures for all nine.
 
 Three runs on skewed keys are measured with no bar, and each fails only on a failed
 testbench, a missing rate line or a row or record missing against the model.
@@ -760,15 +769,17 @@ placement passes 60 minutes, or that reaches the 300-minute backstop, and
 ``flow/check_pnr_watch`` in ``make checks`` tries that watch on stand-in routers
 (``runs/pnr_watch.md``).
 
-The whole design, trace capture and the HAVING filter included, places and routes, and
-every seed of R4 meets every clock, every crossing bound and hold, also with the clock
-skew that ``flow/clock_skew`` adds (0.398 ns of hold margin at least), so the aim of
-every clock on all four seeds with the engine at 55 MHz or better is met. On the
-committed seed 3 the engine reaches 67.54 MHz against 50, rx word 177.46, tx word 168.69
-and SRAM 218.48 against 150, and USB 120.35 against 100. R4 takes 70,254 logic cells
-(83%), 175 of 208 block RAMs and 8 multipliers, and each seed routed in 35 to 47 minutes
-with two release runs sharing the machine. R2 (release 1.0) and R3 also met every clock
-on all four seeds.
+The whole design, trace capture, the HAVING filter and the link waits included, places
+and routes, and every seed of R8 meets every clock, every crossing bound and hold, also
+with the clock skew that ``flow/clock_skew`` adds (0.398 ns of hold margin at least), so
+the aim of every clock on all four seeds with the engine at 55 MHz or better is met. On
+the committed seed 3 the engine reaches 68.97 MHz against 50, rx word 168.72, tx word
+180.34 and SRAM 184.54 against 150, and USB 158.73 against 100. R8 takes 71,005 logic
+cells (84%), 175 of 208 block RAMs and 8 multipliers, and each seed's router1 took 71 to
+80 minutes on cores about 2.2 times slower than R4's, 96 to 107 minutes from nextpnr's
+start, beyond the 75-minute limit that R4's flow had. R7, on the same netlist, gave the
+same figures. R2 (release 1.0), R3 and R4 (release 1.1) also met every clock on all
+four seeds.
 
 After R4 the USB bridge's data and drive were taken off ``usb_txe_n``, whose pad fed all
 32 data pads across the top edge and set the ``usb_clock`` limit. ``make pnr SEED=3`` at
@@ -819,7 +830,7 @@ them briefly.
 * Clock network skew. The physical skew along each global clock network is not
   bounded: the chip database gives every global pip one default delay, so
   ``flow/clock_skew`` charges only the sink types' differences, and the hold margin
-  left (0.398 ns at least on every seed of R4) is what the network's own differences
+  left (0.398 ns at least on every seed of R4 and R8) is what the network's own differences
   may use.
 * Arrival-order queue. Its order is checked by the run generator's unit testbench,
   which catches a planted order fault, but by no top-level case, because the records
@@ -833,8 +844,8 @@ them briefly.
   10,277 after the tree and fetch timing changes (``runs/merge_ooc.md``), the
   egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
   (``runs/links_ooc.md``). The monitors, which have no line of their own, take about
-  1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51,754
-  LUT4 and 3,241 carry cells (R4), over the 48,500 LUTs that the plan gives it, and
+  1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 52,175
+  LUT4 and 3,305 carry cells (R8), over the 48,500 LUTs that the plan gives it, and
   takes 175 block RAMs against the plan's 156.
 * Link word clocks out of context. The egress word clock reaches 183.2 MHz (worst of
   six seeds) against the 200 MHz that keeps a third of margin (``runs/links_ooc.md``).
@@ -947,8 +958,8 @@ them briefly.
 These items of release 1.1 are closed:
 
 * ``usb_clock`` margin. R4 reached 120.35 to 128.24 MHz against 133, and with the
-  bridge's data and drive off ``usb_txe_n`` seed 3 reaches 153.42 MHz
-  (``runs/usb_clock.md``).
+  bridge's data and drive off ``usb_txe_n`` seed 3 reached 153.42 MHz
+  (``runs/usb_clock.md``) and the four seeds of R8 reach 145.37 to 160.46 MHz.
 * Merge timing with the filter, out of context. Seeds 1, 3 and 6 of six missed
   66.7 MHz (worst 64.09 MHz), and after the tree and fetch changes every seed meets it
   (``runs/merge_ooc.md``).

@@ -56,53 +56,60 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make pnr`, `make pack` | sign-off place and route on seed `SEED` (3 by default), and its bitstream |
 | `make pnr-seeds` | sign-off place and route on seeds 1 to 4 side by side |
 | `make sim-long` | the long case `spill_64_runs` |
-| `make rate-runs` | the full-length rate runs against their bars, and three on skewed keys measured with the unit that limits them (`runs/rate_runs.md`) |
-| `make having-abort-sweep` | one filtered spill query aborted by the host after each of its record batches, each against the interface's bounds (`runs/having_gaps.md`) |
-| `make merge-ooc` | the merge unit alone, out of context on six seeds, against its 66.7 MHz target (`runs/merge_ooc.md`) |
-| `make model` | the Murphi models and their planted faults (Debian package `rumur`) |
-| `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family (needs NumPy) |
+| `make rate-runs` | the full-length rate runs against their bars, and three on skewed keys measured (`runs/rate_runs.md`) |
+| `make having-abort-sweep` | a filtered spill query aborted after each of its record batches (`runs/having_gaps.md`) |
+| `make merge-ooc` | the merge unit out of context on six seeds against 66.7 MHz (`runs/merge_ooc.md`) |
+| `make model` | the Murphi models and their planted faults |
+| `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family |
 | `make coverage` | line coverage of `rtl/core` over the CI cases against the 90% bar |
 | `make four-state` | Icarus four-state idle run of `groupby_core` |
 | `make gate-smoke` | two cases on the `synth_ecp5` netlist of `groupby_core`, about 21 minutes |
 | `make fpga-sim` | the FPGA top at its pins on our own ECP5 models, about 25 minutes |
 | `make equiv` | the equivalence proofs of the shared library units |
-| `make release` | every result from committed files (`flow/release`), with sign-off on four seeds and the committed seed's bitstream, one line per target |
+| `make release` | every result from committed files (`flow/release`, which installs rumur and NumPy if missing), sign-off on four seeds and seed 3's bitstream |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e2e439c. It adds the HAVING filter that the requirements ask for
-after the first release, and the design is closed again. `make release` ran from a
-clean clone with an empty build folder and every target passed (run R4 of
-`runs/release.md`):
+Release 1.2 is commit 3e98a52. It adds the link waits (an rx link that never comes up
+after the ARM, or an egress far end that never takes a batch, ends the query with a
+cause of its own; register map revision 5), the register map from one table with its C
+header, the USB bridge's data and drive taken off `usb_txe_n`, and the merge tree's and
+fetch's timing changes. `make release` ran from a clean clone with an empty build folder
+and an empty HOME, and every target passed (run R8 of `runs/release.md`):
 
-| Bar | Release 1.1 |
+| Bar | Release 1.2 |
 |---|---|
-| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 62.65 to 67.54 MHz against 50, rx word 176.03 to 180.70, tx word 168.69 to 185.60 and SRAM 215.56 to 218.48 against 150, USB 120.35 to 128.24 against 100 |
+| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 67.19 to 69.46 MHz against 50, rx word 168.72 to 184.71, tx word 165.10 to 180.34 and SRAM 178.76 to 223.66 against 150, USB 145.37 to 160.46 against 100 |
 | every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
 | every port with its pin and I/O standard | `make checks` and the packer |
 | hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
 | spill at 25 M rows/s or more | all-spill 26.98, mixed 36.22 M rows/s |
-| output equal to the model record for record, switch rows predicted | 41 CI cases (83,564 checks), the long case (93,296) and the rate runs |
-| 90% of the RTL's lines covered | 97.8% |
+| output equal to the model record for record, switch rows predicted | 53 CI cases (97,424 checks), the long case (93,295) and the rate runs |
+| 90% of the RTL's lines covered | 98.1% |
 | smoke test on the synthesized netlist | `hash_mode` and `spill_all_partitions` pass with the RTL's checks |
 | no unknown control output after reset | none in the four-state run |
 | the bitstream packs | seed 3 packs |
 
-Release 1.0 was commit ca31c3d (run R2), before the HAVING filter, the USB input delays,
-the receiver's DECIDE disarm fix and the partition's reset ready; its figures and a
-table against R4 are in `runs/release.md`. The first release run, R1 at e4ce0ce,
-failed on an ingress board-reset net and a testbench build, both fixed before R2. R3 at
-f29c91b, the commit before the partition fix, also passed every target.
+Measured in R8 with no bar: every row on one key 24.94 M rows/s with 34.2 ms of XOFF,
+its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M rows/s with
+12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with no XOFF
+(`runs/rate_runs.md`). Against R4 the USB clock rose from 120.35-128.24 to 145.37-160.46 MHz,
+and the merge unit out of context from 64.09-70.29 (three of six seeds missing 66.7,
+`runs/merge_ooc.md`) to 67.79-76.71 MHz.
+
+Release 1.1 was e2e439c (R4) and release 1.0 ca31c3d (R2); `runs/release.md` has
+their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
 
 ## Status
 
 ### Met
 
 - Every unit of the requirements' table is in the core at full size, the HAVING filter
-  included (Verification note, section "Design under test").
-- Every release bar is met in R4 (table above), the HAVING filter included.
-- CI passes every stage from a clean clone in 408 s with 42 cases and 87,369 checks
-  (run AE of `runs/ci_time.md`, commit b8c5caa), every planted fault caught.
+  and the link waits included (Verification note, section "Design under test").
+- Every release bar is met in R8 (table above).
+- CI passes every stage from a clean clone in 431 s with 53 cases and 97,424 checks
+  (run AG of `runs/ci_time.md`, commit b4589ad), every planted fault caught, and in
+  1,311 s in R8 beside place and route on slower cores.
 
 ### Open (known issues)
 
@@ -119,23 +126,20 @@ f29c91b, the commit before the partition fix, also passed every target.
   assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
-  3,500; the design 51,754 LUT4 against 48,500 and 175 block RAMs against 156 (R4,
+  3,500; the design 52,175 LUT4 against 48,500 and 175 block RAMs against 156 (R8,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
   of margin (`runs/links_ooc.md`).
-- At 61 to 69 bits of lane skew, beyond the 4 symbol times specified, a lock taken
-  with a queue at seven entries overflows, so the query ends with `RX_LINK_LOST`, not
-  the rx wait; the proof covers two lanes only (`runs/deskew_overflow.md`).
+- At 61 to 69 bits of lane skew, beyond the 4 symbol times specified, the query ends
+  with `RX_LINK_LOST`, not the rx wait; the proof covers two lanes (`runs/deskew_overflow.md`).
 - No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
   outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
-- Skewed keys, measured with no bar: one key 24.94 M rows/s with 34.2 ms of XOFF, its
-  partition taking a row every two cycles; 60/30/10% on three keys 41.47; Zipf over
-  100,000 keys 41.12 with no XOFF (`runs/rate_runs.md`).
-- A key set with more than 42% of its keys in one partition (0.78% of random sets of 64
-  keys) is held below the link rate (`runs/refusal_study.md`).
-- HAVING COUNT of 2^31 or more is checked in the merge unit testbench and the model,
-  not at the top level, and the host-abort sweep runs one seed and return phase, at
-  batch ends (`runs/having_gaps.md`).
+- A partition takes one row every two cycles, so one key with more than about 42% of
+  the rows (24.94 M rows/s on a single key, R8) or a key set with more than 42% of its
+  keys in one partition (0.78% of random sets of 64 keys) holds the link below its rate
+  (`runs/rate_runs.md`, `runs/refusal_study.md`).
+- HAVING COUNT of 2^31 or more is checked in the merge unit testbench, not at the top
+  level, and the host-abort sweep runs one seed, at batch ends (`runs/having_gaps.md`).
 - Out of context the merge unit meets 66.7 MHz on all six seeds, but its worst seed
   keeps only 0.24 ns (67.79 MHz) on the level 2 request through the level 3 entries
   (`runs/merge_ooc.md`).
@@ -143,16 +147,14 @@ f29c91b, the commit before the partition fix, also passed every target.
   MHz domains may be mapped as deep as the engine (`runs/sram_ooc.md`).
 - ABC's `&verify` is off, because it took 870 to 1,280 s and never stopped the flow, and
   no other check of the mapped netlist is run (`runs/synth_time.md`).
-- A `usb_clock` stop shorter than 2.56 us causes no reset, a cause can be reported
-  twice, and a usb reset releases every domain held by `DOMAIN_RESET`
-  (`runs/usb_reset.md`).
+- A `usb_clock` stop under 2.56 us causes no reset, a cause can be reported twice, and a
+  usb reset releases every domain that `DOMAIN_RESET` holds (`runs/usb_reset.md`).
 - In USB host mode four of 30 earlier cases miss first-access timing checks, which the
   bridge lengthens (`runs/usb_host.md`).
 - A lost egress return message is recovered only by the replay timeout (Specification,
   section "Exactly-once delivery").
-- The merge reads leaf blocks of 2 rows, not 8, to cover the 14-cycle refill, and falls
-  to 0.639 rows a cycle on key-ordered input at twice the read latency
-  (`runs/sram_ooc.md`).
+- The merge reads leaf blocks of 2 rows, not 8, and falls to 0.639 rows a cycle on
+  key-ordered input at twice the read latency (`runs/sram_ooc.md`).
 - Table words corrected only by the drain or a lookup are not written back, so errors
   are not scrubbed (Design review, finding 8).
 - The rx status synchronizers see the rx release one rx cycle before the receive units,
@@ -162,6 +164,9 @@ f29c91b, the commit before the partition fix, also passed every target.
 - `first_access_after_resets` no longer exercises the epoch check, a training on a
   finishing batch fails about one point, and trace capture is checked at the top level
   only on partition probes with the switch-row trigger (`runs/training_trace_cases.md`).
+- The pin-level simulation runs only in `make release`, so a simulation check added
+  after R4 first met it in R7, where it judged flops before their first reset
+  (`runs/release.md`).
 - The gate-level smoke test runs a few cases on the core netlist without delays, with
   our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only
   an idle core (`runs/coverage.md`).
@@ -176,8 +181,7 @@ f29c91b, the commit before the partition fix, also passed every target.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).
 
 The Verification note, section "Open items", gives each item in full. The test and
-place-and-route figures come from release run R4 at e2e439c (`runs/release.md`) unless
+place-and-route figures come from release run R8 at 3e98a52 (`runs/release.md`) unless
 an item names another run, and the other figures from the runs recorded in `runs/`,
-each of which names its input. After e2e439c the RTL is unchanged. Later commits change
-the documents, the run records, and the model, the testbenches and one case for the
-host abort in a filtered merge, which clean-clone CI ran at b8c5caa.
+each of which names its input. Later commits change only the documents and the run
+records.

@@ -2,11 +2,12 @@
 
 `make release` runs every release result from committed files (`flow/release`): it
 synthesizes the whole design, starts `make pnr-seeds` on seeds 1 to 4 in the
-background, runs CI, the Murphi models, the refusal study, the long case, the rate
-runs, coverage, the four-state run, the gate-level smoke test, the equivalence checks
-and the pin-level simulation one after the other, and then packs the bitstream of the
+background, runs CI, the Murphi models, the refusal study, the long case, the HAVING
+abort sweep, the rate runs, coverage, the four-state run, the gate-level smoke test, the
+equivalence checks, the pin-level simulation and the merge unit out of context (one
+after the other up to R7, in two lanes since R8), and then packs the bitstream of the
 committed seed 3 and draws its placement. Each run below started from a clean clone
-with an empty build folder on the 15-core machine, with `PYTHON=/usr/bin/python3`
+with an empty build folder on a 15-core machine, with `PYTHON=/usr/bin/python3`
 (the Python that has pytest and NumPy). R1 and R2 ran alone on the machine. R3 and R4
 ran side by side with an empty HOME, while a place-and-route run of the receiver fix still
 routed two seeds during their first half hour.
@@ -64,6 +65,227 @@ times the egress discard from `u_core.egress_flush` and `u_core.rst_egress_tx_n`
 the flattened netlist did not have. Commit e37230e makes both observed outputs of the
 netlist. `make gate-smoke` at that commit (the RTL of e4ce0ce), from a clean clone,
 passed `hash_mode` (654 checks) and `spill_all_partitions` (762), as the RTL does.
+
+## Release run R8 at 3e98a52: release 1.2
+
+R8 is release 1.2: the link waits (register map revision 5), the generated register
+map, the USB bridge's data and drive taken off `usb_txe_n`, the merge tree's and
+fetch's timing changes, and the frame of a query given up by the 65,536-cycle rule
+discarded by the flush. It differs from R7 by the start of three simulation checks,
+outside synthesis, and by `flow/release` running its targets in two lanes beside place
+and route. The synthesized netlist equals R7's in every cell, net and attribute but the
+source locations (`src`), which moved with the lines of `merge_fetch.sv`. R8 ran from a
+clean clone with an empty build folder and an empty HOME, alone on R7's machine, whose
+cores are about 2.2 times slower than those of R4 (synthesis 598 s against 273 s, the
+router1 4,268 to 4,774 s against 2,111 to 2,797 s, with the two lanes beside it), and `make release` took 2 hours 41 minutes.
+Every target passed and every bar that the requirements set for a release is met.
+
+| Target | Result | Time |
+|---|---|---|
+| synthesis | 52,175 LUT4, 3,305 CCU2C, 175 block RAMs, 8 multipliers | 598 s |
+| CI | pass, every stage; 53 cases, 97,424 checks; 420 model tests; eight fault rows caught | 1,311 s |
+| Murphi models | pass, four models; every planted fault fails as it must, one thread each | 1,132 s |
+| refusal study | no key refused below the threshold at stash 4 in 9 families, 10,000 key sets each | 182 s |
+| long case | `spill_64_runs`, 93,295 checks, 0 failed | 346 s |
+| HAVING abort sweep | 27 of 27 abort points within the interface's bounds | 267 s |
+| rate runs | every bar met; the three skewed-key runs measured (below) | 2,996 s |
+| place and route | every clock, crossing bound and hold met on seeds 1 to 4, each figure as in R7 | 6,619 s |
+| coverage | 98.1% of the lines of `rtl/core` (3,797 of 3,871) | 1,134 s |
+| four-state | no unknown output in 7,000 idle cycles after reset; forced x on `trigger_out` and `rx_lane_delay` caught | 585 s |
+| gate-level smoke test | `hash_mode` 668 and `spill_all_partitions` 776 checks on the `synth_ecp5` netlist, as on the RTL | 1,650 s |
+| equivalence | pass | 335 s |
+| pin-level simulation | pass: `hash_mode` 676, `spill_all_partitions` 784 and `rx_reset_epoch_reuse` 549 checks at the pins, as in R4; the SRAM and USB window points, six model plants and seven top plants caught | 6,510 s |
+| merge unit out of context | every seed meets 66.7 MHz: 67.79 to 76.71 MHz on seeds 1 to 6 | 556 s |
+| bitstream of seed 3 | packs (1.81 MB, not committed) | 8 s |
+
+R8's long case counts one check fewer than R4 (93,295 against 93,296). Each read of a
+checked register poll is a check (`poll_register` in the top-level testbench), and the
+number of reads before a poll matches follows the RTL's timing, which the link waits
+and the merge changes moved; the case's records and figures are checked as before.
+
+Bars of the requirements against R8:
+
+| Bar | Figure | Met |
+|---|---|---|
+| every clock and hold on the committed seed and at least one of three others, all four reported, no allow-fail option | all four seeds meet every clock and hold, `flow/pnr` without `--timing-allow-fail` | yes |
+| every crossing listed, synchronized and bounded in the routed delays | every routed crossing group within its bound on every seed | yes |
+| every port with its pin and I/O standard | `make checks` (`flow/check_pins`, `flow/check_banks`) and the packer | yes |
+| hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF | yes |
+| spill at 25 M rows/s or more, three rows a spilled key | all-spill 26.98, mixed 36.22 M rows/s | yes |
+| output equal to the model record for record | 53 CI cases, the long case and the rate runs | yes |
+| the switch row of every partition predicted | checked in every CI case | yes |
+| 90% of the RTL's lines covered | 98.1% | yes |
+| smoke test passing on the synthesized netlist | two cases, same checks as the RTL | yes |
+| no unknown control output after reset (four-state) | none in 7,000 cycles | yes |
+| the bitstream packs | `ecppack` on seed 3 | yes |
+
+Frequencies in MHz, the smallest hold margin less the sink skew that
+`flow/clock_skew` charges, and router1's time:
+
+| Seed | engine | rx word | tx word | SRAM | USB | monitor | hold, ns | router1 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 69.46 | 175.56 | 168.55 | 191.42 | 153.14 | 184.23 | 0.398 | 4,268 s |
+| 2 | 67.35 | 169.26 | 169.55 | 223.66 | 145.37 | 190.62 | 0.398 | 4,303 s |
+| 3 | 68.97 | 168.72 | 180.34 | 184.54 | 158.73 | 192.09 | 0.398 | 4,589 s |
+| 4 | 67.19 | 184.71 | 165.10 | 178.76 | 160.46 | 191.79 | 0.398 | 4,774 s |
+| target | 50 | 150 | 150 | 150 | 100 | 12.5 | 0 | |
+
+R7 gave every figure of this table on the same netlist, with router1 at 3,420 to 3,745
+s while its other targets ran one after the other. The router watch
+(`runs/pnr_watch.md`) stopped no seed in either run. Each nextpnr run took 81 to 87
+minutes in R7 and 96 to 107 minutes in R8, from its start to its end. R4's fixed
+75-minute `PNR_LIMIT` would have stopped all four seeds of both runs, converging routers
+among them, so the release would have failed on the machine's speed alone; the watch
+stops a run only when its router finds no new least count of arcs left for 15 minutes,
+with 300 minutes as the backstop.
+
+Rate runs of R8 (`make rate-runs`), the last three measured with no bar:
+
+```
+rate_hash_mode: met: 57.07 M rows/s, XOFF 0 columns (0.0 us); 4787 checks, 0 failed
+rate_all_spill: met: 26.98 M rows/s, XOFF 0 columns (0.0 us); 343525 checks, 0 failed
+rate_mixed: met: 36.22 M rows/s, XOFF 0 columns (0.0 us); 176446 checks, 0 failed
+rate_equal_keys: met: 58.06 M rows/s, XOFF 0 columns (0.0 us), 0 rows spilled (model); 4912 checks, 0 failed
+rate_spill_exact: met: 26.99 M rows/s, XOFF 0 columns (0.0 us), status 0, 256 runs (model); 360525 checks, 0 failed
+rate_spill_full: met: status 4 (model), 1048576 rows spilled; 109 checks, 0 failed
+rate_one_key: recorded: 24.94 M rows/s, XOFF 2051120 columns (34185.3 us), spilled rows 0, records 1; 336 checks, 0 failed
+rate_three_groups: recorded: 41.47 M rows/s, XOFF 768260 columns (12804.3 us), spilled rows 0, records 3; 336 checks, 0 failed
+rate_zipf: recorded: 41.12 M rows/s, XOFF 0 columns (0.0 us), spilled rows 703980, records 94035; 102825 checks, 0 failed
+```
+
+The unit that limits each skewed-key run is in `runs/rate_runs.md`: for `rate_one_key`
+and `rate_three_groups` the partition of the largest key, which takes a row every two
+cycles; for `rate_zipf` the ingress link at the line rate during the ingest, and the
+merge during the drain.
+
+```
+release at 3e98a52
+PASS synth (598 s)
+PASS ci (1311 s)
+PASS model (1132 s)
+PASS refusal-study (182 s)
+PASS sim-long (346 s)
+PASS having-abort-sweep (267 s)
+PASS rate-runs (2996 s)
+PASS fpga-sim (6510 s)
+PASS pnr-seeds (6619 s)
+PASS coverage (1134 s)
+PASS four-state (585 s)
+PASS gate-smoke (1650 s)
+PASS equiv (335 s)
+PASS merge-ooc (556 s)
+PASS pack (8 s)
+PASS placement (9 s)
+```
+
+![Placement of R8, seed 3](fpga_placement.png)
+
+The picture (`flow/placement_png` on the routed netlist of R8, seed 3, row 0 at the top)
+uses the colours of run W in `runs/fpga_pnr.md`.
+
+Packed, the design takes 71,005 TRELLIS_COMB (84%), 34,759 TRELLIS_FF, 175 of 208
+block RAMs and 8 of 156 multipliers (seed 3). Per unit of the synthesized netlist
+(`flow/unit_resources`):
+
+| Unit | Block RAMs | Multipliers | LUT equivalents | Flops |
+|---|---|---|---|---|
+| partition 0 | 23 | 0 | 6,012 | 3,155 |
+| partition 1 | 23 | 0 | 5,986 | 3,155 |
+| partition 2 | 23 | 0 | 6,466 | 3,155 |
+| partition 3 | 23 | 0 | 5,966 | 3,182 |
+| run generator | 43 | 0 | 9,479 | 5,071 |
+| merge and combiner | 16 | 0 | 7,000 | 1,490 |
+| SRAM controller | 0 | 0 | 1,209 | 1,132 |
+| ingress link | 4 | 0 | 5,277 | 4,137 |
+| egress link | 4 | 0 | 5,189 | 2,838 |
+| hash and dispatch | 0 | 8 | 580 | 747 |
+| trace capture | 16 | 0 | 2,445 | 2,904 |
+| rest of the core | 0 | 0 | 6,125 | 3,232 |
+| FPGA top | 0 | 0 | 599 | 803 |
+| total | 175 | 8 | 62,333 | 35,001 |
+
+As in R4, ABC maps the flattened design as a whole, so a unit's LUT equivalents move
+between netlists whose unit did not change (trace capture 4,119 in R4, 2,445 here, and
+the rest of the core 3,968 against 6,125). The whole design grew by 421 LUT4 and 64
+carry cells.
+
+### Against release 1.1
+
+| Figure | R4 (release 1.1) | R8 (release 1.2) |
+|---|---|---|
+| seeds meeting every clock, crossing bound and hold | 1 to 4 | 1 to 4 |
+| engine clock, worst to best seed | 62.65 to 67.54 MHz | 67.19 to 69.46 MHz |
+| rx word clock, worst to best seed | 176.03 to 180.70 MHz | 168.72 to 184.71 MHz |
+| tx word clock, worst to best seed | 168.69 to 185.60 MHz | 165.10 to 180.34 MHz |
+| SRAM clock, worst to best seed | 215.56 to 218.48 MHz | 178.76 to 223.66 MHz |
+| USB clock, worst to best seed | 120.35 to 128.24 MHz | 145.37 to 160.46 MHz |
+| hold margin less the sink skew | 0.398 ns | 0.398 ns |
+| merge unit out of context, worst to best of six seeds | 64.09 to 70.29 MHz, three seeds missing (`runs/merge_ooc.md`, at 97e1486) | 67.79 to 76.71 MHz |
+| LUT4 after synthesis | 51,754 | 52,175 |
+| logic cells packed | 70,254 (83%) | 71,005 (84%) |
+| CI cases | 41 | 53 |
+| model tests | 309 | 420 |
+| fault rows caught | seven | eight |
+| coverage of `rtl/core` | 97.8% | 98.1% |
+| router1, longest seed | 2,797 s | 4,774 s (3,745 s in R7), on cores about 2.2 times slower |
+
+The USB clock gained 25 MHz on its worst seed from the bridge change: `usb_txe_n`'s pad
+now feeds only the write strobe and the state, not the 32 data pads (`runs/usb_clock.md`).
+It now keeps more than a third of margin over 100 MHz on every seed (133 MHz needed).
+The rx word, tx word and SRAM clocks lost some of their spread on the new placements
+and keep 12% of margin at least (165.10 MHz against 150).
+
+### Not run or not checked
+
+- The bitstream was packed, not loaded on a board. Nothing here ran on the device.
+- The gate-level smoke test ran its two cases, not its planted faults (`runs/gate_smoke.md`).
+- The equivalence checks compare the fixed commits of `runs/equivalence.md`, not this
+  netlist.
+- The SRAM, link and USB budgets rest on assumed figures (External interface timing),
+  the USB input delay on nextpnr's tap count for its mode.
+- The CI stage times of R8 (sim 1,311 s, mutations 1,187, unit 1,116, model-test 557,
+  fpga 192, checks 181, lint 22) ran beside place and route and the other lane; the
+  clean-clone CI figure alone is run AG of `runs/ci_time.md`.
+
+## Release run R7 at bd4b7d7: failed, pin-level simulation
+
+R7 ran from a clean clone with an empty build folder and an empty HOME, alone on a
+machine whose cores are about 2.2 times slower than those of R4 (synthesis 569 s
+against 273 s). Its RTL is that of 28aaa54; bd4b7d7 adds the install of rumur and the
+other tools to `flow/release`, which this machine, new and without them, needed.
+
+Every target up to the equivalence checks passed: synthesis (52,175 LUT4, 569 s), CI
+(1,142 s, 53 cases with 97,424 checks), the Murphi models (870 s), the refusal study
+(136 s), the long case (223 s), the HAVING abort sweep (185 s), the rate runs (2,212 s),
+coverage (98.1%, 929 s), the four-state run (441 s), the gate-level smoke test (1,346 s)
+and the equivalence checks (327 s). Place and route met every clock, crossing bound and
+hold on all four seeds (5,395 s), with the figures of R8 below, seed for seed.
+
+`make fpga-sim` failed: every one of its 15 runs of the FPGA top stopped 22 ns after
+time zero on the simulation check of the merge fetch's freed-block queue, "freed-block
+queue flags differ from its count", which came with the fetch's timing change after R4.
+No release run had reached the pin-level simulation since then. The check judged the
+queue's flops whenever the fetch's reset was high, and in the first nanoseconds of the
+FPGA top it is high before any reset has acted: the reset registers are released at
+power-up in simulation (`reset_sync`, `reset_branch`), and a reset whose asynchronous
+input is low from time zero, with no edge, is asserted only at its clock's first edge.
+This is read from the RTL and the time of the stop, not traced in a waveform. The
+core's testbench asserts its resets by an edge after time zero, before the clocks run,
+which is why CI never saw it. Commit 3e98a52 starts the fetch's two checks at the first
+reset and the node buffer's pointer check at the first prime, before which its pointers
+are undefined in the design too; the checks are outside synthesis. R7 was stopped during
+its pin-level simulation, and the merge unit run and the bitstream were not reached.
+R8's netlist is R7's, so R8's place and route, which gives the same figures, stands for
+both.
+
+The serial targets took 3.2 hours on this machine against 1.5 for place and route, so
+3e98a52 also runs them in two lanes beside place and route (`flow/release`).
+
+## Release run R6 at 28aaa54: lost
+
+R6 ran from a clean clone with an empty HOME. Synthesis (209 s), CI (403 s), the Murphi
+models (479 s) and the refusal study (52 s) passed, and its four seeds were routing
+when the machine was replaced. Its logs went with the machine.
 
 ## Release run R5 at d5213bc: failed, model stage
 

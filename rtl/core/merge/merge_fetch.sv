@@ -126,18 +126,20 @@ module merge_fetch
       {queued_leaf, queued_block} <= {following_leaf, following_block};
 
 `ifndef SYNTHESIS
-  // The queue holds these from its first reset. A domain reset is released at power-up,
-  // and in the pin-level simulation of the FPGA top it is asserted only at the domain
-  // clock's first edge, when the flops still hold their start values.
-  logic reset_seen;
-  initial reset_seen = 1'b0;
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) reset_seen <= 1'b1;
+  // Checks start at the first clock edge in reset, because the state is random before
+  // it, as in run_intake. In the pin-level simulation of the FPGA top a domain reset is
+  // released at power-up and asserted only at the domain clock's first edge.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) if (!rst_n) checking <= 1'b1;
+
   always_ff @(posedge clk)
-    if (reset_seen && run && freed_queued && {queued_leaf, queued_block} != freed_queue.memory[freed_next_pointer - 4'd1])
+    if (checking && run && freed_queued && {queued_leaf, queued_block} != freed_queue.memory[freed_next_pointer - 4'd1])
       $error("%m: freed-block queue head flops differ from the queue");
   always_ff @(posedge clk)
-    if (reset_seen && rst_n && (freed_queued != (freed_count != 5'd0) || freed_single != (freed_count == 5'd1)
+    if (checking && rst_n && (freed_queued != (freed_count != 5'd0) || freed_single != (freed_count == 5'd1)
                   || freed_room != (freed_count <= 5'(FREED_DEPTH - 4))))
       $error("%m: freed-block queue flags differ from its count");
 `endif

@@ -72,6 +72,16 @@ module merge_node_buffer
 
   assign next_moves = next_load && (next_onehot & ~next_same) != 4'd0;
 
+`ifndef SYNTHESIS
+  // The pointer flops and the pointer files of every bank are defined from the first
+  // prime, which the pointer check below waits for.
+  logic primed;
+
+  initial primed = 1'b0;
+
+  always @(posedge clk) if (prime) primed <= 1'b1;
+`endif
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic                    bank_write;
     logic                    bank_consume;
@@ -105,11 +115,6 @@ module merge_node_buffer
       else if (bank_consume) read_pointer[bank] <= read_pointer[bank] + 1'b1;
 
 `ifndef SYNTHESIS
-    // The pointer flops and the pointer file are defined from the first prime.
-    logic primed;
-    initial primed = 1'b0;
-    always_ff @(posedge clk)
-      if (prime) primed <= 1'b1;
     always_ff @(posedge clk)
       if (primed && !prime && consume_valid && read_pointer[bank] != g_next[0].read_pointers.memory[read_parent])
         $error("%m: read pointer flops differ from the pointer file");

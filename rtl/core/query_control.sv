@@ -473,9 +473,9 @@ module query_control
       arm_request <= 1'b0;
       if (!running) abort_request <= 1'b0;
 
-      // ARM and ABORT of one CONTROL write are judged alone.
-      if (access && access_write && access_address == CONTROL_ADDRESS) begin
-        arm_request <= access_data[0] && engine_ready;
+      // A refused CONTROL write performs neither ARM nor ABORT.
+      if (access && access_write && access_address == CONTROL_ADDRESS && !access_error) begin
+        arm_request <= access_data[0];
         if (access_data[1] && running) abort_request <= 1'b1;
       end
 

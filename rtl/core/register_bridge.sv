@@ -66,9 +66,15 @@ module register_bridge
   logic        ack_toggle;                    // engine domain
   logic [31:0] engine_response_data;          // engine domain, stable while the toggle travels
   logic        engine_response_error;
+  logic        active_held;                   // engine domain, the state decode registered
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) active_held <= 1'b0;
+    else               active_held <= query_active;
+
   cdc_sync #(.WIDTH(2), .STAGES(4)) u_engine_sync (
     .clk(clk_usb), .rst_n(rst_usb_n),
-    .data_in({ack_toggle, query_active}),
+    .data_in({ack_toggle, active_held}),
     .data_out({ack_toggle_usb, active_usb}));
 
   // Each cause bit is a level on its own, so its bits need not arrive together.

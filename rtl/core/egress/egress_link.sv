@@ -47,7 +47,8 @@ module egress_link
   endfunction
 
   // CROSSING
-  logic        engine_running, engine_clear, tx_running, tx_clear;
+  logic        engine_running, engine_clear, tx_running, tx_clear, tx_framing;
+  logic        engine_up, engine_up_tx;
   logic        unused_engine_flushing, unused_tx_flushing;
   logic [3:0]  created, created_gray, created_gray_seen, created_tx, freed_gray, freed_gray_seen, freed;
   logic [19:0] descriptor [SLOTS];      // {query identifier, payload bytes, end of query}
@@ -56,11 +57,22 @@ module egress_link
   logic        tx_xoff, tx_return_up, tx_sent_waiting, tx_acknowledge_toggle;
   logic        sent_waiting_seen, acknowledge_toggle_seen, acknowledge_toggle_last;
 
+  // The transmit side holds a flush open while it finishes the batch on the lanes, so
+  // the engine side writes no slot before the framer is done with it. An engine reset
+  // is told apart by its own level, and the framer then stops at once.
   cdc_flush buffer_flush (
     .write_clk(clk_engine), .write_rst_n(rst_engine_n), .write_flush(flush), .write_peer_lost(1'b0),
     .write_running(engine_running), .write_clear(engine_clear), .write_flushing(unused_engine_flushing),
-    .read_clk(clk_tx_word), .read_rst_n(rst_tx_n), .read_flush(1'b0), .read_peer_lost(1'b0),
+    .read_clk(clk_tx_word), .read_rst_n(rst_tx_n), .read_flush(tx_clear && tx_framing), .read_peer_lost(1'b0),
     .read_running(tx_running), .read_clear(tx_clear), .read_flushing(unused_tx_flushing)
+  );
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) engine_up <= 1'b0;
+    else               engine_up <= 1'b1;
+
+  cdc_sync #(.WIDTH(1)) engine_up_to_tx (
+    .clk(clk_tx_word), .rst_n(rst_tx_n), .data_in(engine_up), .data_out(engine_up_tx)
   );
 
   cdc_sync #(.WIDTH(4)) created_to_tx (
@@ -346,13 +358,14 @@ module egress_link
 
   egress_transmit #(.TIMEOUT(TIMEOUT)) transmit (
     .clk(clk_tx_word), .rst_n(rst_tx_n), .rst_board_n(rst_tx_board_n), .running(tx_running), .clear(tx_clear),
+    .engine_up(engine_up_tx),
     .created(created_tx), .descriptor, .freed_gray,
     .read_enable, .read_address, .read_data,
     .message_valid, .message_type, .message_sequence,
     .tx_lane_word, .xoff(tx_xoff),
     .first_send_toggle(event_toggles[0]), .replay_toggle(event_toggles[1]),
     .protocol_toggle(event_toggles[2]), .acknowledge_toggle(tx_acknowledge_toggle),
-    .sent_waiting(tx_sent_waiting), .link_needed
+    .sent_waiting(tx_sent_waiting), .link_needed, .framing(tx_framing)
   );
 
   always_ff @(posedge clk_tx_word or negedge rst_tx_n)

@@ -184,6 +184,7 @@ module egress_return (
       end
     end
 
-  assign return_up = phase_sync[selected];
+  // The registered sync of the selected phase, because the level crosses to the engine
+  assign return_up = selected_sync;
 
 endmodule

@@ -9,6 +9,7 @@ module egress_transmit
   input  logic            rst_board_n,            // clears the epoch counter alone
   input  logic            running,
   input  logic            clear,
+  input  logic            engine_up,              // the engine side is out of reset, synchronized
 
   // BATCHES FROM THE ENGINE SIDE
   input  logic [3:0]      created,                // batches published, modulo 16
@@ -33,7 +34,8 @@ module egress_transmit
   output logic            protocol_toggle,
   output logic            acknowledge_toggle,     // flips on every acknowledge that frees a batch
   output logic            sent_waiting,           // a batch sent at least once is not acknowledged
-  output logic            link_needed             // a batch is held or an epoch is open
+  output logic            link_needed,            // a batch is held or an epoch is open
+  output logic            framing                 // a batch has started and its trailer is not queued
 );
 
   // WINDOW
@@ -140,6 +142,13 @@ module egress_transmit
     end
 
   // FRAMER
+  // A flush lets the framer finish the batch that it has started, so the far end never
+  // sees a batch split by idles. Only an engine reset cuts it, and the queued columns
+  // with it.
+  logic cut;
+
+  assign cut = clear && !engine_up;
+
   typedef enum logic [3:0] {
     IDLE, START, HEADER_LOW, HEADER_HIGH, WORD_READ, WORD_CAPTURE, WORD_LOW, WORD_HIGH, END,
     TRAILER_LOW, TRAILER_HIGH
@@ -151,6 +160,7 @@ module egress_transmit
   logic [7:0]   last_column;
   logic         batch_eoq_held;
   logic [2:0]   slot_held;
+  logic [3:0]   batch_index_held;
   logic [10:0]  batch_bytes;
   logic [7:0]   batch_query;
   logic         batch_eoq, batch_restart, batch_opens;
@@ -247,9 +257,10 @@ module egress_transmit
       last_column        <= '0;
       batch_eoq_held     <= 1'b0;
       slot_held          <= '0;
+      batch_index_held   <= '0;
       payload_column     <= '0;
       crc                <= '0;
-    end else if (clear) begin
+    end else if (cut) begin
       frame_state <= IDLE;
     end else begin
       if (crc_take) crc <= crc_next;
@@ -263,6 +274,7 @@ module egress_transmit
             batch_query_held   <= batch_query;
             batch_eoq_held     <= batch_eoq;
             slot_held          <= next_send[2:0];
+            batch_index_held   <= next_send;
             payload_column     <= '0;
           end
         // The restart flag and the last column are formed from the registered batch
@@ -404,6 +416,10 @@ module egress_transmit
     end else if (start_batch && !epoch_open) epoch <= epoch + 1'b1;
 
   // Acknowledged batches are handed back one a cycle, so the gray code moves one bit.
+  // The batch being framed is handed back only after its trailer, because an
+  // acknowledge of an earlier sending can cover it while the framer reads its slot.
+  assign framing = frame_state != IDLE;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       freed      <= '0;
@@ -411,7 +427,7 @@ module egress_transmit
     end else if (clear) begin
       freed      <= '0;
       freed_gray <= '0;
-    end else if (freed != oldest) begin
+    end else if (freed != oldest && !(framing && freed == batch_index_held)) begin
       freed      <= freed + 1'b1;
       freed_gray <= (freed + 1'b1) ^ ((freed + 1'b1) >> 1);
     end
@@ -425,7 +441,7 @@ module egress_transmit
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
-    end else if (clear) begin
+    end else if (cut) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;

@@ -218,12 +218,16 @@ module ingress_deskew #(
 
   // COLUMN
   logic [LANES-1:0] column_k27, column_k29, front_start, front_finish, front_plain;
+  logic [LANES-1:0] front_k27, front_k29;
+  logic             k27_most, k29_most;         // on more than half of the lanes
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
       front_start[l]  = front[l].start;
       front_finish[l] = front[l].finish;
       front_plain[l]  = front[l].plain;
+      front_k27[l]    = front[l].k27;
+      front_k29[l]    = front[l].k29;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -232,6 +236,8 @@ module ingress_deskew #(
       column_data  <= '0;
       column_k27   <= '0;
       column_k29   <= '0;
+      k27_most     <= 1'b0;
+      k29_most     <= 1'b0;
       column_start <= 1'b0;
       column_end   <= 1'b0;
       column_plain <= 1'b0;
@@ -242,17 +248,19 @@ module ingress_deskew #(
         column_k27[l]  <= front[l].k27;
         column_k29[l]  <= front[l].k29;
       end
+      k27_most     <= $countones(front_k27) > LANES / 2;
+      k29_most     <= $countones(front_k29) > LANES / 2;
       column_start <= &front_start;
       column_end   <= &front_finish;
       column_plain <= &front_plain;
     end
 
-  // A delimiter must appear on every lane of its column. Where one lane carries
-  // K27.7 or K29.7, the column is whole only if every lane carries the same one. The
-  // check runs on the column already sent, and the lock is dropped a cycle later,
-  // which the framer sees as a broken batch anyway.
+  // A delimiter on most lanes but not on all means a lane has slipped beyond the
+  // queues, and the lock is dropped a cycle after the column, which the framer sees as
+  // a broken batch anyway. A delimiter on half of the lanes or fewer is taken as a line
+  // error in a column of data, which the framer answers as a malformed batch.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) mismatch <= 1'b0;
-    else        mismatch <= column_valid && (|column_k27 || |column_k29) && !(&column_k27 || &column_k29);
+    else        mismatch <= column_valid && ((k27_most && !(&column_k27)) || (k29_most && !(&column_k29)));
 
 endmodule

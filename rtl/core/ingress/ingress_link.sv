@@ -2,7 +2,7 @@
 module ingress_link
   import groupby_pkg::*;
 #(
-  parameter int XOFF_FREE  = 320,     // free entries below which XOFF is sent
+  parameter int XOFF_FREE  = 384,     // free entries below which XOFF is sent
   parameter int LOST_LIMIT = 32       // engine cycles without a divided-clock edge
 ) (
   // RECEIVE SIDE
@@ -146,9 +146,25 @@ module ingress_link
     .read_running(buffer_read_running), .read_clear(buffer_read_clear), .read_flushing(unused_read_flushing)
   );
 
+  // Query control decodes disarm and hold_xoff from its state, so both are registered
+  // before the synchronizer. The arm is held back by the same cycle, so the arm
+  // request still rises after disarm has fallen.
+  logic arm_held, disarm_held, hold_xoff_held;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) begin
+      arm_held       <= 1'b0;
+      disarm_held    <= 1'b1;
+      hold_xoff_held <= 1'b1;
+    end else begin
+      arm_held       <= arm;
+      disarm_held    <= disarm;
+      hold_xoff_held <= hold_xoff;
+    end
+
   cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b011)) control_to_rx (
     .clk(clk_rx_word), .rst_n(rst_crossing_n),
-    .data_in({arm_request, disarm, hold_xoff}), .data_out({arm_request_rx, disarm_rx, hold_xoff_rx})
+    .data_in({arm_request, disarm_held, hold_xoff_held}), .data_out({arm_request_rx, disarm_rx, hold_xoff_rx})
   );
 
   cdc_sync #(.WIDTH(10)) fetched_to_rx (
@@ -333,7 +349,7 @@ module ingress_link
       arm_acknowledge_last <= 1'b0;
     end else begin
       arm_acknowledge_last <= arm_acknowledge_seen;
-      if (arm) begin
+      if (arm_held) begin
         arm_request    <= 1'b1;
         arm_query_held <= arm_query_id;
       end else if (arm_acknowledge_seen || disarm)

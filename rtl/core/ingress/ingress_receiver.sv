@@ -3,7 +3,7 @@ module ingress_receiver
   import groupby_pkg::*;
 #(
   parameter int BUFFER_ENTRIES = 1024,
-  parameter int XOFF_FREE      = 320    // see the XOFF threshold in the link notes
+  parameter int XOFF_FREE      = 384
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -181,11 +181,13 @@ module ingress_receiver
       query_changed     <= arm_take || disarm;
     end
 
+  // The CRC does not cover the trailer, so a wrong count or reserved byte there may be
+  // a line error, and the batch is answered like one that failed its CRC.
   assign crc_matches    = &trailer_lanes[5:2];
   assign trailer_bad    = !(&trailer_lanes[1:0] && &trailer_lanes[7:6]);
-  assign good_next      = !frame_bad && crc_matches;
+  assign good_next      = !frame_bad && crc_matches && !trailer_bad;
   assign current_next   = epoch_matches && !query_changed && !arm_take && !disarm;
-  assign violation_next = trailer_bad || rows_bad || header_bad || state_bad;
+  assign violation_next = rows_bad || header_bad || state_bad;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

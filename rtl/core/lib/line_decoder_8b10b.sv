@@ -14,7 +14,9 @@ module line_decoder_8b10b
 );
 
   // The decoder looks each sub-block up in the encoder tables, so the two cannot
-  // disagree. After an error the running disparity follows the received symbol.
+  // disagree. After an error the running disparity follows the received symbol, and
+  // the balanced sub-blocks 000111, 111000, 0011 and 1100 set it as the unbalanced
+  // ones do, so one line error costs at most two disparity errors.
   logic       disparity;
   logic [5:0] six;                    // abcdei from the left
   logic [3:0] four;                   // fghj from the left
@@ -31,9 +33,9 @@ module line_decoder_8b10b
     logic       known;                // a 5b/6b code at either disparity, or K.28
     logic       k28;
     logic [4:0] x;
-    logic       up;                   // four ones
-    logic       down;                 // two ones
-    logic       want_negative;        // legal only at positive running disparity
+    logic       up;                   // ends positive: four ones or 000111
+    logic       down;                 // ends negative: two ones or 111000
+    logic       want_negative;        // legal only at negative running disparity
     logic       want_positive;
     logic       group_negative;       // x is 17, 18 or 20
     logic       group_positive;       // x is 11, 13 or 14
@@ -59,8 +61,8 @@ module line_decoder_8b10b
       result.x     = 5'd28;
       result.known = 1'b1;
     end
-    result.up             = $countones(value) == 4;
-    result.down           = $countones(value) == 2;
+    result.up             = $countones(value) == 4 || value == 6'b000111;
+    result.down           = $countones(value) == 2 || value == 6'b111000;
     result.want_negative  = $countones(value) == 4 || value == 6'b111000;
     result.want_positive  = $countones(value) == 2 || value == 6'b000111;
     result.group_negative = result.x inside {5'd17, 5'd18, 5'd20};
@@ -132,8 +134,8 @@ module line_decoder_8b10b
         six_down_1           <= six_class.down;
         six_want_negative_1  <= six_class.want_negative;
         six_want_positive_1  <= six_class.want_positive;
-        four_up_1            <= $countones(four) == 3;
-        four_down_1          <= $countones(four) == 1;
+        four_up_1            <= $countones(four) == 3 || four == 4'b0011;
+        four_down_1          <= $countones(four) == 1 || four == 4'b1100;
         four_want_negative_1 <= $countones(four) == 3 || four == 4'b1100;
         four_want_positive_1 <= $countones(four) == 1 || four == 4'b0011;
         four_illegal_1       <= four == 4'b0000 || four == 4'b1111;

@@ -88,10 +88,19 @@ module ingress_deskew #(
   // carried out in the next, so a queue pops at most every other cycle. That is above
   // the 0.4 symbols a cycle that a lane delivers, and the columns leave at least two
   // cycles apart, which the framer relies on. A clear cancels a decision in flight.
-  logic             decide, lock_planned, column_planned;
+  logic             decide, lock_planned, column_planned, filling;
   logic [LANES-1:0] pop_planned;
 
   assign pop = pop_planned;
+
+  // No lock is planned in a cycle that fills a queue, because the registered full
+  // flag would clear the hunt only after the lock, and the first pop comes too late
+  // for the next symbol. Hunting then clears on the full queue as usual.
+  always_comb begin
+    filling = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      filling |= count[l] == (ADDR_BITS+1)'(DEPTH - 1) && incoming_valid[l];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -107,7 +116,7 @@ module ingress_deskew #(
       if (decide && !clear) begin
         if (!locked) begin
           pop_planned  <= present & ~at_start;
-          lock_planned <= (&at_start) && all_sync;
+          lock_planned <= (&at_start) && all_sync && !filling;
         end else if (&present) begin
           pop_planned    <= '1;
           column_planned <= 1'b1;

@@ -264,12 +264,23 @@ module ingress_deskew #(
       column_plain <= &front_plain;
     end
 
-  // A delimiter on most lanes but not on all means a lane has slipped beyond the
-  // queues, and the lock is dropped a cycle after the column, which the framer sees as
-  // a broken batch anyway. A delimiter on half of the lanes or fewer is taken as a line
-  // error in a column of data, which the framer answers as a malformed batch.
+  // A delimiter on most lanes but not on all, in two delimiter columns in a row, means
+  // a lane has slipped beyond the queues, and the lock is dropped a cycle after the
+  // second. A single such column is taken as a line error, whose batch the framer
+  // answers as malformed, because a slipped lane misses every delimiter after it. A
+  // delimiter on half of the lanes or fewer is a line error in a column of data.
+  logic partial, partial_before;
+
+  assign partial = (k27_most && !(&column_k27)) || (k29_most && !(&column_k29));
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) mismatch <= 1'b0;
-    else        mismatch <= column_valid && ((k27_most && !(&column_k27)) || (k29_most && !(&column_k29)));
+    if (!rst_n) begin
+      mismatch       <= 1'b0;
+      partial_before <= 1'b0;
+    end else begin
+      mismatch <= column_valid && partial && partial_before;
+      if (clear)                                       partial_before <= 1'b0;
+      else if (column_valid && (k27_most || k29_most)) partial_before <= partial;
+    end
 
 endmodule

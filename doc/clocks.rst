@@ -201,6 +201,14 @@ Mechanisms:
   It needs no synchronizer, because both clocks come from the same edge of
   ``clk_engine``. The monitor testbench asserts the rule at every monitor edge.
 
+The source rule of the 2-flop level is checked on the elaborated RTL.
+``flow/check_cdc_sources`` in ``make checks`` keeps every ``cdc_sync`` instance of
+``groupby_core`` as a cell and traces each bit of its ``data_in`` back to its driver. A
+bit passes when a flop or a constant drives it, directly or through inverters, because a
+gate of one input cannot glitch. Any other driver fails the check, which prints the
+instance, the bit and the driving cell. The check applies to every ``cdc_sync``,
+including those inside the gray-pointer FIFOs and the flush handshakes.
+
 Bound rule. Every net that crosses between two clocks must have a routed delay, and a
 gray bus a skew between its bits, below the period of the faster of the two clocks:
 6.67 ns between a 150 MHz domain and any other, and 10 ns between ``clk_usb`` and

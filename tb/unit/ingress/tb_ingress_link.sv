@@ -457,6 +457,26 @@ module tb_ingress_link
     training_last = dut.training_running_rx;
   end
 
+  // XOFF THRESHOLD
+  // While nothing else holds XOFF, the level latched into the messages follows the free
+  // count of the cycle before: XOFF below 384 free entries, none from 384 up.
+  localparam int XOFF_FREE = 384;
+  logic [10:0] free_last;
+  bit          free_decides_last = 0;
+  int          checked_below_limit = 0, checked_at_limit = 0;
+
+  always @(negedge clk_rx_word) begin
+    if (free_decides_last && dut.receiver.rst_n) begin
+      if (dut.message_type[7] != (free_last < 11'(XOFF_FREE)))
+        fail($sformatf("XOFF = %0d with %0d entries free", dut.message_type[7], free_last));
+      if (free_last == 11'(XOFF_FREE - 1)) checked_below_limit++;
+      if (free_last == 11'(XOFF_FREE)) checked_at_limit++;
+    end
+    free_last = dut.receiver.free;
+    free_decides_last = dut.receiver.rst_n && !dut.receiver.hold_xoff && !dut.receiver.training
+                        && dut.receiver.armed && dut.receiver.buffer_running;
+  end
+
   // The engine's results must hold while it shows done.
   logic [7:0][6:0] code_shown, first_shown, last_shown;
   logic [7:0]      passed_shown;
@@ -1086,6 +1106,8 @@ module tb_ingress_link
     if (dut.receiver.committed_pointer - dut.receiver.freed_entries > 11'd1024) fail("query B: buffer overfilled");
     $display("query B: %0d batches committed while stalled, board xoff %0d", batches_committed, board_xoff);
     if (!board_xoff) fail("query B: no XOFF with a full buffer");
+    if (checked_below_limit == 0 || checked_at_limit == 0)
+      fail($sformatf("query B: XOFF checked %0d times at 383 and %0d times at 384 entries free", checked_below_limit, checked_at_limit));
     if (batches_committed < 2 || batches_committed > 4) fail("query B: buffer did not hold 2 to 4 batches");
     ready_stall = 0;
     ready_density = 100;

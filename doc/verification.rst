@@ -110,6 +110,9 @@ them. Each case file states its purpose in its ``description``.
      - back-to-back queries with other thresholds on swept tables
    * - ``host_abort_then_query``
      - a host abort after batch 2, then a clean query
+   * - ``host_arm_abort_while_active``
+     - ``CONTROL`` = 0x3 written during ingest, refused with ``response_error`` = 1, and
+       the query ends exact with no cause
    * - ``sram_double_abort``, ``sram_double_late_abort``
      - an SRAM double-bit error early in the merge, and late, after acknowledged
        batches, where records sent must count only their records

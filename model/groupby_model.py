@@ -345,7 +345,7 @@ def parse_event(event):
     if not event:
         raise ValueError("empty event")
     name = event[0]
-    if name in TRANSPORT_EVENTS or name in HOST_EVENTS or name in ("sram_double", "host_abort", "host_abort_merge"):
+    if name in TRANSPORT_EVENTS or name in HOST_EVENTS or name in ("sram_double", "host_abort", "host_abort_merge", "host_arm_abort"):
         if len(event) != 2:
             raise ValueError(f"event {name} takes one argument: {event!r}")
         return (name, int(event[1], 16) if isinstance(event[1], str) else int(event[1]))

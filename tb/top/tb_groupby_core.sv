@@ -912,6 +912,27 @@ module tb_groupby_core;
     $display("%t query %0d host ABORT took effect in engine state %0d", $realtime, query, merge_abort_state);
   endfunction
 
+  // ARM AND ABORT WHILE ACTIVE
+  // CONTROL = 0x3 while not ready is refused as a whole, so the query must run on and
+  // end exactly with no cause. STATUS and CAUSE are read at once to show it.
+  task automatic arm_and_abort_while_active(input int query);
+    logic [31:0] status, cause;
+    write_register(CONTROL, 32'h3, 1'b1);
+    read_register(STATUS, status);
+    read_register(CAUSE, cause);
+    $display("%t query %0d CONTROL = 0x3 written while active, then STATUS %h CAUSE %h", $realtime, query, status, cause);
+    check(status[16] && status[3:0] != 4'd6 && status[15:8] == 8'd0,
+          $sformatf("query %0d STATUS %h after the refused CONTROL = 0x3, expected active and not aborting", query, status));
+    check(!cause[1], $sformatf("query %0d CAUSE %h has HOST_ABORT after the refused CONTROL = 0x3", query, cause));
+  endtask
+
+  // No cause may be left by the refused write once the query has ended.
+  task automatic check_no_cause(input int query);
+    if (query_event_argument(EVENT_HOST_ARM_ABORT, query, -1) < 0) return;
+    expect_register(CAUSE, 32'h0, $sformatf("query %0d CAUSE at the end", query));
+    expect_register(STICKY_STATUS, 32'h0, $sformatf("query %0d STICKY_STATUS at the end", query));
+  endtask
+
   task automatic run_events(input int query);
     int batch;
     link_wait_events(query);
@@ -921,13 +942,18 @@ module tb_groupby_core;
         abort_in_merge(query, events[i].argument);
         continue;
       end
-      if (!(events[i].kind inside {EVENT_HOST_ABORT, EVENT_RESET, EVENT_RX_CLOCK_STOP, EVENT_USB_CLOCK_STOP})) continue;
+      if (!(events[i].kind inside {EVENT_HOST_ABORT, EVENT_RESET, EVENT_RX_CLOCK_STOP, EVENT_USB_CLOCK_STOP,
+                                   EVENT_HOST_ARM_ABORT})) continue;
       batch = event_batch(events[i]);
       if (batch < 0) begin
         check(0, $sformatf("event batch %0d not in query %0d", events[i].argument, query));
         continue;
       end
       while (!batch_first_sent[batch]) @(posedge clk_usb);
+      if (events[i].kind == EVENT_HOST_ARM_ABORT) begin
+        arm_and_abort_while_active(query);
+        continue;
+      end
       if (events[i].kind == EVENT_HOST_ABORT) write_register(CONTROL, 32'h2);
       else if (events[i].kind == EVENT_RX_CLOCK_STOP) stop_rx_clock(query, events[i].second_argument);
       else if (events[i].kind == EVENT_USB_CLOCK_STOP) stop_usb_clock(query, batch, events[i].second_argument);
@@ -1302,6 +1328,7 @@ module tb_groupby_core;
       return;
     end
 
+    check_no_cause(query);
     compare_records(query, record_first, record_count, 1'b1);
     check_slots(query, 1'b1);
     check_batches(query, 1'b1);

@@ -37,7 +37,7 @@ package tb_state_pkg;
     EVENT_LANE_SLIP,
     EVENT_RX_LANE_SKEW, EVENT_RX_LANES_SILENT, EVENT_RX_LANE_FAILED, EVENT_RX_CLOCK_STOP_TRAINING,
     EVENT_RX_BOARD_LATE, EVENT_TX_RECEIVER_DEAD, EVENT_TX_XOFF_HOLD, EVENT_HOST_ABORT_TX_WAIT,
-    EVENT_UNKNOWN
+    EVENT_UNKNOWN, EVENT_HOST_ARM_ABORT
   } tb_event_kind_t;
 
   typedef enum logic [2:0] {
@@ -402,6 +402,7 @@ package tb_state_pkg;
               ok = 0;
             end
           end
+          "host_arm_abort": event_item.kind = EVENT_HOST_ARM_ABORT;
           default: begin
             $display("FAIL %s:%0d unknown event %s", path, line_number, name);
             event_item.kind = EVENT_UNKNOWN;

@@ -43,7 +43,7 @@ It runs these stages side by side and prints one line per stage and a total:
 | checks | `make checks` | constraints and flow settings against their documents, no ECP5 primitive in the core, every synchronizer input driven by a flop, pins against bank supplies, RAM tiling, the router watch on stand-in routers, the generated register files against their table, and the C header built with `-std=c99 -pedantic -Werror` |
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
 | unit | `make unit` | every unit testbench, four side by side, logs in `build/unit_logs` |
-| sim | `make sim` | the 53 short top-level cases against the model, then the C test's command words against those the `register_map` case sent |
+| sim | `make sim` | the 54 short top-level cases against the model, then the C test's command words against those the `register_map` case sent |
 | fpga | `make pack-check` | synthesis of the whole FPGA design (about 5 minutes), nextpnr's packer with the pin constraints, the floorplan hook, and the USB input delays and registers in their I/O cells (`flow/check_usb_inputs`) |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 

@@ -443,6 +443,11 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   in DECIDE moved the committed pointer while the query state skipped the commit, which
   only the unit's ports show, because the core flushes after every disarm. The query state now takes such a disarm a cycle later, so the batch is
   committed and counted. The run catches fourteen planted faults.
+* The ingress unit testbench instantiates ``ingress_link`` at its default parameters and
+  checks the XOFF level of every message against the free count of the cycle before,
+  whenever nothing else holds XOFF. XOFF must be set below 384 free entries and clear
+  from 384 up, and query B must check both 383 and 384. At be42270 the unit defaulted
+  to 320, and the check failed from 383 entries free (``runs/control_crossing_xoff.md``).
 * Independent unit testbenches of hash dispatch and the run generator's intake, written
   from the Specification at their ports, check every row's partition and sets against
   the specified hashes, order under stalls, two rows a cycle and that nothing is taken
@@ -617,7 +622,10 @@ fields, an address collision, an unknown key, an unparsed line, status codes of
 ``groupby_pkg`` that differ from the table, an unmapped testbench address that is a
 register and a C header with the write bit moved (``runs/register_map.md``), and the
 router watch's check on a copy of ``flow/pnr`` without its stall test
-(``runs/pnr_watch.md``).
+(``runs/pnr_watch.md``). ``flow/check_cdc_sources`` was seen to fail on the RTL of
+be42270, where it named the four synchronizer inputs that query control and the egress
+return pair drove from decodes, on a copy of the RTL with a syntax error and on a copy
+without any ``cdc_sync`` (``runs/control_crossing_xoff.md``).
 
 Release runs
 ------------

@@ -581,11 +581,11 @@ The chip database has no timing class for any pip of the global networks, so eac
 takes nextpnr's default delay of 50 ps whatever its length, and a DCCA counts 0 ps. The
 database skew inside one network therefore comes from the kind of sink only (84 ps
 between a block RAM and a slice flop), and the delay differences along spines and
-branches are not bounded. ``flow/pnr`` runs the check after the timing summary, but
-only on a seed that nextpnr finishes without a timing error. On run Y repeated on commit
-81506db these are seeds 2 and 3, and the check met every clock on both, with the same
-figures as on run Y (``runs/fpga_pnr.md``). Seeds 1 and 4 stopped at their
-``clk_rx_word`` miss before the check. On run W it met every clock on all four seeds
+branches are not bounded. ``flow/pnr`` runs the check after the timing summary on every
+routed seed, a seed that misses a frequency included. On run Y repeated on commit
+81506db it met every clock on all four seeds, on seeds 2 and 3 with the same figures as
+on run Y and on seeds 1 and 4, which missed ``clk_rx_word``, with the same hold margin
+(``runs/fpga_pnr.md``). On run W it met every clock on all four seeds
 (``runs/clock_skew.md``).
 
 * Every clock keeps at least 0.398 ns of hold margin after the database skew, which is

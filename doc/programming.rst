@@ -313,7 +313,10 @@ What the host does next depends on the cause:
    * - 3
      - RX_CLOCK_LOST
      - wait until ``LINK_STATUS`` bit 1 shows the forwarded clock again and
-       ``STATUS.ready`` is 1, then check the training that follows the rx reset
+       ``STATUS.ready`` is 1, then check the training that follows the rx reset. On the
+       FPGA top the rx PLL drops its lock before the clock watchdog decides, so a
+       stopped forwarded clock ends the query with DOMAIN_RESET and ``STICKY_STATUS``
+       bit 17 instead (Interface note, section "Where requests meet")
      - ``rx_clock_loss_then_query``, ``link_wait_clock_stop_training``
    * - 4
      - SPILL_FULL
@@ -631,8 +634,9 @@ commas, so the in-sync bits of ``RX_TRAINING_STATUS`` read 0xFF and only the boa
 such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
 overflow drops two cycles later, and the query then ends with RX_LINK_LOST at once, with
 no batch committed, rather than with the wait (``lane_slip_overflow``, 68 bits). A
-forwarded clock that is missing or stops ends the query with RX_CLOCK_LOST at once, not
-with the wait.
+forwarded clock that is missing or stops ends the query at once, not with the wait: with
+RX_CLOCK_LOST while ``rx_pll_locked`` stays high, and with DOMAIN_RESET and
+``STICKY_STATUS`` bit 17 when the rx PLL drops its lock first, as on the FPGA top.
 
 After TX_LINK_WAIT the egress far end's return pair was in sync but its receiver took
 none of our batches. The frame of the abort is then not acknowledged either, so the

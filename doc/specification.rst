@@ -549,9 +549,11 @@ read once, so there is no write-back. A double-bit error in either row of a cycl
 aborts the query with SRAM_UNCORRECTABLE. Only rows written by the query are read, so
 an error injected at a row address A aborts the query only when A < rows spilled.
 
-On a flush (an abort, or a reset of the engine or sram domain) the SRAM side first
-completes the bus cycles it has issued and waits out the read latency, so no read data
-of an aborted query reaches the next one.
+On an abort, and on a reset of the engine domain alone, the SRAM side first completes
+the bus cycles it has issued and waits out the read latency, so no read data of an
+aborted query reaches the next one. A reset of the sram domain ends them at once, so a
+write whose address has left the core may get no data beat. That row belongs to the
+aborted query and is never read.
 
 Merge and combiner
 ------------------
@@ -1023,8 +1025,10 @@ it. The abort:
 1. disarms the receiver and holds XOFF,
 2. flushes every pipeline and every crossing of the engine except the register
    crossing, the SRAM side completing its issued cycles as above,
-3. has the egress discard its unacknowledged batches and, once the egress link is up,
-   send the end-of-query frame with the cause as the RESTART batch of a new epoch,
+3. has the egress discard its unacknowledged batches and send the end-of-query frame
+   with the cause at once, as the RESTART batch of a new epoch, whether or not the
+   return pair is in sync, and replay it after the timeout until it is acknowledged or
+   given up,
 4. ends the query when that frame is acknowledged, or without it after 65,536 engine
    cycles (1.31 ms) in a row in which the frame is not acknowledged and either the
    egress link is down or the frame has been sent and waits for its acknowledgement,
@@ -1053,8 +1057,9 @@ lost and aborts with RX_LINK_LOST. When the count reaches ``LINK_WAIT`` the quer
 with RX_LINK_WAIT. This covers lanes skewed beyond the deskew queues, lanes that send no
 commas while the forwarded clock runs, and a lane that failed its delay training,
 which keeps the link down until the host starts a training that passes every lane. A
-forwarded clock that is absent at the ARM or stops after it aborts with RX_CLOCK_LOST
-as before, whatever the count.
+forwarded clock that is absent at the ARM or stops after it aborts the query at once,
+whatever the count, with RX_CLOCK_LOST, or with DOMAIN_RESET when the rx PLL drops its
+lock first (Interface note, section "Where requests meet").
 
 The tx wait counts the engine cycles in which the egress sender holds a batch of the
 query that it has started to send at least once and that is not acknowledged, and no
@@ -1151,8 +1156,9 @@ only with the board reset. The Interface note, section "Per-domain resets", give
 rules seen by the host.
 
 A reset of the rx, tx or sram domain alone during a query aborts it with DOMAIN_RESET,
-or RX_CLOCK_LOST when the rx reset comes from the loss of the forwarded clock. After
-every engine reset the tables are swept before the engine reports ready.
+or RX_CLOCK_LOST when the rx reset comes from the loss of the forwarded clock while
+``rx_pll_locked`` stays high. After every engine reset the tables are swept before the
+engine reports ready.
 
 Clocks and monitors
 -------------------
@@ -1200,7 +1206,13 @@ abort may or may not have been counted.
 While ``MONITOR_CONTROL.enable`` is 0, ``clk_monitor`` is stopped and the figures hold
 their values, reads included. Rows counted meanwhile are lost to the monitors, and an
 ARM does not clear them. The model's figures therefore hold only for a query during
-which the enable was 1 from before its ARM to its end.
+which the enable was 1 from before its ARM to its end. When the enable returns to 1
+before the next ARM, the next monitor sample loads ``MONITOR_OCCUPANCY`` with the
+partition's ``OCCUPANCY``, and the other figures keep their values until the next
+ARM, with two exceptions. A level not yet reached whose insert count equals
+``INSERTS`` is reached as the monitor clock starts, with the partition row count of that
+cycle, and if an odd number of windows was completed while the clock was stopped,
+the first sample counts one more window with the hits of the last of them.
 
 A crossing row can be read in the engine cycle after the partition counted the row,
 and a window figure or the occupancy at most 11 engine cycles after it, so every figure

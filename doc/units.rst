@@ -129,6 +129,14 @@ side has ``*_rst_n``, ``*_flush`` and ``*_peer_lost`` inputs as above and three 
 ``*_running`` (the side may transfer in this cycle), ``*_clear`` (hold pointers and
 queues at their empty state) and ``*_flushing``.
 
+8b/10b encoder (``line_encoder_8b10b``)
+---------------------------------------
+
+``line_encoder_8b10b`` is used only by the ingress unit testbench. Its ``symbol``
+follows ``data`` and ``control`` in the same cycle, bit 0 being bit a. The running
+disparity is a flop, negative after reset and advanced only while ``enable`` is 1. A
+control byte with no K code raises ``code_error`` and is sent as K28.5.
+
 Line sync (``line_sync``)
 -------------------------
 

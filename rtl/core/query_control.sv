@@ -238,7 +238,7 @@ module query_control
           // ABORT SEQUENCE
           // Pipelines are flushed for a few cycles and the SRAM crossing until its issued
           // reads have drained, then the egress link sends the frame with the cause in a
-          // new epoch, if it is up.
+          // new epoch at once, whether or not its return pair is in sync.
           STATE_ABORT:
             case (step)
               // The flush request is released before waiting, because a crossing leaves
@@ -284,7 +284,7 @@ module query_control
     end
 
   // FRAME LIMIT
-  // The frame that ends a query waits for the egress link, but not longer than 65,536
+  // A query waits for the acknowledgement of its frame, but not longer than 65,536
   // cycles in a row of the link being down. The frame of an abort also gives up after
   // as many cycles of waiting for its acknowledgement once sent, because the link
   // waits no longer count then. After the flush of an abort the frame is the only

@@ -76,8 +76,8 @@ module register_bridge
     .clk(clk_usb), .rst_n(rst_usb_n), .data_in(cause_record), .data_out(cause_usb));
 
   // USB SIDE REQUEST HANDLING
-  // The port opens four cycles after a usb reset, once the engine's causes have been
-  // posted again, so even the first read of STICKY_STATUS shows them.
+  // The port opens in the sixth cycle after a usb reset, once the engine's causes have
+  // been posted again, so even the first read of STICKY_STATUS shows them.
   logic        request_toggle;
   logic        outstanding;
   logic [19:0] cause_seen;

@@ -245,7 +245,7 @@ routed design, as the section "Clock skew and hold" below describes.
      - ``register_bridge``
    * - 3
      - engine, usb
-     - ``ack_toggle``, ``query_active``
+     - ``ack_toggle``, ``active_held`` (``query_active`` registered)
      - toggle and level, four flops
      - ``register_bridge`` ``u_engine_sync``
    * - 4
@@ -297,7 +297,8 @@ routed design, as the section "Clock skew and hold" below describes.
      - ``ingress_link`` ``buffer_flush``
    * - 13
      - engine, rx
-     - ``arm_request``, ``disarm``, ``hold_xoff`` (reset values 0, 1, 1)
+     - ``arm_request``, ``disarm_held``, ``hold_xoff_held`` (reset values 0, 1, 1), the
+       last two being ``ingress_disarm`` and ``hold_xoff`` of query control registered
      - 2-flop level
      - ``ingress_link`` ``control_to_rx``
    * - 14
@@ -338,7 +339,7 @@ routed design, as the section "Clock skew and hold" below describes.
    * - 21
      - engine, tx
      - replay buffer flush request and handshake
-     - flush handshake
+     - flush handshake, held on the tx side while the framer finishes its batch
      - ``egress_link`` ``buffer_flush``
    * - 22
      - engine, tx
@@ -358,8 +359,9 @@ routed design, as the section "Clock skew and hold" below describes.
      - ``egress_link``
    * - 25
      - tx, engine
-     - ``freed_gray`` (4 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``,
-       ``tx_sent_waiting``, ``tx_acknowledge_toggle``
+     - ``freed_gray`` (4 bits, batches acknowledged), ``tx_xoff``, ``tx_return_up``
+       (the registered sync of the selected return-pair phase), ``tx_sent_waiting``,
+       ``tx_acknowledge_toggle``
      - gray pointer through four flops, two more than the flush request, so a count
        cleared by a tx reset reaches the engine side only after it is clear; 2-flop
        levels, and a 2-flop toggle whose every change restarts the tx link wait
@@ -456,6 +458,12 @@ routed design, as the section "Clock skew and hold" below describes.
        rx cycles after it falls. ``ingress_training`` checks the stability in
        simulation, and the ingress unit testbenches check it on both sides.
      - ``ingress_link``, from ``ingress_training``
+   * - 42
+     - engine, tx
+     - ``engine_up`` (low while the egress engine side is in reset)
+     - 2-flop level. The transmit side cuts its batch at once on an engine reset and
+       finishes it on any other flush.
+     - ``egress_link`` ``engine_up_to_tx``
 
 The FPGA top adds the crossings of the edge clock start-up. Each link's
 ``fpga_gearing_start`` runs on ``clk_oscillator``, takes its PLL's lock as an
@@ -471,25 +479,25 @@ and the USB FIFO bridge each run on one clock of the core and add no crossing.
      - Signals
      - Mechanism
      - Place
-   * - 42
+   * - 43
      - rx PLL, board PLL to oscillator
      - ``locked``
      - asynchronous reset, released through the two flops of ``locked_sync``, behind
        which the count and the outputs move
      - ``fpga_gearing_start`` in ``fpga_ingress_pads`` and ``fpga_egress_pads``
-   * - 43
+   * - 44
      - oscillator, rx
      - ``ready`` of the ingress start-up
      - asynchronous reset of each lane's ``fpga_delay_stepper``, released through its
        two ``start`` flops while its other flops wait for ``loadn``; and
        ``rx_pll_locked`` of the core, a source of ``rst_rx_n``
      - ``fpga_ingress_pads``
-   * - 44
+   * - 45
      - oscillator, tx
      - ``ready`` of the egress start-up
      - ``tx_pll_locked`` of the core, a source of ``rst_tx_n``
      - ``fpga_egress_pads``
-   * - 45
+   * - 46
      - oscillator to the edge clocks
      - ``gearing_reset``, ``edge_clock_stop``
      - start-up sequence: the divider and the gearing are released 8 reference
@@ -504,7 +512,10 @@ Routed delays
 with the bound above. The table gives the largest of the four seeds of run Y repeated on
 commit 81506db, which gave the same frequencies as run Y on every seed
 (``runs/fpga_pnr.md``, run Y). Every pair meets its bound on every seed. A flush
-handshake has flags in both directions, so its entry is under both pairs.
+handshake has flags in both directions, so its entry is under both pairs. Run Y's
+netlist predates entry 42 and the source registers of entries 3, 13 and 25, so the
+figures of the pairs engine to usb, engine to rx, engine to tx and tx to engine are
+those of the RTL before them, and entry 42 has no routed figure yet.
 
 ==========================  =======================================  =======  ==========
 From, to                    Entries                                  Bound    Worst path
@@ -526,14 +537,14 @@ sram, engine                7, 27 to 30                              6.67 ns  1.
 engine, monitor             35, 38                                   20 ns    5.19 ns
 engine, divided clock fall  36                                       20 ns    2.13 ns
 monitor, engine             37                                       20 ns    1.42 ns
-oscillator, rx              43                                       6.67 ns  4.99 ns
-oscillator, tx              44                                       6.67 ns  2.58 ns
+oscillator, rx              44                                       6.67 ns  4.99 ns
+oscillator, tx              45                                       6.67 ns  2.58 ns
 ==========================  =======================================  =======  ==========
 
 nextpnr reports the paths that start at a pad or end at one apart, and they are not
 judged here. On this run they are the board reset, which asserts the reset synchronizers
 and branches asynchronously and passes on to ``usb_reset_n``, the status levels to the
-LED pins, entry 45 into the edge clock buffer, and the USB pads, which the External
+LED pins, entry 46 into the edge clock buffer, and the USB pads, which the External
 interface timing note budgets.
 
 Clock skew and hold

@@ -263,11 +263,12 @@ Aborts
 ------
 
 A query that aborts ends with its cause in ``STATUS`` bits 15:8, in ``CAUSE`` and in
-``STICKY_STATUS`` bit n, and its end-of-query frame carries the cause as the RESTART
-batch of a new egress epoch. The records that the far end holds are a prefix of the
-exact output, at least as many as the frame's records sent. The engine sweeps its tables
-and is ready for the next query without a reload (Specification, section "Aborts"). The
-host reads the cause and clears it:
+``STICKY_STATUS`` bit n. The egress finishes the batch on its lanes, and the
+end-of-query frame then carries the cause as the RESTART batch of a new egress epoch.
+The records that the far end holds are a prefix of the exact output, at least as many as
+the frame's records sent. The engine sweeps its tables and is ready for the next query
+without a reload (Specification, section "Aborts"). The host reads the cause and clears
+it:
 
 ==================  =======  ===================  =========================================
 Register            Access   Value                Notes
@@ -338,8 +339,11 @@ What the host does next depends on the cause:
        ``make unit``)
    * - 8
      - RX_PROTOCOL
-     - the board sent a batch that breaks the framing rules, for example with another
-       query identifier; fix the board and run again
+     - the board sent a batch with a good CRC and trailer that breaks the framing
+       rules: a header count above 256 or unequal to its rows, another query
+       identifier, a reserved header byte not 0, or the expected sequence after the
+       LAST batch. Fix the board and run again. A wrong trailer count or reserved
+       trailer byte is answered with a NAK and counted in ``RX_CRC_ERRORS`` instead
      - no top-level case, the ingress unit testbench
    * - 9
      - TX_PROTOCOL
@@ -370,7 +374,7 @@ output and that records sent and groups filtered lie within their bounds. A fram
 is not acknowledged within 65,536 engine cycles (1.31 ms) in a row while the egress link
 is down, or while the sent frame waits for its acknowledgement, is given up, and the
 cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The egress discards a frame
-given up on, so the far end never receives it after the query has ended.
+given up on, so no sending of it starts after the query has ended.
 
 An engine reset is not an abort. It ends a query with no frame, ``STATUS`` then shows
 the last status code 0, and only ``STICKY_STATUS`` bit 16 records it (section "Domain

@@ -781,27 +781,31 @@ Ingress receiver (ours):
 
 * On ARM it increments its epoch (the counter is on the rx clock, reset only by the
   board reset) and sets expected = 0. It then sends RESTART(epoch) in every message
-  slot until it has received a batch of that epoch with a good CRC. While a delay
-  training runs it sends STATUS with XOFF = 1 in place of RESTART.
-* It commits a batch only when its CRC checks, it is well formed, its epoch is the
-  current one, its sequence number is the expected one, the query is armed, no LAST
-  batch has been committed, and the batch buffer has room for its rows and a marker
+  slot until it has received a batch of that epoch with a good CRC and trailer. While a
+  delay training runs it sends STATUS with XOFF = 1 in place of RESTART.
+* It commits a batch only when its CRC and trailer check, it is well formed, its epoch
+  is the current one, its sequence number is the expected one, the query is armed, no
+  LAST batch has been committed, and the batch buffer has room for its rows and a marker
   (free entries above its count). Commit increments expected. From the first commit on,
   every message slot that carries nothing else is ACK(expected - 1), and before it
   STATUS(expected).
 * A batch that fails its CRC or is malformed (a column other than data inside it, a
-  missing trailer) is answered with NAK(expected) while armed, whatever its epoch. A
-  batch with a good CRC of another epoch, or any batch while not armed, is dropped
-  without answer. A duplicate (current epoch, sequence behind expected) is dropped and
-  covered by the standing ACK(expected - 1). A gap, or a batch that finds no room, is
-  answered with NAK(expected). A NAK is held pending until its message slot, so
-  failures before that slot give one NAK, and a lost NAK is recovered by the sender's
-  timeout.
-* A batch with a good CRC in the current epoch aborts the query with RX_PROTOCOL,
-  whatever its sequence number, when its header count exceeds 256, the header count,
-  trailer count and payload rows differ, its query identifier differs from the armed
-  one, a reserved header or trailer byte is not 0, or it carries the expected sequence
-  number after the LAST batch was committed.
+  missing trailer) is answered with NAK(expected) while armed, whatever its epoch. So is
+  a batch with a good CRC whose trailer count differs from its header count or whose
+  reserved trailer bytes are not 0, because the CRC covers only the header and payload
+  and a line error in those trailer bytes cannot be told from a board fault. None of
+  these batches is committed, and each one that arrives while armed is counted in
+  ``RX_CRC_ERRORS``. A batch with a good CRC and trailer of another epoch, or any batch
+  while not armed, is dropped without answer. A duplicate (current epoch, sequence
+  behind expected) is dropped and covered by the standing ACK(expected - 1). A gap, or a
+  batch that finds no room, is answered with NAK(expected). A NAK is held pending until
+  its message slot, so failures before that slot give one NAK, and a lost NAK is
+  recovered by the sender's timeout.
+* A batch with a good CRC and trailer in the current epoch aborts the query with
+  RX_PROTOCOL, whatever its sequence number, when its header count exceeds 256, its
+  header count and payload rows differ, its query identifier differs from the armed
+  one, its reserved header byte is not 0, or it carries the expected sequence number
+  after the LAST batch was committed.
 * While the rx domain is in reset the return pair sends no valid symbols, and while
   the receiver is not armed or a delay training runs it sends STATUS with XOFF = 1, so
   the far end loses sync on a reset and gets no credit while unarmed or training.
@@ -830,9 +834,9 @@ Egress sender (ours):
   not yet sent or no longer held, and every message whose epoch bits differ from its
   own, are ignored. Messages are ignored also while no epoch is open, so the first
   batch of an epoch is sent whatever XOFF the far end showed before.
-* On an abort it discards every unacknowledged batch and sends the end-of-query frame
-  as the RESTART batch (sequence 0) of a new epoch, so no gap is left for the receiver
-  to NAK.
+* On an abort it discards every unacknowledged batch, finishes the batch on the lanes
+  and sends the end-of-query frame as the RESTART batch (sequence 0) of a new epoch, so
+  no gap is left for the receiver to NAK.
 * During a tx reset the lanes send no commas, so the far-end receiver loses sync.
 
 Egress receiver (far end, in the testbench): it accepts a RESTART batch with sequence 0
@@ -850,8 +854,11 @@ full egress batch (4.37 us to send, 1.9 us for the acknowledgement, below).
 Window: the egress replay buffer is 1,024 words of 64 bits in the unit's 4 block RAMs,
 cut into 8 slots of 128 words. A slot holds one batch of up to 1,024 payload bytes,
 packed 8 bytes to a word, byte 0 in bits 7:0. Batch indices count modulo 16 on both
-sides of the crossing, and batch j uses slot j mod 8. The slots are sized so that the
-link never waits for an acknowledgement at full rate:
+sides of the crossing, and batch j uses slot j mod 8. When an acknowledgement frees
+the slot of the batch that the framer is sending, the slot is handed back to the engine
+side only once the framer has finished that batch, so every sending of a batch carries
+the bytes of its first sending. The slots are sized so that the link never waits for an
+acknowledgement at full rate:
 
 * a full batch is 262 columns of 16.67 ns, 4.37 us,
 * from its last column to the freed slot on the engine side: the column queue and
@@ -912,13 +919,20 @@ A lane leaves hunting when its gearbox aligns on a comma, and is in sync after f
 more commas (K28.1, K28.5 or K28.7) at that alignment with no code or disparity error
 between them. Data symbols may come between the commas. In sync, every code, disparity
 or misplaced-comma error adds 1 to an error score, every run of 64 good symbols takes
-1 off it, and a score of 4 drops sync.
+1 off it, and a score of 4 drops sync. The decoder's running disparity follows the
+received symbol as IEEE 802.3 clause 36 sets it, the balanced sub-blocks 000111 and
+0011 ending positive and 111000 and 1100 negative as well as the unbalanced ones, so
+one line error adds one or two to a lane's score.
+
 The lanes are deskewed on the start column in queues of 8 symbols per lane, which
 absorb a skew of 4 symbol times. The rx link is up while every lane is in sync and the
-deskew is locked, and a queue overflow or a start or end column missing on one lane
-drops the lock. The lanes count as out of sync for the deskew while a delay training
-runs and after a training that failed a lane. Its loss while armed aborts the query
-with RX_LINK_LOST.
+deskew is locked. The lock drops on a queue overflow, on a lane out of sync, and on a
+column that carries K27.7, or K29.7, on five or more of the eight lanes but not on all
+of them. A column that carries K27.7 or K29.7 on some lanes, but neither on more than
+four, is a column other than data: inside a batch it makes the batch malformed (NAK),
+and between batches it is ignored. The lanes count as out of sync for the deskew while a
+delay training runs and after a training that failed a lane. The loss of the rx link
+while armed aborts the query with RX_LINK_LOST.
 
 The forwarded clock is watched from the engine domain, as given in the Clock and reset
 plan: a divider bit that changes every 8 ``clk_rx_word`` cycles is synchronized, and 33
@@ -1025,21 +1039,24 @@ it. The abort:
 1. disarms the receiver and holds XOFF,
 2. flushes every pipeline and every crossing of the engine except the register
    crossing, the SRAM side completing its issued cycles as above,
-3. has the egress discard its unacknowledged batches and send the end-of-query frame
-   with the cause at once, as the RESTART batch of a new epoch, whether or not the
-   return pair is in sync, and replay it after the timeout until it is acknowledged or
-   given up,
+3. has the egress discard its unacknowledged batches and let the framer finish the
+   batch whose start column it has sent, after which the lanes send idles, and then
+   send the end-of-query frame with the cause at once, as the RESTART batch of a new
+   epoch, whether or not the return pair is in sync, and replay it after the timeout
+   until it is acknowledged or given up,
 4. ends the query when that frame is acknowledged, or without it after 65,536 engine
    cycles (1.31 ms) in a row in which the frame is not acknowledged and either the
    egress link is down or the frame has been sent and waits for its acknowledgement,
-   in which case the egress discards the frame, so it is never sent after the query
-   has ended,
+   in which case the egress discards the frame and lets the framer finish a sending
+   already started, so no sending of the frame starts after the query has ended,
 5. sets the last status code and bit n of ``STICKY_STATUS``, sweeps the tables and
    returns to idle.
 
 An aborted query's records are a prefix of the exact output, possibly empty. No FPGA
 reload is needed after any abort. An engine reset is not an abort of this kind: the
-query ends with no frame, and only ``STICKY_STATUS`` bit 16 records it.
+query ends with no frame, and only ``STICKY_STATUS`` bit 16 records it. The egress
+lanes then send idles at once, which cuts a batch on the lanes, and a tx reset makes
+the lanes constant 0.
 
 Link waits
 ~~~~~~~~~~
@@ -1115,13 +1132,16 @@ clears its pointer, leaves only after it has seen the other side enter, and both
 are not ready until both have left. A side's reset counts as having entered the flush,
 and so does a clock-loss flag for the other side (``*_peer_lost``), so an abort
 completes even with the forwarded clock stopped. Only the crossing of that clock stays
-not ready until the clock returns and the rx domain has been reset.
+not ready until the clock returns and the rx domain has been reset. The transmit side
+of the replay buffer holds its flush until the framer has finished the batch it is
+sending, so the engine side writes no slot that the framer still reads. An engine reset
+cuts that batch instead.
 
 =================================  =============  =============  ===================================
 Crossing                           From           To             Flushed by an abort
 =================================  =============  =============  ===================================
 batch buffer and its pointers      rx             engine         yes
-replay buffer and its pointers     engine         tx             yes
+replay buffer and its pointers     engine         tx             yes, after the framer's batch
 SRAM write, read request, return   engine, sram   sram, engine   yes, with bus cycles completed
 arm, disarm, XOFF hold, link up,   engine, rx,    rx, tx,        no, levels, and event toggles are
 acknowledge toggles, events,       tx             engine         not counted while a buffer clears

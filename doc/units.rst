@@ -490,7 +490,11 @@ stream of a batch into the replay buffer in 8-byte words. The replay buffer
 (``tech_ram_2clk``, 1,024 x 64) is written on the engine side and read on the transmit
 side. It has eight slots of 128 words, one batch of up to 1,024 payload bytes each, and
 batch j uses slot j mod 8. ``egress_transmit`` frames, encodes, replays and keeps the
-epoch, and ``egress_return`` with ``egress_return_phase`` receives the return pair.
+epoch, and ``egress_return`` with ``egress_return_phase`` receives the return pair. On a
+flush the transmit side holds the crossing in its flush until the framer has finished
+the batch it is sending, and it hands a freed slot back only after the framer is done
+with it. An engine reset, seen through the synchronized ``engine_up`` level, cuts the
+batch at once.
 The record format and the batch rules are in the Interface note, section "Egress
 batches and group records".
 

@@ -937,7 +937,9 @@ while armed aborts the query with RX_LINK_LOST.
 The forwarded clock is watched from the engine domain, as given in the Clock and reset
 plan: a divider bit that changes every 8 ``clk_rx_word`` cycles is synchronized, and 33
 engine cycles without a change mark the clock as lost. Clock loss holds the rx domain
-in reset and aborts a query with RX_CLOCK_LOST. The flag clears after 8 more changes.
+in reset and aborts a query with RX_CLOCK_LOST, unless ``rx_pll_locked`` has fallen
+first, which ends it with DOMAIN_RESET (section "Link waits"). The flag clears after 8
+more changes.
 
 The egress return pair is sampled in four phases, and each phase aligns on K28.5 by
 itself with the same rules as a lane, except that it leaves hunting on its first

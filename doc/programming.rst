@@ -263,11 +263,12 @@ Aborts
 ------
 
 A query that aborts ends with its cause in ``STATUS`` bits 15:8, in ``CAUSE`` and in
-``STICKY_STATUS`` bit n, and its end-of-query frame carries the cause as the RESTART
-batch of a new egress epoch. The records that the far end holds are a prefix of the
-exact output, at least as many as the frame's records sent. The engine sweeps its tables
-and is ready for the next query without a reload (Specification, section "Aborts"). The
-host reads the cause and clears it:
+``STICKY_STATUS`` bit n. The egress finishes the batch on its lanes, and the
+end-of-query frame then carries the cause as the RESTART batch of a new egress epoch.
+The records that the far end holds are a prefix of the exact output, at least as many as
+the frame's records sent. The engine sweeps its tables and is ready for the next query
+without a reload (Specification, section "Aborts"). The host reads the cause and clears
+it:
 
 ==================  =======  ===================  =========================================
 Register            Access   Value                Notes
@@ -313,7 +314,10 @@ What the host does next depends on the cause:
    * - 3
      - RX_CLOCK_LOST
      - wait until ``LINK_STATUS`` bit 1 shows the forwarded clock again and
-       ``STATUS.ready`` is 1, then check the training that follows the rx reset
+       ``STATUS.ready`` is 1, then check the training that follows the rx reset. On the
+       FPGA top the rx PLL drops its lock before the clock watchdog decides, so a
+       stopped forwarded clock ends the query with DOMAIN_RESET and ``STICKY_STATUS``
+       bit 17 instead (Interface note, section "Where requests meet")
      - ``rx_clock_loss_then_query``, ``link_wait_clock_stop_training``
    * - 4
      - SPILL_FULL
@@ -335,8 +339,11 @@ What the host does next depends on the cause:
        ``make unit``)
    * - 8
      - RX_PROTOCOL
-     - the board sent a batch that breaks the framing rules, for example with another
-       query identifier; fix the board and run again
+     - the board sent a batch with a good CRC and trailer that breaks the framing
+       rules: a header count above 256 or unequal to its rows, another query
+       identifier, a reserved header byte not 0, or the expected sequence after the
+       LAST batch. Fix the board and run again. A wrong trailer count or reserved
+       trailer byte is answered with a NAK and counted in ``RX_CRC_ERRORS`` instead
      - no top-level case, the ingress unit testbench
    * - 9
      - TX_PROTOCOL
@@ -367,7 +374,7 @@ output and that records sent and groups filtered lie within their bounds. A fram
 is not acknowledged within 65,536 engine cycles (1.31 ms) in a row while the egress link
 is down, or while the sent frame waits for its acknowledgement, is given up, and the
 cause is then seen only in ``STATUS`` and ``STICKY_STATUS``. The egress discards a frame
-given up on, so the far end never receives it after the query has ended.
+given up on, so no sending of it starts after the query has ended.
 
 An engine reset is not an abort. It ends a query with no frame, ``STATUS`` then shows
 the last status code 0, and only ``STICKY_STATUS`` bit 16 records it (section "Domain
@@ -631,8 +638,9 @@ commas, so the in-sync bits of ``RX_TRAINING_STATUS`` read 0xFF and only the boa
 such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
 overflow drops two cycles later, and the query then ends with RX_LINK_LOST at once, with
 no batch committed, rather than with the wait (``lane_slip_overflow``, 68 bits). A
-forwarded clock that is missing or stops ends the query with RX_CLOCK_LOST at once, not
-with the wait.
+forwarded clock that is missing or stops ends the query at once, not with the wait: with
+RX_CLOCK_LOST while ``rx_pll_locked`` stays high, and with DOMAIN_RESET and
+``STICKY_STATUS`` bit 17 when the rx PLL drops its lock first, as on the FPGA top.
 
 After TX_LINK_WAIT the egress far end's return pair was in sync but its receiver took
 none of our batches. The frame of the abort is then not acknowledged either, so the

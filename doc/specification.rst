@@ -549,9 +549,11 @@ read once, so there is no write-back. A double-bit error in either row of a cycl
 aborts the query with SRAM_UNCORRECTABLE. Only rows written by the query are read, so
 an error injected at a row address A aborts the query only when A < rows spilled.
 
-On a flush (an abort, or a reset of the engine or sram domain) the SRAM side first
-completes the bus cycles it has issued and waits out the read latency, so no read data
-of an aborted query reaches the next one.
+On an abort, and on a reset of the engine domain alone, the SRAM side first completes
+the bus cycles it has issued and waits out the read latency, so no read data of an
+aborted query reaches the next one. A reset of the sram domain ends them at once, so a
+write whose address has left the core may get no data beat. That row belongs to the
+aborted query and is never read.
 
 Merge and combiner
 ------------------
@@ -779,27 +781,31 @@ Ingress receiver (ours):
 
 * On ARM it increments its epoch (the counter is on the rx clock, reset only by the
   board reset) and sets expected = 0. It then sends RESTART(epoch) in every message
-  slot until it has received a batch of that epoch with a good CRC. While a delay
-  training runs it sends STATUS with XOFF = 1 in place of RESTART.
-* It commits a batch only when its CRC checks, it is well formed, its epoch is the
-  current one, its sequence number is the expected one, the query is armed, no LAST
-  batch has been committed, and the batch buffer has room for its rows and a marker
+  slot until it has received a batch of that epoch with a good CRC and trailer. While a
+  delay training runs it sends STATUS with XOFF = 1 in place of RESTART.
+* It commits a batch only when its CRC and trailer check, it is well formed, its epoch
+  is the current one, its sequence number is the expected one, the query is armed, no
+  LAST batch has been committed, and the batch buffer has room for its rows and a marker
   (free entries above its count). Commit increments expected. From the first commit on,
   every message slot that carries nothing else is ACK(expected - 1), and before it
   STATUS(expected).
 * A batch that fails its CRC or is malformed (a column other than data inside it, a
-  missing trailer) is answered with NAK(expected) while armed, whatever its epoch. A
-  batch with a good CRC of another epoch, or any batch while not armed, is dropped
-  without answer. A duplicate (current epoch, sequence behind expected) is dropped and
-  covered by the standing ACK(expected - 1). A gap, or a batch that finds no room, is
-  answered with NAK(expected). A NAK is held pending until its message slot, so
-  failures before that slot give one NAK, and a lost NAK is recovered by the sender's
-  timeout.
-* A batch with a good CRC in the current epoch aborts the query with RX_PROTOCOL,
-  whatever its sequence number, when its header count exceeds 256, the header count,
-  trailer count and payload rows differ, its query identifier differs from the armed
-  one, a reserved header or trailer byte is not 0, or it carries the expected sequence
-  number after the LAST batch was committed.
+  missing trailer) is answered with NAK(expected) while armed, whatever its epoch. So is
+  a batch with a good CRC whose trailer count differs from its header count or whose
+  reserved trailer bytes are not 0, because the CRC covers only the header and payload
+  and a line error in those trailer bytes cannot be told from a board fault. None of
+  these batches is committed, and each one that arrives while armed is counted in
+  ``RX_CRC_ERRORS``. A batch with a good CRC and trailer of another epoch, or any batch
+  while not armed, is dropped without answer. A duplicate (current epoch, sequence
+  behind expected) is dropped and covered by the standing ACK(expected - 1). A gap, or a
+  batch that finds no room, is answered with NAK(expected). A NAK is held pending until
+  its message slot, so failures before that slot give one NAK, and a lost NAK is
+  recovered by the sender's timeout.
+* A batch with a good CRC and trailer in the current epoch aborts the query with
+  RX_PROTOCOL, whatever its sequence number, when its header count exceeds 256, its
+  header count and payload rows differ, its query identifier differs from the armed
+  one, its reserved header byte is not 0, or it carries the expected sequence number
+  after the LAST batch was committed.
 * While the rx domain is in reset the return pair sends no valid symbols, and while
   the receiver is not armed or a delay training runs it sends STATUS with XOFF = 1, so
   the far end loses sync on a reset and gets no credit while unarmed or training.
@@ -828,9 +834,9 @@ Egress sender (ours):
   not yet sent or no longer held, and every message whose epoch bits differ from its
   own, are ignored. Messages are ignored also while no epoch is open, so the first
   batch of an epoch is sent whatever XOFF the far end showed before.
-* On an abort it discards every unacknowledged batch and sends the end-of-query frame
-  as the RESTART batch (sequence 0) of a new epoch, so no gap is left for the receiver
-  to NAK.
+* On an abort it discards every unacknowledged batch, finishes the batch on the lanes
+  and sends the end-of-query frame as the RESTART batch (sequence 0) of a new epoch, so
+  no gap is left for the receiver to NAK.
 * During a tx reset the lanes send no commas, so the far-end receiver loses sync.
 
 Egress receiver (far end, in the testbench): it accepts a RESTART batch with sequence 0
@@ -848,8 +854,11 @@ full egress batch (4.37 us to send, 1.9 us for the acknowledgement, below).
 Window: the egress replay buffer is 1,024 words of 64 bits in the unit's 4 block RAMs,
 cut into 8 slots of 128 words. A slot holds one batch of up to 1,024 payload bytes,
 packed 8 bytes to a word, byte 0 in bits 7:0. Batch indices count modulo 16 on both
-sides of the crossing, and batch j uses slot j mod 8. The slots are sized so that the
-link never waits for an acknowledgement at full rate:
+sides of the crossing, and batch j uses slot j mod 8. When an acknowledgement frees
+the slot of the batch that the framer is sending, the slot is handed back to the engine
+side only once the framer has finished that batch, so every sending of a batch carries
+the bytes of its first sending. The slots are sized so that the link never waits for an
+acknowledgement at full rate:
 
 * a full batch is 262 columns of 16.67 ns, 4.37 us,
 * from its last column to the freed slot on the engine side: the column queue and
@@ -910,18 +919,27 @@ A lane leaves hunting when its gearbox aligns on a comma, and is in sync after f
 more commas (K28.1, K28.5 or K28.7) at that alignment with no code or disparity error
 between them. Data symbols may come between the commas. In sync, every code, disparity
 or misplaced-comma error adds 1 to an error score, every run of 64 good symbols takes
-1 off it, and a score of 4 drops sync.
+1 off it, and a score of 4 drops sync. The decoder's running disparity follows the
+received symbol as IEEE 802.3 clause 36 sets it, the balanced sub-blocks 000111 and
+0011 ending positive and 111000 and 1100 negative as well as the unbalanced ones, so
+one line error adds one or two to a lane's score.
+
 The lanes are deskewed on the start column in queues of 8 symbols per lane, which
 absorb a skew of 4 symbol times. The rx link is up while every lane is in sync and the
-deskew is locked, and a queue overflow or a start or end column missing on one lane
-drops the lock. The lanes count as out of sync for the deskew while a delay training
-runs and after a training that failed a lane. Its loss while armed aborts the query
-with RX_LINK_LOST.
+deskew is locked. The lock drops on a queue overflow, on a lane out of sync, and on a
+column that carries K27.7, or K29.7, on five or more of the eight lanes but not on all
+of them. A column that carries K27.7 or K29.7 on some lanes, but neither on more than
+four, is a column other than data: inside a batch it makes the batch malformed (NAK),
+and between batches it is ignored. The lanes count as out of sync for the deskew while a
+delay training runs and after a training that failed a lane. The loss of the rx link
+while armed aborts the query with RX_LINK_LOST.
 
 The forwarded clock is watched from the engine domain, as given in the Clock and reset
 plan: a divider bit that changes every 8 ``clk_rx_word`` cycles is synchronized, and 33
 engine cycles without a change mark the clock as lost. Clock loss holds the rx domain
-in reset and aborts a query with RX_CLOCK_LOST. The flag clears after 8 more changes.
+in reset and aborts a query with RX_CLOCK_LOST, unless ``rx_pll_locked`` has fallen
+first, which ends it with DOMAIN_RESET (section "Link waits"). The flag clears after 8
+more changes.
 
 The egress return pair is sampled in four phases, and each phase aligns on K28.5 by
 itself with the same rules as a lane, except that it leaves hunting on its first
@@ -1023,19 +1041,24 @@ it. The abort:
 1. disarms the receiver and holds XOFF,
 2. flushes every pipeline and every crossing of the engine except the register
    crossing, the SRAM side completing its issued cycles as above,
-3. has the egress discard its unacknowledged batches and, once the egress link is up,
-   send the end-of-query frame with the cause as the RESTART batch of a new epoch,
+3. has the egress discard its unacknowledged batches and let the framer finish the
+   batch whose start column it has sent, after which the lanes send idles, and then
+   send the end-of-query frame with the cause at once, as the RESTART batch of a new
+   epoch, whether or not the return pair is in sync, and replay it after the timeout
+   until it is acknowledged or given up,
 4. ends the query when that frame is acknowledged, or without it after 65,536 engine
    cycles (1.31 ms) in a row in which the frame is not acknowledged and either the
    egress link is down or the frame has been sent and waits for its acknowledgement,
-   in which case the egress discards the frame, so it is never sent after the query
-   has ended,
+   in which case the egress discards the frame and lets the framer finish a sending
+   already started, so no sending of the frame starts after the query has ended,
 5. sets the last status code and bit n of ``STICKY_STATUS``, sweeps the tables and
    returns to idle.
 
 An aborted query's records are a prefix of the exact output, possibly empty. No FPGA
 reload is needed after any abort. An engine reset is not an abort of this kind: the
-query ends with no frame, and only ``STICKY_STATUS`` bit 16 records it.
+query ends with no frame, and only ``STICKY_STATUS`` bit 16 records it. The egress
+lanes then send idles at once, which cuts a batch on the lanes, and a tx reset makes
+the lanes constant 0.
 
 Link waits
 ~~~~~~~~~~
@@ -1053,8 +1076,9 @@ lost and aborts with RX_LINK_LOST. When the count reaches ``LINK_WAIT`` the quer
 with RX_LINK_WAIT. This covers lanes skewed beyond the deskew queues, lanes that send no
 commas while the forwarded clock runs, and a lane that failed its delay training,
 which keeps the link down until the host starts a training that passes every lane. A
-forwarded clock that is absent at the ARM or stops after it aborts with RX_CLOCK_LOST
-as before, whatever the count.
+forwarded clock that is absent at the ARM or stops after it aborts the query at once,
+whatever the count, with RX_CLOCK_LOST, or with DOMAIN_RESET when the rx PLL drops its
+lock first (Interface note, section "Where requests meet").
 
 The tx wait counts the engine cycles in which the egress sender holds a batch of the
 query that it has started to send at least once and that is not acknowledged, and no
@@ -1110,13 +1134,16 @@ clears its pointer, leaves only after it has seen the other side enter, and both
 are not ready until both have left. A side's reset counts as having entered the flush,
 and so does a clock-loss flag for the other side (``*_peer_lost``), so an abort
 completes even with the forwarded clock stopped. Only the crossing of that clock stays
-not ready until the clock returns and the rx domain has been reset.
+not ready until the clock returns and the rx domain has been reset. The transmit side
+of the replay buffer holds its flush until the framer has finished the batch it is
+sending, so the engine side writes no slot that the framer still reads. An engine reset
+cuts that batch instead.
 
 =================================  =============  =============  ===================================
 Crossing                           From           To             Flushed by an abort
 =================================  =============  =============  ===================================
 batch buffer and its pointers      rx             engine         yes
-replay buffer and its pointers     engine         tx             yes
+replay buffer and its pointers     engine         tx             yes, after the framer's batch
 SRAM write, read request, return   engine, sram   sram, engine   yes, with bus cycles completed
 arm, disarm, XOFF hold, link up,   engine, rx,    rx, tx,        no, levels, and event toggles are
 acknowledge toggles, events,       tx             engine         not counted while a buffer clears
@@ -1151,8 +1178,9 @@ only with the board reset. The Interface note, section "Per-domain resets", give
 rules seen by the host.
 
 A reset of the rx, tx or sram domain alone during a query aborts it with DOMAIN_RESET,
-or RX_CLOCK_LOST when the rx reset comes from the loss of the forwarded clock. After
-every engine reset the tables are swept before the engine reports ready.
+or RX_CLOCK_LOST when the rx reset comes from the loss of the forwarded clock while
+``rx_pll_locked`` stays high. After every engine reset the tables are swept before the
+engine reports ready.
 
 Clocks and monitors
 -------------------
@@ -1200,7 +1228,13 @@ abort may or may not have been counted.
 While ``MONITOR_CONTROL.enable`` is 0, ``clk_monitor`` is stopped and the figures hold
 their values, reads included. Rows counted meanwhile are lost to the monitors, and an
 ARM does not clear them. The model's figures therefore hold only for a query during
-which the enable was 1 from before its ARM to its end.
+which the enable was 1 from before its ARM to its end. When the enable returns to 1
+before the next ARM, the next monitor sample loads ``MONITOR_OCCUPANCY`` with the
+partition's ``OCCUPANCY``, and the other figures keep their values until the next
+ARM, with two exceptions. A level not yet reached whose insert count equals
+``INSERTS`` is reached as the monitor clock starts, with the partition row count of that
+cycle, and if an odd number of windows was completed while the clock was stopped,
+the first sample counts one more window with the hits of the last of them.
 
 A crossing row can be read in the engine cycle after the partition counted the row,
 and a window figure or the occupancy at most 11 engine cycles after it, so every figure

@@ -129,6 +129,14 @@ side has ``*_rst_n``, ``*_flush`` and ``*_peer_lost`` inputs as above and three 
 ``*_running`` (the side may transfer in this cycle), ``*_clear`` (hold pointers and
 queues at their empty state) and ``*_flushing``.
 
+8b/10b encoder (``line_encoder_8b10b``)
+---------------------------------------
+
+``line_encoder_8b10b`` is used only by the ingress unit testbench. Its ``symbol``
+follows ``data`` and ``control`` in the same cycle, bit 0 being bit a. The running
+disparity is a flop, negative after reset and advanced only while ``enable`` is 1. A
+control byte with no K code raises ``code_error`` and is sent as K28.5.
+
 Line sync (``line_sync``)
 -------------------------
 
@@ -482,7 +490,11 @@ stream of a batch into the replay buffer in 8-byte words. The replay buffer
 (``tech_ram_2clk``, 1,024 x 64) is written on the engine side and read on the transmit
 side. It has eight slots of 128 words, one batch of up to 1,024 payload bytes each, and
 batch j uses slot j mod 8. ``egress_transmit`` frames, encodes, replays and keeps the
-epoch, and ``egress_return`` with ``egress_return_phase`` receives the return pair.
+epoch, and ``egress_return`` with ``egress_return_phase`` receives the return pair. On a
+flush the transmit side holds the crossing in its flush until the framer has finished
+the batch it is sending, and it hands a freed slot back only after the framer is done
+with it. An engine reset, seen through the synchronized ``engine_up`` level, cuts the
+batch at once.
 The record format and the batch rules are in the Interface note, section "Egress
 batches and group records".
 

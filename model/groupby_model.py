@@ -63,6 +63,7 @@ RX_DOWN_EVENTS = {"rx_lane_skew", "rx_lanes_silent", "rx_lane_failed"}
 LINK_EVENTS_ONE = {"rx_lane_failed", "rx_board_late", "tx_receiver_dead", "host_abort_tx_wait"}
 LINK_EVENTS_TWO = {"rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold"}
 RESET_DOMAINS = {"engine", "rx", "tx", "sram", "usb"}
+LINE_ERROR_KINDS = {"data", "K28.5", "K27.7", "K29.7", "error"}
 
 
 # HASH
@@ -370,6 +371,8 @@ def parse_event(event):
         if not (0 <= lane < 8 and bits > 0):
             raise ValueError(f"lane_slip needs a lane of 0 to 7 and a positive number of bits: {event!r}")
         return (name, lane, bits)
+    if name == "line_error":
+        return parse_line_error(event)
     if name in LINK_EVENTS_ONE or name in LINK_EVENTS_TWO:
         return parse_link_event(event)
     if name == "reset":
@@ -378,6 +381,34 @@ def parse_event(event):
         batch = int(event[2], 16) if isinstance(event[2], str) else int(event[2])
         return (name, event[1], batch)
     raise ValueError(f"unknown event {name!r}")
+
+
+def parse_line_error(event):
+    """(line_error, batch, column, lane, mask, kind): the bits of mask inverted in the
+    10-bit symbol of one lane at a column of the batch (0 is the start column), on its
+    first sending only, where the corrupted symbol must decode as kind."""
+    if len(event) != 6:
+        raise ValueError(f"line_error takes a batch, a column, a lane, a bit mask and a kind: {event!r}")
+    batch, column, lane, mask = (int(a, 16) if isinstance(a, str) else int(a) for a in event[1:5])
+    kind = event[5]
+    if not (batch >= 0 and 0 <= column <= BATCH_ROWS_MAX + 3 and 0 <= lane < 8 and 0 < mask < 1 << 10):
+        raise ValueError(f"line_error needs a batch, a column of 0 to 259, a lane of 0 to 7 and a mask of 10 bits: {event!r}")
+    if kind not in LINE_ERROR_KINDS:
+        raise ValueError(f"line_error kind {kind!r} is not one of {sorted(LINE_ERROR_KINDS)}")
+    return ("line_error", batch, column, lane, mask, kind)
+
+
+def check_line_errors(q):
+    """A line error must fall in a column of its batch, and its batch must be sent."""
+    events = [parse_event(event) for event in q.events]
+    for event in events:
+        if event[0] != "line_error":
+            continue
+        batch, column = event[1], event[2]
+        if batch >= len(q.batches) or column > len(q.batches[batch]) + 3:
+            raise ValueError(f"line_error outside its batch: {event!r}")
+        if any(other[0] in ("crc_error", "drop_batch") and other[1] == batch for other in events):
+            raise ValueError(f"line_error in a batch with a crc_error or drop_batch on its first sending: {event!r}")
 
 
 def parse_link_event(event):
@@ -438,7 +469,7 @@ def rx_link_cause(q):
     if not (down or late or stops):
         return STATUS_OK, None
     if names & {"host_abort", "reset", "rx_clock_stop", "host_abort_merge", "sram_double", "usb_clock_stop",
-                "tx_receiver_dead", "tx_xoff_hold", "crc_error", "drop_batch"}:
+                "tx_receiver_dead", "tx_xoff_hold", "crc_error", "drop_batch", "line_error"}:
         raise ValueError("an rx link event cannot be combined with an event that needs the rx link up")
     if down:
         return (STATUS_RX_LINK_WAIT if rx_wait_outcome(q.link_wait) == "abort" else STATUS_OK), None
@@ -501,6 +532,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
     if 0 < q.link_wait <= HEALTHY_LINK_CYCLES + BOARD_START_CYCLES + LINK_SYNC_ALLOWANCE:
         raise ValueError(f"LINK_WAIT {q.link_wait} is too short for a healthy link to come up after a training")
     rx_cause, alternative = rx_link_cause(q)
+    check_line_errors(q)
 
     # Aborts at a batch boundary, host or domain reset, earliest first
     boundary_abort = None
@@ -941,6 +973,8 @@ def event_line(event):
         return f"E {event[0]} {event[1]:x} {event[2]:x}"
     if event[0] == "trace":
         return f"E trace {event[1]:x} {event[2]:x} {event[3]:x}"
+    if event[0] == "line_error":
+        return "E line_error %x %x %x %x %s" % event[1:]
     return f"E {event[0]} {event[1]:x}"
 
 

@@ -144,6 +144,18 @@ several meet in one engine cycle) and `rx_wait_outcome`.
   source S and post-trigger count P, and changes no expected result. The testbench checks
   partition groups (1 to 4) with the switch trigger (2) against its own record of the
   probed signals and fails any other setting.
+- `line_error N C L M K` inverts the bits of mask M (bit 0 is `a`, the first on the
+  wire) in the 10-bit symbol of lane L at column C of batch N, on its first sending only.
+  Column 0 is the start column, 1 the header, 2 the first row, and the trailer is at the
+  batch's row count plus 3. K is what the corrupted symbol must decode as at the lane's
+  running disparity: `data`, `K28.5`, `K27.7`, `K29.7` or `error` (a code or disparity
+  error). The traffic board prints the decode and fails the run on any other. Where the
+  mask gives K only at the other running disparity, the board sends one more idle column
+  before the batch, which flips the running disparity of every lane. The results do not
+  change, and the testbench counts the event like `crc_error` in the lower bounds of
+  `RX_CRC_ERRORS` and `RX_NAKS`. The model refuses a column outside the batch and a batch
+  that also has `crc_error` or `drop_batch`. A generator with `"values": [V, V]` gives
+  every row the value V, which sets the symbols of lanes 4 to 7.
 - The usb domain is reset only by the board reset, which resets every domain, so it
   cannot be reset alone at the core boundary. `reset usb N` is accepted by the model as
   having no effect, and the testbench fails a case that applies it.

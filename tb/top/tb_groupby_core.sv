@@ -1240,7 +1240,7 @@ module tb_groupby_core;
     logic [15:0]   offset;
     int            crc_events = 0;
     expected = expected_status[query];
-    foreach (events[i]) if (events[i].query == query && events[i].kind == EVENT_CRC_ERROR) crc_events++;
+    foreach (events[i]) if (events[i].query == query && events[i].kind inside {EVENT_CRC_ERROR, EVENT_LINE_ERROR}) crc_events++;
 
     if (eoq_index >= 0) begin
       eoq = received_eoq[eoq_index];

@@ -37,8 +37,13 @@ package tb_state_pkg;
     EVENT_LANE_SLIP,
     EVENT_RX_LANE_SKEW, EVENT_RX_LANES_SILENT, EVENT_RX_LANE_FAILED, EVENT_RX_CLOCK_STOP_TRAINING,
     EVENT_RX_BOARD_LATE, EVENT_TX_RECEIVER_DEAD, EVENT_TX_XOFF_HOLD, EVENT_HOST_ABORT_TX_WAIT,
-    EVENT_UNKNOWN
+    EVENT_UNKNOWN, EVENT_LINE_ERROR
   } tb_event_kind_t;
+
+  // What a line error's corrupted symbol must decode as, at the lane's running disparity
+  typedef enum logic [2:0] {
+    LINE_DATA, LINE_K28_5, LINE_K27_7, LINE_K29_7, LINE_ERROR
+  } tb_line_kind_t;
 
   typedef enum logic [2:0] {
     DOMAIN_ENGINE, DOMAIN_RX, DOMAIN_TX, DOMAIN_SRAM, DOMAIN_USB, DOMAIN_NONE
@@ -208,6 +213,29 @@ package tb_state_pkg;
     end
   endfunction
 
+  function automatic bit line_kind_from_name(input string name, output tb_line_kind_t kind);
+    kind = LINE_DATA;
+    case (name)
+      "data":  kind = LINE_DATA;
+      "K28.5": kind = LINE_K28_5;
+      "K27.7": kind = LINE_K27_7;
+      "K29.7": kind = LINE_K29_7;
+      "error": kind = LINE_ERROR;
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  function automatic string line_kind_name(input tb_line_kind_t kind);
+    case (kind)
+      LINE_DATA:  return "data";
+      LINE_K28_5: return "K28.5";
+      LINE_K27_7: return "K27.7";
+      LINE_K29_7: return "K29.7";
+      default:    return "error";
+    endcase
+  endfunction
+
   function automatic tb_domain_t domain_from_name(input string name);
     if (name == "engine") return DOMAIN_ENGINE;
     if (name == "rx") return DOMAIN_RX;
@@ -230,6 +258,7 @@ package tb_state_pkg;
     tb_event_t event_item;
     int    line_number = 0;
     bit    ok = 1;
+    tb_line_kind_t line_kind;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -373,6 +402,17 @@ package tb_state_pkg;
             if (tokens.size() != 4 || event_item.argument > 7 || event_item.second_argument == 0) begin
               $display("FAIL %s:%0d lane_slip needs a lane and a number of bits", path, line_number);
               ok = 0;
+            end
+          end
+          "line_error": begin
+            // batch, column and {kind, lane, mask} in the three arguments
+            event_item.kind = EVENT_LINE_ERROR;
+            if (tokens.size() != 7 || !line_kind_from_name(tokens[6], line_kind)) begin
+              $display("FAIL %s:%0d line_error needs a batch, a column, a lane, a mask and a kind", path, line_number);
+              ok = 0;
+            end else begin
+              event_item.second_argument = tokens[3].atohex();
+              event_item.third_argument = {5'd0, line_kind, 8'(tokens[4].atohex()), 16'(tokens[5].atohex())};
             end
           end
           "trace": begin

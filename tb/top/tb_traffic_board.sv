@@ -251,6 +251,110 @@ module tb_traffic_board
     end
   endfunction
 
+  // LINE ERRORS
+  // A line error inverts bits of one lane's 10-bit symbol on the first sending of its
+  // batch. Columns are numbered as they leave pending_symbols, so a planned error waits
+  // for its column number. Where the mask gives the intended kind only at the other
+  // running disparity, one idle column is put in front of the batch, because K28.5
+  // flips the running disparity of every lane.
+  typedef struct {
+    longint        column;
+    int            batch;                     // global index
+    int            batch_column;
+    int            lane;
+    logic [9:0]    mask;
+    tb_line_kind_t kind;
+  } line_error_t;
+
+  line_error_t line_errors[$];
+  longint      columns_taken = 0;             // columns taken from pending_symbols
+  longint      column_number = -1;            // of the column being serialized, -1 when idle
+
+  function automatic string symbol_name(input logic [8:0] symbol);
+    return $sformatf("%s%0d.%0d", symbol[8] ? "K" : "D", symbol[4:0], symbol[7:5]);
+  endfunction
+
+  function automatic tb_line_kind_t decoded_kind(input logic [9:0] code, input bit disparity, output logic [8:0] symbol);
+    decode_entry_t entry;
+    entry = decode_table[code];
+    symbol = entry[8:0];
+    if (!(disparity ? entry[10] : entry[9])) return LINE_ERROR;
+    if (!entry[8]) return LINE_DATA;
+    case (entry[7:0])
+      8'hBC:   return LINE_K28_5;
+      8'hFB:   return LINE_K27_7;
+      default: return LINE_K29_7;
+    endcase
+  endfunction
+
+  // Called right after build_batch on a first sending, with the batch at the end of
+  // pending_symbols.
+  function automatic void plan_line_errors(input int global_index);
+    line_error_t   item;
+    logic [8:0]    symbol, decoded;
+    logic [10:0]   encoded;
+    bit            disparity;
+    bit            flip = 1'b0;
+    int            columns, first;
+    tb_line_kind_t here, other;
+    columns = batches[global_index].count + 4;
+    first = pending_symbols.size() - 8 * columns;
+    foreach (events[i]) begin
+      if (events[i].kind != EVENT_LINE_ERROR || event_batch(events[i]) != global_index) continue;
+      item.batch = global_index;
+      item.batch_column = events[i].second_argument;
+      item.lane = events[i].third_argument[23:16];
+      item.mask = events[i].third_argument[9:0];
+      item.kind = tb_line_kind_t'(events[i].third_argument[26:24]);
+      if (item.batch_column >= columns || item.lane > 7) begin
+        check(0, $sformatf("line error at column %0d lane %0d of batch %0d, which has %0d columns",
+                           item.batch_column, item.lane, batches[global_index].sequence_number, columns));
+        continue;
+      end
+      disparity = lane_disparity[item.lane];
+      for (int c = 0; c < item.batch_column; c++) begin
+        encoded = encode_8b10b(pending_symbols[first + 8 * c + item.lane], disparity);
+        disparity = encoded[10];
+      end
+      symbol = pending_symbols[first + 8 * item.batch_column + item.lane];
+      here = decoded_kind(10'(encode_8b10b(symbol, disparity)) ^ item.mask, disparity, decoded);
+      other = decoded_kind(10'(encode_8b10b(symbol, !disparity)) ^ item.mask, !disparity, decoded);
+      if (here != item.kind && other == item.kind) flip = 1'b1;
+      line_errors.push_back(item);
+    end
+    if (flip) begin
+      $display("%t board: one more idle column before batch %0d for the running disparity of its line error",
+               $realtime, batches[global_index].sequence_number);
+      for (int l = 0; l < 8; l++) pending_symbols.push_front({1'b1, 8'hBC});
+    end
+    foreach (line_errors[i])
+      if (line_errors[i].batch == global_index)
+        line_errors[i].column = columns_taken + (pending_symbols.size() - 8 * columns) / 8 + line_errors[i].batch_column;
+  endfunction
+
+  function automatic logic [9:0] apply_line_errors(input int lane, input logic [8:0] symbol, input logic [9:0] code,
+                                                   input bit disparity);
+    logic [9:0]    corrupted;
+    logic [8:0]    decoded;
+    tb_line_kind_t kind;
+    corrupted = code;
+    for (int i = line_errors.size() - 1; i >= 0; i--) begin
+      if (line_errors[i].column != column_number || line_errors[i].lane != lane) continue;
+      corrupted = code ^ line_errors[i].mask;
+      kind = decoded_kind(corrupted, disparity, decoded);
+      $display("%t board: line error in batch %0d column %0d lane %0d, %s sent as %03h at %s disparity, mask %03h gives %03h, %s%s",
+               $realtime, batches[line_errors[i].batch].sequence_number, line_errors[i].batch_column, lane,
+               symbol_name(symbol), code, disparity ? "positive" : "negative", line_errors[i].mask, corrupted,
+               line_kind_name(kind), (kind == LINE_DATA) ? {" ", symbol_name(decoded)} : "");
+      check(kind == line_errors[i].kind,
+            $sformatf("line error in batch %0d column %0d lane %0d decodes as %s, intended %s",
+                      batches[line_errors[i].batch].sequence_number, line_errors[i].batch_column, lane,
+                      line_kind_name(kind), line_kind_name(line_errors[i].kind)));
+      line_errors.delete(i);
+    end
+    return corrupted;
+  endfunction
+
   function automatic bit can_send();
     if (!epoch_valid || xoff || current_query < 0) return 0;
     if (next_send >= queries[current_query].batch_count) return 0;
@@ -261,6 +365,12 @@ module tb_traffic_board
     int global_index;
     bit first;
     if (pending_symbols.size() == 0 && sending_batch >= 0) begin
+      foreach (line_errors[i])
+        if (line_errors[i].batch == sending_batch)
+          check(0, $sformatf("line error in batch %0d column %0d lane %0d never reached the wire",
+                             batches[sending_batch].sequence_number, line_errors[i].batch_column, line_errors[i].lane));
+      for (int i = line_errors.size() - 1; i >= 0; i--)
+        if (line_errors[i].batch == sending_batch) line_errors.delete(i);
       batch_first_sent[sending_batch] = 1'b1;
       sending_batch = -1;
       idle_columns = 1 + board_random(3);
@@ -282,12 +392,15 @@ module tb_traffic_board
         idle_columns = 2;
       end else begin
         build_batch(global_index, first && batch_has_event(EVENT_CRC_ERROR, global_index));
+        if (first) plan_line_errors(global_index);
         sending_batch = global_index;
       end
     end
+    column_number = -1;
     if (pending_symbols.size() > 0) begin
       k = pending_symbols[0][8];
       for (int l = 0; l < 8; l++) bytes[8 * l +: 8] = pending_symbols.pop_front();
+      column_number = columns_taken++;
     end else begin
       if (idle_columns > 0) idle_columns--;
       bytes = {8{8'hBC}};
@@ -303,8 +416,10 @@ module tb_traffic_board
     next_column(bytes, k);
     for (int l = 0; l < 8; l++) begin
       encoded = encode_8b10b({k, bytes[8 * l +: 8]}, lane_disparity[l]);
-      lane_disparity[l] = encoded[10];
       code = encoded[9:0];
+      if (column_number >= 0 && line_errors.size() > 0)
+        code = apply_line_errors(l, {k, bytes[8 * l +: 8]}, code, lane_disparity[l]);
+      lane_disparity[l] = encoded[10];
       for (int b = 0; b < 10; b++) lane_bits[l].push_back(code[b]);
     end
   endfunction

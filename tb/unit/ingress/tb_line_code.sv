@@ -104,6 +104,51 @@ module tb_line_code;
   crc32 #(.BYTES(4)) crc_narrow (.crc_in(crc32_in), .data(crc32_data), .crc_out(crc32_out));
   crc8      crc_message (.crc_in(crc8_in), .data(crc8_data), .crc_out(crc8_out));
 
+  // Sends the stream from a reset decoder, at positive disparity after a lead-in D0.1,
+  // with one bit of one symbol inverted. Returns the symbols flagged from it on, the
+  // distance of the last flagged one from it, and whether a symbol before it was
+  // flagged, a byte from two symbols after it was wrong or the final running disparity
+  // differs from the sender's.
+  task automatic neutral_stream(input logic [7:0] values [$], input int start, input int position, input int bit_index,
+                                output int flagged, output int last, output bit wrong);
+    bit         rd = 0;
+    int         sent = 0, received = 0, corrupted;
+    logic [7:0] expected [$];
+    flagged = 0;
+    last = -1;
+    wrong = 0;
+    corrupted = position + start;
+    @(negedge clk);
+    decode_valid_in = 0;
+    rst_n = 0;
+    #1 rst_n = 1;
+    if (start != 0) expected.push_back(8'h20);
+    foreach (values[i]) expected.push_back(values[i]);
+    while (received < expected.size()) begin
+      @(negedge clk);
+      decode_valid_in = sent < expected.size();
+      if (decode_valid_in) begin
+        decode_symbol = reference_encode(expected[sent], 0, rd);
+        if (sent == corrupted) decode_symbol[bit_index] = ~decode_symbol[bit_index];
+        sent++;
+      end
+      @(posedge clk); #1;
+      if (decode_valid) begin
+        if (decode_code_error || decode_disparity_error) begin
+          if (received < corrupted) wrong = 1;
+          else begin
+            flagged++;
+            last = received - corrupted;
+          end
+        end
+        if (received > corrupted + 1 && (decode_control || decode_data != expected[received])) wrong = 1;
+        received++;
+      end
+    end
+    decode_valid_in = 0;
+    if (decoder.disparity != rd) wrong = 1;
+  endtask
+
   // CRC over a byte string through the two widths
   byte unsigned message [$];
   function automatic logic [31:0] expected_crc(input int which);
@@ -286,6 +331,46 @@ module tb_line_code;
         end
       $display("single-bit errors: %0d flagged, %0d decode to another legal code", caught, aliased);
       if (caught <= aliased) fail("too few corrupted symbols flagged");
+    end
+
+    // LINE ERROR IN A NEUTRAL STREAM
+    // D.x.3 and D.7.y end a sub-block with 1100, 0011, 111000 or 000111, which sets the
+    // running disparity. After one corrupted symbol the decoder must agree with the
+    // sender again by the end of the next symbol, so each single-bit error in such a
+    // stream costs at most two flagged symbols and none from the second symbol after it.
+    begin
+      logic [7:0] streams [4][$];
+      string      names [4] = '{"D22.3", "D19.3", "D7.y", "D.x.3 and D.7.y"};
+      int         trials = 0, worst = 0;
+      streams[0] = {};
+      streams[1] = {};
+      streams[2] = {};
+      streams[3] = {};
+      for (int n = 0; n < 24; n++) begin
+        streams[0].push_back(8'h76);
+        streams[1].push_back(8'h73);
+        streams[2].push_back({3'(n), 5'd7});
+        streams[3].push_back(($urandom_range(1) == 0) ? {3'd3, 5'($urandom_range(31))} : {3'($urandom_range(7)), 5'd7});
+      end
+      for (int stream = 0; stream < 4; stream++) begin
+        int stream_worst = 0;
+        for (int start = 0; start < 2; start++)
+          for (int position = 2; position < 8; position++)
+            for (int b = 0; b < 10; b++) begin
+              int flagged, last;
+              bit wrong;
+              neutral_stream(streams[stream], start, position, b, flagged, last, wrong);
+              trials++;
+              if (flagged > stream_worst) stream_worst = flagged;
+              if (flagged > 2 || last > 1 || wrong)
+                fail($sformatf("%s stream at %s disparity, bit %0d of symbol %0d inverted: %0d symbols flagged, the last %0d after it%s",
+                               names[stream], start ? "positive" : "negative", b, position, flagged, last,
+                               wrong ? ", and a wrong byte, disparity or earlier flag" : ""));
+            end
+        $display("neutral stream %s: at most %0d symbols flagged after one inverted bit", names[stream], stream_worst);
+        if (stream_worst > worst) worst = stream_worst;
+      end
+      $display("neutral streams: %0d single-bit errors, at most %0d symbols flagged after one", trials, worst);
     end
 
     // KNOWN CODE

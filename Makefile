@@ -29,7 +29,8 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               link_wait_rx_late link_wait_rx_edge link_wait_tx_dead_receiver link_wait_tx_xoff \
               link_wait_tx_host_abort link_wait_off_late_board \
               line_error_d22_3_disparity line_error_d19_3_disparity line_error_trailer_reserved \
-              line_error_trailer_count line_error_k29_7_payload line_error_k27_7_payload
+              line_error_trailer_count line_error_k29_7_payload line_error_k27_7_payload \
+              line_error_start_column line_error_end_column
 LONG_CASES := spill_64_runs
 
 .PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc mutations model release clean

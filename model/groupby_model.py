@@ -555,9 +555,10 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
         elif name == "rx_clock_stop":
             candidate = (event[1], STATUS_RX_CLOCK_LOST)
         elif name == "lane_slip":
-            # The lane is slipped beyond the deskew queues from before the ARM, so no
-            # lock holds and no batch is committed.
-            candidate = (-1, STATUS_RX_LINK_LOST)
+            # The lane is slipped beyond the deskew queues from before the ARM, so the
+            # deskew never locks and the rx wait ends the query with no batch committed.
+            rx_wait_outcome(q.link_wait)
+            candidate = (-1, STATUS_RX_LINK_WAIT)
         elif name == "usb_clock_stop":
             continue                    # a usb reset leaves the query running
         elif name == "sram_double":

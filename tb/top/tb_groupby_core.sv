@@ -1239,8 +1239,14 @@ module tb_groupby_core;
     logic [31:0]   data;
     logic [15:0]   offset;
     int            crc_events = 0;
+    int            nak_events = 0;
     expected = expected_status[query];
-    foreach (events[i]) if (events[i].query == query && events[i].kind inside {EVENT_CRC_ERROR, EVENT_LINE_ERROR}) crc_events++;
+    // A line error in a start column hides its batch, which the next batch's gap NAK answers
+    foreach (events[i])
+      if (events[i].query == query && events[i].kind inside {EVENT_CRC_ERROR, EVENT_LINE_ERROR}) begin
+        nak_events++;
+        if (!(events[i].kind == EVENT_LINE_ERROR && events[i].second_argument == 0)) crc_events++;
+      end
 
     if (eoq_index >= 0) begin
       eoq = received_eoq[eoq_index];
@@ -1328,7 +1334,7 @@ module tb_groupby_core;
     read_register(RX_CRC_ERRORS, data);
     check(data >= crc_events, $sformatf("query %0d RX_CRC_ERRORS %0d, at least %0d injected", query, data, crc_events));
     read_register(RX_NAKS, data);
-    check(data >= crc_events, $sformatf("query %0d RX_NAKS %0d, at least %0d CRC errors injected", query, data, crc_events));
+    check(data >= nak_events, $sformatf("query %0d RX_NAKS %0d, at least %0d CRC or line errors injected", query, data, nak_events));
     // no single-bit error is injected, so nothing may have been corrected
     expect_register(SRAM_CORRECTED, 32'h0, "SRAM_CORRECTED");
     read_register(LINK_STATUS, data);

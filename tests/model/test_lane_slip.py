@@ -5,13 +5,13 @@ import pytest
 from model.groupby_model import Query, check, expand, parse_event, run_query
 from rules import batches_of
 
-RX_LINK_LOST = 2
+RX_LINK_WAIT = 12
 
 
 def test_lane_slip_commits_nothing():
     rows = [(key, key) for key in range(600)]
     result = run_query(Query(7, [1024] * 4, batches_of(rows), [("lane_slip", 0, 68)]))
-    assert result.status == RX_LINK_LOST
+    assert result.status == RX_LINK_WAIT
     assert result.rows_committed == 0
     assert result.records == []
 
@@ -19,8 +19,14 @@ def test_lane_slip_commits_nothing():
 def test_lane_slip_comes_before_a_later_abort():
     rows = [(key, key) for key in range(600)]
     result = run_query(Query(7, [1024] * 4, batches_of(rows), [("host_abort", 2), ("lane_slip", 3, 68)]))
-    assert result.status == RX_LINK_LOST
+    assert result.status == RX_LINK_WAIT
     assert result.rows_committed == 0
+
+
+def test_lane_slip_without_link_wait_is_refused():
+    rows = [(key, key) for key in range(600)]
+    with pytest.raises(ValueError):
+        run_query(Query(7, [1024] * 4, batches_of(rows), [("lane_slip", 0, 68)], link_wait=0))
 
 
 @pytest.mark.parametrize("event", [("lane_slip", 8, 68), ("lane_slip", 0, 0), ("lane_slip", 0)])

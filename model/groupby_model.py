@@ -57,12 +57,16 @@ ENGINE_CYCLES_PER_MICROSECOND = 50
 HAVING_FIELDS = {"count": 0, "sum": 1}
 HAVING_OFF = (0, 0, 0, 0)
 
-TRANSPORT_EVENTS = {"crc_error", "drop_batch", "return_error", "xoff", "drift"}
+TRANSPORT_EVENTS = {"crc_error", "drop_batch", "return_error", "xoff", "drift", "far_end_nak_first"}
 HOST_EVENTS = {"host_poll", "first_access", "usb_host", "register_map"}
 RX_DOWN_EVENTS = {"rx_lane_skew", "rx_lanes_silent", "rx_lane_failed"}
 LINK_EVENTS_ONE = {"rx_lane_failed", "rx_board_late", "tx_receiver_dead", "host_abort_tx_wait"}
 LINK_EVENTS_TWO = {"rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold"}
 RESET_DOMAINS = {"engine", "rx", "tx", "sram", "usb"}
+# Causes of an abort started with a record batch on the egress lanes: a host abort, the
+# egress return pair held at constant 0, or a DOMAIN_RESET of the rx or sram domain
+LANES_ABORT_STATUS = {"host": STATUS_HOST_ABORT, "return": STATUS_TX_LINK_LOST,
+                      "rx": STATUS_DOMAIN_RESET, "sram": STATUS_DOMAIN_RESET}
 
 
 # HASH
@@ -372,6 +376,11 @@ def parse_event(event):
         return (name, lane, bits)
     if name in LINK_EVENTS_ONE or name in LINK_EVENTS_TWO:
         return parse_link_event(event)
+    if name == "abort_on_lanes":
+        if len(event) != 3 or event[1] not in LANES_ABORT_STATUS:
+            raise ValueError(f"abort_on_lanes takes a cause ({', '.join(sorted(LANES_ABORT_STATUS))}) and a batch count: {event!r}")
+        batches = int(event[2], 16) if isinstance(event[2], str) else int(event[2])
+        return (name, event[1], batches)
     if name == "reset":
         if len(event) != 3 or event[1] not in RESET_DOMAINS:
             raise ValueError(f"reset takes a domain and a batch: {event!r}")
@@ -438,7 +447,7 @@ def rx_link_cause(q):
     if not (down or late or stops):
         return STATUS_OK, None
     if names & {"host_abort", "reset", "rx_clock_stop", "host_abort_merge", "sram_double", "usb_clock_stop",
-                "tx_receiver_dead", "tx_xoff_hold", "crc_error", "drop_batch"}:
+                "tx_receiver_dead", "tx_xoff_hold", "crc_error", "drop_batch", "abort_on_lanes"}:
         raise ValueError("an rx link event cannot be combined with an event that needs the rx link up")
     if down:
         return (STATUS_RX_LINK_WAIT if rx_wait_outcome(q.link_wait) == "abort" else STATUS_OK), None
@@ -469,7 +478,7 @@ def tx_link_cause(q):
     holds = [event for event in events if event[0] == "tx_xoff_hold"]
     if len(aborts) > 1 or names.count("tx_receiver_dead") > 1 or len(holds) > 1:
         raise ValueError("each egress link event once a query")
-    if dead and ({"sram_double", "host_abort_merge"} & set(names) or holds):
+    if dead and ({"sram_double", "host_abort_merge", "abort_on_lanes"} & set(names) or holds):
         raise ValueError("tx_receiver_dead leaves no merge event to test")
     if aborts and not dead:
         raise ValueError("host_abort_tx_wait needs a running tx wait, so tx_receiver_dead")
@@ -511,8 +520,15 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
         name = event[0]
         if name == "host_abort_merge":
             if merge_abort is not None:
-                raise ValueError("one host_abort_merge a query")
+                raise ValueError("one host_abort_merge or abort_on_lanes a query")
             merge_abort = event[1]
+            merge_abort_status = STATUS_HOST_ABORT
+            continue
+        if name == "abort_on_lanes":
+            if merge_abort is not None:
+                raise ValueError("one host_abort_merge or abort_on_lanes a query")
+            merge_abort = event[2]
+            merge_abort_status = LANES_ABORT_STATUS[event[1]]
             continue
         if name == "host_abort":
             candidate = (event[1], STATUS_HOST_ABORT)
@@ -625,7 +641,7 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
     # The host abort in the merge must find the merge running, so it needs an ingest
     # that completes, no other abort to race with and more record batches than it waits for.
     if merge_abort is not None and (status != STATUS_OK or boundary_abort is not None):
-        raise ValueError("host_abort_merge needs a query that reaches the merge with no other abort")
+        raise ValueError("host_abort_merge and abort_on_lanes need a query that reaches the merge with no other abort")
     merge_records = []
     dropped_keys = []
     if ingest_complete:
@@ -646,8 +662,8 @@ def run_query(q, row_limit=ROW_LIMIT, spill_capacity=SPILL_ROWS_MAX):
             raise ValueError(f"tx_xoff_hold after {event[1]} record batches, which the query does not exceed")
     if merge_abort is not None:
         if merge_abort >= len(egress_batches(merge_records)):
-            raise ValueError(f"host_abort_merge {merge_abort} waits for more record batches than the query sends")
-        status = STATUS_HOST_ABORT
+            raise ValueError(f"an abort after {merge_abort} record batches waits for more record batches than the query sends")
+        status = merge_abort_status
     records = merge_records if status == STATUS_OK else []
 
     return Result(records=records, partitions=statistics, status=status,
@@ -935,8 +951,8 @@ def queries_from_case(case):
 
 
 def event_line(event):
-    if event[0] == "reset":
-        return f"E reset {event[1]} {event[2]:x}"
+    if event[0] in ("reset", "abort_on_lanes"):
+        return f"E {event[0]} {event[1]} {event[2]:x}"
     if event[0] in ("rx_clock_stop", "usb_clock_stop", "lane_slip") or event[0] in LINK_EVENTS_TWO:
         return f"E {event[0]} {event[1]:x} {event[2]:x}"
     if event[0] == "trace":

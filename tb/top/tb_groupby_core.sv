@@ -755,6 +755,16 @@ module tb_groupby_core;
                            engine_accesses, `TB_CORE.engine_address, engine_requests, engine_request_address));
     end
 
+  // The far end may see a batch cut only during an engine or tx reset, which starts at
+  // a DOMAIN_RESET write with bit 0 or 2 set and ends at the write that clears both.
+  always @(posedge clk_usb)
+    if (request_valid && request_ready && request_write && request_address == DOMAIN_RESET && board_reset_released) begin
+      if (request_data[0] || request_data[2]) begin
+        if (!u_egress.lanes_reset_level) u_egress.lanes_reset_count++;
+        u_egress.lanes_reset_level = 1'b1;
+      end else u_egress.lanes_reset_level = 1'b0;
+    end
+
   // The FIFO chip stops usb_clock. The usb domain must be reset by the clock detector
   // alone, the query must run on to exact results, and STICKY_STATUS must show every
   // cause that the engine holds unread in CAUSE as soon as the bus takes a request
@@ -859,6 +869,7 @@ module tb_groupby_core;
   int         merge_abort_query = -1;
   int         merge_abort_state = -1;        // engine state left for the abort, -1 before it
   int         merge_abort_batches = -1;      // record batches received before the abort
+  string      merge_abort_cause = "host ABORT";
   logic [3:0] engine_state_sampled = '0;
   bit         planted_abort_state = 1'b0;
 
@@ -876,6 +887,7 @@ module tb_groupby_core;
     merge_abort_query   = query;
     merge_abort_state   = -1;
     merge_abort_batches = batches_wanted;
+    merge_abort_cause   = "host ABORT";
 
     // With no batch to wait for, the abort waits for the merge to start instead
     if (batches_wanted == 0)
@@ -908,8 +920,100 @@ module tb_groupby_core;
       $display("planted fault: host abort expected in engine state %0d", expected_state);
     end
     check(merge_abort_state == expected_state,
-          $sformatf("query %0d host ABORT took effect in engine state %0d, expected %0d", query, merge_abort_state, expected_state));
-    $display("%t query %0d host ABORT took effect in engine state %0d", $realtime, query, merge_abort_state);
+          $sformatf("query %0d %s took effect in engine state %0d, expected %0d", query, merge_abort_cause, merge_abort_state, expected_state));
+    $display("%t query %0d %s took effect in engine state %0d", $realtime, query, merge_abort_cause, merge_abort_state);
+  endfunction
+
+  // ABORT WITH A BATCH ON THE LANES
+  // Once the far end holds k record batches of the query, the abort is started at the
+  // next start column it sees, and the far end's place in that batch is taken when the
+  // engine enters the abort state. The batch must then still have 16 columns to go, so
+  // that the flush reaches the framer before the batch's end column.
+  localparam realtime RETURN_HELD_NS = 20000.0;
+
+  int          lanes_abort_margin = 16;          // a planted fault raises it beyond any batch
+
+  int          lanes_abort_query = -1;
+  int          lanes_abort_columns = -3;        // columns to the end column at the abort, -3 before it
+  logic [15:0] lanes_abort_sequence;
+  realtime     lanes_abort_time;
+
+  always @(posedge clk_engine)
+    if (lanes_abort_query >= 0 && lanes_abort_columns == -3 && `TB_CORE.u_query_control.state == 4'd6) begin
+      lanes_abort_columns = u_egress.columns_to_end();
+      lanes_abort_sequence = u_egress.frame_sequence();
+      lanes_abort_time = $realtime;
+    end
+
+  task automatic abort_on_lanes(input int query, input tb_event_t item);
+    int      received = 0;
+    int      next = 0;
+    int      starts;
+    string   cause;
+    realtime start = $realtime;
+    while (received < item.argument && $realtime - start < query_timeout_us * 1000.0) begin
+      while (next < received_batches.size()) begin
+        if (received_batches[next].query == query && !received_batches[next].flags[FLAG_EOQ]) received++;
+        next++;
+      end
+      if (received < item.argument) @(posedge clk_usb);
+    end
+    check(received >= item.argument, $sformatf("query %0d: %0d of the %0d record batches before the abort received",
+                                               query, received, item.argument));
+    starts = u_egress.start_columns;
+    while (u_egress.start_columns == starts && $realtime - start < query_timeout_us * 1000.0) @(posedge clk_tx_word);
+
+    lanes_abort_query   = query;
+    lanes_abort_columns = -3;
+    merge_abort_query   = query;
+    merge_abort_state   = -1;
+    merge_abort_batches = item.argument;
+    case (item.second_argument)
+      LANES_ABORT_HOST: begin
+        cause = "host ABORT";
+        write_register(CONTROL, 32'h2);
+      end
+      LANES_ABORT_RETURN: begin
+        cause = "egress return pair constant 0";
+        u_egress.return_held = 1'b1;
+        drop_unsent_acks();
+      end
+      default: begin
+        cause = (item.domain == DOMAIN_RX) ? "DOMAIN_RESET of the rx domain" : "DOMAIN_RESET of the sram domain";
+        pulse_domain_reset(item.domain, query);
+      end
+    endcase
+    merge_abort_cause = cause;
+    $display("%t query %0d: %s started at a start column after %0d record batches", $realtime, query, cause, received);
+
+    start = $realtime;
+    while (lanes_abort_columns == -3 && $realtime - start < 100000.0) @(posedge clk_usb);
+    check(lanes_abort_columns >= lanes_abort_margin,
+          $sformatf("query %0d: the abort found %0s, not a batch with at least %0d columns to go", query,
+                    (lanes_abort_columns == -3) ? "no abort state within 100 us"
+                    : (lanes_abort_columns == -1) ? "no batch on the lanes"
+                    : (lanes_abort_columns == -2) ? "a batch whose header had not arrived"
+                    : $sformatf("%0d columns left", lanes_abort_columns), lanes_abort_margin));
+    if (lanes_abort_columns >= 0)
+      $display("%t query %0d: abort state entered with batch %h on the lanes, %0d columns before its end column", lanes_abort_time,
+               query, lanes_abort_sequence, lanes_abort_columns);
+    if (item.second_argument == LANES_ABORT_RETURN) begin
+      while ($realtime - lanes_abort_time < RETURN_HELD_NS) @(posedge clk_usb);
+      u_egress.return_held = 1'b0;
+      $display("%t query %0d: egress return pair sends messages again", $realtime, query);
+    end
+    lanes_abort_query = -1;
+  endtask
+
+  // ACKs whose 50 bits were still leaving when the return pair went to 0 never reach the
+  // sender, so they are taken out of the list that bounds records sent.
+  localparam realtime MESSAGE_NS = 340.0;
+
+  function automatic void drop_unsent_acks();
+    while (egress_ack_time.size() > 0 && egress_ack_time[egress_ack_time.size() - 1] > $realtime - MESSAGE_NS) begin
+      void'(egress_ack_time.pop_back());
+      void'(egress_ack_batches.pop_back());
+    end
   endfunction
 
   task automatic run_events(input int query);
@@ -919,6 +1023,10 @@ module tb_groupby_core;
       if (events[i].query != query) continue;
       if (events[i].kind == EVENT_HOST_ABORT_MERGE) begin
         abort_in_merge(query, events[i].argument);
+        continue;
+      end
+      if (events[i].kind == EVENT_ABORT_ON_LANES) begin
+        abort_on_lanes(query, events[i]);
         continue;
       end
       if (!(events[i].kind inside {EVENT_HOST_ABORT, EVENT_RESET, EVENT_RX_CLOCK_STOP, EVENT_USB_CLOCK_STOP})) continue;
@@ -1293,7 +1401,8 @@ module tb_groupby_core;
       else
         check(data[expected.status], $sformatf("query %0d STICKY_STATUS %h lacks bit %0d", query, data, expected.status));
       foreach (events[i])
-        if (events[i].query == query && events[i].kind == EVENT_RESET && events[i].domain inside {DOMAIN_RX, DOMAIN_TX, DOMAIN_SRAM})
+        if (events[i].query == query && events[i].kind inside {EVENT_RESET, EVENT_ABORT_ON_LANES}
+            && events[i].domain inside {DOMAIN_RX, DOMAIN_TX, DOMAIN_SRAM})
           check(data[16 + int'(events[i].domain)], $sformatf("query %0d STICKY_STATUS %h lacks the domain reset bit %0d", query, data, 16 + int'(events[i].domain)));
       if (query == rx_clock_stop_query)
         check(data[17], $sformatf("query %0d STICKY_STATUS %h lacks the rx reset bit after the clock loss", query, data));
@@ -2790,6 +2899,8 @@ module tb_groupby_core;
       else if (plant == "training_centre" && lane_timing_given) training_plant = 1'b1;
       else if (plant == "trace_alignment" && global_event_argument(EVENT_TRACE, -1) >= 0) trace_plant = 1'b1;
       else if (link_wait_plant(plant)) ;
+      else if (plant == "resend_overlap" && global_event_argument(EVENT_FAR_END_NAK_FIRST, 0) != 0) u_egress.overlap_plant = 1'b1;
+      else if (plant == "lanes_abort_margin" && global_event_argument(EVENT_ABORT_ON_LANES, -1) >= 0) lanes_abort_margin = 1000;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();

@@ -103,6 +103,39 @@ module tb_link_receiver
   realtime     frame_start_time = 0.0;
   int          xoff_hold_cycles = 0;
 
+  // SENDINGS
+  // Every sending of an egress batch is compared with the first sending of its epoch
+  // and sequence number, whether it is committed, NAKed or dropped as a duplicate.
+  frame_t      first_sendings[int];         // sequence number -> frame, sending epoch only
+  int          sending_counts[int];
+  logic [7:0]  sending_epoch = 8'h00;
+  bit          sending_epoch_valid = 1'b0;
+  int          sendings_compared = 0;
+  int          first_sendings_naked = 0;
+
+  // ACKNOWLEDGE DURING A RESEND
+  // ACKs built while a batch is being received, kept until its end column decides
+  // whether it was a third or later sending of a batch that they cover.
+  logic [15:0] frame_ack_sequence[$];
+  realtime     frame_ack_time[$];
+  int          resend_overlaps = 0;         // of the armed query
+  bit          overlap_plant = 1'b0;        // a planted fault that ignores every ACK
+
+  // BATCH CUTS
+  // A start column commits the sender to the whole batch. Only an engine or tx reset may
+  // cut it, so the testbench raises lanes_reset_level from its DOMAIN_RESET write of bit 0
+  // or 2 until the write that clears them, and counts those writes.
+  bit          lanes_reset_level = 1'b0;
+  int          lanes_reset_count = 0;
+  int          frame_reset_count = 0;
+  bit          frame_cut_seen = 1'b0;
+  int          start_columns = 0;
+  int          batches_cut = 0;
+  int          cuts_excused = 0;
+
+  // RETURN PAIR HELD LOW
+  bit          return_held = 1'b0;
+
   bit trace = 1'b0;
 
   initial begin
@@ -124,6 +157,7 @@ module tb_link_receiver
   // The egress far end keeps its epoch and expected sequence through a loss of lane
   // sync, or a replay of sequence 0 whose ACK was lost would be taken twice.
   function automatic void lose_sync();
+    if (frame_state == BODY) batch_cut("lane sync lost");
     for (int l = 0; l < LANES; l++) begin
       aligned[l] = 1'b0;
       lane_queue[l].delete();
@@ -167,6 +201,116 @@ module tb_link_receiver
         take_symbol(l);
       end
     end
+  endfunction
+
+  // BATCH CUTS
+  function automatic string column_text(input logic [9:0] symbols[LANES]);
+    string text = "";
+    for (int l = 0; l < LANES; l++)
+      text = {text, (l == 0) ? "" : " ", symbols[l][9] ? "error" : $sformatf("%s%02h", symbols[l][8] ? "K" : "D", symbols[l][7:0])};
+    return text;
+  endfunction
+
+  function automatic void batch_cut(input string what);
+    string batch;
+    if (INGRESS || frame_cut_seen) return;
+    frame_cut_seen = 1'b1;
+    batches_cut++;
+    if (lanes_reset_level || lanes_reset_count != frame_reset_count) begin
+      cuts_excused++;
+      if (trace) $display("%t %m: batch cut during an engine or tx reset: %s", $realtime, what);
+      return;
+    end
+    batch = (column_index >= HEADER_COLUMNS) ? $sformatf("%h of epoch %h", {frame_bytes[1], frame_bytes[0]}, frame_bytes[6])
+                                             : "with its header not yet received";
+    check(0, $sformatf("egress batch %s cut at column %0d after its start column (end column at %0d, started %0.3f us): %s",
+                       batch, column_index + 1, (column_index >= HEADER_COLUMNS) ? HEADER_COLUMNS + payload_columns + 1 : -1,
+                       frame_start_time / 1000.0, what));
+  endfunction
+
+  // Remaining columns of the batch being received before its end column, -2 while its
+  // header is still to come and -1 between batches.
+  function automatic int columns_to_end();
+    if (frame_state != BODY) return -1;
+    if (column_index < HEADER_COLUMNS) return -2;
+    return HEADER_COLUMNS + payload_columns - column_index;
+  endfunction
+
+  function automatic logic [15:0] frame_sequence();
+    return (frame_state == BODY && column_index >= HEADER_COLUMNS) ? {frame_bytes[1], frame_bytes[0]} : 16'hFFFF;
+  endfunction
+
+  // SENDINGS
+  // Returns the sending number of the frame just received, 1 for the first.
+  function automatic int compare_sending(input int payload_bytes);
+    logic [15:0] sequence_number = {frame_bytes[1], frame_bytes[0]};
+    logic [7:0]  batch_epoch = frame_bytes[6];
+    frame_t      first;
+    int          key = int'(sequence_number);
+    int          difference = -1;
+    int          offset;
+    string       part;
+    if (!sending_epoch_valid || batch_epoch != sending_epoch) begin
+      first_sendings.delete();
+      sending_counts.delete();
+      sending_epoch = batch_epoch;
+      sending_epoch_valid = 1'b1;
+    end
+    if (!first_sendings.exists(key)) begin
+      first_sendings[key] = frame_bytes;
+      sending_counts[key] = 1;
+      if (first_sendings.exists(int'(sequence_number - 16'(FRAMES_KEPT)))) begin
+        first_sendings.delete(int'(sequence_number - 16'(FRAMES_KEPT)));
+        sending_counts.delete(int'(sequence_number - 16'(FRAMES_KEPT)));
+      end
+      return 1;
+    end
+    sending_counts[key]++;
+    sendings_compared++;
+    first = first_sendings[key];
+    for (int i = 0; i < frame_bytes.size() && i < first.size() && difference < 0; i++)
+      if (frame_bytes[i] !== first[i]) difference = i;
+    if (difference < 0 && frame_bytes.size() != first.size())
+      difference = (frame_bytes.size() < first.size()) ? frame_bytes.size() : first.size();
+    if (difference >= 0) begin
+      offset = difference;
+      part = "header";
+      if (offset >= 8 && offset < 8 + payload_bytes) begin
+        offset -= 8;
+        part = "payload";
+      end else if (offset >= 8) begin
+        offset -= 8 + payload_bytes;
+        part = "trailer";
+      end
+      check(0, $sformatf("egress batch %h of epoch %h, sending %0d: %s byte %0d is %s, %s in the first sending (%0d and %0d frame bytes)",
+                         sequence_number, batch_epoch, sending_counts[key], part, offset,
+                         (difference < frame_bytes.size()) ? $sformatf("%02h", frame_bytes[difference]) : "missing",
+                         (difference < first.size()) ? $sformatf("%02h", first[difference]) : "missing",
+                         frame_bytes.size(), first.size()));
+    end else checks_passed++;
+    return sending_counts[key];
+  endfunction
+
+  // An ACK that covers the batch and reaches the sender before the batch's last column
+  // has left it. The far end receives a column about 0.2 us after the sender queues it,
+  // and an ACK reaches the sender about 0.35 us after it is built, so an ACK built more
+  // than 1 us before the end column arrives is taken as arriving during the sending.
+  localparam realtime ACK_BEFORE_END_NS = 1000.0;
+
+  function automatic void note_resend_overlap(input logic [15:0] sequence_number, input int sending);
+    if (sending < 3 || overlap_plant) return;
+    foreach (frame_ack_sequence[i])
+      if (16'(frame_ack_sequence[i] - sequence_number) < 16'h8000 && frame_ack_time[i] <= $realtime - ACK_BEFORE_END_NS) begin
+        resend_overlaps++;
+        $display("%t far end: ACK(%h) built %0.2f us into sending %0d of batch %h, %0.2f us before its end column",
+                 $realtime, frame_ack_sequence[i], (frame_ack_time[i] - frame_start_time) / 1000.0, sending,
+                 sequence_number, ($realtime - frame_ack_time[i]) / 1000.0);
+        return;
+      end
+  endfunction
+
+  function automatic bit nak_first_mode();
+    return !INGRESS && armed_query >= 0 && query_event_argument(EVENT_FAR_END_NAK_FIRST, armed_query, 0) != 0;
   endfunction
 
   // BATCH EVALUATION
@@ -358,6 +502,15 @@ module tb_link_receiver
           $sformatf("end-of-query records sent %0d is not a batch end of the %0d records received",
                     eoq.records_sent, received_records.size() - open_query_first));
 
+    if (nak_first_mode()) begin
+      check(resend_overlaps > 0,
+            $sformatf("query %0d: no ACK reached the sender during a third or later sending of a batch, so the resend overlap never occurred",
+                      armed_query));
+      $display("%t far end: query %0d, %0d first sendings NAKed, %0d ACKs during a third or later sending", $realtime,
+               armed_query, first_sendings_naked, resend_overlaps);
+    end
+    resend_overlaps = 0;
+
     received_eoq.push_back(eoq);
     received_record_first.push_back(open_query_first);
     received_record_count.push_back(received_records.size() - open_query_first);
@@ -389,8 +542,10 @@ module tb_link_receiver
     int          payload_bytes;
     bit          good;
     logic [15:0] distance;
+    int          sending = 0;
 
     good = !frame_bad && frame_bytes.size() >= 16;
+    payload_bytes = -1;
     if (good) begin
       sequence_number = {frame_bytes[1], frame_bytes[0]};
       batch_query_id = frame_bytes[2];
@@ -406,6 +561,12 @@ module tb_link_receiver
       crc = ~crc;
       good = crc == bytes_le32(8 + payload_bytes + 2)
           && count == {frame_bytes[8 + payload_bytes + 1], frame_bytes[8 + payload_bytes]};
+    end
+
+    // every complete sending, whatever its CRC
+    if (!INGRESS && !frame_bad && frame_bytes.size() >= 16 && frame_bytes.size() == 16 + payload_bytes) begin
+      sending = compare_sending(payload_bytes);
+      note_resend_overlap(sequence_number, sending);
     end
 
     if (trace && !good) $display("%t %m: bad frame, bad flag %0d, %0d bytes, column %0d of %0d payload", $realtime, frame_bad, frame_bytes.size(), column_index, payload_columns);
@@ -427,6 +588,13 @@ module tb_link_receiver
     if (!good) begin
       if (!INGRESS) egress_bad_batches++;
       if (INGRESS ? armed : epoch_valid) nak_pending = 1'b1;
+      return;
+    end
+
+    // the first sending of a record batch is answered as a failed check
+    if (sending == 1 && !flags[FLAG_EOQ] && nak_first_mode()) begin
+      first_sendings_naked++;
+      if (epoch_valid) nak_pending = 1'b1;
       return;
     end
 
@@ -487,9 +655,14 @@ module tb_link_receiver
 
   function automatic void take_column();
     logic [9:0] symbol;
+    logic [9:0] symbols [LANES];
     bit         all_end = 1'b1;
+    bit         column_good = 1'b1;
     for (int l = 0; l < LANES; l++) begin
       symbol = lane_queue[l].pop_front();
+      symbols[l] = symbol;
+      if (column_index == HEADER_COLUMNS + payload_columns) column_good &= symbol == {1'b0, SYMBOL_END};
+      else column_good &= !symbol[9] && !symbol[8];
       if (symbol[9]) frame_bad = 1'b1;
       if (column_index == HEADER_COLUMNS + payload_columns) begin
         if (symbol[8:0] != SYMBOL_END) all_end = 1'b0;
@@ -499,6 +672,9 @@ module tb_link_receiver
       end
     end
     if (column_index == HEADER_COLUMNS + payload_columns && !all_end) frame_bad = 1'b1;
+    if (!column_good)
+      batch_cut($sformatf("%s column of %s", (column_index == HEADER_COLUMNS + payload_columns) ? "end" : "data",
+                          column_text(symbols)));
     if (column_index == HEADER_COLUMNS - 1) begin
       if (INGRESS) begin
         payload_columns = {frame_bytes[5], frame_bytes[4]} * ROW_BYTES / LANES;
@@ -534,6 +710,11 @@ module tb_link_receiver
         end
         if (all_start) begin
           frame_start_time = $realtime;
+          start_columns++;
+          frame_reset_count = lanes_reset_count;
+          frame_cut_seen = 1'b0;
+          frame_ack_sequence.delete();
+          frame_ack_time.delete();
           for (int l = 0; l < LANES; l++) void'(lane_queue[l].pop_front());
           frame_state = BODY;
           column_index = 0;
@@ -596,7 +777,13 @@ module tb_link_receiver
       message_index++;
     end
 
-    if (!INGRESS && kind == KIND_ACK && crc == message_crc(type_byte, sequence_number)) egress_ack_built(int'(sequence_number) + 1);
+    if (!INGRESS && kind == KIND_ACK && crc == message_crc(type_byte, sequence_number)) begin
+      egress_ack_built(int'(sequence_number) + 1);
+      if (frame_state == BODY) begin
+        frame_ack_sequence.push_back(sequence_number);
+        frame_ack_time.push_back($realtime);
+      end
+    end
     symbols[0] = SYMBOL_COMMA;
     symbols[1] = {1'b0, type_byte};
     symbols[2] = {1'b0, sequence_number[15:8]};
@@ -657,7 +844,7 @@ module tb_link_receiver
       end
     end
 
-    if (return_paused) begin
+    if (return_paused || return_held) begin
       sample_queue.delete();
       message_bits.delete();
       for (int i = 0; i < SAMPLES; i++) sample_queue.push_back(1'b0);

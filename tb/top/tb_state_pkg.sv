@@ -37,7 +37,7 @@ package tb_state_pkg;
     EVENT_LANE_SLIP,
     EVENT_RX_LANE_SKEW, EVENT_RX_LANES_SILENT, EVENT_RX_LANE_FAILED, EVENT_RX_CLOCK_STOP_TRAINING,
     EVENT_RX_BOARD_LATE, EVENT_TX_RECEIVER_DEAD, EVENT_TX_XOFF_HOLD, EVENT_HOST_ABORT_TX_WAIT,
-    EVENT_UNKNOWN
+    EVENT_UNKNOWN, EVENT_FAR_END_NAK_FIRST, EVENT_ABORT_ON_LANES
   } tb_event_kind_t;
 
   typedef enum logic [2:0] {
@@ -217,6 +217,19 @@ package tb_state_pkg;
     return DOMAIN_NONE;
   endfunction
 
+  // causes of abort_on_lanes
+  localparam int LANES_ABORT_NONE   = 0;
+  localparam int LANES_ABORT_HOST   = 1;
+  localparam int LANES_ABORT_RETURN = 2;      // egress return pair constant 0
+  localparam int LANES_ABORT_RESET  = 3;      // DOMAIN_RESET of the event's domain
+
+  function automatic int lanes_abort_cause(input string name);
+    if (name == "host") return LANES_ABORT_HOST;
+    if (name == "return") return LANES_ABORT_RETURN;
+    if (name == "rx" || name == "sram") return LANES_ABORT_RESET;
+    return LANES_ABORT_NONE;
+  endfunction
+
   function automatic bit read_stimulus(input string path);
     int    fd;
     string line;
@@ -341,6 +354,7 @@ package tb_state_pkg;
           "rx_board_late":      event_item.kind = EVENT_RX_BOARD_LATE;
           "tx_receiver_dead":   event_item.kind = EVENT_TX_RECEIVER_DEAD;
           "host_abort_tx_wait": event_item.kind = EVENT_HOST_ABORT_TX_WAIT;
+          "far_end_nak_first":  event_item.kind = EVENT_FAR_END_NAK_FIRST;
           "rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold": begin
             event_item.kind = (name == "rx_lane_skew") ? EVENT_RX_LANE_SKEW
                             : (name == "rx_lanes_silent") ? EVENT_RX_LANES_SILENT
@@ -399,6 +413,17 @@ package tb_state_pkg;
             event_item.argument = second.atohex();
             if (event_item.domain == DOMAIN_NONE) begin
               $display("FAIL %s:%0d unknown reset domain %s", path, line_number, first);
+              ok = 0;
+            end
+          end
+          // abort_on_lanes CAUSE BATCHES, the cause host, return, rx or sram
+          "abort_on_lanes": begin
+            event_item.kind = EVENT_ABORT_ON_LANES;
+            event_item.domain = domain_from_name(first);
+            event_item.second_argument = lanes_abort_cause(first);
+            event_item.argument = second.atohex();
+            if (tokens.size() != 4 || event_item.second_argument == LANES_ABORT_NONE) begin
+              $display("FAIL %s:%0d abort_on_lanes needs a cause (host, return, rx, sram) and a batch count", path, line_number);
               ok = 0;
             end
           end

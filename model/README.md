@@ -130,6 +130,14 @@ several meet in one engine cycle) and `rx_wait_outcome`.
   status HOST_ABORT after a complete ingest and refuses the event when the query sends
   K record batches or fewer or has another abort. The testbench checks that the engine
   left the merge state for the abort.
+- `abort_on_lanes C K` starts an abort right after the egress far end sees a start column,
+  once it has committed K record batches of the query, so that the abort finds a batch on
+  the lanes. C is `host` (the host writes ABORT), `return` (the far end holds the egress
+  return pair at constant 0 for 20 us), `rx` or `sram` (a `DOMAIN_RESET` of that domain).
+  The model gives HOST_ABORT, TX_LINK_LOST or DOMAIN_RESET after a complete ingest and
+  refuses the event where it refuses `host_abort_merge`.
+- `far_end_nak_first 1` makes the egress far end answer the first sending of every record
+  batch with NAK, as for a failed check. The results do not change.
 - `rx_clock_stop N T` stops the forwarded clock for T microseconds after batch N, with
   `rx_pll_locked` left high. It is modelled like `host_abort N` with status RX_CLOCK_LOST.
   The testbench checks that the end-of-query frame arrives and the engine is idle while

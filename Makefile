@@ -29,7 +29,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               link_wait_rx_late link_wait_rx_edge link_wait_tx_dead_receiver link_wait_tx_xoff \
               link_wait_tx_host_abort link_wait_off_late_board \
               egress_resend_ack_overlap egress_abort_host egress_abort_return_lost egress_abort_rx_reset \
-              egress_abort_sram_reset
+              egress_abort_sram_reset egress_cut_engine_reset egress_cut_tx_reset
 LONG_CASES := spill_64_runs
 
 .PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc mutations model release clean

@@ -64,9 +64,11 @@ LINK_EVENTS_ONE = {"rx_lane_failed", "rx_board_late", "tx_receiver_dead", "host_
 LINK_EVENTS_TWO = {"rx_lane_skew", "rx_lanes_silent", "rx_clock_stop_training", "tx_xoff_hold"}
 RESET_DOMAINS = {"engine", "rx", "tx", "sram", "usb"}
 # Causes of an abort started with a record batch on the egress lanes: a host abort, the
-# egress return pair held at constant 0, or a DOMAIN_RESET of the rx or sram domain
+# egress return pair held at constant 0, or a DOMAIN_RESET of one domain (an engine
+# reset ends the query with no frame and is given DOMAIN_RESET as in "reset")
 LANES_ABORT_STATUS = {"host": STATUS_HOST_ABORT, "return": STATUS_TX_LINK_LOST,
-                      "rx": STATUS_DOMAIN_RESET, "sram": STATUS_DOMAIN_RESET}
+                      "engine": STATUS_DOMAIN_RESET, "rx": STATUS_DOMAIN_RESET, "tx": STATUS_DOMAIN_RESET,
+                      "sram": STATUS_DOMAIN_RESET}
 
 
 # HASH

@@ -927,8 +927,10 @@ module tb_groupby_core;
   // ABORT WITH A BATCH ON THE LANES
   // Once the far end holds k record batches of the query, the abort is started at the
   // next start column it sees, and the far end's place in that batch is taken when the
-  // engine enters the abort state. The batch must then still have 16 columns to go, so
-  // that the flush reaches the framer before the batch's end column.
+  // engine enters the abort state, or for an engine or tx reset when the reset is
+  // requested. The batch must then still have 16 columns to go, so that the flush or
+  // the reset reaches the framer before the batch's end column. Only those two resets
+  // may cut the batch, and they must.
   localparam realtime RETURN_HELD_NS = 20000.0;
 
   int          lanes_abort_margin = 16;          // a planted fault raises it beyond any batch
@@ -939,7 +941,8 @@ module tb_groupby_core;
   realtime     lanes_abort_time;
 
   always @(posedge clk_engine)
-    if (lanes_abort_query >= 0 && lanes_abort_columns == -3 && `TB_CORE.u_query_control.state == 4'd6) begin
+    if (lanes_abort_query >= 0 && lanes_abort_columns == -3
+        && (`TB_CORE.u_query_control.state == 4'd6 || u_egress.lanes_reset_level)) begin
       lanes_abort_columns = u_egress.columns_to_end();
       lanes_abort_sequence = u_egress.frame_sequence();
       lanes_abort_time = $realtime;
@@ -949,7 +952,9 @@ module tb_groupby_core;
     int      received = 0;
     int      next = 0;
     int      starts;
+    int      cuts;
     string   cause;
+    bit      cutting = item.second_argument == LANES_ABORT_RESET && item.domain inside {DOMAIN_ENGINE, DOMAIN_TX};
     realtime start = $realtime;
     while (received < item.argument && $realtime - start < query_timeout_us * 1000.0) begin
       while (next < received_batches.size()) begin
@@ -962,12 +967,19 @@ module tb_groupby_core;
                                                query, received, item.argument));
     starts = u_egress.start_columns;
     while (u_egress.start_columns == starts && $realtime - start < query_timeout_us * 1000.0) @(posedge clk_tx_word);
+    // A reset request is taken as the reset itself, so it waits for the batch's header.
+    if (cutting) while (u_egress.columns_to_end() == -2) @(posedge clk_tx_word);
 
     lanes_abort_query   = query;
     lanes_abort_columns = -3;
-    merge_abort_query   = query;
-    merge_abort_state   = -1;
-    merge_abort_batches = item.argument;
+    cuts                = u_egress.cuts_excused;
+    // an engine reset ends the query without the abort state
+    if (item.domain == DOMAIN_ENGINE) engine_reset_query = query;
+    else begin
+      merge_abort_query   = query;
+      merge_abort_state   = -1;
+      merge_abort_batches = item.argument;
+    end
     case (item.second_argument)
       LANES_ABORT_HOST: begin
         cause = "host ABORT";
@@ -979,7 +991,12 @@ module tb_groupby_core;
         drop_unsent_acks();
       end
       default: begin
-        cause = (item.domain == DOMAIN_RX) ? "DOMAIN_RESET of the rx domain" : "DOMAIN_RESET of the sram domain";
+        case (item.domain)
+          DOMAIN_ENGINE: cause = "DOMAIN_RESET of the engine domain";
+          DOMAIN_RX:     cause = "DOMAIN_RESET of the rx domain";
+          DOMAIN_TX:     cause = "DOMAIN_RESET of the tx domain";
+          default:       cause = "DOMAIN_RESET of the sram domain";
+        endcase
         pulse_domain_reset(item.domain, query);
       end
     endcase
@@ -994,9 +1011,16 @@ module tb_groupby_core;
                     : (lanes_abort_columns == -1) ? "no batch on the lanes"
                     : (lanes_abort_columns == -2) ? "a batch whose header had not arrived"
                     : $sformatf("%0d columns left", lanes_abort_columns), lanes_abort_margin));
-    if (lanes_abort_columns >= 0)
-      $display("%t query %0d: abort state entered with batch %h on the lanes, %0d columns before its end column", lanes_abort_time,
+    if (lanes_abort_columns >= 0 && cutting)
+      $display("%t query %0d: reset requested with batch %h on the lanes, %0d columns before its end column", lanes_abort_time,
                query, lanes_abort_sequence, lanes_abort_columns);
+    else if (lanes_abort_columns >= 0)
+      $display("%t query %0d: abort state entered with batch %h on the lanes, %0d columns before its end column",
+               lanes_abort_time, query, lanes_abort_sequence, lanes_abort_columns);
+    if (cutting) begin
+      check(u_egress.cuts_excused > cuts, $sformatf("query %0d: the %s did not cut the batch on the lanes", query, cause));
+      $display("%t query %0d: %0d batch cut during the reset", $realtime, query, u_egress.cuts_excused - cuts);
+    end
     if (item.second_argument == LANES_ABORT_RETURN) begin
       while ($realtime - lanes_abort_time < RETURN_HELD_NS) @(posedge clk_usb);
       u_egress.return_held = 1'b0;

@@ -226,7 +226,7 @@ package tb_state_pkg;
   function automatic int lanes_abort_cause(input string name);
     if (name == "host") return LANES_ABORT_HOST;
     if (name == "return") return LANES_ABORT_RETURN;
-    if (name == "rx" || name == "sram") return LANES_ABORT_RESET;
+    if (name inside {"engine", "rx", "tx", "sram"}) return LANES_ABORT_RESET;
     return LANES_ABORT_NONE;
   endfunction
 
@@ -416,14 +416,14 @@ package tb_state_pkg;
               ok = 0;
             end
           end
-          // abort_on_lanes CAUSE BATCHES, the cause host, return, rx or sram
+          // abort_on_lanes CAUSE BATCHES, the cause host, return or a domain other than usb
           "abort_on_lanes": begin
             event_item.kind = EVENT_ABORT_ON_LANES;
             event_item.domain = domain_from_name(first);
             event_item.second_argument = lanes_abort_cause(first);
             event_item.argument = second.atohex();
             if (tokens.size() != 4 || event_item.second_argument == LANES_ABORT_NONE) begin
-              $display("FAIL %s:%0d abort_on_lanes needs a cause (host, return, rx, sram) and a batch count", path, line_number);
+              $display("FAIL %s:%0d abort_on_lanes needs a cause (host, return, engine, rx, tx, sram) and a batch count", path, line_number);
               ok = 0;
             end
           end

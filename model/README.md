@@ -133,9 +133,11 @@ several meet in one engine cycle) and `rx_wait_outcome`.
 - `abort_on_lanes C K` starts an abort right after the egress far end sees a start column,
   once it has committed K record batches of the query, so that the abort finds a batch on
   the lanes. C is `host` (the host writes ABORT), `return` (the far end holds the egress
-  return pair at constant 0 for 20 us), `rx` or `sram` (a `DOMAIN_RESET` of that domain).
-  The model gives HOST_ABORT, TX_LINK_LOST or DOMAIN_RESET after a complete ingest and
-  refuses the event where it refuses `host_abort_merge`.
+  return pair at constant 0 for 20 us), or `engine`, `rx`, `tx` or `sram` (a
+  `DOMAIN_RESET` of that domain). The model gives HOST_ABORT, TX_LINK_LOST or
+  DOMAIN_RESET after a complete ingest and refuses the event where it refuses
+  `host_abort_merge`. Only the engine and tx resets may cut the batch, and the testbench
+  checks that they do.
 - `far_end_nak_first 1` makes the egress far end answer the first sending of every record
   batch with NAK, as for a failed check. The results do not change.
 - `rx_clock_stop N T` stops the forwarded clock for T microseconds after batch N, with

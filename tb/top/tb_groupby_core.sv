@@ -757,8 +757,11 @@ module tb_groupby_core;
 
   // The far end may see a batch cut only during an engine or tx reset, which starts at
   // a DOMAIN_RESET write with bit 0 or 2 set and ends at the write that clears both.
+  bit reset_cut_plant = 1'b0;                    // a planted fault that hides the resets from the far end
+
   always @(posedge clk_usb)
-    if (request_valid && request_ready && request_write && request_address == DOMAIN_RESET && board_reset_released) begin
+    if (request_valid && request_ready && request_write && request_address == DOMAIN_RESET && board_reset_released
+        && !reset_cut_plant) begin
       if (request_data[0] || request_data[2]) begin
         if (!u_egress.lanes_reset_level) u_egress.lanes_reset_count++;
         u_egress.lanes_reset_level = 1'b1;
@@ -2925,6 +2928,7 @@ module tb_groupby_core;
       else if (link_wait_plant(plant)) ;
       else if (plant == "resend_overlap" && global_event_argument(EVENT_FAR_END_NAK_FIRST, 0) != 0) u_egress.overlap_plant = 1'b1;
       else if (plant == "lanes_abort_margin" && global_event_argument(EVENT_ABORT_ON_LANES, -1) >= 0) lanes_abort_margin = 1000;
+      else if (plant == "reset_cut" && global_event_argument(EVENT_ABORT_ON_LANES, -1) >= 0) reset_cut_plant = 1'b1;
       else begin
         check(0, $sformatf("unknown or unusable +tb_plant=%s", plant));
         finish_run();

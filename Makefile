@@ -31,7 +31,9 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               host_arm_abort_while_active \
               line_error_d22_3_disparity line_error_d19_3_disparity line_error_trailer_reserved \
               line_error_trailer_count line_error_k29_7_payload line_error_k27_7_payload \
-              line_error_start_column line_error_end_column
+              line_error_start_column line_error_end_column \
+              egress_resend_ack_overlap egress_abort_host egress_abort_return_lost egress_abort_rx_reset \
+              egress_abort_sram_reset egress_cut_engine_reset egress_cut_tx_reset
 LONG_CASES := spill_64_runs
 
 .PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc mutations model release clean

@@ -925,12 +925,15 @@ received symbol as IEEE 802.3 clause 36 sets it, the balanced sub-blocks 000111 
 one line error adds one or two to a lane's score.
 
 The lanes are deskewed on the start column in queues of 8 symbols per lane, which
-absorb a skew of 4 symbol times. The rx link is up while every lane is in sync and the
-deskew is locked. The lock drops on a queue overflow, on a lane out of sync, and on a
-column that carries K27.7, or K29.7, on five or more of the eight lanes but not on all
-of them. A column that carries K27.7 or K29.7 on some lanes, but neither on more than
-four, is a column other than data: inside a batch it makes the batch malformed (NAK),
-and between batches it is ignored. The lanes count as out of sync for the deskew while a
+absorb a skew of 4 symbol times. A queue that fills while the deskew hunts restarts the
+hunt, and no lock is taken in a cycle in which a queue fills. The rx link is up while
+every lane is in sync and the deskew is locked. The lock drops on a queue overflow, on a
+lane out of sync, and on two delimiter columns in a row that each carry K27.7, or K29.7,
+on five or more of the eight lanes but not on all of them, because a slipped lane
+misses every delimiter after it. One such column alone is taken as a line error, and
+its batch is lost and sent again. A column that carries K27.7 or K29.7 on some lanes,
+but neither on more than four, is a column other than data: inside a batch it makes the
+batch malformed (NAK), and between batches it is ignored. The lanes count as out of sync for the deskew while a
 delay training runs and after a training that failed a lane. The loss of the rx link
 while armed aborts the query with RX_LINK_LOST.
 

@@ -42,33 +42,42 @@ module deskew_lock #(
     .column_valid, .column_data, .column_start, .column_end, .column_plain, .locked
   );
 
-  // LOCK AGE AND QUEUES AT THE LOCK
+  // LOCK HISTORY
   logic [3:0]       lock_age;
   logic [LANES-1:0] seven;
-  logic             seven_decided, seven_at_lock;
+  logic             seven_decided, seven_at_lock, full_while_locked;
+  logic             lock_ready, refused;
 
   always_comb
-    for (int l = 0; l < LANES; l++) seven[l] = dut.count[l] >= 4'd7;
+    for (int l = 0; l < LANES; l++) seven[l] = dut.count[l] == 4'd7;
+
+  assign lock_ready = dut.decide && !dut.locked && !dut.clear && (&dut.at_start) && dut.all_sync;
 
   always_ff @(posedge clk) begin
     if (!dut.locked)           lock_age <= '0;
     else if (lock_age != 4'hF) lock_age <= lock_age + 4'd1;
     seven_decided <= |seven;
     if (dut.lock_planned && !dut.clear) seven_at_lock <= seven_decided;
+    full_while_locked <= dut.locked && (full_while_locked || |dut.full);
+    refused <= lock_ready && dut.filling;
   end
 
   // PROPERTIES
-  // An overflow counts only while locked and in sync. It is reachable, and then only
-  // in the first two cycles of a lock that was decided with a queue at seven entries.
+  // An overflow counts only while locked and in sync. The covers show the proof is
+  // not vacuous: the lock that the filling term refuses, a lock decided with a queue
+  // at seven entries and held with a queue at its depth, and a full queue that takes a
+  // symbol while locked because the pop of the same cycle makes room.
   logic locked_overflow;
 
   assign locked_overflow = dut.locked && dut.all_sync && dut.overflow;
 
   always_comb
     if (rst_n) begin
-      cover (locked_overflow);
-      assert (!(locked_overflow && lock_age > 4'd2));
-      assert (!(locked_overflow && !seven_at_lock));
+      no_locked_overflow: assert (!locked_overflow);
+      lock_refused_filling: cover (refused && !dut.lock_planned);
+      lock_at_seven: cover (dut.lock_planned && !dut.clear && seven_decided);
+      held_at_seven: cover (dut.locked && seven_at_lock && full_while_locked && lock_age == 4'hF);
+      full_takes_symbol: cover (dut.locked && dut.all_sync && |(dut.incoming_valid & dut.full));
     end
 
 endmodule

@@ -39,13 +39,14 @@ module tb_deskew_sweep;
     end
   endfunction
 
-  typedef enum {NEVER_LOCKED, DROPPED_BY_OVERFLOW, HELD} outcome_t;
+  typedef enum {NEVER_LOCKED, DROPPED_BY_OVERFLOW, DROPPED, HELD} outcome_t;
 
   // Lanes deliver a symbol in the cycle that brings its last bit, 4 bits a cycle.
   task automatic run_lock(input int extra_cycle, output outcome_t outcome, output int slipped, output int peak);
     bit was_locked = 1'b0;
     bit locks = 1'b0;
     bit dropped = 1'b0;
+    bit lost = 1'b0;
     slipped = 0;
     peak = 0;
     rst_n = 1'b0;
@@ -77,18 +78,19 @@ module tb_deskew_sweep;
         if (dut.locked && int'(dut.count[l]) > peak) peak = int'(dut.count[l]);
       if (dut.locked && !was_locked) locks = 1'b1;
       if (dut.locked && dut.all_sync && dut.overflow) dropped = 1'b1;
+      if (was_locked && !dut.locked) lost = 1'b1;
       was_locked = dut.locked;
       if (column_valid && column_plain)
         for (int l = 1; l < LANES; l++) if (column_data[l] != column_data[0]) slipped++;
     end
-    outcome = !locks ? NEVER_LOCKED : dropped ? DROPPED_BY_OVERFLOW : HELD;
+    outcome = !locks ? NEVER_LOCKED : dropped ? DROPPED_BY_OVERFLOW : lost ? DROPPED : HELD;
   endtask
 
   // One lane later than its board skew by a number of bits, over every phase.
-  task automatic sweep_point(input int late_lane, input int bits, output int counts [3], output int slipped, output int peak);
+  task automatic sweep_point(input int late_lane, input int bits, output int counts [4], output int slipped, output int peak);
     outcome_t outcome;
     int       slips, lane_peak;
-    counts = '{0, 0, 0};
+    counts = '{0, 0, 0, 0};
     slipped = 0;
     peak = 0;
     for (int phase = 0; phase < PHASES; phase++)
@@ -104,12 +106,12 @@ module tb_deskew_sweep;
   endtask
 
   initial begin
-    int counts [3];
+    int counts [4];
     int slipped, peak;
     for (int bits = 0; bits <= 80; bits++) begin
       sweep_point(0, bits, counts, slipped, peak);
-      $display("lane 0 late by %0d bits: never locked %0d, locked and dropped by an overflow %0d, held %0d, slipped columns %0d, locked queue peak %0d",
-               bits, counts[NEVER_LOCKED], counts[DROPPED_BY_OVERFLOW], counts[HELD], slipped, peak);
+      $display("lane 0 late by %0d bits: never locked %0d, locked and dropped by an overflow %0d, dropped otherwise %0d, held %0d, slipped columns %0d, locked queue peak %0d",
+               bits, counts[NEVER_LOCKED], counts[DROPPED_BY_OVERFLOW], counts[DROPPED], counts[HELD], slipped, peak);
       if (slipped != 0) begin
         $display("ERROR lane 0 late by %0d bits: %0d slipped columns left the deskew", bits, slipped);
         errors++;
@@ -118,11 +120,15 @@ module tb_deskew_sweep;
         $display("ERROR lane 0 late by %0d bits, within the specified skew, did not always lock and hold", bits);
         errors++;
       end
-      // The lane_slip_overflow case relies on no lock holding at 68 bits and some
-      // locks being dropped by an overflow.
-      if (bits == 68 && (counts[HELD] != 0 || counts[DROPPED_BY_OVERFLOW] == 0)) begin
-        $display("ERROR lane 0 late by 68 bits: %0d locks held and %0d dropped by an overflow, the case needs 0 and some",
-                 counts[HELD], counts[DROPPED_BY_OVERFLOW]);
+      if (counts[DROPPED_BY_OVERFLOW] != 0) begin
+        $display("ERROR lane 0 late by %0d bits: %0d locks dropped by a queue overflow", bits, counts[DROPPED_BY_OVERFLOW]);
+        errors++;
+      end
+      // The lane_slip_overflow case relies on no lock being taken at 68 bits, so that
+      // the query ends with the rx link wait.
+      if (bits == 68 && counts[NEVER_LOCKED] != PHASES * 4) begin
+        $display("ERROR lane 0 late by 68 bits: %0d of %0d runs locked, the case needs none",
+                 PHASES * 4 - counts[NEVER_LOCKED], PHASES * 4);
         errors++;
       end
     end

@@ -308,9 +308,8 @@ What the host does next depends on the cause:
      - RX_LINK_LOST
      - check the traffic board, ``LINK_STATUS`` and the in-sync bits of
        ``RX_TRAINING_STATUS``, and start a training when the board's skew may have
-       changed. A lane late by 61 to 69 bits can end a query this way before any batch
-       is committed (section "Link waits").
-     - ``lane_slip_overflow``, and the ingress unit testbench
+       changed
+     - the ingress unit testbench
    * - 3
      - RX_CLOCK_LOST
      - wait until ``LINK_STATUS`` bit 1 shows the forwarded clock again and
@@ -635,9 +634,11 @@ rest of the sequence after the abort.
 With every lane passed, an rx link that stays down comes from the board: lanes skewed
 beyond the deskew queues or lanes that send no commas. A late lane realigns on the idle
 commas, so the in-sync bits of ``RX_TRAINING_STATUS`` read 0xFF and only the board shows
-such a lag. A lane late by 61 to 69 bits can also give a lock that a deskew queue
-overflow drops two cycles later, and the query then ends with RX_LINK_LOST at once, with
-no batch committed, rather than with the wait (``lane_slip_overflow``, 68 bits). A
+such a lag. Between 59 and 65 bits of lag the deskew locks on some start columns and not
+on others, depending on their phase, and a batch whose start column found no lock is
+sent again after the next batch's NAK, so such a query can still end exact. From 66 bits
+no start column locks, and the query ends with RX_LINK_WAIT (``lane_slip_overflow``,
+68 bits, and Verification note, section "Lane skew beyond the deskew queues"). A
 forwarded clock that is missing or stops ends the query at once, not with the wait: with
 RX_CLOCK_LOST while ``rx_pll_locked`` stays high, and with DOMAIN_RESET and
 ``STICKY_STATUS`` bit 17 when the rx PLL drops its lock first, as on the FPGA top.

@@ -69,6 +69,27 @@ b8c5caa (run AE of ``runs/ci_time.md``).
 At 2a83501 the 53 CI cases pass with 97,424 checks and 0 failed (``make sim JOBS=6``,
 ``runs/link_wait_tests.md``), and in R8 they pass with the same 97,424 checks.
 
+The eight line-error cases, the seven egress cases and ``host_arm_abort_while_active``
+joined the CI cases after R8, which makes 69. At e63cc93 these 16 pass with 20,247
+checks and 0 failed (``tb/run_cases 2`` with the 16 names), and ``lane_slip_overflow``
+with 1,161. The other 52 CI cases were not run at that commit.
+
+The egress far end compares every complete sending of a batch, whether committed,
+NAKed or dropped as a duplicate, with the first sending of its epoch and sequence
+number, and names the first byte that differs. Once it has seen a start column, any
+column other than data before the end column and trailer fails the run, and so does a
+loss of lane sync inside a batch, except while a ``DOMAIN_RESET`` write of the engine or
+tx bit is in force, because only those resets may cut a batch. Two checks show that
+these cases reach their point: ``egress_resend_ack_overlap`` must see at least one ACK
+reach the sender during a third or later sending, and an ``abort_on_lanes`` event must
+find a batch on the lanes with at least 16 columns to go. For a ``line_error`` event
+the traffic board inverts the chosen bits of one lane's symbol on the batch's first
+sending, and fails the run when the symbol does not decode as the intended kind at the
+lane's running disparity or the error never reaches the wire. Line errors count with
+CRC errors in the lower bounds of ``RX_CRC_ERRORS`` and ``RX_NAKS``, and one in a start
+column counts toward the NAK bound only, since its batch is hidden and answered by the
+next batch's gap NAK.
+
 Cases
 ~~~~~
 
@@ -83,8 +104,10 @@ with every operator, boundary constants and sums beyond 32 bits, a query whose g
 are all dropped, a dropped last group behind a batch of exactly 1,024 bytes, settings
 changed between queries and cleared by an engine reset, an SRAM abort in a filtered
 merge, a usb reset that keeps the settings, a lane that slips beyond the deskew queues
-between queries, and both link waits with the board and far-end conditions that decide
-them. Each case file states its purpose in its ``description``.
+between queries, both link waits with the board and far-end conditions that decide
+them, single line errors on the ingress lanes, aborts and resets that meet an egress
+batch on the lanes, resends that overlap an ACK and an ARM with ABORT written while a
+query runs. Each case file states its purpose in its ``description``.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +135,7 @@ them. Each case file states its purpose in its ``description``.
      - a host abort after batch 2, then a clean query
    * - ``host_arm_abort_while_active``
      - ``CONTROL`` = 0x3 written during ingest, refused with ``response_error`` = 1, and
-       the query ends exact with no cause
+       the query ends exact with no cause (665 checks)
    * - ``sram_double_abort``, ``sram_double_late_abort``
      - an SRAM double-bit error early in the merge, and late, after acknowledged
        batches, where records sent must count only their records
@@ -152,13 +175,36 @@ them. Each case file states its purpose in its ``description``.
        ``having_host_abort_merge``
      - the HAVING filter (section "HAVING filter")
    * - ``lane_slip_overflow``
-     - lane 0 made 68 bits later between queries, RX_LINK_LOST from a lock that a queue
-       overflow drops (section "Lane skew beyond the deskew queues")
+     - lane 0 made 68 bits later between queries, no start column locks, RX_LINK_WAIT
+       (section "Lane skew beyond the deskew queues")
    * - ``link_wait_rx_skew``, ``link_wait_rx_silent``, ``link_wait_failed_lane``,
        ``link_wait_clock_stop_training``, ``link_wait_rx_late``, ``link_wait_rx_edge``,
        ``link_wait_tx_dead_receiver``, ``link_wait_tx_xoff``,
        ``link_wait_tx_host_abort``, ``link_wait_off_late_board``
      - the rx and tx link waits (section "Link waits")
+   * - ``line_error_d22_3_disparity``, ``line_error_d19_3_disparity``
+     - one bit of a lane 5 symbol inverted in runs of D22.3 or D19.3, so the decoder's
+       running disparity is wrong for a symbol, the lane stays in sync and the batch is
+       NAKed and sent again (773 and 666 checks)
+   * - ``line_error_k27_7_payload``, ``line_error_k29_7_payload``
+     - K27.7 or K29.7 made on lane 1 in a payload column, the lock is kept and the
+       batch is NAKed as malformed (768 and 765 checks)
+   * - ``line_error_start_column``, ``line_error_end_column``
+     - a start or end column with seven of eight delimiters, taken as a line error
+       and not as a slipped lane (660 and 656 checks)
+   * - ``line_error_trailer_count``, ``line_error_trailer_reserved``
+     - a trailer count or reserved byte changed behind a good CRC, answered like a
+       failed CRC (771 and 767 checks)
+   * - ``egress_resend_ack_overlap``
+     - the far end NAKs the first sending of every record batch, so a third sending
+       meets the ACK of the second (5,168 checks)
+   * - ``egress_abort_host``, ``egress_abort_return_lost``, ``egress_abort_rx_reset``,
+       ``egress_abort_sram_reset``
+     - an abort right after the far end sees a start column, which must finish that
+       batch before the end-of-query frame (1,430, 1,570, 1,434 and 1,435 checks)
+   * - ``egress_cut_engine_reset``, ``egress_cut_tx_reset``
+     - an engine or tx reset at the same point, the only resets that may cut the
+       batch (1,371 and 1,348 checks)
 
 Three cases need more words:
 
@@ -388,40 +434,53 @@ case (Design review, sixth review).
 Lane skew beyond the deskew queues
 ----------------------------------
 
-``ingress_deskew`` drops its lock when a queue overflows while locked. A lane that slips
-after the lock cannot reach that term, because a lane in sync never realigns, so two
-queues move apart by at most one symbol, and a column mismatch or the lane's loss of
-sync drops the lock first. The overflow is reachable only at the lock itself: a lock
-decided with a queue at seven entries overflows two cycles later, before its start
-column has left. That needs the last lane's start column at least 14 cycles (5.6 symbol
-times) behind the first lane's, beyond the 4 symbol times that the Specification's
-queues absorb (``runs/deskew_overflow.md``).
+``ingress_deskew`` drops its lock on a lane out of sync, on a queue overflow while
+locked, and on two delimiter columns in a row that each carry K27.7 or K29.7 on five or
+more of the eight lanes but not on all. A single such column is taken as a line error,
+and the framer answers its batch as malformed (``line_error_start_column`` and
+``line_error_end_column``). A slipped lane misses every delimiter after it, so the
+second of its partial columns drops the lock.
+
+A lane that slips after the lock cannot overflow its queue, because a lane in sync
+never realigns, so two queues move apart by at most one symbol. At the lock itself an
+overflow was reachable: a lock decided with a queue at seven entries, whose lane
+delivered a symbol in the decision cycle, overflowed two cycles later. The deskew now
+plans no lock in a cycle in which a queue at seven entries takes a symbol, and the hunt
+clears on the full queue instead. A queue at seven entries at the decision needs the
+last lane's start column at least 14 cycles (5.6 symbol times) behind the first lane's,
+beyond the 4 symbol times that the Specification's queues absorb
+(``runs/deskew_overflow.md``).
 
 ``tb/deskew/run`` checks the deskew alone, outside CI and ``make release``:
 
-* ``deskew_lock.sby`` drives two lanes with free symbol contents. Task ``reach`` finds a
-  locked overflow from reset at step 25, and task ``prove`` (PDR) proves that one comes
-  only in the first two cycles of a lock decided with a queue at seven entries (117 and
-  148 s in two runs).
+* ``deskew_lock.sby`` drives two lanes with free symbol contents. Task ``prove`` (PDR)
+  proves that no queue overflows while locked (224 s at e63cc93). Task ``reach`` shows
+  from reset that the proof is not vacuous. It reaches a lock refused by the new term, a
+  lock decided with a queue at seven entries, such a lock held for 15 cycles after a
+  queue reached its depth, and a full queue that takes a symbol while locked, at steps
+  21 to 37 (11 s).
 * A sweep runs eight lanes at the board's skews with lane 0 later by 0 to 80 bits, in 80
-  phases each. No slipped column leaves the deskew, every lock holds up to 60 bits, some
-  locks are dropped by an overflow from 61 to 69 bits, none holds at 68 bits, and from
-  70 bits none is taken.
+  phases each. No slipped column leaves the deskew and no lock is dropped. Every phase
+  locks and holds up to 58 bits, some phases lock up to 65 bits, and from 66 bits none
+  does.
 
 The run fails on a slipped column, on a lock within 40 bits that is not taken and held
-in every phase, and on a lock that holds at 68 bits. With the overflow left out of the
-lock the sweep reports slipped columns from 61 bits on, and with the full flag set at
-seven entries ``prove`` fails at step 25.
+in every phase, on a lock dropped by an overflow and on any lock at 68 bits.
+``tb/deskew/run filling_removed`` runs the same checks on a copy of the deskew without
+the new term. There ``prove`` fails at step 25, the refused lock is not reached, and the
+sweep reports locks dropped by an overflow from 61 to 69 bits and 22 locks at 68 bits,
+the figures of the deskew before the change.
 
 ``lane_slip_overflow`` makes lane 0 68 bits later between its first and second query.
-The lane realigns on the idle commas, and each start column of the second query either
-fills a queue while the deskew hunts or is locked and dropped by the overflow, so the
-query ends with RX_LINK_LOST and no batch committed, failed or NAKed. The lag is then
-taken out and the third query must be exact. The case passes with 1,160 checks on the
-RTL and on the ECP5 netlist (run O of ``runs/gate_smoke.md``). On a copy of the core
-whose lock ignores the overflow, the query still ends with RX_LINK_LOST on a later
-column mismatch, but a slipped column reaches the receiver and the case fails on
-``RX_CRC_ERRORS``.
+The lane realigns on the idle commas, and every start column of the second query either
+fills a queue while the deskew hunts or would fill one in the cycle of its lock, so the
+link never comes up. The query ends with RX_LINK_WAIT after ``LINK_WAIT`` cycles with no
+batch committed, failed or NAKed. The lag is then taken out and the third query must be
+exact. At e63cc93 the case passes with 1,161 checks. On a copy of the core whose deskew
+plans a lock in a filling cycle, the two-cycle lock returns, the query ends with
+RX_LINK_LOST and the case fails on its end-of-query status. The runs with 1,160 checks
+on the RTL and the ECP5 netlist (run O of ``runs/gate_smoke.md``) were made on the
+deskew before the change.
 
 Unit testbenches
 ----------------
@@ -436,13 +495,25 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
 * The ingress unit testbench's corner run (``runs/ingress_corners.md``) drops the link
   and the forwarded clock during payload writes, sweeps an arm, an end-of-query disarm,
   an abort and a disarm without flush over every cycle from two before a batch's trailer
-  column to two after DECIDE, and fills a deskew queue to its depth. Lane skew up to 65
-  bits passes, and from 70 bits the link stays down with nothing committed. Its 5-bit
-  steps pass over 61 to 69 bits, where a lock can be taken and dropped by a queue
-  overflow (section "Lane skew beyond the deskew queues"). The run found that a disarm
-  in DECIDE moved the committed pointer while the query state skipped the commit, which
-  only the unit's ports show, because the core flushes after every disarm. The query state now takes such a disarm a cycle later, so the batch is
+  column to two after DECIDE, and fills a deskew queue to its depth. At seed 1, the
+  seed of the run script and CI, lane skew up to 60 bits passes, and from 65 bits the
+  link stays down with nothing committed. Seeds 1 to 7 pass. Seed 8 is a listed miss:
+  its lane-loss step at 60 bits locks only on the second batch, because the deskew
+  refuses a lock in a filling cycle, so the target batch is out of sequence, no row of
+  it is written, and the check that the link falls with at least 40 uncommitted rows
+  fails. The link itself loses no row there (``runs/ingress_corners.md``). The run
+  found that a disarm in DECIDE moved the committed pointer while the query state
+  skipped the commit, which only the unit's ports show, because the core flushes after
+  every disarm. The query state now takes such a disarm a cycle later, so the batch is
   committed and counted. The run catches fourteen planted faults.
+* The line code unit testbench inverts every bit of one symbol at six positions of
+  D22.3, D19.3, D7.y and mixed D.x.3 and D.7.y streams, at both running disparities (480
+  single-bit errors). The decoder may flag at most the corrupted symbol and the next,
+  and every later byte and the final running disparity must be right. At e63cc93 at
+  most two symbols are flagged after one error (one in the D22.3 and D19.3 streams). On
+  the decoder of f1c4805, which did not yet set its running disparity after the
+  balanced sub-blocks, the check failed with up to 22 symbols flagged after one error,
+  as that commit records. It was not run again here.
 * The ingress unit testbench instantiates ``ingress_link`` at its default parameters and
   checks the XOFF level of every message against the free count of the cycle before,
   whenever nothing else holds XOFF. XOFF must be set below 384 free entries and clear
@@ -491,9 +562,10 @@ The model tests pass (309 in R4, 315 at b8c5caa, 420 at d5213bc and in R8 with
 waits: the order of causes when an expiry meets another cause in one cycle, a host abort
 against the tx expiry, a wait of 0, the outcome window of 8 cycles around the expiry,
 the abort figures and every query of the ten link-wait cases. Four planted model faults
-of the link waits each fail the suite (``runs/link_wait_tests.md``). Four tests cover
-the ``lane_slip`` event, and others the weighted and Zipf row orders of the skewed-key
-rate runs over 2,000,000 rows.
+of the link waits each fail the suite (``runs/link_wait_tests.md``). Five tests cover
+the ``lane_slip`` event (7 passed at e63cc93), one of them that the event is refused
+with a ``LINK_WAIT`` of 0, under which its query would wait for a host abort. Others
+cover the weighted and Zipf row orders of the skewed-key rate runs over 2,000,000 rows.
 The refusal study (``make refusal-study``, ``runs/refusal_study.md``) found no refusal
 below the threshold in 10,000 random and 10,000 consecutive key sets with the stash of
 four.
@@ -517,8 +589,18 @@ frame rule, the abort figures, ``LINK_WAIT`` read back, the failed lane, the run
 training, a late link, the edge outcome, the kept cause and the XOFF hold), and each is
 caught (``runs/link_wait_tests.md``). Two of them first passed: the kept-cause compare
 lacked parentheses and the XOFF hold allowed no batch, and both were fixed.
-``tb/run_plants lane_slip_overflow`` also builds a copy of the core whose deskew keeps
-its lock on an overflow, and the case catches it (``runs/deskew_overflow.md``).
+``tb/run_plants lane_slip_overflow`` also builds a copy of the core whose deskew plans a
+lock in a cycle that fills a queue, and the case catches the RX_LINK_LOST that follows
+(``runs/deskew_overflow.md``). The checks of the egress far end have three planted
+faults of their own: ``resend_overlap`` ignores every ACK in the count of ACKs that meet
+a resend (``egress_resend_ack_overlap``), ``lanes_abort_margin`` asks the abort to find
+more columns to go than any batch has (the ``egress_abort_*`` and ``egress_cut_*``
+cases), and ``reset_cut`` hides the engine and tx resets from the far end, so that the
+cut batch is not excused (``egress_cut_*``). At e63cc93 ``tb/run_plants`` catches each
+of them on ``egress_resend_ack_overlap``, ``egress_abort_host``,
+``egress_abort_return_lost``, ``egress_cut_engine_reset`` and ``egress_cut_tx_reset``
+(``reset_cut`` with batch 4 cut at column 10 by idles and at column 4 by code errors).
+The other two ``egress_abort_*`` cases were not run with their plants.
 
 The fault table of CI (``tests/mutations/table.csv``, ``make mutations``) held seven
 planted faults in run AE, five of them in the constraints and flow settings (rows 3, 5,
@@ -610,6 +692,9 @@ setting with the document that it comes from:
      - the router watch of ``flow/pnr``
      - three stand-in routers: one that stalls, one that never leaves placement, one
        that converges
+   * - ``flow/check_cdc_sources``
+     - every ``cdc_sync`` of ``groupby_core``, kept as a cell
+     - each ``data_in`` bit traced to a flop, a constant or inverters after a flop
 
 Each of them was seen to fail on a planted fault of its kind: ``clk_sram`` constrained
 to 15 MHz, a LOCATE moved to a free pin of the same bank, a removed termination, a block
@@ -863,19 +948,18 @@ them briefly.
   The ingress link, with its receiver's trailer, header and CRC checks pipelined behind
   the column register, reaches 201.1 MHz on the worst of six seeds, where it reached
   177.5 MHz before (``runs/links_ooc.md``, receiver pipelining).
-* Lane skew beyond the deskew queues. Between 61 and 69 bits of lag a lock can be
-  taken and dropped two cycles later by a queue overflow, which ends the query with
-  RX_LINK_LOST rather than leaving it to the rx wait. The Specification gives the
-  deskew's behaviour only up to 4 symbol times of skew, and whether such a lock should
-  end the query is not decided. From 61 to 67 bits some locks hold with a queue at its
-  depth, and no case runs there. The lock proof holds for two lanes only, since an
-  eight-lane ``prove`` was stopped undecided after about 10 minutes, and ``tb/deskew/run``
-  is run by hand, outside CI and ``make release``. That the lock of
-  ``lane_slip_overflow`` was taken and dropped is inferred from RX_LINK_LOST with no
-  batch at the receiver, not seen at the core's ports (``runs/deskew_overflow.md``).
-  In the silent-lane corner cases
-  the lane's bad symbols reach the receiver before its lock drops, so only the
-  deep-queue case drops the link inside a payload (``runs/ingress_corners.md``). The
+* Lane skew beyond the deskew queues. Between 59 and 65 bits of lag whether a start
+  column locks depends on its phase, because no lock is planned in a cycle that fills a
+  queue. The Specification gives the deskew's behaviour only up to 4 symbol times of
+  skew, and whether the locks lost there matter is not decided. No top-level case runs
+  between 59 and 65 bits. The lock proof holds for two lanes only, because four- and
+  eight-lane ``prove`` runs were stopped undecided after 30 and 40 minutes, and
+  ``tb/deskew/run`` is run by hand, outside CI and ``make release``
+  (``runs/deskew_overflow.md``). The ingress unit testbench's corner run fails at seed
+  8 on its lane-loss check, because that step at 60 bits locks only on its second
+  batch (``runs/ingress_corners.md``). In the silent-lane corner cases the lane's bad
+  symbols reach the receiver before its lock drops, so only the deep-queue case drops
+  the link inside a payload (``runs/ingress_corners.md``). The
   far end sees XOFF 134 rx cycles after the free space falls, one more than before the
   receiver pipelining, within the same thresholds.
 * Key sets that load one partition. A small key set can put more than 42% of its keys
@@ -981,5 +1065,5 @@ These items of release 1.1 are closed:
   came from the board's idle gaps drawn from the shared random stream, and with the
   board's own generator both runs match line for line (``runs/gate_smoke.md``).
 * Lane skew beyond the deskew queues with no cause, and the locked overflow that no test
-  reached. Such a query now ends with RX_LINK_WAIT (``runs/link_wait_tests.md``), and
-  ``lane_slip_overflow`` reaches the overflow (``runs/deskew_overflow.md``).
+  reached. Such a query now ends with RX_LINK_WAIT (``runs/link_wait_tests.md``), and a
+  locked overflow is no longer reachable (``runs/deskew_overflow.md``).

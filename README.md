@@ -130,8 +130,10 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
   of margin (`runs/links_ooc.md`).
-- At 61 to 69 bits of lane skew, beyond the 4 symbol times specified, the query ends
-  with `RX_LINK_LOST`, not the rx wait; the proof covers two lanes (`runs/deskew_overflow.md`).
+- Between 59 and 65 bits of lane skew, beyond the 4 symbol times specified, whether a
+  start column locks depends on its phase, and the lock proof covers two lanes
+  (`runs/deskew_overflow.md`). The ingress corner run fails at seed 8 on its lane-loss
+  check (`runs/ingress_corners.md`).
 - No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
   outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
 - A partition takes one row every two cycles, so one key with more than about 42% of

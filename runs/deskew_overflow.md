@@ -120,3 +120,90 @@ records sent) are caught on the case as well.
 - The ingress corner sweep steps lane 0 by 5 bits and misses 61 to 69 bits, so its
   record's statement that a queue goes beyond its depth only while hunting does not
   hold there.
+
+## Lock refused in a filling cycle
+
+The deskew no longer plans a lock in a cycle in which a queue at seven entries takes a
+symbol (the `filling` term of the lock decision, d756269). That cycle was the two-cycle
+lock above, so a locked overflow should now be unreachable, and `tb/deskew/run` was
+changed to show it (0c23ef2).
+
+- `prove` asserts that no queue overflows while locked and in sync.
+- `reach` covers, from reset, a lock that the `filling` term refuses, a lock decided
+  with a queue at seven entries, such a lock held for 15 cycles after a queue reached
+  its depth, and a full queue that takes a symbol while locked because the pop of the
+  same cycle makes room. They show that the lane timing of the proof still reaches the
+  deepest lock and the cycle beside an overflow.
+- The sweep fails on any lock dropped by an overflow and on any lock taken at 68 bits,
+  which `lane_slip_overflow` now relies on. A lock lost for another reason is counted
+  apart from a held one.
+
+`BUILD=build tb/deskew/run` at e63cc93 passes. The covers are reached at steps 21
+(refused), 21 (seven entries), 23 (full queue takes a symbol) and 37 (held), `reach`
+in 11 s, and `prove` passes in 224 s (527 s in an earlier run of the same harness
+beside other jobs). `tb/deskew/run filling_removed` runs every check on a copy of the
+deskew without the term, and each one fails:
+
+```
+Assert failed in deskew_lock: no_locked_overflow
+FAIL deskew_lock prove, 10 s, as the plant must
+Unreached cover statement at deskew_lock: lock_refused_filling
+ERROR lane 0 late by 61 bits: 12 locks dropped by a queue overflow
+ERROR lane 0 late by 68 bits: 22 of 80 runs locked, the case needs none
+PASS every check caught plant filling_removed
+```
+
+The counterexample of `prove` on the copy is 25 steps long, as before. The copy's sweep
+gives the figures of the first table at every row that table has, so the "before"
+column below is taken from it. Runs out of 80:
+
+| Lane 0 late by | Before: never locked, dropped by an overflow, held | After: never locked, dropped by an overflow, held |
+|---|---|---|
+| 0 to 58 bits | 0, 0, 80 | 0, 0, 80 |
+| 59 bits | 0, 0, 80 | 10, 0, 70 |
+| 60 bits | 0, 0, 80 | 22, 0, 58 |
+| 61 bits | 0, 12, 68 | 34, 0, 46 |
+| 63 bits | 10, 22, 48 | 54, 0, 26 |
+| 65 bits | 26, 22, 32 | 70, 0, 10 |
+| 66 bits | 36, 22, 22 | 80, 0, 0 |
+| 67 bits | 46, 22, 12 | 80, 0, 0 |
+| 68 bits | 58, 22, 0 | 80, 0, 0 |
+| 69 bits | 70, 10, 0 | 80, 0, 0 |
+| 70 to 80 bits | 80, 0, 0 | 80, 0, 0 |
+
+No slipped column left the deskew, and no lock was lost for another reason. The term
+costs locks as well. Every phase locks up to 58 bits where it did up to 60, and the
+largest skew at which any phase locks falls from 67 to 65 bits. Within the specified
+40 bits nothing changed. In the link a refused start column costs its batch, which the
+far end sends again after the next batch's gap NAK (`runs/ingress_corners.md`, seed 8).
+
+With no lock at 68 bits the second query of `lane_slip_overflow` now ends with
+RX_LINK_WAIT after `LINK_WAIT` cycles, and the model, its tests and the case were
+changed to that. The planted fault of the case was a lock kept on an overflow, which
+no longer reaches its path. `tb/run_plants` now plants the lock without the `filling`
+term in a copy of the core instead (e63cc93), so the two-cycle lock returns and the
+query ends with RX_LINK_LOST:
+
+```
+caught planted deskew_lock_while_filling fault: FAIL query 1 end-of-query status 2, expected 12
+PASS every planted fault caught on lane_slip_overflow
+```
+
+`tb/run_plants lane_slip_overflow` at e63cc93 took 14 minutes, and its clean run of the
+case passed with 1,161 checks and 0 failed. On the copy the case
+fails three checks (end-of-query status, `STATUS` last code 2 and `STICKY_STATUS`
+without bit 12) and passes the other 1,157, so no slipped column reached the receiver.
+The six testbench plants of the default list are caught as before.
+
+## Not covered after the change
+
+- The proof still covers two lanes. The same harness with `-G LANES=8` and `-G LANES=4`
+  on `read_slang`, run by hand with `timeout`, was stopped undecided after 2,400 s (PDR
+  at frame 19) and 1,800 s (frame 38), so neither is a result. These two runs are not
+  part of `tb/deskew/run`.
+- The proof's lanes deliver one symbol every 10 bits while in sync. A lane that keeps
+  its sync and still shifts its symbol timing is outside it.
+- That the old plant is no longer caught follows from the proof and the sweep. It was
+  not run again.
+- The Specification gives the deskew's behaviour only up to 4 symbol times of skew.
+  Whether the locks lost at 59 to 65 bits matter is not decided here.

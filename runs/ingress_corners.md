@@ -110,3 +110,78 @@ pass.
   cleared by an rx reset.
 - A skew beyond the queues leaves the link down with no abort cause, because
   RX_LINK_LOST is raised only when a link that was up falls.
+
+## After the deskew's filling term
+
+The deskew no longer plans a lock in a cycle that fills a queue (d756269,
+`runs/deskew_overflow.md`), so a lock decided with a queue at seven entries is taken
+only when that lane delivers nothing in the decision cycle. At seed 1, the seed of
+`tb/unit/ingress/run` and CI, the deskew lines of the corner run changed from those
+above to:
+
+```
+deskew: largest skew passed 60 bits, largest that fills a queue to its depth only once locked 55 bits, 12 steps with symbols refused and the link down
+deskew: lane 0 lost at 55 bits: 60 uncommitted rows, link lost 1, inside the payload 1
+deskew: after the lane loss 5 batches committed, CRC errors 0, NAKs 0
+```
+
+| Seed 1 | Largest skew passed | Depth case | Steps refused, link down |
+|---|---|---|---|
+| before, at 3f7c050 | 65 bits | 55 bits | 11 |
+| after, at e63cc93 | 60 bits | 55 bits | 12 |
+
+`BUILD=build tb/unit/ingress/run` at e63cc93 passes (6 minutes). Its fourteen planted
+faults are caught, `deskew_full_while_hunting_ignored` at
+`deskew: 65 bits of skew gave a slipped column`, and the wrap query passes.
+
+We ran the corner run (`+corners`) at testbench seeds 1 to 8, each built as the run
+script builds it, with `-GSEED=n` added, in a scratch folder, on the RTL of e63cc93:
+
+| Seed | Result | Largest skew passed | Depth case | Steps refused, link down | Lane loss |
+|---|---|---|---|---|---|
+| 1 | pass | 60 bits | 55 bits | 12 | 60 uncommitted rows, 0 NAKs after |
+| 2 | pass | 60 bits | 55 bits | 12 | 60 rows, 0 NAKs |
+| 3 | pass | 60 bits | 60 bits | 11 | 60 rows, 0 NAKs |
+| 4 | pass | 60 bits | 60 bits | 11 | 59 rows, 1 NAK |
+| 5 | pass | 60 bits | 55 bits | 12 | 59 rows, 0 NAKs |
+| 6 | pass | 60 bits | 55 bits | 12 | 60 rows, 0 NAKs |
+| 7 | pass | 60 bits | 55 bits | 11 | 60 rows, 0 NAKs |
+| 8 | fail | 60 bits | 60 bits | 10 | 0 rows, 3 NAKs |
+
+No seed gave a slipped column, and every seed left the link down from 65 bits with
+nothing committed. At 60 bits seeds 1, 2 and 5 to 7 saw a queue at its depth while
+hunting and locked only on a later start column, so 55 bits is their depth case.
+
+Seed 8 fails in the lane loss at its depth case of 60 bits:
+
+```
+deskew: lane 0 lost at 60 bits: 0 uncommitted rows, link lost 1, inside the payload 1
+ERROR 2712380000: deskew: the link did not fall during a payload write
+```
+
+The sweep step at 60 bits had locked on its first start column, but the lane-loss step
+starts another query at the same skew with other idle gaps. There the decision on the
+start column of batch 0 found lane 0's queue filling, so no lock was planned. The
+queue then filled, the hunt cleared, and the deskew locked on batch 1's start column.
+The receiver still expected sequence 0, so batches 1 and 2 were not storable. When
+lane 0 fell silent 60 rows into batch 2, the target batch, no row of it had been
+written, so the check found 0 uncommitted rows although the link fell inside its
+payload. After three gap NAKs the board sent again from batch 0 and all five batches
+were committed. A scratch copy of the deskew and of the testbench with `$display`
+lines (not committed) showed the sequence:
+
+```
+2704195723 DESKEW lock refused by filling
+2707642045 DESKEW lock taken, counts 7 1 1 1 1 1 1 1
+2707678708 PROBE header sequence 1 query 8c epoch 152, receiver expects 0, watching 1
+2711118364 PROBE header sequence 2 query 8c epoch 152, receiver expects 0, watching 1
+2712140000 PROBE lane loss starts: frame state 2, rows 60, storable 0, expected 0, uncommitted 0
+2712254917 DESKEW lock dropped: all_sync 0 overflow 0 mismatch 0 ...
+```
+
+At seed 3 the same step locked on batch 0 and found 60 uncommitted rows. The link
+behaves as specified at seed 8, beyond the specified skew, and loses no row. The
+check assumes that the lane-loss step locks on its first start column, which at
+60 bits now depends on the phase. It is left as it is, and seed 8 stays a listed miss.
+
+The planted faults and the wrap query were run at seed 1 only.

@@ -2079,8 +2079,8 @@ module tb_groupby_core;
   // LANE SLIP
   // A lane_slip event makes one lane later by a number of bits from before the ARM
   // until the query has ended, and the lane realigns on the idle commas in between.
-  // Beyond the deskew queues no lock holds, and a lock that a queue overflow drops
-  // must leave no column behind, so the receiver must not see any batch of the query.
+  // Beyond the deskew queues no lock is taken, so the receiver must not see any batch
+  // of the query.
   localparam realtime LANE_REALIGN_NS = 20000.0;
 
   function automatic int lane_slip_event(input int query);

@@ -43,7 +43,7 @@ It runs these stages side by side and prints one line per stage and a total:
 | checks | `make checks` | constraints and flow settings against their documents, no ECP5 primitive in the core, every synchronizer input driven by a flop, pins against bank supplies, RAM tiling, the router watch on stand-in routers, the generated register files against their table, and the C header built with `-std=c99 -pedantic -Werror` |
 | model-test | `make model-test` | pytest of the bit-exact model, written from the specification |
 | unit | `make unit` | every unit testbench, four side by side, logs in `build/unit_logs` |
-| sim | `make sim` | the 54 short top-level cases against the model, then the C test's command words against those the `register_map` case sent |
+| sim | `make sim` | the 69 short top-level cases against the model, then the C test's command words against those the `register_map` case sent |
 | fpga | `make pack-check` | synthesis of the whole FPGA design (about 5 minutes), nextpnr's packer with the pin constraints, the floorplan hook, and the USB input delays and registers in their I/O cells (`flow/check_usb_inputs`) |
 | mutations | `make mutations` | the planted faults of `tests/mutations/table.csv`, each of which must be caught |
 
@@ -68,37 +68,49 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make equiv` | the equivalence proofs of the shared library units |
 | `make release` | every result from committed files (`flow/release`, which installs rumur and NumPy if missing), sign-off on four seeds and seed 3's bitstream |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 3e98a52. It adds the link waits (an rx link that never comes up
-after the ARM, or an egress far end that never takes a batch, ends the query with a
-cause of its own; register map revision 5), the register map from one table with its C
-header, the USB bridge's data and drive taken off `usb_txe_n`, and the merge tree's and
-fetch's timing changes. `make release` ran from a clean clone with an empty build folder
-and an empty HOME, and every target passed (run R8 of `runs/release.md`):
+Release 1.3 is commit d4c133f. It mends the links against single line errors and
+aborts (`runs/link_mends.md`):
 
-| Bar | Release 1.2 |
+- The 8b/10b decoder sets the running disparity after the balanced sub-blocks as IEEE
+  802.3 does, so one line error costs a lane one or two points.
+- A wrong trailer count or reserved trailer byte is answered like a failed CRC, not
+  with RX_PROTOCOL.
+- The deskew takes a delimiter on four lanes or fewer as a line error in a data column,
+  drops its lock only on two partial delimiter columns in a row, and takes no lock in a
+  cycle that fills a queue.
+- The egress hands back the slot of the batch being framed only after its trailer, so
+  every sending of a batch equals the first, and an abort lets the batch on the lanes
+  finish. Only an engine reset still cuts it.
+- A refused `CONTROL` write performs no ABORT, the four synchronized levels that were
+  decoded leave their domains from flops, and `XOFF_FREE` defaults to 384.
+
+`make release` ran from a clean clone with an empty build folder and an empty HOME, and
+every target passed (run R9 of `runs/release.md`):
+
+| Bar | Release 1.3 (R9) |
 |---|---|
-| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 67.19 to 69.46 MHz against 50, rx word 168.72 to 184.71, tx word 165.10 to 180.34 and SRAM 178.76 to 223.66 against 150, USB 145.37 to 160.46 against 100 |
+| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 65.85 to 69.78 MHz against 50, rx word 166.53 to 182.05, tx word 163.83 to 179.82 and SRAM 195.89 to 208.90 against 150, USB 147.49 to 158.45 against 100 |
 | every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
 | every port with its pin and I/O standard | `make checks` and the packer |
 | hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
 | spill at 25 M rows/s or more | all-spill 26.98, mixed 36.22 M rows/s |
-| output equal to the model record for record, switch rows predicted | 53 CI cases (97,424 checks), the long case (93,295) and the rate runs |
-| 90% of the RTL's lines covered | 98.1% |
+| output equal to the model record for record, switch rows predicted | 69 CI cases (117,980 checks), the long case (93,295) and the rate runs |
+| 90% of the RTL's lines covered | 98.2% |
 | smoke test on the synthesized netlist | `hash_mode` and `spill_all_partitions` pass with the RTL's checks |
 | no unknown control output after reset | none in the four-state run |
 | the bitstream packs | seed 3 packs |
 
-Measured in R8 with no bar: every row on one key 24.94 M rows/s with 34.2 ms of XOFF,
-its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M rows/s with
-12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with no XOFF
-(`runs/rate_runs.md`). Against R4 the USB clock rose from 120.35-128.24 to 145.37-160.46 MHz,
-and the merge unit out of context from 64.09-70.29 (three of six seeds missing 66.7,
-`runs/merge_ooc.md`) to 67.79-76.71 MHz.
+Measured in R9 with no bar, as in R8: every row on one key 24.94 M rows/s with 34.2 ms
+of XOFF, its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M
+rows/s with 12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with
+no XOFF (`runs/rate_runs.md`). The merge unit out of context meets 66.7 MHz on all six
+seeds, 67.79 to 76.71 MHz, as in R8 (`runs/merge_ooc.md`).
 
-Release 1.1 was e2e439c (R4) and release 1.0 ca31c3d (R2); `runs/release.md` has
-their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
+Release 1.2 was 3e98a52 (R8), release 1.1 e2e439c (R4) and release 1.0 ca31c3d (R2);
+`runs/release.md` has their figures, R9 against R8, and the failed runs R5 and R7 with
+their fixes.
 
 ## Status
 
@@ -106,10 +118,12 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
 
 - Every unit of the requirements' table is in the core at full size, the HAVING filter
   and the link waits included (Verification note, section "Design under test").
-- Every release bar is met in R8 (table above).
-- CI passes every stage from a clean clone in 431 s with 53 cases and 97,424 checks
-  (run AG of `runs/ci_time.md`, commit b4589ad), every planted fault caught, and in
-  1,311 s in R8 beside place and route on slower cores.
+- Every release bar is met in R9 (table above).
+- CI passes every stage in R9 in 747 s beside place and route, with 69 cases and
+  117,980 checks and every planted fault caught. From a clean clone alone it took 431 s
+  with 53 cases (run AG of `runs/ci_time.md`, commit b4589ad).
+- A single line error on the ingress link, in any column, costs a batch and its resend,
+  not the query (`runs/link_mends.md`).
 
 ### Open (known issues)
 
@@ -126,10 +140,12 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
   assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
-  3,500; the design 52,175 LUT4 against 48,500 and 175 block RAMs against 156 (R8,
+  3,500; the design 51,968 LUT4 against 48,500 and 175 block RAMs against 156 (R9,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
-- The egress word clock reaches 183.2 MHz out of context against the 200 MHz of a third
-  of margin (`runs/links_ooc.md`).
+- Out of context the word clocks miss the 200 MHz of a third of margin: egress 161.7 MHz
+  on its worst seed, and ingress 176.1 MHz, which met 200 before the link mends on all
+  six seeds; its critical path is now a lane decoder's first stage, mapped seven LUTs
+  deep (`runs/links_ooc.md`). In R9 the full design meets 150 MHz on both.
 - Between 59 and 65 bits of lane skew, beyond the 4 symbol times specified, whether a
   start column locks depends on its phase, and the lock proof covers two lanes
   (`runs/deskew_overflow.md`). The ingress corner run fails at seed 8 on its lane-loss
@@ -137,7 +153,7 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
 - No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
   outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
 - A partition takes one row every two cycles, so one key with more than about 42% of
-  the rows (24.94 M rows/s on a single key, R8) or a key set with more than 42% of its
+  the rows (24.94 M rows/s on a single key, R9) or a key set with more than 42% of its
   keys in one partition (0.78% of random sets of 64 keys) holds the link below its rate
   (`runs/rate_runs.md`, `runs/refusal_study.md`).
 - HAVING COUNT of 2^31 or more is checked in the merge unit testbench, not at the top
@@ -155,6 +171,15 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
   bridge lengthens (`runs/usb_host.md`).
 - A lost egress return message is recovered only by the replay timeout (Specification,
   section "Exactly-once delivery").
+- Two line errors within about 64 symbols of one lane can still drop its sync and end
+  the query. No line error is injected into an idle column, and the overlap of an
+  acknowledge with a resend is judged at the far end with an estimated lag
+  (`runs/link_mends.md`).
+- The Murphi model of the egress link does not model the framer finishing its batch on
+  an abort or the slot held while its batch is framed (Specification, section "Link replay").
+- A monitor sample after `MONITOR_CONTROL.enable` returns to 1 counts one window too many
+  when an odd number of windows completed while the monitor clock was stopped
+  (Specification, section "Monitor figures").
 - The merge reads leaf blocks of 2 rows, not 8, and falls to 0.639 rows a cycle on
   key-ordered input at twice the read latency (`runs/sram_ooc.md`).
 - Table words corrected only by the drain or a lookup are not written back, so errors
@@ -183,7 +208,9 @@ their figures, R8 against R4, and the failed runs R5 and R7 with their fixes.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).
 
 The Verification note, section "Open items", gives each item in full. The test and
-place-and-route figures come from release run R8 at 3e98a52 (`runs/release.md`) unless
+place-and-route figures come from release run R9 at d4c133f (`runs/release.md`) unless
 an item names another run, and the other figures from the runs recorded in `runs/`,
-each of which names its input. Later commits change only the documents and the run
-records.
+each of which names its input. Commits after d4c133f change the documents, the run
+records, one testbench comment, and the deskew proof and the planted fault of
+`tb/run_plants lane_slip_overflow`, which run outside CI and `make release` (their runs
+are at e63cc93, `runs/deskew_overflow.md`).

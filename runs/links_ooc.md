@@ -746,3 +746,30 @@ the CRC replay behaviour are unchanged.
 - `make equiv` was not run. It proves the library moves between two fixed commits and
   does not read the changed receiver.
 - The LUT budget of 3,500 for the ingress link is still not met (5,829).
+
+## Link mends
+
+Both links were timed again out of context after the link mends (d4c133f) and at the
+commit before them (be42270), with the commands of the first round, `groupby_registers_pkg.sv`
+added to the ingress sources, on seeds 1 to 6 side by side on one machine.
+
+| Unit | Clock | be42270, seeds 1 to 6 (MHz) | d4c133f, seeds 1 to 6 (MHz) | Worst before / after |
+|---|---|---|---|---|
+| ingress_link | `clk_rx_word` | 209.2 212.6 209.1 205.9 215.3 208.9 | 186.7 186.6 207.8 186.3 197.2 176.1 | 205.9 / 176.1 |
+| ingress_link | `clk_engine` | 108.8 114.4 116.0 109.6 116.9 114.0 | 111.3 114.5 115.7 111.6 116.2 114.3 | 108.8 / 111.3 |
+| egress_link | `clk_tx_word` | 178.0 178.4 177.1 185.2 174.9 177.5 | 170.9 173.6 161.7 186.6 188.6 180.5 | 174.9 / 161.7 |
+| egress_link | `clk_engine` | 100.8 100.4 110.5 99.1 100.4 102.2 | 106.6 104.3 103.1 104.3 107.3 111.6 | 99.1 / 103.1 |
+
+Sizes: ingress 5,843 against 5,845 LUT4, egress 4,870 against 4,820 LUT4.
+
+The ingress word clock met 200 MHz on every seed before the mends and misses it on five
+of six after them. On every seed the critical path is now the first stage of a lane
+decoder, from the registered symbol to `value_1`, seven LUTs deep, through the 3b
+decode `y`. The decoder alone maps to the same depth at both commits (`ltp -noff`, 10
+cells), and `y` did not change. `abc9` maps against one delay target, the deepest path
+of any clock, so a word-clock cone may be mapped as deep as the engine's (`runs/sram_ooc.md`),
+and we take this as the likely cause. It was not mended. The egress word clock moved by
+placement, its worst seed from 174.9 to 161.7 MHz while seeds 4 to 6 rose; seed 3's
+critical path runs through the framer's state into the column queue's write data. In the
+full design of release run R9 both word clocks meet 150 MHz on every seed (rx 166.53 to
+182.05, tx 163.83 to 179.82 MHz).

@@ -85,17 +85,24 @@ module line_decoder_8b10b
   assign six_class = SIX_CLASSES[six];
 
   // STAGE 1: SUB-BLOCK LOOKUP
+  // K.28 takes the alternate 3b codes of x.1, x.2, x.5 and x.6, which are the plain
+  // codes inverted, so the K.28 case is a flip after a 4-input lookup.
+  logic [2:0] y_plain;
+  logic       y_flip;
+
   always_comb begin
     case (four)
-      4'b1011, 4'b0100: y = 3'd0;
-      4'b1001:          y = six == 6'b110000 ? 3'd6 : 3'd1;
-      4'b0101:          y = six == 6'b110000 ? 3'd5 : 3'd2;
-      4'b1100, 4'b0011: y = 3'd3;
-      4'b1101, 4'b0010: y = 3'd4;
-      4'b1010:          y = six == 6'b110000 ? 3'd2 : 3'd5;
-      4'b0110:          y = six == 6'b110000 ? 3'd1 : 3'd6;
-      default:          y = 3'd7;
+      4'b1011, 4'b0100: y_plain = 3'd0;
+      4'b1001:          y_plain = 3'd1;
+      4'b0101:          y_plain = 3'd2;
+      4'b1100, 4'b0011: y_plain = 3'd3;
+      4'b1101, 4'b0010: y_plain = 3'd4;
+      4'b1010:          y_plain = 3'd5;
+      4'b0110:          y_plain = 3'd6;
+      default:          y_plain = 3'd7;
     endcase
+    y_flip = six == 6'b110000 && four inside {4'b1001, 4'b0101, 4'b1010, 4'b0110};
+    y      = y_plain ^ {3{y_flip}};
   end
 
   // Registered sub-block classes: ones in the 6b and 4b blocks, the alternating

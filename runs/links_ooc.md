@@ -773,3 +773,17 @@ placement, its worst seed from 174.9 to 161.7 MHz while seeds 4 to 6 rose; seed 
 critical path runs through the framer's state into the column queue's write data. In the
 full design of release run R9 both word clocks meet 150 MHz on every seed (rx 166.53 to
 182.05, tx 163.83 to 179.82 MHz).
+
+The decoder's 3b lookup was then written as a 4-input case whose K.28 codes are its
+inversion (`y_plain ^ {3{y_flip}}`), in place of a case on the four bits that tested the
+6b block on four of its arms. The same run at 6af0874:
+
+| Unit | Clock | 6af0874, seeds 1 to 6 (MHz) | Worst |
+|---|---|---|---|
+| ingress_link | `clk_rx_word` | 197.3 204.3 190.0 199.8 201.9 204.3 | 190.0 |
+| ingress_link | `clk_engine` | 115.0 113.5 111.0 116.0 109.8 104.4 | 104.4 |
+
+The critical paths of seeds 3 and 4 now end in the buffer read address's carry chain,
+from the receiver and the deskew, and that of seed 1 starts in a lane. Three seeds stay
+below 200 MHz. The line code unit testbench checks the decoder against the encoder
+tables and passes.

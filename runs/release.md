@@ -66,6 +66,51 @@ the flattened netlist did not have. Commit e37230e makes both observed outputs o
 netlist. `make gate-smoke` at that commit (the RTL of e4ce0ce), from a clean clone,
 passed `hash_mode` (654 checks) and `spill_all_partitions` (762), as the RTL does.
 
+## Release run R9 at d4c133f
+
+R9 ran the link mends (39e62f9, d756269, e56207e) with their 16 new cases and checks,
+from a clean clone with an empty build folder and an empty HOME, and every target
+passed. The machine was new and faster than R8's: synthesis took 368 s (598 s in R8),
+router1 2,260 to 2,774 s (4,268 to 4,774 s), and `make release` 1 hour 22 minutes
+(2 hours 41 minutes). For its first 20 minutes a CI run of the same commit ran beside
+it.
+
+| Target | Result | Time |
+|---|---|---|
+| synthesis | pass, 51,968 LUT4, 3,307 CCU2C, 175 DP16KD, 8 MULT18X18D | 368 s |
+| CI | pass, every stage; 69 cases, 117,980 checks; 437 model tests; eight fault rows caught | 747 s |
+| Murphi models | pass | 629 s |
+| refusal study | pass | 69 s |
+| long case | pass, `spill_64_runs` 93,295 checks | 114 s |
+| HAVING abort sweep | 27 of 27 abort points pass | 97 s |
+| rate runs | every bar met, the figures of R8 | 1,084 s |
+| pin-level simulation | pass, three cases (676, 784 and 549 checks) and every plant | 3,088 s |
+| coverage | 98.2% (3,832 of 3,901 lines) | 548 s |
+| four-state | pass, forced fault caught | 248 s |
+| gate-level smoke test | `hash_mode` 668 and `spill_all_partitions` 776 checks | 945 s |
+| place and route | all four seeds meet every clock | 4,062 s |
+| equivalence | pass | 167 s |
+| merge unit out of context | six seeds meet 66.7 MHz, 67.79 to 76.71 MHz | 290 s |
+| bitstream of seed 3 | packs | 3 s |
+
+| Seed | engine | rx word | tx word | SRAM | USB | monitor | hold, ns |
+|---|---|---|---|---|---|---|---|
+| 1 | 67.75 | 174.55 | 174.98 | 195.89 | 158.45 | 185.19 | 0.398 |
+| 2 | 65.85 | 182.05 | 169.09 | 196.81 | 148.92 | 187.90 | 0.398 |
+| 3 | 69.78 | 181.03 | 163.83 | 208.90 | 147.49 | 198.41 | 0.398 |
+| 4 | 67.16 | 166.53 | 179.82 | 197.90 | 155.16 | 178.38 | 0.398 |
+
+Every routed crossing is within its bound on every seed. The new level
+`engine_up_to_tx` is one of the engine-to-tx crossings, whose worst routed path is 3.06
+ns (seed 3) against its 6.67 ns bound. The hold column is the smallest same-clock margin less its sink skew, on
+`clk_rx_word` on every seed. Against R8 the engine moved from 67.19-69.46 to
+65.85-69.78 MHz and the design shrank by 207 LUT4.
+
+After R9 the links were timed out of context (`runs/links_ooc.md`), and the ingress
+word clock's worst seed had fallen from 205.9 to 176.1 MHz through a lane decoder's
+first stage, so the decoder's 3b lookup was rewritten (6af0874) and the release run
+again as R10.
+
 ## Release run R8 at 3e98a52: release 1.2
 
 R8 is release 1.2: the link waits (register map revision 5), the generated register

@@ -142,10 +142,9 @@ their fixes.
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
   3,500; the design 51,968 LUT4 against 48,500 and 175 block RAMs against 156 (R9,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
-- Out of context the word clocks miss the 200 MHz of a third of margin: egress 161.7 MHz
-  on its worst seed, and ingress 176.1 MHz, which met 200 before the link mends on all
-  six seeds; its critical path is now a lane decoder's first stage, mapped seven LUTs
-  deep (`runs/links_ooc.md`). In R9 the full design meets 150 MHz on both.
+- Out of context the word clocks miss the 200 MHz of a third of margin on their worst
+  seeds: egress 161.7 MHz at d4c133f, and ingress 190.0 MHz at 6af0874, where it met
+  200 on all six seeds before the link mends (`runs/links_ooc.md`).
 - Between 59 and 65 bits of lane skew, beyond the 4 symbol times specified, whether a
   start column locks depends on its phase, and the lock proof covers two lanes
   (`runs/deskew_overflow.md`). The ingress corner run fails at seed 8 on its lane-loss

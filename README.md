@@ -70,7 +70,7 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 
 ## Release 1.3
 
-Release 1.3 is commit d4c133f. It mends the links against single line errors and
+Release 1.3 is commit 6af0874. It mends the links against single line errors and
 aborts (`runs/link_mends.md`):
 
 - The 8b/10b decoder sets the running disparity after the balanced sub-blocks as IEEE
@@ -86,12 +86,16 @@ aborts (`runs/link_mends.md`):
 - A refused `CONTROL` write performs no ABORT, the four synchronized levels that were
   decoded leave their domains from flops, and `XOFF_FREE` defaults to 384.
 
-`make release` ran from a clean clone with an empty build folder and an empty HOME, and
-every target passed (run R9 of `runs/release.md`):
+After the mends the decoder's 3b lookup was rewritten, which brought the ingress link
+back towards its margin out of context. Release run R9 at d4c133f, before that change,
+also passed every target.
 
-| Bar | Release 1.3 (R9) |
+`make release` ran from a clean clone with an empty build folder and an empty HOME, and
+every target passed (run R10 of `runs/release.md`):
+
+| Bar | Release 1.3 (R10) |
 |---|---|
-| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 65.85 to 69.78 MHz against 50, rx word 166.53 to 182.05, tx word 163.83 to 179.82 and SRAM 195.89 to 208.90 against 150, USB 147.49 to 158.45 against 100 |
+| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 67.09 to 71.34 MHz against 50, rx word 161.50 to 172.92, tx word 166.53 to 174.37 and SRAM 198.61 to 221.19 against 150, USB 147.60 to 155.23 against 100 |
 | every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
 | every port with its pin and I/O standard | `make checks` and the packer |
 | hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
@@ -102,14 +106,14 @@ every target passed (run R9 of `runs/release.md`):
 | no unknown control output after reset | none in the four-state run |
 | the bitstream packs | seed 3 packs |
 
-Measured in R9 with no bar, as in R8: every row on one key 24.94 M rows/s with 34.2 ms
+Measured in R10 with no bar, as in R8: every row on one key 24.94 M rows/s with 34.2 ms
 of XOFF, its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M
 rows/s with 12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with
 no XOFF (`runs/rate_runs.md`). The merge unit out of context meets 66.7 MHz on all six
 seeds, 67.79 to 76.71 MHz, as in R8 (`runs/merge_ooc.md`).
 
 Release 1.2 was 3e98a52 (R8), release 1.1 e2e439c (R4) and release 1.0 ca31c3d (R2);
-`runs/release.md` has their figures, R9 against R8, and the failed runs R5 and R7 with
+`runs/release.md` has their figures, R9 and R10 beside R8, and the failed runs R5 and R7 with
 their fixes.
 
 ## Status
@@ -118,8 +122,8 @@ their fixes.
 
 - Every unit of the requirements' table is in the core at full size, the HAVING filter
   and the link waits included (Verification note, section "Design under test").
-- Every release bar is met in R9 (table above).
-- CI passes every stage in R9 in 747 s beside place and route, with 69 cases and
+- Every release bar is met in R10 (table above).
+- CI passes every stage in R10 beside place and route, with 69 cases and
   117,980 checks and every planted fault caught. From a clean clone alone it took 431 s
   with 53 cases (run AG of `runs/ci_time.md`, commit b4589ad).
 - A single line error on the ingress link, in any column, costs a batch and its resend,
@@ -140,7 +144,7 @@ their fixes.
   assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
-  3,500; the design 51,968 LUT4 against 48,500 and 175 block RAMs against 156 (R9,
+  3,500; the design 51,977 LUT4 against 48,500 and 175 block RAMs against 156 (R10,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - Out of context the word clocks miss the 200 MHz of a third of margin on their worst
   seeds: egress 161.7 MHz at d4c133f, and ingress 190.0 MHz at 6af0874, where it met
@@ -152,7 +156,7 @@ their fixes.
 - No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
   outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
 - A partition takes one row every two cycles, so one key with more than about 42% of
-  the rows (24.94 M rows/s on a single key, R9) or a key set with more than 42% of its
+  the rows (24.94 M rows/s on a single key, R10) or a key set with more than 42% of its
   keys in one partition (0.78% of random sets of 64 keys) holds the link below its rate
   (`runs/rate_runs.md`, `runs/refusal_study.md`).
 - HAVING COUNT of 2^31 or more is checked in the merge unit testbench, not at the top
@@ -207,9 +211,9 @@ their fixes.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).
 
 The Verification note, section "Open items", gives each item in full. The test and
-place-and-route figures come from release run R9 at d4c133f (`runs/release.md`) unless
+place-and-route figures come from release run R10 at 6af0874 (`runs/release.md`) unless
 an item names another run, and the other figures from the runs recorded in `runs/`,
-each of which names its input. Commits after d4c133f change the documents, the run
-records, one testbench comment, and the deskew proof and the planted fault of
-`tb/run_plants lane_slip_overflow`, which run outside CI and `make release` (their runs
-are at e63cc93, `runs/deskew_overflow.md`).
+each of which names its input. The deskew proof and the planted fault of `tb/run_plants
+lane_slip_overflow` run outside CI and `make release`, at e63cc93
+(`runs/deskew_overflow.md`). Commits after 6af0874 change only the documents and the
+run records.

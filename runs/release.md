@@ -66,6 +66,45 @@ the flattened netlist did not have. Commit e37230e makes both observed outputs o
 netlist. `make gate-smoke` at that commit (the RTL of e4ce0ce), from a clean clone,
 passed `hash_mode` (654 checks) and `spill_all_partitions` (762), as the RTL does.
 
+## Release run R10 at 6af0874: release 1.3
+
+R10 is release 1.3: the link mends of R9 and the decoder's 3b lookup rewritten as a
+4-input case with the K.28 codes as its inversion (`runs/links_ooc.md`). It ran from a
+clean clone with an empty build folder and an empty HOME, alone on R9's machine, and
+every target passed. `make release` took 1 hour 47 minutes, because seed 4's router1
+took 4,533 s (3,068 to 3,352 s on the other seeds).
+
+| Target | Result | Time |
+|---|---|---|
+| synthesis | pass, 51,977 LUT4, 3,309 CCU2C, 175 DP16KD, 8 MULT18X18D | 377 s |
+| CI | pass, every stage; 69 cases, 117,980 checks; eight fault rows caught | 865 s |
+| Murphi models | pass | 691 s |
+| refusal study | pass | 80 s |
+| long case | pass, `spill_64_runs` 93,295 checks | 126 s |
+| HAVING abort sweep | pass | 108 s |
+| rate runs | every bar met, the figures of R8 and R9 | 1,224 s |
+| pin-level simulation | pass, three cases (676, 784 and 549 checks) and every plant | 3,698 s |
+| coverage | 98.2% (3,834 of 3,903 lines) | 662 s |
+| four-state | pass | 253 s |
+| gate-level smoke test | `hash_mode` 668 and `spill_all_partitions` 776 checks | 997 s |
+| equivalence | pass | 169 s |
+| merge unit out of context | six seeds meet 66.7 MHz, 67.79 to 76.71 MHz | 296 s |
+| place and route | all four seeds meet every clock | 5,797 s |
+| bitstream of seed 3 | packs | 3 s |
+
+| Seed | engine | rx word | tx word | SRAM | USB | monitor | hold, ns |
+|---|---|---|---|---|---|---|---|
+| 1 | 67.64 | 172.92 | 170.47 | 221.19 | 153.68 | 198.37 | 0.398 |
+| 2 | 67.09 | 164.69 | 172.98 | 200.32 | 155.23 | 185.56 | 0.398 |
+| 3 | 71.34 | 161.50 | 166.53 | 209.69 | 147.60 | 202.76 | 0.398 |
+| 4 | 67.11 | 163.96 | 174.37 | 198.61 | 152.46 | 186.67 | 0.398 |
+
+Every routed crossing is within its bound on every seed, the engine-to-tx crossings at
+3.02 ns at most against 6.67 ns. The rx word clock, 166.53 to 182.05 MHz in R9, is
+161.50 to 172.92 MHz here, although the ingress link alone rose out of context, so the
+full design's rx figure is set by placement as much as by the decoder. Seed 3's
+placement picture is `runs/fpga_placement.png`.
+
 ## Release run R9 at d4c133f
 
 R9 ran the link mends (39e62f9, d756269, e56207e) with their 16 new cases and checks,
@@ -109,7 +148,7 @@ ns (seed 3) against its 6.67 ns bound. The hold column is the smallest same-cloc
 After R9 the links were timed out of context (`runs/links_ooc.md`), and the ingress
 word clock's worst seed had fallen from 205.9 to 176.1 MHz through a lane decoder's
 first stage, so the decoder's 3b lookup was rewritten (6af0874) and the release run
-again as R10.
+again as R10, above.
 
 ## Release run R8 at 3e98a52: release 1.2
 

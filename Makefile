@@ -57,7 +57,7 @@ checks:
 	flow/check_pnr_settings
 	flow/check_pnr_watch
 	flow/check_core_primitives
-	flow/check_cdc_sources
+	flow/check_cdc_sources $(CORE_SRC) $(BEHAV_SRC)
 	yosys -q -c flow/top_ports.tcl -- $(BUILD)/checks/top_ports.json
 	flow/check_pins constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json
 	flow/check_banks constraints/groupby_fpga_top.lpf $(BUILD)/checks/top_ports.json

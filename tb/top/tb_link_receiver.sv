@@ -656,25 +656,25 @@ module tb_link_receiver
   function automatic void take_column();
     logic [9:0] symbol;
     logic [9:0] symbols [LANES];
+    bit         end_column = column_index == HEADER_COLUMNS + payload_columns;
     bit         all_end = 1'b1;
-    bit         column_good = 1'b1;
+    bit         any_error = 1'b0;
+    bit         any_control = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       symbol = lane_queue[l].pop_front();
       symbols[l] = symbol;
-      if (column_index == HEADER_COLUMNS + payload_columns) column_good &= symbol == {1'b0, SYMBOL_END};
-      else column_good &= !symbol[9] && !symbol[8];
-      if (symbol[9]) frame_bad = 1'b1;
-      if (column_index == HEADER_COLUMNS + payload_columns) begin
+      any_error |= symbol[9];
+      if (end_column) begin
         if (symbol[8:0] != SYMBOL_END) all_end = 1'b0;
       end else begin
-        if (symbol[8]) frame_bad = 1'b1;
+        any_control |= symbol[8];
         frame_bytes.push_back(symbol[7:0]);
       end
     end
-    if (column_index == HEADER_COLUMNS + payload_columns && !all_end) frame_bad = 1'b1;
-    if (!column_good)
-      batch_cut($sformatf("%s column of %s", (column_index == HEADER_COLUMNS + payload_columns) ? "end" : "data",
-                          column_text(symbols)));
+    if (any_error || any_control || (end_column && !all_end)) begin
+      frame_bad = 1'b1;
+      batch_cut($sformatf("%s column of %s", end_column ? "end" : "data", column_text(symbols)));
+    end
     if (column_index == HEADER_COLUMNS - 1) begin
       if (INGRESS) begin
         payload_columns = {frame_bytes[5], frame_bytes[4]} * ROW_BYTES / LANES;

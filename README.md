@@ -215,5 +215,7 @@ place-and-route figures come from release run R10 at 6af0874 (`runs/release.md`)
 an item names another run, and the other figures from the runs recorded in `runs/`,
 each of which names its input. The deskew proof and the planted fault of `tb/run_plants
 lane_slip_overflow` run outside CI and `make release`, at e63cc93
-(`runs/deskew_overflow.md`). Commits after 6af0874 change only the documents and the
-run records.
+(`runs/deskew_overflow.md`). Commits after 6af0874 change the documents, the run
+records, the source list that `flow/check_cdc_sources` reads (now the Makefile's, as
+lint's) and the far end's column checks in `tb/top/tb_link_receiver.sv`, with the same
+checks. `make checks` and five egress cases were run on them, not the whole of CI.

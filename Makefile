@@ -36,7 +36,7 @@ CI_CASES   := hash_mode spill_all_partitions set_full_below_threshold last_row_f
               egress_abort_sram_reset egress_cut_engine_reset egress_cut_tx_reset
 LONG_CASES := spill_64_runs
 
-.PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc mutations model release clean
+.PHONY: all ci lint checks command-words-build command-words model-test unit sim sim-long having-abort-sweep rate-runs refusal-study coverage four-state gate-smoke equiv fpga-sim synth pnr pack pack-check pnr-seeds merge-ooc ingress-ooc mutations model release clean
 
 all: ci
 
@@ -229,6 +229,11 @@ pack-check: synth
 OOC_JOBS ?= 3
 merge-ooc:
 	BUILD=$(BUILD) OOC_JOBS=$(OOC_JOBS) flow/ooc_merge
+
+# Ingress link alone, out of context on seeds 1 to 6: fails when a seed misses 200 MHz
+# on clk_rx_word or 66.7 MHz on clk_engine (runs/links_ooc.md). Not part of CI.
+ingress-ooc:
+	BUILD=$(BUILD) OOC_JOBS=$(OOC_JOBS) flow/ooc_ingress
 
 # PLANTED FAULTS
 MUTATION_JOBS      ?= 3

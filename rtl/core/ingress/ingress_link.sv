@@ -184,7 +184,10 @@ module ingress_link
     .data_in({visible_gray, arm_acknowledge}), .data_out({visible_gray_seen, arm_acknowledge_seen})
   );
 
-  assign visible_entries = gray_to_binary(visible_gray_seen);
+  // The committed count is decoded into a register, which only makes it a cycle older.
+  always_ff @(posedge clk_engine or negedge rst_engine_n)
+    if (!rst_engine_n) visible_entries <= '0;
+    else               visible_entries <= gray_to_binary(visible_gray_seen);
 
   // Events take two more stages than the flush request, so the toggles cleared by a
   // receive-side reset arrive after the crossing has left RUN and are not counted.

@@ -138,18 +138,23 @@ module ingress_receiver
   // The checks are registered in CHECK and acted on in DECIDE. Columns are at least
   // two cycles apart, so none arrives during CHECK, and a start column in DECIDE is
   // taken directly. Only a batch that reached CHECK from its trailer column can be
-  // good, and every compare is formed a cycle ahead, in that trailer cycle, from the
-  // final CRC and row count and the query state. The trailer column itself is compared
-  // lane by lane into one flag each, close behind its long route, and the lanes are
-  // combined in CHECK. An arm or disarm in the trailer or CHECK cycle changes the query state, so
-  // its batch is then taken as not current. A disarm in the DECIDE cycle comes too late
-  // to refuse the batch. The query state takes it a cycle later, so the batch is
-  // committed and counted like its pointers. An arm never meets a commit, because it
-  // is taken only while disarmed.
+  // good. The compares of the header with the row count and the query state run on
+  // every cycle in two registered steps, byte-wide compares and then their
+  // combination, so CHECK sees the state of two cycles before it. The header is taken
+  // at least five cycles and the last row at least four cycles before CHECK, and the
+  // query state changes between batches only in DECIDE, at least seven cycles before,
+  // so both steps have settled. An arm or disarm in CHECK or in either of the two
+  // cycles before it changes the query state behind the compares, so its batch is
+  // then taken as not current. The trailer column itself is compared lane by lane
+  // into one flag each, close behind its long route, and the lanes are combined in
+  // CHECK. A disarm in the DECIDE cycle comes too late to refuse the batch. The query
+  // state takes it a cycle later, so the batch is committed and counted like its
+  // pointers. An arm never meets a commit, because it is taken only while disarmed.
   logic good, current, behind, commit, nak_due, answer_nak, violation;
   logic good_next, current_next, violation_next;
-  logic crc_matches, trailer_bad, rows_bad, header_bad, state_bad, query_changed;
+  logic crc_matches, trailer_bad, rows_bad, header_bad, state_bad;
   logic epoch_matches, sequence_expected, sequence_behind;
+  logic [1:0] query_changed;                       // arm or disarm one and two cycles ago
   logic [7:0][7:0] trailer_expected;
   logic [7:0]      trailer_lanes;                  // lane equals its expected byte
 
@@ -162,6 +167,30 @@ module ingress_receiver
       for (int l = 0; l < 8; l++)
         trailer_lanes[l] <= column_data[l] == trailer_expected[l];
 
+  // First step: byte-wide compares and the sequence distance
+  logic [1:0] rows_equal, sequence_equal;          // high and low byte
+  logic       count_over, reserved_set, query_equal, epoch_equal, distance_behind;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rows_equal      <= '0;
+      sequence_equal  <= '0;
+      count_over      <= 1'b0;
+      reserved_set    <= 1'b0;
+      query_equal     <= 1'b0;
+      epoch_equal     <= 1'b0;
+      distance_behind <= 1'b0;
+    end else begin
+      rows_equal      <= {header.count[15:8] == 8'(rows[9:8]), header.count[7:0] == rows[7:0]};
+      sequence_equal  <= {header_sequence[15:8] == expected[15:8], header_sequence[7:0] == expected[7:0]};
+      count_over      <= header.count > 16'(BATCH_ROWS_MAX);
+      reserved_set    <= header.reserved != '0;
+      query_equal     <= header.query_id == query_id;
+      epoch_equal     <= header.epoch == epoch;
+      distance_behind <= 16'(expected + ~header_sequence) < 16'h8000;   // expected - sequence - 1 in one adder
+    end
+
+  // Second step: the checks
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rows_bad          <= 1'b0;
@@ -170,15 +199,15 @@ module ingress_receiver
       epoch_matches     <= 1'b0;
       sequence_expected <= 1'b0;
       sequence_behind   <= 1'b0;
-      query_changed     <= 1'b0;
+      query_changed     <= '0;
     end else begin
-      rows_bad          <= 16'(rows) != header.count;
-      header_bad        <= header.count > 16'(BATCH_ROWS_MAX) || header.reserved != '0;
-      state_bad         <= header.query_id != query_id || (done && header_sequence == expected);
-      epoch_matches     <= armed && header.epoch == epoch;
-      sequence_expected <= header_sequence == expected;
-      sequence_behind   <= 16'(expected + ~header_sequence) < 16'h8000;   // expected - sequence - 1 in one adder
-      query_changed     <= arm_take || disarm;
+      rows_bad          <= !(&rows_equal);
+      header_bad        <= count_over || reserved_set;
+      state_bad         <= !query_equal || (done && &sequence_equal);
+      epoch_matches     <= armed && epoch_equal;
+      sequence_expected <= &sequence_equal;
+      sequence_behind   <= distance_behind;
+      query_changed     <= {query_changed[0], arm_take || disarm};
     end
 
   // The CRC does not cover the trailer, so a wrong count or reserved byte there may be
@@ -186,7 +215,7 @@ module ingress_receiver
   assign crc_matches    = &trailer_lanes[5:2];
   assign trailer_bad    = !(&trailer_lanes[1:0] && &trailer_lanes[7:6]);
   assign good_next      = !frame_bad && crc_matches && !trailer_bad;
-  assign current_next   = epoch_matches && !query_changed && !arm_take && !disarm;
+  assign current_next   = epoch_matches && query_changed == '0 && !arm_take && !disarm;
   assign violation_next = rows_bad || header_bad || state_bad;
 
   always_ff @(posedge clk or negedge rst_n)

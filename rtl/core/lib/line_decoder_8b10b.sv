@@ -80,15 +80,16 @@ module line_decoder_8b10b
   localparam logic [63:0][SIX_CLASS_BITS-1:0] SIX_CLASSES = six_classes();
 
   six_class_t six_class;
-  logic [2:0] y;
 
   assign six_class = SIX_CLASSES[six];
 
   // STAGE 1: SUB-BLOCK LOOKUP
   // K.28 takes the alternate 3b codes of x.1, x.2, x.5 and x.6, which are the plain
-  // codes inverted, so the K.28 case is a flip after a 4-input lookup.
+  // codes inverted after 110000. Stage 1 looks up the plain code and whether the 4b
+  // block is one of those four from the 4b block alone, and 110000 from the 6b block
+  // alone, and stage 2 inverts the code where both hold.
   logic [2:0] y_plain;
-  logic       y_flip;
+  logic       y_flippable;
 
   always_comb begin
     case (four)
@@ -101,8 +102,7 @@ module line_decoder_8b10b
       4'b0110:          y_plain = 3'd6;
       default:          y_plain = 3'd7;
     endcase
-    y_flip = six == 6'b110000 && four inside {4'b1001, 4'b0101, 4'b1010, 4'b0110};
-    y      = y_plain ^ {3{y_flip}};
+    y_flippable = four inside {4'b1001, 4'b0101, 4'b1010, 4'b0110};
   end
 
   // Registered sub-block classes: ones in the 6b and 4b blocks, the alternating
@@ -110,7 +110,9 @@ module line_decoder_8b10b
   logic       valid_1, known_1, k28_1, six_up_1, six_down_1, six_want_negative_1, six_want_positive_1;
   logic       four_up_1, four_down_1, four_want_negative_1, four_want_positive_1, four_illegal_1;
   logic       primary_1, alternate_1, group_negative_1, group_positive_1, group_control_1;
-  logic [7:0] value_1;
+  logic       flippable_1, six_k28_positive_1;
+  logic [2:0] y_plain_1;
+  logic [4:0] x_1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -131,7 +133,10 @@ module line_decoder_8b10b
       group_negative_1     <= 1'b0;
       group_positive_1     <= 1'b0;
       group_control_1      <= 1'b0;
-      value_1              <= '0;
+      flippable_1          <= 1'b0;
+      six_k28_positive_1   <= 1'b0;
+      y_plain_1            <= '0;
+      x_1                  <= '0;
     end else begin
       valid_1 <= symbol_valid;
       if (symbol_valid) begin
@@ -151,7 +156,10 @@ module line_decoder_8b10b
         group_negative_1     <= six_class.group_negative;
         group_positive_1     <= six_class.group_positive;
         group_control_1      <= six_class.group_control;
-        value_1              <= {y, six_class.x};
+        flippable_1          <= y_flippable;
+        six_k28_positive_1   <= six == 6'b110000;
+        y_plain_1            <= y_plain;
+        x_1                  <= six_class.x;
       end
     end
 
@@ -181,7 +189,7 @@ module line_decoder_8b10b
       data_valid <= valid_1;
       if (valid_1) begin
         disparity       <= disparity_next;
-        data            <= value_1;
+        data            <= {y_plain_1 ^ {3{six_k28_positive_1 && flippable_1}}, x_1};
         control         <= is_control;
         code_error      <= code_bad;
         disparity_error <= disparity_bad;

@@ -53,9 +53,9 @@ module egress_return_phase (
     end
 
   line_decoder_8b10b decoder (
-    .clk, .rst_n, .symbol_valid(boundary_1), .symbol(symbol_1),
+    .clk, .rst_n, .symbol_valid(boundary_1), .symbol(symbol_1), .symbol_flagged(1'b0),
     .data_valid(symbol_valid), .data(symbol_data), .control(symbol_control),
-    .code_error, .disparity_error
+    .code_error, .disparity_error, .error()
   );
 
   assign symbol_error = code_error || disparity_error || stray_late[2];

@@ -226,8 +226,17 @@ module ingress_deskew #(
 `endif
 
   // COLUMN
+  // A column is planned in a decision cycle in which every queue holds an entry, and no
+  // front changes in that cycle or the next, in which the column is taken. The flags
+  // across the lanes are therefore combined in two registered steps, halves of four
+  // lanes from the fronts of the decision cycle, then the column's flags from the
+  // halves, and they leave with the column data taken a cycle later.
+  localparam int HALF = LANES / 2;
+
   logic [LANES-1:0] column_k27, column_k29, front_start, front_finish, front_plain;
   logic [LANES-1:0] front_k27, front_k29;
+  logic [1:0]       half_start, half_finish, half_plain;
+  logic [1:0][2:0]  half_k27, half_k29;        // delimiters on each half, 0 to 4
   logic             k27_most, k29_most;         // on more than half of the lanes
 
   always_comb
@@ -238,6 +247,22 @@ module ingress_deskew #(
       front_k27[l]    = front[l].k27;
       front_k29[l]    = front[l].k29;
     end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      half_start  <= '0;
+      half_finish <= '0;
+      half_plain  <= '0;
+      half_k27    <= '0;
+      half_k29    <= '0;
+    end else
+      for (int h = 0; h < 2; h++) begin
+        half_start[h]  <= &front_start[h*HALF +: HALF];
+        half_finish[h] <= &front_finish[h*HALF +: HALF];
+        half_plain[h]  <= &front_plain[h*HALF +: HALF];
+        half_k27[h]    <= 3'($countones(front_k27[h*HALF +: HALF]));
+        half_k29[h]    <= 3'($countones(front_k29[h*HALF +: HALF]));
+      end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -257,12 +282,34 @@ module ingress_deskew #(
         column_k27[l]  <= front[l].k27;
         column_k29[l]  <= front[l].k29;
       end
-      k27_most     <= $countones(front_k27) > LANES / 2;
-      k29_most     <= $countones(front_k29) > LANES / 2;
-      column_start <= &front_start;
-      column_end   <= &front_finish;
-      column_plain <= &front_plain;
+      k27_most     <= 4'(half_k27[0]) + 4'(half_k27[1]) > 4'(LANES / 2);
+      k29_most     <= 4'(half_k29[0]) + 4'(half_k29[1]) > 4'(LANES / 2);
+      column_start <= &half_start;
+      column_end   <= &half_finish;
+      column_plain <= &half_plain;
     end
+
+`ifndef SYNTHESIS
+  // The column's flags must be those of the fronts it was taken from.
+  logic front_start_all, front_finish_all, front_plain_all;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      front_start_all  <= 1'b0;
+      front_finish_all <= 1'b0;
+      front_plain_all  <= 1'b0;
+    end else begin
+      front_start_all  <= &front_start;
+      front_finish_all <= &front_finish;
+      front_plain_all  <= &front_plain;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && column_valid
+        && (column_start != front_start_all || column_end != front_finish_all || column_plain != front_plain_all
+            || k27_most != ($countones(column_k27) > LANES / 2) || k29_most != ($countones(column_k29) > LANES / 2)))
+      $error("%m: column flags differ from the fronts of the column");
+`endif
 
   // A delimiter on most lanes but not on all, in two delimiter columns in a row, means
   // a lane has slipped beyond the queues, and the lock is dropped a cycle after the

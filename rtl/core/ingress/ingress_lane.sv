@@ -92,7 +92,7 @@ module ingress_lane #(
   // A misplaced comma is charged to the next symbol taken.
   logic       emit_1, stray_pending;
   logic [9:0] symbol_1;
-  logic [2:0] stray_late;                    // in step with the decoder
+  logic       stray_1;                       // a misplaced comma charged to symbol_1
   logic [3:0] aligned_late, realign_late;    // in step with the lane output
 
   always_ff @(posedge clk or negedge rst_n)
@@ -100,7 +100,7 @@ module ingress_lane #(
       emit_1        <= 1'b0;
       symbol_1      <= '0;
       stray_pending <= 1'b0;
-      stray_late    <= '0;
+      stray_1       <= 1'b0;
       aligned_late  <= '0;
       realign_late  <= '0;
     end else begin
@@ -109,37 +109,21 @@ module ingress_lane #(
         symbol_1      <= symbol;
         stray_pending <= 1'b0;
       end else if (stray_comma) stray_pending <= 1'b1;
-      stray_late   <= {stray_late[1:0], emit && (stray_pending || stray_comma)};
+      stray_1      <= emit && (stray_pending || stray_comma);
       aligned_late <= {aligned_late[2:0], aligned_comma};
       realign_late <= {realign_late[2:0], realign};
     end
 
   // DECODE
-  logic       decoded_valid, decoded_control, code_error, disparity_error;
-  logic [7:0] decoded_data;
-
-  line_decoder_8b10b decoder (
+  // The decoder takes a stage ahead of its 6b lookup to meet the word clock, and its
+  // registered outputs are the lane's, so the lane sync, the deskew and the training
+  // start from flops. A misplaced comma enters the decoder's error with its symbol.
+  line_decoder_8b10b #(.SPLIT(1'b1)) decoder (
     .clk, .rst_n,
-    .symbol_valid(emit_1), .symbol(symbol_1),
-    .data_valid(decoded_valid), .data(decoded_data), .control(decoded_control),
-    .code_error, .disparity_error
+    .symbol_valid(emit_1), .symbol(symbol_1), .symbol_flagged(stray_1),
+    .data_valid(symbol_valid), .data(symbol_data), .control(symbol_control),
+    .code_error(), .disparity_error(), .error(symbol_error)
   );
-
-  // LANE OUTPUT
-  // The symbol and its error are registered once more, so the lane sync, the deskew
-  // and the training all start from flops.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      symbol_valid   <= 1'b0;
-      symbol_data    <= '0;
-      symbol_control <= 1'b0;
-      symbol_error   <= 1'b0;
-    end else begin
-      symbol_valid   <= decoded_valid;
-      symbol_data    <= decoded_data;
-      symbol_control <= decoded_control;
-      symbol_error   <= code_error || disparity_error || stray_late[2];
-    end
 
   // LANE SYNC
   line_sync #(

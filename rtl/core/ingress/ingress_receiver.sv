@@ -81,6 +81,7 @@ module ingress_receiver
 
   // The header's sequence field is read by position because its name is a keyword.
   logic [15:0] header_sequence, column_sequence;
+  logic [15:0] sequence_inverted;                  // ~header_sequence, taken with the header
 
   assign column_header   = column_data;
   assign header_sequence = header[15:0];
@@ -152,9 +153,9 @@ module ingress_receiver
   // pointers. An arm never meets a commit, because it is taken only while disarmed.
   logic good, current, behind, commit, nak_due, answer_nak, violation;
   logic good_next, current_next, violation_next;
-  logic crc_matches, trailer_bad, rows_bad, header_bad, state_bad;
-  logic epoch_matches, sequence_expected, sequence_behind;
-  logic [1:0] query_changed;                       // arm or disarm one and two cycles ago
+  logic crc_matches, trailer_bad;
+  logic sequence_expected, sequence_behind;
+  logic query_changed;                             // arm or disarm in the cycle before
   logic [7:0][7:0] trailer_expected;
   logic [7:0]      trailer_lanes;                  // lane equals its expected byte
 
@@ -187,36 +188,46 @@ module ingress_receiver
       reserved_set    <= header.reserved != '0;
       query_equal     <= header.query_id == query_id;
       epoch_equal     <= header.epoch == epoch;
-      distance_behind <= 16'(expected + ~header_sequence) < 16'h8000;   // expected - sequence - 1 in one adder
+      distance_behind <= 16'(expected + sequence_inverted) < 16'h8000;  // expected - sequence - 1 in one adder
     end
 
-  // Second step: the checks
+  // Second step: the checks, and the parts of the commit and NAK decisions that do not
+  // depend on the trailer. An arm or disarm in the cycle of this step or in the one
+  // before it makes the batch not current here, and one in CHECK does so there.
+  logic current_ready, commit_ready, nak_ready;
+  logic query_steady, current_step, violation_step;
+
+  assign query_steady   = !(arm_take || disarm) && !query_changed;
+  assign current_step   = armed && epoch_equal && query_steady;
+  assign violation_step = !(&rows_equal) || count_over || reserved_set
+                          || !query_equal || (done && &sequence_equal);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rows_bad          <= 1'b0;
-      header_bad        <= 1'b0;
-      state_bad         <= 1'b0;
-      epoch_matches     <= 1'b0;
+      violation_next    <= 1'b0;
       sequence_expected <= 1'b0;
       sequence_behind   <= 1'b0;
-      query_changed     <= '0;
+      query_changed     <= 1'b0;
+      current_ready     <= 1'b0;
+      commit_ready      <= 1'b0;
+      nak_ready         <= 1'b0;
     end else begin
-      rows_bad          <= !(&rows_equal);
-      header_bad        <= count_over || reserved_set;
-      state_bad         <= !query_equal || (done && &sequence_equal);
-      epoch_matches     <= armed && epoch_equal;
+      violation_next    <= violation_step;
       sequence_expected <= &sequence_equal;
       sequence_behind   <= distance_behind;
-      query_changed     <= {query_changed[0], arm_take || disarm};
+      query_changed     <= arm_take || disarm;
+      current_ready     <= current_step;
+      commit_ready      <= current_step && !violation_step && storable && &sequence_equal;
+      nak_ready         <= current_step && !violation_step && !distance_behind
+                           && !(storable && &sequence_equal);
     end
 
   // The CRC does not cover the trailer, so a wrong count or reserved byte there may be
   // a line error, and the batch is answered like one that failed its CRC.
-  assign crc_matches    = &trailer_lanes[5:2];
-  assign trailer_bad    = !(&trailer_lanes[1:0] && &trailer_lanes[7:6]);
-  assign good_next      = !frame_bad && crc_matches && !trailer_bad;
-  assign current_next   = epoch_matches && query_changed == '0 && !arm_take && !disarm;
-  assign violation_next = rows_bad || header_bad || state_bad;
+  assign crc_matches  = &trailer_lanes[5:2];
+  assign trailer_bad  = !(&trailer_lanes[1:0] && &trailer_lanes[7:6]);
+  assign good_next    = !frame_bad && crc_matches && !trailer_bad;
+  assign current_next = current_ready && !arm_take && !disarm;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -231,17 +242,42 @@ module ingress_receiver
       current   <= current_next;
       behind    <= sequence_behind;
       violation <= violation_next;
-      commit    <= good_next && current_next && !violation_next && storable && sequence_expected;
-      nak_due   <= !good_next || (current_next && !violation_next && !sequence_behind
-                                  && !(storable && sequence_expected));
+      commit    <= good_next && commit_ready && !arm_take && !disarm;
+      nak_due   <= !good_next || (nak_ready && !arm_take && !disarm);
     end
 
   assign answer_nak = armed && nak_due;
+
+`ifndef SYNTHESIS
+  // In CHECK, with no arm or disarm in it or in the two cycles before, the two-step
+  // decisions equal the same checks formed directly from the header and the state.
+  logic [1:0] query_events;
+  logic       direct_current, direct_violation, direct_behind;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) query_events <= '0;
+    else        query_events <= {query_events[0], arm_take || disarm};
+
+  assign direct_current   = armed && header.epoch == epoch;
+  assign direct_violation = 16'(rows) != header.count || header.count > 16'(BATCH_ROWS_MAX)
+                            || header.reserved != '0 || header.query_id != query_id
+                            || (done && header_sequence == expected);
+  assign direct_behind    = 16'(expected - header_sequence - 16'd1) < 16'h8000;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && frame_state == CHECK && query_events == '0 && !arm_take && !disarm
+        && (current_next != direct_current || violation_next != direct_violation
+            || sequence_behind != direct_behind || sequence_expected != (header_sequence == expected)
+            || commit_ready != (direct_current && !direct_violation && storable && header_sequence == expected)))
+      $error("%m: two-step checks differ from the direct ones in CHECK (current %0b/%0b, violation %0b/%0b)",
+             current_next, direct_current, violation_next, direct_violation);
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_state <= IDLE;
       header      <= '0;
+      sequence_inverted <= '1;
       rows        <= '0;
       frame_bad   <= 1'b0;
     end else if (!link_up) begin
@@ -262,6 +298,7 @@ module ingress_receiver
         HEADER:
           if (column_valid) begin
             header      <= column_header;
+            sequence_inverted <= ~column_sequence;
             rows        <= '0;
             frame_bad   <= !data_column;
             frame_state <= data_column ? PAYLOAD : CHECK;

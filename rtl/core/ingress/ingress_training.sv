@@ -43,6 +43,7 @@ module ingress_training #(
   logic                  launched;
   logic                  launch;
   logic                  centre_load;           // state is CENTRE
+  logic                  judge_end;             // state is JUDGE and count_end, a register
 
   // Every release of the rx reset starts a training by itself.
   assign launch = start || !launched;
@@ -93,13 +94,13 @@ module ingress_training #(
       last_point <= point == POINT_BITS'(POINTS - 1);
     end
 
+  // A launch clears the lengths. The first and last points are written only at the end
+  // of a window, launch or not: they are read only under a length above zero, and the
+  // first pass after a launch writes them afresh, so a launch need not reach them.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        run_first[l]   <= '0;
         run_length[l]  <= '0;
-        best_first[l]  <= '0;
-        best_last[l]   <= '0;
         best_length[l] <= '0;
       end
     end else if (launch) begin
@@ -107,17 +108,30 @@ module ingress_training #(
         run_length[l]  <= '0;
         best_length[l] <= '0;
       end
-    end else if (state == JUDGE && count_end) begin
+    end else if (judge_end) begin
       for (int l = 0; l < LANES; l++)
         if (!verdict[l])
           run_length[l] <= '0;
         else begin
           run_length[l] <= run_length[l] + 1'b1;
+          if (extends_best[l]) best_length[l] <= run_length[l] + 1'b1;
+        end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        run_first[l]  <= '0;
+        best_first[l] <= '0;
+        best_last[l]  <= '0;
+      end
+    end else if (judge_end) begin
+      for (int l = 0; l < LANES; l++)
+        if (verdict[l]) begin
           if (run_length[l] == '0) run_first[l] <= point;
           if (extends_best[l]) begin
-            best_length[l] <= run_length[l] + 1'b1;
-            best_first[l]  <= (run_length[l] == '0) ? point : run_first[l];
-            best_last[l]   <= point;
+            best_first[l] <= (run_length[l] == '0) ? point : run_first[l];
+            best_last[l]  <= point;
           end
         end
     end
@@ -156,7 +170,7 @@ module ingress_training #(
             count_end <= 1'b0;
           end
         JUDGE:
-          if (count_end) begin
+          if (judge_end) begin
             if (last_point)
               state <= CENTRE;
             else begin
@@ -183,10 +197,17 @@ module ingress_training #(
     end
 
   // The CENTRE state reaches every result flop and lane code, so its decode is a
-  // register of its own, set as the state enters CENTRE.
+  // register of its own, set as the state enters CENTRE. The end of a window reaches
+  // every run register, so it is a register as well, set as the count of a window
+  // reaches 0.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) centre_load <= 1'b0;
-    else        centre_load <= !launch && state == JUDGE && count_end && last_point;
+    if (!rst_n) begin
+      centre_load <= 1'b0;
+      judge_end   <= 1'b0;
+    end else begin
+      centre_load <= !launch && judge_end && last_point;
+      judge_end   <= !launch && state == JUDGE && !count_end && count == 10'd1;
+    end
 
   // CODES
   // The sweep drives every lane with the code of the point. The centre of a run is
@@ -205,7 +226,7 @@ module ingress_training #(
       lane_delay <= '0;
     else if (launch)
       lane_delay <= '0;
-    else if (state == JUDGE && count_end && !last_point)
+    else if (judge_end && !last_point)
       for (int l = 0; l < LANES; l++) lane_delay[l] <= 7'({point + 1'b1, 2'b00});
     else if (centre_load)
       lane_delay <= centre;
@@ -227,6 +248,11 @@ module ingress_training #(
       end
 
 `ifndef SYNTHESIS
+  // The registered end of a window follows the state and the count.
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && judge_end != (state == JUDGE && count_end))
+      $error("%m: window end %0b in state %0d with count_end %0b", judge_end, state, count_end);
+
   // The engine samples the results without a handshake while it sees done. Flops start
   // at random values, so the check starts only a cycle after both resets are released.
   logic [LANES*22-1:0] results_last;

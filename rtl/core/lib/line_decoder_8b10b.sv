@@ -1,16 +1,20 @@
 // 8b/10b decoder with running disparity and code and disparity checks.
 module line_decoder_8b10b
   import line_code_pkg::*;
-(
+#(
+  parameter bit SPLIT = 1'b0          // a stage ahead of the 6b lookup, for a fast word clock
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       symbol_valid,
   input  logic [9:0] symbol,          // bit 0 is 'a', received first
-  output logic       data_valid,      // two cycles after symbol_valid
+  input  logic       symbol_flagged,  // an error found ahead of the decoder, a misplaced comma
+  output logic       data_valid,      // two cycles after symbol_valid, three with SPLIT
   output logic [7:0] data,
   output logic       control,
   output logic       code_error,
-  output logic       disparity_error
+  output logic       disparity_error,
+  output logic       error            // code, disparity or flagged, one register
 );
 
   // The decoder looks each sub-block up in the encoder tables, so the two cannot
@@ -40,6 +44,7 @@ module line_decoder_8b10b
     logic       group_negative;       // x is 17, 18 or 20
     logic       group_positive;       // x is 11, 13 or 14
     logic       group_control;        // x is 23, 27, 29 or 30
+    logic       k28_positive;         // 110000, after which K.28 inverts its 3b code
   } six_class_t;
 
   localparam int SIX_CLASS_BITS = $bits(six_class_t);
@@ -48,6 +53,7 @@ module line_decoder_8b10b
     six_class_t result;
     result     = '0;
     result.k28 = value == 6'b001111 || value == 6'b110000;
+    result.k28_positive = value == 6'b110000;
     for (int i = 0; i < 32; i++) begin
       logic [5:0] negative, positive;
       negative = code_6b(5'(i));
@@ -79,9 +85,48 @@ module line_decoder_8b10b
 
   localparam logic [63:0][SIX_CLASS_BITS-1:0] SIX_CLASSES = six_classes();
 
+  // STAGE 0, WITH SPLIT
+  // Each class is a function of all six bits, and a mapper that trades depth for area
+  // can chain its LUTs deep. With SPLIT the table is looked up for the four values of
+  // the first two bits from the other four, into registers, and stage 1 selects among
+  // them, so no stage is more than a lookup of four bits or a four-way select deep.
   six_class_t six_class;
+  logic       lookup_valid, lookup_flagged;
+  logic [3:0] four_in;
 
-  assign six_class = SIX_CLASSES[six];
+  if (SPLIT) begin : split
+    logic       valid_0, flagged_0;
+    logic [1:0] six_high_0;
+    logic [3:0] four_0;
+    six_class_t cofactor_0 [4];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        valid_0    <= 1'b0;
+        flagged_0  <= 1'b0;
+        six_high_0 <= '0;
+        four_0     <= '0;
+        cofactor_0 <= '{default: '0};
+      end else begin
+        valid_0 <= symbol_valid;
+        if (symbol_valid) begin
+          six_high_0 <= six[5:4];
+          flagged_0  <= symbol_flagged;
+          four_0     <= four;
+          for (int j = 0; j < 4; j++) cofactor_0[j] <= SIX_CLASSES[{2'(j), six[3:0]}];
+        end
+      end
+
+    assign lookup_valid   = valid_0;
+    assign lookup_flagged = flagged_0;
+    assign six_class      = cofactor_0[six_high_0];
+    assign four_in      = four_0;
+  end else begin : direct
+    assign lookup_valid   = symbol_valid;
+    assign lookup_flagged = symbol_flagged;
+    assign six_class      = SIX_CLASSES[six];
+    assign four_in      = four;
+  end
 
   // STAGE 1: SUB-BLOCK LOOKUP
   // K.28 takes the alternate 3b codes of x.1, x.2, x.5 and x.6, which are the plain
@@ -92,7 +137,7 @@ module line_decoder_8b10b
   logic       y_flippable;
 
   always_comb begin
-    case (four)
+    case (four_in)
       4'b1011, 4'b0100: y_plain = 3'd0;
       4'b1001:          y_plain = 3'd1;
       4'b0101:          y_plain = 3'd2;
@@ -102,7 +147,7 @@ module line_decoder_8b10b
       4'b0110:          y_plain = 3'd6;
       default:          y_plain = 3'd7;
     endcase
-    y_flippable = four inside {4'b1001, 4'b0101, 4'b1010, 4'b0110};
+    y_flippable = four_in inside {4'b1001, 4'b0101, 4'b1010, 4'b0110};
   end
 
   // Registered sub-block classes: ones in the 6b and 4b blocks, the alternating
@@ -110,7 +155,7 @@ module line_decoder_8b10b
   logic       valid_1, known_1, k28_1, six_up_1, six_down_1, six_want_negative_1, six_want_positive_1;
   logic       four_up_1, four_down_1, four_want_negative_1, four_want_positive_1, four_illegal_1;
   logic       primary_1, alternate_1, group_negative_1, group_positive_1, group_control_1;
-  logic       flippable_1, six_k28_positive_1;
+  logic       flippable_1, six_k28_positive_1, flagged_1;
   logic [2:0] y_plain_1;
   logic [4:0] x_1;
 
@@ -135,29 +180,31 @@ module line_decoder_8b10b
       group_control_1      <= 1'b0;
       flippable_1          <= 1'b0;
       six_k28_positive_1   <= 1'b0;
+      flagged_1            <= 1'b0;
       y_plain_1            <= '0;
       x_1                  <= '0;
     end else begin
-      valid_1 <= symbol_valid;
-      if (symbol_valid) begin
+      valid_1 <= lookup_valid;
+      if (lookup_valid) begin
         known_1              <= six_class.known;
         k28_1                <= six_class.k28;
         six_up_1             <= six_class.up;
         six_down_1           <= six_class.down;
         six_want_negative_1  <= six_class.want_negative;
         six_want_positive_1  <= six_class.want_positive;
-        four_up_1            <= $countones(four) == 3 || four == 4'b0011;
-        four_down_1          <= $countones(four) == 1 || four == 4'b1100;
-        four_want_negative_1 <= $countones(four) == 3 || four == 4'b1100;
-        four_want_positive_1 <= $countones(four) == 1 || four == 4'b0011;
-        four_illegal_1       <= four == 4'b0000 || four == 4'b1111;
-        primary_1            <= four == 4'b1110 || four == 4'b0001;
-        alternate_1          <= four == 4'b0111 || four == 4'b1000;
+        four_up_1            <= $countones(four_in) == 3 || four_in == 4'b0011;
+        four_down_1          <= $countones(four_in) == 1 || four_in == 4'b1100;
+        four_want_negative_1 <= $countones(four_in) == 3 || four_in == 4'b1100;
+        four_want_positive_1 <= $countones(four_in) == 1 || four_in == 4'b0011;
+        four_illegal_1       <= four_in == 4'b0000 || four_in == 4'b1111;
+        primary_1            <= four_in == 4'b1110 || four_in == 4'b0001;
+        alternate_1          <= four_in == 4'b0111 || four_in == 4'b1000;
         group_negative_1     <= six_class.group_negative;
         group_positive_1     <= six_class.group_positive;
         group_control_1      <= six_class.group_control;
         flippable_1          <= y_flippable;
-        six_k28_positive_1   <= six == 6'b110000;
+        flagged_1            <= lookup_flagged;
+        six_k28_positive_1   <= six_class.k28_positive;
         y_plain_1            <= y_plain;
         x_1                  <= six_class.x;
       end
@@ -185,6 +232,7 @@ module line_decoder_8b10b
       control         <= 1'b0;
       code_error      <= 1'b0;
       disparity_error <= 1'b0;
+      error           <= 1'b0;
     end else begin
       data_valid <= valid_1;
       if (valid_1) begin
@@ -193,6 +241,7 @@ module line_decoder_8b10b
         control         <= is_control;
         code_error      <= code_bad;
         disparity_error <= disparity_bad;
+        error           <= code_bad || disparity_bad || flagged_1;
       end
     end
 

@@ -82,11 +82,48 @@ module tb_line_code;
   logic       decode_valid_in, decode_valid, decode_control, decode_code_error, decode_disparity_error;
   logic [9:0] decode_symbol;
   logic [7:0] decode_data;
+  logic       decode_flagged = 0, decode_error;
   line_decoder_8b10b decoder (
-    .clk, .rst_n, .symbol_valid(decode_valid_in), .symbol(decode_symbol),
+    .clk, .rst_n, .symbol_valid(decode_valid_in), .symbol(decode_symbol), .symbol_flagged(decode_flagged),
     .data_valid(decode_valid), .data(decode_data), .control(decode_control),
-    .code_error(decode_code_error), .disparity_error(decode_disparity_error)
+    .code_error(decode_code_error), .disparity_error(decode_disparity_error), .error(decode_error)
   );
+
+  // The combined error is the code and disparity errors with the flag of the symbol.
+  logic flagged_1 = 0, flagged_2 = 0;
+  int   flagged_symbols = 0;
+  always @(posedge clk) begin
+    if (decode_valid_in) flagged_1 <= decode_flagged;
+    if (decoder.valid_1) flagged_2 <= flagged_1;
+    if (decode_valid) begin
+      if (decode_error !== (decode_code_error || decode_disparity_error || flagged_2))
+        fail($sformatf("combined error %b with code %b, disparity %b and flag %b",
+                       decode_error, decode_code_error, decode_disparity_error, flagged_2));
+      if (flagged_2) flagged_symbols++;
+    end
+  end
+
+  // The decoder with its split stage must give every output of the plain one a cycle
+  // later, from the same symbols, through every reset.
+  logic       split_valid, split_control, split_code_error, split_disparity_error, split_error;
+  logic [7:0] split_data;
+  logic [12:0] plain_late;
+  int         split_symbols = 0;
+  line_decoder_8b10b #(.SPLIT(1'b1)) decoder_split (
+    .clk, .rst_n, .symbol_valid(decode_valid_in), .symbol(decode_symbol), .symbol_flagged(decode_flagged),
+    .data_valid(split_valid), .data(split_data), .control(split_control),
+    .code_error(split_code_error), .disparity_error(split_disparity_error), .error(split_error)
+  );
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) plain_late <= '0;
+    else begin
+      plain_late <= {decode_valid, decode_data, decode_control, decode_code_error, decode_disparity_error, decode_error};
+      if ({split_valid, split_data, split_control, split_code_error, split_disparity_error, split_error} !== plain_late)
+        fail($sformatf("split decoder gives %h, the plain one %h a cycle before",
+                       {split_valid, split_data, split_control, split_code_error, split_disparity_error, split_error}, plain_late));
+      if (split_valid) split_symbols++;
+    end
 
   logic       staged_advance = 0, staged_control = 0, staged_code_error;
   logic [7:0] staged_data = '0;
@@ -258,6 +295,7 @@ module tb_line_code;
           if (sum > 3 || sum < -3) fail("running digital sum out of bounds");
         end
         decode_symbol = encode_symbol; decode_valid_in = 1;
+        decode_flagged = $urandom_range(7) == 0;
         sent.push_back({k, value});
         @(posedge clk); #1;
         if (decode_valid) begin
@@ -266,6 +304,7 @@ module tb_line_code;
           if (decode_code_error || decode_disparity_error) fail("decoder flags a legal stream");
         end
       end
+      decode_flagged = 0;
     end
 
     // STAGED ENCODER
@@ -311,6 +350,10 @@ module tb_line_code;
     // error, or turns into another legal code, which only the CRC can catch.
     begin
       int caught = 0, aliased = 0;
+      // Both decoders drain first, so no earlier symbol reaches a disparity set below.
+      @(negedge clk);
+      decode_valid_in = 0;
+      repeat (4) @(negedge clk);
       for (int pass = 0; pass < 2; pass++)
         for (int value = 0; value < 512; value++) begin
           bit k = value[8];
@@ -324,6 +367,7 @@ module tb_line_code;
             @(negedge clk);
             decode_valid_in = 0;
             decoder.disparity = pass[0];
+            decoder_split.disparity = pass[0];    // its second stage comes a cycle later
             @(posedge clk); #1;
             if (decode_code_error || decode_disparity_error) caught++;
             else aliased++;
@@ -378,6 +422,10 @@ module tb_line_code;
       bit rd = 0;
       if (reference_encode(8'hBC, 1, rd) !== 10'b0101111100) fail("K28.5 at negative disparity is not 0011111010");
     end
+
+    $display("split decoder: %0d symbols compared with the plain one, %0d flagged", split_symbols, flagged_symbols);
+    if (split_symbols == 0) fail("split decoder compared on no symbol");
+    if (flagged_symbols == 0) fail("no flagged symbol reached the combined error");
 
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);

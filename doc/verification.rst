@@ -943,11 +943,11 @@ them briefly.
   1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51977
   LUT4 and 3309 carry cells (R10), over the 48,500 LUTs that the plan gives it, and
   takes 175 block RAMs against the plan's 156.
-* Link word clocks out of context. Against the 200 MHz that keeps a third of margin,
+* Egress word clock out of context. Against the 200 MHz that keeps a third of margin,
   the egress word clock reaches 161.7 MHz on the worst of six seeds at d4c133f (174.9 at
-  be42270 in the same run), and the ingress word clock 190.0 MHz at 6af0874, where it
-  reached 205.9 at be42270 and 176.1 at d4c133f, before the decoder's 3b lookup was
-  rewritten (``runs/links_ooc.md``, link mends).
+  be42270 in the same run). The ingress word clock meets 200 MHz on all six seeds of
+  ``make ingress-ooc``, 208.99 MHz on the worst (``runs/links_ooc.md``, section "Ingress
+  word clock after the link mends").
 * Lane skew beyond the deskew queues. Between 59 and 65 bits of lag whether a start
   column locks depends on its phase, because no lock is planned in a cycle that fills a
   queue. The Specification gives the deskew's behaviour only up to 4 symbol times of

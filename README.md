@@ -59,6 +59,7 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make rate-runs` | the full-length rate runs against their bars, and three on skewed keys measured (`runs/rate_runs.md`) |
 | `make having-abort-sweep` | a filtered spill query aborted after each of its record batches (`runs/having_gaps.md`) |
 | `make merge-ooc` | the merge unit out of context on six seeds against 66.7 MHz (`runs/merge_ooc.md`) |
+| `make ingress-ooc` | the ingress link out of context on six seeds against 200 MHz for `clk_rx_word` and 66.7 MHz for `clk_engine` (`runs/links_ooc.md`) |
 | `make model` | the Murphi models and their planted faults |
 | `make refusal-study` | set-full refusals below the threshold over 10,000 key sets a family |
 | `make coverage` | line coverage of `rtl/core` over the CI cases against the 90% bar |
@@ -112,6 +113,19 @@ rows/s with 12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/
 no XOFF (`runs/rate_runs.md`). The merge unit out of context meets 66.7 MHz on all six
 seeds, 67.79 to 76.71 MHz, as in R8 (`runs/merge_ooc.md`).
 
+### Main after release 1.3
+
+The RTL on main after 6af0874 gives the ingress word clock its margin back out of
+context (`runs/links_ooc.md`, section "Ingress word clock after the link mends"). The
+receiver compares the header in two registered steps, the engine side fetches from a
+registered committed count, the deskew combines its column flags from registered
+halves, the training registers the end of a window, and the lane decoder looks its 6b
+table up in a registered stage in place of the lane's output register, so every lane
+output keeps its cycle. `make ingress-ooc` meets 200 MHz on all six seeds, 208.99 to
+217.86 MHz (51f5557: 189.97 to 204.33, three seeds missing). The whole design was not
+placed and routed on this RTL and `make release` was not run on it, so the figures above
+stay those of R10 at 6af0874.
+
 Release 1.2 was 3e98a52 (R8), release 1.1 e2e439c (R4) and release 1.0 ca31c3d (R2);
 `runs/release.md` has their figures, R9 and R10 beside R8, and the failed runs R5 and R7 with
 their fixes.
@@ -146,9 +160,14 @@ their fixes.
   5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
   3,500; the design 51,977 LUT4 against 48,500 and 175 block RAMs against 156 (R10,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
-- Out of context the word clocks miss the 200 MHz of a third of margin on their worst
-  seeds: egress 161.7 MHz at d4c133f, and ingress 190.0 MHz at 6af0874, where it met
-  200 on all six seeds before the link mends (`runs/links_ooc.md`).
+- Out of context the egress word clock misses the 200 MHz of a third of margin on its
+  worst seed, 161.7 MHz at d4c133f (`runs/links_ooc.md`).
+- The RTL after 6af0874 (the ingress word clock changes) has not been placed and routed
+  in the whole design, and no release run covers it: its place-and-route, rate, coverage,
+  gate-level and pin-level figures are not taken. CI passed on it.
+- Out of context ABC maps the ingress link against one delay of 3,152 ps, set by the
+  engine side's output path, so rx cones can still be mapped about 6 LUTs deep; the
+  worst seed keeps 0.22 ns at 200 MHz (`runs/links_ooc.md`).
 - Between 59 and 65 bits of lane skew, beyond the 4 symbol times specified, whether a
   start column locks depends on its phase, and the lock proof covers two lanes
   (`runs/deskew_overflow.md`). The ingress corner run fails at seed 8 on its lane-loss

@@ -787,3 +787,99 @@ The critical paths of seeds 3 and 4 now end in the buffer read address's carry c
 from the receiver and the deskew, and that of seed 1 starts in a lane. Three seeds stay
 below 200 MHz. The line code unit testbench checks the decoder against the encoder
 tables and passes.
+
+## Ingress word clock after the link mends
+
+`make ingress-ooc` (`flow/ooc_ingress`) now runs the ingress link out of context with the
+commands of the first round: synthesis of `ingress_link` with `synth_ecp5 -nowidelut`,
+then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static`
+on seeds 1 to 6, six side by side, `clk_rx_word` at 200 MHz and `clk_engine` at 66.7
+MHz. It fails when a seed misses either. Every figure below is the routed `clk_rx_word`
+of that run on the work tree of the row.
+
+### Cause
+
+At 51f5557, the RTL of R10, three seeds missed 200 MHz. The critical paths were 6 or
+7 LUTs deep: the lane decoder's first stage (seed 1), the deskew's column register (seed
+4) and the receiver's header checks (seed 3). Two findings set the order of the fixes:
+
+- The deep cones are not deep in their logic. A lane synthesized alone maps its decoder
+  at most four LUTs deep, but inside `ingress_link` the same first stage, a function
+  of 6 symbol bits, was mapped as a chain of 7 LUTs, several with two constant inputs.
+  ABC maps every cone of the unit against one delay, the deepest path of any clock
+  (`Del` in the ABC log: 4,542 ps at 51f5557), and recovers area on every cone up to it.
+  The deepest path was the engine side's fetch decision in `ingress_buffer_read` (gray
+  decode, subtraction, compare, fetch count and the fetched count's adder). A scratch
+  run that cut that path alone dropped `Del` to 3,156 ps and took the decoder's cones
+  from 7 to 6 LUTs. Scratch runs that deleted one unit's cells before ABC found the
+  next limit in the reader's output path (`Del` 3,152 ps with it, 2,511 ps without).
+- The mends had added inputs to the rx cones: the balanced sub-block classes in the
+  decoder, the majority and partial-column terms in the deskew, and the trailer and
+  query checks in the receiver's commit decision. Wider cones are mapped deeper.
+
+### Changes
+
+| Run | Change | Seeds 1 to 6 (MHz) | Worst |
+|---|---|---|---|
+| base | 51f5557 | 197.32 204.33 189.97 199.84 201.94 204.25 | 189.97 |
+| 1 | receiver: header compared with the row count and the query state in two registered steps; reader: the committed count decoded into a register, fetches decided from flags of the distance registered a cycle before, the fetched count chosen among sums formed ahead | 198.69 193.01 206.65 192.57 195.73 209.42 | 192.57 |
+| 2 | run 1, and the decoder inverts the K.28 3b code in its second stage, from a 4-input lookup and a flag of 110000 | 197.12 206.78 202.63 202.59 200.76 196.31 | 196.31 |
+| 3 | run 2, and the receiver forms the commit and NAK terms that do not depend on the trailer in the second step; the deskew combines the column flags from registered halves of four lanes | 193.39 201.94 204.16 201.01 211.69 207.00 | 193.39 |
+| 4 | run 3, and the training's end of a window is a register | 212.09 205.89 203.58 202.10 185.87 220.75 | 185.87 |
+| 6 | run 4, and the decoder looks the 6b table up for the four values of the first two bits into registers (`SPLIT`), a lane a cycle longer | 213.27 225.53 219.88 204.37 211.55 216.50 | 204.37 |
+| 8 | run 6 with the lane's output register removed, so the lane is as long as before, its error the OR of three decoder flops; the receiver takes the header's sequence inverted beside the header | 195.62 198.69 222.27 210.70 209.34 205.59 | 195.62 |
+| 10 | run 8, the misplaced-comma flag carried through the decoder into one registered error, the window end in the training's state machine, and the training's first and last points written without the launch | 214.00 212.72 215.47 209.07 208.99 217.86 | 208.99 |
+
+Run 10 is the committed RTL. `clk_engine` on seeds 1 to 6 went from 115.04 113.48
+111.02 116.02 109.79 104.44 MHz at the base to 145.99 153.59 154.06 138.10 157.73 126.52
+(66.7 required). Runs 5 and 7 were scratch changes synthesized for the ABC delay and
+not placed; run 5 (the reader's output flags registered) raised `Del` to 3,420 ps and
+was dropped. Run 9 (run 8 with the combined error) gave 197.47 MHz on seed 1 through the
+training's launch into its run registers, which run 10 takes off.
+
+Run 6 met every seed, but its lane was a cycle longer. Every lane then moved against
+the deskew's two-cycle decision, and the ingress unit testbench no longer caught the
+planted fault `receiver_link_loss_rows_kept` with the check it names (a NAK'd batch
+after the loss reset the pointer first). Run 8 restored the lane's length, and its
+ingress unit log equals that of run 4 line for line but for the line code testbench's
+new lines, so every lane output keeps its cycle.
+
+Each change keeps the behaviour at the unit's ports or states what moved:
+
+- Receiver: the checks read the header at least five cycles and the last row at least
+  four cycles before CHECK, and the query state changes between batches only in DECIDE
+  or on an arm or disarm. An arm or disarm in CHECK or either of the two cycles before
+  makes the batch not current. A simulation check compares, in CHECK with no arm or
+  disarm in the three cycles, every two-step result with the same check formed directly.
+- Reader: the committed count reaches the fetch decision two engine cycles later than
+  before, which only delays a fetch. Simulation checks that no fetch passes the visible
+  count and that the second head is the head plus one.
+- Deskew: a column is planned only with an entry in every queue, so no front changes in
+  the decision cycle or the next. A simulation check compares every column's flags with
+  those of its fronts.
+- Decoder: the line code testbench runs a split decoder beside the plain one and
+  compares every output a cycle later over 67,629 symbols, and checks the combined error
+  against the code, disparity and flag of each symbol (2,555 flagged).
+- Training: a simulation check compares the registered window end with the state and
+  count every cycle. The first and last points are read only under a length above zero,
+  and the first pass after a launch writes them.
+
+Resources of run 10 out of context: 5,751 LUT4, 4,790 FF, 249 CCU2C, 4 EBR (base 5,850,
+4,465, 254, 4). Most of the 325 added FFs are the decoders' registered cofactors.
+
+Report lines of run 10:
+
+```
+seed 5  Max frequency for clock 'clk_rx_word': 208.99 MHz (PASS at 200.00 MHz)
+        training.centre_load -> rx_lane_delay, through the centre adder
+seed 1  Max frequency for clock 'clk_rx_word': 214.00 MHz (PASS at 200.00 MHz)
+        Max frequency for clock  'clk_engine': 145.99 MHz (PASS at 66.70 MHz)
+PASS: 6 seeds meet 200.0 MHz, the worst 208.99 MHz on seed 5
+```
+
+### Not done
+
+- The whole design was not placed and routed on this RTL, and `make release` was not
+  run on it. The release figures of the README are R10's, at 6af0874.
+- ABC's delay for the whole unit stays at 3,152 ps, set by the reader's output path, so
+  the rx cones can still be mapped up to about 6 LUTs. The worst seed keeps 0.22 ns.

@@ -31,34 +31,31 @@ module egress_return_phase (
     end
 
   // The symbol is registered ahead of the decoder, and a comma off the boundary while
-  // in sync is charged to the next symbol, delayed in step with the decoder.
+  // in sync is charged to the next symbol, whose error the decoder reports with it.
   logic       boundary_1, stray_pending;
   logic [9:0] symbol_1;
-  logic [2:0] stray_late;
-  logic       code_error, disparity_error;
+  logic       stray_1;                       // a misplaced comma charged to symbol_1
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       boundary_1    <= 1'b0;
       symbol_1      <= '0;
       stray_pending <= 1'b0;
-      stray_late    <= '0;
+      stray_1       <= 1'b0;
     end else begin
       boundary_1 <= boundary;
       if (boundary) begin
         symbol_1      <= window_next;
         stray_pending <= 1'b0;
       end else if (comma && in_sync) stray_pending <= 1'b1;
-      stray_late <= {stray_late[1:0], boundary && stray_pending};
+      stray_1       <= boundary && stray_pending;
     end
 
   line_decoder_8b10b decoder (
-    .clk, .rst_n, .symbol_valid(boundary_1), .symbol(symbol_1), .symbol_flagged(1'b0),
+    .clk, .rst_n, .symbol_valid(boundary_1), .symbol(symbol_1), .symbol_flagged(stray_1),
     .data_valid(symbol_valid), .data(symbol_data), .control(symbol_control),
-    .code_error, .disparity_error, .error()
+    .code_error(), .disparity_error(), .error(symbol_error)
   );
-
-  assign symbol_error = code_error || disparity_error || stray_late[2];
 
   // PHASE SYNC
   // HUNT ends on the first decoded K28.5, which the bit counter has already taken as

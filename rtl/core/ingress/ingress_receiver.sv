@@ -275,11 +275,11 @@ module ingress_receiver
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      frame_state <= IDLE;
-      header      <= '0;
+      frame_state       <= IDLE;
+      header            <= '0;
       sequence_inverted <= '1;
-      rows        <= '0;
-      frame_bad   <= 1'b0;
+      rows              <= '0;
+      frame_bad         <= 1'b0;
     end else if (!link_up) begin
       frame_state <= IDLE;
     end else

@@ -120,12 +120,12 @@ module line_decoder_8b10b
     assign lookup_valid   = valid_0;
     assign lookup_flagged = flagged_0;
     assign six_class      = cofactor_0[six_high_0];
-    assign four_in      = four_0;
+    assign four_in        = four_0;
   end else begin : direct
     assign lookup_valid   = symbol_valid;
     assign lookup_flagged = symbol_flagged;
     assign six_class      = SIX_CLASSES[six];
-    assign four_in      = four;
+    assign four_in        = four;
   end
 
   // STAGE 1: SUB-BLOCK LOOKUP

@@ -487,7 +487,7 @@ Unit testbenches
 
 Every unit testbench passes and catches its planted faults: the partition's eleven (in
 forwarding, set choice, stash, slot numbering and the ready in reset), the merge unit's
-eight of the HAVING filter, the ingress link's fourteen, the egress coder's two, trace
+eight of the HAVING filter, the ingress link's nineteen, the egress coder's two, trace
 capture's eight, the delay training's four, and those of the SRAM, merge, run generator
 and monitor testbenches. ``make unit`` runs them four side by side, each with its log in
 ``build/unit_logs`` and a line in its summary.
@@ -505,7 +505,12 @@ and monitor testbenches. ``make unit`` runs them four side by side, each with it
   found that a disarm in DECIDE moved the committed pointer while the query state
   skipped the commit, which only the unit's ports show, because the core flushes after
   every disarm. The query state now takes such a disarm a cycle later, so the batch is
-  committed and counted. The run catches fourteen planted faults.
+  committed and counted. The run catches nineteen planted faults. Five of them show
+  the simulation checks of the registered ingress decisions failing, each at its own
+  message: the receiver's two-step checks (a sequence compare without its low byte),
+  the deskew's column flags (a start flag formed from the finish halves), the reader's
+  fetch bound (a pending fetch not taken off) and second head (one short after a pop of
+  two), and the training's window end (a cycle early).
 * The line code unit testbench inverts every bit of one symbol at six positions of
   D22.3, D19.3, D7.y and mixed D.x.3 and D.7.y streams, at both running disparities (480
   single-bit errors). The decoder may flag at most the corrupted symbol and the next,

@@ -168,10 +168,6 @@ their fixes.
 - Out of context ABC maps the ingress link against one delay of 3,152 ps, set by the
   engine side's output path, so rx cones can still be mapped about 6 LUTs deep; the
   worst seed keeps 0.22 ns at 200 MHz (`runs/links_ooc.md`).
-- The simulation checks added with those changes (the receiver's two-step checks, the
-  deskew's column flags, the reader's fetch bound and second head, the training's window
-  end) pass but were not seen to fail on a planted fault; only the line code
-  testbench's comparison of the split decoder was seen to fail, on a testbench fault.
 - Between 59 and 65 bits of lane skew, beyond the 4 symbol times specified, whether a
   start column locks depends on its phase, and the lock proof covers two lanes
   (`runs/deskew_overflow.md`). The ingress corner run fails at seed 8 on its lane-loss

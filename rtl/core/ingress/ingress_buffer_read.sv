@@ -140,14 +140,23 @@ module ingress_buffer_read
     end
 
 `ifndef SYNTHESIS
+  // Flops start at random values in simulation, so the checks below judge only cycles
+  // after a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+
   // A fetch never passes the visible count of the cycle.
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && !clear && fetch_count != 2'd0 && distance < 11'(fetch_count))
+    if (rst_n && reset_seen && !clear && fetch_count != 2'd0 && distance < 11'(fetch_count))
       $error("%m: fetch of %0d entries with %0d visible", fetch_count, distance);
 
   // The second head is the head plus one.
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && head_next != head + 3'd1)
+    if (rst_n && reset_seen && head_next != head + 3'd1)
       $error("%m: second head %0d with head %0d", head_next, head);
 `endif
 

@@ -290,8 +290,15 @@ module ingress_deskew #(
     end
 
 `ifndef SYNTHESIS
-  // The column's flags must be those of the fronts it was taken from.
+  // The column's flags must be those of the fronts it was taken from. Flops start at
+  // random values in simulation, so the check judges only cycles after a reset.
   logic front_start_all, front_finish_all, front_plain_all;
+  logic column_reset_seen;
+
+  initial column_reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) column_reset_seen <= 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -305,7 +312,7 @@ module ingress_deskew #(
     end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && column_valid
+    if (rst_n && column_reset_seen && column_valid
         && (column_start != front_start_all || column_end != front_finish_all || column_plain != front_plain_all
             || k27_most != ($countones(column_k27) > LANES / 2) || k29_most != ($countones(column_k29) > LANES / 2)))
       $error("%m: column flags differ from the fronts of the column");

@@ -254,6 +254,15 @@ module ingress_receiver
   logic [1:0] query_events;
   logic       direct_current, direct_violation, direct_behind;
 
+  // Flops start at random values in simulation, so the check below judges only cycles
+  // after a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) query_events <= '0;
     else        query_events <= {query_events[0], arm_take || disarm};
@@ -265,7 +274,7 @@ module ingress_receiver
   assign direct_behind    = 16'(expected - header_sequence - 16'd1) < 16'h8000;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && frame_state == CHECK && query_events == '0 && !arm_take && !disarm
+    if (rst_n && reset_seen && frame_state == CHECK && query_events == '0 && !arm_take && !disarm
         && (current_next != direct_current || violation_next != direct_violation
             || sequence_behind != direct_behind || sequence_expected != (header_sequence == expected)
             || commit_ready != (direct_current && !direct_violation && storable && header_sequence == expected)))

@@ -248,9 +248,17 @@ module ingress_training #(
       end
 
 `ifndef SYNTHESIS
-  // The registered end of a window follows the state and the count.
+  // The registered end of a window follows the state and the count. Flops start at
+  // random values in simulation, so the check judges only cycles after a reset.
+  logic end_reset_seen;
+
+  initial end_reset_seen = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && judge_end != (state == JUDGE && count_end))
+    if (!rst_n) end_reset_seen <= 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && end_reset_seen && judge_end != (state == JUDGE && count_end))
       $error("%m: window end %0b in state %0d with count_end %0b", judge_end, state, count_end);
 
   // The engine samples the results without a handshake while it sees done. Flops start

@@ -877,9 +877,18 @@ seed 1  Max frequency for clock 'clk_rx_word': 214.00 MHz (PASS at 200.00 MHz)
 PASS: 6 seeds meet 200.0 MHz, the worst 208.99 MHz on seed 5
 ```
 
+### In the whole design
+
+Release run R12 at b219afa (release 1.4, `runs/release.md`) placed and routed this RTL,
+with the simulation checks judged only after a reset, on seeds 1 to 4: every clock,
+crossing bound and hold is met, `clk_rx_word` 162.26 to 174.73 MHz against 150 (R10:
+161.50 to 172.92). In the whole design the worst rx path, 6.16 ns on seed 2 with 4.51 ns
+of routing, runs from a deskew front through six LUTs into the deskew's column decision.
+The five simulation checks of these changes each fail at their own message on a planted
+fault in the ingress unit run (8da9d55), and judge only cycles after a reset since
+b219afa, after they stopped R11's pin-level simulation before the first reset.
+
 ### Not done
 
-- The whole design was not placed and routed on this RTL, and `make release` was not
-  run on it. The release figures of the README are R10's, at 6af0874.
 - ABC's delay for the whole unit stays at 3,152 ps, set by the reader's output path, so
   the rx cones can still be mapped up to about 6 LUTs. The worst seed keeps 0.22 ns.

@@ -66,6 +66,83 @@ the flattened netlist did not have. Commit e37230e makes both observed outputs o
 netlist. `make gate-smoke` at that commit (the RTL of e4ce0ce), from a clean clone,
 passed `hash_mode` (654 checks) and `spill_all_partitions` (762), as the RTL does.
 
+## Release run R12 at b219afa: release 1.4
+
+R12 is release 1.4: the ingress word clock changes (`runs/links_ooc.md`, section
+"Ingress word clock after the link mends") with the fix of R11's failure. It ran from a
+clean clone with an empty build folder and an empty HOME. Place and route of R11 still
+ran on four cores during its first half hour, and every target passed. `make release`
+took 1 hour 28 minutes.
+
+| Target | Result | Time |
+|---|---|---|
+| synthesis | pass, 51,983 LUT4, 3,297 CCU2C, 175 DP16KD, 8 MULT18X18D, 35,331 FF | 336 s |
+| CI | pass, every stage; 69 cases, 118,006 checks; eight fault rows caught | 842 s |
+| Murphi models | pass | 652 s |
+| refusal study | pass | 76 s |
+| long case | pass, `spill_64_runs` 93,295 checks | 157 s |
+| HAVING abort sweep | pass | 111 s |
+| rate runs | every bar met, the figures of R10 | 1,290 s |
+| pin-level simulation | pass, three cases (676, 783 and 549 checks; 784 in R10, see below) and every plant | 3,629 s |
+| coverage | 98.3% (3,942 of 4,011 lines) | 631 s |
+| four-state | pass | 276 s |
+| gate-level smoke test | `hash_mode` 668 and `spill_all_partitions` 776 checks | 926 s |
+| equivalence | pass | 132 s |
+| merge unit out of context | six seeds meet 66.7 MHz, 67.79 to 76.71 MHz | 230 s |
+| place and route | all four seeds meet every clock | 4,788 s |
+| bitstream of seed 3 | packs | 3 s |
+
+| Seed | engine | rx word | tx word | SRAM | USB | monitor | hold, ns |
+|---|---|---|---|---|---|---|---|
+| 1 | 69.67 | 174.73 | 179.69 | 206.61 | 141.60 | 199.76 | 0.398 |
+| 2 | 68.83 | 162.26 | 166.97 | 206.57 | 147.89 | 198.49 | 0.398 |
+| 3 | 67.39 | 174.40 | 172.68 | 202.84 | 145.94 | 208.94 | 0.398 |
+| 4 | 70.14 | 164.64 | 168.58 | 217.25 | 153.09 | 186.57 | 0.398 |
+
+Every routed crossing is within its bound on every seed. The closest to its bound is the
+oscillator-to-rx-word crossing, 5.42 ns against 6.67 ns, and the engine-to-rx and
+engine-to-tx crossings reach 3.60 ns at most. The netlist has the same cells and
+connections as R11's, since the fix lies outside SYNTHESIS, and nextpnr gave the same
+figures on every seed. Against R10 the rx word clock moves from 161.50 to 172.92 MHz to
+162.26 to 174.73 MHz: the worst rx path, 6.16 ns on seed 2 with 4.51 ns of routing, runs
+from a deskew front through six LUTs into the deskew's column decision, so in the whole
+design placement sets the figure as much as the logic. The USB clock's worst seed falls
+from 147.60 to 141.60 MHz, against 100. At the pins `spill_all_partitions` makes one register request fewer than
+in R10 (111 against 112), with its last record 60 ns later, so it runs one check fewer. Seed 3's placement picture is
+`runs/fpga_placement.png`.
+
+## Release run R11 at 0efd363: failed, pin-level simulation
+
+R11 ran the ingress word clock changes (`runs/links_ooc.md`, section "Ingress word clock
+after the link mends") from a clean clone with an empty build folder and an empty HOME.
+Synthesis (51,983 LUT4, 3,297 CCU2C, 175 DP16KD), CI (767 s), the Murphi models, the
+refusal study, the long case and the HAVING abort sweep passed. The pin-level simulation
+failed every case at its start: in `hash_mode` the batch reader's new check that the
+second head is the head plus one stopped the run at 22 us with head 0 and second head 5.
+A reset branch starts released at power-up, so that the first reset is an edge, and at
+the pins the engine clock runs before that first reset, while both registers still hold
+their random start values. The checks added with the word clock changes judged every
+cycle with the reset released, as the pin-level simulation of R7 had shown an earlier
+check should not. The other lanes were stopped after the failure, and place and route
+ran to its end:
+
+| Seed | engine | rx word | tx word | SRAM | USB | monitor | hold, ns |
+|---|---|---|---|---|---|---|---|
+| 1 | 69.67 | 174.73 | 179.69 | 206.61 | 141.60 | 199.76 | 0.398 |
+| 2 | 68.83 | 162.26 | 166.97 | 206.57 | 147.89 | 198.49 | 0.398 |
+| 3 | 67.39 | 174.40 | 172.68 | 202.84 | 145.94 | 208.94 | 0.398 |
+| 4 | 70.14 | 164.64 | 168.58 | 217.25 | 153.09 | 186.57 | 0.398 |
+
+Every seed met every clock, crossing bound and hold (5,202 s). The worst rx word path,
+6.16 ns on seed 2 with 4.51 ns of it routing, runs from a deskew front through six LUTs
+into the deskew's column decision.
+
+Fix (b219afa): the five checks (receiver two-step, deskew column flags, reader fetch
+bound and second head, training window end) judge only cycles after their domain's reset
+has been seen low, a flag that starts at 0 in simulation. The pin-level `hash_mode`
+then passed with 676 checks, and the planted faults of those checks are still caught.
+Synthesis is unchanged, because the checks sit outside SYNTHESIS.
+
 ## Release run R10 at 6af0874: release 1.3
 
 R10 is release 1.3: the link mends of R9 and the decoder's 3b lookup rewritten as a

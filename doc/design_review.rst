@@ -7,17 +7,17 @@ failing case. A test or run named in the last columns is "open" until it exists 
 passes. Status is as of the present RTL:
 
 * top-level cases are ``tests/cases/NAME.json``, run by the top-level testbench with
-  ``make sim`` (all 69 cases of ``CI_CASES`` pass at commit 6af0874 in release run R10,
-  117980 checks),
-* unit testbenches are ``tb/unit/UNIT/run``, and all ten pass at 6af0874,
+  ``make sim`` (all 69 cases of ``CI_CASES`` pass at commit b219afa in release run R12,
+  118,006 checks),
+* unit testbenches are ``tb/unit/UNIT/run``, and all ten pass at b219afa,
 * model tests are in ``tests/model`` and pass with ``make model-test`` (437 tests at
-  6af0874),
+  b219afa),
 * the Murphi models run with ``make model`` (run record "Murphi model runs" in
   ``runs/model_check.md``).
 
 The full-length rate runs are recorded in ``runs/rate_runs.md`` (``make rate-runs``) and
 the place-and-route runs in ``runs/fpga_pnr.md`` and ``runs/release.md``. Release run
-R10 at 6af0874 (release 1.3) made the rate runs and the place-and-route figures of the
+R12 at b219afa (release 1.4) made the rate runs and the place-and-route figures of the
 present RTL.
 
 First review

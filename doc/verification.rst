@@ -13,7 +13,7 @@ checking, equivalence proofs, a gate-level smoke test, a four-state run, line co
 a pin-level simulation of the FPGA top and sign-off place and route check what
 simulation of the RTL cannot.
 
-The figures below come from release run R10 at 6af0874 (release 1.3,
+The figures below come from release run R12 at b219afa (release 1.4,
 ``runs/release.md``) unless a paragraph names another run. The run records in ``runs/`` hold the details.
 
 Design under test
@@ -72,7 +72,7 @@ At 2a83501 the 53 CI cases pass with 97,424 checks and 0 failed (``make sim JOBS
 The eight line-error cases, the seven egress cases and ``host_arm_abort_while_active``
 joined the CI cases after R8, which makes 69. At e63cc93 these 16 pass with 20,247
 checks and 0 failed (``tb/run_cases 2`` with the 16 names), and ``lane_slip_overflow``
-with 1,161. In R10 the 69 cases pass with 117980 checks.
+with 1,161. In R12 the 69 cases pass with 118,006 checks.
 
 The egress far end compares every complete sending of a batch, whether committed,
 NAKed or dropped as a duplicate, with the first sending of its epoch and sequence
@@ -727,16 +727,19 @@ equivalence checks, the pin-level simulation and the merge unit out of context, 
 sign-off on four seeds beside them and the committed seed's bitstream. R4 passed every
 target from a clean clone with an empty build folder. The HAVING abort sweep and the
 merge unit run joined ``make release`` after R4, R8 (release 1.2) passed every
-target with them, and so did R9 and R10 (release 1.3) after the link mends (R7 failed the pin-level simulation on a simulation check that judged
-the merge fetch before its first reset, ``runs/release.md``). Since 3e98a52
+target with them, and so did R9 and R10 (release 1.3) after the link mends and R12
+(release 1.4) after the ingress word clock changes. R7 failed the pin-level simulation
+on a simulation check that judged the merge fetch before its first reset, and R11 on
+the checks of the new registered ingress decisions, which judged the batch reader
+before its first reset (``runs/release.md``). Since 3e98a52
 ``flow/release`` runs its targets in two lanes, and since bd4b7d7 it installs rumur, gcc, pytest and NumPy
 when they are missing and stops at once when it cannot.
 
 Coverage and four-state run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CI cases cover 98.2% of the procedural lines of ``rtl/core`` (3,834 of 3,903, ``make
-coverage``, R10; 98.1% in R8) against the 90% bar. Line coverage is measured on procedural code only,
+The CI cases cover 98.3% of the procedural lines of ``rtl/core`` (3,942 of 4,011, ``make
+coverage``, R12; 98.2% in R10) against the 90% bar. Line coverage is measured on procedural code only,
 since Verilator puts no line point on most continuous assignments
 (``runs/coverage.md``). The four-state run (``make four-state``, R4) checks every
 control output of ``groupby_core`` for x or z, and the data outputs while they are
@@ -766,7 +769,7 @@ record and an inverted flop in the netlist are each caught (runs H to M of
 folder). On the core of commit dbae079 (run N, 21 minutes from an empty build folder)
 ``hash_mode`` and ``spill_all_partitions`` pass with 657 and 753 checks, the same as the
 RTL at that commit. In R2 (ca31c3d) they pass with 654 and 762 checks, and in R4
-(e2e439c), R8 (3e98a52) and R10 (6af0874) with 668 and 776, as the RTL does. On R7's core netlist, which
+(e2e439c), R8 (3e98a52), R10 (6af0874) and R12 (b219afa) with 668 and 776, as the RTL does. On R7's core netlist, which
 equals R8's but for source locations,
 ``lane_skew_training`` and ``lane_slip_overflow`` pass with 1,931 and 1,160 checks, the
 counts of the RTL in R7's CI (run Q of ``runs/gate_smoke.md``). The other cases and the planted faults were
@@ -871,11 +874,12 @@ placement passes 60 minutes, or that reaches the 300-minute backstop, and
 (``runs/pnr_watch.md``).
 
 The whole design, trace capture, the HAVING filter and the link waits included, places
-and routes, and every seed of R10 meets every clock, every crossing bound and hold, also
+and routes, and every seed of R12 meets every clock, every crossing bound and hold, also
 with the clock skew that ``flow/clock_skew`` adds (0.398 ns of hold margin at least), so
 the aim of every clock on all four seeds with the engine at 55 MHz or better is met. On
-the committed seed 3 the engine reaches 71.34 MHz against 50, rx word 161.50, tx word
-166.53 and SRAM 209.69 against 150, and USB 147.60 against 100 (R10). R8 took 71,005 logic
+the committed seed 3 the engine reaches 67.39 MHz against 50, rx word 174.40, tx word
+172.68 and SRAM 202.84 against 150, and USB 145.94 against 100 (R12; on the four seeds
+rx word 162.26 to 174.73 MHz, against 161.50 to 172.92 in R10). R8 took 71,005 logic
 cells (84%), 175 of 208 block RAMs and 8 multipliers, and each seed's router1 took 71 to
 80 minutes on cores about 2.2 times slower than R4's, 96 to 107 minutes from nextpnr's
 start, beyond the 75-minute limit that R4's flow had. R7, on the same netlist, gave the
@@ -943,10 +947,10 @@ them briefly.
   5,000 (``runs/sort_ooc.md``), the merge 9,468 placed LUTs against 7,000
   (``runs/sram_ooc.md``), 9,753 with the HAVING filter (``runs/having_rtl.md``) and
   10,277 after the tree and fetch timing changes (``runs/merge_ooc.md``), the
-  egress link 4,752 LUT4 against 2,500 and the ingress link 5,214 against 3,500
-  (``runs/links_ooc.md``). The monitors, which have no line of their own, take about
-  1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51977
-  LUT4 and 3309 carry cells (R10), over the 48,500 LUTs that the plan gives it, and
+  egress link 4,752 LUT4 against 2,500 and the ingress link 5,751 against 3,500
+  (``runs/links_ooc.md``, run 10 of section "Ingress word clock after the link mends"). The monitors, which have no line of their own, take about
+  1,775 LUT sites (``runs/monitor.md``). The whole FPGA design synthesizes to 51,983
+  LUT4 and 3,297 carry cells (R12), over the 48,500 LUTs that the plan gives it, and
   takes 175 block RAMs against the plan's 156.
 * Egress word clock out of context. Against the 200 MHz that keeps a third of margin,
   the egress word clock reaches 161.7 MHz on the worst of six seeds at d4c133f (174.9 at
@@ -1059,7 +1063,8 @@ These items of release 1.1 are closed:
 
 * ``usb_clock`` margin. R4 reached 120.35 to 128.24 MHz against 133, and with the
   bridge's data and drive off ``usb_txe_n`` seed 3 reached 153.42 MHz
-  (``runs/usb_clock.md``) and the four seeds of R10 reach 147.60 to 155.23 MHz.
+  (``runs/usb_clock.md``), the four seeds of R10 reached 147.60 to 155.23 MHz and
+  those of R12 reach 141.60 to 153.09 MHz.
 * Merge timing with the filter, out of context. Seeds 1, 3 and 6 of six missed
   66.7 MHz (worst 64.09 MHz), and after the tree and fetch changes every seed meets it
   (``runs/merge_ooc.md``).

@@ -69,66 +69,44 @@ inputs changes. CI does not place or route. One case alone is `tb/run_case NAME`
 | `make equiv` | the equivalence proofs of the shared library units |
 | `make release` | every result from committed files (`flow/release`, which installs rumur and NumPy if missing), sign-off on four seeds and seed 3's bitstream |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 6af0874. It mends the links against single line errors and
-aborts (`runs/link_mends.md`):
-
-- The 8b/10b decoder sets the running disparity after the balanced sub-blocks as IEEE
-  802.3 does, so one line error costs a lane one or two points.
-- A wrong trailer count or reserved trailer byte is answered like a failed CRC, not
-  with RX_PROTOCOL.
-- The deskew takes a delimiter on four lanes or fewer as a line error in a data column,
-  drops its lock only on two partial delimiter columns in a row, and takes no lock in a
-  cycle that fills a queue.
-- The egress hands back the slot of the batch being framed only after its trailer, so
-  every sending of a batch equals the first, and an abort lets the batch on the lanes
-  finish. Only an engine reset still cuts it.
-- A refused `CONTROL` write performs no ABORT, the four synchronized levels that were
-  decoded leave their domains from flops, and `XOFF_FREE` defaults to 384.
-
-After the mends the decoder's 3b lookup was rewritten, which brought the ingress link
-back towards its margin out of context. Release run R9 at d4c133f, before that change,
-also passed every target.
-
-`make release` ran from a clean clone with an empty build folder and an empty HOME, and
-every target passed (run R10 of `runs/release.md`):
-
-| Bar | Release 1.3 (R10) |
-|---|---|
-| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 67.09 to 71.34 MHz against 50, rx word 161.50 to 172.92, tx word 166.53 to 174.37 and SRAM 198.61 to 221.19 against 150, USB 147.60 to 155.23 against 100 |
-| every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
-| every port with its pin and I/O standard | `make checks` and the packer |
-| hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
-| spill at 25 M rows/s or more | all-spill 26.98, mixed 36.22 M rows/s |
-| output equal to the model record for record, switch rows predicted | 69 CI cases (117,980 checks), the long case (93,295) and the rate runs |
-| 90% of the RTL's lines covered | 98.2% |
-| smoke test on the synthesized netlist | `hash_mode` and `spill_all_partitions` pass with the RTL's checks |
-| no unknown control output after reset | none in the four-state run |
-| the bitstream packs | seed 3 packs |
-
-Measured in R10 with no bar, as in R8: every row on one key 24.94 M rows/s with 34.2 ms
-of XOFF, its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M
-rows/s with 12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with
-no XOFF (`runs/rate_runs.md`). The merge unit out of context meets 66.7 MHz on all six
-seeds, 67.79 to 76.71 MHz, as in R8 (`runs/merge_ooc.md`).
-
-### Main after release 1.3
-
-The RTL on main after 6af0874 gives the ingress word clock its margin back out of
-context (`runs/links_ooc.md`, section "Ingress word clock after the link mends"). The
+Release 1.4 is commit b219afa. It gives the ingress word clock its margin back out of
+context (`runs/links_ooc.md`, section "Ingress word clock after the link mends"): the
 receiver compares the header in two registered steps, the engine side fetches from a
 registered committed count, the deskew combines its column flags from registered
 halves, the training registers the end of a window, and the lane decoder looks its 6b
 table up in a registered stage in place of the lane's output register, so every lane
 output keeps its cycle. `make ingress-ooc` meets 200 MHz on all six seeds, 208.99 to
-217.86 MHz (51f5557: 189.97 to 204.33, three seeds missing). The whole design was not
-placed and routed on this RTL and `make release` was not run on it, so the figures above
-stay those of R10 at 6af0874.
+217.86 MHz (51f5557, the RTL of release 1.3: 189.97 to 204.33, three seeds missing).
 
-Release 1.2 was 3e98a52 (R8), release 1.1 e2e439c (R4) and release 1.0 ca31c3d (R2);
-`runs/release.md` has their figures, R9 and R10 beside R8, and the failed runs R5 and R7 with
-their fixes.
+`make release` ran from a clean clone with an empty build folder and an empty HOME, and
+every target passed (run R12 of `runs/release.md`, 1 hour 28 minutes):
+
+| Bar | Release 1.4 (R12) |
+|---|---|
+| every clock and hold on the committed seed and at least one of three others, no allow-fail option | all four seeds meet every clock, crossing bound and hold; engine 67.39 to 70.14 MHz against 50, rx word 162.26 to 174.73, tx word 166.97 to 179.69 and SRAM 202.84 to 217.25 against 150, USB 141.60 to 153.09 against 100 |
+| every crossing listed, synchronized and bounded in the routed delays | every routed crossing within its bound on every seed, 0.398 ns of hold margin at least with the sink skew (Clock and reset plan) |
+| every port with its pin and I/O standard | `make checks` and the packer |
+| hash mode at the link rate without backpressure | 57.07 M rows/s, no XOFF |
+| spill at 25 M rows/s or more | all-spill 26.98, mixed 36.22 M rows/s |
+| output equal to the model record for record, switch rows predicted | 69 CI cases (118,006 checks), the long case (93,295) and the rate runs |
+| 90% of the RTL's lines covered | 98.3% |
+| smoke test on the synthesized netlist | `hash_mode` and `spill_all_partitions` pass with the RTL's checks |
+| no unknown control output after reset | none in the four-state run |
+| the bitstream packs | seed 3 packs |
+
+Measured in R12 with no bar, as in R10: every row on one key 24.94 M rows/s with 34.2 ms
+of XOFF, its partition taking a row every two cycles; 60/30/10% on three keys 41.47 M
+rows/s with 12.8 ms of XOFF; Zipf (exponent 1.0) over 100,000 keys 41.12 M rows/s with
+no XOFF (`runs/rate_runs.md`). The merge unit out of context meets 66.7 MHz on all six
+seeds, 67.79 to 76.71 MHz, as in R10 (`runs/merge_ooc.md`).
+
+Release 1.3 was 6af0874 (R10), release 1.2 3e98a52 (R8), release 1.1 e2e439c (R4) and
+release 1.0 ca31c3d (R2); `runs/release.md` has their figures, R9 beside R10, and the
+failed runs R5, R7 and R11 with their fixes. R11, at 0efd363, placed and routed a
+netlist with the same cells and connections as R12's, with the same figures, and failed its pin-level simulation on a
+check that judged flops before their first reset.
 
 ## Status
 
@@ -136,12 +114,15 @@ their fixes.
 
 - Every unit of the requirements' table is in the core at full size, the HAVING filter
   and the link waits included (Verification note, section "Design under test").
-- Every release bar is met in R10 (table above).
-- CI passes every stage in R10 beside place and route, with 69 cases and
-  117,980 checks and every planted fault caught. From a clean clone alone it took 431 s
+- Every release bar is met in R12 (table above).
+- CI passes every stage in R12 beside place and route, with 69 cases and
+  118,006 checks and every planted fault caught. From a clean clone alone it took 431 s
   with 53 cases (run AG of `runs/ci_time.md`, commit b4589ad).
 - A single line error on the ingress link, in any column, costs a batch and its resend,
   not the query (`runs/link_mends.md`).
+- Out of context the ingress link's word clock meets the 200 MHz that keeps a third of
+  margin on all six seeds of `make ingress-ooc`, 208.99 MHz on the worst
+  (`runs/links_ooc.md`).
 
 ### Open (known issues)
 
@@ -157,14 +138,11 @@ their fixes.
 - `make fpga-sim` shows the FPGA top consistent only with our own ECP5 models and their
   assumed figures (`runs/fpga_sim.md`).
 - Size out of context: partition 5,651 LUT4 against 4,500, run generator 9,735 against
-  5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,214 against
-  3,500; the design 51,977 LUT4 against 48,500 and 175 block RAMs against 156 (R10,
+  5,000, merge 9,753 against 7,000, egress 4,752 against 2,500, ingress 5,751 against
+  3,500; the design 51,983 LUT4 against 48,500 and 175 block RAMs against 156 (R12,
   `runs/*_ooc.md`, `runs/having_rtl.md`).
 - Out of context the egress word clock misses the 200 MHz of a third of margin on its
   worst seed, 161.7 MHz at d4c133f (`runs/links_ooc.md`).
-- The RTL after 6af0874 (the ingress word clock changes) has not been placed and routed
-  in the whole design, and no release run covers it: its place-and-route, rate, coverage,
-  gate-level and pin-level figures are not taken. CI passed on it.
 - Out of context ABC maps the ingress link against one delay of 3,152 ps, set by the
   engine side's output path, so rx cones can still be mapped about 6 LUTs deep; the
   worst seed keeps 0.22 ns at 200 MHz (`runs/links_ooc.md`).
@@ -175,7 +153,7 @@ their fixes.
 - No case has an acknowledgement within the tx wait's 8-cycle allowance, and the aborted
   outcome inside the rx allowance was not seen (`runs/link_wait_tests.md`).
 - A partition takes one row every two cycles, so one key with more than about 42% of
-  the rows (24.94 M rows/s on a single key, R10) or a key set with more than 42% of its
+  the rows (24.94 M rows/s on a single key, R12) or a key set with more than 42% of its
   keys in one partition (0.78% of random sets of 64 keys) holds the link below its rate
   (`runs/rate_runs.md`, `runs/refusal_study.md`).
 - HAVING COUNT of 2^31 or more is checked in the merge unit testbench, not at the top
@@ -214,8 +192,8 @@ their fixes.
   finishing batch fails about one point, and trace capture is checked at the top level
   only on partition probes with the switch-row trigger (`runs/training_trace_cases.md`).
 - The pin-level simulation runs only in `make release`, so a simulation check added
-  after R4 first met it in R7, where it judged flops before their first reset
-  (`runs/release.md`).
+  after R4 first met it in R7, and the checks added after R10 first met it in R11, where
+  each judged flops before their first reset (`runs/release.md`).
 - The gate-level smoke test runs a few cases on the core netlist without delays, with
   our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only
   an idle core (`runs/coverage.md`).
@@ -230,11 +208,9 @@ their fixes.
 - The equivalence proofs compare two fixed commits (`runs/equivalence.md`).
 
 The Verification note, section "Open items", gives each item in full. The test and
-place-and-route figures come from release run R10 at 6af0874 (`runs/release.md`) unless
+place-and-route figures come from release run R12 at b219afa (`runs/release.md`) unless
 an item names another run, and the other figures from the runs recorded in `runs/`,
 each of which names its input. The deskew proof and the planted fault of `tb/run_plants
 lane_slip_overflow` run outside CI and `make release`, at e63cc93
-(`runs/deskew_overflow.md`). Commits after 6af0874 change the documents, the run
-records, the source list that `flow/check_cdc_sources` reads (now the Makefile's, as
-lint's) and the far end's column checks in `tb/top/tb_link_receiver.sv`, with the same
-checks. `make checks` and five egress cases were run on them, not the whole of CI.
+(`runs/deskew_overflow.md`). Commits after b219afa change only the documents, the run
+records and the placement picture.

@@ -78,7 +78,9 @@ registered committed count, the deskew combines its column flags from registered
 halves, the training registers the end of a window, and the lane decoder looks its 6b
 table up in a registered stage in place of the lane's output register, so every lane
 output keeps its cycle. `make ingress-ooc` meets 200 MHz on all six seeds, 208.99 to
-217.86 MHz (51f5557, the RTL of release 1.3: 189.97 to 204.33, three seeds missing).
+217.86 MHz at 240607f (51f5557, the RTL of release 1.3: 189.97 to 204.33, three seeds
+missing); the later commits change the unit only in whitespace and in simulation
+checks, and the run was not repeated on them.
 
 `make release` ran from a clean clone with an empty build folder and an empty HOME, and
 every target passed (run R12 of `runs/release.md`, 1 hour 28 minutes):
@@ -105,8 +107,8 @@ seeds, 67.79 to 76.71 MHz, as in R10 (`runs/merge_ooc.md`).
 Release 1.3 was 6af0874 (R10), release 1.2 3e98a52 (R8), release 1.1 e2e439c (R4) and
 release 1.0 ca31c3d (R2); `runs/release.md` has their figures, R9 beside R10, and the
 failed runs R5, R7 and R11 with their fixes. R11, at 0efd363, placed and routed a
-netlist with the same cells and connections as R12's, with the same figures, and failed its pin-level simulation on a
-check that judged flops before their first reset.
+netlist with the same cells and connections as R12's, with the same figures, and failed
+its pin-level simulation on a check that judged flops before their first reset.
 
 ## Status
 

@@ -196,6 +196,12 @@ its pin-level simulation on a check that judged flops before their first reset.
 - The pin-level simulation runs only in `make release`, so a simulation check added
   after R4 first met it in R7, and the checks added after R10 first met it in R11, where
   each judged flops before their first reset (`runs/release.md`).
+- Simulation checks wait for a first reset in three forms: `checking` in the run
+  generator, sort merge stage and merge fetch, a reset-seen flag in the ingress
+  receiver, deskew columns, batch reader and training window end, and, in the deskew's
+  queue check and the training's results check, a flag set one cycle after any
+  release, which would judge random state if a clock ran before the first reset. No
+  shared mechanism serves them all.
 - The gate-level smoke test runs a few cases on the core netlist without delays, with
   our own primitive models (`runs/gate_smoke.md`), and the four-state run simulates only
   an idle core (`runs/coverage.md`).
